@@ -84,3 +84,13 @@ max = 10
 [[goal]]
 figure = "bench_walk_cycles_per_entry"
 max = 1.0
+
+# Each partition takes one insertion or one post every two cycles
+[[goal]]
+figure = "bench_partition_cycles_per_op"
+max = 2.0
+
+# Outline at RTL freeze: 3:2 around four partitions at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 91158

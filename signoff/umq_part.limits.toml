@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 54% starting utilization (cells, taps and SRAMs)
+[[goal]]
+figure = "die_area_um2"
+max = 15617
