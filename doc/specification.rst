@@ -288,10 +288,35 @@ Instance     Position  Orientation  Port edge        SRAM row
 In its own frame the partition has its ports on the east edge and its seven
 SRAMs in one row along the north edge. Every SRAM has its pins on its left
 edge on M4, so neighbouring SRAMs are mirrored in pairs to share a pin
-channel. Each bank's key and arrival-link SRAMs form a pair, with the walk
-loop logic in their pin channel. The bucket-link SRAMs form the third pair
-and the bucket-head SRAM has a channel of its own. The window and post logic
-sit between the SRAM row and the port edge.
+channel. From west to east the pairs are bank 0's key and bucket links, the
+two arrival-link SRAMs of the alternating walk, and bank 1's bucket links
+and key. The bucket-head SRAM faces east and has a channel of its own. The
+window and post logic sit between the SRAM row and the port edge.
+
+The SRAM nets leave a pin channel at its south end, the channel mouth, on
+the vertical layers M3 (0.036 um pitch) and M5 (0.048 um pitch). The grid's
+M5 straps take about 14% of M5, which leaves about 46 tracks for each
+micron of width. Each channel is
+the narrowest even number of microns that carries its nets on at most 40%
+of those tracks. The rest is left for the M4 pin stubs, the vias down at
+the mouth and the nets' spread to the logic. No cell but a well tap is
+placed in a channel, so the nets keep their tracks and no flop there takes
+its clock from a branch on the far side of an SRAM. The registers and
+drivers at the SRAM pins sit just below the mouths. The channels are sized
+in the following table.
+
+==========================  ====  =====  ======  ====
+Channel                     Nets  Width  Tracks  Use
+==========================  ====  =====  ======  ====
+bank 0 key, bucket links    214   12 um  548     39%
+arrival links, banks 0, 1   158   10 um  457     35%
+bank 1 bucket links, key    214   12 um  548     39%
+bucket heads                75    6 um   274     27%
+==========================  ====  =====  ======  ====
+
+A 256x64 macro has 139 signal pins and the narrower ones 79 and 75. At
+4 um the bucket-head channel would use 41% of its tracks. Each channel
+counts the 2 um halo of each SRAM beside it, in which no row is placed.
 
 The eight descriptor SRAMs sit in rows of four at the north and south ends
 of the middle column, mirrored in pairs. The north row holds the NW and NE

@@ -8,6 +8,7 @@
 set max_utilization 0.65
 set halo            2.0
 set min_channel     8.0
+set head_channel    6.0
 set chains          4
 set max_imbalance   0.10
 set planned_row {
@@ -133,6 +134,36 @@ foreach inst [$block getInsts] {
 }
 result keepouts [expr {![llength $intruders]}] \
   [expr {[llength $intruders] ? "[llength $intruders] cells, first [lindex $intruders 0]" : "no cell within $halo um of an SRAM"}]
+
+# Pin channels hold SRAM nets only, so no cell but a well tap may sit
+# between an SRAM's pin edge and its neighbour, or within the last SRAM's
+# channel.
+set channels {}
+foreach left $row right [lrange $row 1 end] {
+  set west [lindex $left 2]
+  if {[$west getOrient] ne "MY"} continue
+  set box [$west getBBox]
+  if {$right ne ""} {
+    set x1 [[[lindex $right 2] getBBox] xMin]
+  } else {
+    set x1 [expr {[$box xMax] + round($head_channel * $dbu)}]
+  }
+  lappend channels [list [$box xMax] [$box yMin] $x1 [$box yMax] [lindex $left 1]]
+}
+set occupants {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 wrapper
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend occupants "[$inst getName] east of $wrapper"
+    }
+  }
+}
+result pin_channels [expr {![llength $occupants]}] \
+  [expr {[llength $occupants] ? "[llength $occupants] cells, first [lindex $occupants 0]" : "[llength $channels] SRAM pin channels hold no cells"}]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -61,6 +61,7 @@ export MAX_ROUTING_LAYER = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UMQ_FLOW)/scripts/scan_stitch.tcl
 export PLACE_PINS_ARGS               = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY                 = 0.60
+export PRE_DETAIL_PLACE_TCL          = $(UMQ_FLOW)/umq_part/detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair
