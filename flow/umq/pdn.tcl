@@ -67,9 +67,14 @@ foreach layer_name {M5 M6} {
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+
+# M5 strap pairs every 2.7 um and M7 straps every 2.7 um, alternating nets.
+# With both at twice the pitch the drop at 1.25 x full load was 2.30% (VDD)
+# and 2.37% (VSS) against the top's 2.25%, and 1.91% and 1.95% with these,
+# on the routed database of run T8.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $top_width -spacing [expr {$strap_gap - $top_width}] \
   -pitch [expr {2 * $strap_gap}] -offset $top_offset_y -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $top_width -spacing [expr {$strap_gap - $top_width}] \

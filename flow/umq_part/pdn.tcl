@@ -10,12 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
-# M5 straps leave four of every five tracks to signals. The M6 straps are
-# the block pins, which the top reaches from M7.
+# The M6 straps are the block pins, which the top reaches from M7. M5
+# straps in VDD and VSS pairs every 2.7 um take about 14% of the M5 tracks.
+# At twice that pitch the drop inside the partition at 1.25 x full load was
+# 0.92% (VDD) against its 0.75% share, and 0.63% at this pitch, on the
+# routed database of run P8. Wider M6 straps changed nothing.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
