@@ -150,10 +150,18 @@ for {set part 0} {$part < 4} {incr part} {
     set chain [expr {4 * $part + $local}]
     set members [lrange $flops [expr {$local * $total / 4}] [expr {($local + 1) * $total / 4 - 1}]]
 
-    # Into the partition chain
+    # Into the partition chain, through a buffer at the port
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set receiver [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    [$receiver findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+    set data [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$receiver findITerm Y] connect $data
+    set pin [$port getBBox]
+    $receiver setLocation [$pin xMin] [expr {[$pin yMax] + 2 * $dbu}]
+    $receiver setPlacementStatus PLACED
     set scan_in [$partition findITerm "scan_in\[$local\]"]
     $scan_in disconnect
-    $scan_in connect [port_net $block "scan_in\[$chain\]"]
+    $scan_in connect $data
 
     set scan_out [$partition findITerm "scan_out\[$local\]"]
     $scan_out disconnect
