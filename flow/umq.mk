@@ -17,10 +17,15 @@ UMQ_VIEW_CORNERS = ss tt ff
 UMQ_VIEWS = $(UMQ_PART_VIEWS)/umq_part.lef \
   $(foreach corner,$(UMQ_VIEW_CORNERS),$(UMQ_PART_VIEWS)/umq_part_$(corner).lib)
 
+# The final database is timed with the flow's own SPEF. Parasitics
+# extracted in the view's session never reached the timer, which left
+# the clock-to-output of run P8's views 116 ps early at SS on average.
+UMQ_PART_SPEF = $(if $(filter 6_final,$(UMQ_PART_STAGE)),$(UMQ_PART_RESULTS)/6_final.spef)
+
 $(UMQ_PART_VIEWS)/umq_part_%.lib: $(UMQ_PART_RESULTS)/$(UMQ_PART_STAGE).odb \
     constraints/umq_part_func.sdc flow/umq/write_views.tcl
 	mkdir -p $(UMQ_PART_VIEWS)
-	VIEW_CORNER=$* VIEW_DB=$< VIEW_DIR=$(UMQ_PART_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	VIEW_CORNER=$* VIEW_DB=$< VIEW_DIR=$(UMQ_PART_VIEWS) VIEW_SPEF=$(UMQ_PART_SPEF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash -threads $(NUM_CORES) flow/umq/write_views.tcl \
 	  > $(UMQ_PART_VIEWS)/umq_part_$*.log 2>&1
 
