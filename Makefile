@@ -12,6 +12,7 @@ SIGNOFF_OUT  ?= build/signoff
 include model/model.mk
 include flow/flow.mk
 include flow/umq.mk
+include flow/views.mk
 
 help:
 	@echo "make test        lock, design, bench, coverage and mutant checks"
@@ -19,6 +20,7 @@ help:
 	@echo "make part-place  partition flow through global placement"
 	@echo "make top-place   top flow through global placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make views RUN=x hand-off views of both levels from their final databases"
 
 # ----------------------------------------------------------------------------
 # Function checks
@@ -103,4 +105,4 @@ unlink:
 	tests/unlink/run.sh
 
 clean:
-	rm -rf build/umq build/umq_part build/signoff
+	rm -rf build/umq build/umq_part build/signoff build/handoff

@@ -1,7 +1,8 @@
 # ============================================================================
-# write_views.tcl : partition abstract and timing view of one corner
+# write_views.tcl : abstract and timing view of one level and corner
 # ============================================================================
 set corner   $::env(VIEW_CORNER)
+set level    [expr {[info exists ::env(VIEW_LEVEL)] ? $::env(VIEW_LEVEL) : "umq_part"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 
@@ -20,12 +21,16 @@ foreach master {fakeram_256x64 fakeram7_256x34 fakeram7_256x32} {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
+# The top times its partitions through their views of the same corner
+if {$level eq "umq"} {
+  read_liberty $::env(UMQ_PART_VIEWS)/umq_part_$corner.lib
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # A database with a clock tree is timed with propagated clocks, so the view
-# carries the partition's own insertion delay, which the top's tree allows
-# for.
+# carries the level's own insertion delay, which the tree above allows for.
 set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set ::clock_tree_built $tree_built
 
@@ -40,7 +45,7 @@ if {!$tree_built} {
 
 # The constraints are read without set_driving_cell, because
 # write_timing_model counts the clock port's driver into every arc.
-set sdc [open constraints/umq_part_func.sdc]
+set sdc [open constraints/${level}_func.sdc]
 set text [regsub -all {\\\n} [read $sdc] { }]
 close $sdc
 set filtered {}
@@ -77,8 +82,12 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
   set source "SPEF $::env(VIEW_SPEF)"
 } elseif {$routed} {
+  # Extracted parasitics reach the timer only through a SPEF read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(VIEW_DIR)/${level}_$corner.spef
+  write_spef $spef
+  read_spef $spef
   set source "extracted"
 } else {
   set_wire_rc -clock -layer M5
@@ -89,17 +98,17 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-set lib_file $::env(VIEW_DIR)/umq_part_$corner.lib
-write_timing_model -library_name umq_part_$corner $lib_file
+set lib_file $::env(VIEW_DIR)/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $lib_file
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/umq_part.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$level.lef
 }
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 # The clock tree path of the view, and its clock-to-output at the smallest
-# load. umq.mk compares the corners.
+# load. The make rules compare the corners.
 set file [open $lib_file]
 set text [read $file]
 close $file
