@@ -1,0 +1,323 @@
+=======================
+UMQ Integration Notes
+=======================
+
+UMQ is delivered as one hard block, ``umq``, with the four copies of the
+partition ``umq_part`` inside it. The chip sees one clock, one synchronous
+reset, four valid/ready streams and sixteen scan chains, and feeds the
+block from bumps over its whole area. The ports and their protocol are
+specified in "UMQ Interface and Programming Specification". This document
+gives what the chip needs to place, feed, clock, time and test the block.
+Every figure names the run in the run table that gave it. Runs P8 and T8
+are the final databases of the partition and the top, and runs S4 and S5
+their sign-off runs.
+
+1. Hand-off views
+=================
+
+``make views RUN=<run>`` writes one set for each level into
+``build/handoff/umq`` and ``build/handoff/umq_part`` (``HANDOFF_DIR`` moves
+them), from the level's final database only. ``PART_RUN`` and ``TOP_RUN``
+name the runs separately where they differ. Each set holds the files in the
+following table and a ``manifest.txt`` with every file's size and SHA-256
+digest, the commit, whether the work tree differed from it, and the run.
+``make views-check`` then reads both sets in OpenROAD and OpenSTA and
+compares the partition's models with the partition's flat timing
+(section 7).
+
+================================  ==========================================================
+File                              Contents
+================================  ==========================================================
+``<level>.gds``                   layout; the top's holds the partition's four placements
+``<level>.lef``                   abstract: size, signal pins, supply pins, obstructions
+``<level>_ss.lib``, ``_tt``,      timing model at each corner
+``_ff``
+``<level>.v``                     final netlist
+``<level>.spef``                  parasitics extracted from the final layout
+``<level>_func.sdc``,             constraints of the functional and scan shift modes, as
+``<level>_shift.sdc``             sign-off reads them
+================================  ==========================================================
+
+The timing models are written at the corners in the following table, one
+OpenROAD session for each, because with several corners loaded the fast
+model takes the slow corner's clock-to-output.
+
+======  =========  ============  ========================================
+Corner  Supply     Temperature   Use
+======  =========  ============  ========================================
+SS      0.63 V     100 C         setup, hold
+TT      0.70 V     25 C          power, IR drop
+FF      0.77 V     0 C           hold
+======  =========  ============  ========================================
+
+Each model is written from the constraints without ``set_driving_cell``,
+because the clock port's driver would otherwise be counted into every arc.
+Derates, uncertainty and port delays are left out of the model and belong
+to the user's constraints. A model has one delay table for each output
+edge, taken from the late analysis, so it gives the same clock-to-output for
+setup and for hold. The partition's model is the one that the top is built
+and signed off with.
+
+The kit's SRAM views are typical only (0.7 V, 25 C) and serve every corner.
+The constraints derate the SRAM arcs by 10% (0.90 early, 1.10 late, setup
+checks 1.10). Every figure that rests on them is an estimate, among them the
+timing of SRAM paths at SS and FF, macro power and static IR drop.
+
+The constraint files source the sign-off command's SDC helper for
+``at_mean_arrival``. Without that command, each ``{*}$outside`` in them
+must be replaced by ``-clock clk -reference_pin`` with the reference
+register of section 5.
+
+2. Floorplan and pins
+=====================
+
+2.1 Outline
+-----------
+
+The top is 369.792 x 246.51 um (91,157 um2, run T8), a 3:2 rectangle with
+the partitions in its corners and the top's own logic in the middle
+column. Signals are routed on M2 to M7, and M8 and M9 carry only power.
+The abstract obstructs M1 to M9 and the threshold implant layers over the
+whole outline.
+
+The partition is 133.272 x 117.18 um (run P8), routed on M2 to M5, with its
+power grid on M6. Its copies sit at the die corners as listed in the
+following table.
+
+===========  ========  ===========  =================================
+Instance     Position  Orientation  Origin (um)
+===========  ========  ===========  =================================
+``u_part0``  NW        R0           (1.08, 128.256)
+``u_part1``  NE        MY           (235.44, 128.256)
+``u_part2``  SW        MX           (1.08, 1.116)
+``u_part3``  SE        R180         (235.44, 1.116)
+===========  ========  ===========  =================================
+
+2.2 Top pins
+------------
+
+The top's signal pins lie on three edges, as in the following table
+(abstract of run T8). Positions run along the edge from the south-west
+corner.
+
+=================================  ======  =====  =====  =====================
+Pins                               Edge    Layer  Count  Span (um)
+=================================  ======  =====  =====  =====================
+``hdr_data``, half the bits        west    M4     72     119.820 to 126.636
+``hdr_data``, other half           west    M6     72     118.672 to 127.760
+``hdr_ready``                      west    M4     1      126.732
+``hdr_valid``                      west    M6     1      127.888
+``res_data``, ``res_valid``,       east    M4     98     118.620 to 127.932
+``res_ready``
+``miss_data``, ``miss_valid``,     east    M6     146    118.672 to 127.952
+``miss_ready``
+``post_data``, ``post_valid``,     south   M5     146    158.508 to 179.388
+``post_ready``
+``clk``                            south   M5     1      184.908
+``rst_n``                          south   M5     1      185.916
+``scan_en``, ``scan_in``,          south   M5     33     188.604 to 193.212
+``scan_out``
+=================================  ======  =====  =====  =====================
+
+The header, result and miss pins are centred on the 10 um channels between
+the north and south partitions, through which their nets run. The header
+stream's pins alternate between M4 and M6.
+
+2.3 Partition pins
+------------------
+
+Every signal pin of the partition is on its east edge on M4, in its own
+frame, between y = 3.1 and 72.1 um (269 pins, run P8), so in every
+orientation the pins face the middle column. Its supply pins are its 22 VDD
+and 22 VSS straps on M6, across the width of its core.
+
+3. Power supply
+===============
+
+Bumps on a 50 um pitch, alternating VDD and VSS, feed M9 over the whole top
+(run T8). Their centres are given in the following table, with column c
+counted from the west and row r from the south.
+
+=================  ========================================================
+Item               Value
+=================  ========================================================
+array              7 columns by 4 rows, 14 VDD and 14 VSS
+centre of (c, r)   (34.896 + 50 c, 48.255 + 50 r) um
+net                VDD where c + r is even, VSS where it is odd
+feed points        each bump feeds the two M9 straps of its net under it, at
+                   three points 6 um apart along each strap
+=================  ========================================================
+
+The sign-off configuration lists the 168 feed points, and static IR drop is
+analysed with the block fed there alone. The abstract's supply pins are
+only the ends of the M9 straps at the north and south edges and of the M8
+straps at the east and west edges (74 M9 and 48 M8 shapes on each net), so
+the bump connections must be made to the straps in the layout, not to the
+pins. The IR drop at 1.25 times full load is given in "UMQ Power".
+
+4. Clock
+========
+
+4.1 Clock entry
+---------------
+
+``clk`` enters on the south edge at x = 184.908 um, directly south of the
+clock root at the die centre, where five root gates (one for each partition and one for
+the top's own logic) divide the tree. The block has no clock of its own and
+no divider.
+
+The clock figures are given in the following table. The flat figures cover
+every flop, lockup latch and SRAM of both levels, and are taken from the
+flat netlist of both levels with extracted parasitics.
+
+==================================================  ==========  ==========  ==========================
+Figure                                              SS          FF          Run
+==================================================  ==========  ==========  ==========================
+mean register clock arrival at the top (TT 354.0)   464.5 ps    291.7 ps    S5
+insertion delay, latest sink, flat                  565.3 ps    375.8 ps    flat check on S4 and S5
+skew, flat                                          157.1 ps    113.8 ps    flat check on S4 and S5
+skew through the partition views                    146.3 ps    -           S5
+skew among the port registers                       28.1 ps     -           S5
+skew of the top's own tree, top view                73.7 ps     -           T7
+insertion delay of the top's own tree, top view     508.7 ps    -           T7
+clock tree path in the top's model, shortest and    192.1 ps,   126.7 ps,   views of T8
+longest                                             472.7 ps    310.5 ps
+==================================================  ==========  ==========  ==========================
+
+At SS the flat arrivals are 419.0 to 492.9 ps at the top's flops, 408.2 to
+533.6 ps at the partitions' flops, and 451.3 to 565.3 ps at the top's
+lockup latches, whose opening edge is counted. The skew limit is 100 ps and
+the insertion limit 595 ps.
+
+4.2 Reset and initialization
+----------------------------
+
+``rst_n`` is synchronous and active low. It must be low for at least 4
+consecutive rising edges of ``clk``, which carries it through the top's and
+the partitions' reset registers to every flop. After ``rst_n`` rises, each
+partition clears its 256 bucket heads, and ``hdr_ready`` and ``post_ready``
+stay low until all four have finished. Initialization takes at most 270
+cycles, and the testbench measures 264 (run S5). The clock must run
+through the reset and the initialization.
+
+5. Port timing
+==============
+
+The port budgets of the top are listed in the following table. Every input
+is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, and
+the minimum delays are 0 ps. The setup uncertainty is 30 ps and the hold
+uncertainty 8 ps in both modes.
+
+=================================  =========  ===============  ================
+Ports                              Edge       Input delay      Output delay
+=================================  =========  ===============  ================
+``hdr_valid``, ``hdr_data``,       west       560 ps           560 ps
+``hdr_ready``
+``post_valid``, ``post_data``,     south      500 ps           500 ps
+``post_ready``
+``res_valid``, ``res_data``,       east       625 ps           625 ps
+``res_ready``
+``miss_valid``, ``miss_data``,     east       680 ps           680 ps
+``miss_ready``
+``rst_n``, ``scan_en``,            south      625 ps           625 ps
+``scan_in``, ``scan_out``
+every port, ``shift``              -          4.0 ns           4.0 ns
+=================================  =========  ===============  ================
+
+The delays count from the clock at the block's registers, not at the
+``clk`` pin. Each constraint names as reference the register whose clock
+arrives nearest the mean register arrival of section 4.1
+(``u_track_table.post[0][779]`` in run S5). The chip must therefore
+balance its own tree against the block's registers.
+
+Seen from the ``clk`` pin, the top's model at SS (run T8) gives the
+figures in the following table, at 4 fF and with no derate. Setup and hold
+are the times before and after the clock edge at the pin, and a negative
+setup means that data may arrive after it.
+
+=================  ===========================  ======================  =====================
+Ports              Clock to output              Setup                   Hold
+=================  ===========================  ======================  =====================
+``hdr_data``       -                            -341.0 to 65.7 ps       254.6 to 394.6 ps
+``hdr_valid``      -                            94.3 ps                 284.2 ps
+``hdr_ready``      713.2 ps                     -                       -
+``post_data``      -                            -252.4 to 102.0 ps      272.2 to 367.4 ps
+``post_valid``     -                            82.6 ps                 375.9 ps
+``post_ready``     714.9 ps                     -                       -
+``res_data``       611.9 to 739.3 ps            -                       -
+``res_valid``      731.9 ps                     -                       -
+``res_ready``      -                            27.0 ps                 324.8 ps
+``miss_data``      617.4 to 794.8 ps            -                       -
+``miss_valid``     755.5 ps                     -                       -
+``miss_ready``     -                            -1.7 ps                 326.0 ps
+``rst_n``          -                            -159.0 ps               366.8 ps
+``scan_in``        -                            -287.8 to -114.1 ps     171.6 to 338.0 ps
+``scan_en``        -                            621.7 ps                283.4 ps
+``scan_out``       592.5 to 729.9 ps            -                       -
+=================  ===========================  ======================  =====================
+
+Result bits 95:86 are tied to zero and have no arc. The partition's
+budgets, used only inside the top, are 625 ps on every input and output,
+half the period, against the partition's own mean register arrival.
+
+6. Scan
+=======
+
+Every flop is a scan flop, and ``scan_en`` opens every clock gate. The
+sixteen chains are listed in the following table (runs P8 and T8). Top
+chain k runs from ``scan_in[k]`` through chain k mod 4 of partition k/4,
+then through a sixteenth of the top's own flops to ``scan_out[k]``.
+
+===========================================  ==========================================
+Item                                         Value
+===========================================  ==========================================
+chains                                       16
+flops in a chain                             1,675 to 1,677 (1,255 or 1,256 in the
+                                             partition, 420 or 421 in the top)
+lockup latches in the top's part of a chain  4 to 48, 234 in all
+lockup latches in a partition chain          21 to 34, 112 in each partition
+shift clock                                  100 MHz (``shift`` mode, 10 ns)
+load or unload of every chain                1,677 shift cycles, 16.8 us
+===========================================  ==========================================
+
+A lockup latch (``DLLx*``) sits wherever a chain crosses between clock
+branches of different insertion delay, and always at a partition's
+``scan_out``, where the latch is clocked by that partition's root gate.
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, so sign-off
+times no path that it switches. The flow times its fanout as a 10 ns path
+(eight core cycles), so ``scan_en`` must settle 10 ns before the next
+clock edge that it affects. Its fanout reaches every flop and clock
+gate, and its setup in the top's model is 621.7 ps at SS (run T8, through
+the partition's models of run P8).
+
+7. What is open
+===============
+
+The block is not signed off. The items that concern integration are listed
+in the following table.
+
+========================================================  ==========================================  =========
+Item                                                      Figure                                      Run
+========================================================  ==========================================  =========
+the partition's models, with which the top was built      clock-to-output 116.0 ps early on           views of
+and signed off, were written without wire parasitics      average at SS (212.7 ps at worst), setup    P8
+                                                          31.2 ps larger on average and 111.6 ps
+                                                          smaller at ``scan_en``
+hold through the partition's models                       -67.3 ps at SS                              S5
+hold, flat                                                -14.5 ps at SS, -6.3 ps at FF               S4, S5
+skew, flat                                                157.1 ps at SS, 113.8 ps at FF              S4, S5
+static IR drop at the top                                 1.88% (VDD), 1.93% (VSS) against 1.8%       S5
+DRC markers                                               23 at the top, 6 in the partition           S5, S4
+scan input ports without a buffer                         16                                          S5
+top abstract's supply pins and obstructions               strap ends at the edges only, M9            T8
+                                                          obstructed over the whole outline
+========================================================  ==========================================  =========
+
+Written from the flow's SPEF instead, the partition's models agree with
+the flat partition within 8.5 ps on the latest clock-to-output and exactly
+on setup and hold at every corner, and their earliest clock-to-output is
+8.9 to 18.6 ps later on average than the flat one (29.1 ps at worst, at
+SS), because a model has one table for each edge. Hold across the
+partition boundary therefore rests on the flat check. The comparison is
+made by ``scripts/check_views.sh``, which fails on the views of run P8.
