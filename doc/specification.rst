@@ -253,6 +253,21 @@ A sink's arrival is taken midway between its early and late latency and
 counted from the clock edge at the ``clk`` port, and a lockup latch counts
 at its opening edge.
 
+The two budgets are shared between the levels as in the following table,
+at SS. The partition's share is counted from its ``clk`` pin, and the top's
+from the ``clk`` port to its own sinks and to each partition's ``clk`` pin.
+The top's tree places each partition's ``clk`` pin earlier than its own
+sinks by the partition's mean insertion delay, so the top's skew counts a
+partition by its pin arrival plus that mean.
+
+=====================  ============  ================
+Level                  Skew          Insertion delay
+=====================  ============  ================
+partition              60 ps         330 ps
+top                    40 ps         265 ps to a partition pin, 595 ps to its own sinks
+through the hierarchy  100 ps        595 ps
+=====================  ============  ================
+
 7. Scan
 =======
 
