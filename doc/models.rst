@@ -23,18 +23,19 @@ is shown to be able to fail. Rumur's own deadlock check is set to
 from which the model can never become idle again.
 
 The list-pipeline model runs twice, with one and with two writes in each
-bank's write buffer. The last run gave the following results.
+bank's write buffer. The last run, on 2 threads, gave the following
+results.
 
 =================================  ===========  ===========  ======
 Model                              States       Rules fired  Time
 =================================  ===========  ===========  ======
-messages                           4,231,922    14,746,186   122 s
-list pipeline, buffer of 1 write   796,248      2,564,888    23 s
-list pipeline, buffer of 2 writes  771,834      2,526,054    22 s
+messages                           4,231,922    14,746,186   189 s
+list pipeline, buffer of 1 write   2,350,693    7,550,950    117 s
+list pipeline, buffer of 2 writes  2,268,313    7,426,470    115 s
 =================================  ===========  ===========  ======
 
-The ten rule-switch runs take about 70 seconds together, and the whole
-target about four minutes.
+The eleven rule-switch runs take about two minutes together, and the whole
+target about ten minutes on 2 threads.
 
 2. Messages model
 =================
@@ -159,6 +160,9 @@ entries                         4, bank = index mod 2      512 in 2 banks
 buckets                         2                          256
 stored entries at the start     3, in arrival order,       any
                                 every choice of keys
+window                          1 to 3 entries, each a     ``WINDOW_DEPTH``
+                                start choice, holding      (8)
+                                the oldest at the start
 insertions                      1 (entry 3)                unlimited
 posts                           3, any mix                 unlimited
 write buffer per bank           1 write, 2 in a second     see the
@@ -175,11 +179,23 @@ past entries of both buckets. The entry index is the sequence number.
 -------------
 
 An exact post reads its bucket-head word and walks the bucket list. A
-wildcard post walks the arrival list from its head. A walk reads one entry
-a cycle. The entry read in one cycle is compared in the next, when its
-next link, taken through the bypass, becomes the next address. A walk
-stops at the first eligible entry, at the tail, or at the first entry that
-is not older than the stamp.
+wildcard post compares the window's entries in one step. When none is
+eligible and entries lie beyond the window, it walks the arrival list from
+the last window entry whose unlink is not decided, following that entry's
+link without a compare, or from the list head when there is none. A walk
+reads one entry a cycle. The entry read in one cycle is compared in the
+next, when its next link, taken through the bypass, becomes the next
+address. A walk stops at the first eligible entry, at the tail, or at the
+first entry that is not older than the stamp.
+
+An entry whose unlink is decided stays in the window, excluded from the
+compare, for one more cycle and then until the first cycle in which no
+search can start. A search can start in the search cycle of a wildcard
+post and in every cycle in which a wildcard post waits at the head of the
+queue while the engine is idle or walking. An insertion is appended to the
+window when the window holds the whole list and has room. Otherwise a
+window with room takes the next entry beyond its last one, stepping over
+entries under unlink.
 
 An insertion reads the bucket-head word, writes it in the next cycle and
 issues the new entry's word and the links of the old arrival and bucket
@@ -231,9 +247,10 @@ liveness                            from some state the pipeline can never becom
 3.4 Left out
 ------------
 
-The model leaves out the window and its refill, so a wildcard walk starts
-at the list head. Entries are not reused, so a stale pointer to a freed
-and reinserted entry is not covered. The messages model covers reuse, and
+The window compare and select take one step, and a refill takes one step
+without using a port. Removals are made together, not one a cycle.
+Entries are not reused, so a stale pointer to a freed and reinserted entry
+is not covered. The messages model covers reuse, and
 a release reaches the partition at least four edges after the match. Decisions are
 given in the compare cycle and reservations are not held. The bucket-head
 cache, the bucket-in-use map and the initializer are absent, and head
@@ -258,6 +275,9 @@ The writer had to decide the following.
 - Copies held across cycles (the post's head word, the unlink's own links)
   are not refreshed by later writes, because the design specification
   states no such bypass.
+- An entry that waits for its removal from the window is neither a
+  candidate of the window compare nor the start of a walk beyond the
+  window. Its links are still followed by a walk that reaches it.
 
 4. Rule switches
 ================
@@ -292,6 +312,9 @@ Switch                Rule                               Counterexample when cle
                       the walk waits a cycle             holds one bank
 ``ORDER_RULE``        insertion waits for an unlink's    section 5.2                       ``test=collide``
                       remaining link writes
+``KEPT_START``        walk beyond the window starts      section 5.4                       ``test=collide``
+                      from the last window entry whose
+                      unlink is not decided
 ====================  =================================  ================================  ================
 
 5. Counterexamples to the stated rules
@@ -300,7 +323,9 @@ Switch                Rule                               Counterexample when cle
 The rules of the design specification (sections 3 and 4) alone failed in
 two cases, both in the list-pipeline model. The rule added for each is in the model and must be in the
 specification. Section 5.3 is a rule that the model's first version broke
-and that the RTL must not simplify.
+and that the RTL must not simplify. Section 5.4 is a case that the
+testbench found in the RTL, at a time when the model had no window. The
+model reproduces it since the window was added.
 
 The offsets in the traces below are partition cycles. At the ports the same
 races need wider offsets, because the bench sees only the streams: the
@@ -373,3 +398,26 @@ it. A single flag per insertion does not.
 Test (``test=collide``): a wildcard post wins the only entry of bucket b,
 an exact post misses, a header H for bucket b follows it, and an exact
 post for H's key follows H two cycles later. That post must match H.
+
+5.4 Walk starts from an unlinked tail
+-------------------------------------
+
+The window of three holds entries 0, 1 and 2. Entries 0 and 1 have key 1,
+and entry 2, the list tail, has key 0. An exact post for key 0 matches
+entry 2 and its unlink starts. A header H with key 0, which arrived one
+cycle before that match, waits because its arrival tail is under unlink. A wildcard post for keys 0
+and 2 arrives behind H and waits at the head of the queue until H is
+linked, so entry 2 cannot leave the window. The unlink is written, and H is
+linked after entry 1. The wildcard post finds nothing in the window and
+walks from entry 2, whose word still marks it as the tail, so it misses H.
+
+Rule: a walk beyond the window starts from the last window entry that the
+compare keeps, or from the list head when it keeps none. An entry under
+unlink must never be the start, because its arrival word is not written
+after its own unlink.
+
+Test (``test=collide``): eight headers in one bucket fill the window, the
+last with a key that a wildcard post takes. Two exact posts that miss and an
+exact post that walks all eight entries follow, and a header H and a
+wildcard post for H's key arrive during the walk, 3 to 7 cycles after the
+first post. The wildcard post must match H.

@@ -191,9 +191,14 @@ oldest. If it is reserved, the post waits for that reservation's decision
 as described below. Otherwise it answers ``ANS_CANDIDATE`` and reserves
 the entry. When nothing in the window is eligible and entries
 lie beyond it, the walk follows the arrival list from the last window
-entry (from the list head when the window is empty). It starts in the
-cycle after the select, so that the select does not reach the SRAM
-address pins. Otherwise the answer is ``ANS_NONE``.
+entry that the compare did not exclude, and from the list head when there
+is none. That entry is registered with the compare, and the walk follows
+its link without comparing it. An excluded entry must not be the start,
+because its arrival word is never written again once its own unlink is
+written. If it was the list tail then, the word still marks the tail and
+hides every entry linked since. The walk starts in the cycle after the
+select, so that the select does not reach the SRAM address pins.
+Otherwise the answer is ``ANS_NONE``.
 
 A window search starts when no earlier post is in the engine, or in the
 cycle in which the previous post answers. No removal is made in a cycle in
@@ -295,13 +300,18 @@ The entry to remove next is chosen from the entry slots one cycle ahead and
 held in a register, so that the compaction starts from flops. An entry is
 therefore removed from the window in the first cycle, from the second after
 its unlink is decided, in which no search can start, and the window
-compacts in the same cycle. Until then the search excludes it. The window
-refills behind its last entry: the next entry is taken from the held link
-word of the last window entry, or read from its arrival word, and its key
-and arrival words are read and appended. Entries under unlink are stepped
-over. A refill is dropped when the window's last entry changes before it
-completes. The window is therefore always a prefix of the live arrival
-list.
+compacts in the same cycle. Until then the search excludes it. A wildcard
+post that waits behind a walk makes every cycle of that walk one in which a
+search can start, so an entry can stay in the window after its unlink has
+been written.
+
+The window refills behind its last entry: the next entry is taken from the
+held link word of the last window entry, or read from its arrival word,
+and its key and arrival words are read and appended. Entries under unlink
+are stepped over. A refill is dropped when the window's last entry changes
+before it completes. The window is therefore always a prefix of the arrival
+list, in which only the entries that wait for their removal can be under
+unlink.
 
 3.8 Decisions and releases
 --------------------------
@@ -405,6 +415,9 @@ unlink of a tail while an insertion links         insertion commits in one cycle
 after it                                          unlink sees it through the bypass
 walk or refill reaches an entry whose unlink is   no slot retires while a walk or refill
 written (stale link word)                         pointer rests on an entry under unlink
+tail unlinked and left in the window during a     a walk beyond the window starts from the
+walk, older header linked after the new tail      last window entry that the compare keeps,
+                                                  or from the list head
 wildcard selects an entry that a decision         no removal in a search cycle, entries
 removes between compare and select                awaiting removal and a win decided in the
                                                   compare cycle are excluded, and

@@ -21,7 +21,8 @@ MODEL_RULES := \
   umq_list_pipeline:TAIL_RULE \
   umq_list_pipeline:LINKING_RULE \
   umq_list_pipeline:FULL_RULE \
-  umq_list_pipeline:ORDER_RULE
+  umq_list_pipeline:ORDER_RULE \
+  umq_list_pipeline:KEPT_START
 
 RUMUR_FLAGS := --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off
 

@@ -14,6 +14,7 @@ const
   UNLINK_DEPTH  : 2;
   POSTS         : 3;
   STORED        : 3;
+  WINDOW_DEPTH  : 3;
 
   -- Each switch is one stall or bypass rule. model.mk clears one at a time
   -- and expects a counterexample.
@@ -23,6 +24,7 @@ const
   LINKING_RULE  : true;
   FULL_RULE     : true;
   ORDER_RULE    : true;
+  KEPT_START    : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -70,6 +72,10 @@ type
     count : 0..4;
     item  : array [0..3] of write_t;
   end;
+
+  -- A window entry whose unlink is decided waits a cycle, then leaves in
+  -- the first cycle in which no search can start.
+  place_t   : enum { W_OUT, W_IN, W_LEAVING, W_READY };
 
   insert_stage_t : enum { I_IDLE, I_READ, I_WRITE, I_PUSH };
   unlink_stage_t : enum { U_IDLE, U_READ, U_HEAD, U_HEAD_WRITE, U_PUSH };
@@ -120,7 +126,12 @@ var
   post_head     : ptr_t;
   walk_target   : ptr_t;
   walk_read     : ptr_t;
+  walk_first    : boolean;
   expected      : ptr_t;
+
+  -- window of the oldest entries
+  window        : array [entry_t] of place_t;
+  window_depth  : 1..WINDOW_DEPTH;
 
   -- reference
   linked        : array [entry_t] of boolean;
@@ -238,6 +249,43 @@ begin
   undefine buffer[b][buffer_count[b]];
 end;
 
+-- The window is a prefix of the arrival list, entries awaiting removal
+-- included, so its last entry is its highest index.
+function window_last () : ptr_t;
+var last : ptr_t;
+begin
+  last := NIL;
+  for e : entry_t do
+    if window[e] != W_OUT then last := e; end;
+  end;
+  return last;
+end;
+
+function window_kept () : ptr_t;
+var last : ptr_t;
+begin
+  last := NIL;
+  for e : entry_t do
+    if window[e] = W_IN then last := e; end;
+  end;
+  return last;
+end;
+
+function window_count () : 0..ENTRIES;
+var count : 0..ENTRIES;
+begin
+  count := 0;
+  for e : entry_t do
+    if window[e] != W_OUT then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function window_covers () : boolean;
+begin
+  return arrival_tail = NIL | (window_last() != NIL & window_last() = arrival_tail);
+end;
+
 function oldest_eligible (p : pattern_t; stamp : seq_t) : ptr_t;
 begin
   for e : entry_t do
@@ -302,10 +350,10 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Start states: three stored entries, every choice of keys
+-- Start states: three stored entries, every choice of keys and window depth
 -- ----------------------------------------------------------------------------
 
-ruleset k0 : key_t; k1 : key_t; k2 : key_t do
+ruleset k0 : key_t; k1 : key_t; k2 : key_t; depth : 1..WINDOW_DEPTH do
   startstate "stored"
   var last : array [bucket_t] of ptr_t;
   begin
@@ -372,7 +420,13 @@ ruleset k0 : key_t; k1 : key_t; k2 : key_t do
     undefine post_head;
     undefine walk_target;
     undefine walk_read;
+    undefine walk_first;
     undefine expected;
+
+    window_depth := depth;
+    for e : entry_t do
+      if e < STORED & e < depth then window[e] := W_IN; else window[e] := W_OUT; end;
+    end;
   end;
 end;
 
@@ -402,26 +456,64 @@ ruleset choice : 0..8; win : boolean do
       c             : command_t;
       taken         : boolean;
       position      : 0..QUEUE_DEPTH;
+      search_can    : boolean;
+      start         : ptr_t;
+      refill        : ptr_t;
   begin
+    -- window removals wait in the search cycle of a wildcard post and in
+    -- every cycle in which one waits at the queue head behind an idle or
+    -- walking engine
+    search_can := false;
+    if post_stage = P_START then
+      search_can := post.pattern >= 3;
+    elsif queue_count > 0 & (post_stage = P_IDLE | post_stage = P_WALK) then
+      search_can := queue[0].kind = C_POST & queue[0].pattern >= 3;
+    end;
+    for e : entry_t do
+      if window[e] = W_READY & !search_can then
+        window[e] := W_OUT;
+      elsif window[e] = W_LEAVING then
+        window[e] := W_READY;
+      end;
+    end;
+
     -- walk: compare the entry read last cycle, form the next address
     walk_done := false;
     found := NIL;
     if post_stage = P_START then
+      walk_first := false;
       if post.pattern <= 2 then
         walk_target := post_head;
       else
-        walk_target := arrival_head;
+        -- a wildcard searches the window at once and walks beyond it from
+        -- its last kept entry, whose link it follows without a compare
+        for e : entry_t do
+          if found = NIL & window[e] = W_IN & e < post.stamp & matches(post.pattern, key[e]) then
+            found := e;
+          end;
+        end;
+        if KEPT_START then start := window_kept(); else start := window_last(); end;
+        if found != NIL | window_covers() then
+          walk_target := NIL;
+        elsif start = NIL then
+          walk_target := arrival_head;
+        else
+          walk_target := start;
+          walk_first := true;
+        end;
       end;
       undefine post_head;
       post_stage := P_WALK;
-      if walk_target = NIL then walk_done := true; undefine walk_target; end;
+      if walk_target = NIL then walk_done := true; undefine walk_target; undefine walk_first; end;
     elsif post_stage = P_WALK & !isundefined(walk_read) then
       if post.pattern <= 2 then
         next := newest(walk_read, F_BNEXT);
       else
         next := newest(walk_read, F_ANEXT);
       end;
-      if walk_read >= post.stamp then
+      if walk_first then
+        if next = NIL then walk_done := true; end;
+      elsif walk_read >= post.stamp then
         walk_done := true;
       elsif !skipped(walk_read) & matches(post.pattern, key[walk_read]) then
         walk_done := true;
@@ -429,6 +521,7 @@ ruleset choice : 0..8; win : boolean do
       elsif next = NIL then
         walk_done := true;
       end;
+      walk_first := false;
       if !walk_done then walk_target := next; end;
       undefine walk_read;
     end;
@@ -490,6 +583,9 @@ ruleset choice : 0..8; win : boolean do
         -- drop the read and start again once the tail's unlink is written
         insert_stage := I_READ;
       else
+        if window_covers() & window_count() < window_depth then
+          window[3] := W_IN;
+        end;
         add_write(insert_writes, 3, F_INIT, arrival_tail, tail[bucket_of(insert_key)]);
         add_write(insert_writes, arrival_tail, F_ANEXT, 3, NIL);
         add_write(insert_writes, tail[bucket_of(insert_key)], F_BNEXT, 3, NIL);
@@ -585,18 +681,34 @@ ruleset choice : 0..8; win : boolean do
             unlink_queue[unlink_count] := found;
             unlink_count := unlink_count + 1;
             in_flight[found] := true;
+            if window[found] = W_IN then window[found] := W_LEAVING; end;
           end;
         end;
         post_stage := P_IDLE;
         undefine post;
         undefine walk_target;
         undefine walk_read;
+        undefine walk_first;
         undefine expected;
       elsif walk_granted then
         walk_read := walk_target;
         undefine walk_target;
       end;
     else
+    end;
+
+    -- window refill behind the last entry, stepping over entries under
+    -- unlink
+    if window_count() < window_depth & !window_covers() then
+      if window_last() = NIL then
+        refill := arrival_head;
+      else
+        refill := newest(window_last(), F_ANEXT);
+      end;
+      while refill != NIL & (in_flight[refill] | unlinked[refill]) do
+        refill := newest(refill, F_ANEXT);
+      end;
+      if refill != NIL then window[refill] := W_IN; end;
     end;
 
     -- take commands: an insertion may pass a post, a post waits for every

@@ -215,8 +215,8 @@ module umq_part_list
   logic [2:0]            p2_ahead_q;
   logic                  p2_search_ahead_q;
   logic                  p2_beyond_q;
-  logic                  p2_window_empty_q;
-  logic [8:0]            p2_window_last_q;
+  logic                  p2_from_head_q;
+  logic [8:0]            p2_walk_from_q;
 
   // Both outcomes of a wait for a wildcard decision, prepared at the select
   logic                  p2_prepared_q;
@@ -586,6 +586,8 @@ module umq_part_list
   logic                  window_empty;
   logic                  window_full;
   logic [8:0]            window_last;
+  logic                  window_kept_valid;
+  logic [8:0]            window_kept_last;
 
   umq_part_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
@@ -625,6 +627,8 @@ module umq_part_list
     .second_seq        (second_seq),
     .second_reserved   (second_reserved),
     .second_gone       (second_gone),
+    .kept_valid        (window_kept_valid),
+    .kept_last         (window_kept_last),
     .empty             (window_empty),
     .full              (window_full),
     .last_entry        (window_last)
@@ -883,9 +887,9 @@ module umq_part_list
       P2_WSTART: begin
         if (list_nonempty_q) begin
           walk_start        = 1'b1;
-          walk_start_addr   = p2_window_empty_q ? list_head_q : p2_window_last_q;
+          walk_start_addr   = p2_from_head_q ? list_head_q : p2_walk_from_q;
           walk_start_bucket = 1'b0;
-          walk_start_first  = !p2_window_empty_q;
+          walk_start_first  = !p2_from_head_q;
           p2_state_d        = P2_WALK;
         end else begin
           answer       = 1'b1;
@@ -2080,8 +2084,8 @@ module umq_part_list
     if (search_valid) begin
       p2_search_ahead_q <= p2_take_wild ? post_ahead != '0 : p2_ahead_q != '0;
       p2_beyond_q       <= !window_covers;
-      p2_window_empty_q <= window_empty;
-      p2_window_last_q  <= window_last;
+      p2_from_head_q    <= !window_kept_valid;
+      p2_walk_from_q    <= window_kept_last;
     end
   end
 

@@ -56,6 +56,10 @@ module umq_part_window
   output logic                         second_reserved,
   output logic                         second_gone,
 
+  // Last entry that the search does not exclude
+  output logic                         kept_valid,
+  output logic [ENTRY_BITS-1:0]        kept_last,
+
   // Occupancy
   output logic                         empty,
   output logic                         full,
@@ -167,19 +171,34 @@ module umq_part_window
 
   // Search: masked key and stamp, one compare per entry. An excluded
   // entry is under unlink but not yet removed.
+  logic [WINDOW_DEPTH-1:0] excluded;
   logic [WINDOW_DEPTH-1:0] match;
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       logic [SEQ_BITS-1:0] age;
-      logic                excluded;
-      excluded = |(excluded_valid & at_slot[i]);
-      age      = search_stamp - seq_q[i];
-      match[i] = valid_q[i]
-               && ((key_q[i] ^ search_key) & ~search_mask) == '0
-               && age != '0
-               && !age[SEQ_BITS-1]
-               && !excluded;
+      excluded[i] = |(excluded_valid & at_slot[i]);
+      age         = search_stamp - seq_q[i];
+      match[i]    = valid_q[i]
+                  && ((key_q[i] ^ search_key) & ~search_mask) == '0
+                  && age != '0
+                  && !age[SEQ_BITS-1]
+                  && !excluded[i];
+    end
+  end
+
+  // A walk beyond the window starts from the last entry kept here. The
+  // arrival word of an excluded entry stops changing when its unlink is
+  // written, so after a tail unlink it still ends the list and hides the
+  // entries linked since.
+  always_comb begin
+    kept_valid = 1'b0;
+    kept_last  = '0;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (valid_q[i] && !excluded[i]) begin
+        kept_valid = 1'b1;
+        kept_last  = entry_q[i];
+      end
     end
   end
 
