@@ -189,10 +189,9 @@ with them.
        that match the oldest entry, with no bank conflict, still run at one
        in four cycles, because unlinks are done one at a time.
      - high
-     - Open. Proposed: unlinks overlap, each unlinks from the bucket list at
-       once, marks the entry dead and splices it out of the arrival list
-       when the window refill or a walk passes it, so that an unlink no
-       longer waits for the one before it or for the other bank's port.
+     - Open. The fix is designed in "UMQ Partition Throughput Change",
+       sections on removal and the splicer, after the review of the
+       throughput change below. Its RTL is not written.
      - ``tests/rate/run.sh`` (cases ``head`` and ``r1``, failing)
    * - R2
      - Back-to-back wildcard posts compete for one header that every
@@ -200,9 +199,8 @@ with them.
        reserved by the post before it and waits for its decision, so a
        partition takes one post in four cycles.
      - high
-     - Open. Proposed: a partition whose earliest match is reserved answers
-       at once with that entry and the next eligible one, and the top picks
-       between them with the decision it already holds.
+     - Open. The fix (``ANS_EITHER``) is designed in "UMQ Partition
+       Throughput Change". Its RTL is not written.
      - ``tests/rate/run.sh`` (case ``r2``, failing)
    * - R3
      - The size tables give the planned cell counts, not the synthesized
@@ -242,6 +240,118 @@ with them.
      - low
      - The texts are corrected.
      - ``test=sequence``
+
+Review of the throughput change
+===============================
+
+The first design of the fix for cases R1 and R2 was reviewed from the
+requirements and the changed documents alone, and the review found the
+faults V1 to V8 below. The design was then revised as "UMQ Partition
+Throughput Change", which gives each fix. That document has not had its
+own review, the Murphi models have not been run with it and its RTL is not
+written, so every row below is open. V4 and V6 are answered only in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 36 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - One partition holds 16 headers and gets a header and an exact post on
+       its oldest entry every 4 cycles. The background splicer takes 5 to 6
+       cycles an entry, removed entries build up, the free set empties and
+       the partition falls to 0.37 commands a cycle.
+     - high
+     - The window holds the front of the arrival list and nothing reads a
+       window entry's arrival word, so removing a window entry costs no
+       arrival access. Entries removed beyond the window are taken out by a
+       splicer that checks a predecessor hint (one read and one write), or
+       marked and taken out by the next walk, refill or sweep. Counted over
+       20,000 cycles the case runs at 0.500 with no removed entry left.
+     - ``test=rate`` (case ``mix``, and new case ``fifo`` with 16 headers
+       stored)
+   * - V2
+     - A decision arrives in the compare cycle of a later search or in the
+       stop cycle of a walk. The search registers a claim naming a decision
+       that has been applied, or the walk answers ``ANS_EITHER`` on it, so
+       the claim never resolves and the partition hangs.
+     - high
+     - Every stage applies the decision of its own cycle. The compare
+       registers the flags as they are after its decision, and the select and
+       a walk's stop apply the decision in the input register, so no answer
+       names a decision captured by the end of its cycle.
+     - list-pipeline model (decision at every offset from the compare to
+       the stop cycle, no claim naming an applied decision), new
+       ``test=collide`` cases for both timings
+   * - V3
+     - Back-to-back wildcard posts all win at one partition holding one key.
+       Won unlinks take 5 cycles and only two run at once, the slots fill and
+       the partition takes 0.4 posts a cycle.
+     - high
+     - Two bucket-unlink engines finish an entry every three cycles each,
+       two reads of one bucket word in a cycle are one read, and one slot
+       holds an entry for its holder and one claim. Counted over 40 posts,
+       no unlink starts late and at most 4 of 6 slots are held.
+     - ``test=rate`` (case ``reserved``, and new case with all headers in
+       one bucket)
+   * - V4
+     - 150 exact posts match entries beyond the window of a partition
+       holding 450 headers, then a wildcard walk runs over the list while
+       headers arrive every two cycles. The splicer gets no port during the
+       walk, the free entries run out and insertions fall to 0.3 a cycle.
+     - medium
+     - The walk takes out the marked entries it passes (a move of the chain
+       head at the front, else a write that merges into the buffer) and the
+       splicer keeps up with most of the posts before the walk. In 17 of 18
+       forms counted at least 92% of the headers offered during the walk are
+       inserted, in the last 172 of 192. Left open.
+     - new ``test=walk`` case with 150 matches beyond the window before the
+       walk
+   * - V5
+     - The entry-state map and the extra slots and words add about 4 points
+       of utilization, against the partition's 54% start, and the outline
+       is not recomputed.
+     - medium
+     - No per-entry map: a removed entry left in the chain is marked in its
+       arrival word. The change removes the unlink engine's arrival words,
+       the last window link and two places of each arrival buffer, and the
+       measured and hand-sized pieces sum to +30 um2 synthesized, a start of
+       53.2%. The outline of the RTL freeze holds unless the hand-sized rows
+       are 29% low.
+     - synthesis of the changed partition, floorplan and scan check
+       (utilization)
+   * - V6
+     - The splicer chooses by index, a removed list head waits indefinitely
+       and keeps ``oldest_seq`` old, and renumbering repeats about every
+       39,000 cycles.
+     - medium
+     - The oldest entry is window entry 0, so removed entries no longer hold
+       ``oldest_seq`` back. Marked entries are taken out by the next
+       walk, refill or sweep pass in chain order. In the sustained mixes
+       counted, 99% were freed within 5,872 cycles and the longest wait was
+       10,357.
+     - ``test=sequence`` (new case: exact posts beyond the window, no early
+       renumbering), ``test=rate`` (case ``mix``)
+   * - V7
+     - 300 entries behind the window are removed, so the window holds every
+       live entry but does not cover the list. A wildcard that misses the
+       window walks the removed entries and its miss leaves at edge 210.
+     - medium
+     - The window covers the list when it holds every live entry, counted by
+       a live count. A header that arrives while such a window is full starts
+       a new chain and gives the removed one to the sweep.
+     - ``test=latency`` (new case with removed entries behind the window)
+   * - V8
+     - ``OCCUPANCY`` follows the free set and counts released entries that
+       wait for their splice, so an idle read exceeds the headers held.
+     - low
+     - ``occupancy`` counts from the insertion to the release.
+     - ``test=config`` (new case: ``OCCUPANCY`` read after matches beyond
+       the window)
 
 Changes since the reviews
 =========================
