@@ -249,7 +249,8 @@ requirements and the changed documents alone, and the review found the
 faults V1 to V8 below. The design was then revised as "UMQ Partition
 Throughput Change", which gives each fix. That document has not had its
 own review, the Murphi models have not been run with it and its RTL is not
-written, so every row below is open. V4 and V6 are answered only in part.
+written, so every row below is open. V4 and V6 are answered only in part,
+and a second review (below) reopened V2.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +353,128 @@ written, so every row below is open. V4 and V6 are answered only in part.
      - ``occupancy`` counts from the insertion to the release.
      - ``test=config`` (new case: ``OCCUPANCY`` read after matches beyond
        the window)
+
+Second review of the throughput change
+======================================
+
+The revised change was reviewed again from the requirements and the
+documents alone. The review found V1, V3 and V8 fixed, V5 and V6 fixed in
+part, V2 reopened and V4 still open, and 15 new faults (V9 to V23), seven
+of which lose a header or match one twice. The change is therefore not
+built. The faults are listed below with the fixes that the review
+proposed, none of which is yet in the change document, and no test covers
+them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 44 8 43
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+   * - V2
+     - A decision arrives while a post waits, or while a walk keeps a held entry.
+       The post answers ``ANS_EITHER`` on a decision already applied or
+       reads a freed slot as free, so an entry is matched twice or slots
+       leak until the partition hangs.
+     - high
+     - Open. Proposed: the holder, claim and slot state of a waiting post or kept
+       entry follow every decision of the wait.
+   * - V4
+     - Insertions during a walk after matches beyond the window stay below one
+       every two cycles (172 of 192 headers inserted in the change's own
+       count).
+     - medium
+     - Open. Proposed: prevent the marks rather than free them faster.
+   * - V9
+     - A refill append or a removal at the chain head moves the chain head onto an
+       entry that the splicer then takes out, so the entry is matched twice
+       or the chain is cut.
+     - high
+     - Open. Proposed: a chain-head move onto an entry held by a splicer place
+       cancels that place.
+   * - V10
+     - An insertion between the splicer's check and its commit loses the hint
+       correction. A later splice passes its check falsely, frees an entry
+       still linked, and headers drop out of the arrival list.
+     - high
+     - Open. Proposed: extend the stall of an insertion linking after the chain end
+       to the whole splice.
+   * - V11
+     - A new chain started while the splicer holds an entry of the old one gets the
+       splicer's chain-end action, and the live new header is marked or
+       overwritten.
+     - high
+     - Open. Proposed: start a new chain only with both splicer places empty.
+   * - V12
+     - The splicer's write to the successor clears the successor's mark, and a
+       removed entry with sequence 0 becomes live again.
+     - high
+     - Open. Proposed: leave a marked successor's word unchanged.
+   * - V13
+     - Back-to-back exact posts on adjacent bucket entries: the exact unlink built
+       from the walk's words writes a neighbour it never read, and the
+       bucket list is corrupted.
+     - high
+     - Open. Proposed: commit the exact unlink only while the matched entry's words
+       are current, else fall back to a reading unlink.
+   * - V14
+     - The covering test counts window entries that await removal, so a wildcard
+       misses an older live chain entry or an insertion is placed ahead of
+       it.
+     - high
+     - Open. Proposed: count only window entries not awaiting removal.
+   * - V15
+     - Back-to-back wildcards on a held entry whose next eligible entry lies beyond
+       the 8-entry window still wait for the previous decision, one post
+       every 4 cycles (case R2 not fixed under load).
+     - high
+     - Open. None found within an 8-entry window.
+   * - V16
+     - An exact post whose oldest match is held takes three walk cycles, so
+       alternating wildcard and exact posts on one key run at 0.4 a cycle.
+     - medium
+     - Open. None found that keeps the stop one cycle behind the read.
+   * - V17
+     - Sustained mid-chain matches with both arrival neighbours in the other bank
+       need four accesses of that bank's port for each freed entry, which
+       caps the partition at about 0.44 commands a cycle and leaves marked
+       entries without a bound while traffic lasts.
+     - high
+     - Open. None found.
+   * - V18
+     - Splicer writes into the two-place arrival buffers take walk cycles even on
+       alternating banks: 43 or 47 cycles for a 40-entry walk.
+     - medium
+     - Open. Proposed: during a walk beyond the window the splicer commits only
+       into a buffer with room.
+   * - V19
+     - The renumbering pause must now include a sweep, about 20,130 to 20,330
+       cycles against the 20,000 limit.
+     - medium
+     - Open. Proposed: renumbering skips marked entries as it reads the chain.
+   * - V20
+     - A stall on a held entry together with the stall on removal in search cycles
+       can stop window removal for good and hang the partition.
+     - medium
+     - Open. Proposed: a post held back by the first stall does not make a cycle
+       one in which a search can start.
+   * - V21
+     - The first entry of a new chain can carry its own index as its hint, which is
+       the mark, so a live header is treated as removed.
+     - medium
+     - Open. Proposed: a defined hint that is never the entry's own index.
+   * - V22
+     - Two retire places cannot hold three take-outs of consecutive marked entries,
+       and the text gives no outcome for the third.
+     - low
+     - Open. Proposed: a take-out that finds both places held leaves the entry
+       marked.
+   * - V23
+     - The specification and the change give different partition outlines.
+     - low
+     - Open. Proposed: one outline, and the start recomputed from it.
 
 Changes since the reviews
 =========================
