@@ -21,9 +21,10 @@ them), from the level's final database only. ``PART_RUN`` and ``TOP_RUN``
 name the runs separately where they differ. Each set holds the files in the
 following table and a ``manifest.txt`` with every file's size and SHA-256
 digest, the commit, whether the work tree differed from it, and the run.
-``make views-check`` then reads both sets in OpenROAD and OpenSTA and
+``make views-check`` then reads both sets in OpenROAD and OpenSTA,
 compares the partition's models with the partition's flat timing
-(section 7).
+(section 7), the resolved constraints with their sources (section 1.1) and
+the top abstract's supply pins with its M9 straps (section 3).
 
 ================================  ==========================================================
 File                              Contents
@@ -34,8 +35,8 @@ File                              Contents
 ``_ff``
 ``<level>.v``                     final netlist
 ``<level>.spef``                  parasitics extracted from the final layout
-``<level>_func.sdc``,             constraints of the functional and scan shift modes, as
-``<level>_shift.sdc``             sign-off reads them
+``<level>_func.sdc``,             constraints of the functional and scan shift modes,
+``<level>_shift.sdc``             resolved to standard SDC (section 1.1)
 ================================  ==========================================================
 
 The timing models are written at the corners in the following table, one
@@ -63,10 +64,45 @@ The constraints derate the SRAM arcs by 10% (0.90 early, 1.10 late, setup
 checks 1.10). Every figure that rests on them is an estimate, among them the
 timing of SRAM paths at SS and FF, macro power and static IR drop.
 
-The constraint files source the sign-off command's SDC helper for
-``at_mean_arrival``. Without that command, each ``{*}$outside`` in them
-must be replaced by ``-clock clk -reference_pin`` with the reference
-register of section 5.
+1.1 Constraints
+---------------
+
+The constraint files of the design take their port reference from
+``at_mean_arrival``, a procedure of the sign-off command, so a chip tool
+cannot read them. The hand-off set holds them resolved. Each mode is read
+on the level's final database with propagated clocks, the flow's extracted
+parasitics and the SS and FF corners loaded, as in the flow's final
+report, and is written back with ``write_sdc``. The files then hold
+standard SDC commands only, with every port delay a number and
+``-reference_pin`` naming one register. They also set the clock
+propagated, because the reference register's arrival is that of the built
+tree.
+
+The reference register is the one whose arrival lies nearest the mean
+register arrival at both corners together. The registers of runs P8 and T8
+are listed in the following table, which gives at each corner the
+register's arrival and the mean.
+
+============  =====  ==============================================  ==============  ==============
+Level         Mode   Reference register                              SS (ps)         FF (ps)
+============  =====  ==============================================  ==============  ==============
+``umq``       func   ``u_track_table.post[1][466]$_DFFE_PP_/CLK``    464.6 / 464.5   291.7 / 291.7
+``umq``       shift  ``u_gate_control.sent_q2[2]$_DFF_P_/CLK``       492.9 / 503.1   306.2 / 303.5
+``umq_part``  func   ``_62480_/CLK``                                 266.6 / 266.3   163.1 / 163.4
+``umq_part``  shift  ``u_list.bucket_used_q[142]$_SDFFE_PN0P_/CLK``  271.7 / 271.7   172.9 / 171.9
+============  =====  ==============================================  ==============  ==============
+
+Sign-off picks a register at each corner instead, so its port delays
+differ from the hand-off's by about these offsets, at most 0.3 ps in
+``func``. In the top's ``shift`` mode the hand-off's reference arrives
+10.2 ps before the mean at SS, which the 4 ns shift budgets absorb.
+
+``make views-check`` reads each resolved file in a plain OpenSTA session
+on the hand-off netlist and parasitics, and the source file on the final
+database through the sign-off command. The arrival at the first and last
+bit of every input and the required time at those of every output, early
+and late at SS and FF, must agree within 0.01 ps. On runs P8 and T8 they
+agree exactly.
 
 2. Floorplan and pins
 =====================
@@ -77,8 +113,9 @@ register of section 5.
 The top is 369.792 x 246.51 um (91,157 um2, run T8), a 3:2 rectangle with
 the partitions in its corners and the top's own logic in the middle
 column. Signals are routed on M2 to M7, and M8 and M9 carry only power.
-The abstract obstructs M1 to M9 and the threshold implant layers over the
-whole outline.
+The abstract obstructs M1 to M8 and the threshold implant layers over the
+whole outline, and M9 only between its straps, which are supply pins
+(section 3).
 
 The partition is 133.272 x 117.18 um (run P8), routed on M2 to M5, with its
 power grid on M6. Its copies sit at the die corners as listed in the
@@ -149,11 +186,30 @@ feed points        each bump feeds the two M9 straps of its net under it, at
 =================  ========================================================
 
 The sign-off configuration lists the 168 feed points, and static IR drop is
-analysed with the block fed there alone. The abstract's supply pins are
-only the ends of the M9 straps at the north and south edges and of the M8
-straps at the east and west edges (74 M9 and 48 M8 shapes on each net), so
-the bump connections must be made to the straps in the layout, not to the
-pins. The IR drop at 1.25 times full load is given in "UMQ Power".
+analysed with the block fed there alone. The IR drop at 1.25 times full
+load is given in "UMQ Power".
+
+In the top's abstract every M9 strap is a port of its net's supply pin,
+so the bumps land on pins. M9 is obstructed only in the 3.4 um gaps
+between the straps. The M8 straps are pins only at their ends on the east
+and west edges, as the grid generator left them. The supply shapes of run
+T8 are listed in the following table, with k counting from the west or
+the south.
+
+=====  =====  ======  ===================================================
+Net    Layer  Shapes  Position (um)
+=====  =====  ======  ===================================================
+VDD    M9     37      x = 1.596 + 10 k to 3.196 + 10 k, y = 0 to 246.51
+VSS    M9     37      x = 6.596 + 10 k to 8.196 + 10 k, y = 0 to 246.51
+VDD    M8     48      y = 4.955 + 10 k to 6.555 + 10 k, 0.04 um at each
+                      of x = 0 and 369.792
+VSS    M8     48      y = 9.955 + 10 k to 11.555 + 10 k, likewise
+=====  =====  ======  ===================================================
+
+``make views-check`` requires VDD and VSS shapes on each level's grid
+layer (M6 for the partition, M9 for the top), the top's M9 pin shapes to
+cover at least 90% of the area of that net's M9 straps in the final
+database, and no M9 obstruction over them.
 
 4. Clock
 ========
@@ -227,8 +283,9 @@ every port, ``shift``              -          4.0 ns           4.0 ns
 The delays count from the clock at the block's registers, not at the
 ``clk`` pin. Each constraint names as reference the register whose clock
 arrives nearest the mean register arrival of section 4.1
-(``u_track_table.post[0][779]`` in run S5). The chip must therefore
-balance its own tree against the block's registers.
+(``u_track_table.post[0][779]`` in run S5, and in the hand-off files the
+registers of section 1.1). The chip must therefore balance its own tree
+against the block's registers.
 
 Seen from the ``clk`` pin, the top's model at SS (run T8) gives the
 figures in the following table, at 4 fF and with no derate. Setup and hold
@@ -310,8 +367,6 @@ skew, flat                                                157.1 ps at SS, 113.8 
 static IR drop at the top                                 1.88% (VDD), 1.93% (VSS) against 1.8%       S5
 DRC markers                                               23 at the top, 6 in the partition           S5, S4
 scan input ports without a buffer                         16                                          S5
-top abstract's supply pins and obstructions               strap ends at the edges only, M9            T8
-                                                          obstructed over the whole outline
 ========================================================  ==========================================  =========
 
 Written from the flow's SPEF instead, the partition's models agree with

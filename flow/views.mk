@@ -45,10 +45,38 @@ $(UMQ_TOP_VIEWS)/views.check: $(foreach corner,$(UMQ_VIEW_CORNERS),$(UMQ_TOP_VIE
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
+# Resolved constraints
+# ----------------------------------------------------------------------------
+# The constraint files take their port reference from the sign-off command's
+# at_mean_arrival, which a chip tool does not have. Each mode is read on the
+# level's final database, at the final report's corners and parasitics, and
+# written back with the reference register by name.
+$(UMQ_PART_VIEWS)/umq_part_%.sdc: constraints/umq_part_%.sdc $(UMQ_PART_RESULTS)/6_final.odb \
+    $(UMQ_PART_RESULTS)/6_final.spef scripts/resolve_sdc.tcl
+	mkdir -p $(@D)
+	SDC_LEVEL=umq_part SDC_MODE=$* SDC_DB=$(UMQ_PART_RESULTS)/6_final.odb SDC_SPEF=$(UMQ_PART_RESULTS)/6_final.spef \
+	  SDC_OUT=$@.new FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/resolve_sdc.tcl \
+	  > $(@D)/umq_part_$*_sdc.log 2>&1 || { tail -20 $(@D)/umq_part_$*_sdc.log; exit 1; }
+	grep "^sdc " $(@D)/umq_part_$*_sdc.log
+	mv $@.new $@
+
+$(UMQ_TOP_VIEWS)/umq_%.sdc: constraints/umq_%.sdc $(UMQ_TOP_RESULTS)/6_final.odb $(UMQ_TOP_RESULTS)/6_final.spef \
+    $(UMQ_PART_VIEWS)/umq_part_ss.lib $(UMQ_PART_VIEWS)/umq_part_ff.lib scripts/resolve_sdc.tcl
+	mkdir -p $(@D)
+	SDC_LEVEL=umq SDC_MODE=$* SDC_DB=$(UMQ_TOP_RESULTS)/6_final.odb SDC_SPEF=$(UMQ_TOP_RESULTS)/6_final.spef \
+	  SDC_OUT=$@.new FLOW_HOME=$(FLOW_HOME) UMQ_PART_VIEWS=$(UMQ_PART_VIEWS) \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/resolve_sdc.tcl \
+	  > $(@D)/umq_$*_sdc.log 2>&1 || { tail -20 $(@D)/umq_$*_sdc.log; exit 1; }
+	grep "^sdc " $(@D)/umq_$*_sdc.log
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
 # Hand-off sets
 # ----------------------------------------------------------------------------
 # Each set holds GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and
-# the constraints of both modes. The top's GDS holds the partition's.
+# the resolved constraints of both modes. The top's GDS holds the
+# partition's.
 VIEWS_umq_part   = $(UMQ_PART_VIEWS)
 VIEWS_umq        = $(UMQ_TOP_VIEWS)
 RESULTS_umq_part = $(UMQ_PART_RESULTS)
@@ -72,7 +100,7 @@ $(foreach level,$(HANDOFF_LEVELS), \
   $(foreach view,.lef $(foreach corner,$(UMQ_VIEW_CORNERS),_$(corner).lib), \
     $(eval $(call handoff_copy,$(level),$(level)$(view),$(VIEWS_$(level))/$(level)$(view),$(VIEWS_$(level))/views.check))) \
   $(foreach mode,func shift, \
-    $(eval $(call handoff_copy,$(level),$(level)_$(mode).sdc,constraints/$(level)_$(mode).sdc))))
+    $(eval $(call handoff_copy,$(level),$(level)_$(mode).sdc,$(VIEWS_$(level))/$(level)_$(mode).sdc))))
 
 # The manifest is written on every call, because the commit and the run
 # name can change while no file does.
@@ -106,6 +134,8 @@ $(HANDOFF_DIR)/%/manifest.txt:
 .PHONY: views views-check
 views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/manifest.txt)
 
-# Both sets read and timed, and the partition's views held to its flat timing
+# Both sets read and timed, the partition's views held to its flat timing,
+# the constraints to their sources and the top's supply pins to its straps
 views-check: views
-	HANDOFF_DIR=$(HANDOFF_DIR) PART_RESULTS=$(UMQ_PART_RESULTS) FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh
+	HANDOFF_DIR=$(HANDOFF_DIR) PART_RESULTS=$(UMQ_PART_RESULTS) TOP_RESULTS=$(UMQ_TOP_RESULTS) \
+	  FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh

@@ -5,8 +5,9 @@
 # Usage: scripts/check_views.sh [HANDOFF_DIR]
 # HANDOFF_DIR defaults to $HANDOFF_DIR or build/handoff. The partition's
 # Liberty is compared with the routed partition's own netlist and SPEF from
-# $PART_RESULTS (default the partition's final results). Output goes to
-# $CHECK_VIEWS_OUT (default build/check_views).
+# $PART_RESULTS, and the top's supply pins with the straps of the final
+# database in $TOP_RESULTS (defaults the final results of each level).
+# Output goes to $CHECK_VIEWS_OUT (default build/check_views).
 set -uo pipefail
 
 fail() {
@@ -17,6 +18,7 @@ fail() {
 root=$(cd "$(dirname "$0")/.." && pwd)
 handoff=$(realpath -m "${1:-${HANDOFF_DIR:-$root/build/handoff}}")
 part_results=$(realpath -m "${PART_RESULTS:-$root/build/umq_part/results/asap7/umq_part/base}")
+top_results=$(realpath -m "${TOP_RESULTS:-$root/build/umq/results/asap7/umq/base}")
 out=$(realpath -m "${CHECK_VIEWS_OUT:-$root/build/check_views}")
 : "${FLOW_HOME:?FLOW_HOME must name the ORFS flow directory}"
 mkdir -p "$out"
@@ -24,6 +26,9 @@ cd "$root"
 
 # Largest difference between a view and the flat timing that passes, in ps
 tolerance=10.0
+
+# Largest difference between resolved and source constraints, in ps
+sdc_tolerance=0.01
 
 # ----------------------------------------------------------------------------
 # Sets
@@ -47,31 +52,44 @@ done
 # ----------------------------------------------------------------------------
 # Sessions
 # ----------------------------------------------------------------------------
-# One session a corner, two at a time, each given as a step, a corner (or
-# -) and a tool
+# Sessions two at a time, each given as a step, a case (a corner, a level
+# and mode as umq:func, or -) and a tool
 session() {
-  local step=$1 corner=${2#-} tool=$3
-  local name=$step${corner:+_$corner}
+  local step=$1 case=${2#-} tool=$3
+  local name=$step${case:+_${case/:/_}}
   local command=(sta -no_init -no_splash -exit)
   [ "$tool" = openroad ] && command=(openroad -no_init -no_splash -exit -threads 1)
-  CHECK_STEP=$step CHECK_CORNER=$corner HANDOFF_DIR=$handoff CHECK_OUT="$out/$name.txt" \
-  PART_RESULTS=$part_results FLOW_HOME=$FLOW_HOME \
+  CHECK_STEP=$step CHECK_CORNER=$case HANDOFF_DIR=$handoff CHECK_OUT="$out/$name.txt" \
+  PART_RESULTS=$part_results TOP_RESULTS=$top_results FLOW_HOME=$FLOW_HOME \
     "${command[@]}" scripts/check_views.tcl > "$out/$name.log" 2>&1
   grep -q "^CHECK DONE $step" "$out/$name.log" || { grep "CHECK FAIL" "$out/$name.log"; return 1; }
 }
 
-run_pair() {
-  session $1 $2 $3 &
-  local first=$!
-  session $4 $5 $6 &
-  local second=$!
-  wait $first || fail "the $1 $2 session failed (see $out/$1*.log)"
-  wait $second || fail "the $4 $5 session failed (see $out/$4*.log)"
+run_sessions() {
+  while [ $# -ge 3 ]; do
+    session $1 $2 $3 &
+    local first=$! first_name="$1 ${2#-}"
+    shift 3
+    local second= second_name=
+    if [ $# -ge 3 ]; then
+      session $1 $2 $3 &
+      second=$! second_name="$1 ${2#-}"
+      shift 3
+    fi
+    first_name=${first_name% } second_name=${second_name% }
+    wait $first || fail "the ${first_name/:/ } session failed (see its log in $out)"
+    [ -z "$second" ] || wait $second || fail "the ${second_name/:/ } session failed (see its log in $out)"
+  done
 }
 
-run_pair lef - openroad top - sta
+run_sessions lef - openroad supply - openroad top - sta
+for level in umq_part umq; do
+  for mode in func shift; do
+    run_sessions sdc_source $level:$mode openroad sdc_plain $level:$mode sta
+  done
+done
 for corner in ss tt ff; do
-  run_pair flat $corner sta model $corner sta
+  run_sessions flat $corner sta model $corner sta
 done
 
 # ----------------------------------------------------------------------------
@@ -79,20 +97,25 @@ done
 # ----------------------------------------------------------------------------
 # Warnings that name a file of the kit are the kit's (STA-1212 on timing
 # groups of output pins, STA-1140 on the two SIMPLE RVT FF files, which
-# share one library name) and come alike when the views are written. Any
-# other warning fails the check.
+# share one library name) and come alike when the views are written. So
+# are STA-1111 warnings on arcs that the SIMPLE RVT FF library lacks
+# against the SS one, in the sessions that load both corners, as in the
+# flow's final report. Any other warning fails the check.
 kit=$FLOW_HOME/platforms/
+kit_corners='(STA-1111\]|Warning 1111:) cell asap7sc7p5t_'
 for log in "$out"/*.log; do
-  grep -E '^\[WARNING|^Warning' "$log" | grep -v -F "$kit" | sed "s|^|$(basename "$log"): |"
+  grep -E '^\[WARNING|^Warning' "$log" | grep -v -F "$kit" | grep -v -E "$kit_corners" \
+    | sed "s|^|$(basename "$log"): |"
 done > "$out/warnings.txt"
 if [ -s "$out/warnings.txt" ]; then
   cat "$out/warnings.txt"
   fail "$(wc -l < "$out/warnings.txt") warnings reading or timing the views (see $out/warnings.txt)"
 fi
-echo "views read and timed without warnings; the kit's own files gave:"
-cat "$out"/*.log | grep -E '^\[WARNING|^Warning' | grep -F "$kit" \
+echo "views read and timed without warnings; the kit's own files and libraries gave:"
+cat "$out"/*.log | grep -E '^\[WARNING|^Warning' | grep -E -e "$kit" -e "$kit_corners" \
   | sed -E 's/^\[WARNING (STA-[0-9]+)\].*/\1/; s/^Warning ([0-9]+):.*/STA-\1/' | sort | uniq -c
 grep '^abstract' "$out/lef.txt"
+cat "$out/supply.txt"
 
 # ----------------------------------------------------------------------------
 # Top view in use
@@ -103,6 +126,43 @@ awk 'BEGIN { late = -1e9; setup = -1e9 }
      END { if (!outputs || !inputs) exit 1
            printf "umq view at SS: %d outputs, latest clock to output %.1f ps; %d inputs, largest setup %.1f ps\n", outputs, late, inputs, setup }' \
   "$out/top.txt" || fail "the top's Liberty view gave no port timing"
+
+# ----------------------------------------------------------------------------
+# Resolved constraints against their sources
+# ----------------------------------------------------------------------------
+# The same ports at both corners, with each figure as the source gives it
+# through at_mean_arrival
+for level in umq_part umq; do
+  for mode in func shift; do
+    reference=$(grep -o -- '-reference_pin \[get_pins {[^}]*}\]' "$handoff/$level/${level}_$mode.sdc" \
+      | sed 's/.*{\(.*\)}.*/\1/' | sort -u | paste -sd' ')
+    awk -v label="$level $mode" -v reference="${reference:-none}" -v tolerance=$sdc_tolerance '
+      FNR == NR { source[$1 " " $2 " " $3 " " $4] = $5; next }
+      {
+        key = $1 " " $2 " " $3 " " $4
+        if (!(key in source)) { print label ": no source figure for " key; missing++; next }
+        difference = $5 - source[key]
+        if (difference < 0) difference = -difference
+        if (!count++ || difference > worst) { worst = difference; where = key }
+        if ($3 == "max" && $4 == "slow" && shown < 3) {
+          example = example (shown++ ? ", " : "") sprintf("%s %s %.1f ps", $1, $2 == "input" ? "arrives" : "is required", $5)
+        }
+        seen[key] = 1
+      }
+      END {
+        for (key in source) if (!(key in seen)) { print label ": no resolved figure for " key; missing++ }
+        if (missing || !count) exit 2
+        printf "%s constraints: reference %s, %d port figures at slow and fast as the source gives them, largest difference %.3f ps%s (at slow, %s)\n",
+          label, reference, count, worst, (worst > 0 ? " at " where : ""), example
+        exit (worst > tolerance) ? 1 : 0
+      }' "$out/sdc_source_${level}_$mode.txt" "$out/sdc_plain_${level}_$mode.txt"
+    case $? in
+      0) ;;
+      2) fail "$level $mode: the resolved and the source constraints could not be compared port by port" ;;
+      *) fail "$level $mode: the resolved constraints move a port delay by more than $sdc_tolerance ps" ;;
+    esac
+  done
+done
 
 # ----------------------------------------------------------------------------
 # Partition view against the flat partition

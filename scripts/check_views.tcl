@@ -116,6 +116,132 @@ proc port_figures {out} {
   close $stream
 }
 
+# Slow and fast corners, as the hand-off constraints were resolved. The
+# 250407 file of the RVT FF cells stays out, as in the flow's lists.
+proc read_corners {platform level handoff} {
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[12\]*.lib*]] {
+        read_liberty -corner $corner $file
+      }
+    }
+    if {$level eq "umq"} {
+      read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+      read_liberty -corner $corner [need $handoff/umq_part/umq_part_[string tolower $tag].lib]
+    } else {
+      foreach master {fakeram_256x64 fakeram7_256x34 fakeram7_256x32} {
+        read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+      }
+    }
+  }
+}
+
+# Input delays show as the arrival at the port and output delays as the
+# required time there, each counted from the clock edge with the reference
+# register's arrival. The first and last bit of every bus are sampled.
+proc port_delays {out} {
+  set bits {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      set base $name
+      set bit 0
+    }
+    dict lappend bits $base [list $bit $name]
+  }
+  set sample {}
+  dict for {base names} $bits {
+    set names [lsort -integer -index 0 $names]
+    lappend sample [lindex $names 0 1]
+    if {[llength $names] > 1} {
+      lappend sample [lindex $names end 1]
+    }
+  }
+
+  set stream [open $out w]
+  set inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  foreach name [lsort $sample] {
+    set port [get_ports $name]
+    set direction [expr {$name in $inputs ? "input" : "output"}]
+    foreach scene {slow fast} {
+      foreach delay {max min} {
+        if {$direction eq "input"} {
+          set ends [find_timing_paths -from $port -path_delay $delay -scenes $scene]
+        } else {
+          set ends [find_timing_paths -to $port -path_delay $delay -scenes $scene]
+        }
+        if {![llength $ends]} {
+          continue
+        }
+        set end [lindex $ends 0]
+        set points [get_property $end points]
+        set slack [get_property $end slack]
+        if {$direction eq "input"} {
+          set figure [get_property [lindex $points 0] arrival]
+        } elseif {$delay eq "max"} {
+          set figure [expr {[get_property [lindex $points end] arrival] + $slack}]
+        } else {
+          set figure [expr {[get_property [lindex $points end] arrival] - $slack}]
+        }
+        puts $stream [format "%s %s %s %s %.3f" $name $direction $delay $scene $figure]
+      }
+    }
+  }
+  close $stream
+}
+
+# Area of the union of rectangles {x_min y_min x_max y_max}, taken slab by
+# slab between their vertical edges
+proc union_area {rects} {
+  set edges {}
+  foreach rect $rects {
+    lappend edges [lindex $rect 0] [lindex $rect 2]
+  }
+  set edges [lsort -integer -unique $edges]
+  set area 0
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach rect $rects {
+      lassign $rect x_min y_min x_max y_max
+      if {$x_min <= $left && $x_max >= $right && $y_max > $y_min} {
+        lappend spans [list $y_min $y_max]
+      }
+    }
+    set height 0
+    set reached ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y_min y_max
+      if {$reached ne ""} {
+        set y_min [expr {max($y_min, $reached)}]
+      }
+      if {$y_max > $y_min} {
+        incr height [expr {$y_max - $y_min}]
+      }
+      set reached [expr {$reached eq "" ? $y_max : max($reached, $y_max)}]
+    }
+    set area [expr {$area + wide($height) * ($right - $left)}]
+  }
+  return $area
+}
+
+# Overlaps of two lists of rectangles
+proc overlaps {rects others} {
+  set found {}
+  foreach rect $rects {
+    lassign $rect x_min y_min x_max y_max
+    foreach other $others {
+      lassign $other left bottom right top
+      set overlap [list [expr {max($x_min, $left)}] [expr {max($y_min, $bottom)}] \
+        [expr {min($x_max, $right)}] [expr {min($y_max, $top)}]]
+      if {[lindex $overlap 0] < [lindex $overlap 2] && [lindex $overlap 1] < [lindex $overlap 3]} {
+        lappend found $overlap
+      }
+    }
+  }
+  return $found
+}
+
 switch $step {
   flat {
     # Routed partition with its SPEF
@@ -198,6 +324,12 @@ switch $step {
       if {![dict size $supply]} {
         fail "$level abstract has no supply pins"
       }
+      set grid_layer [dict get {umq_part M6 umq M9} $level]
+      foreach net_name {VDD VSS} {
+        if {![dict exists $supply "$net_name $grid_layer"]} {
+          fail "$level abstract has no $net_name pin shape on $grid_layer, its grid layer"
+        }
+      }
       set unmodelled {}
       foreach corner {ss tt ff} {
         if {[get_lib_cells -quiet ${level}_$corner/$level] eq ""} {
@@ -223,8 +355,112 @@ switch $step {
     }
     close $stream
   }
+  supply {
+    # Supply pins of the top abstract against the M9 straps of the top's
+    # final database, on which the bumps land
+    set results $::env(TOP_RESULTS)
+    read_db [need $results/6_final.odb]
+    read_lef -library [need $handoff/umq/umq.lef]
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster umq]
+    set dbu    [$block getDbUnitsPerMicron]
+    set obstructions {}
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M9"} {
+        lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+
+    set stream [open $out w]
+    set problems {}
+    foreach net_name {VDD VSS} {
+      set straps {}
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9"} {
+            lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+      set pins {}
+      foreach mpin [[$master findMTerm $net_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
+            lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      if {![llength $straps]} {
+        fail "no M9 straps of $net_name in $results/6_final.odb"
+      }
+      set strap_area [union_area $straps]
+      set covered    [expr {100.0 * [union_area [overlaps $pins $straps]] / $strap_area}]
+      set blocked    [expr {[union_area [overlaps $obstructions $pins]] / double($dbu) / $dbu}]
+      set summary [format "supply umq %s M9: %d straps of %.1f um2, %d pin shapes cover %.2f%% of them, obstruction over the pins %.1f um2" \
+        $net_name [llength $straps] [expr {$strap_area / double($dbu) / $dbu}] [llength $pins] $covered $blocked]
+      puts $stream $summary
+      puts $summary
+      if {$covered < 90.0 || $blocked > 0} {
+        lappend problems "$net_name [format %.2f $covered]% covered, [format %.1f $blocked] um2 obstructed"
+      }
+    }
+    close $stream
+    if {[llength $problems]} {
+      fail "top abstract leaves the M9 straps without pins: [join $problems {; }] (at least 90% and none)"
+    }
+  }
+  sdc_source {
+    # Source constraints on the level's final database, as they were
+    # resolved, with the sign-off command's procedures
+    lassign [split $::env(CHECK_CORNER) :] level mode
+    set results [dict get [list umq_part $::env(PART_RESULTS) umq $::env(TOP_RESULTS)] $level]
+    read_db [need $results/6_final.odb]
+    read_corners $platform $level $handoff
+    foreach corner {slow fast} {
+      read_spef -corner $corner [need $handoff/$level/$level.spef]
+    }
+    set ::clock_tree_built 1
+    read_sdc [need constraints/${level}_$mode.sdc]
+    set_propagated_clock [all_clocks]
+    port_delays $out
+  }
+  sdc_plain {
+    # Resolved constraints in a session without the sign-off command, on
+    # the hand-off netlist and parasitics
+    lassign [split $::env(CHECK_CORNER) :] level mode
+    set sdc [need $handoff/$level/${level}_$mode.sdc]
+    set standard {
+      current_design create_clock create_generated_clock group_path set_case_analysis
+      set_clock_gating_check set_clock_groups set_clock_latency set_clock_transition
+      set_clock_uncertainty set_disable_timing set_driving_cell set_false_path set_fanout_load
+      set_input_delay set_input_transition set_load set_max_capacitance set_max_delay
+      set_max_fanout set_max_transition set_min_delay set_multicycle_path set_output_delay
+      set_propagated_clock set_timing_derate set_units
+    }
+    set stream [open $sdc]
+    set text [regsub -all {\\\n} [read $stream] { }]
+    close $stream
+    foreach line [split $text "\n"] {
+      set command [lindex [regexp -inline {^\s*([^\s#]\S*)} $line] 1]
+      if {$command ne "" && $command ni $standard} {
+        fail "$sdc: $command is not a standard SDC command"
+      }
+    }
+    if {[info commands at_mean_arrival] ne ""} {
+      fail "the session knows at_mean_arrival, so it is not a plain one"
+    }
+
+    read_corners $platform $level $handoff
+    read_verilog [need $handoff/$level/$level.v]
+    link_design $level
+    foreach corner {slow fast} {
+      read_spef -corner $corner [need $handoff/$level/$level.spef]
+    }
+    read_sdc $sdc
+    port_delays $out
+  }
   default {
-    fail "CHECK_STEP must be flat, model, top or lef"
+    fail "CHECK_STEP must be flat, model, top, lef, supply, sdc_source or sdc_plain"
   }
 }
 puts "CHECK DONE $step"

@@ -100,8 +100,103 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 # ----------------------------------------------------------------------------
 set lib_file $::env(VIEW_DIR)/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $lib_file
+
+# The top's bumps land on its M9 straps, so each strap becomes a port of
+# its supply pin, in place of the 40 nm stubs that the grid leaves at the
+# die edge. The edge stubs on M8 stay. The database is not saved.
+set bump_straps {}
+if {$corner eq "ss" && $level eq "umq"} {
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+      set status [$bpin getPlacementStatus]
+      set edge_boxes {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          lappend edge_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+      if {[llength $edge_boxes]} {
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $edge_boxes {
+          odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+      }
+    }
+
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set strap [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$sbox getTechLayer] {*}$strap
+        $bpin setPlacementStatus FIRM
+        lappend bump_straps $strap
+      }
+    }
+  }
+  utl::info FLW 60 "Abstract: [llength $bump_straps] M9 straps as supply pins"
+}
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$level.lef
+}
+
+# The abstract writer obstructs each used layer over the whole outline. On
+# M9 the obstruction is cut to the gaps between the straps, so that the
+# straps stay open to the bumps. Each slab between two strap edges keeps
+# the parts that no strap covers.
+if {[llength $bump_straps]} {
+  set lef_file $::env(VIEW_DIR)/$level.lef
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  set number {(-?[\d.]+)}
+  set pattern "(\n    LAYER M9 ;\n) +RECT +$number $number $number $number ;\n"
+  if {![regexp -indices $pattern $text match]} {
+    utl::error FLW 61 "No M9 obstruction in $lef_file"
+  }
+  regexp $pattern $text -> layer_line left bottom right top
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}] left bottom right top
+
+  set edges [list $left $right]
+  foreach strap $bump_straps {
+    lassign $strap x_min y_min x_max y_max
+    lappend edges [expr {max($left, min($right, $x_min))}] [expr {max($left, min($right, $x_max))}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set obstruction $layer_line
+  foreach slab_left [lrange $edges 0 end-1] slab_right [lrange $edges 1 end] {
+    set covered {}
+    foreach strap $bump_straps {
+      lassign $strap x_min y_min x_max y_max
+      if {$x_min <= $slab_left && $x_max >= $slab_right} {
+        lappend covered [list $y_min $y_max]
+      }
+    }
+    set y $bottom
+    foreach span [lsort -integer -index 0 $covered] {
+      lassign $span y_min y_max
+      if {$y_min > $y} {
+        append obstruction [format "     RECT  %g %g %g %g ;\n" [expr {$slab_left / double($dbu)}] \
+          [expr {$y / double($dbu)}] [expr {$slab_right / double($dbu)}] [expr {min($y_min, $top) / double($dbu)}]]
+      }
+      set y [expr {max($y, $y_max)}]
+    }
+    if {$y < $top} {
+      append obstruction [format "     RECT  %g %g %g %g ;\n" [expr {$slab_left / double($dbu)}] \
+        [expr {$y / double($dbu)}] [expr {$slab_right / double($dbu)}] [expr {$top / double($dbu)}]]
+    }
+  }
+  lassign $match first last
+  set stream [open $lef_file w]
+  puts -nonewline $stream [string replace $text $first $last $obstruction]
+  close $stream
 }
 
 # ----------------------------------------------------------------------------
