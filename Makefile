@@ -55,7 +55,7 @@ ci: test
 # end if any step failed.
 PART_FINAL    = build/umq_part/results/asap7/umq_part/base
 TOP_FINAL     = build/umq/results/asap7/umq/base
-SIGNOFF_STEPS = signoff-part signoff-top flat-checks power ir gating slvt scan-part scan-top xcheck rate unlink
+SIGNOFF_STEPS = signoff-part signoff-top flat-checks power ir gating slvt scan-part scan-top xcheck
 
 signoff:
 	$(MAKE) part-final NUM_CORES=$(CORES)
@@ -97,12 +97,6 @@ scan-top:
 
 xcheck:
 	tests/xcheck/run.sh
-
-rate:
-	tests/rate/run.sh
-
-unlink:
-	tests/unlink/run.sh
 
 clean:
 	rm -rf build/umq build/umq_part build/signoff build/handoff

@@ -62,7 +62,7 @@
       "+test=config",
       "+test=reset",
       "+test=collide",
-      "+test=sparse"
+      "+test=rate"
     ]
   },
   "spec": "doc/interface.rst",

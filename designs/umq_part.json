@@ -63,7 +63,7 @@
       "+test=config",
       "+test=reset",
       "+test=collide",
-      "+test=sparse"
+      "+test=rate"
     ]
   },
   "spec": "doc/partition_interface.rst",

@@ -47,7 +47,7 @@ and the test or run that covers it.
      - high
      - The partition's gate stays enabled for two edges after anything the
        top sends to it.
-     - ``test=sparse``
+     - ``test=idle``
    * - O5
      - The kit's SRAM model ORs a written word into the old one and returns
        unknown data after a cycle without an access. A reused entry shows a
@@ -153,7 +153,7 @@ and the test or run that covers it.
      - high
      - The top's gate is also enabled by the ``busy`` of every partition and
        stays on until that partition's last outputs have been captured.
-     - ``test=sparse``
+     - ``test=idle``
    * - S4
      - After removals a walk can stay in one bank and take every cycle of
        its port, so insertion writes starve and ``hdr_ready`` stops.
@@ -192,7 +192,8 @@ with them.
      - Open. The fix is designed in "UMQ Partition Throughput Change",
        sections on removal and the splicer, after the review of the
        throughput change below. Its RTL is not written.
-     - ``tests/rate/run.sh`` (cases ``head`` and ``r1``, failing)
+     - ``test=rate`` (cases ``oldest`` and ``middle``, 4.0 and 5.0 cycles
+       an operation against 2.0)
    * - R2
      - Back-to-back wildcard posts compete for one header that every
        partition holds in its window. Each later post's earliest match is
@@ -201,7 +202,7 @@ with them.
      - high
      - Open. The fix (``ANS_EITHER``) is designed in "UMQ Partition
        Throughput Change". Its RTL is not written.
-     - ``tests/rate/run.sh`` (case ``r2``, failing)
+     - ``test=rate`` (case ``reserved``, 4.0 cycles an operation)
    * - R3
      - The size tables give the planned cell counts, not the synthesized
        ones at a window of 8, and no accepted window depth brings the

@@ -502,7 +502,8 @@ listed in the following table.
 Run                Traffic                                          Figure printed
 =================  ===============================================  ===============================
 ``test=workload``  every partition busy, a third of posts wildcard  ``partition_load_pct`` >= 90
-``test=idle``      none after initialization
+``test=idle``      none after initialization, then isolated
+                   requests to idle partitions
 ``test=quarter``   a quarter of the workload's rates
 ``test=latency``   single wildcard posts resolved in the windows    ``wildcard_latency_cycles`` <= 10
 ``test=walk``      walks with headers arriving, one-bank case       ``walk_cycles_per_entry`` <= 1.0
@@ -513,11 +514,14 @@ Run                Traffic                                          Figure print
 ``test=reset``     resets alone and in traffic, at 4 cycles
 ``test=collide``   bucket collisions, same-cycle header and post,
                    the Murphi models' counterexamples
-``test=sparse``    isolated requests to idle partitions
+``test=rate``      five load cases at one partition                 ``partition_cycles_per_op`` <= 2.0
 =================  ===============================================  ===============================
 
 ``partition_load_pct`` is 100 x (headers + exact posts + 4 x wildcard posts)
-/ (2 x cycles). ``walk_cycles_per_entry`` is measured on walks whose entries
+/ (2 x cycles). ``partition_cycles_per_op`` is the largest, over the rate
+run's cases, of the mean interval between operations accepted at the
+partition, from the first to the last acceptance of a steady-state window
+divided by the count less one. ``walk_cycles_per_entry`` is measured on walks whose entries
 alternate banks, with headers arriving at the workload's rate for that
 partition, and the one-bank case checks that insertions keep their rate.
 The workload, idle and quarter runs give the activity for power.

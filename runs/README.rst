@@ -49,4 +49,4 @@ The RTL was frozen at commit 4550a47, the last commit that changed
 ``rtl/``, with coverage of 100% of lines and branches in CI. Runs P5,
 P6, T6 and later use the frozen RTL. A later RTL change names its reason
 from a report, a review or a failing test. Design review cases R1 and R2,
-with the failing cases of ``tests/rate/run.sh``, are such reasons.
+with the rate cases of the bench's ``test=rate``, are such reasons.

@@ -13,6 +13,7 @@ module umq_tb;
   localparam int TRAFFIC_LOAD   = 1;
   localparam int TRAFFIC_RANDOM = 2;
   localparam int TRAFFIC_CHASE  = 3;
+  localparam int TRAFFIC_MIX    = 4;
 
   localparam logic [63:0] ANY_TAG    = 64'h0000_0000_ffff_ffff;
   localparam logic [63:0] ANY_SOURCE = 64'h0000_ffff_0000_0000;
@@ -121,6 +122,11 @@ module umq_tb;
   int           post_waits      = 0;
   bit           keep_responses  = 1'b0;
   logic [95:0]  seen_responses[$];
+
+  // Acceptances at the measured partition, a wildcard counting at every one
+  localparam logic [1:0] RATE_PARTITION = 2'd0;
+  bit           rate_recording  = 1'b0;
+  int           rate_edges[$];
 
   // ==========================================================================
   // Failure report
@@ -244,6 +250,9 @@ module umq_tb;
         accept_header(hdr_data[63:0], hdr_data[127:64]);
         count_headers = count_headers + 1;
         last_transfer = cycle;
+        if (rate_recording && partition_of(hdr_data[63:0], seed) == RATE_PARTITION) begin
+          rate_edges.push_back(cycle);
+        end
       end else begin
         problem = accept_config(hdr_data, idle);
         if (problem != "") fail({"bench issued a ", problem});
@@ -259,6 +268,9 @@ module umq_tb;
         count_exact = count_exact + 1;
       end else begin
         count_wild = count_wild + 1;
+      end
+      if (rate_recording && (post_data[127:64] != '0 || partition_of(post_data[63:0], seed) == RATE_PARTITION)) begin
+        rate_edges.push_back(cycle);
       end
       last_transfer = cycle;
     end
@@ -628,6 +640,33 @@ module umq_tb;
     end
   endfunction
 
+  // Headers and posts for one partition, neither stream more than a few
+  // items ahead of the other. Each post takes the oldest stored header.
+  logic [63:0] mix_keys[$];
+  int          mix_headers     = 0;
+  int          mix_posts       = 0;
+  int          mix_stored      = 0;
+  int          mix_total       = 0;
+  localparam int MIX_LEAD      = 6;
+  localparam logic [15:0] MIX_COMM = 16'h0e70;
+
+  function automatic void mix_traffic();
+    if (mix_headers < mix_stored + mix_total && hdr_queue.size() == 0 && !hdr_valid &&
+        mix_headers - mix_stored - mix_posts < MIX_LEAD) begin
+      push_header(header_packet(mix_keys[mix_headers], new_descriptor()));
+      mix_headers = mix_headers + 1;
+    end
+    if (mix_posts < mix_total && post_queue.size() == 0 && !post_valid &&
+        mix_posts + mix_stored - mix_headers < MIX_LEAD) begin
+      if (mix_posts % 3 == 2) begin
+        push_post(post_packet({MIX_COMM, 48'd0}, ANY_PEER));
+      end else begin
+        push_post(post_packet(mix_keys[mix_posts], 64'd0));
+      end
+      mix_posts = mix_posts + 1;
+    end
+  endfunction
+
   always @(negedge clk) begin
     // Retire what the last edge took
     if (hdr_taken)  hdr_valid  = 1'b0;
@@ -640,6 +679,7 @@ module umq_tb;
         TRAFFIC_LOAD:   load_traffic();
         TRAFFIC_RANDOM: random_traffic();
         TRAFFIC_CHASE:  chase_traffic();
+        TRAFFIC_MIX:    mix_traffic();
         default: ;
       endcase
     end
@@ -1969,29 +2009,63 @@ module umq_tb;
 
   // An eighth entry in the walked bucket makes the tail unlink and the
   // insertion behind it land during the walk. The waiting wildcard must take
-  // the new header. This case fails with the present RTL and is run by
-  // tests/unlink/run.sh, outside the bench list.
-  task automatic test_tail_unlink();
+  // the new header, which is offered 3 to 7 cycles after the first post.
+  // Each form starts from a reset, so that the eight entries are exactly
+  // the window.
+  task automatic collide_tail_walk();
     logic [63:0] key_h;
 
-    apply_reset(8, 1'b1);
-    wait_ready();
-    for (int i = 0; i < 7; i++) begin
-      push_header(header_packet(unique_key(16'h07a0, 2'd0, 8'h30), new_descriptor()));
-    end
-    push_header(header_packet(unique_key(16'h07a1, 2'd0, 8'h30), new_descriptor()));
-    drain(2000, 10);
+    for (int offset = 3; offset <= 7; offset++) begin
+      apply_reset(8, 1'b1);
+      wait_ready();
+      for (int i = 0; i < 7; i++) begin
+        push_header(header_packet(unique_key(16'h07a0, 2'd0, 8'h30), new_descriptor()));
+      end
+      push_header(header_packet(unique_key(16'h07a1, 2'd0, 8'h30), new_descriptor()));
+      drain(2000, 10);
 
-    key_h = unique_key(16'h07a2, 2'd0, 8'h32);
-    offer_at(0, 1'b1, post_packet({16'h07a1, 48'd0}, ANY_PEER));
-    offer_at(1, 1'b1, post_packet(unique_key(16'h07a4, 2'd0, 8'h33), 64'd0));
-    offer_at(2, 1'b1, post_packet(unique_key(16'h07a4, 2'd0, 8'h33), 64'd0));
-    offer_at(3, 1'b1, post_packet(unique_key(16'h07a3, 2'd0, 8'h30), 64'd0));
-    offer_at(4, 1'b0, header_packet(key_h, new_descriptor()));
-    offer_at(4, 1'b1, post_packet({16'h07a2, 48'd0}, ANY_PEER));
-    play_offers();
-    drain(2000, 10);
-    clean_out();
+      key_h = unique_key(16'h07a2, 2'd0, 8'h32);
+      offer_at(0, 1'b1, post_packet({16'h07a1, 48'd0}, ANY_PEER));
+      offer_at(1, 1'b1, post_packet(unique_key(16'h07a4, 2'd0, 8'h33), 64'd0));
+      offer_at(2, 1'b1, post_packet(unique_key(16'h07a4, 2'd0, 8'h33), 64'd0));
+      offer_at(3, 1'b1, post_packet(unique_key(16'h07a3, 2'd0, 8'h30), 64'd0));
+      offer_at(offset, 1'b0, header_packet(key_h, new_descriptor()));
+      offer_at(offset, 1'b1, post_packet({16'h07a2, 48'd0}, ANY_PEER));
+      play_offers();
+      drain(2000, 10);
+      clean_out();
+    end
+  endtask
+
+  // Window emptied by exact posts for every stored entry of partition 2,
+  // with header H and wildcard W for it offered while the unlinks are still
+  // being written. W can then search an empty window and must walk to H
+  // from the list head.
+  task automatic collide_window_empty();
+    logic [63:0] key_h;
+
+    for (int count = 1; count <= 6; count++) begin
+      for (int lead = 0; lead <= 14; lead += 2) begin
+        saved_keys.delete();
+        for (int i = 0; i < count; i++) begin
+          saved_keys.push_back(unique_key(16'h07b0, 2'd2, 8'h60 + 8'(i)));
+          push_header(header_packet(saved_keys[i], new_descriptor()));
+        end
+        drain(2000, 10);
+
+        key_h = unique_key(16'h07b1, 2'd2, 8'h70);
+        for (int i = 0; i < count; i++) begin
+          offer_at(i, 1'b1, post_packet(saved_keys[i], 64'd0));
+        end
+        offer_at(lead, 1'b0, header_packet(key_h, new_descriptor()));
+        offer_at(lead + 1, 1'b1, post_packet({16'h07b1, 48'd0}, ANY_PEER));
+        play_offers();
+        drain(2000, 10);
+        if (store_key.size() != 0) begin
+          fail($sformatf("empty-window case left %0d headers stored", store_key.size()));
+        end
+      end
+    end
   endtask
 
   task automatic test_collide();
@@ -2117,6 +2191,10 @@ module umq_tb;
     collide_stale_link();
     collide_tail_unlink();
     read_all_registers();
+
+    // Walks that start with no window entry kept
+    collide_window_empty();
+    collide_tail_walk();
   endtask
 
   // ==========================================================================
@@ -2151,6 +2229,145 @@ module umq_tb;
   endtask
 
   // ==========================================================================
+  // Partition rate
+  // ==========================================================================
+  // Every case loads partition 0 alone, apart from the wildcards, which
+  // count as an operation there. Each offers more than the partition takes,
+  // and its interval is taken between the acceptances a quarter of the way
+  // in and an eighth from the end, so that filling the tracking table and
+  // queues and the tail are left out.
+  localparam int RATE_HEADERS = 240;
+  localparam int RATE_BEYOND  = 25;
+
+  real rate_worst = 0.0;
+  logic [63:0] rate_keys[$];
+
+  // Stored with every header in a bucket of its own and given time to settle
+  task automatic rate_store(input logic [15:0] comm, input int count);
+    rate_keys.delete();
+    for (int i = 0; i < count; i++) begin
+      rate_keys.push_back(unique_key(comm, RATE_PARTITION, 8'(i)));
+      push_header(header_packet(rate_keys[i], new_descriptor()));
+    end
+    drain(4000, 100);
+  endtask
+
+  function automatic void rate_start();
+    rate_edges.delete();
+    rate_recording = 1'b1;
+  endfunction
+
+  task automatic rate_measure(input string name);
+    int  first, last;
+    real interval;
+    drain(20000, 20);
+    rate_recording = 1'b0;
+    if (rate_edges.size() < 32) begin
+      fail($sformatf("rate case %s: only %0d operations accepted", name, rate_edges.size()));
+      return;
+    end
+    first    = rate_edges.size() / 4;
+    last     = rate_edges.size() - 1 - rate_edges.size() / 8;
+    interval = real'(rate_edges[last] - rate_edges[first]) / real'(last - first);
+    $display("rate %s: %0.3f cycles an operation, %0d operations at edges %0d to %0d of %0d accepted",
+             name, interval, last - first + 1, rate_edges[first], rate_edges[last], rate_edges.size());
+    if (interval > rate_worst) rate_worst = interval;
+  endtask
+
+  task automatic rate_insert();
+    apply_reset(8, 1'b1);
+    wait_ready();
+    rate_start();
+    for (int i = 0; i < RATE_HEADERS; i++) begin
+      push_header(header_packet(unique_key(16'h0e10, RATE_PARTITION, 8'(i)), new_descriptor()));
+    end
+    rate_measure("insert");
+    clean_out();
+  endtask
+
+  task automatic rate_oldest();
+    apply_reset(8, 1'b1);
+    wait_ready();
+    rate_store(16'h0e20, RATE_HEADERS);
+    rate_start();
+    for (int i = 0; i < RATE_HEADERS; i++) begin
+      push_post(post_packet(rate_keys[i], 64'd0));
+    end
+    rate_measure("oldest");
+  endtask
+
+  // Every other entry from past the deepest window, oldest first. The
+  // allocator alternates banks, so both arrival neighbours of each matched
+  // entry lie in the other bank.
+  task automatic rate_middle();
+    apply_reset(8, 1'b1);
+    wait_ready();
+    rate_store(16'h0e30, RATE_HEADERS);
+    rate_start();
+    for (int i = RATE_BEYOND; i < RATE_HEADERS - 2; i += 2) begin
+      push_post(post_packet(rate_keys[i], 64'd0));
+    end
+    rate_measure("middle");
+    clean_out();
+  endtask
+
+  // One tag from as many sources, so that every wildcard takes the oldest
+  // header, which the wildcard before it holds reserved until its decision
+  task automatic rate_reserved();
+    logic [63:0] key;
+    logic [15:0] folded;
+    apply_reset(8, 1'b1);
+    wait_ready();
+    for (int i = 0; i < 160; i++) begin
+      key = {16'h0e40, 16'd0, 32'h0000_7a11};
+      folded = fold(key, seed);
+      key[47:32] = folded ^ {6'd0, RATE_PARTITION, 8'(i)};
+      push_header(header_packet(key, new_descriptor()));
+    end
+    drain(4000, 100);
+    rate_start();
+    for (int i = 0; i < 150; i++) begin
+      push_post(post_packet({16'h0e40, 16'd0, 32'h0000_7a11}, ANY_SOURCE));
+    end
+    rate_measure("reserved");
+    clean_out();
+  endtask
+
+  task automatic rate_mix();
+    apply_reset(8, 1'b1);
+    wait_ready();
+    mix_keys.delete();
+    for (int i = 0; i < 300; i++) begin
+      mix_keys.push_back(unique_key(MIX_COMM, RATE_PARTITION, 8'(i)));
+    end
+    mix_stored = 40;
+    mix_total  = 240;
+    for (int i = 0; i < mix_stored; i++) begin
+      push_header(header_packet(mix_keys[i], new_descriptor()));
+    end
+    drain(4000, 100);
+    mix_headers = mix_stored;
+    mix_posts   = 0;
+    rate_start();
+    traffic = TRAFFIC_MIX;
+    while (mix_posts < mix_total || mix_headers < mix_stored + mix_total) begin
+      step();
+    end
+    rate_measure("mix");
+    clean_out();
+  endtask
+
+  task automatic test_rate();
+    rate_worst = 0.0;
+    rate_insert();
+    rate_oldest();
+    rate_middle();
+    rate_reserved();
+    rate_mix();
+    $display("FIGURE partition_cycles_per_op %0.3f", rate_worst);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2167,7 +2384,7 @@ module umq_tb;
 
     if      (test_name == "workload") run_load(620, 128, 4000, "partition_load_pct", 90.0);
     else if (test_name == "quarter")  run_load(155, 32, 4000, "quarter_load_pct", 0.0);
-    else if (test_name == "idle")     test_idle();
+    else if (test_name == "idle")     begin test_idle(); test_sparse(); end
     else if (test_name == "latency")  test_latency();
     else if (test_name == "walk")     test_walk();
     else if (test_name == "random")   test_random();
@@ -2176,8 +2393,7 @@ module umq_tb;
     else if (test_name == "config")   test_config();
     else if (test_name == "reset")    test_reset();
     else if (test_name == "collide")  test_collide();
-    else if (test_name == "sparse")   test_sparse();
-    else if (test_name == "tail_unlink") test_tail_unlink();
+    else if (test_name == "rate")     test_rate();
     else                              fail($sformatf("unknown test %s", test_name));
 
     drain();

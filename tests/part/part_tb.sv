@@ -51,7 +51,7 @@ module part_tb;
   logic [3:0]             scan_out;
 
 `ifndef WD
-  `define WD 16
+  `define WD 8
 `endif
   umq_part #(.WINDOW_DEPTH(`WD)) dut (
     .clk (part_clk), .rst_n (rst_n), .force_on (force_on),
@@ -69,6 +69,58 @@ module part_tb;
 
   // The top's gate: reset, pending sends, two edges after a send, busy
   assign gate_enable = !rst_n || keep_edges > 0 || busy || force_on;
+
+  // --------------------------------------------------------------------------
+  // SRAM enables and macro clocks
+  // --------------------------------------------------------------------------
+  // Every macro clock edge with scan_en low comes with the macro's chip
+  // enable or force_on, and no chip enable is high while the partition's
+  // clock is stopped. Both are sampled late in the low phase, once the
+  // bench has driven the inputs and the wrapper gates' latches are open.
+  localparam int MACROS = 7;
+  localparam string MACRO_NAME [MACROS] = '{"key_sram0", "key_sram1", "arrival_sram0", "arrival_sram1",
+                                            "bucket_sram0", "bucket_sram1", "head_sram"};
+
+  wire [MACROS-1:0] macro_clk = {dut.u_head_sram.g_256x32.u_macro.clk,
+                                 dut.u_bucket_sram1.g_256x32.u_macro.clk,
+                                 dut.u_bucket_sram0.g_256x32.u_macro.clk,
+                                 dut.u_arrival_sram1.g_256x34.u_macro.clk,
+                                 dut.u_arrival_sram0.g_256x34.u_macro.clk,
+                                 dut.u_key_sram1.g_256x64.u_macro.clk,
+                                 dut.u_key_sram0.g_256x64.u_macro.clk};
+  wire [MACROS-1:0] macro_ce  = {dut.u_head_sram.g_256x32.u_macro.ce_in,
+                                 dut.u_bucket_sram1.g_256x32.u_macro.ce_in,
+                                 dut.u_bucket_sram0.g_256x32.u_macro.ce_in,
+                                 dut.u_arrival_sram1.g_256x34.u_macro.ce_in,
+                                 dut.u_arrival_sram0.g_256x34.u_macro.ce_in,
+                                 dut.u_key_sram1.g_256x64.u_macro.ce_in,
+                                 dut.u_key_sram0.g_256x64.u_macro.ce_in};
+
+  logic [MACROS-1:0] macro_edge_allowed = '0;
+  int                macro_edges [MACROS];
+  int                pin_errors = 0;
+
+  task automatic pin_fail(string what);
+    pin_errors++;
+    if (pin_errors < 20) $display("ERROR %0t ns: %s", $realtime, what);
+  endtask
+
+  always @(negedge clk) begin
+    #0.4;
+    macro_edge_allowed = macro_ce | {MACROS{force_on}};
+    if (rst_n === 1'b1 && !gate_enable) begin
+      for (int i = 0; i < MACROS; i++) begin
+        if (macro_ce[i] !== 1'b0) pin_fail($sformatf("%s ce_in %b while the partition clock is stopped", MACRO_NAME[i], macro_ce[i]));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < MACROS; i++) begin : g_macro_edge
+    always @(posedge macro_clk[i]) begin
+      macro_edges[i]++;
+      if (rst_n === 1'b1 && !macro_edge_allowed[i]) pin_fail($sformatf("%s clocked with ce_in low", MACRO_NAME[i]));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Model
@@ -975,6 +1027,33 @@ module part_tb;
     check_status();
   endtask
 
+  // With force_on set the wrappers pass every partition edge to the macros,
+  // and the chip enables stay low while nothing is accessed
+  task automatic test_forced();
+    int edges_before [MACROS];
+    int partition_edges;
+    settle();
+    force_on = 1;
+    idle(4);
+    for (int i = 0; i < MACROS; i++) edges_before[i] = macro_edges[i];
+    partition_edges = 0;
+    repeat (40) begin
+      step();
+      if (gate_latch) partition_edges++;
+      if (macro_ce != '0) fail($sformatf("chip enables %b high with force_on set and no traffic", macro_ce));
+    end
+    for (int i = 0; i < MACROS; i++) begin
+      if (macro_edges[i] - edges_before[i] < partition_edges - 1) begin
+        fail($sformatf("%s clocked %0d times in %0d partition edges with force_on set",
+                       MACRO_NAME[i], macro_edges[i] - edges_before[i], partition_edges));
+      end
+    end
+    force_on = 0;
+    random_traffic(200, 90, 33, 45, 2, 4, 6);
+    settle();
+    check_status();
+  endtask
+
   task automatic test_midreset();
     random_traffic(300, 90, 33, 45, 2, 4, 6);
     reset_dut();
@@ -1018,12 +1097,16 @@ module part_tb;
     if (test == "random" || test == "all") test_random();
     if (test == "renumber" || test == "all") test_renumber();
     if (test == "midreset" || test == "all") test_midreset();
+    if (test == "forced" || test == "all") test_forced();
     settle();
     check_status();
     $display("INFO partition clock stopped on %0d of %0d edges", gated_edges, total_edges);
     if (gated_edges == 0) fail("partition clock never stopped");
     $display("INFO inserts %0d posts %0d answers %0d match_count %0d candidates %0d none %0d walk steps %0d cycles %0d",
              inserts_sent, posts_sent, answers, match_count, candidates, nones, walk_steps, cycle);
+    $display("INFO macro clock edges: %0d %0d %0d %0d %0d %0d %0d, %0d pin errors", macro_edges[0], macro_edges[1],
+             macro_edges[2], macro_edges[3], macro_edges[4], macro_edges[5], macro_edges[6], pin_errors);
+    errors = errors + pin_errors;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
