@@ -176,6 +176,19 @@ for index in "${!runs[@]}"; do
   wait "${pids[$index]}" || fail "OpenSTA stopped on the ${runs[$index]} run (see $out/${runs[$index]}.power.log)"
 done
 
+# Breakdown by category, clock gate and level
+pids=()
+for run in "${runs[@]}"; do
+  POWER_RUN=$run POWER_PERIOD_PS=$(awk -v ns=$period_ns 'BEGIN { print ns * 1000 }') POWER_LIBS="$power_libs" \
+  POWER_PART_NETLIST="$part_results/6_final.v" POWER_TOP_NETLIST="$top_results/6_final.v" \
+  POWER_PART_SPEF="$part_spef" POWER_TOP_SPEF="$top_spef" POWER_SAIF="$out/$run.saif" \
+    sta -no_init -no_splash -exit scripts/power_breakdown.tcl > "$out/$run.breakdown.log" 2>&1 &
+  pids+=($!)
+done
+for index in "${!runs[@]}"; do
+  wait "${pids[$index]}" || fail "the ${runs[$index]} breakdown stopped (see $out/${runs[$index]}.breakdown.log)"
+done
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
