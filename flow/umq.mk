@@ -43,6 +43,10 @@ $(UMQ_PART_VIEWS)/views.check: $(UMQ_VIEWS)
 .PHONY: top-views
 top-views: $(UMQ_PART_VIEWS)/views.check
 
+# The views are brought up to date before the top's synthesis digests them,
+# so that any top stage follows a changed partition.
+$(BUILD_DIR)/umq/synth.inputs: $(UMQ_PART_VIEWS)/views.check
+
 # ----------------------------------------------------------------------------
 # Top stages
 # ----------------------------------------------------------------------------
