@@ -31,6 +31,11 @@ S2     umq_part   8ba4a1f   signoff    +7.9 ps     0           +9.6 ps   0      
 S3     umq        8ba4a1f   signoff    +13.5 ps    0           -67.3 ps  0         37573  91,157 um2 die
 S4     umq_part   e30ec4f   signoff    +7.9 ps     0           +9.6 ps   0         6      15,617 um2 die
 S5     umq        e30ec4f   signoff    +13.5 ps    0           -67.3 ps  0         23     91,157 um2 die
+G1     both       3b0cc4f   IR study   -           -           -         -         -      grids of P8, T8
+W1     both       3b0cc4f   power      -           -           -         -         -      netlists of P8, T8
+P9     umq_part   1e1503e   final      +27.2 ps    0           +10.6 ps  0         0      15,617 um2 die
+S6     umq_part   1e1503e   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
+S7     umq_part   6d468ba   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8

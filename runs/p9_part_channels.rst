@@ -70,3 +70,20 @@ scan shift, 4 chains                pass                  pass
 The partition's skew of 68.7 ps at SS is over the 60 ps that the
 specification gave it, and the budget is revisited with the top's
 figures.
+
+Sign-off
+========
+
+Sign-off run S6 (``signoff run signoff/umq_part.toml --record``) on this
+database failed only on the stale pending rows of routing, drc, lvs,
+clocks and electrical, whose checks now pass (``nothing fails under the
+pending row``), and left mutants open. After those rows were removed, run
+S7 at commit 6d468ba gave::
+
+   SIGNOFF OPEN umq_part (not signed off): 27 passed; open: mutants
+
+Setup is +27.2 ps and hold +8.0 ps with the sign-off derates, and power
+19.28 mW at workload activity. The mutant draw catches 23 of 30 against
+its bar of 26, which stands in ``signoff/pending``. Run S6 ran in a work
+tree without the locked limits beside it, so its lock check was not
+applicable; run S7 compared them and passed.
