@@ -36,6 +36,8 @@ W1     both       3b0cc4f   power      -           -           -         -      
 P9     umq_part   1e1503e   final      +27.2 ps    0           +10.6 ps  0         0      15,617 um2 die
 S6     umq_part   1e1503e   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
 S7     umq_part   6d468ba   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
+T9     umq        6d468ba   final      +33.9 ps    0           -7.4 ps   0         0      91,157 um2 die
+S8     umq        6d468ba   signoff    +36.5 ps    0           -7.8 ps   0         0      91,157 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8
