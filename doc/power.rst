@@ -89,7 +89,7 @@ SRAM            28.902 mW   10.442 mW   36.1%      4.640 mW    16.1%
 =================
 
 Static IR drop is analysed by ``scripts/ir.tcl`` on the final databases of
-runs P8 and T8 at 1.25 times full-load power with every macro accessed in
+runs P9 and T9 at 1.25 times full-load power with every macro accessed in
 each cycle. Each standard cell draws 1.25 times its power in the workload
 window, every 256x64 SRAM 1.25 x 1.5 mW and every narrower one 1.25 x
 0.9 mW, so 7.5 mW of macros for each partition and 12 mW at the top. The
@@ -102,8 +102,8 @@ The analysed loads are given in the following table.
 ===============  ================  =========  =============  ===========  ===============
 Level            Standard cells    SRAMs      Partitions     Total        At 1.25 times
 ===============  ================  =========  =============  ===========  ===============
-partition        6.368 mW          7.500 mW   -              13.868 mW    17.334 mW
-top              11.840 mW         12.000 mW  55.397 mW      79.237 mW    99.046 mW
+partition        6.326 mW          7.500 mW   -              13.826 mW    17.282 mW
+top              12.020 mW         12.000 mW  55.229 mW      79.249 mW    99.061 mW
 ===============  ================  =========  =============  ===========  ===============
 
 The limit of 3% per rail at 1.25 times full load is shared as 0.75%
@@ -114,48 +114,48 @@ the pin where each lies.
 =========  ====  ===========  =====  =====  ==========================================================
 Level      Rail  Drop         Share  Run    Where
 =========  ====  ===========  =====  =====  ==========================================================
-partition  VDD   6.469 mV,    0.75%  P8     clock leaf buffer at (27.2, 73.2) um, at the mouth of the
-                 0.924%                     pin channel between key SRAM 0 and bucket SRAM 0
-partition  VSS   5.226 mV,    0.75%  P8     clock leaf buffer at (54.3, 72.4) um, at the mouth of the
-                 0.747%                     pin channel between the two arrival-link SRAMs
-top        VDD   16.070 mV,   2.25%  T8     cell at (204.9, 3.5) um, on the south edge in the pin
-                 2.296%                     channel between descriptor SRAMs 6 and 7, 54 um from the
-                                            nearest VDD bump
-top        VSS   16.564 mV,   2.25%  T8     root buffer of ``u_part3``'s gated clock at (232.5,
-                 2.366%                     70.7) um, on the east side of the middle column
+partition  VDD   2.510 mV,    0.75%  P9     clock buffer at (59.6, 42.9) um, in the middle of the
+                 0.359%                     logic below the SRAM row
+partition  VSS   2.419 mV,    0.75%  P9     the same clock buffer, at (59.6, 43.2) um
+                 0.346%
+top        VDD   13.922 mV,   2.25%  T9     cell at (204.9, 3.5) um, on the south edge beside the
+                 1.989%                     clock root buffer
+top        VSS   13.884 mV,   2.25%  T9     buffer at (204.9, 3.2) um, at the same place
+                 1.983%
 =========  ====  ===========  =====  =====  ==========================================================
 
-Through a partition the drops add: 1.758% at the partition's pins and
-0.924% inside give 2.682% on VDD, and 1.818% and 0.747% give 2.565% on
-VSS, against 3%. The block meets the limit, but the partition's VDD and
-both of the top's rails are over their shares.
+Through a partition the drops add: 1.412% at the partition's pins and
+0.359% inside give 1.770% on VDD, and 1.521% and 0.346% give 1.867% on
+VSS, against 3%. Every level is within its share. On the databases of
+runs P8 and T8 the partition's VDD (0.924%) and both of the top's rails
+(2.296% and 2.366%) were over their shares. The M5 and M7 strap pitches
+that closed them were chosen in run G1.
 
 The maps below show, for each level and rail, the largest drop of the
 supply pins in each 1 um (partition) or 1.5 um (top) square, on a scale
 from zero to that map's worst drop, which is marked with a cross. Blank
-areas hold no standard cell: the SRAMs, and at the top the four
-partitions, each shown by the single point at which it draws its current.
-``scripts/ir_map.py`` draws them from the voltage files of
+areas hold no standard cell: the SRAMs and their pin channels, and at the
+top the four partitions, each shown by the single point at which it draws
+its current. ``scripts/ir_map.py`` draws them from the voltage files of
 ``scripts/ir.tcl``.
 
 .. figure:: ../runs/umq_part_ir_vdd.png
 
-   Partition, VDD (run P8). The SRAM row is along the north edge, and the
-   drop peaks at clock leaf buffers at the mouths of its pin channels.
+   Partition, VDD (run P9). The SRAM row is along the north edge.
 
 .. figure:: ../runs/umq_part_ir_vss.png
 
-   Partition, VSS (run P8).
+   Partition, VSS (run P9).
 
 .. figure:: ../runs/umq_ir_vdd.png
 
-   Top, VDD (run T8). The middle column runs north to south, with the
+   Top, VDD (run T9). The middle column runs north to south, with the
    descriptor SRAMs at both ends, and the repeater rows of the two
    channels reach west and east.
 
 .. figure:: ../runs/umq_ir_vss.png
 
-   Top, VSS (run T8).
+   Top, VSS (run T9).
 
-The sign-off run of the top measures the drop at workload power as 1.88%
-(VDD) and 1.93% (VSS) against 1.8% (run S5).
+The sign-off run of the top passes its IR check at workload power against
+1.8% (run S8), where run S5 measured 1.88% (VDD) and 1.93% (VSS).
