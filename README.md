@@ -31,8 +31,8 @@ partition is missed (bench `test=rate`: 5.0 cycles an operation against the
 goal of 2.0), and its fix failed two design reviews. Quarter-load power is
 over its limit. Each flow figure names the run in `runs/` that made it,
 whose commit the run table gives, and the bench figures come from run S7.
-The integration notes and the power document still give the figures of runs
-P8 and T8.
+The integration notes and the power document's power tables still give the
+figures of runs P8 and T8.
 
 ## Targets and results
 
