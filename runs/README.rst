@@ -44,8 +44,7 @@ The records in this folder carry the run's name in their titles. Runs P8
 and T8 are run P7's and run T7's global routes taken through detailed
 route, the repair stage and GDS; the DRC column of a flow run counts the
 router's violations, and that of a sign-off run the DRC deck's judged
-markers. Runs P5
-to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
+markers. Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
 
@@ -53,7 +52,11 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit 4550a47, the last commit that changed
-``rtl/``, with coverage of 100% of lines and branches in CI. Runs P5,
-P6, T6 and later use the frozen RTL. A later RTL change names its reason
-from a report, a review or a failing test. Design review cases R1 and R2,
-with the rate cases of the bench's ``test=rate``, are such reasons.
+``rtl/``, with coverage of 100% of lines and branches in CI. Runs P5 to
+S5 use that RTL. Commit e66b82e changed the partition's list engine for
+the tail-unlink case, a failing test, and the freeze is declared again
+there: runs P9, S6, S7, T9 and S8 use its RTL, with coverage of 100% of
+lines and branches (run S7). A later RTL change names its reason from a
+report, a review or a failing test. Design review cases R1 and R2, with
+the rate cases of the bench's ``test=rate``, and the quarter-load power of
+run W1 are such reasons.
