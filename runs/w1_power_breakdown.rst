@@ -1,6 +1,6 @@
-=====================================================================
-Runs P8 and T8: standard-cell power at quarter load, by category
-=====================================================================
+========================================================
+Run W1: quarter-load power by category on runs P8 and T8
+========================================================
 
 On the final netlists of runs P8 and T8, quarter-load standard-cell power
 is 46.2% of full load against the specification's limit of 35%, while idle

@@ -51,7 +51,7 @@ figures of runs P8 and T8.
 | Router violations | none | partition 0, top 0 | runs P9, T9 |
 | Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top setup met, hold -7.8 ps at FF on 3 endpoints (missed) | runs S7, S8 |
 | Clock-pin slew at TT (sign-off) | at most 60 ps | partition met; top 87.4 ps on 14 of 6,968 pins (missed) | runs S7, S8 |
-| Clock skew and insertion delay, partition share | 60 ps, 330 ps at SS | 68.7 ps (missed), 299.7 ps | final report of run P9 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 238.1 ps to a partition pin | final reports of runs P9 and T9 |
 | Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 152.6 ps at SS (missed) from the scan lockup latches, 80.3 ps over flops and SRAMs alone; 57.7 ps at FF; insertion 556.7 ps | `scripts/flat_checks.sh`, runs P9 and T9 |
 | Setup and hold, flat | closed | setup +27.4 ps at SS; hold -2.2 ps (func) and -2.7 ps (shift) at FF (missed) | `scripts/flat_checks.sh`, runs P9 and T9 |
 | Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, runs P9 and T9 |
