@@ -477,6 +477,117 @@ them yet.
      - low
      - Open. Proposed: one outline, and the start recomputed from it.
 
+Third review of the throughput change
+=====================================
+
+The third design of the change replaces the second one's splicer, hints,
+marks, sweep and runs. Entries matched beyond the window leave their bucket
+list at once and are kept in a 512-bit dead map until one background remover
+takes them out of the arrival list. It was reviewed from the requirements
+and the documents alone. The review found the rate missed for as long as
+traffic lasts in four patterns (X6 to X9), four cases that deliver a wrong
+header or one header twice (X1 to X4) and one that leaves ``busy`` high for
+good (X5). Every figure in it is a hand count with ``WINDOW_DEPTH`` at 8, and
+nothing was simulated or model-checked. The change is not built. With this
+review, three designs of the fix have failed, so the rate goal stays open
+with its figure and cause in the pending list. The cause common to X6, X7
+and X9 is that the link macros are single-port and have no bit write
+enables. Taking an entry out of the middle of a list therefore needs a read
+and a write of each neighbour's word, and when the entry and its neighbours
+share a bank, those accesses queue on one port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 44 8 43
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+   * - X1
+     - A take-out clears the dead bit of entry D while a walk has already
+       issued D's read, so the compare a cycle later sees D as live and the
+       walk answers a header already delivered.
+     - high
+     - Keep the dead bit until the entry leaves its retire place.
+   * - X2
+     - An exact post matches the chain head while the refill's read of it
+       is in flight. The refill commit, deferred behind the unlink, appends
+       the matched entry to the window, and a later wildcard matches it
+       again.
+     - high
+     - The refill commits only while the chain-head register still names
+       the entry it read.
+   * - X3
+     - An exact walk takes a window entry's sequence number from its arrival
+       word, which is never written for window entries. The post can match
+       a header accepted after it, or stop early after a renumbering.
+     - high
+     - Take a window entry's sequence number from the window copy.
+   * - X4
+     - An exact post that starts past a held first entry never compares
+       that entry's key, answers ``ANS_EITHER`` on it and, if the holder
+       loses, gets a header of another key.
+     - high
+     - Start past the held entry only when its key is known to match.
+   * - X5
+     - The chain head is matched while its successor is dead and the window
+       is full. The dead entry becomes the chain head, which the remover
+       never takes, and ``busy`` stays high, so a seed write and any later
+       renumbering wait for ever.
+     - high
+     - Take out a dead chain head whatever the window's room.
+   * - X6
+     - Exact posts match entries beyond the window with an insertion for
+       each. The arrival macro of one bank needs 4.5 accesses every 4
+       cycles (0.44 operations a cycle), and 7 when the entry and its
+       neighbours are all in one bank (0.29).
+     - high
+     - None within single-port macros without a write mask.
+   * - X7
+     - Once the free set is empty, insertions during a walk wait for the
+       remover, about one in 9 cycles on alternating banks and none on a
+       one-bank run, and ``hdr_ready`` falls.
+     - high
+     - As X6.
+   * - X8
+     - Back-to-back wildcard posts meet a held entry with no second eligible
+       entry in the window and a chain behind it. The answers leave at one
+       post in 4 cycles.
+     - high
+     - None within an 8-entry window.
+   * - X9
+     - Exact posts on a shared bucket whose entries lie in one bank need
+       three bucket accesses each, one post in 3 cycles.
+     - high
+     - Leave the previous field of a bucket's first entry unused, which
+       needs model checking.
+   * - X10
+     - Remover writes fill the arrival write buffer just before a one-bank
+       stretch of a walk, and the walk gives up a cycle.
+     - medium
+     - Reserve two buffer places for the remover.
+   * - X11
+     - Dead entries double a walk's time per stored header, which
+       ``walk_cycles_per_entry`` does not show.
+     - medium
+     - Measure the walk per live entry, or bound the dead backlog.
+   * - X12
+     - No outcome is stated when a walk's next eligible entry is held for
+       another pending post.
+     - low
+     - State that the walk waits.
+   * - X13
+     - The remover's rate figures are wrong when an entry shares a bank with
+       its neighbours or a walk runs on one bank.
+     - low
+     - Correct the figures.
+   * - X14
+     - The drain bound assumes the remover gets one cycle in two of each
+       bank during the drain's walks, which fails on one-bank runs.
+     - low
+     - Restate the bound.
+
 Changes since the reviews
 =========================
 

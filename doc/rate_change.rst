@@ -5,473 +5,465 @@ UMQ Partition Throughput Change
 1. Design
 =========
 
-The built partition unlinks one entry at a time and makes a post wait for
-the decision of any reservation that it meets, so exact posts that match
-stored entries and back-to-back wildcard posts on one reserved header run
-below one post every two cycles ("UMQ Design Review", cases R1 and R2). This
-change lets each partition take one insertion or one post every two cycles
-in the load cases of section 7, with the walk loop (link read to next
-address in one cycle) as it is. It changes three things.
+The built partition unlinks one entry at a time, about five cycles each,
+and makes a post wait for the decision of any reservation that it meets.
+Exact posts that match stored entries and back-to-back wildcard posts on one
+reserved header therefore run below one post every two cycles ("UMQ Design
+Review", cases R1 and R2). This change brings every operation of the
+partition-rate run to one in two cycles, keeps the walk loop (link read to
+next address in one cycle), the 512 entries and the seven macros, and keeps
+the ordering rules of the partition interface.
 
-- An entry leaves its bucket list at once and its arrival list later. The
-  window holds the front of the arrival list, so an entry removed from the
-  window needs no arrival access at all. An entry removed beyond the window
-  is taken out by a splicer that knows its predecessor, or is marked and
-  taken out by the next walk, refill or sweep that passes it.
-- Won reservations are unlinked from their bucket lists by two engines,
-  each finishing an entry every three cycles.
+The change rests on a port budget. Over a two-cycle slot each macro port
+offers two accesses. Every operation is given a fixed set of accesses that
+fits in its own slot (section 2), and the only work that cannot be bounded
+this way, taking a matched entry out of the middle of the arrival list, is
+moved off the post's path entirely. It changes five things.
+
+- The window holds the front of the arrival list in flops, and no window
+  entry is ever linked in the SRAM. Removing a window entry costs no
+  access. Beyond the window the arrival list keeps exact next and previous
+  fields, with no hints and no marks in the SRAM.
+- An entry matched beyond the window leaves its bucket list at once and is
+  set in a 512-bit dead map. It stays linked in the arrival list, where
+  every walk steps over it, until the remover takes it out with three reads
+  and two writes in port cycles that nothing else wants. A post never
+  waits for the remover.
+- The bucket unlink of an exact match commits from the words that the walk
+  has read, and won reservations are unlinked by two engines that read only
+  the words they lack.
 - A post whose oldest eligible entry is held for an earlier wildcard post
-  answers at once with one entry for each outcome of that post's decision
-  (``ANS_EITHER``). The top resolves the answer from the decision that it
-  has already sent.
-
-The partition also counts ``occupancy`` from the insertion to the release.
+  answers at once with the entry for each outcome of that post's decision
+  (``ANS_EITHER``), and the top keeps the one that applies.
+- Every held copy of slot state follows every later decision, in the way
+  that every held copy of a word follows every later commit.
 
 "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ Top-Level
 Design" and "UMQ Design Specification" describe the built RTL and stay as
-they are until the RTL of this change exists. This document states what
-replaces each affected section (section 12). Below, "the partition design"
-means "UMQ Match Partition Design", and a section number alone is a section
-of this document.
+they are until the RTL of this change exists. Section 15 lists what
+replaces each affected section. Below, "the partition design" means "UMQ
+Match Partition Design", and a section number alone is a section of this
+document.
 
-2. Arrival list
-===============
+This is the third design of the change, and it is not built. Its review
+("UMQ Design Review", third review of the throughput change) found the rate
+missed for as long as traffic lasts in four patterns (X6 to X9) and five
+faults that lose or repeat a header or hang the partition (X1 to X5). The
+figures below are hand counts that no model or simulation has checked.
 
-2.1 Front of the list
----------------------
-
-The window holds the oldest live entries in arrival order, and nothing
-reads the arrival word of a window entry. The part of the arrival list
-beyond the window is called the chain. A walk beyond the window starts from
-the chain head as registered with the compare of its search, and the refill
-from the chain head, so the words of window entries may name entries that
-have since left the list. The partition keeps the following registers for
-the front and the chain.
-
-==================  ===========================================================
-Register            Contents
-==================  ===========================================================
-chain head          valid and index of the first chain entry
-chain end           index, sequence number and previous field of the last
-                    chain entry, whose word is not yet written
-live count          stored entries not removed, 0 to 512
-oldest sequence     sequence number of window entry 0 when the window holds
-                    an entry, else the last value
-run                 valid, first and last entry of a chain given up to the
-                    sweep (section 2.6)
-==================  ===========================================================
-
-The window covers the list when the live count equals the number of window
-entries, whatever removed entries the chain still holds. ``oldest_valid``
-is a live count above zero and ``oldest_seq`` the oldest sequence register.
-Removed entries are never counted as the oldest entry while the window
-holds an entry. While the window is empty and the refill steps over marked
-entries to find the next live one, the register keeps the number of the last
-window entry, which is older than every stored entry and can only bring a
-renumbering forward.
-
-2.2 Word format
----------------
-
-The chain is linked by next fields alone. The previous field holds a hint
-for the splicer, which is the chain end at the time the entry was linked
-and is corrected by every splice that the splicer makes. A removed entry
-left in the chain carries its own index in the previous field, which no
-other entry does. The arrival rows of section 2.2 of the partition design
-are replaced as given in the following table.
-
-=========  ===========  =================================================
-Word       Bits         Field
-=========  ===========  =================================================
-arrival    [33:25]      next entry (own index at the chain end)
-arrival    [24:16]      previous-entry hint, or own index when marked
-arrival    [15:0]       sequence number, zero when marked
-=========  ===========  =================================================
-
-The chain end's word lives in the chain-end register until an entry is
-linked after it. A read of that entry's arrival word returns the register
-(next field equal to its own index) through the arrival bypass, in the way
-that a buffered write is returned. The register is compared with the
-registered read address like a buffer place, so the walk loop keeps its
-three multiplexer levels.
-
-2.3 Insertion
--------------
-
-An insertion writes its key word, its two bucket words and the head word as
-before, and at most one arrival word. Its commit (section 3.2 of the
-partition design) places the new entry as given in the following table.
-
-=============================================  ======================  ==================
-State at the commit                            New entry               Arrival write
-=============================================  ======================  ==================
-window covers the list and has room            appended to the window  none
-window covers the list and is full, chain      chain head and chain    none
-empty                                          end
-window covers the list and is full, chain      chain head and chain    none
-holds removed entries only, no run, no walk    end, the old chain
-beyond the window                              becomes the run
-any other state                                linked after the chain  old chain end's
-                                               end                     word
-=============================================  ======================  ==================
-
-The old chain end's word is written from the chain-end register with the
-new entry in its next field, and the register then takes the new entry with
-the old chain end in its previous field. An insertion that would link after
-a chain end which the splicer is taking out waits for that splice to
-commit.
-
-2.4 Removal
------------
-
-A match or a won reservation removes the entry from the arrival list as
-given in the following table, in the cycle in which its bucket unlink
-commits. The next field comes from the walk's read of the entry, or from the
-engine's read for a won entry beyond the window (section 3.2).
-
-=========================  ===============================================  ====================
-Entry                      Action                                           Arrival accesses
-=========================  ===============================================  ====================
-in the window              removed from the window as before                none
-chain head                 chain head takes the entry's next field          none
-chain end, splicer place   splicer makes its predecessor the chain end      1 read
-free
-other chain entry,         splicer takes it out                             up to 2 reads,
-splicer place free                                                          2 writes
-other chain entry, both    word rewritten with the mark                     1 write
-splicer places taken
-=========================  ===============================================  ====================
-
-A removed entry is not eligible for any search or walk, and its sequence
-number does not stop a walk. Until its release the entry also keeps its
-slot, which excludes it as before.
-
-2.5 Splicer
------------
-
-The splicer has two places and serves them in order. Each place holds the
-removed entry, its next field and its previous hint. The following table
-counts cycles from the one in which the splicer starts on an entry.
-
-=======  ==============================================================
-Cycle    Action
-=======  ==============================================================
-0        read of the predecessor named by the hint issued
-1        predecessor's word arrives and is checked, read of the
-         successor's word issued unless the successor is the chain end
-2        successor's word arrives, commit of the predecessor's word
-         with the removed entry's next field
-3        commit of the successor's word with the predecessor in its
-         previous field
-=======  ==============================================================
-
-The check passes when the predecessor's next field names the removed entry
-and the predecessor is not marked. A predecessor that is itself removed and
-still linked, but not marked, passes. When the check fails, the entry is
-marked instead, and a chain end is marked in the chain-end register. When
-the successor is the chain end, the register takes the predecessor in its
-previous field and the commit writes one word. When the removed entry is the
-chain end, the predecessor's word goes into the register and nothing is
-written. The splicer starts its next entry in cycle 2 when the successor
-needs no read and in cycle 3 otherwise. Its two words go in two commits, so
-that no commit writes more than one arrival word.
-
-The splicer corrects the successor's hint with every splice, in the arrival
-word and in any splicer place that holds the successor. Hints go stale only
-when an entry leaves the chain without the splicer. When an entry leaves at
-the chain head, its successor becomes the chain head, which needs no hint.
-An entry that a walk, refill or sweep takes out is marked, and its
-word keeps the mark until the entry is reused, after which its next field
-names a younger entry or its own index. A stale hint therefore always fails
-the check and costs a mark, and never leads to a wrong splice.
-
-2.6 Walk, refill and sweep
---------------------------
-
-A marked entry stays linked until one of the following takes it out.
-
-- A wildcard walk beyond the window. While no entry has been kept by the
-  walk, it moves the chain head past the marked entries that it reads,
-  with no access. Behind a kept entry it rewrites that entry's next field
-  past a marked entry when the write merges into a queued write of the same
-  word or the arrival buffer of that bank is empty, and otherwise leaves
-  it.
-- The refill, which steps over marked entries at the front with one read
-  each and moves the chain head past them.
-- The sweep. When the refill has nothing to append, because the window is
-  full or covers the list, no wildcard walk runs beyond the window and
-  marked entries or a run exist, the refill engine reads along the chain
-  from the chain head, one entry every two cycles in arrival-port cycles
-  that no other access takes. It keeps the last unmarked entry and its word
-  and rewrites that word past each marked entry. A pass ends after
-  the last marked entry and restarts after every walk beyond the window and
-  whenever the refill appends the entry that the sweep keeps. A run is read
-  from its first entry to its recorded last entry and every entry in it is
-  taken out with one read and no write.
-
-A marked chain end is taken out by making the kept entry the chain end,
-with its word moved into the chain-end register. No walk, refill or sweep
-writes a successor's word, so their splices leave hints stale. The refill
-and the sweep stop from the select that starts a walk beyond the window
-until that walk ends.
-
-2.7 Entry states
-----------------
-
-Every stored entry is in one of the states of the following table. The
-release can arrive in any state after the answer.
-
-=====================  =====================================  ===============================
-State                  Where it is kept                       Leaves when
-=====================  =====================================  ===============================
-live in the window     window                                 it is removed
-live in the chain      chain                                  the refill appends it, or it
-                                                              is removed
-removed                slot, and window or chain              it leaves the window or the
-                                                              chain, or it is marked and
-                                                              released
-marked                 chain, arrival word                    a walk, refill or sweep takes
-                                                              it out
-out of every list,     nowhere                                its release arrives
-not released
-free                   free set                               an insertion takes it
-=====================  =====================================  ===============================
-
-A slot keeps a removed entry until the entry is out of the window and the
-chain, or until it is marked and released. A release that finds no slot
-frees its entry at once, as before, and a marked entry without a slot is
-released, so whatever takes it out frees it. An entry is freed only while no
-address rests on it (the walk's registered start, the walk's issue, hold and
-compare stages, the refill or sweep, and the splicer), and waits in one of
-two retire places meanwhile. A slot goes only while no such address rests
-on its entry.
-
-3. Bucket list
+2. Port budget
 ==============
 
-3.1 Exact match
----------------
+2.1 Accesses of each operation
+------------------------------
 
-An exact match leaves its bucket list at once, with the words that the walk
-has already read. The walk keeps the matched entry's bucket word (next,
-previous, bucket and both flags, 28 bits), the previous field and flag of
-the entry read one step earlier and the next field and flag of the entry
-read in the stop cycle. With the post's head word these give every word that
-the unlink writes. The following table counts cycles from the one in which
-the matched entry's words arrive.
+The following table gives the accesses of each operation on each macro.
+Bank m holds the matched entry, bank n the new entry of an insertion and
+bank c the chain head that the refill appends, and a bar marks the other
+bank. An entry has a bucket of its own when no other stored entry shares
+its bucket. Walk reads beyond the first entry are counted under the walk,
+which advances one entry a cycle and is not an operation of its own.
 
-=======  ==============================================================
-Cycle    Action
-=======  ==============================================================
-0        matched entry's words arrive, compare registered, read of the
-         next entry in the bucket issued
-1        stop: ``ans_*`` loaded with ``ANS_MATCH``, slot taken, next
-         entry's fields captured
-2        commit: up to two bucket words, the head word or the map bit,
-         and the arrival action of section 2.4
-=======  ==============================================================
+=============================  ===========  ===============  ================  ===========
+Operation                      Key          Arrival          Bucket            Head
+=============================  ===========  ===============  ================  ===========
+insertion                      1 W in n     1 W of the old   1 W in n, and 1   1 R (0 on a
+                                            chain end (0     W of the old      cache or
+                                            into a covering  bucket tail in a  map hit), 1
+                                            window)          shared bucket     W
+exact post, match in the       1 R in m, 1  1 R in m, 1 R    1 R in m          1 R
+window, own bucket             R in c       in c (refill)
+                               (refill)
+exact post, match beyond the   1 R in m     1 R in m         1 R in m          1 R
+window, own bucket
+exact post, shared bucket      as above     as above         as above, 1 R of  as above, 1
+                                                             the bucket        W unless
+                                                             successor, up to  the map
+                                                             2 W of the        answers
+                                                             neighbours
+wildcard post resolved in the  1 R in c     1 R in c         1 R of the held   0
+window, won here               (refill)     (refill)         entry
+wildcard post, lost here       0            0                1 R of the held   0
+                                                             entry
+won entry, shared bucket       0            0                up to 2 R and 2   1 R (0 on a
+(engine)                                                     W of the          cache hit),
+                                                             neighbours        1 W
+removal beyond the window      0            1 R in m, 2 R    0                 0
+(remover, deferred)                         and 2 W of the
+                                            neighbours
+=============================  ===========  ===============  ================  ===========
 
-When a commit of a higher order takes the cycle, the exact unlink commits
-in a later one, with its held words following every commit. When the walk
-waited for a full buffer in the stop cycle and did not read the next entry,
-the match is handed to an engine as a won entry is.
+Every row for entries with buckets of their own fits in two accesses of
+each port of each bank, so one operation every two cycles never runs out
+of ports in that case. A shared bucket adds at most three bucket accesses
+and a head write. Write buffers absorb them, and when they fall in the bank
+of the next operation's reads the sustained rate drops as section 10
+states. The remover is never on an operation's path. It takes the port
+cycles left over, at the lowest priority, and the dead map lets any number
+of removals wait.
 
-3.2 Won entries
----------------
+2.2 Port order
+--------------
 
-A won reservation, and a claim that turns into an unlink, is unlinked by
-one of two engines. The following table counts cycles from the edge at
-which the decision turns the slot to unlink.
-
-=======  ==============================================================
-Cycle    Action
-=======  ==============================================================
-0        own bucket-word read issued, and own arrival-word read when
-         the entry is beyond the window
-1        own words arrive and are registered
-2        reads of the previous and next entries' bucket words issued,
-         head word taken from the cache or the map or read, room in the
-         bucket and head buffers checked
-3        neighbour words arrive, commit, and the engine starts its next
-         entry
-=======  ==============================================================
-
-Two reads of one bucket word in one cycle, which happen when one engine
-reads the next entry of a bucket whose first entry the other is unlinking,
-are served by one read. The engine commits only when the neighbour fields of
-its own word name the words that it read, and otherwise reads the changed
-neighbour again. Its commit goes first in the commit order, so the room
-checked in cycle 2 is still there in cycle 3. An entry beyond the window is
-handed to the splicer with the next field and previous hint of its arrival
-word.
-
-4. Wildcard answers
-===================
-
-4.1 Select
-----------
-
-Every entry kept for a post has one slot, which can name a holder and a
-claim. An entry is held while a wildcard post r holds it and r's decision
-is pending. It is claimed while it is kept for a post on the condition of
-another post's decision, and can be held and claimed at once. It is gone
-from the decision of its unlink until it leaves the window. The select
-takes the first eligible entry X1 and the next one X2 among those that are
-not gone, with the decision of the select cycle applied (section 4.2), and
-answers as in the following table.
-
-================================  ================================  ====================================
-X1                                X2                                Answer
-================================  ================================  ====================================
-free                              any                               ``ANS_CANDIDATE`` with X1, which is
-                                                                    held
-held for post r, not claimed      free                              ``ANS_EITHER``: X1 if r loses, X2 if
-                                                                    r wins
-held for post r, not claimed      none, and the window covers the   ``ANS_EITHER``: X1 if r loses,
-                                  list with no older insertion      nothing if r wins
-                                  pending
-held for post r, not claimed      held or claimed, or unknown       wait for r's decision
-                                  because live entries lie beyond
-                                  the window
-claimed                           any                               wait for the decision that the
-                                                                    claim names
-none                              none                              walk beyond the window, or
-                                                                    ``ANS_NONE`` when the window covers
-                                                                    the list
-================================  ================================  ====================================
-
-The decision of the select cycle can make X1 gone, give it to the post that
-claimed it, or turn a claim into a hold, so the select works on the first
-three eligible positions X1 to X3. Each carries, from the compare, the slot
-that holds or claims it. The outcomes for no decision, a win and a loss are
-prepared side by side from the slots' holder and claim fields, and
-``dec_win`` and the match of ``dec_slot`` select one in front of the answer
-register. A walk that meets a held entry as its first eligible entry keeps
-it, goes on to the next eligible entry and answers by the same table, with
-the end of the list or an entry not older than the stamp in place of a
-covering window.
-
-4.2 Decision timing
--------------------
-
-A decision captured in the input register at edge e is the decision of
-cycle e and changes the slots at edge e + 1. Every stage applies the
-decision of its own cycle, so that no decision is lost between the stages.
-
-==================================  =============================================================
-Stage                               Decision applied
-==================================  =============================================================
-window compare in cycle c           holder, claim and gone flags of every position registered as
-                                    they are after edge c + 1, that is after the decision of cycle
-                                    c and with the slots that the answer of cycle c allocates
-select in cycle c + 1               decision of cycle c + 1, through the prepared outcomes
-walk compare stage                  slot of the walked entry looked up with the decision of its
-                                    data cycle applied
-walk stop and answer                decision of the stop cycle, applied to the kept entry and the
-                                    next eligible entry as the select does
-wait for a decision                 answers in the cycle in which the awaited decision is in the
-                                    input register
-==================================  =============================================================
-
-An answer therefore never names a decision that was captured by the end of
-its own cycle, and a claim is always allocated before the decision that it
-names arrives. The bench and the list-pipeline model both check that no
-claim names a tracking slot whose decision has been applied.
-
-4.3 Decisions and claims
-------------------------
-
-An ``ANS_EITHER`` answer puts a claim for the answered post q on X1, in X1's
-slot, which takes effect if r loses, and a claim on X2, when there is one,
-which takes effect if r wins. The claim fields are q's tracking slot, q's
-kind, the condition and r's tracking slot. A decision for tracking slot d
-changes the slots as in the following table, at the edge after it reaches
-the input register.
-
-=================================  ======================  ======================
-Slot                               ``dec_win`` high        ``dec_win`` low
-=================================  ======================  ======================
-held for d                         unlink                  hold dropped
-claim if d loses, wildcard owner   claim dropped           held for the owner
-claim if d loses, exact owner      claim dropped           unlink
-claim if d wins, wildcard owner    held for the owner      claim dropped
-claim if d wins, exact owner       unlink                  claim dropped
-=================================  ======================  ======================
-
-A slot is freed when its entry needs it no longer (section 2.7). The top
-resolves every ``ANS_EITHER`` from the decision that it sent for d, so both
-levels agree on the entry that a post takes, and sends no decision for a
-wildcard post to a partition whose answer resolves to nothing. The partition
-keeps six slots, and a post is taken only while two are free. One answer
-allocates at most one new slot, because X1 of an ``ANS_EITHER`` already has
-one.
-
-4.4 Back-to-back wildcards
---------------------------
-
-When consecutive wildcard posts take the oldest entries of a partition, the
-decision for post k reaches it in the select cycle of post k + 2. The
-following table shows the first three posts at one partition, with edges
-counted from W1's acceptance at the top.
-
-====  =============================  ===========================  =========================
-Edge  W1                             W2                           W3
-====  =============================  ===========================  =========================
-2     input register
-3     compare
-4     ``ANS_CANDIDATE`` A, A held    input register
-5     in the top's answer queue      compare
-6     selected, decision register    ``ANS_EITHER``: A or B       input register
-7     decision in input register     resolved in the top's        compare
-                                     answer queue
-8     A unlinked or hold dropped     selected, decision           ``ANS_EITHER`` on W2, with
-                                     register                     W1's decision applied by
-                                                                  the select
-====  =============================  ===========================  =========================
-
-A partition therefore answers one such post every two cycles, and the
-latency of a post that the window resolves stays at 4 edges.
-
-5. Ports
-========
-
-5.1 Arbitration
----------------
-
-Every SRAM port takes one access a cycle. On the key, arrival and bucket
-ports the order of section 4 of the partition design is replaced by the
-following one.
+On the key, arrival and bucket ports the order of section 4 of the partition
+design is replaced by the following one.
 
 =========  =========================================================
 Priority   Access
 =========  =========================================================
-1          write from a buffer that is full (arrival and key 2 of 2,
-           bucket 3 of 4)
+1          write from a buffer that is nearly full (3 of 4 writes,
+           2 of 2 on the key ports)
 2          walk read
 3          renumbering read (arrival port only)
-4          engine read (bucket port, and arrival port for an entry
-           beyond the window)
-5          splicer read (arrival port only)
-6          refill read
-7          write from the buffer
-8          sweep read (arrival port only)
+4          engine read (bucket port only)
+5          refill read (key and arrival ports)
+6          write from the buffer
+7          remover read (arrival port only)
 =========  =========================================================
 
-On the head port the order is the initializer, a write from a full buffer,
-one read (engine, post lookup, insertion, post retry, in that order) and a
-buffered write. Commits are one a cycle, in the order engine, exact unlink,
-splice (splicer, then walk, then sweep), insertion and renumbering
-assignment.
+The head port keeps its order (initializer, a write from a full buffer,
+one read for an engine, post lookup, insertion or post retry, then a
+buffered write). Commits are one a cycle, in the order engine, exact
+unlink, insertion, remover, chain-head move (refill or a match of the chain
+head) and renumbering assignment. The write buffers keep their depths.
 
-5.2 Write buffers
------------------
+3. Arrival list
+===============
 
-Each arrival buffer holds two writes. A write to a word that the buffer
-already holds, and that is not being drained in that cycle, replaces the
-held write instead of taking a place, so the splices of a walk or sweep past
-a run of marked entries cost one place. Every commit writes at most one
-arrival word, so each held copy of an arrival word follows one write a
-cycle. The key, bucket and head buffers keep their depths.
+3.1 Window and chain
+--------------------
+
+The window holds the oldest live entries in arrival order, as before. The
+entries beyond it form the chain, which is linked in the arrival SRAMs and
+may hold dead entries. No window entry is linked, and nothing reads the
+arrival word of a window entry. The partition keeps the registers of the
+following table for the list. They replace the arrival-list end flops of
+section 2.2 of the partition design.
+
+===========  =====  ====================================================
+Register     Flops  Contents
+===========  =====  ====================================================
+chain head   10     valid and index of the first chain entry
+chain end    44     valid, index and arrival word of the last chain
+                    entry, whose word is not yet written
+live count   10     entries inserted and not matched, 0 to 512
+dead map     512    entries matched in the chain and still linked there
+===========  =====  ====================================================
+
+The arrival word keeps the format of section 2.2 of the partition design.
+Its previous field is exact for every chain entry except the chain head,
+whose previous field is never read. A read of the chain end's word returns
+the chain-end register, which is compared with the registered read address
+like a buffer place, so the walk loop keeps its three multiplexer levels.
+
+The window covers the list when the live count equals the number of window
+entries that are valid and not awaiting removal. ``oldest_seq`` is the
+number of window entry 0. Dead entries never count as live, never stop a
+walk and are never offered for renumbering.
+
+3.2 Insertion
+-------------
+
+An insertion commits as in section 3.2 of the partition design and places
+the new entry as given in the following table.
+
+==========================================  ==================  ==============
+State at the commit                         New entry           Arrival write
+==========================================  ==================  ==============
+window covers the list and has room         appended to the     none
+                                            window only
+chain empty, window full or not covering    chain head and      none
+                                            chain end
+chain not empty, window full or not         linked after the    old chain
+covering                                    chain end           end's word
+==========================================  ==================  ==============
+
+The old chain end's word is written from the register with the new entry
+in its next field, and the register takes the new entry with the old chain
+end in its previous field. An insertion therefore writes at most one
+arrival word. There is no other way to start a chain. An entry appended to
+the window while dead entries remain in the chain is younger than all of
+them, which is harmless because dead entries are never compared.
+
+3.3 Removal of a matched entry
+------------------------------
+
+A match or a won reservation removes the entry from the arrival list as
+given in the following table, in the cycle of its bucket unlink's commit.
+
+==========================  ==========================================  ===========
+Entry                       Action                                      Arrival
+                                                                        accesses
+==========================  ==========================================  ===========
+in the window               removed from the window as before           none
+chain head                  chain head takes the next field of the      none
+                            entry's word, held by the walk or engine
+any other chain entry       dead bit set                                none
+==========================  ==========================================  ===========
+
+A dead entry is out of its bucket list, is never eligible and is read by a
+walk only to follow its next field. Because it stays linked, the chain keeps
+the bank order in which it was built, and a walk over it alternates banks
+as the allocator laid them out.
+
+3.4 Remover
+-----------
+
+The remover takes dead entries out of the chain one at a time. It picks
+the next set bit of the dead map after the last one that it took, one cycle
+ahead and from a register, so every dead entry is taken within 511
+removals. It never picks the chain head. The following table counts cycles
+from the pick of entry D.
+
+=======  ==================================================================
+Cycle    Action
+=======  ==================================================================
+0        read of D's arrival word issued
+1        D's word arrives and names its previous entry P and next entry N,
+         reads of P and N issued (two cycles when both lie in one bank,
+         none for N when N is the chain end)
+2 or 3   the last word arrives, and the commit is requested
+commit   P's word written with N in its next field, N's word (or the
+         chain-end register) written with P in its previous field, dead
+         bit cleared, D into a retire place
+=======  ==================================================================
+
+When D is the chain end, the remover reads P only and the commit loads P's
+word, with its own index in the next field, into the chain-end register,
+with no write. Its words follow every commit (bypass 3), and it commits
+only while D's word still names P and N, P's next field and N's previous
+field still name D, D is not the chain head and a retire place is free. An
+insertion that links after D turns a chain-end removal into an ordinary
+one, which the remover notices in the words it holds and finishes with N
+read. A move of the chain head off P makes D the chain head, and the
+remover then drops D, which the refill steps over. ``busy`` stays high
+while any dead bit is set, so the partition's clock runs until the remover
+has finished.
+
+No access of the remover is ever needed by an operation, since every row
+of the port budget above it is met without it. An entry that waits for the
+remover holds no slot and no address, only its dead bit.
+
+3.5 Refill
+----------
+
+The window refills from the chain head. The following table counts cycles
+from the refill read.
+
+=======  ==================================================================
+Cycle    Action
+=======  ==================================================================
+0        key and arrival words of the chain head read, both in its bank
+1        words arrive. A live entry is appended to the window, a dead one
+         is freed through a retire place. The chain head takes the next
+         field, or becomes empty when the entry was the chain end
+=======  ==================================================================
+
+A dead chain head costs one arrival read. The refill's held word follows
+every commit, so a remover commit on the chain head's word is seen. The
+read is dropped when the chain head moves before the data arrives, and the
+refill stops from the select that starts a walk beyond the window until
+that walk ends.
+
+3.6 Walk beyond the window
+--------------------------
+
+A wildcard walk starts from the chain head registered with the compare of
+its search, reads one entry a cycle and looks up the entry's dead bit in the
+compare stage, with the key and stamp results. A dead entry is neither
+eligible nor a reason to stop, whatever its sequence number. The lookup is
+a 512-to-1 selection by the registered read address, one cycle behind the
+read, so it stays out of the walk loop. No walk writes.
+
+3.7 Freeing an entry
+--------------------
+
+An entry returns to the free set when its release has arrived, its bucket
+unlink is written, it is out of the window and the chain, and no address
+rests on it. The addresses are the walk's registered start and its issue,
+data and compare stages, the refill's read, the remover's D, P and N and the
+engines' reads. A matched entry keeps its slot until its release and its
+bucket unlink, and its window removal when it was in the window. A slot
+that retires while its entry is still dead leaves the entry to the remover.
+An entry taken out of the chain by the remover or the refill waits in one
+of two retire places until no address rests on it, and the remover and the
+refill commit only while a place is free, so a third take-out never arises.
+
+4. Bucket list
+==============
+
+4.1 Exact match
+---------------
+
+An exact match leaves its bucket list with the words that the walk has
+read. The walk holds the bucket word of the entry it read one step before
+the match, the matched entry's bucket and arrival words and the bucket word
+of the successor that it reads in the stop cycle, and the post holds the
+head word. The following table counts cycles from the read of the matched
+entry D.
+
+=======  ==================================================================
+Cycle    Action
+=======  ==================================================================
+0        D's key, arrival and bucket words read
+1        stop: ``ans_*`` loaded with ``ANS_MATCH``, slot taken, read of the
+         bucket successor issued when D's word names one
+2        successor's word arrives, commit requested: the predecessor's and
+         successor's bucket words, the head word or the map bit, and the
+         arrival action of section 3.3
+=======  ==================================================================
+
+Every held word follows every commit. The exact unlink commits only while
+D's current bucket word names, as its neighbours, exactly the words that it
+holds, and they name D. Otherwise D is handed to an engine with the words
+that are still current, and the engine reads the rest. Two exact posts on
+adjacent entries of one bucket therefore never write a neighbour that was
+not read after the last change to it.
+
+4.2 Won entries
+---------------
+
+A won reservation, and a claim that turns into an unlink, goes to one of
+two engines. Each starts from the entry's bucket word kept in its slot
+(section 5.1) and reads only the neighbour words and the head word that it
+lacks. The following table counts cycles from the edge at which the
+decision turns the slot to unlink.
+
+=======  ==================================================================
+Cycle    Action
+=======  ==================================================================
+0        reads of the predecessor's and successor's bucket words issued,
+         head word taken from the cache or the map or read
+1        words arrive, commit requested, and the engine is free for its
+         next entry
+=======  ==================================================================
+
+Two neighbour reads in one bank take two cycles. An entry whose bucket
+holds nothing else needs no read at all and commits at once with its map
+bit. Two reads of one bucket word in one cycle are one read. The engine commits only while its words still name each other and
+rereads a word that has changed.
+
+5. Held entries and wildcard answers
+====================================
+
+5.1 Slots
+---------
+
+The partition keeps six slots. A slot holds an entry that is held, claimed
+or under unlink, with the fields of the following table.
+
+==================  =====  ==============================================
+Field               Flops  Contents
+==================  =====  ==============================================
+entry, state        12     as built (free, held, unlink, written)
+holder              5      valid and tracking slot of the wildcard post
+                           that holds the entry
+claim               11     valid, owner's tracking slot and kind, the
+                           condition (holder wins or loses) and the
+                           tracking slot whose decision settles it
+flags               3      released, in window, chain removal pending
+bucket word         28     the entry's bucket word, taken when the entry
+                           first gets a slot and kept current by bypass 3
+==================  =====  ==============================================
+
+The bucket word is taken from the walk that read the entry, or else read
+in the cycle after the answer that first gives the entry a slot, which is
+one bucket access in the answered post's own slot. It gives the engine
+the entry's own word and lets an exact post start past the entry (section
+5.4). A post is taken only while two slots are free.
+
+5.2 Decision timing
+-------------------
+
+A decision captured in the input register at edge e is the decision of
+cycle e and changes the slot registers at edge e + 1. The effective slot
+state of a cycle is the slot registers with that cycle's decision applied.
+Every reader of slot state uses the effective state of its own cycle, and
+every stage that keeps slot state across an edge applies each later
+decision to what it keeps, as the following table gives.
+
+==================================  ===============================================
+Stage                               Decision applied
+==================================  ===============================================
+window compare, cycle c             flags of every position registered as the
+                                    effective state of cycle c, with the slots
+                                    that the answer of cycle c allocates
+select, cycle c + 1                 decision of cycle c + 1, through the outcomes
+                                    prepared for the first three eligible positions
+walk compare stage                  effective state of the cycle in which the
+                                    entry's data arrives
+walk's kept held entry              every decision while the walk runs
+                                    (section 5.4)
+claim                               every decision until the one that it names
+==================================  ===============================================
+
+A post that cannot answer keeps nothing across the wait (section 5.3), so
+no answer can name a decision that has already been applied, and a claim is
+always allocated before the decision that it names arrives.
+
+5.3 Select
+----------
+
+The select takes the first eligible entry X1 and the next one X2 that are
+not under unlink, with the decision of its cycle applied, and answers as
+in the following table.
+
+======================================  ==========================  ===========================
+X1                                      X2                          Answer
+======================================  ==========================  ===========================
+free                                    any                         ``ANS_CANDIDATE`` X1, held
+held for a pending post r, no claim     free                        ``ANS_EITHER``: X1 if r
+                                                                    loses, X2 if r wins
+held for r, no claim                    none, and the window        ``ANS_EITHER``: X1 if r
+                                        covers the list with no     loses, nothing if r wins
+                                        older insertion pending
+held for r, no claim                    none in the window, live    walk started at once,
+                                        entries beyond it           keeping X1 (section 5.4)
+held for r, no claim                    held or claimed             wait
+claimed                                 any                         wait
+none                                    none                        walk, or ``ANS_NONE`` when
+                                                                    the window covers the list
+======================================  ==========================  ===========================
+
+A post that waits keeps nothing. It searches again in the cycle after the
+next decision reaches the partition, so its search sees the slots as that
+decision left them. Decisions for earlier wildcard posts need no later
+post, so the wait always ends.
+
+``ANS_EITHER`` puts a claim for the answered post q on X1 with the condition
+"r loses" and allocates a slot for X2 with a claim "r wins". When r's
+decision arrives, the slots change as in the following table.
+
+=================================  ======================  ======================
+Slot                               ``dec_win`` high        ``dec_win`` low
+=================================  ======================  ======================
+held for r                         unlink                  hold dropped
+claim if r loses, wildcard owner   claim dropped           held for the owner
+claim if r loses, exact owner      claim dropped           unlink
+claim if r wins, wildcard owner    held for the owner      claim dropped
+claim if r wins, exact owner       unlink                  claim dropped
+=================================  ======================  ======================
+
+A slot left with no holder, claim or unlink is freed.
+
+5.4 Walks that meet a held entry
+--------------------------------
+
+A walk, exact or wildcard, whose first eligible entry X1 is held for a
+pending post r and carries no claim keeps X1 and r and goes on to the next
+eligible entry. In every cycle it applies the decision of that cycle to X1.
+
+- r loses: X1 is free, and the walk stops in that cycle with X1, discarding
+  the read in flight.
+- r wins: X1 is gone, and the walk goes on as if it had never met X1.
+- The next eligible entry X2 is found first: the walk answers
+  ``ANS_EITHER`` with X1 and X2, or with X1 and nothing at the end of the
+  list or at an entry not older than the stamp.
+
+An exact post whose bucket starts with an entry held for a pending
+wildcard post, with that entry's bucket word in its slot, starts its walk
+from that word instead of reading the entry, so it keeps its two cycles
+when the next entry of the bucket matches.
 
 6. Partition interface
 ======================
@@ -494,26 +486,12 @@ Port                 Dir    Width  Function
 ``ans_alt_seq``      out    16     ``ANS_EITHER``: its sequence number
 ``ans_dep_slot``     out    4      ``ANS_EITHER``: tracking slot of the wildcard post
                                    whose decision settles the answer
-``occupancy``        out    10     entries inserted and not yet released
 ===================  =====  =====  ===================================================
 
-6.2 Free entries
-----------------
-
-The last sentence of section 3 of "UMQ Partition Interface" is replaced by
-the following. An entry returns to the free set when it is out of its bucket
-list and its arrival list and its release has arrived. A matched entry
-beyond the window can wait to be taken out of its arrival list, and is not
-offered meanwhile, so a partition can have fewer free entries than the top's
-count of held headers leaves room for. An insertion then waits at the top
-for a free index. The partition takes such entries out without any further
-input from the top, so the wait always ends.
-
-6.3 Answers and decisions
+6.2 Answers and decisions
 -------------------------
 
-The table of section 4 of "UMQ Partition Interface" gains the following
-row.
+The table of section 4 of "UMQ Partition Interface" gains the following row.
 
 =================  ==========================================================
 ``ans_kind``       Meaning
@@ -525,264 +503,34 @@ row.
                    low, if it wins here
 =================  ==========================================================
 
-The text after the table is replaced by the following. After the four
-answers to a wildcard post, the top sends a decision for its slot to every
-partition whose answer gives it an entry, with ``dec_win`` high to the one
-whose entry is oldest. The top resolves an ``ANS_EITHER`` answer before it
-compares the four answers, from the decision that it has already sent for
-the post in ``ans_dep_slot``. The resolved answer gives the alternative
-entry when that post won in this partition and ``ans_entry`` otherwise. It
-is an ``ANS_CANDIDATE`` for a wildcard post, an ``ANS_MATCH`` for an exact
-post, or ``ANS_NONE`` when it gives no entry. The named post is older than
-the answered one and was answered by the same partition before it, so its
-decision always precedes the resolution. The partition applies the same
-resolution when that decision arrives, and unlinks the resolved entry of an
-exact post itself. A partition answers ``ANS_EITHER`` only when one pending
-decision settles the outcome, waits when two would, and keeps at most six
-entries held, claimed or under unlink.
+The top resolves an ``ANS_EITHER`` answer from the decision that it has
+already made for the post in ``ans_dep_slot``, before it compares the four
+answers of a wildcard post or takes an exact answer. The resolved answer
+is ``ANS_CANDIDATE`` for a wildcard post, ``ANS_MATCH`` for an exact post,
+or ``ANS_NONE`` when it gives no entry. The top sends a decision for a
+wildcard post only to the partitions whose resolved answers give it an
+entry. A partition answers ``ANS_EITHER`` only when one pending decision
+settles the outcome.
 
-6.4 Status
-----------
+6.3 Free entries and status
+---------------------------
 
-The first two sentences of section 5 of "UMQ Partition Interface" are
-replaced by the following.
-``oldest_seq`` is the sequence number of the oldest window entry, or a
-number older than every stored entry while the window refills. ``busy``
-also covers the splicer, the engines, marked entries, a run and the sweep,
-but not a post waiting for a decision or an entry waiting only for its
-release. ``occupancy`` counts from the insertion to the release, so a read
-of ``OCCUPANCY`` while the block is idle equals the headers held, as "UMQ
-Configuration Packet Map" states.
+The last sentence of section 3 of "UMQ Partition Interface" is replaced by
+the following. An entry returns to the free set when it is out of its
+bucket list, the window and the arrival list, its release has arrived and
+no pending access names it. A matched entry can wait for the remover after
+its release, so a partition can have fewer free entries than the top's
+count of held headers leaves room for. An insertion then waits at the top
+for a free index, and the partition frees entries without any further
+input.
 
-6.5 Renumbering
----------------
+``busy`` also covers the remover, the engines and every set dead bit.
+``occupancy`` counts from the insertion to the release, so a read of
+``OCCUPANCY`` equals the headers held, as "UMQ Configuration Packet Map"
+states.
 
-A partition with ``busy`` low holds no marked entry and no run. Renumbering
-offers the window entries from the window copy first, with no read, and then
-the chain entries from the chain head, reading and rewriting each word as
-section 3.9 of the partition design does. The window copy and the chain-end
-register take the new numbers. The rules of section 6 of "UMQ Partition
-Interface" hold unchanged.
-
-7. Load cases
+7. Top design
 =============
-
-7.1 Accesses per command
-------------------------
-
-Over two cycles every key, arrival and bucket port of a bank offers two
-accesses and the head port two. The following table gives the accesses of
-one command in each load case of the partition-rate run of the bench. Bank
-m holds the matched entry and bank n the new entry of an insertion, and the
-other bank is marked with a bar. Every header of those runs has a bucket of
-its own except in the wildcard case taken from case V3, in which all share
-one bucket.
-
-=========================  =================  ==================  ===================  ===========
-Case                       Key                Arrival             Bucket               Head
-=========================  =================  ==================  ===================  ===========
-insertions alone           1 write in n       1 write in n-bar,   1 write in n, 1 in   1 read (0
-                                              0 while the window  the old bucket       on a cache
-                                              covers the list     tail's bank          or map
-                                                                                       hit), 1
-                                                                                       write
-exact posts on the oldest  1 walk read in m,  1 walk read in m,   1 walk read in m     1 read, 0
-entry                      1 refill read      1 refill read                            writes (map)
-exact posts on entries     1 walk read in m   1 walk read in m,   1 walk read in m     1 read, 0
-beyond the window,                            then 1 mark write                        writes (map)
-neighbours in the other                       in m, or up to 2
-bank                                          reads and 2 writes
-                                              in m-bar by the
-                                              splicer
-wildcards whose earliest   1 refill read      1 refill read       1 engine read, and   0, or 1
-match is held by the post                                         1 read shared and 1  write on a
-before                                                            write for a shared   cache hit
-                                                                  bucket
-mix: headers, exact and    sum of the rows    sum of the rows     sum of the rows      sum of the
-wildcard posts on the      above              above               above                rows above
-oldest entries
-=========================  =================  ==================  ===================  ===========
-
-In the oldest-entry case the entry 8 places behind window entry 0 lies in
-the same bank, so the walk and the refill meet on one key and arrival port.
-Consecutive oldest entries alternate banks, and the refill waits a cycle
-behind the walk, so each port carries at most three accesses in four
-cycles. In the beyond-window case the splicer takes the entries it has
-room for and the rest are marked, so bank m carries at most two arrival
-accesses in two cycles and bank m-bar at most four in four. A bucket
-successor adds one read of each macro in its bank in the stop cycle, and one
-bucket write.
-
-During a walk beyond the window each bank's key and arrival ports carry one
-walk read and at most one insertion write every two cycles, since an
-insertion writes one arrival word and banks alternate. The spare arrival
-cycle of each bank takes the walk's splices.
-
-7.2 Cycle count
----------------
-
-The figures of the following table come from a cycle-by-cycle count of one
-partition's key and arrival ports with the priorities of section 5. The
-count leaves out the bucket and head ports and takes an entry's release as
-arriving six cycles after its answer. "Successors" says whether a matched
-entry has a later entry in its bucket that the stop-cycle read fetches, and
-in which bank.
-
-===================================================  =================  ===========================
-Traffic                                              Successors         Figure
-===================================================  =================  ===========================
-16 stored, a header and an exact post on the oldest  none               0.500 commands a cycle,
-entry every 4 cycles, 20,000 cycles                                     no removed entry left
-450 stored, 200 exact posts every 2 cycles on        none, random       0.501, 0.500 and 0.500
-entries beyond the window, neighbours in the other   bank, neighbours'  posts a cycle
-bank                                                 bank
-450 stored, 200 exact posts on random entries        random bank        0.480 posts a cycle
-beyond the window
-as above, newest entries first                       always bank 1      0.402 posts a cycle
-300 or 450 stored, a header and an exact post on a   random bank        0.500 commands a cycle,
-random entry beyond the window every 4 cycles,                          at most 118 removed
-12,000 cycles                                                           entries in the chain
-as above, 450 stored, neighbours in the other bank   neighbours' bank   0.496 commands a cycle,
-                                                                        insertions wait 4,039
-                                                                        cycles for an index
-===================================================  =================  ===========================
-
-8. Design review cases
-======================
-
-The cases V1 to V8 of "UMQ Design Review" go through the changed design as
-follows.
-
-V1. The 16 live entries fill the window and eight chain entries. Every
-exact post matches window entry 0, so no removal touches an arrival word.
-The refill appends one chain entry for each post, with one key and one
-arrival read, and each insertion writes one arrival word. The cycle count
-gives 0.500 commands a cycle over 20,000 cycles with no removed entry ever
-in the chain (section 7.2).
-
-V2. In case A, W3's compare in cycle 7 registers the flags after W1's
-decision, so A is gone and B is held for W2 with no claim. W3 answers
-``ANS_EITHER`` on W2 at edge 9, and W2's decision reaches the input register
-at edge 9 and resolves the claims at edge 10. The top has W2's record from
-edge 8. In case B, r's decision is in the input register in E's stop cycle,
-which applies it, so E answers ``ANS_MATCH`` with Y if r won, or with X if
-r lost, and allocates no claim. The slot of X goes from held to unlink in
-one edge in the second case.
-
-V3. Post k is answered at edge 2k + 2 and decided at edge 2k + 6. Its entry
-is first in the shared bucket when its unlink starts, so an engine reads the
-entry's bucket word at edge 2k + 6 and the next entry's at 2k + 8, in the
-same cycle and for the same word as the other engine's own read for post
-k + 1, and commits at 2k + 9. Counted over 40 posts, no unlink starts late
-and at most four of the six slots are held, which leaves the two that a new
-post needs. With one engine the same count falls behind by 39 cycles over
-the 40 posts.
-
-V4. The case was counted in 18 forms: two layouts (neighbours in the other
-bank, or anywhere), three orders of the 150 posts and three kinds of bucket
-successor. The posts leave between 1 and 119 marked entries in the chain and
-the splicer takes out the rest. The wildcard walk then runs at 1.00 to 1.10
-cycles an entry and splices most of the marked entries it passes. In 17
-forms at least 92% of the headers offered during the walk are inserted (188
-of 202 at the worst, against about 60% in the case as found), and in the
-eighteenth, with the newest entries taken first and successors in random
-banks, 172 of 192, because the marked entries lie at the far end of the
-walk. The walk is slower than one entry a cycle only where the splices leave
-consecutive chain entries in one bank, which the interface specification
-allows. The case is improved but not closed (section 13).
-
-V5. Section 11 recomputes the size. The change removes about as much logic
-as it adds and leaves the starting utilization at about 53.2%, so the
-outline of the RTL freeze holds unless the hand-sized part of the estimate
-is more than 29% low.
-
-V6. Removed entries are never counted as the oldest while the window holds
-an entry, so ``oldest_seq`` stays the oldest live entry's number and no
-renumbering comes early. Every marked
-entry is taken out by the next walk, refill or sweep pass that reaches it.
-In the sustained mixes of section 7.2, 99% of the removed entries were
-freed within 5,872 cycles of their removal and the longest wait was 10,357
-cycles.
-
-V7. The window covers the list when it holds every live entry, whatever
-removed entries lie behind it. After the 300 matches the live count equals
-the window's 8 entries, so W answers ``ANS_NONE`` at edge 4. With the posts
-taking the newer headers oldest first, each matched entry is the first chain
-entry and leaves the chain at once, and the count finds the chain empty
-after the last answer. In any other order the sweep takes the marked entries
-out in the background. A header that arrives while the window is full
-starts a new chain and hands the old one to the sweep as a run, so the next
-wildcard walk reads one entry.
-
-V8. ``occupancy`` counts from the insertion to the release and no longer
-follows the free set. After the 100 matches of the case it reads 200 as
-soon as the last release has arrived.
-
-9. Stalls and bypasses
-======================
-
-The list engine has exactly the following bypasses and stalls, and the
-list-pipeline model is built from them and from the tables of sections 2 to
-5.
-
-==========  ==================================================================
-Rule        Statement
-==========  ==================================================================
-bypass 1    read data is replaced by the newest buffered write to its word
-bypass 2    a read of the chain end's arrival word returns the chain-end
-            register
-bypass 3    every held word (insertion and post head words, walk words,
-            splicer words, engine words, the sweep's and the walk's kept
-            word, the chain-end register, the bucket-head cache) follows
-            every later commit to it
-bypass 4    cache and bucket-in-use map answers pass through bypasses 1 and 3
-bypass 5    an exact walk starts from the head word as it arrives when the
-            engine is idle
-bypass 6    each stage applies the decision of its own cycle as in section 4.2
-bypass 7    an exact match's bucket unlink takes the walk words
-bypass 8    an unlink that empties a bucket clears its map bit instead of
-            writing the head word
-bypass 9    two engine reads of one bucket word in one cycle are one read
-bypass 10   an arrival write to a word held in the buffer replaces that write
-bypass 11   a removed entry that is the chain head leaves the chain by a move
-            of the chain-head register
-stall 1     exact lookups, exact walks and walks beyond the window wait for
-            every insertion that reached the partition before the post, and a
-            wildcard search that finds nothing meanwhile is repeated
-stall 2     a full buffer takes its port and the walk waits a cycle
-stall 3     no window removal in a cycle in which a search can start
-stall 4     an insertion whose bucket tail has an unlink decided and not
-            written waits for its commit
-stall 5     an insertion that would link after a chain end which the splicer
-            is taking out waits for that splice
-stall 6     an engine commits only while its own word's neighbour fields name
-            the words it read, and the splicer only while its check passes
-stall 7     one commit a cycle, in the order of section 5.1
-stall 8     a post waits for a decision when two pending decisions would
-            settle its outcome
-stall 9     a post is taken only while two slots are free
-stall 10    no entry is freed and no slot goes while the walk's registered
-            start or a walk, refill, sweep or splicer address equals the
-            entry, which waits in a retire place meanwhile
-stall 11    the refill and the sweep stop from the select that starts a walk
-            beyond the window until that walk ends
-stall 12    a removed entry that finds both splicer places taken is marked
-stall 13    a walk rewrites a kept entry's word only by a merge or into an
-            empty arrival buffer
-stall 14    a new chain is started only when no run is pending and no walk
-            runs beyond the window
-==========  ==================================================================
-
-The list-pipeline model must hold at least two window places and four chain
-entries, with both banks, one splicer place, both engines, an insertion and
-three posts of any kind. Decisions arrive at every offset from the compare
-to the stop cycle (case V2). The messages model adds ``ANS_EITHER``, the
-claims and the top's resolution, with a decision at every offset from a
-later post's answer. Both check, besides their present properties, that no
-claim names an applied decision and that every entry is freed exactly once.
-
-10. Top design
-==============
 
 The rows of ``umq_answer_queue`` and ``umq_wild_select`` in section 1 of
 "UMQ Top-Level Design" are replaced by the following.
@@ -796,127 +544,601 @@ Module                  Function
                         registers, record of each wildcard post's winner
 ======================  ==========================================================
 
-The top then holds about 7,000 flops, the answer queues growing to 4 x 4
-places of 62 bits. Section 4 of "UMQ Top-Level Design" gains the following
-text after the list. A
-partition answers ``ANS_EITHER`` when its oldest eligible entry is held for
-an older wildcard post whose decision is pending there. The select unit
-keeps, for each tracking slot, whether its wildcard post was matched and in
-which partition, written at the edge at which the post's four heads are
-taken. An answer loaded into the queue looks the named slot up in this
-record and in the write of the same cycle, and an answer already in the
-queue takes the write of the cycle in which the named post is taken. The
-resolved answer gives the alternative entry when the named post won in this
-partition and the first entry otherwise, so the select sees only
-``ANS_CANDIDATE``, ``ANS_MATCH`` and ``ANS_NONE``. No decision is sent to a
-partition whose answer resolves to ``ANS_NONE``.
+The select unit keeps, for each of the 16 tracking slots, whether its
+wildcard post was matched and in which partition (3 bits), written at the
+edge at which the post's four heads are taken. An answer loaded into a
+queue looks the named slot up in the record and in the write of the same
+edge, and an answer already in the queue takes the write of the edge at
+which the named post is taken. The named post was answered by the same
+partition earlier, so it reaches the head of that queue first and its
+record is written in time. A post that reuses the tracking slot writes the
+record only when its own heads are taken, after every answer that names
+the earlier post has been resolved. The select sees only ``ANS_CANDIDATE``,
+``ANS_MATCH`` and ``ANS_NONE``, so the wildcard path of section 5 of "UMQ
+Top-Level Design" keeps its edges and the latency stays at 9 edges.
 
-The named post was answered by the same partition before the resolved one,
-so its heads are taken first and its record is written in time. The
-answered post was accepted before the named post's decision reached the
-partition, and so before the named post's outcome left and its slot could be
-reused. A post that reuses the slot writes the record only when its own
-heads are taken, after every answer that names the earlier post.
+The answer queues grow by 30 bits a place (4 x 4 places, 480 flops) and the
+record takes 48 flops.
 
-The second paragraph of section 2 of "UMQ Design Specification" gains the
-following sentence. A partition whose oldest eligible entry is held for an
-earlier wildcard post answers at once with the entry for each outcome of
-that post's decision, and the top, which has already taken that decision,
-keeps the one that applies.
+8. Worked cases
+===============
+
+8.1 Notation
+------------
+
+In the tables of this section K, A and B stand for the key, arrival and
+bucket ports and the digit for the bank. H is the head port. R is a read
+and W a write taken from a buffer. A blank is an idle port. The counts are
+made by hand from the tables of sections 2 to 5. None of them has been
+simulated.
+
+8.2 Free-index return with dead entries
+---------------------------------------
+
+Partition 0 has no free entry. Two dead entries lie in its chain, D1 in
+bank 1 and D2 in bank 0, each with both neighbours in the other bank, and
+two headers for it arrive two cycles apart (case O1 of "UMQ Design
+Review"). Edges are counted from the remover's pick of D1.
+
+====  ===============================================  ===  ===  ================
+Edge  Partition                                        A0   A1   Top
+====  ===============================================  ===  ===  ================
+0     read of D1                                            R
+1     D1 names P1 and N1 (bank 0), P1 read             R
+2     N1 read                                          R
+3     commit of D1, which waits in a retire place,     R
+      read of D2
+4     P1 written, D1 freed, D2 names P2 and N2 (bank   W    R
+      1), P2 read
+5     N1 written, D1 joins the free set, N2 read       W    R
+6     D1 offered on ``free_*``, commit of D2
+7     P2 written, D2 freed                                  W    D1 in the free
+                                                                 queue
+8     N2 written, D2 joins the free set                     W    H1 sent with D1
+9     D2 offered, H1 in the input register, D1
+      counted as returned
+10                                                               D2 in the free
+                                                                 queue
+11                                                               H2 sent with D2
+====  ===============================================  ===  ===  ================
+
+Each index is offered once and taken by one insertion, so no descriptor is
+overwritten. While the free set is empty, insertions follow the remover,
+one in three cycles here, where the two removals use different banks, and
+one in four when every neighbour lies in one bank. With free entries in the
+set the loop of section 3.1 of the partition design is unchanged.
+
+8.3 Walk over dead entries
+--------------------------
+
+A wildcard walk beyond the window meets the chain C0 (live, bank 0), D1
+(dead, 1), D2 (dead, 0), C3 (live, 1), C4 (live, 0, eligible) while a
+header is inserted into bank 1 with the old chain end in bank 0.
+
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+Cycle  Walk                                K0   K1   A0   A1   B0   B1   H
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+0      read C0                             R         R
+1      C0 compared, read D1                     R         R                R
+2      D1 dead, read D2                    R    W    R
+3      D2 dead, read C3                         R    W    R         W    W
+4      C3 compared, read C4                R         R
+5      C4 eligible, stop (read discarded)       R         R
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+
+Five entries take five cycles, so ``walk_cycles_per_entry`` is 1.0 over
+dead and live entries alike. Because dead entries stay linked, the walk
+alternates banks as the allocator laid the chain out, and the insertion's
+writes drain in the cycles that the walk leaves in the other bank. The
+remover gets no port in these six cycles.
+
+8.4 Refill, renumbering, seed write and reset
+---------------------------------------------
+
+Window entry 0 is matched, and the chain starts with D1 (dead, bank 1)
+followed by C2 (live, bank 0). Cycles are counted from the match's commit.
+
+=====  ===========================================  ===  ===  ===  ===
+Cycle  Action                                       K0   K1   A0   A1
+=====  ===========================================  ===  ===  ===  ===
+0      entry removed from the window, which
+       now has room
+1      refill reads D1                                   R         R
+2      D1 dead: chain head to C2, D1 into a
+       retire place, refill reads C2                R         R
+3      C2 appended, chain head to its next field
+=====  ===========================================  ===  ===  ===  ===
+
+The refill reads the key word of a dead chain head as well, since it reads
+both words before the dead bit is known. The other three cases are the
+following.
+
+- Renumbering. ``busy`` is high while any dead bit is set, so a partition
+  that the top renumbers holds no dead entry. The partition offers the
+  window entries from the window copy, with no read, and reads the chain
+  head's word during those offers, so every answer leaves within two edges
+  of its command. Chain entries are then read and rewritten as in section
+  3.9 of the partition design, and the chain-end register takes its number.
+  The drain before the renumbering now includes the remover. With all ports
+  to itself it takes at most 5 cycles an entry in one bank, so at most
+  2,520 cycles for a full chain of 504, and during the drain's walks it
+  gets at least one cycle in two of each bank, at least 810 entries in the
+  8,100 cycles of the walks. The drain stays within the 8,100 cycles of the
+  pause table of section 4 of "UMQ Design Specification", and the pause
+  within about 18,400 cycles.
+- Hash-seed write. The write is decided only with every ``busy`` low, so no
+  dead entry is left, and then only with every occupancy zero, as before.
+- Reset. The dead map, the chain registers, the remover, the retire places,
+  the slots and the engines are cleared with every other register. The
+  chain and the window are empty, so no stale arrival or bucket word is
+  read before it is written again.
+
+8.5 Back-to-back wildcards on a shared reserved header
+------------------------------------------------------
+
+Every partition holds matching headers in its window, each in a bucket of
+its own, and the top sees them in the order X1 (partition 0), Y1
+(partition 1), X2, Y2 and so on. Wildcard posts W1, W2 and W3 are accepted
+at edges 0, 2 and 4. Partitions 2 and 3 behave as partition 1. The table
+gives the edge at which each partition loads ``ans_*`` and what the top
+does.
+
+====  ===============================  ===============================  ===============================
+Edge  Partition 0                      Partition 1                      Top
+====  ===============================  ===============================  ===============================
+4     W1: ``ANS_CANDIDATE`` X1,        W1: ``ANS_CANDIDATE`` Y1,
+      held                             held
+5     bucket word of X1 read           bucket word of Y1 read           W1's answers queued
+6     W2: ``ANS_EITHER`` X1 or X2      W2: ``ANS_EITHER`` Y1 or Y2      W1 selected, X1 wins,
+      on W1, X2 slot claimed           on W1                            record: partition 0
+7     W1's decision (win) in the       W1's decision (loss) in the      W2's answers queued and
+      input register, X1 to unlink,    input register, Y1 held for      resolved: X2 and Y1
+      X2 held for W2                   W2, Y2 claim dropped
+8     W3: ``ANS_EITHER`` X2 or X3      W3: ``ANS_EITHER`` Y1 or Y2      W2 selected, Y1 wins,
+      on W2, engine clears X1's map    on W2                            record: partition 1
+      bit
+9     W2's decision (loss), X2 held    W2's decision (win), Y1 to       W3's answers resolved:
+      for W3, X1 leaves the window     unlink, Y2 held for W3           X2 and Y2
+10    refill read in X1's bank         engine clears Y1's map bit
+====  ===============================  ===============================  ===============================
+
+Each partition answers one wildcard post every two cycles, and each answer
+names at most the one decision that is pending. With post k accepted at
+edge 2k, its decision is captured in the input register at edge 2k + 7,
+which is the select cycle of post k + 2, whose answer loads at edge 2k + 8.
+Window removals fall in the odd cycles, which are never compare cycles. In every two cycles a
+partition uses one bucket read for the new hold, and the winning partition
+one key and one arrival read for its refill, which fits the budget of
+section 2. A single wildcard post that every window resolves still answers
+at edge 4, so the latency of section 5 of "UMQ Top-Level Design" (transfer
+at edge 9) is unchanged.
+
+8.6 Full partitions
+-------------------
+
+Partition 0 holds 508 headers, the top's limit, and two dead entries wait
+for the remover, so the free set is empty and the top's free queue holds
+two indices that the partition offered earlier. Every other partition is
+below its limit.
+
+====  ============================================================================
+Step  Event
+====  ============================================================================
+1     An exact post matches an entry beyond the window, which becomes dead.
+      Its release lowers the top's count to 507, and ``hdr_ready`` may rise.
+2     One header for partition 0 takes a queued index, the top's count is
+      508 again, and ``hdr_ready`` stays low until the next release.
+3     The remover frees the dead entries, one in at most 5 cycles of the
+      busier bank, and each is offered as in section 8.2.
+4     A third header for partition 0, accepted after a later release, waits
+      in the insertion queue only while the free queue is empty. Its
+      insertion credit is not spent until it is sent.
+5     Headers for the other partitions are accepted while the insertion
+      queue of partition 0 has room. When it is full, ``hdr_ready`` falls
+      for every header until the remover has offered an index.
+====  ============================================================================
+
+The partition holds 512 entries as live, matched and not yet freed, dead,
+free or offered. The top never holds more than 508 headers for it, so
+between 4 and 512 entries are free, dead or under unlink. The wait of step 4
+lasts as long as the remover needs for one entry, about 5 cycles, or 10
+while a walk takes every other cycle of the bank. The insertion and post
+credits and the queue depths of section 8 of "UMQ Top-Level Design" are
+unchanged.
+
+8.7 Partition-rate run
+----------------------
+
+The five cases of ``test=rate`` go through the change as follows, each in
+steady state. Every header has a bucket of its own except in the mixed
+case's wildcard posts, which also take the oldest header.
+
+**Insertions alone.** An insertion reads nothing, since the map shows its
+bucket unused, and writes its
+head word, key and bucket words in bank n and the old chain end's word in
+bank n-bar. The top's free-index loop of four cycles with two indices
+gives one insertion every two cycles, as today (2.007 cycles measured on
+the built RTL).
+
+=====  ============================  ===  ===  ===  ===  ===  ===  ===
+Cycle  Action                        K0   K1   A0   A1   B0   B1   H
+=====  ============================  ===  ===  ===  ===  ===  ===  ===
+0      insertion into bank 0
+       commits, map answers for
+       the next
+1      writes drain                  W              W    W         W
+2      insertion into bank 1
+       commits
+3      writes drain                       W    W              W    W
+=====  ============================  ===  ===  ===  ===  ===  ===  ===
+
+**Exact posts on the oldest entry.** Each post matches window entry 0,
+whose removal costs no access. The refill appends the chain head, which
+lies 8 places behind and so in the same bank.
+
+=====  ============================  ===  ===  ===  ===  ===  ===  ===
+Cycle  Action                        K0   K1   A0   A1   B0   B1   H
+=====  ============================  ===  ===  ===  ===  ===  ===  ===
+0      E1 reads X1, E2's head read   R         R         R         R
+1      E1 stops, ``ANS_MATCH``
+2      E2 reads X2, E1 commits (map       R         R         R    R
+       bit), E3's head read
+3      E2 stops, X1 leaves the       R         R
+       window, refill reads C1
+4      E3 reads X3, E2 commits,      R         R         R         R
+       E4's head read
+5      E3 stops, X2 leaves the            R         R
+       window, refill reads C2
+=====  ============================  ===  ===  ===  ===  ===  ===  ===
+
+One post every two cycles, against 4.0 today. No port takes more than two
+accesses in any two cycles.
+
+**Exact posts on mid-list entries.** Each post matches D, every other
+entry from entry 25, all in bank 1 with both arrival neighbours in bank 0.
+The match sets D's dead bit and clears its map bit, and the remover works
+behind on A0.
+
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+Cycle  Action                              K0   K1   A0   A1   B0   B1   H
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+0      E1 reads D1, remover reads P of          R    R    R         R    R
+       an older dead entry
+1      E1 stops, remover reads N                     R    R
+       (and D of the next)
+2      E2 reads D2, E1 commits, remover         R    W    R         R    R
+       writes P
+3      E2 stops, remover writes N                    W
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+
+The posts run at one every two cycles, against 5.0 today. The remover
+takes one entry in four cycles, the limit of A0, so its backlog grows by
+one every four cycles and reaches about 54 entries at the end of the case.
+It is cleared about 216 cycles after the last post. The 272 free entries of
+the case are never short.
+
+**Back-to-back wildcards on a reserved header.** Partition 0 holds all 160
+headers, and each post's oldest match is held by the post before it. The
+cycles are those of section 8.5, partition 0 column, where the post before
+always wins. In every two cycles partition 0 uses one bucket read (the new
+hold), one key and one arrival read (the refill) and clears a map bit. One
+post every two cycles, against 4.0 today.
+
+**Mixed headers, exact and wildcard posts.** Headers and posts alternate,
+and every post takes the oldest header, so every removal is a window
+removal. A wildcard post is three posts after the previous one, whose
+decision has then been applied, so it never answers ``ANS_EITHER`` here.
+
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+Cycle  Action                              K0   K1   A0   A1   B0   B1   H
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+0      E reads X0 (bank 0)                 R         R         R
+1      E stops, insertion I1 (bank 1)
+       commits with the map's answer
+2      I1's writes drain, E commits (map        W    W              W    W
+       bit), X0 leaves the window
+3      refill reads C0 (bank 0), W in the  R         R
+       input register
+4      W compared
+5      W holds X1 (bank 1),
+       ``ANS_CANDIDATE``
+6      X1's bucket word read, insertion                             R
+       I2 (bank 0) commits
+7      I2's writes drain                   W              W    W         W
+=====  ==================================  ===  ===  ===  ===  ===  ===  ===
+
+W's decision arrives in cycle 8, an engine clears X1's map bit with no
+access, X1 leaves the window in cycle 9 and the refill reads in bank 1 in
+cycle 10. Four operations take eight cycles, one every two cycles against
+2.167 today, and no port takes more than two accesses in any two cycles.
+
+9. Stalls and bypasses
+======================
+
+The list engine has exactly the following bypasses and stalls. The
+list-pipeline model is built from them and from the tables of sections 3
+to 5.
+
+==========  ==================================================================
+Rule        Statement
+==========  ==================================================================
+bypass 1    read data is replaced by the newest buffered write to its word
+bypass 2    a read of the chain end's arrival word returns the chain-end
+            register
+bypass 3    every held word (insertion and post head words, walk words,
+            engine words, remover words, the refill's word, the chain-end
+            register, the slots' bucket words, the bucket-head cache)
+            follows every later commit to it
+bypass 4    every held copy of slot state (compare flags, a walk's kept
+            entry, claims) follows every later decision
+bypass 5    cache and bucket-in-use map answers pass through bypasses 1
+            and 3
+bypass 6    an exact walk starts from the head word as it arrives when the
+            engine is idle, or from the held first entry's bucket word
+bypass 7    an unlink that empties a bucket clears its map bit instead of
+            writing the head word
+bypass 8    two engine reads of one bucket word in one cycle are one read
+bypass 9    a match of the chain head moves the chain-head register
+stall 1     exact lookups and walks beyond the window wait for every older
+            insertion, and a wildcard search that finds nothing meanwhile is
+            repeated
+stall 2     a nearly full buffer takes its port and the walk waits a cycle
+stall 3     no window removal in a compare cycle, and a removal that has
+            waited a cycle holds the next compare back one cycle
+stall 4     an insertion whose bucket tail has an unlink decided and not
+            written waits for its commit
+stall 5     one commit a cycle, in the order of section 2.2
+stall 6     an exact unlink, engine or remover commits only while its held
+            words still name each other, and otherwise reads again
+stall 7     the remover drops its entry when the chain head moves off its
+            predecessor, and never takes the chain head
+stall 8     the refill drops its read when the chain head moves first
+stall 9     a post waits, keeping nothing, when two pending decisions would
+            settle its outcome, and searches again after the next decision
+stall 10    a post is taken only while two slots are free
+stall 11    no entry is freed while an address of section 3.7 rests on it,
+            and the remover and refill commit only with a free retire place
+stall 12    the refill stops from the select that starts a walk beyond the
+            window until that walk ends
+==========  ==================================================================
+
+Stall 3 bounds the wait of a removal to one cycle, because compares are
+made at most once a cycle and the held-back compare goes in the next one,
+so window removals can no longer be kept out by a post that waits.
+
+10. Limits
+==========
+
+Two kinds of sustained traffic stay below one operation every two cycles,
+because their unlink accesses exceed the port budget of one bank. The
+figures come from the access counts of section 2 and are not simulated.
+
+- Exact posts that match entries beyond the window whose live arrival
+  neighbours lie in one bank, sustained with an insertion for every
+  removal. The neighbours' bank needs four arrival accesses for each
+  removal and half an insertion write, 4.5 in four cycles, so once the free
+  entries are used up the partition runs at about 0.44 operations a cycle.
+  Until then the dead map lets the posts run at full rate, for as many
+  removals as there are entries that are not live. The bound follows from the macros. An isolated removal
+  from a doubly linked list rewrites two neighbour words, and without bit
+  write enables each rewrite needs the rest of its word. The fields that a
+  read-free removal would need do not fit, since keys, sequence numbers,
+  buckets and four links already take 126 of the 130 bits an entry has.
+- Exact posts on shared buckets whose matched entries and bucket
+  successors all lie in one bank. Each post then takes three bucket
+  accesses of that bank, so the rate falls to one post every three cycles.
+  When the matched entries alternate banks, as consecutive arrivals do, the
+  same posts fit.
+
+After 150 exact posts beyond the window of a partition holding 450 headers
+(case V4), with every neighbour in the other bank, the remover has taken
+75 entries out when the wildcard walk starts and 75 remain. The walk over
+375 entries alternates banks and each insertion writes one arrival word, so
+the remover gets about 140 cycles of the neighbours' bank and takes about
+35 more out. Counted by hand, about 170 of the 188 headers offered during
+the walk (90%) are inserted, and the rest wait for the remover. With the
+neighbours in both banks the remover keeps up with the posts and every
+header is inserted.
 
 11. Size
 ========
 
-The change removes the unlink engine's three arrival words, the last window
-link, two places of each arrival buffer and one engine's worth of bucket
-words, and most of the held arrival words now follow one write lane instead
-of five. It adds the splicer, the walk words of an exact match, a second
-engine, the sweep, the third window position and the ``ANS_EITHER`` answer.
-The pieces were synthesized alone with the flow's libraries (LVT, slow
-corner, before scan), and the following table sums them. Rows marked
-estimated were sized by hand.
+The following table lists the flops that the change adds to the partition
+and those that it removes.
 
-======================================================  ============  =========
-Item                                                    Cell area     Source
-======================================================  ============  =========
-unlink engine arrival words, 3 x 34 bits, 5 lanes       -248.8 um2    measured
-last window link, 34 bits, 5 lanes                      -88.6 um2     measured
-refill and tail-neighbour words, 5 lanes to 1           -79.2 um2     measured
-arrival buffers, 4 places to 2 with merge, two banks    -140.0 um2    measured
-engine bucket and head words, one engine to two         -49.0 um2     measured
-splicer words, walk and sweep kept words, mark data     +147.8 um2    measured
-exact-match walk words                                  +93.8 um2     measured
-window with a third eligible entry                      +26.4 um2     measured
-splicer places, walk and sweep control                  +98.0 um2     estimated
-answer ports, third wait entry, prepared outcomes       +60.0 um2     estimated
-slot claim fields and decision compares                 +50.0 um2     estimated
-front registers, chain-end lookup, renumbering, other   +100.0 um2    estimated
-new port requesters and commit sources                  +60.0 um2     estimated
-net                                                     +30.4 um2
-======================================================  ============  =========
+======================================================  =======
+Item                                                    Flops
+======================================================  =======
+dead map                                                +512
+chain head, chain end and live count, in place of the   +4
+arrival-list end flops
+remover: three indices, three arrival words, state      +132
+two retire places                                       +20
+slot claim fields, holder, flags                        +114
+slot bucket words, 6 x 28                               +168
+second bucket engine                                    +146
+exact-walk words                                        +118
+walk's kept held entry                                  +14
+answer fields of ``ANS_EITHER``                         +30
+unlink engine's arrival words                           -102
+last window link                                        -34
+net                                                     +1,122
+======================================================  =======
 
-At run P5's ratio of placed to synthesized cell area (1.09) the net is
-+33 um2 placed, so the starting utilization moves from 53.0% to 53.2% of the
-15,081 um2 core. If the estimated rows (368 um2) were all 30% low it would
-reach 54.0%, and if 30% high 52.4%. The outline of the RTL freeze
-(133.272 x 117.18 um, 15,617 um2) therefore holds at the planned 54% start
-unless the estimated rows are more than 29% low. A synthesis of the changed
-partition settles it before placement. At the top the answer queues and the
-winner record add about 540 flops in a middle column whose cells fill about
-a ninth of its free area.
+The partition had 5,021 flops after synthesis (run P4), so the change adds
+about 22%. At 0.36 um2 a scan flop, with about 290 um2 of logic (the dead
+map's two 256-bit priority encoders and 512-to-1 selection, the follow
+compares of the new held words and the claim logic) and run P5's ratio of
+placed to synthesized area (1.09), the change adds about 760 um2 placed.
+These are estimates. The outline is the one of run P8 (133.272 x 117.18 um,
+core 15,081 um2), which run P4 placed at 53.9%. With the change the start
+would be about 58.9%, within the floorplan check's 65% limit but above the
+planned 54%. Keeping 54% needs a core of about 16,460 um2, a die of about
+139.1 x 122.3 um, and a top recomputed around it. A synthesis of the changed
+partition settles which, before placement. At the top the answer queues
+and the record add 528 flops in the middle column.
 
-12. Sections replaced
-=====================
-
-When the RTL of this change is built, the sections of the partition design
-named in the following table are replaced.
-
-==========================================  ============================================
-Section of "UMQ Match Partition Design"     Replaced by
-==========================================  ============================================
-1 Units (``umq_part_list`` row)             list engine with splicer, two engines, sweep
-2.2 Word formats (arrival rows)             section 2.2
-2.3 Flop state                              sections 2.1, 2.5, 3.1 and 4.3 (six slots
-                                            with claim fields, two retire places)
-3.2 Insertion (commit row, window append)   section 2.3
-3.3 Wildcard post                           sections 4.1, 4.2 and 4.4
-3.4 Exact post                              sections 3.1 and 4.1
-3.5 Walk                                    sections 2.4, 2.6 and 4.2
-3.6 Unlink                                  sections 2.4, 2.5, 3.1 and 3.2
-3.7 Window upkeep (refill)                  section 2.6
-3.8 Decisions and releases                  sections 2.7 and 4.3
-3.9 Renumbering                             section 6.5
-4 Port arbitration                          section 5
-5 Hazards                                   section 9
-6 Reset, initialization and clock           section 6.4 (``busy``), the new registers
-                                            cleared by reset
-7 Size                                      section 11
-==========================================  ============================================
-
-The sections of the other documents are replaced as sections 6 and 10
-state. "UMQ Interface and Programming Specification" needs no change,
-because its ports, rates and register meanings stay as they are.
-
-13. Open for review
+12. Protocol models
 ===================
 
-The following points were not settled by this design and are left for the
-review of the change.
+Both Murphi models must be extended before the RTL of this change is
+written. Each must still run within five minutes. The list-pipeline model
+must gain the state of the following table.
 
-- Exact posts at one every two cycles on random entries beyond the window
-  run at 0.480 posts a cycle when the matched entries have bucket
-  successors, and at 0.402 when the newest entries are taken first and
-  every successor lies in one bank. The splicer's writes then
-  fill the arrival buffers and the walk gives up cycles to them.
-- In the sustained mix at 450 stored with every successor in the
-  neighbours' bank, stale hints and full splicer places leave marked
-  entries for the sweep, and insertions wait 4,039 cycles in 12,000 for an
-  index.
-- Case V4 with the newest entries taken first and successors in random
-  banks inserts 172 of 192 headers during the walk, and at least 92% in the
-  other forms counted.
-- The sweep's wait has no bound below two passes of the chain, and the
-  measured worst was 10,357 cycles.
-- The figures of section 7.2 leave out the bucket and head ports, and the
-  size of section 11 rests on hand-sized rows for 368 um2 of it.
-- Neither Murphi model has been changed or run with this design.
+======================================  ============================================
+State                                   Model size
+======================================  ============================================
+window and chain, chain-head and        window of 1 or 2, chain of at least 2,
+chain-end registers, live count         4 entries in 2 banks, 2 buckets
+dead map                                one bit an entry
+remover (entry, words, phase)           one remover
+retire places                           2
+slots with holder, claim and bucket     3 slots
+word
+two engines                             2
+decision input register                 decision for any pending post in any cycle
+entry reuse                             one entry freed and inserted again
+======================================  ============================================
+
+It must gain the following rules, each a cycle step.
+
+- Matches beyond the window that set dead bits, and matches of the chain
+  head and chain end.
+- The remover's read, commit, drop and restart, and the refill's step over
+  a dead chain head, with the port order of section 2.2.
+- Wildcard walks over dead entries, a walk that keeps a held entry, and an
+  exact walk that starts from a held entry's bucket word.
+- Exact unlinks from walk words with the fallback of stall 6, and the
+  engines' reads and commits.
+- Decisions arriving at every offset from a compare to a walk's stop, and
+  the select's answers, waits and ``ANS_EITHER``.
+- Freeing through the retire places, and one reuse of a freed entry.
+
+Besides its present properties, it must check that no entry is freed while
+it is linked or while an address of section 3.7 rests on it, that every
+entry is freed exactly once, that no claim names an applied decision, that
+no dead entry is matched, and that from every state all dead entries can be
+taken out. The rule switches gain stalls 6, 7, 8, 9 and 11 and bypass 4,
+each of which must give a counterexample when cleared.
+
+The messages model must gain ``ANS_EITHER`` with its claims, the top's
+winner record and resolution, and decisions sent only where the resolved
+answer gives an entry. It needs two partitions of two entries and three
+posts, at least two of them wildcard and one exact, with a decision at
+every offset from a later post's answer. It must check that every post
+takes the earliest eligible header and that no header is matched twice.
+Neither model has been changed or run for this change.
+
+13. Changes from the second attempt
+===================================
+
+The second attempt's splicer, previous-entry hints, marks in the arrival
+word, sweep, runs and new chains are removed. The following table maps
+each row left open by the reviews of the throughput change ("UMQ Design
+Review") to the change that answers it.
+
+=====  ====================================================================  ========
+Row    Change                                                                State
+=====  ====================================================================  ========
+V2     Effective slot state and bypass 4. Every stage that keeps slot state  answered
+       applies each later decision to it, and a waiting post keeps nothing
+       and searches again (sections 5.2 and 5.3).
+V4     Dead state lives in flops, so matches cost no arrival access, the     in part
+       chain keeps its bank order and insertions write one arrival word.
+       The remover's port cost remains, and about 90% of the headers
+       offered during the walk are inserted in the worst layout (section
+       10).
+V9     The remover never takes the chain head and drops its entry when the   answered
+       chain head moves off its predecessor. The refill alone steps over a
+       dead chain head (stalls 7 and 8).
+V10    Previous fields are exact and no hint exists. The remover commits     answered
+       only while the words it holds, which follow every commit, still name
+       each other (stall 6).
+V11    No chain is ever started beside an existing one. A header links       answered
+       after the chain end or enters a covering window (section 3.2).
+V12    No mark is written to the SRAM. Dead state is a flop bit that only a  answered
+       match sets and only a take-out clears.
+V13    An exact unlink commits from walk words only while the matched        answered
+       entry's current word names them, else an engine reads (section 4.1).
+V14    The window covers the list when the live count equals the window      answered
+       entries that are valid and not awaiting removal (section 3.1).
+V15    A post whose held X1 has no second eligible entry in the window       in part
+       starts its walk at once and ends it on the first decision, about
+       three cycles a post in that pattern. Window-resolved posts keep two.
+V16    An exact post starts past a held first entry from the bucket word     answered
+       kept in its slot, so it keeps two cycles (section 5.4).
+V17    Replaced. Removals beyond the window leave the post's path and wait   weak
+       in the dead map. The sustained worst pattern is bounded at about
+       0.44 operations a cycle by the macros themselves (section 10).
+V18    No walk writes. The remover has the lowest priority, so a walk never  answered
+       gives up a cycle to it.
+V19    No sweep. The remover runs during the drain's walks, which cover its  answered
+       worst backlog, so the pause stays at about 18,400 cycles (section
+       8.4).
+V20    Stall 3 holds a compare back one cycle for a removal that has         answered
+       waited, and a waiting post keeps nothing.
+V21    No hints and no new chains. The chain head's previous field is never  answered
+       read.
+V22    The remover and the refill commit only with a free retire place, so   answered
+       a third take-out waits instead of arising (stall 11).
+V23    One outline, run P8's, with the start recomputed from it, and the     answered
+       outline that keeps 54% if synthesis shows it is needed (section 11).
+=====  ====================================================================  ========
+
+Rows V1, V3 and V8 stay answered by the same means as in the second
+attempt (window removals cost nothing, two engines, ``occupancy`` from
+insertion to release). Row V5 is replaced by section 11 and row V6 by the
+remover's rotating pick, which takes every dead entry within 511 removals
+while ``oldest_seq`` follows window entry 0. Row V7 is answered by the live
+count of section 3.1.
+
+14. Open points
+===============
+
+The following points are not settled by this design.
+
+- Every figure of sections 8 and 10 is a hand count. None has been
+  simulated, and the bench's ``test=rate`` can measure the five cases only
+  once the RTL exists.
+- Sustained matches beyond the window with their neighbours in one bank,
+  and sustained exact posts on shared buckets in one bank, stay below the
+  rate (section 10).
+- The size of section 11 is an estimate, and the start may exceed 54%.
+- Back-to-back wildcard posts whose held entry has no second eligible entry
+  in the window run at about three cycles a post (row V15).
+- The top's resolution adds a lookup of the 16-entry winner record to the
+  answer queue's load, whose timing has not been checked.
+- The dead-bit selection adds a 512-to-1 selection to the walk's compare
+  stage. It is one cycle behind the read and off the walk loop, but its
+  timing has not been checked.
+- Neither Murphi model has been extended or run with this design.
+
+15. Sections replaced
+=====================
+
+When the RTL of this change is built, the sections named in the following
+table are replaced.
+
+============================================  ============================================
+Section                                       Replaced by
+============================================  ============================================
+partition design, 1 (``umq_part_list``)       list engine with remover, two engines
+partition design, 2.2 (arrival-list ends)     section 3.1
+partition design, 2.3 (flop state)            sections 3.1, 5.1 and 11
+partition design, 3.2 (window append)         section 3.2
+partition design, 3.3 and 3.4                 sections 4.1 and 5
+partition design, 3.5 (walk)                  sections 3.6 and 5.4
+partition design, 3.6 (unlink)                sections 3.3, 3.4 and 4
+partition design, 3.7 (window upkeep)         section 3.5 and stall 3
+partition design, 3.8 (decisions, releases)   sections 3.7 and 5.3
+partition design, 3.9 (renumbering)           section 8.4
+partition design, 4 (port arbitration)        section 2.2
+partition design, 5 (hazards)                 section 9
+partition design, 7 (size)                    section 11
+partition interface, 1, 3, 4 and 5            section 6
+top design, 1 and 4                           section 7
+specification, 11 (models)                    section 12
+============================================  ============================================
+
+"UMQ Interface and Programming Specification" needs no change, because its
+ports, rates and register meanings stay as they are.
