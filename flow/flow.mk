@@ -68,10 +68,12 @@ $(BUILD_DIR)/$(2)/route.done: $(BUILD_DIR)/$(2)/route.inputs
 	$$($(1)_ORFS) $$(ROUTE_SETTINGS_$(2)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$< $$@
 
-# The repair reads the router's database and writes 5_route.odb again.
+# The repair reads the router's database and writes 5_route.odb again. A
+# level may add a round of its own (ECO_ROUND_<design>) that reroutes.
 $(BUILD_DIR)/$(2)/eco.done: $(BUILD_DIR)/$(2)/eco.inputs
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$$(if $$(ECO_ROUND_$(2)),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(ECO_ROUND_$(2)) RUN_LOG_NAME_STEM=5_6_eco_round)
 	cp $$< $$@
 
 $(BUILD_DIR)/$(2)/final.done: $(BUILD_DIR)/$(2)/final.inputs
