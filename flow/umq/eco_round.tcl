@@ -223,28 +223,38 @@ foreach name $clock_nets {
 # nearest net of the top's tree whose falling edge arrives early. An earlier
 # latch clock also adds to the latch's hold margin against the flop before
 # it in the chain. Latencies are the slow corner's late ones, about 30 ps
-# over the flat check's midway figures.
+# over the flat check's midway figures, in which the partitions' earliest
+# flops stand at 404 ps (run T9), so a latch must open by about 534 ps here.
 set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-set latch_latest 495.0
-set latch_window {450.0 485.0}
+set latch_latest 515.0
+set latch_window {455.0 510.0}
 
 proc fall_latency {pin} {
   return [expr {[get_property $pin arrival_max_fall] - $::half_period}]
 }
 
+# Only leaf nets, which drive registers alone, take latches, and at most a
+# few each. In run T10 twenty latches on one trunk net of the register tree
+# took it to 65 fF and made the leaves below it 30 ps late.
+set latches_per_net 3
 set early_nets [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
   set load ""
   set points {}
+  set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {![regexp {^(SDFH|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
     lappend points [pin_xy $iterm]
     if {$load eq ""} {
       set load [get_pins [pin_name $iterm]]
     }
   }
-  if {$load eq ""} continue
+  if {!$leaf || $load eq ""} continue
   set latency [fall_latency $load]
   if {$latency < [lindex $latch_window 0] || $latency > [lindex $latch_window 1]} continue
   dict set early_nets [$net getName] $points
@@ -252,6 +262,7 @@ foreach net [$block getNets] {
 puts "eco round: [dict size $early_nets] clock nets with the falling edge in $latch_window ps"
 
 set moved 0
+set taken [dict create]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
   if {[fall_latency $pin] <= $latch_latest} continue
   set latch [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -259,6 +270,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
   set best ""
   set best_distance 1e12
   dict for {name points} $early_nets {
+    if {[dict exists $taken $name] && [dict get $taken $name] >= $latches_per_net} continue
     foreach point $points {
       set distance [expr {abs([lindex $point 0] - $latch_x) + abs([lindex $point 1] - $latch_y)}]
       if {$distance < $best_distance} {
@@ -267,8 +279,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
       }
     }
   }
-  if {$best eq ""} {
-    puts "eco round: no early clock net for [$latch getName]"
+  if {$best eq "" || [microns $best_distance] > 40.0} {
+    puts "eco round: no early leaf net within 40 um of [$latch getName]"
     continue
   }
   set before [fall_latency $pin]
@@ -277,6 +289,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
   $clock disconnect
   $clock connect [$block findNet $best]
   touch $best
+  dict incr taken $best
   puts [format "eco round: %s from %.1f ps to %s, %.1f um away" [$latch getName] \
     $before $best [microns $best_distance]]
   incr moved
@@ -286,9 +299,10 @@ puts "eco round: $moved lockup latches moved to early clock nets"
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# Sign-off read hold 3.5 ps below this session on run T9, so the margin
-# here is that and a little more, not the placement's 15 ps.
-set hold_margin 8
+# Sign-off read hold 3.5 ps below this session on run T9, and the routes
+# of the changed clock nets cost up to 10 ps more in run T10, which the
+# estimate before routing does not see.
+set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 report_state "after repairs, before routing"
 
