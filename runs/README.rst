@@ -38,6 +38,13 @@ S6     umq_part   1e1503e   signoff    +27.2 ps    0           +8.0 ps   0      
 S7     umq_part   6d468ba   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
 T9     umq        6d468ba   final      +33.9 ps    0           -7.4 ps   0         0      91,157 um2 die
 S8     umq        6d468ba   signoff    +36.5 ps    0           -7.8 ps   0         0      91,157 um2 die
+W2     both       734588c   power      -           -           -         -         -      RTL copy, simulation
+W3     both       734588c   power      -           -           -         -         -      RTL copy, placed
+M1     umq_part   734588c   mutants    -           -           -         -         -      RTL of e66b82e
+T10    umq        0017344   final      +9.1 ps     0           -2.2 ps   -         0      91,157 um2 die
+S9     umq        0017344   signoff    +32.9 ps    0           -4.2 ps   -         0      91,157 um2 die
+T11    umq        7407c86   final      +34.5 ps    0           -5.0 ps   -         0      91,157 um2 die
+S10    umq        7407c86   signoff    +39.7 ps    0           -5.0 ps   -         0      91,157 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8
@@ -55,8 +62,8 @@ The RTL was frozen at commit 4550a47, the last commit that changed
 ``rtl/``, with coverage of 100% of lines and branches in CI. Runs P5 to
 S5 use that RTL. Commit e66b82e changed the partition's list engine for
 the tail-unlink case, a failing test, and the freeze is declared again
-there: runs P9, S6, S7, T9 and S8 use its RTL, with coverage of 100% of
-lines and branches (run S7). A later RTL change names its reason from a
+there: runs P9, S6, S7, T9, S8 and T10 to S10 use its RTL, with coverage
+of 100% of lines and branches (runs S7 and S10). A later RTL change names its reason from a
 report, a review or a failing test. Design review cases R1 and R2, with
 the rate cases of the bench's ``test=rate``, and the quarter-load power of
 run W1 are such reasons.

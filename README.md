@@ -10,58 +10,59 @@ in ASAP7 at 800 MHz.
 
 ![Top after routing](runs/umq_route.png)
 
-The routed top (run T9): the four partitions as blocks, the descriptor
+The routed top (run T11): the four partitions as blocks, the descriptor
 SRAMs (grey) at both ends of the middle column, flops blue, logic and fill
 green, repeaters in the two channels.
 
-**Status: not signed off.** The partition was rebuilt with its SRAM pin
-channels kept free of cells (run P9, commit 1e1503e, RTL of e66b82e). It
-routes with no violation and no antenna violation, and its whole sign-off
-run (S7, commit 6d468ba) ends OPEN with 27 checks passing, setup +27.2 ps
-and hold +8.0 ps at every corner: only the mutant draw is open, at 23 of 30
-against a bar of 26. The top was rebuilt against the final partition's views
-(run T9, commit 6d468ba) and routes with no violation. Its sign-off run (S8)
-fails with 25 checks passing, among them drc, lvs, routing, ir, macros,
-equiv and mutants, and levels and goals open: slew over the limit on 50 to
-58 pins, hold 7.8 ps short at FF on one header port path, and 14 clock pins
-at 87 ps of slew at TT. The sign-off verdicts are those of runs S7 and S8,
-and the signoff command's own SIGNOFF PASS is reached at neither level. The
-throughput requirement of one insertion or post every two cycles at each
-partition is missed (bench `test=rate`: 5.0 cycles an operation against the
-goal of 2.0), and its fix failed two design reviews. Quarter-load power is
-over its limit. Each flow figure names the run in `runs/` that made it,
-whose commit the run table gives, and the bench figures come from run S7.
-The integration notes and the power document's power tables still give the
-figures of runs P8 and T8.
+**Status: not signed off.** The partition (run P9, commit 1e1503e, RTL of
+e66b82e) routes with no violation, and its sign-off run S7 ends OPEN with
+27 checks passing and setup +27.2 ps and hold +8.0 ps at every corner.
+Only the mutant draw is open, at 23 of 30 against a bar of 26, and no
+traffic was found that shows any survivor at the ports (run M1). The top
+was built against the final partition's views (run T9) and then taken
+through a new buffer and clock round of its repair stage (run T11, commit
+7407c86). Its sign-off run S10 passes 27 checks, among them slew,
+capacitance and clock slew at every corner, drc, lvs, routing, ir and
+mutants. Hold misses by 5.0 ps at FF on five lockup-latch data pins, and
+levels and goals are open. The signoff command's own SIGNOFF PASS is
+reached at neither level. The throughput requirement of one insertion or
+post every two cycles at each partition is missed (bench `test=rate`: 5.0
+cycles an operation against the goal of 2.0), and three designs of its fix
+have failed review. Quarter-load power is over its limit after two
+measured attempts. Each flow figure names the run in `runs/` that made
+it, whose commit the run table gives, and the bench figures come from run
+S10. The integration notes and the power document's power tables still
+give the figures of runs P8 and T8.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 91% | bench `test=workload`, run S7 |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run S7 |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run S7 |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run S7 |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, run S7 |
-| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run S7 |
-| Line and branch coverage | at least 90% | 100% and 100% | `signoff` coverage, run S7 |
-| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27 | `signoff` mutants, run S7 and the CI dry run at 3f45da7 |
-| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | runs S7, S8 |
+| Partition load, workload | at least 90% | 91% | bench `test=workload`, run S10 |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run S10 |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run S10 |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run S10 |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, run S10 |
+| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run S10 |
+| Line and branch coverage | at least 90% | 100% and 100% | `signoff` coverage, runs S7 and S10 |
+| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27 | `signoff` mutants, runs S7 and S10 |
+| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | runs S7, S10 |
 | Setup and hold at global route | closed | partition +40.1 ps, hold met; top +21.9 ps, hold +15.0 ps | runs P9, T9 |
-| Router violations | none | partition 0, top 0 | runs P9, T9 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top setup met, hold -7.8 ps at FF on 3 endpoints (missed) | runs S7, S8 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | partition met; top 87.4 ps on 14 of 6,968 pins (missed) | runs S7, S8 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 238.1 ps to a partition pin | final reports of runs P9 and T9 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 152.6 ps at SS (missed) from the scan lockup latches, 80.3 ps over flops and SRAMs alone; 57.7 ps at FF; insertion 556.7 ps | `scripts/flat_checks.sh`, runs P9 and T9 |
-| Setup and hold, flat | closed | setup +27.4 ps at SS; hold -2.2 ps (func) and -2.7 ps (shift) at FF (missed) | `scripts/flat_checks.sh`, runs P9 and T9 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, runs P9 and T9 |
-| SLVT share | at most 35% of cells | 2.84% of the partition, 0.82% of the top's own cells, 2.49% of the block | `scripts/slvt_share.tcl`, runs P9 and T9 |
-| Idle standard-cell power | at most 12% of full load | 2.31% (total 8.3%), final netlists of runs P9 and T9, estimate | `scripts/power.sh` |
-| Quarter-load power | at most 35% of full load | 46.1% (total 41.7%), final netlists of runs P9 and T9, estimate: missed | `scripts/power.sh` |
-| Macros enabled in idle | none | none (final netlists of runs P9 and T9) | `scripts/power.sh` |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS) against its 0.75% share; top 1.989% and 1.983% against its 2.25%; through a partition 1.770% and 1.867% against 3% (runs P9 and T9, estimate) | `scripts/ir.tcl` |
-| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | partition met (run S7); top met (run S8) | `signoff` |
-| Scan chains shift | every chain | 4 partition chains (run P9), 16 top chains (run T9) | `tests/scan/run.sh` |
+| Router violations | none | partition 0, top 0 (after the repair round as well) | runs P9, T9, T11 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top +39.7 ps, hold -5.0 ps at FF on 5 lockup-latch data pins (missed) | runs S7, S10 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | partition met; top met, 316.7 ps at worst (was 387.6 ps on 50 to 58 pins in run S8) | runs S7, S10 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | partition met; top met, 55.2 ps at worst | runs S7, S10 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 238.7 ps to a partition pin | final reports of runs P9 and T11 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 131.6 ps at SS (missed), set by lockup latches that the repair round could not move (up to 536.1 ps), with flops at 404.5 to 484.8 ps; 58.0 ps at FF; insertion 536.1 ps. Run T10 met it at 95.6 ps but missed hold and clock slew | `scripts/flat_checks.sh`, runs P9 and T11 (T10) |
+| Setup and hold, flat | closed | setup met at SS; hold -5.0 ps at FF in both modes on lockup-latch data pins (missed) | `scripts/flat_checks.sh`, runs P9 and T11 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, runs P9 and T11 |
+| SLVT share | at most 35% of cells | 2.84% of the partition, 0.80% of the top's own cells, 2.48% of the block | `scripts/slvt_share.tcl`, runs P9 and T11 |
+| Idle standard-cell power | at most 12% of full load | 2.30% (total 8.3%), final netlists of runs P9 and T11, estimate | `scripts/power.sh` |
+| Quarter-load power | at most 35% of full load | 46.0% (total 41.7%), final netlists of runs P9 and T11, estimate: missed | `scripts/power.sh` |
+| Macros enabled in idle | none | none (final netlists of runs P9 and T11) | `scripts/power.sh` |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS) against its 0.75% share; top 1.991% and 1.986% against its 2.25%; through a partition 1.772% and 1.867% against 3% (runs P9 and T11, estimate) | `scripts/ir.tcl` |
+| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | partition met (run S7); top met, 1.62% (run S10) | `signoff` |
+| Scan chains shift | every chain | 4 partition chains (run P9), 16 top chains (run T11) | `tests/scan/run.sh` |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -78,43 +79,46 @@ floorplan, power-grid, clock-tree, repair and post-route repair stages;
 flat timing, skew and insertion, power and its breakdown, IR, gating,
 SLVT, scan shift, four-state reset and the floorplan rules; the
 integration notes, the power document with IR maps and the configuration
-map. The partition's layout passes every physical check of sign-off (run
-S7). RTL freeze is declared again at commit `e66b82e` (see below).
+map. Both levels' layouts pass every physical and electrical check of
+sign-off (runs S7 and S10). RTL freeze is declared again at commit `e66b82e` (see below).
 
 Open:
 
 - Throughput (design review R1 and R2, bench `test=rate`): exact posts
   that match stored entries run at one in four or five cycles and
-  back-to-back wildcards on one reserved header at one in four. The fix,
-  "UMQ Partition Throughput Change", failed its first review (V1 to V8),
-  and its revision failed a second (V2 reopened, V4 open, 15 new faults
-  V9 to V23, seven of which lose a header or match one twice). It is not
-  built, and its Murphi models are not written.
-- Quarter-load power: the partitions' root gates stay open on 82% to 88%
-  of cycles at a quarter of the load and the top's on every cycle, and
-  495 registers of each partition hang straight off its root branch (run
-  W1). The fixes proposed there (gates for those registers, enables that
-  follow the work, LVT clock buffers) are not built.
-- Partition mutants: 23 of 30 caught against 26. Survivors include the new
-  walk-start register, which only the collide case reaches and whose stale
-  link words give the same answer, and others that change only clock
-  gating and so cannot be seen at the ports. The SRAM enable rule is
-  checked in the partition unit bench, which the draw does not use, because
-  the top bench may not reach inside the design.
+  back-to-back wildcards on one reserved header at one in four. Three
+  designs of the fix ("UMQ Partition Throughput Change") have failed
+  review (V1 to V8, V9 to V23, X1 to X14). The third review found the rate
+  missed in four sustained patterns, because taking an entry out of the
+  middle of a list on single-port link macros without write enables runs
+  at 0.29 to 0.44 operations a cycle, and found five faults that lose or
+  repeat a header. No design is built, and the goal stays pending.
+- Quarter-load power (46.1% against 35%): two attempts were measured and
+  not taken. Gates for the root-branch registers and enables that follow
+  the work (run W2) come to 40 to 42% by estimate. Finer gates on top of
+  them (run W3) reach 31.6% at placement, but deepen the partition's
+  clock tree to 145 ps of skew, past the insertion budget and the hold
+  buffer limit. A third attempt must keep the gates at one depth.
+- Partition mutants: 23 of 30 caught against 26. Run M1 traced every
+  survivor and found no traffic that shows one at the ports: two cannot
+  change an output, two change only an SRAM clock while idle (which the
+  command's own proof did not settle at this size), one only delays a
+  window removal, and two act in states that no run or sweep reached. The
+  SRAM enable rule is checked in the partition unit bench, which the draw
+  does not use, because the top bench may not reach inside the design.
 - The partition's clock skew of 68.7 ps is over its 60 ps share.
-- Top (sign-off run S8 on run T9): slew over 320 ps on 50 to 58 pins (two
-  header inputs whose buffers sit 137 um from their pins with no repeater
-  in the west channel, and the 129 loads of one high-fanout net), hold
-  7.8 ps short at FF from `hdr_data[120]`, and 14 clock pins of
-  partition 3's insertion-queue flops at 87.4 ps of slew at TT. The repair
-  stage on the routed database swaps thresholds only, so these go back to
-  placement and the clock tree.
-- Flat clock tree (`scripts/flat_checks.sh` on runs P9 and T9): skew
-  152.6 ps at SS against 100 ps, set by the scan lockup latches (up to
-  556.7 ps); the flops and SRAMs span 80.3 ps. Flat hold misses by 2.2 ps
-  at FF on the same header port path.
+- Top (sign-off run S10 on run T11): hold misses by 5.0 ps at FF on five
+  lockup-latch data pins. The repair round moved those latches' clocks to
+  leaf nets whose new wire it did not see before routing. Slew,
+  capacitance and clock slew, which failed in run S8, now pass.
+- Flat clock tree (`scripts/flat_checks.sh` on runs P9 and T11): skew
+  131.6 ps at SS against 100 ps, set by the lockup latches that found no
+  early leaf net within 40 um (three beside the partition ports open at
+  up to 536.1 ps); the flops span 404.5 to 484.8 ps. Flat hold misses by
+  5.0 ps at FF on the same latch pins as sign-off.
 - `make signoff` has not been run end to end from a clean checkout; its
-  steps were run one by one on runs P9 and T9.
+  steps were run one by one on runs P9 and T11, and the repair round has
+  run only on run T9's routed database. No release has been made.
 - The partition (about 34,600 cells) and the top (about 25,000) are above
   the requirements' 24,000 and 14,000, and the locked cell limits (48,000
   and 28,000) are twice those estimates.
