@@ -72,10 +72,10 @@ leaf within 40 um. The round placed 479 cells (372 of them hold buffers,
 largest move 37.1 um), and the router went from 13,331 violations to 0 in
 seven passes and 62 minutes on 8 threads.
 
-Sign-off run S10 on run T11 passed 27 checks, among them slew and
-capacitance at every corner and clock slew at TT on every clock pin. It
-failed electrical and clocks only on their stale pending rows, which name
-misses that are gone. Hold missed by 5.0 ps at FF on five lockup-latch
+Sign-off run S10 on run T11 passed 25 checks. Slew and capacitance met
+their limits at every corner and clock slew at TT on every clock pin
+(55.2 ps at worst), so electrical and clocks failed only on their pending
+rows from run S8, which named misses that are gone and were removed. Hold missed by 5.0 ps at FF on five lockup-latch
 data pins. Those latches had moved to leaf nets whose new wire made them
 close later, and the round's estimate before routing did not see that
 wire.

@@ -21,10 +21,11 @@ Only the mutant draw is open, at 23 of 30 against a bar of 26, and no
 traffic was found that shows any survivor at the ports (run M1). The top
 was built against the final partition's views (run T9) and then taken
 through a new buffer and clock round of its repair stage (run T11, commit
-7407c86). Its sign-off run S10 passes 27 checks, among them slew,
-capacitance and clock slew at every corner, drc, lvs, routing, ir and
-mutants. Hold misses by 5.0 ps at FF on five lockup-latch data pins, and
-levels and goals are open. The signoff command's own SIGNOFF PASS is
+7407c86). Its sign-off run S10 passes 25 checks, among them drc, lvs,
+routing, ir and mutants. Slew, capacitance and clock slew meet their
+limits at every corner, so electrical and clocks failed there only on the
+pending rows of run S8, which are now removed. Hold misses by 5.0 ps at FF
+on five lockup-latch data pins, and levels and goals are open. The signoff command's own SIGNOFF PASS is
 reached at neither level. The throughput requirement of one insertion or
 post every two cycles at each partition is missed (bench `test=rate`: 5.0
 cycles an operation against the goal of 2.0), and three designs of its fix
