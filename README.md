@@ -132,7 +132,9 @@ The RTL was frozen at commit `4550a47` and changed once since, at commit
 `e66b82e`, for the tail-unlink case that the bench's `test=collide` now
 holds (reason: a failing test). The freeze is declared again at `e66b82e`.
 The known reasons for a further change are design review R1 and R2 with
-the bench's `test=rate`, and the quarter-load power of run W1.
+the bench's `test=rate`, whose three designs failed review, and the
+quarter-load power of run W1, whose two attempts (runs W2 and W3) were
+tried on copies of the RTL and not taken.
 
 ## Use
 
