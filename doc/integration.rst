@@ -351,23 +351,29 @@ the partition's models of run P8).
 7. What is open
 ===============
 
-The block is not signed off. The items that concern integration are listed
-in the following table.
+The block is not signed off. The items open at the latest runs are listed
+in the following table. The figures of sections 1 to 6 are those of runs
+P8 and T8, and the views of run T11 have not yet been written.
 
-========================================================  ==========================================  =========
-Item                                                      Figure                                      Run
-========================================================  ==========================================  =========
-the partition's models, with which the top was built      clock-to-output 116.0 ps early on           views of
-and signed off, were written without wire parasitics      average at SS (212.7 ps at worst), setup    P8
-                                                          31.2 ps larger on average and 111.6 ps
-                                                          smaller at ``scan_en``
-hold through the partition's models                       -67.3 ps at SS                              S5
-hold, flat                                                -14.5 ps at SS, -6.3 ps at FF               S4, S5
-skew, flat                                                157.1 ps at SS, 113.8 ps at FF              S4, S5
-static IR drop at the top                                 1.88% (VDD), 1.93% (VSS) against 1.8%       S5
-DRC markers                                               23 at the top, 6 in the partition           S5, S4
-scan input ports without a buffer                         16                                          S5
-========================================================  ==========================================  =========
+============================================  ===================================  =======
+Item                                          Figure                               Run
+============================================  ===================================  =======
+throughput at each partition                  5.0 cycles an operation against 2.0  S10
+hold at the top, five lockup-latch data pins  -5.0 ps at FF                        S10
+hold, flat, the same pins                     -5.0 ps at FF                        P9, T11
+skew, flat                                    131.6 ps at SS, 58.0 ps at FF        P9, T11
+the partition's skew against its 60 ps share  68.7 ps at SS                        P9
+quarter-load standard-cell power              46.0% of full load                   P9, T11
+partition mutants caught                      23 of 30 against 26                  S7
+============================================  ===================================  =======
+
+Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
+pin that lies more than 80 um from its loads (75 inputs in run T11), so
+those pins see that buffer's input instead of the input buffer beside the
+logic. The earlier entries of this table are closed: the partition models
+of run P8 written without wire parasitics, hold of -67.3 ps through them,
+flat hold of -14.5 ps, flat skew of 157.1 ps, the top's IR drop, the DRC
+markers and the 16 unbuffered scan inputs (runs S7, S8 and S10).
 
 Written from the flow's SPEF instead, the partition's models agree with
 the flat partition within 8.5 ps on the latest clock-to-output and exactly
