@@ -24,16 +24,20 @@ through a new buffer and clock round of its repair stage (run T11, commit
 7407c86). Its sign-off run S10 passes 25 checks, among them drc, lvs,
 routing, ir and mutants. Slew, capacitance and clock slew meet their
 limits at every corner, so electrical and clocks failed there only on the
-pending rows of run S8, which are now removed. Hold misses by 5.0 ps at FF
-on five lockup-latch data pins, and levels and goals are open. The signoff command's own SIGNOFF PASS is
-reached at neither level. The throughput requirement of one insertion or
+pending rows of run S8, which are now removed. With the pending list of
+commit 7a36922, the lock, slack, clocks and electrical checks were run
+again on run T11: electrical and clocks pass and slack stays open. Hold
+misses by 5.0 ps at FF on five lockup-latch data pins, and levels and
+goals are open. The signoff command's own SIGNOFF PASS is reached at
+neither level. The throughput requirement of one insertion or
 post every two cycles at each partition is missed (bench `test=rate`: 5.0
 cycles an operation against the goal of 2.0), and three designs of its fix
 have failed review. Quarter-load power is over its limit after two
 measured attempts. Each flow figure names the run in `runs/` that made
 it, whose commit the run table gives, and the bench figures come from run
-S10. The integration notes and the power document's power tables still
-give the figures of runs P8 and T8.
+S10. Sections 1 to 6 of the integration notes and the power document's
+power tables still give the figures of runs P8 and T8, and the integration
+notes' list of open items is that of runs S7 and S10.
 
 ## Targets and results
 
