@@ -64,10 +64,10 @@ signoff:
 
 .PHONY: $(SIGNOFF_STEPS)
 signoff-part:
-	$(SIGNOFF) run signoff/umq_part.toml -j $(CORES)
+	$(SIGNOFF) run signoff/umq_part.toml -j $(CORES) --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/umq.toml -j $(CORES)
+	$(SIGNOFF) run signoff/umq.toml -j $(CORES) --record
 
 flat-checks:
 	JOBS=2 scripts/flat_checks.sh
