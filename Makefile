@@ -57,9 +57,16 @@ PART_FINAL    = build/umq_part/results/asap7/umq_part/base
 TOP_FINAL     = build/umq/results/asap7/umq/base
 SIGNOFF_STEPS = signoff-part signoff-top flat-checks power ir gating slvt scan-part scan-top xcheck
 
+# The router repeats a result only at a fixed thread count, so each stage
+# runs at the count of the run it reproduces (P9, T9 and T11).
+PART_ROUTE_CORES = 10
+TOP_ROUTE_CORES  = 12
+TOP_ECO_CORES    = 8
+
 signoff:
-	$(MAKE) part-final NUM_CORES=$(CORES)
-	$(MAKE) top-views top-final NUM_CORES=$(CORES)
+	$(MAKE) part-final NUM_CORES=$(PART_ROUTE_CORES)
+	$(MAKE) top-views top-route NUM_CORES=$(TOP_ROUTE_CORES)
+	$(MAKE) top-final NUM_CORES=$(TOP_ECO_CORES)
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
 .PHONY: $(SIGNOFF_STEPS)
