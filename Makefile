@@ -50,12 +50,16 @@ ci: test
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels are built to GDS, the partition's views are written from its
-# final database, and each level gets a whole sign-off run, partition first.
-# The project's own checks follow. make -k runs every step and fails at the
-# end if any step failed.
-PART_FINAL    = build/umq_part/results/asap7/umq_part/base
-TOP_FINAL     = build/umq/results/asap7/umq/base
-SIGNOFF_STEPS = signoff-part signoff-top flat-checks power ir gating slvt scan-part scan-top xcheck
+# final database, and each level gets a whole sign-off run. The two
+# sign-off runs and the power analysis share the machine, five cores each,
+# and the checks that read their outputs follow. make -k runs every step
+# and the target fails at the end if any step failed.
+PART_FINAL     = build/umq_part/results/asap7/umq_part/base
+TOP_FINAL      = build/umq/results/asap7/umq/base
+SIGNOFF_RUNS   = signoff-part signoff-top ir
+SIGNOFF_CHECKS = flat-checks gating slvt scan-part scan-top xcheck
+SIGNOFF_STEPS  = $(SIGNOFF_RUNS) power $(SIGNOFF_CHECKS)
+SIGNOFF_CORES  = 5
 
 # The router repeats a result only at a fixed thread count, so each stage
 # runs at the count of the run it reproduces (P9, T9 and T11).
@@ -67,7 +71,10 @@ signoff:
 	$(MAKE) part-final NUM_CORES=$(PART_ROUTE_CORES)
 	$(MAKE) top-views top-route NUM_CORES=$(TOP_ROUTE_CORES)
 	$(MAKE) top-final NUM_CORES=$(TOP_ECO_CORES)
-	$(MAKE) -k $(SIGNOFF_STEPS)
+	status=0; \
+	$(MAKE) -k -j3 $(SIGNOFF_RUNS) CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j3 $(SIGNOFF_CHECKS) CORES=$(SIGNOFF_CORES) || status=1; \
+	exit $$status
 
 .PHONY: $(SIGNOFF_STEPS)
 signoff-part:
