@@ -45,6 +45,7 @@ T10    umq        0017344   final      +9.1 ps     0           -2.2 ps   -      
 S9     umq        0017344   signoff    +32.9 ps    0           -4.2 ps   -         0      91,157 um2 die
 T11    umq        7407c86   final      +34.5 ps    0           -5.0 ps   -         0      91,157 um2 die
 S10    umq        7407c86   signoff    +39.7 ps    0           -5.0 ps   -         0      91,157 um2 die
+W4     both       3f0f51f   power      -           -           -         -         -      RTL copy, clock tree
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8
