@@ -69,11 +69,12 @@ $(BUILD_DIR)/$(2)/route.done: $(BUILD_DIR)/$(2)/route.inputs
 	cp $$< $$@
 
 # The repair reads the router's database and writes 5_route.odb again. A
-# level may add a round of its own (ECO_ROUND_<design>) that reroutes.
+# level may add steps of its own that reroute (ECO_ROUND_<design>, scripts
+# run in order, each logged as 5_6_<script>).
 $(BUILD_DIR)/$(2)/eco.done: $(BUILD_DIR)/$(2)/eco.inputs
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
-	$$(if $$(ECO_ROUND_$(2)),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(ECO_ROUND_$(2)) RUN_LOG_NAME_STEM=5_6_eco_round)
+	$$(foreach script,$$(ECO_ROUND_$(2)),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(script) RUN_LOG_NAME_STEM=5_6_$$(basename $$(notdir $$(script))) &&) true
 	cp $$< $$@
 
 $(BUILD_DIR)/$(2)/final.done: $(BUILD_DIR)/$(2)/final.inputs

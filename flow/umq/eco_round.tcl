@@ -235,7 +235,19 @@ proc fall_latency {pin} {
 
 # Only leaf nets, which drive registers alone, take latches, and at most a
 # few each. In run T10 twenty latches on one trunk net of the register tree
-# took it to 65 fF and made the leaves below it 30 ps late.
+# took it to 65 fF and made the leaves below it 30 ps late. The balancing
+# loads that clock tree synthesis adds to a leaf drive nothing and do not
+# make it a trunk. Run T11 counted them as tree cells, so most leaves near
+# the partition ports were passed over.
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set latches_per_net 3
 set early_nets [dict create]
 foreach net [$block getNets] {
@@ -246,6 +258,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {![regexp {^(SDFH|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[drives_nothing [$iterm getInst]]} continue
       set leaf 0
       break
     }
@@ -260,6 +273,10 @@ foreach net [$block getNets] {
   dict set early_nets [$net getName] $points
 }
 puts "eco round: [dict size $early_nets] clock nets with the falling edge in $latch_window ps"
+
+# A pin's own uncertainty replaces that of its clock.
+set hold_uncertainty 8.0
+set wire_hold_per_um 0.6
 
 set moved 0
 set taken [dict create]
@@ -290,6 +307,13 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
   $clock connect [$block findNet $best]
   touch $best
   dict incr taken $best
+
+  # The parasitics of the old routes have no wire to the moved latch, so
+  # its clock arrives later than this session sees. In run T11 the wire
+  # made a latch 17.6 ps later at FF 29 um away, and hold missed by 5.0
+  # ps. The hold repair below gets that much more margin at the latch.
+  set allowance [expr {max(4.0, $wire_hold_per_um * [microns $best_distance])}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $allowance}] $pin
   puts [format "eco round: %s from %.1f ps to %s, %.1f um away" [$latch getName] \
     $before $best [microns $best_distance]]
   incr moved
