@@ -12,8 +12,8 @@ of full load, and at quarter load at most 35%.
 1. Conditions
 =============
 
-Power is measured by ``scripts/power.sh`` on the final netlists of runs P8
-and T8 with the flow's extracted parasitics. Both netlists are simulated
+Power is measured by ``scripts/power.sh`` on the final netlists of runs P9
+and T12 with the flow's extracted parasitics. Both netlists are simulated
 together in the testbench, and OpenSTA takes the activity of each run's
 measured window from the simulation, at the typical corner (0.70 V, 25 C)
 and a 1.25 ns clock. The runs and windows are listed in the following table.
@@ -45,51 +45,77 @@ shares are of the same level's power at full load.
 Level            Load      Standard cells  Total        Cell share  Total       Limit
                                                                     share
 ===============  ========  ==============  ===========  ==========  ==========  ======
-partition        full      6.378 mW        12.685 mW    100%        100%        -
-partition        quarter   2.902 mW        5.088 mW     45.50%      40.11%      35%
-partition        idle      0.119 mW        1.021 mW     1.86%       8.05%       12%
-top, own         full      11.906 mW       15.611 mW    100%        100%        -
-top, own         quarter   5.830 mW        7.540 mW     48.96%      48.30%      35%
-top, own         idle      0.382 mW        1.413 mW     3.21%       9.05%       12%
-block            full      37.303 mW       66.205 mW    100%        100%        -
-block            quarter   17.218 mW       27.660 mW    46.16%      41.78%      35%
-block            idle      0.857 mW        5.497 mW     2.30%       8.30%       12%
+partition        full      6.337 mW        12.652 mW    100%        100%        -
+partition        quarter   2.860 mW        5.048 mW     45.14%      39.90%      35%
+partition        idle      0.118 mW        1.021 mW     1.87%       8.07%       12%
+top, own         full      12.193 mW       15.898 mW    100%        100%        -
+top, own         quarter   6.008 mW        7.718 mW     49.28%      48.55%      35%
+top, own         idle      0.389 mW        1.420 mW     3.19%       8.93%       12%
+block            full      37.422 mW       66.359 mW    100%        100%        -
+block            quarter   17.234 mW       27.681 mW    46.05%      41.71%      35%
+block            idle      0.862 mW        5.502 mW     2.30%       8.29%       12%
 ===============  ========  ==============  ===========  ==========  ==========  ======
 
-The four partitions draw 6.327 to 6.378 mW of standard-cell power at full
-load and 2.817 to 2.902 mW at quarter load. In the
-idle window no SRAM is enabled or clocked, and the SRAMs draw only their
-leakage, 4.64 mW of the block's 5.497 mW.
+The four partitions draw 6.281 to 6.337 mW of standard-cell power at full
+load and 2.775 to 2.860 mW at quarter load. In the idle window no SRAM is
+enabled or clocked, and the SRAMs draw only their leakage, 4.64 mW of the
+block's 5.502 mW.
 
 3. Quarter load
 ===============
 
-Quarter load misses its limit. Its standard-cell power is 46.16% of full
-load for the block, 45.50% in the partition and 48.96% at the top, against
+Quarter load misses its limit. Its standard-cell power is 46.05% of full
+load for the block, 45.14% in the partition and 49.28% at the top, against
 at most 35%. Idle meets its limit with a wide margin.
 
 3.1 Breakdown
 -------------
 
 The block's power at each load is broken down by group in the following
-table. Clock power keeps 60.6% of its full-load value at a quarter of the
-traffic, while combinational power falls to 27.6%. The cause has not been
-established.
+table. Clock power keeps 60.2% of its full-load value at a quarter of the
+traffic, while combinational power falls to 27.5%.
 
 ==============  ==========  ==========  =========  ==========  =========
 Group           Full        Quarter     Share      Idle        Share
 ==============  ==========  ==========  =========  ==========  =========
-sequential      9.089 mW    4.182 mW    46.0%      0.112 mW    1.2%
-combinational   12.287 mW   3.386 mW    27.6%      0.168 mW    1.4%
-clock           15.933 mW   9.653 mW    60.6%      0.579 mW    3.6%
-SRAM            28.902 mW   10.442 mW   36.1%      4.640 mW    16.1%
+sequential      9.090 mW    4.190 mW    46.1%      0.110 mW    1.2%
+combinational   12.253 mW   3.369 mW    27.5%      0.164 mW    1.3%
+clock           16.086 mW   9.678 mW    60.2%      0.590 mW    3.7%
+SRAM            28.937 mW   10.447 mW   36.1%      4.640 mW    16.0%
 ==============  ==========  ==========  =========  ==========  =========
+
+3.2 Cause and attempts
+----------------------
+
+At a quarter of the load the partitions' root gates stay open on 80 to 88%
+of cycles and the top's on nearly every cycle, because their enables hold
+them open for edges around each request and while any partition is busy.
+The tree cells between a root gate and the inner gates, and the registers
+hung straight off the root branches, therefore draw almost their
+full-load power (run W1). Three changes were measured and not taken, as
+listed in the following table.
+
+=====  ============================================  ============================  ======================================
+Run    Change                                        Quarter-load ratio            Reason not taken
+=====  ============================================  ============================  ======================================
+W2     root-branch registers behind gates, root      40 to 42%, estimated from     over the limit
+       gates that follow the work                    the measured gate duty
+W3     finer gates inside the partition's work gate  31.6% placed, without tree    partition tree skew 145.1 ps, hold
+                                                                                   repair at its buffer limit
+W4     the partition's gates at one level            partition 40.1% through its   over the limit, the tree above the
+                                                     clock tree                    gates follows the root gate's duty
+=====  ============================================  ============================  ======================================
+
+Run W4 kept the partition's tree at 53.4 ps of skew. What remains is the
+tree above the gates, 35% of the partition's quarter-load power, which
+only a root gate that follows the partition's ``busy`` more closely can
+shorten.
 
 4. Static IR drop
 =================
 
 Static IR drop is analysed by ``scripts/ir.tcl`` on the final databases of
-runs P9 and T9 at 1.25 times full-load power with every macro accessed in
+runs P9 and T12 at 1.25 times full-load power with every macro accessed in
 each cycle. Each standard cell draws 1.25 times its power in the workload
 window, every 256x64 SRAM 1.25 x 1.5 mW and every narrower one 1.25 x
 0.9 mW, so 7.5 mW of macros for each partition and 12 mW at the top. The
@@ -103,7 +129,7 @@ The analysed loads are given in the following table.
 Level            Standard cells    SRAMs      Partitions     Total        At 1.25 times
 ===============  ================  =========  =============  ===========  ===============
 partition        6.326 mW          7.500 mW   -              13.826 mW    17.282 mW
-top              12.020 mW         12.000 mW  55.229 mW      79.249 mW    99.061 mW
+top              12.123 mW         12.000 mW  55.229 mW      79.352 mW    99.190 mW
 ===============  ================  =========  =============  ===========  ===============
 
 The limit of 3% per rail at 1.25 times full load is shared as 0.75%
@@ -118,15 +144,15 @@ partition  VDD   2.510 mV,    0.75%  P9     clock buffer at (59.6, 42.9) um, in 
                  0.359%                     logic below the SRAM row
 partition  VSS   2.419 mV,    0.75%  P9     the same clock buffer, at (59.6, 43.2) um
                  0.346%
-top        VDD   13.922 mV,   2.25%  T9     cell at (204.9, 3.5) um, on the south edge beside the
-                 1.989%                     clock root buffer
-top        VSS   13.884 mV,   2.25%  T9     buffer at (204.9, 3.2) um, at the same place
-                 1.983%
+top        VDD   13.934 mV,   2.25%  T12    cell at (204.9, 3.5) um, on the south edge beside the
+                 1.991%                     clock root buffer
+top        VSS   13.899 mV,   2.25%  T12    buffer at (204.9, 3.2) um, at the same place
+                 1.986%
 =========  ====  ===========  =====  =====  ==========================================================
 
-Through a partition the drops add: 1.412% at the partition's pins and
-0.359% inside give 1.770% on VDD, and 1.521% and 0.346% give 1.867% on
-VSS, against 3%. Every level is within its share. On the databases of
+Through a partition the drops add: 1.413% at the partition's pins and
+0.359% inside give 1.772% on VDD, and 1.522% and 0.346% give 1.867% on
+VSS, against 3% (run T12). Every level is within its share. On the databases of
 runs P8 and T8 the partition's VDD (0.924%) and both of the top's rails
 (2.296% and 2.366%) were over their shares. The M5 and M7 strap pitches
 that closed them were chosen in run G1.
@@ -149,13 +175,13 @@ its current. ``scripts/ir_map.py`` draws them from the voltage files of
 
 .. figure:: ../runs/umq_ir_vdd.png
 
-   Top, VDD (run T9). The middle column runs north to south, with the
+   Top, VDD (run T12). The middle column runs north to south, with the
    descriptor SRAMs at both ends, and the repeater rows of the two
    channels reach west and east.
 
 .. figure:: ../runs/umq_ir_vss.png
 
-   Top, VSS (run T9).
+   Top, VSS (run T12).
 
 The sign-off run of the top passes its IR check at workload power against
 1.8% (run S8), where run S5 measured 1.88% (VDD) and 1.93% (VSS).

@@ -46,6 +46,9 @@ S9     umq        0017344   signoff    +32.9 ps    0           -4.2 ps   -      
 T11    umq        7407c86   final      +34.5 ps    0           -5.0 ps   -         0      91,157 um2 die
 S10    umq        7407c86   signoff    +39.7 ps    0           -5.0 ps   -         0      91,157 um2 die
 W4     both       3f0f51f   power      -           -           -         -         -      RTL copy, clock tree
+R1     both       3f0f51f   det. rte   +40.1 ps    0           -         0         -      partition, stopped
+T12    umq        cf19d8f   final      +37.7 ps    0           +4.7 ps   -         0      91,157 um2 die
+S11    umq        cf19d8f   signoff    +43.2 ps    0           +4.0 ps   -         0      91,157 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8

@@ -1,0 +1,27 @@
+===================================================
+Run R1: release run, stopped at the partition route
+===================================================
+
+Run R1 was ``make signoff`` from a clean checkout of commit 3f0f51f, with
+``build/`` a link to an empty folder and ``CORES=8``, as the release run of
+both levels. Commit 3f0f51f pins each routing stage to the thread count of
+the run it reproduces (partition 10 as in run P9, top route 12 as in run
+T9, top repair 8 as in run T11), because the router repeats a result only
+at a fixed count.
+
+Up to the detailed route the run reproduced run P9 exactly. The
+synthesized partition netlist differs from run P9's only in the source
+paths of its attributes, and the global-route report is identical
+(``worst slack max 40.14``, ``tns max 0.00``). The router's first two
+passes ended at 22,469 and 6,372 violations, the counts of run P9.
+
+The run was stopped after 92 minutes, in the router's third pass. Run T12
+was routing beside it on 8 threads, and the partition's router ran 1.5
+times slower than in run P9 (45 minutes for its first two passes against
+29). With
+the top's route and repair and the sign-off steps still to come, one after
+another, the run would have ended after the time available. Two things
+follow. A release run needs the machine to itself, and the sign-off steps
+of ``make signoff`` now run side by side (commit e09d736), which shortens
+them from about 100 minutes to about 55 by estimate. No release has been
+made.
