@@ -8,8 +8,8 @@ reset, four valid/ready streams and sixteen scan chains, and feeds the
 block from bumps over its whole area. The ports and their protocol are
 specified in "UMQ Interface and Programming Specification". This document
 gives what the chip needs to place, feed, clock, time and test the block.
-Every figure names the run in the run table that gave it. Runs P8 and T8
-are the final databases of the partition and the top, and runs S4 and S5
+Every figure names the run in the run table that gave it. Runs P9 and T12
+are the final databases of the partition and the top, and runs S7 and S11
 their sign-off runs.
 
 1. Hand-off views
@@ -79,30 +79,31 @@ propagated, because the reference register's arrival is that of the built
 tree.
 
 The reference register is the one whose arrival lies nearest the mean
-register arrival at both corners together. The registers of runs P8 and T8
-are listed in the following table, which gives at each corner the
+register arrival at both corners together. The registers of runs P9 and
+T12 are listed in the following table, which gives at each corner the
 register's arrival and the mean.
 
 ============  =====  ==============================================  ==============  ==============
 Level         Mode   Reference register                              SS (ps)         FF (ps)
 ============  =====  ==============================================  ==============  ==============
-``umq``       func   ``u_track_table.post[1][466]$_DFFE_PP_/CLK``    464.6 / 464.5   291.7 / 291.7
-``umq``       shift  ``u_gate_control.sent_q2[2]$_DFF_P_/CLK``       492.9 / 503.1   306.2 / 303.5
-``umq_part``  func   ``_62480_/CLK``                                 266.6 / 266.3   163.1 / 163.4
-``umq_part``  shift  ``u_list.bucket_used_q[142]$_SDFFE_PN0P_/CLK``  271.7 / 271.7   172.9 / 171.9
+``umq``       func   ``u_track_table.post[0][524]$_DFFE_PP_/CLK``    441.2 / 441.0   285.2 / 285.3
+``umq``       shift  ``_41660_/CLK``                                 482.9 / 469.8   301.9 / 294.1
+``umq_part``  func   ``u_list.g_bank_buffers[0].u_key_buffer         269.1 / 269.1   163.0 / 162.4
+              .data_q[1][22]$_DFFE_PP_/CLK``
+``umq_part``  shift  ``_62998_/CLK``                                 275.8 / 276.0   174.9 / 174.5
 ============  =====  ==============================================  ==============  ==============
 
 Sign-off picks a register at each corner instead, so its port delays
-differ from the hand-off's by about these offsets, at most 0.3 ps in
+differ from the hand-off's by about these offsets, at most 0.6 ps in
 ``func``. In the top's ``shift`` mode the hand-off's reference arrives
-10.2 ps before the mean at SS, which the 4 ns shift budgets absorb.
+13.1 ps after the mean at SS, which the 4 ns shift budgets absorb.
 
 ``make views-check`` reads each resolved file in a plain OpenSTA session
 on the hand-off netlist and parasitics, and the source file on the final
 database through the sign-off command. The arrival at the first and last
 bit of every input and the required time at those of every output, early
-and late at SS and FF, must agree within 0.01 ps. On runs P8 and T8 they
-agree exactly.
+and late at SS and FF, must agree within 0.01 ps. On runs P9 and T12 they
+agree exactly at both levels and in both modes.
 
 2. Floorplan and pins
 =====================
@@ -110,14 +111,14 @@ agree exactly.
 2.1 Outline
 -----------
 
-The top is 369.792 x 246.51 um (91,157 um2, run T8), a 3:2 rectangle with
+The top is 369.792 x 246.51 um (91,157 um2, run T12), a 3:2 rectangle with
 the partitions in its corners and the top's own logic in the middle
 column. Signals are routed on M2 to M7, and M8 and M9 carry only power.
 The abstract obstructs M1 to M8 and the threshold implant layers over the
 whole outline, and M9 only between its straps, which are supply pins
 (section 3).
 
-The partition is 133.272 x 117.18 um (run P8), routed on M2 to M5, with its
+The partition is 133.272 x 117.18 um (run P9), routed on M2 to M5, with its
 power grid on M6. Its copies sit at the die corners as listed in the
 following table.
 
@@ -134,7 +135,7 @@ Instance     Position  Orientation  Origin (um)
 ------------
 
 The top's signal pins lie on three edges, as in the following table
-(abstract of run T8). Positions run along the edge from the south-west
+(abstract of run T12, 573 pins with the two supply pins). Positions run along the edge from the south-west
 corner.
 
 =================================  ======  =====  =====  =====================
@@ -164,7 +165,7 @@ stream's pins alternate between M4 and M6.
 ------------------
 
 Every signal pin of the partition is on its east edge on M4, in its own
-frame, between y = 3.1 and 72.1 um (269 pins, run P8), so in every
+frame, between y = 3.1 and 72.1 um (269 pins, run P9), so in every
 orientation the pins face the middle column. Its supply pins are its 22 VDD
 and 22 VSS straps on M6, across the width of its core.
 
@@ -172,7 +173,7 @@ and 22 VSS straps on M6, across the width of its core.
 ===============
 
 Bumps on a 50 um pitch, alternating VDD and VSS, feed M9 over the whole top
-(run T8). Their centres are given in the following table, with column c
+(run T12). Their centres are given in the following table, with column c
 counted from the west and row r from the south.
 
 =================  ========================================================
@@ -193,7 +194,7 @@ In the top's abstract every M9 strap is a port of its net's supply pin,
 so the bumps land on pins. M9 is obstructed only in the 3.4 um gaps
 between the straps. The M8 straps are pins only at their ends on the east
 and west edges, as the grid generator left them. The supply shapes of run
-T8 are listed in the following table, with k counting from the west or
+T12 are listed in the following table, with k counting from the west or
 the south.
 
 =====  =====  ======  ===================================================
@@ -229,21 +230,23 @@ flat netlist of both levels with extracted parasitics.
 ==================================================  ==========  ==========  ==========================
 Figure                                              SS          FF          Run
 ==================================================  ==========  ==========  ==========================
-mean register clock arrival at the top (TT 354.0)   464.5 ps    291.7 ps    S5
-insertion delay, latest sink, flat                  565.3 ps    375.8 ps    flat check on S4 and S5
-skew, flat                                          157.1 ps    113.8 ps    flat check on S4 and S5
-skew through the partition views                    146.3 ps    -           S5
-skew among the port registers                       28.1 ps     -           S5
-skew of the top's own tree, top view                73.7 ps     -           T7
-insertion delay of the top's own tree, top view     508.7 ps    -           T7
-clock tree path in the top's model, shortest and    192.1 ps,   126.7 ps,   views of T8
-longest                                             472.7 ps    310.5 ps
+mean register clock arrival at the top (TT 340.3)   441.0 ps    285.3 ps    S11
+insertion delay, latest sink, flat                  499.6 ps    325.2 ps    flat check on S7 and S11
+skew, flat                                          95.6 ps     57.8 ps     flat check on S7 and S11
+skew among the port registers                       43.3 ps     18.2 ps     S11
 ==================================================  ==========  ==========  ==========================
 
-At SS the flat arrivals are 419.0 to 492.9 ps at the top's flops, 408.2 to
-533.6 ps at the partitions' flops, and 451.3 to 565.3 ps at the top's
-lockup latches, whose opening edge is counted. The skew limit is 100 ps and
-the insertion limit 595 ps.
+At SS the flat arrivals are 409.2 to 484.3 ps at the top's flops, 404.0 to
+478.4 ps at the partitions' flops, 440.3 to 483.2 ps at the top's lockup
+latches and 428.2 to 499.6 ps at the partitions' lockup latches, whose
+opening edge is counted. The skew limit is 100 ps and the insertion limit
+595 ps.
+
+The top's timing models of run T12 carry clock tree path figures (204.6
+to 217.9 ps on the rising edge at SS) that do not match the register
+arrivals above. The chip's tree must therefore be balanced against the
+arrivals of this section, through the reference registers of section 1.1,
+and not against the models' clock tree path.
 
 4.2 Reset and initialization
 ----------------------------
@@ -253,7 +256,7 @@ consecutive rising edges of ``clk``, which carries it through the top's and
 the partitions' reset registers to every flop. After ``rst_n`` rises, each
 partition clears its 256 bucket heads, and ``hdr_ready`` and ``post_ready``
 stay low until all four have finished. Initialization takes at most 270
-cycles, and the testbench measures 264 (run S5). The clock must run
+cycles, and the testbench measures 264 (run S11). The clock must run
 through the reset and the initialization.
 
 5. Port timing
@@ -282,13 +285,14 @@ every port, ``shift``              -          4.0 ns           4.0 ns
 
 The delays count from the clock at the block's registers, not at the
 ``clk`` pin. Each constraint names as reference the register whose clock
-arrives nearest the mean register arrival of section 4.1
-(``u_track_table.post[0][779]`` in run S5, and in the hand-off files the
-registers of section 1.1). The chip must therefore balance its own tree
-against the block's registers.
+arrives nearest the mean register arrival of section 4.1 (in the hand-off
+files the registers of section 1.1, while sign-off picks one at each
+corner). The chip must therefore balance its own tree against the block's
+registers.
 
-Seen from the ``clk`` pin, the top's model at SS (run T8) gives the
-figures in the following table, at 4 fF and with no derate. Setup and hold
+Seen from the ``clk`` pin, the top's model at SS of run T8 gives the
+figures in the following table, at 4 fF and with no derate. The models of
+run T12 have not been tabulated here. Setup and hold
 are the times before and after the clock edge at the pin, and a negative
 setup means that data may arrive after it.
 
@@ -321,7 +325,7 @@ half the period, against the partition's own mean register arrival.
 =======
 
 Every flop is a scan flop, and ``scan_en`` opens every clock gate. The
-sixteen chains are listed in the following table (runs P8 and T8). Top
+sixteen chains are listed in the following table (runs P9 and T12). Top
 chain k runs from ``scan_in[k]`` through chain k mod 4 of partition k/4,
 then through a sixteenth of the top's own flops to ``scan_out[k]``.
 
@@ -331,7 +335,7 @@ Item                                         Value
 chains                                       16
 flops in a chain                             1,675 to 1,677 (1,255 or 1,256 in the
                                              partition, 420 or 421 in the top)
-lockup latches in the top's part of a chain  4 to 48, 234 in all
+lockup latches in the top's part of a chain  4 to 47, 235 in all
 lockup latches in a partition chain          21 to 34, 112 in each partition
 shift clock                                  100 MHz (``shift`` mode, 10 ns)
 load or unload of every chain                1,677 shift cycles, 16.8 us
@@ -352,33 +356,37 @@ the partition's models of run P8).
 ===============
 
 The block is not signed off. The items open at the latest runs are listed
-in the following table. The figures of sections 1 to 6 are those of runs
-P8 and T8, and the views of run T11 have not yet been written.
+in the following table. The figures of sections 1 to 4 and 6 are those of
+runs P9 and T12, whose views were written by ``make views``, and the model
+figures of section 5 and of the ``scan_en`` setup are still those of runs
+P8 and T8. No release has been made.
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
-throughput at each partition                  5.0 cycles an operation against 2.0  S10
-hold at the top, five lockup-latch data pins  -5.0 ps at FF                        S10
-hold, flat, the same pins                     -5.0 ps at FF                        P9, T11
-skew, flat                                    131.6 ps at SS, 58.0 ps at FF        P9, T11
+throughput at each partition                  5.0 cycles an operation against 2.0  S11
 the partition's skew against its 60 ps share  68.7 ps at SS                        P9
-quarter-load standard-cell power              46.0% of full load                   P9, T11
+quarter-load standard-cell power              46.05% of full load                  P9, T12
 partition mutants caught                      23 of 30 against 26                  S7
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
-pin that lies more than 80 um from its loads (75 inputs in run T11), so
+pin that lies more than 80 um from its loads (75 inputs in run T12), so
 those pins see that buffer's input instead of the input buffer beside the
 logic. The earlier entries of this table are closed: the partition models
 of run P8 written without wire parasitics, hold of -67.3 ps through them,
-flat hold of -14.5 ps, flat skew of 157.1 ps, the top's IR drop, the DRC
-markers and the 16 unbuffered scan inputs (runs S7, S8 and S10).
+flat hold of -14.5 ps and later -5.0 ps, flat skew of 157.1 ps and later
+131.6 ps, hold at the top's lockup latches, the top's IR drop, the DRC
+markers and the 16 unbuffered scan inputs (runs S7, S8, S10 and S11).
 
-Written from the flow's SPEF instead, the partition's models agree with
-the flat partition within 8.5 ps on the latest clock-to-output and exactly
+Written from the flow's SPEF, the partition's models of run P9 agree with
+the flat partition within 6.8 ps on the latest clock-to-output and exactly
 on setup and hold at every corner, and their earliest clock-to-output is
-8.9 to 18.6 ps later on average than the flat one (29.1 ps at worst, at
-SS), because a model has one table for each edge. Hold across the
+8.6 to 18.1 ps later on average than the flat one (28.7 ps at worst, at
+SS, on ``occupancy[3]``), because a model has one table for each edge. Hold across the
 partition boundary therefore rests on the flat check. The comparison is
 made by ``scripts/check_views.sh``, which fails on the views of run P8.
+
+``make views-check`` passed on the views of runs P9 and T12, which were
+written in a work tree at commit 3f0f51f holding the repair scripts of
+commit cf19d8f, as their manifests record.

@@ -184,4 +184,5 @@ its current. ``scripts/ir_map.py`` draws them from the voltage files of
    Top, VSS (run T12).
 
 The sign-off run of the top passes its IR check at workload power against
-1.8% (run S8), where run S5 measured 1.88% (VDD) and 1.93% (VSS).
+1.8%, with 1.51% on VDD and 1.62% on VSS (run S11), where run S5 measured
+1.88% and 1.93%.
