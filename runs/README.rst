@@ -49,6 +49,8 @@ W4     both       3f0f51f   power      -           -           -         -      
 R1     both       3f0f51f   det. rte   +40.1 ps    0           -         0         -      partition, stopped
 T12    umq        cf19d8f   final      +37.7 ps    0           +4.7 ps   -         0      91,157 um2 die
 S11    umq        cf19d8f   signoff    +43.2 ps    0           +4.0 ps   -         0      91,157 um2 die
+S12    umq        2faacc9   signoff    +43.2 ps    0           +4.0 ps   -         0      91,157 um2 die
+K1     umq_part   2faacc9   CTS        -22.1 ps    -           -         -         -      15,617 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8

@@ -92,9 +92,13 @@ quarter-load power                           46.04%            46.05%
 The top's lockup latches now open at 440.3 to 483.2 ps at SS in the flat
 check, and the flat skew is set inside the partitions, between their
 earliest flops (404.0 ps) and their own lockup latches (499.6 ps). Sign-off
-run S11 still ends with SIGNOFF FAIL on the stale pending row, and with the
-levels check open, because the partition is OPEN, and the goals check open
-on the rate goal. Those are the top's only open items.
+run S11 ended with SIGNOFF FAIL on the stale pending row. Sign-off run
+S12, on the same database with the row removed (commit 2faacc9), ends::
+
+   SIGNOFF OPEN umq (not signed off): 29 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt
+
+The levels check is open because the partition is OPEN, and the goals
+check on the rate goal. Those are the top's only open items.
 
 Not checked
 ===========

@@ -25,9 +25,10 @@ now moves every late lockup latch to an early leaf net and is followed by
 a hold repair on extracted parasitics. Its sign-off run S11 passes 27
 checks, timing among them, with setup +43.2 ps at SS and hold +4.0 ps at
 FF. It printed SIGNOFF FAIL only because the pending row of the earlier
-hold miss had nothing left under it. The row is removed, and with the
-pending list of commit 2faacc9 the slack check passes, which leaves the
-levels and goals checks open. The flat checks through the hierarchy pass
+hold miss had nothing left under it. With that row removed (commit
+2faacc9), sign-off run S12 on the same database ends SIGNOFF OPEN with 29
+checks passing, and only the levels check (the partition is OPEN) and the
+goals check (the rate) open. The flat checks through the hierarchy pass
 (skew 95.6 ps, insertion 499.6 ps, hold +6.3 ps at FF). The signoff
 command's own SIGNOFF PASS is reached at neither level. The throughput
 requirement of one insertion or post every two cycles at each partition
@@ -116,7 +117,9 @@ Open:
   window removal, and two act in states that no run or sweep reached. The
   SRAM enable rule is checked in the partition unit bench, which the draw
   does not use, because the top bench may not reach inside the design.
-- The partition's clock skew of 68.7 ps is over its 60 ps share.
+- The partition's clock skew of 68.7 ps is over its 60 ps share. Three
+  buffer sizes and smaller sink clusters gave 54.2 ps against 61.7 ps at
+  the clock-tree stage (run K1), which has not been routed.
 - `make signoff` has not been run end to end from a clean checkout. Run
   R1 (commit 3f0f51f) reproduced run P9 exactly through the partition's
   global route and its first two router passes, and was stopped because
