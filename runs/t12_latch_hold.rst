@@ -22,7 +22,7 @@ Changes
 =======
 
 Run T12 is run T9's routed database taken through the repair stage of
-this commit. The round now ignores loads that drive nothing when it tests
+commit cf19d8f. The round now ignores loads that drive nothing when it tests
 a leaf, and gives each moved latch's clock pin a hold uncertainty of 8 ps
 plus 0.6 ps for each micron to the net's nearest sink (at least 4 ps), so
 that hold repair leaves room for the wire. The round's lines::
@@ -54,10 +54,11 @@ the database in memory, and routes the changed nets::
    eco hold: 4 buffers at 3 endpoints
 
 The router again went from 12,993 violations to 0, in seven passes and 74
-minutes on 8 threads, for 4 buffers, because the stage computes pin access
-again and the router then reworks the whole die. The round's own route had
-taken 88 minutes, beside run R1. The final report then gave setup +37.7 ps at SS and hold +4.7 ps,
-with no hold miss.
+minutes on 8 threads, for 4 buffers. It counted as many violations after
+its first pass as in the round, which suggests that computing pin access
+again makes it rework the whole die. That was not checked. The round's
+own route had taken 88 minutes, partly beside run R1. The final report
+then gave setup +37.7 ps at SS and hold +4.7 ps, with no hold miss.
 
 Run T12 ran the scripts of commit cf19d8f from a work tree in which the
 two hold steps and the final stage were started by hand, in the order in
