@@ -56,9 +56,9 @@ ci: test
 # and the target fails at the end if any step failed.
 PART_FINAL     = build/umq_part/results/asap7/umq_part/base
 TOP_FINAL      = build/umq/results/asap7/umq/base
-SIGNOFF_RUNS   = signoff-part signoff-top ir
-SIGNOFF_CHECKS = flat-checks gating slvt scan-part scan-top xcheck
-SIGNOFF_STEPS  = $(SIGNOFF_RUNS) power $(SIGNOFF_CHECKS)
+SIGNOFF_RUNS   = signoff-part signoff-top power
+SIGNOFF_CHECKS = ir flat-checks gating slvt scan-part scan-top xcheck
+SIGNOFF_STEPS  = $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_CORES  = 5
 
 # The router repeats a result only at a fixed thread count, so each stage
@@ -89,7 +89,9 @@ flat-checks:
 power:
 	POWER_OUT=build/power POWER_CORES=$(CORES) scripts/power.sh $(TOP_FINAL) $(PART_FINAL)
 
-ir: power
+# The IR analysis reads the activity and power that make power leaves in
+# build/power, which it writes even when a load misses its limit.
+ir:
 	IR_LEVEL=umq_part IR_DB=$(PART_FINAL)/6_final.odb IR_POWER=build/power \
 	  openroad -exit -no_splash -threads $(CORES) scripts/ir.tcl
 	IR_LEVEL=umq IR_DB=$(TOP_FINAL)/6_final.odb IR_POWER=build/power \
