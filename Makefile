@@ -87,10 +87,12 @@ flat-checks:
 	JOBS=2 scripts/flat_checks.sh
 
 power:
+	rm -rf build/power
 	POWER_OUT=build/power POWER_CORES=$(CORES) scripts/power.sh $(TOP_FINAL) $(PART_FINAL)
 
 # The IR analysis reads the activity and power that make power leaves in
-# build/power, which it writes even when a load misses its limit.
+# build/power, which it writes even when a load misses its limit. The
+# folder is emptied first, so that IR never reads an earlier run's files.
 ir:
 	IR_LEVEL=umq_part IR_DB=$(PART_FINAL)/6_final.odb IR_POWER=build/power \
 	  openroad -exit -no_splash -threads $(CORES) scripts/ir.tcl
