@@ -50,16 +50,20 @@ ci: test
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels are built to GDS, the partition's views are written from its
-# final database, and each level gets a whole sign-off run. The two
-# sign-off runs and the power analysis share the machine, five cores each,
-# and the checks that read their outputs follow. make -k runs every step
-# and the target fails at the end if any step failed.
+# final database, and each level gets a whole sign-off run. The partition's
+# run must end before the top's starts, because the top's levels check
+# reads its verdict. A trial of both at once on run T12 failed that check.
+# The power analysis runs beside the partition's run, the short checks
+# beside the top's, and the flat checks, which read both runs' netlists and
+# parasitics, come last. make -k runs every step and the target fails at
+# the end if any step failed.
 PART_FINAL     = build/umq_part/results/asap7/umq_part/base
 TOP_FINAL      = build/umq/results/asap7/umq/base
-SIGNOFF_RUNS   = signoff-part signoff-top power
-SIGNOFF_CHECKS = ir flat-checks gating slvt scan-part scan-top xcheck
-SIGNOFF_STEPS  = $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
-SIGNOFF_CORES  = 5
+SIGNOFF_FIRST  = signoff-part power
+SIGNOFF_SECOND = signoff-top ir gating slvt scan-part scan-top xcheck
+SIGNOFF_LAST   = flat-checks
+SIGNOFF_STEPS  = $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) $(SIGNOFF_LAST)
+SIGNOFF_CORES  = 7
 
 # The router repeats a result only at a fixed thread count, so each stage
 # runs at the count of the run it reproduces (P9, T9 and T11).
@@ -72,8 +76,9 @@ signoff:
 	$(MAKE) top-views top-route NUM_CORES=$(TOP_ROUTE_CORES)
 	$(MAKE) top-final NUM_CORES=$(TOP_ECO_CORES)
 	status=0; \
-	$(MAKE) -k -j3 $(SIGNOFF_RUNS) CORES=$(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k -j3 $(SIGNOFF_CHECKS) CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j2 $(SIGNOFF_FIRST) CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j4 $(SIGNOFF_SECOND) CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k $(SIGNOFF_LAST) || status=1; \
 	exit $$status
 
 .PHONY: $(SIGNOFF_STEPS)
