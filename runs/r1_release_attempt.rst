@@ -20,8 +20,28 @@ was routing beside it on 8 threads, and the partition's router ran 1.5
 times slower than in run P9 (45 minutes for its first two passes against
 29). With
 the top's route and repair and the sign-off steps still to come, one after
-another, the run would have ended after the time available. Two things
-follow. A release run needs the machine to itself, and the sign-off steps
-of ``make signoff`` now run side by side (commit e09d736), which shortens
-them from about 100 minutes to about 55 by estimate. No release has been
-made.
+another, the run would have ended after the time available. A release
+run needs the machine to itself. No release has been made.
+
+Sign-off steps
+==============
+
+Run one after another, the sign-off steps of ``make signoff`` take about
+100 minutes. Commit e09d736 ran the two sign-off runs and the power
+analysis side by side. A trial of that recipe on the databases of runs P9
+and T12 took 39 minutes for those three and showed two faults:
+
+- The top's levels check failed (``no run of its own has judged this
+  GDS``), because it reads the partition's verdict, and the partition's
+  run had not yet written it.
+- ``ir`` never ran, because it named ``power`` as a prerequisite and the
+  power script fails on the quarter-load limit. It had been skipped in the
+  same way when the steps ran one after another.
+
+The recipe now runs the partition's sign-off beside the power analysis,
+then the top's beside IR, gating, SLVT, scan and the four-state check,
+then the flat checks (commit 2c501e2). IR reads the power script's files,
+which are written even when a load misses its limit, and ``make power``
+empties its folder first (commits 0f9632c and fd3acc9). This order has
+not been run.
+
