@@ -29,7 +29,10 @@ Sign-off steps
 Run one after another, the sign-off steps of ``make signoff`` take about
 100 minutes. Commit e09d736 ran the two sign-off runs and the power
 analysis side by side. A trial of that recipe on the databases of runs P9
-and T12 took 39 minutes for those three and showed two faults:
+and T12 took 39 minutes for those three, and 10 minutes for the checks
+that followed (flat timing and clock tree, gating, SLVT, both scan
+simulations and the four-state check, which all passed). It showed two
+faults:
 
 - The top's levels check failed (``no run of its own has judged this
   GDS``), because it reads the partition's verdict, and the partition's
