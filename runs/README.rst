@@ -68,8 +68,9 @@ The RTL was frozen at commit 4550a47, the last commit that changed
 ``rtl/``, with coverage of 100% of lines and branches in CI. Runs P5 to
 S5 use that RTL. Commit e66b82e changed the partition's list engine for
 the tail-unlink case, a failing test, and the freeze is declared again
-there: runs P9, S6, S7, T9, S8 and T10 to S10 use its RTL, with coverage
-of 100% of lines and branches (runs S7 and S10). A later RTL change names its reason from a
+there: runs P9, S6, S7, T9, S8, T10 to S10, R1, T12, S11, S12 and K1 use
+its RTL, with coverage of 100% of lines and branches (runs S7, S11 and
+S12). Runs W2 to W4 changed copies of it that were not taken. A later RTL change names its reason from a
 report, a review or a failing test. Design review cases R1 and R2, with
 the rate cases of the bench's ``test=rate``, and the quarter-load power of
 run W1 are such reasons.

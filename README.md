@@ -38,7 +38,8 @@ is over its limit after three measured attempts (runs W2 to W4). No
 release has been made: the release run R1 was stopped at the partition's
 route (see below). Each flow figure names the run in `runs/` that made
 it, whose commit the run table gives, and the bench figures come from run
-S11.
+S11. This page was last brought up to date at commit 0798cc0 with runs
+P9, T12, S7, S11, S12, K1, W4 and R1.
 
 ## Targets and results
 
