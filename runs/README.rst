@@ -51,6 +51,7 @@ T12    umq        cf19d8f   final      +37.7 ps    0           +4.7 ps   -      
 S11    umq        cf19d8f   signoff    +43.2 ps    0           +4.0 ps   -         0      91,157 um2 die
 S12    umq        2faacc9   signoff    +43.2 ps    0           +4.0 ps   -         0      91,157 um2 die
 K1     umq_part   2faacc9   CTS        -22.1 ps    -           -         -         -      15,617 um2 die
+M2     umq_part   b6604d8   mutants    -           -           -         -         -      RTL copy, formal
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8
