@@ -52,6 +52,8 @@ S11    umq        cf19d8f   signoff    +43.2 ps    0           +4.0 ps   -      
 S12    umq        2faacc9   signoff    +43.2 ps    0           +4.0 ps   -         0      91,157 um2 die
 K1     umq_part   2faacc9   CTS        -22.1 ps    -           -         -         -      15,617 um2 die
 M2     umq_part   b6604d8   mutants    -           -           -         -         -      RTL copy, formal
+R2     umq_part   b6604d8   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
+R2     umq        b6604d8   signoff    -9.8 ps     -11.8 ps    +3.9 ps   -         0      91,157 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8
@@ -70,8 +72,8 @@ The RTL was frozen at commit 4550a47, the last commit that changed
 S5 use that RTL. Commit e66b82e changed the partition's list engine for
 the tail-unlink case, a failing test, and the freeze is declared again
 there: runs P9, S6, S7, T9, S8, T10 to S10, R1, T12, S11, S12 and K1 use
-its RTL, with coverage of 100% of lines and branches (runs S7, S11 and
-S12). Runs W2 to W4 changed copies of it that were not taken. A later RTL change names its reason from a
+its RTL, with coverage of 100% of lines and branches (runs S7, S11, S12
+and R2). Runs M2 and R2 use it too. Runs W2 to W4 changed copies of it that were not taken. A later RTL change names its reason from a
 report, a review or a failing test. Design review cases R1 and R2, with
 the rate cases of the bench's ``test=rate``, and the quarter-load power of
 run W1 are such reasons.

@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run M2: three partition mutants by formal cover
-==============================================
+===============================================
 
 Run M1 left seven partition mutants alive and found no bench traffic that
 shows any of them at the ports. Run M2 took three of them (22, 30 and 2)
