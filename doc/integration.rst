@@ -8,9 +8,10 @@ reset, four valid/ready streams and sixteen scan chains, and feeds the
 block from bumps over its whole area. The ports and their protocol are
 specified in "UMQ Interface and Programming Specification". This document
 gives what the chip needs to place, feed, clock, time and test the block.
-Every figure names the run in the run table that gave it. Runs P9 and T12
-are the final databases of the partition and the top, and runs S7 and S11
-their sign-off runs.
+Every figure names the run in the run table that gave it. Release 1.0
+holds the partition of release run R2, which repeats run P9 exactly, and
+the top of run T12, with sign-off runs R2 (partition), S11 and S12
+(top).
 
 1. Hand-off views
 =================
@@ -21,7 +22,8 @@ them), from the level's final database only. ``PART_RUN`` and ``TOP_RUN``
 name the runs separately where they differ. Each set holds the files in the
 following table and a ``manifest.txt`` with every file's size and SHA-256
 digest, the commit, whether the work tree differed from it, and the run.
-``make views-check`` then reads both sets in OpenROAD and OpenSTA,
+The sets of release 1.0 were written at commit b6604d8 with
+``PART_RUN=R2 TOP_RUN=T12``. ``make views-check`` then reads both sets in OpenROAD and OpenSTA,
 compares the partition's models with the partition's flat timing
 (section 7), the resolved constraints with their sources (section 1.1) and
 the top abstract's supply pins with its M9 straps (section 3).
@@ -83,15 +85,14 @@ register arrival at both corners together. The registers of runs P9 and
 T12 are listed in the following table, which gives at each corner the
 register's arrival and the mean.
 
-============  =====  ==============================================  ==============  ==============
-Level         Mode   Reference register                              SS (ps)         FF (ps)
-============  =====  ==============================================  ==============  ==============
-``umq``       func   ``u_track_table.post[0][524]$_DFFE_PP_/CLK``    441.2 / 441.0   285.2 / 285.3
-``umq``       shift  ``_41660_/CLK``                                 482.9 / 469.8   301.9 / 294.1
-``umq_part``  func   ``u_list.g_bank_buffers[0].u_key_buffer         269.1 / 269.1   163.0 / 162.4
-              .data_q[1][22]$_DFFE_PP_/CLK``
-``umq_part``  shift  ``_62998_/CLK``                                 275.8 / 276.0   174.9 / 174.5
-============  =====  ==============================================  ==============  ==============
+============  =====  =====================================================================  =============  =============
+Level         Mode   Reference register                                                     SS (ps)        FF (ps)
+============  =====  =====================================================================  =============  =============
+``umq``       func   ``u_track_table.post[0][524]$_DFFE_PP_/CLK``                           441.2 / 441.0  285.2 / 285.3
+``umq``       shift  ``_41660_/CLK``                                                        482.9 / 469.8  301.9 / 294.1
+``umq_part``  func   ``u_list.g_bank_buffers[0].u_key_buffer.data_q[1][22]$_DFFE_PP_/CLK``  269.1 / 269.1  163.0 / 162.4
+``umq_part``  shift  ``_62998_/CLK``                                                        275.8 / 276.0  174.9 / 174.5
+============  =====  =====================================================================  =============  =============
 
 Sign-off picks a register at each corner instead, so its port delays
 differ from the hand-off's by about these offsets, at most 0.6 ps in
@@ -290,34 +291,35 @@ files the registers of section 1.1, while sign-off picks one at each
 corner). The chip must therefore balance its own tree against the block's
 registers.
 
-Seen from the ``clk`` pin, the top's model at SS of run T8 gives the
-figures in the following table, at 4 fF and with no derate. The models of
-run T12 have not been tabulated here. Setup and hold
+Seen from the ``clk`` pin, the top's model at SS of run T12 gives the
+figures in the following table, at 4 fF and with no derate (the port
+figures that ``make views-check`` writes for the top's view). Setup and hold
 are the times before and after the clock edge at the pin, and a negative
 setup means that data may arrive after it.
 
 =================  ===========================  ======================  =====================
 Ports              Clock to output              Setup                   Hold
 =================  ===========================  ======================  =====================
-``hdr_data``       -                            -341.0 to 65.7 ps       254.6 to 394.6 ps
-``hdr_valid``      -                            94.3 ps                 284.2 ps
-``hdr_ready``      713.2 ps                     -                       -
-``post_data``      -                            -252.4 to 102.0 ps      272.2 to 367.4 ps
-``post_valid``     -                            82.6 ps                 375.9 ps
-``post_ready``     714.9 ps                     -                       -
-``res_data``       611.9 to 739.3 ps            -                       -
-``res_valid``      731.9 ps                     -                       -
-``res_ready``      -                            27.0 ps                 324.8 ps
-``miss_data``      617.4 to 794.8 ps            -                       -
-``miss_valid``     755.5 ps                     -                       -
-``miss_ready``     -                            -1.7 ps                 326.0 ps
-``rst_n``          -                            -159.0 ps               366.8 ps
-``scan_in``        -                            -287.8 to -114.1 ps     171.6 to 338.0 ps
-``scan_en``        -                            621.7 ps                283.4 ps
-``scan_out``       592.5 to 729.9 ps            -                       -
+``hdr_data``       -                            -306.7 to 14.2 ps       128.8 to 365.3 ps
+``hdr_valid``      -                            102.7 ps                301.4 ps
+``hdr_ready``      692.1 ps                     -                       -
+``post_data``      -                            -240.9 to 96.5 ps       206.7 to 349.1 ps
+``post_valid``     -                            152.6 ps                279.2 ps
+``post_ready``     702.6 ps                     -                       -
+``res_data``       573.3 to 674.6 ps            -                       -
+``res_valid``      723.4 ps                     -                       -
+``res_ready``      -                            21.7 ps                 324.4 ps
+``miss_data``      572.9 to 727.1 ps            -                       -
+``miss_valid``     686.2 ps                     -                       -
+``miss_ready``     -                            -15.1 ps                327.8 ps
+``rst_n``          -                            -72.5 ps                264.0 ps
+``scan_in``        -                            -188.2 to -76.9 ps      130.7 to 252.0 ps
+``scan_en``        -                            811.7 ps                251.8 ps
+``scan_out``       571.4 to 661.8 ps            -                       -
 =================  ===========================  ======================  =====================
 
-Result bits 95:86 are tied to zero and have no arc. The partition's
+Result bits 95:86 are tied to zero and header bits 143:130 are spare, so
+neither has an arc. The partition's
 budgets, used only inside the top, are 625 ps on every input and output,
 half the period, against the partition's own mean register arrival.
 
@@ -349,25 +351,29 @@ branches of different insertion delay, and always at a partition's
 times no path that it switches. The flow times its fanout as a 10 ns path
 (eight core cycles), so ``scan_en`` must settle 10 ns before the next
 clock edge that it affects. Its fanout reaches every flop and clock
-gate, and its setup in the top's model is 621.7 ps at SS (run T8, through
-the partition's models of run P8).
+gate, and its setup in the top's model is 811.7 ps at SS (run T12, through
+the partition's models of run P9).
 
 7. What is open
 ===============
 
 The block is not signed off. The items open at the latest runs are listed
-in the following table. The figures of sections 1 to 4 and 6 are those of
-runs P9 and T12, whose views were written by ``make views``, and the model
-figures of section 5 and of the ``scan_en`` setup are still those of runs
-P8 and T8. No release has been made.
+in the following table. The figures of sections 1 to 6 are those of runs
+P9 (repeated exactly by run R2) and T12, the databases of release 1.0. The
+release run R2 built a top of its own, which misses setup and clock slew
+and is not handed off (the last four rows).
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
-throughput at each partition                  5.0 cycles an operation against 2.0  S11
-the partition's skew against its 60 ps share  68.7 ps at SS                        P9
+throughput at each partition                  5.0 cycles an operation against 2.0  R2
+the partition's skew against its 60 ps share  68.7 ps at SS                        R2
 quarter-load standard-cell power              46.05% of full load                  P9, T12
-partition mutants caught                      23 of 30 against 26                  S7
+partition mutants caught                      23 of 30 against 26                  R2
+top setup at SS, sign-off                     -9.8 ps, 2 endpoints                 R2
+top clock-pin slew at TT                      62.3 ps against 60 ps                R2
+flat setup at SS                              -10.0 ps                             R2
+flat skew at SS                               160.5 ps against 100 ps              R2
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
@@ -387,6 +393,5 @@ SS, on ``occupancy[3]``), because a model has one table for each edge. Hold acro
 partition boundary therefore rests on the flat check. The comparison is
 made by ``scripts/check_views.sh``, which fails on the views of run P8.
 
-``make views-check`` passed on the views of runs P9 and T12, which were
-written in a work tree at commit 3f0f51f holding the repair scripts of
-commit cf19d8f, as their manifests record.
+``make views-check`` passed on the sets of release 1.0, written from a
+clean checkout of commit b6604d8 (run R2's record).

@@ -13,7 +13,11 @@ of full load, and at quarter load at most 35%.
 =============
 
 Power is measured by ``scripts/power.sh`` on the final netlists of runs P9
-and T12 with the flow's extracted parasitics. Both netlists are simulated
+and T12, the databases of release 1.0, with the flow's extracted
+parasitics. The release run R2, whose partition repeats run P9 exactly and
+whose own top is not handed off, gave 46.06% at quarter load and 2.31% at
+idle with 17.286, 0.866 and 37.529 mW of standard-cell power at quarter,
+idle and full load. Both netlists are simulated
 together in the testbench, and OpenSTA takes the activity of each run's
 measured window from the simulation, at the typical corner (0.70 V, 25 C)
 and a 1.25 ns clock. The runs and windows are listed in the following table.

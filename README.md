@@ -14,62 +14,60 @@ The routed top (run T12): the four partitions as blocks, the descriptor
 SRAMs (grey) at both ends of the middle column, flops blue, logic and fill
 green, repeaters in the two channels.
 
-**Status: not signed off.** The partition (run P9, commit 1e1503e, RTL of
-e66b82e) routes with no violation, and its sign-off run S7 ends OPEN with
-27 checks passing and setup +27.2 ps and hold +8.0 ps at every corner.
-Only the mutant draw is open, at 23 of 30 against a bar of 26, and no
-traffic was found that shows any survivor at the ports (run M1). The top
-was built against the final partition's views (run T9) and taken through
-the repair stage of commit cf19d8f (run T12), whose buffer and clock round
-now moves every late lockup latch to an early leaf net and is followed by
-a hold repair on extracted parasitics. Its sign-off run S11 passes 27
-checks, timing among them, with setup +43.2 ps at SS and hold +4.0 ps at
-FF. It printed SIGNOFF FAIL only because the pending row of the earlier
-hold miss had nothing left under it. With that row removed (commit
-2faacc9), sign-off run S12 on the same database ends SIGNOFF OPEN with 29
-checks passing, and only the levels check (the partition is OPEN) and the
-goals check (the rate) open. The flat checks through the hierarchy pass
-(skew 95.6 ps, insertion 499.6 ps, hold +6.3 ps at FF). The signoff
-command's own SIGNOFF PASS is reached at neither level. The throughput
+**Status: not signed off.** Release 1.0 was made at commit `b6604d8` by
+run R2, one `make signoff` from a clean checkout (see "Release 1.0"). Its
+partition repeats run P9 exactly and ends SIGNOFF OPEN with 27 checks
+passing, setup +27.2 ps and hold +8.0 ps; only the mutant draw is open, at
+23 of 30 against 26, and formal cover found no wrong answer that any
+survivor can cause (runs M1, M2). Its top did not repeat run T9's
+placement, and the repair stage left setup at -9.8 ps on the `post_valid`
+input and 62.3 ps of clock slew on three lockup-latch pins, so the top's
+sign-off in run R2 ends SIGNOFF FAIL and the flat clock skew is 160.5 ps.
+Release 1.0 therefore hands off the top of run T12, the same flow's repair
+stage on run T9's placement, whose sign-off (runs S11 and S12) passes
+every timing, physical and electrical check and leaves open only the
+levels check (the partition) and the goals check (the rate). The signoff
+command's SIGNOFF PASS is reached at neither level. The throughput
 requirement of one insertion or post every two cycles at each partition
-is missed (bench `test=rate`: 5.0 cycles an operation against the goal of
-2.0), and three designs of its fix have failed review. Quarter-load power
-is over its limit after three measured attempts (runs W2 to W4). No
-release has been made: the release run R1 was stopped at the partition's
-route (see below). Each flow figure names the run in `runs/` that made
-it, whose commit the run table gives, and the bench figures come from run
-S11. This page was last brought up to date at commit 0798cc0 with runs
-P9, T12, S7, S11, S12, K1, W4 and R1.
+is missed (5.0 cycles an operation against 2.0), and three designs of its
+fix have failed review. Quarter-load power is over its limit after three
+measured attempts (runs W2 to W4). Each figure names the run in `runs/`
+that made it, whose commit the run table gives. This page was last
+brought up to date with runs R2 and M2, after commit 6dcc6e8.
 
 ## Targets and results
 
+The measured column gives the release run R2 (commit `b6604d8`) at both
+levels, and for the top also run T12, the top handed off in release 1.0,
+where the two differ.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 91% | bench `test=workload`, run S11 |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run S11 |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run S11 |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run S11 |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, run S11 |
-| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run S11 |
-| Line and branch coverage | at least 90% | 100% and 100% | `signoff` coverage, runs S7 and S11 |
-| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27 | `signoff` mutants, runs S7 and S11 |
-| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | runs S7, S11 |
-| Setup and hold at global route | closed | partition +40.1 ps, hold met; top +21.9 ps, hold +15.0 ps | runs P9, T9 |
-| Router violations | none | partition 0, top 0 (after each rerouting step of the repair stage as well) | runs P9, T9, T12 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top +43.2 ps and +4.0 ps | runs S7, S11 |
-| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | partition met; top met, 317 ps at worst (was 387.6 ps on 50 to 58 pins in run S8) | runs S7, S11 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | partition met; top met, 47.3 ps at worst | runs S7, S11 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 238.3 ps to a partition pin | final reports of runs P9 and T12 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 95.6 ps at SS and 57.8 ps at FF, insertion 499.6 ps (was 131.6 ps and 536.1 ps in run T11) | `scripts/flat_checks.sh`, runs P9 and T12 |
-| Setup and hold, flat | closed | setup +27.4 ps at SS; hold +12.1 ps at SS and +6.3 ps at FF, in both modes | `scripts/flat_checks.sh`, runs P9 and T12 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, runs P9 and T12 |
-| SLVT share | at most 35% of cells | 2.84% of the partition, 0.80% of the top's own cells, 2.48% of the block | `scripts/slvt_share.tcl`, runs P9 and T12 |
-| Idle standard-cell power | at most 12% of full load | 2.30% (total 8.3%), final netlists of runs P9 and T12, estimate | `scripts/power.sh` |
-| Quarter-load power | at most 35% of full load | 46.05% (total 41.7%), final netlists of runs P9 and T12, estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh` |
-| Macros enabled in idle | none | none (final netlists of runs P9 and T12) | `scripts/power.sh` |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS) against its 0.75% share; top 1.991% and 1.986% against its 2.25%; through a partition 1.772% and 1.867% against 3% (runs P9 and T12, estimate) | `scripts/ir.tcl` |
-| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | partition met (run S7); top met, 1.51% and 1.62% (run S11) | `signoff` |
-| Scan chains shift | every chain | 4 partition chains (run P9), 16 top chains (run T12) | `tests/scan/run.sh` |
+| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R2 |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R2 |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R2 |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R2 |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, run R2 |
+| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R2 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R2 |
+| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27 | `signoff` mutants, run R2 |
+| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R2 |
+| Setup at global route | closed | partition +40.1 ps, top +21.35 ps (T9: +21.85 ps) | runs R2, T9 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | runs R2, T12 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top -9.8 ps (missed, 2 endpoints) and +3.9 ps; top of T12 +43.2 ps and +4.0 ps | runs R2, S12 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels, 316.7 ps at worst at the top (T12: 317 ps) | runs R2, S11 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | partition 31.0 ps; top 62.3 ps on 3 latch pins (missed); top of T12 47.3 ps | runs R2, S12 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 272.0 ps to a partition pin (missed); top of T12 238.3 ps | final reports of runs R2 and T12 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 160.5 ps at SS (missed) and 72.8 ps at FF, insertion 590.3 ps; on T12 95.6 ps, 57.8 ps and 499.6 ps | `scripts/flat_checks.sh`, runs R2 and T12 |
+| Setup and hold, flat | closed | setup -10.0 ps at SS in `func` (missed); hold +27.2 ps at SS and +6.0 ps at FF; on T12 +27.4 ps, +12.1 ps and +6.3 ps | `scripts/flat_checks.sh`, runs R2 and T12 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R2 |
+| SLVT share | at most 35% of cells | 2.84% of the partition, 0.61% of the top's own cells, 2.44% of the block | `scripts/slvt_share.tcl`, run R2 |
+| Idle standard-cell power | at most 12% of full load | 2.31% (total 8.3%), estimate; T12 2.30% | `scripts/power.sh`, runs R2 and T12 |
+| Quarter-load power | at most 35% of full load | 46.06% (total 41.7%), estimate: missed after three attempts (runs W2 to W4); T12 46.05% | `scripts/power.sh`, runs R2 and T12 |
+| Macros enabled in idle | none | none | `scripts/power.sh`, run R2 |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.991% and 2.020%; through a partition 1.774% and 1.875%, estimate | `scripts/ir.tcl`, run R2 |
+| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | partition 0.157% and 0.151%; top 1.51% and 1.62% | `signoff`, run R2 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R2 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -86,10 +84,11 @@ floorplan, power-grid, clock-tree, repair and post-route repair stages;
 flat timing, skew and insertion, power and its breakdown, IR, gating,
 SLVT, scan shift, four-state reset and the floorplan rules; the
 integration notes, the power document with IR maps and the configuration
-map. Both levels' layouts pass every physical, electrical and timing
-check of sign-off (runs S7 and S11), and the flat timing and clock tree
-through the hierarchy meet their limits (runs P9 and T12). RTL freeze is
-declared again at commit `e66b82e` (see below).
+map; `make signoff` run end to end from a clean checkout (run R2) and
+release 1.0. The layouts of release 1.0 pass every physical, electrical
+and timing check of sign-off (runs R2 and S11), and the flat timing and
+clock tree through the hierarchy meet their limits on them (runs P9 and
+T12). RTL freeze is declared again at commit `e66b82e` (see below).
 
 Open:
 
@@ -115,25 +114,57 @@ Open:
   survivor and found no traffic that shows one at the ports: two cannot
   change an output, two change only an SRAM clock while idle (which the
   command's own proof did not settle at this size), one only delays a
-  window removal, and two act in states that no run or sweep reached. The
-  SRAM enable rule is checked in the partition unit bench, which the draw
-  does not use, because the top bench may not reach inside the design.
+  window removal, and two act in states that no run or sweep reached.
+  Bounded model checking then reached the states of three of them (run
+  M2): each changes only the occupancy count and the cycle at which an
+  entry is offered again, which the specification leaves open, and no
+  wrong answer was reached. The SRAM enable rule is checked in the
+  partition unit bench, which the draw does not use, because the top
+  bench may not reach inside the design.
 - The partition's clock skew of 68.7 ps is over its 60 ps share. Three
   buffer sizes and smaller sink clusters gave 54.2 ps against 61.7 ps at
   the clock-tree stage (run K1), which has not been routed.
-- `make signoff` has not been run end to end from a clean checkout. Run
-  R1 (commit 3f0f51f) reproduced run P9 exactly through the partition's
-  global route and its first two router passes, and was stopped because
-  it could not finish in the time available. The steps were run one by
-  one on runs P9 and T12, and the top's repair stage has run only on run
-  T9's routed database. No release has been made, so the hand-off views
-  of section 1 of the integration notes come from `make views` on runs P9
-  and T12.
+- The top built by `make signoff` is not repeatable, and its repair stage
+  is tuned to one clock tree. In run R2 the top's global placement
+  differed from run T9's from its first step at the same thread count
+  (cause not found), the new tree arrived about 24 ps later, and the
+  repair round, whose lockup-latch window is fixed in picoseconds from run
+  T9's tree, moved 27 latches where run T12 moved 134. The result missed
+  setup by 9.8 ps on the `post_valid` input (two of the round's hold
+  buffers, with no setup repair after its routing), clock slew by 2.3 ps
+  on three latch pins, and the flat skew limit with 160.5 ps. The window
+  must follow the tree, and the stage needs a setup repair after the
+  round's routing.
 - The partition (about 34,600 cells) and the top (about 25,000) are above
   the requirements' 24,000 and 14,000, and the locked cell limits (48,000
   and 28,000) are twice those estimates.
 
 `signoff/pending` lists each miss that a check sees.
+
+## Release 1.0
+
+Release 1.0 is commit `b6604d8` and run R2 (`runs/r2_release.rst`):
+`make signoff` from a clean checkout with `build/` a link to an empty
+folder, 4 hours 44 minutes, exit status 2. The verdict of each level is
+given in the following table.
+
+| Level | Database handed off | Verdict | Open items |
+|---|---|---|---|
+| `umq_part` | run R2, identical to run P9 | SIGNOFF OPEN (27 passed) | mutants 23 of 30 against 26 |
+| `umq` in run R2 | not handed off | SIGNOFF FAIL (26 passed) | setup -9.8 ps at SS, clock slew 62.3 ps at TT; levels, goals |
+| `umq` | run T12 (sign-off runs S11 and S12) | SIGNOFF OPEN (29 passed, run S12) | levels (the partition is OPEN), goals (the rate, 5.0 against 2.0) |
+
+The release is not signed off. Besides the items in the table, the
+project's own checks miss quarter-load power (46.06%) on run R2, and on
+run R2's top the flat setup (-10.0 ps) and flat skew (160.5 ps), while
+every own check but quarter-load power passes on runs P9 and T12.
+`signoff run --release` was not run, because no level is without open
+items. The hand-off sets were written by `make views PART_RUN=R2
+TOP_RUN=T12` at commit `b6604d8` and `make views-check` passed on them
+(`VIEWS PASS`). Sign-off run S12 used the pending list of commit 2faacc9.
+The rows `umq:slack` and `umq:clocks` were added after run R2 for its
+top, so a sign-off of run T12 with today's list would find them with
+nothing under them.
 
 ## RTL freeze
 
