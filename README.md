@@ -18,8 +18,9 @@ green, repeaters in the two channels.
 run R2, one `make signoff` from a clean checkout (see "Release 1.0"). Its
 partition repeats run P9 exactly and ends SIGNOFF OPEN with 27 checks
 passing, setup +27.2 ps and hold +8.0 ps; only the mutant draw is open, at
-23 of 30 against 26, and formal cover found no wrong answer that any
-survivor can cause (runs M1, M2). Its top did not repeat run T9's
+23 of 30 against 26; no traffic was found that shows a survivor at the
+ports (run M1), and bounded formal cover of three of them reached no
+wrong answer (run M2). Its top did not repeat run T9's
 placement, and the repair stage left setup at -9.8 ps on the `post_valid`
 input and 62.3 ps of clock slew on three lockup-latch pins, so the top's
 sign-off in run R2 ends SIGNOFF FAIL and the flat clock skew is 160.5 ps.
