@@ -122,6 +122,12 @@ scan, four-state check                 4 and 16 chains shift, pass     pass
 top mutants                            27 of 30                        27 of 30 (run S11)
 =====================================  ==============================  ==============================
 
+The routed top of run R2 is shown below (``scripts/layout_picture.py`` on
+its final database), in the colours of the README's picture of run T12.
+
+.. image:: umq_route_r2.png
+   :width: 600
+
 Release
 =======
 
