@@ -12,7 +12,9 @@ if {[namespace exists ::clock_arrival] == 0} {
 # Partition insertion delay from the views
 # ----------------------------------------------------------------------------
 # The views carry the partition's own tree as a clock tree path on its clk
-# pin (least and greatest latency of its registers), in ps.
+# pin (least and greatest latency of its registers), in ps. The third
+# figure is the greatest latency of a falling edge, at which the
+# partition's lockup latches open.
 proc umq_view_tree {corner} {
   global umq_view_cache
   if {[info exists umq_view_cache($corner)]} {
@@ -26,38 +28,41 @@ proc umq_view_tree {corner} {
   foreach {match kind value} [regexp -all -inline {timing_type : (m[a-z]+_clock_tree_path);\s*cell_rise\([^)]*\) \{\s*values\("\s*([-\d.]+)} $text] {
     dict set tree $kind $value
   }
-  set umq_view_cache($corner) [list [dict get $tree min_clock_tree_path] [dict get $tree max_clock_tree_path]]
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{[^\}]*\}\s*cell_fall\([^)]*\) \{\s*values\("\s*([-\d.]+)} $text -> fall]} {
+    utl::error FLW 47 "The $tag view gives no falling clock tree path."
+  }
+  set umq_view_cache($corner) [list [dict get $tree min_clock_tree_path] [dict get $tree max_clock_tree_path] $fall]
   return $umq_view_cache($corner)
 }
 
-# Rising-edge arrival at a pin, midway between early and late, in ps
-proc umq_pin_arrival {pin corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+# Arrival of an edge at a pin, midway between early and late, in ps
+proc umq_pin_arrival {pin corner {edge rise}} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] $edge 1]
   if {![dict exists $times clk $corner]} {
     return {}
   }
   return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
-# Mean arrival of the top's registers and middle of the partitions'
-# registers at one corner, in ps
-proc umq_clock_means {corner} {
-  set sum 0.0
-  set count 0
+# Earliest and latest sink of the top's flops and of the partitions at
+# one corner, in ps. A partition's latest sink is a lockup latch, timed
+# from the falling edge at its clk pin.
+proc umq_clock_spans {corner} {
+  set flops {}
   dict for {pin latencies} [dict get [::clock_arrival::latencies {umq_part fakeram_256x64}] clk] {
-    if {[dict exists $latencies $corner]} {
-      set sum [expr {$sum + [dict get $latencies $corner] * 1e12}]
-      incr count
+    if {[dict exists $latencies $corner] && ![string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend flops [expr {[dict get $latencies $corner] * 1e12}]
     }
   }
-  lassign [umq_view_tree $corner] inner_least inner_greatest
-  set middle 0.0
-  set partitions [get_cells -filter "ref_name == umq_part" *]
-  foreach cell $partitions {
-    set arrival [umq_pin_arrival [get_pins [get_full_name $cell]/clk] $corner]
-    set middle [expr {$middle + $arrival + ($inner_least + $inner_greatest) / 2.0}]
+  lassign [umq_view_tree $corner] inner_least inner_greatest inner_fall
+  set part_least  1e9
+  set part_latest -1e9
+  foreach cell [get_cells -filter "ref_name == umq_part" *] {
+    set pin [get_pins [get_full_name $cell]/clk]
+    set part_least  [expr {min($part_least, [umq_pin_arrival $pin $corner] + $inner_least)}]
+    set part_latest [expr {max($part_latest, [umq_pin_arrival $pin $corner fall] + $inner_fall)}]
   }
-  return [list [expr {$sum / $count}] [expr {$middle / [llength $partitions]}]]
+  return [list [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $part_least $part_latest]
 }
 
 # ----------------------------------------------------------------------------

@@ -2,11 +2,12 @@
 # eco_hold.tcl : hold misses of the repaired top, on extracted parasitics
 # ============================================================================
 # The buffer and clock round times its changes before routing, with no wire
-# for a moved latch's new clock connection. This step extracts the routed
-# result, finds every endpoint still short of the hold margin and writes
-# the delay buffers each needs to 5_6_eco_hold.tcl. The buffers are put in
-# by eco_hold_apply.tcl in a session of its own, because extraction drops
-# the router's min-area patches from the database in memory.
+# for a moved latch's new clock connection or a new buffer's output. This
+# step extracts the routed result, repairs setup by taking hold buffers
+# out again and by threshold swaps, finds every endpoint still short of the
+# hold margin, and writes all of it to 5_6_eco_hold.tcl. The changes are
+# made by eco_hold_apply.tcl in a session of its own, because extraction
+# drops the router's min-area patches from the database in memory.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -24,18 +25,95 @@ foreach corner {slow fast} {
 
 puts [format "eco hold before: setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
-report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/5_6_eco_hold.rpt
+report_checks -path_delay max -group_path_count 5 > $::env(REPORTS_DIR)/5_6_eco_hold.rpt
+report_checks -path_delay min -group_path_count 5 >> $::env(REPORTS_DIR)/5_6_eco_hold.rpt
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set repairs {}
+set hold_margin 5.0
+
+# ----------------------------------------------------------------------------
+# Hold buffers on failing setup paths
+# ----------------------------------------------------------------------------
+# The round times its hold buffers before their wires exist. In run R2 two
+# of them on the post_valid wire, one driving 45 um, cost setup 50 ps once
+# routed, and setup missed by 14.6 ps. A hold buffer of the round or of
+# this step on a failing setup path is taken out again when every path
+# through it keeps the hold margin without the buffer's own delay.
+set setup_margin 5.0
+set removed [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $setup_margin -sort_by_slack] {
+  foreach pin [[$end path] pins] {
+    foreach cell [get_cells -quiet -of_objects $pin] {
+      set name [get_full_name $cell]
+      if {![regexp {^hold(\d+|_eco_buffer_\d+)$} $name] || [dict exists $removed $name]} continue
+      set input  [get_pins $name/A]
+      set output [get_pins $name/Y]
+      set own 0.0
+      foreach edge {rise fall} {
+        set delay [expr {[get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
+        set own [expr {max($own, $delay)}]
+      }
+      set hold   [get_property $output slack_min]
+      if {$hold - $own < $hold_margin} {
+        puts [format "eco hold: %s stays, hold %.1f ps through it, %.1f ps of its own" $name $hold $own]
+        continue
+      }
+      puts [format "eco hold: %s comes out, hold %.1f ps through it, %.1f ps of its own" $name $hold $own]
+      dict set removed $name 1
+      lappend repairs [list remove_buffer $name]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup by threshold swap
+# ----------------------------------------------------------------------------
+# Paths that still fail, with no hold buffer to give back, take SLVT twins
+# in place, as in the first repair step, so no wire changes.
+set swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+  set changed 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $setup_margin -sort_by_slack] {
+    set pins [[$end path] pins]
+    set gives_back 0
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [dict exists $removed [get_full_name $cell]]} {
+        set gives_back 1
+      }
+    }
+    if {$gives_back} continue
+    foreach pin $pins {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL"} continue
+        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+        set twin [$db findMaster ${stem}SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        lappend repairs [list swap [$inst getName] ${stem}SL]
+        incr changed
+      }
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} break
+}
+puts [format "eco hold: %d hold buffers come out, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+  [dict size $removed] $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # ----------------------------------------------------------------------------
 # Delay buffers for each short endpoint
 # ----------------------------------------------------------------------------
 # A BUFx2 adds at least 8 ps at FF with one load beside it, and about 25
 # ps at SS, which the endpoint's setup slack must keep room for.
-set hold_margin   5.0
 set buffer_delay  8.0
 set buffer_setup  25.0
 
-set repairs {}
 foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                -slack_max $hold_margin -sort_by_slack] {
   set pin [$end pin]

@@ -37,6 +37,32 @@ proc hold_buffers {name count} {
   }
 }
 
+# A threshold twin has the same footprint and pins, so no wire changes.
+proc swap {name master} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 132 "threshold swap names $name, which the design does not hold"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+# The buffer's two nets become one, which is routed again.
+proc remove_buffer {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 133 "buffer removal names $name, which the design does not hold"
+  }
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    $net getName
+  }]
+  remove_buffers [get_cells $name]
+  foreach net $nets {
+    dict set ::touched $net 1
+  }
+}
+
 set file [open $::env(RESULTS_DIR)/5_6_eco_hold.tcl]
 set repairs [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
 close $file
@@ -51,7 +77,7 @@ if {[llength $repairs] > 0} {
   foreach repair $repairs {
     eval $repair
   }
-  puts "eco hold: [llength $added] buffers at [llength $repairs] endpoints"
+  puts "eco hold: [llength $repairs] repairs, [llength $added] buffers added"
 
   # --------------------------------------------------------------------------
   # Placement of the new cells

@@ -222,15 +222,26 @@ foreach name $clock_nets {
 # flat skew 152.6 ps). Each latch whose falling edge arrives late takes the
 # nearest net of the top's tree whose falling edge arrives early. An earlier
 # latch clock also adds to the latch's hold margin against the flop before
-# it in the chain. Latencies are the slow corner's late ones, about 30 ps
-# over the flat check's midway figures, in which the partitions' earliest
-# flops stand at 404 ps (run T9), so a latch must open by about 534 ps here.
-set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
-set latch_latest 515.0
-set latch_window {455.0 510.0}
+# it in the chain. Arrivals are midway between early and late at the slow
+# corner, as the flat skew check takes them, and the limits follow the
+# tree that this database holds: a latch must open within the skew limit
+# of the earliest sink, less a margin for the wire to its new net. Limits
+# fixed from run T9's tree found 16 early nets on run R2's, which arrives
+# 24 ps later.
+source [file join [file dirname [info script]] clock_report.tcl]
+set skew_limit   100.0
+set latch_margin 10.0
+lassign [umq_clock_spans slow] top_least top_latest part_least part_latest
+set earliest     [expr {min($top_least, $part_least)}]
+set latest       [expr {max($top_latest, $part_latest)}]
+set latch_latest [expr {$earliest + $skew_limit - $latch_margin}]
+set latch_window [list [expr {max($latch_latest - 55.0, $latest - $skew_limit + $latch_margin)}] \
+                       [expr {$latch_latest - $latch_margin}]]
+puts [format "eco round: sinks from %.1f to %.1f ps, latches open by %.1f ps, early nets %.1f to %.1f ps" \
+  $earliest $latest $latch_latest {*}$latch_window]
 
 proc fall_latency {pin} {
-  return [expr {[get_property $pin arrival_max_fall] - $::half_period}]
+  return [umq_pin_arrival $pin slow fall]
 }
 
 # Only leaf nets, which drive registers alone, take latches, and at most a
@@ -278,6 +289,7 @@ puts "eco round: [dict size $early_nets] clock nets with the falling edge in $la
 set hold_uncertainty 8.0
 set wire_hold_per_um 0.6
 
+set latch_reach 30.0
 set moved 0
 set taken [dict create]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
@@ -296,8 +308,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
       }
     }
   }
-  if {$best eq "" || [microns $best_distance] > 40.0} {
-    puts "eco round: no early leaf net within 40 um of [$latch getName]"
+  # A latch moved 36.9 um in run R2 saw 62.3 ps of clock slew at TT.
+  if {$best eq "" || [microns $best_distance] > $latch_reach} {
+    puts "eco round: no early leaf net within $latch_reach um of [$latch getName]"
     continue
   }
   set before [fall_latency $pin]
@@ -325,9 +338,11 @@ puts "eco round: $moved lockup latches moved to early clock nets"
 # ----------------------------------------------------------------------------
 # Sign-off read hold 3.5 ps below this session on run T9, and the routes
 # of the changed clock nets cost up to 10 ps more in run T10, which the
-# estimate before routing does not see.
+# estimate before routing does not see. New nets have no wire here either,
+# and in run R2 two hold buffers on the post_valid wire lost 50 ps of
+# setup once routed, so hold buffers keep 25 ps of setup slack.
 set hold_margin 12
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -verbose
 report_state "after repairs, before routing"
 
 # ----------------------------------------------------------------------------

@@ -49,7 +49,12 @@ utl::info FLW 44 "Partition branches: removed [llength $removed] buffers"
 # ----------------------------------------------------------------------------
 # The tree builder lines the top's registers up with the partitions' latest
 # registers (the greatest clock tree path of the view), so the top runs late
-# by about half of a partition's own skew. The offset is measured in delay
+# by about half of a partition's own skew. The skew through the hierarchy
+# is set by the extremes, so the middle of the top's flop span is brought
+# to the middle of the partitions' span, whose late end is a lockup latch
+# on the falling edge. Run R2 aligned the top's mean, 11 ps after the
+# middle of a 74 ps spread, and its flat skew came to 108 ps between a top
+# flop and a partition latch alone. The offset is measured in delay
 # buffers, averaged over both corners. Delay buffers that the builder put
 # ahead of the top's root gate, and as many ahead of the ungated registers,
 # are taken out, so that both parts of the top move together. Whatever the
@@ -91,10 +96,11 @@ set delay_master  BUFx24_ASAP7_75t_L
 # the slow corner and 15 ps at the fast one.
 set steps 0.0
 foreach {corner step} {slow 25.0 fast 15.0} {
-  lassign [umq_clock_means $corner] top_mean partition_middle
-  set offset [expr {$top_mean - $partition_middle}]
+  lassign [umq_clock_spans $corner] top_least top_latest part_least part_latest
+  set offset [expr {($top_least + $top_latest - $part_least - $part_latest) / 2.0}]
   set steps [expr {$steps + $offset / $step / 2.0}]
-  utl::info FLW 41 [format "Top registers %.1f ps after the partitions' middle at %s" $offset $corner]
+  utl::info FLW 41 [format "Top flops %.1f to %.1f ps, partitions %.1f to %.1f ps at %s, offset %.1f ps" \
+    $top_least $top_latest $part_least $part_latest $corner $offset]
 }
 set count [expr {int(round($steps))}]
 

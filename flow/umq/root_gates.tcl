@@ -106,16 +106,19 @@ foreach {suffix offset_x offset_y} {_top 0 0  0 -6 3  1 6 3  2 -6 -3  3 6 -3} {
   set target_y [expr {$centre_y + round($offset_y * $dbu)}]
   place_near $gate $target_x $target_y
 
+  # The flops go in name order. Database handles carry memory addresses,
+  # and sorted by handle they came out in another order in another checkout
+  # (runs T9 and R2, same RTL).
   set launchers {}
   set enable [get_pins [$gate getName]/ENA]
   foreach cell [get_fanin -to $enable -flat -only_cells -startpoints_only] {
     if {[dict exists $registers [get_full_name $cell]]} {
-      lappend launchers [sta::sta_to_db_inst $cell]
+      lappend launchers [list [get_full_name $cell] [sta::sta_to_db_inst $cell]]
     }
   }
-  set launchers [lsort -unique $launchers]
-  foreach inst $launchers {
-    place_near $inst $target_x $target_y
+  set launchers [lsort -unique -index 0 $launchers]
+  foreach launcher $launchers {
+    place_near [lindex $launcher 1] $target_x $target_y
   }
   utl::info FLW 33 "Root gate [$gate getName]: [llength $launchers] enable flops beside it"
 }
