@@ -36,35 +36,68 @@ set hold_margin 5.0
 # ----------------------------------------------------------------------------
 # Hold buffers on failing setup paths
 # ----------------------------------------------------------------------------
-# The round times its hold buffers before their wires exist. In run R2 two
-# of them on the post_valid wire, one driving 45 um, cost setup 50 ps once
-# routed, and setup missed by 14.6 ps. A hold buffer of the round or of
-# this step on a failing setup path is taken out again when every path
+# The round times its hold buffers before their wires exist. In run R2 it
+# estimated setup at +35.7 ps, and once routed two of its hold buffers on
+# the post_valid wire, one of them driving 9 fF, left setup at -14.6 ps.
+# A hold buffer on a failing setup path is taken out again when every path
 # through it keeps the hold margin without the buffer's own delay.
 set setup_margin 5.0
 set removed [dict create]
-foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-               -slack_max $setup_margin -sort_by_slack] {
-  foreach pin [[$end path] pins] {
-    foreach cell [get_cells -quiet -of_objects $pin] {
-      set name [get_full_name $cell]
-      if {![regexp {^hold(\d+|_eco_buffer_\d+)$} $name] || [dict exists $removed $name]} continue
-      set input  [get_pins $name/A]
-      set output [get_pins $name/Y]
-      set own 0.0
-      foreach edge {rise fall} {
-        set delay [expr {[get_property $output arrival_max_$edge] - [get_property $input arrival_max_$edge]}]
-        set own [expr {max($own, $delay)}]
+
+# Delay of a buffer at the slow corner, the larger of its two edges
+proc own_delay {name} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_max_$edge] - \
+                                 [get_property [get_pins $name/A] arrival_max_$edge])}]
+  }
+  return $delay
+}
+
+# Cells of each failing path, by name. The path objects are read out first,
+# because a hold query between them updates the timing they point into.
+proc failing_paths {margin} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $margin -sort_by_slack] {
+    set cells [dict create]
+    foreach pin [[$end path] pins] {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        dict set cells [get_full_name $cell] 1
       }
-      set hold   [get_property $output slack_min]
-      if {$hold - $own < $hold_margin} {
-        puts [format "eco hold: %s stays, hold %.1f ps through it, %.1f ps of its own" $name $hold $own]
-        continue
-      }
-      puts [format "eco hold: %s comes out, hold %.1f ps through it, %.1f ps of its own" $name $hold $own]
-      dict set removed $name 1
-      lappend repairs [list remove_buffer $name]
     }
+    lappend paths [dict keys $cells]
+  }
+  return $paths
+}
+
+# The buffers of one path come out largest first. Each must leave the hold
+# margin after the delay of every buffer of the path that is already out,
+# since those are in series with it.
+foreach cells [failing_paths $setup_margin] {
+  set given_back 0.0
+  set candidates {}
+  foreach name $cells {
+    if {![regexp {^hold(\d+|_eco_buffer_\d+)$} $name]} continue
+    if {[dict exists $removed $name]} {
+      set given_back [expr {$given_back + [dict get $removed $name]}]
+    } elseif {[lsearch -exact -index 0 $candidates $name] < 0} {
+      lappend candidates [list $name [own_delay $name]]
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    lassign $candidate name own
+    set hold [get_property [get_pins $name/Y] slack_min]
+    if {$hold - $own - $given_back < $hold_margin} {
+      puts [format "eco hold: %s stays, hold %.1f ps through it, %.1f ps of its own, %.1f ps given back" \
+        $name $hold $own $given_back]
+      continue
+    }
+    puts [format "eco hold: %s comes out, hold %.1f ps through it, %.1f ps of its own, %.1f ps given back" \
+      $name $hold $own $given_back]
+    dict set removed $name $own
+    set given_back [expr {$given_back + $own}]
+    lappend repairs [list remove_buffer $name]
   }
 }
 
@@ -76,28 +109,23 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
 set swapped 0
 for {set round 1} {$round <= 10} {incr round} {
   set changed 0
-  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max $setup_margin -sort_by_slack] {
-    set pins [[$end path] pins]
+  foreach cells [failing_paths $setup_margin] {
     set gives_back 0
-    foreach pin $pins {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne "" && [dict exists $removed [get_full_name $cell]]} {
+    foreach name $cells {
+      if {[dict exists $removed $name]} {
         set gives_back 1
       }
     }
     if {$gives_back} continue
-    foreach pin $pins {
-      foreach cell [get_cells -quiet -of_objects $pin] {
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL"} continue
-        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
-        set twin [$db findMaster ${stem}SL]
-        if {$twin eq "NULL"} continue
-        $inst swapMaster $twin
-        lappend repairs [list swap [$inst getName] ${stem}SL]
-        incr changed
-      }
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      lappend repairs [list swap [$inst getName] ${stem}SL]
+      incr changed
     }
   }
   incr swapped $changed
@@ -139,4 +167,4 @@ foreach repair $repairs {
   puts $file $repair
 }
 close $file
-puts "eco hold: [llength $repairs] endpoints to repair"
+puts "eco hold: [llength $repairs] repairs"

@@ -289,11 +289,24 @@ puts "eco round: [dict size $early_nets] clock nets with the falling edge in $la
 set hold_uncertainty 8.0
 set wire_hold_per_um 0.6
 
+# Latencies are read before the first latch moves, because the arrival
+# search gives nothing on a graph that a move has left untimed.
+set late_latches {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
+  set latency [fall_latency $pin]
+  if {$latency eq ""} {
+    utl::error FLW 48 "No falling clock edge reaches [get_full_name $pin]."
+  }
+  if {$latency > $latch_latest} {
+    lappend late_latches [list $pin $latency]
+  }
+}
+
 set latch_reach 30.0
 set moved 0
 set taken [dict create]
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
-  if {[fall_latency $pin] <= $latch_latest} continue
+foreach late $late_latches {
+  lassign $late pin before
   set latch [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   lassign [$latch getLocation] latch_x latch_y
   set best ""
@@ -313,7 +326,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
     puts "eco round: no early leaf net within $latch_reach um of [$latch getName]"
     continue
   }
-  set before [fall_latency $pin]
   set clock [$latch findITerm CLK]
   touch [[$clock getNet] getName]
   $clock disconnect
@@ -331,7 +343,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
     $before $best [microns $best_distance]]
   incr moved
 }
-puts "eco round: $moved lockup latches moved to early clock nets"
+puts "eco round: $moved of [llength $late_latches] late lockup latches moved to early clock nets"
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -339,8 +351,8 @@ puts "eco round: $moved lockup latches moved to early clock nets"
 # Sign-off read hold 3.5 ps below this session on run T9, and the routes
 # of the changed clock nets cost up to 10 ps more in run T10, which the
 # estimate before routing does not see. New nets have no wire here either,
-# and in run R2 two hold buffers on the post_valid wire lost 50 ps of
-# setup once routed, so hold buffers keep 25 ps of setup slack.
+# and in run R2 setup fell from +35.7 ps here to -14.6 ps once routed, on
+# a path through two hold buffers, so hold buffers keep 25 ps of setup.
 set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -verbose
 report_state "after repairs, before routing"
