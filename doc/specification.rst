@@ -256,9 +256,11 @@ at its opening edge.
 The two budgets are shared between the levels as in the following table,
 at SS. The partition's share is counted from its ``clk`` pin, and the top's
 from the ``clk`` port to its own sinks and to each partition's ``clk`` pin.
-The top's tree places each partition's ``clk`` pin earlier than its own
-sinks by the partition's mean insertion delay, so the top's skew counts a
-partition by its pin arrival plus that mean.
+The top's tree places each partition's ``clk`` pin so that the middle of
+the partitions' span of sinks, from their earliest flop to their latest
+lockup latch, meets the middle of the top's own flop span. The top's own
+lockup latches are then moved onto leaf nets of its tree that open them
+within the skew limit of the earliest sink.
 
 =====================  ============  ================
 Level                  Skew          Insertion delay
@@ -525,6 +527,12 @@ divided by the count less one. ``walk_cycles_per_entry`` is measured on walks wh
 alternate banks, with headers arriving at the workload's rate for that
 partition, and the one-bank case checks that insertions keep their rate.
 The workload, idle and quarter runs give the activity for power.
+
+Each macro model counts the clock edges that it takes with its chip enable
+low, and every run fails on such an edge while ``scan_en`` is low and
+``CONTROL[0]`` is clear, outside reset and the cycles around a ``CONTROL``
+write. This checks the rule of section 6 that a macro's clock stops on
+every cycle without an access.
 
 The ordering rules of section 4 are model-checked in Murphi by two models,
 which ``make model`` runs. The messages model holds the top and two

@@ -341,6 +341,54 @@ module umq_tb;
   end
 
   // ==========================================================================
+  // SRAM clocks
+  // ==========================================================================
+  // A macro takes no clock edge without its chip enable while scan_en is low
+  // and CONTROL[0] is clear. The check starts a few edges after reset and
+  // after the response to any CONTROL write, because the write takes effect
+  // somewhere between its acceptance and its response.
+  localparam int SRAM_SETTLE = 8;
+
+  int unsigned sram_edges_seen   = 0;
+  int          sram_settled      = 0;
+  int          sram_checked      = 0;
+  int          sram_idle_edges   = 0;
+
+  function automatic bit control_write_pending();
+    logic [95:0] response;
+    for (int i = 0; i < response_expected.size(); i++) begin
+      response = response_expected[i];
+      if (response[81:80] == KIND_WRITE && response[79:64] == ADDR_CONTROL) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Sampled at the falling edge, after the macro models have counted
+  always @(negedge clk) begin
+    int unsigned edges;
+    edges           = umq_macro_pkg::idle_clock_edges - sram_edges_seen;
+    sram_edges_seen = umq_macro_pkg::idle_clock_edges;
+
+    if (rst_n === 1'b1 && scan_en === 1'b0 && control[0] == 1'b0 && !control_write_pending()) begin
+      sram_settled = sram_settled + 1;
+    end else begin
+      sram_settled = 0;
+    end
+
+    if (sram_settled > SRAM_SETTLE) begin
+      sram_checked = sram_checked + 1;
+      if (edges != 0) begin
+        if (sram_idle_edges == 0) begin
+          fail($sformatf("%0d SRAM clock edges without a chip enable, CONTROL[0] clear", edges));
+        end
+        sram_idle_edges = sram_idle_edges + int'(edges);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Stimulus queues and driver
   // ==========================================================================
   logic [143:0] hdr_queue[$];
@@ -2405,6 +2453,7 @@ module umq_tb;
     end
     $display("edges %0d, headers %0d, posts %0d, outcomes %0d", cycle, count_headers,
              count_exact + count_wild, count_outcomes);
+    $display("SRAM clock edges without a chip enable: %0d in %0d checked cycles", sram_idle_edges, sram_checked);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
