@@ -55,7 +55,7 @@ M2     umq_part   b6604d8   mutants    -           -           -         -      
 R2     umq_part   b6604d8   signoff    +27.2 ps    0           +8.0 ps   0         0      15,617 um2 die
 R2     umq        b6604d8   signoff    -9.8 ps     -11.8 ps    +3.9 ps   -         0      91,157 um2 die
 D1     umq        b6604d8   glob. pl.  -           -           -         -         -      inputs of T9 and R2
-M3     umq_part   (note)    mutants    -           -           -         -         -      RTL of e66b82e
+M3     umq_part   6015608   mutants    -           -           -         -         -      RTL of e66b82e
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Runs P8
