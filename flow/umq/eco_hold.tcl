@@ -54,8 +54,10 @@ proc own_delay {name} {
   return $delay
 }
 
-# Cells of each failing path, by name. The path objects are read out first,
-# because a hold query between them updates the timing they point into.
+# Cells of each failing path, by name with their database instances. The
+# path objects are read out first, because a hold query between them
+# updates the timing they point into. The database escapes the brackets of
+# flattened names, so instances come through the timer.
 proc failing_paths {margin} {
   set paths {}
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -63,10 +65,10 @@ proc failing_paths {margin} {
     set cells [dict create]
     foreach pin [[$end path] pins] {
       foreach cell [get_cells -quiet -of_objects $pin] {
-        dict set cells [get_full_name $cell] 1
+        dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
       }
     }
-    lappend paths [dict keys $cells]
+    lappend paths $cells
   }
   return $paths
 }
@@ -77,7 +79,7 @@ proc failing_paths {margin} {
 foreach cells [failing_paths $setup_margin] {
   set given_back 0.0
   set candidates {}
-  foreach name $cells {
+  foreach name [dict keys $cells] {
     if {![regexp {^hold(\d+|_eco_buffer_\d+)$} $name]} continue
     if {[dict exists $removed $name]} {
       set given_back [expr {$given_back + [dict get $removed $name]}]
@@ -111,15 +113,13 @@ for {set round 1} {$round <= 10} {incr round} {
   set changed 0
   foreach cells [failing_paths $setup_margin] {
     set gives_back 0
-    foreach name $cells {
+    foreach name [dict keys $cells] {
       if {[dict exists $removed $name]} {
         set gives_back 1
       }
     }
     if {$gives_back} continue
-    foreach name $cells {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
+    dict for {name inst} $cells {
       if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
       set twin [$db findMaster ${stem}SL]
       if {$twin eq "NULL"} continue

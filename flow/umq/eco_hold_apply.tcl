@@ -24,8 +24,10 @@ proc hold_buffers {name count} {
   if {$pin eq ""} {
     utl::error FLW 131 "hold repair names $name, which the design does not hold"
   }
+  # The database escapes the brackets of flattened names, so the instance
+  # is found through the timer and not by its name.
   set cell [get_cells -of_objects $pin]
-  lassign [[$::block findInst [get_full_name $cell]] getLocation] x y
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
   set dbu [$::block getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
     set buffer [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
