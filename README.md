@@ -17,30 +17,32 @@ green, repeaters in the two channels.
 **Status: not signed off.** Release 1.0 was made at commit `b6604d8` by
 run R2, one `make signoff` from a clean checkout (see "Release 1.0"). Its
 partition repeats run P9 exactly and ends SIGNOFF OPEN with 27 checks
-passing, setup +27.2 ps and hold +8.0 ps; only the mutant draw is open, at
-23 of 30 against 26; no traffic was found that shows a survivor at the
-ports (run M1), and bounded formal cover of three of them reached no
-wrong answer (run M2). Its top did not repeat run T9's
-placement, and the repair stage left setup at -9.8 ps on the `post_valid`
-input and 62.3 ps of clock slew on three lockup-latch pins, so the top's
-sign-off in run R2 ends SIGNOFF FAIL and the flat clock skew is 160.5 ps.
-Release 1.0 therefore hands off the top of run T12, the same flow's repair
-stage on run T9's placement, whose sign-off (runs S11 and S12) passes
-every timing, physical and electrical check and leaves open only the
-levels check (the partition) and the goals check (the rate). The signoff
-command's SIGNOFF PASS is reached at neither level. The throughput
-requirement of one insertion or post every two cycles at each partition
-is missed (5.0 cycles an operation against 2.0), and three designs of its
-fix have failed review. Quarter-load power is over its limit after three
-measured attempts (runs W2 to W4). Each figure names the run in `runs/`
-that made it, whose commit the run table gives. This page was last
-brought up to date with runs R2 and M2, after commit 6dcc6e8.
+passing, setup +27.2 ps and hold +8.0 ps; only the mutant draw is open.
+Its top missed setup, clock slew and flat skew, so release 1.0 hands off
+the top of run T12, whose sign-off (runs S11 and S12) passes every timing,
+physical and electrical check and leaves open only the levels check (the
+partition) and the goals check (the rate). Since the release, the cause of
+the top's placement not repeating was found in the floorplan script (run
+D1), and the top's clock balance and repair stage were made to follow the
+layout they get (run T13, sign-off runs S13 and S14). On run T13's top
+setup and hold pass in sign-off (+32.0 ps and +2.8 ps) and through the
+hierarchy, but clock slew at TT (66.0 ps on 16 latch pins) and the flat
+skew (129.1 ps) still miss. A testbench check of SRAM clocks (run M3)
+brings the partition's mutant draw to 25 of 30 against 26, after three
+attempts. The signoff command's SIGNOFF PASS is reached at neither level.
+The throughput requirement of one insertion or post every two cycles at
+each partition is missed (5.0 cycles an operation against 2.0), and three
+designs of its fix have failed review. Quarter-load power is over its
+limit after three measured attempts (runs W2 to W4). Each figure names the
+run in `runs/` that made it, whose commit the run table gives. This page
+was last brought up to date with runs T13, S13, S14 and M3, after commit
+26df380.
 
 ## Targets and results
 
 The measured column gives the release run R2 (commit `b6604d8`) at both
 levels, and for the top also run T12, the top handed off in release 1.0,
-where the two differ.
+and run T13, the latest top, where they differ.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -51,22 +53,22 @@ where the two differ.
 | One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, run R2 |
 | Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R2 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R2 |
-| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27 | `signoff` mutants, run R2 |
+| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27; with the SRAM clock check partition 25 (missed), top 27 | `signoff` mutants, runs R2, S13 and S14 |
 | Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R2 |
-| Setup at global route | closed | partition +40.1 ps, top +21.35 ps (T9: +21.85 ps) | runs R2, T9 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | runs R2, T12 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top -9.8 ps (missed, 2 endpoints) and +3.9 ps; top of T12 +43.2 ps and +4.0 ps | runs R2, S12 |
+| Setup at global route | closed | partition +40.1 ps, top +21.35 ps (T9: +21.85 ps, T13: +21.27 ps) | runs R2, T9, T13 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | runs R2, T12, T13 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top -9.8 ps (missed, 2 endpoints) and +3.9 ps; top of T12 +43.2 ps and +4.0 ps; top of T13 +32.0 ps and +2.8 ps | runs R2, S12, S14 |
 | Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels, 316.7 ps at worst at the top (T12: 317 ps) | runs R2, S11 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | partition 31.0 ps; top 62.3 ps on 3 latch pins (missed); top of T12 47.3 ps | runs R2, S12 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | partition 31.0 ps; top 62.3 ps on 3 latch pins (missed); top of T12 47.3 ps; top of T13 66.0 ps on 16 latch pins (missed) | runs R2, S12, S14 |
 | Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 272.0 ps to a partition pin (missed); top of T12 238.3 ps | final reports of runs R2 and T12 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 160.5 ps at SS (missed) and 72.8 ps at FF, insertion 590.3 ps; on T12 95.6 ps, 57.8 ps and 499.6 ps | `scripts/flat_checks.sh`, runs R2 and T12 |
-| Setup and hold, flat | closed | setup -10.0 ps at SS in `func` (missed); hold +27.2 ps at SS and +6.0 ps at FF; on T12 +27.4 ps, +12.1 ps and +6.3 ps | `scripts/flat_checks.sh`, runs R2 and T12 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 160.5 ps at SS (missed) and 72.8 ps at FF, insertion 590.3 ps; on T12 95.6 ps, 57.8 ps and 499.6 ps; on T13 129.1 ps (missed), 56.6 ps and 551.0 ps | `scripts/flat_checks.sh`, runs R2, T12, T13 |
+| Setup and hold, flat | closed | setup -10.0 ps at SS in `func` (missed); hold +27.2 ps at SS and +6.0 ps at FF; on T12 +27.4 ps, +12.1 ps and +6.3 ps; on T13 +27.3 ps, +2.3 ps and +4.6 ps | `scripts/flat_checks.sh`, runs R2, T12, T13 |
 | Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R2 |
 | SLVT share | at most 35% of cells | 2.84% of the partition, 0.61% of the top's own cells, 2.44% of the block | `scripts/slvt_share.tcl`, run R2 |
 | Idle standard-cell power | at most 12% of full load | 2.31% (total 8.3%), estimate; T12 2.30% | `scripts/power.sh`, runs R2 and T12 |
-| Quarter-load power | at most 35% of full load | 46.06% (total 41.7%), estimate: missed after three attempts (runs W2 to W4); T12 46.05% | `scripts/power.sh`, runs R2 and T12 |
+| Quarter-load power | at most 35% of full load | 46.06% (total 41.7%), estimate: missed after three attempts (runs W2 to W4); T12 46.05%, T13 45.96% | `scripts/power.sh`, runs R2, T12, T13 |
 | Macros enabled in idle | none | none | `scripts/power.sh`, run R2 |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.991% and 2.020%; through a partition 1.774% and 1.875%, estimate | `scripts/ir.tcl`, run R2 |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.991% and 2.020%; through a partition 1.774% and 1.875%, estimate; T13 top 1.905% and 1.974% | `scripts/ir.tcl`, runs R2 and T13 |
 | Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | partition 0.157% and 0.151%; top 1.51% and 1.62% | `signoff`, run R2 |
 | Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R2 |
 
@@ -111,31 +113,32 @@ Open:
   partition's tree at 53.4 ps of skew but bring the partition only to
   40.1% through its clock tree, because the tree above the gates runs
   whenever the partition's root gate is open, on 80 to 87% of cycles.
-- Partition mutants: 23 of 30 caught against 26. Run M1 traced every
-  survivor and found no traffic that shows one at the ports: two cannot
-  change an output, two change only an SRAM clock while idle (which the
-  command's own proof did not settle at this size), one only delays a
-  window removal, and two act in states that no run or sweep reached.
-  Bounded model checking then reached the states of three of them (run
-  M2): each changes only the occupancy count and the cycle at which an
-  entry is offered again, which the specification leaves open, and no
-  wrong answer was reached. The SRAM enable rule is checked in the
-  partition unit bench, which the draw does not use, because the top
-  bench may not reach inside the design.
+- Partition mutants: 25 of 30 caught against 26, after three attempts.
+  Run M1 traced every survivor and found no traffic that shows one at the
+  ports, and bounded model checking reached the states of three of them
+  without a wrong answer (run M2). Run M3 added a testbench check that a
+  macro takes no clock edge without its chip enable, which catches the two
+  SRAM gate mutants. The other five change only timing that the
+  specification leaves open, cannot change an output, or act in states
+  that no run reached.
 - The partition's clock skew of 68.7 ps is over its 60 ps share. Three
   buffer sizes and smaller sink clusters gave 54.2 ps against 61.7 ps at
   the clock-tree stage (run K1), which has not been routed.
-- The top built by `make signoff` is not repeatable, and its repair stage
-  is tuned to one clock tree. In run R2 the top's global placement
-  differed from run T9's from its first step at the same thread count
-  (cause not found), the new tree arrived about 24 ps later, and the
-  repair round, whose lockup-latch window is fixed in picoseconds from run
-  T9's tree, moved 27 latches where run T12 moved 134. The result missed
-  setup by 9.8 ps on the `post_valid` input (two of the round's hold
-  buffers, with no setup repair after its routing), clock slew by 2.3 ps
-  on three latch pins, and the flat skew limit with 160.5 ps. The window
-  must follow the tree, and the stage needs a setup repair after the
-  round's routing.
+- The top's clock slew and flat skew. Run D1 found why the top's
+  placement did not repeat (the floorplan placed the root-gate enable
+  flops in the order of database handles), and commit 571774f places them
+  by name. Run T13 balances the partitions against the middle of the top's
+  flop span and takes the repair round's latch window from the tree it
+  is given; the round moved 101 of 115 late latches (run R2: 27), and the
+  repair stage now gives back hold buffers on paths that fail setup after
+  its routing, so setup and hold pass. Clock slew at TT still misses on 16
+  latch pins (66.0 ps), because moved latches load their new leaf nets,
+  and the flat skew misses at 129.1 ps, set by 14 latches with no early
+  leaf net within 30 um (four of them at the partitions' `scan_out`
+  ports) and by the partitions' own span of about 90 ps on the falling
+  edge. Run T13 was not made by one `make signoff` from a clean checkout:
+  it reused run R2's partition, and its last repair step and final stage
+  ran by hand after a fix (see its record).
 - The partition (about 34,600 cells) and the top (about 25,000) are above
   the requirements' 24,000 and 14,000, and the locked cell limits (48,000
   and 28,000) are twice those estimates.
@@ -163,9 +166,9 @@ every own check but quarter-load power passes on runs P9 and T12.
 items. The hand-off sets were written by `make views PART_RUN=R2
 TOP_RUN=T12` at commit `b6604d8` and `make views-check` passed on them
 (`VIEWS PASS`). Sign-off run S12 used the pending list of commit 2faacc9.
-The rows `umq:slack` and `umq:clocks` were added after run R2 for its
-top, so a sign-off of run T12 with today's list would find them with
-nothing under them.
+The pending list now follows run T13's top. Its row `umq:clocks` would
+find nothing under it in a sign-off of run T12, and run R2's top would
+fail slack and flat setup, whose rows were removed once run T13 met them.
 
 ## RTL freeze
 
