@@ -359,21 +359,20 @@ the partition's models of run P9).
 
 The block is not signed off. The items open at the latest runs are listed
 in the following table. The figures of sections 1 to 6 are those of runs
-P9 (repeated exactly by run R2) and T12, the databases of release 1.0. The
-release run R2 built a top of its own, which misses setup and clock slew
-and is not handed off (the last four rows).
+P9 (repeated exactly by run R2) and T12, the databases of release 1.0.
+Run T13 is a later top, built with a clock balance and repair stage that
+follow the layout, which meets setup and hold but is not handed off (the
+last two rows).
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
 throughput at each partition                  5.0 cycles an operation against 2.0  R2
 the partition's skew against its 60 ps share  68.7 ps at SS                        R2
-quarter-load standard-cell power              46.05% of full load                  P9, T12
-partition mutants caught                      23 of 30 against 26                  R2
-top setup at SS, sign-off                     -9.8 ps, 2 endpoints                 R2
-top clock-pin slew at TT                      62.3 ps against 60 ps                R2
-flat setup at SS                              -10.0 ps                             R2
-flat skew at SS                               160.5 ps against 100 ps              R2
+quarter-load standard-cell power              45.96% of full load                  T13
+partition mutants caught                      25 of 30 against 26                  S13
+top clock-pin slew at TT                      66.0 ps against 60 ps                S14
+flat skew at SS                               129.1 ps against 100 ps              T13
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
