@@ -66,10 +66,10 @@ SIGNOFF_STEPS  = $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) $(SIGNOFF_LAST)
 SIGNOFF_CORES  = 7
 
 # The router repeats a result only at a fixed thread count, so each stage
-# runs at the count of the run it reproduces (P9, T9 and T11).
+# runs at the count of the run it reproduces (P9, T13 and T14).
 PART_ROUTE_CORES = 10
 TOP_ROUTE_CORES  = 12
-TOP_ECO_CORES    = 8
+TOP_ECO_CORES    = 12
 
 signoff:
 	$(MAKE) part-final NUM_CORES=$(PART_ROUTE_CORES)

@@ -2,12 +2,12 @@
 # eco_hold.tcl : hold misses of the repaired top, on extracted parasitics
 # ============================================================================
 # The buffer and clock round times its changes before routing, with no wire
-# for a moved latch's new clock connection or a new buffer's output. This
-# step extracts the routed result, repairs setup by taking hold buffers
-# out again and by threshold swaps, finds every endpoint still short of the
-# hold margin, and writes all of it to 5_6_eco_hold.tcl. The changes are
-# made by eco_hold_apply.tcl in a session of its own, because extraction
-# drops the router's min-area patches from the database in memory.
+# on the outputs of its new buffers. This step extracts the routed result,
+# repairs setup by taking hold buffers out again and by threshold swaps,
+# finds every endpoint still short of the hold margin, and writes all of it
+# to 5_6_eco_hold.tcl. The changes are made by eco_hold_apply.tcl in a
+# session of its own, because extraction drops the router's min-area
+# patches from the database in memory.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)

@@ -216,81 +216,35 @@ foreach name $clock_nets {
 # ----------------------------------------------------------------------------
 # Lockup latches on late branches
 # ----------------------------------------------------------------------------
-# A lockup latch opens on the falling edge. Through the delay buffers of the
-# top's own root branch the falling edge runs up to 75 ps behind the rising
-# one, so latches there opened up to 72 ps after the latest flop (run T9,
-# flat skew 152.6 ps). Each latch whose falling edge arrives late takes the
-# nearest net of the top's tree whose falling edge arrives early. An earlier
-# latch clock also adds to the latch's hold margin against the flop before
-# it in the chain. Arrivals are midway between early and late at the slow
-# corner, as the flat skew check takes them, and the limits follow the
-# tree that this database holds: a latch must open within the skew limit
-# of the earliest sink, less a margin for the wire to its new net. Limits
-# fixed from run T9's tree found 16 early nets on run R2's, which arrives
-# 24 ps later.
+# A lockup latch opens on the falling edge, which runs up to 75 ps behind
+# the rising one through the top's tree, so latches on ordinary leaf nets
+# opened up to 30 ps after the latest flop (run T13, flat skew 129.1 ps).
+# Each group of late latches gets a clock buffer of its own, fed from the
+# nearby tree pin whose falling edge lands the group nearest the middle of
+# the allowed window. Hanging the latches on early leaf nets instead (runs
+# R2 and T13) added their wire to those nets and broke the clock slew limit
+# (66.0 ps at TT), and 14 latches found no early leaf within reach.
+# Arrivals are midway between early and late at the slow corner, as the
+# flat skew check takes them, and the window follows the tree that this
+# database holds.
 source [file join [file dirname [info script]] clock_report.tcl]
 set skew_limit   100.0
 set latch_margin 10.0
 lassign [umq_clock_spans slow] top_least top_latest part_least part_latest
-set earliest     [expr {min($top_least, $part_least)}]
-set latest       [expr {max($top_latest, $part_latest)}]
-set latch_latest [expr {$earliest + $skew_limit - $latch_margin}]
-set latch_window [list [expr {max($latch_latest - 55.0, $latest - $skew_limit + $latch_margin)}] \
-                       [expr {$latch_latest - $latch_margin}]]
-puts [format "eco round: sinks from %.1f to %.1f ps, latches open by %.1f ps, early nets %.1f to %.1f ps" \
-  $earliest $latest $latch_latest {*}$latch_window]
+set earliest       [expr {min($top_least, $part_least)}]
+set latest         [expr {max($top_latest, $part_latest)}]
+set latch_earliest [expr {$latest - $skew_limit + $latch_margin}]
+set latch_latest   [expr {$earliest + $skew_limit - $latch_margin}]
+set latch_target   [expr {($latch_earliest + $latch_latest) / 2}]
+puts [format "eco round: sinks from %.1f to %.1f ps, latches open from %.1f to %.1f ps" \
+  $earliest $latest $latch_earliest $latch_latest]
 
 proc fall_latency {pin} {
   return [umq_pin_arrival $pin slow fall]
 }
 
-# Only leaf nets, which drive registers alone, take latches, and at most a
-# few each. In run T10 twenty latches on one trunk net of the register tree
-# took it to 65 fF and made the leaves below it 30 ps late. The balancing
-# loads that clock tree synthesis adds to a leaf drive nothing and do not
-# make it a trunk. Run T11 counted them as tree cells, so most leaves near
-# the partition ports were passed over.
-proc drives_nothing {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set latches_per_net 3
-set early_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
-  set load ""
-  set points {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {![regexp {^(SDFH|DLL)} [[[$iterm getInst] getMaster] getName]]} {
-      if {[drives_nothing [$iterm getInst]]} continue
-      set leaf 0
-      break
-    }
-    lappend points [pin_xy $iterm]
-    if {$load eq ""} {
-      set load [get_pins [pin_name $iterm]]
-    }
-  }
-  if {!$leaf || $load eq ""} continue
-  set latency [fall_latency $load]
-  if {$latency < [lindex $latch_window 0] || $latency > [lindex $latch_window 1]} continue
-  dict set early_nets [$net getName] $points
-}
-puts "eco round: [dict size $early_nets] clock nets with the falling edge in $latch_window ps"
-
-# A pin's own uncertainty replaces that of its clock.
-set hold_uncertainty 8.0
-set wire_hold_per_um 0.6
-
-# Latencies are read before the first latch moves, because the arrival
-# search gives nothing on a graph that a move has left untimed.
+# Latencies are read before the first change, because the arrival search
+# reads the timing graph as it was last updated.
 set late_latches {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
   set latency [fall_latency $pin]
@@ -298,52 +252,150 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter
     utl::error FLW 48 "No falling clock edge reaches [get_full_name $pin]."
   }
   if {$latency > $latch_latest} {
-    lappend late_latches [list $pin $latency]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lappend late_latches [list $inst $latency {*}[pin_xy [$inst findITerm CLK]]]
   }
 }
 
-set latch_reach 30.0
-set moved 0
-set taken [dict create]
-foreach late $late_latches {
-  lassign $late pin before
-  set latch [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  lassign [$latch getLocation] latch_x latch_y
-  set best ""
-  set best_distance 1e12
-  dict for {name points} $early_nets {
-    if {[dict exists $taken $name] && [dict get $taken $name] >= $latches_per_net} continue
-    foreach point $points {
-      set distance [expr {abs([lindex $point 0] - $latch_x) + abs([lindex $point 1] - $latch_y)}]
-      if {$distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
+# Polarity of a clock net, from the inverters between it and the clock port
+proc inverted {net} {
+  set flips 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $flips
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(CK)?INV} [[$inst getMaster] getName]]} {
+      set flips [expr {!$flips}]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 1
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# Tap points: the sink pins of every upright clock net that feeds no
+# partition or SRAM, whose arrivals stay as the top's balance set them
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
+  set pins {}
+  set usable 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(umq_part|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
+      set usable 0
+      break
+    }
+    lappend pins $iterm
+  }
+  if {!$usable || [llength $pins] == 0 || [inverted $net]} continue
+  foreach iterm $pins {
+    set latency [fall_latency [get_pins [pin_name $iterm]]]
+    if {$latency eq ""} continue
+    lappend taps [list [$net getName] $latency {*}[pin_xy $iterm]]
+  }
+}
+puts "eco round: [llength $taps] tap points for [llength $late_latches] late lockup latches"
+
+# The buffer delay is that of a BUFx4f with up to four latches and no
+# wire, 18 to 34 ps at SS on run T13's database. Late latches within
+# 10 um share a buffer, and a tree net feeds at most two new buffers.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffer_delay  25.0
+set group_reach   10.0
+set group_size    4
+set tap_reach     40.0
+set taps_per_net  2
+set hold_uncertainty 8.0
+set wire_hold_per_um 0.6
+set taken    [dict create]
+set grouped  [dict create]
+set branches 0
+foreach late [lsort -real -index 2 $late_latches] {
+  lassign $late seed seed_latency seed_x seed_y
+  if {[dict exists $grouped [$seed getName]]} continue
+  set group {}
+  foreach other $late_latches {
+    lassign $other inst latency x y
+    if {[dict exists $grouped [$inst getName]] || [llength $group] >= $group_size} continue
+    if {[microns [expr {abs($x - $seed_x) + abs($y - $seed_y)}]] <= $group_reach} {
+      lappend group $other
+      dict set grouped [$inst getName] 1
     }
   }
-  # A latch moved 36.9 um in run R2 saw 62.3 ps of clock slew at TT.
-  if {$best eq "" || [microns $best_distance] > $latch_reach} {
-    puts "eco round: no early leaf net within $latch_reach um of [$latch getName]"
+  set group_x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+  set group_y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 3}]] / [llength $group]}]
+  set names [lmap member $group {[lindex $member 0] getName}]
+
+  # Nearest the window's middle, with a quarter of a ps for each um of wire
+  set best ""
+  set best_score 1e12
+  foreach tap $taps {
+    lassign $tap name latency x y
+    if {[dict exists $taken $name] && [dict get $taken $name] >= $taps_per_net} continue
+    set distance [microns [expr {abs($x - $group_x) + abs($y - $group_y)}]]
+    if {$distance > $tap_reach} continue
+    set predicted [expr {$latency + $buffer_delay}]
+    if {$predicted < $latch_earliest + 5.0 || $predicted > $latch_latest - 15.0} continue
+    set score [expr {abs($predicted - $latch_target) + 0.25 * $distance}]
+    if {$score < $best_score} {
+      set best $tap
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    puts "eco round: no tap point within $tap_reach um of [join $names]"
     continue
   }
-  set clock [$latch findITerm CLK]
-  touch [[$clock getNet] getName]
-  $clock disconnect
-  $clock connect [$block findNet $best]
-  touch $best
-  dict incr taken $best
 
-  # The parasitics of the old routes have no wire to the moved latch, so
-  # its clock arrives later than this session sees. In run T11 the wire
-  # made a latch 17.6 ps later at FF 29 um away, and hold missed by 5.0
-  # ps. The hold repair below gets that much more margin at the latch.
-  set allowance [expr {max(4.0, $wire_hold_per_um * [microns $best_distance])}]
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $allowance}] $pin
-  puts [format "eco round: %s from %.1f ps to %s, %.1f um away" [$latch getName] \
-    $before $best [microns $best_distance]]
-  incr moved
+  lassign $best name latency x y
+  dict incr taken $name
+  set buffer [odb::dbInst_create $block $buffer_master latch_clock_buffer_$branches]
+  set branch [odb::dbNet_create $block latch_clock_net_$branches]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  touch $name
+  touch [$branch getName]
+  foreach member $group {
+    lassign $member inst latency latch_x latch_y
+    set clock [$inst findITerm CLK]
+    touch [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect $branch
+
+    # The parasitics hold no wire from the buffer to the latch, so its
+    # clock arrives later than this session sees. In run T11 a 29 um wire
+    # made a latch 17.6 ps later at FF, and hold missed by 5.0 ps. The hold
+    # repair below gets that much more margin at the latch.
+    set distance [microns [expr {abs($latch_x - $x) + abs($latch_y - $y)}]]
+    set allowance [expr {max(4.0, $wire_hold_per_um * $distance)}]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $allowance}] [get_pins [pin_name $clock]]
+  }
+  puts [format "eco round: %s on %s (%.1f ps, %.1f um) for %s" [$buffer getName] $name $latency \
+    [microns [expr {abs($x - $group_x) + abs($y - $group_y)}]] \
+    [join [lmap member $group {format "%s %.1f" [[lindex $member 0] getName] [lindex $member 1]}] ", "]]
+  incr branches
 }
-puts "eco round: $moved of [llength $late_latches] late lockup latches moved to early clock nets"
+
+# Arrivals without the new wires
+sta::worst_slack_cmd max
+set opened {}
+foreach late $late_latches {
+  lappend opened [fall_latency [get_pins [pin_name [[lindex $late 0] findITerm CLK]]]]
+}
+puts [format "eco round: %d clock buffers for %d late lockup latches, which now open from %.1f to %.1f ps" \
+  $branches [llength $late_latches] [tcl::mathfunc::min {*}$opened] [tcl::mathfunc::max {*}$opened]]
 
 # ----------------------------------------------------------------------------
 # Hold
