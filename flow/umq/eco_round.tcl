@@ -368,7 +368,7 @@ foreach late [lsort -real -index 2 $late_latches] {
   touch $name
   touch [$branch getName]
   foreach member $group {
-    lassign $member inst latency latch_x latch_y
+    lassign $member inst before latch_x latch_y
     set clock [$inst findITerm CLK]
     touch [[$clock getNet] getName]
     $clock disconnect
