@@ -105,7 +105,7 @@ PART_SYNTH_INPUTS = $(addprefix rtl/,umq_pkg.sv umq_clock_gate.sv umq_sram.sv um
 PART_FLOORPLAN_INPUTS = $(addprefix flow/umq_part/,macro_place.tcl pins.tcl pdn.tcl) \
   flow/scripts/scan_swap.tcl
 PART_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/umq_part/detail_place.tcl
-PART_CTS_INPUTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl clock_report.tcl)
+PART_CTS_INPUTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl gate_balance.tcl clock_report.tcl)
 PART_GRT_INPUTS = flow/umq_part/global_route.tcl
 include flow/umq_part/route.mk
 PART_ROUTE_INPUTS = flow/umq_part/route.mk

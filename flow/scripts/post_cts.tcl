@@ -7,7 +7,7 @@
 set ::clock_tree_built 1
 source $::env(UMQ_SDC_FILE)
 
-estimate_parasitics -placement
+source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # Repair
