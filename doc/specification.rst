@@ -258,9 +258,18 @@ at SS. The partition's share is counted from its ``clk`` pin, and the top's
 from the ``clk`` port to its own sinks and to each partition's ``clk`` pin.
 The top's tree places each partition's ``clk`` pin so that the middle of
 the partitions' span of sinks, from their earliest flop to their latest
-lockup latch, meets the middle of the top's own flop span. The top's own
-lockup latches are then moved onto leaf nets of its tree that open them
-within the skew limit of the earliest sink.
+lockup latch, meets the middle of the top's own flop span. After routing,
+each of the top's own lockup latches that would open later than the skew
+limit allows after the earliest sink gets a clock buffer of its own, fed
+from a pin of the tree nearby whose arrival opens the latch near the middle
+of the allowed window. Latches within 10 um of each other share a buffer.
+
+Inside a partition the tree builder balances the branches behind the clock
+gates only coarsely. Once the tree is built, every gated branch whose
+registers end outside the span of the ungated registers, widened by 5 ps on
+each side, has its gate's clock pin moved to the pin of the ungated tree
+within 25 um that brings the branch nearest the middle of that span. An
+early branch with no such pin gets a buffer ahead of its gate.
 
 =====================  ============  ================
 Level                  Skew          Insertion delay
@@ -280,9 +289,9 @@ through one sixteenth of the top's own flops to ``scan_out[k]``. The sixteen
 top chains are balanced within 10%. A lockup latch (``DLLx*``) is placed
 wherever a chain crosses between gated branches with different insertion
 delay, which includes the step from each partition into the top. The latch
-at a partition's ``scan_out`` is placed beside the port and is clocked by
-that partition's root gate, so it holds the previous bit until that clock
-falls.
+at a partition's ``scan_out`` is placed beside the port. Every gate is on in
+shift mode, so a latch can take its clock from any branch of the top's
+tree, and the repair stage chooses the branch by its arrival (section 6).
 
 8. Floorplan
 ============
