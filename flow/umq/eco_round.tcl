@@ -244,14 +244,16 @@ proc fall_latency {pin} {
 }
 
 # Latencies are read before the first change, because the arrival search
-# reads the timing graph as it was last updated.
+# reads the timing graph as it was last updated. Latches within the margin
+# of the limit take a buffer too, because in run R3 the routed changes made
+# latches that had opened in time up to 14 ps later (520.8 ps at the end).
 set late_latches {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
   set latency [fall_latency $pin]
   if {$latency eq ""} {
     utl::error FLW 48 "No falling clock edge reaches [get_full_name $pin]."
   }
-  if {$latency > $latch_latest} {
+  if {$latency > $latch_latest - $latch_margin} {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lappend late_latches [list $inst $latency {*}[pin_xy [$inst findITerm CLK]]]
   }
@@ -282,10 +284,15 @@ proc inverted {net} {
 }
 
 # Tap points: the sink pins of every upright clock net that feeds no
-# partition or SRAM, whose arrivals stay as the top's balance set them
+# partition or SRAM, whose arrivals stay as the top's balance set them. A
+# clock gate's output is no tap point, because the gate drives its tree's
+# root buffer weakly. In run R3 two buffers on gate _23335_'s output made
+# the whole branch under it later.
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [dict exists $touched [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
   set pins {}
   set usable 1
   foreach iterm [$net getITerms] {
