@@ -329,7 +329,8 @@ set branches 0
 foreach late [lsort -real -index 2 $late_latches] {
   lassign $late seed seed_latency seed_x seed_y
   if {[dict exists $grouped [$seed getName]]} continue
-  set group {}
+  set group [list $late]
+  dict set grouped [$seed getName] 1
   foreach other $late_latches {
     lassign $other inst latency x y
     if {[dict exists $grouped [$inst getName]] || [llength $group] >= $group_size} continue
