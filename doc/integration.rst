@@ -359,20 +359,19 @@ the partition's models of run P9).
 
 The block is not signed off. The items open at the latest runs are listed
 in the following table. The figures of sections 1 to 6 are those of runs
-P9 (repeated exactly by run R2) and T12, the databases of release 1.0.
-Run T13 is a later top, built with a clock balance and repair stage that
-follow the layout, which meets setup and hold but is not handed off (the
-last two rows).
+P9 (repeated exactly by runs R2 and R3) and T12, the databases of release
+1.0. Run R3 is a later top, built by one ``make signoff`` from a clean
+checkout with a repair stage that gives late lockup latches clock buffers
+of their own. It meets setup, hold, clock slew and the flat checks, but
+is not handed off.
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
-throughput at each partition                  5.0 cycles an operation against 2.0  R2
-the partition's skew against its 60 ps share  68.7 ps at SS                        R2
-quarter-load standard-cell power              45.96% of full load                  T13
-partition mutants caught                      25 of 30 against 26                  S13
-top clock-pin slew at TT                      66.0 ps against 60 ps                S14
-flat skew at SS                               129.1 ps against 100 ps              T13
+throughput at each partition                  5.0 cycles an operation against 2.0  R3
+the partition's skew against its 60 ps share  68.7 ps at SS (44.3 ps in P10)       R3
+quarter-load standard-cell power              46.09% of full load                  R3
+partition mutants caught                      25 of 30 against 26                  R3
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
@@ -382,7 +381,8 @@ logic. The earlier entries of this table are closed: the partition models
 of run P8 written without wire parasitics, hold of -67.3 ps through them,
 flat hold of -14.5 ps and later -5.0 ps, flat skew of 157.1 ps and later
 131.6 ps, hold at the top's lockup latches, the top's IR drop, the DRC
-markers and the 16 unbuffered scan inputs (runs S7, S8, S10 and S11).
+markers and the 16 unbuffered scan inputs (runs S7, S8, S10 and S11), and
+the top's clock-pin slew of 66.0 ps and flat skew of 129.1 ps (run R3).
 
 Written from the flow's SPEF, the partition's models of run P9 agree with
 the flat partition within 6.8 ps on the latest clock-to-output and exactly

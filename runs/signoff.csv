@@ -11,18 +11,18 @@ umq,bench_walk_insertions_per_cycle,0.5
 umq,bench_wildcard_latency_cycles,9
 umq,bench_window_end_ns,5850
 umq,bench_window_start_ns,850
-umq,cell_area_um2,5177.14
+umq,cell_area_um2,5180.27
 umq,core_area_um2,89830.9
 umq,die_area_um2,91157.4
 umq,excepted_endpoints,0
 umq,exceptions,2
-umq,hold_slack_ns,0.002821
+umq,hold_slack_ns,0.005793
 umq,period_ns,1.25
-umq,power_mw,103.528
-umq,setup_slack_ns,0.032015
+umq,power_mw,103.631
+umq,setup_slack_ns,0.032432
 umq,synth_cells,24990
 umq,timed_endpoints,30860
-umq,wire_length_um,380133
+umq,wire_length_um,380257
 umq_part,bench_cycles,5077
 umq_part,bench_full_partition_headers,509
 umq_part,bench_init_cycles,264

@@ -8,69 +8,70 @@ when none does. It holds 2,048 headers in four hardened partitions
 top (`umq`) that numbers, hashes and orders the traffic, with 36 SRAM macros,
 in ASAP7 at 800 MHz.
 
-![Top after routing](runs/umq_route.png)
+![Top after routing](runs/umq_route_r3.png)
 
-The routed top (run T12): the four partitions as blocks, the descriptor
+The routed top (run R3): the four partitions as blocks, the descriptor
 SRAMs (grey) at both ends of the middle column, flops blue, logic and fill
 green, repeaters in the two channels.
 
-**Status: not signed off.** Release 1.0 was made at commit `b6604d8` by
-run R2, one `make signoff` from a clean checkout (see "Release 1.0"). Its
-partition repeats run P9 exactly and ends SIGNOFF OPEN with 27 checks
-passing, setup +27.2 ps and hold +8.0 ps; only the mutant draw is open.
-Its top missed setup, clock slew and flat skew, so release 1.0 hands off
-the top of run T12, whose sign-off (runs S11 and S12) passes every timing,
-physical and electrical check and leaves open only the levels check (the
-partition) and the goals check (the rate). Since the release, the cause of
-the top's placement not repeating was found in the floorplan script (run
-D1), and the top's clock balance and repair stage were made to follow the
-layout they get (run T13, sign-off runs S13 and S14). On run T13's top
-setup and hold pass in sign-off (+32.0 ps and +2.8 ps) and through the
-hierarchy, but clock slew at TT (66.0 ps on 16 latch pins) and the flat
-skew (129.1 ps) still miss. A testbench check of SRAM clocks (run M3)
-brings the partition's mutant draw to 25 of 30 against 26, after three
-attempts. The signoff command's SIGNOFF PASS is reached at neither level.
-The throughput requirement of one insertion or post every two cycles at
-each partition is missed (5.0 cycles an operation against 2.0), and three
-designs of its fix have failed review. Quarter-load power is over its
-limit after three measured attempts (runs W2 to W4). Each figure names the
-run in `runs/` that made it, whose commit the run table gives. This page
-was last brought up to date with runs T13, S13, S14 and M3, after commit
-26df380.
+**Status: not signed off.** Run R3 is one `make signoff` from a clean
+checkout of commit `2b01840` (record `runs/r3_make_signoff.rst`), and the
+figures below come from it unless a row names another run. Its partition
+repeats runs P9 and R2 exactly and ends SIGNOFF OPEN with 27 checks
+passing (setup +27.2 ps, hold +8.0 ps); only the mutant draw is open, at
+25 of 30 against 26 after three attempts. Its top repeats run T13 up to
+routing, and its repair stage gives the late lockup latches clock buffers
+of their own: setup +32.4 ps, hold +5.8 ps, and clock slew at TT now
+within its limit. The top's sign-off ended SIGNOFF FAIL with 27 checks
+passing, because its clocks check found nothing failing under the pending
+row `umq:clocks` any more (the row is now removed), and with the levels
+check (the partition is OPEN) and the goals check (the rate) open. Flat
+timing and the flat skew (98.3 ps against 100 ps) pass through the
+hierarchy. The throughput requirement of one insertion or post every two
+cycles at each partition is missed (5.0 cycles an operation against 2.0),
+and three designs of its fix have failed review. Quarter-load power is
+over its limit (46.09%) after three measured attempts (runs W2 to W4). The
+partition's skew is over its share in run R3 (68.7 ps against 60 ps).
+After run R3, commit `af411d8` balances the partition's gated clock
+branches, which gave 44.3 ps in run P10 (its sign-off, run S15, is OPEN on
+the mutant draw alone), and commits `ea73f79` and `2755b28` change the
+top's latch buffers (see the record of run R3); these have not been
+through `make signoff`. The signoff command's SIGNOFF PASS is reached at
+neither level. This page was last brought up to date with runs R3, P10
+and S15, after commit `2755b28`.
 
 ## Targets and results
 
-The measured column gives the release run R2 (commit `b6604d8`) at both
-levels, and for the top also run T12, the top handed off in release 1.0,
-and run T13, the latest top, where they differ.
+The measured column gives run R3 (commit `2b01840`) at both levels, unless
+a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R2 |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R2 |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R2 |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R2 |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, run R2 |
-| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R2 |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R2 |
-| Mutants caught | at least 26 of 30 | partition 23 (missed), top 27; with the SRAM clock check partition 25 (missed), top 27 | `signoff` mutants, runs R2, S13 and S14 |
-| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R2 |
-| Setup at global route | closed | partition +40.1 ps, top +21.35 ps (T9: +21.85 ps, T13: +21.27 ps) | runs R2, T9, T13 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | runs R2, T12, T13 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top -9.8 ps (missed, 2 endpoints) and +3.9 ps; top of T12 +43.2 ps and +4.0 ps; top of T13 +32.0 ps and +2.8 ps | runs R2, S12, S14 |
-| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels, 316.7 ps at worst at the top (T12: 317 ps) | runs R2, S11 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | partition 31.0 ps; top 62.3 ps on 3 latch pins (missed); top of T12 47.3 ps; top of T13 66.0 ps on 16 latch pins (missed) | runs R2, S12, S14 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps; top 272.0 ps to a partition pin (missed); top of T12 238.3 ps | final reports of runs R2 and T12 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 160.5 ps at SS (missed) and 72.8 ps at FF, insertion 590.3 ps; on T12 95.6 ps, 57.8 ps and 499.6 ps; on T13 129.1 ps (missed), 56.6 ps and 551.0 ps | `scripts/flat_checks.sh`, runs R2, T12, T13 |
-| Setup and hold, flat | closed | setup -10.0 ps at SS in `func` (missed); hold +27.2 ps at SS and +6.0 ps at FF; on T12 +27.4 ps, +12.1 ps and +6.3 ps; on T13 +27.3 ps, +2.3 ps and +4.6 ps | `scripts/flat_checks.sh`, runs R2, T12, T13 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R2 |
-| SLVT share | at most 35% of cells | 2.84% of the partition, 0.61% of the top's own cells, 2.44% of the block | `scripts/slvt_share.tcl`, run R2 |
-| Idle standard-cell power | at most 12% of full load | 2.31% (total 8.3%), estimate; T12 2.30% | `scripts/power.sh`, runs R2 and T12 |
-| Quarter-load power | at most 35% of full load | 46.06% (total 41.7%), estimate: missed after three attempts (runs W2 to W4); T12 46.05%, T13 45.96% | `scripts/power.sh`, runs R2, T12, T13 |
-| Macros enabled in idle | none | none | `scripts/power.sh`, run R2 |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.991% and 2.020%; through a partition 1.774% and 1.875%, estimate; T13 top 1.905% and 1.974% | `scripts/ir.tcl`, runs R2 and T13 |
-| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | partition 0.157% and 0.151%; top 1.51% and 1.62% | `signoff`, run R2 |
-| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R2 |
+| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R3 |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R3 |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R3 |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R3 |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 and R3 |
+| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R3 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R3 |
+| Mutants caught | at least 26 of 30 | partition 25 (missed), top passes | `signoff` mutants, run R3 |
+| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R3 |
+| Setup at global route | closed | partition +40.1 ps, top +21.27 ps | run R3 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R3 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +27.2 ps and +8.0 ps; top +32.4 ps and +5.8 ps | run R3 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels | run R3 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R3 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 68.7 ps (missed) and 299.7 ps, 44.3 ps and 297.2 ps in run P10; top 251.1 to 253.8 ps to a partition pin | final reports of runs R3 and P10 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 98.3 ps at SS and 70.0 ps at FF, insertion 520.8 ps (run T13: 129.1 ps at SS) | `scripts/flat_checks.sh`, run R3 |
+| Setup and hold, flat | closed | setup +27.4 ps at SS, hold +7.5 ps at SS and +7.1 ps at FF, in `func` | `scripts/flat_checks.sh`, run R3 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R3 |
+| SLVT share | at most 35% of cells | 2.84% of the partition, 0.63% of the top's own cells, 2.45% of the block | `scripts/slvt_share.tcl`, run R3 |
+| Idle standard-cell power | at most 12% of full load | 2.31% (total 8.3%), estimate | `scripts/power.sh`, run R3 |
+| Quarter-load power | at most 35% of full load | 46.09% (total 41.7%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R3 |
+| Macros enabled in idle | none | none | `scripts/power.sh`, run R3 |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.907% and 1.976%; through a partition 1.774% and 1.875%, estimate | `scripts/ir.tcl`, run R3 |
+| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R3 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R3 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -87,11 +88,13 @@ floorplan, power-grid, clock-tree, repair and post-route repair stages;
 flat timing, skew and insertion, power and its breakdown, IR, gating,
 SLVT, scan shift, four-state reset and the floorplan rules; the
 integration notes, the power document with IR maps and the configuration
-map; `make signoff` run end to end from a clean checkout (run R2) and
-release 1.0. The layouts of release 1.0 pass every physical, electrical
+map; `make signoff` run end to end from a clean checkout (runs R2 and R3)
+and release 1.0. The layouts of release 1.0 pass every physical, electrical
 and timing check of sign-off (runs R2 and S11), and the flat timing and
 clock tree through the hierarchy meet their limits on them (runs P9 and
-T12). RTL freeze is declared again at commit `e66b82e` (see below).
+T12), as do run R3's, which one `make signoff` built from a clean checkout
+and which also meet the clock slew limit and the flat checks. RTL freeze
+is declared again at commit `e66b82e` (see below).
 
 Open:
 
@@ -104,7 +107,7 @@ Open:
   middle of a list on single-port link macros without write enables runs
   at 0.29 to 0.44 operations a cycle, and found five faults that lose or
   repeat a header. No design is built, and the goal stays pending.
-- Quarter-load power (46.05% against 35%): three attempts were measured
+- Quarter-load power (46.09% against 35%, run R3): three attempts were measured
   and not taken. Gates for the root-branch registers and enables that
   follow the work (run W2) come to 40 to 42% by estimate. Finer gates on
   top of them (run W3) reach 31.6% at placement, but deepen the
@@ -121,24 +124,16 @@ Open:
   SRAM gate mutants. The other five change only timing that the
   specification leaves open, cannot change an output, or act in states
   that no run reached.
-- The partition's clock skew of 68.7 ps is over its 60 ps share. Three
-  buffer sizes and smaller sink clusters gave 54.2 ps against 61.7 ps at
-  the clock-tree stage (run K1), which has not been routed.
-- The top's clock slew and flat skew. Run D1 found why the top's
-  placement did not repeat (the floorplan placed the root-gate enable
-  flops in the order of database handles), and commit 571774f places them
-  by name. Run T13 balances the partitions against the middle of the top's
-  flop span and takes the repair round's latch window from the tree it
-  is given; the round moved 101 of 115 late latches (run R2: 27), and the
-  repair stage now gives back hold buffers on paths that fail setup after
-  its routing, so setup and hold pass. Clock slew at TT still misses on 16
-  latch pins (66.0 ps), because moved latches load their new leaf nets,
-  and the flat skew misses at 129.1 ps, set by 14 latches with no early
-  leaf net within 30 um (four of them at the partitions' `scan_out`
-  ports) and by the partitions' own span of about 90 ps on the falling
-  edge. Run T13 was not made by one `make signoff` from a clean checkout:
-  it reused run R2's partition, and its last repair step and final stage
-  ran by hand after a fix (see its record).
+- The partition's clock skew of 68.7 ps is over its 60 ps share (run R3).
+  Moving the clock pins of gates whose branches end outside the span of
+  the ungated registers (commit `af411d8`) gave 44.3 ps routed in run P10,
+  whose sign-off (run S15) is OPEN on the mutant draw alone; it is in the
+  flow but not yet through `make signoff`, and no top has been built on it.
+- The flat skew passes in run R3 with 1.7 ps to spare (98.3 ps). Its
+  latest sink is a top lockup latch whose branch the repair stage made 9
+  ps later by hanging two latch buffers on a weak clock gate's output;
+  commits `ea73f79` and `2755b28` avoid that and give latches near the
+  limit a buffer too, and were probed before routing only.
 - The partition (about 34,600 cells) and the top (about 25,000) are above
   the requirements' 24,000 and 14,000, and the locked cell limits (48,000
   and 28,000) are twice those estimates.
@@ -166,9 +161,11 @@ every own check but quarter-load power passes on runs P9 and T12.
 items. The hand-off sets were written by `make views PART_RUN=R2
 TOP_RUN=T12` at commit `b6604d8` and `make views-check` passed on them
 (`VIEWS PASS`). Sign-off run S12 used the pending list of commit 2faacc9.
-The pending list now follows run T13's top. Its row `umq:clocks` would
-find nothing under it in a sign-off of run T12, and run R2's top would
-fail slack and flat setup, whose rows were removed once run T13 met them.
+The pending list now follows run R3, which met the clock slew and the
+flat skew, so their rows were removed; run R2's top would fail slack,
+clock slew, flat setup and flat skew without rows, while run T12 meets
+them. Run R3's top is not handed off, because no views were written from
+it yet.
 
 ## RTL freeze
 
