@@ -54,7 +54,7 @@ a row names another run.
 | One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 and R3 |
 | Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R3 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R3 |
-| Mutants caught | at least 26 of 30 | partition 25 (missed), top passes | `signoff` mutants, run R3 |
+| Mutants caught | at least 26 of 30 | partition 25 (missed), top 27 | `signoff` mutants, run R3 |
 | Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R3 |
 | Setup at global route | closed | partition +40.1 ps, top +21.27 ps | run R3 |
 | Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R3 |
