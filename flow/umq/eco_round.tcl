@@ -131,10 +131,10 @@ set split_nets {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew < $slew_limit} continue
-  set net [get_nets -of_objects $pin]
-  if {[dict exists $touched [get_full_name $net]]} continue
-  if {[lsearch -exact $split_nets [get_full_name $net]] < 0} {
-    lappend split_nets [get_full_name $net]
+  set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+  if {[dict exists $touched $name]} continue
+  if {[lsearch -exact $split_nets $name] < 0} {
+    lappend split_nets $name
   }
 }
 
@@ -182,7 +182,7 @@ set sinks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* || ref_nam
 foreach pin $sinks {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew < $clock_slew} continue
-  set name [get_full_name [get_nets -of_objects $pin]]
+  set name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
   if {[lsearch -exact $clock_nets $name] < 0} {
     lappend clock_nets $name
   }
