@@ -363,15 +363,19 @@ P9 (repeated exactly by runs R2 and R3) and T12, the databases of release
 1.0. Run R3 is a later top, built by one ``make signoff`` from a clean
 checkout with a repair stage that gives late lockup latches clock buffers
 of their own. It meets setup, hold, clock slew and the flat checks, but
-is not handed off.
+is not handed off. Run R4 is the next ``make signoff``, with the
+partition's clock gates balanced (44.3 ps of skew within the partition)
+and a flat skew of 76.6 ps. Its top misses setup by 2.5 ps at one
+endpoint, from ``post_valid`` to a root clock gate's enable, and is not
+handed off either.
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
-throughput at each partition                  5.0 cycles an operation against 2.0  R3
-the partition's skew against its 60 ps share  68.7 ps at SS (44.3 ps in P10)       R3
-quarter-load standard-cell power              46.09% of full load                  R3
-partition mutants caught                      25 of 30 against 26                  R3
+throughput at each partition                  5.0 cycles an operation against 2.0  R4
+the top's setup at SS                         -2.5 ps at one endpoint              R4
+quarter-load standard-cell power              46.23% of full load                  R4
+partition mutants caught                      25 of 30 against 26                  R4
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
@@ -382,7 +386,8 @@ of run P8 written without wire parasitics, hold of -67.3 ps through them,
 flat hold of -14.5 ps and later -5.0 ps, flat skew of 157.1 ps and later
 131.6 ps, hold at the top's lockup latches, the top's IR drop, the DRC
 markers and the 16 unbuffered scan inputs (runs S7, S8, S10 and S11), and
-the top's clock-pin slew of 66.0 ps and flat skew of 129.1 ps (run R3).
+the top's clock-pin slew of 66.0 ps and flat skew of 129.1 ps (run R3),
+and the partition's skew of 68.7 ps against its 60 ps share (run R4).
 
 Written from the flow's SPEF, the partition's models of run P9 agree with
 the flat partition within 6.8 ps on the latest clock-to-output and exactly
