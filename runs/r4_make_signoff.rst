@@ -144,7 +144,9 @@ IR at the top, VDD / VSS            1.907 / 1.976%      1.901 / 1.984%
 gating, SLVT, scan, reset check     pass                pass
 ==================================  ==================  ==================
 
-The flat skew now has 23.4 ps to spare. The latest sinks at SS are top
+``make flat-checks``, started again once the top's sign-off had ended,
+gave the same figures and ``PASS flat checks``. The flat skew now has
+23.4 ps to spare. The latest sinks at SS are top
 flops (``u_status.oldest_seq``, 502.1 ps) and no longer a lockup latch;
 the top's latches end at 497.5 ps. The earliest are partition flops
 (425.6 ps). The flat setup check at SS passes on the same path with
