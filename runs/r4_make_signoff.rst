@@ -153,6 +153,12 @@ the top's latches end at 497.5 ps. The earliest are partition flops
 +15.1 ps, where the sign-off gives -2.5 ps. The cause of that difference
 was not examined.
 
+The routed top of run R4 is shown below (``scripts/layout_picture.py`` on
+its final database), in the colours of the README's picture.
+
+.. image:: umq_route_r4.png
+   :width: 600
+
 What failed or was not run: the top's setup (one endpoint, above), the
 quarter-load power (pending), the rate goal and the partition's mutant
 draw (pending), ``make signoff``'s own ordering of its sign-off steps
