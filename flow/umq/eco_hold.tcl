@@ -54,10 +54,11 @@ proc own_delay {name} {
   return $delay
 }
 
-# Cells of each failing path, by name with their database instances. The
-# path objects are read out first, because a hold query between them
-# updates the timing they point into. The database escapes the brackets of
-# flattened names, so instances come through the timer.
+# Slack and cells of each failing path, the cells by name with their
+# database instances. The path objects are read out first, because a hold
+# query between them updates the timing they point into. The database
+# escapes the brackets of flattened names, so instances come through the
+# timer.
 proc failing_paths {margin} {
   set paths {}
   foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -68,7 +69,7 @@ proc failing_paths {margin} {
         dict set cells [get_full_name $cell] [sta::sta_to_db_inst $cell]
       }
     }
-    lappend paths $cells
+    lappend paths [list [get_property $end slack] [get_full_name [$end pin]] $cells]
   }
   return $paths
 }
@@ -76,7 +77,8 @@ proc failing_paths {margin} {
 # The buffers of one path come out largest first. Each must leave the hold
 # margin after the delay of every buffer of the path that is already out,
 # since those are in series with it.
-foreach cells [failing_paths $setup_margin] {
+foreach path [failing_paths $setup_margin] {
+  set cells [lindex $path 2]
   set given_back 0.0
   set candidates {}
   foreach name [dict keys $cells] {
@@ -106,21 +108,36 @@ foreach cells [failing_paths $setup_margin] {
 # ----------------------------------------------------------------------------
 # Setup by threshold swap
 # ----------------------------------------------------------------------------
-# Paths that still fail, with no hold buffer to give back, take SLVT twins
-# in place, as in the first repair step, so no wire changes.
+# Paths that still fail take SLVT twins in place, as in the first repair
+# step, so no wire changes. A buffer taken out is still in the timing, and
+# only three quarters of its own delay is counted as given back, because
+# its driver then drives its wire and loads: in run R4 a 37.1 ps buffer
+# gave back about 29 ps once routed, and the path that had been estimated
+# at +4.1 ps ended at -3.8 ps. Hold buffers and clock gates keep their
+# threshold.
+set credit_share 0.75
+
+proc credit {cells} {
+  set credit 0.0
+  foreach name [dict keys $cells] {
+    if {[dict exists $::removed $name]} {
+      set credit [expr {$credit + $::credit_share * [dict get $::removed $name]}]
+    }
+  }
+  return $credit
+}
+
 set swapped 0
 for {set round 1} {$round <= 10} {incr round} {
   set changed 0
-  foreach cells [failing_paths $setup_margin] {
-    set gives_back 0
-    foreach name [dict keys $cells] {
-      if {[dict exists $removed $name]} {
-        set gives_back 1
-      }
-    }
-    if {$gives_back} continue
+  foreach path [failing_paths $setup_margin] {
+    lassign $path slack endpoint cells
+    if {$slack + [credit $cells] >= $setup_margin} continue
     dict for {name inst} $cells {
-      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} continue
+      if {[dict exists $removed $name] || [regexp {^hold(\d+|_eco_buffer_\d+)$} $name]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} continue
+      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
       set twin [$db findMaster ${stem}SL]
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin
@@ -131,8 +148,20 @@ for {set round 1} {$round <= 10} {incr round} {
   incr swapped $changed
   if {$changed == 0} break
 }
-puts [format "eco hold: %d hold buffers come out, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
-  [dict size $removed] $swapped [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Setup as estimated once the buffers are out
+set estimate [sta::worst_slack -max]
+foreach path [failing_paths $setup_margin] {
+  lassign $path slack endpoint cells
+  set credit [credit $cells]
+  set estimate [expr {min($estimate, $slack + $credit)}]
+  if {$slack + $credit < $setup_margin} {
+    puts [format "eco hold: %s stays short at %.1f ps, %.1f ps of it given back" \
+      $endpoint [expr {$slack + $credit}] $credit]
+  }
+}
+puts [format "eco hold: %d hold buffers come out, %d cells to SLVT, setup %.1f ps estimated, hold %.1f ps" \
+  [dict size $removed] $swapped $estimate [sta::worst_slack -min]]
 
 # ----------------------------------------------------------------------------
 # Delay buffers for each short endpoint
