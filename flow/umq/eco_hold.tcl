@@ -149,8 +149,11 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$changed == 0} break
 }
 
-# Setup as estimated once the buffers are out
-set estimate [sta::worst_slack -max]
+# Setup as estimated once the buffers are out. The timer's worst slack
+# still holds their delay, so it stands only for paths without a removed
+# buffer, and those below the margin are all listed here.
+set passing [find_timing_paths -path_delay max -group_path_count 1 -slack_min $setup_margin -sort_by_slack]
+set estimate [expr {[llength $passing] ? [get_property [lindex $passing 0] slack] : "inf"}]
 foreach path [failing_paths $setup_margin] {
   lassign $path slack endpoint cells
   set credit [credit $cells]
