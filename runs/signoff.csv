@@ -19,7 +19,7 @@ umq,exceptions,2
 umq,hold_slack_ns,0.007291
 umq,period_ns,1.25
 umq,power_mw,103.967
-umq,setup_slack_ns,-0.002451
+umq,setup_slack_ns,0.02892
 umq,synth_cells,24990
 umq,timed_endpoints,30874
 umq,wire_length_um,391174
