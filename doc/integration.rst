@@ -8,10 +8,11 @@ reset, four valid/ready streams and sixteen scan chains, and feeds the
 block from bumps over its whole area. The ports and their protocol are
 specified in "UMQ Interface and Programming Specification". This document
 gives what the chip needs to place, feed, clock, time and test the block.
-Every figure names the run in the run table that gave it. Release 1.0
-holds the partition of release run R2, which repeats run P9 exactly, and
-the top of run T12, with sign-off runs R2 (partition), S11 and S12
-(top).
+Every figure names the run in the run table that gave it. Release 1.1
+holds both levels of run R5. Sections 1 to 6 give the figures of release
+1.0 (the partition of run R2, which repeats run P9 exactly, and the top of
+run T12, with sign-off runs R2, S11 and S12), except where a figure names
+run R5, and section 8 gives the figures of release 1.1 that differ.
 
 1. Hand-off views
 =================
@@ -358,24 +359,17 @@ the partition's models of run P9).
 ===============
 
 The block is not signed off. The items open at the latest runs are listed
-in the following table. The figures of sections 1 to 6 are those of runs
-P9 (repeated exactly by runs R2 and R3) and T12, the databases of release
-1.0. Run R3 is a later top, built by one ``make signoff`` from a clean
-checkout with a repair stage that gives late lockup latches clock buffers
-of their own. It meets setup, hold, clock slew and the flat checks, but
-is not handed off. Run R4 is the next ``make signoff``, with the
-partition's clock gates balanced (44.3 ps of skew within the partition)
-and a flat skew of 76.6 ps. Its top misses setup by 2.5 ps at one
-endpoint, from ``post_valid`` to a root clock gate's enable, and is not
-handed off either.
+in the following table. Run R5, the databases of release 1.1, continues
+run R4's ``make signoff`` with a corrected hold step in the top's repair
+stage, and its top meets setup at +28.9 ps where run R4's missed by 2.5
+ps at one endpoint.
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
-throughput at each partition                  5.0 cycles an operation against 2.0  R4
-the top's setup at SS                         -2.5 ps at one endpoint              R4
-quarter-load standard-cell power              46.23% of full load                  R4
-partition mutants caught                      25 of 30 against 26                  R4
+throughput at each partition                  5.0 cycles an operation against 2.0  R5
+quarter-load standard-cell power              46.23% of full load                  R5
+partition mutants caught                      25 of 30 against 26                  R5
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
@@ -387,7 +381,8 @@ flat hold of -14.5 ps and later -5.0 ps, flat skew of 157.1 ps and later
 131.6 ps, hold at the top's lockup latches, the top's IR drop, the DRC
 markers and the 16 unbuffered scan inputs (runs S7, S8, S10 and S11), and
 the top's clock-pin slew of 66.0 ps and flat skew of 129.1 ps (run R3),
-and the partition's skew of 68.7 ps against its 60 ps share (run R4).
+the partition's skew of 68.7 ps against its 60 ps share (run R4), and the
+top's setup miss of 2.5 ps (run R5).
 
 Written from the flow's SPEF, the partition's models of run P9 agree with
 the flat partition within 6.8 ps on the latest clock-to-output and exactly
@@ -399,3 +394,51 @@ made by ``scripts/check_views.sh``, which fails on the views of run P8.
 
 ``make views-check`` passed on the sets of release 1.0, written from a
 clean checkout of commit b6604d8 (run R2's record).
+
+8. Release 1.1
+==============
+
+The sets of release 1.1 were written by ``make views RUN=R5`` at commit
+804fea5 with a clean work tree, from run R5's final databases, and ``make
+views-check`` passed on them. The outline, pins and power grid are built
+by the same scripts as those of release 1.0, and the top's abstract has the
+same 571 signal pins, so sections 2 and 3 apply. The clock figures that
+differ are given in the following table. The flat figures cover every
+flop, lockup latch and SRAM of both levels.
+
+==================================================  ==========  ==========  =====
+Figure                                              SS          FF          Run
+==================================================  ==========  ==========  =====
+mean register clock arrival at the top (TT 359.2)   469.6 ps    296.9 ps    R5
+insertion delay, latest sink, flat                  502.1 ps    326.1 ps    R5
+skew, flat                                          76.6 ps     62.3 ps     R5
+skew among the port registers                       32.1 ps     26.8 ps     R5
+the top's clock pin to a partition's ``clk`` pin    231.2 to    -           R5
+                                                    233.0 ps
+==================================================  ==========  ==========  =====
+
+At SS the flat arrivals are 444.0 to 502.1 ps at the top's flops, 425.6 to
+470.4 ps at the partitions' flops, 437.4 to 497.5 ps at the top's lockup
+latches and 443.5 to 486.8 ps at the partitions' lockup latches. The
+reference registers of the resolved constraints are
+``u_header_ingress.stage_seq[6]`` in ``func`` (469.7 ps at SS, 296.8 ps at
+FF) and ``_41766_`` in ``shift`` at the top, and
+``u_list.u_window.key_q[0][209]`` in ``func`` and ``u_list.search_held_q``
+in ``shift`` in the partition. The top's timing models of run R5 carry
+clock tree path figures of 362.8 to 483.7 ps at SS, which do not match the
+register arrivals, so the chip's tree must be balanced against the
+arrivals above, as in section 4.1.
+
+The top's clock-to-output in its models is 555.7 to 795.7 ps at SS and
+347.7 to 510.1 ps at FF over 250 arcs. Against the partition's flat
+timing, the partition's models of run R5 agree exactly on setup and hold
+at every corner and within 4.6 ps on the latest clock-to-output, and their
+earliest clock-to-output is 8.9 to 18.6 ps later on average (28.1 ps at
+worst, at SS, on ``occupancy[3]``).
+
+The per-port table of section 5 and the chain table of section 6 were not
+written again for run R5. At 4 fF and SS, the top's model of run R5 gives
+a latest clock-to-output of 807.5 ps and a largest setup of 793.1 ps
+(``make views-check``). Run R5's top holds 243 lockup latches (235 in
+section 6), and the scan shift simulation passes through all sixteen
+chains of the top and all four of the partition.

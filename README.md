@@ -8,70 +8,68 @@ when none does. It holds 2,048 headers in four hardened partitions
 top (`umq`) that numbers, hashes and orders the traffic, with 36 SRAM macros,
 in ASAP7 at 800 MHz.
 
-![Top after routing](runs/umq_route_r4.png)
+![Top after routing](runs/umq_route_r5.png)
 
-The routed top (run R4): the four partitions as blocks, the descriptor
+The routed top (run R5): the four partitions as blocks, the descriptor
 SRAMs (grey) at both ends of the middle column, flops blue, logic and fill
 green, repeaters in the two channels.
 
-**Status: not signed off.** Run R4 is one `make signoff` from a clean
-checkout of commit `c90a9a3` (record `runs/r4_make_signoff.rst`). It
-stopped in the top's repair stage on a fault of the round, was resumed in
-the same folder at commit `4cc473d`, which fixes the fault, and its
-sign-off steps were started by hand side by side to finish within the
-session. The figures below come from it unless a row names another run.
-Its partition is run P10's exactly and ends SIGNOFF OPEN with 27 checks
-passing (setup +30.6 ps, hold +8.8 ps). Only the mutant draw is open, at
-25 of 30 against 26 after three attempts, and the partition's clock skew
-(44.3 ps) now meets its 60 ps share. Its top misses setup by 2.5 ps at one
-endpoint, from `post_valid` to a root clock gate's enable, because the
-repair stage's hold step took out only one of the two hold buffers on that
-path and then skipped it in its threshold swap. Run R3's top, on the
-earlier partition, met setup at +32.4 ps and hold at +5.8 ps. The top's
-sign-off ended SIGNOFF FAIL with 27 checks passing, failed on that slack
-item alone and open on the levels check (the partition is OPEN) and the
-goals check (the rate). Hold (+7.3 ps), clock slew, mutants (27 of 30),
-DRC, LVS and IR pass. Through the hierarchy, flat timing passes in both
-modes and the flat skew is 76.6 ps against 100 ps (run R3: 98.3 ps). The
-throughput requirement of one insertion or post every two cycles at
-each partition is missed (5.0 cycles an operation against 2.0), and three
-designs of its fix have failed review. Quarter-load power is over its
-limit (46.23%) after three measured attempts (runs W2 to W4). The signoff
-command's SIGNOFF PASS is reached at neither level. This page was last
-brought up to date with run R4, after commit `4cc473d`.
+**Status: not signed off.** The figures below come from run R5 (record
+`runs/r5_hold_step_fix.rst`) unless a row names another run. Run R4 was
+one `make signoff` from a clean checkout of commit `c90a9a3`, resumed at
+commit `4cc473d` after a fault of the top's repair round (record
+`runs/r4_make_signoff.rst`). Run R5 continued it in the same folder at
+commit `fbdcb51`, which fixes the top's hold step, so only the top's
+repair and final stages ran again. The sign-off steps of both runs were
+started by hand side by side, and run R5's top was signed off again at
+commit `804fea5`, which removes the pending row of the fixed setup miss.
+The partition is run P10's exactly and ends SIGNOFF OPEN with 27 checks
+passing (setup +30.6 ps, hold +8.8 ps). Only its mutant draw is open, at
+25 of 30 against 26 after three attempts. The top meets setup (+28.9 ps
+at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off ends SIGNOFF OPEN with 28 checks passing,
+open only on the levels check (the partition is OPEN) and the goals check
+(the rate). Through the hierarchy, flat timing passes in both modes and
+the flat skew is 76.6 ps against 100 ps. The throughput requirement
+of one insertion or post every two cycles at each partition is missed
+(5.0 cycles an operation against 2.0), and three designs of its fix have
+failed review. Quarter-load power is over its limit (46.23%) after three
+measured attempts (runs W2 to W4). The signoff command's SIGNOFF PASS is
+reached at neither level. Release 1.1 hands off both levels of run R5.
+This page was last brought up to date with run R5, after commit `804fea5`.
 
 ## Targets and results
 
-The measured column gives run R4 (commits `c90a9a3` and `4cc473d`) at both
-levels, unless a row names another run.
+The measured column gives run R5 (commits `c90a9a3`, `4cc473d`, `fbdcb51`
+and `804fea5`) at both levels, unless a row names another run. Run R5's
+partition and the top up to its routing are run R4's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R4 |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R4 |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R4 |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R4 |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 to R4 |
-| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R4 |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R4 |
-| Mutants caught | at least 26 of 30 | partition 25 (missed), top 27 | `signoff` mutants, run R4 |
-| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R4 |
+| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R5 |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R5 |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R5 |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R5 |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 to R5 |
+| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R5 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R5 |
+| Mutants caught | at least 26 of 30 | partition 25 (missed), top 27 | `signoff` mutants, run R5 |
+| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R5 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps | run R4 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R4 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top -2.5 ps at one endpoint (missed) and +7.3 ps, run R3's top +32.4 ps and +5.8 ps | runs R4 and R3 |
-| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels | run R4 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R4 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin | final reports of run R4 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R4 |
-| Setup and hold, flat | closed | setup +15.1 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF, in `func` | `scripts/flat_checks.sh`, run R4 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R4 |
-| SLVT share | at most 35% of cells | 2.77% of the partition, 0.66% of the top's own cells, 2.41% of the block | `scripts/slvt_share.tcl`, run R4 |
-| Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R4 |
-| Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R4 |
-| Macros enabled in idle | none | none | `scripts/power.sh`, run R4 |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R4 |
-| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R4 |
-| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R4 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R5 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint) | runs R4 and R5 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels | run R5 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R5 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin | final reports of runs R4 and R5 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R5 |
+| Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R5 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R5 |
+| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block | `scripts/slvt_share.tcl`, run R5 |
+| Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R5 |
+| Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R5 |
+| Macros enabled in idle | none | none | `scripts/power.sh`, run R5 |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R5 |
+| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R5 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R5 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -89,14 +87,12 @@ flat timing, skew and insertion, power and its breakdown, IR, gating,
 SLVT, scan shift, four-state reset and the floorplan rules; the
 integration notes, the power document with IR maps and the configuration
 map; `make signoff` run end to end from a clean checkout (runs R2, R3 and
-R4) and release 1.0. The layouts of release 1.0 pass every physical, electrical
-and timing check of sign-off (runs R2 and S11), and the flat timing and
-clock tree through the hierarchy meet their limits on them (runs P9 and
-T12), as do run R3's, which one `make signoff` built from a clean checkout
-and which also meet the clock slew limit and the flat checks. Run R4
-brings the partition's skew within its share (44.3 ps) and the flat skew
-to 76.6 ps. RTL freeze
-is declared again at commit `e66b82e` (see below).
+R4, with run R4's top repaired again in run R5); releases 1.0 and 1.1.
+The layouts of release 1.1 (run R5) pass every physical, electrical and
+timing check of sign-off at both levels, with the partition's skew within
+its share (44.3 ps), and the flat timing and clock tree through the
+hierarchy meet their limits on them (flat skew 76.6 ps). RTL freeze is
+declared again at commit `e66b82e` (see below).
 
 Open:
 
@@ -109,7 +105,7 @@ Open:
   middle of a list on single-port link macros without write enables runs
   at 0.29 to 0.44 operations a cycle, and found five faults that lose or
   repeat a header. No design is built, and the goal stays pending.
-- Quarter-load power (46.23% against 35%, run R4): three attempts were measured
+- Quarter-load power (46.23% against 35%, runs R4 and R5): three attempts were measured
   and not taken. Gates for the root-branch registers and enables that
   follow the work (run W2) come to 40 to 42% by estimate. Finer gates on
   top of them (run W3) reach 31.6% at placement, but deepen the
@@ -126,45 +122,37 @@ Open:
   SRAM gate mutants. The other five change only timing that the
   specification leaves open, cannot change an output, or act in states
   that no run reached.
-- The top's setup in run R4: -2.5 ps at one endpoint (`post_valid` to
-  the enable of root clock gate `_41500_`). The repair stage's hold step
-  took out one of the two hold buffers in series on that path and, by its
-  own estimate, left +4.1 ps, under its 5 ps margin, but its threshold
-  swap skips every path on which a buffer comes out. The fix (swap on such
-  a path until the slack plus the delay given back reaches the margin) is
-  not yet made. Run R3's top met setup at +32.4 ps.
 - The partition (about 34,600 cells) and the top (about 25,000) are above
   the requirements' 24,000 and 14,000, and the locked cell limits (48,000
   and 28,000) are twice those estimates.
 
 `signoff/pending` lists each miss that a check sees.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `b6604d8` and run R2 (`runs/r2_release.rst`):
-`make signoff` from a clean checkout with `build/` a link to an empty
-folder, 4 hours 44 minutes, exit status 2. The verdict of each level is
-given in the following table.
+Release 1.1 is run R5 at commit `804fea5` (`runs/r5_hold_step_fix.rst`).
+Its hand-off sets were written by `make views RUN=R5` in run R5's folder
+with a clean work tree at that commit, and `make views-check` passed on
+them (`VIEWS PASS`). The verdict of each level is given in the following
+table.
 
 | Level | Database handed off | Verdict | Open items |
 |---|---|---|---|
-| `umq_part` | run R2, identical to run P9 | SIGNOFF OPEN (27 passed) | mutants 23 of 30 against 26 |
-| `umq` in run R2 | not handed off | SIGNOFF FAIL (26 passed) | setup -9.8 ps at SS, clock slew 62.3 ps at TT; levels, goals |
-| `umq` | run T12 (sign-off runs S11 and S12) | SIGNOFF OPEN (29 passed, run S12) | levels (the partition is OPEN), goals (the rate, 5.0 against 2.0) |
+| `umq_part` | run R5, identical to runs R4 and P10 | SIGNOFF OPEN (27 passed) | mutants 25 of 30 against 26 |
+| `umq` | run R5 | SIGNOFF OPEN (28 passed) | levels (the partition is OPEN), goals (the rate, 5.0 against 2.0) |
 
 The release is not signed off. Besides the items in the table, the
-project's own checks miss quarter-load power (46.06%) on run R2, and on
-run R2's top the flat setup (-10.0 ps) and flat skew (160.5 ps), while
-every own check but quarter-load power passes on runs P9 and T12.
-`signoff run --release` was not run, because no level is without open
-items. The hand-off sets were written by `make views PART_RUN=R2
-TOP_RUN=T12` at commit `b6604d8` and `make views-check` passed on them
-(`VIEWS PASS`). Sign-off run S12 used the pending list of commit 2faacc9.
-The pending list now follows run R3, which met the clock slew and the
-flat skew, so their rows were removed; run R2's top would fail slack,
-clock slew, flat setup and flat skew without rows, while run T12 meets
-them. Run R3's top is not handed off, because no views were written from
-it yet, and run R4's top misses setup by 2.5 ps.
+project's own checks miss quarter-load power (46.23%), and every other own
+check passes on run R5. `signoff run --release` was not run, because no
+level is without open items.
+
+Release 1.0 was commit `b6604d8` with run R2's partition and run T12's top
+(`runs/r2_release.rst`), written by `make views PART_RUN=R2 TOP_RUN=T12`.
+Its partition was SIGNOFF OPEN on mutants (23 of 30) and its top SIGNOFF
+OPEN on the levels and goals checks (run S12), with quarter-load power at
+46.06%. Release 1.1 replaces it: the partition's clock gates are balanced
+(skew 44.3 ps against 68.7 ps), the mutant draw catches two more, and the
+top is built on that partition from a clean checkout.
 
 ## RTL freeze
 
