@@ -436,9 +436,33 @@ at every corner and within 4.6 ps on the latest clock-to-output, and their
 earliest clock-to-output is 8.9 to 18.6 ps later on average (28.1 ps at
 worst, at SS, on ``occupancy[3]``).
 
-The per-port table of section 5 and the chain table of section 6 were not
-written again for run R5. At 4 fF and SS, the top's model of run R5 gives
-a latest clock-to-output of 807.5 ps and a largest setup of 793.1 ps
-(``make views-check``). Run R5's top holds 243 lockup latches (235 in
-section 6), and the scan shift simulation passes through all sixteen
-chains of the top and all four of the partition.
+Seen from the ``clk`` pin, the top's model at SS of run R5 gives the
+figures in the following table, at 4 fF and with no derate, in the form
+of the table of section 5 (the port figures that ``make views-check``
+wrote for the sets of release 1.1).
+
+=================  ===========================  ======================  =====================
+Ports              Clock to output              Setup                   Hold
+=================  ===========================  ======================  =====================
+``hdr_data``       -                            -313.6 to 23.9 ps       153.0 to 366.6 ps
+``hdr_valid``      -                            74.2 ps                 309.0 ps
+``hdr_ready``      729.5 ps                     -                       -
+``post_data``      -                            -246.9 to 113.2 ps      217.9 to 362.2 ps
+``post_valid``     -                            145.8 ps                256.2 ps
+``post_ready``     713.6 ps                     -                       -
+``res_data``       618.0 to 772.3 ps            -                       -
+``res_valid``      786.8 ps                     -                       -
+``res_ready``      -                            5.7 ps                  331.4 ps
+``miss_data``      631.8 to 807.5 ps            -                       -
+``miss_valid``     721.5 ps                     -                       -
+``miss_ready``     -                            -26.4 ps                351.5 ps
+``rst_n``          -                            -54.1 ps                231.4 ps
+``scan_in``        -                            -179.6 to -63.9 ps      131.5 to 239.0 ps
+``scan_en``        -                            793.1 ps                298.9 ps
+``scan_out``       598.0 to 716.2 ps            -                       -
+=================  ===========================  ======================  =====================
+
+The chain table of section 6 was not written again for run R5. Run R5's
+top holds 243 lockup latches (235 in section 6), and the scan shift
+simulation passes through all sixteen chains of the top and all four of
+the partition.
