@@ -12,7 +12,8 @@ of full load, and at quarter load at most 35%.
 1. Conditions
 =============
 
-Power is measured by ``scripts/power.sh`` on the final netlists of runs P9
+Sections 1 to 4 give release 1.0, and section 5 gives release 1.1 (run
+R5). Power is measured by ``scripts/power.sh`` on the final netlists of runs P9
 and T12, the databases of release 1.0, with the flow's extracted
 parasitics. The release run R2, whose partition repeats run P9 exactly and
 whose own top is not handed off, gave 46.06% at quarter load and 2.31% at
@@ -190,3 +191,80 @@ its current. ``scripts/ir_map.py`` draws them from the voltage files of
 The sign-off run of the top passes its IR check at workload power against
 1.8%, with 1.51% on VDD and 1.62% on VSS (run S11), where run S5 measured
 1.88% and 1.93%.
+
+5. Release 1.1
+==============
+
+The databases of release 1.1 are those of run R5. Its power was measured
+by ``make power`` and its IR drop by ``make ir`` in the same windows and
+conditions as in section 1. The power of each level at each load is given
+in the following table.
+
+===============  ========  ==============  ===========  ==========  ==========  ======
+Level            Load      Standard cells  Total        Cell share  Total       Limit
+                                                                    share
+===============  ========  ==============  ===========  ==========  ==========  ======
+partition        full      6.356 mW        12.671 mW    100%        100%        -
+partition        quarter   2.874 mW        5.062 mW     45.22%      39.95%      35%
+partition        idle      0.118 mW        1.020 mW     1.85%       8.05%       12%
+top, own         full      12.458 mW       16.165 mW    100%        100%        -
+top, own         quarter   6.178 mW        7.888 mW     49.59%      48.80%      35%
+top, own         idle      0.384 mW        1.415 mW     3.08%       8.75%       12%
+block            full      37.765 mW       66.705 mW    100%        100%        -
+block            quarter   17.458 mW       27.906 mW    46.23%      41.83%      35%
+block            idle      0.855 mW        5.496 mW     2.26%       8.24%       12%
+===============  ========  ==============  ===========  ==========  ==========  ======
+
+The four partitions draw 6.300 to 6.356 mW of standard-cell power at full
+load and 2.788 to 2.874 mW at quarter load. The block's power by group is
+given in the following table. As in release 1.0, quarter load misses its
+limit for the reasons of section 3.2.
+
+==============  ==========  ==========  =========  ==========  =========
+Group           Full        Quarter     Share      Idle        Share
+==============  ==========  ==========  =========  ==========  =========
+sequential      9.116 mW    4.224 mW    46.3%      0.115 mW    1.3%
+combinational   12.375 mW   3.419 mW    27.6%      0.163 mW    1.3%
+clock           16.281 mW   9.818 mW    60.3%      0.580 mW    3.6%
+SRAM            28.940 mW   10.448 mW   36.1%      4.640 mW    16.0%
+==============  ==========  ==========  =========  ==========  =========
+
+The IR analysis drew 17.307 mW at 1.25 times full load in the partition
+and 99.618 mW at the top. The worst drops are given in the following
+table.
+
+=========  ====  ===========  =====  ==========================================================
+Level      Rail  Drop         Share  Where
+=========  ====  ===========  =====  ==========================================================
+partition  VDD   2.511 mV,    0.75%  filler cell at (59.6, 42.9) um, the place of release
+                 0.359%              1.0's worst point
+partition  VSS   2.421 mV,    0.75%  clock buffer at (59.6, 43.2) um
+                 0.346%
+top        VDD   13.307 mV,   2.25%  clock root buffer at (205.6, 3.5) um, on the south edge
+                 1.901%
+top        VSS   13.886 mV,   2.25%  the same buffer, at (205.6, 3.2) um
+                 1.984%
+=========  ====  ===========  =====  ==========================================================
+
+Through a partition, 1.414% at the partition's pins and 0.359% inside give
+1.772% on VDD, and 1.526% and 0.346% give 1.872% on VSS, against 3%. At
+workload power the sign-off runs of run R5 pass their IR checks with
+1.51% on VDD and 1.62% on VSS at the top, against 1.8%, and 0.158% and
+0.152% in the partition, against 0.6%. The maps of run R5 follow, drawn as
+in section 4.
+
+.. figure:: ../runs/umq_part_ir_vdd_r5.png
+
+   Partition, VDD (run R5).
+
+.. figure:: ../runs/umq_part_ir_vss_r5.png
+
+   Partition, VSS (run R5).
+
+.. figure:: ../runs/umq_ir_vdd_r5.png
+
+   Top, VDD (run R5).
+
+.. figure:: ../runs/umq_ir_vss_r5.png
+
+   Top, VSS (run R5).
