@@ -462,7 +462,8 @@ Ports              Clock to output              Setup                   Hold
 ``scan_out``       598.0 to 716.2 ps            -                       -
 =================  ===========================  ======================  =====================
 
-The chain table of section 6 was not written again for run R5. Run R5's
-top holds 243 lockup latches (235 in section 6), and the scan shift
-simulation passes through all sixteen chains of the top and all four of
-the partition.
+In run R5 the chains hold 1,675 to 1,677 flops (1,255 or 1,256 in the
+partition), as in section 6, and the scan shift simulation passes through
+all sixteen chains of the top and all four of the partition. The top's
+parts of the chains hold 243 lockup latches (235 in section 6), and each
+partition 112. The number in each chain was not tabulated for run R5.
