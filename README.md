@@ -144,7 +144,9 @@ table.
 The release is not signed off. Besides the items in the table, the
 project's own checks miss quarter-load power (46.23%), and every other own
 check passes on run R5. `signoff run --release` was not run, because no
-level is without open items.
+level is without open items. The power document (section 5) gives the
+release's power, IR drops and IR maps, and the integration notes (section
+8) its clock and port figures.
 
 Release 1.0 was commit `b6604d8` with run R2's partition and run T12's top
 (`runs/r2_release.rst`), written by `make views PART_RUN=R2 TOP_RUN=T12`.
