@@ -26,16 +26,17 @@ commit `804fea5`, which removes the pending row of the fixed setup miss.
 The partition is run P10's exactly and ends SIGNOFF OPEN with 27 checks
 passing (setup +30.6 ps, hold +8.8 ps). Only its mutant draw is open, at
 25 of 30 against 26 after three attempts. The top meets setup (+28.9 ps
-at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off ends SIGNOFF OPEN with 28 checks passing,
-open only on the levels check (the partition is OPEN) and the goals check
-(the rate). Through the hierarchy, flat timing passes in both modes and
-the flat skew is 76.6 ps against 100 ps. The throughput requirement
-of one insertion or post every two cycles at each partition is missed
+at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off ends SIGNOFF
+OPEN with 28 checks passing, open only on the levels check (the partition
+is OPEN) and the goals check (the rate). Through the hierarchy, flat
+timing passes in both modes and the flat skew is 76.6 ps against 100 ps.
+The throughput requirement of one insertion or post every two cycles at
+each partition is missed
 (5.0 cycles an operation against 2.0), and three designs of its fix have
 failed review. Quarter-load power is over its limit (46.23%) after three
 measured attempts (runs W2 to W4). The signoff command's SIGNOFF PASS is
 reached at neither level. Release 1.1 hands off both levels of run R5.
-This page was last brought up to date with run R5, after commit `804fea5`.
+The figures on this page come from run R5, at commits `fbdcb51` and `804fea5`.
 
 ## Targets and results
 
