@@ -53,17 +53,21 @@ ci: test
 # final database, and each level gets a whole sign-off run. The partition's
 # run must end before the top's starts, because the top's levels check
 # reads its verdict. A trial of both at once on run T12 failed that check.
-# The power analysis runs beside the partition's run, the short checks
-# beside the top's, and the flat checks, which read both runs' netlists and
-# parasitics, come last. make -k runs every step and the target fails at
-# the end if any step failed.
+# The partition's run needs only the partition's final database, so it runs
+# beside the top's build on the three cores the top's router leaves free
+# (as in runs R4 and R5, where it was started by hand). The top's run, the
+# power analysis and the short checks follow side by side; the IR analysis,
+# which reads the power analysis's files, and the flat checks, which read
+# both levels' netlists and parasitics, come last. make -k runs every step
+# and the target fails at the end if any step failed.
 PART_FINAL     = build/umq_part/results/asap7/umq_part/base
 TOP_FINAL      = build/umq/results/asap7/umq/base
-SIGNOFF_FIRST  = signoff-part power
-SIGNOFF_SECOND = signoff-top ir gating slvt scan-part scan-top xcheck
-SIGNOFF_LAST   = flat-checks
+SIGNOFF_FIRST  = signoff-part
+SIGNOFF_SECOND = signoff-top power gating slvt scan-part scan-top xcheck
+SIGNOFF_LAST   = ir flat-checks
 SIGNOFF_STEPS  = $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) $(SIGNOFF_LAST)
-SIGNOFF_CORES  = 7
+SIGNOFF_PART_CORES = 3
+SIGNOFF_CORES  = 6
 
 # The router repeats a result only at a fixed thread count, so each stage
 # runs at the count of the run it reproduces (P9, T13 and T14).
@@ -73,13 +77,17 @@ TOP_ECO_CORES    = 12
 
 signoff:
 	$(MAKE) part-final NUM_CORES=$(PART_ROUTE_CORES)
-	$(MAKE) top-views top-route NUM_CORES=$(TOP_ROUTE_CORES)
-	$(MAKE) top-final NUM_CORES=$(TOP_ECO_CORES)
 	status=0; \
-	$(MAKE) -k -j2 $(SIGNOFF_FIRST) CORES=$(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k -j2 top-build $(SIGNOFF_FIRST) CORES=$(SIGNOFF_PART_CORES) || status=1; \
 	$(MAKE) -k -j4 $(SIGNOFF_SECOND) CORES=$(SIGNOFF_CORES) || status=1; \
-	$(MAKE) -k $(SIGNOFF_LAST) || status=1; \
+	$(MAKE) -k -j2 $(SIGNOFF_LAST) CORES=$(SIGNOFF_CORES) || status=1; \
 	exit $$status
+
+# The top's build, stage after stage (-j1: its stages share one database).
+.PHONY: top-build
+top-build:
+	$(MAKE) -j1 top-views top-route NUM_CORES=$(TOP_ROUTE_CORES)
+	$(MAKE) -j1 top-final NUM_CORES=$(TOP_ECO_CORES)
 
 .PHONY: $(SIGNOFF_STEPS)
 signoff-part:
