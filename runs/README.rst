@@ -68,6 +68,8 @@ R4     umq_part   c90a9a3   signoff    +30.6 ps    0           +8.8 ps   0      
 R4     umq        4cc473d   signoff    -2.5 ps     -2.5 ps     +7.3 ps   0         0      91,157 um2 die
 R5     umq_part   fbdcb51   signoff    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
 R5     umq        fbdcb51   signoff    +28.9 ps    0           +7.3 ps   0         0      91,157 um2 die
+R6     umq_part   dd86ad9   signoff    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
+R6     umq        dd86ad9   signoff    +28.9 ps    0           +7.3 ps   0         0      91,157 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -81,7 +83,9 @@ resumed at 4cc473d in the repair stage, with its sign-off steps started by
 hand (see its record). Run R5 continued run R4 in the same folder at
 fbdcb51, which changes the top's hold step, so only the top's repair and
 final stages ran again; its top was signed off again at 804fea5, which
-removes a stale pending row. Runs P8
+removes a stale pending row. Run R6 was one uninterrupted ``make
+signoff`` from a clean checkout of dd86ad9, whose layouts are run R5's
+exactly. Runs P8
 and T8 are run P7's and run T7's global routes taken through detailed
 route, the repair stage and GDS; the DRC column of a flow run counts the
 router's violations, and that of a sign-off run the DRC deck's judged
@@ -98,7 +102,7 @@ S5 use that RTL. Commit e66b82e changed the partition's list engine for
 the tail-unlink case, a failing test, and the freeze is declared again
 there: runs P9, S6, S7, T9, S8, T10 to S10, R1, T12, S11, S12 and K1 use
 its RTL, with coverage of 100% of lines and branches (runs S7, S11, S12
-and R2). Runs M2, R2, D1, M3, S13, T13, S14, T14, R3, P10, S15, R4 and R5 use
+and R2). Runs M2, R2, D1, M3, S13, T13, S14, T14, R3, P10, S15, R4, R5 and R6 use
 it too. Runs W2 to W4 changed copies of it that were not taken. A later RTL change names its reason from a
 report, a review or a failing test. Design review cases R1 and R2, with
 the rate cases of the bench's ``test=rate``, and the quarter-load power of
