@@ -10,20 +10,17 @@ in ASAP7 at 800 MHz.
 
 ![Top after routing](runs/umq_route_r5.png)
 
-The routed top (run R5): the four partitions as blocks, the descriptor
-SRAMs (grey) at both ends of the middle column, flops blue, logic and fill
-green, repeaters in the two channels.
+The routed top (run R5, whose layout run R6 repeated exactly): the four
+partitions as blocks, the descriptor SRAMs (grey) at both ends of the
+middle column, flops blue, logic and fill green, repeaters in the two
+channels.
 
-**Status: not signed off.** The figures below come from run R5 (record
-`runs/r5_hold_step_fix.rst`) unless a row names another run. Run R4 was
-one `make signoff` from a clean checkout of commit `c90a9a3`, resumed at
-commit `4cc473d` after a fault of the top's repair round (record
-`runs/r4_make_signoff.rst`). Run R5 continued it in the same folder at
-commit `fbdcb51`, which fixes the top's hold step, so only the top's
-repair and final stages ran again. The sign-off steps of both runs were
-started by hand side by side, and run R5's top was signed off again at
-commit `804fea5`, which removes the pending row of the fixed setup miss.
-The partition is run P10's exactly and ends SIGNOFF OPEN with 27 checks
+**Status: not signed off.** The figures below come from run R6 (record
+`runs/r6_make_signoff.rst`) unless a row names another run. Run R6 was
+one `make signoff` from a clean checkout of commit `dd86ad9`, run to its
+end without a stop in 308 minutes. Its final layouts are those of run R5
+and of release 1.1 exactly, and every figure of its sign-off and own
+checks equals run R5's. The partition ends SIGNOFF OPEN with 27 checks
 passing (setup +30.6 ps, hold +8.8 ps). Only its mutant draw is open, at
 25 of 30 against 26 after three attempts. The top meets setup (+28.9 ps
 at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off ends SIGNOFF
@@ -31,46 +28,45 @@ OPEN with 28 checks passing, open only on the levels check (the partition
 is OPEN) and the goals check (the rate). Through the hierarchy, flat
 timing passes in both modes and the flat skew is 76.6 ps against 100 ps.
 The throughput requirement of one insertion or post every two cycles at
-each partition is missed
-(5.0 cycles an operation against 2.0), and three designs of its fix have
-failed review. Quarter-load power is over its limit (46.23%) after three
-measured attempts (runs W2 to W4). The signoff command's SIGNOFF PASS is
-reached at neither level. Release 1.1 hands off both levels of run R5.
-The figures on this page come from run R5, at commits `fbdcb51` and `804fea5`.
+each partition is missed (5.0 cycles an operation against 2.0), and three
+designs of its fix have failed review. Quarter-load power is over its
+limit (46.23%) after three measured attempts (runs W2 to W4). The signoff
+command's SIGNOFF PASS is reached at neither level. Release 1.1 hands off
+both levels of run R5, which are run R6's. The figures on this page come
+from run R6, at commit `dd86ad9`.
 
 ## Targets and results
 
-The measured column gives run R5 (commits `c90a9a3`, `4cc473d`, `fbdcb51`
-and `804fea5`) at both levels, unless a row names another run. Run R5's
-partition and the top up to its routing are run R4's.
+The measured column gives run R6 (commit `dd86ad9`) at both levels,
+unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R5 |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R5 |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R5 |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R5 |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 to R5 |
-| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R5 |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R5 |
-| Mutants caught | at least 26 of 30 | partition 25 (missed), top 27 | `signoff` mutants, run R5 |
-| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R5 |
-| Setup at global route | closed | partition +37.69 ps, top +27.77 ps | run R4 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R5 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint) | runs R4 and R5 |
-| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels | run R5 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R5 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin | final reports of runs R4 and R5 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R5 |
-| Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R5 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R5 |
-| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block | `scripts/slvt_share.tcl`, run R5 |
-| Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R5 |
-| Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R5 |
-| Macros enabled in idle | none | none | `scripts/power.sh`, run R5 |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R5 |
-| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R5 |
-| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R5 |
+| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R6 |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R6 |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R6 |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R6 |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 to R6 |
+| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R6 |
+| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R6 |
+| Mutants caught | at least 26 of 30 | partition 25 (missed), top 27 | `signoff` mutants, run R6 |
+| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R6 |
+| Setup at global route | closed | partition +37.69 ps, top +27.77 ps | runs R4 and R6 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R6 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint) | runs R4 to R6 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels | run R6 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R6 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin | final reports of runs R4 to R6 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R6 |
+| Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R6 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R6 |
+| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block | `scripts/slvt_share.tcl`, run R6 |
+| Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R6 |
+| Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R6 |
+| Macros enabled in idle | none | none | `scripts/power.sh`, run R6 |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R6 |
+| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R6 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R6 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -87,11 +83,12 @@ floorplan, power-grid, clock-tree, repair and post-route repair stages;
 flat timing, skew and insertion, power and its breakdown, IR, gating,
 SLVT, scan shift, four-state reset and the floorplan rules; the
 integration notes, the power document with IR maps and the configuration
-map; `make signoff` run end to end from a clean checkout (runs R2, R3 and
-R4, with run R4's top repaired again in run R5); releases 1.0 and 1.1.
-The layouts of release 1.1 (run R5) pass every physical, electrical and
-timing check of sign-off at both levels, with the partition's skew within
-its share (44.3 ps), and the flat timing and clock tree through the
+map; `make signoff` run end to end from a clean checkout without a stop
+(runs R2, R3 and R6; run R4 was resumed after a fix and its top repaired
+again in run R5); releases 1.0 and 1.1. The layouts of release 1.1 (runs
+R5 and R6) pass every physical, electrical and timing check of sign-off
+at both levels, with the partition's skew within its share (44.3 ps),
+and the flat timing and clock tree through the
 hierarchy meet their limits on them (flat skew 76.6 ps). RTL freeze is
 declared again at commit `e66b82e` (see below).
 
@@ -106,8 +103,8 @@ Open:
   middle of a list on single-port link macros without write enables runs
   at 0.29 to 0.44 operations a cycle, and found five faults that lose or
   repeat a header. No design is built, and the goal stays pending.
-- Quarter-load power (46.23% against 35%, runs R4 and R5): three attempts were measured
-  and not taken. Gates for the root-branch registers and enables that
+- Quarter-load power (46.23% against 35%, runs R4 to R6): three attempts
+  were measured and not taken. Gates for the root-branch registers and enables that
   follow the work (run W2) come to 40 to 42% by estimate. Finer gates on
   top of them (run W3) reach 31.6% at placement, but deepen the
   partition's clock tree to 145 ps of skew, past the insertion budget and
@@ -134,18 +131,20 @@ Open:
 Release 1.1 is run R5 at commit `804fea5` (`runs/r5_hold_step_fix.rst`).
 Its hand-off sets were written by `make views RUN=R5` in run R5's folder
 with a clean work tree at that commit, and `make views-check` passed on
-them (`VIEWS PASS`). The verdict of each level is given in the following
-table.
+them (`VIEWS PASS`). Run R6, one `make signoff` of commit `dd86ad9`
+without a stop, repeated both final layouts exactly (identical DEF and
+netlist files), so the release stands for it as well. The verdict of each
+level is given in the following table.
 
 | Level | Database handed off | Verdict | Open items |
 |---|---|---|---|
-| `umq_part` | run R5, identical to runs R4 and P10 | SIGNOFF OPEN (27 passed) | mutants 25 of 30 against 26 |
-| `umq` | run R5 | SIGNOFF OPEN (28 passed) | levels (the partition is OPEN), goals (the rate, 5.0 against 2.0) |
+| `umq_part` | run R5, identical to runs R4, R6 and P10 | SIGNOFF OPEN (27 passed) | mutants 25 of 30 against 26 |
+| `umq` | run R5, identical to run R6 | SIGNOFF OPEN (28 passed) | levels (the partition is OPEN), goals (the rate, 5.0 against 2.0) |
 
 The release is not signed off. Besides the items in the table, the
 project's own checks miss quarter-load power (46.23%), and every other own
-check passes on run R5. `signoff run --release` was not run, because no
-level is without open items. The power document (section 5) gives the
+check passes on runs R5 and R6. `signoff run --release` was not run,
+because no level is without open items. The power document (section 5) gives the
 release's power, IR drops and IR maps, and the integration notes (section
 8) its clock and port figures.
 
