@@ -362,14 +362,15 @@ The block is not signed off. The items open at the latest runs are listed
 in the following table. Run R5, the databases of release 1.1, continues
 run R4's ``make signoff`` with a corrected hold step in the top's repair
 stage, and its top meets setup at +28.9 ps where run R4's missed by 2.5
-ps at one endpoint.
+ps at one endpoint. Run R6, one ``make signoff`` from a clean checkout run
+without a stop, gave the same final layouts and the same figures.
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run
 ============================================  ===================================  =======
-throughput at each partition                  5.0 cycles an operation against 2.0  R5
-quarter-load standard-cell power              46.23% of full load                  R5
-partition mutants caught                      25 of 30 against 26                  R5
+throughput at each partition                  5.0 cycles an operation against 2.0  R6
+quarter-load standard-cell power              46.23% of full load                  R6
+partition mutants caught                      25 of 30 against 26                  R6
 ============================================  ===================================  =======
 
 Since run T8, the top's repair stage puts a ``BUFx6f`` beside each input
