@@ -91,7 +91,11 @@ four-state reset check               pass                pass
 
 Since the layouts are run R5's, the hand-off views of release 1.1 are
 those of this run as well, and ``make views`` was not run again. The
-layout picture of run R5 shows run R6's top.
+layout picture of run R5 (``scripts/layout_picture.py`` on its final
+database) therefore shows run R6's top.
+
+.. image:: umq_route_r5.png
+   :width: 600
 
 What failed or was not run: the quarter-load power (pending), the rate
 goal and the partition's mutant draw (pending), so neither level reaches
