@@ -5,167 +5,248 @@ UMQ Partition Throughput Change
 1. Design
 =========
 
-The built partition unlinks one entry at a time, about five cycles each,
-and makes a post wait for the decision of any reservation that it meets.
-Exact posts that match stored entries and back-to-back wildcard posts on one
-reserved header therefore run below one post every two cycles ("UMQ Design
-Review", cases R1 and R2). This change brings every operation of the
-partition-rate run to one in two cycles, keeps the walk loop (link read to
-next address in one cycle), the 512 entries and the seven macros, and keeps
-the ordering rules of the partition interface.
+Every list word of the partition is written whole from a copy that its
+writer already holds, and no operation or reclaim reads a word only to
+change one field of it. The arrival list and the bucket lists are singly
+linked. A bucket word holds only its next link, so any bucket word can be
+rebuilt from the new link alone. An arrival word holds its next link, the
+sequence number and the bucket, and it is written only by the insertion,
+from the chain-end register, or by a pass that has just read it.
 
-The change rests on a port budget. Over a two-cycle slot each macro port
-offers two accesses. Every operation is given a fixed set of accesses that
-fits in its own slot (section 2), and the only work that cannot be bounded
-this way, taking a matched entry out of the middle of the arrival list, is
-moved off the post's path entirely. It changes five things.
+The change keeps the 512 entries, the seven macros, the walk loop (link
+read to next address in one cycle) and the ordering rules of "UMQ Partition
+Interface". It changes six things.
 
-- The window holds the front of the arrival list in flops, and no window
-  entry is ever linked in the SRAM. Removing a window entry costs no
-  access. Beyond the window the arrival list keeps exact next and previous
-  fields, with no hints and no marks in the SRAM.
-- An entry matched beyond the window leaves its bucket list at once and is
-  set in a 512-bit dead map. It stays linked in the arrival list, where
-  every walk steps over it, until the remover takes it out with three reads
-  and two writes in port cycles that nothing else wants. A post never
-  waits for the remover.
-- The bucket unlink of an exact match commits from the words that the walk
-  has read, and won reservations are unlinked by two engines that read only
-  the words they lack.
+- The window holds the oldest live entries in flops, and no window entry is
+  linked in the SRAM, as in the third design. The entries behind it form
+  the chain.
+- An exact match leaves its bucket list in one write taken from the words
+  that its walk has read: the bucket word of the entry read before it, or
+  the head word. A won wildcard entry finds its bucket predecessor by
+  walking its own bucket, whose index its arrival word carries.
+- A matched chain entry is marked in a 512-bit dead map and stays linked.
+  It leaves the chain where a pass already holds the word before it: the
+  refill at the chain head, a wildcard walk, a background pass along the
+  chain, or renumbering.
 - A post whose oldest eligible entry is held for an earlier wildcard post
   answers at once with the entry for each outcome of that post's decision
-  (``ANS_EITHER``), and the top keeps the one that applies.
-- Every held copy of slot state follows every later decision, in the way
-  that every held copy of a word follows every later commit.
+  (``ANS_EITHER``), and every held copy of slot state follows every later
+  decision.
+- Entries taken out of either list are freed only while no walk or engine
+  address names an entry that is out of a list and not yet free.
+- The review's fixes for cases X1 to X5 of "UMQ Design Review" are part of
+  the rules below.
 
-"UMQ Match Partition Design", "UMQ Partition Interface", "UMQ Top-Level
-Design" and "UMQ Design Specification" describe the built RTL and stay as
-they are until the RTL of this change exists. Section 15 lists what
-replaces each affected section. Below, "the partition design" means "UMQ
-Match Partition Design", and a section number alone is a section of this
-document.
+This is the fourth design of the change. It is designed and not built, and
+every figure in it is derived on paper, by hand counts or by the port-level
+calculations named in each section. No RTL, testbench or model has been run
+with it. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
+Top-Level Design" and "UMQ Design Specification" describe the built RTL and
+stay as they are until the RTL of this change exists (section 16). Below,
+"the partition design" means "UMQ Match Partition Design", and a section
+number alone is a section of this document.
 
-This is the third design of the change, and it is not built. Its review
-("UMQ Design Review", third review of the throughput change) found the rate
-missed for as long as traffic lasts in four patterns (X6 to X9) and five
-faults that lose or repeat a header or hang the partition (X1 to X5). The
-figures below are hand counts that no model or simulation has checked.
+The design meets one operation every two cycles in every case of the
+partition-rate run and in the shared-bucket pattern of case X9. Sustained
+matches beyond the window (case X6) hold that rate only up to an occupancy
+of about 350 headers, and about 250 in the worst order of matches, because
+finding the word before a dead entry costs a read of every chain entry
+ahead of it (section 9.2). The quarter-load power target is not reached by
+the rate change (section 10).
 
-2. Port budget
-==============
+2. Words and state
+==================
 
-2.1 Accesses of each operation
-------------------------------
+2.1 Word formats
+----------------
 
-The following table gives the accesses of each operation on each macro.
-Bank m holds the matched entry, bank n the new entry of an insertion and
-bank c the chain head that the refill appends, and a bar marks the other
-bank. An entry has a bucket of its own when no other stored entry shares
-its bucket. Walk reads beyond the first entry are counted under the walk,
-which advances one entry a cycle and is not an operation of its own.
+The three word formats are given in the following table. No word holds a
+previous index. The chain end's arrival word lives in the chain-end
+register and names its own index as next.
 
-=============================  ===========  ===============  ================  ===========
-Operation                      Key          Arrival          Bucket            Head
-=============================  ===========  ===============  ================  ===========
-insertion                      1 W in n     1 W of the old   1 W in n, and 1   1 R (0 on a
-                                            chain end (0     W of the old      cache or
-                                            into a covering  bucket tail in a  map hit), 1
-                                            window)          shared bucket     W
-exact post, match in the       1 R in m, 1  1 R in m, 1 R    1 R in m          1 R
-window, own bucket             R in c       in c (refill)
-                               (refill)
-exact post, match beyond the   1 R in m     1 R in m         1 R in m          1 R
-window, own bucket
-exact post, shared bucket      as above     as above         as above, 1 R of  as above, 1
-                                                             the bucket        W unless
-                                                             successor, up to  the map
-                                                             2 W of the        answers
-                                                             neighbours
-wildcard post resolved in the  1 R in c     1 R in c         1 R of the held   0
-window, won here               (refill)     (refill)         entry
-wildcard post, lost here       0            0                1 R of the held   0
-                                                             entry
-won entry, shared bucket       0            0                up to 2 R and 2   1 R (0 on a
-(engine)                                                     W of the          cache hit),
-                                                             neighbours        1 W
-removal beyond the window      0            1 R in m, 2 R    0                 0
-(remover, deferred)                         and 2 W of the
-                                            neighbours
-=============================  ===========  ===============  ================  ===========
+=========  ===========  =================================================
+Word       Bits         Field
+=========  ===========  =================================================
+arrival    [33:25]      next entry in the chain (own index at the end)
+arrival    [24:9]       sequence number
+arrival    [8:1]        bucket
+arrival    [0]          zero
+bucket     [31:23]      next entry in the bucket
+bucket     [22]         next entry valid
+bucket     [21:0]       zero
+head       [31:23]      first entry of the bucket
+head       [22:14]      last entry of the bucket
+head       [13]         bucket not empty
+head       [12:0]       zero
+=========  ===========  =================================================
 
-Every row for entries with buckets of their own fits in two accesses of
-each port of each bank, so one operation every two cycles never runs out
-of ports in that case. A shared bucket adds at most three bucket accesses
-and a head write. Write buffers absorb them, and when they fall in the bank
-of the next operation's reads the sustained rate drops as section 10
-states. The remover is never on an operation's path. It takes the port
-cycles left over, at the lowest priority, and the dead map lets any number
-of removals wait.
+A bucket word is a function of its next field, so a bucket unlink writes
+its predecessor's word from the index of the predecessor and the matched
+entry's next field alone. The head word loses the entry before the last,
+which the built insertion needed only to rebuild the old last entry's
+previous field.
 
-2.2 Port order
+2.2 Flop state
 --------------
 
-On the key, arrival and bucket ports the order of section 4 of the partition
-design is replaced by the following one.
+The partition keeps the state of the following table in flops besides the
+built state of section 2.3 of the partition design. It replaces the
+arrival-list end flops, the last window link and the unlink engine.
 
-=========  =========================================================
+=================  =====  ===================================================
+Register           Flops  Contents
+=================  =====  ===================================================
+window bucket      64     the bucket of each of the 8 window entries
+chain head         10     valid and index of the first chain entry
+chain end          44     valid, index and arrival word of the last chain
+                          entry
+live count         10     entries inserted and not matched, 0 to 512
+dead map           512    chain entries matched and not yet free
+dead count         10     entries marked in the dead map and still linked
+pass               85     read address, data entry, predecessor (valid,
+                          index, word), pending take-out (entry, next)
+walk take-out      20     the walk's predecessor and its pending take-out
+retire places      20     two entries taken out of the chain with no slot
+slot fields        162    holder, claim, flags and bucket of each of the
+                          6 slots (section 6.1)
+engines            162    two bucket-unlink engines (section 4.4)
+walk predecessor   20     the exact walk's predecessor and the matched
+                          entry's next field
+=================  =====  ===================================================
+
+The window covers the list when the live count equals the number of window
+entries that are valid and not matched. ``oldest_seq`` is the number of
+window entry 0.
+
+2.3 Sources of written words
+----------------------------
+
+Every write of a list word takes its whole word from the source given in
+the following table. No row reads a word only to write it.
+
+=========================  =======================================================
+Write                      Source of the whole word
+=========================  =======================================================
+old chain end's arrival    chain-end register, next set to the new entry
+word (insertion)
+new entry's bucket word    constant (no next)
+old bucket last's bucket   constant with next set to the new entry
+word (insertion)
+head word (insertion)      held head word with last set to the new entry
+bucket predecessor's word  constant with the matched entry's next field, which
+(bucket unlink)            the walk or engine has read
+head word (bucket unlink)  held head word with first or last replaced
+arrival predecessor's      the word that the same pass read, with the dead
+word (take-out)            entry's next field, which the pass read next
+arrival word               the word that the renumbering pass has read, with
+(renumbering)              the new sequence number
+=========================  =======================================================
+
+Every held word follows every later commit to the same word (bypass 3), so
+each source is current when its write is built.
+
+3. Port budget
+==============
+
+3.1 Accesses of each operation
+------------------------------
+
+Over a two-cycle slot each macro port offers two accesses. The following
+table gives the accesses of each operation. Bank m holds the matched
+entry, n the new entry, e the old chain end, t the old last entry of the
+bucket, p the bucket or arrival predecessor, c the chain head and k the
+entries that a pass reads. An entry has a bucket of its own when no other
+stored entry shares it. The head read is absent when the bucket-head cache
+or the bucket-in-use map answers.
+
+==============================  ========  ==================  ===============  ===========
+Operation                       Key       Arrival             Bucket           Head
+==============================  ========  ==================  ===============  ===========
+insertion, own bucket           1 W in n  1 W in e (none      1 W in n         1 R, 1 W
+                                          into a covering
+                                          window or an empty
+                                          chain)
+insertion, shared bucket        1 W in n  as above            1 W in n, 1 W    1 R, 1 W
+                                                              in t
+exact post, hit at the first    1 R in m  1 R in m            1 R in m         1 R, 1 W
+entry                                                                          (no W when
+                                                                               the bucket
+                                                                               empties)
+exact post, hit at entry j      j R       j R                 j R, 1 W in p    1 R, 1 W
+of the bucket                                                                  only when
+                                                                               m is last
+exact post, miss                j R       j R                 j R              1 R
+wildcard post resolved in the   0         0                   0                0
+window
+wildcard walk, per entry        1 R in k  1 R in k, and 1 W   0                0
+                                          in p for each dead
+                                          entry taken out
+won entry at place j of its     0         0                   j R, 1 W in p    1 R, 1 W
+bucket (engine)                                               (j = 1: 1 R      (no W when
+                                                              only)            the bucket
+                                                                               empties)
+refill, live chain head         1 R in c  1 R in c            0                0
+refill, dead chain head         0         1 R in c            0                0
+background pass, per entry      0         1 R in k, and 1 W   0                0
+                                          in p for each dead
+                                          entry taken out
+renumbering, per chain entry    0         1 R, 1 W            0                0
+reset clear                     0         0                   0                256 W
+==============================  ========  ==================  ===============  ===========
+
+Every operation at the first entry of its bucket fits in two accesses of
+each port, and the refill that a window match starts adds one key and one
+arrival read in the chain head's bank. The chain head lies eight arrival
+places behind window entry 0, so with alternating allocation it shares the
+matched entry's bank, and a window match with its refill takes two key and
+two arrival reads of that bank, which still fits. No row reads a neighbour.
+The head port carries at most one read and one write for each operation.
+
+The background pass and the walk's take-outs are on no operation's path.
+They take the port cycles and commit cycles that are left (section 3.2),
+and a dead entry waits in the chain for as long as they take, holding its
+index.
+
+3.2 Port order and commits
+--------------------------
+
+On the key, arrival and bucket ports the order of section 4 of the
+partition design is replaced by the following one.
+
+=========  =============================================================
 Priority   Access
-=========  =========================================================
-1          write from a buffer that is nearly full (3 of 4 writes,
-           2 of 2 on the key ports)
+=========  =============================================================
+1          write from a buffer holding 3 of 4 writes (2 of 2 on the key
+           ports)
 2          walk read
 3          renumbering read (arrival port only)
 4          engine read (bucket port only)
 5          refill read (key and arrival ports)
-6          write from the buffer
-7          remover read (arrival port only)
-=========  =========================================================
+6          write from a buffer holding two or more writes
+7          background pass read (arrival port only)
+8          write from a buffer holding one write
+=========  =============================================================
 
 The head port keeps its order (initializer, a write from a full buffer,
 one read for an engine, post lookup, insertion or post retry, then a
-buffered write). Commits are one a cycle, in the order engine, exact
-unlink, insertion, remover, chain-head move (refill or a match of the chain
-head) and renumbering assignment. The write buffers keep their depths.
+buffered write). The write buffers keep their depths.
 
-3. Arrival list
-===============
+Commits are one a cycle, in the order exact unlink, engine commit,
+insertion, refill, walk take-out and background pass take-out. A
+renumbering assignment commits alone. A take-out commits only while the
+buffer of its predecessor's bank holds fewer than two writes, so a pass
+never fills a buffer by itself.
 
-3.1 Window and chain
---------------------
+4. Operations
+=============
 
-The window holds the oldest live entries in arrival order, as before. The
-entries beyond it form the chain, which is linked in the arrival SRAMs and
-may hold dead entries. No window entry is linked, and nothing reads the
-arrival word of a window entry. The partition keeps the registers of the
-following table for the list. They replace the arrival-list end flops of
-section 2.2 of the partition design.
-
-===========  =====  ====================================================
-Register     Flops  Contents
-===========  =====  ====================================================
-chain head   10     valid and index of the first chain entry
-chain end    44     valid, index and arrival word of the last chain
-                    entry, whose word is not yet written
-live count   10     entries inserted and not matched, 0 to 512
-dead map     512    entries matched in the chain and still linked there
-===========  =====  ====================================================
-
-The arrival word keeps the format of section 2.2 of the partition design.
-Its previous field is exact for every chain entry except the chain head,
-whose previous field is never read. A read of the chain end's word returns
-the chain-end register, which is compared with the registered read address
-like a buffer place, so the walk loop keeps its three multiplexer levels.
-
-The window covers the list when the live count equals the number of window
-entries that are valid and not awaiting removal. ``oldest_seq`` is the
-number of window entry 0. Dead entries never count as live, never stop a
-walk and are never offered for renumbering.
-
-3.2 Insertion
+4.1 Insertion
 -------------
 
-An insertion commits as in section 3.2 of the partition design and places
-the new entry as given in the following table.
+An insertion reads its head word and commits in the next cycle, as in
+section 3.2 of the partition design. At the commit its writes are built
+from the held head word, which has followed every earlier commit, and the
+new entry is placed as given in the following table.
 
 ==========================================  ==================  ==============
 State at the commit                         New entry           Arrival write
@@ -178,179 +259,257 @@ chain not empty, window full or not         linked after the    old chain
 covering                                    chain end           end's word
 ==========================================  ==================  ==============
 
-The old chain end's word is written from the register with the new entry
-in its next field, and the register takes the new entry with the old chain
-end in its previous field. An insertion therefore writes at most one
-arrival word. There is no other way to start a chain. An entry appended to
-the window while dead entries remain in the chain is younger than all of
-them, which is harmless because dead entries are never compared.
+The chain-end register takes the new entry's word (own index as next, its
+sequence number and bucket). The bucket writes are the new entry's word
+with no next and, in a shared bucket, the old last entry's word with the
+new entry as next. The head word takes the new entry as last, and as
+first too when the bucket was unused. An entry appended to a covering
+window while dead entries remain in the chain is younger than all of them,
+which is harmless because dead entries are never compared.
 
-3.3 Removal of a matched entry
-------------------------------
+No insertion waits for an unlink of its bucket's last entry. Whichever
+commits first, the other builds its writes from words that already show
+it (section 7.2).
 
-A match or a won reservation removes the entry from the arrival list as
-given in the following table, in the cycle of its bucket unlink's commit.
+4.2 Exact post
+--------------
 
-==========================  ==========================================  ===========
-Entry                       Action                                      Arrival
-                                                                        accesses
-==========================  ==========================================  ===========
-in the window               removed from the window as before           none
-chain head                  chain head takes the next field of the      none
-                            entry's word, held by the walk or engine
-any other chain entry       dead bit set                                none
-==========================  ==========================================  ===========
-
-A dead entry is out of its bucket list, is never eligible and is read by a
-walk only to follow its next field. Because it stays linked, the chain keeps
-the bank order in which it was built, and a walk over it alternates banks
-as the allocator laid them out.
-
-3.4 Remover
------------
-
-The remover takes dead entries out of the chain one at a time. It picks
-the next set bit of the dead map after the last one that it took, one cycle
-ahead and from a register, so every dead entry is taken within 511
-removals. It never picks the chain head. The following table counts cycles
-from the pick of entry D.
+An exact post reads its head word one stage ahead of the walk, and the
+walk starts from it as in section 3.4 of the partition design. The walk
+reads the key, arrival and bucket words of one entry a cycle. It takes the
+sequence number of an entry that is in the window from the window copy,
+found by a compare of the read address with the 8 window indices in the
+issue cycle, and otherwise from the arrival word or, for the chain end,
+from the chain-end register. It keeps as predecessor the last entry it has
+read whose bucket unlink is not written, or the head word. The following
+table counts cycles from the read of the matched entry D.
 
 =======  ==================================================================
 Cycle    Action
 =======  ==================================================================
-0        read of D's arrival word issued
-1        D's word arrives and names its previous entry P and next entry N,
-         reads of P and N issued (two cycles when both lie in one bank,
-         none for N when N is the chain end)
-2 or 3   the last word arrives, and the commit is requested
-commit   P's word written with N in its next field, N's word (or the
-         chain-end register) written with P in its previous field, dead
-         bit cleared, D into a retire place
+0        D's key, arrival and bucket words read, window compare of D
+1        words arrive, key, stamp, slot state and dead bit compared, results
+         registered
+2        stop: ``ans_*`` loaded with ``ANS_MATCH``, slot taken, unlink
+         requested with the predecessor, D's next field and the head word
+3        unlink commits, unless an earlier commit holds the cycle
 =======  ==================================================================
 
-When D is the chain end, the remover reads P only and the commit loads P's
-word, with its own index in the next field, into the chain-end register,
-with no write. Its words follow every commit (bypass 3), and it commits
-only while D's word still names P and N, P's next field and N's previous
-field still name D, D is not the chain head and a retire place is free. An
-insertion that links after D turns a chain-end removal into an ordinary
-one, which the remover notices in the words it holds and finishes with N
-read. A move of the chain head off P makes D the chain head, and the
-remover then drops D, which the refill steps over. ``busy`` stays high
-while any dead bit is set, so the partition's clock runs until the remover
-has finished.
+The commit writes as in the following table, and in the same cycle marks D
+in the chain or removes it from the window (section 5.1).
 
-No access of the remover is ever needed by an operation, since every row
-of the port budget above it is met without it. An entry that waits for the
-remover holds no slot and no address, only its dead bit.
+==================  ============================  ==============================
+D in its bucket     Bucket write                  Head write
+==================  ============================  ==============================
+first and last      none                          map bit cleared, no head write
+first, not last     none                          first set to D's next
+last, not first     predecessor's word, no next   last set to the predecessor
+neither             predecessor's word, next set  none
+                    to D's next
+==================  ============================  ==============================
 
-3.5 Refill
+The walk stops at the first eligible entry, at the last entry of the
+bucket, or at the first entry that is not older than the stamp. An entry
+whose unlink is decided is never eligible and its link is followed. An
+exact post whose first eligible entry is held for a pending wildcard post
+goes on as in section 6.4. It never starts past a held entry, so it always
+compares that entry's key (case X4).
+
+4.3 Wildcard post
+-----------------
+
+The window compare and select are those of section 3.3 of the partition
+design, with the select of section 6.3. When nothing in the window is
+eligible and the chain holds live entries, a walk starts in the cycle
+after the select from the chain head as it stood in the compare cycle,
+which the compare registers with the window. The walk reads the key and
+arrival words of one entry a cycle and looks up the entry's dead bit in
+the compare stage, by a 512-to-1 selection of the registered read address,
+beside the key and stamp results. A dead entry is neither eligible nor a
+reason to stop, whatever its sequence number. The walk stops at the first
+eligible entry, at the chain end, or at the first live entry not older than
+the stamp. The answered entry's slot takes its bucket from the arrival word.
+
+A walk takes dead entries out of the chain as it passes them (section 5.4).
+From the select that starts a walk beyond the window until the walk has
+ended and its take-out is committed, the refill stops and the background
+pass drops its state.
+
+4.4 Won entries
+---------------
+
+A won hold, and a claim that turns into an unlink (section 6.3), goes to
+one of two engines. An engine starts from the entry X and its bucket, both
+kept in the slot, and walks X's bucket to find the entry before X. The
+following table counts cycles from the edge at which the decision turns
+the slot to unlink.
+
+=======  ==================================================================
+Cycle    Action
+=======  ==================================================================
+0        head word taken from the cache or the map, or read
+1        head word arrives. X first and last: commit requested (map bit).
+         X first: read of X's bucket word. Otherwise read of the first
+         entry's bucket word
+2 ...    one bucket word a cycle. The entry whose next field names X
+         becomes the predecessor, then X's word is read for its next field,
+         unless X is the last entry
+last     commit requested with the writes of the table of section 4.2
+=======  ==================================================================
+
+An engine keeps its predecessor by the rule of the exact walk, and reads
+of the same bucket word by both engines in one cycle are one read. An
+entry that is first in its bucket needs one bucket read, and an entry
+alone in its bucket none. At the decision the entry leaves the window or
+is marked in the chain (section 5.1), so no arrival access is made for it.
+
+5. Arrival chain upkeep
+=======================
+
+5.1 Matched entries
+-------------------
+
+A match or a win removes the entry from the arrival list as given in the
+following table, in the cycle of the exact unlink's commit or of the
+decision. The live count falls by one.
+
+================  ==============================================  ========
+Entry             Action                                          Arrival
+                                                                  accesses
+================  ==============================================  ========
+in the window     removed from the window as built (stall 3)      none
+in the chain      dead bit set, dead count up by one              none
+================  ==============================================  ========
+
+A dead entry is out of its bucket list, is never eligible, never stops a
+walk and is never offered for renumbering. Its dead bit stays set until the
+entry is freed, so a walk that read it before it left the chain still sees
+it as dead (case X1). Its arrival word keeps linking the chain until a pass
+takes it out.
+
+5.2 Refill
 ----------
 
-The window refills from the chain head. The following table counts cycles
-from the refill read.
+The refill owns the chain head. It reads the chain head C when C is dead,
+whatever the window's room (case X5), or when C is live and the window has
+room. The dead map is known at the issue, so a dead chain head costs an
+arrival read only. The following table counts cycles from the read.
 
 =======  ==================================================================
 Cycle    Action
 =======  ==================================================================
-0        key and arrival words of the chain head read, both in its bank
-1        words arrive. A live entry is appended to the window, a dead one
-         is freed through a retire place. The chain head takes the next
-         field, or becomes empty when the entry was the chain end
+0        arrival word of C read, and its key word when C is live
+1        words arrive, commit requested. The commit goes ahead only while
+         the chain-head register still names C (case X2), and acts on C's
+         dead bit in the commit cycle
+commit   dead: chain head takes C's next field, or the chain becomes empty
+         when C is the chain end; C is taken out (section 5.5). Live: C is
+         appended to the window and the chain head moves the same way
 =======  ==================================================================
 
-A dead chain head costs one arrival read. The refill's held word follows
-every commit, so a remover commit on the chain head's word is seen. The
-read is dropped when the chain head moves before the data arrives, and the
-refill stops from the select that starts a walk beyond the window until
-that walk ends.
+A chain head matched while its read is in flight is taken out and not
+appended. The refill's held word follows every commit. The refill does not
+run during a walk beyond the window (stall 12), and ``busy`` is high while
+the chain head is dead.
 
-3.6 Walk beyond the window
---------------------------
+5.3 Background pass
+-------------------
 
-A wildcard walk starts from the chain head registered with the compare of
-its search, reads one entry a cycle and looks up the entry's dead bit in the
-compare stage, with the key and stamp results. A dead entry is neither
-eligible nor a reason to stop, whatever its sequence number. The lookup is
-a 512-to-1 selection by the registered read address, one cycle behind the
-read, so it stays out of the walk loop. No walk writes.
+One pass walks the chain from the chain head to the chain end and takes
+out the dead entries that it meets. It reads one arrival word a cycle at
+priority 7, its next address taken from the arriving word as in the walk
+loop. The following table gives its steps.
 
-3.7 Freeing an entry
---------------------
+=================  ===========================================================
+Step               Action
+=================  ===========================================================
+start              when it is idle, a dead entry is linked, the chain head is
+                   live and no walk beyond the window or renumbering runs:
+                   read address set to the chain head, no predecessor
+read               read of the address issued when its bank's port is free at
+                   priority 7
+live entry X       X and its word become the predecessor, the read address
+                   takes X's next field. At the chain end the pass goes idle
+dead entry X       with a predecessor and no take-out pending: take-out of X
+                   requested with X's next field, and the read address takes
+                   that field. Otherwise the read address takes it and X
+                   stays dead
+take-out commit    predecessor's word written with X's next field, or, when
+                   the chain-end register names X, the chain-end register
+                   takes the predecessor's word with its own index as next;
+                   dead count down by one, X taken out (section 5.5)
+=================  ===========================================================
 
-An entry returns to the free set when its release has arrived, its bucket
-unlink is written, it is out of the window and the chain, and no address
-rests on it. The addresses are the walk's registered start and its issue,
-data and compare stages, the refill's read, the remover's D, P and N and the
-engines' reads. A matched entry keeps its slot until its release and its
-bucket unlink, and its window removal when it was in the window. A slot
-that retires while its entry is still dead leaves the entry to the remover.
-An entry taken out of the chain by the remover or the refill waits in one
-of two retire places until no address rests on it, and the remover and the
-refill commit only while a place is free, so a third take-out never arises.
+The pass processes a new word only when no take-out is pending, so it has
+at most one. It commits only while its predecessor is held and the
+predecessor's word, which follows every commit, names X as next. The
+predecessor may itself have become dead, which does not stop the take-out,
+since a dead entry stays linked until a pass takes it out.
 
-4. Bucket list
-==============
+The pass drops its state and goes idle when the chain head moves off any
+entry that it names (predecessor, read address or data), when a walk
+beyond the window is selected and when renumbering starts. It therefore
+never names an entry that another unit has taken out, never takes the
+chain head and never meets another take-out in the chain.
 
-4.1 Exact match
----------------
+The pass runs only in cycles in which other work keeps ``busy`` high, and
+its read in flight keeps ``busy`` high for the cycle of its data. While the
+free set holds fewer than 64 entries and a dead entry is linked, the pass
+itself holds ``busy`` high, so a partition that runs short of entries
+keeps its clock until they are freed.
 
-An exact match leaves its bucket list with the words that the walk has
-read. The walk holds the bucket word of the entry it read one step before
-the match, the matched entry's bucket and arrival words and the bucket word
-of the successor that it reads in the stop cycle, and the post holds the
-head word. The following table counts cycles from the read of the matched
-entry D.
+5.4 Removal by a wildcard walk
+------------------------------
 
-=======  ==================================================================
-Cycle    Action
-=======  ==================================================================
-0        D's key, arrival and bucket words read
-1        stop: ``ans_*`` loaded with ``ANS_MATCH``, slot taken, read of the
-         bucket successor issued when D's word names one
-2        successor's word arrives, commit requested: the predecessor's and
-         successor's bucket words, the head word or the map bit, and the
-         arrival action of section 3.3
-=======  ==================================================================
+A wildcard walk beyond the window does the pass's work on the entries that
+it reads, since the refill and the pass are stopped while it runs. It keeps
+the head word position or the last live entry it has read, with that
+entry's arrival word, as its predecessor. A dead entry X met with no
+take-out pending is taken out as by the pass, and with the head position
+as predecessor the commit moves the chain-head register to X's next field,
+or empties the chain when X is the chain end, only while that register
+still names X. The walk's loop does not wait for
+the take-out. A second dead entry met while one is pending stays dead.
+The take-out register outlives the walk, and the refill and the pass
+resume only when it is empty.
 
-Every held word follows every commit. The exact unlink commits only while
-D's current bucket word names, as its neighbours, exactly the words that it
-holds, and they name D. Otherwise D is handed to an engine with the words
-that are still current, and the engine reads the rest. Two exact posts on
-adjacent entries of one bucket therefore never write a neighbour that was
-not read after the last change to it.
+5.5 Freeing
+-----------
 
-4.2 Won entries
----------------
+An entry is taken out of a list when its bucket unlink is written or when a
+pass takes it out of the chain. The following table gives where an entry
+waits after each event.
 
-A won reservation, and a claim that turns into an unlink, goes to one of
-two engines. Each starts from the entry's bucket word kept in its slot
-(section 5.1) and reads only the neighbour words and the head word that it
-lacks. The following table counts cycles from the edge at which the
-decision turns the slot to unlink.
+==================================  ===============================================
+Event                               Entry
+==================================  ===============================================
+bucket unlink written               stays in its slot (state written)
+chain take-out, entry has a slot    slot's linked flag cleared
+chain take-out, no slot             into one of two retire places, and a take-out
+                                    that finds both held waits
+slot with release, unlink written   slot retires. A linked entry stays with its
+and window removal done             dead bit and is left to the passes, any other
+                                    entry is freed
+==================================  ===============================================
 
-=======  ==================================================================
-Cycle    Action
-=======  ==================================================================
-0        reads of the predecessor's and successor's bucket words issued,
-         head word taken from the cache or the map or read
-1        words arrive, commit requested, and the engine is free for its
-         next entry
-=======  ==================================================================
+A retire place frees its entry as soon as the rule below allows. An entry
+is freed only in a cycle in which no walk or engine address (issue or data
+stage) names an entry that is out of a list and not yet free, that is an
+entry in a slot in the written state, in a slot whose linked flag was
+cleared by a take-out, or in a retire place. Out entries keep their words
+and link forward to a linked entry, so a walk that reached one through a
+word read before the take-out reaches the list again. The pass and the
+refill never name an out entry (sections 5.2 and 5.3). A freed entry's
+dead bit is cleared, and it joins the free set one cycle later.
 
-Two neighbour reads in one bank take two cycles. An entry whose bucket
-holds nothing else needs no read at all and commits at once with its map
-bit. Two reads of one bucket word in one cycle are one read. The engine commits only while its words still name each other and
-rereads a word that has changed.
-
-5. Held entries and wildcard answers
+6. Held entries and wildcard answers
 ====================================
 
-5.1 Slots
+6.1 Slots
 ---------
 
-The partition keeps six slots. A slot holds an entry that is held, claimed
-or under unlink, with the fields of the following table.
+The partition keeps six slots. A slot holds an entry that is held,
+claimed or under unlink, with the fields of the following table.
 
 ==================  =====  ==============================================
 Field               Flops  Contents
@@ -361,18 +520,14 @@ holder              5      valid and tracking slot of the wildcard post
 claim               11     valid, owner's tracking slot and kind, the
                            condition (holder wins or loses) and the
                            tracking slot whose decision settles it
-flags               3      released, in window, chain removal pending
-bucket word         28     the entry's bucket word, taken when the entry
-                           first gets a slot and kept current by bypass 3
+flags               3      released, in window, linked
+bucket              8      the entry's bucket, from the window copy or
+                           the arrival word
 ==================  =====  ==============================================
 
-The bucket word is taken from the walk that read the entry, or else read
-in the cycle after the answer that first gives the entry a slot, which is
-one bucket access in the answered post's own slot. It gives the engine
-the entry's own word and lets an exact post start past the entry (section
-5.4). A post is taken only while two slots are free.
+A post is taken only while two slots are free.
 
-5.2 Decision timing
+6.2 Decision timing
 -------------------
 
 A decision captured in the input register at edge e is the decision of
@@ -380,7 +535,7 @@ cycle e and changes the slot registers at edge e + 1. The effective slot
 state of a cycle is the slot registers with that cycle's decision applied.
 Every reader of slot state uses the effective state of its own cycle, and
 every stage that keeps slot state across an edge applies each later
-decision to what it keeps, as the following table gives.
+decision to what it keeps, as in the following table.
 
 ==================================  ===============================================
 Stage                               Decision applied
@@ -393,15 +548,14 @@ select, cycle c + 1                 decision of cycle c + 1, through the outcome
 walk compare stage                  effective state of the cycle in which the
                                     entry's data arrives
 walk's kept held entry              every decision while the walk runs
-                                    (section 5.4)
 claim                               every decision until the one that it names
 ==================================  ===============================================
 
-A post that cannot answer keeps nothing across the wait (section 5.3), so
+A post that cannot answer keeps nothing across the wait (section 6.3), so
 no answer can name a decision that has already been applied, and a claim is
-always allocated before the decision that it names arrives.
+always allocated before the decision that it names arrives (case V2).
 
-5.3 Select
+6.3 Select
 ----------
 
 The select takes the first eligible entry X1 and the next one X2 that are
@@ -418,7 +572,7 @@ held for r, no claim                    none, and the window        ``ANS_EITHER
                                         covers the list with no     loses, nothing if r wins
                                         older insertion pending
 held for r, no claim                    none in the window, live    walk started at once,
-                                        entries beyond it           keeping X1 (section 5.4)
+                                        entries beyond it           keeping X1 (section 6.4)
 held for r, no claim                    held or claimed             wait
 claimed                                 any                         wait
 none                                    none                        walk, or ``ANS_NONE`` when
@@ -426,13 +580,13 @@ none                                    none                        walk, or ``A
 ======================================  ==========================  ===========================
 
 A post that waits keeps nothing. It searches again in the cycle after the
-next decision reaches the partition, so its search sees the slots as that
-decision left them. Decisions for earlier wildcard posts need no later
-post, so the wait always ends.
+next decision reaches the partition. Decisions for earlier wildcard posts
+need no later post, so the wait always ends.
 
-``ANS_EITHER`` puts a claim for the answered post q on X1 with the condition
-"r loses" and allocates a slot for X2 with a claim "r wins". When r's
-decision arrives, the slots change as in the following table.
+``ANS_EITHER`` puts a claim for the answered post q on X1 with the
+condition "r loses" and allocates a slot for X2 with a claim "r wins". When
+r's decision arrives, the slots change as in the following table. A slot
+left with no holder, claim or unlink is freed.
 
 =================================  ======================  ======================
 Slot                               ``dec_win`` high        ``dec_win`` low
@@ -444,9 +598,10 @@ claim if r wins, wildcard owner    held for the owner      claim dropped
 claim if r wins, exact owner       unlink                  claim dropped
 =================================  ======================  ======================
 
-A slot left with no holder, claim or unlink is freed.
+Every slot that turns to unlink goes to an engine (section 4.4) and, at the
+same edge, leaves the window or is marked in the chain (section 5.1).
 
-5.4 Walks that meet a held entry
+6.4 Walks that meet a held entry
 --------------------------------
 
 A walk, exact or wildcard, whose first eligible entry X1 is held for a
@@ -459,17 +614,437 @@ eligible entry. In every cycle it applies the decision of that cycle to X1.
 - The next eligible entry X2 is found first: the walk answers
   ``ANS_EITHER`` with X1 and X2, or with X1 and nothing at the end of the
   list or at an entry not older than the stamp.
+- The next eligible entry is itself held or claimed: the walk waits, keeping
+  nothing, and the post searches again after the next decision (case X12).
 
-An exact post whose bucket starts with an entry held for a pending
-wildcard post, with that entry's bucket word in its slot, starts its walk
-from that word instead of reading the entry, so it keeps its two cycles
-when the next entry of the bucket matches.
+7. Ordering rules
+=================
 
-6. Partition interface
-======================
+7.1 Bypasses and stalls
+-----------------------
 
-6.1 Ports
+The list engine has exactly the following bypasses and stalls. The
+list-pipeline model is built from them and from the tables of sections 4
+to 6.
+
+==========  ==================================================================
+Rule        Statement
+==========  ==================================================================
+bypass 1    read data is replaced by the newest buffered write to its word
+bypass 2    a read of the chain end's arrival word returns the chain-end
+            register
+bypass 3    every held word (insertion and post head words, walk words and
+            predecessors, engine words, the pass's and the walk's
+            predecessor words, the refill's word, the chain-end register,
+            the bucket-head cache) follows every later commit to it
+bypass 4    every held copy of slot state (compare flags, a walk's kept
+            entry, claims) follows every later decision
+bypass 5    cache and bucket-in-use map answers pass through bypasses 1
+            and 3
+bypass 6    a held bucket predecessor equal to an entry whose bucket unlink
+            commits takes that unlink's predecessor
+bypass 7    an unlink that empties a bucket clears its map bit instead of
+            writing the head word
+bypass 8    two engine reads of one bucket word in one cycle are one read
+stall 1     exact lookups and walks beyond the window wait for every older
+            insertion, and a wildcard search that finds nothing meanwhile is
+            repeated
+stall 2     a buffer holding 3 of 4 writes takes its port and the walk waits
+            a cycle
+stall 3     no window removal in a compare cycle, and a removal that has
+            waited a cycle holds the next compare back one cycle
+stall 5     one commit a cycle, in the order of section 3.2
+stall 6     a take-out commits only while its predecessor's word names the
+            dead entry, its predecessor's buffer holds fewer than two writes
+            and, for the chain-head position, the chain-head register names
+            it
+stall 7     the pass drops its state when the chain head moves off an entry
+            that it names, when a walk beyond the window is selected and
+            when renumbering starts
+stall 8     the refill commits only while the chain-head register names the
+            entry it read
+stall 9     a post waits, keeping nothing, when two pending decisions would
+            settle its outcome, and searches again after the next decision
+stall 10    a post is taken only while two slots are free
+stall 11    no entry is freed while a walk or engine address names an out
+            entry, and a take-out waits for a free retire place
+stall 12    the refill and the pass stop from the select that starts a walk
+            beyond the window until that walk has ended and its take-out
+            has committed
+==========  ==================================================================
+
+Stall 4 of the third design, an insertion waiting for the unlink of its
+bucket's last entry, is gone. Both build their writes at the commit from
+held words that show the other's commit, as section 7.2 gives.
+
+7.2 Passes that meet at one entry
+---------------------------------
+
+The following table gives the outcome wherever two units act on one entry
+E. "First" is the unit whose commit comes first in stall 5's order or in
+time.
+
+=============================  ===============================================================
+Units meeting at E             Outcome
+=============================  ===============================================================
+refill and insertion at the    The chain has one entry E. The insertion writes E's word from
+chain end                      the chain-end register and the refill's held word follows it,
+                               so the chain head moves to the new entry. If the refill
+                               commits first, the chain is empty and the insertion starts it.
+refill and exact unlink or     E turns dead before the refill commits: the refill takes it
+decision                       out. After: E is a window entry and leaves the window.
+refill and background pass     The pass has E as predecessor or read address and the refill
+                               moves the chain head off it: the pass drops its state (stall
+                               7). The pass never takes out the chain head.
+refill and walk                Never: the refill stops during a walk beyond the window
+                               (stall 12). A refill commit in the compare cycle is seen by
+                               the walk, which starts from the chain head of that cycle.
+background pass and            E is the pass's predecessor and the chain end: the pass has
+insertion at the chain end     ended. E is dead and the chain end: whichever commits second
+                               builds its write from the other's result (the take-out names
+                               the new entry as E's next, or the insertion writes the new
+                               chain end, which is the predecessor).
+background pass and exact      E turns dead while it is the pass's predecessor: the take-out
+unlink or decision             still commits, since E stays linked. E turns dead after the
+                               pass read it as live: the next pass takes it out.
+background pass and walk       Never: the pass drops its state when the walk is selected.
+walk and insertion at the      As the pass. The walk stops at the first entry not older than
+chain end                      its stamp, so it never walks into entries inserted after it.
+walk and exact unlink or       The dead bit and slot state are looked up in the compare
+decision                       stage with the decision of that cycle, so E is not answered.
+                               A kept held entry follows every decision (section 6.4).
+walk and freeing               An out entry named by the walk stops all freeing (stall 11).
+exact unlink and insertion     E is the last entry. Insertion first: E's next is the new
+in one bucket                  entry and the unlink writes its predecessor's next to it, with
+                               no head write. Unlink first: the insertion's held head word
+                               names the predecessor as last, whose word it writes.
+exact unlink and engine on     Neighbours D1 before D2. D1 commits first: D2's predecessor
+adjacent entries               becomes D1's predecessor (bypass 6). D2 commits first: D1's
+                               held word now names D2's next, which D1's commit writes into
+                               its own predecessor.
+two exact posts on one entry   The second walk sees the first unlink as decided and skips E
+                               (case O2).
+decision and a waiting post    The post keeps nothing and searches again (case V2).
+=============================  ===============================================================
+
+Every answer is the earliest eligible entry in post order because posts
+are handled in order, stall 1 makes every older insertion visible, window
+entries are older than every live chain entry, the chain and every bucket
+list stay in arrival order (entries are only appended at the end and only
+taken out), and a held entry is answered for both outcomes of its holder.
+No header is lost because a matched entry is unlinked exactly once (its
+slot state or dead bit excludes it from every later walk and compare) and
+no linked or named entry is freed (stall 11). No header is matched twice
+because every compare sees the effective slot state and the dead bit of
+its own cycle.
+
+8. Special cases
+================
+
+8.1 Renumbering
+---------------
+
+The top renumbers only a partition whose ``busy`` is low, which leaves the
+chain head live but may leave dead entries linked. Renumbering offers the
+window entries from the window copy and then walks the chain as a pass:
+its predecessor is the entry that it offered last, and it takes out every
+dead entry that it meets in the same way as section 5.3, with the chain
+head position as predecessor for the first chain entry. It reads ahead
+while the top has not yet sent the next command. An assignment writes the
+offered entry's word with the new number from the held word, which also
+carries any take-out committed meanwhile.
+
+An answer leaves two edges after its command, as built, when at most three
+dead entries lie before the next live entry, since the top's next command
+comes at least four edges after an answer. Each further dead entry delays
+the answer by one edge, and the top waits for it. A dead entry thus costs
+at most one edge and a live one about five, so the pause stays within the
+figures of section 9.5.
+
+8.2 Hash-seed write
+-------------------
+
+The write is decided only with every ``busy`` low and every occupancy zero,
+as before. Dead entries may still be linked in a chain. They belong to no
+bucket list and are never compared, so the new seed cannot meet them. The
+window covers an empty list, the next headers enter the window, and a later
+header links after the old chain end and stays behind its dead entries
+until the refill takes them out.
+
+8.3 Reset
 ---------
+
+The dead map, the counts, the chain registers, the pass, the walk's
+take-out register, the retire places, the slots and the engines are cleared
+with every other register. The chain and the window are empty and every
+bucket is unused in the map, so no stale word is read before it is written
+again. The bucket-head clear of 256 writes is kept as built, so the reset
+timing of section 5 of "UMQ Design Specification" does not change.
+
+8.4 Full partitions
+-------------------
+
+A partition holds its 512 entries as free, live, matched and waiting for
+release or unlink, dead and linked, or out and waiting to be freed. The
+top never holds more than 508 headers for it, so at 508 at most four
+entries are dead or waiting. A match beyond the window then leaves the free
+set empty until the pass reaches the dead entry, which takes on average
+half a chain read, about 250 cycles at 508 headers. An insertion waits at
+the top for a free index meanwhile, and when the insertion queue of that
+partition fills, ``hdr_ready`` falls for every header. The pass holds
+``busy`` high throughout (section 5.3), so the partition frees the entry
+without further input. The insertion and post credits and the queue
+depths of section 8 of "UMQ Top-Level Design" are unchanged.
+
+9. Rates
+========
+
+9.1 Partition-rate run
+----------------------
+
+Every case of ``test=rate`` runs at one operation every two cycles, counted
+by hand from the tables of sections 3 to 6. The following table gives the
+accesses that bound each case.
+
+==================  ==================================================================  ======
+Case                Busiest ports in each two-cycle slot                                Cycles
+==================  ==================================================================  ======
+insertions alone    key, bucket W in n, arrival W in e, head W (map answers the         2.0
+                    read); the free-index loop gives one every two cycles as built
+exact posts on the  key and arrival: walk read and refill read, both in the matched     2.0
+oldest entry        bank; head: one read; two commits (unlink, refill)
+exact posts on      key, arrival, bucket: one walk read in bank 1; the dead entries     2.0
+mid-list entries    wait for the pass, and 272 free entries cover the 107 posts
+back-to-back        head: the engine's read; key and arrival: the refill; one answer    2.0
+wildcards on a      every two cycles through ``ANS_EITHER``
+reserved header
+mixed headers,      per four cycles: one insertion, one window match with its refill,   2.0
+exact and wildcard  at most two accesses of any port in two cycles
+posts
+==================  ==================================================================  ======
+
+9.2 Matches beyond the window (case X6)
+---------------------------------------
+
+Exact posts that match chain entries, with an insertion for each, make one
+dead entry every four cycles. Each operation's own accesses fit, so the
+posts run at full rate for as long as free entries remain. A dead entry is
+freed only when a pass reaches it, and the pass reads every chain entry
+ahead of it. With the pass reading r entries a cycle over a chain of N - 8
+live and D dead entries, a dead entry waits at most one traversal, so
+
+   D <= (N - 8 + D) / (4 r),  that is  D <= (N - 8) / (4 r - 1),
+
+and the rate holds while N + D + 4 <= 512.
+
+The rate against occupancy was calculated, not simulated, with a
+port-level model of sections 3 and 5.3 run for 24,000 cycles at each point
+and measured over the last three quarters. It
+applies the port order of section 3.2, buffers of four writes, one commit a
+cycle and a release 12 cycles after each match. In the random pattern
+every post matches a live chain entry at random. In the one-bank pattern it
+matches only bank 0 entries, so the chain's neighbours of the matched
+entries lie mostly in the other bank. In the worst order it matches the
+live entry that the pass has just passed, which then waits a whole
+traversal. The following table gives the operations a cycle and the mean
+and largest number of dead entries.
+
+=========  ================  ================  ================
+Headers    Random            One bank          Worst order
+=========  ================  ================  ================
+128        0.500, 36 / 52    0.500, 50 / 62    0.500, 97 / 138
+256        0.500, 76 / 99    0.500, 36 / 67    0.496, 199 / 256
+320        0.500, 94 / 119   0.478, 162 / 192  0.436, 162 / 192
+352        0.500, 103 / 135  0.443, 142 / 160  0.396, 140 / 160
+384        0.492, 109 / 128  0.418, 125 / 128  0.352, 116 / 128
+416        0.447, 92 / 96    0.359, 94 / 96    0.295, 90 / 96
+448        0.354, 62 / 64    0.286, 63 / 64    0.214, 62 / 64
+480        0.217, 31 / 32    0.188, 31 / 32    0.117, 31 / 32
+500        0.091, 12 / 12    0.085, 12 / 12    0.046, 12 / 12
+=========  ================  ================  ================
+
+The pass reads 0.52 to 0.68 entries a cycle below the occupancy limit. One
+operation every two cycles therefore holds up to about 350 headers in the
+random pattern, about 290 in the one-bank pattern and about 250 in the
+worst order. Below the limit the marked entries stay under about 0.4 times
+the headers (random) and about 1.1 times the headers (worst order). Above
+it they fill about every entry that is not live (D near 508 - N), and a dead
+entry waits on average half a traversal, posts and insertions each run at
+about 2 r D / (N - 8 + D) a cycle, which falls steeply towards the top's
+limit of 508.
+
+The third design ran this pattern at 0.44 operations a cycle (0.29 with
+every neighbour in one bank) at any occupancy once its free entries were
+used up. This design stays at or above that figure up to about 416
+headers in the random pattern and about 350 in the worst order, and falls
+below it above those.
+No design on these macros can free a dead entry from a singly linked list
+without reading the chain ahead of it. An insertion-time predecessor kept
+in the spare bucket bits was considered and rejected: it needs the read of
+a neighbour that this change removes, it goes stale whenever the neighbour
+leaves first (about half of the random matches), and a stale hint cannot
+be repaired without a further read, so it does not lift the limit at 508.
+
+9.3 Insertions during a walk (case X7)
+--------------------------------------
+
+The case of row V4 was calculated with the same model over five random
+orders of matches: 450 headers, 150 exact posts on random chain entries at one
+every two cycles, then a wildcard walk over the whole chain while headers
+arrive every two cycles. The walk takes 399 to 415 cycles over 292 to 294
+live and 105 to 121 dead entries. With the walk taking out the dead entries
+it meets (section 5.4), 180 to 193 of the 200 to 208 headers offered during
+the walk are inserted (87 to 97%). Without walk take-outs, the pass being
+stopped, 89 to 105 would be (43 to 53%). The rest wait at the top for free
+indices. On a one-bank stretch each
+take-out and insertion write that its buffer cannot hold costs the walk a
+cycle, as the interface allows, and insertions keep their rate while free
+entries remain.
+
+9.4 Shared buckets (case X9)
+----------------------------
+
+An exact post that hits the first entry of a shared bucket reads that
+entry's bucket word and writes the head word, one bucket access against
+three in the third design. With an insertion for each into the same
+bucket and every entry in one bank, that bank's bucket port takes one read
+and one and a half writes every four cycles, and the head port two writes
+(the cache answers both reads). The pattern runs at one operation every two
+cycles at any occupancy on the bucket side. When the matched entries lie
+beyond the window, the arrival side is that of section 9.2.
+
+9.5 Walk, wildcard latency, renumbering pause and X8
+----------------------------------------------------
+
+The remaining figures are given in the following table.
+
+==================================  ================================================
+Figure                              Value
+==================================  ================================================
+walk cycles per live entry (X11)    (N - 8 + D) / (N - 8) on alternating banks: 1.0
+                                    without dead entries, about 1.3 in the random
+                                    pattern of section 9.2, 1.36 to 1.42 in case V4,
+                                    up to about 2.1 in the worst order. Walks take
+                                    out what they pass, so the next walk is shorter
+wildcard latency                    answer at edge 4 and transfer at edge 9, as
+                                    built, since an answer from the window needs no
+                                    SRAM access and ``ANS_EITHER`` is resolved in
+                                    the top's answer queue
+renumbering pause (V19)             drain about 8,100 cycles (a walk covers at most
+                                    504 live and dead entries), renumbering at most
+                                    5 edges a live and 1 a dead entry, about 10,300
+                                    cycles for 2,048 entries; about 18,400 in all
+X8                                  still open: one wildcard post every 4 cycles
+==================================  ================================================
+
+In case X8 the window holds one eligible entry X1, held by the previous
+post, and the next eligible entries lie in the chain. Each post then needs
+a walk: compare in cycle c, select c + 1, chain head read c + 2, compare
+stage c + 3 and ``ANS_EITHER`` loaded at the end of c + 4, which is the
+compare cycle of the next post. A won X1 is replaced by the chain head at
+the refill, so the window again holds one eligible entry. Posts therefore
+answer every 4 cycles, and one cycle later for each chain entry before the
+next eligible one. The requirement is missed by a factor of two in this
+pattern. Only a window that keeps a second eligible entry, or two walks in
+flight, would remove it.
+
+10. Power at quarter load
+=========================
+
+The root gate of a partition is open while its registered ``busy`` is high
+and for the edges around each item that the top sends, by the rule of
+section 7 of "UMQ Partition Interface". The change shortens the work of an
+exact match and of a win, but not the pipeline of the other items. The
+busy span of each item, counted by hand from the built RTL and from
+sections 4 to 6, is given in the following table in cycles, with the
+count of each item in 4,000 cycles of ``test=quarter`` at one partition.
+
+=================  =====  ======  =======
+Item               Count  Built   Fourth
+                                  design
+=================  =====  ======  =======
+insertion          155    6       6
+exact post         104    13      8
+wildcard search    206    4       4
+decision, win      52     10      5
+decision, loss     52     2       2
+release            155    4       4
+=================  =====  ======  =======
+
+The duty follows from these spans with the items placed at random in the
+window and decisions and releases behind their posts, averaged over 20
+random placements. This is a calculation, not a simulation. The gate opens two edges ahead of an item's busy span and closes
+two or three edges after it. For the built RTL the calculation gives
+``busy`` high on 66.4% of cycles and the gate open on 83.0 to 85.7%,
+against the 62.2 to 67.2% and 81.9 to 87.9% that run W1 measured. For this
+design it gives ``busy`` on 59.0% and the gate on 80.3 to 83.7%, about 2.5
+points less.
+
+Run W1's breakdown of ``u_part0`` (2.902 mW at quarter load, 6.378 mW at
+full) has 1.566 mW on the root branch (tree behind the root gate only and
+the register clock pins on it) at a duty of 87.9%, and 1.768 mW on it at
+full load. Scaled to a duty of about 85.3% and with the inner gates' clock
+power scaled by 59.0 / 66.4, the partition's quarter-load power becomes
+about 2.79 mW, 43.8% of full load against 45.5% in run W1. The block's
+ratio falls from 46.2% to about 45.0%.
+
+The rate change therefore does not bring quarter-load power to 35%. The
+partition reaches 35% only with its root gate open on about 51% of cycles,
+and even with every item's busy span cut to two cycles the calculation
+gives 66 to 72%, because the 722 items that the top sends each keep the
+gate open for about five edges. Closing the target needs a change of the
+gate's terms or of the top's sending, which this design does not make.
+
+11. Size
+========
+
+The following table lists the flops that the change adds to the built
+partition and those that it removes.
+
+======================================================  =======
+Item                                                    Flops
+======================================================  =======
+dead map and dead count                                 +522
+chain head, chain end and live count, in place of the   +4
+arrival-list end flops
+background pass                                         +85
+walk take-out and the exact walk's predecessor          +40
+retire places                                           +20
+slot holder, claim, flags and bucket                    +162
+two engines in place of the unlink engine's words       -83
+walk's kept held entry and ``ANS_EITHER`` answer        +44
+fields
+window bucket and the exact walk's window compare       +81
+last window link, head-word fields no longer held       -54
+renumbering predecessor                                 +10
+net                                                     +831
+======================================================  =======
+
+The logic adds about 4,100 cells, estimated by block: the dead map's set
+and clear decoders (about 1,600), three 512-to-1 dead-bit selections for
+the walk, the pass and the refill (about 900), the claim and
+``ANS_EITHER`` select (about 800), the freeing compares of stall 11 and the
+follow compares of the new held words (about 500) and the pass, engines
+and window compare (about 100 each). The release 1.1 partition synthesized
+to 34,610 cells (5,021 flops, 4,411 um2 of standard cells), so the change
+gives about 39,500 cells and about 5,060 um2, at 0.29 um2 a flop and
+0.10 um2 a cell as that synthesis averaged.
+
+The outline stays 133.272 x 117.18 um (core 15,080.5 um2), as the locked
+goal requires. Release 1.1 placed at 53% and finished at 55.6% of the core
+(8,384 um2 with 3,208 um2 of macros). With its ratios of placed to
+synthesized area (1.083) and finished to synthesized area (1.174), the
+change would place at about 57.6% and finish at about 60.7%, within the
+floorplan check's 65% limit and above the planned 54% start. These are
+estimates, and a synthesis of the changed partition settles them before
+placement. At the top the answer queues and the winner record add 528
+flops in the middle column.
+
+12. Partition interface and top
+===============================
+
+12.1 Ports
+----------
 
 The following ports are added to section 1 of "UMQ Partition Interface",
 and the rows of ``ans_kind`` and ``ans_entry`` are replaced.
@@ -488,10 +1063,11 @@ Port                 Dir    Width  Function
                                    whose decision settles the answer
 ===================  =====  =====  ===================================================
 
-6.2 Answers and decisions
--------------------------
+12.2 Answers and decisions
+--------------------------
 
-The table of section 4 of "UMQ Partition Interface" gains the following row.
+The table of section 4 of "UMQ Partition Interface" gains the following
+row.
 
 =================  ==========================================================
 ``ans_kind``       Meaning
@@ -510,27 +1086,30 @@ is ``ANS_CANDIDATE`` for a wildcard post, ``ANS_MATCH`` for an exact post,
 or ``ANS_NONE`` when it gives no entry. The top sends a decision for a
 wildcard post only to the partitions whose resolved answers give it an
 entry. A partition answers ``ANS_EITHER`` only when one pending decision
-settles the outcome.
+settles the outcome. During renumbering an answer may come later than two
+edges after its command, by one edge for each dead entry beyond the third
+before the next live entry (section 8.1).
 
-6.3 Free entries and status
----------------------------
+12.3 Free entries and status
+----------------------------
 
 The last sentence of section 3 of "UMQ Partition Interface" is replaced by
 the following. An entry returns to the free set when it is out of its
-bucket list, the window and the arrival list, its release has arrived and
-no pending access names it. A matched entry can wait for the remover after
-its release, so a partition can have fewer free entries than the top's
-count of held headers leaves room for. An insertion then waits at the top
-for a free index, and the partition frees entries without any further
-input.
+bucket list, the window and the chain, its release has arrived and no walk
+or engine names an entry that is out of a list and not yet free. A
+matched entry can wait for a pass after its release, so a partition can
+have fewer free entries than the top's count of held headers leaves room
+for. An insertion then waits at the top for a free index, and the
+partition frees entries without any further input.
 
-``busy`` also covers the remover, the engines and every set dead bit.
-``occupancy`` counts from the insertion to the release, so a read of
-``OCCUPANCY`` equals the headers held, as "UMQ Configuration Packet Map"
-states.
+``busy`` also covers a dead chain head, the engines, a pending take-out,
+the retire places, a pass read in flight and, while the free set holds
+fewer than 64 entries, every linked dead entry. ``occupancy`` counts from
+the insertion to the release, so a read of ``OCCUPANCY`` equals the
+headers held, as "UMQ Configuration Packet Map" states.
 
-7. Top design
-=============
+12.4 Top design
+---------------
 
 The rows of ``umq_answer_queue`` and ``umq_wild_select`` in section 1 of
 "UMQ Top-Level Design" are replaced by the following.
@@ -555,565 +1134,141 @@ record is written in time. A post that reuses the tracking slot writes the
 record only when its own heads are taken, after every answer that names
 the earlier post has been resolved. The select sees only ``ANS_CANDIDATE``,
 ``ANS_MATCH`` and ``ANS_NONE``, so the wildcard path of section 5 of "UMQ
-Top-Level Design" keeps its edges and the latency stays at 9 edges.
+Top-Level Design" keeps its edges. The answer queues grow by 30 bits a
+place (480 flops) and the record takes 48 flops.
 
-The answer queues grow by 30 bits a place (4 x 4 places, 480 flops) and the
-record takes 48 flops.
-
-8. Worked cases
-===============
-
-8.1 Notation
-------------
-
-In the tables of this section K, A and B stand for the key, arrival and
-bucket ports and the digit for the bank. H is the head port. R is a read
-and W a write taken from a buffer. A blank is an idle port. The counts are
-made by hand from the tables of sections 2 to 5. None of them has been
-simulated.
-
-8.2 Free-index return with dead entries
----------------------------------------
-
-Partition 0 has no free entry. Two dead entries lie in its chain, D1 in
-bank 1 and D2 in bank 0, each with both neighbours in the other bank, and
-two headers for it arrive two cycles apart (case O1 of "UMQ Design
-Review"). Edges are counted from the remover's pick of D1.
-
-====  ===============================================  ===  ===  ================
-Edge  Partition                                        A0   A1   Top
-====  ===============================================  ===  ===  ================
-0     read of D1                                            R
-1     D1 names P1 and N1 (bank 0), P1 read             R
-2     N1 read                                          R
-3     commit of D1, which waits in a retire place,     R
-      read of D2
-4     P1 written, D1 freed, D2 names P2 and N2 (bank   W    R
-      1), P2 read
-5     N1 written, D1 joins the free set, N2 read       W    R
-6     D1 offered on ``free_*``, commit of D2
-7     P2 written, D2 freed                                  W    D1 in the free
-                                                                 queue
-8     N2 written, D2 joins the free set                     W    H1 sent with D1
-9     D2 offered, H1 in the input register, D1
-      counted as returned
-10                                                               D2 in the free
-                                                                 queue
-11                                                               H2 sent with D2
-====  ===============================================  ===  ===  ================
-
-Each index is offered once and taken by one insertion, so no descriptor is
-overwritten. While the free set is empty, insertions follow the remover,
-one in three cycles here, where the two removals use different banks, and
-one in four when every neighbour lies in one bank. With free entries in the
-set the loop of section 3.1 of the partition design is unchanged.
-
-8.3 Walk over dead entries
---------------------------
-
-A wildcard walk beyond the window meets the chain C0 (live, bank 0), D1
-(dead, 1), D2 (dead, 0), C3 (live, 1), C4 (live, 0, eligible) while a
-header is inserted into bank 1 with the old chain end in bank 0.
-
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-Cycle  Walk                                K0   K1   A0   A1   B0   B1   H
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-0      read C0                             R         R
-1      C0 compared, read D1                     R         R                R
-2      D1 dead, read D2                    R    W    R
-3      D2 dead, read C3                         R    W    R         W    W
-4      C3 compared, read C4                R         R
-5      C4 eligible, stop (read discarded)       R         R
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-
-Five entries take five cycles, so ``walk_cycles_per_entry`` is 1.0 over
-dead and live entries alike. Because dead entries stay linked, the walk
-alternates banks as the allocator laid the chain out, and the insertion's
-writes drain in the cycles that the walk leaves in the other bank. The
-remover gets no port in these six cycles.
-
-8.4 Refill, renumbering, seed write and reset
----------------------------------------------
-
-Window entry 0 is matched, and the chain starts with D1 (dead, bank 1)
-followed by C2 (live, bank 0). Cycles are counted from the match's commit.
-
-=====  ===========================================  ===  ===  ===  ===
-Cycle  Action                                       K0   K1   A0   A1
-=====  ===========================================  ===  ===  ===  ===
-0      entry removed from the window, which
-       now has room
-1      refill reads D1                                   R         R
-2      D1 dead: chain head to C2, D1 into a
-       retire place, refill reads C2                R         R
-3      C2 appended, chain head to its next field
-=====  ===========================================  ===  ===  ===  ===
-
-The refill reads the key word of a dead chain head as well, since it reads
-both words before the dead bit is known. The other three cases are the
-following.
-
-- Renumbering. ``busy`` is high while any dead bit is set, so a partition
-  that the top renumbers holds no dead entry. The partition offers the
-  window entries from the window copy, with no read, and reads the chain
-  head's word during those offers, so every answer leaves within two edges
-  of its command. Chain entries are then read and rewritten as in section
-  3.9 of the partition design, and the chain-end register takes its number.
-  The drain before the renumbering now includes the remover. With all ports
-  to itself it takes at most 5 cycles an entry in one bank, so at most
-  2,520 cycles for a full chain of 504, and during the drain's walks it
-  gets at least one cycle in two of each bank, at least 810 entries in the
-  8,100 cycles of the walks. The drain stays within the 8,100 cycles of the
-  pause table of section 4 of "UMQ Design Specification", and the pause
-  within about 18,400 cycles.
-- Hash-seed write. The write is decided only with every ``busy`` low, so no
-  dead entry is left, and then only with every occupancy zero, as before.
-- Reset. The dead map, the chain registers, the remover, the retire places,
-  the slots and the engines are cleared with every other register. The
-  chain and the window are empty, so no stale arrival or bucket word is
-  read before it is written again.
-
-8.5 Back-to-back wildcards on a shared reserved header
-------------------------------------------------------
-
-Every partition holds matching headers in its window, each in a bucket of
-its own, and the top sees them in the order X1 (partition 0), Y1
-(partition 1), X2, Y2 and so on. Wildcard posts W1, W2 and W3 are accepted
-at edges 0, 2 and 4. Partitions 2 and 3 behave as partition 1. The table
-gives the edge at which each partition loads ``ans_*`` and what the top
-does.
-
-====  ===============================  ===============================  ===============================
-Edge  Partition 0                      Partition 1                      Top
-====  ===============================  ===============================  ===============================
-4     W1: ``ANS_CANDIDATE`` X1,        W1: ``ANS_CANDIDATE`` Y1,
-      held                             held
-5     bucket word of X1 read           bucket word of Y1 read           W1's answers queued
-6     W2: ``ANS_EITHER`` X1 or X2      W2: ``ANS_EITHER`` Y1 or Y2      W1 selected, X1 wins,
-      on W1, X2 slot claimed           on W1                            record: partition 0
-7     W1's decision (win) in the       W1's decision (loss) in the      W2's answers queued and
-      input register, X1 to unlink,    input register, Y1 held for      resolved: X2 and Y1
-      X2 held for W2                   W2, Y2 claim dropped
-8     W3: ``ANS_EITHER`` X2 or X3      W3: ``ANS_EITHER`` Y1 or Y2      W2 selected, Y1 wins,
-      on W2, engine clears X1's map    on W2                            record: partition 1
-      bit
-9     W2's decision (loss), X2 held    W2's decision (win), Y1 to       W3's answers resolved:
-      for W3, X1 leaves the window     unlink, Y2 held for W3           X2 and Y2
-10    refill read in X1's bank         engine clears Y1's map bit
-====  ===============================  ===============================  ===============================
-
-Each partition answers one wildcard post every two cycles, and each answer
-names at most the one decision that is pending. With post k accepted at
-edge 2k, its decision is captured in the input register at edge 2k + 7,
-which is the select cycle of post k + 2, whose answer loads at edge 2k + 8.
-Window removals fall in the odd cycles, which are never compare cycles. In every two cycles a
-partition uses one bucket read for the new hold, and the winning partition
-one key and one arrival read for its refill, which fits the budget of
-section 2. A single wildcard post that every window resolves still answers
-at edge 4, so the latency of section 5 of "UMQ Top-Level Design" (transfer
-at edge 9) is unchanged.
-
-8.6 Full partitions
--------------------
-
-Partition 0 holds 508 headers, the top's limit, and two dead entries wait
-for the remover, so the free set is empty and the top's free queue holds
-two indices that the partition offered earlier. Every other partition is
-below its limit.
-
-====  ============================================================================
-Step  Event
-====  ============================================================================
-1     An exact post matches an entry beyond the window, which becomes dead.
-      Its release lowers the top's count to 507, and ``hdr_ready`` may rise.
-2     One header for partition 0 takes a queued index, the top's count is
-      508 again, and ``hdr_ready`` stays low until the next release.
-3     The remover frees the dead entries, one in at most 5 cycles of the
-      busier bank, and each is offered as in section 8.2.
-4     A third header for partition 0, accepted after a later release, waits
-      in the insertion queue only while the free queue is empty. Its
-      insertion credit is not spent until it is sent.
-5     Headers for the other partitions are accepted while the insertion
-      queue of partition 0 has room. When it is full, ``hdr_ready`` falls
-      for every header until the remover has offered an index.
-====  ============================================================================
-
-The partition holds 512 entries as live, matched and not yet freed, dead,
-free or offered. The top never holds more than 508 headers for it, so
-between 4 and 512 entries are free, dead or under unlink. The wait of step 4
-lasts as long as the remover needs for one entry, about 5 cycles, or 10
-while a walk takes every other cycle of the bank. The insertion and post
-credits and the queue depths of section 8 of "UMQ Top-Level Design" are
-unchanged.
-
-8.7 Partition-rate run
-----------------------
-
-The five cases of ``test=rate`` go through the change as follows, each in
-steady state. Every header has a bucket of its own except in the mixed
-case's wildcard posts, which also take the oldest header.
-
-**Insertions alone.** An insertion reads nothing, since the map shows its
-bucket unused, and writes its
-head word, key and bucket words in bank n and the old chain end's word in
-bank n-bar. The top's free-index loop of four cycles with two indices
-gives one insertion every two cycles, as today (2.007 cycles measured on
-the built RTL).
-
-=====  ============================  ===  ===  ===  ===  ===  ===  ===
-Cycle  Action                        K0   K1   A0   A1   B0   B1   H
-=====  ============================  ===  ===  ===  ===  ===  ===  ===
-0      insertion into bank 0
-       commits, map answers for
-       the next
-1      writes drain                  W              W    W         W
-2      insertion into bank 1
-       commits
-3      writes drain                       W    W              W    W
-=====  ============================  ===  ===  ===  ===  ===  ===  ===
-
-**Exact posts on the oldest entry.** Each post matches window entry 0,
-whose removal costs no access. The refill appends the chain head, which
-lies 8 places behind and so in the same bank.
-
-=====  ============================  ===  ===  ===  ===  ===  ===  ===
-Cycle  Action                        K0   K1   A0   A1   B0   B1   H
-=====  ============================  ===  ===  ===  ===  ===  ===  ===
-0      E1 reads X1, E2's head read   R         R         R         R
-1      E1 stops, ``ANS_MATCH``
-2      E2 reads X2, E1 commits (map       R         R         R    R
-       bit), E3's head read
-3      E2 stops, X1 leaves the       R         R
-       window, refill reads C1
-4      E3 reads X3, E2 commits,      R         R         R         R
-       E4's head read
-5      E3 stops, X2 leaves the            R         R
-       window, refill reads C2
-=====  ============================  ===  ===  ===  ===  ===  ===  ===
-
-One post every two cycles, against 4.0 today. No port takes more than two
-accesses in any two cycles.
-
-**Exact posts on mid-list entries.** Each post matches D, every other
-entry from entry 25, all in bank 1 with both arrival neighbours in bank 0.
-The match sets D's dead bit and clears its map bit, and the remover works
-behind on A0.
-
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-Cycle  Action                              K0   K1   A0   A1   B0   B1   H
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-0      E1 reads D1, remover reads P of          R    R    R         R    R
-       an older dead entry
-1      E1 stops, remover reads N                     R    R
-       (and D of the next)
-2      E2 reads D2, E1 commits, remover         R    W    R         R    R
-       writes P
-3      E2 stops, remover writes N                    W
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-
-The posts run at one every two cycles, against 5.0 today. The remover
-takes one entry in four cycles, the limit of A0, so its backlog grows by
-one every four cycles and reaches about 54 entries at the end of the case.
-It is cleared about 216 cycles after the last post. The 272 free entries of
-the case are never short.
-
-**Back-to-back wildcards on a reserved header.** Partition 0 holds all 160
-headers, and each post's oldest match is held by the post before it. The
-cycles are those of section 8.5, partition 0 column, where the post before
-always wins. In every two cycles partition 0 uses one bucket read (the new
-hold), one key and one arrival read (the refill) and clears a map bit. One
-post every two cycles, against 4.0 today.
-
-**Mixed headers, exact and wildcard posts.** Headers and posts alternate,
-and every post takes the oldest header, so every removal is a window
-removal. A wildcard post is three posts after the previous one, whose
-decision has then been applied, so it never answers ``ANS_EITHER`` here.
-
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-Cycle  Action                              K0   K1   A0   A1   B0   B1   H
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-0      E reads X0 (bank 0)                 R         R         R
-1      E stops, insertion I1 (bank 1)
-       commits with the map's answer
-2      I1's writes drain, E commits (map        W    W              W    W
-       bit), X0 leaves the window
-3      refill reads C0 (bank 0), W in the  R         R
-       input register
-4      W compared
-5      W holds X1 (bank 1),
-       ``ANS_CANDIDATE``
-6      X1's bucket word read, insertion                             R
-       I2 (bank 0) commits
-7      I2's writes drain                   W              W    W         W
-=====  ==================================  ===  ===  ===  ===  ===  ===  ===
-
-W's decision arrives in cycle 8, an engine clears X1's map bit with no
-access, X1 leaves the window in cycle 9 and the refill reads in bank 1 in
-cycle 10. Four operations take eight cycles, one every two cycles against
-2.167 today, and no port takes more than two accesses in any two cycles.
-
-9. Stalls and bypasses
-======================
-
-The list engine has exactly the following bypasses and stalls. The
-list-pipeline model is built from them and from the tables of sections 3
-to 5.
-
-==========  ==================================================================
-Rule        Statement
-==========  ==================================================================
-bypass 1    read data is replaced by the newest buffered write to its word
-bypass 2    a read of the chain end's arrival word returns the chain-end
-            register
-bypass 3    every held word (insertion and post head words, walk words,
-            engine words, remover words, the refill's word, the chain-end
-            register, the slots' bucket words, the bucket-head cache)
-            follows every later commit to it
-bypass 4    every held copy of slot state (compare flags, a walk's kept
-            entry, claims) follows every later decision
-bypass 5    cache and bucket-in-use map answers pass through bypasses 1
-            and 3
-bypass 6    an exact walk starts from the head word as it arrives when the
-            engine is idle, or from the held first entry's bucket word
-bypass 7    an unlink that empties a bucket clears its map bit instead of
-            writing the head word
-bypass 8    two engine reads of one bucket word in one cycle are one read
-bypass 9    a match of the chain head moves the chain-head register
-stall 1     exact lookups and walks beyond the window wait for every older
-            insertion, and a wildcard search that finds nothing meanwhile is
-            repeated
-stall 2     a nearly full buffer takes its port and the walk waits a cycle
-stall 3     no window removal in a compare cycle, and a removal that has
-            waited a cycle holds the next compare back one cycle
-stall 4     an insertion whose bucket tail has an unlink decided and not
-            written waits for its commit
-stall 5     one commit a cycle, in the order of section 2.2
-stall 6     an exact unlink, engine or remover commits only while its held
-            words still name each other, and otherwise reads again
-stall 7     the remover drops its entry when the chain head moves off its
-            predecessor, and never takes the chain head
-stall 8     the refill drops its read when the chain head moves first
-stall 9     a post waits, keeping nothing, when two pending decisions would
-            settle its outcome, and searches again after the next decision
-stall 10    a post is taken only while two slots are free
-stall 11    no entry is freed while an address of section 3.7 rests on it,
-            and the remover and refill commit only with a free retire place
-stall 12    the refill stops from the select that starts a walk beyond the
-            window until that walk ends
-==========  ==================================================================
-
-Stall 3 bounds the wait of a removal to one cycle, because compares are
-made at most once a cycle and the held-back compare goes in the next one,
-so window removals can no longer be kept out by a post that waits.
-
-10. Limits
-==========
-
-Two kinds of sustained traffic stay below one operation every two cycles,
-because their unlink accesses exceed the port budget of one bank. The
-figures come from the access counts of section 2 and are not simulated.
-
-- Exact posts that match entries beyond the window whose live arrival
-  neighbours lie in one bank, sustained with an insertion for every
-  removal. The neighbours' bank needs four arrival accesses for each
-  removal and half an insertion write, 4.5 in four cycles, so once the free
-  entries are used up the partition runs at about 0.44 operations a cycle.
-  Until then the dead map lets the posts run at full rate, for as many
-  removals as there are entries that are not live. The bound follows from the macros. An isolated removal
-  from a doubly linked list rewrites two neighbour words, and without bit
-  write enables each rewrite needs the rest of its word. The fields that a
-  read-free removal would need do not fit, since keys, sequence numbers,
-  buckets and four links already take 126 of the 130 bits an entry has.
-- Exact posts on shared buckets whose matched entries and bucket
-  successors all lie in one bank. Each post then takes three bucket
-  accesses of that bank, so the rate falls to one post every three cycles.
-  When the matched entries alternate banks, as consecutive arrivals do, the
-  same posts fit.
-
-After 150 exact posts beyond the window of a partition holding 450 headers
-(case V4), with every neighbour in the other bank, the remover has taken
-75 entries out when the wildcard walk starts and 75 remain. The walk over
-375 entries alternates banks and each insertion writes one arrival word, so
-the remover gets about 140 cycles of the neighbours' bank and takes about
-35 more out. Counted by hand, about 170 of the 188 headers offered during
-the walk (90%) are inserted, and the rest wait for the remover. With the
-neighbours in both banks the remover keeps up with the posts and every
-header is inserted.
-
-11. Size
-========
-
-The following table lists the flops that the change adds to the partition
-and those that it removes.
-
-======================================================  =======
-Item                                                    Flops
-======================================================  =======
-dead map                                                +512
-chain head, chain end and live count, in place of the   +4
-arrival-list end flops
-remover: three indices, three arrival words, state      +132
-two retire places                                       +20
-slot claim fields, holder, flags                        +114
-slot bucket words, 6 x 28                               +168
-second bucket engine                                    +146
-exact-walk words                                        +118
-walk's kept held entry                                  +14
-answer fields of ``ANS_EITHER``                         +30
-unlink engine's arrival words                           -102
-last window link                                        -34
-net                                                     +1,122
-======================================================  =======
-
-The partition had 5,021 flops after synthesis (run P4), so the change adds
-about 22%. At 0.36 um2 a scan flop, with about 290 um2 of logic (the dead
-map's two 256-bit priority encoders and 512-to-1 selection, the follow
-compares of the new held words and the claim logic) and run P5's ratio of
-placed to synthesized area (1.09), the change adds about 760 um2 placed.
-These are estimates. The outline is the one of run P8 (133.272 x 117.18 um,
-core 15,081 um2), which run P4 placed at 53.9%. With the change the start
-would be about 58.9%, within the floorplan check's 65% limit but above the
-planned 54%. Keeping 54% needs a core of about 16,460 um2, a die of about
-139.1 x 122.3 um, and a top recomputed around it. A synthesis of the changed
-partition settles which, before placement. At the top the answer queues
-and the record add 528 flops in the middle column.
-
-12. Protocol models
+13. Protocol models
 ===================
 
-Both Murphi models must be extended before the RTL of this change is
-written. Each must still run within five minutes. The list-pipeline model
-must gain the state of the following table.
+The list-pipeline model must be rebuilt for the singly linked lists before
+the RTL of this change is written, and must still run within the five
+minutes of "UMQ Protocol Models". Its state is given in the following
+table.
 
-======================================  ============================================
-State                                   Model size
-======================================  ============================================
-window and chain, chain-head and        window of 1 or 2, chain of at least 2,
-chain-end registers, live count         4 entries in 2 banks, 2 buckets
-dead map                                one bit an entry
-remover (entry, words, phase)           one remover
-retire places                           2
-slots with holder, claim and bucket     3 slots
-word
-two engines                             2
-decision input register                 decision for any pending post in any cycle
-entry reuse                             one entry freed and inserted again
-======================================  ============================================
+========================================  ============================================
+State                                     Model size
+========================================  ============================================
+arrival words (next, sequence, bucket),   5 entries in 2 banks, 2 buckets
+bucket words (next, valid), head words
+(first, last, not empty), bucket-in-use
+map
+window, chain head, chain end with its    window of 1 or 2, chain of at least 3
+word, live count
+dead map, dead count                      one bit an entry
+write buffers, one commit a cycle         1 or 2 writes a bank
+walk: issue and data stages, predecessor  one walk, exact or wildcard, with a stamp
+and its word, take-out register, kept     that can meet younger entries
+held entry
+exact unlink request (predecessor, next   one
+field, head word)
+engines (entry, bucket, head word,        1 or 2
+predecessor, read address)
+refill (read, held word)                  one
+background pass (read address, data,      one
+predecessor and word, pending take-out)
+slots with holder, claim, flags, bucket   3 slots
+retire places                             2
+decision input register                   a decision for any pending post in any
+                                          cycle
+free set                                  one entry freed and inserted again
+========================================  ============================================
 
-It must gain the following rules, each a cycle step.
-
-- Matches beyond the window that set dead bits, and matches of the chain
-  head and chain end.
-- The remover's read, commit, drop and restart, and the refill's step over
-  a dead chain head, with the port order of section 2.2.
-- Wildcard walks over dead entries, a walk that keeps a held entry, and an
-  exact walk that starts from a held entry's bucket word.
-- Exact unlinks from walk words with the fallback of stall 6, and the
-  engines' reads and commits.
-- Decisions arriving at every offset from a compare to a walk's stop, and
-  the select's answers, waits and ``ANS_EITHER``.
-- Freeing through the retire places, and one reuse of a freed entry.
-
-Besides its present properties, it must check that no entry is freed while
-it is linked or while an address of section 3.7 rests on it, that every
-entry is freed exactly once, that no claim names an applied decision, that
-no dead entry is matched, and that from every state all dead entries can be
-taken out. The rule switches gain stalls 6, 7, 8, 9 and 11 and bypass 4,
-each of which must give a counterexample when cleared.
+Its rules, each a cycle step, must cover insertion at the chain end and
+into a covering window, exact walks and unlinks at every place in a bucket,
+engine walks, wildcard walks over dead entries with take-outs, the refill
+of live and dead chain heads, every step and drop of the background pass,
+renumbering over dead entries, reset with dead entries present, and
+decisions arriving at every offset from a compare to a walk's stop. It must
+check that every post gets the earliest eligible entry, that no header is
+lost or matched twice, that the chain and every bucket list stay in
+arrival order and reach their ends, that no entry is freed while linked or
+while a walk or engine names an out entry, that every entry is freed
+exactly once, that no dead entry is matched, that no claim names an
+applied decision, and that from every state without new matches the dead
+count reaches zero. The rule switches gain bypasses 2, 3 and 6 and stalls
+6, 7, 8, 11 and 12, each of which must give a counterexample when cleared.
 
 The messages model must gain ``ANS_EITHER`` with its claims, the top's
 winner record and resolution, and decisions sent only where the resolved
 answer gives an entry. It needs two partitions of two entries and three
 posts, at least two of them wildcard and one exact, with a decision at
-every offset from a later post's answer. It must check that every post
-takes the earliest eligible header and that no header is matched twice.
-Neither model has been changed or run for this change.
+every offset from a later post's answer. Neither model has been changed or
+run for this change.
 
-13. Changes from the second attempt
-===================================
+14. Review rows
+===============
 
-The second attempt's splicer, previous-entry hints, marks in the arrival
-word, sweep, runs and new chains are removed. The following table maps
-each row left open by the reviews of the throughput change ("UMQ Design
-Review") to the change that answers it.
+The following table maps each open row of the reviews of the throughput
+change ("UMQ Design Review") to the part of this design that answers it.
 
 =====  ====================================================================  ========
 Row    Change                                                                State
 =====  ====================================================================  ========
-V2     Effective slot state and bypass 4. Every stage that keeps slot state  answered
-       applies each later decision to it, and a waiting post keeps nothing
-       and searches again (sections 5.2 and 5.3).
-V4     Dead state lives in flops, so matches cost no arrival access, the     in part
-       chain keeps its bank order and insertions write one arrival word.
-       The remover's port cost remains, and about 90% of the headers
-       offered during the walk are inserted in the worst layout (section
-       10).
-V9     The remover never takes the chain head and drops its entry when the   answered
-       chain head moves off its predecessor. The refill alone steps over a
-       dead chain head (stalls 7 and 8).
-V10    Previous fields are exact and no hint exists. The remover commits     answered
-       only while the words it holds, which follow every commit, still name
-       each other (stall 6).
-V11    No chain is ever started beside an existing one. A header links       answered
-       after the chain end or enters a covering window (section 3.2).
-V12    No mark is written to the SRAM. Dead state is a flop bit that only a  answered
-       match sets and only a take-out clears.
-V13    An exact unlink commits from walk words only while the matched        answered
-       entry's current word names them, else an engine reads (section 4.1).
+X1     Dead bits stay set until the entry is freed (section 5.1).            answered
+X2     The refill commits only while the chain-head register names its       answered
+       entry, and acts on the dead bit of the commit cycle (section 5.2).
+X3     The exact walk takes a window entry's number from the window copy     answered
+       (section 4.2).
+X4     No post starts past a held entry (section 4.2).                       answered
+X5     The refill takes out a dead chain head whatever the window's room,    answered
+       and ``busy`` covers a dead chain head (section 5.2).
+X6     No neighbour reads. Full rate up to about 350 headers (random) and    in part
+       250 (worst order), falling above (section 9.2).
+X7     Walks take out what they pass, 87 to 97% of the headers inserted in   in part
+       case V4 (section 9.3).
+X8     Unchanged, one post every 4 cycles (section 9.5).                     open
+X9     One bucket access for a hit at the first entry (section 9.4).         answered
+X10    The pass reads below buffered writes of two or more, and a take-out   answered
+       commits only into a buffer holding fewer than two writes.
+X11    Walk cycles per live entry are derived (section 9.5).                 answered
+X12    A walk whose next eligible entry is held or claimed waits (section    answered
+       6.4).
+X13    The remover is gone, and the pass's rate is calculated (section       answered
+       9.2).
+X14    The drain needs no remover, and renumbering takes out dead entries    answered
+       (section 8.1).
+V2     Effective slot state and bypass 4, as in the third design.            answered
+V9     Only the refill moves the chain head, and the pass drops its state    answered
+       when the chain head moves off anything it names (stall 7).
+V10    No hints. Take-outs commit from held words (stall 6).                 answered
+V11    No chain is started beside an existing one (section 4.1).             answered
+V12    No mark is written to the SRAM.                                       answered
+V13    Bucket words depend only on their next field, and bypass 6            answered
+       keeps every held predecessor current.
 V14    The window covers the list when the live count equals the window      answered
-       entries that are valid and not awaiting removal (section 3.1).
-V15    A post whose held X1 has no second eligible entry in the window       in part
-       starts its walk at once and ends it on the first decision, about
-       three cycles a post in that pattern. Window-resolved posts keep two.
-V16    An exact post starts past a held first entry from the bucket word     answered
-       kept in its slot, so it keeps two cycles (section 5.4).
-V17    Replaced. Removals beyond the window leave the post's path and wait   weak
-       in the dead map. The sustained worst pattern is bounded at about
-       0.44 operations a cycle by the macros themselves (section 10).
-V18    No walk writes. The remover has the lowest priority, so a walk never  answered
-       gives up a cycle to it.
-V19    No sweep. The remover runs during the drain's walks, which cover its  answered
-       worst backlog, so the pause stays at about 18,400 cycles (section
-       8.4).
-V20    Stall 3 holds a compare back one cycle for a removal that has         answered
-       waited, and a waiting post keeps nothing.
-V21    No hints and no new chains. The chain head's previous field is never  answered
-       read.
-V22    The remover and the refill commit only with a free retire place, so   answered
-       a third take-out waits instead of arising (stall 11).
-V23    One outline, run P8's, with the start recomputed from it, and the     answered
-       outline that keeps 54% if synthesis shows it is needed (section 11).
+       entries that are valid and not matched (section 2.2).
+V15    A walk starts at once keeping the held entry; see X8.                 open
+V16    An exact post whose first entry is held reads it, one cycle more.     open
+V17    See X6.                                                               in part
+V18    Only the walk's own take-outs write during a walk, into buffers       answered
+       holding fewer than two writes.
+V19    The pause stays at about 18,400 cycles (section 9.5).                 answered
+V20    Stall 3 as in the third design.                                       answered
+V21    No hints.                                                             answered
+V22    A take-out waits for a free retire place (stall 11).                  answered
+V23    One outline, the locked one (section 11).                             answered
 =====  ====================================================================  ========
 
-Rows V1, V3 and V8 stay answered by the same means as in the second
-attempt (window removals cost nothing, two engines, ``occupancy`` from
-insertion to release). Row V5 is replaced by section 11 and row V6 by the
-remover's rotating pick, which takes every dead entry within 511 removals
-while ``oldest_seq`` follows window entry 0. Row V7 is answered by the live
-count of section 3.1.
-
-14. Open points
+15. Open points
 ===============
 
 The following points are not settled by this design.
 
-- Every figure of sections 8 and 10 is a hand count. None has been
-  simulated, and the bench's ``test=rate`` can measure the five cases only
-  once the RTL exists.
-- Sustained matches beyond the window with their neighbours in one bank,
-  and sustained exact posts on shared buckets in one bank, stay below the
-  rate (section 10).
-- The size of section 11 is an estimate, and the start may exceed 54%.
-- Back-to-back wildcard posts whose held entry has no second eligible entry
-  in the window run at about three cycles a post (row V15).
-- The top's resolution adds a lookup of the 16-entry winner record to the
-  answer queue's load, whose timing has not been checked.
-- The dead-bit selection adds a 512-to-1 selection to the walk's compare
-  stage. It is one cycle behind the read and off the walk loop, but its
-  timing has not been checked.
-- Neither Murphi model has been extended or run with this design.
+- Sustained matches beyond the window miss one operation every two cycles
+  above about 350 headers (250 in the worst order), and at the top's limit
+  of 508 a freed index costs about 250 cycles (sections 8.4 and 9.2).
+- Case X8 runs at one wildcard post every 4 cycles, and an exact post whose
+  first bucket entry is held takes one cycle more (rows V15, V16).
+- The change does not bring quarter-load power to 35% (section 10).
+- Every rate figure is a hand count or a port-level calculation. None has
+  been simulated, and the bench's ``test=rate`` can measure the five cases
+  only once the RTL exists.
+- The pass's loop from its arriving word to the arrival address, like the
+  walk's, and the three 512-to-1 dead-bit selections have not been timed.
+- The size of section 11 is an estimate, and the start exceeds 54%.
+- Neither Murphi model has been rebuilt or run with this design.
 
-15. Sections replaced
+16. Sections replaced
 =====================
 
 When the RTL of this change is built, the sections named in the following
@@ -1122,22 +1277,22 @@ table are replaced.
 ============================================  ============================================
 Section                                       Replaced by
 ============================================  ============================================
-partition design, 1 (``umq_part_list``)       list engine with remover, two engines
-partition design, 2.2 (arrival-list ends)     section 3.1
-partition design, 2.3 (flop state)            sections 3.1, 5.1 and 11
-partition design, 3.2 (window append)         section 3.2
-partition design, 3.3 and 3.4                 sections 4.1 and 5
-partition design, 3.5 (walk)                  sections 3.6 and 5.4
-partition design, 3.6 (unlink)                sections 3.3, 3.4 and 4
-partition design, 3.7 (window upkeep)         section 3.5 and stall 3
-partition design, 3.8 (decisions, releases)   sections 3.7 and 5.3
-partition design, 3.9 (renumbering)           section 8.4
-partition design, 4 (port arbitration)        section 2.2
-partition design, 5 (hazards)                 section 9
+partition design, 1 (``umq_part_list``)       list engine with pass, refill, two engines
+partition design, 2.2 (word formats)          section 2.1
+partition design, 2.3 (flop state)            sections 2.2, 6.1 and 11
+partition design, 3.2 (insertion)             section 4.1
+partition design, 3.3 and 3.4                 sections 4.2, 4.3 and 6
+partition design, 3.5 (walk)                  sections 4.2, 4.3 and 6.4
+partition design, 3.6 (unlink)                sections 4.2, 4.4 and 5
+partition design, 3.7 (window upkeep)         section 5.2 and stall 3
+partition design, 3.8 (decisions, releases)   sections 5.5 and 6.3
+partition design, 3.9 (renumbering)           section 8.1
+partition design, 4 (port arbitration)        section 3.2
+partition design, 5 (hazards)                 section 7
 partition design, 7 (size)                    section 11
-partition interface, 1, 3, 4 and 5            section 6
-top design, 1 and 4                           section 7
-specification, 11 (models)                    section 12
+partition interface, 1, 3, 4, 5 and 6         section 12
+top design, 1 and 4                           section 12.4
+specification, 11 (models)                    section 13
 ============================================  ============================================
 
 "UMQ Interface and Programming Specification" needs no change, because its
