@@ -635,3 +635,244 @@ cases through them.
    * - LVT is the primary threshold at both levels.
      - The partition missed setup at placement by 101 to 152 ps in RVT and
        met it in LVT (runs P4 and P5).
+
+Fourth review of the throughput change
+======================================
+
+The fourth design of "UMQ Partition Throughput Change" keeps an entry
+matched beyond the window linked in the chain under a 512-bit dead map
+until the refill, a wildcard walk, a background pass or renumbering takes
+it out, and answers a post whose oldest eligible entry is held with
+``ANS_EITHER``. It was reviewed from the requirements and the design
+documents alone, by working concrete cases through its tables with
+``WINDOW_DEPTH`` at 8. Nothing was simulated or model-checked. The review
+found 14 faults: seven of high severity, one medium and six low. Six of the
+high ones lose a header, match one twice or give a wrong answer, and Y5
+leaves ``busy`` high for good. Entry indices give the bank in bit 8, so
+entries below 256 lie in bank 0. Section numbers are those of "UMQ
+Partition Throughput Change" unless another document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 44 8 43
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+   * - Y1
+     - Seven window entries, none eligible for wildcard post q. Chain 20
+       (live), 277 (dead), 30 (live, eligible). The refill reads 20 in
+       cycle c - 1 and commits in c, the compare cycle of q, so 20 enters
+       the window uncompared and the chain head becomes 277. The walk
+       starts from the chain head registered at c (20), keeps 20 as its
+       predecessor and takes out 277 through 20's word while the chain-head
+       register names 277. 277 is freed, and after the walk the refill
+       appends a freed entry, or, once 277 is reused as a chain end, 30 and
+       every later entry leave the chain. If the walk starts from 277
+       instead, as section 7.2 reads, 20 is compared by neither the window
+       nor the walk, and a post eligible on 20 gets 30.
+     - high
+     - No refill commit in a cycle in which a window search can start, as
+       stall 3 holds removals, and none from the select on (stall 12).
+   * - Y2
+     - Wildcard post r's walk answers chain head 20, held. The refill then
+       appends 20 to the window, and r wins. The slot's in-window flag was
+       set while 20 was in the chain, and no rule changes it on a refill,
+       so the decision marks 20 dead instead of removing it from the
+       window. After the release the slot retires, 20 stays valid in the
+       window and the next wildcard post for its key matches it again. The
+       dead count never returns to zero, so below 64 free entries ``busy``
+       stays high. An exact walk that issues 20 in the refill's commit
+       cycle, or a decision captured in that cycle, ends the same way,
+       because the dead bit is set only at the unlink commit or one edge
+       after the decision.
+     - high
+     - The refill commit sets the in-window flag of every slot that names
+       its entry, one allocated in that cycle included, and treats its entry
+       as matched when a stop or a decision of the commit cycle names it.
+       Both go into section 7.1.
+   * - Y3
+     - Chain ends 40 (live), 281 (dead, chain end). The pass reads 281
+       through bypass 2 (next 281) and requests its take-out. An insertion
+       of 50 commits first and writes 281's word with next 50. At the
+       take-out the chain-end register names 50, so 40's word is written
+       with the held next field 281, which bypass 3 does not list. 281 is
+       freed while 40 names it, and once it is reused 50 and every later
+       entry leave the chain. A walk take-out from the head position leaves
+       the chain head on 281 in the same way. Section 7.2 states the right
+       outcome, but the rules of section 7.1 do not give it.
+     - high
+     - Bypass 3 also covers the next field of every pending take-out (pass,
+       walk and renumbering).
+   * - Y4
+     - Entry 60 is alone in bucket 0x3a and is won. Its engine takes first =
+       last = 60 from the cache in cycle 0 and requests the commit in cycle
+       1 without reading 60's bucket word. An insertion of 70 into bucket
+       0x3a commits in cycle 1, ahead of the engine's commit in cycle 2, and
+       writes 60's word with next 70 and the head word with last 70. The
+       engine either clears the map bit by its choice of cycle 1, which
+       hides 70 from every exact post (an exact post on 70's key answers
+       ``ANS_NONE``), or sees from its followed head word that 60 is no
+       longer last and needs a next field that it never read and that no
+       rule follows. An engine that skipped the read of a last entry at
+       place j meets the same insertion.
+     - high
+     - The engine holds X's next field from the start (no next while X is
+       last) under bypass 3, and the commit chooses its row of the table of
+       section 4.2 from the followed head word.
+   * - Y5
+     - Chain 33 (live), 290, 35 and 292 (dead), 37. A wildcard walk keeps
+       33 as predecessor and requests the take-out of 290. 35 arrives while
+       that take-out is pending and stays dead. 292 arrives after it has
+       committed, and its take-out is requested with predecessor 33, whose
+       word names 35, so stall 6 never holds. The take-out register never
+       empties, the refill and the pass never resume and no later walk
+       takes anything out. ``busy`` stays high for good, the window is not
+       refilled, and renumbering and seed writes wait for ever. From the
+       head position the same happens, with the chain-head register on 35.
+     - high
+     - A dead entry that the walk leaves linked becomes its predecessor,
+       with its word, as the pass allows a dead predecessor. A take-out
+       whose predecessor no longer names its entry is dropped, and the entry
+       stays dead.
+   * - Y6
+     - Bucket 0x12 holds 41, 300 (held for wildcard post r), 43 and 45, and
+       exact post e has 300's key. The walk keeps 300, reads 43, and r's
+       loss then stops it with 300. The only exact unlink described
+       (section 4.2) takes the walk's predecessor and last next field, which
+       now belong to 300 or 43, not 41. 41's word is left naming 300, so
+       after 300 is released and reused, 43 and 45 leave the bucket list.
+     - high
+     - The walk keeps its kept entry's bucket predecessor and next field
+       with it, under bypasses 3 and 6, and unlinks from them, or hands the
+       unlink to an engine.
+   * - Y7
+     - The chain holds only 310, whose word is in the chain-end register.
+       Its SRAM arrival word is left from an earlier life with sequence
+       0x9000. The refill reads 310 in cycle t - 1 and commits in t, the
+       cycle in which an exact walk with stamp 0x1205 issues 310. The window
+       compare of the issue cycle misses 310, and in the data cycle 310 is
+       no longer the chain end, so bypass 2 does not apply and the walk
+       takes 0x9000, which is not older than the stamp. The walk stops with
+       ``ANS_NONE`` although 310 (sequence 0x1200) matches, and the post
+       goes to the posted-receive matcher.
+     - high
+     - Choose the source of the sequence number (window copy, chain-end
+       register or SRAM word) in the issue cycle, and capture the window or
+       register value there.
+   * - Y8
+     - A partition holds 300 headers and takes exact posts on random chain
+       entries, each with an insertion, and every 24 cycles a wildcard post
+       whose oldest eligible entry is tenth in the chain. Each walk select
+       drops the pass (stall 7), which restarts from the chain head and
+       reads about 12 entries before the next walk, and the walks stop at
+       the tenth entry. Dead entries further on are never taken out, the
+       212 free entries are used up after about 212 exact matches, and
+       insertions then run at this partition's wildcard wins, at most one
+       in 24 cycles. Sections 9.1 and 9.2 count no walks.
+     - medium
+     - Keep the pass's state across a walk and drop it only when the walk's
+       take-out names an entry that the pass holds. Add walks to the rate
+       cases of the simulation.
+   * - Y9
+     - Section 8.2 says that dead entries may still be linked at a
+       hash-seed write. With every occupancy zero no entry is live, so a
+       chain that is not empty has a dead head, which holds ``busy`` high
+       (section 5.2) until the refill has emptied the chain.
+     - low
+     - State that the chain is empty at a seed write.
+   * - Y10
+     - Section 8.1 has the top's next command four edges after an answer
+       and one edge for each dead entry. Section 7 of "UMQ Top-Level Design"
+       gives three edges (answer at E + 3, next command in the input
+       register at E + 6), and a pass that takes out as in section 5.3
+       handles a word only after the previous take-out has committed, so
+       dead entries in a row cost two edges each. Offered entry 40, then
+       dead 281, 42 and 283, then live 44 gives the answer for 44 one edge
+       late. The pause of section 9.5 still holds, since the all-live case
+       is the longest.
+     - low
+     - Two dead entries are absorbed and each further one costs two edges.
+       Correct section 8.1.
+   * - Y11
+     - Section 10 counts 722 items in ``test=quarter``, but its rows sum to
+       724. The root-gate duty that brings the partition to 35% (2.232 mW)
+       is about 54% with this design's other power (2.79 - 1.520 =
+       1.270 mW). The 51% given holds for the built partition's 1.336 mW.
+     - low
+     - Correct both figures. The conclusion stands.
+   * - Y12
+     - Section 9.4 gives one read and one and a half writes of the bucket
+       port every four cycles. An insertion into a shared bucket writes the
+       new entry's word and the old last entry's word, so the figure is one
+       read and two writes, which still fits.
+     - low
+     - Correct the figure.
+   * - Y13
+     - Section 2.2 gives the walk's take-out 20 flops. Section 5.4 keeps the
+       predecessor's arrival word, and a pending take-out needs its own
+       predecessor and word while the walk moves on, and the dead entry's
+       next field, about 100 flops in all. Placement rises from about 57.6%
+       to 57.8%.
+     - low
+     - Correct sections 2.2 and 11.
+   * - Y14
+     - The worst-order column of section 9.2 shows 256 dead entries at 256
+       headers with the rate held (0.496). 256 + 256 + 4 = 516 exceeds the
+       512 entries that the same section requires for the rate, and
+       D <= (N - 8) / (4 r - 1) then needs a pass rate of 0.49 entries a
+       cycle, below the 0.52 to 0.68 stated.
+     - low
+     - Settle the row in the simulation of the next job.
+
+The earlier cases that touch the new parts were worked again on the
+fourth design. The following are fixed as reported. For X2, X3, V9 and V10
+a neighbouring case fails, and it is listed above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Fixed by
+   * - X1
+     - A dead bit stays set until the entry is freed (section 5.1), and stall
+       11 holds the freeing while a walk address names it.
+   * - X2
+     - The refill commits only while the chain-head register names its entry
+       and acts on the dead bit of its commit cycle (section 5.2), so a commit
+       deferred behind the unlink takes the entry out. Y2 is a neighbouring
+       timing.
+   * - X3
+     - A window entry's sequence number comes from the window copy (section
+       4.2). Y7 is the case of a chain end that the refill moves.
+   * - X4
+     - No post starts past a held entry, so the exact walk compares its key
+       (sections 4.2 and 6.4).
+   * - X5
+     - The refill takes out a dead chain head whatever the window's room
+       (section 5.2). With a full window, head 20 matched and 277 dead
+       behind it, both are taken out in turn and ``busy`` falls.
+   * - V2
+     - Effective slot state, bypass 4 and waiting posts that keep nothing
+       (section 6.2). A decision in the stop cycle of a walk that keeps a
+       held entry turns the answer into ``ANS_CANDIDATE`` or lets the walk go
+       on.
+   * - V9
+     - The splicer is gone, and the pass drops its state when the chain head
+       moves off an entry that it names (stall 7). Y1 is a neighbouring case.
+   * - V10
+     - Hints are gone, and take-outs commit from held words under stall 6.
+       Y3 is a neighbouring case.
+   * - V11
+     - A chain starts only when the chain is empty (section 4.1).
+   * - V12
+     - No mark is written to the SRAM.
+   * - V13
+     - A bucket word depends only on its next field, and bypass 6 keeps a
+       held predecessor current. Back-to-back exact posts on D1 and D2 of
+       D1, D2, D3 leave the head naming D3.
+   * - V14
+     - The covering test counts window entries that are valid and not
+       matched (section 2.2).
