@@ -652,6 +652,9 @@ leaves ``busy`` high for good. Entry indices give the bank in bit 8, so
 entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
+The design was corrected once from these findings, and the corrections
+have not been reviewed again.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 44 8 43
@@ -675,6 +678,9 @@ Partition Throughput Change" unless another document is named.
      - high
      - No refill commit in a cycle in which a window search can start, as
        stall 3 holds removals, and none from the select on (stall 12).
+       Taken: stalls 3 and 12 and section 5.2 keep refill commits out of
+       every compare cycle and the select cycle after it, and a refill
+       that has waited holds the next compare back one cycle.
    * - Y2
      - Wildcard post r's walk answers chain head 20, held. The refill then
        appends 20 to the window, and r wins. The slot's in-window flag was
@@ -692,6 +698,10 @@ Partition Throughput Change" unless another document is named.
        its entry, one allocated in that cycle included, and treats its entry
        as matched when a stop or a decision of the commit cycle names it.
        Both go into section 7.1.
+       Taken: bypass 9 and section 5.2, where the refill takes out an
+       entry under unlink in the effective slot state of its commit
+       cycle and otherwise sets the in-window flag of every slot and
+       walk stage that names it.
    * - Y3
      - Chain ends 40 (live), 281 (dead, chain end). The pass reads 281
        through bypass 2 (next 281) and requests its take-out. An insertion
@@ -705,6 +715,8 @@ Partition Throughput Change" unless another document is named.
      - high
      - Bypass 3 also covers the next field of every pending take-out (pass,
        walk and renumbering).
+       Taken: bypass 3 and section 5.3, so the next field and
+       predecessor word of every pending take-out follow every commit.
    * - Y4
      - Entry 60 is alone in bucket 0x3a and is won. Its engine takes first =
        last = 60 from the cache in cycle 0 and requests the commit in cycle
@@ -721,6 +733,10 @@ Partition Throughput Change" unless another document is named.
      - The engine holds X's next field from the start (no next while X is
        last) under bypass 3, and the commit chooses its row of the table of
        section 4.2 from the followed head word.
+       Taken: section 4.4, where the engine holds X's next field as none
+       from a head word that names X last, and the commit chooses its
+       row from the followed words, as the exact unlink does in section
+       4.2.
    * - Y5
      - Chain 33 (live), 290, 35 and 292 (dead), 37. A wildcard walk keeps
        33 as predecessor and requests the take-out of 290. 35 arrives while
@@ -736,6 +752,8 @@ Partition Throughput Change" unless another document is named.
        with its word, as the pass allows a dead predecessor. A take-out
        whose predecessor no longer names its entry is dropped, and the entry
        stays dead.
+       Taken: section 5.4 and stall 6, with the drop kept as a guard
+       that the list-pipeline model must show is never used.
    * - Y6
      - Bucket 0x12 holds 41, 300 (held for wildcard post r), 43 and 45, and
        exact post e has 300's key. The walk keeps 300, reads 43, and r's
@@ -747,6 +765,9 @@ Partition Throughput Change" unless another document is named.
      - The walk keeps its kept entry's bucket predecessor and next field
        with it, under bypasses 3 and 6, and unlinks from them, or hands the
        unlink to an engine.
+       Taken: section 6.4, where an exact walk keeps the held entry's
+       own bucket predecessor and next field under bypasses 3 and 6 and
+       unlinks from them.
    * - Y7
      - The chain holds only 310, whose word is in the chain-end register.
        Its SRAM arrival word is left from an earlier life with sequence
@@ -761,6 +782,8 @@ Partition Throughput Change" unless another document is named.
      - Choose the source of the sequence number (window copy, chain-end
        register or SRAM word) in the issue cycle, and capture the window or
        register value there.
+       Taken: section 4.2 and bypass 2, for walks, the pass and the
+       refill alike.
    * - Y8
      - A partition holds 300 headers and takes exact posts on random chain
        entries, each with an insertion, and every 24 cycles a wildcard post
@@ -775,6 +798,11 @@ Partition Throughput Change" unless another document is named.
      - Keep the pass's state across a walk and drop it only when the walk's
        take-out names an entry that the pass holds. Add walks to the rate
        cases of the simulation.
+       Taken in part: in section 5.3 and stall 7 the pass stops during a
+       walk and keeps its place unless a walk take-out names its
+       entries, and section 9.2 states the case with a paper limit of
+       about 256 headers and leaves the rate with walks to the
+       simulation.
    * - Y9
      - Section 8.2 says that dead entries may still be linked at a
        hash-seed write. With every occupancy zero no entry is live, so a
@@ -782,6 +810,7 @@ Partition Throughput Change" unless another document is named.
        (section 5.2) until the refill has emptied the chain.
      - low
      - State that the chain is empty at a seed write.
+       Taken: section 8.2.
    * - Y10
      - Section 8.1 has the top's next command four edges after an answer
        and one edge for each dead entry. Section 7 of "UMQ Top-Level Design"
@@ -795,6 +824,10 @@ Partition Throughput Change" unless another document is named.
      - low
      - Two dead entries are absorbed and each further one costs two edges.
        Correct section 8.1.
+       Taken with a different fix: in section 8.1 renumbering takes out
+       as a walk does, without waiting for its take-out, so up to three
+       dead entries cost nothing and each further one costs one edge,
+       and the case answers 44 on time.
    * - Y11
      - Section 10 counts 722 items in ``test=quarter``, but its rows sum to
        724. The root-gate duty that brings the partition to 35% (2.232 mW)
@@ -802,6 +835,7 @@ Partition Throughput Change" unless another document is named.
        1.270 mW). The 51% given holds for the built partition's 1.336 mW.
      - low
      - Correct both figures. The conclusion stands.
+       Taken: section 10 gives 724 items and a duty of about 54%.
    * - Y12
      - Section 9.4 gives one read and one and a half writes of the bucket
        port every four cycles. An insertion into a shared bucket writes the
@@ -809,6 +843,7 @@ Partition Throughput Change" unless another document is named.
        read and two writes, which still fits.
      - low
      - Correct the figure.
+       Taken: section 9.4.
    * - Y13
      - Section 2.2 gives the walk's take-out 20 flops. Section 5.4 keeps the
        predecessor's arrival word, and a pending take-out needs its own
@@ -817,6 +852,9 @@ Partition Throughput Change" unless another document is named.
        to 57.8%.
      - low
      - Correct sections 2.2 and 11.
+       Taken: sections 2.2 and 11 give 107 flops for the walk's
+       predecessor and take-out and 20 for the held entry's bucket
+       fields of Y6, net 931 flops and about 58.0% placed.
    * - Y14
      - The worst-order column of section 9.2 shows 256 dead entries at 256
        headers with the rate held (0.496). 256 + 256 + 4 = 516 exceeds the
@@ -825,6 +863,9 @@ Partition Throughput Change" unless another document is named.
        cycle, below the 0.52 to 0.68 stated.
      - low
      - Settle the row in the simulation of the next job.
+       Taken in part: section 9.2 reads the row as the first point past
+       the worst-order limit, with a pass rate of about 0.49 entries a
+       cycle, and leaves its values to the simulation.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -37,10 +37,11 @@ Interface". It changes six things.
 - The review's fixes for cases X1 to X5 of "UMQ Design Review" are part of
   the rules below.
 
-This is the fourth design of the change. It is designed and not built, and
-every figure in it is derived on paper, by hand counts or by the port-level
-calculations named in each section. No RTL, testbench or model has been run
-with it. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
+This is the fourth design of the change, corrected once from the fourth
+review's cases Y1 to Y14 ("UMQ Design Review"). The corrections have not
+been reviewed again. The design is not built, and every figure in it is
+derived on paper, by hand counts or by the port-level calculations named
+in each section. No RTL, testbench or model has been run with it. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
 Top-Level Design" and "UMQ Design Specification" describe the built RTL and
 stay as they are until the RTL of this change exists (section 16). Below,
 "the partition design" means "UMQ Match Partition Design", and a section
@@ -51,8 +52,9 @@ partition-rate run and in the shared-bucket pattern of case X9. Sustained
 matches beyond the window (case X6) hold that rate only up to an occupancy
 of about 350 headers, and about 250 in the worst order of matches, because
 finding the word before a dead entry costs a read of every chain entry
-ahead of it (section 9.2). The quarter-load power target is not reached by
-the rate change (section 10).
+ahead of it (section 9.2). Walks beyond the window stop the pass, and the
+rate with walks is left to simulation (section 9.2). The quarter-load power
+target is not reached by the rate change (section 10).
 
 2. Words and state
 ==================
@@ -105,7 +107,11 @@ dead map           512    chain entries matched and not yet free
 dead count         10     entries marked in the dead map and still linked
 pass               85     read address, data entry, predecessor (valid,
                           index, word), pending take-out (entry, next)
-walk take-out      20     the walk's predecessor and its pending take-out
+walk chain         44     the wildcard walk's predecessor (head position or
+predecessor               index, and its arrival word), shared with
+                          renumbering
+walk take-out      63     valid, dead entry, its next field, and its own
+                          predecessor (head position or index, and word)
 retire places      20     two entries taken out of the chain with no slot
 slot fields        162    holder, claim, flags and bucket of each of the
                           6 slots (section 6.1)
@@ -181,16 +187,18 @@ window
 wildcard walk, per entry        1 R in k  1 R in k, and 1 W   0                0
                                           in p for each dead
                                           entry taken out
-won entry at place j of its     0         0                   j R, 1 W in p    1 R, 1 W
-bucket (engine)                                               (j = 1: 1 R      (no W when
-                                                              only)            the bucket
-                                                                               empties)
+won entry at place j of its     0         0                   j R (j - 1 when  1 R, 1 W
+bucket (engine)                                               X is last), 1 W  (no W when
+                                                              in p (j = 1:     the bucket
+                                                              no W in p)       empties)
 refill, live chain head         1 R in c  1 R in c            0                0
 refill, dead chain head         0         1 R in c            0                0
 background pass, per entry      0         1 R in k, and 1 W   0                0
                                           in p for each dead
                                           entry taken out
-renumbering, per chain entry    0         1 R, 1 W            0                0
+renumbering, per live entry     0         1 R, 1 W            0                0
+renumbering, per dead entry     0         1 R, and 1 W in p   0                0
+                                          when taken out
 reset clear                     0         0                   0                256 W
 ==============================  ========  ==================  ===============  ===========
 
@@ -233,9 +241,11 @@ buffered write). The write buffers keep their depths.
 
 Commits are one a cycle, in the order exact unlink, engine commit,
 insertion, refill, walk take-out and background pass take-out. A
-renumbering assignment commits alone. A take-out commits only while the
-buffer of its predecessor's bank holds fewer than two writes, so a pass
-never fills a buffer by itself.
+renumbering assignment commits alone, and a renumbering take-out requested
+for that cycle waits for the next. The refill never commits in a compare
+cycle or in the select cycle after it (stalls 3 and 12). A take-out commits
+only while the buffer of its predecessor's bank holds fewer than two
+writes, so a pass never fills a buffer by itself.
 
 4. Operations
 =============
@@ -276,27 +286,40 @@ it (section 7.2).
 
 An exact post reads its head word one stage ahead of the walk, and the
 walk starts from it as in section 3.4 of the partition design. The walk
-reads the key, arrival and bucket words of one entry a cycle. It takes the
-sequence number of an entry that is in the window from the window copy,
-found by a compare of the read address with the 8 window indices in the
-issue cycle, and otherwise from the arrival word or, for the chain end,
-from the chain-end register. It keeps as predecessor the last entry it has
-read whose bucket unlink is not written, or the head word. The following
-table counts cycles from the read of the matched entry D.
+reads the key, arrival and bucket words of one entry a cycle. In the issue
+cycle the read address is compared with the 8 window indices and with the
+chain-end index. On a hit the sequence number is captured at the end of
+that cycle from the window copy or from the chain-end register, and
+otherwise it is taken from the arriving arrival word. The source is chosen
+only in the issue cycle, because a refill or insertion commit of that
+cycle can move the entry out of the chain end, and its SRAM arrival word
+may then still hold a number from an earlier life (case Y7). The walk also
+keeps, for the entry in each stage, whether it is in the window, and a
+refill commit that names the entry sets that bit (bypass 9). It keeps as
+predecessor the last entry it has read whose bucket unlink is not written,
+or the head word. The following table counts cycles from the read of the
+matched entry D.
 
 =======  ==================================================================
 Cycle    Action
 =======  ==================================================================
-0        D's key, arrival and bucket words read, window compare of D
+0        D's key, arrival and bucket words read, D's index compared with
+         the window and the chain end, sequence source chosen
 1        words arrive, key, stamp, slot state and dead bit compared, results
          registered
-2        stop: ``ans_*`` loaded with ``ANS_MATCH``, slot taken, unlink
-         requested with the predecessor, D's next field and the head word
+2        stop: ``ans_*`` loaded with ``ANS_MATCH``, slot taken with D's
+         in-window bit, unlink requested with the predecessor, D's next
+         field and the head word
 3        unlink commits, unless an earlier commit holds the cycle
 =======  ==================================================================
 
-The commit writes as in the following table, and in the same cycle marks D
-in the chain or removes it from the window (section 5.1).
+The request's predecessor, next field and head word follow every commit
+until the unlink commits (bypasses 3 and 6). At the commit the row of the
+following table is chosen from the followed head word and next field, not
+from the words as they stood at the stop, so an insertion that commits
+first is seen. The commit writes as in the table, and in the same cycle
+marks D in the chain or removes it from the window, as the slot's flags
+give (section 5.1).
 
 ==================  ============================  ==============================
 D in its bucket     Bucket write                  Head write
@@ -312,7 +335,8 @@ The walk stops at the first eligible entry, at the last entry of the
 bucket, or at the first entry that is not older than the stamp. An entry
 whose unlink is decided is never eligible and its link is followed. An
 exact post whose first eligible entry is held for a pending wildcard post
-goes on as in section 6.4. It never starts past a held entry, so it always
+goes on as in section 6.4, keeping that entry's own predecessor and next
+field for its unlink. It never starts past a held entry, so it always
 compares that entry's key (case X4).
 
 4.3 Wildcard post
@@ -322,8 +346,13 @@ The window compare and select are those of section 3.3 of the partition
 design, with the select of section 6.3. When nothing in the window is
 eligible and the chain holds live entries, a walk starts in the cycle
 after the select from the chain head as it stood in the compare cycle,
-which the compare registers with the window. The walk reads the key and
-arrival words of one entry a cycle and looks up the entry's dead bit in
+which the compare registers with the window. The refill commits in neither
+the compare cycle nor the select cycle (stalls 3 and 12), so the chain head
+registered with the compare is still the chain head when the walk starts,
+and every entry that the window compare did not see lies at or behind it
+(case Y1). The walk reads the key and arrival words of one entry a cycle,
+with the source of the arrival word chosen in the issue cycle as in
+section 4.2, and looks up the entry's dead bit in
 the compare stage, by a 512-to-1 selection of the registered read address,
 beside the key and stamp results. A dead entry is neither eligible nor a
 reason to stop, whatever its sequence number. The walk stops at the first
@@ -332,8 +361,9 @@ the stamp. The answered entry's slot takes its bucket from the arrival word.
 
 A walk takes dead entries out of the chain as it passes them (section 5.4).
 From the select that starts a walk beyond the window until the walk has
-ended and its take-out is committed, the refill stops and the background
-pass drops its state.
+ended and its take-out is committed, the refill and the background pass
+stop (stall 12). The pass keeps its state unless a take-out of the walk
+names an entry that it holds (stall 7).
 
 4.4 Won entries
 ---------------
@@ -347,21 +377,30 @@ the slot to unlink.
 =======  ==================================================================
 Cycle    Action
 =======  ==================================================================
-0        head word taken from the cache or the map, or read
-1        head word arrives. X first and last: commit requested (map bit).
-         X first: read of X's bucket word. Otherwise read of the first
-         entry's bucket word
+0        head word taken from the cache or the map, or read. A taken word
+         that names X as last sets X's held next field to none
+1        head word arrives, and X's next field is set to none when it names
+         X as last. X first and last: commit requested. X first, not last:
+         read of X's bucket word. Otherwise read of the first entry's
+         bucket word
 2 ...    one bucket word a cycle. The entry whose next field names X
          becomes the predecessor, then X's word is read for its next field,
-         unless X is the last entry
-last     commit requested with the writes of the table of section 4.2
+         unless that field is already held
+last     commit requested
+commit   row of the table of section 4.2 chosen from the followed head word
+         and X's followed next field, and its writes made
 =======  ==================================================================
 
-An engine keeps its predecessor by the rule of the exact walk, and reads
-of the same bucket word by both engines in one cycle are one read. An
-entry that is first in its bucket needs one bucket read, and an entry
-alone in its bucket none. At the decision the entry leaves the window or
-is marked in the chain (section 5.1), so no arrival access is made for it.
+The head word and X's next field are held from the cycle in which they are
+taken and follow every commit of that cycle and later (bypass 3). An
+insertion that links behind X before the engine commits therefore gives X
+a next field and moves the head word's last entry, and the commit takes
+the row of an entry that is no longer last (case Y4). An engine keeps its
+predecessor by the rule of the exact walk, and reads of the same bucket
+word by both engines in one cycle are one read. An entry that is first in
+its bucket and not last needs one bucket read, and an entry alone in its
+bucket none. At the decision the entry leaves the window or is marked in
+the chain (section 5.1), so no arrival access is made for it.
 
 5. Arrival chain upkeep
 =======================
@@ -371,7 +410,9 @@ is marked in the chain (section 5.1), so no arrival access is made for it.
 
 A match or a win removes the entry from the arrival list as given in the
 following table, in the cycle of the exact unlink's commit or of the
-decision. The live count falls by one.
+decision. The live count falls by one. The entry's place is taken from its
+slot's in-window and linked flags, with the refill commit of the same cycle
+applied (bypass 9).
 
 ================  ==============================================  ========
 Entry             Action                                          Arrival
@@ -379,6 +420,7 @@ Entry             Action                                          Arrival
 ================  ==============================================  ========
 in the window     removed from the window as built (stall 3)      none
 in the chain      dead bit set, dead count up by one              none
+out of the chain  nothing, since the refill has taken it out      none
 ================  ==============================================  ========
 
 A dead entry is out of its bucket list, is never eligible, never stops a
@@ -398,19 +440,32 @@ arrival read only. The following table counts cycles from the read.
 =======  ==================================================================
 Cycle    Action
 =======  ==================================================================
-0        arrival word of C read, and its key word when C is live
-1        words arrive, commit requested. The commit goes ahead only while
-         the chain-head register still names C (case X2), and acts on C's
-         dead bit in the commit cycle
-commit   dead: chain head takes C's next field, or the chain becomes empty
-         when C is the chain end; C is taken out (section 5.5). Live: C is
-         appended to the window and the chain head moves the same way
+0        arrival word of C read, and its key word when C is live. The
+         arrival word's source is chosen in this cycle as in section 4.2
+1        words arrive, commit requested
+commit   goes ahead only while the chain-head register still names C (stall
+         8, case X2) and never in a compare cycle or the select cycle after
+         it (stalls 3 and 12). Matched C: chain head takes C's next field,
+         or the chain becomes empty when C is the chain end, C is taken
+         out (section 5.5) and the dead count falls by one when C was
+         marked. Live C: C is appended to the window, the chain head moves
+         the same way, and every slot that names C takes the in-window flag
+         and loses the linked flag (bypass 9)
 =======  ==================================================================
 
-A chain head matched while its read is in flight is taken out and not
-appended. The refill's held word follows every commit. The refill does not
-run during a walk beyond the window (stall 12), and ``busy`` is high while
-the chain head is dead.
+C counts as matched at the commit when its dead bit is set or when a slot
+in the effective state of the commit cycle holds C under unlink. That
+includes a slot that an exact stop of the commit cycle allocates and one
+that the decision of the commit cycle turns to unlink, whose marking one
+edge later would otherwise come too late. A slot that holds or claims C is
+updated in the same cycle, one allocated in that cycle included, so a later
+decision or unlink commit removes C from the window instead of marking it
+(case Y2). A refill commit that has waited for a compare or select cycle
+holds the next compare back one cycle, as a waiting removal does (stall 3).
+
+The refill's held words follow every commit. The refill does not run
+during a walk beyond the window (stall 12), and ``busy`` is high while the
+chain head is dead.
 
 5.3 Background pass
 -------------------
@@ -427,30 +482,47 @@ start              when it is idle, a dead entry is linked, the chain head is
                    live and no walk beyond the window or renumbering runs:
                    read address set to the chain head, no predecessor
 read               read of the address issued when its bank's port is free at
-                   priority 7
+                   priority 7, with the source of the word chosen in the
+                   issue cycle as in section 4.2
+word X handled     in the cycle in which X's word arrives, or, while a
+                   take-out of the pass is pending, in the cycle after that
+                   take-out commits. The word waits in the data register
 live entry X       X and its word become the predecessor, the read address
                    takes X's next field. At the chain end the pass goes idle
-dead entry X       with a predecessor and no take-out pending: take-out of X
-                   requested with X's next field, and the read address takes
-                   that field. Otherwise the read address takes it and X
-                   stays dead
-take-out commit    predecessor's word written with X's next field, or, when
-                   the chain-end register names X, the chain-end register
-                   takes the predecessor's word with its own index as next;
-                   dead count down by one, X taken out (section 5.5)
+dead entry X       take-out of X requested with X's next field, and the read
+                   address takes that field. At the chain end the pass goes
+                   idle once the take-out has committed
+take-out commit    in the cycle after the request at the earliest. The
+                   predecessor's word is written with X's next field, or,
+                   when the chain-end register names X, the chain-end
+                   register takes the predecessor's word with its own index
+                   as next. The dead count falls by one and X is taken out
+                   (section 5.5)
 =================  ===========================================================
 
-The pass processes a new word only when no take-out is pending, so it has
-at most one. It commits only while its predecessor is held and the
-predecessor's word, which follows every commit, names X as next. The
-predecessor may itself have become dead, which does not stop the take-out,
-since a dead entry stays linked until a pass takes it out.
+The first word handled is the live chain head, so every dead entry that
+the pass handles has a predecessor, and a pass has at most one take-out
+pending. A run of dead entries therefore costs two cycles an entry, and a
+live entry one. The data word, the predecessor's word and the pending
+take-out's next field follow every commit to their words until they are
+used (bypass 3). An insertion that links behind a dead chain end X before
+X's take-out commits thus gives the take-out the new entry as X's next
+(case Y3). A take-out is dropped, and X stays dead, when in the cycle in
+which it would commit the predecessor's word no longer names X (stall 6).
+The predecessor may itself have become dead, which does not stop the
+take-out, since a dead entry stays linked until a pass takes it out.
 
 The pass drops its state and goes idle when the chain head moves off any
-entry that it names (predecessor, read address or data), when a walk
-beyond the window is selected and when renumbering starts. It therefore
-never names an entry that another unit has taken out, never takes the
-chain head and never meets another take-out in the chain.
+entry that it names (predecessor, read address, data entry or pending
+take-out), when a walk's take-out names one of these entries as its dead
+entry or its predecessor, and when renumbering starts. At the select of a
+walk beyond the window it only stops (stall 12). Its read in flight lands
+in the data register, its take-out waits, and it goes on from where it
+stood once the walk has ended and the walk's take-outs have committed, so
+a walk costs the pass only the cycles that the walk holds it (case Y8).
+The pass therefore never names an entry that another unit has taken out,
+never takes the chain head and never meets another take-out at its own
+entries.
 
 The pass runs only in cycles in which other work keeps ``busy`` high, and
 its read in flight keeps ``busy`` high for the cycle of its data. While the
@@ -462,16 +534,26 @@ keeps its clock until they are freed.
 ------------------------------
 
 A wildcard walk beyond the window does the pass's work on the entries that
-it reads, since the refill and the pass are stopped while it runs. It keeps
-the head word position or the last live entry it has read, with that
-entry's arrival word, as its predecessor. A dead entry X met with no
-take-out pending is taken out as by the pass, and with the head position
-as predecessor the commit moves the chain-head register to X's next field,
-or empties the chain when X is the chain end, only while that register
-still names X. The walk's loop does not wait for
-the take-out. A second dead entry met while one is pending stays dead.
-The take-out register outlives the walk, and the refill and the pass
-resume only when it is empty.
+it reads, since the refill and the pass are stopped while it runs. Its
+predecessor is the chain-head position or the last entry that it has read
+and left linked, with that entry's arrival word. A dead entry X met with no
+take-out pending is taken out as by the pass. The take-out register takes
+X, X's next field and the predecessor with its word, and the walk's own
+predecessor stays where it is. A dead entry met while a take-out is pending
+stays linked and becomes the walk's predecessor, with its word, as the
+pass allows a dead predecessor. With the chain-head position as
+predecessor the commit moves the chain-head register to X's next field, or
+empties the chain when X is the chain end. A take-out is dropped, and X
+stays dead, when in the cycle in which it would commit its predecessor's
+word, or for the chain-head position the chain-head register, no longer
+names X (stall 6). The walk's loop does not wait for the take-out. The
+take-out register outlives the walk, and the refill and the pass resume
+only when it is empty.
+
+In case Y5 the chain holds 33, the dead entries 290, 35 and 292, and 37.
+The walk requests the take-out of 290 with predecessor 33, meets 35 while
+it is pending and keeps 35 as predecessor. 292 is then taken out through
+35, whose word names it, and the register empties.
 
 5.5 Freeing
 -----------
@@ -607,9 +689,14 @@ same edge, leaves the window or is marked in the chain (section 5.1).
 A walk, exact or wildcard, whose first eligible entry X1 is held for a
 pending post r and carries no claim keeps X1 and r and goes on to the next
 eligible entry. In every cycle it applies the decision of that cycle to X1.
+An exact walk also keeps X1's bucket predecessor (the head position or an
+entry) and X1's next field, as they stood when X1 was compared. Both follow
+every later commit (bypasses 3 and 6), while the walk's running predecessor
+moves on to the entries read after X1.
 
 - r loses: X1 is free, and the walk stops in that cycle with X1, discarding
-  the read in flight.
+  the read in flight. An exact walk requests X1's unlink with the kept
+  predecessor and next field and the head word (case Y6).
 - r wins: X1 is gone, and the walk goes on as if it had never met X1.
 - The next eligible entry X2 is found first: the walk answers
   ``ANS_EITHER`` with X1 and X2, or with X1 and nothing at the end of the
@@ -631,36 +718,50 @@ to 6.
 Rule        Statement
 ==========  ==================================================================
 bypass 1    read data is replaced by the newest buffered write to its word
-bypass 2    a read of the chain end's arrival word returns the chain-end
-            register
-bypass 3    every held word (insertion and post head words, walk words and
-            predecessors, engine words, the pass's and the walk's
-            predecessor words, the refill's word, the chain-end register,
-            the bucket-head cache) follows every later commit to it
+bypass 2    a read whose address names the chain end in its issue cycle
+            returns the chain-end register as it stood in that cycle,
+            captured at the end of the cycle (case Y7)
+bypass 3    every held word and field (insertion and post head words, walk
+            words and predecessors, an exact walk's kept predecessor and
+            next field of X1, engine words and X's next field, the pass's
+            data and predecessor words, the walk's and renumbering's
+            predecessor words, the next field and predecessor word of every
+            pending take-out, the refill's words, a captured chain-end
+            word, the chain-end register, the bucket-head cache) follows
+            every commit to it from the cycle in which it is taken
 bypass 4    every held copy of slot state (compare flags, a walk's kept
             entry, claims) follows every later decision
 bypass 5    cache and bucket-in-use map answers pass through bypasses 1
             and 3
-bypass 6    a held bucket predecessor equal to an entry whose bucket unlink
-            commits takes that unlink's predecessor
+bypass 6    a held bucket predecessor (walk, kept X1, unlink request,
+            engine) equal to an entry whose bucket unlink commits takes
+            that unlink's predecessor
 bypass 7    an unlink that empties a bucket clears its map bit instead of
             writing the head word
 bypass 8    two engine reads of one bucket word in one cycle are one read
+bypass 9    a refill commit that appends its entry sets the in-window flag
+            and clears the linked flag of every slot that names it, one
+            allocated in that cycle included, and sets the in-window bit of
+            every walk stage and unlink request that names it. An entry
+            under unlink in the effective slot state of the commit cycle is
+            taken out instead of appended (case Y2)
 stall 1     exact lookups and walks beyond the window wait for every older
             insertion, and a wildcard search that finds nothing meanwhile is
             repeated
 stall 2     a buffer holding 3 of 4 writes takes its port and the walk waits
             a cycle
-stall 3     no window removal in a compare cycle, and a removal that has
-            waited a cycle holds the next compare back one cycle
+stall 3     no window removal and no refill commit in a compare cycle, and
+            a removal or refill commit that has waited a cycle holds the
+            next compare back one cycle (case Y1)
 stall 5     one commit a cycle, in the order of section 3.2
-stall 6     a take-out commits only while its predecessor's word names the
-            dead entry, its predecessor's buffer holds fewer than two writes
-            and, for the chain-head position, the chain-head register names
-            it
+stall 6     a take-out commits only while its predecessor's buffer holds
+            fewer than two writes. One whose predecessor's word, or for the
+            chain-head position the chain-head register, no longer names
+            the dead entry in the cycle in which it would commit is
+            dropped, and the entry stays dead (case Y5)
 stall 7     the pass drops its state when the chain head moves off an entry
-            that it names, when a walk beyond the window is selected and
-            when renumbering starts
+            that it names, when a walk's take-out names one of them as its
+            dead entry or predecessor and when renumbering starts (case Y8)
 stall 8     the refill commits only while the chain-head register names the
             entry it read
 stall 9     a post waits, keeping nothing, when two pending decisions would
@@ -668,9 +769,10 @@ stall 9     a post waits, keeping nothing, when two pending decisions would
 stall 10    a post is taken only while two slots are free
 stall 11    no entry is freed while a walk or engine address names an out
             entry, and a take-out waits for a free retire place
-stall 12    the refill and the pass stop from the select that starts a walk
-            beyond the window until that walk has ended and its take-out
-            has committed
+stall 12    the refill does not commit in the select cycle of a wildcard
+            search, and the refill and the pass stop from the select that
+            starts a walk beyond the window until that walk has ended and
+            its take-outs have committed (case Y1)
 ==========  ==================================================================
 
 Stall 4 of the third design, an insertion waiting for the unlink of its
@@ -691,25 +793,39 @@ refill and insertion at the    The chain has one entry E. The insertion writes E
 chain end                      the chain-end register and the refill's held word follows it,
                                so the chain head moves to the new entry. If the refill
                                commits first, the chain is empty and the insertion starts it.
-refill and exact unlink or     E turns dead before the refill commits: the refill takes it
-decision                       out. After: E is a window entry and leaves the window.
+refill and exact unlink or     E is dead or under unlink in the effective state of the
+decision                       refill's commit cycle, a stop or decision of that cycle
+                               included: the refill takes it out, and the unlink or
+                               decision finds it out of the chain. Later: the refill has set
+                               E's in-window flag, so E leaves the window (bypass 9, Y2).
+refill and exact walk at the   The walk chose E's sequence source in its issue cycle, so a
+chain end                      refill commit of that cycle leaves it the chain-end
+                               register's number, and its in-window bit of E follows the
+                               commit (bypasses 2 and 9, case Y7).
 refill and background pass     The pass has E as predecessor or read address and the refill
                                moves the chain head off it: the pass drops its state (stall
                                7). The pass never takes out the chain head.
-refill and walk                Never: the refill stops during a walk beyond the window
-                               (stall 12). A refill commit in the compare cycle is seen by
-                               the walk, which starts from the chain head of that cycle.
+refill and walk                Never: the refill commits in no compare or select cycle and
+                               stops during a walk beyond the window (stalls 3 and 12), so
+                               the walk starts from the chain head that the compare
+                               registered and no entry joins the window uncompared (Y1).
 background pass and            E is the pass's predecessor and the chain end: the pass has
 insertion at the chain end     ended. E is dead and the chain end: whichever commits second
-                               builds its write from the other's result (the take-out names
-                               the new entry as E's next, or the insertion writes the new
-                               chain end, which is the predecessor).
+                               builds its write from the other's result. The take-out's
+                               next field follows the insertion's write of E's word and
+                               names the new entry (case Y3), or the insertion writes the
+                               new chain end, which is the predecessor.
 background pass and exact      E turns dead while it is the pass's predecessor: the take-out
 unlink or decision             still commits, since E stays linked. E turns dead after the
                                pass read it as live: the next pass takes it out.
-background pass and walk       Never: the pass drops its state when the walk is selected.
+background pass and walk       The pass stops and keeps its state, and drops it when a walk
+                               take-out names E as its dead entry or predecessor (stall 7).
+                               Its pending take-out waits until the walk's have committed.
 walk and insertion at the      As the pass. The walk stops at the first entry not older than
 chain end                      its stamp, so it never walks into entries inserted after it.
+two take-outs of one walk      E is met dead while the walk's take-out is pending: E stays
+                               linked and becomes the walk's predecessor, so the next
+                               take-out's predecessor names its entry (case Y5).
 walk and exact unlink or       The dead bit and slot state are looked up in the compare
 decision                       stage with the decision of that cycle, so E is not answered.
                                A kept held entry follows every decision (section 6.4).
@@ -718,6 +834,15 @@ exact unlink and insertion     E is the last entry. Insertion first: E's next is
 in one bucket                  entry and the unlink writes its predecessor's next to it, with
                                no head write. Unlink first: the insertion's held head word
                                names the predecessor as last, whose word it writes.
+engine and insertion in one    E is the engine's X and the last entry. Insertion first: X's
+bucket                         held next field and head word follow it, and the commit takes
+                               the row of an entry that is not last (case Y4). Engine first:
+                               the insertion's held head word shows the removal.
+exact walk keeping E and an    E is X1, held for r. An engine commit on X1's predecessor or
+engine on its neighbour        successor updates the kept predecessor or next field
+                               (bypasses 3 and 6), and r's loss unlinks X1 from them (Y6).
+renumbering take-out and       The assignment commits alone. The second of the two writes to
+assignment                     E's word is built from the first (bypass 3).
 exact unlink and engine on     Neighbours D1 before D2. D1 commits first: D2's predecessor
 adjacent entries               becomes D1's predecessor (bypass 6). D2 commits first: D1's
                                held word now names D2's next, which D1's commit writes into
@@ -746,30 +871,42 @@ its own cycle.
 
 The top renumbers only a partition whose ``busy`` is low, which leaves the
 chain head live but may leave dead entries linked. Renumbering offers the
-window entries from the window copy and then walks the chain as a pass:
-its predecessor is the entry that it offered last, and it takes out every
-dead entry that it meets in the same way as section 5.3, with the chain
-head position as predecessor for the first chain entry. It reads ahead
-while the top has not yet sent the next command. An assignment writes the
-offered entry's word with the new number from the held word, which also
-carries any take-out committed meanwhile.
+window entries from the window copy and then walks the chain with the
+walk's predecessor and take-out registers, by the rules of section 5.4.
+Its predecessor starts as the chain-head position before the first chain
+entry and as the entry that it offered last after that. A dead entry that
+it meets is taken out when the take-out register is empty, and otherwise
+stays linked and becomes the predecessor. The loop does not wait
+for a take-out. The read of the offered entry's successor is issued in the
+cycle that begins at the edge at which the answer is loaded, and one read
+follows a cycle until the next live entry's word is held. An assignment
+writes the offered entry's word with the new number from the held word,
+which also carries any take-out committed meanwhile, and a pending
+take-out's predecessor word follows the assignment (bypass 3).
 
-An answer leaves two edges after its command, as built, when at most three
-dead entries lie before the next live entry, since the top's next command
-comes at least four edges after an answer. Each further dead entry delays
-the answer by one edge, and the top waits for it. A dead entry thus costs
-at most one edge and a live one about five, so the pause stays within the
-figures of section 9.5.
+The top's next command reaches the input register three edges after an
+answer (answer at E + 3, next command in the input register at E + 6, in
+section 7 of "UMQ Top-Level Design"), and its answer is due two edges
+later, as built. Four reads fit between the two answers, so up to three
+dead entries before the next live entry cost nothing. Each further dead
+entry delays the answer by one edge, and a read that yields to a write
+buffer holding three writes by one more. The top waits for a late answer.
+In case Y10 the answer for 40 is loaded at edge A, and 281, 42, 283 and 44
+arrive in the cycles that begin at A + 1 to A + 4, so 44 is answered at
+A + 5, on time. 281 is taken out through 40, 42 arrives while that take-out
+commits and becomes the predecessor, and 283 is taken out through 42. A
+dead entry costs at most one edge and a live one about five, so the pause
+stays within the figures of section 9.5.
 
 8.2 Hash-seed write
 -------------------
 
 The write is decided only with every ``busy`` low and every occupancy zero,
-as before. Dead entries may still be linked in a chain. They belong to no
-bucket list and are never compared, so the new seed cannot meet them. The
-window covers an empty list, the next headers enter the window, and a later
-header links after the old chain end and stays behind its dead entries
-until the refill takes them out.
+as before. With every occupancy zero no entry is live, so a chain that is
+not empty has a dead chain head, which holds ``busy`` high until the refill
+has taken out every entry (section 5.2). The chain is therefore empty at a
+seed write, the window covers an empty list, and the next headers enter
+the window.
 
 8.3 Reset
 ---------
@@ -873,6 +1010,28 @@ entry waits on average half a traversal, posts and insertions each run at
 about 2 r D / (N - 8 + D) a cycle, which falls steeply towards the top's
 limit of 508.
 
+The worst-order row at 256 headers already lies past the limit. Its largest
+count of 256 marked entries beside 256 headers leaves no free entry
+(256 + 256 + 4 exceeds 512), so insertions wait at the peaks and 0.496 is a
+miss, not a held rate. At that point the bound above gives a pass rate of
+about 0.49 entries a cycle, below the range just stated. The row was not
+recalculated, and the simulation of the next job settles it.
+
+Walks beyond the window are not in these figures. In case Y8 a partition
+holds 300 headers and takes exact posts on random chain entries, each with
+an insertion, and every 24 cycles a wildcard post whose oldest eligible
+entry is tenth in the chain. As first written the design dropped the pass
+at every walk select. The pass then read about 12 entries from the chain
+head before the next walk and never reached the dead entries beyond, so
+the 212 free entries were gone after about 212 exact matches and
+insertions fell to one in 24 cycles. The pass now stops during a walk and
+keeps its place (section 5.3), so every dead entry is reached in the end.
+A walk that holds the pass for about half of all cycles, as here, leaves
+it about 0.5 entries a cycle. The bound above then gives D <= N - 8, and
+the rate holds only up to about 256 headers, below the 300 of the case.
+This is a paper estimate. The rate with walks is to be measured by adding
+walks to the rate cases of the simulation.
+
 The third design ran this pattern at 0.44 operations a cycle (0.29 with
 every neighbour in one bank) at any occupancy once its free entries were
 used up. This design stays at or above that figure up to about 416
@@ -908,7 +1067,8 @@ An exact post that hits the first entry of a shared bucket reads that
 entry's bucket word and writes the head word, one bucket access against
 three in the third design. With an insertion for each into the same
 bucket and every entry in one bank, that bank's bucket port takes one read
-and one and a half writes every four cycles, and the head port two writes
+and two writes every four cycles (the new entry's word and the old last
+entry's word for the insertion), and the head port two writes
 (the cache answers both reads). The pattern runs at one operation every two
 cycles at any occupancy on the bucket side. When the matched entries lie
 beyond the window, the arrival side is that of section 9.2.
@@ -958,6 +1118,9 @@ exact match and of a win, but not the pipeline of the other items. The
 busy span of each item, counted by hand from the built RTL and from
 sections 4 to 6, is given in the following table in cycles, with the
 count of each item in 4,000 cycles of ``test=quarter`` at one partition.
+The corrections from the fourth review change none of the spans. A refill
+that waits for a compare or select cycle waits only while a wildcard
+search keeps ``busy`` high anyway.
 
 =================  =====  ======  =======
 Item               Count  Built   Fourth
@@ -989,10 +1152,12 @@ about 2.79 mW, 43.8% of full load against 45.5% in run W1. The block's
 ratio falls from 46.2% to about 45.0%.
 
 The rate change therefore does not bring quarter-load power to 35%. The
-partition reaches 35% only with its root gate open on about 51% of cycles,
-and even with every item's busy span cut to two cycles the calculation
-gives 66 to 72%, because the 722 items that the top sends each keep the
-gate open for about five edges. Closing the target needs a change of the
+partition reaches 35% (2.232 mW) only when the root branch falls to
+2.232 - 1.270 = 0.962 mW, 1.270 mW being this design's power off the root
+branch (2.79 - 1.520 mW). That is a root-gate duty of about 54%. Even with
+every item's busy span cut to two cycles the calculation gives 66 to 72%,
+because the 724 items that the top sends each keep the gate open for about
+five edges. Closing the target needs a change of the
 gate's terms or of the top's sending, which this design does not make.
 
 11. Size
@@ -1008,33 +1173,37 @@ dead map and dead count                                 +522
 chain head, chain end and live count, in place of the   +4
 arrival-list end flops
 background pass                                         +85
-walk take-out and the exact walk's predecessor          +40
+walk chain predecessor (44) and take-out (63), shared   +127
+with renumbering, and the exact walk's predecessor
+(20)
 retire places                                           +20
 slot holder, claim, flags and bucket                    +162
 two engines in place of the unlink engine's words       -83
-walk's kept held entry and ``ANS_EITHER`` answer        +44
-fields
-window bucket and the exact walk's window compare       +81
+walk's kept held entry with its bucket predecessor and  +64
+next field, and ``ANS_EITHER`` answer fields
+window bucket, the walk's captured sequence number and  +84
+its in-window bits
 last window link, head-word fields no longer held       -54
-renumbering predecessor                                 +10
-net                                                     +831
+net                                                     +931
 ======================================================  =======
 
-The logic adds about 4,100 cells, estimated by block: the dead map's set
+The logic adds about 4,300 cells, estimated by block: the dead map's set
 and clear decoders (about 1,600), three 512-to-1 dead-bit selections for
 the walk, the pass and the refill (about 900), the claim and
 ``ANS_EITHER`` select (about 800), the freeing compares of stall 11 and the
-follow compares of the new held words (about 500) and the pass, engines
-and window compare (about 100 each). The release 1.1 partition synthesized
-to 34,610 cells (5,021 flops, 4,411 um2 of standard cells), so the change
-gives about 39,500 cells and about 5,060 um2, at 0.29 um2 a flop and
-0.10 um2 a cell as that synthesis averaged.
+follow compares of the new held words (about 500), the refill's compares
+with the slots and walk stages (bypass 9) and the pass's compares with the
+walk's take-outs (stall 7) (about 200), and the pass, engines and window
+compare (about 100 each). The release 1.1 partition synthesized to 34,610
+cells (5,021 flops, 4,411 um2 of standard cells), so the change gives
+about 39,800 cells and about 5,110 um2, at 0.29 um2 a flop and 0.10 um2 a
+cell as that synthesis averaged.
 
 The outline stays 133.272 x 117.18 um (core 15,080.5 um2), as the locked
 goal requires. Release 1.1 placed at 53% and finished at 55.6% of the core
 (8,384 um2 with 3,208 um2 of macros). With its ratios of placed to
 synthesized area (1.083) and finished to synthesized area (1.174), the
-change would place at about 57.6% and finish at about 60.7%, within the
+change would place at about 58.0% and finish at about 61.1%, within the
 floorplan check's 65% limit and above the planned 54% start. These are
 estimates, and a synthesis of the changed partition settles them before
 placement. At the top the answer queues and the winner record add 528
@@ -1088,7 +1257,8 @@ wildcard post only to the partitions whose resolved answers give it an
 entry. A partition answers ``ANS_EITHER`` only when one pending decision
 settles the outcome. During renumbering an answer may come later than two
 edges after its command, by one edge for each dead entry beyond the third
-before the next live entry (section 8.1).
+before the next live entry and one for each read that yields to a write
+buffer holding three writes (section 8.1).
 
 12.3 Free entries and status
 ----------------------------
@@ -1156,13 +1326,15 @@ window, chain head, chain end with its    window of 1 or 2, chain of at least 3
 word, live count
 dead map, dead count                      one bit an entry
 write buffers, one commit a cycle         1 or 2 writes a bank
-walk: issue and data stages, predecessor  one walk, exact or wildcard, with a stamp
-and its word, take-out register, kept     that can meet younger entries
-held entry
+walk: issue and data stages with the      one walk, exact or wildcard, with a stamp
+captured sequence and in-window bit,      that can meet younger entries
+predecessor and its word, take-out
+register, kept held entry with its
+bucket predecessor and next field
 exact unlink request (predecessor, next   one
 field, head word)
-engines (entry, bucket, head word,        1 or 2
-predecessor, read address)
+engines (entry, bucket, head word, X's    1 or 2
+next field, predecessor, read address)
 refill (read, held word)                  one
 background pass (read address, data,      one
 predecessor and word, pending take-out)
@@ -1185,8 +1357,11 @@ arrival order and reach their ends, that no entry is freed while linked or
 while a walk or engine names an out entry, that every entry is freed
 exactly once, that no dead entry is matched, that no claim names an
 applied decision, and that from every state without new matches the dead
-count reaches zero. The rule switches gain bypasses 2, 3 and 6 and stalls
-6, 7, 8, 11 and 12, each of which must give a counterexample when cleared.
+count reaches zero, and that no take-out is ever dropped, since stall 6
+drops only as a guard. The rule switches gain bypasses 2, 3, 6 and 9 and
+stalls 3 (its refill part), 6, 7, 8, 11 and 12, each of which must give a
+counterexample when cleared. Cases Y1 to Y7 of the fourth review are the
+first traces to replay in it.
 
 The messages model must gain ``ANS_EITHER`` with its claims, the top's
 winner record and resolution, and decisions sent only where the resolved
@@ -1200,6 +1375,8 @@ run for this change.
 
 The following table maps each open row of the reviews of the throughput
 change ("UMQ Design Review") to the part of this design that answers it.
+The states are those after the design was corrected from the fourth
+review. The corrections have not been reviewed again.
 
 =====  ====================================================================  ========
 Row    Change                                                                State
@@ -1213,7 +1390,7 @@ X4     No post starts past a held entry (section 4.2).                       ans
 X5     The refill takes out a dead chain head whatever the window's room,    answered
        and ``busy`` covers a dead chain head (section 5.2).
 X6     No neighbour reads. Full rate up to about 350 headers (random) and    in part
-       250 (worst order), falling above (section 9.2).
+       250 (worst order) without walks, falling above (section 9.2).
 X7     Walks take out what they pass, 87 to 97% of the headers inserted in   in part
        case V4 (section 9.3).
 X8     Unchanged, one post every 4 cycles (section 9.5).                     open
@@ -1247,6 +1424,30 @@ V20    Stall 3 as in the third design.                                       ans
 V21    No hints.                                                             answered
 V22    A take-out waits for a free retire place (stall 11).                  answered
 V23    One outline, the locked one (section 11).                             answered
+Y1     The refill commits in no compare or select cycle (stalls 3 and 12,    answered
+       section 5.2).
+Y2     A refill commit sets the in-window flag of every slot naming its      answered
+       entry and takes out an entry under unlink (bypass 9, section 5.2).
+Y3     Pending take-outs' next fields follow every commit (bypass 3,         answered
+       section 5.3).
+Y4     An engine holds X's next field from the start and chooses its row     answered
+       at the commit (section 4.4).
+Y5     A dead entry that a walk leaves linked becomes its predecessor, and   answered
+       a take-out that no longer fits is dropped (section 5.4, stall 6).
+Y6     An exact walk keeps the held entry's own bucket predecessor and next  answered
+       field (section 6.4).
+Y7     The sequence source is chosen in the issue cycle (section 4.2,        answered
+       bypass 2).
+Y8     The pass keeps its place across a walk (section 5.3, stall 7). The    in part
+       rate with walks is left to simulation (section 9.2).
+Y9     The chain is empty at a seed write (section 8.2).                     answered
+Y10    Renumbering takes out as a walk does, and up to three dead entries    answered
+       cost nothing (section 8.1).
+Y11    724 items, root-gate duty of about 54% for 35% (section 10).          answered
+Y12    One read and two writes of the bucket port (section 9.4).             answered
+Y13    Walk take-out and kept-entry flops, 58.0% placed (sections 2.2, 11).  answered
+Y14    The row is read as past the limit, and its values are left to         in part
+       simulation (section 9.2).
 =====  ====================================================================  ========
 
 15. Open points
@@ -1257,6 +1458,11 @@ The following points are not settled by this design.
 - Sustained matches beyond the window miss one operation every two cycles
   above about 350 headers (250 in the worst order), and at the top's limit
   of 508 a freed index costs about 250 cycles (sections 8.4 and 9.2).
+- Walks beyond the window stop the pass. In case Y8 the pass kept its place
+  only after the correction, and the paper bound then holds the rate to
+  about 256 headers, against 300 in the case. The rate with walks and the
+  worst-order row at 256 headers (case Y14) are to be settled by the
+  simulation of the next job (section 9.2).
 - Case X8 runs at one wildcard post every 4 cycles, and an exact post whose
   first bucket entry is held takes one cycle more (rows V15, V16).
 - The change does not bring quarter-load power to 35% (section 10).
@@ -1267,6 +1473,8 @@ The following points are not settled by this design.
   walk's, and the three 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
 - Neither Murphi model has been rebuilt or run with this design.
+- The corrections for cases Y1 to Y14 have been worked through their
+  failing cases on paper only and have not been reviewed again.
 
 16. Sections replaced
 =====================
