@@ -772,7 +772,10 @@ stall 11    no entry is freed while a walk or engine address names an out
 stall 12    the refill does not commit in the select cycle of a wildcard
             search, and the refill and the pass stop from the select that
             starts a walk beyond the window until that walk has ended and
-            its take-outs have committed (case Y1)
+            its take-outs have committed (case Y1). The refill drops a read
+            that it holds at that select and reads the chain head again
+            after the walk, because the walk can take out and free the
+            entry that it read ("UMQ Protocol Models", section 6.7.2)
 ==========  ==================================================================
 
 Stall 4 of the third design, an insertion waiting for the unlink of its
@@ -1367,8 +1370,15 @@ The messages model must gain ``ANS_EITHER`` with its claims, the top's
 winner record and resolution, and decisions sent only where the resolved
 answer gives an entry. It needs two partitions of two entries and three
 posts, at least two of them wildcard and one exact, with a decision at
-every offset from a later post's answer. Neither model has been changed or
-run for this change.
+every offset from a later post's answer.
+
+The list model of this change now exists at five and six entries ("UMQ
+Protocol Models", section 6) and covers part of the list above. It leaves
+out renumbering, reset, ``busy``, ``ANS_EITHER``, claims, the second
+engine and decisions that meet a later post, so stall 9, bypass 4 and the
+decision offsets are not yet covered. Bypass 9 is implicit in the model,
+and bypass 6 and stalls 6 and 8 give no counterexample at its size. The messages model has not been
+changed for this change.
 
 14. Review rows
 ===============
@@ -1472,7 +1482,12 @@ The following points are not settled by this design.
 - The pass's loop from its arriving word to the arrival address, like the
   walk's, and the three 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
-- Neither Murphi model has been rebuilt or run with this design.
+- The list model of this change ("UMQ Protocol Models", section 6) runs
+  at five and six entries and leaves out ``ANS_EITHER``, claims,
+  renumbering, the hash-seed write, reset, ``busy`` and the second engine.
+  Its three counterexamples are closed by stalls 6 and 12 of this text and
+  are listed there as bench cases for the next job. The messages model has
+  not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
   failing cases on paper only and have not been reviewed again.
 

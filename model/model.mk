@@ -8,7 +8,8 @@ MODEL_THREADS ?= 4
 MODEL_LIMIT   ?= 300
 MODEL_BUILD   ?= build/model
 
-MODELS := umq_messages umq_list_pipeline umq_list_pipeline_depth2
+MODELS := umq_messages umq_list_pipeline umq_list_pipeline_depth2 \
+  umq_list_change umq_list_change_six
 
 # Each rule switch, cleared alone, must make its model fail.
 MODEL_RULES := \
@@ -22,13 +23,20 @@ MODEL_RULES := \
   umq_list_pipeline:LINKING_RULE \
   umq_list_pipeline:FULL_RULE \
   umq_list_pipeline:ORDER_RULE \
-  umq_list_pipeline:KEPT_START
+  umq_list_pipeline:KEPT_START \
+  umq_list_change:END_BYPASS \
+  umq_list_change:FOLLOW_RULE \
+  umq_list_change:PASS_DROP \
+  umq_list_change:FREE_RULE \
+  umq_list_change:WALK_STOP \
+  umq_list_change:COMPARE_HOLD \
+  umq_list_change:REFILL_DROP
 
 RUMUR_FLAGS := --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off
 
 .PHONY: model model-check model-rules model-clean
 .SECONDARY: $(MODELS:%=$(MODEL_BUILD)/%.c) $(MODELS:%=$(MODEL_BUILD)/%.verifier) \
-  $(MODEL_BUILD)/umq_list_pipeline_depth2.m
+  $(MODEL_BUILD)/umq_list_pipeline_depth2.m $(MODEL_BUILD)/umq_list_change_six.m
 
 model: model-check model-rules
 
@@ -50,6 +58,14 @@ $(MODEL_BUILD)/umq_list_pipeline_depth2.m: model/umq_list_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed 's/^\(  BUFFER_DEPTH *: *\)1;/\12;/' $< > $@
 	grep -q '^  BUFFER_DEPTH *: *2;' $@
+
+# The change model runs a second time with six entries and one post, the
+# smallest size at which a walk meets three dead entries in a row while an
+# insertion holds back its take-out.
+$(MODEL_BUILD)/umq_list_change_six.m: model/umq_list_change.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  ENTRIES *: *\)5;/\16;/; s/^\(  NIL *: *\)5;/\16;/; s/^\(  POSTS *: *\)2;/\11;/' $< > $@
+	grep -q '^  ENTRIES *: *6;' $@ && grep -q '^  NIL *: *6;' $@ && grep -q '^  POSTS *: *1;' $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
