@@ -102,7 +102,14 @@ Open:
   missed in four sustained patterns, because taking an entry out of the
   middle of a list on single-port link macros without write enables runs
   at 0.29 to 0.44 operations a cycle, and found five faults that lose or
-  repeat a header. No design is built, and the goal stays pending.
+  repeat a header. A fourth design, with singly linked lists whose words
+  are always written whole from copies that the writer holds, is designed
+  and not built. It was reviewed once (Y1 to Y14, seven of them high,
+  corrected once and not reviewed again), and its list model runs under
+  `make model`. On paper it meets one operation every two cycles in every
+  case of `test=rate`, but sustained matches beyond the window keep that
+  rate only up to about 350 stored headers (250 in the worst order), and
+  it does not bring quarter-load power to 35%. The goal stays pending.
 - Quarter-load power (46.23% against 35%, runs R4 to R6): three attempts
   were measured and not taken. Gates for the root-branch registers and enables that
   follow the work (run W2) come to 40 to 42% by estimate. Finer gates on
