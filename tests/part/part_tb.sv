@@ -5,7 +5,9 @@
 module part_tb;
   import umq_pkg::*;
 
-  localparam int ENTRIES = 512;
+  localparam int ENTRIES      = 512;
+  localparam int WINDOW_DEPTH = 8;
+  localparam int MACROS       = 7;
 
   // --------------------------------------------------------------------------
   // Clock, gated partition clock as the top builds it
@@ -50,10 +52,7 @@ module part_tb;
   logic [ENTRY_BITS:0]    occupancy;
   logic [3:0]             scan_out;
 
-`ifndef WD
-  `define WD 8
-`endif
-  umq_part #(.WINDOW_DEPTH(`WD)) dut (
+  umq_part dut (
     .clk (part_clk), .rst_n (rst_n), .force_on (force_on),
     .cmd_valid (cmd_valid), .cmd_op (cmd_op), .cmd_key (cmd_key), .cmd_mask (cmd_mask),
     .cmd_bucket (cmd_bucket), .cmd_seq (cmd_seq), .cmd_entry (cmd_entry), .cmd_slot (cmd_slot),
@@ -71,55 +70,30 @@ module part_tb;
   assign gate_enable = !rst_n || keep_edges > 0 || busy || force_on;
 
   // --------------------------------------------------------------------------
-  // SRAM enables and macro clocks
+  // SRAM clocks
   // --------------------------------------------------------------------------
-  // Every macro clock edge with scan_en low comes with the macro's chip
-  // enable or force_on, and no chip enable is high while the partition's
-  // clock is stopped. Both are sampled late in the low phase, once the
-  // bench has driven the inputs and the wrapper gates' latches are open.
-  localparam int MACROS = 7;
-  localparam string MACRO_NAME [MACROS] = '{"key_sram0", "key_sram1", "arrival_sram0", "arrival_sram1",
-                                            "bucket_sram0", "bucket_sram1", "head_sram"};
-
-  wire [MACROS-1:0] macro_clk = {dut.u_head_sram.g_256x32.u_macro.clk,
-                                 dut.u_bucket_sram1.g_256x32.u_macro.clk,
-                                 dut.u_bucket_sram0.g_256x32.u_macro.clk,
-                                 dut.u_arrival_sram1.g_256x34.u_macro.clk,
-                                 dut.u_arrival_sram0.g_256x34.u_macro.clk,
-                                 dut.u_key_sram1.g_256x64.u_macro.clk,
-                                 dut.u_key_sram0.g_256x64.u_macro.clk};
-  wire [MACROS-1:0] macro_ce  = {dut.u_head_sram.g_256x32.u_macro.ce_in,
-                                 dut.u_bucket_sram1.g_256x32.u_macro.ce_in,
-                                 dut.u_bucket_sram0.g_256x32.u_macro.ce_in,
-                                 dut.u_arrival_sram1.g_256x34.u_macro.ce_in,
-                                 dut.u_arrival_sram0.g_256x34.u_macro.ce_in,
-                                 dut.u_key_sram1.g_256x64.u_macro.ce_in,
-                                 dut.u_key_sram0.g_256x64.u_macro.ce_in};
-
-  logic [MACROS-1:0] macro_edge_allowed = '0;
-  int                macro_edges [MACROS];
-  int                pin_errors = 0;
+  // With force_on clear, every macro clock edge comes with the macro's chip
+  // enable. The macro models count the edges without one.
+  int unsigned idle_edges_seen = 0;
+  int          pin_errors = 0;
+  bit          forced_idle = 0;
 
   task automatic pin_fail(string what);
     pin_errors++;
     if (pin_errors < 20) $display("ERROR %0t ns: %s", $realtime, what);
   endtask
 
-  always @(negedge clk) begin
-    #0.4;
-    macro_edge_allowed = macro_ce | {MACROS{force_on}};
-    if (rst_n === 1'b1 && !gate_enable) begin
-      for (int i = 0; i < MACROS; i++) begin
-        if (macro_ce[i] !== 1'b0) pin_fail($sformatf("%s ce_in %b while the partition clock is stopped", MACRO_NAME[i], macro_ce[i]));
-      end
-    end
+  logic force_at_edge = 0;
+
+  always @(posedge clk) begin
+    force_at_edge <= force_on;
   end
 
-  for (genvar i = 0; i < MACROS; i++) begin : g_macro_edge
-    always @(posedge macro_clk[i]) begin
-      macro_edges[i]++;
-      if (rst_n === 1'b1 && !macro_edge_allowed[i]) pin_fail($sformatf("%s clocked with ce_in low", MACRO_NAME[i]));
-    end
+  always @(negedge clk) begin
+    int unsigned edges;
+    edges = umq_macro_pkg::idle_clock_edges - idle_edges_seen;
+    idle_edges_seen = umq_macro_pkg::idle_clock_edges;
+    if (rst_n === 1'b1 && !force_at_edge && edges != 0) pin_fail($sformatf("%0d macro clock edges without a chip enable", edges));
   end
 
   // --------------------------------------------------------------------------
@@ -161,6 +135,8 @@ module part_tb;
   real    win_prob = 0.7;
   int     dec_delay_max = 12;
   bit     hold_decisions = 0;
+  bit     hold_releases = 0;
+  int     held_entries [$];
 
   // Delayed decisions and releases
   typedef struct { int due; bit win; logic [3:0] slot; int entry; } dec_t;
@@ -338,8 +314,13 @@ module part_tb;
       sent = 1;
     end
 
-    // Releases
+    // Releases, or entries kept allocated while releases are held
     for (int i = 0; i < rel_queue.size(); i++) begin
+      if (rel_queue[i].due <= cycle && hold_releases) begin
+        held_entries.push_back(rel_queue[i].entry);
+        rel_queue.delete(i);
+        break;
+      end
       if (rel_queue[i].due <= cycle) begin
         rel_valid = 1;
         rel_entry = rel_queue[i].entry;
@@ -412,99 +393,20 @@ module part_tb;
     end
   endtask
 
-  // One cycle of the bench
-  int dbg_from = -1;
-  int dbg_to = -1;
-  task automatic debug_state();
-    $display("DBG %0d p2=%0d walk=%0d iss=%0d/%0d cmp=%0d/%0d ul=%0d/%0d rf=%0d/%0d win_empty=%0d last=%0d covers=%0d list=%0d h%0d t%0d slots=%0d:%0d %0d:%0d %0d:%0d %0d:%0d rm=%0d%0d%0d%0d",
-      cycle, dut.u_list.p2_state_q, dut.u_list.walk_active_q, dut.u_list.issue_valid_q, dut.u_list.issue_addr_q,
-      dut.u_list.compare_valid_q, dut.u_list.compare_entry_q, dut.u_list.ul_state_q, dut.u_list.ul_entry_q,
-      dut.u_list.rf_state_q, dut.u_list.rf_entry_q, dut.u_list.window_empty, dut.u_list.window_last, dut.u_list.window_covers,
-      dut.u_list.list_nonempty_q, dut.u_list.list_head_q, dut.u_list.list_tail_q,
-      dut.u_list.slot_state_q[0], dut.u_list.slot_entry_q[0], dut.u_list.slot_state_q[1], dut.u_list.slot_entry_q[1],
-      dut.u_list.slot_state_q[2], dut.u_list.slot_entry_q[2], dut.u_list.slot_state_q[3], dut.u_list.slot_entry_q[3],
-      dut.u_list.slot_removed_q[0], dut.u_list.slot_removed_q[1], dut.u_list.slot_removed_q[2], dut.u_list.slot_removed_q[3]);
-  endtask
-
-  task automatic debug_post();
-    $display("DBGP %0d pv=%0d pw=%0d ahead=%0d z=%0d p1r=%0d p1h=%0d rmp=%0d res=%0d free=%0d insq=%0d insr=%0d insh=%0d blk=%0d space=%0d",
-      cycle, dut.u_list.post_valid, dut.u_list.post_wild, dut.u_list.post_ahead, 3'd0,
-      dut.u_list.p1_read_q, dut.u_list.p1_hold_q, dut.u_list.removal_pending_q, dut.u_list.reserved_count,
-      dut.u_list.free_slot_count, dut.u_list.ins_valid, dut.u_list.ins_read_q, dut.u_list.ins_hold_q,
-      dut.u_list.ins_tail_blocked, dut.u_list.ins_space_ok);
-  endtask
-
-  int prof [16];
-  int util [16];
+  // Measured window of the rate test
   bit profiling;
-  task automatic profile();
-    if (!profiling) return;
-    if (dut.u_list.post_valid && !dut.u_list.post_pop) begin
-      prof[0]++;
-      if (dut.u_list.post_ahead != 0) prof[1]++;
-      else if (!dut.u_list.post_wild && !dut.u_list.p1_free) prof[2]++;
-      else if (!dut.u_list.post_wild) prof[3]++;
-      else if (dut.u_list.p2_state_q != 0) prof[4]++;
-      else if (dut.u_list.p1_read_q || dut.u_list.p1_hold_q) prof[5]++;
-      else if (dut.u_list.removal_pending_q) prof[6]++;
-      else prof[7]++;
-    end
-    if (dut.u_list.ins_valid && !dut.u_list.ins_pop) begin
-      prof[8]++;
-      if (dut.u_list.ins_read_q || dut.u_list.ins_hold_q && !dut.u_list.ins_commit) prof[9]++;
-      else prof[10]++;
-    end
-    if (dut.u_list.ins_hold_q && !dut.u_list.ins_commit) begin
-      prof[11]++;
-      if (dut.u_list.ul_commit) prof[12]++;
-      else if (dut.u_list.ins_tail_blocked) prof[13]++;
-      else prof[14]++;
-    end
-    if (dut.u_list.p2_state_q == 2) prof[15]++;
-    for (int b = 0; b < 2; b++) begin
-      if (dut.arrival_ce[b]) util[b]++;
-      if (dut.bucket_ce[b]) util[2+b]++;
-      if (dut.key_ce[b]) util[4+b]++;
-      if (dut.arrival_ce[b] && dut.arrival_we[b]) util[7+b]++;
-      if (dut.u_list.a_owner_q[b] == 1) util[9]++;
-      if (dut.u_list.a_owner_q[b] == 2 || dut.u_list.a_owner_q[b] == 3) util[10]++;
-      if (dut.u_list.a_owner_q[b] == 4 || dut.u_list.a_owner_q[b] == 5) util[11]++;
-      if (dut.u_list.issue_valid_q && dut.u_list.issue_addr_q[8] == b) util[12]++;
-    end
-    if (dut.head_ce) util[6]++;
-  endtask
 
-  int watch_entry = -1;
-  string last_watch = "";
-  task automatic watch();
-    string w;
-    w = "";
-    if (watch_entry < 0) return;
-    for (int i = 0; i < `WD; i++) begin
-      if (dut.u_list.u_window.valid_q[i] && dut.u_list.u_window.entry_q[i] == watch_entry)
-        w = $sformatf("pos %0d seq %0d", i, dut.u_list.u_window.seq_q[i]);
-    end
-    if (cycle >= dbg_from && cycle <= dbg_to)
-      $display("RF %0d st=%0d hop=%0d ent=%0d last=%0d empty=%0d known=%0d anchor=%0d lnext=%0d lvalid=%0d start_last=%0d start_new=%0d stable=%0d app=%0d gone310=%0d slots=%0d:%0d %0d:%0d %0d:%0d %0d:%0d %0d:%0d %0d:%0d ul=%0d/%0d",
-        cycle, dut.u_list.rf_state_q, dut.u_list.rf_hop_q, dut.u_list.rf_entry_q, dut.u_list.window_last, dut.u_list.window_empty,
-        dut.u_list.rf_last_known, dut.u_list.last_next_anchor_q, dut.u_list.last_next_q, dut.u_list.last_next_valid_q,
-        dut.u_list.rf_start_last, dut.u_list.rf_start_new, dut.u_list.rf_stable, dut.u_list.rf_window_append,
-        dut.u_list.entry_gone(310, dut.u_list.slot_gone, dut.u_list.reserved_entries),
-        dut.u_list.slot_state_q[0], dut.u_list.slot_entry_q[0], dut.u_list.slot_state_q[1], dut.u_list.slot_entry_q[1],
-        dut.u_list.slot_state_q[2], dut.u_list.slot_entry_q[2], dut.u_list.slot_state_q[3], dut.u_list.slot_entry_q[3],
-        dut.u_list.slot_state_q[4], dut.u_list.slot_entry_q[4], dut.u_list.slot_state_q[5], dut.u_list.slot_entry_q[5],
-        dut.u_list.ul_state_q, dut.u_list.ul_entry_q);
-    if (w != last_watch) $display("WATCH %0d window %s rf=%0d rfe=%0d rm=%0d/%0d", cycle, w, dut.u_list.rf_state_q, dut.u_list.rf_entry_q, dut.u_list.window_remove_valid, dut.u_list.window_remove_entry);
-    last_watch = w;
-  endtask
-
+  // One cycle of the bench
   task automatic step();
     @(negedge clk);
-    watch();
-    profile();
-    if (cycle >= dbg_from && cycle <= dbg_to) debug_post();
+
+    // A wrong answer leaves the model out of step, so stop at the first error
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+
     cycle++;
-    if (cycle >= dbg_from && cycle <= dbg_to) debug_state();
     observe();
     drive();
     if (sent) keep_edges = 2;
@@ -809,7 +711,7 @@ module part_tb;
     post(1, target, 64'hffff_0000_0000_0000);
     settle();
     $display("INFO walk beyond window: %0d walk steps", walk_steps - before_steps);
-    if (walk_steps - before_steps < 89 - `WD) fail("walk beyond the window did not step");
+    if (walk_steps - before_steps < 89 - WINDOW_DEPTH) fail("walk beyond the window did not step");
     // Exact post deep in a bucket: same key inserted 60 times among others
     for (int i = 0; i < 60; i++) begin
       insert(64'h0006_0000_0000_0001);
@@ -980,9 +882,6 @@ module part_tb;
     end
     $display("INFO sustained rate: %0d commands in %0d cycles", inserts_sent + posts_sent - sent0, cycle - c0);
     profiling = 0;
-    $display("PROF post wait %0d: ahead %0d p1busy %0d p1grant %0d p2busy %0d p1occ %0d removal %0d other %0d", prof[0], prof[1], prof[2], prof[3], prof[4], prof[5], prof[6], prof[7]);
-    $display("UTIL A0 %0d A1 %0d B0 %0d B1 %0d K0 %0d K1 %0d H %0d Awrites %0d ulown %0d ulnbr %0d refill %0d walk %0d", util[0], util[1], util[2], util[3], util[4], util[5], util[6], util[7]+util[8], util[9], util[10], util[11], util[12]);
-    $display("PROF ins wait %0d: engine %0d grant %0d; hold %0d: ulcommit %0d tail %0d space %0d; walking %0d", prof[8], prof[9], prof[10], prof[11], prof[12], prof[13], prof[14], prof[15]);
     if (cycle - c0 > 2 * 400 + 16) fail("partition slower than one command every two cycles");
     settle();
     check_status();
@@ -1028,30 +927,69 @@ module part_tb;
   endtask
 
   // With force_on set the wrappers pass every partition edge to the macros,
-  // and the chip enables stay low while nothing is accessed
+  // and the chip enables stay low while nothing is accessed, so each of the
+  // seven macros counts one edge without an enable per partition edge
   task automatic test_forced();
-    int edges_before [MACROS];
+    int unsigned edges_before;
+    int unsigned edges;
     int partition_edges;
     settle();
     force_on = 1;
     idle(4);
-    for (int i = 0; i < MACROS; i++) edges_before[i] = macro_edges[i];
+    forced_idle = 1;
+    edges_before = umq_macro_pkg::idle_clock_edges;
     partition_edges = 0;
     repeat (40) begin
       step();
       if (gate_latch) partition_edges++;
-      if (macro_ce != '0) fail($sformatf("chip enables %b high with force_on set and no traffic", macro_ce));
     end
-    for (int i = 0; i < MACROS; i++) begin
-      if (macro_edges[i] - edges_before[i] < partition_edges - 1) begin
-        fail($sformatf("%s clocked %0d times in %0d partition edges with force_on set",
-                       MACRO_NAME[i], macro_edges[i] - edges_before[i], partition_edges));
-      end
+    edges = umq_macro_pkg::idle_clock_edges - edges_before;
+    if (edges < MACROS * (partition_edges - 1) || edges > MACROS * (partition_edges + 1)) begin
+      fail($sformatf("%0d macro edges without a chip enable in %0d partition edges with force_on set",
+                     edges, partition_edges));
     end
+    forced_idle = 0;
     force_on = 0;
     random_traffic(200, 90, 33, 45, 2, 4, 6);
     settle();
     check_status();
+  endtask
+
+  // Refills from an empty window with a list head whose index differs from
+  // that of an entry still holding an unlink slot in bit 6 alone. The top
+  // holds the releases of all entries but sixteen of bank 1 (0x100 to 0x107
+  // and 0x140 to 0x147), so list neighbours often form such pairs, and short
+  // lists of three keys empty the window often.
+  task automatic test_refill();
+    int kept [$];
+    hold_releases = 1;
+    for (int i = 0; i < ENTRIES; i++) insert(64'h0030_0000_0000_0000 | 64'(i));
+    settle();
+    for (int e = 0; e < ENTRIES; e++) if (estate[e] == E_STORED) post(0, ekey[e], 0);
+    settle();
+    hold_releases = 0;
+    foreach (held_entries[i]) begin
+      logic [8:0] e;
+      e = 9'(held_entries[i]);
+      if (e[8] && !e[7] && e[5:3] == 3'd0) rel_queue.push_back('{due: cycle + 1, entry: held_entries[i]});
+      else kept.push_back(held_entries[i]);
+    end
+    held_entries = kept;
+    settle();
+    check_status();
+    if (occupancy != ENTRIES - 16) fail($sformatf("occupancy %0d with sixteen entries free", occupancy));
+
+    // Short lists of three keys
+    for (int round = 0; round < 20; round++) random_traffic(200, 70 + $urandom_range(0, 30), 30, 45, 1, 1, 3);
+    settle();
+    check_status();
+
+    // Return the held entries
+    foreach (held_entries[i]) rel_queue.push_back('{due: cycle + 1 + i, entry: held_entries[i]});
+    held_entries.delete();
+    drain_all();
+    check_status();
+    if (occupancy != 0) fail($sformatf("occupancy %0d after the held entries returned", occupancy));
   endtask
 
   task automatic test_midreset();
@@ -1074,9 +1012,6 @@ module part_tb;
     if (!$value$plusargs("test=%s", test)) test = "all";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
-    void'($value$plusargs("dbg_from=%d", dbg_from));
-    void'($value$plusargs("dbg_to=%d", dbg_to));
-    void'($value$plusargs("watch=%d", watch_entry));
     void'($urandom(seed));
     keep_edges = 0;
     cycle = 0;
@@ -1098,14 +1033,14 @@ module part_tb;
     if (test == "renumber" || test == "all") test_renumber();
     if (test == "midreset" || test == "all") test_midreset();
     if (test == "forced" || test == "all") test_forced();
+    if (test == "refill") test_refill();
     settle();
     check_status();
     $display("INFO partition clock stopped on %0d of %0d edges", gated_edges, total_edges);
     if (gated_edges == 0) fail("partition clock never stopped");
     $display("INFO inserts %0d posts %0d answers %0d match_count %0d candidates %0d none %0d walk steps %0d cycles %0d",
              inserts_sent, posts_sent, answers, match_count, candidates, nones, walk_steps, cycle);
-    $display("INFO macro clock edges: %0d %0d %0d %0d %0d %0d %0d, %0d pin errors", macro_edges[0], macro_edges[1],
-             macro_edges[2], macro_edges[3], macro_edges[4], macro_edges[5], macro_edges[6], pin_errors);
+    $display("INFO %0d pin errors", pin_errors);
     errors = errors + pin_errors;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);

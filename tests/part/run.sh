@@ -16,16 +16,19 @@ mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --top-module part_tb \
   -Mdir "$out/obj" -o part_tb \
   model/fakeram_256x64.sv model/fakeram7_256x34.sv model/fakeram7_256x32.sv \
-  tests/part/icg_model.sv "${sources[@]}" tests/part/part_tb.sv > "$out/build.log" 2>&1
+  tests/part/icg_model.sv "${sources[@]}" tests/part/part_tb.sv tests/part/part_pins.sv > "$out/build.log" 2>&1
 
 failed=0
 for seed in $(seq 1 "$seeds"); do
-  if "$out/obj/part_tb" +seed="$seed" > "$out/seed$seed.log" 2>&1 && grep -q "^BENCH PASS" "$out/seed$seed.log" && ! grep -q "BENCH FAIL" "$out/seed$seed.log"; then
-    echo "seed $seed: pass"
-  else
-    echo "seed $seed: FAIL (see $out/seed$seed.log)"
-    failed=$((failed + 1))
-  fi
+  for test in all refill; do
+    log="$out/$test$seed.log"
+    if "$out/obj/part_tb" +test="$test" +seed="$seed" > "$log" 2>&1 && grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
+      echo "seed $seed, test $test: pass"
+    else
+      echo "seed $seed, test $test: FAIL (see $log)"
+      failed=$((failed + 1))
+    fi
+  done
 done
-echo "$((seeds - failed)) passed, $failed failed"
+echo "$((2 * seeds - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]
