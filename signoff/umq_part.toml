@@ -26,6 +26,12 @@ model = ["model/fakeram7_256x34.sv"]
 name = "fakeram7_256x32"
 model = ["model/fakeram7_256x32.sv"]
 
+# Partition unit bench, on the ports
+[[extra_bench]]
+top      = "part_tb"
+files    = ["tests/part/part_tb.sv"]
+plusargs = ["+test=all +seed=1", "+test=refill +seed=16", "+test=refill +seed=21"]
+
 # Scan lockup latches at each change of clock branch in the chains
 
 # Scan flops replace the plain ones at the floorplan and are stitched into
