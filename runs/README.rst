@@ -70,6 +70,10 @@ R5     umq_part   fbdcb51   signoff    +30.6 ps    0           +8.8 ps   0      
 R5     umq        fbdcb51   signoff    +28.9 ps    0           +7.3 ps   0         0      91,157 um2 die
 R6     umq_part   dd86ad9   signoff    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
 R6     umq        dd86ad9   signoff    +28.9 ps    0           +7.3 ps   0         0      91,157 um2 die
+M4     umq_part   cd5d07c   mutants    -           -           -         -         -      RTL of e66b82e
+S16    umq_part   cd5d07c   signoff    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
+S17    umq        cd5d07c   signoff    +28.9 ps    0           +7.3 ps   0         0      91,157 um2 die
+S18    umq_part   cd5d07c   release    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -85,7 +89,8 @@ fbdcb51, which changes the top's hold step, so only the top's repair and
 final stages ran again; its top was signed off again at 804fea5, which
 removes a stale pending row. Run R6 was one uninterrupted ``make
 signoff`` from a clean checkout of dd86ad9, whose layouts are run R5's
-exactly. Runs P8
+exactly. Runs S16 to S18 are sign-off runs at cd5d07c on a copy of run
+R6's build folder (S18 with ``--release``), told in run M4's record. Runs P8
 and T8 are run P7's and run T7's global routes taken through detailed
 route, the repair stage and GDS; the DRC column of a flow run counts the
 router's violations, and that of a sign-off run the DRC deck's judged
@@ -102,8 +107,8 @@ S5 use that RTL. Commit e66b82e changed the partition's list engine for
 the tail-unlink case, a failing test, and the freeze is declared again
 there: runs P9, S6, S7, T9, S8, T10 to S10, R1, T12, S11, S12 and K1 use
 its RTL, with coverage of 100% of lines and branches (runs S7, S11, S12
-and R2). Runs M2, R2, D1, M3, S13, T13, S14, T14, R3, P10, S15, R4, R5 and R6 use
-it too. Runs W2 to W4 changed copies of it that were not taken. A later RTL change names its reason from a
+and R2). Runs M2, R2, D1, M3, S13, T13, S14, T14, R3, P10, S15, R4, R5, R6,
+M4 and S16 to S18 use it too. Runs W2 to W4 changed copies of it that were not taken. A later RTL change names its reason from a
 report, a review or a failing test. Design review cases R1 and R2, with
 the rate cases of the bench's ``test=rate``, and the quarter-load power of
 run W1 are such reasons.
