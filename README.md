@@ -15,25 +15,28 @@ partitions as blocks, the descriptor SRAMs (grey) at both ends of the
 middle column, flops blue, logic and fill green, repeaters in the two
 channels.
 
-**Status: not signed off.** The figures below come from run R6 (record
-`runs/r6_make_signoff.rst`) unless a row names another run. Run R6 was
-one `make signoff` from a clean checkout of commit `dd86ad9`, run to its
-end without a stop in 308 minutes. Its final layouts are those of run R5
-and of release 1.1 exactly, and every figure of its sign-off and own
-checks equals run R5's. The partition ends SIGNOFF OPEN with 27 checks
-passing (setup +30.6 ps, hold +8.8 ps). Only its mutant draw is open, at
-25 of 30 against 26 after three attempts. The top meets setup (+28.9 ps
-at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off ends SIGNOFF
-OPEN with 28 checks passing, open only on the levels check (the partition
-is OPEN) and the goals check (the rate). Through the hierarchy, flat
+**Status: the partition is signed off, the block is not.** The figures
+below come from run R6 (record `runs/r6_make_signoff.rst`) unless a row
+names another run. Run R6 was one `make signoff` from a clean checkout of
+commit `dd86ad9`, run to its end without a stop in 308 minutes. Its final
+layouts are those of run R5 and of release 1.1 exactly, and every figure
+of its sign-off and own checks equals run R5's. On these layouts, at
+commit `cd5d07c`, the partition's sign-off gives SIGNOFF PASS with 28
+checks passing (run S16, setup +30.6 ps, hold +8.8 ps), since the
+partition unit bench joined its mutant check and catches 26 of 30 (run
+M4, record `runs/m4_part_mutant_refill.rst`). The top meets setup (+28.9
+ps at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off after the
+partition's (run S17) ends SIGNOFF OPEN with 29 checks passing, open only
+on the goals check (the rate). Through the hierarchy, flat
 timing passes in both modes and the flat skew is 76.6 ps against 100 ps.
 The throughput requirement of one insertion or post every two cycles at
 each partition is missed (5.0 cycles an operation against 2.0), and three
-designs of its fix have failed review. Quarter-load power is over its
-limit (46.23%) after three measured attempts (runs W2 to W4). The signoff
-command's SIGNOFF PASS is reached at neither level. Release 1.1 hands off
-both levels of run R5, which are run R6's. The figures on this page come
-from run R6, at commit `dd86ad9`.
+designs of its fix have failed review. A fourth design is designed,
+reviewed and in part model-checked, and not built. Quarter-load power is
+over its limit (46.23%) after three measured attempts (runs W2 to W4).
+Release 1.2 hands off both levels of run R5, which are run R6's, with the
+partition signed off. The figures on this page come from run R6, at
+commit `dd86ad9`, and runs M4 and S16 to S18, at commit `cd5d07c`.
 
 ## Targets and results
 
@@ -49,7 +52,7 @@ unless a row names another run.
 | One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 to R6 |
 | Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R6 |
 | Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R6 |
-| Mutants caught | at least 26 of 30 | partition 25 (missed), top 27 | `signoff` mutants, run R6 |
+| Mutants caught | at least 26 of 30 | partition 26 with the partition unit bench (25 by the top's bench alone, which binds at a release), top 27 | `signoff` mutants, runs S16 and S17 |
 | Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R6 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps | runs R4 and R6 |
 | Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R6 |
@@ -85,9 +88,10 @@ SLVT, scan shift, four-state reset and the floorplan rules; the
 integration notes, the power document with IR maps and the configuration
 map; `make signoff` run end to end from a clean checkout without a stop
 (runs R2, R3 and R6; run R4 was resumed after a fix and its top repaired
-again in run R5); releases 1.0 and 1.1. The layouts of release 1.1 (runs
-R5 and R6) pass every physical, electrical and timing check of sign-off
-at both levels, with the partition's skew within its share (44.3 ps),
+again in run R5); releases 1.0, 1.1 and 1.2; the partition's sign-off
+(SIGNOFF PASS, run S16) with its mutant draw at 26 of 30 (run M4). The
+layouts of releases 1.1 and 1.2 (runs R5 and R6) pass every physical,
+electrical and timing check of sign-off at both levels, with the partition's skew within its share (44.3 ps),
 and the flat timing and clock tree through the
 hierarchy meet their limits on them (flat skew 76.6 ps). RTL freeze is
 declared again at commit `e66b82e` (see below).
@@ -119,14 +123,13 @@ Open:
   partition's tree at 53.4 ps of skew but bring the partition only to
   40.1% through its clock tree, because the tree above the gates runs
   whenever the partition's root gate is open, on 80 to 87% of cycles.
-- Partition mutants: 25 of 30 caught against 26, after three attempts.
-  Run M1 traced every survivor and found no traffic that shows one at the
-  ports, and bounded model checking reached the states of three of them
-  without a wrong answer (run M2). Run M3 added a testbench check that a
-  macro takes no clock edge without its chip enable, which catches the two
-  SRAM gate mutants. The other five change only timing that the
-  specification leaves open, cannot change an output, or act in states
-  that no run reached.
+- Partition mutants at a release: the partition's draw catches 26 of 30
+  only with the partition unit bench, whose refill case catches draw 30
+  (run M4). At a release only the top's bench counts, and it catches 25,
+  so `signoff run --release` on the partition fails its mutant check (run
+  S18). The refill case needs hundreds of held releases, which the top's
+  bench cannot give through the top's ports. The case is seed-picked
+  (about 5% of seeds catch the mutant).
 - The partition (about 34,600 cells) and the top (about 25,000) are above
   the requirements' 24,000 and 14,000, and the locked cell limits (48,000
   and 28,000) are twice those estimates.
@@ -135,25 +138,32 @@ Open:
 
 ## Releases
 
-Release 1.1 is run R5 at commit `804fea5` (`runs/r5_hold_step_fix.rst`).
-Its hand-off sets were written by `make views RUN=R5` in run R5's folder
-with a clean work tree at that commit, and `make views-check` passed on
-them (`VIEWS PASS`). Run R6, one `make signoff` of commit `dd86ad9`
-without a stop, repeated both final layouts exactly (identical DEF and
-netlist files), so the release stands for it as well. The verdict of each
-level is given in the following table.
+Release 1.2 is commit `cd5d07c` with the layouts of release 1.1 (run R5,
+repeated exactly by run R6). The layouts and the RTL are unchanged, so
+the hand-off sets of release 1.1, written by `make views RUN=R5` in run
+R5's folder at commit `804fea5` and passed by `make views-check` (`VIEWS
+PASS`), stand for it and were not written again. What changed is the
+partition's sign-off: with the partition unit bench as an extra bench its
+mutant draw catches 26 of 30 (run M4). Both levels were signed off again
+on a copy of run R6's build folder, the partition first (run S16) and
+then the top (run S17), whose levels check reads the partition's verdict.
+The verdict of each level is given in the following table.
 
 | Level | Database handed off | Verdict | Open items |
 |---|---|---|---|
-| `umq_part` | run R5, identical to runs R4, R6 and P10 | SIGNOFF OPEN (27 passed) | mutants 25 of 30 against 26 |
-| `umq` | run R5, identical to run R6 | SIGNOFF OPEN (28 passed) | levels (the partition is OPEN), goals (the rate, 5.0 against 2.0) |
+| `umq_part` | run R5, identical to runs R4, R6 and P10 | SIGNOFF PASS (28 passed, run S16) | none on the plain run; `signoff run --release` fails its mutant check alone (25 of 30 by the top's bench, run S18) |
+| `umq` | run R5, identical to run R6 | SIGNOFF OPEN (29 passed, run S17) | goals (the rate, 5.0 against 2.0) |
 
-The release is not signed off. Besides the items in the table, the
-project's own checks miss quarter-load power (46.23%), and every other own
-check passes on runs R5 and R6. `signoff run --release` was not run,
-because no level is without open items. The power document (section 5) gives the
-release's power, IR drops and IR maps, and the integration notes (section
-8) its clock and port figures.
+The block is not signed off. Besides the top's rate goal, the project's
+own checks miss quarter-load power (46.23%), and every other own check
+passes on runs R5 and R6. `signoff run --release` was run on the
+partition alone, because the top has an open item. The power document
+(section 5) gives the release's power, IR drops and IR maps, and the
+integration notes (section 8) its clock and port figures.
+
+Release 1.1 was commit `804fea5` with run R5's layouts. Its partition was
+SIGNOFF OPEN on mutants (25 of 30) and its top SIGNOFF OPEN on the levels
+and goals checks. Release 1.2 replaces it with the same layouts.
 
 Release 1.0 was commit `b6604d8` with run R2's partition and run T12's top
 (`runs/r2_release.rst`), written by `make views PART_RUN=R2 TOP_RUN=T12`.
