@@ -556,9 +556,12 @@ deadlocks. Each counterexample becomes a bench case.
 The installed ``signoff`` command checks both levels (configurations ``umq``
 and ``umq_part``) in the modes ``func`` and ``shift``. The partition is
 tested where it stands by the top's bench, and its power is that of
-``dut.u_part0``. The project's own scripts cover what the command does not
-measure. They are listed in the following table with their state; those not
-yet written need the routed levels.
+``dut.u_part0``. The partition unit bench runs as an extra bench of the
+partition's sign-off, where its refill case holds most releases so that
+list neighbours differ in one index bit. An extra bench does not count at a
+release. The project's own scripts cover what the command does not
+measure. They are listed in the following table with the target that runs
+them.
 
 ===========================  ============================================================  ===============
 Script                       Check                                                         State
@@ -566,17 +569,17 @@ Script                       Check                                              
 four-state reset simulation  no control output unknown after reset (Icarus)                in CI
 floorplan and scan rules     partition macros, keep-outs, pins, layers, chains, balance    in CI
 channel overflow             global-route overflow in the top's channels                   top placement
-partition unit bench         the partition's ports driven as the top drives them           by hand
-scan shift simulation        a pattern passes through every chain of a level               by hand
-flat timing                  setup and hold across both levels in both modes               not written
-power                        idle and quarter load against full load, no macro in idle     not written
-clock tree                   skew and insertion delay through the hierarchy                not written
-clock-gating coverage        share of flops behind a gate, through the root gates          by hand
-SLVT share                   share of SLVT cells at each level and in the block            by hand
-IR drop                      both levels together at most 2.4% at full-load power          not written
+partition unit bench         the partition's ports driven as the top drives them           sign-off
+scan shift simulation        a pattern passes through every chain of a level               make signoff
+flat timing                  setup and hold across both levels in both modes               make signoff
+power                        idle and quarter load against full load, no macro in idle     make signoff
+clock tree                   skew and insertion delay through the hierarchy                make signoff
+clock-gating coverage        share of flops behind a gate, through the root gates          make signoff
+SLVT share                   share of SLVT cells at each level and in the block            make signoff
+IR drop                      both levels together at most 2.4% at full-load power          make signoff
 ===========================  ============================================================  ===============
 
-Each script that is written is seen to fail on a bad input. The four-state
+The following scripts were seen to fail on a bad input. The four-state
 reset simulation fails on an RTL copy whose ``miss_valid`` has lost its
 reset, and the command plants that fault in its faults check. The floorplan
 check fails on a database with an SRAM turned and a scan input cut. The
