@@ -862,7 +862,7 @@ have not been reviewed again.
        D <= (N - 8) / (4 r - 1) then needs a pass rate of 0.49 entries a
        cycle, below the 0.52 to 0.68 stated.
      - low
-     - Settle the row in the simulation of the next job.
+     - Settle the row in the simulation of the built change.
        Taken in part: section 9.2 reads the row as the first point past
        the worst-order limit, with a pass rate of about 0.49 entries a
        cycle, and leaves its values to the simulation.

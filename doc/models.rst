@@ -680,7 +680,7 @@ The design as first written failed in three cases. Each is closed in the
 model by the rule of section 6.4 named with it. The corrected text
 (b3667a4) closes the first and the third in the same way (cases Y1 and
 Y5), and stall 12 of the change has taken the rule of the second since. The traces count partition
-cycles from the start state, and every case is listed for the next job,
+cycles from the start state, and every case is listed for the build of the change,
 to be run once the RTL of the change exists. The cases of the rule
 switches of section 6.4 follow in section 6.8.
 
@@ -703,7 +703,7 @@ of a wildcard post. The corrected text keeps the refill out of the compare
 and select cycles (section 3.2 of the change, case Y1), which the model's
 stall 12 already covers for the select cycle.
 
-Case for the next job (partition unit bench): eight window entries that a
+Case for the build of the change (partition unit bench): eight window entries that a
 wildcard post does not match and one chain entry C that it matches. An
 exact post matches a window entry, and the wildcard post arrives 0 to 8
 cycles later, so that one offset puts its compare in the cycle of C's
@@ -730,7 +730,7 @@ text held the refill through the walk by stall 12 while section 5.5 stated
 that the refill never names an out entry. Stall 12 of the change now takes
 this rule.
 
-Case for the next job (partition unit bench): a dead chain head D behind a
+Case for the build of the change (partition unit bench): a dead chain head D behind a
 full window, a wildcard post that finds nothing in the window, sent 0 to 4
 cycles after D is marked, and D's release at once. An insertion follows as
 soon as D's index is free. Every later post must get its reference
@@ -776,7 +776,7 @@ states the same rule in section 5.4 (case Y5). In the corrected text stall
 6 drops the waiting take-out instead, so without this rule the entry
 would stay dead until a pass takes it out.
 
-Case for the next job (partition unit bench): exact posts match three
+Case for the build of the change (partition unit bench): exact posts match three
 consecutive chain entries just behind the chain head and are released, a
 wildcard post follows at once and walks beyond the window before the pass
 reaches them, and a header arrives 0 to 4 cycles after the post, so that
@@ -786,12 +786,12 @@ must go idle, and every dead entry must be freed.
 6.8 Cases from the rule switches
 --------------------------------
 
-Each counterexample of a rule switch becomes a case for the next job, as
-given in the following table. The bench runs them on the changed RTL, so
+Each counterexample of a rule switch becomes a case for the build of the
+change, as given in the following table. The bench runs them on the changed RTL, so
 that each rule is shown to be built.
 
 ================  ==================================================================
-Switch            Case for the next job
+Switch            Case for the build of the change
 ================  ==================================================================
 ``END_BYPASS``    partition unit bench: a dead chain entry ahead of a live chain
                   end, an exact post that matches a window entry, and its

@@ -1018,7 +1018,7 @@ count of 256 marked entries beside 256 headers leaves no free entry
 (256 + 256 + 4 exceeds 512), so insertions wait at the peaks and 0.496 is a
 miss, not a held rate. At that point the bound above gives a pass rate of
 about 0.49 entries a cycle, below the range just stated. The row was not
-recalculated, and the simulation of the next job settles it.
+recalculated, and the simulation of the built change settles it.
 
 Walks beyond the window are not in these figures. In case Y8 a partition
 holds 300 headers and takes exact posts on random chain entries, each with
@@ -1472,7 +1472,7 @@ The following points are not settled by this design.
   only after the correction, and the paper bound then holds the rate to
   about 256 headers, against 300 in the case. The rate with walks and the
   worst-order row at 256 headers (case Y14) are to be settled by the
-  simulation of the next job (section 9.2).
+  simulation of the built change (section 9.2).
 - Case X8 runs at one wildcard post every 4 cycles, and an exact post whose
   first bucket entry is held takes one cycle more (rows V15, V16).
 - The change does not bring quarter-load power to 35% (section 10).
@@ -1486,7 +1486,7 @@ The following points are not settled by this design.
   at five and six entries and leaves out ``ANS_EITHER``, claims,
   renumbering, the hash-seed write, reset, ``busy`` and the second engine.
   Its three counterexamples are closed by stalls 6 and 12 of this text and
-  are listed there as bench cases for the next job. The messages model has
+  are listed there as bench cases for the build of the change. The messages model has
   not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
   failing cases on paper only and have not been reviewed again.
