@@ -58,6 +58,7 @@ package umq_pkg;
   localparam logic [1:0] ANS_NONE      = 2'd0;
   localparam logic [1:0] ANS_MATCH     = 2'd1;
   localparam logic [1:0] ANS_CANDIDATE = 2'd2;
+  localparam logic [1:0] ANS_EITHER    = 2'd3;
 
   // Configuration registers
   localparam logic [15:0] REG_ID        = 16'h0000;
