@@ -17,6 +17,9 @@ module umq_part_alloc
   // An offered index came back in an insertion
   input  logic                  taken,
 
+  // A held header was released
+  input  logic                  released,
+
   // Offer to the top
   output logic                  offer_valid,
   output logic [ENTRY_BITS-1:0] offer_entry,
@@ -37,6 +40,7 @@ module umq_part_alloc
   logic [8:0]   free0_entry_q;
   logic         free1_valid_q;
   logic [8:0]   free1_entry_q;
+  logic         released_q;
 
   // Returned entries are registered before they join the set, which keeps
   // the unlink and release decisions off the lowest-set search. An entry
@@ -153,17 +157,21 @@ module umq_part_alloc
     end
   end
 
-  // Entries taken by insertions and not yet freed
+  // Headers inserted and not yet released. A matched entry can stay dead
+  // in the chain after its release, so frees are not counted here.
   logic [ENTRY_BITS:0] occupancy_d;
 
-  assign occupancy_d = occupancy + (ENTRY_BITS+1)'(taken)
-                     - (ENTRY_BITS+1)'(free0_valid_q) - (ENTRY_BITS+1)'(free1_valid_q);
+  assign occupancy_d = occupancy + (ENTRY_BITS+1)'(taken) - (ENTRY_BITS+1)'(released_q);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      occupancy <= '0;
-    end else if (taken || free0_valid_q || free1_valid_q) begin
-      occupancy <= occupancy_d;
+      released_q <= 1'b0;
+      occupancy  <= '0;
+    end else begin
+      released_q <= released;
+      if (taken || released_q) begin
+        occupancy <= occupancy_d;
+      end
     end
   end
 

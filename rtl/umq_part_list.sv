@@ -47,6 +47,10 @@ module umq_part_list
   output logic [SLOT_BITS-1:0]          ans_slot,
   output logic [ENTRY_BITS-1:0]         ans_entry,
   output logic [SEQ_BITS-1:0]           ans_seq,
+  output logic                          ans_alt_valid,
+  output logic [ENTRY_BITS-1:0]         ans_alt_entry,
+  output logic [SEQ_BITS-1:0]           ans_alt_seq,
+  output logic [SLOT_BITS-1:0]          ans_dep_slot,
 
   // Entries back to the free set
   output logic                          free0_valid,
@@ -95,26 +99,22 @@ module umq_part_list
   // ==========================================================================
   typedef struct packed {
     logic [8:0]  next;
-    logic [8:0]  prev;
     logic [15:0] seq;
+    logic [7:0]  bucket;
+    logic        zero;
   } arrival_word_t;
 
   typedef struct packed {
     logic [8:0]  next;
-    logic [8:0]  prev;
-    logic [7:0]  bucket;
     logic        has_next;
-    logic        has_prev;
-    logic [3:0]  spare;
+    logic [21:0] zero;
   } bucket_word_t;
 
   typedef struct packed {
-    logic [8:0]  head;
-    logic [8:0]  tail;
-    logic [8:0]  tail_prev;
+    logic [8:0]  first;
+    logic [8:0]  last;
     logic        nonempty;
-    logic        tail_prev_valid;
-    logic [2:0]  spare;
+    logic [12:0] zero;
   } head_word_t;
 
   localparam int SLOTS         = 6;
@@ -122,23 +122,25 @@ module umq_part_list
   localparam int BUFFER_DEPTH  = 4;
   localparam int FORCE_LEVEL   = BUFFER_DEPTH - 1;
   localparam int SMALL_DEPTH   = 2;
+  localparam int PLACES        = 2;
 
   // Slot states
-  localparam logic [1:0] SLOT_FREE      = 2'd0;
-  localparam logic [1:0] SLOT_RESERVED  = 2'd1;
-  localparam logic [1:0] SLOT_UNLINK    = 2'd2;
-  localparam logic [1:0] SLOT_COMMITTED = 2'd3;
+  localparam logic [2:0] SLOT_FREE    = 3'd0;
+  localparam logic [2:0] SLOT_HELD    = 3'd1;
+  localparam logic [2:0] SLOT_UNLINK  = 3'd2;
+  localparam logic [2:0] SLOT_WON     = 3'd3;
+  localparam logic [2:0] SLOT_WRITTEN = 3'd4;
 
-  // Read owners of the arrival, bucket, key and head ports
-  localparam logic [2:0] OWNER_NONE     = 3'd0;
-  localparam logic [2:0] OWNER_UL_OWN   = 3'd1;
-  localparam logic [2:0] OWNER_UL_PREV  = 3'd2;
-  localparam logic [2:0] OWNER_UL_NEXT  = 3'd3;
-  localparam logic [2:0] OWNER_RF_LAST  = 3'd4;
-  localparam logic [2:0] OWNER_RF_NEW   = 3'd5;
-  localparam logic [2:0] OWNER_RENUMBER = 3'd6;
+  // Read owners of the arrival and bucket ports
+  localparam logic [1:0] OWNER_NONE     = 2'd0;
+  localparam logic [1:0] OWNER_RENUMBER = 2'd1;
+  localparam logic [1:0] OWNER_REFILL   = 2'd2;
+  localparam logic [1:0] OWNER_PASS     = 2'd3;
+  localparam logic [1:0] OWNER_ENGINE   = 2'd1;
 
-  localparam logic [2:0] OWNER_H_UL     = 3'd1;
+  // Read owners of the head port
+  localparam logic [2:0] OWNER_H_NONE   = 3'd0;
+  localparam logic [2:0] OWNER_H_ENGINE = 3'd1;
   localparam logic [2:0] OWNER_H_INS    = 3'd2;
   localparam logic [2:0] OWNER_H_P1     = 3'd3;
   localparam logic [2:0] OWNER_H_P2     = 3'd4;
@@ -153,15 +155,18 @@ module umq_part_list
   localparam logic [2:0] P2_HDATA  = 3'd6;
   localparam logic [2:0] P2_WSTART = 3'd7;
 
-  // Unlink engine states
-  localparam logic [1:0] UL_IDLE   = 2'd0;
-  localparam logic [1:0] UL_OWN    = 2'd1;
-  localparam logic [1:0] UL_NBR    = 2'd2;
+  // Engine states
+  localparam logic [2:0] EG_IDLE   = 3'd0;
+  localparam logic [2:0] EG_HEAD   = 3'd1;
+  localparam logic [2:0] EG_HDATA  = 3'd2;
+  localparam logic [2:0] EG_WALK   = 3'd3;
+  localparam logic [2:0] EG_XREAD  = 3'd4;
+  localparam logic [2:0] EG_COMMIT = 3'd5;
 
   // Refill states
   localparam logic [1:0] RF_IDLE = 2'd0;
-  localparam logic [1:0] RF_LAST = 2'd1;
-  localparam logic [1:0] RF_NEW  = 2'd2;
+  localparam logic [1:0] RF_READ = 2'd1;
+  localparam logic [1:0] RF_HOLD = 2'd2;
 
   function automatic logic older(input logic [SEQ_BITS-1:0] seq, input logic [SEQ_BITS-1:0] stamp);
     logic [SEQ_BITS-1:0] age;
@@ -173,13 +178,17 @@ module umq_part_list
   // State
   // ==========================================================================
 
-  // Arrival list ends
-  logic                  list_nonempty_q;
-  logic [8:0]            list_head_q;
-  logic [15:0]           list_head_seq_q;
-  logic [8:0]            list_tail_q;
-  logic [8:0]            list_tail_prev_q;
-  logic [15:0]           list_tail_seq_q;
+  // Chain behind the window
+  logic                  chain_valid_q;
+  logic [8:0]            chain_head_q;
+  logic [8:0]            chain_end_q;
+  logic [15:0]           chain_end_seq_q;
+  logic [7:0]            chain_end_bucket_q;
+  logic [9:0]            chain_live_q;
+
+  // Dead map: matched chain entries that are not yet free
+  logic [511:0]          dead_q;
+  logic [9:0]            dead_count_q;
 
   // Initializer
   logic                  init_active_q;
@@ -215,8 +224,8 @@ module umq_part_list
   logic [2:0]            p2_ahead_q;
   logic                  p2_search_ahead_q;
   logic                  p2_beyond_q;
-  logic                  p2_from_head_q;
   logic [8:0]            p2_walk_from_q;
+  head_word_t            p2_head_q;
 
   // Both outcomes of a wait for a wildcard decision, prepared at the select
   logic                  p2_prepared_q;
@@ -224,8 +233,10 @@ module umq_part_list
   logic                  p2_alt_found_q;
   logic [8:0]            p2_first_entry_q;
   logic [15:0]           p2_first_seq_q;
+  logic [7:0]            p2_first_bucket_q;
   logic [8:0]            p2_alt_entry_q;
   logic [15:0]           p2_alt_seq_q;
+  logic [7:0]            p2_alt_bucket_q;
 
   // Decision of the last cycle
   logic                  dec_last_valid_q;
@@ -236,79 +247,110 @@ module umq_part_list
   logic                  walk_active_q;
   logic                  walk_bucket_q;
   logic                  issue_valid_q;
-  logic                  issue_first_q;
   logic [8:0]            issue_addr_q;
+  logic                  issue_copy_q;
+  logic                  issue_end_q;
+  logic [15:0]           issue_seq_q;
+  logic [7:0]            issue_bucket_q;
   logic                  hold_valid_q;
-  logic                  hold_first_q;
   logic [8:0]            hold_addr_q;
   logic                  compare_valid_q;
-  logic                  compare_first_q;
   logic                  compare_tail_q;
   logic [8:0]            compare_entry_q;
   logic                  compare_match_q;
   logic                  compare_older_q;
   logic [15:0]           compare_seq_q;
+  logic [7:0]            compare_bucket_q;
   logic                  compare_gone_q;
+  logic                  compare_written_q;
   logic                  compare_reserved_q;
   logic [2:0]            compare_reserved_slot_q;
+  logic [8:0]            compare_next_q;
+  logic                  compare_has_next_q;
+  logic                  walk_pred_valid_q;
+  logic [8:0]            walk_pred_q;
 
   // Slots
-  logic [1:0]            slot_state_q    [SLOTS];
+  logic [2:0]            slot_state_q    [SLOTS];
   logic [8:0]            slot_entry_q    [SLOTS];
   logic [SLOT_BITS-1:0]  slot_track_q    [SLOTS];
   logic                  slot_released_q [SLOTS];
   logic                  slot_removed_q  [SLOTS];
+  logic                  slot_linked_q   [SLOTS];
+  logic [7:0]            slot_bucket_q   [SLOTS];
 
-  // Unlink engine
-  logic [1:0]            ul_state_q;
-  logic [2:0]            ul_slot_q;
-  logic [8:0]            ul_entry_q;
-  logic [6:0]            ul_pending_q;
-  logic [2:0]            ul_inflight_count;
-  logic                  ul_is_head_q;
-  logic                  ul_is_tail_q;
-  arrival_word_t         ul_own_a_q;
-  bucket_word_t          ul_own_b_q;
-  arrival_word_t         ul_prev_a_q;
-  arrival_word_t         ul_next_a_q;
-  bucket_word_t          ul_prev_b_q;
-  bucket_word_t          ul_next_b_q;
-  head_word_t            ul_head_q;
+  // Exact unlink request, built from the walk's words
+  logic                  ur_valid_q;
+  logic [2:0]            ur_slot_q;
+  logic [8:0]            ur_entry_q;
+  logic                  ur_pred_valid_q;
+  logic [8:0]            ur_pred_q;
+  logic                  ur_next_valid_q;
+  logic [8:0]            ur_next_q;
+  head_word_t            ur_head_q;
+  logic [7:0]            ur_bucket_q;
 
-  // Refill
+  // Bucket-unlink engine for won entries
+  logic [2:0]            eg_state_q;
+  logic [2:0]            eg_slot_q;
+  logic [8:0]            eg_entry_q;
+  logic [7:0]            eg_bucket_q;
+  head_word_t            eg_head_q;
+  logic [8:0]            eg_addr_q;
+  logic                  eg_read_q;
+  logic                  eg_pred_valid_q;
+  logic [8:0]            eg_pred_q;
+  logic                  eg_run_valid_q;
+  logic [8:0]            eg_run_q;
+  logic                  eg_next_valid_q;
+  logic [8:0]            eg_next_q;
+
+  // Refill at the chain head
   logic [1:0]            rf_state_q;
-  logic [2:0]            rf_pending_q;
-  logic                  rf_from_empty_q;
-  logic [8:0]            rf_last_q;
-  logic [8:0]            rf_hop_q;
-  arrival_word_t         rf_word_q;
-  logic                  last_next_valid_q;
-  logic [8:0]            last_next_anchor_q;
-  arrival_word_t         last_word_q;
-  logic [8:0]            last_next_q;
   logic [8:0]            rf_entry_q;
+  logic                  rf_a_want_q;
+  logic                  rf_k_want_q;
+  logic                  rf_a_have_q;
+  logic                  rf_k_have_q;
+  arrival_word_t         rf_word_q;
   logic [KEY_BITS-1:0]   rf_key_q;
-  logic                  rf_key_done_q;
-  logic [15:0]           rf_seq_q;
-  logic                  rf_seq_done_q;
 
-  // Renumbering: the offered entry and its arrival word
-  logic                  renumber_read_q;
-  logic                  renumber_none_q;
-  logic [8:0]            renumber_entry_q;
-  arrival_word_t         renumber_word_q;
-  logic                  renumber_write;
-  logic                  renumber_read;
-  logic [8:0]            renumber_read_entry;
-  logic                  renumber_none;
-  logic                  renumber_issue;
-  logic                  renumber_answer;
-  arrival_word_t         renumber_word;
-  arrival_word_t         renumber_new_word;
+  // Background pass along the chain
+  logic                  ps_active_q;
+  logic                  ps_addr_valid_q;
+  logic [8:0]            ps_addr_q;
+  logic                  ps_read_q;
+  logic                  ps_data_valid_q;
+  logic [8:0]            ps_data_entry_q;
+  arrival_word_t         ps_data_word_q;
+  logic                  ps_pred_valid_q;
+  logic [8:0]            ps_pred_q;
+  arrival_word_t         ps_pred_word_q;
+  logic                  ps_take_valid_q;
+  logic [8:0]            ps_take_entry_q;
+  logic [8:0]            ps_take_next_q;
+
+  // Retire places for entries taken out of the chain with no slot
+  logic [PLACES-1:0]     place_valid_q;
+  logic [8:0]            place_entry_q [PLACES];
+
+  // Renumbering
+  logic                  rn_active_q;
+  logic                  rn_in_chain_q;
+  logic [3:0]            rn_pos_q;
+  logic [8:0]            rn_entry_q;
+  arrival_word_t         rn_word_q;
+  logic                  rn_want_q;
+  logic [8:0]            rn_addr_q;
+  logic                  rn_read_q;
+  arrival_word_t         rn_end_word_q;
+  logic                  rn_offer_window_q;
+  logic                  rn_none_q;
+  logic                  rn_from_end_q;
 
   // Port owners of the read issued at the last edge
-  logic [1:0][2:0]       a_owner_q;
-  logic [1:0][2:0]       b_owner_q;
+  logic [1:0][1:0]       a_owner_q;
+  logic [1:0][1:0]       b_owner_q;
   logic [1:0]            k_refill_q;
   logic [2:0]            h_owner_q;
   logic [1:0][7:0]       a_read_addr_q;
@@ -326,7 +368,6 @@ module umq_part_list
   logic                  h_from_cache_q;
   logic [31:0]           h_cache_data_q;
   logic [2:0]            h_request_owner;
-  logic [7:0]            h_request_bucket;
   logic                  h_cache_hit;
   logic                  h_grant;
   logic                  h_use_port;
@@ -460,13 +501,21 @@ module umq_part_list
     h_data = h_from_cache_q ? h_cache_data_q : h_hit ? h_hit_data : head_rdata;
   end
 
-  // A copy of a word follows every later write to that word. The writes
-  // are listed by commit source, with addresses and data from flops, so
-  // the address compares run alongside the commit decision, which only
-  // gates them.
-  localparam int ARRIVAL_WRITES = 5;
+  // A copy of a word follows every later write to that word (bypass 3). The
+  // writes are listed by commit source, with addresses and data from flops.
+  localparam int ARRIVAL_WRITES = 3;
   localparam int BUCKET_WRITES  = 4;
-  localparam int HEAD_WRITES    = 2;
+  localparam int HEAD_WRITES    = 3;
+
+  logic [ARRIVAL_WRITES-1:0]       aw_go;
+  logic [ARRIVAL_WRITES-1:0][8:0]  aw_entry;
+  logic [ARRIVAL_WRITES-1:0][33:0] aw_data;
+  logic [BUCKET_WRITES-1:0]        bw_go;
+  logic [BUCKET_WRITES-1:0][8:0]   bw_entry;
+  logic [BUCKET_WRITES-1:0][31:0]  bw_data;
+  logic [HEAD_WRITES-1:0]          hw_go;
+  logic [HEAD_WRITES-1:0][7:0]     hw_bucket;
+  logic [HEAD_WRITES-1:0][31:0]    hw_data;
 
   function automatic logic [33:0] snoop_arrival(input logic [8:0] entry, input logic [33:0] current,
                                                 input logic [ARRIVAL_WRITES-1:0] go,
@@ -504,48 +553,63 @@ module umq_part_list
     return result;
   endfunction
 
+  // Bucket unlink committed in this cycle, for held predecessors (bypass 6)
+  logic       unlink_go;
+  logic [8:0] unlink_entry;
+  logic       unlink_pred_valid;
+  logic [8:0] unlink_pred;
+
+  function automatic logic [9:0] follow_pred(input logic valid, input logic [8:0] pred,
+                                             input logic go, input logic [8:0] entry,
+                                             input logic go_valid, input logic [8:0] go_pred);
+    if (valid && go && pred == entry) return {go_valid, go_pred};
+    return {valid, pred};
+  endfunction
+
   // ==========================================================================
   // Slot lookups
   // ==========================================================================
   logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_reserved;
+  logic [SLOTS-1:0] slot_held;
   logic [SLOTS-1:0] slot_gone;
+  logic [SLOTS-1:0] slot_written;
   logic [SLOTS-1:0] slot_deciding;
   logic [SLOTS-1:0] slot_removed;
   logic [SLOTS-1:0] slot_deciding_win;
   logic [3:0]       free_slot_count;
-  logic [3:0]       reserved_count;
+  logic [3:0]       held_count;
   logic [2:0]       first_free_slot;
-  logic [SLOTS*ENTRY_BITS-1:0] reserved_entries;
+  logic [SLOTS*ENTRY_BITS-1:0] slot_entries;
 
   always_comb begin
     free_slot_count = '0;
-    reserved_count  = '0;
+    held_count      = '0;
     first_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      slot_free[s]     = slot_state_q[s] == SLOT_FREE;
-      slot_reserved[s] = slot_state_q[s] == SLOT_RESERVED;
-      slot_gone[s]     = slot_state_q[s] == SLOT_UNLINK || slot_state_q[s] == SLOT_COMMITTED;
+      slot_free[s]         = slot_state_q[s] == SLOT_FREE;
+      slot_held[s]         = slot_state_q[s] == SLOT_HELD;
+      slot_written[s]      = slot_state_q[s] == SLOT_WRITTEN;
+      slot_gone[s]         = !slot_free[s] && !slot_held[s];
       slot_removed[s]      = slot_removed_q[s];
-      slot_deciding[s]     = dec_valid && slot_reserved[s] && slot_track_q[s] == dec_slot;
+      slot_deciding[s]     = dec_valid && slot_held[s] && slot_track_q[s] == dec_slot;
       slot_deciding_win[s] = slot_deciding[s] && dec_win;
       if (slot_free[s]) begin
         first_free_slot = 3'(s);
       end
-      reserved_entries[s*ENTRY_BITS +: ENTRY_BITS] = slot_entry_q[s];
+      slot_entries[s*ENTRY_BITS +: ENTRY_BITS] = slot_entry_q[s];
     end
     for (int s = 0; s < SLOTS; s++) begin
       free_slot_count = free_slot_count + 4'(slot_free[s]);
-      reserved_count  = reserved_count + 4'(slot_reserved[s]);
+      held_count      = held_count + 4'(slot_held[s]);
     end
   end
 
-  function automatic logic entry_gone(input logic [8:0] entry, input logic [SLOTS-1:0] gone,
-                                      input logic [SLOTS*ENTRY_BITS-1:0] entries);
+  function automatic logic entry_in(input logic [8:0] entry, input logic [SLOTS-1:0] which,
+                                    input logic [SLOTS*ENTRY_BITS-1:0] entries);
     logic result;
     result = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (gone[s] && entries[s*ENTRY_BITS +: ENTRY_BITS] == entry) result = 1'b1;
+      if (which[s] && entries[s*ENTRY_BITS +: ENTRY_BITS] == entry) result = 1'b1;
     end
     return result;
   endfunction
@@ -557,8 +621,10 @@ module umq_part_list
   logic [KEY_BITS-1:0]   window_append_key;
   logic [15:0]           window_append_seq;
   logic [8:0]            window_append_entry;
+  logic [7:0]            window_append_bucket;
   logic                  window_remove_valid;
   logic [8:0]            window_remove_entry;
+  logic                  window_renumber;
   logic                  search_valid;
   logic                  search_now;
   logic                  search_take;
@@ -572,22 +638,30 @@ module umq_part_list
   logic                  select_found;
   logic [8:0]            select_entry;
   logic [15:0]           select_seq;
+  logic [7:0]            select_bucket;
   logic                  select_reserved;
   logic [2:0]            select_slot;
   logic                  select_gone;
   logic                  second_found;
   logic [8:0]            second_entry;
   logic [15:0]           second_seq;
+  logic [7:0]            second_bucket;
   logic                  second_reserved;
   logic                  second_gone;
   logic                  allocate;
-  logic [1:0]            allocate_state;
+  logic [2:0]            allocate_state;
   logic [8:0]            allocate_entry;
+  logic [7:0]            allocate_bucket;
   logic                  window_empty;
   logic                  window_full;
-  logic [8:0]            window_last;
-  logic                  window_kept_valid;
-  logic [8:0]            window_kept_last;
+  logic [8:0]            window_lookup_entry;
+  logic                  window_lookup_hit;
+  logic [15:0]           window_lookup_seq;
+  logic [7:0]            window_lookup_bucket;
+  logic [SLOTS-1:0]      slot_in_window;
+  logic [WINDOW_DEPTH-1:0] place_valid;
+  logic [8:0]            place_entry [WINDOW_DEPTH];
+  logic [15:0]           place_seq   [WINDOW_DEPTH];
 
   umq_part_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH),
@@ -599,22 +673,23 @@ module umq_part_list
     .append_key        (window_append_key),
     .append_seq        (window_append_seq),
     .append_entry      (window_append_entry),
+    .append_bucket     (window_append_bucket),
     .remove_valid      (window_remove_valid),
     .remove_entry      (window_remove_entry),
-    .renumber_valid    (renumber_write),
-    .renumber_entry    (renumber_entry_q),
+    .renumber_valid    (window_renumber),
+    .renumber_entry    (rn_entry_q),
     .renumber_seq      (renumber_seq),
     .search_valid      (search_now),
     .search_key        (search_key),
     .search_mask       (search_mask),
     .search_stamp      (search_stamp),
-    .slot_entry        (reserved_entries),
+    .slot_entry        (slot_entries),
     .excluded_valid    (slot_deciding_win | (slot_gone & ~slot_removed)),
-    .reserved_valid    (slot_reserved),
-    .reserved_next     (slot_reserved & ~slot_deciding),
+    .reserved_valid    (slot_held),
+    .reserved_next     (slot_held & ~slot_deciding),
     .gone_next         (slot_gone | slot_deciding_win),
     .allocate_valid    (allocate),
-    .allocate_reserved (allocate_state == SLOT_RESERVED),
+    .allocate_reserved (allocate_state == SLOT_HELD),
     .allocate_entry    (allocate_entry),
     .select_found      (select_found),
     .select_entry      (select_entry),
@@ -622,36 +697,48 @@ module umq_part_list
     .select_reserved   (select_reserved),
     .select_slot       (select_slot),
     .select_gone       (select_gone),
+    .select_bucket     (select_bucket),
     .second_found      (second_found),
     .second_entry      (second_entry),
     .second_seq        (second_seq),
     .second_reserved   (second_reserved),
     .second_gone       (second_gone),
-    .kept_valid        (window_kept_valid),
-    .kept_last         (window_kept_last),
+    .second_bucket     (second_bucket),
+    .lookup_entry      (window_lookup_entry),
+    .lookup_hit        (window_lookup_hit),
+    .lookup_seq        (window_lookup_seq),
+    .lookup_bucket     (window_lookup_bucket),
+    .slot_here         (slot_in_window),
+    .place_valid       (place_valid),
+    .place_entry       (place_entry),
+    .place_seq         (place_seq),
     .empty             (window_empty),
-    .full              (window_full),
-    .last_entry        (window_last)
+    .full              (window_full)
   );
 
-  // Reservations are looked up at the select, so that a search made in the
-  // cycle of the previous answer sees the entry that answer reserves. An
-  // entry put under unlink in that cycle makes the post search again.
-
-  // The window holds the whole list when its last entry is the list tail
+  // The window covers the list while no live entry is in the chain
   logic window_covers;
 
-  assign window_covers = !list_nonempty_q || (!window_empty && window_last == list_tail_q);
+  assign window_covers = chain_live_q == '0;
+
+  // ==========================================================================
+  // Dead-bit selections, each from a registered address
+  // ==========================================================================
+  logic dead_walk;
+  logic dead_head;
+  logic dead_pass;
+  logic dead_renumber;
+
+  assign dead_walk     = dead_q[issue_addr_q];
+  assign dead_head     = dead_q[chain_head_q];
+  assign dead_pass     = dead_q[ps_data_entry_q];
+  assign dead_renumber = dead_q[rn_addr_q];
 
   // ==========================================================================
   // Walk: compare stage, one cycle behind the read
   // ==========================================================================
   // Key and stamp are compared as the data arrives and only the results are
   // registered, which keeps the stop decision short: it gates the next read.
-  // The slot state of the entry is looked up in the read cycle as well, with
-  // the decision of that cycle applied. No other slot change can reach a
-  // walked entry in between: the walk's own post allocates only as it stops,
-  // and the pointer on the entry keeps its slot from retiring.
   logic       compare_match;
   logic       compare_older;
   logic       compare_gone;
@@ -660,30 +747,34 @@ module umq_part_list
   logic       compare_eligible;
   logic       compare_stop;
   logic       issue_gone;
+  logic       issue_written;
   logic       issue_reserved;
   logic [2:0] issue_reserved_slot;
 
   always_comb begin
-    issue_gone          = entry_gone(issue_addr_q, slot_gone | slot_deciding_win, reserved_entries);
+    issue_gone          = entry_in(issue_addr_q, slot_gone | slot_deciding_win, slot_entries) || dead_walk;
+    issue_written       = entry_in(issue_addr_q, slot_written, slot_entries)
+                       || (unlink_go && unlink_entry == issue_addr_q);
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_reserved[s] && !slot_deciding[s] && slot_entry_q[s] == issue_addr_q) begin
+      if (slot_held[s] && !slot_deciding[s] && slot_entry_q[s] == issue_addr_q) begin
         issue_reserved      = 1'b1;
         issue_reserved_slot = 3'(s);
       end
     end
   end
 
+  // A matched or dead entry is never eligible and never stops the walk
   always_comb begin
     compare_older         = compare_older_q;
     compare_match         = compare_match_q;
     compare_gone          = compare_gone_q;
     compare_reserved      = compare_reserved_q;
     compare_reserved_slot = compare_reserved_slot_q;
-    compare_eligible = compare_valid_q && !compare_first_q && compare_match
-                    && compare_older && !compare_gone;
-    compare_stop     = compare_valid_q && (compare_eligible || !compare_older || compare_tail_q);
+    compare_eligible = compare_valid_q && compare_match && compare_older && !compare_gone;
+    compare_stop     = compare_valid_q && (compare_eligible || (!compare_older && !compare_gone)
+                                           || compare_tail_q);
   end
 
   // ==========================================================================
@@ -694,7 +785,6 @@ module umq_part_list
   logic          walk_start;
   logic [8:0]    walk_start_addr;
   logic          walk_start_bucket;
-  logic          walk_start_first;
 
   arrival_word_t walk_a;
   bucket_word_t  walk_b;
@@ -704,10 +794,11 @@ module umq_part_list
   logic          walk_continue;
   logic          walk_bucket;
   logic          candidate_valid;
-  logic          candidate_first;
   logic [8:0]    candidate_addr;
   logic          walk_blocked;
   logic          walk_go;
+  logic [15:0]   walk_seq;
+  logic [7:0]    walk_entry_bucket;
   logic [1:0]    force_a, force_b, force_k;
   logic          force_h;
 
@@ -720,38 +811,44 @@ module umq_part_list
     force_h = h_count >= 3'(SMALL_DEPTH);
   end
 
+  // The chain end is found from the issue cycle's compare (bypass 2), since
+  // its arrival word lives in the chain-end register
   always_comb begin
     walk_a       = a_data[issue_addr_q[8]];
     walk_b       = b_data[issue_addr_q[8]];
     walk_k       = k_data[issue_addr_q[8]];
     walk_next    = walk_bucket_q ? walk_b.next : walk_a.next;
-    walk_at_tail = walk_bucket_q ? !walk_b.has_next : walk_a.next == issue_addr_q;
+    walk_at_tail = walk_bucket_q ? !walk_b.has_next : issue_end_q;
 
     walk_continue = walk_active_q && !compare_stop;
     walk_bucket   = walk_start ? walk_start_bucket : walk_bucket_q;
     if (walk_start) begin
       candidate_valid = 1'b1;
       candidate_addr  = walk_start_addr;
-      candidate_first = walk_start_first;
     end else if (issue_valid_q) begin
       candidate_valid = walk_continue && !walk_at_tail;
       candidate_addr  = walk_next;
-      candidate_first = 1'b0;
     end else begin
       candidate_valid = walk_continue && hold_valid_q;
       candidate_addr  = hold_addr_q;
-      candidate_first = hold_first_q;
     end
 
-    // A full write buffer takes its port and the walk waits a cycle
+    // stall 2
     walk_blocked = force_k[candidate_addr[8]] || force_a[candidate_addr[8]]
                 || (walk_bucket && force_b[candidate_addr[8]]);
     walk_go      = candidate_valid && !walk_blocked;
+
+    walk_seq          = issue_copy_q ? issue_seq_q : walk_a.seq;
+    walk_entry_bucket = issue_copy_q ? issue_bucket_q : walk_a.bucket;
   end
 
-  // ==========================================================================
-  // Post engine
-  // ==========================================================================
+  // Sequence source chosen in the issue cycle: window copy, chain-end
+  // register or the arriving word (bypass 2)
+  logic window_lookup_end;
+
+  assign window_lookup_entry = candidate_addr;
+  assign window_lookup_end   = chain_valid_q && candidate_addr == chain_end_q;
+
   logic                  post_ready;
   logic                  p1_found;
   head_word_t            p1_word;
@@ -790,7 +887,7 @@ module umq_part_list
   assign p1_word  = p1_read_q ? h_data : p1_head_q;
 
   assign p2_h_request  = p2_state_q == P2_HREQ;
-  assign wait_resolved = slot_state_q[p2_wait_q] != SLOT_RESERVED;
+  assign wait_resolved = slot_state_q[p2_wait_q] != SLOT_HELD;
 
   // The decision that ends a wait arrives in this cycle, or arrived in the
   // select cycle and is already applied
@@ -806,17 +903,15 @@ module umq_part_list
   // search cycle, so the positions registered by the compare still hold at
   // the select. An entry that waits for its removal is excluded instead.
   assign search_take    = p2_state_q == P2_IDLE && !p1_hold_q && !p1_read_q && post_valid && post_wild
-                       && free_slot_count >= 4'd2 && reserved_count < 4'(RESERVE_LIMIT);
+                       && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT);
   assign search_retry   = p2_state_q == P2_WCMP && p2_ahead_q == '0 && free_slot_count != '0
-                       && reserved_count < 4'(RESERVE_LIMIT);
+                       && held_count < 4'(RESERVE_LIMIT);
   assign search_decided = p2_state_q == P2_WAIT && p2_wild_q && !p2_prepared_q && wait_decided_now
-                       && free_slot_count != '0 && reserved_count < 4'(RESERVE_LIMIT);
+                       && free_slot_count != '0 && held_count < 4'(RESERVE_LIMIT);
   assign search_now     = search_take || search_retry || search_decided || search_early;
 
   // The search operands and the compare register enable depend on registers
   // only, because the window compare is the longest path of the partition.
-  // The compare register also loads in a cycle of search_early without a
-  // search, which is harmless since only a select after a search reads it.
   // The operand select is decoded a cycle ahead from the engine's next
   // state, because it drives every bit of the window compare.
   logic search_held_q;
@@ -832,6 +927,16 @@ module umq_part_list
                         || (p2_state_q == P2_WALK && compare_valid_q)
                         || (p2_state_q == P2_WAIT && wait_decided));
 
+  // Exact unlink request of this cycle's stop
+  logic ur_busy;
+  logic ur_commit;
+  logic exact_stop;
+
+  logic stop_blocked;
+
+  assign ur_busy      = ur_valid_q && !ur_commit;
+  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
+
   always_comb begin
     answer            = 1'b0;
     answer_kind       = ANS_NONE;
@@ -840,17 +945,18 @@ module umq_part_list
     allocate          = 1'b0;
     allocate_state    = SLOT_UNLINK;
     allocate_entry    = '0;
+    allocate_bucket   = '0;
     wait_start        = 1'b0;
     wait_slot         = '0;
     wait_prepare      = 1'b0;
     walk_start        = 1'b0;
     walk_start_addr   = '0;
     walk_start_bucket = 1'b0;
-    walk_start_first  = 1'b0;
     search_valid      = 1'b0;
     p2_take_wild      = 1'b0;
     p2_take_exact     = 1'b0;
     p2_next_idle      = 1'b0;
+    exact_stop        = 1'b0;
     p2_state_d        = p2_state_q;
 
     case (p2_state_q)
@@ -861,19 +967,20 @@ module umq_part_list
           wait_start   = 1'b1;
           wait_prepare = 1'b1;
           wait_slot    = select_slot;
-          p2_state_d = P2_WAIT;
+          p2_state_d   = P2_WAIT;
         end else if (select_found) begin
-          answer         = 1'b1;
-          answer_kind    = ANS_CANDIDATE;
-          answer_entry   = select_entry;
-          answer_seq     = select_seq;
-          allocate       = 1'b1;
-          allocate_state = SLOT_RESERVED;
-          allocate_entry = select_entry;
-          p2_next_idle   = 1'b1;
+          answer          = 1'b1;
+          answer_kind     = ANS_CANDIDATE;
+          answer_entry    = select_entry;
+          answer_seq      = select_seq;
+          allocate        = 1'b1;
+          allocate_state  = SLOT_HELD;
+          allocate_entry  = select_entry;
+          allocate_bucket = select_bucket;
+          p2_next_idle    = 1'b1;
         end else if (p2_search_ahead_q) begin
           p2_state_d = P2_WCMP;
-        end else if (p2_beyond_q && list_nonempty_q) begin
+        end else if (p2_beyond_q) begin
           p2_state_d = P2_WSTART;
         end else begin
           answer       = 1'b1;
@@ -882,37 +989,35 @@ module umq_part_list
         end
       end
 
-      // A walk beyond the window starts a cycle after the select, which
-      // keeps the window select off the SRAM address pins
+      // A walk beyond the window starts a cycle after the select from the
+      // chain head that the compare registered, which keeps the window
+      // select off the SRAM address pins
       P2_WSTART: begin
-        if (list_nonempty_q) begin
-          walk_start        = 1'b1;
-          walk_start_addr   = p2_from_head_q ? list_head_q : p2_walk_from_q;
-          walk_start_bucket = 1'b0;
-          walk_start_first  = !p2_from_head_q;
-          p2_state_d        = P2_WALK;
-        end else begin
-          answer       = 1'b1;
-          answer_kind  = ANS_NONE;
-          p2_next_idle = 1'b1;
-        end
+        walk_start        = 1'b1;
+        walk_start_addr   = p2_walk_from_q;
+        walk_start_bucket = 1'b0;
+        p2_state_d        = P2_WALK;
       end
 
+      // An exact stop waits while the last unlink request is not committed
       P2_WALK: begin
-        if (compare_stop) begin
+        if (stop_blocked) begin
+        end else if (compare_stop) begin
           if (compare_eligible && compare_reserved) begin
             wait_start = 1'b1;
             wait_slot  = compare_reserved_slot;
             p2_state_d = P2_WAIT;
           end else if (compare_eligible) begin
-            answer         = 1'b1;
-            answer_kind    = p2_wild_q ? ANS_CANDIDATE : ANS_MATCH;
-            answer_entry   = compare_entry_q;
-            answer_seq     = compare_seq_q;
-            allocate       = 1'b1;
-            allocate_state = p2_wild_q ? SLOT_RESERVED : SLOT_UNLINK;
-            allocate_entry = compare_entry_q;
-            p2_next_idle   = 1'b1;
+            answer          = 1'b1;
+            answer_kind     = p2_wild_q ? ANS_CANDIDATE : ANS_MATCH;
+            answer_entry    = compare_entry_q;
+            answer_seq      = compare_seq_q;
+            allocate        = 1'b1;
+            allocate_state  = p2_wild_q ? SLOT_HELD : SLOT_UNLINK;
+            allocate_entry  = compare_entry_q;
+            allocate_bucket = compare_bucket_q;
+            exact_stop      = !p2_wild_q;
+            p2_next_idle    = 1'b1;
           end else begin
             answer       = 1'b1;
             answer_kind  = ANS_NONE;
@@ -921,7 +1026,7 @@ module umq_part_list
         end
       end
 
-      // A prepared wait answers in the decision cycle: the reserved entry
+      // A prepared wait answers in the decision cycle: the held entry
       // itself when it is released, else the next eligible window entry.
       // A wildcard that waited from a walk searches again in the decision
       // cycle, since the compare already sees that decision.
@@ -930,19 +1035,22 @@ module umq_part_list
           answer       = 1'b1;
           p2_next_idle = 1'b1;
           if (!wait_won) begin
-            answer_kind    = ANS_CANDIDATE;
-            answer_entry   = p2_first_entry_q;
-            answer_seq     = p2_first_seq_q;
-            allocate       = 1'b1;
-            allocate_state = SLOT_RESERVED;
-            allocate_entry = p2_first_entry_q;
+            answer_kind     = ANS_CANDIDATE;
+            answer_entry    = p2_first_entry_q;
+            answer_seq      = p2_first_seq_q;
+            allocate        = 1'b1;
+            allocate_state  = SLOT_HELD;
+            allocate_entry  = p2_first_entry_q;
+            allocate_bucket = p2_first_bucket_q;
           end else if (p2_alt_found_q) begin
-            answer_kind    = ANS_CANDIDATE;
-            answer_entry   = p2_alt_entry_q;
-            answer_seq     = p2_alt_seq_q;
-            allocate       = 1'b1;
-            allocate_state = SLOT_RESERVED;
-            allocate_entry = p2_alt_entry_q;
+            answer          = 1'b1;
+            answer_kind     = ANS_CANDIDATE;
+            answer_entry    = p2_alt_entry_q;
+            answer_seq      = p2_alt_seq_q;
+            allocate        = 1'b1;
+            allocate_state  = SLOT_HELD;
+            allocate_entry  = p2_alt_entry_q;
+            allocate_bucket = p2_alt_bucket_q;
           end else begin
             answer_kind = ANS_NONE;
           end
@@ -967,9 +1075,8 @@ module umq_part_list
       P2_HDATA: begin
         if (h_data.nonempty) begin
           walk_start        = 1'b1;
-          walk_start_addr   = h_data.head;
+          walk_start_addr   = h_data.first;
           walk_start_bucket = 1'b1;
-          walk_start_first  = 1'b0;
           p2_state_d        = P2_WALK;
         end else begin
           answer       = 1'b1;
@@ -986,16 +1093,15 @@ module umq_part_list
     // Next post: an exact post chains onto the end of the last one
     p2_ready     = p2_next_idle && free_slot_count >= 4'(allocate ? 3 : 2);
     search_chain = p2_ready && search_early
-                && reserved_count < 4'(allocate ? RESERVE_LIMIT - 1 : RESERVE_LIMIT);
+                && held_count < 4'(allocate ? RESERVE_LIMIT - 1 : RESERVE_LIMIT);
     if (p2_ready) begin
       p2_state_d = P2_IDLE;
       if (p1_found && (p1_word.nonempty || !answer)) begin
         p2_take_exact = 1'b1;
         if (p1_word.nonempty) begin
           walk_start        = 1'b1;
-          walk_start_addr   = p1_word.head;
+          walk_start_addr   = p1_word.first;
           walk_start_bucket = 1'b1;
-          walk_start_first  = 1'b0;
           p2_state_d        = P2_WALK;
         end else begin
           answer       = 1'b1;
@@ -1028,315 +1134,411 @@ module umq_part_list
   // ==========================================================================
   logic ins_request;
   logic ins_commit;
-  logic ins_tail_blocked;
-  logic ul_commit;
-  logic ul_nbr_done;
-  logic ins_space_ok;
+  logic ins_to_window;
+  logic ins_link;
 
   head_word_t    ins_new_head;
-  arrival_word_t ins_new_a;
-  arrival_word_t ins_old_tail_a;
+  arrival_word_t ins_old_end_a;
   bucket_word_t  ins_new_b;
-  bucket_word_t  ins_old_tail_b;
+  bucket_word_t  ins_old_last_b;
 
   assign ins_request = ins_valid && (!ins_read_q && (!ins_hold_q || ins_commit));
   assign ins_pop     = ins_request && h_grant_ins;
 
-  // An insertion onto a tail under unlink waits until that unlink is written
-  assign ins_tail_blocked = ul_state_q != UL_IDLE
-                         && ((list_nonempty_q && ul_entry_q == list_tail_q)
-                          || (ins_head_q.nonempty && ul_entry_q == ins_head_q.tail));
+  assign ins_to_window = window_covers && !window_full;
+  assign ins_link      = !ins_to_window && chain_valid_q;
 
   always_comb begin
-    ins_new_a.next      = ins_entry_q;
-    ins_new_a.prev      = list_tail_q;
-    ins_new_a.seq       = ins_seq_q;
-    ins_old_tail_a.next = ins_entry_q;
-    ins_old_tail_a.prev = list_tail_prev_q;
-    ins_old_tail_a.seq  = list_tail_seq_q;
-    ins_new_b      = '0;
-    ins_old_tail_b = '0;
-    ins_new_head   = '0;
-    ins_new_b.bucket      = ins_bucket_q;
-    ins_old_tail_b.bucket = ins_bucket_q;
-    if (ins_head_q.nonempty) begin
-      ins_new_b.prev              = ins_head_q.tail;
-      ins_new_b.has_prev          = 1'b1;
-      ins_old_tail_b.next         = ins_entry_q;
-      ins_old_tail_b.prev         = ins_head_q.tail_prev;
-      ins_old_tail_b.has_next     = 1'b1;
-      ins_old_tail_b.has_prev     = ins_head_q.tail_prev_valid;
-      ins_new_head.head           = ins_head_q.head;
-      ins_new_head.tail_prev      = ins_head_q.tail;
-      ins_new_head.tail_prev_valid = 1'b1;
-    end else begin
-      ins_new_head.head = ins_entry_q;
-    end
-    ins_new_head.tail     = ins_entry_q;
+    ins_old_end_a        = '0;
+    ins_old_end_a.next   = ins_entry_q;
+    ins_old_end_a.seq    = chain_end_seq_q;
+    ins_old_end_a.bucket = chain_end_bucket_q;
+    ins_new_b            = '0;
+    ins_old_last_b       = '0;
+    ins_old_last_b.next     = ins_entry_q;
+    ins_old_last_b.has_next = 1'b1;
+    ins_new_head          = '0;
+    ins_new_head.first    = ins_head_q.nonempty ? ins_head_q.first : ins_entry_q;
+    ins_new_head.last     = ins_entry_q;
     ins_new_head.nonempty = 1'b1;
   end
 
   // ==========================================================================
-  // Unlink engine
+  // Bucket unlink writes
   // ==========================================================================
-  logic          ul_pick;
-  logic [2:0]    ul_pick_slot;
-  logic          ul_has_prev_b;
-  logic          ul_has_next_b;
-  arrival_word_t ul_new_prev_a;
-  arrival_word_t ul_new_next_a;
-  bucket_word_t  ul_new_prev_b;
-  bucket_word_t  ul_new_next_b;
-  head_word_t    ul_new_head;
+  // One row of four from the followed head word and next field: first and
+  // last clears the map bit without a head write (bypass 7), first moves
+  // the head word's first, last writes the predecessor with no next and
+  // moves the head word's last, and an entry in the middle writes only its
+  // predecessor.
+  typedef struct packed {
+    logic        bucket_go;
+    logic [8:0]  bucket_entry;
+    logic [31:0] bucket_data;
+    logic        head_go;
+    logic        head_push;
+    logic [31:0] head_data;
+  } unlink_writes_t;
 
-  // Slots are taken in rotation. The next unlink starts in the cycle in
-  // which the last one commits.
+  function automatic unlink_writes_t unlink_writes(input logic pred_valid, input logic [8:0] pred,
+                                                   input logic next_valid, input logic [8:0] next,
+                                                   input head_word_t head);
+    unlink_writes_t result;
+    bucket_word_t   word;
+    head_word_t     new_head;
+    word              = '0;
+    word.next         = next;
+    word.has_next     = next_valid;
+    new_head          = head;
+    new_head.nonempty = pred_valid || next_valid;
+    if (!pred_valid) new_head.first = next;
+    if (!next_valid) new_head.last = pred;
+    if (!new_head.nonempty) new_head = '0;
+    result.bucket_go    = pred_valid;
+    result.bucket_entry = pred;
+    result.bucket_data  = word;
+    result.head_go      = !pred_valid || !next_valid;
+    result.head_push    = pred_valid || next_valid;
+    result.head_data    = new_head;
+    return result;
+  endfunction
+
+  unlink_writes_t ur_writes;
+  unlink_writes_t eg_writes;
+
+  assign ur_writes = unlink_writes(ur_pred_valid_q, ur_pred_q, ur_next_valid_q, ur_next_q, ur_head_q);
+  assign eg_writes = unlink_writes(eg_pred_valid_q, eg_pred_q, eg_next_valid_q, eg_next_q, eg_head_q);
+
+  // ==========================================================================
+  // Bucket-unlink engine for won entries
+  // ==========================================================================
+  logic       eg_pick;
+  logic [2:0] eg_pick_slot;
+  logic       eg_commit;
+  logic       eg_want_read;
+  logic       eg_grant;
+  logic       eg_data;
+  logic       eg_head_data;
+  logic       eg_data_written;
+  bucket_word_t eg_word;
+
   always_comb begin
-    ul_pick      = 1'b0;
-    ul_pick_slot = '0;
-    for (int step = SLOTS; step >= 1; step--) begin
-      int s;
-      s = (int'(ul_slot_q) + step) % SLOTS;
-      if (slot_state_q[s] == SLOT_UNLINK && !(ul_state_q != UL_IDLE && 3'(s) == ul_slot_q)) begin
-        ul_pick      = ul_state_q == UL_IDLE || ul_commit;
-        ul_pick_slot = 3'(s);
+    eg_pick      = 1'b0;
+    eg_pick_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_state_q[s] == SLOT_WON && eg_state_q == EG_IDLE) begin
+        eg_pick      = 1'b1;
+        eg_pick_slot = 3'(s);
       end
     end
   end
 
-  logic [8:0] ul_start_entry;
-  logic [6:0] ul_request;
+  assign eg_want_read    = (eg_state_q == EG_WALK || eg_state_q == EG_XREAD) && !eg_read_q;
+  assign eg_data         = eg_read_q && b_owner_q[eg_addr_q[8]] == OWNER_ENGINE;
+  assign eg_head_data    = eg_state_q == EG_HDATA && h_owner_q == OWNER_H_ENGINE;
+  assign eg_word         = snoop_bucket(eg_addr_q, b_data[eg_addr_q[8]], bw_go, bw_entry, bw_data);
+  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries);
 
-  assign ul_start_entry = slot_entry_q[ul_pick_slot];
-  assign ul_request     = ul_pending_q | {5'b0, ul_pick, ul_pick};
+  // ==========================================================================
+  // Refill at the chain head
+  // ==========================================================================
+  logic          walk_beyond;
+  logic          rf_start;
+  logic          rf_end_now;
+  logic          rf_a_grant;
+  logic          rf_k_grant;
+  logic          rf_a_data;
+  logic          rf_k_data;
+  logic          rf_ready;
+  logic          rf_matched;
+  logic          rf_commit;
+  logic          rf_out;
+  logic          rf_drop;
+  logic          mark_stop;
+  logic [SLOTS-1:0] mark_decision;
+  logic          stop_in_window;
 
-  assign ul_has_prev_b = ul_own_b_q.has_prev;
-  assign ul_has_next_b = ul_own_b_q.has_next;
+  // A walk beyond the window holds the refill and the pass from its select
+  assign walk_beyond = (p2_state_q == P2_WSEL && p2_beyond_q) || p2_state_q == P2_WSTART
+                    || (walk_active_q && !walk_bucket_q);
+
+  assign rf_end_now = chain_head_q == chain_end_q;
+  assign rf_start   = rf_state_q == RF_IDLE && chain_valid_q && !rn_active_q && !walk_beyond
+                   && (dead_head || !window_full);
+  assign rf_a_data  = rf_state_q == RF_READ && a_owner_q[rf_entry_q[8]] == OWNER_REFILL;
+  assign rf_k_data  = rf_state_q == RF_READ && k_refill_q[rf_entry_q[8]];
+  assign rf_ready   = rf_state_q == RF_HOLD;
+
+  // The entry counts as matched when its dead bit is set or a stop or
+  // decision of this cycle marks it (bypass 9)
+  always_comb begin
+    rf_matched = dead_head || (mark_stop && compare_entry_q == rf_entry_q);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (mark_decision[s] && slot_entry_q[s] == rf_entry_q) rf_matched = 1'b1;
+    end
+  end
+
+  // stall 8
+  assign rf_drop = rf_ready && (!chain_valid_q || chain_head_q != rf_entry_q);
+
+  // ==========================================================================
+  // Background pass along the chain
+  // ==========================================================================
+  logic          ps_start;
+  logic          ps_want_read;
+  logic          ps_bypass;
+  logic          ps_grant;
+  logic          ps_data;
+  logic          ps_handle;
+  logic          ps_at_end;
+  logic          ps_take_fits;
+  logic          ps_take_stale;
+  logic          ps_commit;
+  logic          ps_drop;
+  arrival_word_t ps_take_word;
+
+  assign ps_start     = !ps_active_q && dead_count_q != '0 && chain_valid_q && !dead_head
+                     && !rn_active_q && !walk_beyond;
+  assign ps_bypass    = ps_addr_q == chain_end_q;
+  assign ps_want_read = ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && !ps_bypass;
+  assign ps_data      = ps_read_q && a_owner_q[ps_data_entry_q[8]] == OWNER_PASS;
+  assign ps_handle    = ps_active_q && ps_data_valid_q && !ps_take_valid_q;
+  assign ps_at_end    = ps_data_word_q.next == ps_data_entry_q;
+
+  // stall 6
+  assign ps_take_stale = ps_pred_word_q.next != ps_take_entry_q;
+  assign ps_take_fits  = a_count[ps_pred_q[8]] < 3'd2;
 
   always_comb begin
-    ul_new_prev_a      = ul_prev_a_q;
-    ul_new_prev_a.next = ul_is_tail_q ? ul_own_a_q.prev : ul_own_a_q.next;
-    ul_new_next_a      = ul_next_a_q;
-    ul_new_next_a.prev = ul_is_head_q ? 9'd0 : ul_own_a_q.prev;
+    ps_take_word      = ps_pred_word_q;
+    ps_take_word.next = ps_take_next_q;
+  end
 
-    ul_new_prev_b          = ul_prev_b_q;
-    ul_new_prev_b.next     = ul_has_next_b ? ul_own_b_q.next : 9'd0;
-    ul_new_prev_b.has_next = ul_has_next_b;
-    ul_new_next_b          = ul_next_b_q;
-    ul_new_next_b.prev     = ul_has_prev_b ? ul_own_b_q.prev : 9'd0;
-    ul_new_next_b.has_prev = ul_has_prev_b;
+  // ==========================================================================
+  // Retire places and freeing
+  // ==========================================================================
+  logic       place_free;
+  logic       takeout;
+  logic [8:0] takeout_entry;
+  logic       takeout_slot_hit;
+  logic       pointer_on_out;
 
-    ul_new_head          = ul_head_q;
-    ul_new_head.head     = ul_has_prev_b ? ul_head_q.head : ul_own_b_q.next;
-    ul_new_head.tail     = ul_has_next_b ? ul_head_q.tail : ul_own_b_q.prev;
-    ul_new_head.nonempty = ul_has_prev_b || ul_has_next_b;
-    if (!ul_has_next_b) begin
-      ul_new_head.tail_prev       = ul_prev_b_q.prev;
-      ul_new_head.tail_prev_valid = ul_has_prev_b && ul_prev_b_q.has_prev;
-    end else if (ul_own_b_q.next == ul_head_q.tail) begin
-      ul_new_head.tail_prev       = ul_own_b_q.prev;
-      ul_new_head.tail_prev_valid = ul_has_prev_b;
-    end
+  assign place_free = !(&place_valid_q);
+
+  // stall 11
+  function automatic logic out_entry(input logic [8:0] entry, input logic [SLOTS-1:0] gone,
+                                     input logic [SLOTS*ENTRY_BITS-1:0] entries,
+                                     input logic [PLACES-1:0] places_valid,
+                                     input logic [8:0] place0, input logic [8:0] place1);
+    return entry_in(entry, gone, entries) || (places_valid[0] && place0 == entry)
+        || (places_valid[1] && place1 == entry);
+  endfunction
+
+  always_comb begin
+    pointer_on_out = (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
+                                              place_entry_q[0], place_entry_q[1]))
+                  || (issue_valid_q && out_entry(issue_addr_q, slot_gone, slot_entries, place_valid_q,
+                                                 place_entry_q[0], place_entry_q[1]))
+                  || (hold_valid_q && out_entry(hold_addr_q, slot_gone, slot_entries, place_valid_q,
+                                                place_entry_q[0], place_entry_q[1]))
+                  || (compare_valid_q && out_entry(compare_entry_q, slot_gone, slot_entries, place_valid_q,
+                                                   place_entry_q[0], place_entry_q[1]))
+                  || ((eg_state_q == EG_WALK || eg_state_q == EG_XREAD)
+                      && out_entry(eg_addr_q, slot_gone, slot_entries, place_valid_q,
+                                   place_entry_q[0], place_entry_q[1]));
   end
 
   // ==========================================================================
   // Renumbering
   // ==========================================================================
-  // The top renumbers only a quiet partition, so the engine has the commit
-  // path and the arrival ports to itself. A start reads the list head. An
-  // assignment rewrites the offered entry's word with its new number and
-  // reads the next entry's word, which is offered in the following cycle.
-  // The read always gets its port: the only buffered write is the last
-  // assignment's, which drains in the cycle after the read.
-  always_comb begin
-    renumber_write      = renumber_valid && renumber_assign;
-    renumber_none       = renumber_valid && (renumber_assign ? renumber_entry_q == list_tail_q
-                                                             : !list_nonempty_q);
-    renumber_read       = renumber_valid && !renumber_none;
-    renumber_read_entry = renumber_assign ? renumber_word_q.next : list_head_q;
+  // The top renumbers only a quiet partition. Window entries are offered
+  // from their copies, then the chain is read from its head, stepping over
+  // dead entries one read a cycle.
+  logic          rn_start;
+  logic          rn_assign;
+  logic          rn_grant;
+  logic          rn_bypass;
+  logic          rn_want_read;
+  logic          rn_data;
+  arrival_word_t rn_word;
+  logic          rn_next_window;
+  logic [3:0]    rn_next_pos;
+  logic          rn_offer_chain;
+  logic          rn_none;
+  logic          rn_chain_write;
 
-    renumber_word         = a_data[renumber_entry_q[8]];
-    renumber_new_word     = renumber_word_q;
-    renumber_new_word.seq = renumber_seq;
-    renumber_answer       = renumber_read_q || renumber_none_q;
+  assign rn_start     = renumber_valid && !renumber_assign;
+  assign rn_assign    = renumber_valid && renumber_assign;
+  assign rn_bypass    = rn_addr_q == chain_end_q;
+  assign rn_want_read = rn_want_q && !rn_bypass;
+  assign rn_data      = rn_read_q;
+  assign rn_word      = rn_from_end_q ? rn_end_word_q : a_data[rn_addr_q[8]];
+
+  assign window_renumber = rn_assign && !rn_in_chain_q;
+  assign rn_chain_write  = rn_assign && rn_in_chain_q && rn_entry_q != chain_end_q;
+
+  always_comb begin
+    rn_next_pos    = rn_start ? 4'd0 : rn_pos_q + 4'd1;
+    rn_next_window = renumber_valid && (rn_start || !rn_in_chain_q)
+                  && rn_next_pos < 4'(WINDOW_DEPTH) && place_valid[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
+    rn_offer_chain = rn_data && !dead_renumber;
+    rn_none        = (renumber_valid && !rn_next_window
+                      && ((rn_start || !rn_in_chain_q) ? !chain_valid_q : rn_entry_q == chain_end_q))
+                  || (rn_data && dead_renumber && rn_word.next == rn_addr_q);
   end
 
   // ==========================================================================
-  // Commit: one a cycle, unlink first
+  // Commit: one a cycle (stall 5)
   // ==========================================================================
-  // Writes of one commit, by type: two arrival, two bucket, one key, one head
-  logic        cw_a0_valid, cw_a1_valid, cw_b0_valid, cw_b1_valid, cw_k_valid, cw_h_valid;
-  logic [8:0]  cw_a0_entry, cw_a1_entry, cw_b0_entry, cw_b1_entry, cw_k_entry;
-  logic [33:0] cw_a0_data,  cw_a1_data;
-  logic [31:0] cw_b0_data,  cw_b1_data;
-  logic [63:0] cw_k_data;
-  logic [7:0]  cw_h_bucket;
-  logic [31:0] cw_h_data;
-
   function automatic logic [2:0] room(input logic [2:0] count, input int depth);
     return 3'(depth) - count;
   endfunction
 
-  logic        ul_space_ok;
-  logic [1:0][2:0] ul_a_count_need, ul_b_count_need, ins_a_count_need, ins_b_count_need;
+  logic ur_space_ok;
+  logic eg_space_ok;
+  logic ins_space_ok;
+  logic [1:0][2:0] ins_a_need, ins_b_need;
 
   always_comb begin
+    ur_space_ok = (!ur_writes.bucket_go || room(b_count[ur_pred_q[8]], BUFFER_DEPTH) != '0)
+               && (!ur_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
+    eg_space_ok = (!eg_writes.bucket_go || room(b_count[eg_pred_q[8]], BUFFER_DEPTH) != '0)
+               && (!eg_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
     for (int bank = 0; bank < 2; bank++) begin
-      ul_a_count_need[bank]  = 3'(!ul_is_head_q && ul_own_a_q.prev[8] == 1'(bank))
-                             + 3'(!ul_is_tail_q && ul_own_a_q.next[8] == 1'(bank));
-      ul_b_count_need[bank]  = 3'(ul_has_prev_b && ul_own_b_q.prev[8] == 1'(bank))
-                             + 3'(ul_has_next_b && ul_own_b_q.next[8] == 1'(bank));
-      ins_a_count_need[bank] = 3'(ins_entry_q[8] == 1'(bank))
-                             + 3'(list_nonempty_q && list_tail_q[8] == 1'(bank));
-      ins_b_count_need[bank] = 3'(ins_entry_q[8] == 1'(bank))
-                             + 3'(ins_head_q.nonempty && ins_head_q.tail[8] == 1'(bank));
+      ins_a_need[bank] = 3'(ins_link && chain_end_q[8] == 1'(bank));
+      ins_b_need[bank] = 3'(ins_entry_q[8] == 1'(bank))
+                       + 3'(ins_head_q.nonempty && ins_head_q.last[8] == 1'(bank));
     end
-    ul_space_ok  = 1'b1;
-    ins_space_ok = 1'b1;
+    ins_space_ok = room(h_count, SMALL_DEPTH) != '0 && room(k_count[ins_entry_q[8]], SMALL_DEPTH) != '0;
     for (int bank = 0; bank < 2; bank++) begin
-      if (ul_a_count_need[bank] > room(a_count[bank], BUFFER_DEPTH)) ul_space_ok = 1'b0;
-      if (ul_b_count_need[bank] > room(b_count[bank], BUFFER_DEPTH)) ul_space_ok = 1'b0;
-      if (ins_a_count_need[bank] > room(a_count[bank], BUFFER_DEPTH)) ins_space_ok = 1'b0;
-      if (ins_b_count_need[bank] > room(b_count[bank], BUFFER_DEPTH)) ins_space_ok = 1'b0;
+      if (ins_a_need[bank] > room(a_count[bank], BUFFER_DEPTH)) ins_space_ok = 1'b0;
+      if (ins_b_need[bank] > room(b_count[bank], BUFFER_DEPTH)) ins_space_ok = 1'b0;
     end
-    if (room(h_count, SMALL_DEPTH) == '0) begin
-      ul_space_ok  = 1'b0;
-      ins_space_ok = 1'b0;
-    end
-    if (room(k_count[ins_entry_q[8]], SMALL_DEPTH) == '0) ins_space_ok = 1'b0;
   end
 
-  assign ul_nbr_done = ul_state_q == UL_NBR && ul_pending_q == '0 && ul_inflight_count == '0;
-  assign ul_commit   = ul_nbr_done && ul_space_ok;
-  assign ins_commit = ins_hold_q && !ul_commit && !ins_tail_blocked && ins_space_ok;
+  // Commit order: exact unlink, engine, insertion, refill, pass take-out.
+  // A take-out with no slot needs a free retire place (stall 11).
+  assign ur_commit  = ur_valid_q && ur_space_ok;
+  assign eg_commit  = eg_state_q == EG_COMMIT && !ur_commit && eg_space_ok;
+  assign ins_commit = ins_hold_q && !ur_commit && !eg_commit && ins_space_ok;
+
+  logic rf_out_needs_place;
+  logic ps_out_needs_place;
+
+  logic [SLOTS-1:0] slot_at_refill;
 
   always_comb begin
-    cw_a0_valid = 1'b0;
-    cw_a1_valid = 1'b0;
-    cw_b0_valid = 1'b0;
-    cw_b1_valid = 1'b0;
-    cw_k_valid  = 1'b0;
-    cw_h_valid  = 1'b0;
-    cw_a0_entry = '0;
-    cw_a1_entry = '0;
-    cw_b0_entry = '0;
-    cw_b1_entry = '0;
-    cw_k_entry  = '0;
-    cw_a0_data  = '0;
-    cw_a1_data  = '0;
-    cw_b0_data  = '0;
-    cw_b1_data  = '0;
-    cw_k_data   = '0;
-    cw_h_bucket = '0;
-    cw_h_data   = '0;
-    if (ul_commit) begin
-      cw_a0_valid = !ul_is_head_q;
-      cw_a0_entry = ul_own_a_q.prev;
-      cw_a0_data  = ul_new_prev_a;
-      cw_a1_valid = !ul_is_tail_q;
-      cw_a1_entry = ul_own_a_q.next;
-      cw_a1_data  = ul_new_next_a;
-      cw_b0_valid = ul_has_prev_b;
-      cw_b0_entry = ul_own_b_q.prev;
-      cw_b0_data  = ul_new_prev_b;
-      cw_b1_valid = ul_has_next_b;
-      cw_b1_entry = ul_own_b_q.next;
-      cw_b1_data  = ul_new_next_b;
-      cw_h_valid  = 1'b1;
-      cw_h_bucket = ul_own_b_q.bucket;
-      cw_h_data   = ul_new_head;
-    end else if (ins_commit) begin
-      cw_a0_valid = list_nonempty_q;
-      cw_a0_entry = list_tail_q;
-      cw_a0_data  = ins_old_tail_a;
-      cw_a1_valid = 1'b1;
-      cw_a1_entry = ins_entry_q;
-      cw_a1_data  = ins_new_a;
-      cw_b0_valid = ins_head_q.nonempty;
-      cw_b0_entry = ins_head_q.tail;
-      cw_b0_data  = ins_old_tail_b;
-      cw_b1_valid = 1'b1;
-      cw_b1_entry = ins_entry_q;
-      cw_b1_data  = ins_new_b;
-      cw_k_valid  = 1'b1;
-      cw_k_entry  = ins_entry_q;
-      cw_k_data   = ins_key_q;
-      cw_h_valid  = 1'b1;
-      cw_h_bucket = ins_bucket_q;
-      cw_h_data   = ins_new_head;
-    end else if (renumber_write) begin
-      cw_a0_valid = 1'b1;
-      cw_a0_entry = renumber_entry_q;
-      cw_a0_data  = renumber_new_word;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_at_refill[s] = slot_entry_q[s] == rf_entry_q;
     end
+  end
+
+
+  assign rf_out_needs_place = !entry_in(rf_entry_q, slot_gone, slot_entries)
+                           && !(mark_stop && compare_entry_q == rf_entry_q)
+                           && !(|(mark_decision & slot_at_refill));
+  assign ps_out_needs_place = !entry_in(ps_take_entry_q, slot_gone, slot_entries);
+
+  // stall 3, stall 8, stall 12
+  assign rf_commit = rf_ready && !rf_drop && !ur_commit && !eg_commit && !ins_commit
+                  && !search_now && p2_state_q != P2_WSEL && !walk_beyond
+                  && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
+  assign rf_out    = rf_commit && rf_matched;
+
+  // stall 6, stall 11, stall 12
+  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_commit
+                  && !ins_commit && !rf_commit && !walk_beyond && ps_take_fits
+                  && (!ps_out_needs_place || place_free);
+
+  assign takeout       = rf_out || ps_commit;
+  assign takeout_entry = rf_out ? rf_entry_q : ps_take_entry_q;
+
+  always_comb begin
+    takeout_slot_hit = entry_in(takeout_entry, slot_gone, slot_entries)
+                    || (rf_out && !rf_out_needs_place);
+  end
+
+  // Bypass 6 source: the bucket unlink that commits in this cycle
+  always_comb begin
+    unlink_go         = ur_commit || eg_commit;
+    unlink_entry      = ur_commit ? ur_entry_q : eg_entry_q;
+    unlink_pred_valid = ur_commit ? ur_pred_valid_q : eg_pred_valid_q;
+    unlink_pred       = ur_commit ? ur_pred_q : eg_pred_q;
   end
 
   // Writes of each commit source, for the copies that follow them
-  logic                            renumber_commit;
-  logic [ARRIVAL_WRITES-1:0]       aw_go;
-  logic [ARRIVAL_WRITES-1:0][8:0]  aw_entry;
-  logic [ARRIVAL_WRITES-1:0][33:0] aw_data;
-  logic [BUCKET_WRITES-1:0]        bw_go;
-  logic [BUCKET_WRITES-1:0][8:0]   bw_entry;
-  logic [BUCKET_WRITES-1:0][31:0]  bw_data;
-  logic [HEAD_WRITES-1:0]          hw_go;
-  logic [HEAD_WRITES-1:0][7:0]     hw_bucket;
-  logic [HEAD_WRITES-1:0][31:0]    hw_data;
-
-  assign renumber_commit = renumber_write && !ul_commit && !ins_commit;
-
   always_comb begin
-    aw_go[0]    = ul_commit && !ul_is_head_q;
-    aw_entry[0] = ul_own_a_q.prev;
-    aw_data[0]  = ul_new_prev_a;
-    aw_go[1]    = ul_commit && !ul_is_tail_q;
-    aw_entry[1] = ul_own_a_q.next;
-    aw_data[1]  = ul_new_next_a;
-    aw_go[2]    = ins_commit && list_nonempty_q;
-    aw_entry[2] = list_tail_q;
-    aw_data[2]  = ins_old_tail_a;
-    aw_go[3]    = ins_commit;
-    aw_entry[3] = ins_entry_q;
-    aw_data[3]  = ins_new_a;
-    aw_go[4]    = renumber_commit;
-    aw_entry[4] = renumber_entry_q;
-    aw_data[4]  = renumber_new_word;
+    aw_go[0]    = ins_commit && ins_link;
+    aw_entry[0] = chain_end_q;
+    aw_data[0]  = ins_old_end_a;
+    aw_go[1]    = ps_commit && ps_take_entry_q != chain_end_q;
+    aw_entry[1] = ps_pred_q;
+    aw_data[1]  = ps_take_word;
+    aw_go[2]    = rn_chain_write;
+    aw_entry[2] = rn_entry_q;
+    aw_data[2]  = {rn_word_q.next, renumber_seq, rn_word_q.bucket, 1'b0};
 
-    bw_go[0]    = ul_commit && ul_has_prev_b;
-    bw_entry[0] = ul_own_b_q.prev;
-    bw_data[0]  = ul_new_prev_b;
-    bw_go[1]    = ul_commit && ul_has_next_b;
-    bw_entry[1] = ul_own_b_q.next;
-    bw_data[1]  = ul_new_next_b;
+    bw_go[0]    = ur_commit && ur_writes.bucket_go;
+    bw_entry[0] = ur_writes.bucket_entry;
+    bw_data[0]  = ur_writes.bucket_data;
+    bw_go[1]    = eg_commit && eg_writes.bucket_go;
+    bw_entry[1] = eg_writes.bucket_entry;
+    bw_data[1]  = eg_writes.bucket_data;
     bw_go[2]    = ins_commit && ins_head_q.nonempty;
-    bw_entry[2] = ins_head_q.tail;
-    bw_data[2]  = ins_old_tail_b;
+    bw_entry[2] = ins_head_q.last;
+    bw_data[2]  = ins_old_last_b;
     bw_go[3]    = ins_commit;
     bw_entry[3] = ins_entry_q;
     bw_data[3]  = ins_new_b;
 
-    hw_go[0]     = ul_commit;
-    hw_bucket[0] = ul_own_b_q.bucket;
-    hw_data[0]   = ul_new_head;
-    hw_go[1]     = ins_commit;
-    hw_bucket[1] = ins_bucket_q;
-    hw_data[1]   = ins_new_head;
+    hw_go[0]     = ur_commit && ur_writes.head_go;
+    hw_bucket[0] = ur_bucket_q;
+    hw_data[0]   = ur_writes.head_data;
+    hw_go[1]     = eg_commit && eg_writes.head_go;
+    hw_bucket[1] = eg_bucket_q;
+    hw_data[1]   = eg_writes.head_data;
+    hw_go[2]     = ins_commit;
+    hw_bucket[2] = ins_bucket_q;
+    hw_data[2]   = ins_new_head;
   end
 
-  // Route the writes to the buffer of their bank
+  // Route the writes to the buffer of their bank. Each commit makes at most
+  // one arrival, two bucket, one key and one head write.
+  logic        cw_a_valid, cw_b0_valid, cw_b1_valid, cw_k_valid;
+  logic [8:0]  cw_a_entry, cw_b0_entry, cw_b1_entry, cw_k_entry;
+  logic [33:0] cw_a_data;
+  logic [31:0] cw_b0_data, cw_b1_data;
+  logic [63:0] cw_k_data;
+
+  always_comb begin
+    cw_a_valid  = |aw_go;
+    cw_a_entry  = aw_go[0] ? aw_entry[0] : aw_go[1] ? aw_entry[1] : aw_entry[2];
+    cw_a_data   = aw_go[0] ? aw_data[0] : aw_go[1] ? aw_data[1] : aw_data[2];
+    cw_b0_valid = bw_go[0] || bw_go[1] || bw_go[2];
+    cw_b0_entry = bw_go[0] ? bw_entry[0] : bw_go[1] ? bw_entry[1] : bw_entry[2];
+    cw_b0_data  = bw_go[0] ? bw_data[0] : bw_go[1] ? bw_data[1] : bw_data[2];
+    cw_b1_valid = bw_go[3];
+    cw_b1_entry = bw_entry[3];
+    cw_b1_data  = bw_data[3];
+    cw_k_valid  = ins_commit;
+    cw_k_entry  = ins_entry_q;
+    cw_k_data   = ins_key_q;
+    h_push_valid = (hw_go[0] && ur_writes.head_push) || (hw_go[1] && eg_writes.head_push) || hw_go[2];
+    h_push_addr  = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
+    h_push_data  = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
+  end
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      logic a0_here, a1_here, b0_here, b1_here;
-      a0_here = cw_a0_valid && cw_a0_entry[8] == 1'(bank);
-      a1_here = cw_a1_valid && cw_a1_entry[8] == 1'(bank);
+      logic b0_here, b1_here;
       b0_here = cw_b0_valid && cw_b0_entry[8] == 1'(bank);
       b1_here = cw_b1_valid && cw_b1_entry[8] == 1'(bank);
-      a_push0_valid[bank] = a0_here || a1_here;
-      a_push0_addr[bank]  = a0_here ? cw_a0_entry[7:0] : cw_a1_entry[7:0];
-      a_push0_data[bank]  = a0_here ? cw_a0_data : cw_a1_data;
-      a_push1_valid[bank] = a0_here && a1_here;
-      a_push1_addr[bank]  = cw_a1_entry[7:0];
-      a_push1_data[bank]  = cw_a1_data;
+      a_push0_valid[bank] = cw_a_valid && cw_a_entry[8] == 1'(bank);
+      a_push0_addr[bank]  = cw_a_entry[7:0];
+      a_push0_data[bank]  = cw_a_data;
+      a_push1_valid[bank] = 1'b0;
+      a_push1_addr[bank]  = '0;
+      a_push1_data[bank]  = '0;
       b_push0_valid[bank] = b0_here || b1_here;
       b_push0_addr[bank]  = b0_here ? cw_b0_entry[7:0] : cw_b1_entry[7:0];
       b_push0_data[bank]  = b0_here ? cw_b0_data : cw_b1_data;
@@ -1347,95 +1549,22 @@ module umq_part_list
       k_push_addr[bank]   = cw_k_entry[7:0];
       k_push_data[bank]   = cw_k_data;
     end
-    h_push_valid = cw_h_valid;
-    h_push_addr  = cw_h_bucket;
-    h_push_data  = cw_h_data;
-  end
-
-  // ==========================================================================
-  // Refill requests
-  // ==========================================================================
-  logic          rf_start_last;
-  logic          rf_start_new;
-  logic          rf_stable;
-  logic          rf_last_data;
-  logic          rf_new_data;
-  arrival_word_t rf_last_word;
-  arrival_word_t rf_new_word;
-
-  // An empty window refills from the list head, or from the entry after it
-  // while the head itself is being unlinked. The link word of the last
-  // window entry is kept, so a refill usually needs one read.
-  logic       rf_head_gone;
-  logic       rf_last_known;
-  logic       rf_want;
-  logic [8:0] rf_start_hop;
-  logic [8:0] rf_start_entry;
-
-  assign rf_head_gone  = entry_gone(list_head_q, slot_gone, reserved_entries);
-  assign rf_last_known = last_next_valid_q && !window_empty && last_next_anchor_q == window_last;
-  assign rf_want       = rf_state_q == RF_IDLE && !window_full && !window_covers;
-
-  always_comb begin
-    rf_start_last  = 1'b0;
-    rf_start_new   = 1'b0;
-    rf_start_hop   = window_last;
-    rf_start_entry = list_head_q;
-    if (rf_want) begin
-      if (window_empty) begin
-        rf_start_hop  = list_head_q;
-        rf_start_last = rf_head_gone;
-        rf_start_new  = !rf_head_gone;
-      end else if (rf_last_known) begin
-        rf_start_hop   = last_next_q;
-        rf_start_entry = last_next_q;
-        if (last_next_q != window_last) begin
-          rf_start_last = entry_gone(last_next_q, slot_gone, reserved_entries);
-          rf_start_new  = !rf_start_last;
-        end
-      end else begin
-        rf_start_last = 1'b1;
-      end
-    end
   end
 
   // ==========================================================================
   // Port arbiter
   // ==========================================================================
-  // Order on each link and key port: forced drain, walk, unlink read, refill
-  // read, drain. The head port has no walk: init, forced drain, unlink,
-  // post lookup, insertion, post retry, drain. The post lookup goes ahead
-  // of the insertion, which is younger than the post and has spare rate.
+  // Order on each link and key port: forced drain, walk, renumbering read,
+  // engine read, refill read, drain of two or more, pass read, drain. The
+  // head port has no walk: init, forced drain, engine or post retry, post
+  // lookup, insertion, drain.
   logic [1:0]      walk_uses;
-  logic [1:0][2:0] a_grant_owner, b_grant_owner;
+  logic [1:0][1:0] a_grant_owner, b_grant_owner;
   logic [1:0][7:0] a_grant_addr,  b_grant_addr,  k_grant_addr;
   logic [1:0]      k_grant_refill;
   logic [2:0]      h_grant_owner;
-  logic [6:0]      ul_issue;
-  logic [2:0]      rf_issue;
 
-  // Unlink read items: own A, own B, prev A, next A, prev B, next B, head
-  logic [6:0]      ul_item_bank;
-  logic [6:0][7:0] ul_item_addr;
-
-  always_comb begin
-    ul_item_bank[0] = ul_pick ? ul_start_entry[8] : ul_entry_q[8];
-    ul_item_addr[0] = ul_pick ? ul_start_entry[7:0] : ul_entry_q[7:0];
-    ul_item_bank[1] = ul_item_bank[0];
-    ul_item_addr[1] = ul_item_addr[0];
-    ul_item_bank[2] = ul_own_a_q.prev[8];
-    ul_item_addr[2] = ul_own_a_q.prev[7:0];
-    ul_item_bank[3] = ul_own_a_q.next[8];
-    ul_item_addr[3] = ul_own_a_q.next[7:0];
-    ul_item_bank[4] = ul_own_b_q.prev[8];
-    ul_item_addr[4] = ul_own_b_q.prev[7:0];
-    ul_item_bank[5] = ul_own_b_q.next[8];
-    ul_item_addr[5] = ul_own_b_q.next[7:0];
-    ul_item_bank[6] = 1'b0;
-    ul_item_addr[6] = ul_own_b_q.bucket;
-  end
-
-  // Bucket-head cache lookups for the readers, one each for the unlink or
+  // Bucket-head cache lookups for the readers, one each for the engine or
   // post retry, the post lookup and the insertion. They run from flops,
   // so that the late post and insertion requests only select a result.
   logic [2:0][7:0]  h_lookup_bucket;
@@ -1447,9 +1576,12 @@ module umq_part_list
   logic [3:0][7:0]  h_option_addr;
   logic [2:0][31:0] h_option_word;
   logic [1:0]       h_pick;
+  logic             eg_h_request;
+
+  assign eg_h_request = eg_state_q == EG_HEAD;
 
   always_comb begin
-    h_lookup_bucket[0] = ul_request[6] ? ul_item_addr[6] : p2_bucket_q;
+    h_lookup_bucket[0] = eg_h_request ? eg_bucket_q : p2_bucket_q;
     h_lookup_bucket[1] = post_bucket;
     h_lookup_bucket[2] = ins_bucket;
     for (int r = 0; r < 3; r++) begin
@@ -1463,8 +1595,6 @@ module umq_part_list
       end
     end
 
-    // Port outcome for each reader and for none, so that the late
-    // requests only pick finished pin values
     for (int r = 0; r < 3; r++) begin
       h_option_grant[r] = h_lookup_hit[r] || !force_h;
       h_option_use[r]   = h_option_grant[r] && !h_lookup_hit[r];
@@ -1479,9 +1609,11 @@ module umq_part_list
   end
 
   always_comb begin
-    ul_issue       = '0;
-    rf_issue       = '0;
-    renumber_issue = 1'b0;
+    rn_grant       = 1'b0;
+    rf_a_grant     = 1'b0;
+    rf_k_grant     = 1'b0;
+    ps_grant       = 1'b0;
+    eg_grant       = 1'b0;
     a_pop          = '0;
     b_pop          = '0;
     k_pop          = '0;
@@ -1489,7 +1621,7 @@ module umq_part_list
     h_grant_ins    = 1'b0;
     h_grant_p1     = 1'b0;
     h_grant_p2     = 1'b0;
-    h_grant_owner  = OWNER_NONE;
+    h_grant_owner  = OWNER_H_NONE;
 
     for (int bank = 0; bank < 2; bank++) begin
       walk_uses[bank]      = walk_go && candidate_addr[8] == 1'(bank);
@@ -1504,30 +1636,20 @@ module umq_part_list
       if (force_a[bank]) begin
         a_pop[bank] = 1'b1;
       end else if (!walk_uses[bank]) begin
-        if (renumber_read && renumber_read_entry[8] == 1'(bank)) begin
-          renumber_issue      = 1'b1;
+        if (rn_want_read && rn_addr_q[8] == 1'(bank)) begin
+          rn_grant            = 1'b1;
           a_grant_owner[bank] = OWNER_RENUMBER;
-          a_grant_addr[bank]  = renumber_read_entry[7:0];
-        end else if (ul_request[0] && ul_item_bank[0] == 1'(bank)) begin
-          ul_issue[0]         = 1'b1;
-          a_grant_owner[bank] = OWNER_UL_OWN;
-          a_grant_addr[bank]  = ul_item_addr[0];
-        end else if (ul_request[2] && ul_item_bank[2] == 1'(bank)) begin
-          ul_issue[2]         = 1'b1;
-          a_grant_owner[bank] = OWNER_UL_PREV;
-          a_grant_addr[bank]  = ul_item_addr[2];
-        end else if (ul_request[3] && ul_item_bank[3] == 1'(bank)) begin
-          ul_issue[3]         = 1'b1;
-          a_grant_owner[bank] = OWNER_UL_NEXT;
-          a_grant_addr[bank]  = ul_item_addr[3];
-        end else if (rf_pending_q[0] && rf_hop_q[8] == 1'(bank)) begin
-          rf_issue[0]         = 1'b1;
-          a_grant_owner[bank] = OWNER_RF_LAST;
-          a_grant_addr[bank]  = rf_hop_q[7:0];
-        end else if (rf_pending_q[2] && rf_entry_q[8] == 1'(bank)) begin
-          rf_issue[2]         = 1'b1;
-          a_grant_owner[bank] = OWNER_RF_NEW;
+          a_grant_addr[bank]  = rn_addr_q[7:0];
+        end else if (rf_a_want_q && rf_state_q == RF_READ && rf_entry_q[8] == 1'(bank)) begin
+          rf_a_grant          = 1'b1;
+          a_grant_owner[bank] = OWNER_REFILL;
           a_grant_addr[bank]  = rf_entry_q[7:0];
+        end else if (a_count[bank] >= 3'd2) begin
+          a_pop[bank] = 1'b1;
+        end else if (ps_want_read && ps_addr_q[8] == 1'(bank)) begin
+          ps_grant            = 1'b1;
+          a_grant_owner[bank] = OWNER_PASS;
+          a_grant_addr[bank]  = ps_addr_q[7:0];
         end else begin
           a_pop[bank] = a_head_valid[bank];
         end
@@ -1537,18 +1659,10 @@ module umq_part_list
       if (force_b[bank]) begin
         b_pop[bank] = 1'b1;
       end else if (!(walk_uses[bank] && walk_bucket)) begin
-        if (ul_request[1] && ul_item_bank[1] == 1'(bank)) begin
-          ul_issue[1]         = 1'b1;
-          b_grant_owner[bank] = OWNER_UL_OWN;
-          b_grant_addr[bank]  = ul_item_addr[1];
-        end else if (ul_request[4] && ul_item_bank[4] == 1'(bank)) begin
-          ul_issue[4]         = 1'b1;
-          b_grant_owner[bank] = OWNER_UL_PREV;
-          b_grant_addr[bank]  = ul_item_addr[4];
-        end else if (ul_request[5] && ul_item_bank[5] == 1'(bank)) begin
-          ul_issue[5]         = 1'b1;
-          b_grant_owner[bank] = OWNER_UL_NEXT;
-          b_grant_addr[bank]  = ul_item_addr[5];
+        if (eg_want_read && eg_addr_q[8] == 1'(bank)) begin
+          eg_grant            = 1'b1;
+          b_grant_owner[bank] = OWNER_ENGINE;
+          b_grant_addr[bank]  = eg_addr_q[7:0];
         end else begin
           b_pop[bank] = b_head_valid[bank];
         end
@@ -1558,8 +1672,8 @@ module umq_part_list
       if (force_k[bank]) begin
         k_pop[bank] = 1'b1;
       end else if (!walk_uses[bank]) begin
-        if (rf_pending_q[1] && rf_entry_q[8] == 1'(bank)) begin
-          rf_issue[1]          = 1'b1;
+        if (rf_k_want_q && rf_state_q == RF_READ && rf_entry_q[8] == 1'(bank)) begin
+          rf_k_grant           = 1'b1;
           k_grant_refill[bank] = 1'b1;
           k_grant_addr[bank]   = rf_entry_q[7:0];
         end else begin
@@ -1568,13 +1682,12 @@ module umq_part_list
       end
     end
 
-    // Head port: one reader a cycle, served by the cache when it holds
-    // the word, so that the port is left to the write buffer. An unused
-    // bucket needs no read either, since its head word is empty.
-    h_request_owner  = OWNER_NONE;
+    // Head port: one reader a cycle, served by the cache or the map when
+    // they hold the word, so that the port is left to the write buffer
+    h_request_owner  = OWNER_H_NONE;
     h_pick           = 2'd3;
-    if (ul_request[6] || (!p1_request && !ins_request && p2_h_request)) begin
-      h_request_owner = ul_request[6] ? OWNER_H_UL : OWNER_H_P2;
+    if (eg_h_request || (!p1_request && !ins_request && p2_h_request)) begin
+      h_request_owner = eg_h_request ? OWNER_H_ENGINE : OWNER_H_P2;
       h_pick          = 2'd0;
     end else if (p1_request) begin
       h_request_owner = OWNER_H_P1;
@@ -1583,26 +1696,26 @@ module umq_part_list
       h_request_owner = OWNER_H_INS;
       h_pick          = 2'd2;
     end
-    h_request_bucket = h_lookup_bucket[h_pick[1] ? 2'd2 : h_pick];
     h_cache_hit      = h_lookup_hit[h_pick[1] ? 2'd2 : h_pick];
     h_grant          = !init_active_q && h_option_grant[h_pick];
     h_use_port       = !init_active_q && h_option_use[h_pick];
     h_pop            = !init_active_q && h_option_pop[h_pick];
     if (h_grant) begin
       h_grant_owner = h_request_owner;
-      ul_issue[6]   = h_request_owner == OWNER_H_UL;
       h_grant_ins   = h_request_owner == OWNER_H_INS;
       h_grant_p1    = h_request_owner == OWNER_H_P1;
       h_grant_p2    = h_request_owner == OWNER_H_P2;
     end
   end
 
-  // Buckets in use follow the nonempty bit of every head write
+  // Buckets in use follow every head write and every bucket that empties
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       bucket_used_q <= '0;
-    end else if (h_push_valid) begin
-      bucket_used_q[h_push_addr] <= h_push_data[4];
+    end else begin
+      for (int w = 0; w < HEAD_WRITES; w++) begin
+        if (hw_go[w]) bucket_used_q[hw_bucket[w]] <= hw_data[w][13];
+      end
     end
   end
 
@@ -1622,7 +1735,7 @@ module umq_part_list
         if (hc_valid_q[i] && hc_bucket_q[i] == h_push_addr) push_present = 1'b1;
         if (hc_valid_q[i] && hc_bucket_q[i] == h_read_addr_q) read_present = 1'b1;
       end
-      read_fill = h_owner_q != OWNER_NONE && !h_from_cache_q && !read_present
+      read_fill = h_owner_q != OWNER_H_NONE && !h_from_cache_q && !read_present
                && !(h_push_valid && h_push_addr == h_read_addr_q);
       next = hc_next_q;
       for (int i = 0; i < HEAD_CACHE; i++) begin
@@ -1639,7 +1752,7 @@ module umq_part_list
       if (read_fill) begin
         hc_valid_q[next]  <= 1'b1;
         hc_bucket_q[next] <= h_read_addr_q;
-        hc_word_q[next]   <= h_data;
+        hc_word_q[next]   <= snoop_head(h_read_addr_q, h_data, hw_go, hw_bucket, hw_data);
         next = next + 1'b1;
       end
       hc_next_q <= next;
@@ -1712,6 +1825,9 @@ module umq_part_list
   logic       remove_pick;
   logic       retire;
   logic [2:0] retire_slot;
+  logic       retire_free;
+  logic       place_retire;
+  logic [0:0] place_retire_index;
   logic       rel_match;
   logic [2:0] rel_slot;
 
@@ -1739,32 +1855,38 @@ module umq_part_list
     remove_entry_q <= slot_entry_q[removal_next_slot];
   end
 
+  // stall 3
   assign remove_pick = removal_pending_q && !search_now;
 
-  // A written unlink retires only while no walk or refill pointer rests on
-  // an entry under unlink. The link word of such an entry may name a later
-  // entry whose own unlink has been written since, and that entry must not
-  // be freed before the pointer has moved on.
-  logic pointer_on_gone;
-
+  // Entries matched in this cycle outside the window are marked dead
   always_comb begin
-    pointer_on_gone = (walk_start && entry_gone(walk_start_addr, slot_gone, reserved_entries))
-                   || (issue_valid_q && entry_gone(issue_addr_q, slot_gone, reserved_entries))
-                   || (hold_valid_q && entry_gone(hold_addr_q, slot_gone, reserved_entries))
-                   || (compare_valid_q && entry_gone(compare_entry_q, slot_gone, reserved_entries))
-                   || (rf_state_q == RF_LAST && entry_gone(rf_hop_q, slot_gone, reserved_entries))
-                   || (rf_state_q == RF_NEW && entry_gone(rf_entry_q, slot_gone, reserved_entries));
+    stop_in_window = 1'b0;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (place_valid[i] && place_entry[i] == compare_entry_q) stop_in_window = 1'b1;
+    end
+    mark_stop = exact_stop && !stop_in_window;
+    for (int s = 0; s < SLOTS; s++) begin
+      mark_decision[s] = slot_deciding_win[s] && !slot_in_window[s];
+    end
   end
 
+  // A written slot retires once out of the window. An entry still linked
+  // in the chain waits for its release and is then left dead to the
+  // passes. Any other entry is freed, or freed later by its release.
   always_comb begin
     retire      = 1'b0;
     retire_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_state_q[s] == SLOT_COMMITTED && slot_removed_q[s] && !pointer_on_gone) begin
+      if (slot_written[s] && slot_removed_q[s]
+          && (slot_linked_q[s] ? slot_released_q[s] && !(takeout && takeout_entry == slot_entry_q[s])
+                               : !pointer_on_out)) begin
         retire      = 1'b1;
         retire_slot = 3'(s);
       end
     end
+    retire_free = retire && slot_released_q[retire_slot] && !slot_linked_q[retire_slot];
+    place_retire       = !retire_free && |place_valid_q && !pointer_on_out;
+    place_retire_index = place_valid_q[0] ? 1'b0 : 1'b1;
     rel_match = 1'b0;
     rel_slot  = '0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -1778,9 +1900,10 @@ module umq_part_list
   assign window_remove_valid = remove_pick;
   assign window_remove_entry = remove_entry_q;
 
-  assign free0_valid = retire && slot_released_q[retire_slot];
-  assign free0_entry = slot_entry_q[retire_slot];
-  assign free1_valid = rel_valid && (!rel_match || (retire && rel_slot == retire_slot));
+  assign free0_valid = retire_free || place_retire;
+  assign free0_entry = retire_free ? slot_entry_q[retire_slot] : place_entry_q[place_retire_index];
+  assign free1_valid = rel_valid && (!rel_match || (retire && rel_slot == retire_slot
+                                                     && !slot_linked_q[retire_slot]));
   assign free1_entry = rel_entry;
 
   always_ff @(posedge clk) begin
@@ -1789,6 +1912,7 @@ module umq_part_list
         slot_state_q[s]    <= SLOT_FREE;
         slot_released_q[s] <= 1'b0;
         slot_removed_q[s]  <= 1'b1;
+        slot_linked_q[s]   <= 1'b0;
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -1798,17 +1922,24 @@ module umq_part_list
         if (rel_valid && rel_match && rel_slot == 3'(s)) begin
           slot_released_q[s] <= 1'b1;
         end
-        if (dec_valid && slot_reserved[s] && slot_track_q[s] == dec_slot) begin
+        if (takeout && slot_gone[s] && slot_entry_q[s] == takeout_entry) begin
+          slot_linked_q[s] <= 1'b0;
+        end
+        if (slot_deciding[s]) begin
           if (dec_win) begin
-            slot_state_q[s]    <= SLOT_UNLINK;
-            slot_removed_q[s]  <= 1'b0;
+            slot_state_q[s]    <= SLOT_WON;
+            slot_removed_q[s]  <= !slot_in_window[s];
+            slot_linked_q[s]   <= mark_decision[s] && !(rf_out && slot_entry_q[s] == rf_entry_q);
             slot_released_q[s] <= 1'b0;
           end else begin
             slot_state_q[s] <= SLOT_FREE;
           end
         end
-        if (ul_commit && ul_slot_q == 3'(s)) begin
-          slot_state_q[s] <= SLOT_COMMITTED;
+        if (ur_commit && ur_slot_q == 3'(s)) begin
+          slot_state_q[s] <= SLOT_WRITTEN;
+        end
+        if (eg_commit && eg_slot_q == 3'(s)) begin
+          slot_state_q[s] <= SLOT_WRITTEN;
         end
         if (retire && retire_slot == 3'(s)) begin
           slot_state_q[s] <= SLOT_FREE;
@@ -1817,8 +1948,10 @@ module umq_part_list
           slot_state_q[s]    <= allocate_state;
           slot_entry_q[s]    <= allocate_entry;
           slot_track_q[s]    <= p2_slot_q;
+          slot_bucket_q[s]   <= allocate_bucket;
           slot_released_q[s] <= 1'b0;
-          slot_removed_q[s]  <= allocate_state == SLOT_RESERVED;
+          slot_removed_q[s]  <= allocate_state == SLOT_HELD || !stop_in_window;
+          slot_linked_q[s]   <= mark_stop && !(rf_out && compare_entry_q == rf_entry_q);
         end
       end
     end
@@ -1830,77 +1963,114 @@ module umq_part_list
   logic ins_window_append;
   logic rf_window_append;
 
-  assign ins_window_append = ins_commit && window_covers && !window_full;
-  assign rf_window_append  = rf_new_data && rf_stable && !window_full && !ins_window_append
-                          && !entry_gone(rf_entry_q, slot_gone, reserved_entries);
+  assign ins_window_append = ins_commit && ins_to_window;
+  assign rf_window_append  = rf_commit && !rf_matched;
 
   always_comb begin
     window_append_valid = ins_window_append || rf_window_append;
     if (ins_window_append) begin
-      window_append_key   = ins_key_q;
-      window_append_seq   = ins_seq_q;
-      window_append_entry = ins_entry_q;
+      window_append_key    = ins_key_q;
+      window_append_seq    = ins_seq_q;
+      window_append_entry  = ins_entry_q;
+      window_append_bucket = ins_bucket_q;
     end else begin
-      window_append_key   = rf_key_q;
-      window_append_seq   = rf_seq_q;
-      window_append_entry = rf_entry_q;
+      window_append_key    = rf_key_q;
+      window_append_seq    = rf_word_q.seq;
+      window_append_entry  = rf_entry_q;
+      window_append_bucket = rf_word_q.bucket;
     end
   end
 
-  // A refill holds while the window still ends where it ended at its start
-  assign rf_stable = rf_from_empty_q ? window_empty : (!window_empty && window_last == rf_last_q);
-
   // ==========================================================================
-  // Registers
+  // Chain registers, dead map and counts
   // ==========================================================================
-
-  // Arrival list ends, with the entry before the tail following writes
-  // to the tail's word
-  arrival_word_t list_tail_word;
-  arrival_word_t list_tail_pushed;
+  logic [1:0] mark_count;
 
   always_comb begin
-    list_tail_word      = '0;
-    list_tail_word.prev = list_tail_prev_q;
-    list_tail_pushed    = snoop_arrival(list_tail_q, list_tail_word, aw_go, aw_entry, aw_data);
+    mark_count = 2'(mark_stop);
+    for (int s = 0; s < SLOTS; s++) begin
+      mark_count = mark_count + 2'(mark_decision[s]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      list_nonempty_q <= 1'b0;
-      list_head_q     <= '0;
-      list_tail_q     <= '0;
+      chain_valid_q <= 1'b0;
+      chain_head_q  <= '0;
+      chain_end_q   <= '0;
+      chain_live_q  <= '0;
+      dead_count_q  <= '0;
     end else begin
-      list_tail_prev_q <= list_tail_pushed.prev;
-      if (ul_commit) begin
-        if (ul_is_head_q && ul_is_tail_q) begin
-          list_nonempty_q <= 1'b0;
-        end else if (ul_is_head_q) begin
-          list_head_q     <= ul_own_a_q.next;
-          list_head_seq_q <= ul_next_a_q.seq;
-        end else if (ul_is_tail_q) begin
-          list_tail_q      <= ul_own_a_q.prev;
-          list_tail_prev_q <= ul_prev_a_q.prev;
-          list_tail_seq_q  <= ul_prev_a_q.seq;
+      chain_live_q <= chain_live_q + 10'(ins_commit && !ins_to_window)
+                    - 10'(rf_commit && !rf_matched) - 10'(mark_count);
+      dead_count_q <= dead_count_q + 10'(mark_count) - 10'(takeout);
+      if (ins_commit && !ins_to_window) begin
+        chain_valid_q      <= 1'b1;
+        chain_end_q        <= ins_entry_q;
+        chain_end_seq_q    <= ins_seq_q;
+        chain_end_bucket_q <= ins_bucket_q;
+        if (!chain_valid_q) begin
+          chain_head_q <= ins_entry_q;
         end
-      end else if (ins_commit) begin
-        list_nonempty_q  <= 1'b1;
-        list_tail_q      <= ins_entry_q;
-        list_tail_prev_q <= list_tail_q;
-        list_tail_seq_q  <= ins_seq_q;
-        if (!list_nonempty_q) begin
-          list_head_q     <= ins_entry_q;
-          list_head_seq_q <= ins_seq_q;
+      end
+      if (rf_commit) begin
+        if (rf_end_now) begin
+          chain_valid_q <= 1'b0;
+        end else begin
+          chain_head_q <= rf_word_q.next;
         end
-      end else if (renumber_write) begin
-        if (renumber_entry_q == list_head_q) list_head_seq_q <= renumber_seq;
-        if (renumber_entry_q == list_tail_q) list_tail_seq_q <= renumber_seq;
+      end
+      if (ps_commit && ps_take_entry_q == chain_end_q) begin
+        chain_end_q        <= ps_pred_q;
+        chain_end_seq_q    <= ps_pred_word_q.seq;
+        chain_end_bucket_q <= ps_pred_word_q.bucket;
+      end
+      if (rn_assign && rn_in_chain_q && rn_entry_q == chain_end_q) begin
+        chain_end_seq_q <= renumber_seq;
       end
     end
   end
 
-  assign oldest_valid = list_nonempty_q;
-  assign oldest_seq   = list_head_seq_q;
+  // Dead bits stay set until the entry is freed
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      dead_q <= '0;
+    end else begin
+      if (mark_stop) dead_q[compare_entry_q] <= 1'b1;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (mark_decision[s]) dead_q[slot_entry_q[s]] <= 1'b1;
+      end
+      if (free0_valid) dead_q[free0_entry] <= 1'b0;
+      if (free1_valid) dead_q[free1_entry] <= 1'b0;
+    end
+  end
+
+  // Retire places
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      place_valid_q <= '0;
+    end else begin
+      if (place_retire) begin
+        place_valid_q[place_retire_index] <= 1'b0;
+      end
+      if (takeout && !takeout_slot_hit) begin
+        if (!place_valid_q[0]) begin
+          place_valid_q[0] <= 1'b1;
+          place_entry_q[0] <= takeout_entry;
+        end else begin
+          place_valid_q[1] <= 1'b1;
+          place_entry_q[1] <= takeout_entry;
+        end
+      end
+    end
+  end
+
+  assign oldest_valid = !window_empty;
+  assign oldest_seq   = place_seq[0];
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
 
   // Initializer
   always_ff @(posedge clk) begin
@@ -1923,7 +2093,7 @@ module umq_part_list
       a_owner_q  <= '0;
       b_owner_q  <= '0;
       k_refill_q <= '0;
-      h_owner_q  <= OWNER_NONE;
+      h_owner_q  <= OWNER_H_NONE;
     end else begin
       a_owner_q  <= a_grant_owner;
       b_owner_q  <= b_grant_owner;
@@ -2012,6 +2182,7 @@ module umq_part_list
 
   // Post engine
   logic [2:0] p2_state_next;
+  logic       ans_from_renumber;
 
   assign p2_state_next = (p2_state_q == P2_HREQ && h_grant_p2) ? P2_HDATA : p2_state_d;
 
@@ -2033,16 +2204,25 @@ module umq_part_list
       p2_state_q       <= p2_state_next;
       search_held_q    <= p2_state_next == P2_WCMP
                        || (p2_state_next == P2_WAIT && !(wait_start ? wait_prepare : p2_prepared_q));
-      ans_valid        <= answer || renumber_answer;
+      ans_valid        <= answer || ans_from_renumber;
       dec_last_valid_q <= dec_valid;
     end
   end
 
+  // Renumbering answers: a window copy, a chain entry's word, or none
+  assign ans_from_renumber = rn_offer_window_q || rn_offer_chain || rn_none_q;
+
   always_ff @(posedge clk) begin
-    if (renumber_answer) begin
-      ans_kind  <= renumber_read_q ? ANS_CANDIDATE : ANS_NONE;
-      ans_entry <= renumber_entry_q;
-      ans_seq   <= renumber_word.seq;
+    if (rn_offer_window_q) begin
+      ans_kind  <= ANS_CANDIDATE;
+      ans_entry <= rn_entry_q;
+      ans_seq   <= place_seq[rn_pos_q[$clog2(WINDOW_DEPTH)-1:0]];
+    end else if (rn_offer_chain) begin
+      ans_kind  <= ANS_CANDIDATE;
+      ans_entry <= rn_addr_q;
+      ans_seq   <= rn_word.seq;
+    end else if (rn_none_q) begin
+      ans_kind  <= ANS_NONE;
     end else if (answer) begin
       ans_kind  <= answer_kind;
       ans_slot  <= answer_slot;
@@ -2053,14 +2233,16 @@ module umq_part_list
       p2_wait_q <= wait_slot;
     end
     if (wait_start) begin
-      p2_prepared_q    <= wait_prepare;
-      p2_alt_ok_q      <= second_found ? !second_reserved && !second_gone
-                                       : !p2_beyond_q && !p2_search_ahead_q;
-      p2_alt_found_q   <= second_found;
-      p2_first_entry_q <= select_entry;
-      p2_first_seq_q   <= select_seq;
-      p2_alt_entry_q   <= second_entry;
-      p2_alt_seq_q     <= second_seq;
+      p2_prepared_q     <= wait_prepare;
+      p2_alt_ok_q       <= second_found ? !second_reserved && !second_gone
+                                        : !p2_beyond_q && !p2_search_ahead_q;
+      p2_alt_found_q    <= second_found;
+      p2_first_entry_q  <= select_entry;
+      p2_first_seq_q    <= select_seq;
+      p2_first_bucket_q <= select_bucket;
+      p2_alt_entry_q    <= second_entry;
+      p2_alt_seq_q      <= second_seq;
+      p2_alt_bucket_q   <= second_bucket;
     end
     if (dec_valid) begin
       dec_last_win_q  <= dec_win;
@@ -2084,12 +2266,26 @@ module umq_part_list
     if (search_valid) begin
       p2_search_ahead_q <= p2_take_wild ? post_ahead != '0 : p2_ahead_q != '0;
       p2_beyond_q       <= !window_covers;
-      p2_from_head_q    <= !window_kept_valid;
-      p2_walk_from_q    <= window_kept_last;
+      p2_walk_from_q    <= chain_head_q;
+    end
+  end
+
+  // Head word of the exact walk's bucket, followed until the stop
+  always_ff @(posedge clk) begin
+    if (p2_take_exact) begin
+      p2_head_q <= snoop_head(p1_bucket_q, p1_word, hw_go, hw_bucket, hw_data);
+    end else if (p2_state_q == P2_HDATA) begin
+      p2_head_q <= snoop_head(p2_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+    end else begin
+      p2_head_q <= snoop_head(p2_bucket_q, p2_head_q, hw_go, hw_bucket, hw_data);
     end
   end
 
   // Walk
+  logic compare_hold;
+
+  assign compare_hold = compare_valid_q && stop_blocked;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       walk_active_q   <= 1'b0;
@@ -2097,10 +2293,10 @@ module umq_part_list
       hold_valid_q    <= 1'b0;
       compare_valid_q <= 1'b0;
     end else begin
-      walk_active_q   <= walk_start || walk_continue;
+      walk_active_q   <= walk_start || walk_continue || compare_hold;
       issue_valid_q   <= walk_go;
       hold_valid_q    <= candidate_valid && walk_blocked;
-      compare_valid_q <= walk_continue && issue_valid_q;
+      compare_valid_q <= compare_hold || (walk_continue && issue_valid_q);
     end
   end
 
@@ -2109,239 +2305,384 @@ module umq_part_list
       walk_bucket_q <= walk_start_bucket;
     end
     if (walk_go) begin
-      issue_addr_q  <= candidate_addr;
-      issue_first_q <= candidate_first;
+      issue_addr_q   <= candidate_addr;
+      issue_copy_q   <= window_lookup_hit || window_lookup_end;
+      issue_end_q    <= window_lookup_end;
+      issue_seq_q    <= window_lookup_hit ? window_lookup_seq : chain_end_seq_q;
+      issue_bucket_q <= window_lookup_hit ? window_lookup_bucket : chain_end_bucket_q;
     end
     if (candidate_valid && walk_blocked) begin
-      hold_addr_q  <= candidate_addr;
-      hold_first_q <= candidate_first;
+      hold_addr_q <= candidate_addr;
     end
     if (walk_continue && issue_valid_q) begin
+      bucket_word_t word;
+      word = snoop_bucket(issue_addr_q, walk_b, bw_go, bw_entry, bw_data);
       compare_entry_q         <= issue_addr_q;
-      compare_first_q         <= issue_first_q;
       compare_tail_q          <= walk_at_tail;
       compare_match_q         <= ((walk_k ^ p2_key_q) & ~p2_mask_q) == '0;
-      compare_older_q         <= older(walk_a.seq, p2_stamp_q);
-      compare_seq_q           <= walk_a.seq;
+      compare_older_q         <= older(walk_seq, p2_stamp_q);
+      compare_seq_q           <= walk_seq;
+      compare_bucket_q        <= walk_entry_bucket;
       compare_gone_q          <= issue_gone;
+      compare_written_q       <= issue_written;
       compare_reserved_q      <= issue_reserved;
       compare_reserved_slot_q <= issue_reserved_slot;
+      compare_next_q          <= word.next;
+      compare_has_next_q      <= word.has_next;
+    end else if (compare_hold) begin
+      bucket_word_t word;
+      word.next     = compare_next_q;
+      word.has_next = compare_has_next_q;
+      word.zero     = '0;
+      word = snoop_bucket(compare_entry_q, word, bw_go, bw_entry, bw_data);
+      compare_next_q     <= word.next;
+      compare_has_next_q <= word.has_next;
     end
+  end
+
+  // The walk's bucket predecessor: the last entry read whose unlink is not
+  // written, or the head position, following unlinks (bypass 6)
+  always_ff @(posedge clk) begin
+    logic [9:0] pred;
+    pred = follow_pred(walk_pred_valid_q, walk_pred_q, unlink_go, unlink_entry,
+                       unlink_pred_valid, unlink_pred);
+    if (walk_start) begin
+      pred = '0;
+    end else if (compare_valid_q && !compare_stop && !compare_written_q) begin
+      pred = follow_pred(1'b1, compare_entry_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
+    end
+    walk_pred_valid_q <= pred[9];
+    walk_pred_q       <= pred[8:0];
   end
 
   assign walk_step = issue_valid_q;
 
-  // Renumbering
+  // Exact unlink request
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      renumber_read_q <= 1'b0;
-      renumber_none_q <= 1'b0;
+      ur_valid_q <= 1'b0;
     end else begin
-      renumber_read_q <= renumber_issue;
-      renumber_none_q <= renumber_none;
+      ur_valid_q <= exact_stop || (ur_valid_q && !ur_commit);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (renumber_read) begin
-      renumber_entry_q <= renumber_read_entry;
+    logic [9:0]   pred;
+    bucket_word_t word;
+    if (exact_stop) begin
+      pred          = follow_pred(walk_pred_valid_q, walk_pred_q, unlink_go, unlink_entry,
+                                  unlink_pred_valid, unlink_pred);
+      word          = '0;
+      word.next     = compare_next_q;
+      word.has_next = compare_has_next_q;
+      word          = snoop_bucket(compare_entry_q, word, bw_go, bw_entry, bw_data);
+      ur_slot_q       <= first_free_slot;
+      ur_entry_q      <= compare_entry_q;
+      ur_bucket_q     <= p2_bucket_q;
+      ur_head_q       <= snoop_head(p2_bucket_q, p2_head_q, hw_go, hw_bucket, hw_data);
+    end else begin
+      pred          = follow_pred(ur_pred_valid_q, ur_pred_q, unlink_go, unlink_entry,
+                                  unlink_pred_valid, unlink_pred);
+      word          = '0;
+      word.next     = ur_next_q;
+      word.has_next = ur_next_valid_q;
+      word          = snoop_bucket(ur_entry_q, word, bw_go, bw_entry, bw_data);
+      ur_head_q       <= snoop_head(ur_bucket_q, ur_head_q, hw_go, hw_bucket, hw_data);
     end
-    if (renumber_read_q) begin
-      renumber_word_q <= renumber_word;
-    end
+    ur_pred_valid_q <= pred[9];
+    ur_pred_q       <= pred[8:0];
+    ur_next_valid_q <= word.has_next;
+    ur_next_q       <= word.next;
   end
 
-  // Unlink engine
-  logic         ul_own_done;
-  logic         ul_own_a_arrive;
-  logic         ul_own_b_arrive;
-  logic         ul_own_a_have_q;
-  logic         ul_own_b_have_q;
-  bucket_word_t ul_own_b_now;
-
-  assign ul_own_a_arrive = a_owner_q[ul_entry_q[8]] == OWNER_UL_OWN;
-  assign ul_own_b_arrive = b_owner_q[ul_entry_q[8]] == OWNER_UL_OWN;
-  assign ul_own_done     = ul_state_q == UL_OWN
-                        && (ul_own_a_have_q || ul_own_a_arrive) && (ul_own_b_have_q || ul_own_b_arrive);
-  assign ul_own_b_now    = ul_own_b_arrive
-                        ? snoop_bucket(ul_entry_q, b_data[ul_entry_q[8]], bw_go, bw_entry, bw_data)
-                        : ul_own_b_q;
-
-  always_comb begin
-    ul_inflight_count = '0;
-    for (int bank = 0; bank < 2; bank++) begin
-      ul_inflight_count = ul_inflight_count
-                        + 3'(a_owner_q[bank] == OWNER_UL_PREV || a_owner_q[bank] == OWNER_UL_NEXT)
-                        + 3'(b_owner_q[bank] == OWNER_UL_PREV || b_owner_q[bank] == OWNER_UL_NEXT);
-    end
-    ul_inflight_count = ul_inflight_count + 3'(h_owner_q == OWNER_H_UL);
-  end
-
+  // Engine
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      ul_state_q      <= UL_IDLE;
-      ul_pending_q    <= '0;
-      ul_slot_q       <= '0;
-      ul_own_a_have_q <= 1'b0;
-      ul_own_b_have_q <= 1'b0;
+      eg_state_q <= EG_IDLE;
+      eg_read_q  <= 1'b0;
     end else begin
-      ul_pending_q <= ul_request & ~ul_issue;
-      if (ul_own_a_arrive) ul_own_a_have_q <= 1'b1;
-      if (ul_own_b_arrive) ul_own_b_have_q <= 1'b1;
-      if (ul_own_done) begin
-        ul_state_q   <= UL_NBR;
-        ul_pending_q <= {1'b1,
-                         ul_own_b_now.has_next,
-                         ul_own_b_now.has_prev,
-                         ul_entry_q != list_tail_q,
-                         ul_entry_q != list_head_q,
-                         2'b00};
-      end
-      if (ul_commit) begin
-        ul_state_q <= UL_IDLE;
-      end
-      if (ul_pick) begin
-        ul_state_q      <= UL_OWN;
-        ul_slot_q       <= ul_pick_slot;
-        ul_own_a_have_q <= 1'b0;
-        ul_own_b_have_q <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ul_pick) begin
-      ul_entry_q <= ul_start_entry;
-    end
-    if (ul_own_done) begin
-      ul_is_head_q <= ul_entry_q == list_head_q;
-      ul_is_tail_q <= ul_entry_q == list_tail_q;
-    end
-
-    // Own words
-    ul_own_a_q <= snoop_arrival(ul_entry_q, ul_own_a_q, aw_go, aw_entry, aw_data);
-    if (a_owner_q[ul_entry_q[8]] == OWNER_UL_OWN) begin
-      ul_own_a_q <= snoop_arrival(ul_entry_q, a_data[ul_entry_q[8]], aw_go, aw_entry, aw_data);
-    end
-    ul_own_b_q <= snoop_bucket(ul_entry_q, ul_own_b_q, bw_go, bw_entry, bw_data);
-    if (b_owner_q[ul_entry_q[8]] == OWNER_UL_OWN) begin
-      ul_own_b_q <= snoop_bucket(ul_entry_q, b_data[ul_entry_q[8]], bw_go, bw_entry, bw_data);
-    end
-
-    // Neighbour words
-    ul_prev_a_q <= snoop_arrival(ul_own_a_q.prev, ul_prev_a_q, aw_go, aw_entry, aw_data);
-    if (a_owner_q[ul_own_a_q.prev[8]] == OWNER_UL_PREV) begin
-      ul_prev_a_q <= snoop_arrival(ul_own_a_q.prev, a_data[ul_own_a_q.prev[8]], aw_go, aw_entry, aw_data);
-    end
-    ul_next_a_q <= snoop_arrival(ul_own_a_q.next, ul_next_a_q, aw_go, aw_entry, aw_data);
-    if (a_owner_q[ul_own_a_q.next[8]] == OWNER_UL_NEXT) begin
-      ul_next_a_q <= snoop_arrival(ul_own_a_q.next, a_data[ul_own_a_q.next[8]], aw_go, aw_entry, aw_data);
-    end
-    ul_prev_b_q <= snoop_bucket(ul_own_b_q.prev, ul_prev_b_q, bw_go, bw_entry, bw_data);
-    if (b_owner_q[ul_own_b_q.prev[8]] == OWNER_UL_PREV) begin
-      ul_prev_b_q <= snoop_bucket(ul_own_b_q.prev, b_data[ul_own_b_q.prev[8]], bw_go, bw_entry, bw_data);
-    end
-    ul_next_b_q <= snoop_bucket(ul_own_b_q.next, ul_next_b_q, bw_go, bw_entry, bw_data);
-    if (b_owner_q[ul_own_b_q.next[8]] == OWNER_UL_NEXT) begin
-      ul_next_b_q <= snoop_bucket(ul_own_b_q.next, b_data[ul_own_b_q.next[8]], bw_go, bw_entry, bw_data);
-    end
-    ul_head_q <= snoop_head(ul_own_b_q.bucket, ul_head_q, hw_go, hw_bucket, hw_data);
-    if (h_owner_q == OWNER_H_UL) begin
-      ul_head_q <= snoop_head(ul_own_b_q.bucket, h_data, hw_go, hw_bucket, hw_data);
-    end
-  end
-
-  // Refill
-
-  assign rf_last_data = rf_state_q == RF_LAST && a_owner_q[rf_hop_q[8]] == OWNER_RF_LAST;
-  assign rf_new_data  = rf_state_q == RF_NEW && rf_key_done_q && rf_seq_done_q;
-  assign rf_last_word = a_data[rf_hop_q[8]];
-  assign rf_new_word  = a_data[rf_entry_q[8]];
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      rf_state_q   <= RF_IDLE;
-      rf_pending_q <= '0;
-    end else begin
-      rf_pending_q <= rf_pending_q & ~rf_issue;
-      case (rf_state_q)
-        RF_IDLE: begin
-          if (rf_start_last) begin
-            rf_state_q   <= RF_LAST;
-            rf_pending_q <= 3'b001;
-          end else if (rf_start_new) begin
-            rf_state_q   <= RF_NEW;
-            rf_pending_q <= 3'b110;
-          end
+      eg_read_q <= eg_grant;
+      case (eg_state_q)
+        EG_IDLE: begin
+          if (eg_pick) eg_state_q <= EG_HEAD;
         end
-        RF_LAST: begin
-          if (rf_last_data) begin
-            if (!rf_stable || rf_last_word.next == rf_hop_q) begin
-              rf_state_q <= RF_IDLE;
-            end else if (entry_gone(rf_last_word.next, slot_gone, reserved_entries)) begin
-              rf_pending_q <= 3'b001;
+        EG_HEAD: begin
+          if (h_grant && h_request_owner == OWNER_H_ENGINE) eg_state_q <= EG_HDATA;
+        end
+        EG_HDATA: begin
+          if (eg_head_data) begin
+            head_word_t head;
+            head = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+            if (head.first == eg_entry_q) begin
+              eg_state_q <= head.last == eg_entry_q ? EG_COMMIT : EG_XREAD;
             end else begin
-              rf_state_q   <= RF_NEW;
-              rf_pending_q <= 3'b110;
+              eg_state_q <= EG_WALK;
             end
           end
         end
-        default: begin
-          if (rf_new_data) begin
-            rf_state_q <= RF_IDLE;
+        EG_WALK: begin
+          if (eg_data && eg_word.has_next && eg_word.next == eg_entry_q) begin
+            eg_state_q <= (eg_head_q.last == eg_entry_q) ? EG_COMMIT : EG_XREAD;
           end
+        end
+        EG_XREAD: begin
+          if (eg_data) eg_state_q <= EG_COMMIT;
+        end
+        EG_COMMIT: begin
+          if (eg_commit) eg_state_q <= EG_IDLE;
+        end
+        default: begin
+          eg_state_q <= EG_IDLE;
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rf_state_q == RF_IDLE) begin
-      rf_from_empty_q <= window_empty;
-      rf_last_q       <= window_last;
-      rf_hop_q        <= rf_start_hop;
-      rf_entry_q      <= rf_start_entry;
-      rf_key_done_q <= 1'b0;
-      rf_seq_done_q <= 1'b0;
+    logic [9:0]   pred;
+    logic [9:0]   run;
+    bucket_word_t next_word;
+    pred = follow_pred(eg_pred_valid_q, eg_pred_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
+    run  = follow_pred(eg_run_valid_q, eg_run_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
+    next_word          = '0;
+    next_word.next     = eg_next_q;
+    next_word.has_next = eg_next_valid_q;
+    next_word          = snoop_bucket(eg_entry_q, next_word, bw_go, bw_entry, bw_data);
+    eg_head_q <= snoop_head(eg_bucket_q, eg_head_q, hw_go, hw_bucket, hw_data);
+    if (eg_pick) begin
+      eg_slot_q   <= eg_pick_slot;
+      eg_entry_q  <= slot_entry_q[eg_pick_slot];
+      eg_bucket_q <= slot_bucket_q[eg_pick_slot];
+      pred = '0;
+      run  = '0;
     end
-    // Entries under unlink are stepped over, as a walk does
-    if (rf_last_data) begin
-      rf_entry_q <= rf_last_word.next;
-      rf_hop_q   <= rf_last_word.next;
+    if (eg_head_data) begin
+      head_word_t head;
+      head = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+      eg_head_q <= head;
+      eg_addr_q <= head.first == eg_entry_q ? eg_entry_q : head.first;
+      pred      = '0;
+      run       = '0;
+      next_word = '0;
     end
-    if (rf_state_q == RF_NEW && k_refill_q[rf_entry_q[8]]) begin
-      rf_key_q      <= k_data[rf_entry_q[8]];
-      rf_key_done_q <= 1'b1;
+    if (eg_data && eg_state_q == EG_WALK) begin
+      logic [9:0] here;
+      here = eg_data_written ? run
+                             : follow_pred(1'b1, eg_addr_q, unlink_go, unlink_entry,
+                                           unlink_pred_valid, unlink_pred);
+      run = here;
+      if (eg_word.has_next && eg_word.next == eg_entry_q) begin
+        pred      = here;
+        eg_addr_q <= eg_entry_q;
+      end else begin
+        eg_addr_q <= eg_word.next;
+      end
     end
-    rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
-    if (rf_state_q == RF_NEW && a_owner_q[rf_entry_q[8]] == OWNER_RF_NEW) begin
-      rf_seq_q      <= rf_new_word.seq;
-      rf_seq_done_q <= 1'b1;
-      rf_word_q     <= snoop_arrival(rf_entry_q, a_data[rf_entry_q[8]], aw_go, aw_entry, aw_data);
+    if (eg_data && eg_state_q == EG_XREAD) begin
+      next_word = eg_word;
     end
+    eg_pred_valid_q <= pred[9];
+    eg_pred_q       <= pred[8:0];
+    eg_run_valid_q  <= run[9];
+    eg_run_q        <= run[8:0];
+    eg_next_valid_q <= next_word.has_next;
+    eg_next_q       <= next_word.next;
   end
 
-  // Link word of the last window entry
-  assign last_next_q = last_word_q.next;
-
+  // Refill
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      last_next_valid_q <= 1'b0;
-    end else if (ins_window_append) begin
-      last_next_valid_q <= 1'b1;
-    end else if (rf_window_append) begin
-      last_next_valid_q <= 1'b1;
+      rf_state_q <= RF_IDLE;
+    end else begin
+      case (rf_state_q)
+        RF_IDLE: begin
+          if (rf_start) rf_state_q <= RF_READ;
+        end
+        RF_READ: begin
+          if ((rf_a_have_q || rf_a_data) && (rf_k_have_q || rf_k_data)) rf_state_q <= RF_HOLD;
+        end
+        default: begin
+          if (rf_commit || rf_drop) rf_state_q <= RF_IDLE;
+        end
+      endcase
+      // stall 12
+      if (p2_state_q == P2_WSEL && p2_state_d == P2_WSTART && !rf_commit) begin
+        rf_state_q <= RF_IDLE;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    last_word_q <= snoop_arrival(last_next_anchor_q, last_word_q, aw_go, aw_entry, aw_data);
-    if (ins_window_append) begin
-      last_next_anchor_q <= ins_entry_q;
-      last_word_q        <= snoop_arrival(ins_entry_q, ins_new_a, aw_go, aw_entry, aw_data);
-    end else if (rf_window_append) begin
-      last_next_anchor_q <= rf_entry_q;
-      last_word_q        <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
+    rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
+    if (rf_start) begin
+      arrival_word_t word;
+      word        = '0;
+      word.next   = chain_head_q;
+      word.seq    = chain_end_seq_q;
+      word.bucket = chain_end_bucket_q;
+      rf_entry_q  <= chain_head_q;
+      rf_a_want_q <= !rf_end_now;
+      rf_a_have_q <= rf_end_now;
+      rf_k_want_q <= !dead_head;
+      rf_k_have_q <= dead_head;
+      rf_word_q   <= snoop_arrival(chain_head_q, word, aw_go, aw_entry, aw_data);
+    end else begin
+      if (rf_a_grant) rf_a_want_q <= 1'b0;
+      if (rf_k_grant) rf_k_want_q <= 1'b0;
+      if (rf_a_data) begin
+        rf_a_have_q <= 1'b1;
+        rf_word_q   <= snoop_arrival(rf_entry_q, a_data[rf_entry_q[8]], aw_go, aw_entry, aw_data);
+      end
+      if (rf_k_data) begin
+        rf_k_have_q <= 1'b1;
+        rf_key_q    <= k_data[rf_entry_q[8]];
+      end
+    end
+  end
+
+  // Background pass
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      ps_active_q     <= 1'b0;
+      ps_addr_valid_q <= 1'b0;
+      ps_read_q       <= 1'b0;
+      ps_data_valid_q <= 1'b0;
+      ps_pred_valid_q <= 1'b0;
+      ps_take_valid_q <= 1'b0;
+    end else if (ps_drop) begin
+      ps_active_q     <= 1'b0;
+      ps_addr_valid_q <= 1'b0;
+      ps_read_q       <= 1'b0;
+      ps_data_valid_q <= 1'b0;
+      ps_pred_valid_q <= 1'b0;
+      ps_take_valid_q <= 1'b0;
+    end else if (ps_start) begin
+      ps_active_q     <= 1'b1;
+      ps_addr_valid_q <= 1'b1;
+      ps_pred_valid_q <= 1'b0;
+    end else begin
+      ps_read_q <= ps_grant;
+      if (ps_grant || (ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass)) begin
+        ps_addr_valid_q <= 1'b0;
+      end
+      if (ps_data || (ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass)) begin
+        ps_data_valid_q <= 1'b1;
+      end
+      if (ps_handle) begin
+        ps_data_valid_q <= 1'b0;
+        if (!dead_pass) begin
+          ps_pred_valid_q <= 1'b1;
+          ps_addr_valid_q <= !ps_at_end;
+          ps_active_q     <= !ps_at_end;
+        end else if (!ps_pred_valid_q) begin
+          ps_active_q     <= 1'b0;
+        end else begin
+          ps_take_valid_q <= 1'b1;
+          ps_addr_valid_q <= !ps_at_end;
+        end
+      end
+      if (ps_take_valid_q && (ps_commit || ps_take_stale)) begin
+        ps_take_valid_q <= 1'b0;
+        if (!ps_addr_valid_q && !ps_read_q && !ps_data_valid_q) ps_active_q <= 1'b0;
+      end
+    end
+  end
+
+  // stall 7
+  assign ps_drop = ps_active_q
+                && ((rf_commit && ((ps_pred_valid_q && ps_pred_q == rf_entry_q)
+                                || ps_addr_q == rf_entry_q || ps_data_entry_q == rf_entry_q
+                                || (ps_take_valid_q && ps_take_entry_q == rf_entry_q)))
+                 || renumber_valid);
+
+  always_ff @(posedge clk) begin
+    arrival_word_t word;
+    ps_pred_word_q <= snoop_arrival(ps_pred_q, ps_pred_word_q, aw_go, aw_entry, aw_data);
+    ps_data_word_q <= snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
+    word      = '0;
+    word.next = ps_take_next_q;
+    word      = snoop_arrival(ps_take_entry_q, word, aw_go, aw_entry, aw_data);
+    ps_take_next_q <= word.next;
+    if (ps_start) begin
+      ps_addr_q <= chain_head_q;
+    end
+    if (ps_grant) begin
+      ps_data_entry_q <= ps_addr_q;
+    end else if (ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass) begin
+      word        = '0;
+      word.next   = chain_end_q;
+      word.seq    = chain_end_seq_q;
+      word.bucket = chain_end_bucket_q;
+      ps_data_entry_q <= ps_addr_q;
+      ps_data_word_q  <= snoop_arrival(ps_addr_q, word, aw_go, aw_entry, aw_data);
+    end
+    if (ps_data) begin
+      ps_data_word_q <= snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]], aw_go, aw_entry, aw_data);
+    end
+    if (ps_handle) begin
+      ps_addr_q <= ps_data_word_q.next;
+      if (!dead_pass) begin
+        ps_pred_q      <= ps_data_entry_q;
+        ps_pred_word_q <= ps_data_word_q;
+      end else begin
+        ps_take_entry_q <= ps_data_entry_q;
+        ps_take_next_q  <= ps_data_word_q.next;
+      end
+    end
+  end
+
+  // Renumbering
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      rn_active_q       <= 1'b0;
+      rn_want_q         <= 1'b0;
+      rn_read_q         <= 1'b0;
+      rn_offer_window_q <= 1'b0;
+      rn_none_q         <= 1'b0;
+    end else begin
+      rn_offer_window_q <= rn_next_window;
+      rn_none_q         <= rn_none;
+      rn_read_q         <= rn_want_q && (rn_grant || rn_bypass);
+      if (rn_want_q && (rn_grant || rn_bypass)) begin
+        rn_want_q <= 1'b0;
+      end
+      if (rn_start) begin
+        rn_active_q <= 1'b1;
+      end
+      if (renumber_valid && !rn_next_window && !rn_none) begin
+        rn_want_q <= 1'b1;
+      end
+      if (rn_data && dead_renumber && !rn_none) begin
+        rn_want_q <= 1'b1;
+      end
+      if (rn_none) begin
+        rn_active_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rn_want_q && (rn_grant || rn_bypass)) begin
+      rn_from_end_q <= rn_bypass;
+      rn_end_word_q <= {chain_end_q, chain_end_seq_q, chain_end_bucket_q, 1'b0};
+    end
+    if (renumber_valid) begin
+      if (rn_next_window) begin
+        rn_pos_q      <= rn_next_pos;
+        rn_entry_q    <= place_entry[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
+        rn_in_chain_q <= 1'b0;
+      end else begin
+        rn_in_chain_q <= 1'b1;
+        rn_addr_q     <= (rn_start || !rn_in_chain_q) ? chain_head_q : rn_word_q.next;
+      end
+    end
+    if (rn_data) begin
+      if (dead_renumber) begin
+        rn_addr_q <= rn_word.next;
+      end else begin
+        rn_entry_q <= rn_addr_q;
+        rn_word_q  <= rn_word;
+      end
     end
   end
 
@@ -2354,12 +2695,24 @@ module umq_part_list
                 || (p2_state_q != P2_IDLE && p2_state_q != P2_WAIT)
                 || (p2_state_q == P2_WAIT && wait_resolved)
                 || walk_active_q
-                || ul_state_q != UL_IDLE
+                || ur_valid_q
+                || eg_state_q != EG_IDLE
                 || |slot_gone
                 || rf_state_q != RF_IDLE
-                || renumber_read_q || renumber_none_q
-                || (!window_full && !window_covers)
+                || ps_active_q
+                || |place_valid_q
+                || dead_count_q != '0
+                || rn_want_q || rn_read_q || rn_offer_window_q || rn_none_q
+                || (!window_full && chain_live_q != '0)
                 || |a_head_valid || |b_head_valid || |k_head_valid || h_head_valid
                 || ans_valid;
+
+  // No answer of this partition needs a pending decision yet
+  always_ff @(posedge clk) begin
+    ans_alt_valid <= 1'b0;
+    ans_alt_entry <= '0;
+    ans_alt_seq   <= '0;
+    ans_dep_slot  <= '0;
+  end
 
 endmodule

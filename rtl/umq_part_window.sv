@@ -15,6 +15,7 @@ module umq_part_window
   input  logic [KEY_BITS-1:0]          append_key,
   input  logic [SEQ_BITS-1:0]          append_seq,
   input  logic [ENTRY_BITS-1:0]        append_entry,
+  input  logic [BUCKET_BITS-1:0]       append_bucket,
 
   // Removal of one entry by index, then compaction
   input  logic                         remove_valid,
@@ -48,6 +49,7 @@ module umq_part_window
   output logic                         select_reserved,
   output logic [2:0]                   select_slot,
   output logic                         select_gone,
+  output logic [BUCKET_BITS-1:0]       select_bucket,
 
   // Next eligible entry after it
   output logic                         second_found,
@@ -55,15 +57,25 @@ module umq_part_window
   output logic [SEQ_BITS-1:0]          second_seq,
   output logic                         second_reserved,
   output logic                         second_gone,
+  output logic [BUCKET_BITS-1:0]       second_bucket,
 
-  // Last entry that the search does not exclude
-  output logic                         kept_valid,
-  output logic [ENTRY_BITS-1:0]        kept_last,
+  // Copy of one entry, for a read issued to that entry
+  input  logic [ENTRY_BITS-1:0]        lookup_entry,
+  output logic                         lookup_hit,
+  output logic [SEQ_BITS-1:0]          lookup_seq,
+  output logic [BUCKET_BITS-1:0]       lookup_bucket,
+
+  // Slots whose entry is held here
+  output logic [SLOTS-1:0]             slot_here,
+
+  // Entry at each place, for renumbering and the oldest number
+  output logic [WINDOW_DEPTH-1:0]      place_valid,
+  output logic [ENTRY_BITS-1:0]        place_entry [WINDOW_DEPTH],
+  output logic [SEQ_BITS-1:0]          place_seq   [WINDOW_DEPTH],
 
   // Occupancy
   output logic                         empty,
-  output logic                         full,
-  output logic [ENTRY_BITS-1:0]        last_entry
+  output logic                         full
 );
 
   localparam int COUNT_BITS = $clog2(WINDOW_DEPTH + 1);
@@ -72,6 +84,7 @@ module umq_part_window
   logic [KEY_BITS-1:0]     key_q   [WINDOW_DEPTH];
   logic [SEQ_BITS-1:0]     seq_q   [WINDOW_DEPTH];
   logic [ENTRY_BITS-1:0]   entry_q [WINDOW_DEPTH];
+  logic [BUCKET_BITS-1:0]  bucket_q [WINDOW_DEPTH];
 
   logic [WINDOW_DEPTH-1:0] match_q;
   logic [WINDOW_DEPTH-1:0] reserved_q;
@@ -89,15 +102,6 @@ module umq_part_window
 
   assign empty = !valid_q[0];
   assign full  = valid_q[WINDOW_DEPTH-1];
-
-  always_comb begin
-    last_entry = entry_q[0];
-    for (int i = 1; i < WINDOW_DEPTH; i++) begin
-      if (valid_q[i]) begin
-        last_entry = entry_q[i];
-      end
-    end
-  end
 
   // Removal position and compaction. The position and both append places
   // come from flops, and the late remove_valid and append_valid only
@@ -147,11 +151,13 @@ module umq_part_window
       if (append_here[i]) begin
         key_q[i]   <= append_key;
         seq_q[i]   <= append_seq;
-        entry_q[i] <= append_entry;
+        entry_q[i]  <= append_entry;
+        bucket_q[i] <= append_bucket;
       end else if (shift[i] && i < WINDOW_DEPTH - 1) begin
-        key_q[i]   <= key_q[(i + 1) % WINDOW_DEPTH];
-        seq_q[i]   <= seq_q[(i + 1) % WINDOW_DEPTH];
-        entry_q[i] <= entry_q[(i + 1) % WINDOW_DEPTH];
+        key_q[i]    <= key_q[(i + 1) % WINDOW_DEPTH];
+        seq_q[i]    <= seq_q[(i + 1) % WINDOW_DEPTH];
+        entry_q[i]  <= entry_q[(i + 1) % WINDOW_DEPTH];
+        bucket_q[i] <= bucket_q[(i + 1) % WINDOW_DEPTH];
       end else if (renumber_valid && valid_q[i] && entry_q[i] == renumber_entry) begin
         seq_q[i] <= renumber_seq;
       end
@@ -187,18 +193,24 @@ module umq_part_window
     end
   end
 
-  // A walk beyond the window starts from the last entry kept here. The
-  // arrival word of an excluded entry stops changing when its unlink is
-  // written, so after a tail unlink it still ends the list and hides the
-  // entries linked since.
+  // Copies for reads and slots
   always_comb begin
-    kept_valid = 1'b0;
-    kept_last  = '0;
+    lookup_hit    = 1'b0;
+    lookup_seq    = '0;
+    lookup_bucket = '0;
+    slot_here     = '0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (valid_q[i] && !excluded[i]) begin
-        kept_valid = 1'b1;
-        kept_last  = entry_q[i];
+      if (valid_q[i] && entry_q[i] == lookup_entry) begin
+        lookup_hit    = 1'b1;
+        lookup_seq    = seq_q[i];
+        lookup_bucket = bucket_q[i];
       end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (valid_q[i] && at_slot[i][s]) slot_here[s] = 1'b1;
+      end
+      place_valid[i] = valid_q[i];
+      place_entry[i] = entry_q[i];
+      place_seq[i]   = seq_q[i];
     end
   end
 
@@ -243,11 +255,13 @@ module umq_part_window
 
   always_comb begin
     select_found = |match_q;
-    select_entry = '0;
-    select_seq   = '0;
+    select_entry  = '0;
+    select_seq    = '0;
+    select_bucket = '0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      select_entry = select_entry | ({ENTRY_BITS{first[i]}} & entry_q[i]);
-      select_seq   = select_seq | ({SEQ_BITS{first[i]}} & seq_q[i]);
+      select_entry  = select_entry | ({ENTRY_BITS{first[i]}} & entry_q[i]);
+      select_seq    = select_seq | ({SEQ_BITS{first[i]}} & seq_q[i]);
+      select_bucket = select_bucket | ({BUCKET_BITS{first[i]}} & bucket_q[i]);
     end
   end
 
@@ -273,11 +287,13 @@ module umq_part_window
 
   always_comb begin
     second_found = |second;
-    second_entry = '0;
-    second_seq   = '0;
+    second_entry  = '0;
+    second_seq    = '0;
+    second_bucket = '0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      second_entry = second_entry | ({ENTRY_BITS{second[i]}} & entry_q[i]);
-      second_seq   = second_seq | ({SEQ_BITS{second[i]}} & seq_q[i]);
+      second_entry  = second_entry | ({ENTRY_BITS{second[i]}} & entry_q[i]);
+      second_seq    = second_seq | ({SEQ_BITS{second[i]}} & seq_q[i]);
+      second_bucket = second_bucket | ({BUCKET_BITS{second[i]}} & bucket_q[i]);
     end
   end
 
