@@ -224,7 +224,6 @@ module umq_part_list
   logic [2:0]            p2_ahead_q;
   logic                  p2_search_ahead_q;
   logic                  p2_beyond_q;
-  logic [8:0]            p2_walk_from_q;
   head_word_t            p2_head_q;
 
   // Both outcomes of a wait for a wildcard decision, prepared at the select
@@ -267,8 +266,21 @@ module umq_part_list
   logic [2:0]            compare_reserved_slot_q;
   logic [8:0]            compare_next_q;
   logic                  compare_has_next_q;
+  logic                  compare_dead_q;
+  arrival_word_t         compare_word_q;
   logic                  walk_pred_valid_q;
   logic [8:0]            walk_pred_q;
+
+  // Wildcard walk's chain predecessor and its take-out register
+  logic                  wp_valid_q;
+  logic [8:0]            wp_q;
+  arrival_word_t         wp_word_q;
+  logic                  wt_valid_q;
+  logic [8:0]            wt_entry_q;
+  logic [8:0]            wt_next_q;
+  logic                  wt_pred_valid_q;
+  logic [8:0]            wt_pred_q;
+  arrival_word_t         wt_pred_word_q;
 
   // Slots
   logic [2:0]            slot_state_q    [SLOTS];
@@ -503,7 +515,7 @@ module umq_part_list
 
   // A copy of a word follows every later write to that word (bypass 3). The
   // writes are listed by commit source, with addresses and data from flops.
-  localparam int ARRIVAL_WRITES = 3;
+  localparam int ARRIVAL_WRITES = 4;
   localparam int BUCKET_WRITES  = 4;
   localparam int HEAD_WRITES    = 3;
 
@@ -989,12 +1001,13 @@ module umq_part_list
         end
       end
 
-      // A walk beyond the window starts a cycle after the select from the
-      // chain head that the compare registered, which keeps the window
-      // select off the SRAM address pins
+      // A walk beyond the window starts a cycle after the select, which
+      // keeps the window select off the SRAM address pins. It starts from
+      // the chain head as it stands now, since the last walk's take-out may
+      // have moved it off a dead entry since the compare.
       P2_WSTART: begin
         walk_start        = 1'b1;
-        walk_start_addr   = p2_walk_from_q;
+        walk_start_addr   = chain_head_q;
         walk_start_bucket = 1'b0;
         p2_state_d        = P2_WALK;
       end
@@ -1259,8 +1272,9 @@ module umq_part_list
   logic          stop_in_window;
 
   // A walk beyond the window holds the refill and the pass from its select
+  // until its take-out has committed
   assign walk_beyond = (p2_state_q == P2_WSEL && p2_beyond_q) || p2_state_q == P2_WSTART
-                    || (walk_active_q && !walk_bucket_q);
+                    || (walk_active_q && !walk_bucket_q) || wt_valid_q;
 
   assign rf_end_now = chain_head_q == chain_end_q;
   assign rf_start   = rf_state_q == RF_IDLE && chain_valid_q && !rn_active_q && !walk_beyond
@@ -1298,11 +1312,17 @@ module umq_part_list
   arrival_word_t ps_take_word;
 
   assign ps_start     = !ps_active_q && dead_count_q != '0 && chain_valid_q && !dead_head
-                     && !rn_active_q && !walk_beyond;
+                     && !rn_active_q && !walk_beyond && !rf_commit;
   assign ps_bypass    = ps_addr_q == chain_end_q;
-  assign ps_want_read = ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && !ps_bypass;
+  logic          ps_end_issue;
+
+  // The pass stops while a walk beyond the window runs (stall 12)
+  assign ps_want_read = ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && !ps_bypass
+                     && !walk_beyond;
+  assign ps_end_issue = ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass
+                     && !walk_beyond;
   assign ps_data      = ps_read_q && a_owner_q[ps_data_entry_q[8]] == OWNER_PASS;
-  assign ps_handle    = ps_active_q && ps_data_valid_q && !ps_take_valid_q;
+  assign ps_handle    = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
   assign ps_at_end    = ps_data_word_q.next == ps_data_entry_q;
 
   // stall 6
@@ -1312,6 +1332,33 @@ module umq_part_list
   always_comb begin
     ps_take_word      = ps_pred_word_q;
     ps_take_word.next = ps_take_next_q;
+  end
+
+  // ==========================================================================
+  // Take-outs of a wildcard walk
+  // ==========================================================================
+  // A dead entry that the walk passes is taken out through the walk's
+  // predecessor. One met while a take-out is pending stays linked and
+  // becomes the predecessor.
+  logic          wt_load;
+  logic          wt_pass_over;
+  logic          wt_stale;
+  logic          wt_fits;
+  logic          wt_commit;
+  arrival_word_t wt_word;
+
+  assign wt_load      = compare_valid_q && !walk_bucket_q && compare_dead_q && !wt_valid_q;
+  assign wt_pass_over = compare_valid_q && !walk_bucket_q && !compare_hold
+                     && ((compare_dead_q && wt_valid_q) || (!compare_dead_q && !compare_stop));
+
+  // stall 6
+  assign wt_stale = wt_pred_valid_q ? wt_pred_word_q.next != wt_entry_q
+                                    : !chain_valid_q || chain_head_q != wt_entry_q;
+  assign wt_fits  = !wt_pred_valid_q || a_count[wt_pred_q[8]] < 3'd2;
+
+  always_comb begin
+    wt_word      = wt_pred_word_q;
+    wt_word.next = wt_next_q;
   end
 
   // ==========================================================================
@@ -1424,6 +1471,7 @@ module umq_part_list
 
   logic rf_out_needs_place;
   logic ps_out_needs_place;
+  logic wt_out_needs_place;
 
   logic [SLOTS-1:0] slot_at_refill;
 
@@ -1438,6 +1486,7 @@ module umq_part_list
                            && !(mark_stop && compare_entry_q == rf_entry_q)
                            && !(|(mark_decision & slot_at_refill));
   assign ps_out_needs_place = !entry_in(ps_take_entry_q, slot_gone, slot_entries);
+  assign wt_out_needs_place = !entry_in(wt_entry_q, slot_gone, slot_entries);
 
   // stall 3, stall 8, stall 12
   assign rf_commit = rf_ready && !rf_drop && !ur_commit && !eg_commit && !ins_commit
@@ -1445,13 +1494,17 @@ module umq_part_list
                   && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
   assign rf_out    = rf_commit && rf_matched;
 
+  // stall 6, stall 11
+  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_commit && !ins_commit && !rf_commit
+                  && wt_fits && (!wt_out_needs_place || place_free);
+
   // stall 6, stall 11, stall 12
   assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_commit
                   && !ins_commit && !rf_commit && !walk_beyond && ps_take_fits
                   && (!ps_out_needs_place || place_free);
 
-  assign takeout       = rf_out || ps_commit;
-  assign takeout_entry = rf_out ? rf_entry_q : ps_take_entry_q;
+  assign takeout       = rf_out || wt_commit || ps_commit;
+  assign takeout_entry = rf_out ? rf_entry_q : wt_commit ? wt_entry_q : ps_take_entry_q;
 
   always_comb begin
     takeout_slot_hit = entry_in(takeout_entry, slot_gone, slot_entries)
@@ -1477,6 +1530,9 @@ module umq_part_list
     aw_go[2]    = rn_chain_write;
     aw_entry[2] = rn_entry_q;
     aw_data[2]  = {rn_word_q.next, renumber_seq, rn_word_q.bucket, 1'b0};
+    aw_go[3]    = wt_commit && wt_pred_valid_q && wt_entry_q != chain_end_q;
+    aw_entry[3] = wt_pred_q;
+    aw_data[3]  = wt_word;
 
     bw_go[0]    = ur_commit && ur_writes.bucket_go;
     bw_entry[0] = ur_writes.bucket_entry;
@@ -1512,8 +1568,8 @@ module umq_part_list
 
   always_comb begin
     cw_a_valid  = |aw_go;
-    cw_a_entry  = aw_go[0] ? aw_entry[0] : aw_go[1] ? aw_entry[1] : aw_entry[2];
-    cw_a_data   = aw_go[0] ? aw_data[0] : aw_go[1] ? aw_data[1] : aw_data[2];
+    cw_a_entry  = aw_go[0] ? aw_entry[0] : aw_go[1] ? aw_entry[1] : aw_go[2] ? aw_entry[2] : aw_entry[3];
+    cw_a_data   = aw_go[0] ? aw_data[0] : aw_go[1] ? aw_data[1] : aw_go[2] ? aw_data[2] : aw_data[3];
     cw_b0_valid = bw_go[0] || bw_go[1] || bw_go[2];
     cw_b0_entry = bw_go[0] ? bw_entry[0] : bw_go[1] ? bw_entry[1] : bw_entry[2];
     cw_b0_data  = bw_go[0] ? bw_data[0] : bw_go[1] ? bw_data[1] : bw_data[2];
@@ -2020,6 +2076,18 @@ module umq_part_list
           chain_head_q <= rf_word_q.next;
         end
       end
+      if (wt_commit && !wt_pred_valid_q) begin
+        if (wt_entry_q == chain_end_q) begin
+          chain_valid_q <= 1'b0;
+        end else begin
+          chain_head_q <= wt_next_q;
+        end
+      end
+      if (wt_commit && wt_pred_valid_q && wt_entry_q == chain_end_q) begin
+        chain_end_q        <= wt_pred_q;
+        chain_end_seq_q    <= wt_pred_word_q.seq;
+        chain_end_bucket_q <= wt_pred_word_q.bucket;
+      end
       if (ps_commit && ps_take_entry_q == chain_end_q) begin
         chain_end_q        <= ps_pred_q;
         chain_end_seq_q    <= ps_pred_word_q.seq;
@@ -2266,7 +2334,6 @@ module umq_part_list
     if (search_valid) begin
       p2_search_ahead_q <= p2_take_wild ? post_ahead != '0 : p2_ahead_q != '0;
       p2_beyond_q       <= !window_covers;
-      p2_walk_from_q    <= chain_head_q;
     end
   end
 
@@ -2329,6 +2396,9 @@ module umq_part_list
       compare_reserved_slot_q <= issue_reserved_slot;
       compare_next_q          <= word.next;
       compare_has_next_q      <= word.has_next;
+      compare_dead_q          <= dead_walk;
+      compare_word_q          <= snoop_arrival(issue_addr_q, {walk_a.next, walk_seq, walk_entry_bucket, 1'b0},
+                                               aw_go, aw_entry, aw_data);
     end else if (compare_hold) begin
       bucket_word_t word;
       word.next     = compare_next_q;
@@ -2356,6 +2426,45 @@ module umq_part_list
   end
 
   assign walk_step = issue_valid_q;
+
+  // Wildcard walk's chain predecessor and take-out
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      wt_valid_q <= 1'b0;
+    end else begin
+      if (wt_valid_q && (wt_commit || wt_stale)) begin
+        wt_valid_q <= 1'b0;
+      end
+      if (wt_load) begin
+        wt_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_word_t word;
+    wp_word_q      <= snoop_arrival(wp_q, wp_word_q, aw_go, aw_entry, aw_data);
+    wt_pred_word_q <= snoop_arrival(wt_pred_q, wt_pred_word_q, aw_go, aw_entry, aw_data);
+    word      = '0;
+    word.next = wt_next_q;
+    word      = snoop_arrival(wt_entry_q, word, aw_go, aw_entry, aw_data);
+    wt_next_q <= word.next;
+    if (walk_start) begin
+      wp_valid_q <= 1'b0;
+    end else if (wt_pass_over) begin
+      wp_valid_q <= 1'b1;
+      wp_q       <= compare_entry_q;
+      wp_word_q  <= snoop_arrival(compare_entry_q, compare_word_q, aw_go, aw_entry, aw_data);
+    end
+    if (wt_load) begin
+      word            = snoop_arrival(compare_entry_q, compare_word_q, aw_go, aw_entry, aw_data);
+      wt_entry_q      <= compare_entry_q;
+      wt_next_q       <= word.next;
+      wt_pred_valid_q <= wp_valid_q;
+      wt_pred_q       <= wp_q;
+      wt_pred_word_q  <= snoop_arrival(wp_q, wp_word_q, aw_go, aw_entry, aw_data);
+    end
+  end
 
   // Exact unlink request
   always_ff @(posedge clk) begin
@@ -2562,10 +2671,10 @@ module umq_part_list
       ps_pred_valid_q <= 1'b0;
     end else begin
       ps_read_q <= ps_grant;
-      if (ps_grant || (ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass)) begin
+      if (ps_grant || ps_end_issue) begin
         ps_addr_valid_q <= 1'b0;
       end
-      if (ps_data || (ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass)) begin
+      if (ps_data || ps_end_issue) begin
         ps_data_valid_q <= 1'b1;
       end
       if (ps_handle) begin
@@ -2589,10 +2698,22 @@ module umq_part_list
   end
 
   // stall 7
+  function automatic logic ps_names(input logic [8:0] entry, input logic pred_valid,
+                                    input logic [8:0] pred, input logic [8:0] addr,
+                                    input logic [8:0] data_entry, input logic take_valid,
+                                    input logic [8:0] take_entry);
+    return (pred_valid && pred == entry) || addr == entry || data_entry == entry
+        || (take_valid && take_entry == entry);
+  endfunction
+
   assign ps_drop = ps_active_q
-                && ((rf_commit && ((ps_pred_valid_q && ps_pred_q == rf_entry_q)
-                                || ps_addr_q == rf_entry_q || ps_data_entry_q == rf_entry_q
-                                || (ps_take_valid_q && ps_take_entry_q == rf_entry_q)))
+                && ((rf_commit && ps_names(rf_entry_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
+                                           ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
+                 || (wt_commit && ps_names(wt_entry_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
+                                           ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
+                 || (wt_commit && wt_pred_valid_q
+                     && ps_names(wt_pred_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
+                                 ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
                  || renumber_valid);
 
   always_ff @(posedge clk) begin
@@ -2608,7 +2729,7 @@ module umq_part_list
     end
     if (ps_grant) begin
       ps_data_entry_q <= ps_addr_q;
-    end else if (ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass) begin
+    end else if (ps_end_issue) begin
       word        = '0;
       word.next   = chain_end_q;
       word.seq    = chain_end_seq_q;
