@@ -1,5 +1,5 @@
 // ============================================================================
-// umq_answer_queue.sv : candidate input register and answer queue
+// umq_answer_queue.sv : answer queue and ANS_EITHER resolution
 // ============================================================================
 module umq_answer_queue
   import umq_pkg::*;
@@ -16,7 +16,17 @@ module umq_answer_queue
   input  logic [SLOT_BITS-1:0]   ans_slot,
   input  logic [ENTRY_BITS-1:0]  ans_entry,
   input  logic [SEQ_BITS-1:0]    ans_seq,
+  input  logic                   ans_alt_valid,
+  input  logic [ENTRY_BITS-1:0]  ans_alt_entry,
+  input  logic [SEQ_BITS-1:0]    ans_alt_seq,
+  input  logic [SLOT_BITS-1:0]   ans_dep_slot,
   input  logic [TRACK_SLOTS-1:0] slot_wild,
+
+  // Winner record, looked up at ans_dep_slot, and its write of this edge
+  input  logic                   lookup_win,
+  input  logic                   record_write,
+  input  logic [SLOT_BITS-1:0]   record_slot,
+  input  logic                   record_win,
 
   input  logic                   pop,
   output logic                   head_valid,
@@ -33,6 +43,10 @@ module umq_answer_queue
     logic [SLOT_BITS-1:0]  slot;
     logic [ENTRY_BITS-1:0] entry;
     logic [SEQ_BITS-1:0]   seq;
+    logic                  alt_valid;
+    logic [ENTRY_BITS-1:0] alt_entry;
+    logic [SEQ_BITS-1:0]   alt_seq;
+    logic [SLOT_BITS-1:0]  dep_slot;
   } answer_t;
 
   // The command unit sends at most PLACES posts ahead of the answers taken
@@ -40,10 +54,31 @@ module umq_answer_queue
 
   answer_t               place [PLACES];
   answer_t               head;
+  answer_t               arriving;
+  answer_t               loaded;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   count;
   logic                  push;
+  logic [PLACES-1:0]     occupied;
+  logic [PLACES-1:0]     dep_queued;
+  logic                  dep_taken;
+  logic                  dep_known;
+  logic                  dep_win;
+
+  // An ANS_EITHER answer takes the alternative entry when the post that it
+  // depends on won in this partition, and its first entry otherwise.
+  function automatic answer_t resolve(answer_t answer, logic win);
+    resolve      = answer;
+    resolve.kind = answer.wild ? ANS_CANDIDATE : ANS_MATCH;
+    if (win) begin
+      resolve.entry = answer.alt_entry;
+      resolve.seq   = answer.alt_seq;
+      if (!answer.alt_valid) begin
+        resolve.kind = ANS_NONE;
+      end
+    end
+  endfunction
 
   assign push = ticked & ans_valid;
 
@@ -59,11 +94,47 @@ module umq_answer_queue
     end
   end
 
-  // The slot's wildcard flag is looked up as the answer arrives, which keeps
+  // Arriving answer. The slot's wildcard flag is looked up here, which keeps
   // the lookup off the select. It holds until the slot's outcome has left.
+  always_comb begin
+    arriving.kind      = ans_kind;
+    arriving.wild      = slot_wild[ans_slot];
+    arriving.slot      = ans_slot;
+    arriving.entry     = ans_entry;
+    arriving.seq       = ans_seq;
+    arriving.alt_valid = ans_alt_valid;
+    arriving.alt_entry = ans_alt_entry;
+    arriving.alt_seq   = ans_alt_seq;
+    arriving.dep_slot  = ans_dep_slot;
+  end
+
+  // The record holds the outcome of the named post only once its heads have
+  // been taken. While its answer is still queued here, the record may hold
+  // the slot's previous post, so the answer waits for the write instead.
+  always_comb begin
+    for (int i = 0; i < PLACES; i++) begin
+      logic [INDEX_BITS-1:0] offset;
+      offset        = INDEX_BITS'(i) - read_index;
+      occupied[i]   = ({1'b0, offset} < count);
+      dep_queued[i] = occupied[i] & (place[i].slot == ans_dep_slot);
+    end
+  end
+
+  assign dep_taken = record_write & (record_slot == ans_dep_slot);
+  assign dep_known = dep_taken | ~(|dep_queued);
+  assign dep_win   = dep_taken ? record_win : lookup_win;
+
+  assign loaded = ((ans_kind == ANS_EITHER) & dep_known) ? resolve(arriving, dep_win) : arriving;
+
+  // Places. A queued ANS_EITHER answer is resolved at the edge at which its
+  // named post is taken, which is always before it reaches the head.
   always_ff @(posedge clk) begin
-    if (push) begin
-      place[write_index] <= {ans_kind, slot_wild[ans_slot], ans_slot, ans_entry, ans_seq};
+    for (int i = 0; i < PLACES; i++) begin
+      if (push && (write_index == INDEX_BITS'(i))) begin
+        place[i] <= loaded;
+      end else if ((place[i].kind == ANS_EITHER) && record_write && (record_slot == place[i].dep_slot)) begin
+        place[i] <= resolve(place[i], record_win);
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// umq_wild_select.sv : answer handling and earliest-of-four select
+// umq_wild_select.sv : earliest-of-four select and winner record
 // ============================================================================
 module umq_wild_select
   import umq_pkg::*;
@@ -27,7 +27,14 @@ module umq_wild_select
   output logic [PARTITIONS-1:0]                 dec_send,
   output logic [PARTITIONS-1:0]                 dec_valid,
   output logic [PARTITIONS-1:0]                 dec_win,
-  output logic [SLOT_BITS-1:0]                  dec_slot
+  output logic [SLOT_BITS-1:0]                  dec_slot,
+
+  // Winner record, looked up for the answers arriving at the queues
+  input  logic [PARTITIONS-1:0][SLOT_BITS-1:0]  lookup_slot,
+  output logic [PARTITIONS-1:0]                 lookup_win,
+  output logic                                  record_write,
+  output logic [SLOT_BITS-1:0]                  record_slot,
+  output logic [PARTITIONS-1:0]                 record_win
 );
 
   logic [PARTITIONS-1:0] head_wild;
@@ -36,6 +43,8 @@ module umq_wild_select
   logic [PARTITIONS-1:0] winner;
   logic                  group;
   logic [PARTITIONS*PARTITIONS-1:0] older;
+  logic                  record_matched [TRACK_SLOTS];
+  logic [1:0]            record_part    [TRACK_SLOTS];
 
   // Answers to wildcard posts line up at the four heads, because every
   // partition answers in post order and receives every wildcard post.
@@ -123,6 +132,25 @@ module umq_wild_select
     if (group) begin
       dec_win  <= winner;
       dec_slot <= head_slot[0];
+    end
+  end
+
+  // Winner record, written at the edge at which a wildcard post's heads are
+  // taken. It is not reset, because no answer names a post before then.
+  assign record_write = group;
+  assign record_slot  = head_slot[0];
+  assign record_win   = winner;
+
+  always_ff @(posedge clk) begin
+    if (record_write) begin
+      record_matched[record_slot] <= outcome_match;
+      record_part[record_slot]    <= outcome_part;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lookup_win[p] = record_matched[lookup_slot[p]] & (record_part[lookup_slot[p]] == 2'(p));
     end
   end
 
