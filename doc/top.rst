@@ -8,10 +8,11 @@ UMQ Top-Level Design
 The top ``umq`` takes headers and posts from the ports, hashes each header
 to a partition and bucket, writes its descriptor, and sends insertions and
 posts to the four partitions ``u_part0`` to ``u_part3``. It collects their
-answers, picks the oldest of the candidates of a wildcard post, reads the
-matched descriptor and returns the outcomes in post order. The protocol to
-the partitions is given in "UMQ Partition Interface" and the behaviour at
-the ports in "UMQ Interface and Programming Specification".
+answers, resolves those that depend on an earlier wildcard post, picks the
+oldest of the candidates of a wildcard post, reads the matched descriptor
+and returns the outcomes in post order. The protocol to the partitions is
+given in "UMQ Partition Interface" and the behaviour at the ports in "UMQ
+Interface and Programming Specification".
 
 Every partition input is driven from a top flop and every partition output
 ends at a top flop. The units of the top are listed in the following table.
@@ -27,8 +28,10 @@ Module                  Function
 ``umq_free_queue``      two free entry indices, one queue per partition
 ``umq_command``         command register and credits, one per partition
 ``umq_post_ingress``    ``post_ready``, four-place post queue, broadcast decision
-``umq_answer_queue``    candidate input register and four-place answer queue
-``umq_wild_select``     one outcome a cycle, earliest of four, decision registers
+``umq_answer_queue``    candidate input register, four-place answer queue,
+                        resolution of ``ANS_EITHER`` answers
+``umq_wild_select``     one outcome a cycle, earliest of four, decision
+                        registers, record of each wildcard post's winner
 ``umq_desc_store``      descriptor SRAM ports, read registers, release registers
 ``umq_track_table``     sixteen post slots in post order
 ``umq_egress``          result and miss output registers
@@ -37,9 +40,10 @@ Module                  Function
 ``umq_renumber``        ingress hold, drain and merge of a sequence renumbering
 ======================  ==========================================================
 
-The top holds about 6,500 flops. Most of them are in the tracking table
-(16 slots of 149 bits), the insertion queues (4 x 2 x 152 bits), the
-command registers (4 x 168 bits) and the post queue (4 x 169 bits).
+The top holds about 7,000 flops. Most of them are in the tracking table
+(16 slots of 149 bits), the insertion queues (4 x 2 x 152 bits), the answer
+queues (4 x 4 x 62 bits), the command registers (4 x 168 bits) and the post
+queue (4 x 169 bits).
 
 The handshakes at the ports arrive late in the cycle, so they only select
 between values that were worked out from registers. The event counters of
@@ -130,16 +134,117 @@ the ingress.
 4. Answers and outcomes
 =======================
 
+4.1 Answer queues
+-----------------
+
 Each partition answer is loaded into that partition's answer queue at the
-edge after it is offered. Every partition answers its posts in post order
-and receives every wildcard post, so the answers to wildcard posts reach
-the four queue heads together once the exact answers ahead of them have been
-taken. The select unit takes one outcome a cycle:
+edge after it is offered. The queue has four places, one for each post that
+may have been sent to the partition without its answer having been taken.
+A place holds the fields of the following table.
+
+=============  ====  ======================================================
+Field          Bits  Contents
+=============  ====  ======================================================
+kind           2     ``ans_kind``, replaced by the resolved kind
+wild           1     wildcard flag of ``ans_slot`` in the tracking table
+slot           4     ``ans_slot``
+entry          9     ``ans_entry``, replaced by the resolved entry
+seq            16    ``ans_seq``, replaced by the resolved sequence number
+alt_valid      1     ``ans_alt_valid``
+alt_entry      9     ``ans_alt_entry``
+alt_seq        16    ``ans_alt_seq``
+dep_slot       4     ``ans_dep_slot``
+=============  ====  ======================================================
+
+Every partition answers its posts in post order and receives every wildcard
+post, so the answers to wildcard posts reach the four queue heads together
+once the exact answers ahead of them have been taken. A head is always
+resolved, so the select sees only ``ANS_NONE``, ``ANS_MATCH`` and
+``ANS_CANDIDATE``.
+
+4.2 Resolution of ANS_EITHER
+----------------------------
+
+A partition answers ``ANS_EITHER`` when its oldest eligible entry is held
+for an earlier wildcard post r, whose tracking slot it gives in
+``ans_dep_slot`` ("UMQ Partition Throughput Change", section 12.2). Post r
+won in partition p when its record (section 4.3) holds the matched flag and
+partition p. The resolved kind is ``ANS_CANDIDATE`` for a wildcard post and
+``ANS_MATCH`` for an exact post, and the entry and sequence number are
+taken as in the following table.
+
+=========  =================  ==============================================
+r in p     ``ans_alt_valid``  Resolved answer
+=========  =================  ==============================================
+lost       any                ``ans_entry`` and ``ans_seq``
+won        high               ``ans_alt_entry`` and ``ans_alt_seq``
+won        low                ``ANS_NONE``
+=========  =================  ==============================================
+
+Post r was answered by the same partition before the answer that names it,
+so r's answer is either still in the same queue or has already been taken.
+Until r's heads are taken, the record holds the outcome of the slot's
+previous post. The queue therefore compares ``ans_dep_slot``
+with the slots of its occupied places and resolves the answer at the edge
+given in the following table.
+
+=============================  ============================================
+Post r at the load edge        Resolution
+=============================  ============================================
+taken at an earlier edge       at the load, from the record read at
+                               ``ans_dep_slot``
+taken at the load edge         at the load, from the record write of that
+                               edge
+in a place of the same queue   loaded as ``ANS_EITHER`` and resolved in its
+                               place at the edge at which r is taken, from
+                               the record write of that edge
+=============================  ============================================
+
+A queued answer stands behind r in its queue, so it is resolved before it
+reaches the head. A partition names r only until r's decision reaches it,
+and a post that reuses r's tracking slot is accepted only after r's outcome
+has left, which is later. Every answer that names r is therefore ahead of
+that post's answer in its queue, and is resolved before the slot's record
+is written again.
+
+4.3 Select and winner record
+----------------------------
+
+The select unit takes one outcome a cycle:
 
 - when all four heads answer a wildcard post, the oldest ``ANS_CANDIDATE``
-  by sequence number wins, decisions go to every partition that answered
+  by sequence number wins, decisions go to every partition whose head is
   ``ANS_CANDIDATE`` and the four heads are taken;
 - otherwise the first head that answers an exact post is taken.
+
+A decision for a wildcard post therefore goes only to the partitions whose
+resolved answers give the post an entry. A partition whose ``ANS_EITHER``
+answer was resolved to ``ANS_NONE`` holds nothing for the post and gets no
+decision for it.
+
+At the edge at which the four heads of a wildcard post are taken, the
+select loads the decision registers and writes the post's entry of the
+winner record, which is indexed by tracking slot and holds the fields of
+the following table.
+
+=============  ====  ======================================================
+Field          Bits  Contents
+=============  ====  ======================================================
+matched        1     at least one head was ``ANS_CANDIDATE``
+partition      2     the winning partition, zero when not matched
+=============  ====  ======================================================
+
+The 16 entries take 48 flops and are not reset, because no answer names a
+post whose entry has not yet been written. Each queue receives the read of
+the record at its own ``ans_dep_slot`` and, in the cycle that ends with the
+write, the written slot with a bit that tells whether that queue's
+partition won. The resolution adds no edge, so the wildcard path of
+section 5 keeps its edges. The write reaches the queue places from the
+earliest-of-four compare, which makes that path longer than the path to the
+decision registers. It has not yet been through timing analysis.
+
+4.4 Outcomes
+------------
 
 A match loads the read register with the partition and entry, and the
 descriptor is read at the next edge. The release (``rel_valid``,
