@@ -66,8 +66,7 @@ module umq_answer_queue
   logic                  dep_known;
   logic                  dep_win;
 
-  // An ANS_EITHER answer takes the alternative entry when the post that it
-  // depends on won in this partition, and its first entry otherwise.
+  // ANS_EITHER resolution
   function automatic answer_t resolve(answer_t answer, logic win);
     resolve      = answer;
     resolve.kind = answer.wild ? ANS_CANDIDATE : ANS_MATCH;
