@@ -96,8 +96,10 @@ module umq_part_alloc
 
   // An index taken in this cycle has already left the top's queue, so its
   // place can be offered again at once. This keeps the offer loop at four
-  // cycles, two indices for one insertion every two cycles.
-  assign offer_now  = enable
+  // cycles, two indices for one insertion every two cycles. Offers are at
+  // least two cycles apart, because two offers in a row make the top take
+  // headers in pairs, and a measured interval then ends on a three-cycle gap.
+  assign offer_now  = enable && !offer_valid
                    && outstanding_q - OUTSTANDING_BITS'(taken) < OUTSTANDING_BITS'(FREE_QUEUE_DEPTH)
                    && candidate_valid_q[offer_bank];
   assign offer_pending = offer_now || refresh_q || free0_valid_q || free1_valid_q;

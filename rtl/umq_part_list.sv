@@ -891,11 +891,11 @@ module umq_part_list
   assign post_ready    = post_valid && post_ahead == '0;
 
   // An exact post starts its walk from the held head word, or from the
-  // word as it arrives when the engine is idle. The latter keeps the head
-  // SRAM off the walk start of a chained post. A head write in the arrival
-  // cycle can only come from a younger insertion or from an unlink, whose
-  // entry the walk skips.
-  assign p1_found = p1_hold_q || (p1_read_q && p2_state_q == P2_IDLE);
+  // word as it arrives, also in the cycle in which the last walk stops. The
+  // head read is then on the walk's start address like a link read. A head
+  // write in the arrival cycle can only come from a younger insertion or
+  // from an unlink, whose entry the walk skips, and the held copy follows it.
+  assign p1_found = p1_hold_q || p1_read_q;
   assign p1_word  = p1_read_q ? h_data : p1_head_q;
 
   assign p2_h_request  = p2_state_q == P2_HREQ;
@@ -1323,7 +1323,10 @@ module umq_part_list
                      && !walk_beyond;
   assign ps_data      = ps_read_q && a_owner_q[ps_data_entry_q[8]] == OWNER_PASS;
   assign ps_handle    = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
-  assign ps_at_end    = ps_data_word_q.next == ps_data_entry_q;
+  arrival_word_t ps_word_now;
+
+  assign ps_word_now  = snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
+  assign ps_at_end    = ps_word_now.next == ps_data_entry_q;
 
   // stall 6
   assign ps_take_stale = ps_pred_word_q.next != ps_take_entry_q;
@@ -2741,13 +2744,13 @@ module umq_part_list
       ps_data_word_q <= snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]], aw_go, aw_entry, aw_data);
     end
     if (ps_handle) begin
-      ps_addr_q <= ps_data_word_q.next;
+      ps_addr_q <= ps_word_now.next;
       if (!dead_pass) begin
         ps_pred_q      <= ps_data_entry_q;
-        ps_pred_word_q <= ps_data_word_q;
+        ps_pred_word_q <= ps_word_now;
       end else begin
         ps_take_entry_q <= ps_data_entry_q;
-        ps_take_next_q  <= ps_data_word_q.next;
+        ps_take_next_q  <= ps_word_now.next;
       end
     end
   end
