@@ -130,6 +130,7 @@ module umq_part_list
   localparam logic [2:0] SLOT_UNLINK  = 3'd2;
   localparam logic [2:0] SLOT_WON     = 3'd3;
   localparam logic [2:0] SLOT_WRITTEN = 3'd4;
+  localparam logic [2:0] SLOT_CLAIM   = 3'd5;
 
   // Read owners of the arrival and bucket ports
   localparam logic [1:0] OWNER_NONE     = 2'd0;
@@ -221,6 +222,7 @@ module umq_part_list
   logic [15:0]           p2_stamp_q;
   logic [SLOT_BITS-1:0]  p2_slot_q;
   logic [2:0]            p2_wait_q;
+  logic                  p2_wait_dec_q;
   logic [2:0]            p2_ahead_q;
   logic                  p2_search_ahead_q;
   logic                  p2_beyond_q;
@@ -290,6 +292,8 @@ module umq_part_list
   logic                  slot_removed_q  [SLOTS];
   logic                  slot_linked_q   [SLOTS];
   logic [7:0]            slot_bucket_q   [SLOTS];
+  logic                  slot_claim_q    [SLOTS];
+  logic [SLOT_BITS-1:0]  slot_owner_q    [SLOTS];
 
   // Exact unlink request, built from the walk's words
   logic                  ur_valid_q;
@@ -583,28 +587,41 @@ module umq_part_list
   // ==========================================================================
   logic [SLOTS-1:0] slot_free;
   logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] slot_pending;
+  logic [SLOTS-1:0] slot_claimed;
   logic [SLOTS-1:0] slot_gone;
   logic [SLOTS-1:0] slot_written;
   logic [SLOTS-1:0] slot_deciding;
   logic [SLOTS-1:0] slot_removed;
   logic [SLOTS-1:0] slot_deciding_win;
+  logic [SLOTS-1:0] slot_reserved_next;
+  logic [SLOTS-1:0] slot_claimed_next;
   logic [3:0]       free_slot_count;
   logic [3:0]       held_count;
   logic [2:0]       first_free_slot;
   logic [SLOTS*ENTRY_BITS-1:0] slot_entries;
 
+  // A held slot may carry a claim of a later post that takes the entry if
+  // the holder loses. A claim slot takes its entry for its owner if the
+  // post in its track field wins. Both follow the decision of their track
+  // field (bypass 4).
   always_comb begin
     free_slot_count = '0;
     held_count      = '0;
     first_free_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      slot_free[s]         = slot_state_q[s] == SLOT_FREE;
-      slot_held[s]         = slot_state_q[s] == SLOT_HELD;
-      slot_written[s]      = slot_state_q[s] == SLOT_WRITTEN;
-      slot_gone[s]         = !slot_free[s] && !slot_held[s];
-      slot_removed[s]      = slot_removed_q[s];
-      slot_deciding[s]     = dec_valid && slot_held[s] && slot_track_q[s] == dec_slot;
-      slot_deciding_win[s] = slot_deciding[s] && dec_win;
+      slot_free[s]          = slot_state_q[s] == SLOT_FREE;
+      slot_held[s]          = slot_state_q[s] == SLOT_HELD;
+      slot_pending[s]       = slot_held[s] || slot_state_q[s] == SLOT_CLAIM;
+      slot_claimed[s]       = (slot_held[s] && slot_claim_q[s]) || slot_state_q[s] == SLOT_CLAIM;
+      slot_written[s]       = slot_state_q[s] == SLOT_WRITTEN;
+      slot_gone[s]          = !slot_free[s] && !slot_pending[s];
+      slot_removed[s]       = slot_removed_q[s];
+      slot_deciding[s]      = dec_valid && slot_pending[s] && slot_track_q[s] == dec_slot;
+      slot_deciding_win[s]  = slot_deciding[s] && dec_win && slot_held[s];
+      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s] || (!dec_win && slot_claim_q[s])))
+                           || (slot_state_q[s] == SLOT_CLAIM && (!slot_deciding[s] || dec_win));
+      slot_claimed_next[s]  = slot_claimed[s] && !slot_deciding[s];
       if (slot_free[s]) begin
         first_free_slot = 3'(s);
       end
@@ -612,7 +629,7 @@ module umq_part_list
     end
     for (int s = 0; s < SLOTS; s++) begin
       free_slot_count = free_slot_count + 4'(slot_free[s]);
-      held_count      = held_count + 4'(slot_held[s]);
+      held_count      = held_count + 4'(slot_pending[s]);
     end
   end
 
@@ -654,6 +671,9 @@ module umq_part_list
   logic                  select_reserved;
   logic [2:0]            select_slot;
   logic                  select_gone;
+  logic                  select_claimed;
+  logic                  second_claimed;
+  logic [SLOTS-1:0]      claim_now;
   logic                  second_found;
   logic [8:0]            second_entry;
   logic [15:0]           second_seq;
@@ -666,6 +686,7 @@ module umq_part_list
   logic [7:0]            allocate_bucket;
   logic                  window_empty;
   logic                  window_full;
+  logic                  window_almost_full;
   logic [8:0]            window_lookup_entry;
   logic                  window_lookup_hit;
   logic [15:0]           window_lookup_seq;
@@ -698,10 +719,12 @@ module umq_part_list
     .slot_entry        (slot_entries),
     .excluded_valid    (slot_deciding_win | (slot_gone & ~slot_removed)),
     .reserved_valid    (slot_held),
-    .reserved_next     (slot_held & ~slot_deciding),
+    .reserved_next     (slot_reserved_next),
+    .claimed_next      (slot_claimed_next | claim_now),
     .gone_next         (slot_gone | slot_deciding_win),
     .allocate_valid    (allocate),
-    .allocate_reserved (allocate_state == SLOT_HELD),
+    .allocate_reserved (allocate_state == SLOT_HELD || allocate_state == SLOT_CLAIM),
+    .allocate_claimed  (allocate_state == SLOT_CLAIM),
     .allocate_entry    (allocate_entry),
     .select_found      (select_found),
     .select_entry      (select_entry),
@@ -709,12 +732,14 @@ module umq_part_list
     .select_reserved   (select_reserved),
     .select_slot       (select_slot),
     .select_gone       (select_gone),
+    .select_claimed    (select_claimed),
     .select_bucket     (select_bucket),
     .second_found      (second_found),
     .second_entry      (second_entry),
     .second_seq        (second_seq),
     .second_reserved   (second_reserved),
     .second_gone       (second_gone),
+    .second_claimed    (second_claimed),
     .second_bucket     (second_bucket),
     .lookup_entry      (window_lookup_entry),
     .lookup_hit        (window_lookup_hit),
@@ -725,7 +750,8 @@ module umq_part_list
     .place_entry       (place_entry),
     .place_seq         (place_seq),
     .empty             (window_empty),
-    .full              (window_full)
+    .full              (window_full),
+    .almost_full       (window_almost_full)
   );
 
   // The window covers the list while no live entry is in the chain
@@ -770,7 +796,7 @@ module umq_part_list
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_held[s] && !slot_deciding[s] && slot_entry_q[s] == issue_addr_q) begin
+      if (slot_reserved_next[s] && slot_entry_q[s] == issue_addr_q) begin
         issue_reserved      = 1'b1;
         issue_reserved_slot = 3'(s);
       end
@@ -899,7 +925,8 @@ module umq_part_list
   assign p1_word  = p1_read_q ? h_data : p1_head_q;
 
   assign p2_h_request  = p2_state_q == P2_HREQ;
-  assign wait_resolved = slot_state_q[p2_wait_q] != SLOT_HELD;
+  // stall 9: a wait without prepared outcomes ends with the next decision
+  assign wait_resolved = slot_state_q[p2_wait_q] != SLOT_HELD || p2_wait_dec_q;
 
   // The decision that ends a wait arrives in this cycle, or arrived in the
   // select cycle and is already applied
@@ -918,7 +945,7 @@ module umq_part_list
                        && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT);
   assign search_retry   = p2_state_q == P2_WCMP && p2_ahead_q == '0 && free_slot_count != '0
                        && held_count < 4'(RESERVE_LIMIT);
-  assign search_decided = p2_state_q == P2_WAIT && p2_wild_q && !p2_prepared_q && wait_decided_now
+  assign search_decided = p2_state_q == P2_WAIT && p2_wild_q && !p2_prepared_q && dec_valid
                        && free_slot_count != '0 && held_count < 4'(RESERVE_LIMIT);
   assign search_now     = search_take || search_retry || search_decided || search_early;
 
@@ -945,6 +972,21 @@ module umq_part_list
   logic exact_stop;
 
   logic stop_blocked;
+  logic rf_window_append;
+
+  // Select of section 6.3: X1 held for a pending post r with no claim, and
+  // X2 free or absent in a window that covers the list
+  logic                 either_ok;
+  logic                 answer_alt_valid;
+  logic [8:0]           answer_alt_entry;
+  logic [15:0]          answer_alt_seq;
+  logic [SLOT_BITS-1:0] answer_dep;
+  logic [SLOT_BITS-1:0] allocate_track;
+  logic [SLOT_BITS-1:0] allocate_owner;
+
+  assign either_ok = !select_claimed && !slot_deciding[select_slot]
+                  && (second_found ? !second_reserved && !second_gone && !second_claimed
+                                   : !p2_beyond_q && !p2_search_ahead_q);
 
   assign ur_busy      = ur_valid_q && !ur_commit;
   assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
@@ -958,6 +1000,13 @@ module umq_part_list
     allocate_state    = SLOT_UNLINK;
     allocate_entry    = '0;
     allocate_bucket   = '0;
+    allocate_track    = p2_slot_q;
+    allocate_owner    = p2_slot_q;
+    answer_alt_valid  = 1'b0;
+    answer_alt_entry  = '0;
+    answer_alt_seq    = '0;
+    answer_dep        = '0;
+    claim_now         = '0;
     wait_start        = 1'b0;
     wait_slot         = '0;
     wait_prepare      = 1'b0;
@@ -975,9 +1024,25 @@ module umq_part_list
       P2_WSEL: begin
         if (select_found && select_gone) begin
           p2_state_d = P2_WCMP;
+        end else if (select_found && select_reserved && either_ok) begin
+          answer           = 1'b1;
+          answer_kind      = ANS_EITHER;
+          answer_entry     = select_entry;
+          answer_seq       = select_seq;
+          answer_alt_valid = second_found;
+          answer_alt_entry = second_entry;
+          answer_alt_seq   = second_seq;
+          answer_dep       = slot_track_q[select_slot];
+          claim_now        = SLOTS'(1) << select_slot;
+          allocate         = second_found;
+          allocate_state   = SLOT_CLAIM;
+          allocate_entry   = second_entry;
+          allocate_bucket  = second_bucket;
+          allocate_track   = slot_track_q[select_slot];
+          p2_next_idle     = 1'b1;
         end else if (select_found && select_reserved) begin
           wait_start   = 1'b1;
-          wait_prepare = 1'b1;
+          wait_prepare = !select_claimed;
           wait_slot    = select_slot;
           p2_state_d   = P2_WAIT;
         end else if (select_found) begin
@@ -991,6 +1056,8 @@ module umq_part_list
           allocate_bucket = select_bucket;
           p2_next_idle    = 1'b1;
         end else if (p2_search_ahead_q) begin
+          p2_state_d = P2_WCMP;
+        end else if (p2_beyond_q && (rf_seen_q || rf_window_append)) begin
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q) begin
           p2_state_d = P2_WSTART;
@@ -1267,6 +1334,8 @@ module umq_part_list
   logic          rf_commit;
   logic          rf_out;
   logic          rf_drop;
+  logic          rf_walk_hold;
+  logic          rf_seen_q;
   logic          mark_stop;
   logic [SLOTS-1:0] mark_decision;
   logic          stop_in_window;
@@ -1277,11 +1346,22 @@ module umq_part_list
                     || (walk_active_q && !walk_bucket_q) || wt_valid_q;
 
   assign rf_end_now = chain_head_q == chain_end_q;
-  assign rf_start   = rf_state_q == RF_IDLE && chain_valid_q && !rn_active_q && !walk_beyond
+  assign rf_start   = rf_state_q == RF_IDLE && chain_valid_q && !rn_active_q && !rf_walk_hold
                    && (dead_head || !window_full);
   assign rf_a_data  = rf_state_q == RF_READ && a_owner_q[rf_entry_q[8]] == OWNER_REFILL;
   assign rf_k_data  = rf_state_q == RF_READ && k_refill_q[rf_entry_q[8]];
-  assign rf_ready   = rf_state_q == RF_HOLD;
+  assign rf_ready   = rf_state_q == RF_HOLD
+                   || (rf_state_q == RF_READ && (rf_a_have_q || rf_a_data) && (rf_k_have_q || rf_k_data));
+
+  // Words of the chain head, taken as they arrive so that the commit can
+  // be made in the data cycle
+  arrival_word_t rf_word_now;
+  logic [KEY_BITS-1:0] rf_key_now;
+  logic          rf_again;
+
+  assign rf_word_now = rf_a_data ? snoop_arrival(rf_entry_q, a_data[rf_entry_q[8]], aw_go, aw_entry, aw_data)
+                                 : rf_word_q;
+  assign rf_key_now  = rf_k_data ? k_data[rf_entry_q[8]] : rf_key_q;
 
   // The entry counts as matched when its dead bit is set or a stop or
   // decision of this cycle marks it (bypass 9)
@@ -1491,11 +1571,17 @@ module umq_part_list
   assign ps_out_needs_place = !entry_in(ps_take_entry_q, slot_gone, slot_entries);
   assign wt_out_needs_place = !entry_in(wt_entry_q, slot_gone, slot_entries);
 
-  // stall 3, stall 8, stall 12
-  assign rf_commit = rf_ready && !rf_drop && !ur_commit && !eg_commit && !ins_commit
-                  && !search_now && p2_state_q != P2_WSEL && !walk_beyond
-                  && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
+  // stall 8, stall 12. The refill may commit in compare and select cycles.
+  // An entry appended then was not compared, so a select that saw such an
+  // append searches again instead of starting a walk beyond the window.
+  assign rf_walk_hold = p2_state_q == P2_WSTART || (walk_active_q && !walk_bucket_q) || wt_valid_q;
+  assign rf_commit    = rf_ready && !rf_drop && !ur_commit && !eg_commit && !ins_commit && !rf_walk_hold
+                     && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
   assign rf_out    = rf_commit && rf_matched;
+
+  // The next chain head is read at once while the window keeps room
+  assign rf_again  = rf_commit && !rf_end_now
+                  && (rf_matched ? !window_full : !window_almost_full);
 
   // stall 6, stall 11
   assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_commit && !ins_commit && !rf_commit
@@ -1972,6 +2058,7 @@ module umq_part_list
         slot_released_q[s] <= 1'b0;
         slot_removed_q[s]  <= 1'b1;
         slot_linked_q[s]   <= 1'b0;
+        slot_claim_q[s]    <= 1'b0;
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -1984,15 +2071,24 @@ module umq_part_list
         if (takeout && slot_gone[s] && slot_entry_q[s] == takeout_entry) begin
           slot_linked_q[s] <= 1'b0;
         end
-        if (slot_deciding[s]) begin
-          if (dec_win) begin
-            slot_state_q[s]    <= SLOT_WON;
-            slot_removed_q[s]  <= !slot_in_window[s];
-            slot_linked_q[s]   <= mark_decision[s] && !(rf_out && slot_entry_q[s] == rf_entry_q);
-            slot_released_q[s] <= 1'b0;
+        if (claim_now[s]) begin
+          slot_claim_q[s] <= 1'b1;
+          slot_owner_q[s] <= p2_slot_q;
+        end
+        if (slot_deciding_win[s]) begin
+          slot_state_q[s]    <= SLOT_WON;
+          slot_removed_q[s]  <= !slot_in_window[s];
+          slot_linked_q[s]   <= mark_decision[s] && !(rf_out && slot_entry_q[s] == rf_entry_q);
+          slot_released_q[s] <= 1'b0;
+        end else if (slot_deciding[s]) begin
+          // A claim that holds for this outcome turns into a hold of its owner
+          if (slot_claimed[s] && (slot_held[s] != dec_win)) begin
+            slot_state_q[s] <= SLOT_HELD;
+            slot_track_q[s] <= slot_owner_q[s];
           end else begin
             slot_state_q[s] <= SLOT_FREE;
           end
+          slot_claim_q[s] <= 1'b0;
         end
         if (ur_commit && ur_slot_q == 3'(s)) begin
           slot_state_q[s] <= SLOT_WRITTEN;
@@ -2006,10 +2102,13 @@ module umq_part_list
         if (allocate && first_free_slot == 3'(s)) begin
           slot_state_q[s]    <= allocate_state;
           slot_entry_q[s]    <= allocate_entry;
-          slot_track_q[s]    <= p2_slot_q;
+          slot_track_q[s]    <= allocate_track;
+          slot_owner_q[s]    <= allocate_owner;
+          slot_claim_q[s]    <= 1'b0;
           slot_bucket_q[s]   <= allocate_bucket;
           slot_released_q[s] <= 1'b0;
-          slot_removed_q[s]  <= allocate_state == SLOT_HELD || !stop_in_window;
+          slot_removed_q[s]  <= allocate_state == SLOT_HELD || allocate_state == SLOT_CLAIM
+                             || !stop_in_window;
           slot_linked_q[s]   <= mark_stop && !(rf_out && compare_entry_q == rf_entry_q);
         end
       end
@@ -2020,7 +2119,6 @@ module umq_part_list
   // Window writes
   // ==========================================================================
   logic ins_window_append;
-  logic rf_window_append;
 
   assign ins_window_append = ins_commit && ins_to_window;
   assign rf_window_append  = rf_commit && !rf_matched;
@@ -2033,10 +2131,10 @@ module umq_part_list
       window_append_entry  = ins_entry_q;
       window_append_bucket = ins_bucket_q;
     end else begin
-      window_append_key    = rf_key_q;
-      window_append_seq    = rf_word_q.seq;
+      window_append_key    = rf_key_now;
+      window_append_seq    = rf_word_now.seq;
       window_append_entry  = rf_entry_q;
-      window_append_bucket = rf_word_q.bucket;
+      window_append_bucket = rf_word_now.bucket;
     end
   end
 
@@ -2076,7 +2174,7 @@ module umq_part_list
         if (rf_end_now) begin
           chain_valid_q <= 1'b0;
         end else begin
-          chain_head_q <= rf_word_q.next;
+          chain_head_q <= rf_word_now.next;
         end
       end
       if (wt_commit && !wt_pred_valid_q) begin
@@ -2295,17 +2393,22 @@ module umq_part_list
     end else if (rn_none_q) begin
       ans_kind  <= ANS_NONE;
     end else if (answer) begin
-      ans_kind  <= answer_kind;
-      ans_slot  <= answer_slot;
-      ans_entry <= answer_entry;
-      ans_seq   <= answer_seq;
+      ans_kind      <= answer_kind;
+      ans_slot      <= answer_slot;
+      ans_entry     <= answer_entry;
+      ans_seq       <= answer_seq;
+      ans_alt_valid <= answer_alt_valid;
+      ans_alt_entry <= answer_alt_entry;
+      ans_alt_seq   <= answer_alt_seq;
+      ans_dep_slot  <= answer_dep;
     end
     if (wait_start) begin
       p2_wait_q <= wait_slot;
     end
+    p2_wait_dec_q <= !wait_start && (p2_wait_dec_q || (p2_state_q == P2_WAIT && dec_valid));
     if (wait_start) begin
       p2_prepared_q     <= wait_prepare;
-      p2_alt_ok_q       <= second_found ? !second_reserved && !second_gone
+      p2_alt_ok_q       <= second_found ? !second_reserved && !second_gone && !second_claimed
                                         : !p2_beyond_q && !p2_search_ahead_q;
       p2_alt_found_q    <= second_found;
       p2_first_entry_q  <= select_entry;
@@ -2605,16 +2708,28 @@ module umq_part_list
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       rf_state_q <= RF_IDLE;
+      rf_seen_q  <= 1'b0;
     end else begin
+      rf_seen_q <= search_now && rf_window_append;
       case (rf_state_q)
         RF_IDLE: begin
           if (rf_start) rf_state_q <= RF_READ;
         end
         RF_READ: begin
-          if ((rf_a_have_q || rf_a_data) && (rf_k_have_q || rf_k_data)) rf_state_q <= RF_HOLD;
+          if (rf_again) begin
+            rf_state_q <= RF_READ;
+          end else if (rf_commit || (rf_ready && rf_drop)) begin
+            rf_state_q <= RF_IDLE;
+          end else if (rf_ready) begin
+            rf_state_q <= RF_HOLD;
+          end
         end
         default: begin
-          if (rf_commit || rf_drop) rf_state_q <= RF_IDLE;
+          if (rf_again) begin
+            rf_state_q <= RF_READ;
+          end else if (rf_commit || rf_drop) begin
+            rf_state_q <= RF_IDLE;
+          end
         end
       endcase
       // stall 12
@@ -2625,25 +2740,29 @@ module umq_part_list
   end
 
   always_ff @(posedge clk) begin
+    arrival_word_t word;
     rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
-    if (rf_start) begin
-      arrival_word_t word;
+    if (rf_start || rf_again) begin
+      logic [8:0] head;
+      logic       at_end;
+      head        = rf_start ? chain_head_q : rf_word_now.next;
+      at_end      = head == chain_end_q;
       word        = '0;
-      word.next   = chain_head_q;
+      word.next   = head;
       word.seq    = chain_end_seq_q;
       word.bucket = chain_end_bucket_q;
-      rf_entry_q  <= chain_head_q;
-      rf_a_want_q <= !rf_end_now;
-      rf_a_have_q <= rf_end_now;
-      rf_k_want_q <= !dead_head;
-      rf_k_have_q <= dead_head;
-      rf_word_q   <= snoop_arrival(chain_head_q, word, aw_go, aw_entry, aw_data);
+      rf_entry_q  <= head;
+      rf_a_want_q <= !at_end;
+      rf_a_have_q <= at_end;
+      rf_k_want_q <= 1'b1;
+      rf_k_have_q <= 1'b0;
+      rf_word_q   <= snoop_arrival(head, word, aw_go, aw_entry, aw_data);
     end else begin
       if (rf_a_grant) rf_a_want_q <= 1'b0;
       if (rf_k_grant) rf_k_want_q <= 1'b0;
       if (rf_a_data) begin
         rf_a_have_q <= 1'b1;
-        rf_word_q   <= snoop_arrival(rf_entry_q, a_data[rf_entry_q[8]], aw_go, aw_entry, aw_data);
+        rf_word_q   <= rf_word_now;
       end
       if (rf_k_data) begin
         rf_k_have_q <= 1'b1;
@@ -2830,13 +2949,5 @@ module umq_part_list
                 || (!window_full && chain_live_q != '0)
                 || |a_head_valid || |b_head_valid || |k_head_valid || h_head_valid
                 || ans_valid;
-
-  // No answer of this partition needs a pending decision yet
-  always_ff @(posedge clk) begin
-    ans_alt_valid <= 1'b0;
-    ans_alt_entry <= '0;
-    ans_alt_seq   <= '0;
-    ans_dep_slot  <= '0;
-  end
 
 endmodule

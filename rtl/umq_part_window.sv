@@ -37,9 +37,11 @@ module umq_part_window
 
   // Slot state after this edge, for the select in the next cycle
   input  logic [SLOTS-1:0]             reserved_next,
+  input  logic [SLOTS-1:0]             claimed_next,
   input  logic [SLOTS-1:0]             gone_next,
   input  logic                         allocate_valid,
   input  logic                         allocate_reserved,
+  input  logic                         allocate_claimed,
   input  logic [ENTRY_BITS-1:0]        allocate_entry,
 
   // Earliest eligible entry of the last search
@@ -49,6 +51,7 @@ module umq_part_window
   output logic                         select_reserved,
   output logic [2:0]                   select_slot,
   output logic                         select_gone,
+  output logic                         select_claimed,
   output logic [BUCKET_BITS-1:0]       select_bucket,
 
   // Next eligible entry after it
@@ -57,6 +60,7 @@ module umq_part_window
   output logic [SEQ_BITS-1:0]          second_seq,
   output logic                         second_reserved,
   output logic                         second_gone,
+  output logic                         second_claimed,
   output logic [BUCKET_BITS-1:0]       second_bucket,
 
   // Copy of one entry, for a read issued to that entry
@@ -75,7 +79,8 @@ module umq_part_window
 
   // Occupancy
   output logic                         empty,
-  output logic                         full
+  output logic                         full,
+  output logic                         almost_full
 );
 
   localparam int COUNT_BITS = $clog2(WINDOW_DEPTH + 1);
@@ -88,6 +93,7 @@ module umq_part_window
 
   logic [WINDOW_DEPTH-1:0] match_q;
   logic [WINDOW_DEPTH-1:0] reserved_q;
+  logic [WINDOW_DEPTH-1:0] claimed_q;
   logic [WINDOW_DEPTH-1:0] gone_q;
 
   // Occupancy
@@ -101,7 +107,8 @@ module umq_part_window
   end
 
   assign empty = !valid_q[0];
-  assign full  = valid_q[WINDOW_DEPTH-1];
+  assign full        = valid_q[WINDOW_DEPTH-1];
+  assign almost_full = valid_q[WINDOW_DEPTH-2];
 
   // Removal position and compaction. The position and both append places
   // come from flops, and the late remove_valid and append_valid only
@@ -231,6 +238,7 @@ module umq_part_window
         logic allocated;
         allocated     = allocate_valid && allocate_entry == entry_q[i];
         reserved_q[i] <= |(reserved_next & at_slot[i]) || (allocated && allocate_reserved);
+        claimed_q[i]  <= |(claimed_next & at_slot[i]) || (allocated && allocate_claimed);
         gone_q[i]     <= |(gone_next & at_slot[i]) || (allocated && !allocate_reserved);
       end
     end
@@ -269,6 +277,8 @@ module umq_part_window
   always_comb begin
     select_reserved = 1'b0;
     select_gone     = 1'b0;
+    select_claimed  = 1'b0;
+    second_claimed  = 1'b0;
     select_slot     = '0;
     second_reserved = 1'b0;
     second_gone     = 1'b0;
@@ -277,6 +287,8 @@ module umq_part_window
       select_gone     = select_gone | (first[i] & gone_q[i]);
       second_reserved = second_reserved | (second[i] & reserved_q[i]);
       second_gone     = second_gone | (second[i] & gone_q[i]);
+      select_claimed  = select_claimed | (first[i] & claimed_q[i]);
+      second_claimed  = second_claimed | (second[i] & claimed_q[i]);
     end
     for (int s = 0; s < SLOTS; s++) begin
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
