@@ -239,6 +239,10 @@ module umq_part_list
   logic [15:0]           p2_alt_seq_q;
   logic [7:0]            p2_alt_bucket_q;
 
+  // Window removal chosen a cycle ahead, and one that has waited a cycle
+  logic                  removal_pending_q;
+  logic                  removal_waited_q;
+
   // Decision of the last cycle
   logic                  dec_last_valid_q;
   logic                  dec_last_win_q;
@@ -941,12 +945,16 @@ module umq_part_list
   // Window searches, decoded from registers only. No removal is made in a
   // search cycle, so the positions registered by the compare still hold at
   // the select. An entry that waits for its removal is excluded instead.
+  // stall 3: a removal that has waited a cycle holds the next compare back
+  logic remove_force;
+
+  assign remove_force   = removal_pending_q && removal_waited_q;
   assign search_take    = p2_state_q == P2_IDLE && !p1_hold_q && !p1_read_q && post_valid && post_wild
-                       && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT);
+                       && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT) && !remove_force;
   assign search_retry   = p2_state_q == P2_WCMP && p2_ahead_q == '0 && free_slot_count != '0
-                       && held_count < 4'(RESERVE_LIMIT);
+                       && held_count < 4'(RESERVE_LIMIT) && !remove_force;
   assign search_decided = p2_state_q == P2_WAIT && p2_wild_q && !p2_prepared_q && dec_valid
-                       && free_slot_count != '0 && held_count < 4'(RESERVE_LIMIT);
+                       && free_slot_count != '0 && held_count < 4'(RESERVE_LIMIT) && !remove_force;
   assign search_now     = search_take || search_retry || search_decided || search_early;
 
   // The search operands and the compare register enable depend on registers
@@ -961,7 +969,7 @@ module umq_part_list
 
   // A wildcard behind a post that answers in this cycle is searched at once
   // (search_chain). Removals wait in every cycle in which that can happen.
-  assign search_early   = post_valid && post_wild && !p1_read_q && !p1_hold_q
+  assign search_early   = post_valid && post_wild && !p1_read_q && !p1_hold_q && !remove_force
                        && (p2_state_q == P2_WSEL
                         || (p2_state_q == P2_WALK && compare_valid_q)
                         || (p2_state_q == P2_WAIT && wait_decided));
@@ -984,9 +992,13 @@ module umq_part_list
   logic [SLOT_BITS-1:0] allocate_track;
   logic [SLOT_BITS-1:0] allocate_owner;
 
-  assign either_ok = !select_claimed && !slot_deciding[select_slot]
-                  && (second_found ? !second_reserved && !second_gone && !second_claimed
-                                   : !p2_beyond_q && !p2_search_ahead_q);
+  logic either_free;
+  logic either_none;
+
+  assign either_free = !second_reserved && !second_gone && !second_claimed;
+  assign either_none = !p2_beyond_q && !p2_search_ahead_q;
+  assign either_ok   = !select_claimed && !slot_deciding[select_slot]
+                    && (second_found ? either_free : either_none);
 
   assign ur_busy      = ur_valid_q && !ur_commit;
   assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
@@ -1040,6 +1052,18 @@ module umq_part_list
           allocate_bucket  = second_bucket;
           allocate_track   = slot_track_q[select_slot];
           p2_next_idle     = 1'b1;
+        end else if (select_found && select_reserved && !select_claimed && slot_deciding[select_slot]
+                     && (!dec_win || (second_found ? either_free : either_none))) begin
+          // The holder's decision arrives in the select cycle (bypass 4)
+          answer          = 1'b1;
+          allocate        = !dec_win || second_found;
+          allocate_state  = SLOT_HELD;
+          allocate_entry  = dec_win ? second_entry : select_entry;
+          allocate_bucket = dec_win ? second_bucket : select_bucket;
+          answer_kind     = allocate ? ANS_CANDIDATE : ANS_NONE;
+          answer_entry    = allocate_entry;
+          answer_seq      = dec_win ? second_seq : select_seq;
+          p2_next_idle    = 1'b1;
         end else if (select_found && select_reserved) begin
           wait_start   = 1'b1;
           wait_prepare = !select_claimed;
@@ -1285,9 +1309,12 @@ module umq_part_list
 
   unlink_writes_t ur_writes;
   unlink_writes_t eg_writes;
+  head_word_t     eg_head_now;
+  logic           eg_direct;
 
   assign ur_writes = unlink_writes(ur_pred_valid_q, ur_pred_q, ur_next_valid_q, ur_next_q, ur_head_q);
-  assign eg_writes = unlink_writes(eg_pred_valid_q, eg_pred_q, eg_next_valid_q, eg_next_q, eg_head_q);
+  assign eg_writes = eg_direct ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
+                               : unlink_writes(eg_pred_valid_q, eg_pred_q, eg_next_valid_q, eg_next_q, eg_head_q);
 
   // ==========================================================================
   // Bucket-unlink engine for won entries
@@ -1312,6 +1339,16 @@ module umq_part_list
       end
     end
   end
+
+  // An entry alone in its bucket commits in the cycle in which its head
+  // word arrives
+  logic       eg_h_granted;
+
+  // The direct commit is decided from the word as read, since no other
+  // commit can change it in a cycle in which the engine commits. The state
+  // and held word take the word as followed.
+  assign eg_head_now = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+  assign eg_direct   = eg_head_data && h_data.first == eg_entry_q && h_data.last == eg_entry_q;
 
   assign eg_want_read    = (eg_state_q == EG_WALK || eg_state_q == EG_XREAD) && !eg_read_q;
   assign eg_data         = eg_read_q && b_owner_q[eg_addr_q[8]] == OWNER_ENGINE;
@@ -1549,7 +1586,7 @@ module umq_part_list
   // Commit order: exact unlink, engine, insertion, refill, pass take-out.
   // A take-out with no slot needs a free retire place (stall 11).
   assign ur_commit  = ur_valid_q && ur_space_ok;
-  assign eg_commit  = eg_state_q == EG_COMMIT && !ur_commit && eg_space_ok;
+  assign eg_commit  = (eg_state_q == EG_COMMIT || eg_direct) && !ur_commit && eg_space_ok;
   assign ins_commit = ins_hold_q && !ur_commit && !eg_commit && ins_space_ok;
 
   logic rf_out_needs_place;
@@ -1723,10 +1760,11 @@ module umq_part_list
   logic [1:0]       h_pick;
   logic             eg_h_request;
 
-  assign eg_h_request = eg_state_q == EG_HEAD;
+  assign eg_h_request = eg_state_q == EG_HEAD || eg_pick;
+  assign eg_h_granted = h_grant && h_request_owner == OWNER_H_ENGINE;
 
   always_comb begin
-    h_lookup_bucket[0] = eg_h_request ? eg_bucket_q : p2_bucket_q;
+    h_lookup_bucket[0] = eg_pick ? slot_bucket_q[eg_pick_slot] : eg_h_request ? eg_bucket_q : p2_bucket_q;
     h_lookup_bucket[1] = post_bucket;
     h_lookup_bucket[2] = ins_bucket;
     for (int r = 0; r < 3; r++) begin
@@ -1964,7 +2002,6 @@ module umq_part_list
   // ==========================================================================
   logic       removal_next;
   logic [2:0] removal_next_slot;
-  logic       removal_pending_q;
   logic [2:0] remove_slot_q;
   logic [8:0] remove_entry_q;
   logic       remove_pick;
@@ -1993,8 +2030,10 @@ module umq_part_list
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       removal_pending_q <= 1'b0;
+      removal_waited_q  <= 1'b0;
     end else begin
       removal_pending_q <= removal_next;
+      removal_waited_q  <= removal_pending_q && !remove_pick;
     end
     remove_slot_q  <= removal_next_slot;
     remove_entry_q <= slot_entry_q[removal_next_slot];
@@ -2619,17 +2658,17 @@ module umq_part_list
       eg_read_q <= eg_grant;
       case (eg_state_q)
         EG_IDLE: begin
-          if (eg_pick) eg_state_q <= EG_HEAD;
+          if (eg_pick) eg_state_q <= eg_h_granted ? EG_HDATA : EG_HEAD;
         end
         EG_HEAD: begin
-          if (h_grant && h_request_owner == OWNER_H_ENGINE) eg_state_q <= EG_HDATA;
+          if (eg_h_granted) eg_state_q <= EG_HDATA;
         end
         EG_HDATA: begin
-          if (eg_head_data) begin
-            head_word_t head;
-            head = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
-            if (head.first == eg_entry_q) begin
-              eg_state_q <= head.last == eg_entry_q ? EG_COMMIT : EG_XREAD;
+          if (eg_commit) begin
+            eg_state_q <= EG_IDLE;
+          end else if (eg_head_data) begin
+            if (eg_head_now.first == eg_entry_q) begin
+              eg_state_q <= eg_head_now.last == eg_entry_q ? EG_COMMIT : EG_XREAD;
             end else begin
               eg_state_q <= EG_WALK;
             end
@@ -2672,13 +2711,11 @@ module umq_part_list
       run  = '0;
     end
     if (eg_head_data) begin
-      head_word_t head;
-      head = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
-      eg_head_q <= head;
-      eg_addr_q <= head.first == eg_entry_q ? eg_entry_q : head.first;
+      eg_head_q <= eg_head_now;
+      eg_addr_q <= eg_head_now.first == eg_entry_q ? eg_entry_q : eg_head_now.first;
       pred      = '0;
       run       = '0;
-      next_word = '0;
+      next_word = snoop_bucket(eg_entry_q, '0, bw_go, bw_entry, bw_data);
     end
     if (eg_data && eg_state_q == EG_WALK) begin
       logic [9:0] here;
