@@ -1612,7 +1612,9 @@ module umq_part_list
   // An entry appended then was not compared, so a select that saw such an
   // append searches again instead of starting a walk beyond the window.
   assign rf_walk_hold = p2_state_q == P2_WSTART || (walk_active_q && !walk_bucket_q) || wt_valid_q;
-  assign rf_commit    = rf_ready && !rf_drop && !ur_commit && !eg_commit && !ins_commit && !rf_walk_hold
+  // The refill writes no word, so it commits beside an unlink, engine or
+  // insertion commit. Only the take-outs wait for it.
+  assign rf_commit    = rf_ready && !rf_drop && !rf_walk_hold
                      && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
   assign rf_out    = rf_commit && rf_matched;
 
@@ -2210,7 +2212,9 @@ module umq_part_list
         end
       end
       if (rf_commit) begin
-        if (rf_end_now) begin
+        if (rf_end_now && ins_commit && ins_link) begin
+          chain_head_q <= ins_entry_q;
+        end else if (rf_end_now) begin
           chain_valid_q <= 1'b0;
         end else begin
           chain_head_q <= rf_word_now.next;
