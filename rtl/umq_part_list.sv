@@ -228,25 +228,8 @@ module umq_part_list
   logic                  p2_beyond_q;
   head_word_t            p2_head_q;
 
-  // Both outcomes of a wait for a wildcard decision, prepared at the select
-  logic                  p2_prepared_q;
-  logic                  p2_alt_ok_q;
-  logic                  p2_alt_found_q;
-  logic [8:0]            p2_first_entry_q;
-  logic [15:0]           p2_first_seq_q;
-  logic [7:0]            p2_first_bucket_q;
-  logic [8:0]            p2_alt_entry_q;
-  logic [15:0]           p2_alt_seq_q;
-  logic [7:0]            p2_alt_bucket_q;
-
-  // Window removal chosen a cycle ahead, and one that has waited a cycle
+  // Window removal chosen a cycle ahead
   logic                  removal_pending_q;
-  logic                  removal_waited_q;
-
-  // Decision of the last cycle
-  logic                  dec_last_valid_q;
-  logic                  dec_last_win_q;
-  logic [SLOT_BITS-1:0]  dec_last_slot_q;
 
   // Walk
   logic                  walk_active_q;
@@ -518,7 +501,16 @@ module umq_part_list
       b_data[bank] = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
       k_data[bank] = k_hit[bank] ? k_hit_data[bank] : key_rdata[bank];
     end
-    h_data = h_from_cache_q ? h_cache_data_q : h_hit ? h_hit_data : head_rdata;
+    // A bucket that emptied after the read was issued clears its map bit
+    // and writes no head word (bypass 7), so the map is checked as the
+    // word arrives.
+    if (h_from_cache_q) begin
+      h_data = h_cache_data_q;
+    end else if (!bucket_used_q[h_read_addr_q]) begin
+      h_data = '0;
+    end else begin
+      h_data = h_hit ? h_hit_data : head_rdata;
+    end
   end
 
   // A copy of a word follows every later write to that word (bypass 3). The
@@ -599,7 +591,6 @@ module umq_part_list
   logic [SLOTS-1:0] slot_removed;
   logic [SLOTS-1:0] slot_deciding_win;
   logic [SLOTS-1:0] slot_reserved_next;
-  logic [SLOTS-1:0] slot_claimed_next;
   logic [3:0]       free_slot_count;
   logic [3:0]       held_count;
   logic [2:0]       first_free_slot;
@@ -625,7 +616,6 @@ module umq_part_list
       slot_deciding_win[s]  = slot_deciding[s] && dec_win && slot_held[s];
       slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s] || (!dec_win && slot_claim_q[s])))
                            || (slot_state_q[s] == SLOT_CLAIM && (!slot_deciding[s] || dec_win));
-      slot_claimed_next[s]  = slot_claimed[s] && !slot_deciding[s];
       if (slot_free[s]) begin
         first_free_slot = 3'(s);
       end
@@ -668,22 +658,14 @@ module umq_part_list
   logic [KEY_BITS-1:0]   search_key;
   logic [KEY_BITS-1:0]   search_mask;
   logic [15:0]           search_stamp;
-  logic                  select_found;
-  logic [8:0]            select_entry;
-  logic [15:0]           select_seq;
-  logic [7:0]            select_bucket;
-  logic                  select_reserved;
-  logic [2:0]            select_slot;
-  logic                  select_gone;
-  logic                  select_claimed;
-  logic                  second_claimed;
+  logic [2:0]            pick_found;
+  logic [2:0][8:0]       pick_entry;
+  logic [2:0][15:0]      pick_seq;
+  logic [2:0][7:0]       pick_bucket;
+  logic [2:0]            pick_gone;
+  logic [2:0]            pick_pending;
+  logic [2:0][2:0]       pick_slot;
   logic [SLOTS-1:0]      claim_now;
-  logic                  second_found;
-  logic [8:0]            second_entry;
-  logic [15:0]           second_seq;
-  logic [7:0]            second_bucket;
-  logic                  second_reserved;
-  logic                  second_gone;
   logic                  allocate;
   logic [2:0]            allocate_state;
   logic [8:0]            allocate_entry;
@@ -722,29 +704,15 @@ module umq_part_list
     .search_stamp      (search_stamp),
     .slot_entry        (slot_entries),
     .excluded_valid    (slot_deciding_win | (slot_gone & ~slot_removed)),
-    .reserved_valid    (slot_held),
-    .reserved_next     (slot_reserved_next),
-    .claimed_next      (slot_claimed_next | claim_now),
-    .gone_next         (slot_gone | slot_deciding_win),
-    .allocate_valid    (allocate),
-    .allocate_reserved (allocate_state == SLOT_HELD || allocate_state == SLOT_CLAIM),
-    .allocate_claimed  (allocate_state == SLOT_CLAIM),
-    .allocate_entry    (allocate_entry),
-    .select_found      (select_found),
-    .select_entry      (select_entry),
-    .select_seq        (select_seq),
-    .select_reserved   (select_reserved),
-    .select_slot       (select_slot),
-    .select_gone       (select_gone),
-    .select_claimed    (select_claimed),
-    .select_bucket     (select_bucket),
-    .second_found      (second_found),
-    .second_entry      (second_entry),
-    .second_seq        (second_seq),
-    .second_reserved   (second_reserved),
-    .second_gone       (second_gone),
-    .second_claimed    (second_claimed),
-    .second_bucket     (second_bucket),
+    .pending_valid     (slot_pending),
+    .gone_valid        (slot_gone),
+    .pick_found        (pick_found),
+    .pick_entry        (pick_entry),
+    .pick_seq          (pick_seq),
+    .pick_bucket       (pick_bucket),
+    .pick_gone         (pick_gone),
+    .pick_pending      (pick_pending),
+    .pick_slot         (pick_slot),
     .lookup_entry      (window_lookup_entry),
     .lookup_hit        (window_lookup_hit),
     .lookup_seq        (window_lookup_seq),
@@ -909,11 +877,6 @@ module umq_part_list
   logic                  wait_start;
   logic [2:0]            wait_slot;
   logic                  wait_resolved;
-  logic                  wait_prepare;
-  logic                  wait_decided_now;
-  logic                  wait_decided;
-  logic                  wait_won;
-  logic                  wait_answer;
   logic                  h_grant_p1;
   logic                  h_grant_p2;
   logic                  h_grant_ins;
@@ -929,32 +892,18 @@ module umq_part_list
   assign p1_word  = p1_read_q ? h_data : p1_head_q;
 
   assign p2_h_request  = p2_state_q == P2_HREQ;
-  // stall 9: a wait without prepared outcomes ends with the next decision
+  // stall 9: a wait ends with the next decision
   assign wait_resolved = slot_state_q[p2_wait_q] != SLOT_HELD || p2_wait_dec_q;
 
-  // The decision that ends a wait arrives in this cycle, or arrived in the
-  // select cycle and is already applied
-  assign wait_decided_now = slot_deciding[p2_wait_q];
-  assign wait_decided     = wait_decided_now
-                         || (dec_last_valid_q && dec_last_slot_q == slot_track_q[p2_wait_q]);
-  assign wait_won         = wait_decided_now ? dec_win : dec_last_win_q;
-  assign wait_answer      = p2_prepared_q && wait_decided
-                         && (wait_won ? p2_alt_ok_q && (!p2_alt_found_q || free_slot_count != '0)
-                                      : free_slot_count != '0);
-
-  // Window searches, decoded from registers only. No removal is made in a
-  // search cycle, so the positions registered by the compare still hold at
-  // the select. An entry that waits for its removal is excluded instead.
-  // stall 3: a removal that has waited a cycle holds the next compare back
-  logic remove_force;
-
-  assign remove_force   = removal_pending_q && removal_waited_q;
+  // Window searches, decoded from registers only. An entry that waits for
+  // its removal is excluded, and the registered results move with every
+  // removal, so the select finds its positions.
   assign search_take    = p2_state_q == P2_IDLE && !p1_hold_q && !p1_read_q && post_valid && post_wild
-                       && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT) && !remove_force;
+                       && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT);
   assign search_retry   = p2_state_q == P2_WCMP && p2_ahead_q == '0 && free_slot_count != '0
-                       && held_count < 4'(RESERVE_LIMIT) && !remove_force;
-  assign search_decided = p2_state_q == P2_WAIT && p2_wild_q && !p2_prepared_q && dec_valid
-                       && free_slot_count != '0 && held_count < 4'(RESERVE_LIMIT) && !remove_force;
+                       && held_count < 4'(RESERVE_LIMIT);
+  assign search_decided = p2_state_q == P2_WAIT && p2_wild_q && dec_valid
+                       && free_slot_count != '0 && held_count < 4'(RESERVE_LIMIT);
   assign search_now     = search_take || search_retry || search_decided || search_early;
 
   // The search operands and the compare register enable depend on registers
@@ -969,10 +918,9 @@ module umq_part_list
 
   // A wildcard behind a post that answers in this cycle is searched at once
   // (search_chain). Removals wait in every cycle in which that can happen.
-  assign search_early   = post_valid && post_wild && !p1_read_q && !p1_hold_q && !remove_force
+  assign search_early   = post_valid && post_wild && !p1_read_q && !p1_hold_q
                        && (p2_state_q == P2_WSEL
-                        || (p2_state_q == P2_WALK && compare_valid_q)
-                        || (p2_state_q == P2_WAIT && wait_decided));
+                        || (p2_state_q == P2_WALK && compare_valid_q));
 
   // Exact unlink request of this cycle's stop
   logic ur_busy;
@@ -982,26 +930,71 @@ module umq_part_list
   logic stop_blocked;
   logic rf_window_append;
 
-  // Select of section 6.3: X1 held for a pending post r with no claim, and
-  // X2 free or absent in a window that covers the list
-  logic                 either_ok;
-  logic                 answer_alt_valid;
-  logic [8:0]           answer_alt_entry;
-  logic [15:0]          answer_alt_seq;
-  logic [SLOT_BITS-1:0] answer_dep;
-  logic [SLOT_BITS-1:0] allocate_track;
-  logic [SLOT_BITS-1:0] allocate_owner;
-
-  logic either_free;
-  logic either_none;
-
-  assign either_free = !second_reserved && !second_gone && !second_claimed;
-  assign either_none = !p2_beyond_q && !p2_search_ahead_q;
-  assign either_ok   = !select_claimed && !slot_deciding[select_slot]
-                    && (second_found ? either_free : either_none);
-
   assign ur_busy      = ur_valid_q && !ur_commit;
   assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
+
+  // Select of section 6.3 on the first three eligible window entries, each
+  // with the decision of this cycle applied to its slot (bypass 4). A
+  // claimed entry turns into a hold of its owner when the claim holds.
+  logic [2:0]                 pick_deciding;
+  logic [2:0]                 pick_convert;
+  logic [2:0]                 pick_out;
+  logic [2:0]                 pick_free;
+  logic [2:0]                 pick_held;
+  logic [2:0][SLOT_BITS-1:0]  pick_holder;
+  logic                       a_known;
+  logic                       a_found;
+  logic [1:0]                 a_index;
+  logic                       b_known;
+  logic                       b_found;
+  logic [1:0]                 b_index;
+  logic                       either_none;
+  logic [8:0]                 answer_alt_entry;
+  logic [15:0]                answer_alt_seq;
+  logic                       answer_alt_valid;
+  logic [SLOT_BITS-1:0]       answer_dep;
+  logic [SLOT_BITS-1:0]       allocate_track;
+  logic [SLOT_BITS-1:0]       allocate_owner;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      logic [2:0] s;
+      logic       held_state;
+      s                = pick_slot[k];
+      held_state       = slot_state_q[s] == SLOT_HELD;
+      pick_deciding[k] = dec_valid && pick_pending[k] && slot_track_q[s] == dec_slot;
+      pick_convert[k]  = pick_deciding[k] && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
+      pick_out[k]      = pick_gone[k] || (pick_deciding[k] && dec_win && held_state);
+      pick_free[k]     = !pick_pending[k]
+                      || (pick_deciding[k] && !dec_win && !(held_state && slot_claim_q[s]));
+      pick_held[k]     = pick_pending[k] && !pick_out[k]
+                      && (pick_convert[k] || (!pick_deciding[k] && held_state && !slot_claim_q[s]));
+      pick_holder[k]   = pick_convert[k] ? slot_owner_q[s] : slot_track_q[s];
+    end
+
+    // A: first pick not under unlink. B: the next one after it.
+    a_known = 1'b0;
+    a_found = 1'b0;
+    a_index = '0;
+    for (int k = 2; k >= 0; k--) begin
+      if (pick_found[k] && !pick_out[k]) begin
+        a_found = 1'b1;
+        a_index = 2'(k);
+      end
+    end
+    a_known = a_found || !pick_found[2];
+    b_found = 1'b0;
+    b_index = '0;
+    for (int k = 2; k >= 0; k--) begin
+      if (2'(k) > a_index && pick_found[k] && !pick_out[k]) begin
+        b_found = 1'b1;
+        b_index = 2'(k);
+      end
+    end
+    b_known = b_found || !pick_found[2];
+  end
+
+  assign either_none = !p2_beyond_q && !p2_search_ahead_q;
 
   always_comb begin
     answer            = 1'b0;
@@ -1021,7 +1014,6 @@ module umq_part_list
     claim_now         = '0;
     wait_start        = 1'b0;
     wait_slot         = '0;
-    wait_prepare      = 1'b0;
     walk_start        = 1'b0;
     walk_start_addr   = '0;
     walk_start_bucket = 1'b0;
@@ -1034,51 +1026,43 @@ module umq_part_list
 
     case (p2_state_q)
       P2_WSEL: begin
-        if (select_found && select_gone) begin
+        if (!a_known) begin
           p2_state_d = P2_WCMP;
-        end else if (select_found && select_reserved && either_ok) begin
-          answer           = 1'b1;
-          answer_kind      = ANS_EITHER;
-          answer_entry     = select_entry;
-          answer_seq       = select_seq;
-          answer_alt_valid = second_found;
-          answer_alt_entry = second_entry;
-          answer_alt_seq   = second_seq;
-          answer_dep       = slot_track_q[select_slot];
-          claim_now        = SLOTS'(1) << select_slot;
-          allocate         = second_found;
-          allocate_state   = SLOT_CLAIM;
-          allocate_entry   = second_entry;
-          allocate_bucket  = second_bucket;
-          allocate_track   = slot_track_q[select_slot];
-          p2_next_idle     = 1'b1;
-        end else if (select_found && select_reserved && !select_claimed && slot_deciding[select_slot]
-                     && (!dec_win || (second_found ? either_free : either_none))) begin
-          // The holder's decision arrives in the select cycle (bypass 4)
-          answer          = 1'b1;
-          allocate        = !dec_win || second_found;
-          allocate_state  = SLOT_HELD;
-          allocate_entry  = dec_win ? second_entry : select_entry;
-          allocate_bucket = dec_win ? second_bucket : select_bucket;
-          answer_kind     = allocate ? ANS_CANDIDATE : ANS_NONE;
-          answer_entry    = allocate_entry;
-          answer_seq      = dec_win ? second_seq : select_seq;
-          p2_next_idle    = 1'b1;
-        end else if (select_found && select_reserved) begin
-          wait_start   = 1'b1;
-          wait_prepare = !select_claimed;
-          wait_slot    = select_slot;
-          p2_state_d   = P2_WAIT;
-        end else if (select_found) begin
+        end else if (a_found && pick_free[a_index]) begin
           answer          = 1'b1;
           answer_kind     = ANS_CANDIDATE;
-          answer_entry    = select_entry;
-          answer_seq      = select_seq;
+          answer_entry    = pick_entry[a_index];
+          answer_seq      = pick_seq[a_index];
           allocate        = 1'b1;
           allocate_state  = SLOT_HELD;
-          allocate_entry  = select_entry;
-          allocate_bucket = select_bucket;
+          allocate_entry  = pick_entry[a_index];
+          allocate_bucket = pick_bucket[a_index];
           p2_next_idle    = 1'b1;
+        end else if (a_found && pick_held[a_index] && b_known
+                     && (b_found ? pick_free[b_index] : either_none)) begin
+          answer           = 1'b1;
+          answer_kind      = ANS_EITHER;
+          answer_entry     = pick_entry[a_index];
+          answer_seq       = pick_seq[a_index];
+          answer_alt_valid = b_found;
+          answer_alt_entry = pick_entry[b_index];
+          answer_alt_seq   = pick_seq[b_index];
+          answer_dep       = pick_holder[a_index];
+          claim_now        = SLOTS'(1) << pick_slot[a_index];
+          allocate         = b_found;
+          allocate_state   = SLOT_CLAIM;
+          allocate_entry   = pick_entry[b_index];
+          allocate_bucket  = pick_bucket[b_index];
+          allocate_track   = pick_holder[a_index];
+          p2_next_idle     = 1'b1;
+        end else if (a_found && pick_held[a_index] && !b_known) begin
+          p2_state_d = P2_WCMP;
+        end else if (a_found) begin
+          // stall 9: the select is made again in the next cycle on the same
+          // compare, keeping nothing, so that it meets the decision that
+          // settles the claim. An entry appended by the refill since the
+          // compare can only matter when no second entry was found.
+          p2_state_d = (!b_found && (rf_window_append || rf_seen_q)) ? P2_WCMP : P2_WSEL;
         end else if (p2_search_ahead_q) begin
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q && (rf_seen_q || rf_window_append)) begin
@@ -1130,35 +1114,10 @@ module umq_part_list
         end
       end
 
-      // A prepared wait answers in the decision cycle: the held entry
-      // itself when it is released, else the next eligible window entry.
-      // A wildcard that waited from a walk searches again in the decision
-      // cycle, since the compare already sees that decision.
+      // A wildcard that waits searches again in the decision cycle, since
+      // the compare already sees that decision
       P2_WAIT: begin
-        if (wait_answer) begin
-          answer       = 1'b1;
-          p2_next_idle = 1'b1;
-          if (!wait_won) begin
-            answer_kind     = ANS_CANDIDATE;
-            answer_entry    = p2_first_entry_q;
-            answer_seq      = p2_first_seq_q;
-            allocate        = 1'b1;
-            allocate_state  = SLOT_HELD;
-            allocate_entry  = p2_first_entry_q;
-            allocate_bucket = p2_first_bucket_q;
-          end else if (p2_alt_found_q) begin
-            answer          = 1'b1;
-            answer_kind     = ANS_CANDIDATE;
-            answer_entry    = p2_alt_entry_q;
-            answer_seq      = p2_alt_seq_q;
-            allocate        = 1'b1;
-            allocate_state  = SLOT_HELD;
-            allocate_entry  = p2_alt_entry_q;
-            allocate_bucket = p2_alt_bucket_q;
-          end else begin
-            answer_kind = ANS_NONE;
-          end
-        end else if (search_decided) begin
+        if (search_decided) begin
           search_valid = 1'b1;
           p2_state_d   = P2_WSEL;
         end else if (wait_resolved) begin
@@ -2032,17 +1991,16 @@ module umq_part_list
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       removal_pending_q <= 1'b0;
-      removal_waited_q  <= 1'b0;
     end else begin
       removal_pending_q <= removal_next;
-      removal_waited_q  <= removal_pending_q && !remove_pick;
     end
     remove_slot_q  <= removal_next_slot;
     remove_entry_q <= slot_entry_q[removal_next_slot];
   end
 
-  // stall 3
-  assign remove_pick = removal_pending_q && !search_now;
+  // The window moves the compare results with a removal, so no removal
+  // waits for a search
+  assign remove_pick = removal_pending_q;
 
   // Entries matched in this cycle outside the window are marked dead
   always_comb begin
@@ -2112,10 +2070,6 @@ module umq_part_list
         if (takeout && slot_gone[s] && slot_entry_q[s] == takeout_entry) begin
           slot_linked_q[s] <= 1'b0;
         end
-        if (claim_now[s]) begin
-          slot_claim_q[s] <= 1'b1;
-          slot_owner_q[s] <= p2_slot_q;
-        end
         if (slot_deciding_win[s]) begin
           slot_state_q[s]    <= SLOT_WON;
           slot_removed_q[s]  <= !slot_in_window[s];
@@ -2130,6 +2084,10 @@ module umq_part_list
             slot_state_q[s] <= SLOT_FREE;
           end
           slot_claim_q[s] <= 1'b0;
+        end
+        if (claim_now[s]) begin
+          slot_claim_q[s] <= 1'b1;
+          slot_owner_q[s] <= p2_slot_q;
         end
         if (ur_commit && ur_slot_q == 3'(s)) begin
           slot_state_q[s] <= SLOT_WRITTEN;
@@ -2403,7 +2361,6 @@ module umq_part_list
       p2_state_q       <= P2_IDLE;
       search_held_q    <= 1'b0;
       ans_valid        <= 1'b0;
-      dec_last_valid_q <= 1'b0;
       p2_ahead_q       <= '0;
     end else begin
       if (p2_take_wild) begin
@@ -2414,10 +2371,8 @@ module umq_part_list
         p2_ahead_q <= p2_ahead_q - 1'b1;
       end
       p2_state_q       <= p2_state_next;
-      search_held_q    <= p2_state_next == P2_WCMP
-                       || (p2_state_next == P2_WAIT && !(wait_start ? wait_prepare : p2_prepared_q));
+      search_held_q    <= p2_state_next == P2_WCMP || p2_state_next == P2_WAIT;
       ans_valid        <= answer || ans_from_renumber;
-      dec_last_valid_q <= dec_valid;
     end
   end
 
@@ -2449,22 +2404,6 @@ module umq_part_list
       p2_wait_q <= wait_slot;
     end
     p2_wait_dec_q <= !wait_start && (p2_wait_dec_q || (p2_state_q == P2_WAIT && dec_valid));
-    if (wait_start) begin
-      p2_prepared_q     <= wait_prepare;
-      p2_alt_ok_q       <= second_found ? !second_reserved && !second_gone && !second_claimed
-                                        : !p2_beyond_q && !p2_search_ahead_q;
-      p2_alt_found_q    <= second_found;
-      p2_first_entry_q  <= select_entry;
-      p2_first_seq_q    <= select_seq;
-      p2_first_bucket_q <= select_bucket;
-      p2_alt_entry_q    <= second_entry;
-      p2_alt_seq_q      <= second_seq;
-      p2_alt_bucket_q   <= second_bucket;
-    end
-    if (dec_valid) begin
-      dec_last_win_q  <= dec_win;
-      dec_last_slot_q <= dec_slot;
-    end
     if (p2_take_exact) begin
       p2_wild_q   <= 1'b0;
       p2_key_q    <= p1_key_q;
@@ -2751,7 +2690,7 @@ module umq_part_list
       rf_state_q <= RF_IDLE;
       rf_seen_q  <= 1'b0;
     end else begin
-      rf_seen_q <= search_now && rf_window_append;
+      rf_seen_q <= rf_window_append || (rf_seen_q && !search_now);
       case (rf_state_q)
         RF_IDLE: begin
           if (rf_start) rf_state_q <= RF_READ;

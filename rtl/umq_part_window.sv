@@ -33,35 +33,19 @@ module umq_part_window
   input  logic [SEQ_BITS-1:0]          search_stamp,
   input  logic [SLOTS*ENTRY_BITS-1:0]  slot_entry,
   input  logic [SLOTS-1:0]             excluded_valid,
-  input  logic [SLOTS-1:0]             reserved_valid,
+  input  logic [SLOTS-1:0]             pending_valid,
 
-  // Slot state after this edge, for the select in the next cycle
-  input  logic [SLOTS-1:0]             reserved_next,
-  input  logic [SLOTS-1:0]             claimed_next,
-  input  logic [SLOTS-1:0]             gone_next,
-  input  logic                         allocate_valid,
-  input  logic                         allocate_reserved,
-  input  logic                         allocate_claimed,
-  input  logic [ENTRY_BITS-1:0]        allocate_entry,
+  input  logic [SLOTS-1:0]             gone_valid,
 
-  // Earliest eligible entry of the last search
-  output logic                         select_found,
-  output logic [ENTRY_BITS-1:0]        select_entry,
-  output logic [SEQ_BITS-1:0]          select_seq,
-  output logic                         select_reserved,
-  output logic [2:0]                   select_slot,
-  output logic                         select_gone,
-  output logic                         select_claimed,
-  output logic [BUCKET_BITS-1:0]       select_bucket,
-
-  // Next eligible entry after it
-  output logic                         second_found,
-  output logic [ENTRY_BITS-1:0]        second_entry,
-  output logic [SEQ_BITS-1:0]          second_seq,
-  output logic                         second_reserved,
-  output logic                         second_gone,
-  output logic                         second_claimed,
-  output logic [BUCKET_BITS-1:0]       second_bucket,
+  // First three eligible entries of the last search, with the slot that
+  // holds or claims each
+  output logic [2:0]                   pick_found,
+  output logic [2:0][ENTRY_BITS-1:0]   pick_entry,
+  output logic [2:0][SEQ_BITS-1:0]     pick_seq,
+  output logic [2:0][BUCKET_BITS-1:0]  pick_bucket,
+  output logic [2:0]                   pick_gone,
+  output logic [2:0]                   pick_pending,
+  output logic [2:0][2:0]              pick_slot,
 
   // Copy of one entry, for a read issued to that entry
   input  logic [ENTRY_BITS-1:0]        lookup_entry,
@@ -92,9 +76,6 @@ module umq_part_window
   logic [BUCKET_BITS-1:0]  bucket_q [WINDOW_DEPTH];
 
   logic [WINDOW_DEPTH-1:0] match_q;
-  logic [WINDOW_DEPTH-1:0] reserved_q;
-  logic [WINDOW_DEPTH-1:0] claimed_q;
-  logic [WINDOW_DEPTH-1:0] gone_q;
 
   // Occupancy
   logic [COUNT_BITS-1:0] count;
@@ -221,91 +202,75 @@ module umq_part_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      match_q <= '0;
-    end else if (search_valid) begin
-      match_q <= match;
+  // Compaction moves the results with their entries, those of a compare
+  // in the same cycle included, so that no removal waits for a search and
+  // a select can be made again on the same compare
+  logic [WINDOW_DEPTH-1:0] match_next;
+
+  always_comb begin
+    match_next = search_valid ? match : match_q;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (shift[i]) begin
+        match_next[i] = i < WINDOW_DEPTH - 1 && (search_valid ? match[(i + 1) % WINDOW_DEPTH]
+                                                              : match_q[(i + 1) % WINDOW_DEPTH]);
+      end
     end
   end
 
-  // Slot state of every position as the select will see it, registered
-  // with the compare: the slots after this edge's decisions, and the entry
-  // that an answer of this cycle takes
   always_ff @(posedge clk) begin
-    if (search_valid) begin
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        logic allocated;
-        allocated     = allocate_valid && allocate_entry == entry_q[i];
-        reserved_q[i] <= |(reserved_next & at_slot[i]) || (allocated && allocate_reserved);
-        claimed_q[i]  <= |(claimed_next & at_slot[i]) || (allocated && allocate_claimed);
-        gone_q[i]     <= |(gone_next & at_slot[i]) || (allocated && !allocate_reserved);
-      end
+    if (!rst_q) begin
+      match_q <= '0;
+    end else begin
+      match_q <= match_next;
     end
   end
 
   // Select: lowest position is the oldest
-  logic [WINDOW_DEPTH-1:0] first;
-  logic [WINDOW_DEPTH-1:0] second;
-  logic [WINDOW_DEPTH-1:0] earlier;
-  logic [WINDOW_DEPTH-1:0] earlier_two;
+  logic [2:0][WINDOW_DEPTH-1:0] pick;
+  logic [WINDOW_DEPTH-1:0]      earlier;
+  logic [WINDOW_DEPTH-1:0]      earlier_two;
+  logic [WINDOW_DEPTH-1:0]      earlier_three;
 
   always_comb begin
-    earlier[0]     = 1'b0;
-    earlier_two[0] = 1'b0;
+    earlier[0]       = 1'b0;
+    earlier_two[0]   = 1'b0;
+    earlier_three[0] = 1'b0;
     for (int i = 1; i < WINDOW_DEPTH; i++) begin
-      earlier[i]     = earlier[i-1] | match_q[i-1];
-      earlier_two[i] = earlier_two[i-1] | (earlier[i-1] & match_q[i-1]);
+      earlier[i]       = earlier[i-1] | match_q[i-1];
+      earlier_two[i]   = earlier_two[i-1] | (earlier[i-1] & match_q[i-1]);
+      earlier_three[i] = earlier_three[i-1] | (earlier_two[i-1] & match_q[i-1]);
     end
-    first  = match_q & ~earlier;
-    second = match_q & earlier & ~earlier_two;
+    pick[0] = match_q & ~earlier;
+    pick[1] = match_q & earlier & ~earlier_two;
+    pick[2] = match_q & earlier_two & ~earlier_three;
   end
 
+  // The slot of each pick is found from the slots as they stand in the
+  // select cycle, so that the select can apply the decision of its cycle
+  // and can be made again in later cycles on the same compare
   always_comb begin
-    select_found = |match_q;
-    select_entry  = '0;
-    select_seq    = '0;
-    select_bucket = '0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      select_entry  = select_entry | ({ENTRY_BITS{first[i]}} & entry_q[i]);
-      select_seq    = select_seq | ({SEQ_BITS{first[i]}} & seq_q[i]);
-      select_bucket = select_bucket | ({BUCKET_BITS{first[i]}} & bucket_q[i]);
-    end
-  end
-
-  // Slot state of both selected entries, from the flags of their positions
-  always_comb begin
-    select_reserved = 1'b0;
-    select_gone     = 1'b0;
-    select_claimed  = 1'b0;
-    second_claimed  = 1'b0;
-    select_slot     = '0;
-    second_reserved = 1'b0;
-    second_gone     = 1'b0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      select_reserved = select_reserved | (first[i] & reserved_q[i]);
-      select_gone     = select_gone | (first[i] & gone_q[i]);
-      second_reserved = second_reserved | (second[i] & reserved_q[i]);
-      second_gone     = second_gone | (second[i] & gone_q[i]);
-      select_claimed  = select_claimed | (first[i] & claimed_q[i]);
-      second_claimed  = second_claimed | (second[i] & claimed_q[i]);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int k = 0; k < 3; k++) begin
+      pick_found[k]   = |pick[k];
+      pick_entry[k]   = '0;
+      pick_seq[k]     = '0;
+      pick_bucket[k]  = '0;
+      pick_gone[k]    = 1'b0;
+      pick_pending[k] = 1'b0;
+      pick_slot[k]    = '0;
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if (first[i] && reserved_valid[s] && at_slot[i][s]) select_slot = 3'(s);
+        pick_entry[k]  = pick_entry[k] | ({ENTRY_BITS{pick[k][i]}} & entry_q[i]);
+        pick_seq[k]    = pick_seq[k] | ({SEQ_BITS{pick[k][i]}} & seq_q[i]);
+        pick_bucket[k] = pick_bucket[k] | ({BUCKET_BITS{pick[k][i]}} & bucket_q[i]);
+        for (int s = 0; s < SLOTS; s++) begin
+          if (pick[k][i] && gone_valid[s] && at_slot[i][s]) begin
+            pick_gone[k] = 1'b1;
+          end
+          if (pick[k][i] && pending_valid[s] && at_slot[i][s]) begin
+            pick_pending[k] = 1'b1;
+            pick_slot[k]    = 3'(s);
+          end
+        end
       end
-    end
-  end
-
-  always_comb begin
-    second_found = |second;
-    second_entry  = '0;
-    second_seq    = '0;
-    second_bucket = '0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      second_entry  = second_entry | ({ENTRY_BITS{second[i]}} & entry_q[i]);
-      second_seq    = second_seq | ({SEQ_BITS{second[i]}} & seq_q[i]);
-      second_bucket = second_bucket | ({BUCKET_BITS{second[i]}} & bucket_q[i]);
     end
   end
 
