@@ -222,6 +222,7 @@ module umq_part_list
   logic [15:0]           p2_stamp_q;
   logic [SLOT_BITS-1:0]  p2_slot_q;
   logic [2:0]            p2_wait_q;
+  logic                  select_again_q;
   logic                  p2_wait_dec_q;
   logic [2:0]            p2_ahead_q;
   logic                  p2_search_ahead_q;
@@ -702,6 +703,7 @@ module umq_part_list
     .search_key        (search_key),
     .search_mask       (search_mask),
     .search_stamp      (search_stamp),
+    .select_again      (select_again_q),
     .slot_entry        (slot_entries),
     .excluded_valid    (slot_deciding_win | (slot_gone & ~slot_removed)),
     .pending_valid     (slot_pending),
@@ -928,6 +930,7 @@ module umq_part_list
   logic exact_stop;
 
   logic stop_blocked;
+  logic select_stay;
   logic rf_window_append;
 
   assign ur_busy      = ur_valid_q && !ur_commit;
@@ -1022,6 +1025,7 @@ module umq_part_list
     p2_take_exact     = 1'b0;
     p2_next_idle      = 1'b0;
     exact_stop        = 1'b0;
+    select_stay       = 1'b0;
     p2_state_d        = p2_state_q;
 
     case (p2_state_q)
@@ -1062,7 +1066,8 @@ module umq_part_list
           // compare, keeping nothing, so that it meets the decision that
           // settles the claim. An entry appended by the refill since the
           // compare can only matter when no second entry was found.
-          p2_state_d = (!b_found && (rf_window_append || rf_seen_q)) ? P2_WCMP : P2_WSEL;
+          select_stay = !(!b_found && (rf_window_append || rf_seen_q));
+          p2_state_d  = select_stay ? P2_WSEL : P2_WCMP;
         end else if (p2_search_ahead_q) begin
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q && (rf_seen_q || rf_window_append)) begin
@@ -2360,6 +2365,7 @@ module umq_part_list
     if (!rst_q) begin
       p2_state_q       <= P2_IDLE;
       search_held_q    <= 1'b0;
+      select_again_q   <= 1'b0;
       ans_valid        <= 1'b0;
       p2_ahead_q       <= '0;
     end else begin
@@ -2371,6 +2377,7 @@ module umq_part_list
         p2_ahead_q <= p2_ahead_q - 1'b1;
       end
       p2_state_q       <= p2_state_next;
+      select_again_q   <= select_stay;
       search_held_q    <= p2_state_next == P2_WCMP || p2_state_next == P2_WAIT;
       ans_valid        <= answer || ans_from_renumber;
     end
@@ -2690,7 +2697,7 @@ module umq_part_list
       rf_state_q <= RF_IDLE;
       rf_seen_q  <= 1'b0;
     end else begin
-      rf_seen_q <= rf_window_append || (rf_seen_q && !search_now);
+      rf_seen_q <= rf_window_append || (rf_seen_q && select_stay);
       case (rf_state_q)
         RF_IDLE: begin
           if (rf_start) rf_state_q <= RF_READ;

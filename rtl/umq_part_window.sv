@@ -31,6 +31,7 @@ module umq_part_window
   input  logic [KEY_BITS-1:0]          search_key,
   input  logic [KEY_BITS-1:0]          search_mask,
   input  logic [SEQ_BITS-1:0]          search_stamp,
+  input  logic                         select_again,
   input  logic [SLOTS*ENTRY_BITS-1:0]  slot_entry,
   input  logic [SLOTS-1:0]             excluded_valid,
   input  logic [SLOTS-1:0]             pending_valid,
@@ -203,16 +204,24 @@ module umq_part_window
   end
 
   // Compaction moves the results with their entries, those of a compare
-  // in the same cycle included, so that no removal waits for a search and
-  // a select can be made again on the same compare
+  // in the same cycle included, so that no removal waits for a search. The
+  // results that the last select used are kept as well, so that a post can
+  // be selected again after a compare for the next post.
+  logic [WINDOW_DEPTH-1:0] hold_q;
+  logic [WINDOW_DEPTH-1:0] current;
   logic [WINDOW_DEPTH-1:0] match_next;
+  logic [WINDOW_DEPTH-1:0] hold_next;
+
+  assign current = select_again ? hold_q : match_q;
 
   always_comb begin
     match_next = search_valid ? match : match_q;
+    hold_next  = current;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (shift[i]) begin
         match_next[i] = i < WINDOW_DEPTH - 1 && (search_valid ? match[(i + 1) % WINDOW_DEPTH]
                                                               : match_q[(i + 1) % WINDOW_DEPTH]);
+        hold_next[i]  = i < WINDOW_DEPTH - 1 && current[(i + 1) % WINDOW_DEPTH];
       end
     end
   end
@@ -220,8 +229,10 @@ module umq_part_window
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       match_q <= '0;
+      hold_q  <= '0;
     end else begin
       match_q <= match_next;
+      hold_q  <= hold_next;
     end
   end
 
@@ -236,13 +247,13 @@ module umq_part_window
     earlier_two[0]   = 1'b0;
     earlier_three[0] = 1'b0;
     for (int i = 1; i < WINDOW_DEPTH; i++) begin
-      earlier[i]       = earlier[i-1] | match_q[i-1];
-      earlier_two[i]   = earlier_two[i-1] | (earlier[i-1] & match_q[i-1]);
-      earlier_three[i] = earlier_three[i-1] | (earlier_two[i-1] & match_q[i-1]);
+      earlier[i]       = earlier[i-1] | current[i-1];
+      earlier_two[i]   = earlier_two[i-1] | (earlier[i-1] & current[i-1]);
+      earlier_three[i] = earlier_three[i-1] | (earlier_two[i-1] & current[i-1]);
     end
-    pick[0] = match_q & ~earlier;
-    pick[1] = match_q & earlier & ~earlier_two;
-    pick[2] = match_q & earlier_two & ~earlier_three;
+    pick[0] = current & ~earlier;
+    pick[1] = current & earlier & ~earlier_two;
+    pick[2] = current & earlier_two & ~earlier_three;
   end
 
   // The slot of each pick is found from the slots as they stand in the
