@@ -51,16 +51,19 @@ module umq_gate_control
   // on their way to the gate at the clock root, whose clock arrives early.
   always_ff @(posedge clk) begin
     top_keep_q <= ~rst_n | ~reset_n | force_on | top_work | hdr_valid | post_valid |
-                  (|part_busy) | (|part_enable) | (|part_ticked);
+                  (|part_enable) | (|part_ticked);
   end
 
-  // A partition keeps its clock for the two edges after anything is sent to
-  // it, because its busy output rises only two edges after the command. It
-  // also runs while an insertion waits for it, since the free index and the
+  // A partition runs for the two edges after anything is sent to it, and
+  // from then on while its busy output is high. Busy is a flop output of the
+  // partition and goes to the gate without a register of the top, so that
+  // the gate closes at the first edge with busy low. The path ends at the
+  // same early clock as the busy_q flop beside the gate. The partition also
+  // runs while an insertion waits for it, since the free index and the
   // credit that the insertion needs come from the partition. Every partition
   // runs throughout a renumbering, whose answers need not raise busy.
-  assign part_enable = {PARTITIONS{~reset_n | force_q | renumber_q}} | busy_q | waiting_q |
-                       sent_q | sent_q1 | sent_q2;
+  assign part_enable = {PARTITIONS{~reset_n | force_q | renumber_q}} | part_busy | waiting_q |
+                       sent_q | sent_q1;
 
   // The top runs one edge past each partition edge so that the partition's
   // last outputs are captured, and one more to use them. The enable takes no
