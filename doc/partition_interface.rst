@@ -153,8 +153,10 @@ The partition keeps to the following rules during renumbering:
 
 The top enables a partition's root gate while a command, decision or
 release for it is pending, for the two edges after it sends anything to the
-partition, while the registered ``busy`` is high, during reset and while
-``CONTROL[0]`` is set. The partition can therefore stop in any state with
+partition, while ``busy`` is high, during reset and while ``CONTROL[0]`` is
+set. ``busy`` must be high from the second edge after any input until the
+partition has no further work, and the gate closes at the first edge at
+which it is low. The partition can therefore stop in any state with
 ``busy`` low and resume without loss.
 
 8. Scan

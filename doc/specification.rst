@@ -218,9 +218,9 @@ are listed in the following table.
 ============  ===========================================================
 Gate          Enabled by
 ============  ===========================================================
-partition p   the terms of section 6 of "UMQ Partition Interface"
-top           ``hdr_valid``, ``post_valid``, the top's pending work, the
-              ``busy`` of every partition, reset and ``CONTROL[0]``
+partition p   the terms of section 7 of "UMQ Partition Interface"
+top           ``hdr_valid``, ``post_valid``, the top's pending work, the two
+              edges after each partition edge, reset and ``CONTROL[0]``
 SRAM wrapper  the macro's chip enable or ``CONTROL[0]``
 inferred      the load enable of the registers behind it
 ============  ===========================================================
@@ -238,10 +238,12 @@ each clock edge whatever the chip enable, so the 36 macros' clocks alone
 would draw about 77 mW (36 x 2 x 1.345 pJ x 800 MHz) if they ran free.
 
 The root gate enables are launched by flops beside the gates on the ungated
-root clock, because the gates' clock arrives early. Only these flops, the
-reset registers and the four ready and valid flops of the stream ports lie
-outside every gate (33 flops at the top), far fewer than the 8% of flops
-that the target of at least 92% behind a gate leaves.
+root clock, because the gates' clock arrives early. The one exception is
+each partition's ``busy`` output, which reaches its gate straight from the
+partition's flop. Only the enable flops, the reset registers and the four
+ready and valid flops of the stream ports lie outside every gate (33 flops
+at the top), far fewer than the 8% of flops that the target of at least 92%
+behind a gate leaves.
 
 Skew is at most 100 ps and insertion delay at most 595 ps through the
 hierarchy, the late branches included. Both are measured on the flat

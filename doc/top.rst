@@ -312,20 +312,19 @@ the decision depend only on the order of transfers.
 
 Each partition runs on its root gate ``u_root_gate<p>`` and the top's own
 logic on ``u_root_gate_top``. The enables are built from flops on the
-ungated clock in ``umq_gate_control`` (28 flops) and the reset register, as
-given in the following table.
+ungated clock in ``umq_gate_control`` (28 flops), the reset register and
+the ``busy`` output of each partition, as given in the following table.
 
 ======================  ================================================================
 Gate                    Enabled by
 ======================  ================================================================
-``u_root_gate<p>``      reset, ``CONTROL[0]``, registered ``busy`` of p, a header
-                        in the insertion queue of p, a command, decision or release
-                        for p in its output register, the two cycles after it,
-                        and a renumbering from its start to the end of its merge
+``u_root_gate<p>``      reset, ``CONTROL[0]``, ``busy`` of p, a header in the
+                        insertion queue of p, a command, decision or release for p
+                        in its output register and the cycle after it, and a
+                        renumbering from its start to the end of its merge
 ``u_root_gate_top``     ``hdr_valid``, ``post_valid``, and one flop that holds reset,
-                        ``CONTROL[0]``, pending work, both valid inputs and every
-                        ``busy`` registered from the previous cycle, and the cycle
-                        after each partition edge
+                        ``CONTROL[0]``, pending work and both valid inputs, and the
+                        two cycles after each partition edge
 SRAM wrappers           chip enable or ``CONTROL[0]``
 inferred gates          the load enables of the registers behind them
 ======================  ================================================================
@@ -340,6 +339,13 @@ credit that it needs can only come from the partition.
 The enable of ``u_root_gate_top`` is a three-input OR of ``hdr_valid``,
 ``post_valid`` and the flop. The gate's clock arrives early, so nothing
 else may be added between the valid inputs and the gate.
+
+A partition's ``busy`` is a flop of the partition and reaches its root gate
+without a register at the top, so the gate closes at the first edge at
+which ``busy`` is low. The path replaces the one that ended at the ``busy``
+register beside the gate, and it ends at the same early clock. A partition
+sets ``busy`` at the second edge after anything it receives, which the
+cycle after the output register covers.
 
 The outputs of a stopped partition hold their last value. The top
 therefore takes ``ans_valid``, ``free_valid``, ``ins_credit``,

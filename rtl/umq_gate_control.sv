@@ -54,14 +54,15 @@ module umq_gate_control
                   (|part_enable) | (|part_ticked);
   end
 
-  // A partition runs for the two edges after anything is sent to it, and
-  // from then on while its busy output is high. Busy is a flop output of the
-  // partition and goes to the gate without a register of the top, so that
-  // the gate closes at the first edge with busy low. The path ends at the
-  // same early clock as the busy_q flop beside the gate. The partition also
-  // runs while an insertion waits for it, since the free index and the
-  // credit that the insertion needs come from the partition. Every partition
-  // runs throughout a renumbering, whose answers need not raise busy.
+  // A partition runs for the two edges after anything is sent to it, since
+  // its busy output rises at the second, and from then on while busy is high.
+  // Busy comes straight from the partition's flop rather than through busy_q,
+  // so that the gate closes at the first edge with busy low. The path ends at
+  // the gate's early clock, as the one to busy_q beside the gate did. The
+  // partition also runs while an insertion waits for it, since the free index
+  // and the credit that the insertion needs come from the partition. Every
+  // partition runs throughout a renumbering, whose answers need not raise
+  // busy.
   assign part_enable = {PARTITIONS{~reset_n | force_q | renumber_q}} | part_busy | waiting_q |
                        sent_q | sent_q1;
 
