@@ -268,3 +268,246 @@ in section 4.
 .. figure:: ../runs/umq_ir_vss_r5.png
 
    Top, VSS (run R5).
+
+6. Root-gate duty at quarter load
+=================================
+
+The root branch of each level, the clock tree behind its root gate only and
+the register clock pins on it, runs whenever the root gate is open. The
+quarter-load ratio of a level therefore falls with the share of edges that
+its root gate passes, its duty. This section gives the duty of each enable
+rule as measured in RTL simulation, the quarter-load ratio that follows from
+the breakdown of run W1, and the rule taken into the RTL.
+
+6.1 Method
+----------
+
+Duties are simulated. The bench's ``test=quarter`` run was repeated in
+Verilator with a probe bound into ``umq`` that prints every root-gate enable
+and its terms at each edge, and each share is counted over the 4,000 edges
+of the power window (850 to 5850 ns). The bench itself is not changed. The
+RTL before the change is commit 1648ba4 and after it commit a665555. At
+1648ba4 the simulated duties equal those that run W1 read from the final
+netlists to 0.1 points. The same probe marks the edges at which any
+register of a unit changes its value. The share of these edges is the
+unit's need, the least duty that a gate of that unit alone can have. Word
+arrays are left out, so the need of the units that hold them (tracking
+table, answer, free and post queues) is a lower bound.
+
+Power figures are calculated. In run W1 the root branch of every partition
+drew 1.782 mW for each unit of duty, at both loads and in all four
+partitions, and the top's drew 2.909 mW at a duty of 100%. The rest of a
+level's quarter-load power is taken as independent of the root gate. The
+resulting model is given in the following table, in mW, with d the duty.
+
+=========  =========  ============  ============  ========  =====================
+Level      Full load  Quarter load  Root branch,  Duty      Quarter load at d
+                                    quarter load
+=========  =========  ============  ============  ========  =====================
+u_part0    6.378      2.902         1.566         87.9%     1.336 + 1.782 d
+u_part1    6.328      2.817         1.459         81.9%     1.358 + 1.782 d
+u_part2    6.364      2.852         1.509         84.7%     1.343 + 1.782 d
+u_part3    6.327      2.817         1.501         84.2%     1.316 + 1.782 d
+top, own   11.912     5.833         2.909         100%      2.924 + 2.909 d
+=========  =========  ============  ============  ========  =====================
+
+A partition reaches 35% at a duty of 50.3% (``u_part0``) and the top at
+42.8%. On the clock-tree database of run W4, whose partition has every
+register behind its own gates, the tree above the gates draws 0.960 mW at
+full duty and the rest 1.500 mW at quarter load, so the partition reaches
+35% at a duty of 56%. "UMQ Partition Throughput Change", section 10, gives
+54% for the rate change.
+
+6.2 Need at each level
+----------------------
+
+The simulated duty, ``busy`` and need of each partition are given in the
+following table. The input registers are the 184 flops that take commands,
+decisions and releases (``cmd_*_q``, ``dec_*_q``, ``rel_*_q``).
+
+=========  ========  ===========  ======  ==============  ===============  ===============
+Partition  Duty,     Duty,        Busy    Need, all       Need without     Need of input
+           run W1    1648ba4              registers       input registers  registers
+=========  ========  ===========  ======  ==============  ===============  ===============
+0          87.9%     87.9%        67.2%   84.0%           76.6%            33.4%
+1          81.9%     81.9%        62.2%   75.2%           69.5%            32.3%
+2          84.7%     84.7%        62.9%   80.4%           72.6%            33.4%
+3          84.2%     84.2%        62.3%   79.4%           71.4%            34.4%
+=========  ========  ===========  ======  ==============  ===============  ===============
+
+The need lies 13 to 18 points above ``busy``, because an item that reaches
+an idle partition takes one edge to be captured and one to raise ``busy``.
+It lies 19 to 34 points above the 50 to 56% that 35% requires. No enable
+rule at the top can therefore bring the current partition to 35% through
+the duty alone.
+
+Some register of the top's own logic changes at every edge of the window,
+so the need of the single top gate is 100%. The need of each unit is given
+in the following table with the unit's flop bits in the elaborated RTL
+(Yosys), which serve as its share of the root branch. The kept column
+holds the gate open also for the edge after each change, as a registered
+enable that follows the unit's own changes would.
+
+==========================================  =========  ===========  ===========
+Unit                                        Flop bits  Need         Kept
+==========================================  =========  ===========  ===========
+header ingress                              263        44.2%        70.2%
+post ingress                                20         31.0%        50.0%
+tracking table                              51         31.0%        59.3%
+wildcard select                             12         10.3%        15.5%
+descriptor store                            37         44.6%        58.8%
+egress                                      243        30.3%        44.6%
+configuration                               262        72.5%        87.8%
+renumbering                                 136        0%           0%
+status                                      112        47.8%        74.5%
+queues and commands of one partition        490 each   48.2 to      62.0 to
+                                                       52.3%        69.1%
+all, weighted by flop bits                  3,096      47.1%        63.8%
+==========================================  =========  ===========  ===========
+
+A unit's gate must also open at every edge at which another unit hands it
+work. Taken from the changes of the units that feed each unit, at the edge
+before, every unit's duty becomes 98 to 100%.
+
+6.3 Options
+-----------
+
+Five changes were weighed:
+
+a. the partition's input registers on a small gate of their own, opened by
+   the arriving item, with the root gate following the partition's work,
+b. decisions and releases carried to a partition with its next item,
+c. the top's logic on one root gate for each unit, each following that
+   unit's own work instead of every partition's,
+d. the partition's root-branch registers behind gates of their own,
+e. the partition's gates at the head of their subtrees, so that little
+   tree lies above them.
+
+The duties and ratios of the rules that act on the enables are given in the
+following table, on the model of section 6.1. The chosen rule takes each
+partition's ``busy`` straight to its gate and keeps the gate open for the
+two edges after a send (section 6.4). Partition figures are for partitions
+0 to 3.
+
+===============================  ================  ================  ===========  ===========  =====  ==============================
+Rule                             Partition duty    Partition ratio   Top duty     Top ratio    Block  Duty from
+===============================  ================  ================  ===========  ===========  =====  ==============================
+RTL of 1648ba4                   87.9, 81.9,       45.5, 44.5,       100%         49.0%        46.2%  simulation
+                                 84.7, 84.2%       44.8, 44.5%
+chosen rule, a665555             85.0, 77.5,       44.7, 43.3,       100%         49.0%        45.5%  simulation
+                                 81.7, 80.4%       44.0, 43.4%
+chosen, no insertion term        84.0, 75.3,       44.4, 42.7,       100%         49.0%        45.2%  simulation
+                                 80.4, 79.4%       43.6, 43.2%
+input stage gate (a)             76.6, 69.5,       42.4, 41.0,       100%         49.0%        43.8%  need without input registers
+                                 72.6, 71.4%       41.4, 40.9%
+decisions carried (b)            80.8, 74.5,       43.5, 42.4,       100%         49.0%        44.8%  trace of a665555 recomputed
+                                 78.1, 77.4%       43.0, 42.6%                                        without decision windows
+top gates by unit (c)            as chosen         as chosen         47.1 to      36.1 to      41.4   need and kept, weighted
+                                                                     63.8%        40.1%        to
+                                                                                               42.7%
+===============================  ================  ================  ===========  ===========  =====  ==============================
+
+Option (b) moves only the two window edges of each decision. The work of a
+decision stays where it is, which was not simulated. Releases gain nothing,
+because none of the 619 releases in the window opens a partition's gate
+that no other term holds open.
+
+Options (d) and (e) change the root branch itself. Option (d) puts the
+partition's root-branch registers behind its own gates as in run W4, which
+measured 40.1% on its clock-tree database. With its tree above the gates
+(0.960 mW at full duty) scaled to the duty, the chosen rule's mean duty of
+81.1% gives 39.1%, against 39.7% at the duty of 1648ba4. Option (e)
+places the partition's gates at the head of their subtrees, so that only
+a fan-out to 128 gate clock pins, taken as 10 buffers (0.10 mW at full
+duty), stays above them. The rest of today's tree above the gates moves
+below them, where run W4's tree runs at 36% of its full-load power at
+quarter load. This gives about 32.5% at the chosen rule's duty and 32.3%
+with option (a), or 32.7% if the moved tree grows by half because the gates
+no longer share trunks. These figures are estimates.
+
+The cost and risk of each option are given in the following table.
+
+=========  ======================================  =====================================  =======================================  ==========================================
+Option     Cells and ports                         Clock pins and skew                    Flow                                     Risk
+=========  ======================================  =====================================  =======================================  ==========================================
+chosen     none added, ``busy_q`` leaves the       none                                   none                                     the path from each partition's ``busy``
+           enable                                                                                                                  pin ends at its gate's early clock, as
+                                                                                                                                   the path to ``busy_q`` did
+a          a second clock port on each partition,  a second tree root in each             pins, both modes' SDC at both levels,    an item is captured while the root gate
+           four more root gates, 184 flops on      partition, balanced with the first     ``scripts/clock_tree.tcl``,              is closed and the engine reads it across
+           the new branch                          within 60 ps, and within 100 ps        ``flow/scripts/pre_cts.tcl``,            two branches one edge later (case O4)
+                                                   through the hierarchy                  ``flow/umq/root_gates.tcl``, views
+b          a decision queue of 5 bits a place for  none                                   none                                     a post that waits for a held decision
+           each partition at the top                                                                                               (case R2) must flush it, and
+                                                                                                                                   renumbering and the seed write must
+                                                                                                                                   count held decisions
+c          up to 13 root gates with their          one tree branch for each unit,         ``flow/umq/root_gates.tcl``, which       each unit's enable must be known an edge
+           enable flops, registered hand-over      each balanced to the partitions'       places five gates by name, the top's     ahead, and from plain activity terms it
+           signals between the units               sinks                                  tree and SDC                             is open on 98 to 100% of edges; section
+                                                                                                                                   10 of "UMQ Top-Level Design" changes
+d          the partition's register groups with    none, gates stay at one level          partition ``config.mk`` (run W4)         built and measured in run W4 only
+           enables (run W4)                        (53.4 ps in run W4)
+e          none                                    long trunks below the gates, balanced  ``scripts/clock_tree.tcl``,              partition skew of 60 ps and insertion
+                                                   there, and the late-branch rule of     ``flow/scripts/pre_cts.tcl``             delay of 330 ps, hold buffers. Run W3
+                                                   the specification, section 6, no                                                saw 145.1 ps with gates below gates
+                                                   longer applies
+=========  ======================================  =====================================  =======================================  ==========================================
+
+6.4 Choice
+----------
+
+The RTL takes the chosen rule at commit a665555. A partition's root gate
+is enabled by its ``busy`` output, taken straight from the partition's
+flop, by the command, decision or release in the top's output register and
+the edge after it, by a queued insertion, and by reset, ``CONTROL[0]`` and
+renumbering. The rule adds no cell, port or clock pin and leaves the tree
+and the flow as they are. The two window edges cover case O4, because a
+partition raises ``busy`` at the second edge after anything it receives.
+The queued-insertion term stays until the rewritten partition's ``busy`` is
+shown to cover every free index and credit that an insertion waits for,
+although the bench passes without it.
+
+Options (a) and (b) are not built. On the model of section 6.1 option (a)
+gives 40.9 to 42.4% and option (b) 42.4 to 43.5%, far from 35%, because the
+need of section 6.2 stays above the duty that 35% requires. After option
+(e), option (a) would be worth about 0.2 points for a second clock root in
+every partition. Option (c) is the only enable change that moves
+the top, and only with hand-over signals that let each unit's enable follow
+its own need. It changes the rule of "UMQ Top-Level Design", section 10,
+and needs a design review. Quarter load reaches 35% only with a cheaper
+root branch at both levels, option (e) with option (d) in the partition and
+option (c) with the same tree at the top. "UMQ Partition Throughput Change",
+section 10, calculates that the rate change lowers ``busy`` from 66.4% to
+59.0%, and the chosen rule passes such a fall to the gate. That was not
+simulated.
+
+The simulated duty of each root gate before and after the change is given
+in the following table. Every gate is closed throughout the idle window and
+open throughout the full-load window, before and after.
+
+=============  ==================  ==================
+Root gate      Quarter, 1648ba4    Quarter, a665555
+=============  ==================  ==================
+partition 0    87.9%               85.0%
+partition 1    81.9%               77.5%
+partition 2    84.7%               81.7%
+partition 3    84.2%               80.4%
+top            100%                100%
+=============  ==================  ==================
+
+6.5 Checks
+----------
+
+At commit a665555 all twelve runs of the bench pass (``signoff run
+signoff/umq.toml --only design,bench``), every FIGURE line equals that of
+1648ba4, and ``busy`` has the same duty as before to the edge. The block's
+outputs and the partition outputs that the top takes were compared edge by
+edge between 1648ba4 and a665555 in all twelve runs, with no difference. A
+scratch copy with the edge after the output register left out of the rule
+failed eleven of the twelve runs (``test=idle``: ``not drained after 2000
+cycles``) and differed in all twelve, so the comparison and the bench see a
+lost item. The four-state reset check (``tests/xcheck/run.sh``) and the
+partition unit bench over three seeds pass. Coverage, mutants, gate-level
+simulation, equivalence, the timing of the ``busy`` paths, the layout flow
+and ``scripts/power.sh`` were not run, and the power figures of this
+section are calculated, not measured.
