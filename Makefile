@@ -7,7 +7,7 @@ CORES        ?= 8
 SIGNOFF      ?= signoff
 SIGNOFF_OUT  ?= build/signoff
 
-.PHONY: help test ci signoff clean
+.PHONY: help test ci signoff clean part-seeds part-characterise
 
 include model/model.mk
 include flow/flow.mk
@@ -17,6 +17,8 @@ include flow/views.mk
 help:
 	@echo "make test        lock, design, bench, coverage and mutant checks"
 	@echo "make model       Murphi models (outside CI)"
+	@echo "make part-seeds  partition unit bench, seeded stress runs (SEEDS=200, outside CI)"
+	@echo "make part-characterise  partition rate figures of the throughput change (outside CI)"
 	@echo "make part-place  partition flow through global placement"
 	@echo "make top-place   top flow through global placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
@@ -29,6 +31,21 @@ help:
 test:
 	$(SIGNOFF) run signoff/umq.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/umq-function
 	$(SIGNOFF) run signoff/umq_part.toml -j $(CORES) --only lock,design,coverage --out $(SIGNOFF_OUT)/umq_part-function
+
+# ----------------------------------------------------------------------------
+# Partition unit bench, outside CI
+# ----------------------------------------------------------------------------
+# Four runs side by side, each on one thread.
+SEEDS    ?= 200
+PART_OUT ?= build/part_tb
+
+part-seeds:
+	time PART_OUT=$(PART_OUT)/seeds PART_TESTS=stress PART_RUNS=4 tests/part/run.sh $(SEEDS)
+	@grep -h "^INFO inserts" $(PART_OUT)/seeds/stress*.log | awk '{cycles += $$NF} END {print "cycles over all seeds:", cycles}'
+
+part-characterise:
+	time PART_OUT=$(PART_OUT)/char PART_TESTS=characterise PART_PLUSARGS=+watchdog_ns=40000000 tests/part/run.sh 1
+	@grep -h "^CHAR" $(PART_OUT)/char/characterise1.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration

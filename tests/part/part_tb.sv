@@ -8,6 +8,10 @@ module part_tb;
   localparam int ENTRIES      = 512;
   localparam int WINDOW_DEPTH = 8;
   localparam int MACROS       = 7;
+  localparam int HEADER_LIMIT = 508;
+
+  // An answer seen this many cycles after a decision was sent must show it
+  localparam int DECISION_LAG = 4;
 
   // --------------------------------------------------------------------------
   // Clock, gated partition clock as the top builds it
@@ -44,10 +48,11 @@ module part_tb;
   logic                   rel_valid = 0;
   logic [ENTRY_BITS-1:0]  rel_entry = 0;
   logic                   ins_credit, post_credit, free_valid, ans_valid;
-  logic [ENTRY_BITS-1:0]  free_entry, ans_entry;
+  logic [ENTRY_BITS-1:0]  free_entry, ans_entry, ans_alt_entry;
   logic [1:0]             ans_kind;
-  logic [SLOT_BITS-1:0]   ans_slot;
-  logic [SEQ_BITS-1:0]    ans_seq, oldest_seq;
+  logic [SLOT_BITS-1:0]   ans_slot, ans_dep_slot;
+  logic [SEQ_BITS-1:0]    ans_seq, ans_alt_seq, oldest_seq;
+  logic                   ans_alt_valid;
   logic                   oldest_valid, walk_step, busy;
   logic [ENTRY_BITS:0]    occupancy;
   logic [3:0]             scan_out;
@@ -61,7 +66,9 @@ module part_tb;
     .ins_credit (ins_credit), .post_credit (post_credit),
     .free_valid (free_valid), .free_entry (free_entry),
     .ans_valid (ans_valid), .ans_kind (ans_kind), .ans_slot (ans_slot), .ans_entry (ans_entry),
-    .ans_seq (ans_seq), .oldest_valid (oldest_valid), .oldest_seq (oldest_seq),
+    .ans_seq (ans_seq), .ans_alt_valid (ans_alt_valid), .ans_alt_entry (ans_alt_entry),
+    .ans_alt_seq (ans_alt_seq), .ans_dep_slot (ans_dep_slot),
+    .oldest_valid (oldest_valid), .oldest_seq (oldest_seq),
     .occupancy (occupancy), .walk_step (walk_step), .busy (busy),
     .scan_en (1'b0), .scan_in (4'b0), .scan_out (scan_out)
   );
@@ -97,13 +104,50 @@ module part_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Model
+  // Model: entry indices as the top sees them
   // --------------------------------------------------------------------------
   typedef enum int { E_FREE, E_OFFERED, E_STORED, E_MATCHED } entry_state_t;
 
   entry_state_t     estate [ENTRIES];
   logic [63:0]      ekey   [ENTRIES];
   logic [15:0]      eseq   [ENTRIES];
+
+  // --------------------------------------------------------------------------
+  // Model: the partition's held and claimed entries
+  // --------------------------------------------------------------------------
+  // vlive is the partition's own view: stored and not unlinked, with the
+  // decisions applied up to the last one known to have reached it. A held
+  // entry stays live until its holder's decision.
+  bit vlive [ENTRIES];
+
+  typedef struct {
+    int entry;
+    int holder;
+    int owner;
+    bit owner_wild;
+    bit if_win;
+    int dep;
+  } mark_t;
+
+  typedef struct {
+    int slot;
+    bit win;
+    int sent;
+  } open_decision_t;
+
+  mark_t          marks [$];
+  open_decision_t open_decisions [$];
+  mark_t          try_marks [$];
+  int             try_killed [$];
+
+  typedef struct {
+    bit         wait_;
+    logic [1:0] kind;
+    int         entry;
+    bit         alt_valid;
+    int         alt;
+    int         dep;
+  } expect_t;
 
   typedef struct {
     bit          wild;
@@ -115,6 +159,9 @@ module part_tb;
   } post_t;
 
   bit slot_busy [16];
+  bit slot_decided [16];
+  bit slot_win [16];
+  int slot_serial [16];
   int last_latency;
 
   post_t  posts_out [$];
@@ -123,6 +170,7 @@ module part_tb;
   int     ins_credits;
   int     post_credits;
   logic [15:0] next_seq;
+  logic [63:0] hash_seed = 0;
   int     next_slot;
   int     cycle;
   int     answers;
@@ -131,22 +179,42 @@ module part_tb;
   int     posts_sent;
   int     match_count;
   int     candidates;
+  int     either_count;
   int     nones;
+  int     decisions_sent;
+  int     releases_sent;
   real    win_prob = 0.7;
   int     dec_delay_max = 12;
+  int     rel_delay_min = 0;
+  int     rel_delay_max = 25;
   bit     hold_decisions = 0;
   bit     hold_releases = 0;
   int     held_entries [$];
 
-  // Delayed decisions and releases
+  // Last events, for the directed cases
+  int          last_insert_entry;
+  logic [1:0]  last_answer_kind;
+  int          last_answer_entry;
+  int          last_answer_cycle;
+  int          last_resolved_entry;
+  int          last_decision_cycle;
+  int          last_free_entry;
+
+  // Delayed decisions and releases. A release or a tracking slot that hangs
+  // on another post's decision waits until that decision has been sent.
   typedef struct { int due; bit win; logic [3:0] slot; int entry; } dec_t;
-  typedef struct { int due; int entry; } rel_t;
-  dec_t dec_queue [$];
-  rel_t rel_queue [$];
+  typedef struct { int due; int entry; int after; } rel_t;
+  typedef struct { int slot; int after; } slot_wait_t;
+  dec_t       dec_queue [$];
+  rel_t       rel_queue [$];
+  slot_wait_t slot_waits [$];
+  int         serials_made;
 
   function automatic logic [7:0] bucket_of(logic [63:0] key);
+    logic [63:0] mixed;
     logic [15:0] f;
-    f = key[15:0] ^ key[31:16] ^ key[47:32] ^ key[63:48];
+    mixed = key ^ hash_seed;
+    f = mixed[15:0] ^ mixed[31:16] ^ mixed[47:32] ^ mixed[63:48];
     return f[7:0];
   endfunction
 
@@ -154,25 +222,6 @@ module part_tb;
     logic [15:0] age;
     age = stamp - seq;
     return age != 0 && !age[15];
-  endfunction
-
-  function automatic int expected_entry(post_t p);
-    int best;
-    logic [15:0] best_age;
-    best = -1;
-    best_age = 0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (estate[e] == E_STORED && older(eseq[e], p.stamp)
-          && ((ekey[e] ^ p.key) & ~p.mask) == 0) begin
-        logic [15:0] age;
-        age = p.stamp - eseq[e];
-        if (best < 0 || age > best_age) begin
-          best = e;
-          best_age = age;
-        end
-      end
-    end
-    return best;
   endfunction
 
   function automatic int stored_count();
@@ -200,6 +249,134 @@ module part_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reference answer
+  // --------------------------------------------------------------------------
+  // A decision applied to the trial copy: the holder's entry is unlinked on
+  // a win and freed on a loss, and each claim that names the decided post
+  // turns into a hold or an unlink for its owner, or is dropped.
+  function automatic void try_decision(int slot, bit win);
+    mark_t kept [$];
+    foreach (try_marks[i]) begin
+      mark_t m;
+      bit    gone;
+      m = try_marks[i];
+      gone = 0;
+      if (m.holder == slot) begin
+        if (win) gone = 1;
+        m.holder = -1;
+      end
+      if (!gone && m.owner >= 0 && m.dep == slot) begin
+        if (m.if_win == win) begin
+          if (m.owner_wild) m.holder = m.owner;
+          else gone = 1;
+        end
+        m.owner = -1;
+      end
+      if (gone) try_killed.push_back(m.entry);
+      else if (m.holder >= 0 || m.owner >= 0) kept.push_back(m);
+    end
+    try_marks = kept;
+  endfunction
+
+  function automatic int try_mark_of(int entry);
+    foreach (try_marks[i]) if (try_marks[i].entry == entry) return i;
+    return -1;
+  endfunction
+
+  function automatic bit try_gone(int entry);
+    foreach (try_killed[i]) if (try_killed[i] == entry) return 1;
+    return 0;
+  endfunction
+
+  // The answer of section 6.3 of the change for the trial copy: the oldest
+  // eligible entry X1 and the next one X2. A held X1 with a free or no X2
+  // gives ANS_EITHER, and a claimed X1 or a held or claimed X2 makes the
+  // post wait for a decision.
+  function automatic expect_t expected_answer(post_t p);
+    expect_t     x;
+    int          first;
+    int          second;
+    logic [15:0] first_age;
+    logic [15:0] second_age;
+    int          m1;
+    first = -1;
+    second = -1;
+    first_age = 0;
+    second_age = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (vlive[e] && older(eseq[e], p.stamp) && ((ekey[e] ^ p.key) & ~p.mask) == 0
+          && (try_killed.size() == 0 || !try_gone(e))) begin
+        logic [15:0] age;
+        age = p.stamp - eseq[e];
+        if (first < 0 || age > first_age) begin
+          second = first;
+          second_age = first_age;
+          first = e;
+          first_age = age;
+        end else if (second < 0 || age > second_age) begin
+          second = e;
+          second_age = age;
+        end
+      end
+    end
+    x.wait_ = 0;
+    x.entry = first;
+    x.alt_valid = 0;
+    x.alt = -1;
+    x.dep = 0;
+    x.kind = ANS_NONE;
+    if (first < 0) return x;
+    m1 = try_mark_of(first);
+    if (m1 < 0) begin
+      x.kind = p.wild ? ANS_CANDIDATE : ANS_MATCH;
+      return x;
+    end
+    if (try_marks[m1].holder < 0 || try_marks[m1].owner >= 0 || second >= 0 && try_mark_of(second) >= 0) begin
+      x.wait_ = 1;
+      return x;
+    end
+    x.kind = ANS_EITHER;
+    x.dep = try_marks[m1].holder;
+    x.alt_valid = second >= 0;
+    x.alt = second;
+    return x;
+  endfunction
+
+  function automatic bit answer_is(expect_t x);
+    if (x.wait_ || ans_kind != x.kind) return 0;
+    if (x.kind == ANS_NONE) return 1;
+    if (ans_entry != x.entry) return 0;
+    if (x.kind != ANS_EITHER) return 1;
+    if (ans_dep_slot != x.dep || ans_alt_valid != x.alt_valid) return 0;
+    return !x.alt_valid || ans_alt_entry == x.alt;
+  endfunction
+
+  function automatic string describe(expect_t x);
+    if (x.wait_) return $sformatf("a wait (entry %0d held or claimed)", x.entry);
+    case (x.kind)
+      ANS_NONE:      return "none";
+      ANS_MATCH:     return $sformatf("match %0d seq %0d", x.entry, eseq[x.entry]);
+      ANS_CANDIDATE: return $sformatf("candidate %0d seq %0d", x.entry, eseq[x.entry]);
+      default:       return $sformatf("either %0d or %0d (alt %0d) on slot %0d", x.entry, x.alt, x.alt_valid, x.dep);
+    endcase
+  endfunction
+
+  // Make the trial copy permanent, with its first count open decisions
+  task automatic keep_trial(int count);
+    marks = try_marks;
+    foreach (try_killed[i]) vlive[try_killed[i]] = 0;
+    repeat (count) void'(open_decisions.pop_front());
+  endtask
+
+  // Apply the oldest open decision for good
+  task automatic settle_decision();
+    try_marks = marks;
+    try_killed.delete();
+    try_decision(open_decisions[0].slot, open_decisions[0].win);
+    keep_trial(1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Per-cycle work, at the falling edge: read outputs, drive the next inputs
   // --------------------------------------------------------------------------
   bit want_insert;
@@ -208,6 +385,15 @@ module part_tb;
   logic [63:0] next_mask;
   bit next_wild;
   bit sent;
+
+  // A command in the first cycle in which busy is low after a reset
+  bit first_access = 0;
+
+  // Background insertions of the directed cases and the characterisation
+  bit          feed_inserts;
+  int          feed_limit;
+  logic [63:0] feed_tag;
+  int          feed_count;
 
   // Renumbering as the top runs it: one command, then its answer
   bit          renumbering;
@@ -224,8 +410,119 @@ module part_tb;
   bit          renumber_oldest_valid;
   logic [15:0] renumber_oldest_seq;
 
+  function automatic int release_due();
+    return cycle + 1 + $urandom_range(rel_delay_min, rel_delay_max);
+  endfunction
+
+  // Decide a resolved wildcard candidate now, as the top's select does
+  task automatic decide_candidate(logic [3:0] slot, int entry);
+    bit win;
+    win = ($urandom_range(0, 999) < int'(win_prob * 1000.0));
+    candidates++;
+    slot_decided[slot] = 1;
+    slot_win[slot] = win;
+    serials_made++;
+    slot_serial[slot] = serials_made;
+    dec_queue.push_back('{due: cycle + 1 + $urandom_range(0, dec_delay_max), win: win, slot: slot, entry: entry});
+    if (win) estate[entry] = E_MATCHED;
+  endtask
+
+  task automatic take_answer(post_t p, expect_t x);
+    int m1;
+    int resolved;
+    int after;
+    last_answer_kind = x.kind;
+    last_answer_entry = x.entry;
+    last_answer_cycle = cycle;
+    last_resolved_entry = x.entry;
+    case (x.kind)
+      ANS_NONE: begin
+        nones++;
+        slot_busy[p.slot] = 0;
+      end
+      ANS_MATCH: begin
+        vlive[x.entry] = 0;
+        estate[x.entry] = E_MATCHED;
+        match_count++;
+        slot_busy[p.slot] = 0;
+        rel_queue.push_back('{due: release_due(), entry: x.entry, after: 0});
+      end
+      ANS_CANDIDATE: begin
+        marks.push_back('{entry: x.entry, holder: p.slot, owner: -1, owner_wild: 0, if_win: 0, dep: 0});
+        decide_candidate(p.slot, x.entry);
+      end
+      default: begin
+        // The top resolves the answer from the decision it has made for the
+        // post in ans_dep_slot, which was answered here earlier
+        either_count++;
+        m1 = -1;
+        foreach (marks[i]) if (marks[i].entry == x.entry) m1 = i;
+        marks[m1].owner = p.slot;
+        marks[m1].owner_wild = p.wild;
+        marks[m1].if_win = 0;
+        marks[m1].dep = x.dep;
+        if (x.alt_valid) marks.push_back('{entry: x.alt, holder: -1, owner: p.slot, owner_wild: p.wild, if_win: 1, dep: x.dep});
+        if (!slot_decided[x.dep]) fail($sformatf("ANS_EITHER names slot %0d, which has no decision", x.dep));
+        resolved = slot_win[x.dep] ? x.alt : x.entry;
+        after = slot_serial[x.dep];
+        last_resolved_entry = resolved;
+        if (resolved < 0) begin
+          nones++;
+          slot_waits.push_back('{slot: p.slot, after: after});
+        end else if (p.wild) begin
+          decide_candidate(p.slot, resolved);
+        end else begin
+          estate[resolved] = E_MATCHED;
+          match_count++;
+          slot_waits.push_back('{slot: p.slot, after: after});
+          rel_queue.push_back('{due: release_due(), entry: resolved, after: after});
+        end
+      end
+    endcase
+  endtask
+
+  // The answer must be the reference answer with every decision sent up to
+  // the post applied, and any later ones up to DECISION_LAG cycles before
+  // the answer. The partition is free in when it applies those (a post that
+  // waits searches again after the next decision), so every such prefix of
+  // the open decisions is accepted.
+  task automatic check_answer(post_t p);
+    expect_t x;
+    expect_t first_x;
+    int      must;
+    int      found;
+    must = 0;
+    foreach (open_decisions[i]) if (open_decisions[i].sent <= p.sent_cycle) must = i + 1;
+    try_marks = marks;
+    try_killed.delete();
+    for (int i = 0; i < must; i++) try_decision(open_decisions[i].slot, open_decisions[i].win);
+    found = -1;
+    for (int j = must; j <= open_decisions.size(); j++) begin
+      if (j > must) try_decision(open_decisions[j - 1].slot, open_decisions[j - 1].win);
+      x = expected_answer(p);
+      if (j == must) first_x = x;
+      if (answer_is(x)) begin
+        found = j;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("post slot %0d %s key %h stamp %0d: answer kind %0d entry %0d alt %0d/%0d dep %0d, expected %s",
+                     p.slot, p.wild ? "wildcard" : "exact", p.key, p.stamp, ans_kind, ans_entry,
+                     ans_alt_valid, ans_alt_entry, ans_dep_slot, describe(first_x)));
+      return;
+    end
+    if (x.kind != ANS_NONE && ans_seq != eseq[x.entry])
+      fail($sformatf("entry %0d answered with sequence %0d, expected %0d", x.entry, ans_seq, eseq[x.entry]));
+    if (x.kind == ANS_EITHER && x.alt_valid && ans_alt_seq != eseq[x.alt])
+      fail($sformatf("entry %0d answered as the other outcome with sequence %0d, expected %0d", x.alt, ans_alt_seq, eseq[x.alt]));
+    keep_trial(found);
+    take_answer(p, x);
+  endtask
+
   task automatic observe();
     if (!rst_n) return;
+    while (open_decisions.size() > 0 && open_decisions[0].sent <= cycle - DECISION_LAG) settle_decision();
     if (renumbering) begin
       if (ins_credit || post_credit) fail("credit returned during renumbering");
       if (free_valid) fail("free entry offered during renumbering");
@@ -247,49 +544,27 @@ module part_tb;
     if (ins_credits > PART_INS_DEPTH) fail("insertion credits above the queue depth");
     if (post_credits > PART_POST_DEPTH) fail("post credits above the queue depth");
     if (free_valid) begin
+      // A freed entry shows that its unlink has been applied
+      while (vlive[free_entry] && open_decisions.size() > 0) settle_decision();
+      if (vlive[free_entry]) fail($sformatf("entry %0d offered while stored", free_entry));
       if (estate[free_entry] != E_FREE) fail($sformatf("entry %0d offered while not free (%0d)", free_entry, estate[free_entry]));
       estate[free_entry] = E_OFFERED;
+      last_free_entry = free_entry;
       free_queue.push_back(free_entry);
       if (free_queue.size() > FREE_QUEUE_DEPTH) fail("more free entries outstanding than the queue holds");
     end
     if (ans_valid) begin
       post_t p;
-      int exp;
       answers++;
       if (posts_out.size() == 0) begin
         fail("answer without a post");
       end else begin
         p = posts_out.pop_front();
-        exp = expected_entry(p);
         last_latency = cycle - p.sent_cycle;
-        if (trace) $display("TRACE %0d answer slot %0d kind %0d entry %0d seq %0d (expected %0d) wild %0d key %h", cycle, ans_slot, ans_kind, ans_entry, ans_seq, exp, p.wild, p.key);
+        if (trace) $display("TRACE %0d answer slot %0d kind %0d entry %0d seq %0d alt %0d/%0d dep %0d wild %0d key %h",
+                            cycle, ans_slot, ans_kind, ans_entry, ans_seq, ans_alt_valid, ans_alt_entry, ans_dep_slot, p.wild, p.key);
         if (ans_slot != p.slot) fail($sformatf("answer slot %0d, expected %0d", ans_slot, p.slot));
-        if (exp < 0) begin
-          if (ans_kind != ANS_NONE) fail($sformatf("post slot %0d: answer %0d entry %0d, expected none", p.slot, ans_kind, ans_entry));
-          nones++;
-          slot_busy[p.slot] = 0;
-        end else begin
-          if (ans_kind != (p.wild ? ANS_CANDIDATE : ANS_MATCH))
-            fail($sformatf("post slot %0d key %h: answer kind %0d, expected entry %0d seq %0d", p.slot, p.key, ans_kind, exp, eseq[exp]));
-          else if (ans_entry != exp)
-            fail($sformatf("post slot %0d: entry %0d seq %0d, expected %0d seq %0d", p.slot, ans_entry, ans_seq, exp, eseq[exp]));
-          else if (ans_seq != eseq[exp])
-            fail("answer sequence differs from the entry's");
-          if (ans_kind == ANS_MATCH && ans_entry == exp) begin
-            estate[exp] = E_MATCHED;
-            match_count++;
-            slot_busy[p.slot] = 0;
-            rel_queue.push_back('{due: cycle + 1 + $urandom_range(0, 25), entry: exp});
-          end else if (ans_kind == ANS_CANDIDATE && ans_entry == exp) begin
-            bit win;
-            win = ($urandom_range(0, 999) < int'(win_prob * 1000.0));
-            candidates++;
-            dec_queue.push_back('{due: cycle + 1 + $urandom_range(0, dec_delay_max), win: win, slot: p.slot, entry: exp});
-            if (win) begin
-              estate[exp] = E_MATCHED;
-            end
-          end
-        end
+        else check_answer(p);
       end
     end
   endtask
@@ -310,26 +585,53 @@ module part_tb;
       dec_win   = d.win;
       dec_slot  = d.slot;
       slot_busy[d.slot] = 0;
-      if (d.win) rel_queue.push_back('{due: cycle + 2 + $urandom_range(0, 25), entry: d.entry});
+      slot_decided[d.slot] = 0;
+      open_decisions.push_back('{slot: d.slot, win: d.win, sent: cycle});
+      decisions_sent++;
+      last_decision_cycle = cycle;
+      for (int i = slot_waits.size() - 1; i >= 0; i--) begin
+        if (slot_waits[i].after <= decisions_sent) begin
+          slot_busy[slot_waits[i].slot] = 0;
+          slot_waits.delete(i);
+        end
+      end
+      if (d.win) rel_queue.push_back('{due: release_due() + 1, entry: d.entry, after: 0});
       sent = 1;
     end
 
     // Releases, or entries kept allocated while releases are held
     for (int i = 0; i < rel_queue.size(); i++) begin
-      if (rel_queue[i].due <= cycle && hold_releases) begin
+      if (rel_queue[i].due > cycle || rel_queue[i].after > decisions_sent) continue;
+      if (hold_releases) begin
         held_entries.push_back(rel_queue[i].entry);
         rel_queue.delete(i);
         break;
       end
-      if (rel_queue[i].due <= cycle) begin
-        rel_valid = 1;
-        rel_entry = rel_queue[i].entry;
-        if (trace) $display("TRACE %0d release %0d", cycle, rel_entry);
-        estate[rel_queue[i].entry] = E_FREE;
-        rel_queue.delete(i);
-        sent = 1;
-        break;
-      end
+      rel_valid = 1;
+      rel_entry = rel_queue[i].entry;
+      if (trace) $display("TRACE %0d release %0d", cycle, rel_entry);
+      estate[rel_queue[i].entry] = E_FREE;
+      rel_queue.delete(i);
+      releases_sent++;
+      sent = 1;
+      break;
+    end
+
+    // First command after a reset
+    if (first_access && !busy) begin
+      next_key = random_key(2, 3, 4);
+      next_mask = random_mask();
+      next_wild = $urandom_range(0, 1);
+      if (free_queue.size() > 0) want_insert = 1;
+      else want_post = 1;
+      first_access = 0;
+    end
+
+    // Background insertions
+    if (feed_inserts && !want_insert && !want_post && stored_count() < feed_limit) begin
+      next_key = feed_tag | 64'(feed_count);
+      feed_count++;
+      want_insert = 1;
     end
 
     // One command
@@ -359,9 +661,11 @@ module part_tb;
       cmd_entry  = e;
       cmd_slot   = 0;
       estate[e]  = E_STORED;
+      vlive[e]   = 1;
       if (trace) $display("TRACE %0d insert entry %0d key %h seq %0d", cycle, e, next_key, next_seq);
       ekey[e]    = next_key;
       eseq[e]    = next_seq;
+      last_insert_entry = e;
       next_seq++;
       ins_credits--;
       inserts_sent++;
@@ -375,6 +679,7 @@ module part_tb;
       p.stamp = next_seq;
       p.slot  = 4'(free_slot());
       p.sent_cycle = cycle;
+      next_slot = (p.slot + 1) % 16;
       slot_busy[p.slot] = 1;
       posts_out.push_back(p);
       if (trace) $display("TRACE %0d post slot %0d wild %0d key %h mask %h stamp %0d", cycle, p.slot, p.wild, p.key, p.mask, p.stamp);
@@ -396,10 +701,11 @@ module part_tb;
   // Measured window of the rate test
   bit profiling;
 
-  // One cycle of the bench
-  task automatic step();
-    @(negedge clk);
+  // One cycle of the bench. The model runs in one place, so that the
+  // simulator does not copy it into every caller of step.
+  event cycle_done;
 
+  always @(negedge clk) begin
     // A wrong answer leaves the model out of step, so stop at the first error
     if (errors > 0) begin
       $display("BENCH FAIL %0d errors", errors);
@@ -410,6 +716,11 @@ module part_tb;
     observe();
     drive();
     if (sent) keep_edges = 2;
+    -> cycle_done;
+  end
+
+  task automatic step();
+    @(cycle_done);
   endtask
 
   // The gate stays enabled for the two edges after a send
@@ -459,6 +770,16 @@ module part_tb;
     end
   endtask
 
+  // Wait for every answer of the posts sent so far
+  task automatic wait_answers(int limit);
+    int waited;
+    waited = 0;
+    while (posts_out.size() > 0 && waited < limit) begin
+      step();
+      waited++;
+    end
+  endtask
+
   task automatic check_status();
     int oldest;
     logic [15:0] oldest_age;
@@ -479,18 +800,37 @@ module part_tb;
     if (oldest >= 0 && oldest_seq != eseq[oldest]) fail($sformatf("oldest_seq %0d, model %0d", oldest_seq, eseq[oldest]));
   endtask
 
+  // Reset, then wait for the bucket-head clear. With first_access set, a
+  // command goes out in the first cycle in which busy is seen low: an
+  // insertion when an index is already offered, else a post.
   task automatic reset_dut();
+    bit probe;
+    probe = first_access;
     rst_n = 0;
     cmd_valid = 0;
     dec_valid = 0;
     rel_valid = 0;
-    repeat (4) @(negedge clk);
-    for (int e = 0; e < ENTRIES; e++) estate[e] = E_FREE;
-    for (int i = 0; i < 16; i++) slot_busy[i] = 0;
+    want_insert = 0;
+    want_post = 0;
+    repeat (4) step();
+    for (int e = 0; e < ENTRIES; e++) begin
+      estate[e] = E_FREE;
+      vlive[e] = 0;
+      released_unoffered[e] = 0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      slot_busy[i] = 0;
+      slot_decided[i] = 0;
+    end
     free_queue.delete();
     posts_out.delete();
     dec_queue.delete();
     rel_queue.delete();
+    slot_waits.delete();
+    marks.delete();
+    open_decisions.delete();
+    held_entries.delete();
+    serials_made = decisions_sent;
     ins_credits  = PART_INS_DEPTH;
     post_credits = PART_POST_DEPTH;
     next_seq = 16'($urandom_range(0, 65535));
@@ -498,17 +838,22 @@ module part_tb;
     begin
       int waited;
       waited = 0;
-      @(negedge clk);
-      while (busy || free_queue.size() < FREE_QUEUE_DEPTH) begin
+      step();
+      while (busy && waited <= 400) begin
         step();
         waited++;
-        if (waited > 400) begin
-          fail("initialization did not finish");
-          break;
-        end
       end
       if (waited > 265) fail($sformatf("initialization took %0d cycles", waited));
       $display("INFO initialization: %0d cycles after reset release", waited);
+      while (free_queue.size() < FREE_QUEUE_DEPTH && !probe && waited <= 400) begin
+        step();
+        waited++;
+      end
+      if (waited > 400) fail("initialization did not finish");
+      if (probe && first_access) begin
+        fail("no command went out in the first cycle after initialization");
+        first_access = 0;
+      end
     end
   endtask
 
@@ -527,15 +872,32 @@ module part_tb;
     endcase
   endfunction
 
-  // Random traffic: rate in percent of cycles offering a command
+  // A stored entry at random, for exact posts that reach into the chain
+  function automatic int random_stored();
+    int picks [$];
+    for (int e = 0; e < ENTRIES; e++) if (estate[e] == E_STORED) picks.push_back(e);
+    if (picks.size() == 0) return -1;
+    return picks[$urandom_range(0, picks.size() - 1)];
+  endfunction
+
+  // Random traffic: rate in percent of cycles offering a command. Posts
+  // aimed at a stored entry's key take aim_pct of the posts, and insertions
+  // stop at header_cap headers.
+  int aim_pct = 0;
+  int header_cap = ENTRIES;
+
   task automatic random_traffic(int commands, int rate, int wild_pct, int post_pct,
                                 int contexts, int ranks, int tags);
     for (int i = 0; i < commands; i++) begin
       while ($urandom_range(0, 99) >= rate) step();
-      if ($urandom_range(0, 99) < post_pct || free_queue.size() == 0 && stored_count() > 480) begin
+      if ($urandom_range(0, 99) < post_pct || free_queue.size() == 0 && stored_count() > 480
+          || stored_count() >= header_cap) begin
         bit wild;
+        int aim;
         wild = $urandom_range(0, 99) < wild_pct;
-        post(wild, random_key(contexts, ranks, tags), random_mask());
+        aim = $urandom_range(0, 99) < aim_pct ? random_stored() : -1;
+        if (aim >= 0) post(wild, ekey[aim], wild ? 64'h0000_0000_0000_00ff : 64'd0);
+        else post(wild, random_key(contexts, ranks, tags), random_mask());
       end else begin
         insert(random_key(contexts, ranks, tags));
       end
@@ -544,16 +906,46 @@ module part_tb;
 
   // Remove every stored header, oldest first, with match-all wildcards
   task automatic drain_all();
+    real saved;
+    saved = win_prob;
     win_prob = 1.0;
-    while (live_count() > 0) begin
+    while (live_count() > 0 && errors == 0) begin
       post(1, 64'd0, '1);
     end
     settle();
-    win_prob = 0.7;
+    win_prob = saved;
+  endtask
+
+  // Every index must come back: after a drain, all 512 are offered in turn
+  task automatic reclaim_check();
+    int waited;
+    bit saved_feed;
+    saved_feed = feed_inserts;
+    feed_inserts = 0;
+    drain_all();
+    waited = 0;
+    while (stored_count() < ENTRIES && waited < 20000 && errors == 0) begin
+      if (!want_insert) begin
+        next_key = 64'h00c0_0000_0000_0000 | 64'(stored_count());
+        want_insert = 1;
+      end
+      step();
+      waited++;
+    end
+    if (stored_count() < ENTRIES) fail($sformatf("only %0d of %0d entries came back", stored_count(), ENTRIES));
+    settle();
+    check_status();
+    drain_all();
+    check_status();
+    feed_inserts = saved_feed;
   endtask
 
   // One renumbering command, then its answer within two edges of the input
-  // register
+  // register, or later by the dead entries it passes
+  int renumber_late;
+  int renumber_latency_max;
+  int renumber_allowance;
+
   task automatic renumber_step(bit assign_number, logic [15:0] number, int entry);
     int waited;
     renumber_assign = assign_number;
@@ -562,12 +954,14 @@ module part_tb;
     want_renumber   = 1;
     step();
     waited = 0;
-    while (!renumber_answered && waited < 20) begin
+    while (!renumber_answered && waited < 600) begin
       step();
       waited++;
     end
     if (!renumber_answered) fail("renumbering command never answered");
-    else if (renumber_latency > 3) fail($sformatf("renumbering answer %0d edges after the send", renumber_latency));
+    else if (renumber_latency > renumber_allowance) fail($sformatf("renumbering answer %0d edges after the send", renumber_latency));
+    if (renumber_answered && renumber_latency > 3) renumber_late++;
+    if (renumber_answered && renumber_latency > renumber_latency_max) renumber_latency_max = renumber_latency;
   endtask
 
   // Renumber a quiet partition from zero, with gaps between commands as
@@ -583,7 +977,13 @@ module part_tb;
     end
     order.sort() with (16'(next_seq - eseq[item]));
     order.reverse();
+    // Each dead entry beyond the third before a live entry costs an edge and
+    // each read that yields to a full write buffer one more. Every index
+    // released and not offered again may be such a dead entry.
+    renumber_allowance = 3 + 8 + unfreed();
     renumbering = 1;
+    renumber_late = 0;
+    renumber_latency_max = 0;
     renumber_step(0, 0, 0);
     count = 0;
     while (renumber_answered && renumber_kind == ANS_CANDIDATE && count <= order.size()) begin
@@ -612,7 +1012,8 @@ module part_tb;
     if (busy) fail("busy stays high after renumbering");
     renumbering = 0;
     next_seq = 16'(count);
-    $display("INFO renumbered %0d entries", count);
+    $display("INFO renumbered %0d entries, %0d answers later than two edges, latest %0d cycles",
+             count, renumber_late, renumber_latency_max);
   endtask
 
   // --------------------------------------------------------------------------
@@ -665,8 +1066,10 @@ module part_tb;
   endtask
 
   task automatic test_decision_wait();
-    // A wildcard candidate waits for its decision with the clock stopped;
-    // a later post for the same header must wait for that decision
+    // A wildcard candidate waits for its decision with the clock stopped. An
+    // exact post whose oldest entry it holds is answered at once with
+    // ANS_EITHER, and a wildcard post behind that, whose oldest entry is then
+    // claimed, waits for the decision.
     int stopped;
     int answers_before;
     logic [63:0] k;
@@ -687,9 +1090,12 @@ module part_tb;
     if (stopped < 50) fail("clock kept running while only a decision was pending");
     answers_before = answers;
     post(0, k, 0);
+    wait_answers(20);
+    if (answers != answers_before + 1 || last_answer_kind != ANS_EITHER)
+      fail("exact post behind a held entry not answered with ANS_EITHER");
     post(1, k, 64'h0000_0000_ffff_0000);
     repeat (40) step();
-    if (answers != answers_before) fail("post answered before the decision it depends on");
+    if (answers != answers_before + 1) fail("post answered before the decision it depends on");
     hold_decisions = 0;
     settle();
     check_status();
@@ -971,7 +1377,7 @@ module part_tb;
     foreach (held_entries[i]) begin
       logic [8:0] e;
       e = 9'(held_entries[i]);
-      if (e[8] && !e[7] && e[5:3] == 3'd0) rel_queue.push_back('{due: cycle + 1, entry: held_entries[i]});
+      if (e[8] && !e[7] && e[5:3] == 3'd0) rel_queue.push_back('{due: cycle + 1, entry: held_entries[i], after: 0});
       else kept.push_back(held_entries[i]);
     end
     held_entries = kept;
@@ -985,7 +1391,7 @@ module part_tb;
     check_status();
 
     // Return the held entries
-    foreach (held_entries[i]) rel_queue.push_back('{due: cycle + 1 + i, entry: held_entries[i]});
+    foreach (held_entries[i]) rel_queue.push_back('{due: cycle + 1 + i, entry: held_entries[i], after: 0});
     held_entries.delete();
     drain_all();
     check_status();
@@ -1001,9 +1407,831 @@ module part_tb;
     check_status();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Directed cases of the change
+  // --------------------------------------------------------------------------
+  // Wildcard posts of these cases match every key of tag 16'ha5a5 and no
+  // other, and exact posts aim at one stored key.
+  localparam logic [15:0] MATCH_TAG  = 16'ha5a5;
+  localparam logic [63:0] MATCH_MASK = 64'h0000_ffff_ffff_ffff;
+
+  int stored_entries [$];
+
+  function automatic logic [63:0] tag_key(logic [15:0] tag, int index);
+    logic [31:0] low;
+    low = 32'(index) * 32'd40503 + 32'd7;
+    return {tag, 16'(index), low};
+  endfunction
+
+  task automatic store(logic [15:0] tag, int first, int count);
+    for (int i = first; i < first + count; i++) begin
+      insert(tag_key(tag, i));
+      stored_entries.push_back(last_insert_entry);
+    end
+  endtask
+
+  // Window of eight entries that no wildcard of the case matches, then the
+  // given number of chain entries of the same kind
+  task automatic build_list(int chain);
+    stored_entries.delete();
+    store(16'h0c00, 0, WINDOW_DEPTH + chain);
+  endtask
+
+  task automatic exact_at(int entry);
+    post(0, ekey[entry], 0);
+  endtask
+
+  task automatic wait_decisions(int count);
+    int waited;
+    waited = 0;
+    while (decisions_sent < count && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (decisions_sent < count) fail("decision never sent");
+  endtask
+
+  task automatic case_setup();
+    reset_dut();
+    win_prob = 0.5;
+    dec_delay_max = 0;
+    rel_delay_min = 0;
+    rel_delay_max = 0;
+  endtask
+
+  task automatic case_done();
+    settle();
+    check_status();
+    reclaim_check();
+    feed_inserts = 0;
+    win_prob = 0.7;
+    dec_delay_max = 12;
+    rel_delay_min = 0;
+    rel_delay_max = 25;
+  endtask
+
+  // Stall 3 and stall 12 (models, section 6.7.1): an exact post takes a
+  // window entry, and a wildcard post that matches only the chain head C
+  // follows 0 to 8 cycles later, so that one offset puts its compare in the
+  // cycle of C's refill commit. It must be answered with C.
+  task automatic case_compare_hold();
+    int chain_head;
+    case_setup();
+    for (int target = 0; target < WINDOW_DEPTH; target += 3) begin
+      for (int offset = 0; offset <= 8; offset++) begin
+        build_list(0);
+        store(MATCH_TAG, 0, 1);
+        chain_head = stored_entries[WINDOW_DEPTH];
+        settle();
+        exact_at(stored_entries[target]);
+        idle(offset);
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        wait_answers(200);
+        if (last_resolved_entry != chain_head)
+          fail($sformatf("offset %0d: wildcard answered with %0d, not the chain head %0d", offset, last_resolved_entry, chain_head));
+        settle();
+        drain_all();
+      end
+    end
+    case_done();
+  endtask
+
+  // Stall 12, refill part (models, section 6.7.2): the chain head D is made
+  // dead behind a full window and released at once, and a wildcard post that
+  // finds nothing in the window follows 0 to 8 cycles later. The list holds
+  // 500 headers and insertions follow whenever an index is offered, so D's
+  // index is soon used again.
+  task automatic case_refill_drop();
+    int dead;
+    case_setup();
+    for (int offset = 0; offset <= 8; offset++) begin
+      build_list(1);
+      dead = stored_entries[WINDOW_DEPTH];
+      store(16'h0c01, 0, 489);
+      store(MATCH_TAG, 0, 1);
+      settle();
+      feed_tag = 64'h0c02_0000_0000_0000 | 64'(offset) << 32;
+      feed_count = 0;
+      feed_limit = HEADER_LIMIT;
+      feed_inserts = 1;
+      exact_at(dead);
+      idle(offset);
+      post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+      wait_answers(2000);
+      idle(40);
+      feed_inserts = 0;
+      settle();
+      drain_all();
+    end
+    case_done();
+  endtask
+
+  // Stall 12, walk part (models, section 6.8, WALK_STOP): a dead chain head,
+  // and a wildcard post that walks beyond the window 0 to 6 cycles after the
+  // exact post that kills it, so that one offset starts the walk while the
+  // refill holds its read.
+  task automatic case_walk_stop();
+    int dead;
+    case_setup();
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int offset = 0; offset <= 6; offset++) begin
+        build_list(6);
+        store(MATCH_TAG, 0, 1);
+        dead = stored_entries[WINDOW_DEPTH + variant];
+        settle();
+        exact_at(dead);
+        idle(offset);
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        settle();
+        drain_all();
+      end
+    end
+    case_done();
+  endtask
+
+  // Rule KEPT_DEAD with stall 6 (models, section 6.7.3): three consecutive
+  // chain entries at or just behind the chain head are matched and released
+  // at once, a wildcard post follows at once and walks over them, and a
+  // header arrives 0 to 4 cycles after the post. The partition must go idle
+  // and every index must come back.
+  task automatic case_kept_dead();
+    case_setup();
+    for (int start = 0; start < 2; start++) begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        build_list(6);
+        store(MATCH_TAG, 0, 1);
+        settle();
+        for (int i = 0; i < 3; i++) exact_at(stored_entries[WINDOW_DEPTH + start + i]);
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        idle(offset);
+        insert(tag_key(16'h0c03, offset + 8 * start));
+        settle();
+        drain_all();
+      end
+    end
+    case_done();
+  endtask
+
+  // Bypass 2 (models, section 6.8, END_BYPASS): a dead entry ahead of a live
+  // chain end, then an exact post on a window entry and its release, so
+  // that the pass runs to the chain end. The chain end's index is used
+  // again from round to round, so its SRAM arrival word names older
+  // neighbours. The pass must stop at the chain end.
+  task automatic case_end_bypass();
+    case_setup();
+    for (int round = 0; round < 24; round++) begin
+      build_list(3);
+      settle();
+      exact_at(stored_entries[WINDOW_DEPTH + 1]);
+      idle(round % 4);
+      exact_at(stored_entries[round % WINDOW_DEPTH]);
+      settle();
+      post(1, 64'h0c00_0000_0000_0000, MATCH_MASK);
+      settle();
+      drain_all();
+    end
+    case_done();
+  endtask
+
+  // Bypass 3 (models, section 6.8, FOLLOW_RULE): the chain end is matched
+  // and the pass requests its take-out while a header is inserted behind it
+  // 0 to 10 cycles after the exact post. The new entry must stay in the
+  // chain, where a wildcard walk finds it.
+  task automatic case_follow_rule();
+    int fresh;
+    case_setup();
+    for (int offset = 0; offset <= 10; offset++) begin
+      build_list(2);
+      settle();
+      exact_at(stored_entries[WINDOW_DEPTH + 1]);
+      idle(offset);
+      insert(tag_key(MATCH_TAG, offset));
+      fresh = last_insert_entry;
+      settle();
+      post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+      wait_answers(200);
+      if (last_resolved_entry != fresh) fail($sformatf("offset %0d: header behind the dead chain end not found", offset));
+      settle();
+      drain_all();
+    end
+    case_done();
+  endtask
+
+  // Stall 7 (models, section 6.8, PASS_DROP): four dead entries behind a
+  // live chain head, released at once, and a wildcard post that walks over
+  // them 0 to 8 cycles after the last exact post, while the pass runs.
+  task automatic case_pass_drop();
+    case_setup();
+    for (int offset = 0; offset <= 8; offset++) begin
+      build_list(10);
+      store(MATCH_TAG, 0, 1);
+      settle();
+      for (int i = 1; i <= 4; i++) exact_at(stored_entries[WINDOW_DEPTH + i]);
+      idle(offset);
+      post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+      settle();
+      post(1, 64'h0c00_0000_0000_0000, MATCH_MASK);
+      settle();
+      drain_all();
+    end
+    case_done();
+  endtask
+
+  // Stall 11 (models, section 6.8, FREE_RULE): a wildcard post wins the only
+  // entry X of its bucket, in the window or in the chain, X is released at
+  // once and an exact post for X's key follows 0 to 3 cycles after the
+  // decision. The exact post must miss, and insertions take every index
+  // that is offered.
+  task automatic case_free_rule();
+    int target;
+    case_setup();
+    win_prob = 1.0;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int offset = 0; offset <= 3; offset++) begin
+        stored_entries.delete();
+        store(16'h0c00, 0, variant == 0 ? WINDOW_DEPTH - 1 : WINDOW_DEPTH + 4);
+        store(MATCH_TAG, 0, 1);
+        target = last_insert_entry;
+        store(16'h0c00, 100, 4);
+        settle();
+        feed_tag = 64'h0c04_0000_0000_0000 | 64'(offset) << 32;
+        feed_count = 0;
+        feed_limit = stored_count() + 2;
+        feed_inserts = 1;
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        wait_answers(400);
+        wait_decisions(decisions_sent + 1);
+        idle(offset);
+        post(0, ekey[target], 0);
+        wait_answers(400);
+        if (last_answer_kind != ANS_NONE) fail($sformatf("offset %0d: exact post for a won entry answered %0d", offset, last_answer_kind));
+        feed_inserts = 0;
+        settle();
+        drain_all();
+      end
+    end
+    case_done();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ANS_EITHER and waits (section 6.3 of the change)
+  // --------------------------------------------------------------------------
+  // Decisions are held, so each answer must come without them. Every row
+  // runs once with a wildcard and once with an exact post as the later post.
+  task automatic expect_answer_now(string row);
+    int answered;
+    answered = answers;
+    wait_answers(600);
+    if (answers == answered) fail($sformatf("%s: post not answered while a decision is pending", row));
+  endtask
+
+  task automatic expect_wait(string row);
+    int answered;
+    answered = answers;
+    idle(60);
+    if (answers != answered) fail($sformatf("%s: post answered before the decision it needs", row));
+  endtask
+
+  task automatic either_row(int row, bit wild);
+    build_list(0);
+    drain_all();
+    stored_entries.delete();
+    hold_decisions = 1;
+    case (row)
+      // X1 held, X2 free in the window
+      0: begin
+        store(MATCH_TAG, 0, 2);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        wait_answers(100);
+        post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        expect_answer_now("X2 free");
+        if (last_answer_kind != ANS_EITHER) fail("X1 held and X2 free: no ANS_EITHER");
+      end
+      // X1 held, no X2, window covers the list
+      1: begin
+        store(MATCH_TAG, 0, 1);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        wait_answers(100);
+        post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        expect_answer_now("no X2, covering window");
+        if (last_answer_kind != ANS_EITHER) fail("X1 held and no X2: no ANS_EITHER");
+      end
+      // X1 held in the window, X2 deep in the chain
+      2: begin
+        store(MATCH_TAG, 0, 1);
+        store(16'h0c00, 0, 40);
+        store(MATCH_TAG, 1, 1);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        wait_answers(100);
+        post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        expect_answer_now("X2 in the chain");
+        if (last_answer_kind != ANS_EITHER) fail("X1 held and X2 in the chain: no ANS_EITHER");
+      end
+      // X1 held in the window, nothing else eligible in a long chain
+      3: begin
+        store(MATCH_TAG, 0, 1);
+        store(16'h0c00, 0, 40);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        wait_answers(100);
+        post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        expect_answer_now("no X2 beyond the window");
+        if (last_answer_kind != ANS_EITHER) fail("X1 held and no X2 beyond the window: no ANS_EITHER");
+      end
+      // X1 and X2 held for two posts: the later post waits. An exact post
+      // sees only one of them, so the row runs with a wildcard alone.
+      4: if (wild) begin
+        store(MATCH_TAG, 0, 2);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), 64'd0);
+        post(1, tag_key(MATCH_TAG, 1), 64'd0);
+        wait_answers(100);
+        post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        expect_wait("X1 and X2 held");
+      end
+      // X1 claimed by an earlier ANS_EITHER: the later post waits
+      default: begin
+        store(MATCH_TAG, 0, 3);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        wait_answers(100);
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        expect_answer_now("claim");
+        post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+        expect_wait("X1 claimed");
+      end
+    endcase
+    hold_decisions = 0;
+    settle();
+    check_status();
+    drain_all();
+  endtask
+
+  // A decision that reaches the partition 0 to 14 cycles after a later post
+  // whose oldest eligible entry it holds, with that post's next eligible
+  // entry in the window, at the chain head or deep in the chain
+  task automatic either_offsets();
+    for (int depth = 0; depth < 3; depth++) begin
+      for (int offset = 0; offset <= 14; offset++) begin
+        for (int wild = 0; wild < 2; wild++) begin
+          stored_entries.delete();
+          store(MATCH_TAG, 0, 1);
+          store(16'h0c00, 0, depth == 0 ? 0 : depth == 1 ? WINDOW_DEPTH - 1 : 30);
+          insert(tag_key(MATCH_TAG, 0));
+          settle();
+          hold_decisions = 1;
+          win_prob = offset % 2 ? 1.0 : 0.0;
+          post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+          wait_answers(100);
+          win_prob = 0.5;
+          post(wild, tag_key(MATCH_TAG, 0), wild ? MATCH_MASK : 64'd0);
+          idle(offset);
+          hold_decisions = 0;
+          settle();
+          drain_all();
+        end
+      end
+    end
+  endtask
+
+  task automatic case_either();
+    case_setup();
+    dec_delay_max = 0;
+    for (int row = 0; row < 6; row++) begin
+      either_row(row, 1);
+      either_row(row, 0);
+    end
+    either_offsets();
+    case_done();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Seeded stress runs
+  // --------------------------------------------------------------------------
+  // Each round draws one pattern: filling to the top's limit of 508 headers,
+  // renumbering with dead entries in the chain, a hash-seed write, a reset
+  // in the middle of traffic with a command in the first cycle after it,
+  // short lists at full rate, or deep walks among insertions.
+  int stress_rounds [6];
+
+  task automatic stress_round(int pattern);
+    aim_pct = $urandom_range(20, 80);
+    header_cap = HEADER_LIMIT;
+    dec_delay_max = $urandom_range(0, 12);
+    rel_delay_max = $urandom_range(0, 25);
+    win_prob = real'($urandom_range(2, 9)) / 10.0;
+    stress_rounds[pattern]++;
+    case (pattern)
+      0: begin
+        random_traffic(HEADER_LIMIT + 200, 95, 20, 10, 4, 8, 64);
+        random_traffic(1500, 90, 25, 50, 4, 8, 64);
+        if (stored_count() < HEADER_LIMIT - 60) $display("INFO stress fill reached %0d headers", stored_count());
+      end
+      1: begin
+        random_traffic(200 + $urandom_range(0, 300), 85, 10, 20, 4, 8, 64);
+        aim_pct = 90;
+        random_traffic(150, 90, 5, 90, 4, 8, 64);
+        settle();
+        next_seq = next_seq + 16'h4000 + 16'($urandom_range(0, 4095));
+        renumber_all($urandom_range(0, 3));
+        check_status();
+        random_traffic(200, 80, 30, 50, 4, 8, 64);
+      end
+      2: begin
+        random_traffic(200, 80, 30, 40, 2, 4, 6);
+        drain_all();
+        settle();
+        if (occupancy != 0 || busy) fail("hash-seed write conditions not reached");
+        hash_seed = {$urandom(), $urandom()};
+        random_traffic(300, 90, 35, 40, 2, 4, 6);
+      end
+      3: begin
+        random_traffic($urandom_range(20, 400), 90, 30, 45, 2, 4, 6);
+        idle($urandom_range(0, 3));
+        first_access = 1;
+        reset_dut();
+        random_traffic(300, 90, 30, 45, 2, 4, 6);
+      end
+      4: begin
+        random_traffic(1500, 100, 40, 50, 1, 2, 3);
+      end
+      default: begin
+        header_cap = 200 + $urandom_range(0, 300);
+        aim_pct = 50;
+        random_traffic(header_cap + 100, 95, 0, 5, 16, 16, 256);
+        random_traffic(600, 95, 30, 50, 16, 16, 256);
+      end
+    endcase
+    settle();
+    check_status();
+    header_cap = ENTRIES;
+    aim_pct = 0;
+  endtask
+
+  task automatic test_stress();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 8;
+    for (int round = 0; round < rounds && errors == 0; round++) stress_round($urandom_range(0, 5));
+    dec_delay_max = 12;
+    rel_delay_max = 25;
+    win_prob = 0.7;
+    reclaim_check();
+    $display("INFO stress rounds: fill %0d renumber %0d seed write %0d reset %0d short lists %0d walks %0d",
+             stress_rounds[0], stress_rounds[1], stress_rounds[2], stress_rounds[3], stress_rounds[4], stress_rounds[5]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Characterisation (outside the sign-off runs)
+  // --------------------------------------------------------------------------
+  // Figures of sections 9.2 to 9.5 of the change, measured at the ports.
+  // Dead entries are not visible at the ports. "Unfreed" counts the indices
+  // matched beyond the window whose release has been sent and that have not
+  // been offered again, an upper bound on the dead entries that includes
+  // freed indices not yet offered. A walk over the whole chain at the end of
+  // a run counts the dead entries that it reads.
+  bit released_unoffered [ENTRIES];
+  int pass_seq_valid;
+  logic [15:0] pass_seq;
+
+  always @(negedge clk) begin
+    if (rst_n && free_valid && !renumbering) begin
+      if (released_unoffered[free_entry]) begin
+        pass_seq = eseq[free_entry];
+        pass_seq_valid = 1;
+      end
+      released_unoffered[free_entry] = 0;
+    end
+    if (rel_valid) released_unoffered[rel_entry] = 1;
+  end
+
+  function automatic int unfreed();
+    int n;
+    n = 0;
+    for (int e = 0; e < ENTRIES; e++) if (released_unoffered[e]) n++;
+    return n;
+  endfunction
+
+  // Live entries oldest first
+  int by_age [$];
+
+  task automatic sort_live();
+    by_age.delete();
+    for (int e = 0; e < ENTRIES; e++) if (estate[e] == E_STORED) by_age.push_back(e);
+    by_age.sort() with (16'(next_seq - eseq[item]));
+    by_age.reverse();
+  endtask
+
+  // Order 0 random chain entry, 1 a bank-0 chain entry, 2 the youngest live
+  // entry older than the last entry the pass freed (the entry that the pass
+  // has just passed, as far as the ports show it)
+  function automatic int pick_chain(int order);
+    int picks [$];
+    if (by_age.size() <= WINDOW_DEPTH) return -1;
+    if (order == 0) return by_age[$urandom_range(WINDOW_DEPTH, by_age.size() - 1)];
+    if (order == 1) begin
+      for (int i = WINDOW_DEPTH; i < by_age.size(); i++) if (by_age[i] < 256) picks.push_back(by_age[i]);
+      if (picks.size() == 0) return -1;
+      return picks[$urandom_range(0, picks.size() - 1)];
+    end
+    if (pass_seq_valid) begin
+      for (int i = by_age.size() - 1; i >= WINDOW_DEPTH; i--) if (older(eseq[by_age[i]], pass_seq)) return by_age[i];
+    end
+    return by_age[WINDOW_DEPTH];
+  endfunction
+
+  task automatic char_reset();
+    reset_dut();
+    for (int e = 0; e < ENTRIES; e++) released_unoffered[e] = 0;
+    pass_seq_valid = 0;
+    win_prob = 1.0;
+    dec_delay_max = 0;
+    rel_delay_min = 11;
+    rel_delay_max = 11;
+  endtask
+
+  task automatic char_fill(int headers, logic [15:0] tag);
+    for (int i = 0; i < headers; i++) insert(tag_key(tag, i));
+    settle();
+  endtask
+
+  // Walk the whole chain with a wildcard that matches nothing, and return the
+  // dead entries read (entries read less the live chain entries)
+  int walk_cycles;
+
+  task automatic dead_by_walk(output int dead);
+    int steps_before;
+    int first_step;
+    int last_step;
+    int chain;
+    settle();
+    chain = live_count() - WINDOW_DEPTH;
+    steps_before = walk_steps;
+    first_step = -1;
+    last_step = -1;
+    post(1, 64'h0fff_0000_0000_0000, MATCH_MASK);
+    while (posts_out.size() > 0 && errors == 0) begin
+      step();
+      if (walk_step) begin
+        if (first_step < 0) first_step = cycle;
+        last_step = cycle;
+      end
+    end
+    walk_cycles = last_step - first_step + 1;
+    dead = walk_steps - steps_before - chain;
+    settle();
+  endtask
+
+  // Case X6: exact posts on chain entries, an insertion for each
+  task automatic char_x6(int headers, int order);
+    int   c0;
+    int   ops0;
+    int   samples;
+    real  dead_sum;
+    int   dead_max;
+    int   dead_end;
+    int   run;
+    int   ops;
+    char_reset();
+    char_fill(headers, 16'h0600);
+    run = 24000;
+    c0 = cycle + run / 4;
+    ops0 = -1;
+    samples = 0;
+    dead_sum = 0;
+    dead_max = 0;
+    ops = 0;
+    while (cycle < c0 - run / 4 + run && errors == 0) begin
+      int target;
+      if (ops0 < 0 && cycle >= c0) ops0 = inserts_sent + posts_sent;
+      sort_live();
+      target = pick_chain(order);
+      if (target >= 0) post(0, ekey[target], 0);
+      insert(tag_key(16'h0601, inserts_sent));
+      if (cycle >= c0) begin
+        samples++;
+        dead_sum += unfreed();
+        if (unfreed() > dead_max) dead_max = unfreed();
+      end
+    end
+    ops = inserts_sent + posts_sent - ops0;
+    dead_by_walk(dead_end);
+    $display("CHAR X6 %3d headers %-9s %0.3f ops/cycle, unfreed mean %0.0f max %0d, dead read by a final walk %0d",
+             headers, order == 0 ? "random" : order == 1 ? "one-bank" : "worst", real'(ops) / real'(run * 3 / 4),
+             samples > 0 ? dead_sum / samples : 0.0, dead_max, dead_end);
+  endtask
+
+  // Case Y8: 300 headers, exact posts on chain entries with an insertion for
+  // each, and every 24 cycles a wildcard post for the tenth chain entry
+  task automatic char_y8();
+    int c0;
+    int ops0;
+    int next_wild_cycle;
+    int run;
+    int dead_end;
+    char_reset();
+    char_fill(300, 16'h0800);
+    run = 24000;
+    c0 = cycle + run / 4;
+    ops0 = -1;
+    next_wild_cycle = cycle;
+    while (cycle < c0 - run / 4 + run && errors == 0) begin
+      if (ops0 < 0 && cycle >= c0) ops0 = inserts_sent + posts_sent;
+      sort_live();
+      if (cycle >= next_wild_cycle && by_age.size() > WINDOW_DEPTH + 10) begin
+        post(1, ekey[by_age[WINDOW_DEPTH + 9]], 64'd0);
+        next_wild_cycle += 24;
+        insert(tag_key(16'h0801, inserts_sent));
+        sort_live();
+      end
+      if (pick_chain(0) >= 0) post(0, ekey[pick_chain(0)], 0);
+      insert(tag_key(16'h0801, inserts_sent));
+    end
+    dead_by_walk(dead_end);
+    $display("CHAR Y8 300 headers %0.3f ops/cycle, dead read by a final walk %0d",
+             real'(inserts_sent + posts_sent - ops0) / real'(run * 3 / 4), dead_end);
+  endtask
+
+  // Case X7: 450 headers, 150 exact posts on chain entries, then a walk over
+  // the whole chain while a header is offered every two cycles
+  task automatic char_x7(int order_seed);
+    int live_chain;
+    int steps_before;
+    int first_step;
+    int last_step;
+    int offered;
+    int inserted;
+    char_reset();
+    char_fill(450, 16'h0700);
+    for (int i = 0; i < 150; i++) begin
+      sort_live();
+      post(0, ekey[pick_chain(0)], 0);
+      step();
+    end
+    settle();
+    live_chain = live_count() - WINDOW_DEPTH;
+    steps_before = walk_steps;
+    first_step = -1;
+    last_step = -1;
+    offered = 0;
+    inserted = inserts_sent;
+    post(1, 64'h0fff_0000_0000_0000, MATCH_MASK);
+    while (posts_out.size() > 0 && errors == 0) begin
+      if (cycle % 2 == 0) begin
+        offered++;
+        if (!want_insert && stored_count() < HEADER_LIMIT) begin
+          next_key = tag_key(16'h0701, offered);
+          want_insert = 1;
+        end
+      end
+      step();
+      if (walk_step) begin
+        if (first_step < 0) first_step = cycle;
+        last_step = cycle;
+      end
+    end
+    want_insert = 0;
+    $display("CHAR X7 order %0d: walk %0d cycles over %0d live and %0d dead chain entries, %0d of %0d headers inserted during the walk",
+             order_seed, last_step - first_step + 1, live_chain, walk_steps - steps_before - live_chain,
+             inserts_sent - inserted, offered);
+    settle();
+  endtask
+
+  // Case X9: every header in one bucket, exact posts on the first entry with
+  // an insertion into the same bucket for each
+  task automatic char_x9(int headers);
+    int c0;
+    int ops0;
+    logic [63:0] k;
+    char_reset();
+    k = tag_key(16'h0900, 1);
+    for (int i = 0; i < headers; i++) insert(k);
+    settle();
+    c0 = cycle;
+    ops0 = inserts_sent + posts_sent;
+    repeat (2000) begin
+      post(0, k, 0);
+      insert(k);
+    end
+    $display("CHAR X9 %0d headers in one bucket: %0.3f ops/cycle",
+             headers, real'(inserts_sent + posts_sent - ops0) / real'(cycle - c0));
+    drain_all();
+  endtask
+
+  // Case X8: one eligible entry in the window, held by the previous post, and
+  // the next eligible entries in the chain
+  task automatic char_x8();
+    int c0;
+    int answers0;
+    char_reset();
+    insert(tag_key(MATCH_TAG, 0));
+    char_fill(WINDOW_DEPTH - 1, 16'h0a00);
+    for (int i = 1; i < 260; i++) insert(tag_key(MATCH_TAG, i));
+    settle();
+    c0 = cycle;
+    answers0 = answers;
+    repeat (200) post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+    wait_answers(4000);
+    $display("CHAR X8 200 wildcard posts behind a held window entry: %0.2f cycles a post, %0d ANS_EITHER",
+             real'(cycle - c0) / real'(answers - answers0), either_count);
+    drain_all();
+  endtask
+
+  // Case X11: walk cycles per live entry with dead entries in the chain
+  task automatic char_x11(int kills);
+    int dead;
+    int live_chain;
+    char_reset();
+    char_fill(300, 16'h0b00);
+    for (int i = 0; i < kills; i++) begin
+      sort_live();
+      post(0, ekey[pick_chain(0)], 0);
+    end
+    settle();
+    live_chain = live_count() - WINDOW_DEPTH;
+    dead_by_walk(dead);
+    $display("CHAR X11 300 headers, %0d chain matches: walk %0d cycles over %0d live and %0d dead, %0.2f cycles a live entry",
+             kills, walk_cycles, live_chain, dead, real'(walk_cycles) / real'(live_chain));
+  endtask
+
+  // Renumbering pause (V19): 508 headers, with and without dead entries, the
+  // next command two cycles after each answer as the top sends it
+  task automatic char_v19(int kills);
+    int c0;
+    char_reset();
+    char_fill(HEADER_LIMIT, 16'h0d00);
+    for (int i = 0; i < kills; i++) begin
+      sort_live();
+      post(0, ekey[pick_chain(0)], 0);
+    end
+    settle();
+    while (stored_count() < HEADER_LIMIT) insert(tag_key(16'h0d01, stored_count()));
+    settle();
+    c0 = cycle;
+    renumber_all(2);
+    $display("CHAR V19 %0d headers after %0d chain matches: renumbering %0d cycles, %0.2f a header, %0d late answers, latest %0d cycles",
+             HEADER_LIMIT, kills, cycle - c0, real'(cycle - c0) / HEADER_LIMIT, renumber_late, renumber_latency_max);
+  endtask
+
+  // Wildcard latency at the partition, send to answer, in cycles
+  task automatic char_latency();
+    int window_hit;
+    int either_hit;
+    int walk_hit [3];
+    int depths [3] = '{10, 100, 400};
+    char_reset();
+    insert(tag_key(MATCH_TAG, 0));
+    insert(tag_key(MATCH_TAG, 1));
+    settle();
+    post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+    wait_answers(100);
+    window_hit = last_latency;
+    hold_decisions = 1;
+    post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+    wait_answers(100);
+    post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+    wait_answers(100);
+    either_hit = last_latency;
+    hold_decisions = 0;
+    settle();
+    drain_all();
+    for (int d = 0; d < 3; d++) begin
+      char_fill(WINDOW_DEPTH + depths[d], 16'h0e00);
+      insert(tag_key(MATCH_TAG, 2));
+      settle();
+      post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+      wait_answers(2000);
+      walk_hit[d] = last_latency;
+      settle();
+      drain_all();
+    end
+    $display("CHAR latency wildcard send to answer: window %0d, ANS_EITHER in the window %0d, walk to chain place %0d %0d, %0d %0d, %0d %0d cycles",
+             window_hit, either_hit, depths[0], walk_hit[0], depths[1], walk_hit[1], depths[2], walk_hit[2]);
+  endtask
+
+  task automatic test_characterise();
+    int occupancies [9] = '{128, 256, 320, 352, 384, 416, 448, 480, 500};
+    foreach (occupancies[i]) for (int order = 0; order < 3; order++) char_x6(occupancies[i], order);
+    char_y8();
+    for (int i = 0; i < 5; i++) char_x7(i);
+    char_x9(64);
+    char_x9(300);
+    char_x8();
+    char_x11(0);
+    char_x11(60);
+    char_x11(150);
+    char_v19(0);
+    char_v19(60);
+    char_latency();
+  endtask
+
   // Watchdog
   initial begin
-    #(2_000_000);
+    longint watchdog_ns;
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) watchdog_ns = 2_000_000;
+    #(watchdog_ns * 1ns);
     $display("BENCH FAIL watchdog");
     $finish;
   end
@@ -1020,6 +2248,7 @@ module part_tb;
     want_post = 0;
     want_renumber = 0;
     renumbering = 0;
+    feed_inserts = 0;
     reset_dut();
     if (test == "basic" || test == "all") test_basic();
     if (test == "decision" || test == "all") test_decision_wait();
@@ -1034,12 +2263,23 @@ module part_tb;
     if (test == "midreset" || test == "all") test_midreset();
     if (test == "forced" || test == "all") test_forced();
     if (test == "refill") test_refill();
+    if (test == "either" || test == "change") case_either();
+    if (test == "compare_hold" || test == "change") case_compare_hold();
+    if (test == "refill_drop" || test == "change") case_refill_drop();
+    if (test == "kept_dead" || test == "change") case_kept_dead();
+    if (test == "end_bypass" || test == "change") case_end_bypass();
+    if (test == "follow_rule" || test == "change") case_follow_rule();
+    if (test == "pass_drop" || test == "change") case_pass_drop();
+    if (test == "free_rule" || test == "change") case_free_rule();
+    if (test == "walk_stop" || test == "change") case_walk_stop();
+    if (test == "stress") test_stress();
+    if (test == "characterise") test_characterise();
     settle();
     check_status();
     $display("INFO partition clock stopped on %0d of %0d edges", gated_edges, total_edges);
     if (gated_edges == 0) fail("partition clock never stopped");
-    $display("INFO inserts %0d posts %0d answers %0d match_count %0d candidates %0d none %0d walk steps %0d cycles %0d",
-             inserts_sent, posts_sent, answers, match_count, candidates, nones, walk_steps, cycle);
+    $display("INFO inserts %0d posts %0d answers %0d matches %0d candidates %0d either %0d none %0d walk steps %0d cycles %0d",
+             inserts_sent, posts_sent, answers, match_count, candidates, either_count, nones, walk_steps, cycle);
     $display("INFO %0d pin errors", pin_errors);
     errors = errors + pin_errors;
     if (errors == 0) $display("BENCH PASS");
