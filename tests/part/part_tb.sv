@@ -191,6 +191,10 @@ module part_tb;
   bit     hold_releases = 0;
   int     held_entries [$];
 
+  // The top's record of each tracking slot's decision is kept until a later
+  // post in that slot is answered, so that an ANS_EITHER answer can still
+  // name the earlier post
+
   // Last events, for the directed cases
   int          last_insert_entry;
   logic [1:0]  last_answer_kind;
@@ -585,7 +589,6 @@ module part_tb;
       dec_win   = d.win;
       dec_slot  = d.slot;
       slot_busy[d.slot] = 0;
-      slot_decided[d.slot] = 0;
       open_decisions.push_back('{slot: d.slot, win: d.win, sent: cycle});
       decisions_sent++;
       last_decision_cycle = cycle;
@@ -1893,6 +1896,7 @@ module part_tb;
   // freed indices not yet offered. A walk over the whole chain at the end of
   // a run counts the dead entries that it reads.
   bit released_unoffered [ENTRIES];
+  bit char_sampling = 0;
   int pass_seq_valid;
   logic [15:0] pass_seq;
 
@@ -2011,16 +2015,19 @@ module part_tb;
       if (target >= 0) post(0, ekey[target], 0);
       insert(tag_key(16'h0601, inserts_sent));
       if (cycle >= c0) begin
+        char_sampling = 1;
         samples++;
         dead_sum += unfreed();
         if (unfreed() > dead_max) dead_max = unfreed();
       end
     end
+    char_sampling = 0;
     ops = inserts_sent + posts_sent - ops0;
+    $display("CHAR X6 %3d headers %-9s %0.3f ops/cycle, unfreed mean %0.0f largest %0d",
+             headers, order == 0 ? "random" : order == 1 ? "one-bank" : "worst", real'(ops) / real'(cycle - c0),
+             samples > 0 ? dead_sum / samples : 0.0, dead_max);
     dead_by_walk(dead_end);
-    $display("CHAR X6 %3d headers %-9s %0.3f ops/cycle, unfreed mean %0.0f max %0d, dead read by a final walk %0d",
-             headers, order == 0 ? "random" : order == 1 ? "one-bank" : "worst", real'(ops) / real'(run * 3 / 4),
-             samples > 0 ? dead_sum / samples : 0.0, dead_max, dead_end);
+    $display("CHAR     dead entries read by a walk at the end: %0d", dead_end);
   endtask
 
   // Case Y8: 300 headers, exact posts on chain entries with an insertion for
@@ -2039,6 +2046,7 @@ module part_tb;
     next_wild_cycle = cycle;
     while (cycle < c0 - run / 4 + run && errors == 0) begin
       if (ops0 < 0 && cycle >= c0) ops0 = inserts_sent + posts_sent;
+      char_sampling = cycle >= c0;
       sort_live();
       if (cycle >= next_wild_cycle && by_age.size() > WINDOW_DEPTH + 10) begin
         post(1, ekey[by_age[WINDOW_DEPTH + 9]], 64'd0);
@@ -2049,9 +2057,10 @@ module part_tb;
       if (pick_chain(0) >= 0) post(0, ekey[pick_chain(0)], 0);
       insert(tag_key(16'h0801, inserts_sent));
     end
+    char_sampling = 0;
+    $display("CHAR Y8 300 headers %0.3f ops/cycle", real'(inserts_sent + posts_sent - ops0) / real'(cycle - c0));
     dead_by_walk(dead_end);
-    $display("CHAR Y8 300 headers %0.3f ops/cycle, dead read by a final walk %0d",
-             real'(inserts_sent + posts_sent - ops0) / real'(run * 3 / 4), dead_end);
+    $display("CHAR     dead entries read by a walk at the end: %0d", dead_end);
   endtask
 
   // Case X7: 450 headers, 150 exact posts on chain entries, then a walk over
