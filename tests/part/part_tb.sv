@@ -1476,7 +1476,8 @@ module part_tb;
   // Stall 3 and stall 12 (models, section 6.7.1): an exact post takes a
   // window entry, and a wildcard post that matches only the chain head C
   // follows 0 to 8 cycles later, so that one offset puts its compare in the
-  // cycle of C's refill commit. It must be answered with C.
+  // cycle of C's refill commit. It must be answered with C. The entries
+  // behind C match nothing, so a walk that starts behind C finds nothing.
   task automatic case_compare_hold();
     int chain_head;
     case_setup();
@@ -1485,6 +1486,7 @@ module part_tb;
         build_list(0);
         store(MATCH_TAG, 0, 1);
         chain_head = stored_entries[WINDOW_DEPTH];
+        store(16'h0c00, 100, target % 2 ? 3 : 0);
         settle();
         exact_at(stored_entries[target]);
         idle(offset);
@@ -1576,22 +1578,31 @@ module part_tb;
   endtask
 
   // Bypass 2 (models, section 6.8, END_BYPASS): a dead entry ahead of a live
-  // chain end, then an exact post on a window entry and its release, so
-  // that the pass runs to the chain end. The chain end's index is used
-  // again from round to round, so its SRAM arrival word names older
-  // neighbours. The pass must stop at the chain end.
+  // chain end, then exact posts on window entries, released at once, so
+  // that the pass runs to the chain end while window indices are freed and
+  // taken again. The chain's length changes from round to round, so the
+  // chain end's SRAM arrival word names entries of earlier rounds. The pass
+  // must stop at the chain end, and a walk must still find the list's end.
   task automatic case_end_bypass();
+    int chain;
     case_setup();
-    for (int round = 0; round < 24; round++) begin
-      build_list(3);
+    for (int round = 0; round < 40; round++) begin
+      chain = 3 + round % 5;
+      build_list(chain);
       settle();
-      exact_at(stored_entries[WINDOW_DEPTH + 1]);
+      feed_tag = 64'h0c05_0000_0000_0000 | 64'(round) << 32;
+      feed_count = 0;
+      feed_limit = stored_count();
+      feed_inserts = 1;
+      exact_at(stored_entries[WINDOW_DEPTH + 1 + round % (chain - 1)]);
       idle(round % 4);
-      exact_at(stored_entries[round % WINDOW_DEPTH]);
+      for (int i = 0; i < 3; i++) exact_at(stored_entries[(round + 3 * i) % WINDOW_DEPTH]);
+      idle(20);
+      feed_inserts = 0;
       settle();
       post(1, 64'h0c00_0000_0000_0000, MATCH_MASK);
       settle();
-      drain_all();
+      if (round % 3 == 0) drain_all();
     end
     case_done();
   endtask
@@ -2272,7 +2283,6 @@ module part_tb;
     if (test == "midreset" || test == "all") test_midreset();
     if (test == "forced" || test == "all") test_forced();
     if (test == "refill") test_refill();
-    if (test == "either" || test == "change") case_either();
     if (test == "compare_hold" || test == "change") case_compare_hold();
     if (test == "refill_drop" || test == "change") case_refill_drop();
     if (test == "kept_dead" || test == "change") case_kept_dead();
@@ -2281,6 +2291,7 @@ module part_tb;
     if (test == "pass_drop" || test == "change") case_pass_drop();
     if (test == "free_rule" || test == "change") case_free_rule();
     if (test == "walk_stop" || test == "change") case_walk_stop();
+    if (test == "either" || test == "change") case_either();
     if (test == "stress") test_stress();
     if (test == "characterise") test_characterise();
     settle();
