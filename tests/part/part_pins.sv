@@ -62,7 +62,7 @@ module part_pins;
   end
 
   // --------------------------------------------------------------------------
-  // Dead entries during the characterisation's measured windows
+  // Pass address and dead entries for the characterisation
   // --------------------------------------------------------------------------
   real dead_sum = 0;
   int  dead_max = 0;
@@ -70,6 +70,8 @@ module part_pins;
   bit  sampled = 0;
 
   always @(negedge part_tb.clk) begin
+    part_tb.pass_entry = part_tb.dut.u_list.ps_active_q && part_tb.dut.u_list.ps_addr_valid_q
+                       ? int'(part_tb.dut.u_list.ps_addr_q) : -2;
     if (part_tb.char_sampling) begin
       sampled = 1;
       dead_samples++;

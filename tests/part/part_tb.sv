@@ -948,6 +948,7 @@ module part_tb;
   int renumber_late;
   int renumber_latency_max;
   int renumber_allowance;
+  bit renumber_measure = 0;
 
   task automatic renumber_step(bit assign_number, logic [15:0] number, int entry);
     int waited;
@@ -962,7 +963,7 @@ module part_tb;
       waited++;
     end
     if (!renumber_answered) fail("renumbering command never answered");
-    else if (renumber_latency > renumber_allowance) fail($sformatf("renumbering answer %0d edges after the send", renumber_latency));
+    else if (renumber_latency > renumber_allowance && !renumber_measure) fail($sformatf("renumbering answer %0d edges after the send", renumber_latency));
     if (renumber_answered && renumber_latency > 3) renumber_late++;
     if (renumber_answered && renumber_latency > renumber_latency_max) renumber_latency_max = renumber_latency;
   endtask
@@ -980,10 +981,11 @@ module part_tb;
     end
     order.sort() with (16'(next_seq - eseq[item]));
     order.reverse();
-    // Each dead entry beyond the third before a live entry costs an edge and
-    // each read that yields to a full write buffer one more. Every index
-    // released and not offered again may be such a dead entry.
-    renumber_allowance = 3 + 8 + unfreed();
+    // Each dead entry beyond the third before a live entry costs an edge.
+    // Every index released and not offered again may be such a dead entry.
+    // The write buffers hold at most the renumbering's own writes here, one
+    // every few cycles, so no read yields to a buffer of three writes.
+    renumber_allowance = 3 + (unfreed() > 3 ? unfreed() - 3 : 0);
     renumbering = 1;
     renumber_late = 0;
     renumber_latency_max = 0;
@@ -1303,7 +1305,15 @@ module part_tb;
     logic [63:0] k;
     // Old numbers lie a quarter of the range ahead of the new ones, so that
     // an entry left with its old number is younger than every later stamp
-    // and its post misses
+    // and its post misses. The first list is renumbered straight after a
+    // reset, with no dead entry anywhere, so every answer must come within
+    // two edges.
+    reset_dut();
+    for (int i = 0; i < 40; i++) insert(random_key(4, 4, 8));
+    settle();
+    next_seq = 16'h4000 + 16'($urandom_range(0, 4095));
+    renumber_all(1);
+    check_status();
     drain_all();
     next_seq = 16'h4000 + 16'($urandom_range(0, 4095));
     renumber_all(0);
@@ -1473,6 +1483,21 @@ module part_tb;
     rel_delay_max = 25;
   endtask
 
+  // Full-rate traffic over a list of the given length, with exact and
+  // wildcard posts aimed at stored entries, decisions and releases at once.
+  // It reaches the same meetings as the case before it at many offsets.
+  task automatic burst(int headers, int commands);
+    build_list(headers);
+    settle();
+    aim_pct = 70;
+    header_cap = headers + 20;
+    random_traffic(commands, 100, 30, 50, 2, 2, 8);
+    aim_pct = 0;
+    header_cap = ENTRIES;
+    settle();
+    drain_all();
+  endtask
+
   // Stall 3 and stall 12 (models, section 6.7.1): an exact post takes a
   // window entry, and a wildcard post that matches only the chain head C
   // follows 0 to 8 cycles later, so that one offset puts its compare in the
@@ -1505,7 +1530,7 @@ module part_tb;
   // dead behind a full window and released at once, and a wildcard post that
   // finds nothing in the window follows 0 to 8 cycles later. The list holds
   // 500 headers and insertions follow whenever an index is offered, so D's
-  // index is soon used again.
+  // index is soon used again. A burst of traffic ends the case.
   task automatic case_refill_drop();
     int dead;
     case_setup();
@@ -1528,13 +1553,16 @@ module part_tb;
       settle();
       drain_all();
     end
+    burst(300, 1500);
     case_done();
   endtask
 
   // Stall 12, walk part (models, section 6.8, WALK_STOP): a dead chain head,
   // and a wildcard post that walks beyond the window 0 to 6 cycles after the
   // exact post that kills it, so that one offset starts the walk while the
-  // refill holds its read.
+  // refill holds its read. In a second part the walk runs while exact posts
+  // on window entries, sent 0 to 8 cycles after the wildcard post, give the
+  // refill room to append the chain entries that the walk is reading.
   task automatic case_walk_stop();
     int dead;
     case_setup();
@@ -1551,6 +1579,21 @@ module part_tb;
         drain_all();
       end
     end
+    for (int place = 0; place < 3; place++) begin
+      for (int offset = 0; offset <= 8; offset++) begin
+        build_list(place);
+        store(MATCH_TAG, 0, 1);
+        store(16'h0c00, 100, 6);
+        settle();
+        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        idle(offset);
+        exact_at(stored_entries[offset % WINDOW_DEPTH]);
+        exact_at(stored_entries[(offset + 1) % WINDOW_DEPTH]);
+        settle();
+        drain_all();
+      end
+    end
+    burst(120, 1500);
     case_done();
   endtask
 
@@ -1558,7 +1601,7 @@ module part_tb;
   // chain entries at or just behind the chain head are matched and released
   // at once, a wildcard post follows at once and walks over them, and a
   // header arrives 0 to 4 cycles after the post. The partition must go idle
-  // and every index must come back.
+  // and every index must come back. A burst of traffic ends the case.
   task automatic case_kept_dead();
     case_setup();
     for (int start = 0; start < 2; start++) begin
@@ -1574,6 +1617,7 @@ module part_tb;
         drain_all();
       end
     end
+    burst(200, 1500);
     case_done();
   endtask
 
@@ -1651,34 +1695,46 @@ module part_tb;
     case_done();
   endtask
 
-  // Stall 11 (models, section 6.8, FREE_RULE): a wildcard post wins the only
-  // entry X of its bucket, in the window or in the chain, X is released at
-  // once and an exact post for X's key follows 0 to 3 cycles after the
-  // decision. The exact post must miss, and insertions take every index
-  // that is offered.
+  // Stall 11 (models, section 6.8, FREE_RULE): a wildcard post wins entry X,
+  // X is released at once and an exact post for X's key follows 0 to 5
+  // cycles after the decision, so that its walk starts from a head word
+  // that still names X. X is the lowest index of its bank, so the partition
+  // offers it again first, and an insertion takes it at once. X is alone in
+  // its bucket (the exact post must miss) or followed there by Y with the
+  // same key (it must match Y), and lies in the window or at the chain head.
   task automatic case_free_rule();
     int target;
+    int second;
     case_setup();
     win_prob = 1.0;
-    for (int variant = 0; variant < 2; variant++) begin
-      for (int offset = 0; offset <= 3; offset++) begin
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int offset = 0; offset <= 5; offset++) begin
+        reset_dut();
         stored_entries.delete();
-        store(16'h0c00, 0, variant == 0 ? WINDOW_DEPTH - 1 : WINDOW_DEPTH + 4);
+        if (variant >= 2) store(16'h0c00, 0, WINDOW_DEPTH);
         store(MATCH_TAG, 0, 1);
         target = last_insert_entry;
+        second = -1;
+        if (variant % 2) begin
+          insert(ekey[target]);
+          second = last_insert_entry;
+        end
         store(16'h0c00, 100, 4);
         settle();
         feed_tag = 64'h0c04_0000_0000_0000 | 64'(offset) << 32;
         feed_count = 0;
-        feed_limit = stored_count() + 2;
+        feed_limit = stored_count();
         feed_inserts = 1;
-        post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+        post(1, tag_key(MATCH_TAG, 0), 64'd0);
         wait_answers(400);
         wait_decisions(decisions_sent + 1);
         idle(offset);
         post(0, ekey[target], 0);
         wait_answers(400);
-        if (last_answer_kind != ANS_NONE) fail($sformatf("offset %0d: exact post for a won entry answered %0d", offset, last_answer_kind));
+        if (second < 0 && last_answer_kind != ANS_NONE)
+          fail($sformatf("offset %0d: exact post for a won entry answered %0d", offset, last_answer_kind));
+        if (second >= 0 && last_resolved_entry != second)
+          fail($sformatf("offset %0d: exact post answered entry %0d, not %0d behind the won entry", offset, last_resolved_entry, second));
         feed_inserts = 0;
         settle();
         drain_all();
@@ -1929,19 +1985,30 @@ module part_tb;
     return n;
   endfunction
 
-  // Live entries oldest first
+  // Live entries oldest first, without those that a post in flight aims at
   int by_age [$];
+  bit aimed [ENTRIES];
+  logic [15:0] aimed_seq [ENTRIES];
+
+  task automatic aim(int entry);
+    aimed[entry] = 1;
+    aimed_seq[entry] = eseq[entry];
+  endtask
 
   task automatic sort_live();
     by_age.delete();
-    for (int e = 0; e < ENTRIES; e++) if (estate[e] == E_STORED) by_age.push_back(e);
+    for (int e = 0; e < ENTRIES; e++) if (estate[e] == E_STORED && (!aimed[e] || eseq[e] != aimed_seq[e])) by_age.push_back(e);
     by_age.sort() with (16'(next_seq - eseq[item]));
     by_age.reverse();
   endtask
 
   // Order 0 random chain entry, 1 a bank-0 chain entry, 2 the youngest live
-  // entry older than the last entry the pass freed (the entry that the pass
-  // has just passed, as far as the ports show it)
+  // entry older than the pass's read address (the entry that the pass has
+  // just passed), or the chain end while the pass is idle, since a new pass
+  // starts at the chain head. tests/part/part_pins.sv sets pass_entry from
+  // the pass's read address (-2 while idle), and without it the last entry
+  // that the pass freed stands in for that address.
+  int pass_entry = -1;
   function automatic int pick_chain(int order);
     int picks [$];
     if (by_age.size() <= WINDOW_DEPTH) return -1;
@@ -1951,7 +2018,11 @@ module part_tb;
       if (picks.size() == 0) return -1;
       return picks[$urandom_range(0, picks.size() - 1)];
     end
-    if (pass_seq_valid) begin
+    if (pass_entry >= 0 && estate[pass_entry] != E_FREE && estate[pass_entry] != E_OFFERED) begin
+      for (int i = by_age.size() - 1; i >= WINDOW_DEPTH; i--) if (older(eseq[by_age[i]], eseq[pass_entry])) return by_age[i];
+    end else if (pass_entry < -1) begin
+      return by_age[by_age.size() - 1];
+    end else if (pass_seq_valid) begin
       for (int i = by_age.size() - 1; i >= WINDOW_DEPTH; i--) if (older(eseq[by_age[i]], pass_seq)) return by_age[i];
     end
     return by_age[WINDOW_DEPTH];
@@ -1959,6 +2030,7 @@ module part_tb;
 
   task automatic char_reset();
     reset_dut();
+    for (int e = 0; e < ENTRIES; e++) aimed[e] = 0;
     for (int e = 0; e < ENTRIES; e++) released_unoffered[e] = 0;
     pass_seq_valid = 0;
     win_prob = 1.0;
@@ -1975,13 +2047,14 @@ module part_tb;
   // Walk the whole chain with a wildcard that matches nothing, and return the
   // dead entries read (entries read less the live chain entries)
   int walk_cycles;
+  int walk_live;
 
   task automatic dead_by_walk(output int dead);
     int steps_before;
     int first_step;
     int last_step;
     int chain;
-    settle();
+    wait_answers(2000);
     chain = live_count() - WINDOW_DEPTH;
     steps_before = walk_steps;
     first_step = -1;
@@ -1995,6 +2068,7 @@ module part_tb;
       end
     end
     walk_cycles = last_step - first_step + 1;
+    walk_live = chain;
     dead = walk_steps - steps_before - chain;
     settle();
   endtask
@@ -2023,7 +2097,10 @@ module part_tb;
       if (ops0 < 0 && cycle >= c0) ops0 = inserts_sent + posts_sent;
       sort_live();
       target = pick_chain(order);
-      if (target >= 0) post(0, ekey[target], 0);
+      if (target >= 0) begin
+        aim(target);
+        post(0, ekey[target], 0);
+      end
       insert(tag_key(16'h0601, inserts_sent));
       if (cycle >= c0) begin
         char_sampling = 1;
@@ -2049,6 +2126,7 @@ module part_tb;
     int next_wild_cycle;
     int run;
     int dead_end;
+    int target;
     char_reset();
     char_fill(300, 16'h0800);
     run = 24000;
@@ -2060,12 +2138,17 @@ module part_tb;
       char_sampling = cycle >= c0;
       sort_live();
       if (cycle >= next_wild_cycle && by_age.size() > WINDOW_DEPTH + 10) begin
+        aim(by_age[WINDOW_DEPTH + 9]);
         post(1, ekey[by_age[WINDOW_DEPTH + 9]], 64'd0);
         next_wild_cycle += 24;
         insert(tag_key(16'h0801, inserts_sent));
         sort_live();
       end
-      if (pick_chain(0) >= 0) post(0, ekey[pick_chain(0)], 0);
+      target = pick_chain(0);
+      if (target >= 0) begin
+        aim(target);
+        post(0, ekey[target], 0);
+      end
       insert(tag_key(16'h0801, inserts_sent));
     end
     char_sampling = 0;
@@ -2077,6 +2160,7 @@ module part_tb;
   // Case X7: 450 headers, 150 exact posts on chain entries, then a walk over
   // the whole chain while a header is offered every two cycles
   task automatic char_x7(int order_seed);
+    int target;
     int live_chain;
     int steps_before;
     int first_step;
@@ -2087,10 +2171,12 @@ module part_tb;
     char_fill(450, 16'h0700);
     for (int i = 0; i < 150; i++) begin
       sort_live();
-      post(0, ekey[pick_chain(0)], 0);
+      target = pick_chain(0);
+      aim(target);
+      post(0, ekey[target], 0);
       step();
     end
-    settle();
+    wait_answers(2000);
     live_chain = live_count() - WINDOW_DEPTH;
     steps_before = walk_steps;
     first_step = -1;
@@ -2161,37 +2247,43 @@ module part_tb;
 
   // Case X11: walk cycles per live entry with dead entries in the chain
   task automatic char_x11(int kills);
+    int target;
     int dead;
     int live_chain;
     char_reset();
     char_fill(300, 16'h0b00);
     for (int i = 0; i < kills; i++) begin
       sort_live();
-      post(0, ekey[pick_chain(0)], 0);
+      target = pick_chain(0);
+      aim(target);
+      post(0, ekey[target], 0);
     end
-    settle();
-    live_chain = live_count() - WINDOW_DEPTH;
     dead_by_walk(dead);
     $display("CHAR X11 300 headers, %0d chain matches: walk %0d cycles over %0d live and %0d dead, %0.2f cycles a live entry",
-             kills, walk_cycles, live_chain, dead, real'(walk_cycles) / real'(live_chain));
+             kills, walk_cycles, walk_live, dead, real'(walk_cycles) / real'(walk_live));
   endtask
 
   // Renumbering pause (V19): 508 headers, with and without dead entries, the
   // next command two cycles after each answer as the top sends it
   task automatic char_v19(int kills);
+    int target;
     int c0;
     char_reset();
     char_fill(HEADER_LIMIT, 16'h0d00);
     for (int i = 0; i < kills; i++) begin
       sort_live();
-      post(0, ekey[pick_chain(0)], 0);
+      target = pick_chain(0);
+      aim(target);
+      post(0, ekey[target], 0);
     end
     settle();
     while (stored_count() < HEADER_LIMIT) insert(tag_key(16'h0d01, stored_count()));
     settle();
     c0 = cycle;
+    renumber_measure = 1;
     renumber_all(2);
-    $display("CHAR V19 %0d headers after %0d chain matches: renumbering %0d cycles, %0.2f a header, %0d late answers, latest %0d cycles",
+    renumber_measure = 0;
+    $display("CHAR V19 %0d headers after %0d chain matches: renumbering %0d cycles, %0.2f a header, %0d answers later than 3 cycles, latest %0d cycles",
              HEADER_LIMIT, kills, cycle - c0, real'(cycle - c0) / HEADER_LIMIT, renumber_late, renumber_latency_max);
   endtask
 
@@ -2232,7 +2324,15 @@ module part_tb;
   endtask
 
   task automatic test_characterise();
+    string only;
     int occupancies [9] = '{128, 256, 320, 352, 384, 416, 448, 480, 500};
+    if ($value$plusargs("char=%s", only)) begin
+      if (only == "y8") char_y8();
+      if (only == "x6w") char_x6(256, 2);
+      if (only == "x7") char_x7(0);
+      if (only == "x11") char_x11(60);
+      return;
+    end
     foreach (occupancies[i]) for (int order = 0; order < 3; order++) char_x6(occupancies[i], order);
     char_y8();
     for (int i = 0; i < 5; i++) char_x7(i);
