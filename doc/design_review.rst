@@ -653,7 +653,10 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again.
+have not been reviewed again. Cases Y15 to Y21 come from the build of the
+partition RTL, not from the review. Each was seen in a run of the top-level
+testbench on that RTL, named in its row, and the design was corrected for
+it before the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -866,6 +869,89 @@ have not been reviewed again.
        Taken in part: section 9.2 reads the row as the first point past
        the worst-order limit, with a pass rate of about 0.49 entries a
        cycle, and leaves its values to the simulation.
+   * - Y15
+     - The last wildcard walk has taken out dead chain head 260 through the
+       chain-head position, and its take-out is still pending when post q
+       is compared. It commits between q's compare and q's walk start, and
+       260, released long before, goes to a retire place and is freed. The
+       walk starts from the chain head that the compare registered (260),
+       reads the freed entry's old words and answers 260 for q. Seen in the
+       run ``+test=reset`` as a wrong match result.
+     - high
+     - The walk starts from the chain-head register of its start cycle. A
+       take-out moves the chain head only past a dead entry, so no entry
+       that the compare did not see is skipped (section 4.3, stall 12).
+       Covered by ``+test=reset``.
+   * - Y16
+     - Back-to-back wildcard posts leave no cycle that is neither a compare
+       nor the select after one, so the refill never appends (stalls 3 and
+       12). The window empties, every post walks the chain, and the reserved
+       case of ``+test=rate`` runs at 10.0 cycles an operation. In the mixed
+       case the refill also loses the single commit of a cycle to unlinks
+       and insertions, and the case runs at 2.29.
+     - medium
+     - The refill may commit in compare and select cycles. A select that
+       finds nothing in the window, or no second entry for ``ANS_EITHER``,
+       after a refill append in its compare or select cycle searches again
+       instead. The refill writes no word and commits beside an unlink,
+       engine or insertion commit (sections 3.2 and 5.2, stalls 3, 5 and
+       12). Covered by the reserved and mixed cases of ``+test=rate``.
+   * - Y17
+     - With a search in nearly every cycle, removals of won entries from the
+       window wait (stall 3), their slots stay taken, and posts wait for two
+       free slots (stall 10). The reserved case runs at 3.0 cycles an
+       operation.
+     - medium
+     - The window moves its registered compare results with every
+       removal, those of a compare in the same cycle included, so no
+       removal waits for a search (section 6.3, stall 3). Covered by the
+       reserved case of ``+test=rate``.
+   * - Y18
+     - Post r holds X1, and q is answered ``ANS_EITHER`` with claims on X1
+       and X2. The next post s finds X1 claimed, waits for the next decision
+       and then searches again (stall 9). r's decision reaches the partition
+       four edges after r's answer, so s answers two cycles later, and the
+       reserved case runs at 2.5 cycles an operation against 2.0 in section
+       9.1.
+     - medium
+     - A post whose first entry is claimed, or whose second is held or
+       claimed, is selected again in the next cycle on the same compare,
+       with the decision of that cycle applied to the slots of the first
+       three eligible entries (section 6.2). The results of that compare
+       are kept while the select cycle compares the next post, which
+       ``+test=random +seed=9`` showed was needed. Covered by the reserved
+       case of ``+test=rate`` (2.000) and by ``+test=random`` with seeds 1
+       to 11.
+   * - Y19
+     - The engine unlinks 256, alone in bucket 206, and clears the map bit
+       without a head write (bypass 7) in the cycle in which an insertion's
+       head read of bucket 206 goes to the SRAM. The old word {256, 256}
+       arrives a cycle later, the insertion links its entry behind the freed
+       256, and the next exact post for the bucket misses its header. Seen
+       in the run ``+test=workload``.
+     - high
+     - A head word read from the SRAM or a buffer is empty when the map bit
+       of its bucket is clear as it arrives (bypass 5). Covered by
+       ``+test=workload``.
+   * - Y20
+     - Section 9.1 takes one free index every two cycles from the built
+       free-index loop, but it offers two indices in consecutive cycles.
+       The top then takes headers in pairs one cycle apart with gaps of
+       three, and the measured interval of the insertion case ends on a
+       gap: 2.007 cycles an operation.
+     - low
+     - Free indices are offered at least two cycles apart (section 9.1).
+       Covered by the insertion case of ``+test=rate``.
+   * - Y21
+     - The head word of the next exact post arrives in the stop cycle of the
+       last walk and is held a cycle before its walk starts. The top sends
+       posts only while few answers are outstanding, so exact posts on the
+       oldest entry and on mid-list entries run at 2.248 and 2.254 cycles
+       an operation.
+     - low
+     - The walk starts from the head word as it arrives, also in the stop
+       cycle of the last walk (section 4.2). Covered by the oldest and
+       middle cases of ``+test=rate``.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -38,10 +38,13 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 ("UMQ Design Review"). The corrections have not
-been reviewed again. The design is not built, and every figure in it is
-derived on paper, by hand counts or by the port-level calculations named
-in each section. No RTL, testbench or model has been run with it. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
+review's cases Y1 to Y14 and again from cases Y15 to Y21, which the build
+of the partition RTL found ("UMQ Design Review"). The corrections have not
+been reviewed again. The partition RTL of the change is built except for
+the parts listed in section 15. The rates of section 9.1 are measured by
+the rate run of the top-level testbench (``+test=rate``) on that RTL, and
+every other figure is derived on paper, by hand counts or by the
+port-level calculations named in each section. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
 Top-Level Design" and "UMQ Design Specification" describe the built RTL and
 stay as they are until the RTL of this change exists (section 16). Below,
 "the partition design" means "UMQ Match Partition Design", and a section
@@ -239,13 +242,15 @@ The head port keeps its order (initializer, a write from a full buffer,
 one read for an engine, post lookup, insertion or post retry, then a
 buffered write). The write buffers keep their depths.
 
-Commits are one a cycle, in the order exact unlink, engine commit,
-insertion, refill, walk take-out and background pass take-out. A
-renumbering assignment commits alone, and a renumbering take-out requested
-for that cycle waits for the next. The refill never commits in a compare
-cycle or in the select cycle after it (stalls 3 and 12). A take-out commits
-only while the buffer of its predecessor's bank holds fewer than two
-writes, so a pass never fills a buffer by itself.
+Commits that write list words are one a cycle, in the order exact unlink,
+engine commit, insertion, walk take-out and background pass take-out. The
+refill writes no word, so it commits beside an exact unlink, engine or
+insertion commit, and the take-outs wait for it. A refill of the chain end
+beside an insertion that links behind it moves the chain head to the new
+entry. A renumbering assignment commits alone, and a renumbering take-out
+requested for that cycle waits for the next. A take-out commits only while
+the buffer of its predecessor's bank holds fewer than two writes, so a pass
+never fills a buffer by itself.
 
 4. Operations
 =============
@@ -285,7 +290,8 @@ it (section 7.2).
 --------------
 
 An exact post reads its head word one stage ahead of the walk, and the
-walk starts from it as in section 3.4 of the partition design. The walk
+walk starts from the word as it arrives, also in the cycle in which the
+previous walk stops (case Y21), or from the held word. The walk
 reads the key, arrival and bucket words of one entry a cycle. In the issue
 cycle the read address is compared with the 8 window indices and with the
 chain-end index. On a hit the sequence number is captured at the end of
@@ -345,12 +351,14 @@ compares that entry's key (case X4).
 The window compare and select are those of section 3.3 of the partition
 design, with the select of section 6.3. When nothing in the window is
 eligible and the chain holds live entries, a walk starts in the cycle
-after the select from the chain head as it stood in the compare cycle,
-which the compare registers with the window. The refill commits in neither
-the compare cycle nor the select cycle (stalls 3 and 12), so the chain head
-registered with the compare is still the chain head when the walk starts,
-and every entry that the window compare did not see lies at or behind it
-(case Y1). The walk reads the key and arrival words of one entry a cycle,
+after the select from the chain head as it stands in that cycle. A take-out
+of the last walk can move the chain head off a dead entry between the
+compare and the start, and that entry can be freed (case Y15). The refill
+may commit in the compare and select cycles, so a select that finds nothing
+in the window after a refill append of its compare or select cycle
+searches again instead of starting the walk. Every entry that the window
+compare did not see then lies at or behind the chain head at the start
+(cases Y1 and Y16). The walk reads the key and arrival words of one entry a cycle,
 with the source of the arrival word chosen in the issue cycle as in
 section 4.2, and looks up the entry's dead bit in
 the compare stage, by a 512-to-1 selection of the registered read address,
@@ -443,9 +451,10 @@ Cycle    Action
 0        arrival word of C read, and its key word when C is live. The
          arrival word's source is chosen in this cycle as in section 4.2
 1        words arrive, commit requested
-commit   goes ahead only while the chain-head register still names C (stall
-         8, case X2) and never in a compare cycle or the select cycle after
-         it (stalls 3 and 12). Matched C: chain head takes C's next field,
+commit   in the data cycle at the earliest, only while the chain-head
+         register still names C (stall 8, case X2) and never from the
+         start of a walk beyond the window until its take-out has
+         committed (stall 12). Matched C: chain head takes C's next field,
          or the chain becomes empty when C is the chain end, C is taken
          out (section 5.5) and the dead count falls by one when C was
          marked. Live C: C is appended to the window, the chain head moves
@@ -460,8 +469,9 @@ that the decision of the commit cycle turns to unlink, whose marking one
 edge later would otherwise come too late. A slot that holds or claims C is
 updated in the same cycle, one allocated in that cycle included, so a later
 decision or unlink commit removes C from the window instead of marking it
-(case Y2). A refill commit that has waited for a compare or select cycle
-holds the next compare back one cycle, as a waiting removal does (stall 3).
+(case Y2). While the window keeps room the refill reads the next chain
+head in the cycle after its commit, so it moves one entry every two
+cycles.
 
 The refill's held words follow every commit. The refill does not run
 during a walk beyond the window (stall 12), and ``busy`` is high while the
@@ -661,9 +671,15 @@ none                                    none                        walk, or ``A
                                                                     the window covers the list
 ======================================  ==========================  ===========================
 
-A post that waits keeps nothing. It searches again in the cycle after the
-next decision reaches the partition. Decisions for earlier wildcard posts
-need no later post, so the wait always ends.
+A post that waits keeps nothing. When its first entry is claimed, or the
+next one is held or claimed, it is selected again in the next cycle on the
+same compare, with the decision of that cycle applied, and the results of
+that compare are kept while the select cycle compares the next post (case
+Y18). A window removal moves the compare results with their entries, so no
+removal waits for a search (case Y17). A post that waits on a walk searches
+again in the cycle after the next decision reaches the partition.
+Decisions for earlier wildcard posts need no later post, so the wait
+always ends.
 
 ``ANS_EITHER`` puts a claim for the answered post q on X1 with the
 condition "r loses" and allocates a slot for X2 with a claim "r wins". When
@@ -732,7 +748,9 @@ bypass 3    every held word and field (insertion and post head words, walk
 bypass 4    every held copy of slot state (compare flags, a walk's kept
             entry, claims) follows every later decision
 bypass 5    cache and bucket-in-use map answers pass through bypasses 1
-            and 3
+            and 3, and a head word read from the SRAM or a buffer is
+            empty when the map bit of its bucket is clear as it arrives
+            (case Y19)
 bypass 6    a held bucket predecessor (walk, kept X1, unlink request,
             engine) equal to an entry whose bucket unlink commits takes
             that unlink's predecessor
@@ -750,10 +768,13 @@ stall 1     exact lookups and walks beyond the window wait for every older
             repeated
 stall 2     a buffer holding 3 of 4 writes takes its port and the walk waits
             a cycle
-stall 3     no window removal and no refill commit in a compare cycle, and
-            a removal or refill commit that has waited a cycle holds the
-            next compare back one cycle (case Y1)
-stall 5     one commit a cycle, in the order of section 3.2
+stall 3     a select whose compare or select cycle saw a refill append
+            starts no walk beyond the window and answers no post for want
+            of a second entry, but searches again (cases Y1 and Y16). A
+            window removal moves the registered compare results with their
+            entries (case Y17)
+stall 5     one commit that writes list words a cycle, in the order of
+            section 3.2, and the refill beside it
 stall 6     a take-out commits only while its predecessor's buffer holds
             fewer than two writes. One whose predecessor's word, or for the
             chain-head position the chain-head register, no longer names
@@ -765,14 +786,16 @@ stall 7     the pass drops its state when the chain head moves off an entry
 stall 8     the refill commits only while the chain-head register names the
             entry it read
 stall 9     a post waits, keeping nothing, when two pending decisions would
-            settle its outcome, and searches again after the next decision
+            settle its outcome. From the window it is selected again in the
+            next cycle on the same compare (case Y18), and after a walk it
+            searches again after the next decision
 stall 10    a post is taken only while two slots are free
 stall 11    no entry is freed while a walk or engine address names an out
             entry, and a take-out waits for a free retire place
-stall 12    the refill does not commit in the select cycle of a wildcard
-            search, and the refill and the pass stop from the select that
-            starts a walk beyond the window until that walk has ended and
-            its take-outs have committed (case Y1). The refill drops a read
+stall 12    the refill and the pass stop from the select that starts a
+            walk beyond the window until that walk has ended and its
+            take-outs have committed (case Y1), and the walk starts from the
+            chain head of its start cycle (case Y15). The refill drops a read
             that it holds at that select and reads the chain head again
             after the walk, because the walk can take out and free the
             entry that it read ("UMQ Protocol Models", section 6.7.2)
@@ -808,10 +831,10 @@ chain end                      refill commit of that cycle leaves it the chain-e
 refill and background pass     The pass has E as predecessor or read address and the refill
                                moves the chain head off it: the pass drops its state (stall
                                7). The pass never takes out the chain head.
-refill and walk                Never: the refill commits in no compare or select cycle and
-                               stops during a walk beyond the window (stalls 3 and 12), so
-                               the walk starts from the chain head that the compare
-                               registered and no entry joins the window uncompared (Y1).
+refill and walk                Never: the refill stops during a walk beyond the window, and
+                               a select that saw a refill append searches again instead of
+                               walking (stalls 3 and 12), so no entry joins the window
+                               uncompared (Y1, Y16).
 background pass and            E is the pass's predecessor and the chain end: the pass has
 insertion at the chain end     ended. E is dead and the chain end: whichever commits second
                                builds its write from the other's result. The take-out's
@@ -942,26 +965,33 @@ depths of section 8 of "UMQ Top-Level Design" are unchanged.
 9.1 Partition-rate run
 ----------------------
 
-Every case of ``test=rate`` runs at one operation every two cycles, counted
-by hand from the tables of sections 3 to 6. The following table gives the
-accesses that bound each case.
+Every case of ``test=rate`` runs at one operation every two cycles or
+faster. The following table gives the accesses that bound each case,
+counted by hand from the tables of sections 3 to 6, and the cycles an
+operation that the rate run of the top-level testbench (``+test=rate``)
+measured on the built RTL. The mixed case runs faster than two cycles
+because its wildcard posts are answered from the window with no SRAM
+access.
 
-==================  ==================================================================  ======
-Case                Busiest ports in each two-cycle slot                                Cycles
-==================  ==================================================================  ======
-insertions alone    key, bucket W in n, arrival W in e, head W (map answers the         2.0
-                    read); the free-index loop gives one every two cycles as built
-exact posts on the  key and arrival: walk read and refill read, both in the matched     2.0
-oldest entry        bank; head: one read; two commits (unlink, refill)
-exact posts on      key, arrival, bucket: one walk read in bank 1; the dead entries     2.0
-mid-list entries    wait for the pass, and 272 free entries cover the 107 posts
-back-to-back        head: the engine's read; key and arrival: the refill; one answer    2.0
-wildcards on a      every two cycles through ``ANS_EITHER``
-reserved header
-mixed headers,      per four cycles: one insertion, one window match with its refill,   2.0
-exact and wildcard  at most two accesses of any port in two cycles
+==================  ==============================================================  =====  ========
+Case                Busiest ports in each two-cycle slot                            Count  Measured
+==================  ==============================================================  =====  ========
+insertions alone    key, bucket W in n, arrival W in e, head W (map answers the     2.0    2.000
+                    read); the free-index loop offers one index every two cycles
+                    (case Y20)
+exact posts on the  key and arrival: walk read and refill read, both in the         2.0    2.000
+oldest entry        matched bank; head: one read; unlink and refill commit in
+                    one cycle
+exact posts on      key, arrival, bucket: one walk read in bank 1; the dead         2.0    2.000
+mid-list entries    entries wait for the pass, and 272 free entries cover the 107
+                    posts
+back-to-back        head: the engine's read; key and arrival: the refill; one       2.0    2.000
+wildcards on a      answer every two cycles through ``ANS_EITHER``, the third
+reserved header     post selected again until the first post's decision (Y18)
+mixed headers,      per four cycles: one insertion, one window match with its       2.0    1.421
+exact and wildcard  refill, at most two accesses of any port in two cycles
 posts
-==================  ==================================================================  ======
+==================  ==============================================================  =====  ========
 
 9.2 Matches beyond the window (case X6)
 ---------------------------------------
@@ -1458,6 +1488,20 @@ Y12    One read and two writes of the bucket port (section 9.4).             ans
 Y13    Walk take-out and kept-entry flops, 58.0% placed (sections 2.2, 11).  answered
 Y14    The row is read as past the limit, and its values are left to         in part
        simulation (section 9.2).
+Y15    The walk starts from the chain head of its start cycle (section 4.3,   answered
+       stall 12).
+Y16    The refill commits in compare and select cycles and beside other      answered
+       commits, and a select that saw its append searches again (sections
+       3.2 and 5.2, stalls 3 and 5).
+Y17    Window removals move the compare results and wait for no search       answered
+       (section 6.3, stall 3).
+Y18    A post whose entry is claimed is selected again on the same compare   answered
+       in the next cycle (section 6.3, stall 9).
+Y19    A head word arriving for a bucket whose map bit is clear is empty     answered
+       (bypass 5).
+Y20    Free indices are offered at least two cycles apart (section 9.1).     answered
+Y21    An exact walk starts from the head word as it arrives in the stop     answered
+       cycle of the last walk (section 4.2).
 =====  ====================================================================  ========
 
 15. Open points
@@ -1476,9 +1520,23 @@ The following points are not settled by this design.
 - Case X8 runs at one wildcard post every 4 cycles, and an exact post whose
   first bucket entry is held takes one cycle more (rows V15, V16).
 - The change does not bring quarter-load power to 35% (section 10).
-- Every rate figure is a hand count or a port-level calculation. None has
-  been simulated, and the bench's ``test=rate`` can measure the five cases
-  only once the RTL exists.
+- The five cases of section 9.1 are measured. Every other rate figure is a
+  hand count or a port-level calculation.
+- The partition RTL leaves out or changes the following parts of this
+  design. A walk whose first eligible entry is held waits and searches
+  again after the next decision instead of keeping the entry (section 6.4).
+  One bucket-unlink engine is built in place of two (section 4.4), and it
+  commits an entry alone in its bucket in the cycle in which the head word
+  arrives. Renumbering steps over dead entries and takes none out
+  (section 8.1). ``busy`` stays high while any dead entry is linked, not
+  only below 64 free entries (section 12.3). A slot whose entry is out of
+  the chain retires without waiting for its release, which then frees the
+  entry, and only a slot whose entry is still linked waits for its release
+  (section 5.5). An entry matched beyond the window is marked dead at the
+  exact stop or the decision rather than at the unlink commit (section
+  5.1). The pass handles a word in the cycle after it arrives and issues
+  its next read after that, about three cycles a live entry against one
+  (section 5.3).
 - The pass's loop from its arriving word to the arrival address, like the
   walk's, and the three 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
@@ -1489,7 +1547,8 @@ The following points are not settled by this design.
   are listed there as bench cases for the build of the change. The messages model has
   not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
-  failing cases on paper only and have not been reviewed again.
+  failing cases on paper only, and those for cases Y15 to Y21 were found and
+  checked in simulation of the built RTL. None has been reviewed again.
 
 16. Sections replaced
 =====================

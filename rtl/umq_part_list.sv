@@ -490,7 +490,7 @@ module umq_part_list
     .lookup_data (h_hit_data)
   );
 
-  // Read data with the newest buffered write in front of the SRAM
+  // bypass 1
   logic [1:0][33:0] a_data;
   logic [1:0][31:0] b_data;
   logic [1:0][63:0] k_data;
@@ -502,9 +502,9 @@ module umq_part_list
       b_data[bank] = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
       k_data[bank] = k_hit[bank] ? k_hit_data[bank] : key_rdata[bank];
     end
-    // A bucket that emptied after the read was issued clears its map bit
-    // and writes no head word (bypass 7), so the map is checked as the
-    // word arrives.
+    // bypass 5: a bucket that emptied after the read was issued clears its
+    // map bit and writes no head word (bypass 7), so the map is checked as
+    // the word arrives
     if (h_from_cache_q) begin
       h_data = h_cache_data_q;
     end else if (!bucket_used_q[h_read_addr_q]) begin
@@ -741,10 +741,12 @@ module umq_part_list
   logic dead_pass;
   logic dead_renumber;
 
+  // Renumbering shares the pass's data register, since the pass is idle
+  // while the top renumbers
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
-  assign dead_renumber = dead_q[rn_addr_q];
+  assign dead_renumber = dead_pass;
 
   // ==========================================================================
   // Walk: compare stage, one cycle behind the read
@@ -769,6 +771,7 @@ module umq_part_list
                        || (unlink_go && unlink_entry == issue_addr_q);
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
+    // bypass 4
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_reserved_next[s] && slot_entry_q[s] == issue_addr_q) begin
         issue_reserved      = 1'b1;
@@ -883,6 +886,7 @@ module umq_part_list
   logic                  h_grant_p2;
   logic                  h_grant_ins;
 
+  // stall 1
   assign post_ready    = post_valid && post_ahead == '0;
 
   // An exact post starts its walk from the held head word, or from the
@@ -900,6 +904,7 @@ module umq_part_list
   // Window searches, decoded from registers only. An entry that waits for
   // its removal is excluded, and the registered results move with every
   // removal, so the select finds its positions.
+  // stall 10
   assign search_take    = p2_state_q == P2_IDLE && !p1_hold_q && !p1_read_q && post_valid && post_wild
                        && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT);
   assign search_retry   = p2_state_q == P2_WCMP && p2_ahead_q == '0 && free_slot_count != '0
@@ -919,7 +924,7 @@ module umq_part_list
   assign search_stamp = search_held_q ? p2_stamp_q : post_stamp;
 
   // A wildcard behind a post that answers in this cycle is searched at once
-  // (search_chain). Removals wait in every cycle in which that can happen.
+  // (search_chain)
   assign search_early   = post_valid && post_wild && !p1_read_q && !p1_hold_q
                        && (p2_state_q == P2_WSEL
                         || (p2_state_q == P2_WALK && compare_valid_q));
@@ -1071,6 +1076,7 @@ module umq_part_list
         end else if (p2_search_ahead_q) begin
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q && (rf_seen_q || rf_window_append)) begin
+          // stall 3
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q) begin
           p2_state_d = P2_WSTART;
@@ -1158,7 +1164,7 @@ module umq_part_list
       end
     endcase
 
-    // Next post: an exact post chains onto the end of the last one
+    // Next post: an exact post chains onto the end of the last one (stall 10)
     p2_ready     = p2_next_idle && free_slot_count >= 4'(allocate ? 3 : 2);
     search_chain = p2_ready && search_early
                 && held_count < 4'(allocate ? RESERVE_LIMIT - 1 : RESERVE_LIMIT);
@@ -1394,6 +1400,7 @@ module umq_part_list
 
   assign ps_start     = !ps_active_q && dead_count_q != '0 && chain_valid_q && !dead_head
                      && !rn_active_q && !walk_beyond && !rf_commit;
+  // bypass 2
   assign ps_bypass    = ps_addr_q == chain_end_q;
   logic          ps_end_issue;
 
@@ -1403,11 +1410,33 @@ module umq_part_list
   assign ps_end_issue = ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass
                      && !walk_beyond;
   assign ps_data      = ps_read_q && a_owner_q[ps_data_entry_q[8]] == OWNER_PASS;
-  assign ps_handle    = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
+  // A word is handled as it arrives, or from the data register after a
+  // pending take-out has committed. The next read is issued from the
+  // arriving word, as in the walk loop.
   arrival_word_t ps_word_now;
+  arrival_word_t ps_word_held;
+  logic          ps_handle_now;
+  logic          ps_handle_held;
+  logic          ps_go_on;
+  logic          ps_loop_want;
+  logic          ps_request;
+  logic [8:0]    ps_request_addr;
 
-  assign ps_word_now  = snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
-  assign ps_at_end    = ps_word_now.next == ps_data_entry_q;
+  assign ps_handle_now  = ps_active_q && ps_data && !ps_take_valid_q && !walk_beyond;
+  assign ps_handle_held = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
+  assign ps_handle      = ps_handle_now || ps_handle_held;
+  assign ps_word_held   = snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
+  assign ps_word_now    = ps_handle_now ? snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]],
+                                                        aw_go, aw_entry, aw_data)
+                                        : ps_word_held;
+  assign ps_at_end      = ps_word_now.next == ps_data_entry_q;
+  assign ps_go_on       = ps_handle && !ps_at_end && (!dead_pass || ps_pred_valid_q);
+  // bypass 2: an entry that becomes the chain end in this cycle, behind the
+  // one handled, is read from the chain-end register in the next cycle
+  assign ps_loop_want   = ps_go_on && ps_word_now.next != chain_end_q
+                       && !(aw_go[0] && aw_entry[0] == ps_data_entry_q);
+  assign ps_request     = ps_loop_want || ps_want_read;
+  assign ps_request_addr = ps_loop_want ? ps_word_now.next : ps_addr_q;
 
   // stall 6
   assign ps_take_stale = ps_pred_word_q.next != ps_take_entry_q;
@@ -1465,8 +1494,12 @@ module umq_part_list
         || (places_valid[1] && place1 == entry);
   endfunction
 
+  // A word arriving for a walk or engine can name an out entry, which must
+  // not be freed in that cycle, so no entry is freed while a read is in
+  // flight
   always_comb begin
-    pointer_on_out = (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
+    pointer_on_out = issue_valid_q || eg_read_q
+                  || (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
                                               place_entry_q[0], place_entry_q[1]))
                   || (issue_valid_q && out_entry(issue_addr_q, slot_gone, slot_entries, place_valid_q,
                                                  place_entry_q[0], place_entry_q[1]))
@@ -1500,6 +1533,7 @@ module umq_part_list
 
   assign rn_start     = renumber_valid && !renumber_assign;
   assign rn_assign    = renumber_valid && renumber_assign;
+  // bypass 2
   assign rn_bypass    = rn_addr_q == chain_end_q;
   assign rn_want_read = rn_want_q && !rn_bypass;
   assign rn_data      = rn_read_q;
@@ -1519,7 +1553,7 @@ module umq_part_list
   end
 
   // ==========================================================================
-  // Commit: one a cycle (stall 5)
+  // Commit
   // ==========================================================================
   function automatic logic [2:0] room(input logic [2:0] count, input int depth);
     return 3'(depth) - count;
@@ -1547,7 +1581,7 @@ module umq_part_list
     end
   end
 
-  // Commit order: exact unlink, engine, insertion, refill, pass take-out.
+  // stall 5: exact unlink, engine, insertion, walk take-out, pass take-out.
   // A take-out with no slot needs a free retire place (stall 11).
   assign ur_commit  = ur_valid_q && ur_space_ok;
   assign eg_commit  = (eg_state_q == EG_COMMIT || eg_direct) && !ur_commit && eg_space_ok;
@@ -1565,21 +1599,19 @@ module umq_part_list
     end
   end
 
-
   assign rf_out_needs_place = !entry_in(rf_entry_q, slot_gone, slot_entries)
                            && !(mark_stop && compare_entry_q == rf_entry_q)
                            && !(|(mark_decision & slot_at_refill));
   assign ps_out_needs_place = !entry_in(ps_take_entry_q, slot_gone, slot_entries);
   assign wt_out_needs_place = !entry_in(wt_entry_q, slot_gone, slot_entries);
 
-  // stall 8, stall 12. The refill may commit in compare and select cycles.
-  // An entry appended then was not compared, so a select that saw such an
-  // append searches again instead of starting a walk beyond the window.
+  // stall 8, stall 11, stall 12. The refill writes no word, so it commits
+  // beside an unlink, engine or insertion commit, and in compare and select
+  // cycles. A select that saw its append searches again (stall 3).
   assign rf_walk_hold = p2_state_q == P2_WSTART || (walk_active_q && !walk_bucket_q) || wt_valid_q;
-  // The refill writes no word, so it commits beside an unlink, engine or
-  // insertion commit. Only the take-outs wait for it.
   assign rf_commit    = rf_ready && !rf_drop && !rf_walk_hold
                      && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
+
   assign rf_out    = rf_commit && rf_matched;
 
   // The next chain head is read at once while the window keeps room
@@ -1795,10 +1827,10 @@ module umq_part_list
           a_grant_addr[bank]  = rf_entry_q[7:0];
         end else if (a_count[bank] >= 3'd2) begin
           a_pop[bank] = 1'b1;
-        end else if (ps_want_read && ps_addr_q[8] == 1'(bank)) begin
+        end else if (ps_request && ps_request_addr[8] == 1'(bank)) begin
           ps_grant            = 1'b1;
           a_grant_owner[bank] = OWNER_PASS;
-          a_grant_addr[bank]  = ps_addr_q[7:0];
+          a_grant_addr[bank]  = ps_request_addr[7:0];
         end else begin
           a_pop[bank] = a_head_valid[bank];
         end
@@ -2003,11 +2035,12 @@ module umq_part_list
     remove_entry_q <= slot_entry_q[removal_next_slot];
   end
 
-  // The window moves the compare results with a removal, so no removal
-  // waits for a search
+  // stall 3: the window moves the compare results with a removal, so no
+  // removal waits for a search
   assign remove_pick = removal_pending_q;
 
-  // Entries matched in this cycle outside the window are marked dead
+  // Entries matched in this cycle outside the window are marked dead. The
+  // window is looked up as it stands, so a refill append is seen (bypass 9).
   always_comb begin
     stop_in_window = 1'b0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -2729,6 +2762,7 @@ module umq_part_list
   always_ff @(posedge clk) begin
     arrival_word_t word;
     rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
+    // bypass 2: the chain end's word is taken from its register
     if (rf_start || rf_again) begin
       logic [8:0] head;
       logic       at_end;
@@ -2783,20 +2817,21 @@ module umq_part_list
       if (ps_grant || ps_end_issue) begin
         ps_addr_valid_q <= 1'b0;
       end
-      if (ps_data || ps_end_issue) begin
+      if ((ps_data && !ps_handle_now) || ps_end_issue) begin
         ps_data_valid_q <= 1'b1;
       end
-      if (ps_handle) begin
+      if (ps_handle_held) begin
         ps_data_valid_q <= 1'b0;
+      end
+      if (ps_handle) begin
+        ps_addr_valid_q <= ps_go_on && !ps_grant;
         if (!dead_pass) begin
           ps_pred_valid_q <= 1'b1;
-          ps_addr_valid_q <= !ps_at_end;
           ps_active_q     <= !ps_at_end;
         end else if (!ps_pred_valid_q) begin
           ps_active_q     <= 1'b0;
         end else begin
           ps_take_valid_q <= 1'b1;
-          ps_addr_valid_q <= !ps_at_end;
         end
       end
       if (ps_take_valid_q && (ps_commit || ps_take_stale)) begin
@@ -2836,8 +2871,10 @@ module umq_part_list
     if (ps_start) begin
       ps_addr_q <= chain_head_q;
     end
-    if (ps_grant) begin
-      ps_data_entry_q <= ps_addr_q;
+    if (rn_want_q && (rn_grant || rn_bypass)) begin
+      ps_data_entry_q <= rn_addr_q;
+    end else if (ps_grant) begin
+      ps_data_entry_q <= ps_request_addr;
     end else if (ps_end_issue) begin
       word        = '0;
       word.next   = chain_end_q;
