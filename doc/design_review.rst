@@ -653,7 +653,7 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again. Cases Y15 to Y21 come from the build of the
+have not been reviewed again. Cases Y15 to Y23 come from the build of the
 partition RTL, not from the review. Each was seen in a run of the top-level
 testbench on that RTL, named in its row, and the design was corrected for
 it before the RTL.
@@ -952,6 +952,32 @@ it before the RTL.
      - The walk starts from the head word as it arrives, also in the stop
        cycle of the last walk (section 4.2). Covered by the oldest and
        middle cases of ``+test=rate``.
+   * - Y22
+     - An engine walks bucket 14 for won entry 5 (21, 3, 5) and holds the
+       read of 21, whose word names 3. In that cycle the exact unlink of 3
+       is written, 3 retires and is freed, because no walk or engine
+       address names it yet (stall 11). The engine then reads 3, finds no
+       slot that marks it out, takes it as the predecessor of 5 and writes
+       3's word instead of 21's, so 21 keeps naming 3 and later 5 after
+       both were freed. An exact post of bucket 14 then misses its header.
+       Seen in the run ``+test=random +seed=37``.
+     - high
+     - No entry is freed while a walk or engine read is in flight, since
+       the arriving word can name an out entry (section 5.5, stall 11).
+       Covered by ``+test=random +seed=37``.
+   * - Y23
+     - One partition holds about 500 headers, and its window is full of
+       headers that are never matched, so every match is beyond the window.
+       The matched entries lie near the chain head, but the pass that takes
+       one out runs on to the chain end, about 480 cycles, before it starts
+       again for the next one. The free set stays empty, the top waits for
+       an index for most of each traversal, and in the run
+       ``+test=sequence +seed=15`` 11,654 headers are never accepted (seeds
+       6, 11, 17, 20, 25 and 33 likewise).
+     - medium
+     - The pass goes idle once no dead entry is linked, so the next one
+       starts it again from the chain head (section 5.3). Covered by
+       ``+test=sequence`` with seeds 1 to 40.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

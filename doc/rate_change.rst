@@ -38,7 +38,7 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 and again from cases Y15 to Y21, which the build
+review's cases Y1 to Y14 and again from cases Y15 to Y23, which the build
 of the partition RTL found ("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
 the parts listed in section 15. The rates of section 9.1 are measured by
@@ -498,7 +498,8 @@ word X handled     in the cycle in which X's word arrives, or, while a
                    take-out of the pass is pending, in the cycle after that
                    take-out commits. The word waits in the data register
 live entry X       X and its word become the predecessor, the read address
-                   takes X's next field. At the chain end the pass goes idle
+                   takes X's next field. At the chain end, and once no dead
+                   entry is linked, the pass goes idle (case Y23)
 dead entry X       take-out of X requested with X's next field, and the read
                    address takes that field. At the chain end the pass goes
                    idle once the take-out has committed
@@ -585,8 +586,11 @@ and window removal done             dead bit and is left to the passes, any othe
 ==================================  ===============================================
 
 A retire place frees its entry as soon as the rule below allows. An entry
-is freed only in a cycle in which no walk or engine address (issue or data
-stage) names an entry that is out of a list and not yet free, that is an
+is freed only in a cycle in which no walk or engine read is in flight,
+since the arriving word can name an out entry that would otherwise be
+freed as it is named and then taken for a linked one (case Y22), and no
+walk or engine address (issue or data stage) names an entry that is out of
+a list and not yet free, that is an
 entry in a slot in the written state, in a slot whose linked flag was
 cleared by a take-out, or in a retire place. Out entries keep their words
 and link forward to a linked entry, so a walk that reached one through a
@@ -791,7 +795,8 @@ stall 9     a post waits, keeping nothing, when two pending decisions would
             searches again after the next decision
 stall 10    a post is taken only while two slots are free
 stall 11    no entry is freed while a walk or engine address names an out
-            entry, and a take-out waits for a free retire place
+            entry or a walk or engine read is in flight (case Y22), and a
+            take-out waits for a free retire place
 stall 12    the refill and the pass stop from the select that starts a
             walk beyond the window until that walk has ended and its
             take-outs have committed (case Y1), and the walk starts from the
@@ -1502,6 +1507,9 @@ Y19    A head word arriving for a bucket whose map bit is clear is empty     ans
 Y20    Free indices are offered at least two cycles apart (section 9.1).     answered
 Y21    An exact walk starts from the head word as it arrives in the stop     answered
        cycle of the last walk (section 4.2).
+Y22    No entry is freed while a walk or engine read is in flight (section   answered
+       5.5, stall 11).
+Y23    The pass goes idle once no dead entry is linked (section 5.3).        answered
 =====  ====================================================================  ========
 
 15. Open points
@@ -1534,9 +1542,7 @@ The following points are not settled by this design.
   entry, and only a slot whose entry is still linked waits for its release
   (section 5.5). An entry matched beyond the window is marked dead at the
   exact stop or the decision rather than at the unlink commit (section
-  5.1). The pass handles a word in the cycle after it arrives and issues
-  its next read after that, about three cycles a live entry against one
-  (section 5.3).
+  5.1).
 - The pass's loop from its arriving word to the arrival address, like the
   walk's, and the three 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
@@ -1547,7 +1553,7 @@ The following points are not settled by this design.
   are listed there as bench cases for the build of the change. The messages model has
   not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
-  failing cases on paper only, and those for cases Y15 to Y21 were found and
+  failing cases on paper only, and those for cases Y15 to Y23 were found and
   checked in simulation of the built RTL. None has been reviewed again.
 
 16. Sections replaced

@@ -2850,6 +2850,8 @@ module umq_part_list
         || (take_valid && take_entry == entry);
   endfunction
 
+  // The pass also goes idle once no dead entry is linked, so that it starts
+  // again from the chain head at the next one
   assign ps_drop = ps_active_q
                 && ((rf_commit && ps_names(rf_entry_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
                                            ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
@@ -2858,7 +2860,8 @@ module umq_part_list
                  || (wt_commit && wt_pred_valid_q
                      && ps_names(wt_pred_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
                                  ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
-                 || renumber_valid);
+                 || renumber_valid
+                 || (dead_count_q == '0 && !ps_take_valid_q));
 
   always_ff @(posedge clk) begin
     arrival_word_t word;
