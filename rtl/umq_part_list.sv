@@ -311,6 +311,7 @@ module umq_part_list
 
   // Refill at the chain head
   logic [1:0]            rf_state_q;
+  logic                  rf_seen_q;
   logic [8:0]            rf_entry_q;
   logic                  rf_a_want_q;
   logic                  rf_k_want_q;
@@ -760,6 +761,7 @@ module umq_part_list
   logic [2:0] compare_reserved_slot;
   logic       compare_eligible;
   logic       compare_stop;
+  logic       compare_hold;
   logic       issue_gone;
   logic       issue_written;
   logic       issue_reserved;
@@ -1342,7 +1344,6 @@ module umq_part_list
   logic          rf_out;
   logic          rf_drop;
   logic          rf_walk_hold;
-  logic          rf_seen_q;
   logic          mark_stop;
   logic [SLOTS-1:0] mark_decision;
   logic          stop_in_window;
@@ -2477,8 +2478,6 @@ module umq_part_list
   end
 
   // Walk
-  logic compare_hold;
-
   assign compare_hold = compare_valid_q && stop_blocked;
 
   always_ff @(posedge clk) begin
