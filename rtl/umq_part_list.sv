@@ -1102,8 +1102,7 @@ module umq_part_list
 
       // An exact stop waits while the last unlink request is not committed
       P2_WALK: begin
-        if (stop_blocked) begin
-        end else if (compare_stop) begin
+        if (compare_stop && !stop_blocked) begin
           if (compare_eligible && compare_reserved) begin
             wait_start = 1'b1;
             wait_slot  = compare_reserved_slot;

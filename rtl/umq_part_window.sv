@@ -34,8 +34,9 @@ module umq_part_window
   input  logic                         select_again,
   input  logic [SLOTS*ENTRY_BITS-1:0]  slot_entry,
   input  logic [SLOTS-1:0]             excluded_valid,
-  input  logic [SLOTS-1:0]             pending_valid,
 
+  // Slots that hold or claim their entry, and slots under unlink
+  input  logic [SLOTS-1:0]             pending_valid,
   input  logic [SLOTS-1:0]             gone_valid,
 
   // First three eligible entries of the last search, with the slot that
@@ -138,8 +139,8 @@ module umq_part_window
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       if (append_here[i]) begin
-        key_q[i]   <= append_key;
-        seq_q[i]   <= append_seq;
+        key_q[i]    <= append_key;
+        seq_q[i]    <= append_seq;
         entry_q[i]  <= append_entry;
         bucket_q[i] <= append_bucket;
       end else if (shift[i] && i < WINDOW_DEPTH - 1) begin
