@@ -238,11 +238,9 @@ Priority   Access
 8          write from a buffer holding one write
 =========  =============================================================
 
-The head port serves the initializer, a write from a full buffer, a read
-for the first engine, the post lookup, a read for the second engine, the
-insertion, a post retry and then a buffered write, in that order. Two
-engine reads of one bucket word share one access (bypass 8). The write
-buffers keep their depths.
+The head port keeps its order (initializer, a write from a full buffer,
+one read for an engine, post lookup, insertion or post retry, then a
+buffered write). The write buffers keep their depths.
 
 Commits that write list words are one a cycle, in the order exact unlink,
 engine commit, insertion, walk take-out and background pass take-out. The
@@ -390,7 +388,7 @@ Cycle    Action
 0        head word taken from the cache or the map, or read. A taken word
          that names X as last sets X's held next field to none
 1        head word arrives, and X's next field is set to none when it names
-         X as last. X first and last: commit in this cycle. X first, not last:
+         X as last. X first and last: commit requested. X first, not last:
          read of X's bucket word. Otherwise read of the first entry's
          bucket word
 2 ...    one bucket word a cycle. The entry whose next field names X
@@ -1535,7 +1533,9 @@ The following points are not settled by this design.
 - The partition RTL leaves out or changes the following parts of this
   design. A walk whose first eligible entry is held waits and searches
   again after the next decision instead of keeping the entry (section 6.4).
-  Renumbering steps over dead entries and takes none out
+  One bucket-unlink engine is built in place of two (section 4.4), and it
+  commits an entry alone in its bucket in the cycle in which the head word
+  arrives. Renumbering steps over dead entries and takes none out
   (section 8.1). ``busy`` stays high while any dead entry is linked, not
   only below 64 free entries (section 12.3). A slot whose entry is out of
   the chain retires without waiting for its release, which then frees the
