@@ -1696,9 +1696,10 @@ module part_tb;
   endtask
 
   // Stall 11 (models, section 6.8, FREE_RULE): a wildcard post wins entry X,
-  // X is released at once and an exact post for X's key follows 0 to 5
-  // cycles after the decision, so that its walk starts from a head word
-  // that still names X. X is the lowest index of its bank, so the partition
+  // X is released at once and an exact post for X's key goes out from three
+  // cycles before to five cycles after the decision, so that its walk
+  // starts from a head word that still names X. Sent before the decision,
+  // it is answered with ANS_EITHER, which the top resolves as a win. X is the lowest index of its bank, so the partition
   // offers it again first, and an insertion takes it at once. X is alone in
   // its bucket (the exact post must miss) or followed there by Y with the
   // same key (it must match Y), and lies in the window or at the chain head.
@@ -1708,7 +1709,7 @@ module part_tb;
     case_setup();
     win_prob = 1.0;
     for (int variant = 0; variant < 4; variant++) begin
-      for (int offset = 0; offset <= 5; offset++) begin
+      for (int offset = -3; offset <= 5; offset++) begin
         reset_dut();
         stored_entries.delete();
         if (variant >= 2) store(16'h0c00, 0, WINDOW_DEPTH);
@@ -1726,12 +1727,20 @@ module part_tb;
         feed_limit = stored_count();
         feed_inserts = 1;
         post(1, tag_key(MATCH_TAG, 0), 64'd0);
+        if (offset < 0) begin
+          hold_decisions = 1;
+          wait_answers(400);
+          post(0, ekey[target], 0);
+          idle(-offset - 1);
+          hold_decisions = 0;
+        end else begin
+          wait_answers(400);
+          wait_decisions(decisions_sent + 1);
+          idle(offset);
+          post(0, ekey[target], 0);
+        end
         wait_answers(400);
-        wait_decisions(decisions_sent + 1);
-        idle(offset);
-        post(0, ekey[target], 0);
-        wait_answers(400);
-        if (second < 0 && last_answer_kind != ANS_NONE)
+        if (second < 0 && last_resolved_entry >= 0)
           fail($sformatf("offset %0d: exact post for a won entry answered %0d", offset, last_answer_kind));
         if (second >= 0 && last_resolved_entry != second)
           fail($sformatf("offset %0d: exact post answered entry %0d, not %0d behind the won entry", offset, last_resolved_entry, second));
