@@ -79,6 +79,8 @@ module part_pins;
       if (part_tb.dut.u_list.dead_count_q > dead_max) dead_max = part_tb.dut.u_list.dead_count_q;
     end else if (sampled) begin
       $display("CHAR     dead count register over the window: mean %0.0f, largest %0d", dead_sum / dead_samples, dead_max);
+      part_tb.char_dead_mean = dead_sum / dead_samples;
+      part_tb.char_dead_max = dead_max;
       sampled = 0;
       dead_sum = 0;
       dead_max = 0;

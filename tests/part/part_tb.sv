@@ -1973,6 +1973,15 @@ module part_tb;
   // a run counts the dead entries that it reads.
   bit released_unoffered [ENTRIES];
   bit char_sampling = 0;
+
+  // Dead count over a measured window, written by tests/part/part_pins.sv
+  real char_dead_mean = -1;
+  int  char_dead_max = -1;
+
+  // X6 table, by occupancy and order
+  real x6_ops [9][3];
+  real x6_dead_mean [9][3];
+  int  x6_dead_max [9][3];
   int pass_seq_valid;
   logic [15:0] pass_seq;
 
@@ -2083,7 +2092,7 @@ module part_tb;
   endtask
 
   // Case X6: exact posts on chain entries, an insertion for each
-  task automatic char_x6(int headers, int order);
+  task automatic char_x6(int point, int headers, int order);
     int   c0;
     int   ops0;
     int   samples;
@@ -2120,11 +2129,14 @@ module part_tb;
     end
     char_sampling = 0;
     ops = inserts_sent + posts_sent - ops0;
+    x6_ops[point][order] = real'(ops) / real'(cycle - c0);
     $display("CHAR X6 %3d headers %-9s %0.3f ops/cycle, unfreed mean %0.0f largest %0d",
              headers, order == 0 ? "random" : order == 1 ? "one-bank" : "worst", real'(ops) / real'(cycle - c0),
              samples > 0 ? dead_sum / samples : 0.0, dead_max);
     dead_by_walk(dead_end);
     $display("CHAR     dead entries read by a walk at the end: %0d", dead_end);
+    x6_dead_mean[point][order] = char_dead_mean;
+    x6_dead_max[point][order] = char_dead_max;
   endtask
 
   // Case Y8: 300 headers, exact posts on chain entries with an insertion for
@@ -2337,12 +2349,12 @@ module part_tb;
     int occupancies [9] = '{128, 256, 320, 352, 384, 416, 448, 480, 500};
     if ($value$plusargs("char=%s", only)) begin
       if (only == "y8") char_y8();
-      if (only == "x6w") char_x6(256, 2);
+      if (only == "x6w") char_x6(1, 256, 2);
       if (only == "x7") char_x7(0);
       if (only == "x11") char_x11(60);
       return;
     end
-    foreach (occupancies[i]) for (int order = 0; order < 3; order++) char_x6(occupancies[i], order);
+    foreach (occupancies[i]) for (int order = 0; order < 3; order++) char_x6(i, occupancies[i], order);
     char_y8();
     for (int i = 0; i < 5; i++) char_x7(i);
     char_x9(64);
@@ -2354,6 +2366,14 @@ module part_tb;
     char_v19(0);
     char_v19(60);
     char_latency();
+    $display("CHAR X6 table: operations a cycle, mean / largest dead count (random, one bank, worst order)");
+    foreach (occupancies[i]) begin
+      string row;
+      row = $sformatf("CHAR   %3d", occupancies[i]);
+      for (int order = 0; order < 3; order++)
+        row = {row, $sformatf("   %0.3f, %3.0f / %3d", x6_ops[i][order], x6_dead_mean[i][order], x6_dead_max[i][order])};
+      $display("%s", row);
+    end
   endtask
 
   // Watchdog
