@@ -1703,6 +1703,7 @@ module part_tb;
   // offers it again first, and an insertion takes it at once. X is alone in
   // its bucket (the exact post must miss) or followed there by Y with the
   // same key (it must match Y), and lies in the window or at the chain head.
+  // A burst of traffic on short buckets ends the case.
   task automatic case_free_rule();
     int target;
     int second;
@@ -1749,6 +1750,7 @@ module part_tb;
         drain_all();
       end
     end
+    burst(40, 2000);
     case_done();
   endtask
 
