@@ -7,8 +7,8 @@ build of "UMQ Partition Throughput Change", one for each rule that closed
 a counterexample of the change list-pipeline model. Run M5 built them as
 directed cases of the partition unit bench and ran each on the changed RTL
 and on copies of it with one rule taken out. The RTL is that of the
-partition branch at commit 0d7ae13 (merged as 93aebb9), with the bench of
-commit d81742a. Earlier RTL commits are named where a result differs.
+partition branch at commit 7bc433a (merged as 191e611), with the bench of
+commit 9d4676c. Earlier RTL commits are named where a result differs.
 
 Cases and patches
 =================
@@ -40,12 +40,14 @@ Case              Rule          Traffic
                                 walk
 ``pass_drop``     stall 7       four dead entries behind a live chain head, a walk over
                                 them 0 to 8 cycles later
-``free_rule``     stall 11      won entry released at once, exact post for its key from
-                                3 cycles before to 5 cycles after the decision
+``free_rule``     stall 11      won entry released at once and its index taken again, exact
+                                post for its key from 3 cycles before to 5 cycles after the
+                                decision, then a burst on short buckets
 ================  ============  ==========================================================
 
-A burst is 1,500 commands at full rate over a list of 120 to 300 headers,
-with posts aimed at stored keys and decisions and releases at once.
+A burst is 1,500 or 2,000 commands at full rate over a list of 40 to 300
+headers, with posts aimed at stored keys and decisions and releases at
+once.
 
 Each patch in ``tests/faults/part`` removes one rule at the place that the
 RTL labels with it. For stall 3 the RTL lets the refill commit in compare
@@ -57,64 +59,70 @@ Results
 =======
 
 The outcome of each case on its own patch and on the design is given in
-the following table (seed 1, RTL 0d7ae13).
+the following table (seed 1, RTL 7bc433a).
 
 ================  ===================  ==========  ==================================================
 Case              Patch                On design   On its patch
 ================  ===================  ==========  ==================================================
-``compare_hold``  compare_hold.patch   pass        fails: ``answer kind 0 ... expected candidate
+``compare_hold``  compare_hold.patch   pass        fails, ``answer kind 0 ... expected candidate
                                                    259`` (cycle 3440)
 ``refill_drop``   refill_drop.patch    pass        passes
-``walk_stop``     walk_stop.patch      pass        fails: ``answer kind 2 entry 57 ... expected
+``walk_stop``     walk_stop.patch      pass        fails, ``answer kind 2 entry 57 ... expected
                                                    candidate 304`` (cycle 17809)
 ``kept_dead``     kept_dead.patch      pass        passes
-``end_bypass``    end_bypass.patch     pass        fails: ``no quiet state reached`` (cycle
+``end_bypass``    end_bypass.patch     pass        fails, ``no quiet state reached`` (cycle
                                                    201257)
-``follow_rule``   follow_rule.patch    pass        fails: ``answer kind 3 entry 3 alt 1/259 dep 6,
+``follow_rule``   follow_rule.patch    pass        fails, ``answer kind 3 entry 3 alt 1/259 dep 6,
                                                    expected a wait (entry 258 held or claimed)``
                                                    (cycle 2209)
-``pass_drop``     pass_drop.patch      pass        fails: ``answer kind 3 entry 4 alt 1/5 dep 13,
+``pass_drop``     pass_drop.patch      pass        fails, ``answer kind 3 entry 4 alt 1/5 dep 13,
                                                    expected a wait (entry 259 held or claimed)``
                                                    (cycle 778)
-``free_rule``     free_rule.patch      pass        passes at 0d7ae13 (seeds 1 to 4). At 1340b75 it
-                                                   failed: ``answer kind 1 entry 0 ... expected
-                                                   none`` (cycle 865)
+``free_rule``     free_rule.patch      pass        fails, ``answer kind 0 ... expected match 8``
+                                                   (cycle 22057)
 ================  ===================  ==========  ==================================================
 
-Six of the eight cases fail once on their own patch. Three patches also
-fail other cases: ``end_bypass.patch`` fails ``refill_drop``, ``walk_stop``
-and ``kept_dead`` (no quiet state), and ``pass_drop.patch`` fails
-``kept_dead`` and ``walk_stop``.
+Six of the eight cases fail once on their own patch. Four patches also
+fail other cases. ``end_bypass.patch`` fails ``refill_drop``, ``walk_stop``,
+``kept_dead`` and ``free_rule`` (no quiet state), ``pass_drop.patch``
+fails ``kept_dead`` and ``free_rule``, and ``compare_hold.patch`` and
+``walk_stop.patch`` fail ``free_rule`` in its burst. Before the burst was
+added, ``free_rule`` failed on its patch at 1340b75 but not at 0d7ae13 or
+7bc433a.
 
 ``kept_dead.patch`` and ``refill_drop.patch`` fail no case, also over seeds
-1 to 12 of ``kept_dead``, ``refill_drop`` and ``walk_stop``. This agrees
-with section 6.4 of "UMQ Protocol Models". Without KEPT_DEAD the waiting
-take-out is dropped by stall 6, and a later pass takes the entry out.
-Without the refill drop, stall 8 stops the refill once the chain head has
-moved, and only an entry that is inserted again and becomes the chain head
-before the walk ends shows the fault. The seeded stress runs of the bench at 739cf20 did fail on both (seed 6 on
-``kept_dead.patch``, an exact post answered ``ANS_NONE`` for entry 267,
-and seed 8 on ``refill_drop.patch``, an exact post answered with entry 84
-instead of 338), and on every other patch, as given in the following table
-(16 seeds each, bench of commit 9610743).
+1 to 12 of ``kept_dead``, ``refill_drop`` and ``walk_stop``, and no seeded
+stress run at 7bc433a (seeds 1 to 24). This agrees with section 6.4 of
+"UMQ Protocol Models". Without KEPT_DEAD the waiting take-out is dropped
+by stall 6, and a later pass takes the entry out. Without the refill drop,
+stall 8 stops the refill once the chain head has moved, and only an entry
+that is inserted again and becomes the chain head before the walk ends
+shows the fault. The stress runs of the bench at 739cf20 did fail once on
+each (16 seeds each, bench of commit 9610743), as given with the other
+patches in the following table.
 
-===================  ===============
-Patch                Seeds failing
-===================  ===============
-compare_hold.patch   12 of 16
-end_bypass.patch     16 of 16
-free_rule.patch      2 of 16
-kept_dead.patch      1 of 16
-refill_drop.patch    1 of 16
-walk_stop.patch      15 of 16
-===================  ===============
+===================  ===============  ===============
+Patch                739cf20          7bc433a
+===================  ===============  ===============
+compare_hold.patch   12 of 16         not run
+end_bypass.patch     16 of 16         not run
+free_rule.patch      2 of 16          5 of 24
+kept_dead.patch      1 of 16          0 of 24
+refill_drop.patch    1 of 16          0 of 24
+walk_stop.patch      15 of 16         not run
+===================  ===============  ===============
+
+At 739cf20 seed 6 failed on ``kept_dead.patch`` (an exact post answered
+``ANS_NONE`` for entry 267) and seed 8 on ``refill_drop.patch`` (an exact
+post answered with entry 84 instead of 338). Seeds 1 to 24 pass on the
+design at 7bc433a.
 
 Faults on the design
 ====================
 
 ``+test=either`` fails on the design. An exact post whose oldest eligible
 entry is held for a pending wildcard post waits for the decision instead
-of answering ``ANS_EITHER`` (section 6.3 and 6.4 of the change)::
+of answering ``ANS_EITHER`` (sections 6.3 and 6.4 of the change)::
 
    ERROR cycle 1497: X2 free: post not answered while a decision is pending
 
@@ -125,18 +133,15 @@ the send, against two edges after the input register), which fails
 
    ERROR cycle 739: renumbering answer 4 edges after the send
 
-At 0d7ae13 the window select also answers entries that the post does not
-match. ``+test=random`` seed 1 fails at cycle 9649, where a wildcard post
-for key 0000000100000005 with mask 0000ffff00000000 is answered with entry
-356 (key 0001000300000002) while entry 61 matches and is claimed, and
-``+test=refill`` seed 1 fails at cycle 4726 with entry 257 answered again
-after its match. The seeded stress run (``make part-seeds SEEDS=200``)
-fails on 159 of 200 seeds at 0d7ae13 and on 27 of 200 at 1340b75, where
-exact posts missed stored entries (seed 80, cycle 344, ``ANS_NONE`` for
-entry 6, inserted at cycle 324). The seeds that failed at 1340b75 are 8,
-13, 19, 23, 27, 40, 42, 43, 46, 62, 65, 69, 77, 80, 96, 108, 112, 114, 116,
-130, 132, 137, 151, 158, 160, 162 and 163, and seed 163 failed at 739cf20
-too. Every failing seed stays in the target's range as a listed case.
+The seeded stress run (``make part-seeds SEEDS=200``, 25.0 million cycles
+in 77 s) fails on 6 of 200 seeds at 7bc433a (43, 44, 95, 171, 195 and
+197), each with an exact post that misses or skips a stored entry. Seed
+44 fails at cycle 4394, where an exact post for key 0 is answered
+``ANS_NONE`` while entries 16, 291 and 33 hold that key and were inserted
+before it. At 0d7ae13, 159 of 200 seeds failed, mostly on wildcard answers
+with entries that the post does not match, and at 1340b75 27 of 200
+failed on exact posts. Every failing seed stays in the target's range as a
+listed case.
 
 Not covered
 ===========
@@ -145,5 +150,6 @@ The seeded runs cannot reach dead entries at a renumbering on this RTL,
 because ``busy`` stays high while the dead count is not zero and the top
 renumbers only with ``busy`` low. No mutant run was made, because the bench
 does not pass on the RTL. The partition's sign-off runs of the unit bench
-take about 4 s together at 1340b75 (``all`` 2.0 s, ``refill`` 0.15 s
-twice, ``change`` 1.6 s), measured from their tests run one at a time.
+take about 4 s together at 7bc433a (``all`` about 1.8 s, ``refill``
+0.17 s twice and ``change`` about 1.8 s), added up from their tests run one
+at a time, since ``all`` and ``change`` stop at their first failure.
