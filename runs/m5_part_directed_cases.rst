@@ -126,7 +126,9 @@ of answering ``ANS_EITHER`` (sections 6.3 and 6.4 of the change)::
 
    ERROR cycle 1497: X2 free: post not answered while a decision is pending
 
-The same wait fails ``+test=decision``, and so ``+test=all``. Renumbering
+The same wait fails ``+test=decision``, and so ``+test=all``. Section 15
+of the change, as corrected at cc281d0, lists this wait among the parts
+that the RTL does not build. Renumbering
 answers come one edge late with no dead entry anywhere (four cycles from
 the send, against two edges after the input register), which fails
 ``+test=renumber``::
@@ -142,6 +144,18 @@ before it. At 0d7ae13, 159 of 200 seeds failed, mostly on wildcard answers
 with entries that the post does not match, and at 1340b75 27 of 200
 failed on exact posts. Every failing seed stays in the target's range as a
 listed case.
+
+The partition branch's next commit, cc281d0 (merged as 324cef9), changes
+the freeing rule, the pass and renumbering. On it ``walk_stop`` and
+``free_rule`` fail on the design in their bursts. In ``walk_stop`` (seed 1,
+cycle 29011) a wildcard post is answered with entry 71 and sequence number
+41411, from the entry's earlier life, while the entry now holds number
+41713 and an older eligible entry 77 is stored. The stress run fails on 44
+of 200 seeds (21.2 million cycles in 85 s). Ten of them free a stored
+entry (seed 8, cycle 16629, ``entry 43 offered while stored``), thirteen hang
+(``no quiet state reached``, seed 32 first), and the rest answer younger
+entries than the reference or miss stored ones. The patches apply to
+cc281d0 but were not run on it.
 
 Not covered
 ===========
