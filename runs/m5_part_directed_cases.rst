@@ -154,8 +154,11 @@ cycle 29011) a wildcard post is answered with entry 71 and sequence number
 of 200 seeds (21.2 million cycles in 85 s). Ten of them free a stored
 entry (seed 8, cycle 16629, ``entry 43 offered while stored``), thirteen hang
 (``no quiet state reached``, seed 32 first), and the rest answer younger
-entries than the reference or miss stored ones. The patches apply to
-cc281d0 but were not run on it.
+entries than the reference or miss stored ones. At 52b7e15 (merged as
+5f58194) the same two cases fail, and 42 of 200 seeds (20.5 million cycles
+in 76 s). Seed 82 frees entry 43 twice, and its second offer comes at cycle
+5908, four cycles after a new header took the index. The patches apply to
+cc281d0 and 52b7e15 but were not run on them.
 
 Not covered
 ===========
