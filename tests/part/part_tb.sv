@@ -182,7 +182,6 @@ module part_tb;
   int     either_count;
   int     nones;
   int     decisions_sent;
-  int     releases_sent;
   real    win_prob = 0.7;
   int     dec_delay_max = 12;
   int     rel_delay_min = 0;
@@ -198,11 +197,7 @@ module part_tb;
   // Last events, for the directed cases
   int          last_insert_entry;
   logic [1:0]  last_answer_kind;
-  int          last_answer_entry;
-  int          last_answer_cycle;
   int          last_resolved_entry;
-  int          last_decision_cycle;
-  int          last_free_entry;
 
   // Delayed decisions and releases. A release or a tracking slot that hangs
   // on another post's decision waits until that decision has been sent.
@@ -436,8 +431,6 @@ module part_tb;
     int resolved;
     int after;
     last_answer_kind = x.kind;
-    last_answer_entry = x.entry;
-    last_answer_cycle = cycle;
     last_resolved_entry = x.entry;
     case (x.kind)
       ANS_NONE: begin
@@ -553,7 +546,6 @@ module part_tb;
       if (vlive[free_entry]) fail($sformatf("entry %0d offered while stored", free_entry));
       if (estate[free_entry] != E_FREE) fail($sformatf("entry %0d offered while not free (%0d)", free_entry, estate[free_entry]));
       estate[free_entry] = E_OFFERED;
-      last_free_entry = free_entry;
       free_queue.push_back(free_entry);
       if (free_queue.size() > FREE_QUEUE_DEPTH) fail("more free entries outstanding than the queue holds");
     end
@@ -591,7 +583,6 @@ module part_tb;
       slot_busy[d.slot] = 0;
       open_decisions.push_back('{slot: d.slot, win: d.win, sent: cycle});
       decisions_sent++;
-      last_decision_cycle = cycle;
       for (int i = slot_waits.size() - 1; i >= 0; i--) begin
         if (slot_waits[i].after <= decisions_sent) begin
           slot_busy[slot_waits[i].slot] = 0;
@@ -615,7 +606,6 @@ module part_tb;
       if (trace) $display("TRACE %0d release %0d", cycle, rel_entry);
       estate[rel_queue[i].entry] = E_FREE;
       rel_queue.delete(i);
-      releases_sent++;
       sent = 1;
       break;
     end
@@ -700,9 +690,6 @@ module part_tb;
       sent = 1;
     end
   endtask
-
-  // Measured window of the rate test
-  bit profiling;
 
   // One cycle of the bench. The model runs in one place, so that the
   // simulator does not copy it into every caller of step.
@@ -1284,7 +1271,6 @@ module part_tb;
     settle();
     c0 = cycle;
     sent0 = inserts_sent + posts_sent;
-    profiling = 1;
     for (int i = 0; i < 400; i++) begin
       if (i % 2 == 0) insert(base | 64'(64 + i / 2));
       else if (i % 6 == 1) post(1, base | 64'(i / 2), 64'hffff_0000_0000_0000);
@@ -1292,7 +1278,6 @@ module part_tb;
       step();
     end
     $display("INFO sustained rate: %0d commands in %0d cycles", inserts_sent + posts_sent - sent0, cycle - c0);
-    profiling = 0;
     if (cycle - c0 > 2 * 400 + 16) fail("partition slower than one command every two cycles");
     settle();
     check_status();
