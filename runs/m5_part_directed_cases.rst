@@ -165,8 +165,11 @@ Not covered
 
 The seeded runs cannot reach dead entries at a renumbering on this RTL,
 because ``busy`` stays high while the dead count is not zero and the top
-renumbers only with ``busy`` low. No mutant run was made, because the bench
-does not pass on the RTL. The partition's sign-off runs of the unit bench
+renumbers only with ``busy`` low. The partition's coverage check
+(``signoff run signoff/umq_part.toml --only coverage`` at 52b7e15) fails
+on its run ``+test=all +seed=1`` for the exact post that waits instead of
+answering ``ANS_EITHER``, and its mutant check will fail the same way. No
+mutant run was made, because the bench does not pass on the RTL. The partition's sign-off runs of the unit bench
 take about 4 s together at 7bc433a (``all`` about 1.8 s, ``refill``
 0.17 s twice and ``change`` about 1.8 s), added up from their tests run one
 at a time, since ``all`` and ``change`` stop at their first failure.
