@@ -40,8 +40,10 @@ SEEDS    ?= 200
 PART_OUT ?= build/part_tb
 
 part-seeds:
-	time PART_OUT=$(PART_OUT)/seeds PART_TESTS=stress PART_RUNS=4 tests/part/run.sh $(SEEDS)
-	@grep -h "^INFO inserts" $(PART_OUT)/seeds/stress*.log | awk '{cycles += $$NF} END {print "cycles over all seeds:", cycles}'
+	status=0; \
+	time PART_OUT=$(PART_OUT)/seeds PART_TESTS=stress PART_RUNS=4 tests/part/run.sh $(SEEDS) || status=1; \
+	grep -h "^INFO inserts" $(PART_OUT)/seeds/stress*.log | awk '{cycles += $$NF} END {print "cycles over all seeds:", cycles}'; \
+	exit $$status
 
 part-characterise:
 	time PART_OUT=$(PART_OUT)/char PART_TESTS=characterise PART_PLUSARGS=+watchdog_ns=40000000 tests/part/run.sh 1

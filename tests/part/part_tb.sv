@@ -691,6 +691,11 @@ module part_tb;
     end
   endtask
 
+  task automatic counts();
+    $display("INFO inserts %0d posts %0d answers %0d matches %0d candidates %0d either %0d none %0d walk steps %0d cycles %0d",
+             inserts_sent, posts_sent, answers, match_count, candidates, either_count, nones, walk_steps, cycle);
+  endtask
+
   // One cycle of the bench. The model runs in one place, so that the
   // simulator does not copy it into every caller of step.
   event cycle_done;
@@ -698,6 +703,7 @@ module part_tb;
   always @(negedge clk) begin
     // A wrong answer leaves the model out of step, so stop at the first error
     if (errors > 0) begin
+      counts();
       $display("BENCH FAIL %0d errors", errors);
       $finish;
     end
@@ -2414,8 +2420,7 @@ module part_tb;
     check_status();
     $display("INFO partition clock stopped on %0d of %0d edges", gated_edges, total_edges);
     if (gated_edges == 0) fail("partition clock never stopped");
-    $display("INFO inserts %0d posts %0d answers %0d matches %0d candidates %0d either %0d none %0d walk steps %0d cycles %0d",
-             inserts_sent, posts_sent, answers, match_count, candidates, either_count, nones, walk_steps, cycle);
+    counts();
     $display("INFO %0d pin errors", pin_errors);
     errors = errors + pin_errors;
     if (errors == 0) $display("BENCH PASS");
