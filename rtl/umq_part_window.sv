@@ -15,6 +15,7 @@ module umq_part_window
   input  logic [KEY_BITS-1:0]          append_key,
   input  logic [SEQ_BITS-1:0]          append_seq,
   input  logic [ENTRY_BITS-1:0]        append_entry,
+  input  logic [BUCKET_BITS-1:0]       append_bucket,
 
   // Removal of one entry by index, then compaction
   input  logic                         remove_valid,
@@ -30,40 +31,41 @@ module umq_part_window
   input  logic [KEY_BITS-1:0]          search_key,
   input  logic [KEY_BITS-1:0]          search_mask,
   input  logic [SEQ_BITS-1:0]          search_stamp,
+  input  logic                         select_again,
   input  logic [SLOTS*ENTRY_BITS-1:0]  slot_entry,
   input  logic [SLOTS-1:0]             excluded_valid,
-  input  logic [SLOTS-1:0]             reserved_valid,
+  input  logic [SLOTS-1:0]             pending_valid,
 
-  // Slot state after this edge, for the select in the next cycle
-  input  logic [SLOTS-1:0]             reserved_next,
-  input  logic [SLOTS-1:0]             gone_next,
-  input  logic                         allocate_valid,
-  input  logic                         allocate_reserved,
-  input  logic [ENTRY_BITS-1:0]        allocate_entry,
+  input  logic [SLOTS-1:0]             gone_valid,
 
-  // Earliest eligible entry of the last search
-  output logic                         select_found,
-  output logic [ENTRY_BITS-1:0]        select_entry,
-  output logic [SEQ_BITS-1:0]          select_seq,
-  output logic                         select_reserved,
-  output logic [2:0]                   select_slot,
-  output logic                         select_gone,
+  // First three eligible entries of the last search, with the slot that
+  // holds or claims each
+  output logic [2:0]                   pick_found,
+  output logic [2:0][ENTRY_BITS-1:0]   pick_entry,
+  output logic [2:0][SEQ_BITS-1:0]     pick_seq,
+  output logic [2:0][BUCKET_BITS-1:0]  pick_bucket,
+  output logic [2:0]                   pick_gone,
+  output logic [2:0]                   pick_pending,
+  output logic [2:0][2:0]              pick_slot,
 
-  // Next eligible entry after it
-  output logic                         second_found,
-  output logic [ENTRY_BITS-1:0]        second_entry,
-  output logic [SEQ_BITS-1:0]          second_seq,
-  output logic                         second_reserved,
-  output logic                         second_gone,
+  // Copy of one entry, for a read issued to that entry
+  input  logic [ENTRY_BITS-1:0]        lookup_entry,
+  output logic                         lookup_hit,
+  output logic [SEQ_BITS-1:0]          lookup_seq,
+  output logic [BUCKET_BITS-1:0]       lookup_bucket,
 
-  // Last entry that the search does not exclude
-  output logic                         kept_valid,
-  output logic [ENTRY_BITS-1:0]        kept_last,
+  // Slots whose entry is held here
+  output logic [SLOTS-1:0]             slot_here,
+
+  // Entry at each place, for renumbering and the oldest number
+  output logic [WINDOW_DEPTH-1:0]      place_valid,
+  output logic [ENTRY_BITS-1:0]        place_entry [WINDOW_DEPTH],
+  output logic [SEQ_BITS-1:0]          place_seq   [WINDOW_DEPTH],
 
   // Occupancy
   output logic                         empty,
   output logic                         full,
-  output logic [ENTRY_BITS-1:0]        last_entry
+  output logic                         almost_full
 );
 
   localparam int COUNT_BITS = $clog2(WINDOW_DEPTH + 1);
@@ -72,10 +74,9 @@ module umq_part_window
   logic [KEY_BITS-1:0]     key_q   [WINDOW_DEPTH];
   logic [SEQ_BITS-1:0]     seq_q   [WINDOW_DEPTH];
   logic [ENTRY_BITS-1:0]   entry_q [WINDOW_DEPTH];
+  logic [BUCKET_BITS-1:0]  bucket_q [WINDOW_DEPTH];
 
   logic [WINDOW_DEPTH-1:0] match_q;
-  logic [WINDOW_DEPTH-1:0] reserved_q;
-  logic [WINDOW_DEPTH-1:0] gone_q;
 
   // Occupancy
   logic [COUNT_BITS-1:0] count;
@@ -88,16 +89,8 @@ module umq_part_window
   end
 
   assign empty = !valid_q[0];
-  assign full  = valid_q[WINDOW_DEPTH-1];
-
-  always_comb begin
-    last_entry = entry_q[0];
-    for (int i = 1; i < WINDOW_DEPTH; i++) begin
-      if (valid_q[i]) begin
-        last_entry = entry_q[i];
-      end
-    end
-  end
+  assign full        = valid_q[WINDOW_DEPTH-1];
+  assign almost_full = valid_q[WINDOW_DEPTH-2];
 
   // Removal position and compaction. The position and both append places
   // come from flops, and the late remove_valid and append_valid only
@@ -147,11 +140,13 @@ module umq_part_window
       if (append_here[i]) begin
         key_q[i]   <= append_key;
         seq_q[i]   <= append_seq;
-        entry_q[i] <= append_entry;
+        entry_q[i]  <= append_entry;
+        bucket_q[i] <= append_bucket;
       end else if (shift[i] && i < WINDOW_DEPTH - 1) begin
-        key_q[i]   <= key_q[(i + 1) % WINDOW_DEPTH];
-        seq_q[i]   <= seq_q[(i + 1) % WINDOW_DEPTH];
-        entry_q[i] <= entry_q[(i + 1) % WINDOW_DEPTH];
+        key_q[i]    <= key_q[(i + 1) % WINDOW_DEPTH];
+        seq_q[i]    <= seq_q[(i + 1) % WINDOW_DEPTH];
+        entry_q[i]  <= entry_q[(i + 1) % WINDOW_DEPTH];
+        bucket_q[i] <= bucket_q[(i + 1) % WINDOW_DEPTH];
       end else if (renumber_valid && valid_q[i] && entry_q[i] == renumber_entry) begin
         seq_q[i] <= renumber_seq;
       end
@@ -187,17 +182,46 @@ module umq_part_window
     end
   end
 
-  // A walk beyond the window starts from the last entry kept here. The
-  // arrival word of an excluded entry stops changing when its unlink is
-  // written, so after a tail unlink it still ends the list and hides the
-  // entries linked since.
+  // Copies for reads and slots
   always_comb begin
-    kept_valid = 1'b0;
-    kept_last  = '0;
+    lookup_hit    = 1'b0;
+    lookup_seq    = '0;
+    lookup_bucket = '0;
+    slot_here     = '0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      if (valid_q[i] && !excluded[i]) begin
-        kept_valid = 1'b1;
-        kept_last  = entry_q[i];
+      if (valid_q[i] && entry_q[i] == lookup_entry) begin
+        lookup_hit    = 1'b1;
+        lookup_seq    = seq_q[i];
+        lookup_bucket = bucket_q[i];
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (valid_q[i] && at_slot[i][s]) slot_here[s] = 1'b1;
+      end
+      place_valid[i] = valid_q[i];
+      place_entry[i] = entry_q[i];
+      place_seq[i]   = seq_q[i];
+    end
+  end
+
+  // Compaction moves the results with their entries, those of a compare
+  // in the same cycle included, so that no removal waits for a search. The
+  // results that the last select used are kept as well, so that a post can
+  // be selected again after a compare for the next post.
+  logic [WINDOW_DEPTH-1:0] hold_q;
+  logic [WINDOW_DEPTH-1:0] current;
+  logic [WINDOW_DEPTH-1:0] match_next;
+  logic [WINDOW_DEPTH-1:0] hold_next;
+
+  assign current = select_again ? hold_q : match_q;
+
+  always_comb begin
+    match_next = search_valid ? match : match_q;
+    hold_next  = current;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (shift[i]) begin
+        match_next[i] = i < WINDOW_DEPTH - 1 && (search_valid ? match[(i + 1) % WINDOW_DEPTH]
+                                                              : match_q[(i + 1) % WINDOW_DEPTH]);
+        hold_next[i]  = i < WINDOW_DEPTH - 1 && current[(i + 1) % WINDOW_DEPTH];
       end
     end
   end
@@ -205,79 +229,59 @@ module umq_part_window
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       match_q <= '0;
-    end else if (search_valid) begin
-      match_q <= match;
-    end
-  end
-
-  // Slot state of every position as the select will see it, registered
-  // with the compare: the slots after this edge's decisions, and the entry
-  // that an answer of this cycle takes
-  always_ff @(posedge clk) begin
-    if (search_valid) begin
-      for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        logic allocated;
-        allocated     = allocate_valid && allocate_entry == entry_q[i];
-        reserved_q[i] <= |(reserved_next & at_slot[i]) || (allocated && allocate_reserved);
-        gone_q[i]     <= |(gone_next & at_slot[i]) || (allocated && !allocate_reserved);
-      end
+      hold_q  <= '0;
+    end else begin
+      match_q <= match_next;
+      hold_q  <= hold_next;
     end
   end
 
   // Select: lowest position is the oldest
-  logic [WINDOW_DEPTH-1:0] first;
-  logic [WINDOW_DEPTH-1:0] second;
-  logic [WINDOW_DEPTH-1:0] earlier;
-  logic [WINDOW_DEPTH-1:0] earlier_two;
+  logic [2:0][WINDOW_DEPTH-1:0] pick;
+  logic [WINDOW_DEPTH-1:0]      earlier;
+  logic [WINDOW_DEPTH-1:0]      earlier_two;
+  logic [WINDOW_DEPTH-1:0]      earlier_three;
 
   always_comb begin
-    earlier[0]     = 1'b0;
-    earlier_two[0] = 1'b0;
+    earlier[0]       = 1'b0;
+    earlier_two[0]   = 1'b0;
+    earlier_three[0] = 1'b0;
     for (int i = 1; i < WINDOW_DEPTH; i++) begin
-      earlier[i]     = earlier[i-1] | match_q[i-1];
-      earlier_two[i] = earlier_two[i-1] | (earlier[i-1] & match_q[i-1]);
+      earlier[i]       = earlier[i-1] | current[i-1];
+      earlier_two[i]   = earlier_two[i-1] | (earlier[i-1] & current[i-1]);
+      earlier_three[i] = earlier_three[i-1] | (earlier_two[i-1] & current[i-1]);
     end
-    first  = match_q & ~earlier;
-    second = match_q & earlier & ~earlier_two;
+    pick[0] = current & ~earlier;
+    pick[1] = current & earlier & ~earlier_two;
+    pick[2] = current & earlier_two & ~earlier_three;
   end
 
+  // The slot of each pick is found from the slots as they stand in the
+  // select cycle, so that the select can apply the decision of its cycle
+  // and can be made again in later cycles on the same compare
   always_comb begin
-    select_found = |match_q;
-    select_entry = '0;
-    select_seq   = '0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      select_entry = select_entry | ({ENTRY_BITS{first[i]}} & entry_q[i]);
-      select_seq   = select_seq | ({SEQ_BITS{first[i]}} & seq_q[i]);
-    end
-  end
-
-  // Slot state of both selected entries, from the flags of their positions
-  always_comb begin
-    select_reserved = 1'b0;
-    select_gone     = 1'b0;
-    select_slot     = '0;
-    second_reserved = 1'b0;
-    second_gone     = 1'b0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      select_reserved = select_reserved | (first[i] & reserved_q[i]);
-      select_gone     = select_gone | (first[i] & gone_q[i]);
-      second_reserved = second_reserved | (second[i] & reserved_q[i]);
-      second_gone     = second_gone | (second[i] & gone_q[i]);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
+    for (int k = 0; k < 3; k++) begin
+      pick_found[k]   = |pick[k];
+      pick_entry[k]   = '0;
+      pick_seq[k]     = '0;
+      pick_bucket[k]  = '0;
+      pick_gone[k]    = 1'b0;
+      pick_pending[k] = 1'b0;
+      pick_slot[k]    = '0;
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        if (first[i] && reserved_valid[s] && at_slot[i][s]) select_slot = 3'(s);
+        pick_entry[k]  = pick_entry[k] | ({ENTRY_BITS{pick[k][i]}} & entry_q[i]);
+        pick_seq[k]    = pick_seq[k] | ({SEQ_BITS{pick[k][i]}} & seq_q[i]);
+        pick_bucket[k] = pick_bucket[k] | ({BUCKET_BITS{pick[k][i]}} & bucket_q[i]);
+        for (int s = 0; s < SLOTS; s++) begin
+          if (pick[k][i] && gone_valid[s] && at_slot[i][s]) begin
+            pick_gone[k] = 1'b1;
+          end
+          if (pick[k][i] && pending_valid[s] && at_slot[i][s]) begin
+            pick_pending[k] = 1'b1;
+            pick_slot[k]    = 3'(s);
+          end
+        end
       end
-    end
-  end
-
-  always_comb begin
-    second_found = |second;
-    second_entry = '0;
-    second_seq   = '0;
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      second_entry = second_entry | ({ENTRY_BITS{second[i]}} & entry_q[i]);
-      second_seq   = second_seq | ({SEQ_BITS{second[i]}} & seq_q[i]);
     end
   end
 
