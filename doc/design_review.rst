@@ -653,10 +653,10 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again. Cases Y15 to Y23 come from the build of the
+have not been reviewed again. Cases Y15 to Y25 come from the build of the
 partition RTL, not from the review. Each was seen in a run of the top-level
-testbench on that RTL, named in its row, and the design was corrected for
-it before the RTL.
+testbench or of the partition unit testbench on that RTL, named in its row,
+and the design was corrected for it before the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -978,6 +978,37 @@ it before the RTL.
      - The pass goes idle once no dead entry is linked, so the next one
        starts it again from the chain head (section 5.3). Covered by
        ``+test=sequence`` with seeds 1 to 40.
+   * - Y24
+     - A wildcard walk reads 99, whose word names 358. In the next cycle
+       the take-out that the last walk left pending commits and puts 358,
+       a dead entry, in a retire place. The walk then compares 358, still
+       dead in the map, and keeps it as its predecessor. The next dead
+       entry, 60, is taken out through 358, whose word is no longer in the
+       chain, so the chain head keeps naming 60 after it is freed and the
+       refill later appends a stale 60. A wildcard post is answered with
+       an entry that is not its oldest match. Seen in the partition unit
+       testbench, ``+test=stress +seed=32``, and as hangs and entries
+       offered while stored with seeds 1, 2, 13, 15, 23, 25 and 29.
+     - high
+     - An entry that is out of the chain when the walk compares it is
+       neither taken out nor kept as predecessor (section 5.4). Covered by
+       ``+test=stress`` with seeds 1 to 100.
+   * - Y25
+     - Won entry 6 is first in bucket 56 (6, 341). The engine writes its
+       unlink in the cycle in which an exact post's head word for bucket
+       56 arrives, still naming 6, and the walk starts from 6. The
+       release of 6 arrives in the same cycle, so its slot retires before
+       the walk compares 6, which then looks like a dead entry not yet
+       unlinked. The walk keeps 6 as predecessor and the unlink of the
+       matched 341 writes 6's word, so the head keeps naming 341 after it
+       is freed. A later exact post is answered with the freed 341.
+       Seen in the partition unit testbench, ``+test=stress +seed=37``.
+       Seed 38 gave a wrong exact answer as well and passes with the fix,
+       but it was not traced.
+     - high
+     - A dead entry that holds no slot is never taken as an exact walk's
+       predecessor (section 4.2). Covered by ``+test=stress`` with seeds
+       1 to 100.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -38,7 +38,7 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 and again from cases Y15 to Y23, which the build
+review's cases Y1 to Y14 and again from cases Y15 to Y25, which the build
 of the partition RTL found ("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
 the parts listed in section 15. The rates of section 9.1 are measured by
@@ -303,7 +303,10 @@ may then still hold a number from an earlier life (case Y7). The walk also
 keeps, for the entry in each stage, whether it is in the window, and a
 refill commit that names the entry sets that bit (bypass 9). It keeps as
 predecessor the last entry it has read whose bucket unlink is not written,
-or the head word. The following table counts cycles from the read of the
+or the head word. A dead entry that holds no slot has had its unlink
+written and its slot retired, and the walk reaches it only through a word
+read before that unlink, such as a head word arriving in the cycle of an
+engine commit. It is never taken as predecessor (case Y25). The following table counts cycles from the read of the
 matched entry D.
 
 =======  ==================================================================
@@ -552,7 +555,11 @@ take-out pending is taken out as by the pass. The take-out register takes
 X, X's next field and the predecessor with its word, and the walk's own
 predecessor stays where it is. A dead entry met while a take-out is pending
 stays linked and becomes the walk's predecessor, with its word, as the
-pass allows a dead predecessor. With the chain-head position as
+pass allows a dead predecessor. An entry that is out of the chain when the
+walk compares it, because a take-out committed after the walk read the
+link that names it, is neither taken out nor kept as predecessor. It is
+out when it is in a retire place, when its slot marks it out of the chain,
+or when it is taken out in the issue or compare cycle (case Y24). With the chain-head position as
 predecessor the commit moves the chain-head register to X's next field, or
 empties the chain when X is the chain end. A take-out is dropped, and X
 stays dead, when in the cycle in which it would commit its predecessor's
@@ -1510,6 +1517,10 @@ Y21    An exact walk starts from the head word as it arrives in the stop     ans
 Y22    No entry is freed while a walk or engine read is in flight (section   answered
        5.5, stall 11).
 Y23    The pass goes idle once no dead entry is linked (section 5.3).        answered
+Y24    A walk passes an entry taken out after its link was read without      answered
+       taking it out or keeping it as predecessor (section 5.4).
+Y25    A dead entry without a slot is never an exact walk's predecessor      answered
+       (section 4.2).
 =====  ====================================================================  ========
 
 15. Open points

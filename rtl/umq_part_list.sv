@@ -257,11 +257,14 @@ module umq_part_list
   logic [8:0]            compare_next_q;
   logic                  compare_has_next_q;
   logic                  compare_dead_q;
+  logic                  compare_out_q;
   arrival_word_t         compare_word_q;
   logic                  walk_pred_valid_q;
   logic [8:0]            walk_pred_q;
 
   // Wildcard walk's chain predecessor and its take-out register
+  logic                  issue_out;
+  logic                  compare_out;
   logic                  wp_valid_q;
   logic [8:0]            wp_q;
   arrival_word_t         wp_word_q;
@@ -767,10 +770,14 @@ module umq_part_list
   logic       issue_reserved;
   logic [2:0] issue_reserved_slot;
 
+  // A dead entry without a slot has left its bucket list. A walk reaches
+  // it only through a word read before the unlink was written, and
+  // must not take it as predecessor.
   always_comb begin
     issue_gone          = entry_in(issue_addr_q, slot_gone | slot_deciding_win, slot_entries) || dead_walk;
     issue_written       = entry_in(issue_addr_q, slot_written, slot_entries)
-                       || (unlink_go && unlink_entry == issue_addr_q);
+                       || (unlink_go && unlink_entry == issue_addr_q)
+                       || (dead_walk && !entry_in(issue_addr_q, ~slot_free, slot_entries));
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
     // bypass 4
@@ -1460,8 +1467,8 @@ module umq_part_list
   logic          wt_commit;
   arrival_word_t wt_word;
 
-  assign wt_load      = compare_valid_q && !walk_bucket_q && compare_dead_q && !wt_valid_q;
-  assign wt_pass_over = compare_valid_q && !walk_bucket_q && !compare_hold
+  assign wt_load      = compare_valid_q && !walk_bucket_q && !compare_out && compare_dead_q && !wt_valid_q;
+  assign wt_pass_over = compare_valid_q && !walk_bucket_q && !compare_out && !compare_hold
                      && ((compare_dead_q && wt_valid_q) || (!compare_dead_q && !compare_stop));
 
   // stall 6
@@ -1633,6 +1640,19 @@ module umq_part_list
   always_comb begin
     takeout_slot_hit = entry_in(takeout_entry, slot_gone, slot_entries)
                     || (rf_out && !rf_out_needs_place);
+  end
+
+  // An entry taken out after the walk read the link naming it is passed
+  // by the walk without becoming its predecessor or its take-out
+  always_comb begin
+    logic [SLOTS-1:0] unlinked;
+    for (int s = 0; s < SLOTS; s++) begin
+      unlinked[s] = slot_gone[s] && !slot_linked_q[s];
+    end
+    issue_out   = out_entry(issue_addr_q, unlinked, slot_entries, place_valid_q,
+                            place_entry_q[0], place_entry_q[1])
+               || (takeout && takeout_entry == issue_addr_q);
+    compare_out = compare_out_q || (takeout && takeout_entry == compare_entry_q);
   end
 
   // Bypass 6 source: the bucket unlink that commits in this cycle
@@ -2523,10 +2543,12 @@ module umq_part_list
       compare_next_q          <= word.next;
       compare_has_next_q      <= word.has_next;
       compare_dead_q          <= dead_walk;
+      compare_out_q           <= issue_out;
       compare_word_q          <= snoop_arrival(issue_addr_q, {walk_a.next, walk_seq, walk_entry_bucket, 1'b0},
                                                aw_go, aw_entry, aw_data);
     end else if (compare_hold) begin
       bucket_word_t word;
+      compare_out_q <= compare_out;
       word.next     = compare_next_q;
       word.has_next = compare_has_next_q;
       word.zero     = '0;
