@@ -653,7 +653,7 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again. Cases Y15 to Y25 come from the build of the
+have not been reviewed again. Cases Y15 to Y27 come from the build of the
 partition RTL, not from the review. Each was seen in a run of the top-level
 testbench or of the partition unit testbench on that RTL, named in its row,
 and the design was corrected for it before the RTL.
@@ -1009,6 +1009,33 @@ and the design was corrected for it before the RTL.
      - A dead entry that holds no slot is never taken as an exact walk's
        predecessor (section 4.2). Covered by ``+test=stress`` with seeds
        1 to 100.
+   * - Y26
+     - The engine walks bucket 2 for won entry 206 from a head word that
+       names 347 first, and its read of 347 waits six cycles for the port.
+       Meanwhile the exact unlink of 347 is written, its slot retires on
+       its release, and 347 stays dead in the chain. The word of 347
+       arrives naming 206, and the engine, finding no slot that marks 347
+       unlinked, takes it as predecessor. The commit writes 347's word, so
+       the bucket head keeps naming 206, which is later freed and stored
+       in bucket 6. An exact post of bucket 2 then misses entry 90. Seen
+       in the partition unit testbench, ``+test=random +seed=6``.
+     - high
+     - The rule of case Y25 applies to the engine's reads, through a
+       dead-bit selection on the engine's read address (section 4.4).
+       Covered by ``+test=random`` with seeds 1 to 60.
+   * - Y27
+     - An exact post is answered ``ANS_EITHER`` with X1 held for r and X2
+       claimed if r wins. The top resolves the answer from r's decision,
+       which it has already made, and the release of X2 reaches the
+       partition in the cycle of that decision. X2's slot is still a claim
+       in that cycle, so the release finds no slot of a taken entry and
+       frees X2 while it is linked in both lists. Seen in the partition
+       unit testbench, ``+test=random +seed=1``, on the first build of the
+       exact claims.
+     - high
+     - A release that names the entry of a slot still holding or claiming
+       it marks the slot released and frees nothing (section 6.3).
+       Covered by ``+test=random`` and ``+test=either`` with seeds 1 to 60.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -38,7 +38,7 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 and again from cases Y15 to Y25, which the build
+review's cases Y1 to Y14 and again from cases Y15 to Y27, which the build
 of the partition RTL found ("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
 the parts listed in section 15. The rates of section 9.1 are measured by
@@ -344,8 +344,7 @@ The walk stops at the first eligible entry, at the last entry of the
 bucket, or at the first entry that is not older than the stamp. An entry
 whose unlink is decided is never eligible and its link is followed. An
 exact post whose first eligible entry is held for a pending wildcard post
-goes on as in section 6.4, keeping that entry's own predecessor and next
-field for its unlink. It never starts past a held entry, so it always
+goes on as in section 6.4. It never starts past a held entry, so it always
 compares that entry's key (case X4).
 
 4.3 Wildcard post
@@ -408,7 +407,10 @@ insertion that links behind X before the engine commits therefore gives X
 a next field and moves the head word's last entry, and the commit takes
 the row of an entry that is no longer last (case Y4). An engine keeps its
 predecessor by the rule of the exact walk, and reads of the same bucket
-word by both engines in one cycle are one read. An entry that is first in
+word by both engines in one cycle are one read. The rule of section 4.2 for
+a dead entry that holds no slot applies to the engine's reads as well,
+through a fourth 512-to-1 dead-bit selection on the engine's registered
+read address (case Y26). An entry that is first in
 its bucket and not last needs one bucket read, and an entry alone in its
 bucket none. At the decision the entry leaves the window or is marked in
 the chain (section 5.1), so no arrival access is made for it.
@@ -708,7 +710,12 @@ claim if r wins, exact owner       unlink                  claim dropped
 =================================  ======================  ======================
 
 Every slot that turns to unlink goes to an engine (section 4.4) and, at the
-same edge, leaves the window or is marked in the chain (section 5.1).
+same edge, leaves the window or is marked in the chain (section 5.1). The
+top resolves an exact post's ``ANS_EITHER`` from a decision that it has
+already made, so the release of the entry taken can reach the partition in
+the cycle of that decision or earlier. A release that names the entry of a
+slot still holding or claiming it marks the slot released and frees
+nothing (case Y27).
 
 6.4 Walks that meet a held entry
 --------------------------------
@@ -716,14 +723,14 @@ same edge, leaves the window or is marked in the chain (section 5.1).
 A walk, exact or wildcard, whose first eligible entry X1 is held for a
 pending post r and carries no claim keeps X1 and r and goes on to the next
 eligible entry. In every cycle it applies the decision of that cycle to X1.
-An exact walk also keeps X1's bucket predecessor (the head position or an
-entry) and X1's next field, as they stood when X1 was compared. Both follow
-every later commit (bypasses 3 and 6), while the walk's running predecessor
-moves on to the entries read after X1.
+The walk's running predecessor moves on to X1 and the entries read after
+it. A wildcard post whose select finds X1 held and no second entry in the
+window, with live entries beyond it, starts its walk keeping X1.
 
-- r loses: X1 is free, and the walk stops in that cycle with X1, discarding
-  the read in flight. An exact walk requests X1's unlink with the kept
-  predecessor and next field and the head word (case Y6).
+- r loses: X1 is free, the walk ends in that cycle, discarding the reads in
+  flight, and the post searches again in the next cycle, in which it finds
+  X1 free. The walk therefore keeps neither X1's predecessor nor its next
+  field, and the unlink of case Y6 is made by the new search.
 - r wins: X1 is gone, and the walk goes on as if it had never met X1.
 - The next eligible entry X2 is found first: the walk answers
   ``ANS_EITHER`` with X1 and X2, or with X1 and nothing at the end of the
@@ -749,8 +756,7 @@ bypass 2    a read whose address names the chain end in its issue cycle
             returns the chain-end register as it stood in that cycle,
             captured at the end of the cycle (case Y7)
 bypass 3    every held word and field (insertion and post head words, walk
-            words and predecessors, an exact walk's kept predecessor and
-            next field of X1, engine words and X's next field, the pass's
+            words and predecessors, engine words and X's next field, the pass's
             data and predecessor words, the walk's and renumbering's
             predecessor words, the next field and predecessor word of every
             pending take-out, the refill's words, a captured chain-end
@@ -762,9 +768,9 @@ bypass 5    cache and bucket-in-use map answers pass through bypasses 1
             and 3, and a head word read from the SRAM or a buffer is
             empty when the map bit of its bucket is clear as it arrives
             (case Y19)
-bypass 6    a held bucket predecessor (walk, kept X1, unlink request,
-            engine) equal to an entry whose bucket unlink commits takes
-            that unlink's predecessor
+bypass 6    a held bucket predecessor (walk, unlink request, engine)
+            equal to an entry whose bucket unlink commits takes that
+            unlink's predecessor
 bypass 7    an unlink that empties a bucket clears its map bit instead of
             writing the head word
 bypass 8    two engine reads of one bucket word in one cycle are one read
@@ -876,9 +882,9 @@ engine and insertion in one    E is the engine's X and the last entry. Insertion
 bucket                         held next field and head word follow it, and the commit takes
                                the row of an entry that is not last (case Y4). Engine first:
                                the insertion's held head word shows the removal.
-exact walk keeping E and an    E is X1, held for r. An engine commit on X1's predecessor or
-engine on its neighbour        successor updates the kept predecessor or next field
-                               (bypasses 3 and 6), and r's loss unlinks X1 from them (Y6).
+exact walk keeping E and an    E is X1, held for r. The walk keeps no word of X1, and r's
+engine on its neighbour        loss ends the walk, so the new search reads X1's neighbours
+                               as they are then (Y6).
 renumbering take-out and       The assignment commits alone. The second of the two writes to
 assignment                     E's word is built from the first (bypass 3).
 exact unlink and engine on     Neighbours D1 before D2. D1 commits first: D2's predecessor
@@ -1486,8 +1492,8 @@ Y4     An engine holds X's next field from the start and chooses its row     ans
        at the commit (section 4.4).
 Y5     A dead entry that a walk leaves linked becomes its predecessor, and   answered
        a take-out that no longer fits is dropped (section 5.4, stall 6).
-Y6     An exact walk keeps the held entry's own bucket predecessor and next  answered
-       field (section 6.4).
+Y6     An exact walk whose held entry is freed ends, and the post searches   answered
+       again (section 6.4).
 Y7     The sequence source is chosen in the issue cycle (section 4.2,        answered
        bypass 2).
 Y8     The pass keeps its place across a walk (section 5.3, stall 7). The    in part
@@ -1521,6 +1527,9 @@ Y24    A walk passes an entry taken out after its link was read without      ans
        taking it out or keeping it as predecessor (section 5.4).
 Y25    A dead entry without a slot is never an exact walk's predecessor      answered
        (section 4.2).
+Y26    The rule of case Y25 applies to the engine's reads (section 4.4).     answered
+Y27    A release that names a held or claimed entry frees nothing            answered
+       (section 6.3).
 =====  ====================================================================  ========
 
 15. Open points
@@ -1542,9 +1551,7 @@ The following points are not settled by this design.
 - The five cases of section 9.1 are measured. Every other rate figure is a
   hand count or a port-level calculation.
 - The partition RTL leaves out or changes the following parts of this
-  design. A walk whose first eligible entry is held waits and searches
-  again after the next decision instead of keeping the entry (section 6.4).
-  One bucket-unlink engine is built in place of two (section 4.4), and it
+  design. One bucket-unlink engine is built in place of two (section 4.4), and it
   commits an entry alone in its bucket in the cycle in which the head word
   arrives. Renumbering steps over dead entries and takes none out
   (section 8.1). ``busy`` stays high while any dead entry is linked, not

@@ -258,6 +258,14 @@ module umq_part_list
   logic                  compare_has_next_q;
   logic                  compare_dead_q;
   logic                  compare_out_q;
+  logic                  compare_keep_q;
+
+  // Held entry kept by a walk (section 6.4)
+  logic                  kx_valid_q;
+  logic [2:0]            kx_slot_q;
+  logic [8:0]            kx_entry_q;
+  logic [15:0]           kx_seq_q;
+  logic                  walk_abort_q;
   arrival_word_t         compare_word_q;
   logic                  walk_pred_valid_q;
   logic [8:0]            walk_pred_q;
@@ -285,6 +293,7 @@ module umq_part_list
   logic [7:0]            slot_bucket_q   [SLOTS];
   logic                  slot_claim_q    [SLOTS];
   logic [SLOT_BITS-1:0]  slot_owner_q    [SLOTS];
+  logic                  slot_exact_q    [SLOTS];
 
   // Exact unlink request, built from the walk's words
   logic                  ur_valid_q;
@@ -618,9 +627,13 @@ module umq_part_list
       slot_gone[s]          = !slot_free[s] && !slot_pending[s];
       slot_removed[s]       = slot_removed_q[s];
       slot_deciding[s]      = dec_valid && slot_pending[s] && slot_track_q[s] == dec_slot;
-      slot_deciding_win[s]  = slot_deciding[s] && dec_win && slot_held[s];
-      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s] || (!dec_win && slot_claim_q[s])))
-                           || (slot_state_q[s] == SLOT_CLAIM && (!slot_deciding[s] || dec_win));
+      slot_deciding_win[s]  = slot_deciding[s]
+                           && (slot_held[s] ? dec_win || (slot_claim_q[s] && slot_exact_q[s])
+                                            : dec_win && slot_exact_q[s]);
+      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s]
+                                                || (!dec_win && slot_claim_q[s] && !slot_exact_q[s])))
+                           || (slot_state_q[s] == SLOT_CLAIM
+                               && (!slot_deciding[s] || (dec_win && !slot_exact_q[s])));
       if (slot_free[s]) begin
         first_free_slot = 3'(s);
       end
@@ -744,12 +757,14 @@ module umq_part_list
   logic dead_head;
   logic dead_pass;
   logic dead_renumber;
+  logic dead_engine;
 
   // Renumbering shares the pass's data register, since the pass is idle
   // while the top renumbers
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
+  assign dead_engine   = dead_q[eg_addr_q];
   assign dead_renumber = dead_pass;
 
   // ==========================================================================
@@ -769,6 +784,7 @@ module umq_part_list
   logic       issue_written;
   logic       issue_reserved;
   logic [2:0] issue_reserved_slot;
+  logic       issue_keep;
 
   // A dead entry without a slot has left its bucket list. A walk reaches
   // it only through a word read before the unlink was written, and
@@ -780,16 +796,21 @@ module umq_part_list
                        || (dead_walk && !entry_in(issue_addr_q, ~slot_free, slot_entries));
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
+    issue_keep          = 1'b0;
     // bypass 4
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_reserved_next[s] && slot_entry_q[s] == issue_addr_q) begin
         issue_reserved      = 1'b1;
         issue_reserved_slot = 3'(s);
+        issue_keep          = slot_held[s] && !slot_claim_q[s] && !slot_deciding[s];
       end
     end
   end
 
-  // A matched or dead entry is never eligible and never stops the walk
+  // A matched or dead entry is never eligible and never stops the walk. The
+  // first eligible entry held with no claim is kept and passed (section 6.4).
+  logic compare_keep;
+
   always_comb begin
     compare_older         = compare_older_q;
     compare_match         = compare_match_q;
@@ -797,8 +818,10 @@ module umq_part_list
     compare_reserved      = compare_reserved_q;
     compare_reserved_slot = compare_reserved_slot_q;
     compare_eligible = compare_valid_q && compare_match && compare_older && !compare_gone;
-    compare_stop     = compare_valid_q && (compare_eligible || (!compare_older && !compare_gone)
-                                           || compare_tail_q);
+    compare_keep     = compare_eligible && compare_keep_q && !kx_valid_q && !walk_abort_q
+                    && !slot_claim_q[compare_reserved_slot_q];
+    compare_stop     = compare_valid_q && ((compare_eligible && !compare_keep)
+                                           || (!compare_older && !compare_gone) || compare_tail_q);
   end
 
   // ==========================================================================
@@ -844,7 +867,7 @@ module umq_part_list
     walk_next    = walk_bucket_q ? walk_b.next : walk_a.next;
     walk_at_tail = walk_bucket_q ? !walk_b.has_next : issue_end_q;
 
-    walk_continue = walk_active_q && !compare_stop;
+    walk_continue = walk_active_q && !compare_stop && !walk_abort_q;
     walk_bucket   = walk_start ? walk_start_bucket : walk_bucket_q;
     if (walk_start) begin
       candidate_valid = 1'b1;
@@ -948,7 +971,7 @@ module umq_part_list
   logic rf_window_append;
 
   assign ur_busy      = ur_valid_q && !ur_commit;
-  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
+  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q && !walk_abort_q;
 
   // Select of section 6.3 on the first three eligible window entries, each
   // with the decision of this cycle applied to its slot (bypass 4). A
@@ -973,6 +996,21 @@ module umq_part_list
   logic [SLOT_BITS-1:0]       allocate_track;
   logic [SLOT_BITS-1:0]       allocate_owner;
 
+  // Held entry kept by the walk, with the decision of this cycle applied
+  // (bypass 4)
+  logic       kx_load;
+  logic [2:0] kx_slot;
+  logic       kx_here;
+  logic       kx_lost;
+  logic       kx_live;
+
+  always_comb begin
+    kx_slot = kx_valid_q ? kx_slot_q : compare_reserved_slot_q;
+    kx_here = kx_valid_q || (p2_state_q == P2_WALK && compare_keep);
+    kx_lost = kx_here && slot_deciding[kx_slot] && !dec_win;
+    kx_live = kx_here && !slot_deciding[kx_slot];
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [2:0] s;
@@ -980,8 +1018,9 @@ module umq_part_list
       s                = pick_slot[k];
       held_state       = slot_state_q[s] == SLOT_HELD;
       pick_deciding[k] = dec_valid && pick_pending[k] && slot_track_q[s] == dec_slot;
-      pick_convert[k]  = pick_deciding[k] && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
-      pick_out[k]      = pick_gone[k] || (pick_deciding[k] && dec_win && held_state);
+      pick_convert[k]  = pick_deciding[k] && !slot_exact_q[s]
+                      && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
+      pick_out[k]      = pick_gone[k] || (pick_pending[k] && slot_deciding_win[s]);
       pick_free[k]     = !pick_pending[k]
                       || (pick_deciding[k] && !dec_win && !(held_state && slot_claim_q[s]));
       pick_held[k]     = pick_pending[k] && !pick_out[k]
@@ -1034,6 +1073,7 @@ module umq_part_list
     walk_start        = 1'b0;
     walk_start_addr   = '0;
     walk_start_bucket = 1'b0;
+    kx_load           = 1'b0;
     search_valid      = 1'b0;
     p2_take_wild      = 1'b0;
     p2_take_exact     = 1'b0;
@@ -1075,6 +1115,11 @@ module umq_part_list
           p2_next_idle     = 1'b1;
         end else if (a_found && pick_held[a_index] && !b_known) begin
           p2_state_d = P2_WCMP;
+        end else if (a_found && pick_held[a_index] && !b_found && p2_beyond_q && !p2_search_ahead_q
+                     && !rf_seen_q && !rf_window_append) begin
+          // walk beyond the window keeping X1 (section 6.4)
+          kx_load    = 1'b1;
+          p2_state_d = P2_WSTART;
         end else if (a_found) begin
           // stall 9: the select is made again in the next cycle on the same
           // compare, keeping nothing, so that it meets the decision that
@@ -1101,16 +1146,49 @@ module umq_part_list
       // the chain head as it stands now, since the last walk's take-out may
       // have moved it off a dead entry since the compare.
       P2_WSTART: begin
-        walk_start        = 1'b1;
-        walk_start_addr   = chain_head_q;
-        walk_start_bucket = 1'b0;
-        p2_state_d        = P2_WALK;
+        if (kx_lost) begin
+          wait_start = 1'b1;
+          wait_slot  = kx_slot;
+          p2_state_d = P2_WAIT;
+        end else begin
+          walk_start        = 1'b1;
+          walk_start_addr   = chain_head_q;
+          walk_start_bucket = 1'b0;
+          p2_state_d        = P2_WALK;
+        end
       end
 
       // An exact stop waits while the last unlink request is not committed
+      // A kept entry freed by its post's loss ends the walk, and the post
+      // searches again. A kept entry won by its post is forgotten.
       P2_WALK: begin
-        if (compare_stop && !stop_blocked) begin
-          if (compare_eligible && compare_reserved) begin
+        if (kx_lost) begin
+          wait_start = 1'b1;
+          wait_slot  = kx_slot;
+          p2_state_d = P2_WAIT;
+        end else if (compare_stop && !stop_blocked) begin
+          if (compare_keep || (kx_live && !(compare_eligible && compare_reserved))) begin
+            answer           = kx_live;
+            answer_kind      = ANS_EITHER;
+            answer_entry     = kx_valid_q ? kx_entry_q : compare_entry_q;
+            answer_seq       = kx_valid_q ? kx_seq_q : compare_seq_q;
+            answer_alt_valid = compare_eligible && !compare_keep;
+            answer_alt_entry = compare_entry_q;
+            answer_alt_seq   = compare_seq_q;
+            answer_dep       = slot_track_q[kx_slot];
+            claim_now        = kx_live ? SLOTS'(1) << kx_slot : '0;
+            allocate         = kx_live && answer_alt_valid;
+            allocate_state   = SLOT_CLAIM;
+            allocate_entry   = compare_entry_q;
+            allocate_bucket  = compare_bucket_q;
+            allocate_track   = slot_track_q[kx_slot];
+            p2_next_idle     = 1'b1;
+            if (!kx_live) begin
+              answer           = 1'b1;
+              answer_kind      = ANS_NONE;
+              answer_alt_valid = 1'b0;
+            end
+          end else if (compare_eligible && compare_reserved) begin
             wait_start = 1'b1;
             wait_slot  = compare_reserved_slot;
             p2_state_d = P2_WAIT;
@@ -1332,7 +1410,9 @@ module umq_part_list
   assign eg_data         = eg_read_q && b_owner_q[eg_addr_q[8]] == OWNER_ENGINE;
   assign eg_head_data    = eg_state_q == EG_HDATA && h_owner_q == OWNER_H_ENGINE;
   assign eg_word         = snoop_bucket(eg_addr_q, b_data[eg_addr_q[8]], bw_go, bw_entry, bw_data);
-  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries);
+  // As for the walk, a dead entry without a slot has left its bucket list
+  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries)
+                        || (dead_engine && !entry_in(eg_addr_q, ~slot_free, slot_entries));
 
   // ==========================================================================
   // Refill at the chain head
@@ -2091,8 +2171,10 @@ module umq_part_list
     place_retire_index = place_valid_q[0] ? 1'b0 : 1'b1;
     rel_match = 1'b0;
     rel_slot  = '0;
+    // The release of an entry taken through an exact claim can arrive with
+    // the decision that settles the claim, or ahead of it
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_gone[s] && slot_entry_q[s] == rel_entry) begin
+      if (!slot_free[s] && slot_entry_q[s] == rel_entry) begin
         rel_match = 1'b1;
         rel_slot  = 3'(s);
       end
@@ -2132,7 +2214,6 @@ module umq_part_list
           slot_state_q[s]    <= SLOT_WON;
           slot_removed_q[s]  <= !slot_in_window[s];
           slot_linked_q[s]   <= mark_decision[s] && !(rf_out && slot_entry_q[s] == rf_entry_q);
-          slot_released_q[s] <= 1'b0;
         end else if (slot_deciding[s]) begin
           // A claim that holds for this outcome turns into a hold of its owner
           if (slot_claimed[s] && (slot_held[s] != dec_win)) begin
@@ -2146,6 +2227,7 @@ module umq_part_list
         if (claim_now[s]) begin
           slot_claim_q[s] <= 1'b1;
           slot_owner_q[s] <= p2_slot_q;
+          slot_exact_q[s] <= !p2_wild_q;
         end
         if (ur_commit && ur_slot_q == 3'(s)) begin
           slot_state_q[s] <= SLOT_WRITTEN;
@@ -2161,6 +2243,7 @@ module umq_part_list
           slot_entry_q[s]    <= allocate_entry;
           slot_track_q[s]    <= allocate_track;
           slot_owner_q[s]    <= allocate_owner;
+          slot_exact_q[s]    <= !p2_wild_q;
           slot_claim_q[s]    <= 1'b0;
           slot_bucket_q[s]   <= allocate_bucket;
           slot_released_q[s] <= 1'b0;
@@ -2544,6 +2627,7 @@ module umq_part_list
       compare_has_next_q      <= word.has_next;
       compare_dead_q          <= dead_walk;
       compare_out_q           <= issue_out;
+      compare_keep_q          <= issue_keep;
       compare_word_q          <= snoop_arrival(issue_addr_q, {walk_a.next, walk_seq, walk_entry_bucket, 1'b0},
                                                aw_go, aw_entry, aw_data);
     end else if (compare_hold) begin
@@ -2574,6 +2658,30 @@ module umq_part_list
   end
 
   assign walk_step = issue_valid_q;
+
+  // Held entry kept by the walk
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      kx_valid_q   <= 1'b0;
+      walk_abort_q <= 1'b0;
+    end else begin
+      kx_valid_q   <= kx_load || (kx_live && !answer && !wait_start
+                                  && (p2_state_q == P2_WALK || p2_state_q == P2_WSTART));
+      walk_abort_q <= kx_lost && p2_state_q == P2_WALK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kx_load) begin
+      kx_slot_q  <= pick_slot[a_index];
+      kx_entry_q <= pick_entry[a_index];
+      kx_seq_q   <= pick_seq[a_index];
+    end else if (!kx_valid_q) begin
+      kx_slot_q  <= compare_reserved_slot_q;
+      kx_entry_q <= compare_entry_q;
+      kx_seq_q   <= compare_seq_q;
+    end
+  end
 
   // Wildcard walk's chain predecessor and take-out
   always_ff @(posedge clk) begin
