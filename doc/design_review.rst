@@ -653,7 +653,7 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again. Cases Y15 to Y27 come from the build of the
+have not been reviewed again. Cases Y15 to Y28 come from the build of the
 partition RTL, not from the review. Each was seen in a run of the top-level
 testbench or of the partition unit testbench on that RTL, named in its row,
 and the design was corrected for it before the RTL.
@@ -1036,6 +1036,21 @@ and the design was corrected for it before the RTL.
      - A release that names the entry of a slot still holding or claiming
        it marks the slot released and frees nothing (section 6.3).
        Covered by ``+test=random`` and ``+test=either`` with seeds 1 to 60.
+   * - Y28
+     - A wildcard post finds nothing in the window, and the chain holds only
+       325, which is live at the compare. In the select cycle the decision
+       of another post wins 325, and the refill drops it as a dead chain
+       head, which empties the chain. The walk starts in the next cycle
+       from the chain-head register, which still names 325, follows the
+       stale link words of entries freed before, and answers the freed
+       262. Seen in the partition unit testbench, ``+test=refill
+       +seed=9``, on the build with section 6.4. Seeds 10 and 27 gave a
+       wrong candidate as well and pass with the fix, but they were not
+       traced.
+     - high
+     - No walk starts from an empty chain, and the post is answered as at
+       the chain end (section 4.3). Covered by ``+test=refill`` with seeds
+       1 to 40.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -38,7 +38,7 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 and again from cases Y15 to Y27, which the build
+review's cases Y1 to Y14 and again from cases Y15 to Y28, which the build
 of the partition RTL found ("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
 the parts listed in section 15. The rates of section 9.1 are measured by
@@ -368,6 +368,9 @@ beside the key and stamp results. A dead entry is neither eligible nor a
 reason to stop, whatever its sequence number. The walk stops at the first
 eligible entry, at the chain end, or at the first live entry not older than
 the stamp. The answered entry's slot takes its bucket from the arrival word.
+When the chain is empty in the start cycle, because the refill has dropped
+its last entry as dead since the compare, no walk starts and the post is
+answered as at the chain end (case Y28).
 
 A walk takes dead entries out of the chain as it passes them (section 5.4).
 From the select that starts a walk beyond the window until the walk has
@@ -921,9 +924,10 @@ Its predecessor starts as the chain-head position before the first chain
 entry and as the entry that it offered last after that. A dead entry that
 it meets is taken out when the take-out register is empty, and otherwise
 stays linked and becomes the predecessor. The loop does not wait
-for a take-out. The read of the offered entry's successor is issued in the
-cycle that begins at the edge at which the answer is loaded, and one read
-follows a cycle until the next live entry's word is held. An assignment
+for a take-out. The chain head is read at the first command, while the
+window entries are offered. The read of the offered entry's successor is
+issued in the cycle that begins at the edge at which the answer is loaded,
+and one read follows a cycle until the next live entry's word is held. An assignment
 writes the offered entry's word with the new number from the held word,
 which also carries any take-out committed meanwhile, and a pending
 take-out's predecessor word follows the assignment (bypass 3).
@@ -1238,16 +1242,16 @@ last window link, head-word fields no longer held       -54
 net                                                     +931
 ======================================================  =======
 
-The logic adds about 4,300 cells, estimated by block: the dead map's set
-and clear decoders (about 1,600), three 512-to-1 dead-bit selections for
-the walk, the pass and the refill (about 900), the claim and
+The logic adds about 4,600 cells, estimated by block: the dead map's set
+and clear decoders (about 1,600), four 512-to-1 dead-bit selections for
+the walk, the pass, the refill and the engine (about 1,200), the claim and
 ``ANS_EITHER`` select (about 800), the freeing compares of stall 11 and the
 follow compares of the new held words (about 500), the refill's compares
 with the slots and walk stages (bypass 9) and the pass's compares with the
 walk's take-outs (stall 7) (about 200), and the pass, engines and window
 compare (about 100 each). The release 1.1 partition synthesized to 34,610
 cells (5,021 flops, 4,411 um2 of standard cells), so the change gives
-about 39,800 cells and about 5,110 um2, at 0.29 um2 a flop and 0.10 um2 a
+about 40,100 cells and about 5,140 um2, at 0.29 um2 a flop and 0.10 um2 a
 cell as that synthesis averaged.
 
 The outline stays 133.272 x 117.18 um (core 15,080.5 um2), as the locked
@@ -1530,6 +1534,7 @@ Y25    A dead entry without a slot is never an exact walk's predecessor      ans
 Y26    The rule of case Y25 applies to the engine's reads (section 4.4).     answered
 Y27    A release that names a held or claimed entry frees nothing            answered
        (section 6.3).
+Y28    No walk starts from an empty chain (section 4.3).                      answered
 =====  ====================================================================  ========
 
 15. Open points
@@ -1562,7 +1567,7 @@ The following points are not settled by this design.
   exact stop or the decision rather than at the unlink commit (section
   5.1).
 - The pass's loop from its arriving word to the arrival address, like the
-  walk's, and the three 512-to-1 dead-bit selections have not been timed.
+  walk's, and the four 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
 - The list model of this change ("UMQ Protocol Models", section 6) runs
   at five and six entries and leaves out ``ANS_EITHER``, claims,
@@ -1571,7 +1576,7 @@ The following points are not settled by this design.
   are listed there as bench cases for the build of the change. The messages model has
   not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
-  failing cases on paper only, and those for cases Y15 to Y23 were found and
+  failing cases on paper only, and those for cases Y15 to Y28 were found and
   checked in simulation of the built RTL. None has been reviewed again.
 
 16. Sections replaced

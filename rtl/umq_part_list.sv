@@ -364,6 +364,12 @@ module umq_part_list
   logic                  rn_offer_window_q;
   logic                  rn_none_q;
   logic                  rn_from_end_q;
+  logic                  rn_offer_held_q;
+  logic                  rn_asked_q;
+  logic                  rn_held_q;
+  logic                  rn_fetch_end_q;
+  logic [8:0]            rn_next_entry_q;
+  arrival_word_t         rn_next_word_q;
 
   // Port owners of the read issued at the last edge
   logic [1:0][1:0]       a_owner_q;
@@ -1150,6 +1156,16 @@ module umq_part_list
           wait_start = 1'b1;
           wait_slot  = kx_slot;
           p2_state_d = P2_WAIT;
+        end else if (!chain_valid_q) begin
+          // The refill dropped the last chain entry, found dead, since the
+          // select
+          answer       = 1'b1;
+          answer_kind  = kx_live ? ANS_EITHER : ANS_NONE;
+          answer_entry = kx_entry_q;
+          answer_seq   = kx_seq_q;
+          answer_dep   = slot_track_q[kx_slot];
+          claim_now    = kx_live ? SLOTS'(1) << kx_slot : '0;
+          p2_next_idle = 1'b1;
         end else begin
           walk_start        = 1'b1;
           walk_start_addr   = chain_head_q;
@@ -1603,8 +1619,9 @@ module umq_part_list
   // Renumbering
   // ==========================================================================
   // The top renumbers only a quiet partition. Window entries are offered
-  // from their copies, then the chain is read from its head, stepping over
-  // dead entries one read a cycle.
+  // from their copies, then chain entries. The chain is read ahead of the
+  // commands from its head, stepping over dead entries one read a cycle,
+  // and the next live word is held for the next command.
   logic          rn_start;
   logic          rn_assign;
   logic          rn_grant;
@@ -1617,6 +1634,15 @@ module umq_part_list
   logic          rn_offer_chain;
   logic          rn_none;
   logic          rn_chain_write;
+  logic          rn_chain_turn;
+  logic          rn_offer_held;
+  logic          rn_offered;
+  logic          rn_hold_now;
+  logic          rn_step_dead;
+  logic          rn_dead_end;
+  logic [8:0]    rn_offer_entry;
+  arrival_word_t rn_offer_word;
+  logic          rn_offer_last;
 
   assign rn_start     = renumber_valid && !renumber_assign;
   assign rn_assign    = renumber_valid && renumber_assign;
@@ -1633,10 +1659,19 @@ module umq_part_list
     rn_next_pos    = rn_start ? 4'd0 : rn_pos_q + 4'd1;
     rn_next_window = renumber_valid && (rn_start || !rn_in_chain_q)
                   && rn_next_pos < 4'(WINDOW_DEPTH) && place_valid[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
-    rn_offer_chain = rn_data && !dead_renumber;
-    rn_none        = (renumber_valid && !rn_next_window
-                      && ((rn_start || !rn_in_chain_q) ? !chain_valid_q : rn_entry_q == chain_end_q))
-                  || (rn_data && dead_renumber && rn_word.next == rn_addr_q);
+    rn_chain_turn  = renumber_valid && !rn_next_window;
+    rn_offer_chain = rn_data && !dead_renumber && rn_asked_q;
+    rn_hold_now    = rn_data && !dead_renumber && !rn_asked_q;
+    rn_step_dead   = rn_data && dead_renumber && rn_word.next != rn_addr_q;
+    rn_dead_end    = rn_data && dead_renumber && rn_word.next == rn_addr_q;
+    rn_offer_held  = rn_held_q && ((rn_chain_turn && !rn_start) || rn_asked_q);
+    rn_offered     = rn_offer_chain || rn_offer_held;
+    rn_offer_entry = rn_offer_held ? rn_next_entry_q : rn_addr_q;
+    rn_offer_word  = rn_offer_held ? rn_next_word_q : rn_word;
+    rn_offer_last  = rn_offer_entry == chain_end_q;
+    rn_none        = (rn_chain_turn && rn_start && !chain_valid_q)
+                  || (((rn_chain_turn && !rn_start) || rn_asked_q) && !rn_held_q && rn_fetch_end_q)
+                  || (rn_dead_end && rn_asked_q);
   end
 
   // ==========================================================================
@@ -2520,7 +2555,7 @@ module umq_part_list
   end
 
   // Renumbering answers: a window copy, a chain entry's word, or none
-  assign ans_from_renumber = rn_offer_window_q || rn_offer_chain || rn_none_q;
+  assign ans_from_renumber = rn_offer_window_q || rn_offer_chain || rn_offer_held_q || rn_none_q;
 
   always_ff @(posedge clk) begin
     if (rn_offer_window_q) begin
@@ -2531,6 +2566,10 @@ module umq_part_list
       ans_kind  <= ANS_CANDIDATE;
       ans_entry <= rn_addr_q;
       ans_seq   <= rn_word.seq;
+    end else if (rn_offer_held_q) begin
+      ans_kind  <= ANS_CANDIDATE;
+      ans_entry <= rn_entry_q;
+      ans_seq   <= rn_word_q.seq;
     end else if (rn_none_q) begin
       ans_kind  <= ANS_NONE;
     end else if (answer) begin
@@ -3036,22 +3075,31 @@ module umq_part_list
       rn_want_q         <= 1'b0;
       rn_read_q         <= 1'b0;
       rn_offer_window_q <= 1'b0;
+      rn_offer_held_q   <= 1'b0;
       rn_none_q         <= 1'b0;
+      rn_asked_q        <= 1'b0;
+      rn_held_q         <= 1'b0;
+      rn_fetch_end_q    <= 1'b0;
     end else begin
       rn_offer_window_q <= rn_next_window;
+      rn_offer_held_q   <= rn_offer_held;
       rn_none_q         <= rn_none;
       rn_read_q         <= rn_want_q && (rn_grant || rn_bypass);
+      rn_asked_q        <= (rn_asked_q || rn_chain_turn) && !rn_offered && !rn_none;
       if (rn_want_q && (rn_grant || rn_bypass)) begin
         rn_want_q <= 1'b0;
       end
+      if (rn_step_dead || (rn_offered && !rn_offer_last)) begin
+        rn_want_q <= 1'b1;
+      end
       if (rn_start) begin
-        rn_active_q <= 1'b1;
-      end
-      if (renumber_valid && !rn_next_window && !rn_none) begin
-        rn_want_q <= 1'b1;
-      end
-      if (rn_data && dead_renumber && !rn_none) begin
-        rn_want_q <= 1'b1;
+        rn_active_q    <= 1'b1;
+        rn_want_q      <= chain_valid_q;
+        rn_held_q      <= 1'b0;
+        rn_fetch_end_q <= !chain_valid_q;
+      end else begin
+        rn_held_q      <= (rn_held_q && !rn_offer_held) || rn_hold_now;
+        rn_fetch_end_q <= rn_fetch_end_q || rn_dead_end || (rn_offered && rn_offer_last);
       end
       if (rn_none) begin
         rn_active_q <= 1'b0;
@@ -3064,23 +3112,26 @@ module umq_part_list
       rn_from_end_q <= rn_bypass;
       rn_end_word_q <= {chain_end_q, chain_end_seq_q, chain_end_bucket_q, 1'b0};
     end
-    if (renumber_valid) begin
-      if (rn_next_window) begin
-        rn_pos_q      <= rn_next_pos;
-        rn_entry_q    <= place_entry[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
-        rn_in_chain_q <= 1'b0;
-      end else begin
-        rn_in_chain_q <= 1'b1;
-        rn_addr_q     <= (rn_start || !rn_in_chain_q) ? chain_head_q : rn_word_q.next;
-      end
+    if (rn_next_window) begin
+      rn_pos_q      <= rn_next_pos;
+      rn_entry_q    <= place_entry[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
+      rn_in_chain_q <= 1'b0;
     end
-    if (rn_data) begin
-      if (dead_renumber) begin
-        rn_addr_q <= rn_word.next;
-      end else begin
-        rn_entry_q <= rn_addr_q;
-        rn_word_q  <= rn_word;
-      end
+    if (rn_start) begin
+      rn_addr_q <= chain_head_q;
+    end else if (rn_step_dead) begin
+      rn_addr_q <= rn_word.next;
+    end else if (rn_offered && !rn_offer_last) begin
+      rn_addr_q <= rn_offer_word.next;
+    end
+    if (rn_hold_now) begin
+      rn_next_entry_q <= rn_addr_q;
+      rn_next_word_q  <= rn_word;
+    end
+    if (rn_offered) begin
+      rn_entry_q    <= rn_offer_entry;
+      rn_word_q     <= rn_offer_word;
+      rn_in_chain_q <= 1'b1;
     end
   end
 
@@ -3100,7 +3151,7 @@ module umq_part_list
                 || ps_active_q
                 || |place_valid_q
                 || dead_count_q != '0
-                || rn_want_q || rn_read_q || rn_offer_window_q || rn_none_q
+                || rn_want_q || rn_read_q || rn_offer_window_q || rn_offer_held_q || rn_none_q
                 || (!window_full && chain_live_q != '0)
                 || |a_head_valid || |b_head_valid || |k_head_valid || h_head_valid
                 || ans_valid;
