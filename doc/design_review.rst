@@ -1020,8 +1020,8 @@ and the design was corrected for it before the RTL.
        in bucket 6. An exact post of bucket 2 then misses entry 90. Seen
        in the partition unit testbench, ``+test=random +seed=6``.
      - high
-     - The rule of case Y25 applies to the engine's reads, through a
-       dead-bit selection on the engine's read address (section 4.4).
+     - The rule of case Y25 applies to the engines' reads, through a
+       dead-bit selection on each engine's read address (section 4.4).
        Covered by ``+test=random`` with seeds 1 to 60.
    * - Y27
      - An exact post is answered ``ANS_EITHER`` with X1 held for r and X2

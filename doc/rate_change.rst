@@ -238,9 +238,11 @@ Priority   Access
 8          write from a buffer holding one write
 =========  =============================================================
 
-The head port keeps its order (initializer, a write from a full buffer,
-one read for an engine, post lookup, insertion or post retry, then a
-buffered write). The write buffers keep their depths.
+The head port serves the initializer, a write from a full buffer, a read
+for the first engine, the post lookup, a read for the second engine, the
+insertion, a post retry and then a buffered write, in that order. Two
+engine reads of one bucket word share one access (bypass 8). The write
+buffers keep their depths.
 
 Commits that write list words are one a cycle, in the order exact unlink,
 engine commit, insertion, walk take-out and background pass take-out. The
@@ -393,7 +395,7 @@ Cycle    Action
 0        head word taken from the cache or the map, or read. A taken word
          that names X as last sets X's held next field to none
 1        head word arrives, and X's next field is set to none when it names
-         X as last. X first and last: commit requested. X first, not last:
+         X as last. X first and last: commit in this cycle. X first, not last:
          read of X's bucket word. Otherwise read of the first entry's
          bucket word
 2 ...    one bucket word a cycle. The entry whose next field names X
@@ -411,9 +413,9 @@ a next field and moves the head word's last entry, and the commit takes
 the row of an entry that is no longer last (case Y4). An engine keeps its
 predecessor by the rule of the exact walk, and reads of the same bucket
 word by both engines in one cycle are one read. The rule of section 4.2 for
-a dead entry that holds no slot applies to the engine's reads as well,
-through a fourth 512-to-1 dead-bit selection on the engine's registered
-read address (case Y26). An entry that is first in
+a dead entry that holds no slot applies to the engines' reads as well,
+through a 512-to-1 dead-bit selection on each engine's registered read
+address (case Y26). An entry that is first in
 its bucket and not last needs one bucket read, and an entry alone in its
 bucket none. At the decision the entry leaves the window or is marked in
 the chain (section 5.1), so no arrival access is made for it.
@@ -1242,17 +1244,17 @@ last window link, head-word fields no longer held       -54
 net                                                     +931
 ======================================================  =======
 
-The logic adds about 4,600 cells, estimated by block: the dead map's set
-and clear decoders (about 1,600), four 512-to-1 dead-bit selections for
-the walk, the pass, the refill and the engine (about 1,200), the claim and
-``ANS_EITHER`` select (about 800), the freeing compares of stall 11 and the
-follow compares of the new held words (about 500), the refill's compares
-with the slots and walk stages (bypass 9) and the pass's compares with the
-walk's take-outs (stall 7) (about 200), and the pass, engines and window
-compare (about 100 each). The release 1.1 partition synthesized to 34,610
-cells (5,021 flops, 4,411 um2 of standard cells), so the change gives
-about 40,100 cells and about 5,140 um2, at 0.29 um2 a flop and 0.10 um2 a
-cell as that synthesis averaged.
+The logic adds about 4,900 cells, estimated by block: the dead map's set
+and clear decoders (about 1,600), five 512-to-1 dead-bit selections for
+the walk, the pass, the refill and the two engines (about 1,500), the
+claim and ``ANS_EITHER`` select (about 800), the freeing compares of stall
+11 and the follow compares of the new held words (about 500), the refill's
+compares with the slots and walk stages (bypass 9) and the pass's compares
+with the walk's take-outs (stall 7) (about 200), and the pass, engines and
+window compare (about 100 each). The release 1.1 partition synthesized to
+34,610 cells (5,021 flops, 4,411 um2 of standard cells), so the change
+gives about 40,400 cells and about 5,170 um2, at 0.29 um2 a flop and 0.10
+um2 a cell as that synthesis averaged.
 
 The outline stays 133.272 x 117.18 um (core 15,080.5 um2), as the locked
 goal requires. Release 1.1 placed at 53% and finished at 55.6% of the core
@@ -1531,10 +1533,10 @@ Y24    A walk passes an entry taken out after its link was read without      ans
        taking it out or keeping it as predecessor (section 5.4).
 Y25    A dead entry without a slot is never an exact walk's predecessor      answered
        (section 4.2).
-Y26    The rule of case Y25 applies to the engine's reads (section 4.4).     answered
+Y26    The rule of case Y25 applies to the engines' reads (section 4.4).     answered
 Y27    A release that names a held or claimed entry frees nothing            answered
        (section 6.3).
-Y28    No walk starts from an empty chain (section 4.3).                      answered
+Y28    No walk starts from an empty chain (section 4.3).                     answered
 =====  ====================================================================  ========
 
 15. Open points
@@ -1556,9 +1558,7 @@ The following points are not settled by this design.
 - The five cases of section 9.1 are measured. Every other rate figure is a
   hand count or a port-level calculation.
 - The partition RTL leaves out or changes the following parts of this
-  design. One bucket-unlink engine is built in place of two (section 4.4), and it
-  commits an entry alone in its bucket in the cycle in which the head word
-  arrives. Renumbering steps over dead entries and takes none out
+  design. Renumbering steps over dead entries and takes none out
   (section 8.1). ``busy`` stays high while any dead entry is linked, not
   only below 64 free entries (section 12.3). A slot whose entry is out of
   the chain retires without waiting for its release, which then frees the
@@ -1567,7 +1567,7 @@ The following points are not settled by this design.
   exact stop or the decision rather than at the unlink commit (section
   5.1).
 - The pass's loop from its arriving word to the arrival address, like the
-  walk's, and the four 512-to-1 dead-bit selections have not been timed.
+  walk's, and the five 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
 - The list model of this change ("UMQ Protocol Models", section 6) runs
   at five and six entries and leaves out ``ANS_EITHER``, claims,

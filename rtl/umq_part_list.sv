@@ -123,6 +123,7 @@ module umq_part_list
   localparam int FORCE_LEVEL   = BUFFER_DEPTH - 1;
   localparam int SMALL_DEPTH   = 2;
   localparam int PLACES        = 2;
+  localparam int ENGINES       = 2;
 
   // Slot states
   localparam logic [2:0] SLOT_FREE    = 3'd0;
@@ -145,6 +146,7 @@ module umq_part_list
   localparam logic [2:0] OWNER_H_INS    = 3'd2;
   localparam logic [2:0] OWNER_H_P1     = 3'd3;
   localparam logic [2:0] OWNER_H_P2     = 3'd4;
+  localparam logic [2:0] OWNER_H_ENGINE1 = 3'd5;
 
   // Post engine states
   localparam logic [2:0] P2_IDLE   = 3'd0;
@@ -306,20 +308,20 @@ module umq_part_list
   head_word_t            ur_head_q;
   logic [7:0]            ur_bucket_q;
 
-  // Bucket-unlink engine for won entries
-  logic [2:0]            eg_state_q;
-  logic [2:0]            eg_slot_q;
-  logic [8:0]            eg_entry_q;
-  logic [7:0]            eg_bucket_q;
-  head_word_t            eg_head_q;
-  logic [8:0]            eg_addr_q;
-  logic                  eg_read_q;
-  logic                  eg_pred_valid_q;
-  logic [8:0]            eg_pred_q;
-  logic                  eg_run_valid_q;
-  logic [8:0]            eg_run_q;
-  logic                  eg_next_valid_q;
-  logic [8:0]            eg_next_q;
+  // Bucket-unlink engines for won entries
+  logic [2:0]            eg_state_q      [ENGINES];
+  logic [2:0]            eg_slot_q       [ENGINES];
+  logic [8:0]            eg_entry_q      [ENGINES];
+  logic [7:0]            eg_bucket_q     [ENGINES];
+  head_word_t            eg_head_q       [ENGINES];
+  logic [8:0]            eg_addr_q       [ENGINES];
+  logic [ENGINES-1:0]    eg_read_q;
+  logic                  eg_pred_valid_q [ENGINES];
+  logic [8:0]            eg_pred_q       [ENGINES];
+  logic                  eg_run_valid_q  [ENGINES];
+  logic [8:0]            eg_run_q        [ENGINES];
+  logic                  eg_next_valid_q [ENGINES];
+  logic [8:0]            eg_next_q       [ENGINES];
 
   // Refill at the chain head
   logic [1:0]            rf_state_q;
@@ -373,7 +375,6 @@ module umq_part_list
 
   // Port owners of the read issued at the last edge
   logic [1:0][1:0]       a_owner_q;
-  logic [1:0][1:0]       b_owner_q;
   logic [1:0]            k_refill_q;
   logic [2:0]            h_owner_q;
   logic [1:0][7:0]       a_read_addr_q;
@@ -763,14 +764,15 @@ module umq_part_list
   logic dead_head;
   logic dead_pass;
   logic dead_renumber;
-  logic dead_engine;
+  logic [ENGINES-1:0] dead_engine;
 
   // Renumbering shares the pass's data register, since the pass is idle
   // while the top renumbers
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
-  assign dead_engine   = dead_q[eg_addr_q];
+  assign dead_engine[0] = dead_q[eg_addr_q[0]];
+  assign dead_engine[1] = dead_q[eg_addr_q[1]];
   assign dead_renumber = dead_pass;
 
   // ==========================================================================
@@ -1380,55 +1382,74 @@ module umq_part_list
   endfunction
 
   unlink_writes_t ur_writes;
-  unlink_writes_t eg_writes;
-  head_word_t     eg_head_now;
-  logic           eg_direct;
+  unlink_writes_t eg_writes [ENGINES];
+  head_word_t     eg_head_now [ENGINES];
 
   assign ur_writes = unlink_writes(ur_pred_valid_q, ur_pred_q, ur_next_valid_q, ur_next_q, ur_head_q);
-  assign eg_writes = eg_direct ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
-                               : unlink_writes(eg_pred_valid_q, eg_pred_q, eg_next_valid_q, eg_next_q, eg_head_q);
 
   // ==========================================================================
-  // Bucket-unlink engine for won entries
+  // Bucket-unlink engines for won entries
   // ==========================================================================
-  logic       eg_pick;
-  logic [2:0] eg_pick_slot;
-  logic       eg_commit;
-  logic       eg_want_read;
-  logic       eg_grant;
-  logic       eg_data;
-  logic       eg_head_data;
-  logic       eg_data_written;
-  bucket_word_t eg_word;
+  logic [ENGINES-1:0] eg_pick;
+  logic [2:0]         eg_pick_slot;
+  logic [ENGINES-1:0] eg_commit;
+  logic [ENGINES-1:0] eg_want_read;
+  logic [ENGINES-1:0] eg_grant;
+  logic [ENGINES-1:0] eg_data;
+  logic [ENGINES-1:0] eg_head_data;
+  logic [ENGINES-1:0] eg_data_written;
+  logic [ENGINES-1:0] eg_direct;
+  logic [ENGINES-1:0] eg_h_granted;
+  logic [ENGINES-1:0] eg_busy;
+  bucket_word_t       eg_word [ENGINES];
+  logic               eg_any_commit;
+  logic               eg_commit_index;
 
+  // The first idle engine takes the lowest won slot that no engine holds
   always_comb begin
-    eg_pick      = 1'b0;
+    logic [SLOTS-1:0] taken;
+    logic             found;
+    taken = '0;
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_busy[k] = eg_state_q[k] != EG_IDLE;
+      if (eg_busy[k]) taken[eg_slot_q[k]] = 1'b1;
+    end
+    found        = 1'b0;
     eg_pick_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_state_q[s] == SLOT_WON && eg_state_q == EG_IDLE) begin
-        eg_pick      = 1'b1;
+      if (slot_state_q[s] == SLOT_WON && !taken[s]) begin
+        found        = 1'b1;
         eg_pick_slot = 3'(s);
       end
+    end
+    eg_pick = '0;
+    if (found && !eg_busy[0]) begin
+      eg_pick[0] = 1'b1;
+    end else if (found && !eg_busy[1]) begin
+      eg_pick[1] = 1'b1;
     end
   end
 
   // An entry alone in its bucket commits in the cycle in which its head
-  // word arrives
-  logic       eg_h_granted;
-
-  // The direct commit is decided from the word as read, since no other
-  // commit can change it in a cycle in which the engine commits. The state
-  // and held word take the word as followed.
-  assign eg_head_now = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
-  assign eg_direct   = eg_head_data && h_data.first == eg_entry_q && h_data.last == eg_entry_q;
-
-  assign eg_want_read    = (eg_state_q == EG_WALK || eg_state_q == EG_XREAD) && !eg_read_q;
-  assign eg_data         = eg_read_q && b_owner_q[eg_addr_q[8]] == OWNER_ENGINE;
-  assign eg_head_data    = eg_state_q == EG_HDATA && h_owner_q == OWNER_H_ENGINE;
-  assign eg_word         = snoop_bucket(eg_addr_q, b_data[eg_addr_q[8]], bw_go, bw_entry, bw_data);
-  // As for the walk, a dead entry without a slot has left its bucket list
-  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries)
-                        || (dead_engine && !entry_in(eg_addr_q, ~slot_free, slot_entries));
+  // word arrives. The direct commit is decided from the word as read, since
+  // no other commit can change it in a cycle in which the engine commits.
+  // The state and held word take the word as followed.
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_head_now[k]     = snoop_head(eg_bucket_q[k], h_data, hw_go, hw_bucket, hw_data);
+      eg_head_data[k]    = eg_state_q[k] == EG_HDATA
+                        && h_owner_q == (k == 0 ? OWNER_H_ENGINE : OWNER_H_ENGINE1);
+      eg_direct[k]       = eg_head_data[k] && h_data.first == eg_entry_q[k] && h_data.last == eg_entry_q[k];
+      eg_want_read[k]    = (eg_state_q[k] == EG_WALK || eg_state_q[k] == EG_XREAD) && !eg_read_q[k];
+      eg_data[k]         = eg_read_q[k];
+      eg_word[k]         = snoop_bucket(eg_addr_q[k], b_data[eg_addr_q[k][8]], bw_go, bw_entry, bw_data);
+      eg_data_written[k] = entry_in(eg_addr_q[k], slot_written, slot_entries)
+                        || (dead_engine[k] && !entry_in(eg_addr_q[k], ~slot_free, slot_entries));
+      eg_writes[k]       = eg_direct[k] ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
+                                        : unlink_writes(eg_pred_valid_q[k], eg_pred_q[k], eg_next_valid_q[k],
+                                                        eg_next_q[k], eg_head_q[k]);
+    end
+  end
 
   // ==========================================================================
   // Refill at the chain head
@@ -1601,7 +1622,7 @@ module umq_part_list
   // not be freed in that cycle, so no entry is freed while a read is in
   // flight
   always_comb begin
-    pointer_on_out = issue_valid_q || eg_read_q
+    pointer_on_out = issue_valid_q || |eg_read_q
                   || (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
                                               place_entry_q[0], place_entry_q[1]))
                   || (issue_valid_q && out_entry(issue_addr_q, slot_gone, slot_entries, place_valid_q,
@@ -1610,8 +1631,11 @@ module umq_part_list
                                                 place_entry_q[0], place_entry_q[1]))
                   || (compare_valid_q && out_entry(compare_entry_q, slot_gone, slot_entries, place_valid_q,
                                                    place_entry_q[0], place_entry_q[1]))
-                  || ((eg_state_q == EG_WALK || eg_state_q == EG_XREAD)
-                      && out_entry(eg_addr_q, slot_gone, slot_entries, place_valid_q,
+                  || ((eg_state_q[0] == EG_WALK || eg_state_q[0] == EG_XREAD)
+                      && out_entry(eg_addr_q[0], slot_gone, slot_entries, place_valid_q,
+                                   place_entry_q[0], place_entry_q[1]))
+                  || ((eg_state_q[1] == EG_WALK || eg_state_q[1] == EG_XREAD)
+                      && out_entry(eg_addr_q[1], slot_gone, slot_entries, place_valid_q,
                                    place_entry_q[0], place_entry_q[1]));
   end
 
@@ -1682,15 +1706,17 @@ module umq_part_list
   endfunction
 
   logic ur_space_ok;
-  logic eg_space_ok;
+  logic [ENGINES-1:0] eg_space_ok;
   logic ins_space_ok;
   logic [1:0][2:0] ins_a_need, ins_b_need;
 
   always_comb begin
     ur_space_ok = (!ur_writes.bucket_go || room(b_count[ur_pred_q[8]], BUFFER_DEPTH) != '0)
                && (!ur_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
-    eg_space_ok = (!eg_writes.bucket_go || room(b_count[eg_pred_q[8]], BUFFER_DEPTH) != '0)
-               && (!eg_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_space_ok[k] = (!eg_writes[k].bucket_go || room(b_count[eg_pred_q[k][8]], BUFFER_DEPTH) != '0)
+                    && (!eg_writes[k].head_push || room(h_count, SMALL_DEPTH) != '0);
+    end
     for (int bank = 0; bank < 2; bank++) begin
       ins_a_need[bank] = 3'(ins_link && chain_end_q[8] == 1'(bank));
       ins_b_need[bank] = 3'(ins_entry_q[8] == 1'(bank))
@@ -1706,8 +1732,12 @@ module umq_part_list
   // stall 5: exact unlink, engine, insertion, walk take-out, pass take-out.
   // A take-out with no slot needs a free retire place (stall 11).
   assign ur_commit  = ur_valid_q && ur_space_ok;
-  assign eg_commit  = (eg_state_q == EG_COMMIT || eg_direct) && !ur_commit && eg_space_ok;
-  assign ins_commit = ins_hold_q && !ur_commit && !eg_commit && ins_space_ok;
+  assign eg_commit[0]    = (eg_state_q[0] == EG_COMMIT || eg_direct[0]) && !ur_commit && eg_space_ok[0];
+  assign eg_commit[1]    = (eg_state_q[1] == EG_COMMIT || eg_direct[1]) && !ur_commit && !eg_commit[0]
+                        && eg_space_ok[1];
+  assign eg_any_commit   = |eg_commit;
+  assign eg_commit_index = eg_commit[1];
+  assign ins_commit      = ins_hold_q && !ur_commit && !eg_any_commit && ins_space_ok;
 
   logic rf_out_needs_place;
   logic ps_out_needs_place;
@@ -1741,11 +1771,11 @@ module umq_part_list
                   && (rf_matched ? !window_full : !window_almost_full);
 
   // stall 6, stall 11
-  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_commit && !ins_commit && !rf_commit
+  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_any_commit && !ins_commit && !rf_commit
                   && wt_fits && (!wt_out_needs_place || place_free);
 
   // stall 6, stall 11, stall 12
-  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_commit
+  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_any_commit
                   && !ins_commit && !rf_commit && !walk_beyond && ps_take_fits
                   && (!ps_out_needs_place || place_free);
 
@@ -1772,10 +1802,10 @@ module umq_part_list
 
   // Bypass 6 source: the bucket unlink that commits in this cycle
   always_comb begin
-    unlink_go         = ur_commit || eg_commit;
-    unlink_entry      = ur_commit ? ur_entry_q : eg_entry_q;
-    unlink_pred_valid = ur_commit ? ur_pred_valid_q : eg_pred_valid_q;
-    unlink_pred       = ur_commit ? ur_pred_q : eg_pred_q;
+    unlink_go         = ur_commit || eg_any_commit;
+    unlink_entry      = ur_commit ? ur_entry_q : eg_entry_q[eg_commit_index];
+    unlink_pred_valid = ur_commit ? ur_pred_valid_q : eg_pred_valid_q[eg_commit_index];
+    unlink_pred       = ur_commit ? ur_pred_q : eg_pred_q[eg_commit_index];
   end
 
   // Writes of each commit source, for the copies that follow them
@@ -1796,9 +1826,9 @@ module umq_part_list
     bw_go[0]    = ur_commit && ur_writes.bucket_go;
     bw_entry[0] = ur_writes.bucket_entry;
     bw_data[0]  = ur_writes.bucket_data;
-    bw_go[1]    = eg_commit && eg_writes.bucket_go;
-    bw_entry[1] = eg_writes.bucket_entry;
-    bw_data[1]  = eg_writes.bucket_data;
+    bw_go[1]    = eg_any_commit && eg_writes[eg_commit_index].bucket_go;
+    bw_entry[1] = eg_writes[eg_commit_index].bucket_entry;
+    bw_data[1]  = eg_writes[eg_commit_index].bucket_data;
     bw_go[2]    = ins_commit && ins_head_q.nonempty;
     bw_entry[2] = ins_head_q.last;
     bw_data[2]  = ins_old_last_b;
@@ -1809,9 +1839,9 @@ module umq_part_list
     hw_go[0]     = ur_commit && ur_writes.head_go;
     hw_bucket[0] = ur_bucket_q;
     hw_data[0]   = ur_writes.head_data;
-    hw_go[1]     = eg_commit && eg_writes.head_go;
-    hw_bucket[1] = eg_bucket_q;
-    hw_data[1]   = eg_writes.head_data;
+    hw_go[1]     = eg_any_commit && eg_writes[eg_commit_index].head_go;
+    hw_bucket[1] = eg_bucket_q[eg_commit_index];
+    hw_data[1]   = eg_writes[eg_commit_index].head_data;
     hw_go[2]     = ins_commit;
     hw_bucket[2] = ins_bucket_q;
     hw_data[2]   = ins_new_head;
@@ -1838,7 +1868,7 @@ module umq_part_list
     cw_k_valid  = ins_commit;
     cw_k_entry  = ins_entry_q;
     cw_k_data   = ins_key_q;
-    h_push_valid = (hw_go[0] && ur_writes.head_push) || (hw_go[1] && eg_writes.head_push) || hw_go[2];
+    h_push_valid = (hw_go[0] && ur_writes.head_push) || (hw_go[1] && eg_writes[eg_commit_index].head_push) || hw_go[2];
     h_push_addr  = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
     h_push_data  = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
   end
@@ -1871,8 +1901,8 @@ module umq_part_list
   // ==========================================================================
   // Order on each link and key port: forced drain, walk, renumbering read,
   // engine read, refill read, drain of two or more, pass read, drain. The
-  // head port has no walk: init, forced drain, engine or post retry, post
-  // lookup, insertion, drain.
+  // head port has no walk: init, forced drain, first engine, post lookup,
+  // second engine, insertion, post retry, drain.
   logic [1:0]      walk_uses;
   logic [1:0][1:0] a_grant_owner, b_grant_owner;
   logic [1:0][7:0] a_grant_addr,  b_grant_addr,  k_grant_addr;
@@ -1891,13 +1921,26 @@ module umq_part_list
   logic [3:0][7:0]  h_option_addr;
   logic [2:0][31:0] h_option_word;
   logic [1:0]       h_pick;
-  logic             eg_h_request;
+  logic [ENGINES-1:0] eg_h_want;
+  logic               eg_h_request;
+  logic               eg_h_index;
+  logic [7:0]         eg_h_bucket;
 
-  assign eg_h_request = eg_state_q == EG_HEAD || eg_pick;
-  assign eg_h_granted = h_grant && h_request_owner == OWNER_H_ENGINE;
+  // Head word requests of the engines, the first engine ahead
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_h_want[k] = eg_state_q[k] == EG_HEAD || eg_pick[k];
+    end
+    eg_h_request = |eg_h_want;
+    eg_h_index   = !eg_h_want[0];
+    eg_h_bucket  = eg_pick[eg_h_index] ? slot_bucket_q[eg_pick_slot] : eg_bucket_q[eg_h_index];
+  end
+
+  assign eg_h_granted[0] = h_grant && h_request_owner == OWNER_H_ENGINE;
+  assign eg_h_granted[1] = h_grant && h_request_owner == OWNER_H_ENGINE1;
 
   always_comb begin
-    h_lookup_bucket[0] = eg_pick ? slot_bucket_q[eg_pick_slot] : eg_h_request ? eg_bucket_q : p2_bucket_q;
+    h_lookup_bucket[0] = eg_h_request ? eg_h_bucket : p2_bucket_q;
     h_lookup_bucket[1] = post_bucket;
     h_lookup_bucket[2] = ins_bucket;
     for (int r = 0; r < 3; r++) begin
@@ -1929,7 +1972,7 @@ module umq_part_list
     rf_a_grant     = 1'b0;
     rf_k_grant     = 1'b0;
     ps_grant       = 1'b0;
-    eg_grant       = 1'b0;
+    eg_grant       = '0;
     a_pop          = '0;
     b_pop          = '0;
     k_pop          = '0;
@@ -1975,10 +2018,18 @@ module umq_part_list
       if (force_b[bank]) begin
         b_pop[bank] = 1'b1;
       end else if (!(walk_uses[bank] && walk_bucket)) begin
-        if (eg_want_read && eg_addr_q[8] == 1'(bank)) begin
-          eg_grant            = 1'b1;
+        // bypass 8
+        if ((eg_want_read[0] && eg_addr_q[0][8] == 1'(bank))
+            || (eg_want_read[1] && eg_addr_q[1][8] == 1'(bank))) begin
           b_grant_owner[bank] = OWNER_ENGINE;
-          b_grant_addr[bank]  = eg_addr_q[7:0];
+          if (eg_want_read[0] && eg_addr_q[0][8] == 1'(bank)) begin
+            b_grant_addr[bank] = eg_addr_q[0][7:0];
+            eg_grant[0]        = 1'b1;
+            if (eg_want_read[1] && eg_addr_q[1] == eg_addr_q[0]) eg_grant[1] = 1'b1;
+          end else begin
+            b_grant_addr[bank] = eg_addr_q[1][7:0];
+            eg_grant[1]        = 1'b1;
+          end
         end else begin
           b_pop[bank] = b_head_valid[bank];
         end
@@ -2002,12 +2053,15 @@ module umq_part_list
     // they hold the word, so that the port is left to the write buffer
     h_request_owner  = OWNER_H_NONE;
     h_pick           = 2'd3;
-    if (eg_h_request || (!p1_request && !ins_request && p2_h_request)) begin
-      h_request_owner = eg_h_request ? OWNER_H_ENGINE : OWNER_H_P2;
+    if (eg_h_want[0]) begin
+      h_request_owner = OWNER_H_ENGINE;
       h_pick          = 2'd0;
     end else if (p1_request) begin
       h_request_owner = OWNER_H_P1;
       h_pick          = 2'd1;
+    end else if (eg_h_want[1] || (!ins_request && p2_h_request)) begin
+      h_request_owner = eg_h_want[1] ? OWNER_H_ENGINE1 : OWNER_H_P2;
+      h_pick          = 2'd0;
     end else if (ins_request) begin
       h_request_owner = OWNER_H_INS;
       h_pick          = 2'd2;
@@ -2267,7 +2321,7 @@ module umq_part_list
         if (ur_commit && ur_slot_q == 3'(s)) begin
           slot_state_q[s] <= SLOT_WRITTEN;
         end
-        if (eg_commit && eg_slot_q == 3'(s)) begin
+        if ((eg_commit[0] && eg_slot_q[0] == 3'(s)) || (eg_commit[1] && eg_slot_q[1] == 3'(s))) begin
           slot_state_q[s] <= SLOT_WRITTEN;
         end
         if (retire && retire_slot == 3'(s)) begin
@@ -2437,12 +2491,10 @@ module umq_part_list
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       a_owner_q  <= '0;
-      b_owner_q  <= '0;
       k_refill_q <= '0;
       h_owner_q  <= OWNER_H_NONE;
     end else begin
       a_owner_q  <= a_grant_owner;
-      b_owner_q  <= b_grant_owner;
       k_refill_q <= k_grant_refill;
       h_owner_q  <= h_grant_owner;
     end
@@ -2799,96 +2851,104 @@ module umq_part_list
     ur_next_q       <= word.next;
   end
 
-  // Engine
+  // Engines
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      eg_state_q <= EG_IDLE;
-      eg_read_q  <= 1'b0;
+      for (int k = 0; k < ENGINES; k++) begin
+        eg_state_q[k] <= EG_IDLE;
+      end
+      eg_read_q <= '0;
     end else begin
       eg_read_q <= eg_grant;
-      case (eg_state_q)
-        EG_IDLE: begin
-          if (eg_pick) eg_state_q <= eg_h_granted ? EG_HDATA : EG_HEAD;
-        end
-        EG_HEAD: begin
-          if (eg_h_granted) eg_state_q <= EG_HDATA;
-        end
-        EG_HDATA: begin
-          if (eg_commit) begin
-            eg_state_q <= EG_IDLE;
-          end else if (eg_head_data) begin
-            if (eg_head_now.first == eg_entry_q) begin
-              eg_state_q <= eg_head_now.last == eg_entry_q ? EG_COMMIT : EG_XREAD;
-            end else begin
-              eg_state_q <= EG_WALK;
+      for (int k = 0; k < ENGINES; k++) begin
+        case (eg_state_q[k])
+          EG_IDLE: begin
+            if (eg_pick[k]) eg_state_q[k] <= eg_h_granted[k] ? EG_HDATA : EG_HEAD;
+          end
+          EG_HEAD: begin
+            if (eg_h_granted[k]) eg_state_q[k] <= EG_HDATA;
+          end
+          EG_HDATA: begin
+            if (eg_commit[k]) begin
+              eg_state_q[k] <= EG_IDLE;
+            end else if (eg_head_data[k]) begin
+              if (eg_head_now[k].first == eg_entry_q[k]) begin
+                eg_state_q[k] <= eg_head_now[k].last == eg_entry_q[k] ? EG_COMMIT : EG_XREAD;
+              end else begin
+                eg_state_q[k] <= EG_WALK;
+              end
             end
           end
-        end
-        EG_WALK: begin
-          if (eg_data && eg_word.has_next && eg_word.next == eg_entry_q) begin
-            eg_state_q <= (eg_head_q.last == eg_entry_q) ? EG_COMMIT : EG_XREAD;
+          EG_WALK: begin
+            if (eg_data[k] && eg_word[k].has_next && eg_word[k].next == eg_entry_q[k]) begin
+              eg_state_q[k] <= (eg_head_q[k].last == eg_entry_q[k]) ? EG_COMMIT : EG_XREAD;
+            end
           end
-        end
-        EG_XREAD: begin
-          if (eg_data) eg_state_q <= EG_COMMIT;
-        end
-        EG_COMMIT: begin
-          if (eg_commit) eg_state_q <= EG_IDLE;
-        end
-        default: begin
-          eg_state_q <= EG_IDLE;
-        end
-      endcase
+          EG_XREAD: begin
+            if (eg_data[k]) eg_state_q[k] <= EG_COMMIT;
+          end
+          EG_COMMIT: begin
+            if (eg_commit[k]) eg_state_q[k] <= EG_IDLE;
+          end
+          default: begin
+            eg_state_q[k] <= EG_IDLE;
+          end
+        endcase
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [9:0]   pred;
-    logic [9:0]   run;
-    bucket_word_t next_word;
-    pred = follow_pred(eg_pred_valid_q, eg_pred_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
-    run  = follow_pred(eg_run_valid_q, eg_run_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
-    next_word          = '0;
-    next_word.next     = eg_next_q;
-    next_word.has_next = eg_next_valid_q;
-    next_word          = snoop_bucket(eg_entry_q, next_word, bw_go, bw_entry, bw_data);
-    eg_head_q <= snoop_head(eg_bucket_q, eg_head_q, hw_go, hw_bucket, hw_data);
-    if (eg_pick) begin
-      eg_slot_q   <= eg_pick_slot;
-      eg_entry_q  <= slot_entry_q[eg_pick_slot];
-      eg_bucket_q <= slot_bucket_q[eg_pick_slot];
-      pred = '0;
-      run  = '0;
-    end
-    if (eg_head_data) begin
-      eg_head_q <= eg_head_now;
-      eg_addr_q <= eg_head_now.first == eg_entry_q ? eg_entry_q : eg_head_now.first;
-      pred      = '0;
-      run       = '0;
-      next_word = snoop_bucket(eg_entry_q, '0, bw_go, bw_entry, bw_data);
-    end
-    if (eg_data && eg_state_q == EG_WALK) begin
-      logic [9:0] here;
-      here = eg_data_written ? run
-                             : follow_pred(1'b1, eg_addr_q, unlink_go, unlink_entry,
-                                           unlink_pred_valid, unlink_pred);
-      run = here;
-      if (eg_word.has_next && eg_word.next == eg_entry_q) begin
-        pred      = here;
-        eg_addr_q <= eg_entry_q;
-      end else begin
-        eg_addr_q <= eg_word.next;
+    for (int k = 0; k < ENGINES; k++) begin
+      logic [9:0]   pred;
+      logic [9:0]   run;
+      bucket_word_t next_word;
+      pred = follow_pred(eg_pred_valid_q[k], eg_pred_q[k], unlink_go, unlink_entry, unlink_pred_valid,
+                         unlink_pred);
+      run  = follow_pred(eg_run_valid_q[k], eg_run_q[k], unlink_go, unlink_entry, unlink_pred_valid,
+                         unlink_pred);
+      next_word          = '0;
+      next_word.next     = eg_next_q[k];
+      next_word.has_next = eg_next_valid_q[k];
+      next_word          = snoop_bucket(eg_entry_q[k], next_word, bw_go, bw_entry, bw_data);
+      eg_head_q[k] <= snoop_head(eg_bucket_q[k], eg_head_q[k], hw_go, hw_bucket, hw_data);
+      if (eg_pick[k]) begin
+        eg_slot_q[k]   <= eg_pick_slot;
+        eg_entry_q[k]  <= slot_entry_q[eg_pick_slot];
+        eg_bucket_q[k] <= slot_bucket_q[eg_pick_slot];
+        pred = '0;
+        run  = '0;
       end
+      if (eg_head_data[k]) begin
+        eg_head_q[k] <= eg_head_now[k];
+        eg_addr_q[k] <= eg_head_now[k].first == eg_entry_q[k] ? eg_entry_q[k] : eg_head_now[k].first;
+        pred      = '0;
+        run       = '0;
+        next_word = snoop_bucket(eg_entry_q[k], '0, bw_go, bw_entry, bw_data);
+      end
+      if (eg_data[k] && eg_state_q[k] == EG_WALK) begin
+        logic [9:0] here;
+        here = eg_data_written[k] ? run
+                                  : follow_pred(1'b1, eg_addr_q[k], unlink_go, unlink_entry,
+                                                unlink_pred_valid, unlink_pred);
+        run = here;
+        if (eg_word[k].has_next && eg_word[k].next == eg_entry_q[k]) begin
+          pred         = here;
+          eg_addr_q[k] <= eg_entry_q[k];
+        end else begin
+          eg_addr_q[k] <= eg_word[k].next;
+        end
+      end
+      if (eg_data[k] && eg_state_q[k] == EG_XREAD) begin
+        next_word = eg_word[k];
+      end
+      eg_pred_valid_q[k] <= pred[9];
+      eg_pred_q[k]       <= pred[8:0];
+      eg_run_valid_q[k]  <= run[9];
+      eg_run_q[k]        <= run[8:0];
+      eg_next_valid_q[k] <= next_word.has_next;
+      eg_next_q[k]       <= next_word.next;
     end
-    if (eg_data && eg_state_q == EG_XREAD) begin
-      next_word = eg_word;
-    end
-    eg_pred_valid_q <= pred[9];
-    eg_pred_q       <= pred[8:0];
-    eg_run_valid_q  <= run[9];
-    eg_run_q        <= run[8:0];
-    eg_next_valid_q <= next_word.has_next;
-    eg_next_q       <= next_word.next;
   end
 
   // Refill
@@ -3145,7 +3205,7 @@ module umq_part_list
                 || (p2_state_q == P2_WAIT && wait_resolved)
                 || walk_active_q
                 || ur_valid_q
-                || eg_state_q != EG_IDLE
+                || |eg_busy
                 || |slot_gone
                 || rf_state_q != RF_IDLE
                 || ps_active_q
