@@ -653,7 +653,7 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again. Cases Y15 to Y28 come from the build of the
+have not been reviewed again. Cases Y15 to Y29 come from the build of the
 partition RTL, not from the review. Each was seen in a run of the top-level
 testbench or of the partition unit testbench on that RTL, named in its row,
 and the design was corrected for it before the RTL.
@@ -1051,6 +1051,21 @@ and the design was corrected for it before the RTL.
      - No walk starts from an empty chain, and the post is answered as at
        the chain end (section 4.3). Covered by ``+test=refill`` with seeds
        1 to 40.
+   * - Y29
+     - The last walk left a take-out of dead entry 50 pending, through 61.
+       A new walk compares 50 while that take-out is pending and, by the
+       rule for a dead entry met then, keeps 50 as its predecessor. The
+       take-out commits in the next cycle, and the walk then loads the
+       take-out of dead entry 8 through 50, whose word still names 8. The
+       commit writes 50's word, out of the chain, so 61 keeps naming 8,
+       which is freed and stored again while linked. A wildcard post then
+       walks into the new 8 and misses entry 351. Seen in the partition
+       unit testbench, ``+test=change +seed=56``.
+     - high
+     - When the pending take-out commits and removes the walk's
+       predecessor, the predecessor falls back to that take-out's
+       predecessor with its new word (section 5.4). Covered by
+       ``+test=change`` with seeds 1 to 100.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -38,7 +38,7 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 and again from cases Y15 to Y28, which the build
+review's cases Y1 to Y14 and again from cases Y15 to Y29, which the build
 of the partition RTL found ("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
 the parts listed in section 15. The rates of section 9.1 are measured by
@@ -566,7 +566,11 @@ pass allows a dead predecessor. An entry that is out of the chain when the
 walk compares it, because a take-out committed after the walk read the
 link that names it, is neither taken out nor kept as predecessor. It is
 out when it is in a retire place, when its slot marks it out of the chain,
-or when it is taken out in the issue or compare cycle (case Y24). With the chain-head position as
+or when it is taken out in the issue or compare cycle (case Y24). The
+pending take-out can be that of an entry which the walk has just kept as
+predecessor, left by the last walk. When it commits, the walk's
+predecessor falls back to the take-out's predecessor with its new word
+(case Y29). With the chain-head position as
 predecessor the commit moves the chain-head register to X's next field, or
 empties the chain when X is the chain end. A take-out is dropped, and X
 stays dead, when in the cycle in which it would commit its predecessor's
@@ -1537,6 +1541,8 @@ Y26    The rule of case Y25 applies to the engines' reads (section 4.4).     ans
 Y27    A release that names a held or claimed entry frees nothing            answered
        (section 6.3).
 Y28    No walk starts from an empty chain (section 4.3).                     answered
+Y29    A walk's predecessor that the pending take-out removes falls back to  answered
+       that take-out's predecessor (section 5.4).
 =====  ====================================================================  ========
 
 15. Open points
@@ -1576,7 +1582,7 @@ The following points are not settled by this design.
   are listed there as bench cases for the build of the change. The messages model has
   not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
-  failing cases on paper only, and those for cases Y15 to Y28 were found and
+  failing cases on paper only, and those for cases Y15 to Y29 were found and
   checked in simulation of the built RTL. None has been reviewed again.
 
 16. Sections replaced

@@ -2802,6 +2802,13 @@ module umq_part_list
       wp_valid_q <= 1'b1;
       wp_q       <= compare_entry_q;
       wp_word_q  <= snoop_arrival(compare_entry_q, compare_word_q, aw_go, aw_entry, aw_data);
+    end else if (wt_commit && wp_valid_q && wp_q == wt_entry_q) begin
+      // The walk kept as predecessor the entry that the last walk's
+      // take-out removes now, so it falls back to that take-out's
+      // predecessor
+      wp_valid_q <= wt_pred_valid_q;
+      wp_q       <= wt_pred_q;
+      wp_word_q  <= wt_word;
     end
     if (wt_load) begin
       word            = snoop_arrival(compare_entry_q, compare_word_q, aw_go, aw_entry, aw_data);
