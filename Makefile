@@ -43,6 +43,7 @@ part-seeds:
 	status=0; \
 	time PART_OUT=$(PART_OUT)/seeds PART_TESTS=stress PART_RUNS=4 tests/part/run.sh $(SEEDS) || status=1; \
 	grep -h "^INFO inserts" $(PART_OUT)/seeds/stress*.log | awk '{cycles += $$NF} END {print "cycles over all seeds:", cycles}'; \
+	grep -h "^INFO meeting" $(PART_OUT)/seeds/stress*.log | awk '{n[$$3] += $$4; if ($$4 > 0) s[$$3]++} END {for (m in n) printf "%-36s %9d cycles, %3d seeds\n", m, n[m], s[m]}' | sort; \
 	exit $$status
 
 part-characterise:

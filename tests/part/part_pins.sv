@@ -88,6 +88,54 @@ module part_pins;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Meetings of units at one entry (section 7.2 of the change)
+  // --------------------------------------------------------------------------
+  // Counted in every cycle, so that the seeded runs show how often each
+  // meeting was reached. Sampled in the low phase like the pin checks.
+  localparam int MEETINGS = 15;
+  localparam string MEETING_NAME [MEETINGS] = '{
+    "refill_insertion_chain_end", "refill_takes_out_matched", "refill_drops_pass",
+    "pass_takeout_insertion_chain_end", "walk_takeout_drops_pass", "walk_takeout_insertion_chain_end",
+    "dead_met_walk_takeout_pending", "unlink_insertion_one_bucket", "engine_insertion_one_bucket",
+    "unlink_engine_one_bucket", "freeing_held_by_walk_or_engine", "takeout_dropped_stall_6",
+    "renumbering_dead_entry", "refill_dropped_stall_8", "compare_in_refill_commit"};
+  int meetings [MEETINGS];
+  bit [MEETINGS-1:0] met;
+
+  always @(negedge part_tb.clk) begin
+    if (part_tb.rst_n === 1'b1 && part_tb.gate_enable) begin
+      met[0]  = part_tb.dut.u_list.rf_commit && part_tb.dut.u_list.ins_commit
+             && part_tb.dut.u_list.rf_entry_q == part_tb.dut.u_list.chain_end_q;
+      met[1]  = part_tb.dut.u_list.rf_commit && part_tb.dut.u_list.rf_matched;
+      met[2]  = part_tb.dut.u_list.ps_drop && part_tb.dut.u_list.rf_commit;
+      met[3]  = part_tb.dut.u_list.ps_take_valid_q && part_tb.dut.u_list.ins_commit
+             && part_tb.dut.u_list.ps_take_entry_q == part_tb.dut.u_list.chain_end_q;
+      met[4]  = part_tb.dut.u_list.ps_drop && part_tb.dut.u_list.wt_commit;
+      met[5]  = part_tb.dut.u_list.wt_valid_q && part_tb.dut.u_list.ins_commit
+             && part_tb.dut.u_list.wt_entry_q == part_tb.dut.u_list.chain_end_q;
+      met[6]  = part_tb.dut.u_list.compare_valid_q && !part_tb.dut.u_list.walk_bucket_q
+             && part_tb.dut.u_list.compare_dead_q && part_tb.dut.u_list.wt_valid_q;
+      met[7]  = part_tb.dut.u_list.ur_commit && part_tb.dut.u_list.ins_hold_q
+             && part_tb.dut.u_list.ins_bucket_q == part_tb.dut.u_list.ur_bucket_q;
+      met[8]  = part_tb.dut.u_list.eg_commit && part_tb.dut.u_list.ins_hold_q
+             && part_tb.dut.u_list.ins_bucket_q == part_tb.dut.u_list.eg_bucket_q;
+      met[9]  = part_tb.dut.u_list.ur_valid_q && part_tb.dut.u_list.eg_state_q != 0
+             && part_tb.dut.u_list.ur_bucket_q == part_tb.dut.u_list.eg_bucket_q;
+      met[10] = part_tb.dut.u_list.pointer_on_out && |part_tb.dut.u_list.place_valid_q;
+      met[11] = part_tb.dut.u_list.wt_valid_q && part_tb.dut.u_list.wt_stale
+             || part_tb.dut.u_list.ps_take_valid_q && part_tb.dut.u_list.ps_take_stale;
+      met[12] = part_tb.dut.u_list.rn_active_q && part_tb.dut.u_list.dead_renumber;
+      met[13] = part_tb.dut.u_list.rf_drop;
+      met[14] = part_tb.dut.u_list.search_now && part_tb.dut.u_list.rf_commit;
+      for (int i = 0; i < MEETINGS; i++) if (met[i]) meetings[i]++;
+    end
+  end
+
+  final begin
+    for (int i = 0; i < MEETINGS; i++) $display("INFO meeting %s %0d", MEETING_NAME[i], meetings[i]);
+  end
+
 endmodule
 
 bind part_tb part_pins u_pins ();

@@ -876,9 +876,18 @@ module part_tb;
     return picks[$urandom_range(0, picks.size() - 1)];
   endfunction
 
+  // The youngest stored entry, usually the chain end
+  function automatic int youngest_stored();
+    int best;
+    best = -1;
+    for (int e = 0; e < ENTRIES; e++)
+      if (estate[e] == E_STORED && (best < 0 || older(eseq[best], eseq[e]))) best = e;
+    return best;
+  endfunction
+
   // Random traffic: rate in percent of cycles offering a command. Posts
-  // aimed at a stored entry's key take aim_pct of the posts, and insertions
-  // stop at header_cap headers.
+  // aimed at a stored entry's key take aim_pct of the posts, a quarter of
+  // them at the youngest entry, and insertions stop at header_cap headers.
   int aim_pct = 0;
   int header_cap = ENTRIES;
 
@@ -891,7 +900,7 @@ module part_tb;
         bit wild;
         int aim;
         wild = $urandom_range(0, 99) < wild_pct;
-        aim = $urandom_range(0, 99) < aim_pct ? random_stored() : -1;
+        aim = $urandom_range(0, 99) >= aim_pct ? -1 : $urandom_range(0, 3) == 0 ? youngest_stored() : random_stored();
         if (aim >= 0) post(wild, ekey[aim], wild ? 64'h0000_0000_0000_00ff : 64'd0);
         else post(wild, random_key(contexts, ranks, tags), random_mask());
       end else begin
@@ -1645,7 +1654,8 @@ module part_tb;
   // Bypass 3 (models, section 6.8, FOLLOW_RULE): the chain end is matched
   // and the pass requests its take-out while a header is inserted behind it
   // 0 to 10 cycles after the exact post. The new entry must stay in the
-  // chain, where a wildcard walk finds it.
+  // chain, where a wildcard walk finds it. In a second part a walk that
+  // matches nothing requests the take-out of the dead chain end.
   task automatic case_follow_rule();
     int fresh;
     case_setup();
@@ -1660,6 +1670,21 @@ module part_tb;
       post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
       wait_answers(200);
       if (last_resolved_entry != fresh) fail($sformatf("offset %0d: header behind the dead chain end not found", offset));
+      settle();
+      drain_all();
+    end
+    for (int offset = 0; offset <= 10; offset++) begin
+      build_list(4);
+      exact_at(stored_entries[WINDOW_DEPTH + 3]);
+      wait_answers(100);
+      post(1, 64'h0fff_0000_0000_0000, MATCH_MASK);
+      idle(offset);
+      insert(tag_key(MATCH_TAG, offset));
+      fresh = last_insert_entry;
+      settle();
+      post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
+      wait_answers(200);
+      if (last_resolved_entry != fresh) fail($sformatf("offset %0d: header behind the walk's dead chain end not found", offset));
       settle();
       drain_all();
     end
