@@ -160,6 +160,38 @@ in 76 s). Seed 82 frees entry 43 twice, and its second offer comes at cycle
 5908, four cycles after a new header took the index. The patches apply to
 cc281d0 and 52b7e15 but were not run on them.
 
+Meetings in the seeded runs
+===========================
+
+``tests/part/part_pins.sv`` counts the cycles in which two units meet at
+one entry, and ``make part-seeds`` adds them up. The counts of 200 seeds at
+dc88fac (merged as 1b09e62, 26.5 million cycles in 68 s, bench of commit
+0fa8447) are given in the following table.
+
+=======================================================  ==========  =====
+Meeting                                                  Cycles      Seeds
+=======================================================  ==========  =====
+refill commit beside an insertion at the chain end       58          41
+refill takes out a dead entry or one under unlink        18,234      200
+refill drops the pass (stall 7)                          8,219       200
+pass take-out of the chain end beside an insertion       18          17
+walk take-out drops the pass (stall 7)                   5,090       200
+walk take-out of the chain end beside an insertion       1           1
+dead entry met while a walk take-out is pending          1,266,632   200
+exact unlink beside an insertion into its bucket         5,822       200
+engine commit beside an insertion into its bucket        1,994       195
+exact unlink and engine in one bucket                    8,573       200
+freeing held by a walk or engine address (stall 11)      12,103,416  200
+take-out dropped (stall 6)                               237         73
+renumbering over a dead entry                            0           0
+refill read dropped (stall 8)                            206         77
+window compare in a refill commit cycle                  158,266     200
+=======================================================  ==========  =====
+
+Freeing is held in 46% of all cycles. A walk's take-out of the chain end
+beside an insertion is reached in one seed and in ``follow_rule``, and no
+seed renumbers over a dead entry.
+
 Not covered
 ===========
 
