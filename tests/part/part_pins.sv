@@ -125,7 +125,7 @@ module part_pins;
       met[10] = part_tb.dut.u_list.pointer_on_out && |part_tb.dut.u_list.place_valid_q;
       met[11] = part_tb.dut.u_list.wt_valid_q && part_tb.dut.u_list.wt_stale
              || part_tb.dut.u_list.ps_take_valid_q && part_tb.dut.u_list.ps_take_stale;
-      met[12] = part_tb.dut.u_list.rn_active_q && part_tb.dut.u_list.dead_renumber;
+      met[12] = part_tb.dut.u_list.rn_data && part_tb.dut.u_list.dead_renumber;
       met[13] = part_tb.dut.u_list.rf_drop;
       met[14] = part_tb.dut.u_list.search_now && part_tb.dut.u_list.rf_commit;
       for (int i = 0; i < MEETINGS; i++) if (met[i]) meetings[i]++;
