@@ -157,8 +157,12 @@ entry (seed 8, cycle 16629, ``entry 43 offered while stored``), thirteen hang
 entries than the reference or miss stored ones. At 52b7e15 (merged as
 5f58194) the same two cases fail, and 42 of 200 seeds (20.5 million cycles
 in 76 s). Seed 82 frees entry 43 twice, and its second offer comes at cycle
-5908, four cycles after a new header took the index. The patches apply to
-cc281d0 and 52b7e15 but were not run on them.
+5908, four cycles after a new header took the index. At f253816 (two
+engines, merged as 44d61be) ``walk_stop`` and ``free_rule`` fail on the
+design with an entry offered while it is stored (``walk_stop``, seed 1,
+cycle 31567, entry 56), and 45 of 200 seeds fail (26.3 million cycles in
+60 s). The patches apply to cc281d0, 52b7e15 and f253816 but were not run
+on them.
 
 Meetings in the seeded runs
 ===========================
