@@ -2365,6 +2365,8 @@ module part_tb;
   task automatic test_characterise();
     string only;
     int occupancies [9] = '{128, 256, 320, 352, 384, 416, 448, 480, 500};
+
+    // One case alone (+char=y8, x6w for the worst order at 256, x7, x11)
     if ($value$plusargs("char=%s", only)) begin
       if (only == "y8") char_y8();
       if (only == "x6w") char_x6(1, 256, 2);
