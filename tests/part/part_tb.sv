@@ -2270,6 +2270,7 @@ module part_tb;
   task automatic char_x8();
     int c0;
     int answers0;
+    int either0;
     char_reset();
     insert(tag_key(MATCH_TAG, 0));
     char_fill(WINDOW_DEPTH - 1, 16'h0a00);
@@ -2277,10 +2278,11 @@ module part_tb;
     settle();
     c0 = cycle;
     answers0 = answers;
+    either0 = either_count;
     repeat (200) post(1, tag_key(MATCH_TAG, 0), MATCH_MASK);
     wait_answers(4000);
     $display("CHAR X8 200 wildcard posts behind a held window entry: %0.2f cycles a post, %0d ANS_EITHER",
-             real'(cycle - c0) / real'(answers - answers0), either_count);
+             real'(cycle - c0) / real'(answers - answers0), either_count - either0);
     drain_all();
   endtask
 
