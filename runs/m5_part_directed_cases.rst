@@ -7,8 +7,8 @@ build of "UMQ Partition Throughput Change", one for each rule that closed
 a counterexample of the change list-pipeline model. Run M5 built them as
 directed cases of the partition unit bench and ran each on the changed RTL
 and on copies of it with one rule taken out. The RTL is that of the
-partition branch at commit 7bc433a (merged as 191e611), with the bench of
-commit 9d4676c. Earlier RTL commits are named where a result differs.
+partition branch at commit 624e592 (merged as ac942e6), with the bench of
+commit dbac357. Earlier RTL commits are named where a result differs.
 
 Cases and patches
 =================
@@ -36,8 +36,8 @@ Case              Rule          Traffic
                                 then a burst
 ``end_bypass``    bypass 2      dead entry ahead of a live chain end, exact posts on
                                 window entries, 40 rounds of changing chain length
-``follow_rule``   bypass 3      dead chain end, a header 0 to 10 cycles later, found by a
-                                walk
+``follow_rule``   bypass 3      dead chain end taken out by the pass, or by a walk, with
+                                a header 0 to 10 cycles later, found by a walk
 ``pass_drop``     stall 7       four dead entries behind a live chain head, a walk over
                                 them 0 to 8 cycles later
 ``free_rule``     stall 11      won entry released at once and its index taken again, exact
@@ -59,63 +59,60 @@ Results
 =======
 
 The outcome of each case on its own patch and on the design is given in
-the following table (seed 1, RTL 7bc433a).
+the following table (RTL 624e592). Every case passes on the design with
+seed 1, and ``walk_stop`` and ``free_rule`` also with seeds 2 to 12.
 
-================  ===================  ==========  ==================================================
-Case              Patch                On design   On its patch
-================  ===================  ==========  ==================================================
-``compare_hold``  compare_hold.patch   pass        fails, ``answer kind 0 ... expected candidate
-                                                   259`` (cycle 3440)
-``refill_drop``   refill_drop.patch    pass        passes
-``walk_stop``     walk_stop.patch      pass        fails, ``answer kind 2 entry 57 ... expected
-                                                   candidate 304`` (cycle 17809)
-``kept_dead``     kept_dead.patch      pass        passes
-``end_bypass``    end_bypass.patch     pass        fails, ``no quiet state reached`` (cycle
-                                                   201257)
-``follow_rule``   follow_rule.patch    pass        fails, ``answer kind 3 entry 3 alt 1/259 dep 6,
-                                                   expected a wait (entry 258 held or claimed)``
-                                                   (cycle 2209)
-``pass_drop``     pass_drop.patch      pass        fails, ``answer kind 3 entry 4 alt 1/5 dep 13,
-                                                   expected a wait (entry 259 held or claimed)``
-                                                   (cycle 778)
-``free_rule``     free_rule.patch      pass        fails, ``answer kind 0 ... expected match 8``
-                                                   (cycle 22057)
-================  ===================  ==========  ==================================================
+================  ===================  ==================================================
+Case              Patch                On its patch
+================  ===================  ==================================================
+``compare_hold``  compare_hold.patch   fails (seed 1, cycle 3440), ``answer kind 0 ...
+                                       expected candidate 259``
+``refill_drop``   refill_drop.patch    passes (seeds 1 to 12)
+``walk_stop``     walk_stop.patch      passes with seed 1, fails with seeds 2, 4, 5, 6 and
+                                       8 to 11 (seed 2, cycle 29385, ``entry 24 offered
+                                       while stored``)
+``kept_dead``     kept_dead.patch      passes (seeds 1 to 12)
+``end_bypass``    end_bypass.patch     fails (seed 1, cycle 203342), ``no quiet state
+                                       reached``
+``follow_rule``   follow_rule.patch    fails (seed 1, cycle 1944), ``answer kind 3 entry
+                                       259 alt 1/3 dep 7, expected a wait (entry 2 held
+                                       or claimed)``
+``pass_drop``     pass_drop.patch      fails (seed 1, cycle 763), ``answer kind 3 entry 4
+                                       alt 1/261 dep 13, expected a wait (entry 259 held
+                                       or claimed)``
+``free_rule``     free_rule.patch      passes with seed 1, fails with seeds 3 and 12
+                                       (seed 3, cycle 21691, ``answer kind 0 ...
+                                       expected match 287``)
+================  ===================  ==================================================
 
-Six of the eight cases fail once on their own patch. Four patches also
-fail other cases. ``end_bypass.patch`` fails ``refill_drop``, ``walk_stop``,
-``kept_dead`` and ``free_rule`` (no quiet state), ``pass_drop.patch``
-fails ``kept_dead`` and ``free_rule``, and ``compare_hold.patch`` and
-``walk_stop.patch`` fail ``free_rule`` in its burst. Before the burst was
-added, ``free_rule`` failed on its patch at 1340b75 but not at 0d7ae13 or
-7bc433a.
+Six of the eight cases fail on their own patch, four of them with the
+sign-off's seed 1. ``pass_drop.patch`` also fails ``refill_drop``,
+``walk_stop``, ``kept_dead`` and ``free_rule``, and ``walk_stop.patch``
+fails ``free_rule`` with seed 1. At 7bc433a ``walk_stop`` and ``free_rule``
+failed on their own patches with seed 1 too, and ``end_bypass.patch`` made
+five cases hang.
 
-``kept_dead.patch`` and ``refill_drop.patch`` fail no case, also over seeds
-1 to 12 of ``kept_dead``, ``refill_drop`` and ``walk_stop``, and no seeded
-stress run at 7bc433a (seeds 1 to 24). This agrees with section 6.4 of
-"UMQ Protocol Models". Without KEPT_DEAD the waiting take-out is dropped
-by stall 6, and a later pass takes the entry out. Without the refill drop,
-stall 8 stops the refill once the chain head has moved, and only an entry
-that is inserted again and becomes the chain head before the walk ends
-shows the fault. The stress runs of the bench at 739cf20 did fail once on
-each (16 seeds each, bench of commit 9610743), as given with the other
-patches in the following table.
+``kept_dead.patch`` and ``refill_drop.patch`` fail no case with seeds 1 to
+12 of ``kept_dead``, ``refill_drop`` and ``walk_stop``, and no seeded
+stress run (seeds 1 to 24). This agrees with section 6.4 of "UMQ Protocol
+Models". Without KEPT_DEAD the waiting take-out is dropped by stall 6, and
+a later pass takes the entry out. Without the refill drop, stall 8 stops
+the refill once the chain head has moved, and only an entry that is
+inserted again and becomes the chain head before the walk ends shows the
+fault. The stress runs of the bench at 739cf20 did fail once on each
+(seed 6 on ``kept_dead.patch``, seed 8 on ``refill_drop.patch``). The
+stress seeds that fail on each patch are given in the following table.
 
-===================  ===============  ===============
-Patch                739cf20          7bc433a
-===================  ===============  ===============
-compare_hold.patch   12 of 16         not run
-end_bypass.patch     16 of 16         not run
-free_rule.patch      2 of 16          5 of 24
-kept_dead.patch      1 of 16          0 of 24
-refill_drop.patch    1 of 16          0 of 24
-walk_stop.patch      15 of 16         not run
-===================  ===============  ===============
-
-At 739cf20 seed 6 failed on ``kept_dead.patch`` (an exact post answered
-``ANS_NONE`` for entry 267) and seed 8 on ``refill_drop.patch`` (an exact
-post answered with entry 84 instead of 338). Seeds 1 to 24 pass on the
-design at 7bc433a.
+===================  ===============================  ===============
+Patch                739cf20 (bench 9610743)          624e592
+===================  ===============================  ===============
+compare_hold.patch   12 of 16                         not run
+end_bypass.patch     16 of 16                         not run
+free_rule.patch      2 of 16                          2 of 24
+kept_dead.patch      1 of 16                          0 of 24
+refill_drop.patch    1 of 16                          0 of 24
+walk_stop.patch      15 of 16                         17 of 24
+===================  ===============================  ===============
 
 Faults on the design
 ====================
@@ -127,74 +124,64 @@ of answering ``ANS_EITHER`` (sections 6.3 and 6.4 of the change)::
    ERROR cycle 1497: X2 free: post not answered while a decision is pending
 
 The same wait fails ``+test=decision``, and so ``+test=all``. Section 15
-of the change, as corrected at cc281d0, lists this wait among the parts
-that the RTL does not build. Renumbering
-answers come one edge late with no dead entry anywhere (four cycles from
-the send, against two edges after the input register), which fails
-``+test=renumber``::
+of the change lists this wait among the parts that the RTL does not build.
+Renumbering answers come one edge late with no dead entry anywhere (four
+cycles from the send, against two edges after the input register), which
+fails ``+test=renumber``::
 
    ERROR cycle 739: renumbering answer 4 edges after the send
 
-The seeded stress run (``make part-seeds SEEDS=200``, 25.0 million cycles
-in 77 s) fails on 6 of 200 seeds at 7bc433a (43, 44, 95, 171, 195 and
-197), each with an exact post that misses or skips a stored entry. Seed
-44 fails at cycle 4394, where an exact post for key 0 is answered
-``ANS_NONE`` while entries 16, 291 and 33 hold that key and were inserted
-before it. At 0d7ae13, 159 of 200 seeds failed, mostly on wildcard answers
-with entries that the post does not match, and at 1340b75 27 of 200
-failed on exact posts. Every failing seed stays in the target's range as a
-listed case.
+The seeded stress run (``make part-seeds SEEDS=200``) passes on all 200
+seeds at 624e592 (27.2 million cycles in 74 s). It failed on earlier
+commits of the partition branch, as given in the following table. From
+f253816 on, a quarter of the aimed posts take the youngest entry (bench
+commit 0fa8447), so the same seed draws other traffic.
 
-The partition branch's next commit, cc281d0 (merged as 324cef9), changes
-the freeing rule, the pass and renumbering. On it ``walk_stop`` and
-``free_rule`` fail on the design in their bursts. In ``walk_stop`` (seed 1,
-cycle 29011) a wildcard post is answered with entry 71 and sequence number
-41411, from the entry's earlier life, while the entry now holds number
-41713 and an older eligible entry 77 is stored. The stress run fails on 44
-of 200 seeds (21.2 million cycles in 85 s). Ten of them free a stored
-entry (seed 8, cycle 16629, ``entry 43 offered while stored``), thirteen hang
-(``no quiet state reached``, seed 32 first), and the rest answer younger
-entries than the reference or miss stored ones. At 52b7e15 (merged as
-5f58194) the same two cases fail, and 42 of 200 seeds (20.5 million cycles
-in 76 s). Seed 82 frees entry 43 twice, and its second offer comes at cycle
-5908, four cycles after a new header took the index. At f253816 (two
-engines, merged as 44d61be) ``walk_stop`` and ``free_rule`` fail on the
-design with an entry offered while it is stored (``walk_stop``, seed 1,
-cycle 31567, entry 56), and 45 of 200 seeds fail (26.3 million cycles in
-60 s). The patches apply to cc281d0, 52b7e15 and f253816 but were not run
-on them.
+=========  =============  =====================================================
+RTL        Seeds failing  First failure of one seed
+=========  =============  =====================================================
+1340b75    27 of 200      seed 80, cycle 344, ``ANS_NONE`` for entry 6
+0d7ae13    159 of 200     seed 1, cycle 92460, wildcard post answered with
+                          entry 265, which it does not match
+7bc433a    6 of 200       seed 44, cycle 4394, ``ANS_NONE`` for entries 16, 291
+                          and 33 of the post's key
+cc281d0    44 of 200      seed 8, cycle 16629, entry 43 offered while stored
+52b7e15    42 of 200      seed 82, cycle 5908, entry 43 freed twice
+dc88fac    42 of 200      as at 52b7e15
+f253816    45 of 200      seed 1, cycle 27291, ``ANS_NONE`` for entry 77
+624e592    0 of 200       none
+=========  =============  =====================================================
 
 Meetings in the seeded runs
 ===========================
 
 ``tests/part/part_pins.sv`` counts the cycles in which two units meet at
-one entry, and ``make part-seeds`` adds them up. The counts of 200 seeds at
-dc88fac (merged as 1b09e62, 26.5 million cycles in 68 s, bench of commit
-0fa8447) are given in the following table.
+one entry, and ``make part-seeds`` adds them up. The counts of the 200
+seeds at 624e592 are given in the following table.
 
 =======================================================  ==========  =====
 Meeting                                                  Cycles      Seeds
 =======================================================  ==========  =====
-refill commit beside an insertion at the chain end       58          41
-refill takes out a dead entry or one under unlink        18,234      200
-refill drops the pass (stall 7)                          8,219       200
-pass take-out of the chain end beside an insertion       18          17
-walk take-out drops the pass (stall 7)                   5,090       200
-walk take-out of the chain end beside an insertion       1           1
-dead entry met while a walk take-out is pending          1,266,632   200
-exact unlink beside an insertion into its bucket         5,822       200
-engine commit beside an insertion into its bucket        1,994       195
-exact unlink and engine in one bucket                    8,573       200
-freeing held by a walk or engine address (stall 11)      12,103,416  200
-take-out dropped (stall 6)                               237         73
+refill commit beside an insertion at the chain end       60          41
+refill takes out a dead entry or one under unlink        22,680      200
+refill drops the pass (stall 7)                          8,743       200
+pass take-out of the chain end beside an insertion       20          19
+walk take-out drops the pass (stall 7)                   5,527       200
+walk take-out of the chain end beside an insertion       0           0
+dead entry met while a walk take-out is pending          1,460,064   200
+exact unlink beside an insertion into its bucket         6,588       200
+engine commit beside an insertion into its bucket        2,183       195
+exact unlink and engine in one bucket                    9,602       200
+freeing held by a walk or engine address (stall 11)      13,320,037  200
+take-out dropped (stall 6)                               0           0
 renumbering over a dead entry                            0           0
-refill read dropped (stall 8)                            206         77
-window compare in a refill commit cycle                  158,266     200
+refill read dropped (stall 8)                            313         85
+window compare in a refill commit cycle                  193,928     200
 =======================================================  ==========  =====
 
-Freeing is held in 46% of all cycles. A walk's take-out of the chain end
-beside an insertion is reached in one seed and in ``follow_rule``, and no
-seed renumbers over a dead entry.
+Freeing is held in 49% of all cycles. A walk's take-out of the chain end
+beside an insertion is reached only in ``follow_rule`` (once), no take-out
+is dropped by stall 6, and no seed renumbers over a dead entry.
 
 Not covered
 ===========
@@ -205,7 +192,8 @@ renumbers only with ``busy`` low. The partition's coverage check
 (``signoff run signoff/umq_part.toml --only coverage`` at 52b7e15) fails
 on its run ``+test=all +seed=1`` for the exact post that waits instead of
 answering ``ANS_EITHER``, and its mutant check will fail the same way. No
-mutant run was made, because the bench does not pass on the RTL. The partition's sign-off runs of the unit bench
-take about 4 s together at 7bc433a (``all`` about 1.8 s, ``refill``
-0.17 s twice and ``change`` about 1.8 s), added up from their tests run one
-at a time, since ``all`` and ``change`` stop at their first failure.
+mutant run was made, because the bench does not pass on the RTL. The
+partition's sign-off runs of the unit bench take about 4 s together
+(``all`` about 1.8 s, ``refill`` 0.17 s twice and ``change`` about 1.8 s),
+added up from their tests run one at a time, since ``all`` and ``change``
+stop at their first failure.
