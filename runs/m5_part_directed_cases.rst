@@ -183,6 +183,61 @@ Freeing is held in 49% of all cycles. A walk's take-out of the chain end
 beside an insertion is reached only in ``follow_rule`` (once), no take-out
 is dropped by stall 6, and no seed renumbers over a dead entry.
 
+Characterisation
+================
+
+``make part-characterise`` (38 s, of which 12 s run) measures at the
+partition's ports the figures that sections 9.2 to 9.5 of the change
+derive on paper. Operations are posts and insertions, counted over the
+last three quarters of 24,000 cycles, and the dead count is sampled from
+the partition's register in every cycle of that window. Posts and
+insertions go out as fast as the credits allow, so a rate can exceed one
+operation every two cycles. In the worst order each post takes the
+youngest live entry older than the pass's read address, or the chain end
+while the pass is idle. The figures of case X6 at 624e592 are given in
+the following table, as operations a cycle with the mean and largest dead
+count.
+
+=======  ===================  ===================  ===================
+Headers  Random               One bank             Worst order
+=======  ===================  ===================  ===================
+128      0.547, 137 / 177     0.516, 44 / 93       0.547, 110 / 166
+256      0.523, 239 / 257     0.506, 43 / 99       0.507, 226 / 257
+320      0.481, 188 / 193     0.453, 188 / 193     0.473, 177 / 193
+352      0.448, 157 / 161     0.413, 156 / 161     0.451, 146 / 161
+384      0.410, 126 / 129     0.373, 126 / 129     0.419, 120 / 129
+416      0.355, 94 / 97       0.323, 94 / 97       0.376, 89 / 97
+448      0.290, 63 / 65       0.264, 63 / 65       0.329, 58 / 65
+480      0.187, 32 / 33       0.172, 32 / 33       0.233, 29 / 33
+500      0.087, 12 / 13       0.082, 12 / 13       0.104, 12 / 13
+=======  ===================  ===================  ===================
+
+Dead entries fill every index that is not live from 256 headers on in
+every order, and the rate falls below one operation every two cycles from
+320 headers, against about 350 (random), 290 (one bank) and 250 (worst
+order) on paper. The other figures at 624e592 are given in the following
+table.
+
+================================  =====================================================
+Figure                            Measured
+================================  =====================================================
+Y8, 300 headers                   0.038 operations a cycle, dead count 197 / 201
+X7, five orders                   walks of 378 to 384 cycles over 292 live and 86 to 92
+                                  dead entries, 122 to 130 of 191 to 194 headers
+                                  inserted during the walk (63 to 68%)
+X9, one bucket, 64 or 300         0.572 operations a cycle
+headers
+X8                                6.05 cycles a wildcard post, no ``ANS_EITHER``
+X11, 300 headers                  1.00, 1.18 and 1.42 cycles a live entry with 0, 42 and
+                                  60 dead entries in the walk
+V19, 508 headers                  6.0 to 6.1 cycles a header with the next command two
+                                  cycles after each answer, every answer 4 cycles after
+                                  its command
+wildcard latency, send to answer  3 cycles from the window, also with ``ANS_EITHER``,
+                                  16, 106 and 406 cycles for a walk to chain places 10,
+                                  100 and 400
+================================  =====================================================
+
 Not covered
 ===========
 
