@@ -212,9 +212,10 @@ Headers  Random               One bank             Worst order
 500      0.087, 12 / 13       0.082, 12 / 13       0.104, 12 / 13
 =======  ===================  ===================  ===================
 
-Dead entries fill every index that is not live from 256 headers on in
-every order, and the rate falls below one operation every two cycles from
-320 headers, against about 350 (random), 290 (one bank) and 250 (worst
+In the random and worst orders dead entries fill every index that is not
+live from 256 headers on, and in the one-bank order from 320 headers. The
+rate falls below one operation every two cycles from 320 headers in every
+order, against about 350 (random), 290 (one bank) and 250 (worst
 order) on paper. The other figures at 624e592 are given in the following
 table.
 
