@@ -123,6 +123,7 @@ module umq_part_list
   localparam int FORCE_LEVEL   = BUFFER_DEPTH - 1;
   localparam int SMALL_DEPTH   = 2;
   localparam int PLACES        = 2;
+  localparam int ENGINES       = 2;
 
   // Slot states
   localparam logic [2:0] SLOT_FREE    = 3'd0;
@@ -145,6 +146,7 @@ module umq_part_list
   localparam logic [2:0] OWNER_H_INS    = 3'd2;
   localparam logic [2:0] OWNER_H_P1     = 3'd3;
   localparam logic [2:0] OWNER_H_P2     = 3'd4;
+  localparam logic [2:0] OWNER_H_ENGINE1 = 3'd5;
 
   // Post engine states
   localparam logic [2:0] P2_IDLE   = 3'd0;
@@ -258,6 +260,14 @@ module umq_part_list
   logic                  compare_has_next_q;
   logic                  compare_dead_q;
   logic                  compare_out_q;
+  logic                  compare_keep_q;
+
+  // Held entry kept by a walk (section 6.4)
+  logic                  kx_valid_q;
+  logic [2:0]            kx_slot_q;
+  logic [8:0]            kx_entry_q;
+  logic [15:0]           kx_seq_q;
+  logic                  walk_abort_q;
   arrival_word_t         compare_word_q;
   logic                  walk_pred_valid_q;
   logic [8:0]            walk_pred_q;
@@ -285,6 +295,7 @@ module umq_part_list
   logic [7:0]            slot_bucket_q   [SLOTS];
   logic                  slot_claim_q    [SLOTS];
   logic [SLOT_BITS-1:0]  slot_owner_q    [SLOTS];
+  logic                  slot_exact_q    [SLOTS];
 
   // Exact unlink request, built from the walk's words
   logic                  ur_valid_q;
@@ -297,20 +308,20 @@ module umq_part_list
   head_word_t            ur_head_q;
   logic [7:0]            ur_bucket_q;
 
-  // Bucket-unlink engine for won entries
-  logic [2:0]            eg_state_q;
-  logic [2:0]            eg_slot_q;
-  logic [8:0]            eg_entry_q;
-  logic [7:0]            eg_bucket_q;
-  head_word_t            eg_head_q;
-  logic [8:0]            eg_addr_q;
-  logic                  eg_read_q;
-  logic                  eg_pred_valid_q;
-  logic [8:0]            eg_pred_q;
-  logic                  eg_run_valid_q;
-  logic [8:0]            eg_run_q;
-  logic                  eg_next_valid_q;
-  logic [8:0]            eg_next_q;
+  // Bucket-unlink engines for won entries
+  logic [2:0]            eg_state_q      [ENGINES];
+  logic [2:0]            eg_slot_q       [ENGINES];
+  logic [8:0]            eg_entry_q      [ENGINES];
+  logic [7:0]            eg_bucket_q     [ENGINES];
+  head_word_t            eg_head_q       [ENGINES];
+  logic [8:0]            eg_addr_q       [ENGINES];
+  logic [ENGINES-1:0]    eg_read_q;
+  logic                  eg_pred_valid_q [ENGINES];
+  logic [8:0]            eg_pred_q       [ENGINES];
+  logic                  eg_run_valid_q  [ENGINES];
+  logic [8:0]            eg_run_q        [ENGINES];
+  logic                  eg_next_valid_q [ENGINES];
+  logic [8:0]            eg_next_q       [ENGINES];
 
   // Refill at the chain head
   logic [1:0]            rf_state_q;
@@ -355,10 +366,15 @@ module umq_part_list
   logic                  rn_offer_window_q;
   logic                  rn_none_q;
   logic                  rn_from_end_q;
+  logic                  rn_offer_held_q;
+  logic                  rn_asked_q;
+  logic                  rn_held_q;
+  logic                  rn_fetch_end_q;
+  logic [8:0]            rn_next_entry_q;
+  arrival_word_t         rn_next_word_q;
 
   // Port owners of the read issued at the last edge
   logic [1:0][1:0]       a_owner_q;
-  logic [1:0][1:0]       b_owner_q;
   logic [1:0]            k_refill_q;
   logic [2:0]            h_owner_q;
   logic [1:0][7:0]       a_read_addr_q;
@@ -618,9 +634,13 @@ module umq_part_list
       slot_gone[s]          = !slot_free[s] && !slot_pending[s];
       slot_removed[s]       = slot_removed_q[s];
       slot_deciding[s]      = dec_valid && slot_pending[s] && slot_track_q[s] == dec_slot;
-      slot_deciding_win[s]  = slot_deciding[s] && dec_win && slot_held[s];
-      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s] || (!dec_win && slot_claim_q[s])))
-                           || (slot_state_q[s] == SLOT_CLAIM && (!slot_deciding[s] || dec_win));
+      slot_deciding_win[s]  = slot_deciding[s]
+                           && (slot_held[s] ? dec_win || (slot_claim_q[s] && slot_exact_q[s])
+                                            : dec_win && slot_exact_q[s]);
+      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s]
+                                                || (!dec_win && slot_claim_q[s] && !slot_exact_q[s])))
+                           || (slot_state_q[s] == SLOT_CLAIM
+                               && (!slot_deciding[s] || (dec_win && !slot_exact_q[s])));
       if (slot_free[s]) begin
         first_free_slot = 3'(s);
       end
@@ -744,12 +764,15 @@ module umq_part_list
   logic dead_head;
   logic dead_pass;
   logic dead_renumber;
+  logic [ENGINES-1:0] dead_engine;
 
   // Renumbering shares the pass's data register, since the pass is idle
   // while the top renumbers
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
+  assign dead_engine[0] = dead_q[eg_addr_q[0]];
+  assign dead_engine[1] = dead_q[eg_addr_q[1]];
   assign dead_renumber = dead_pass;
 
   // ==========================================================================
@@ -769,6 +792,7 @@ module umq_part_list
   logic       issue_written;
   logic       issue_reserved;
   logic [2:0] issue_reserved_slot;
+  logic       issue_keep;
 
   // A dead entry without a slot has left its bucket list. A walk reaches
   // it only through a word read before the unlink was written, and
@@ -780,16 +804,21 @@ module umq_part_list
                        || (dead_walk && !entry_in(issue_addr_q, ~slot_free, slot_entries));
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
+    issue_keep          = 1'b0;
     // bypass 4
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_reserved_next[s] && slot_entry_q[s] == issue_addr_q) begin
         issue_reserved      = 1'b1;
         issue_reserved_slot = 3'(s);
+        issue_keep          = slot_held[s] && !slot_claim_q[s] && !slot_deciding[s];
       end
     end
   end
 
-  // A matched or dead entry is never eligible and never stops the walk
+  // A matched or dead entry is never eligible and never stops the walk. The
+  // first eligible entry held with no claim is kept and passed (section 6.4).
+  logic compare_keep;
+
   always_comb begin
     compare_older         = compare_older_q;
     compare_match         = compare_match_q;
@@ -797,8 +826,10 @@ module umq_part_list
     compare_reserved      = compare_reserved_q;
     compare_reserved_slot = compare_reserved_slot_q;
     compare_eligible = compare_valid_q && compare_match && compare_older && !compare_gone;
-    compare_stop     = compare_valid_q && (compare_eligible || (!compare_older && !compare_gone)
-                                           || compare_tail_q);
+    compare_keep     = compare_eligible && compare_keep_q && !kx_valid_q && !walk_abort_q
+                    && !slot_claim_q[compare_reserved_slot_q];
+    compare_stop     = compare_valid_q && ((compare_eligible && !compare_keep)
+                                           || (!compare_older && !compare_gone) || compare_tail_q);
   end
 
   // ==========================================================================
@@ -844,7 +875,7 @@ module umq_part_list
     walk_next    = walk_bucket_q ? walk_b.next : walk_a.next;
     walk_at_tail = walk_bucket_q ? !walk_b.has_next : issue_end_q;
 
-    walk_continue = walk_active_q && !compare_stop;
+    walk_continue = walk_active_q && !compare_stop && !walk_abort_q;
     walk_bucket   = walk_start ? walk_start_bucket : walk_bucket_q;
     if (walk_start) begin
       candidate_valid = 1'b1;
@@ -948,7 +979,7 @@ module umq_part_list
   logic rf_window_append;
 
   assign ur_busy      = ur_valid_q && !ur_commit;
-  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
+  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q && !walk_abort_q;
 
   // Select of section 6.3 on the first three eligible window entries, each
   // with the decision of this cycle applied to its slot (bypass 4). A
@@ -973,6 +1004,21 @@ module umq_part_list
   logic [SLOT_BITS-1:0]       allocate_track;
   logic [SLOT_BITS-1:0]       allocate_owner;
 
+  // Held entry kept by the walk, with the decision of this cycle applied
+  // (bypass 4)
+  logic       kx_load;
+  logic [2:0] kx_slot;
+  logic       kx_here;
+  logic       kx_lost;
+  logic       kx_live;
+
+  always_comb begin
+    kx_slot = kx_valid_q ? kx_slot_q : compare_reserved_slot_q;
+    kx_here = kx_valid_q || (p2_state_q == P2_WALK && compare_keep);
+    kx_lost = kx_here && slot_deciding[kx_slot] && !dec_win;
+    kx_live = kx_here && !slot_deciding[kx_slot];
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [2:0] s;
@@ -980,8 +1026,9 @@ module umq_part_list
       s                = pick_slot[k];
       held_state       = slot_state_q[s] == SLOT_HELD;
       pick_deciding[k] = dec_valid && pick_pending[k] && slot_track_q[s] == dec_slot;
-      pick_convert[k]  = pick_deciding[k] && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
-      pick_out[k]      = pick_gone[k] || (pick_deciding[k] && dec_win && held_state);
+      pick_convert[k]  = pick_deciding[k] && !slot_exact_q[s]
+                      && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
+      pick_out[k]      = pick_gone[k] || (pick_pending[k] && slot_deciding_win[s]);
       pick_free[k]     = !pick_pending[k]
                       || (pick_deciding[k] && !dec_win && !(held_state && slot_claim_q[s]));
       pick_held[k]     = pick_pending[k] && !pick_out[k]
@@ -1034,6 +1081,7 @@ module umq_part_list
     walk_start        = 1'b0;
     walk_start_addr   = '0;
     walk_start_bucket = 1'b0;
+    kx_load           = 1'b0;
     search_valid      = 1'b0;
     p2_take_wild      = 1'b0;
     p2_take_exact     = 1'b0;
@@ -1075,6 +1123,11 @@ module umq_part_list
           p2_next_idle     = 1'b1;
         end else if (a_found && pick_held[a_index] && !b_known) begin
           p2_state_d = P2_WCMP;
+        end else if (a_found && pick_held[a_index] && !b_found && p2_beyond_q && !p2_search_ahead_q
+                     && !rf_seen_q && !rf_window_append) begin
+          // walk beyond the window keeping X1 (section 6.4)
+          kx_load    = 1'b1;
+          p2_state_d = P2_WSTART;
         end else if (a_found) begin
           // stall 9: the select is made again in the next cycle on the same
           // compare, keeping nothing, so that it meets the decision that
@@ -1101,16 +1154,59 @@ module umq_part_list
       // the chain head as it stands now, since the last walk's take-out may
       // have moved it off a dead entry since the compare.
       P2_WSTART: begin
-        walk_start        = 1'b1;
-        walk_start_addr   = chain_head_q;
-        walk_start_bucket = 1'b0;
-        p2_state_d        = P2_WALK;
+        if (kx_lost) begin
+          wait_start = 1'b1;
+          wait_slot  = kx_slot;
+          p2_state_d = P2_WAIT;
+        end else if (!chain_valid_q) begin
+          // The refill dropped the last chain entry, found dead, since the
+          // select
+          answer       = 1'b1;
+          answer_kind  = kx_live ? ANS_EITHER : ANS_NONE;
+          answer_entry = kx_entry_q;
+          answer_seq   = kx_seq_q;
+          answer_dep   = slot_track_q[kx_slot];
+          claim_now    = kx_live ? SLOTS'(1) << kx_slot : '0;
+          p2_next_idle = 1'b1;
+        end else begin
+          walk_start        = 1'b1;
+          walk_start_addr   = chain_head_q;
+          walk_start_bucket = 1'b0;
+          p2_state_d        = P2_WALK;
+        end
       end
 
       // An exact stop waits while the last unlink request is not committed
+      // A kept entry freed by its post's loss ends the walk, and the post
+      // searches again. A kept entry won by its post is forgotten.
       P2_WALK: begin
-        if (compare_stop && !stop_blocked) begin
-          if (compare_eligible && compare_reserved) begin
+        if (kx_lost) begin
+          wait_start = 1'b1;
+          wait_slot  = kx_slot;
+          p2_state_d = P2_WAIT;
+        end else if (compare_stop && !stop_blocked) begin
+          if (compare_keep || (kx_live && !(compare_eligible && compare_reserved))) begin
+            answer           = kx_live;
+            answer_kind      = ANS_EITHER;
+            answer_entry     = kx_valid_q ? kx_entry_q : compare_entry_q;
+            answer_seq       = kx_valid_q ? kx_seq_q : compare_seq_q;
+            answer_alt_valid = compare_eligible && !compare_keep;
+            answer_alt_entry = compare_entry_q;
+            answer_alt_seq   = compare_seq_q;
+            answer_dep       = slot_track_q[kx_slot];
+            claim_now        = kx_live ? SLOTS'(1) << kx_slot : '0;
+            allocate         = kx_live && answer_alt_valid;
+            allocate_state   = SLOT_CLAIM;
+            allocate_entry   = compare_entry_q;
+            allocate_bucket  = compare_bucket_q;
+            allocate_track   = slot_track_q[kx_slot];
+            p2_next_idle     = 1'b1;
+            if (!kx_live) begin
+              answer           = 1'b1;
+              answer_kind      = ANS_NONE;
+              answer_alt_valid = 1'b0;
+            end
+          end else if (compare_eligible && compare_reserved) begin
             wait_start = 1'b1;
             wait_slot  = compare_reserved_slot;
             p2_state_d = P2_WAIT;
@@ -1286,53 +1382,74 @@ module umq_part_list
   endfunction
 
   unlink_writes_t ur_writes;
-  unlink_writes_t eg_writes;
-  head_word_t     eg_head_now;
-  logic           eg_direct;
+  unlink_writes_t eg_writes [ENGINES];
+  head_word_t     eg_head_now [ENGINES];
 
   assign ur_writes = unlink_writes(ur_pred_valid_q, ur_pred_q, ur_next_valid_q, ur_next_q, ur_head_q);
-  assign eg_writes = eg_direct ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
-                               : unlink_writes(eg_pred_valid_q, eg_pred_q, eg_next_valid_q, eg_next_q, eg_head_q);
 
   // ==========================================================================
-  // Bucket-unlink engine for won entries
+  // Bucket-unlink engines for won entries
   // ==========================================================================
-  logic       eg_pick;
-  logic [2:0] eg_pick_slot;
-  logic       eg_commit;
-  logic       eg_want_read;
-  logic       eg_grant;
-  logic       eg_data;
-  logic       eg_head_data;
-  logic       eg_data_written;
-  bucket_word_t eg_word;
+  logic [ENGINES-1:0] eg_pick;
+  logic [2:0]         eg_pick_slot;
+  logic [ENGINES-1:0] eg_commit;
+  logic [ENGINES-1:0] eg_want_read;
+  logic [ENGINES-1:0] eg_grant;
+  logic [ENGINES-1:0] eg_data;
+  logic [ENGINES-1:0] eg_head_data;
+  logic [ENGINES-1:0] eg_data_written;
+  logic [ENGINES-1:0] eg_direct;
+  logic [ENGINES-1:0] eg_h_granted;
+  logic [ENGINES-1:0] eg_busy;
+  bucket_word_t       eg_word [ENGINES];
+  logic               eg_any_commit;
+  logic               eg_commit_index;
 
+  // The first idle engine takes the lowest won slot that no engine holds
   always_comb begin
-    eg_pick      = 1'b0;
+    logic [SLOTS-1:0] taken;
+    logic             found;
+    taken = '0;
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_busy[k] = eg_state_q[k] != EG_IDLE;
+      if (eg_busy[k]) taken[eg_slot_q[k]] = 1'b1;
+    end
+    found        = 1'b0;
     eg_pick_slot = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_state_q[s] == SLOT_WON && eg_state_q == EG_IDLE) begin
-        eg_pick      = 1'b1;
+      if (slot_state_q[s] == SLOT_WON && !taken[s]) begin
+        found        = 1'b1;
         eg_pick_slot = 3'(s);
       end
+    end
+    eg_pick = '0;
+    if (found && !eg_busy[0]) begin
+      eg_pick[0] = 1'b1;
+    end else if (found && !eg_busy[1]) begin
+      eg_pick[1] = 1'b1;
     end
   end
 
   // An entry alone in its bucket commits in the cycle in which its head
-  // word arrives
-  logic       eg_h_granted;
-
-  // The direct commit is decided from the word as read, since no other
-  // commit can change it in a cycle in which the engine commits. The state
-  // and held word take the word as followed.
-  assign eg_head_now = snoop_head(eg_bucket_q, h_data, hw_go, hw_bucket, hw_data);
-  assign eg_direct   = eg_head_data && h_data.first == eg_entry_q && h_data.last == eg_entry_q;
-
-  assign eg_want_read    = (eg_state_q == EG_WALK || eg_state_q == EG_XREAD) && !eg_read_q;
-  assign eg_data         = eg_read_q && b_owner_q[eg_addr_q[8]] == OWNER_ENGINE;
-  assign eg_head_data    = eg_state_q == EG_HDATA && h_owner_q == OWNER_H_ENGINE;
-  assign eg_word         = snoop_bucket(eg_addr_q, b_data[eg_addr_q[8]], bw_go, bw_entry, bw_data);
-  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries);
+  // word arrives. The direct commit is decided from the word as read, since
+  // no other commit can change it in a cycle in which the engine commits.
+  // The state and held word take the word as followed.
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_head_now[k]     = snoop_head(eg_bucket_q[k], h_data, hw_go, hw_bucket, hw_data);
+      eg_head_data[k]    = eg_state_q[k] == EG_HDATA
+                        && h_owner_q == (k == 0 ? OWNER_H_ENGINE : OWNER_H_ENGINE1);
+      eg_direct[k]       = eg_head_data[k] && h_data.first == eg_entry_q[k] && h_data.last == eg_entry_q[k];
+      eg_want_read[k]    = (eg_state_q[k] == EG_WALK || eg_state_q[k] == EG_XREAD) && !eg_read_q[k];
+      eg_data[k]         = eg_read_q[k];
+      eg_word[k]         = snoop_bucket(eg_addr_q[k], b_data[eg_addr_q[k][8]], bw_go, bw_entry, bw_data);
+      eg_data_written[k] = entry_in(eg_addr_q[k], slot_written, slot_entries)
+                        || (dead_engine[k] && !entry_in(eg_addr_q[k], ~slot_free, slot_entries));
+      eg_writes[k]       = eg_direct[k] ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
+                                        : unlink_writes(eg_pred_valid_q[k], eg_pred_q[k], eg_next_valid_q[k],
+                                                        eg_next_q[k], eg_head_q[k]);
+    end
+  end
 
   // ==========================================================================
   // Refill at the chain head
@@ -1505,7 +1622,7 @@ module umq_part_list
   // not be freed in that cycle, so no entry is freed while a read is in
   // flight
   always_comb begin
-    pointer_on_out = issue_valid_q || eg_read_q
+    pointer_on_out = issue_valid_q || |eg_read_q
                   || (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
                                               place_entry_q[0], place_entry_q[1]))
                   || (issue_valid_q && out_entry(issue_addr_q, slot_gone, slot_entries, place_valid_q,
@@ -1514,8 +1631,11 @@ module umq_part_list
                                                 place_entry_q[0], place_entry_q[1]))
                   || (compare_valid_q && out_entry(compare_entry_q, slot_gone, slot_entries, place_valid_q,
                                                    place_entry_q[0], place_entry_q[1]))
-                  || ((eg_state_q == EG_WALK || eg_state_q == EG_XREAD)
-                      && out_entry(eg_addr_q, slot_gone, slot_entries, place_valid_q,
+                  || ((eg_state_q[0] == EG_WALK || eg_state_q[0] == EG_XREAD)
+                      && out_entry(eg_addr_q[0], slot_gone, slot_entries, place_valid_q,
+                                   place_entry_q[0], place_entry_q[1]))
+                  || ((eg_state_q[1] == EG_WALK || eg_state_q[1] == EG_XREAD)
+                      && out_entry(eg_addr_q[1], slot_gone, slot_entries, place_valid_q,
                                    place_entry_q[0], place_entry_q[1]));
   end
 
@@ -1523,8 +1643,9 @@ module umq_part_list
   // Renumbering
   // ==========================================================================
   // The top renumbers only a quiet partition. Window entries are offered
-  // from their copies, then the chain is read from its head, stepping over
-  // dead entries one read a cycle.
+  // from their copies, then chain entries. The chain is read ahead of the
+  // commands from its head, stepping over dead entries one read a cycle,
+  // and the next live word is held for the next command.
   logic          rn_start;
   logic          rn_assign;
   logic          rn_grant;
@@ -1537,6 +1658,15 @@ module umq_part_list
   logic          rn_offer_chain;
   logic          rn_none;
   logic          rn_chain_write;
+  logic          rn_chain_turn;
+  logic          rn_offer_held;
+  logic          rn_offered;
+  logic          rn_hold_now;
+  logic          rn_step_dead;
+  logic          rn_dead_end;
+  logic [8:0]    rn_offer_entry;
+  arrival_word_t rn_offer_word;
+  logic          rn_offer_last;
 
   assign rn_start     = renumber_valid && !renumber_assign;
   assign rn_assign    = renumber_valid && renumber_assign;
@@ -1553,10 +1683,19 @@ module umq_part_list
     rn_next_pos    = rn_start ? 4'd0 : rn_pos_q + 4'd1;
     rn_next_window = renumber_valid && (rn_start || !rn_in_chain_q)
                   && rn_next_pos < 4'(WINDOW_DEPTH) && place_valid[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
-    rn_offer_chain = rn_data && !dead_renumber;
-    rn_none        = (renumber_valid && !rn_next_window
-                      && ((rn_start || !rn_in_chain_q) ? !chain_valid_q : rn_entry_q == chain_end_q))
-                  || (rn_data && dead_renumber && rn_word.next == rn_addr_q);
+    rn_chain_turn  = renumber_valid && !rn_next_window;
+    rn_offer_chain = rn_data && !dead_renumber && rn_asked_q;
+    rn_hold_now    = rn_data && !dead_renumber && !rn_asked_q;
+    rn_step_dead   = rn_data && dead_renumber && rn_word.next != rn_addr_q;
+    rn_dead_end    = rn_data && dead_renumber && rn_word.next == rn_addr_q;
+    rn_offer_held  = rn_held_q && ((rn_chain_turn && !rn_start) || rn_asked_q);
+    rn_offered     = rn_offer_chain || rn_offer_held;
+    rn_offer_entry = rn_offer_held ? rn_next_entry_q : rn_addr_q;
+    rn_offer_word  = rn_offer_held ? rn_next_word_q : rn_word;
+    rn_offer_last  = rn_offer_entry == chain_end_q;
+    rn_none        = (rn_chain_turn && rn_start && !chain_valid_q)
+                  || (((rn_chain_turn && !rn_start) || rn_asked_q) && !rn_held_q && rn_fetch_end_q)
+                  || (rn_dead_end && rn_asked_q);
   end
 
   // ==========================================================================
@@ -1567,15 +1706,17 @@ module umq_part_list
   endfunction
 
   logic ur_space_ok;
-  logic eg_space_ok;
+  logic [ENGINES-1:0] eg_space_ok;
   logic ins_space_ok;
   logic [1:0][2:0] ins_a_need, ins_b_need;
 
   always_comb begin
     ur_space_ok = (!ur_writes.bucket_go || room(b_count[ur_pred_q[8]], BUFFER_DEPTH) != '0)
                && (!ur_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
-    eg_space_ok = (!eg_writes.bucket_go || room(b_count[eg_pred_q[8]], BUFFER_DEPTH) != '0)
-               && (!eg_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_space_ok[k] = (!eg_writes[k].bucket_go || room(b_count[eg_pred_q[k][8]], BUFFER_DEPTH) != '0)
+                    && (!eg_writes[k].head_push || room(h_count, SMALL_DEPTH) != '0);
+    end
     for (int bank = 0; bank < 2; bank++) begin
       ins_a_need[bank] = 3'(ins_link && chain_end_q[8] == 1'(bank));
       ins_b_need[bank] = 3'(ins_entry_q[8] == 1'(bank))
@@ -1591,8 +1732,12 @@ module umq_part_list
   // stall 5: exact unlink, engine, insertion, walk take-out, pass take-out.
   // A take-out with no slot needs a free retire place (stall 11).
   assign ur_commit  = ur_valid_q && ur_space_ok;
-  assign eg_commit  = (eg_state_q == EG_COMMIT || eg_direct) && !ur_commit && eg_space_ok;
-  assign ins_commit = ins_hold_q && !ur_commit && !eg_commit && ins_space_ok;
+  assign eg_commit[0]    = (eg_state_q[0] == EG_COMMIT || eg_direct[0]) && !ur_commit && eg_space_ok[0];
+  assign eg_commit[1]    = (eg_state_q[1] == EG_COMMIT || eg_direct[1]) && !ur_commit && !eg_commit[0]
+                        && eg_space_ok[1];
+  assign eg_any_commit   = |eg_commit;
+  assign eg_commit_index = eg_commit[1];
+  assign ins_commit      = ins_hold_q && !ur_commit && !eg_any_commit && ins_space_ok;
 
   logic rf_out_needs_place;
   logic ps_out_needs_place;
@@ -1626,11 +1771,11 @@ module umq_part_list
                   && (rf_matched ? !window_full : !window_almost_full);
 
   // stall 6, stall 11
-  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_commit && !ins_commit && !rf_commit
+  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_any_commit && !ins_commit && !rf_commit
                   && wt_fits && (!wt_out_needs_place || place_free);
 
   // stall 6, stall 11, stall 12
-  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_commit
+  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_any_commit
                   && !ins_commit && !rf_commit && !walk_beyond && ps_take_fits
                   && (!ps_out_needs_place || place_free);
 
@@ -1657,10 +1802,10 @@ module umq_part_list
 
   // Bypass 6 source: the bucket unlink that commits in this cycle
   always_comb begin
-    unlink_go         = ur_commit || eg_commit;
-    unlink_entry      = ur_commit ? ur_entry_q : eg_entry_q;
-    unlink_pred_valid = ur_commit ? ur_pred_valid_q : eg_pred_valid_q;
-    unlink_pred       = ur_commit ? ur_pred_q : eg_pred_q;
+    unlink_go         = ur_commit || eg_any_commit;
+    unlink_entry      = ur_commit ? ur_entry_q : eg_entry_q[eg_commit_index];
+    unlink_pred_valid = ur_commit ? ur_pred_valid_q : eg_pred_valid_q[eg_commit_index];
+    unlink_pred       = ur_commit ? ur_pred_q : eg_pred_q[eg_commit_index];
   end
 
   // Writes of each commit source, for the copies that follow them
@@ -1681,9 +1826,9 @@ module umq_part_list
     bw_go[0]    = ur_commit && ur_writes.bucket_go;
     bw_entry[0] = ur_writes.bucket_entry;
     bw_data[0]  = ur_writes.bucket_data;
-    bw_go[1]    = eg_commit && eg_writes.bucket_go;
-    bw_entry[1] = eg_writes.bucket_entry;
-    bw_data[1]  = eg_writes.bucket_data;
+    bw_go[1]    = eg_any_commit && eg_writes[eg_commit_index].bucket_go;
+    bw_entry[1] = eg_writes[eg_commit_index].bucket_entry;
+    bw_data[1]  = eg_writes[eg_commit_index].bucket_data;
     bw_go[2]    = ins_commit && ins_head_q.nonempty;
     bw_entry[2] = ins_head_q.last;
     bw_data[2]  = ins_old_last_b;
@@ -1694,9 +1839,9 @@ module umq_part_list
     hw_go[0]     = ur_commit && ur_writes.head_go;
     hw_bucket[0] = ur_bucket_q;
     hw_data[0]   = ur_writes.head_data;
-    hw_go[1]     = eg_commit && eg_writes.head_go;
-    hw_bucket[1] = eg_bucket_q;
-    hw_data[1]   = eg_writes.head_data;
+    hw_go[1]     = eg_any_commit && eg_writes[eg_commit_index].head_go;
+    hw_bucket[1] = eg_bucket_q[eg_commit_index];
+    hw_data[1]   = eg_writes[eg_commit_index].head_data;
     hw_go[2]     = ins_commit;
     hw_bucket[2] = ins_bucket_q;
     hw_data[2]   = ins_new_head;
@@ -1723,7 +1868,7 @@ module umq_part_list
     cw_k_valid  = ins_commit;
     cw_k_entry  = ins_entry_q;
     cw_k_data   = ins_key_q;
-    h_push_valid = (hw_go[0] && ur_writes.head_push) || (hw_go[1] && eg_writes.head_push) || hw_go[2];
+    h_push_valid = (hw_go[0] && ur_writes.head_push) || (hw_go[1] && eg_writes[eg_commit_index].head_push) || hw_go[2];
     h_push_addr  = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
     h_push_data  = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
   end
@@ -1756,8 +1901,8 @@ module umq_part_list
   // ==========================================================================
   // Order on each link and key port: forced drain, walk, renumbering read,
   // engine read, refill read, drain of two or more, pass read, drain. The
-  // head port has no walk: init, forced drain, engine or post retry, post
-  // lookup, insertion, drain.
+  // head port has no walk: init, forced drain, first engine, post lookup,
+  // second engine, insertion, post retry, drain.
   logic [1:0]      walk_uses;
   logic [1:0][1:0] a_grant_owner, b_grant_owner;
   logic [1:0][7:0] a_grant_addr,  b_grant_addr,  k_grant_addr;
@@ -1776,13 +1921,26 @@ module umq_part_list
   logic [3:0][7:0]  h_option_addr;
   logic [2:0][31:0] h_option_word;
   logic [1:0]       h_pick;
-  logic             eg_h_request;
+  logic [ENGINES-1:0] eg_h_want;
+  logic               eg_h_request;
+  logic               eg_h_index;
+  logic [7:0]         eg_h_bucket;
 
-  assign eg_h_request = eg_state_q == EG_HEAD || eg_pick;
-  assign eg_h_granted = h_grant && h_request_owner == OWNER_H_ENGINE;
+  // Head word requests of the engines, the first engine ahead
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_h_want[k] = eg_state_q[k] == EG_HEAD || eg_pick[k];
+    end
+    eg_h_request = |eg_h_want;
+    eg_h_index   = !eg_h_want[0];
+    eg_h_bucket  = eg_pick[eg_h_index] ? slot_bucket_q[eg_pick_slot] : eg_bucket_q[eg_h_index];
+  end
+
+  assign eg_h_granted[0] = h_grant && h_request_owner == OWNER_H_ENGINE;
+  assign eg_h_granted[1] = h_grant && h_request_owner == OWNER_H_ENGINE1;
 
   always_comb begin
-    h_lookup_bucket[0] = eg_pick ? slot_bucket_q[eg_pick_slot] : eg_h_request ? eg_bucket_q : p2_bucket_q;
+    h_lookup_bucket[0] = eg_h_request ? eg_h_bucket : p2_bucket_q;
     h_lookup_bucket[1] = post_bucket;
     h_lookup_bucket[2] = ins_bucket;
     for (int r = 0; r < 3; r++) begin
@@ -1814,7 +1972,7 @@ module umq_part_list
     rf_a_grant     = 1'b0;
     rf_k_grant     = 1'b0;
     ps_grant       = 1'b0;
-    eg_grant       = 1'b0;
+    eg_grant       = '0;
     a_pop          = '0;
     b_pop          = '0;
     k_pop          = '0;
@@ -1860,10 +2018,18 @@ module umq_part_list
       if (force_b[bank]) begin
         b_pop[bank] = 1'b1;
       end else if (!(walk_uses[bank] && walk_bucket)) begin
-        if (eg_want_read && eg_addr_q[8] == 1'(bank)) begin
-          eg_grant            = 1'b1;
+        // bypass 8
+        if ((eg_want_read[0] && eg_addr_q[0][8] == 1'(bank))
+            || (eg_want_read[1] && eg_addr_q[1][8] == 1'(bank))) begin
           b_grant_owner[bank] = OWNER_ENGINE;
-          b_grant_addr[bank]  = eg_addr_q[7:0];
+          if (eg_want_read[0] && eg_addr_q[0][8] == 1'(bank)) begin
+            b_grant_addr[bank] = eg_addr_q[0][7:0];
+            eg_grant[0]        = 1'b1;
+            if (eg_want_read[1] && eg_addr_q[1] == eg_addr_q[0]) eg_grant[1] = 1'b1;
+          end else begin
+            b_grant_addr[bank] = eg_addr_q[1][7:0];
+            eg_grant[1]        = 1'b1;
+          end
         end else begin
           b_pop[bank] = b_head_valid[bank];
         end
@@ -1887,12 +2053,15 @@ module umq_part_list
     // they hold the word, so that the port is left to the write buffer
     h_request_owner  = OWNER_H_NONE;
     h_pick           = 2'd3;
-    if (eg_h_request || (!p1_request && !ins_request && p2_h_request)) begin
-      h_request_owner = eg_h_request ? OWNER_H_ENGINE : OWNER_H_P2;
+    if (eg_h_want[0]) begin
+      h_request_owner = OWNER_H_ENGINE;
       h_pick          = 2'd0;
     end else if (p1_request) begin
       h_request_owner = OWNER_H_P1;
       h_pick          = 2'd1;
+    end else if (eg_h_want[1] || (!ins_request && p2_h_request)) begin
+      h_request_owner = eg_h_want[1] ? OWNER_H_ENGINE1 : OWNER_H_P2;
+      h_pick          = 2'd0;
     end else if (ins_request) begin
       h_request_owner = OWNER_H_INS;
       h_pick          = 2'd2;
@@ -2091,8 +2260,10 @@ module umq_part_list
     place_retire_index = place_valid_q[0] ? 1'b0 : 1'b1;
     rel_match = 1'b0;
     rel_slot  = '0;
+    // The release of an entry taken through an exact claim can arrive with
+    // the decision that settles the claim, or ahead of it
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_gone[s] && slot_entry_q[s] == rel_entry) begin
+      if (!slot_free[s] && slot_entry_q[s] == rel_entry) begin
         rel_match = 1'b1;
         rel_slot  = 3'(s);
       end
@@ -2132,7 +2303,6 @@ module umq_part_list
           slot_state_q[s]    <= SLOT_WON;
           slot_removed_q[s]  <= !slot_in_window[s];
           slot_linked_q[s]   <= mark_decision[s] && !(rf_out && slot_entry_q[s] == rf_entry_q);
-          slot_released_q[s] <= 1'b0;
         end else if (slot_deciding[s]) begin
           // A claim that holds for this outcome turns into a hold of its owner
           if (slot_claimed[s] && (slot_held[s] != dec_win)) begin
@@ -2146,11 +2316,12 @@ module umq_part_list
         if (claim_now[s]) begin
           slot_claim_q[s] <= 1'b1;
           slot_owner_q[s] <= p2_slot_q;
+          slot_exact_q[s] <= !p2_wild_q;
         end
         if (ur_commit && ur_slot_q == 3'(s)) begin
           slot_state_q[s] <= SLOT_WRITTEN;
         end
-        if (eg_commit && eg_slot_q == 3'(s)) begin
+        if ((eg_commit[0] && eg_slot_q[0] == 3'(s)) || (eg_commit[1] && eg_slot_q[1] == 3'(s))) begin
           slot_state_q[s] <= SLOT_WRITTEN;
         end
         if (retire && retire_slot == 3'(s)) begin
@@ -2161,6 +2332,7 @@ module umq_part_list
           slot_entry_q[s]    <= allocate_entry;
           slot_track_q[s]    <= allocate_track;
           slot_owner_q[s]    <= allocate_owner;
+          slot_exact_q[s]    <= !p2_wild_q;
           slot_claim_q[s]    <= 1'b0;
           slot_bucket_q[s]   <= allocate_bucket;
           slot_released_q[s] <= 1'b0;
@@ -2319,12 +2491,10 @@ module umq_part_list
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       a_owner_q  <= '0;
-      b_owner_q  <= '0;
       k_refill_q <= '0;
       h_owner_q  <= OWNER_H_NONE;
     end else begin
       a_owner_q  <= a_grant_owner;
-      b_owner_q  <= b_grant_owner;
       k_refill_q <= k_grant_refill;
       h_owner_q  <= h_grant_owner;
     end
@@ -2437,7 +2607,7 @@ module umq_part_list
   end
 
   // Renumbering answers: a window copy, a chain entry's word, or none
-  assign ans_from_renumber = rn_offer_window_q || rn_offer_chain || rn_none_q;
+  assign ans_from_renumber = rn_offer_window_q || rn_offer_chain || rn_offer_held_q || rn_none_q;
 
   always_ff @(posedge clk) begin
     if (rn_offer_window_q) begin
@@ -2448,6 +2618,10 @@ module umq_part_list
       ans_kind  <= ANS_CANDIDATE;
       ans_entry <= rn_addr_q;
       ans_seq   <= rn_word.seq;
+    end else if (rn_offer_held_q) begin
+      ans_kind  <= ANS_CANDIDATE;
+      ans_entry <= rn_entry_q;
+      ans_seq   <= rn_word_q.seq;
     end else if (rn_none_q) begin
       ans_kind  <= ANS_NONE;
     end else if (answer) begin
@@ -2544,6 +2718,7 @@ module umq_part_list
       compare_has_next_q      <= word.has_next;
       compare_dead_q          <= dead_walk;
       compare_out_q           <= issue_out;
+      compare_keep_q          <= issue_keep;
       compare_word_q          <= snoop_arrival(issue_addr_q, {walk_a.next, walk_seq, walk_entry_bucket, 1'b0},
                                                aw_go, aw_entry, aw_data);
     end else if (compare_hold) begin
@@ -2574,6 +2749,30 @@ module umq_part_list
   end
 
   assign walk_step = issue_valid_q;
+
+  // Held entry kept by the walk
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      kx_valid_q   <= 1'b0;
+      walk_abort_q <= 1'b0;
+    end else begin
+      kx_valid_q   <= kx_load || (kx_live && !answer && !wait_start
+                                  && (p2_state_q == P2_WALK || p2_state_q == P2_WSTART));
+      walk_abort_q <= kx_lost && p2_state_q == P2_WALK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kx_load) begin
+      kx_slot_q  <= pick_slot[a_index];
+      kx_entry_q <= pick_entry[a_index];
+      kx_seq_q   <= pick_seq[a_index];
+    end else if (!kx_valid_q) begin
+      kx_slot_q  <= compare_reserved_slot_q;
+      kx_entry_q <= compare_entry_q;
+      kx_seq_q   <= compare_seq_q;
+    end
+  end
 
   // Wildcard walk's chain predecessor and take-out
   always_ff @(posedge clk) begin
@@ -2652,96 +2851,104 @@ module umq_part_list
     ur_next_q       <= word.next;
   end
 
-  // Engine
+  // Engines
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      eg_state_q <= EG_IDLE;
-      eg_read_q  <= 1'b0;
+      for (int k = 0; k < ENGINES; k++) begin
+        eg_state_q[k] <= EG_IDLE;
+      end
+      eg_read_q <= '0;
     end else begin
       eg_read_q <= eg_grant;
-      case (eg_state_q)
-        EG_IDLE: begin
-          if (eg_pick) eg_state_q <= eg_h_granted ? EG_HDATA : EG_HEAD;
-        end
-        EG_HEAD: begin
-          if (eg_h_granted) eg_state_q <= EG_HDATA;
-        end
-        EG_HDATA: begin
-          if (eg_commit) begin
-            eg_state_q <= EG_IDLE;
-          end else if (eg_head_data) begin
-            if (eg_head_now.first == eg_entry_q) begin
-              eg_state_q <= eg_head_now.last == eg_entry_q ? EG_COMMIT : EG_XREAD;
-            end else begin
-              eg_state_q <= EG_WALK;
+      for (int k = 0; k < ENGINES; k++) begin
+        case (eg_state_q[k])
+          EG_IDLE: begin
+            if (eg_pick[k]) eg_state_q[k] <= eg_h_granted[k] ? EG_HDATA : EG_HEAD;
+          end
+          EG_HEAD: begin
+            if (eg_h_granted[k]) eg_state_q[k] <= EG_HDATA;
+          end
+          EG_HDATA: begin
+            if (eg_commit[k]) begin
+              eg_state_q[k] <= EG_IDLE;
+            end else if (eg_head_data[k]) begin
+              if (eg_head_now[k].first == eg_entry_q[k]) begin
+                eg_state_q[k] <= eg_head_now[k].last == eg_entry_q[k] ? EG_COMMIT : EG_XREAD;
+              end else begin
+                eg_state_q[k] <= EG_WALK;
+              end
             end
           end
-        end
-        EG_WALK: begin
-          if (eg_data && eg_word.has_next && eg_word.next == eg_entry_q) begin
-            eg_state_q <= (eg_head_q.last == eg_entry_q) ? EG_COMMIT : EG_XREAD;
+          EG_WALK: begin
+            if (eg_data[k] && eg_word[k].has_next && eg_word[k].next == eg_entry_q[k]) begin
+              eg_state_q[k] <= (eg_head_q[k].last == eg_entry_q[k]) ? EG_COMMIT : EG_XREAD;
+            end
           end
-        end
-        EG_XREAD: begin
-          if (eg_data) eg_state_q <= EG_COMMIT;
-        end
-        EG_COMMIT: begin
-          if (eg_commit) eg_state_q <= EG_IDLE;
-        end
-        default: begin
-          eg_state_q <= EG_IDLE;
-        end
-      endcase
+          EG_XREAD: begin
+            if (eg_data[k]) eg_state_q[k] <= EG_COMMIT;
+          end
+          EG_COMMIT: begin
+            if (eg_commit[k]) eg_state_q[k] <= EG_IDLE;
+          end
+          default: begin
+            eg_state_q[k] <= EG_IDLE;
+          end
+        endcase
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [9:0]   pred;
-    logic [9:0]   run;
-    bucket_word_t next_word;
-    pred = follow_pred(eg_pred_valid_q, eg_pred_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
-    run  = follow_pred(eg_run_valid_q, eg_run_q, unlink_go, unlink_entry, unlink_pred_valid, unlink_pred);
-    next_word          = '0;
-    next_word.next     = eg_next_q;
-    next_word.has_next = eg_next_valid_q;
-    next_word          = snoop_bucket(eg_entry_q, next_word, bw_go, bw_entry, bw_data);
-    eg_head_q <= snoop_head(eg_bucket_q, eg_head_q, hw_go, hw_bucket, hw_data);
-    if (eg_pick) begin
-      eg_slot_q   <= eg_pick_slot;
-      eg_entry_q  <= slot_entry_q[eg_pick_slot];
-      eg_bucket_q <= slot_bucket_q[eg_pick_slot];
-      pred = '0;
-      run  = '0;
-    end
-    if (eg_head_data) begin
-      eg_head_q <= eg_head_now;
-      eg_addr_q <= eg_head_now.first == eg_entry_q ? eg_entry_q : eg_head_now.first;
-      pred      = '0;
-      run       = '0;
-      next_word = snoop_bucket(eg_entry_q, '0, bw_go, bw_entry, bw_data);
-    end
-    if (eg_data && eg_state_q == EG_WALK) begin
-      logic [9:0] here;
-      here = eg_data_written ? run
-                             : follow_pred(1'b1, eg_addr_q, unlink_go, unlink_entry,
-                                           unlink_pred_valid, unlink_pred);
-      run = here;
-      if (eg_word.has_next && eg_word.next == eg_entry_q) begin
-        pred      = here;
-        eg_addr_q <= eg_entry_q;
-      end else begin
-        eg_addr_q <= eg_word.next;
+    for (int k = 0; k < ENGINES; k++) begin
+      logic [9:0]   pred;
+      logic [9:0]   run;
+      bucket_word_t next_word;
+      pred = follow_pred(eg_pred_valid_q[k], eg_pred_q[k], unlink_go, unlink_entry, unlink_pred_valid,
+                         unlink_pred);
+      run  = follow_pred(eg_run_valid_q[k], eg_run_q[k], unlink_go, unlink_entry, unlink_pred_valid,
+                         unlink_pred);
+      next_word          = '0;
+      next_word.next     = eg_next_q[k];
+      next_word.has_next = eg_next_valid_q[k];
+      next_word          = snoop_bucket(eg_entry_q[k], next_word, bw_go, bw_entry, bw_data);
+      eg_head_q[k] <= snoop_head(eg_bucket_q[k], eg_head_q[k], hw_go, hw_bucket, hw_data);
+      if (eg_pick[k]) begin
+        eg_slot_q[k]   <= eg_pick_slot;
+        eg_entry_q[k]  <= slot_entry_q[eg_pick_slot];
+        eg_bucket_q[k] <= slot_bucket_q[eg_pick_slot];
+        pred = '0;
+        run  = '0;
       end
+      if (eg_head_data[k]) begin
+        eg_head_q[k] <= eg_head_now[k];
+        eg_addr_q[k] <= eg_head_now[k].first == eg_entry_q[k] ? eg_entry_q[k] : eg_head_now[k].first;
+        pred      = '0;
+        run       = '0;
+        next_word = snoop_bucket(eg_entry_q[k], '0, bw_go, bw_entry, bw_data);
+      end
+      if (eg_data[k] && eg_state_q[k] == EG_WALK) begin
+        logic [9:0] here;
+        here = eg_data_written[k] ? run
+                                  : follow_pred(1'b1, eg_addr_q[k], unlink_go, unlink_entry,
+                                                unlink_pred_valid, unlink_pred);
+        run = here;
+        if (eg_word[k].has_next && eg_word[k].next == eg_entry_q[k]) begin
+          pred         = here;
+          eg_addr_q[k] <= eg_entry_q[k];
+        end else begin
+          eg_addr_q[k] <= eg_word[k].next;
+        end
+      end
+      if (eg_data[k] && eg_state_q[k] == EG_XREAD) begin
+        next_word = eg_word[k];
+      end
+      eg_pred_valid_q[k] <= pred[9];
+      eg_pred_q[k]       <= pred[8:0];
+      eg_run_valid_q[k]  <= run[9];
+      eg_run_q[k]        <= run[8:0];
+      eg_next_valid_q[k] <= next_word.has_next;
+      eg_next_q[k]       <= next_word.next;
     end
-    if (eg_data && eg_state_q == EG_XREAD) begin
-      next_word = eg_word;
-    end
-    eg_pred_valid_q <= pred[9];
-    eg_pred_q       <= pred[8:0];
-    eg_run_valid_q  <= run[9];
-    eg_run_q        <= run[8:0];
-    eg_next_valid_q <= next_word.has_next;
-    eg_next_q       <= next_word.next;
   end
 
   // Refill
@@ -2928,22 +3135,31 @@ module umq_part_list
       rn_want_q         <= 1'b0;
       rn_read_q         <= 1'b0;
       rn_offer_window_q <= 1'b0;
+      rn_offer_held_q   <= 1'b0;
       rn_none_q         <= 1'b0;
+      rn_asked_q        <= 1'b0;
+      rn_held_q         <= 1'b0;
+      rn_fetch_end_q    <= 1'b0;
     end else begin
       rn_offer_window_q <= rn_next_window;
+      rn_offer_held_q   <= rn_offer_held;
       rn_none_q         <= rn_none;
       rn_read_q         <= rn_want_q && (rn_grant || rn_bypass);
+      rn_asked_q        <= (rn_asked_q || rn_chain_turn) && !rn_offered && !rn_none;
       if (rn_want_q && (rn_grant || rn_bypass)) begin
         rn_want_q <= 1'b0;
       end
+      if (rn_step_dead || (rn_offered && !rn_offer_last)) begin
+        rn_want_q <= 1'b1;
+      end
       if (rn_start) begin
-        rn_active_q <= 1'b1;
-      end
-      if (renumber_valid && !rn_next_window && !rn_none) begin
-        rn_want_q <= 1'b1;
-      end
-      if (rn_data && dead_renumber && !rn_none) begin
-        rn_want_q <= 1'b1;
+        rn_active_q    <= 1'b1;
+        rn_want_q      <= chain_valid_q;
+        rn_held_q      <= 1'b0;
+        rn_fetch_end_q <= !chain_valid_q;
+      end else begin
+        rn_held_q      <= (rn_held_q && !rn_offer_held) || rn_hold_now;
+        rn_fetch_end_q <= rn_fetch_end_q || rn_dead_end || (rn_offered && rn_offer_last);
       end
       if (rn_none) begin
         rn_active_q <= 1'b0;
@@ -2956,23 +3172,26 @@ module umq_part_list
       rn_from_end_q <= rn_bypass;
       rn_end_word_q <= {chain_end_q, chain_end_seq_q, chain_end_bucket_q, 1'b0};
     end
-    if (renumber_valid) begin
-      if (rn_next_window) begin
-        rn_pos_q      <= rn_next_pos;
-        rn_entry_q    <= place_entry[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
-        rn_in_chain_q <= 1'b0;
-      end else begin
-        rn_in_chain_q <= 1'b1;
-        rn_addr_q     <= (rn_start || !rn_in_chain_q) ? chain_head_q : rn_word_q.next;
-      end
+    if (rn_next_window) begin
+      rn_pos_q      <= rn_next_pos;
+      rn_entry_q    <= place_entry[rn_next_pos[$clog2(WINDOW_DEPTH)-1:0]];
+      rn_in_chain_q <= 1'b0;
     end
-    if (rn_data) begin
-      if (dead_renumber) begin
-        rn_addr_q <= rn_word.next;
-      end else begin
-        rn_entry_q <= rn_addr_q;
-        rn_word_q  <= rn_word;
-      end
+    if (rn_start) begin
+      rn_addr_q <= chain_head_q;
+    end else if (rn_step_dead) begin
+      rn_addr_q <= rn_word.next;
+    end else if (rn_offered && !rn_offer_last) begin
+      rn_addr_q <= rn_offer_word.next;
+    end
+    if (rn_hold_now) begin
+      rn_next_entry_q <= rn_addr_q;
+      rn_next_word_q  <= rn_word;
+    end
+    if (rn_offered) begin
+      rn_entry_q    <= rn_offer_entry;
+      rn_word_q     <= rn_offer_word;
+      rn_in_chain_q <= 1'b1;
     end
   end
 
@@ -2986,13 +3205,13 @@ module umq_part_list
                 || (p2_state_q == P2_WAIT && wait_resolved)
                 || walk_active_q
                 || ur_valid_q
-                || eg_state_q != EG_IDLE
+                || |eg_busy
                 || |slot_gone
                 || rf_state_q != RF_IDLE
                 || ps_active_q
                 || |place_valid_q
                 || dead_count_q != '0
-                || rn_want_q || rn_read_q || rn_offer_window_q || rn_none_q
+                || rn_want_q || rn_read_q || rn_offer_window_q || rn_offer_held_q || rn_none_q
                 || (!window_full && chain_live_q != '0)
                 || |a_head_valid || |b_head_valid || |k_head_valid || h_head_valid
                 || ans_valid;
