@@ -118,10 +118,14 @@ module part_pins;
              && part_tb.dut.u_list.compare_dead_q && part_tb.dut.u_list.wt_valid_q;
       met[7]  = part_tb.dut.u_list.ur_commit && part_tb.dut.u_list.ins_hold_q
              && part_tb.dut.u_list.ins_bucket_q == part_tb.dut.u_list.ur_bucket_q;
-      met[8]  = part_tb.dut.u_list.eg_commit && part_tb.dut.u_list.ins_hold_q
-             && part_tb.dut.u_list.ins_bucket_q == part_tb.dut.u_list.eg_bucket_q;
-      met[9]  = part_tb.dut.u_list.ur_valid_q && part_tb.dut.u_list.eg_state_q != 0
-             && part_tb.dut.u_list.ur_bucket_q == part_tb.dut.u_list.eg_bucket_q;
+      met[8]  = 1'b0;
+      met[9]  = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (part_tb.dut.u_list.eg_commit[k] && part_tb.dut.u_list.ins_hold_q
+            && part_tb.dut.u_list.ins_bucket_q == part_tb.dut.u_list.eg_bucket_q[k]) met[8] = 1'b1;
+        if (part_tb.dut.u_list.ur_valid_q && part_tb.dut.u_list.eg_state_q[k] != 0
+            && part_tb.dut.u_list.ur_bucket_q == part_tb.dut.u_list.eg_bucket_q[k]) met[9] = 1'b1;
+      end
       met[10] = part_tb.dut.u_list.pointer_on_out && |part_tb.dut.u_list.place_valid_q;
       met[11] = part_tb.dut.u_list.wt_valid_q && part_tb.dut.u_list.wt_stale
              || part_tb.dut.u_list.ps_take_valid_q && part_tb.dut.u_list.ps_take_stale;
