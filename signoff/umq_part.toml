@@ -30,7 +30,7 @@ model = ["model/fakeram7_256x32.sv"]
 [[extra_bench]]
 top      = "part_tb"
 files    = ["tests/part/part_tb.sv"]
-plusargs = ["+test=all +seed=1", "+test=refill +seed=16", "+test=refill +seed=21", "+test=change +seed=1"]
+plusargs = ["+test=all +seed=1", "+test=refill +seed=16", "+test=refill +seed=21", "+test=change +seed=2"]
 
 # Scan lockup latches at each change of clock branch in the chains
 
