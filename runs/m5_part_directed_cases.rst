@@ -7,8 +7,10 @@ build of "UMQ Partition Throughput Change", one for each rule that closed
 a counterexample of the change list-pipeline model. Run M5 built them as
 directed cases of the partition unit bench and ran each on the changed RTL
 and on copies of it with one rule taken out. The RTL is that of the
-partition branch at commit c6ef877 (merged as 1440ada), with the bench of
-commit 446271c. Earlier RTL commits are named where a result differs.
+partition branch at commit 44f70d7 (merged as 64e2e0a), with the bench of
+commit 446271c. Its predecessor c6ef877 gave the same results in every
+case, patch and seed below, and earlier RTL commits are named where a
+result differs.
 
 Cases and patches
 =================
@@ -59,7 +61,7 @@ Results
 =======
 
 The outcome of each case on its own patch is given in the following table
-(RTL c6ef877). Every case passes on the design with seeds 1 to 12.
+(RTL 44f70d7). Every case passes on the design with seeds 1 to 12.
 
 ================  ===================  ==================================================
 Case              Patch                On its patch
@@ -117,7 +119,7 @@ walk_stop.patch      15 of 16                         17 of 24
 Faults on the design
 ====================
 
-Every test of the bench passes on c6ef877 with seed 1, and the seeded
+Every test of the bench passes on 44f70d7 with seed 1, and the seeded
 stress run (``make part-seeds SEEDS=200``) passes on all 200 seeds (28.4
 million cycles in 68 s). The partition branch's earlier commits failed as
 given in the following table. From f253816 on, a quarter of the aimed
@@ -138,6 +140,7 @@ dc88fac    42 of 200      as at 52b7e15
 f253816    45 of 200      seed 1, cycle 27291, ``ANS_NONE`` for entry 77
 624e592    0 of 200       none
 c6ef877    0 of 200       none
+44f70d7    0 of 200       none
 =========  =============  =====================================================
 
 Up to 624e592 three tests failed on the design. An exact post whose oldest
@@ -158,7 +161,7 @@ Meetings in the seeded runs
 
 ``tests/part/part_pins.sv`` counts the cycles in which two units meet at
 one entry, and ``make part-seeds`` adds them up. The counts of the 200
-seeds at c6ef877 are given in the following table.
+seeds at 44f70d7 are given in the following table.
 
 =======================================================  ==========  =====
 Meeting                                                  Cycles      Seeds
@@ -250,8 +253,11 @@ as its post is answered, and the posts are answered without
 ``ANS_EITHER``, so X8's rate does not show the answer of section 6.4 that
 ``+test=either`` checks with decisions held. With the bench of commit 446271c at c6ef877,
 the partition's coverage check passes (98.3% of lines and 98.2% of
-branches with the unit bench) and its mutant check passes with 29 of 30
-caught (one proved equivalent) and 15 of 20 in control logic, against bars
-of 85% and 70%. The survivors are mutants 9, 92, 94, 98, 105 and 108. The
+branches with the unit bench). Its mutant check passes at 44f70d7 with 28
+of 30 caught (one proved equivalent) and 15 of 20 in control logic,
+against bars of 85% and 70%. The survivors are mutants 9 and 24, and 92,
+94, 98, 105 and 108 in control logic. At c6ef877 it caught 29 of 30, and draw
+24 was a different mutant (a bit of the retire place's entry, caught).
+Survivor 24 lies in the take-out word of case Y29, added at 44f70d7. The
 partition's sign-off runs of the unit bench take about 3.3 s together
 (``all`` 1.5 s, ``refill`` 0.1 s twice and ``change`` 1.6 s).
