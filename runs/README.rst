@@ -74,7 +74,7 @@ M4     umq_part   cd5d07c   mutants    -           -           -         -      
 S16    umq_part   cd5d07c   signoff    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
 S17    umq        cd5d07c   signoff    +28.9 ps    0           +7.3 ps   0         0      91,157 um2 die
 S18    umq_part   cd5d07c   release    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
-M5     umq_part   d81742a   cases      -           -           -         -         -      RTL of 0d7ae13
+M5     umq_part   446271c   cases      -           -           -         -         -      RTL of 44f70d7
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -96,7 +96,7 @@ and T8 are run P7's and run T7's global routes taken through detailed
 route, the repair stage and GDS; the DRC column of a flow run counts the
 router's violations, and that of a sign-off run the DRC deck's judged
 markers. Run M5 ran the partition unit bench's directed cases of the throughput change on
-the partition branch's RTL at 0d7ae13, which is not landed.
+the partition branch's RTL at 44f70d7, which is not landed.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.

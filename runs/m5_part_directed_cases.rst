@@ -9,8 +9,8 @@ directed cases of the partition unit bench and ran each on the changed RTL
 and on copies of it with one rule taken out. The RTL is that of the
 partition branch at commit 44f70d7 (merged as 64e2e0a), with the bench of
 commit 446271c. Its predecessor c6ef877 gave the same results in every
-case, patch and seed below, and earlier RTL commits are named where a
-result differs.
+case, patch and stress seed that ran on both, and earlier RTL commits are
+named where a result differs.
 
 Cases and patches
 =================
