@@ -653,7 +653,10 @@ entries below 256 lie in bank 0. Section numbers are those of "UMQ
 Partition Throughput Change" unless another document is named.
 
 The design was corrected once from these findings, and the corrections
-have not been reviewed again.
+have not been reviewed again. Cases Y15 to Y27 come from the build of the
+partition RTL, not from the review. Each was seen in a run of the top-level
+testbench or of the partition unit testbench on that RTL, named in its row,
+and the design was corrected for it before the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -866,6 +869,173 @@ have not been reviewed again.
        Taken in part: section 9.2 reads the row as the first point past
        the worst-order limit, with a pass rate of about 0.49 entries a
        cycle, and leaves its values to the simulation.
+   * - Y15
+     - The last wildcard walk has taken out dead chain head 260 through the
+       chain-head position, and its take-out is still pending when post q
+       is compared. It commits between q's compare and q's walk start, and
+       260, released long before, goes to a retire place and is freed. The
+       walk starts from the chain head that the compare registered (260),
+       reads the freed entry's old words and answers 260 for q. Seen in the
+       run ``+test=reset`` as a wrong match result.
+     - high
+     - The walk starts from the chain-head register of its start cycle. A
+       take-out moves the chain head only past a dead entry, so no entry
+       that the compare did not see is skipped (section 4.3, stall 12).
+       Covered by ``+test=reset``.
+   * - Y16
+     - Back-to-back wildcard posts leave no cycle that is neither a compare
+       nor the select after one, so the refill never appends (stalls 3 and
+       12). The window empties, every post walks the chain, and the reserved
+       case of ``+test=rate`` runs at 10.0 cycles an operation. In the mixed
+       case the refill also loses the single commit of a cycle to unlinks
+       and insertions, and the case runs at 2.29.
+     - medium
+     - The refill may commit in compare and select cycles. A select that
+       finds nothing in the window, or no second entry for ``ANS_EITHER``,
+       after a refill append in its compare or select cycle searches again
+       instead. The refill writes no word and commits beside an unlink,
+       engine or insertion commit (sections 3.2 and 5.2, stalls 3, 5 and
+       12). Covered by the reserved and mixed cases of ``+test=rate``.
+   * - Y17
+     - With a search in nearly every cycle, removals of won entries from the
+       window wait (stall 3), their slots stay taken, and posts wait for two
+       free slots (stall 10). The reserved case runs at 3.0 cycles an
+       operation.
+     - medium
+     - The window moves its registered compare results with every
+       removal, those of a compare in the same cycle included, so no
+       removal waits for a search (section 6.3, stall 3). Covered by the
+       reserved case of ``+test=rate``.
+   * - Y18
+     - Post r holds X1, and q is answered ``ANS_EITHER`` with claims on X1
+       and X2. The next post s finds X1 claimed, waits for the next decision
+       and then searches again (stall 9). r's decision reaches the partition
+       four edges after r's answer, so s answers two cycles later, and the
+       reserved case runs at 2.5 cycles an operation against 2.0 in section
+       9.1.
+     - medium
+     - A post whose first entry is claimed, or whose second is held or
+       claimed, is selected again in the next cycle on the same compare,
+       with the decision of that cycle applied to the slots of the first
+       three eligible entries (section 6.2). The results of that compare
+       are kept while the select cycle compares the next post, which
+       ``+test=random +seed=9`` showed was needed. Covered by the reserved
+       case of ``+test=rate`` (2.000) and by ``+test=random`` with seeds 1
+       to 11.
+   * - Y19
+     - The engine unlinks 256, alone in bucket 206, and clears the map bit
+       without a head write (bypass 7) in the cycle in which an insertion's
+       head read of bucket 206 goes to the SRAM. The old word {256, 256}
+       arrives a cycle later, the insertion links its entry behind the freed
+       256, and the next exact post for the bucket misses its header. Seen
+       in the run ``+test=workload``.
+     - high
+     - A head word read from the SRAM or a buffer is empty when the map bit
+       of its bucket is clear as it arrives (bypass 5). Covered by
+       ``+test=workload``.
+   * - Y20
+     - Section 9.1 takes one free index every two cycles from the built
+       free-index loop, but it offers two indices in consecutive cycles.
+       The top then takes headers in pairs one cycle apart with gaps of
+       three, and the measured interval of the insertion case ends on a
+       gap: 2.007 cycles an operation.
+     - low
+     - Free indices are offered at least two cycles apart (section 9.1).
+       Covered by the insertion case of ``+test=rate``.
+   * - Y21
+     - The head word of the next exact post arrives in the stop cycle of the
+       last walk and is held a cycle before its walk starts. The top sends
+       posts only while few answers are outstanding, so exact posts on the
+       oldest entry and on mid-list entries run at 2.248 and 2.254 cycles
+       an operation.
+     - low
+     - The walk starts from the head word as it arrives, also in the stop
+       cycle of the last walk (section 4.2). Covered by the oldest and
+       middle cases of ``+test=rate``.
+   * - Y22
+     - An engine walks bucket 14 for won entry 5 (21, 3, 5) and holds the
+       read of 21, whose word names 3. In that cycle the exact unlink of 3
+       is written, 3 retires and is freed, because no walk or engine
+       address names it yet (stall 11). The engine then reads 3, finds no
+       slot that marks it out, takes it as the predecessor of 5 and writes
+       3's word instead of 21's, so 21 keeps naming 3 and later 5 after
+       both were freed. An exact post of bucket 14 then misses its header.
+       Seen in the run ``+test=random +seed=37``.
+     - high
+     - No entry is freed while a walk or engine read is in flight, since
+       the arriving word can name an out entry (section 5.5, stall 11).
+       Covered by ``+test=random +seed=37``.
+   * - Y23
+     - One partition holds about 500 headers, and its window is full of
+       headers that are never matched, so every match is beyond the window.
+       The matched entries lie near the chain head, but the pass that takes
+       one out runs on to the chain end, about 480 cycles, before it starts
+       again for the next one. The free set stays empty, the top waits for
+       an index for most of each traversal, and in the run
+       ``+test=sequence +seed=15`` 11,654 headers are never accepted (seeds
+       6, 11, 17, 20, 25 and 33 likewise).
+     - medium
+     - The pass goes idle once no dead entry is linked, so the next one
+       starts it again from the chain head (section 5.3). Covered by
+       ``+test=sequence`` with seeds 1 to 40.
+   * - Y24
+     - A wildcard walk reads 99, whose word names 358. In the next cycle
+       the take-out that the last walk left pending commits and puts 358,
+       a dead entry, in a retire place. The walk then compares 358, still
+       dead in the map, and keeps it as its predecessor. The next dead
+       entry, 60, is taken out through 358, whose word is no longer in the
+       chain, so the chain head keeps naming 60 after it is freed and the
+       refill later appends a stale 60. A wildcard post is answered with
+       an entry that is not its oldest match. Seen in the partition unit
+       testbench, ``+test=stress +seed=32``, and as hangs and entries
+       offered while stored with seeds 1, 2, 13, 15, 23, 25 and 29.
+     - high
+     - An entry that is out of the chain when the walk compares it is
+       neither taken out nor kept as predecessor (section 5.4). Covered by
+       ``+test=stress`` with seeds 1 to 100.
+   * - Y25
+     - Won entry 6 is first in bucket 56 (6, 341). The engine writes its
+       unlink in the cycle in which an exact post's head word for bucket
+       56 arrives, still naming 6, and the walk starts from 6. The
+       release of 6 arrives in the same cycle, so its slot retires before
+       the walk compares 6, which then looks like a dead entry not yet
+       unlinked. The walk keeps 6 as predecessor and the unlink of the
+       matched 341 writes 6's word, so the head keeps naming 341 after it
+       is freed. A later exact post is answered with the freed 341.
+       Seen in the partition unit testbench, ``+test=stress +seed=37``.
+       Seed 38 gave a wrong exact answer as well and passes with the fix,
+       but it was not traced.
+     - high
+     - A dead entry that holds no slot is never taken as an exact walk's
+       predecessor (section 4.2). Covered by ``+test=stress`` with seeds
+       1 to 100.
+   * - Y26
+     - The engine walks bucket 2 for won entry 206 from a head word that
+       names 347 first, and its read of 347 waits six cycles for the port.
+       Meanwhile the exact unlink of 347 is written, its slot retires on
+       its release, and 347 stays dead in the chain. The word of 347
+       arrives naming 206, and the engine, finding no slot that marks 347
+       unlinked, takes it as predecessor. The commit writes 347's word, so
+       the bucket head keeps naming 206, which is later freed and stored
+       in bucket 6. An exact post of bucket 2 then misses entry 90. Seen
+       in the partition unit testbench, ``+test=random +seed=6``.
+     - high
+     - The rule of case Y25 applies to the engine's reads, through a
+       dead-bit selection on the engine's read address (section 4.4).
+       Covered by ``+test=random`` with seeds 1 to 60.
+   * - Y27
+     - An exact post is answered ``ANS_EITHER`` with X1 held for r and X2
+       claimed if r wins. The top resolves the answer from r's decision,
+       which it has already made, and the release of X2 reaches the
+       partition in the cycle of that decision. X2's slot is still a claim
+       in that cycle, so the release finds no slot of a taken entry and
+       frees X2 while it is linked in both lists. Seen in the partition
+       unit testbench, ``+test=random +seed=1``, on the first build of the
+       exact claims.
+     - high
+     - A release that names the entry of a slot still holding or claiming
+       it marks the slot released and frees nothing (section 6.3).
+       Covered by ``+test=random`` and ``+test=either`` with seeds 1 to 60.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -38,10 +38,13 @@ Interface". It changes six things.
   the rules below.
 
 This is the fourth design of the change, corrected once from the fourth
-review's cases Y1 to Y14 ("UMQ Design Review"). The corrections have not
-been reviewed again. The design is not built, and every figure in it is
-derived on paper, by hand counts or by the port-level calculations named
-in each section. No RTL, testbench or model has been run with it. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
+review's cases Y1 to Y14 and again from cases Y15 to Y27, which the build
+of the partition RTL found ("UMQ Design Review"). The corrections have not
+been reviewed again. The partition RTL of the change is built except for
+the parts listed in section 15. The rates of section 9.1 are measured by
+the rate run of the top-level testbench (``+test=rate``) on that RTL, and
+every other figure is derived on paper, by hand counts or by the
+port-level calculations named in each section. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
 Top-Level Design" and "UMQ Design Specification" describe the built RTL and
 stay as they are until the RTL of this change exists (section 16). Below,
 "the partition design" means "UMQ Match Partition Design", and a section
@@ -239,13 +242,15 @@ The head port keeps its order (initializer, a write from a full buffer,
 one read for an engine, post lookup, insertion or post retry, then a
 buffered write). The write buffers keep their depths.
 
-Commits are one a cycle, in the order exact unlink, engine commit,
-insertion, refill, walk take-out and background pass take-out. A
-renumbering assignment commits alone, and a renumbering take-out requested
-for that cycle waits for the next. The refill never commits in a compare
-cycle or in the select cycle after it (stalls 3 and 12). A take-out commits
-only while the buffer of its predecessor's bank holds fewer than two
-writes, so a pass never fills a buffer by itself.
+Commits that write list words are one a cycle, in the order exact unlink,
+engine commit, insertion, walk take-out and background pass take-out. The
+refill writes no word, so it commits beside an exact unlink, engine or
+insertion commit, and the take-outs wait for it. A refill of the chain end
+beside an insertion that links behind it moves the chain head to the new
+entry. A renumbering assignment commits alone, and a renumbering take-out
+requested for that cycle waits for the next. A take-out commits only while
+the buffer of its predecessor's bank holds fewer than two writes, so a pass
+never fills a buffer by itself.
 
 4. Operations
 =============
@@ -285,7 +290,8 @@ it (section 7.2).
 --------------
 
 An exact post reads its head word one stage ahead of the walk, and the
-walk starts from it as in section 3.4 of the partition design. The walk
+walk starts from the word as it arrives, also in the cycle in which the
+previous walk stops (case Y21), or from the held word. The walk
 reads the key, arrival and bucket words of one entry a cycle. In the issue
 cycle the read address is compared with the 8 window indices and with the
 chain-end index. On a hit the sequence number is captured at the end of
@@ -297,7 +303,10 @@ may then still hold a number from an earlier life (case Y7). The walk also
 keeps, for the entry in each stage, whether it is in the window, and a
 refill commit that names the entry sets that bit (bypass 9). It keeps as
 predecessor the last entry it has read whose bucket unlink is not written,
-or the head word. The following table counts cycles from the read of the
+or the head word. A dead entry that holds no slot has had its unlink
+written and its slot retired, and the walk reaches it only through a word
+read before that unlink, such as a head word arriving in the cycle of an
+engine commit. It is never taken as predecessor (case Y25). The following table counts cycles from the read of the
 matched entry D.
 
 =======  ==================================================================
@@ -335,8 +344,7 @@ The walk stops at the first eligible entry, at the last entry of the
 bucket, or at the first entry that is not older than the stamp. An entry
 whose unlink is decided is never eligible and its link is followed. An
 exact post whose first eligible entry is held for a pending wildcard post
-goes on as in section 6.4, keeping that entry's own predecessor and next
-field for its unlink. It never starts past a held entry, so it always
+goes on as in section 6.4. It never starts past a held entry, so it always
 compares that entry's key (case X4).
 
 4.3 Wildcard post
@@ -345,12 +353,14 @@ compares that entry's key (case X4).
 The window compare and select are those of section 3.3 of the partition
 design, with the select of section 6.3. When nothing in the window is
 eligible and the chain holds live entries, a walk starts in the cycle
-after the select from the chain head as it stood in the compare cycle,
-which the compare registers with the window. The refill commits in neither
-the compare cycle nor the select cycle (stalls 3 and 12), so the chain head
-registered with the compare is still the chain head when the walk starts,
-and every entry that the window compare did not see lies at or behind it
-(case Y1). The walk reads the key and arrival words of one entry a cycle,
+after the select from the chain head as it stands in that cycle. A take-out
+of the last walk can move the chain head off a dead entry between the
+compare and the start, and that entry can be freed (case Y15). The refill
+may commit in the compare and select cycles, so a select that finds nothing
+in the window after a refill append of its compare or select cycle
+searches again instead of starting the walk. Every entry that the window
+compare did not see then lies at or behind the chain head at the start
+(cases Y1 and Y16). The walk reads the key and arrival words of one entry a cycle,
 with the source of the arrival word chosen in the issue cycle as in
 section 4.2, and looks up the entry's dead bit in
 the compare stage, by a 512-to-1 selection of the registered read address,
@@ -397,7 +407,10 @@ insertion that links behind X before the engine commits therefore gives X
 a next field and moves the head word's last entry, and the commit takes
 the row of an entry that is no longer last (case Y4). An engine keeps its
 predecessor by the rule of the exact walk, and reads of the same bucket
-word by both engines in one cycle are one read. An entry that is first in
+word by both engines in one cycle are one read. The rule of section 4.2 for
+a dead entry that holds no slot applies to the engine's reads as well,
+through a fourth 512-to-1 dead-bit selection on the engine's registered
+read address (case Y26). An entry that is first in
 its bucket and not last needs one bucket read, and an entry alone in its
 bucket none. At the decision the entry leaves the window or is marked in
 the chain (section 5.1), so no arrival access is made for it.
@@ -443,9 +456,10 @@ Cycle    Action
 0        arrival word of C read, and its key word when C is live. The
          arrival word's source is chosen in this cycle as in section 4.2
 1        words arrive, commit requested
-commit   goes ahead only while the chain-head register still names C (stall
-         8, case X2) and never in a compare cycle or the select cycle after
-         it (stalls 3 and 12). Matched C: chain head takes C's next field,
+commit   in the data cycle at the earliest, only while the chain-head
+         register still names C (stall 8, case X2) and never from the
+         start of a walk beyond the window until its take-out has
+         committed (stall 12). Matched C: chain head takes C's next field,
          or the chain becomes empty when C is the chain end, C is taken
          out (section 5.5) and the dead count falls by one when C was
          marked. Live C: C is appended to the window, the chain head moves
@@ -460,8 +474,9 @@ that the decision of the commit cycle turns to unlink, whose marking one
 edge later would otherwise come too late. A slot that holds or claims C is
 updated in the same cycle, one allocated in that cycle included, so a later
 decision or unlink commit removes C from the window instead of marking it
-(case Y2). A refill commit that has waited for a compare or select cycle
-holds the next compare back one cycle, as a waiting removal does (stall 3).
+(case Y2). While the window keeps room the refill reads the next chain
+head in the cycle after its commit, so it moves one entry every two
+cycles.
 
 The refill's held words follow every commit. The refill does not run
 during a walk beyond the window (stall 12), and ``busy`` is high while the
@@ -488,7 +503,8 @@ word X handled     in the cycle in which X's word arrives, or, while a
                    take-out of the pass is pending, in the cycle after that
                    take-out commits. The word waits in the data register
 live entry X       X and its word become the predecessor, the read address
-                   takes X's next field. At the chain end the pass goes idle
+                   takes X's next field. At the chain end, and once no dead
+                   entry is linked, the pass goes idle (case Y23)
 dead entry X       take-out of X requested with X's next field, and the read
                    address takes that field. At the chain end the pass goes
                    idle once the take-out has committed
@@ -541,7 +557,11 @@ take-out pending is taken out as by the pass. The take-out register takes
 X, X's next field and the predecessor with its word, and the walk's own
 predecessor stays where it is. A dead entry met while a take-out is pending
 stays linked and becomes the walk's predecessor, with its word, as the
-pass allows a dead predecessor. With the chain-head position as
+pass allows a dead predecessor. An entry that is out of the chain when the
+walk compares it, because a take-out committed after the walk read the
+link that names it, is neither taken out nor kept as predecessor. It is
+out when it is in a retire place, when its slot marks it out of the chain,
+or when it is taken out in the issue or compare cycle (case Y24). With the chain-head position as
 predecessor the commit moves the chain-head register to X's next field, or
 empties the chain when X is the chain end. A take-out is dropped, and X
 stays dead, when in the cycle in which it would commit its predecessor's
@@ -575,8 +595,11 @@ and window removal done             dead bit and is left to the passes, any othe
 ==================================  ===============================================
 
 A retire place frees its entry as soon as the rule below allows. An entry
-is freed only in a cycle in which no walk or engine address (issue or data
-stage) names an entry that is out of a list and not yet free, that is an
+is freed only in a cycle in which no walk or engine read is in flight,
+since the arriving word can name an out entry that would otherwise be
+freed as it is named and then taken for a linked one (case Y22), and no
+walk or engine address (issue or data stage) names an entry that is out of
+a list and not yet free, that is an
 entry in a slot in the written state, in a slot whose linked flag was
 cleared by a take-out, or in a retire place. Out entries keep their words
 and link forward to a linked entry, so a walk that reached one through a
@@ -661,9 +684,15 @@ none                                    none                        walk, or ``A
                                                                     the window covers the list
 ======================================  ==========================  ===========================
 
-A post that waits keeps nothing. It searches again in the cycle after the
-next decision reaches the partition. Decisions for earlier wildcard posts
-need no later post, so the wait always ends.
+A post that waits keeps nothing. When its first entry is claimed, or the
+next one is held or claimed, it is selected again in the next cycle on the
+same compare, with the decision of that cycle applied, and the results of
+that compare are kept while the select cycle compares the next post (case
+Y18). A window removal moves the compare results with their entries, so no
+removal waits for a search (case Y17). A post that waits on a walk searches
+again in the cycle after the next decision reaches the partition.
+Decisions for earlier wildcard posts need no later post, so the wait
+always ends.
 
 ``ANS_EITHER`` puts a claim for the answered post q on X1 with the
 condition "r loses" and allocates a slot for X2 with a claim "r wins". When
@@ -681,7 +710,12 @@ claim if r wins, exact owner       unlink                  claim dropped
 =================================  ======================  ======================
 
 Every slot that turns to unlink goes to an engine (section 4.4) and, at the
-same edge, leaves the window or is marked in the chain (section 5.1).
+same edge, leaves the window or is marked in the chain (section 5.1). The
+top resolves an exact post's ``ANS_EITHER`` from a decision that it has
+already made, so the release of the entry taken can reach the partition in
+the cycle of that decision or earlier. A release that names the entry of a
+slot still holding or claiming it marks the slot released and frees
+nothing (case Y27).
 
 6.4 Walks that meet a held entry
 --------------------------------
@@ -689,14 +723,14 @@ same edge, leaves the window or is marked in the chain (section 5.1).
 A walk, exact or wildcard, whose first eligible entry X1 is held for a
 pending post r and carries no claim keeps X1 and r and goes on to the next
 eligible entry. In every cycle it applies the decision of that cycle to X1.
-An exact walk also keeps X1's bucket predecessor (the head position or an
-entry) and X1's next field, as they stood when X1 was compared. Both follow
-every later commit (bypasses 3 and 6), while the walk's running predecessor
-moves on to the entries read after X1.
+The walk's running predecessor moves on to X1 and the entries read after
+it. A wildcard post whose select finds X1 held and no second entry in the
+window, with live entries beyond it, starts its walk keeping X1.
 
-- r loses: X1 is free, and the walk stops in that cycle with X1, discarding
-  the read in flight. An exact walk requests X1's unlink with the kept
-  predecessor and next field and the head word (case Y6).
+- r loses: X1 is free, the walk ends in that cycle, discarding the reads in
+  flight, and the post searches again in the next cycle, in which it finds
+  X1 free. The walk therefore keeps neither X1's predecessor nor its next
+  field, and the unlink of case Y6 is made by the new search.
 - r wins: X1 is gone, and the walk goes on as if it had never met X1.
 - The next eligible entry X2 is found first: the walk answers
   ``ANS_EITHER`` with X1 and X2, or with X1 and nothing at the end of the
@@ -722,8 +756,7 @@ bypass 2    a read whose address names the chain end in its issue cycle
             returns the chain-end register as it stood in that cycle,
             captured at the end of the cycle (case Y7)
 bypass 3    every held word and field (insertion and post head words, walk
-            words and predecessors, an exact walk's kept predecessor and
-            next field of X1, engine words and X's next field, the pass's
+            words and predecessors, engine words and X's next field, the pass's
             data and predecessor words, the walk's and renumbering's
             predecessor words, the next field and predecessor word of every
             pending take-out, the refill's words, a captured chain-end
@@ -732,10 +765,12 @@ bypass 3    every held word and field (insertion and post head words, walk
 bypass 4    every held copy of slot state (compare flags, a walk's kept
             entry, claims) follows every later decision
 bypass 5    cache and bucket-in-use map answers pass through bypasses 1
-            and 3
-bypass 6    a held bucket predecessor (walk, kept X1, unlink request,
-            engine) equal to an entry whose bucket unlink commits takes
-            that unlink's predecessor
+            and 3, and a head word read from the SRAM or a buffer is
+            empty when the map bit of its bucket is clear as it arrives
+            (case Y19)
+bypass 6    a held bucket predecessor (walk, unlink request, engine)
+            equal to an entry whose bucket unlink commits takes that
+            unlink's predecessor
 bypass 7    an unlink that empties a bucket clears its map bit instead of
             writing the head word
 bypass 8    two engine reads of one bucket word in one cycle are one read
@@ -750,10 +785,13 @@ stall 1     exact lookups and walks beyond the window wait for every older
             repeated
 stall 2     a buffer holding 3 of 4 writes takes its port and the walk waits
             a cycle
-stall 3     no window removal and no refill commit in a compare cycle, and
-            a removal or refill commit that has waited a cycle holds the
-            next compare back one cycle (case Y1)
-stall 5     one commit a cycle, in the order of section 3.2
+stall 3     a select whose compare or select cycle saw a refill append
+            starts no walk beyond the window and answers no post for want
+            of a second entry, but searches again (cases Y1 and Y16). A
+            window removal moves the registered compare results with their
+            entries (case Y17)
+stall 5     one commit that writes list words a cycle, in the order of
+            section 3.2, and the refill beside it
 stall 6     a take-out commits only while its predecessor's buffer holds
             fewer than two writes. One whose predecessor's word, or for the
             chain-head position the chain-head register, no longer names
@@ -765,14 +803,17 @@ stall 7     the pass drops its state when the chain head moves off an entry
 stall 8     the refill commits only while the chain-head register names the
             entry it read
 stall 9     a post waits, keeping nothing, when two pending decisions would
-            settle its outcome, and searches again after the next decision
+            settle its outcome. From the window it is selected again in the
+            next cycle on the same compare (case Y18), and after a walk it
+            searches again after the next decision
 stall 10    a post is taken only while two slots are free
 stall 11    no entry is freed while a walk or engine address names an out
-            entry, and a take-out waits for a free retire place
-stall 12    the refill does not commit in the select cycle of a wildcard
-            search, and the refill and the pass stop from the select that
-            starts a walk beyond the window until that walk has ended and
-            its take-outs have committed (case Y1). The refill drops a read
+            entry or a walk or engine read is in flight (case Y22), and a
+            take-out waits for a free retire place
+stall 12    the refill and the pass stop from the select that starts a
+            walk beyond the window until that walk has ended and its
+            take-outs have committed (case Y1), and the walk starts from the
+            chain head of its start cycle (case Y15). The refill drops a read
             that it holds at that select and reads the chain head again
             after the walk, because the walk can take out and free the
             entry that it read ("UMQ Protocol Models", section 6.7.2)
@@ -808,10 +849,10 @@ chain end                      refill commit of that cycle leaves it the chain-e
 refill and background pass     The pass has E as predecessor or read address and the refill
                                moves the chain head off it: the pass drops its state (stall
                                7). The pass never takes out the chain head.
-refill and walk                Never: the refill commits in no compare or select cycle and
-                               stops during a walk beyond the window (stalls 3 and 12), so
-                               the walk starts from the chain head that the compare
-                               registered and no entry joins the window uncompared (Y1).
+refill and walk                Never: the refill stops during a walk beyond the window, and
+                               a select that saw a refill append searches again instead of
+                               walking (stalls 3 and 12), so no entry joins the window
+                               uncompared (Y1, Y16).
 background pass and            E is the pass's predecessor and the chain end: the pass has
 insertion at the chain end     ended. E is dead and the chain end: whichever commits second
                                builds its write from the other's result. The take-out's
@@ -841,9 +882,9 @@ engine and insertion in one    E is the engine's X and the last entry. Insertion
 bucket                         held next field and head word follow it, and the commit takes
                                the row of an entry that is not last (case Y4). Engine first:
                                the insertion's held head word shows the removal.
-exact walk keeping E and an    E is X1, held for r. An engine commit on X1's predecessor or
-engine on its neighbour        successor updates the kept predecessor or next field
-                               (bypasses 3 and 6), and r's loss unlinks X1 from them (Y6).
+exact walk keeping E and an    E is X1, held for r. The walk keeps no word of X1, and r's
+engine on its neighbour        loss ends the walk, so the new search reads X1's neighbours
+                               as they are then (Y6).
 renumbering take-out and       The assignment commits alone. The second of the two writes to
 assignment                     E's word is built from the first (bypass 3).
 exact unlink and engine on     Neighbours D1 before D2. D1 commits first: D2's predecessor
@@ -942,26 +983,33 @@ depths of section 8 of "UMQ Top-Level Design" are unchanged.
 9.1 Partition-rate run
 ----------------------
 
-Every case of ``test=rate`` runs at one operation every two cycles, counted
-by hand from the tables of sections 3 to 6. The following table gives the
-accesses that bound each case.
+Every case of ``test=rate`` runs at one operation every two cycles or
+faster. The following table gives the accesses that bound each case,
+counted by hand from the tables of sections 3 to 6, and the cycles an
+operation that the rate run of the top-level testbench (``+test=rate``)
+measured on the built RTL. The mixed case runs faster than two cycles
+because its wildcard posts are answered from the window with no SRAM
+access.
 
-==================  ==================================================================  ======
-Case                Busiest ports in each two-cycle slot                                Cycles
-==================  ==================================================================  ======
-insertions alone    key, bucket W in n, arrival W in e, head W (map answers the         2.0
-                    read); the free-index loop gives one every two cycles as built
-exact posts on the  key and arrival: walk read and refill read, both in the matched     2.0
-oldest entry        bank; head: one read; two commits (unlink, refill)
-exact posts on      key, arrival, bucket: one walk read in bank 1; the dead entries     2.0
-mid-list entries    wait for the pass, and 272 free entries cover the 107 posts
-back-to-back        head: the engine's read; key and arrival: the refill; one answer    2.0
-wildcards on a      every two cycles through ``ANS_EITHER``
-reserved header
-mixed headers,      per four cycles: one insertion, one window match with its refill,   2.0
-exact and wildcard  at most two accesses of any port in two cycles
+==================  ==============================================================  =====  ========
+Case                Busiest ports in each two-cycle slot                            Count  Measured
+==================  ==============================================================  =====  ========
+insertions alone    key, bucket W in n, arrival W in e, head W (map answers the     2.0    2.000
+                    read); the free-index loop offers one index every two cycles
+                    (case Y20)
+exact posts on the  key and arrival: walk read and refill read, both in the         2.0    2.000
+oldest entry        matched bank; head: one read; unlink and refill commit in
+                    one cycle
+exact posts on      key, arrival, bucket: one walk read in bank 1; the dead         2.0    2.000
+mid-list entries    entries wait for the pass, and 272 free entries cover the 107
+                    posts
+back-to-back        head: the engine's read; key and arrival: the refill; one       2.0    2.000
+wildcards on a      answer every two cycles through ``ANS_EITHER``, the third
+reserved header     post selected again until the first post's decision (Y18)
+mixed headers,      per four cycles: one insertion, one window match with its       2.0    1.421
+exact and wildcard  refill, at most two accesses of any port in two cycles
 posts
-==================  ==================================================================  ======
+==================  ==============================================================  =====  ========
 
 9.2 Matches beyond the window (case X6)
 ---------------------------------------
@@ -1444,8 +1492,8 @@ Y4     An engine holds X's next field from the start and chooses its row     ans
        at the commit (section 4.4).
 Y5     A dead entry that a walk leaves linked becomes its predecessor, and   answered
        a take-out that no longer fits is dropped (section 5.4, stall 6).
-Y6     An exact walk keeps the held entry's own bucket predecessor and next  answered
-       field (section 6.4).
+Y6     An exact walk whose held entry is freed ends, and the post searches   answered
+       again (section 6.4).
 Y7     The sequence source is chosen in the issue cycle (section 4.2,        answered
        bypass 2).
 Y8     The pass keeps its place across a walk (section 5.3, stall 7). The    in part
@@ -1458,6 +1506,30 @@ Y12    One read and two writes of the bucket port (section 9.4).             ans
 Y13    Walk take-out and kept-entry flops, 58.0% placed (sections 2.2, 11).  answered
 Y14    The row is read as past the limit, and its values are left to         in part
        simulation (section 9.2).
+Y15    The walk starts from the chain head of its start cycle (section 4.3,   answered
+       stall 12).
+Y16    The refill commits in compare and select cycles and beside other      answered
+       commits, and a select that saw its append searches again (sections
+       3.2 and 5.2, stalls 3 and 5).
+Y17    Window removals move the compare results and wait for no search       answered
+       (section 6.3, stall 3).
+Y18    A post whose entry is claimed is selected again on the same compare   answered
+       in the next cycle (section 6.3, stall 9).
+Y19    A head word arriving for a bucket whose map bit is clear is empty     answered
+       (bypass 5).
+Y20    Free indices are offered at least two cycles apart (section 9.1).     answered
+Y21    An exact walk starts from the head word as it arrives in the stop     answered
+       cycle of the last walk (section 4.2).
+Y22    No entry is freed while a walk or engine read is in flight (section   answered
+       5.5, stall 11).
+Y23    The pass goes idle once no dead entry is linked (section 5.3).        answered
+Y24    A walk passes an entry taken out after its link was read without      answered
+       taking it out or keeping it as predecessor (section 5.4).
+Y25    A dead entry without a slot is never an exact walk's predecessor      answered
+       (section 4.2).
+Y26    The rule of case Y25 applies to the engine's reads (section 4.4).     answered
+Y27    A release that names a held or claimed entry frees nothing            answered
+       (section 6.3).
 =====  ====================================================================  ========
 
 15. Open points
@@ -1476,9 +1548,19 @@ The following points are not settled by this design.
 - Case X8 runs at one wildcard post every 4 cycles, and an exact post whose
   first bucket entry is held takes one cycle more (rows V15, V16).
 - The change does not bring quarter-load power to 35% (section 10).
-- Every rate figure is a hand count or a port-level calculation. None has
-  been simulated, and the bench's ``test=rate`` can measure the five cases
-  only once the RTL exists.
+- The five cases of section 9.1 are measured. Every other rate figure is a
+  hand count or a port-level calculation.
+- The partition RTL leaves out or changes the following parts of this
+  design. One bucket-unlink engine is built in place of two (section 4.4), and it
+  commits an entry alone in its bucket in the cycle in which the head word
+  arrives. Renumbering steps over dead entries and takes none out
+  (section 8.1). ``busy`` stays high while any dead entry is linked, not
+  only below 64 free entries (section 12.3). A slot whose entry is out of
+  the chain retires without waiting for its release, which then frees the
+  entry, and only a slot whose entry is still linked waits for its release
+  (section 5.5). An entry matched beyond the window is marked dead at the
+  exact stop or the decision rather than at the unlink commit (section
+  5.1).
 - The pass's loop from its arriving word to the arrival address, like the
   walk's, and the three 512-to-1 dead-bit selections have not been timed.
 - The size of section 11 is an estimate, and the start exceeds 54%.
@@ -1489,7 +1571,8 @@ The following points are not settled by this design.
   are listed there as bench cases for the build of the change. The messages model has
   not been rebuilt for ``ANS_EITHER``.
 - The corrections for cases Y1 to Y14 have been worked through their
-  failing cases on paper only and have not been reviewed again.
+  failing cases on paper only, and those for cases Y15 to Y23 were found and
+  checked in simulation of the built RTL. None has been reviewed again.
 
 16. Sections replaced
 =====================

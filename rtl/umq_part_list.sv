@@ -257,11 +257,22 @@ module umq_part_list
   logic [8:0]            compare_next_q;
   logic                  compare_has_next_q;
   logic                  compare_dead_q;
+  logic                  compare_out_q;
+  logic                  compare_keep_q;
+
+  // Held entry kept by a walk (section 6.4)
+  logic                  kx_valid_q;
+  logic [2:0]            kx_slot_q;
+  logic [8:0]            kx_entry_q;
+  logic [15:0]           kx_seq_q;
+  logic                  walk_abort_q;
   arrival_word_t         compare_word_q;
   logic                  walk_pred_valid_q;
   logic [8:0]            walk_pred_q;
 
   // Wildcard walk's chain predecessor and its take-out register
+  logic                  issue_out;
+  logic                  compare_out;
   logic                  wp_valid_q;
   logic [8:0]            wp_q;
   arrival_word_t         wp_word_q;
@@ -282,6 +293,7 @@ module umq_part_list
   logic [7:0]            slot_bucket_q   [SLOTS];
   logic                  slot_claim_q    [SLOTS];
   logic [SLOT_BITS-1:0]  slot_owner_q    [SLOTS];
+  logic                  slot_exact_q    [SLOTS];
 
   // Exact unlink request, built from the walk's words
   logic                  ur_valid_q;
@@ -311,6 +323,7 @@ module umq_part_list
 
   // Refill at the chain head
   logic [1:0]            rf_state_q;
+  logic                  rf_seen_q;
   logic [8:0]            rf_entry_q;
   logic                  rf_a_want_q;
   logic                  rf_k_want_q;
@@ -490,7 +503,7 @@ module umq_part_list
     .lookup_data (h_hit_data)
   );
 
-  // Read data with the newest buffered write in front of the SRAM
+  // bypass 1
   logic [1:0][33:0] a_data;
   logic [1:0][31:0] b_data;
   logic [1:0][63:0] k_data;
@@ -502,9 +515,9 @@ module umq_part_list
       b_data[bank] = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
       k_data[bank] = k_hit[bank] ? k_hit_data[bank] : key_rdata[bank];
     end
-    // A bucket that emptied after the read was issued clears its map bit
-    // and writes no head word (bypass 7), so the map is checked as the
-    // word arrives.
+    // bypass 5: a bucket that emptied after the read was issued clears its
+    // map bit and writes no head word (bypass 7), so the map is checked as
+    // the word arrives
     if (h_from_cache_q) begin
       h_data = h_cache_data_q;
     end else if (!bucket_used_q[h_read_addr_q]) begin
@@ -614,9 +627,13 @@ module umq_part_list
       slot_gone[s]          = !slot_free[s] && !slot_pending[s];
       slot_removed[s]       = slot_removed_q[s];
       slot_deciding[s]      = dec_valid && slot_pending[s] && slot_track_q[s] == dec_slot;
-      slot_deciding_win[s]  = slot_deciding[s] && dec_win && slot_held[s];
-      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s] || (!dec_win && slot_claim_q[s])))
-                           || (slot_state_q[s] == SLOT_CLAIM && (!slot_deciding[s] || dec_win));
+      slot_deciding_win[s]  = slot_deciding[s]
+                           && (slot_held[s] ? dec_win || (slot_claim_q[s] && slot_exact_q[s])
+                                            : dec_win && slot_exact_q[s]);
+      slot_reserved_next[s] = (slot_held[s] && (!slot_deciding[s]
+                                                || (!dec_win && slot_claim_q[s] && !slot_exact_q[s])))
+                           || (slot_state_q[s] == SLOT_CLAIM
+                               && (!slot_deciding[s] || (dec_win && !slot_exact_q[s])));
       if (slot_free[s]) begin
         first_free_slot = 3'(s);
       end
@@ -740,11 +757,15 @@ module umq_part_list
   logic dead_head;
   logic dead_pass;
   logic dead_renumber;
+  logic dead_engine;
 
+  // Renumbering shares the pass's data register, since the pass is idle
+  // while the top renumbers
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
-  assign dead_renumber = dead_q[rn_addr_q];
+  assign dead_engine   = dead_q[eg_addr_q];
+  assign dead_renumber = dead_pass;
 
   // ==========================================================================
   // Walk: compare stage, one cycle behind the read
@@ -758,26 +779,38 @@ module umq_part_list
   logic [2:0] compare_reserved_slot;
   logic       compare_eligible;
   logic       compare_stop;
+  logic       compare_hold;
   logic       issue_gone;
   logic       issue_written;
   logic       issue_reserved;
   logic [2:0] issue_reserved_slot;
+  logic       issue_keep;
 
+  // A dead entry without a slot has left its bucket list. A walk reaches
+  // it only through a word read before the unlink was written, and
+  // must not take it as predecessor.
   always_comb begin
     issue_gone          = entry_in(issue_addr_q, slot_gone | slot_deciding_win, slot_entries) || dead_walk;
     issue_written       = entry_in(issue_addr_q, slot_written, slot_entries)
-                       || (unlink_go && unlink_entry == issue_addr_q);
+                       || (unlink_go && unlink_entry == issue_addr_q)
+                       || (dead_walk && !entry_in(issue_addr_q, ~slot_free, slot_entries));
     issue_reserved      = 1'b0;
     issue_reserved_slot = '0;
+    issue_keep          = 1'b0;
+    // bypass 4
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_reserved_next[s] && slot_entry_q[s] == issue_addr_q) begin
         issue_reserved      = 1'b1;
         issue_reserved_slot = 3'(s);
+        issue_keep          = slot_held[s] && !slot_claim_q[s] && !slot_deciding[s];
       end
     end
   end
 
-  // A matched or dead entry is never eligible and never stops the walk
+  // A matched or dead entry is never eligible and never stops the walk. The
+  // first eligible entry held with no claim is kept and passed (section 6.4).
+  logic compare_keep;
+
   always_comb begin
     compare_older         = compare_older_q;
     compare_match         = compare_match_q;
@@ -785,8 +818,10 @@ module umq_part_list
     compare_reserved      = compare_reserved_q;
     compare_reserved_slot = compare_reserved_slot_q;
     compare_eligible = compare_valid_q && compare_match && compare_older && !compare_gone;
-    compare_stop     = compare_valid_q && (compare_eligible || (!compare_older && !compare_gone)
-                                           || compare_tail_q);
+    compare_keep     = compare_eligible && compare_keep_q && !kx_valid_q && !walk_abort_q
+                    && !slot_claim_q[compare_reserved_slot_q];
+    compare_stop     = compare_valid_q && ((compare_eligible && !compare_keep)
+                                           || (!compare_older && !compare_gone) || compare_tail_q);
   end
 
   // ==========================================================================
@@ -832,7 +867,7 @@ module umq_part_list
     walk_next    = walk_bucket_q ? walk_b.next : walk_a.next;
     walk_at_tail = walk_bucket_q ? !walk_b.has_next : issue_end_q;
 
-    walk_continue = walk_active_q && !compare_stop;
+    walk_continue = walk_active_q && !compare_stop && !walk_abort_q;
     walk_bucket   = walk_start ? walk_start_bucket : walk_bucket_q;
     if (walk_start) begin
       candidate_valid = 1'b1;
@@ -883,6 +918,7 @@ module umq_part_list
   logic                  h_grant_p2;
   logic                  h_grant_ins;
 
+  // stall 1
   assign post_ready    = post_valid && post_ahead == '0;
 
   // An exact post starts its walk from the held head word, or from the
@@ -900,6 +936,7 @@ module umq_part_list
   // Window searches, decoded from registers only. An entry that waits for
   // its removal is excluded, and the registered results move with every
   // removal, so the select finds its positions.
+  // stall 10
   assign search_take    = p2_state_q == P2_IDLE && !p1_hold_q && !p1_read_q && post_valid && post_wild
                        && free_slot_count >= 4'd2 && held_count < 4'(RESERVE_LIMIT);
   assign search_retry   = p2_state_q == P2_WCMP && p2_ahead_q == '0 && free_slot_count != '0
@@ -919,7 +956,7 @@ module umq_part_list
   assign search_stamp = search_held_q ? p2_stamp_q : post_stamp;
 
   // A wildcard behind a post that answers in this cycle is searched at once
-  // (search_chain). Removals wait in every cycle in which that can happen.
+  // (search_chain)
   assign search_early   = post_valid && post_wild && !p1_read_q && !p1_hold_q
                        && (p2_state_q == P2_WSEL
                         || (p2_state_q == P2_WALK && compare_valid_q));
@@ -934,7 +971,7 @@ module umq_part_list
   logic rf_window_append;
 
   assign ur_busy      = ur_valid_q && !ur_commit;
-  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q;
+  assign stop_blocked = ur_busy && compare_eligible && !compare_reserved && !p2_wild_q && !walk_abort_q;
 
   // Select of section 6.3 on the first three eligible window entries, each
   // with the decision of this cycle applied to its slot (bypass 4). A
@@ -959,6 +996,21 @@ module umq_part_list
   logic [SLOT_BITS-1:0]       allocate_track;
   logic [SLOT_BITS-1:0]       allocate_owner;
 
+  // Held entry kept by the walk, with the decision of this cycle applied
+  // (bypass 4)
+  logic       kx_load;
+  logic [2:0] kx_slot;
+  logic       kx_here;
+  logic       kx_lost;
+  logic       kx_live;
+
+  always_comb begin
+    kx_slot = kx_valid_q ? kx_slot_q : compare_reserved_slot_q;
+    kx_here = kx_valid_q || (p2_state_q == P2_WALK && compare_keep);
+    kx_lost = kx_here && slot_deciding[kx_slot] && !dec_win;
+    kx_live = kx_here && !slot_deciding[kx_slot];
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       logic [2:0] s;
@@ -966,8 +1018,9 @@ module umq_part_list
       s                = pick_slot[k];
       held_state       = slot_state_q[s] == SLOT_HELD;
       pick_deciding[k] = dec_valid && pick_pending[k] && slot_track_q[s] == dec_slot;
-      pick_convert[k]  = pick_deciding[k] && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
-      pick_out[k]      = pick_gone[k] || (pick_deciding[k] && dec_win && held_state);
+      pick_convert[k]  = pick_deciding[k] && !slot_exact_q[s]
+                      && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
+      pick_out[k]      = pick_gone[k] || (pick_pending[k] && slot_deciding_win[s]);
       pick_free[k]     = !pick_pending[k]
                       || (pick_deciding[k] && !dec_win && !(held_state && slot_claim_q[s]));
       pick_held[k]     = pick_pending[k] && !pick_out[k]
@@ -1020,6 +1073,7 @@ module umq_part_list
     walk_start        = 1'b0;
     walk_start_addr   = '0;
     walk_start_bucket = 1'b0;
+    kx_load           = 1'b0;
     search_valid      = 1'b0;
     p2_take_wild      = 1'b0;
     p2_take_exact     = 1'b0;
@@ -1061,6 +1115,11 @@ module umq_part_list
           p2_next_idle     = 1'b1;
         end else if (a_found && pick_held[a_index] && !b_known) begin
           p2_state_d = P2_WCMP;
+        end else if (a_found && pick_held[a_index] && !b_found && p2_beyond_q && !p2_search_ahead_q
+                     && !rf_seen_q && !rf_window_append) begin
+          // walk beyond the window keeping X1 (section 6.4)
+          kx_load    = 1'b1;
+          p2_state_d = P2_WSTART;
         end else if (a_found) begin
           // stall 9: the select is made again in the next cycle on the same
           // compare, keeping nothing, so that it meets the decision that
@@ -1071,6 +1130,7 @@ module umq_part_list
         end else if (p2_search_ahead_q) begin
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q && (rf_seen_q || rf_window_append)) begin
+          // stall 3
           p2_state_d = P2_WCMP;
         end else if (p2_beyond_q) begin
           p2_state_d = P2_WSTART;
@@ -1086,17 +1146,49 @@ module umq_part_list
       // the chain head as it stands now, since the last walk's take-out may
       // have moved it off a dead entry since the compare.
       P2_WSTART: begin
-        walk_start        = 1'b1;
-        walk_start_addr   = chain_head_q;
-        walk_start_bucket = 1'b0;
-        p2_state_d        = P2_WALK;
+        if (kx_lost) begin
+          wait_start = 1'b1;
+          wait_slot  = kx_slot;
+          p2_state_d = P2_WAIT;
+        end else begin
+          walk_start        = 1'b1;
+          walk_start_addr   = chain_head_q;
+          walk_start_bucket = 1'b0;
+          p2_state_d        = P2_WALK;
+        end
       end
 
       // An exact stop waits while the last unlink request is not committed
+      // A kept entry freed by its post's loss ends the walk, and the post
+      // searches again. A kept entry won by its post is forgotten.
       P2_WALK: begin
-        if (stop_blocked) begin
-        end else if (compare_stop) begin
-          if (compare_eligible && compare_reserved) begin
+        if (kx_lost) begin
+          wait_start = 1'b1;
+          wait_slot  = kx_slot;
+          p2_state_d = P2_WAIT;
+        end else if (compare_stop && !stop_blocked) begin
+          if (compare_keep || (kx_live && !(compare_eligible && compare_reserved))) begin
+            answer           = kx_live;
+            answer_kind      = ANS_EITHER;
+            answer_entry     = kx_valid_q ? kx_entry_q : compare_entry_q;
+            answer_seq       = kx_valid_q ? kx_seq_q : compare_seq_q;
+            answer_alt_valid = compare_eligible && !compare_keep;
+            answer_alt_entry = compare_entry_q;
+            answer_alt_seq   = compare_seq_q;
+            answer_dep       = slot_track_q[kx_slot];
+            claim_now        = kx_live ? SLOTS'(1) << kx_slot : '0;
+            allocate         = kx_live && answer_alt_valid;
+            allocate_state   = SLOT_CLAIM;
+            allocate_entry   = compare_entry_q;
+            allocate_bucket  = compare_bucket_q;
+            allocate_track   = slot_track_q[kx_slot];
+            p2_next_idle     = 1'b1;
+            if (!kx_live) begin
+              answer           = 1'b1;
+              answer_kind      = ANS_NONE;
+              answer_alt_valid = 1'b0;
+            end
+          end else if (compare_eligible && compare_reserved) begin
             wait_start = 1'b1;
             wait_slot  = compare_reserved_slot;
             p2_state_d = P2_WAIT;
@@ -1158,7 +1250,7 @@ module umq_part_list
       end
     endcase
 
-    // Next post: an exact post chains onto the end of the last one
+    // Next post: an exact post chains onto the end of the last one (stall 10)
     p2_ready     = p2_next_idle && free_slot_count >= 4'(allocate ? 3 : 2);
     search_chain = p2_ready && search_early
                 && held_count < 4'(allocate ? RESERVE_LIMIT - 1 : RESERVE_LIMIT);
@@ -1318,7 +1410,9 @@ module umq_part_list
   assign eg_data         = eg_read_q && b_owner_q[eg_addr_q[8]] == OWNER_ENGINE;
   assign eg_head_data    = eg_state_q == EG_HDATA && h_owner_q == OWNER_H_ENGINE;
   assign eg_word         = snoop_bucket(eg_addr_q, b_data[eg_addr_q[8]], bw_go, bw_entry, bw_data);
-  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries);
+  // As for the walk, a dead entry without a slot has left its bucket list
+  assign eg_data_written = entry_in(eg_addr_q, slot_written, slot_entries)
+                        || (dead_engine && !entry_in(eg_addr_q, ~slot_free, slot_entries));
 
   // ==========================================================================
   // Refill at the chain head
@@ -1336,7 +1430,6 @@ module umq_part_list
   logic          rf_out;
   logic          rf_drop;
   logic          rf_walk_hold;
-  logic          rf_seen_q;
   logic          mark_stop;
   logic [SLOTS-1:0] mark_decision;
   logic          stop_in_window;
@@ -1394,6 +1487,7 @@ module umq_part_list
 
   assign ps_start     = !ps_active_q && dead_count_q != '0 && chain_valid_q && !dead_head
                      && !rn_active_q && !walk_beyond && !rf_commit;
+  // bypass 2
   assign ps_bypass    = ps_addr_q == chain_end_q;
   logic          ps_end_issue;
 
@@ -1403,11 +1497,33 @@ module umq_part_list
   assign ps_end_issue = ps_active_q && ps_addr_valid_q && !ps_read_q && !ps_data_valid_q && ps_bypass
                      && !walk_beyond;
   assign ps_data      = ps_read_q && a_owner_q[ps_data_entry_q[8]] == OWNER_PASS;
-  assign ps_handle    = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
+  // A word is handled as it arrives, or from the data register after a
+  // pending take-out has committed. The next read is issued from the
+  // arriving word, as in the walk loop.
   arrival_word_t ps_word_now;
+  arrival_word_t ps_word_held;
+  logic          ps_handle_now;
+  logic          ps_handle_held;
+  logic          ps_go_on;
+  logic          ps_loop_want;
+  logic          ps_request;
+  logic [8:0]    ps_request_addr;
 
-  assign ps_word_now  = snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
-  assign ps_at_end    = ps_word_now.next == ps_data_entry_q;
+  assign ps_handle_now  = ps_active_q && ps_data && !ps_take_valid_q && !walk_beyond;
+  assign ps_handle_held = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
+  assign ps_handle      = ps_handle_now || ps_handle_held;
+  assign ps_word_held   = snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
+  assign ps_word_now    = ps_handle_now ? snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]],
+                                                        aw_go, aw_entry, aw_data)
+                                        : ps_word_held;
+  assign ps_at_end      = ps_word_now.next == ps_data_entry_q;
+  assign ps_go_on       = ps_handle && !ps_at_end && (!dead_pass || ps_pred_valid_q);
+  // bypass 2: an entry that becomes the chain end in this cycle, behind the
+  // one handled, is read from the chain-end register in the next cycle
+  assign ps_loop_want   = ps_go_on && ps_word_now.next != chain_end_q
+                       && !(aw_go[0] && aw_entry[0] == ps_data_entry_q);
+  assign ps_request     = ps_loop_want || ps_want_read;
+  assign ps_request_addr = ps_loop_want ? ps_word_now.next : ps_addr_q;
 
   // stall 6
   assign ps_take_stale = ps_pred_word_q.next != ps_take_entry_q;
@@ -1431,8 +1547,8 @@ module umq_part_list
   logic          wt_commit;
   arrival_word_t wt_word;
 
-  assign wt_load      = compare_valid_q && !walk_bucket_q && compare_dead_q && !wt_valid_q;
-  assign wt_pass_over = compare_valid_q && !walk_bucket_q && !compare_hold
+  assign wt_load      = compare_valid_q && !walk_bucket_q && !compare_out && compare_dead_q && !wt_valid_q;
+  assign wt_pass_over = compare_valid_q && !walk_bucket_q && !compare_out && !compare_hold
                      && ((compare_dead_q && wt_valid_q) || (!compare_dead_q && !compare_stop));
 
   // stall 6
@@ -1465,8 +1581,12 @@ module umq_part_list
         || (places_valid[1] && place1 == entry);
   endfunction
 
+  // A word arriving for a walk or engine can name an out entry, which must
+  // not be freed in that cycle, so no entry is freed while a read is in
+  // flight
   always_comb begin
-    pointer_on_out = (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
+    pointer_on_out = issue_valid_q || eg_read_q
+                  || (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
                                               place_entry_q[0], place_entry_q[1]))
                   || (issue_valid_q && out_entry(issue_addr_q, slot_gone, slot_entries, place_valid_q,
                                                  place_entry_q[0], place_entry_q[1]))
@@ -1500,6 +1620,7 @@ module umq_part_list
 
   assign rn_start     = renumber_valid && !renumber_assign;
   assign rn_assign    = renumber_valid && renumber_assign;
+  // bypass 2
   assign rn_bypass    = rn_addr_q == chain_end_q;
   assign rn_want_read = rn_want_q && !rn_bypass;
   assign rn_data      = rn_read_q;
@@ -1519,7 +1640,7 @@ module umq_part_list
   end
 
   // ==========================================================================
-  // Commit: one a cycle (stall 5)
+  // Commit
   // ==========================================================================
   function automatic logic [2:0] room(input logic [2:0] count, input int depth);
     return 3'(depth) - count;
@@ -1547,7 +1668,7 @@ module umq_part_list
     end
   end
 
-  // Commit order: exact unlink, engine, insertion, refill, pass take-out.
+  // stall 5: exact unlink, engine, insertion, walk take-out, pass take-out.
   // A take-out with no slot needs a free retire place (stall 11).
   assign ur_commit  = ur_valid_q && ur_space_ok;
   assign eg_commit  = (eg_state_q == EG_COMMIT || eg_direct) && !ur_commit && eg_space_ok;
@@ -1565,21 +1686,19 @@ module umq_part_list
     end
   end
 
-
   assign rf_out_needs_place = !entry_in(rf_entry_q, slot_gone, slot_entries)
                            && !(mark_stop && compare_entry_q == rf_entry_q)
                            && !(|(mark_decision & slot_at_refill));
   assign ps_out_needs_place = !entry_in(ps_take_entry_q, slot_gone, slot_entries);
   assign wt_out_needs_place = !entry_in(wt_entry_q, slot_gone, slot_entries);
 
-  // stall 8, stall 12. The refill may commit in compare and select cycles.
-  // An entry appended then was not compared, so a select that saw such an
-  // append searches again instead of starting a walk beyond the window.
+  // stall 8, stall 11, stall 12. The refill writes no word, so it commits
+  // beside an unlink, engine or insertion commit, and in compare and select
+  // cycles. A select that saw its append searches again (stall 3).
   assign rf_walk_hold = p2_state_q == P2_WSTART || (walk_active_q && !walk_bucket_q) || wt_valid_q;
-  // The refill writes no word, so it commits beside an unlink, engine or
-  // insertion commit. Only the take-outs wait for it.
   assign rf_commit    = rf_ready && !rf_drop && !rf_walk_hold
                      && (rf_matched ? (!rf_out_needs_place || place_free) : !window_full);
+
   assign rf_out    = rf_commit && rf_matched;
 
   // The next chain head is read at once while the window keeps room
@@ -1601,6 +1720,19 @@ module umq_part_list
   always_comb begin
     takeout_slot_hit = entry_in(takeout_entry, slot_gone, slot_entries)
                     || (rf_out && !rf_out_needs_place);
+  end
+
+  // An entry taken out after the walk read the link naming it is passed
+  // by the walk without becoming its predecessor or its take-out
+  always_comb begin
+    logic [SLOTS-1:0] unlinked;
+    for (int s = 0; s < SLOTS; s++) begin
+      unlinked[s] = slot_gone[s] && !slot_linked_q[s];
+    end
+    issue_out   = out_entry(issue_addr_q, unlinked, slot_entries, place_valid_q,
+                            place_entry_q[0], place_entry_q[1])
+               || (takeout && takeout_entry == issue_addr_q);
+    compare_out = compare_out_q || (takeout && takeout_entry == compare_entry_q);
   end
 
   // Bypass 6 source: the bucket unlink that commits in this cycle
@@ -1795,10 +1927,10 @@ module umq_part_list
           a_grant_addr[bank]  = rf_entry_q[7:0];
         end else if (a_count[bank] >= 3'd2) begin
           a_pop[bank] = 1'b1;
-        end else if (ps_want_read && ps_addr_q[8] == 1'(bank)) begin
+        end else if (ps_request && ps_request_addr[8] == 1'(bank)) begin
           ps_grant            = 1'b1;
           a_grant_owner[bank] = OWNER_PASS;
-          a_grant_addr[bank]  = ps_addr_q[7:0];
+          a_grant_addr[bank]  = ps_request_addr[7:0];
         end else begin
           a_pop[bank] = a_head_valid[bank];
         end
@@ -2003,11 +2135,12 @@ module umq_part_list
     remove_entry_q <= slot_entry_q[removal_next_slot];
   end
 
-  // The window moves the compare results with a removal, so no removal
-  // waits for a search
+  // stall 3: the window moves the compare results with a removal, so no
+  // removal waits for a search
   assign remove_pick = removal_pending_q;
 
-  // Entries matched in this cycle outside the window are marked dead
+  // Entries matched in this cycle outside the window are marked dead. The
+  // window is looked up as it stands, so a refill append is seen (bypass 9).
   always_comb begin
     stop_in_window = 1'b0;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -2038,8 +2171,10 @@ module umq_part_list
     place_retire_index = place_valid_q[0] ? 1'b0 : 1'b1;
     rel_match = 1'b0;
     rel_slot  = '0;
+    // The release of an entry taken through an exact claim can arrive with
+    // the decision that settles the claim, or ahead of it
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_gone[s] && slot_entry_q[s] == rel_entry) begin
+      if (!slot_free[s] && slot_entry_q[s] == rel_entry) begin
         rel_match = 1'b1;
         rel_slot  = 3'(s);
       end
@@ -2079,7 +2214,6 @@ module umq_part_list
           slot_state_q[s]    <= SLOT_WON;
           slot_removed_q[s]  <= !slot_in_window[s];
           slot_linked_q[s]   <= mark_decision[s] && !(rf_out && slot_entry_q[s] == rf_entry_q);
-          slot_released_q[s] <= 1'b0;
         end else if (slot_deciding[s]) begin
           // A claim that holds for this outcome turns into a hold of its owner
           if (slot_claimed[s] && (slot_held[s] != dec_win)) begin
@@ -2093,6 +2227,7 @@ module umq_part_list
         if (claim_now[s]) begin
           slot_claim_q[s] <= 1'b1;
           slot_owner_q[s] <= p2_slot_q;
+          slot_exact_q[s] <= !p2_wild_q;
         end
         if (ur_commit && ur_slot_q == 3'(s)) begin
           slot_state_q[s] <= SLOT_WRITTEN;
@@ -2108,6 +2243,7 @@ module umq_part_list
           slot_entry_q[s]    <= allocate_entry;
           slot_track_q[s]    <= allocate_track;
           slot_owner_q[s]    <= allocate_owner;
+          slot_exact_q[s]    <= !p2_wild_q;
           slot_claim_q[s]    <= 1'b0;
           slot_bucket_q[s]   <= allocate_bucket;
           slot_released_q[s] <= 1'b0;
@@ -2444,8 +2580,6 @@ module umq_part_list
   end
 
   // Walk
-  logic compare_hold;
-
   assign compare_hold = compare_valid_q && stop_blocked;
 
   always_ff @(posedge clk) begin
@@ -2492,10 +2626,13 @@ module umq_part_list
       compare_next_q          <= word.next;
       compare_has_next_q      <= word.has_next;
       compare_dead_q          <= dead_walk;
+      compare_out_q           <= issue_out;
+      compare_keep_q          <= issue_keep;
       compare_word_q          <= snoop_arrival(issue_addr_q, {walk_a.next, walk_seq, walk_entry_bucket, 1'b0},
                                                aw_go, aw_entry, aw_data);
     end else if (compare_hold) begin
       bucket_word_t word;
+      compare_out_q <= compare_out;
       word.next     = compare_next_q;
       word.has_next = compare_has_next_q;
       word.zero     = '0;
@@ -2521,6 +2658,30 @@ module umq_part_list
   end
 
   assign walk_step = issue_valid_q;
+
+  // Held entry kept by the walk
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      kx_valid_q   <= 1'b0;
+      walk_abort_q <= 1'b0;
+    end else begin
+      kx_valid_q   <= kx_load || (kx_live && !answer && !wait_start
+                                  && (p2_state_q == P2_WALK || p2_state_q == P2_WSTART));
+      walk_abort_q <= kx_lost && p2_state_q == P2_WALK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kx_load) begin
+      kx_slot_q  <= pick_slot[a_index];
+      kx_entry_q <= pick_entry[a_index];
+      kx_seq_q   <= pick_seq[a_index];
+    end else if (!kx_valid_q) begin
+      kx_slot_q  <= compare_reserved_slot_q;
+      kx_entry_q <= compare_entry_q;
+      kx_seq_q   <= compare_seq_q;
+    end
+  end
 
   // Wildcard walk's chain predecessor and take-out
   always_ff @(posedge clk) begin
@@ -2729,6 +2890,7 @@ module umq_part_list
   always_ff @(posedge clk) begin
     arrival_word_t word;
     rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
+    // bypass 2: the chain end's word is taken from its register
     if (rf_start || rf_again) begin
       logic [8:0] head;
       logic       at_end;
@@ -2783,20 +2945,21 @@ module umq_part_list
       if (ps_grant || ps_end_issue) begin
         ps_addr_valid_q <= 1'b0;
       end
-      if (ps_data || ps_end_issue) begin
+      if ((ps_data && !ps_handle_now) || ps_end_issue) begin
         ps_data_valid_q <= 1'b1;
       end
-      if (ps_handle) begin
+      if (ps_handle_held) begin
         ps_data_valid_q <= 1'b0;
+      end
+      if (ps_handle) begin
+        ps_addr_valid_q <= ps_go_on && !ps_grant;
         if (!dead_pass) begin
           ps_pred_valid_q <= 1'b1;
-          ps_addr_valid_q <= !ps_at_end;
           ps_active_q     <= !ps_at_end;
         end else if (!ps_pred_valid_q) begin
           ps_active_q     <= 1'b0;
         end else begin
           ps_take_valid_q <= 1'b1;
-          ps_addr_valid_q <= !ps_at_end;
         end
       end
       if (ps_take_valid_q && (ps_commit || ps_take_stale)) begin
@@ -2815,6 +2978,8 @@ module umq_part_list
         || (take_valid && take_entry == entry);
   endfunction
 
+  // The pass also goes idle once no dead entry is linked, so that it starts
+  // again from the chain head at the next one
   assign ps_drop = ps_active_q
                 && ((rf_commit && ps_names(rf_entry_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
                                            ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
@@ -2823,7 +2988,8 @@ module umq_part_list
                  || (wt_commit && wt_pred_valid_q
                      && ps_names(wt_pred_q, ps_pred_valid_q, ps_pred_q, ps_addr_q,
                                  ps_data_entry_q, ps_take_valid_q, ps_take_entry_q))
-                 || renumber_valid);
+                 || renumber_valid
+                 || (dead_count_q == '0 && !ps_take_valid_q));
 
   always_ff @(posedge clk) begin
     arrival_word_t word;
@@ -2836,8 +3002,10 @@ module umq_part_list
     if (ps_start) begin
       ps_addr_q <= chain_head_q;
     end
-    if (ps_grant) begin
-      ps_data_entry_q <= ps_addr_q;
+    if (rn_want_q && (rn_grant || rn_bypass)) begin
+      ps_data_entry_q <= rn_addr_q;
+    end else if (ps_grant) begin
+      ps_data_entry_q <= ps_request_addr;
     end else if (ps_end_issue) begin
       word        = '0;
       word.next   = chain_end_q;

@@ -182,7 +182,6 @@ module part_tb;
   int     either_count;
   int     nones;
   int     decisions_sent;
-  int     releases_sent;
   real    win_prob = 0.7;
   int     dec_delay_max = 12;
   int     rel_delay_min = 0;
@@ -198,11 +197,7 @@ module part_tb;
   // Last events, for the directed cases
   int          last_insert_entry;
   logic [1:0]  last_answer_kind;
-  int          last_answer_entry;
-  int          last_answer_cycle;
   int          last_resolved_entry;
-  int          last_decision_cycle;
-  int          last_free_entry;
 
   // Delayed decisions and releases. A release or a tracking slot that hangs
   // on another post's decision waits until that decision has been sent.
@@ -436,8 +431,6 @@ module part_tb;
     int resolved;
     int after;
     last_answer_kind = x.kind;
-    last_answer_entry = x.entry;
-    last_answer_cycle = cycle;
     last_resolved_entry = x.entry;
     case (x.kind)
       ANS_NONE: begin
@@ -553,7 +546,6 @@ module part_tb;
       if (vlive[free_entry]) fail($sformatf("entry %0d offered while stored", free_entry));
       if (estate[free_entry] != E_FREE) fail($sformatf("entry %0d offered while not free (%0d)", free_entry, estate[free_entry]));
       estate[free_entry] = E_OFFERED;
-      last_free_entry = free_entry;
       free_queue.push_back(free_entry);
       if (free_queue.size() > FREE_QUEUE_DEPTH) fail("more free entries outstanding than the queue holds");
     end
@@ -591,7 +583,6 @@ module part_tb;
       slot_busy[d.slot] = 0;
       open_decisions.push_back('{slot: d.slot, win: d.win, sent: cycle});
       decisions_sent++;
-      last_decision_cycle = cycle;
       for (int i = slot_waits.size() - 1; i >= 0; i--) begin
         if (slot_waits[i].after <= decisions_sent) begin
           slot_busy[slot_waits[i].slot] = 0;
@@ -615,7 +606,6 @@ module part_tb;
       if (trace) $display("TRACE %0d release %0d", cycle, rel_entry);
       estate[rel_queue[i].entry] = E_FREE;
       rel_queue.delete(i);
-      releases_sent++;
       sent = 1;
       break;
     end
@@ -701,8 +691,10 @@ module part_tb;
     end
   endtask
 
-  // Measured window of the rate test
-  bit profiling;
+  task automatic counts();
+    $display("INFO inserts %0d posts %0d answers %0d matches %0d candidates %0d either %0d none %0d walk steps %0d cycles %0d",
+             inserts_sent, posts_sent, answers, match_count, candidates, either_count, nones, walk_steps, cycle);
+  endtask
 
   // One cycle of the bench. The model runs in one place, so that the
   // simulator does not copy it into every caller of step.
@@ -711,6 +703,7 @@ module part_tb;
   always @(negedge clk) begin
     // A wrong answer leaves the model out of step, so stop at the first error
     if (errors > 0) begin
+      counts();
       $display("BENCH FAIL %0d errors", errors);
       $finish;
     end
@@ -1284,7 +1277,6 @@ module part_tb;
     settle();
     c0 = cycle;
     sent0 = inserts_sent + posts_sent;
-    profiling = 1;
     for (int i = 0; i < 400; i++) begin
       if (i % 2 == 0) insert(base | 64'(64 + i / 2));
       else if (i % 6 == 1) post(1, base | 64'(i / 2), 64'hffff_0000_0000_0000);
@@ -1292,7 +1284,6 @@ module part_tb;
       step();
     end
     $display("INFO sustained rate: %0d commands in %0d cycles", inserts_sent + posts_sent - sent0, cycle - c0);
-    profiling = 0;
     if (cycle - c0 > 2 * 400 + 16) fail("partition slower than one command every two cycles");
     settle();
     check_status();
@@ -1696,19 +1687,21 @@ module part_tb;
   endtask
 
   // Stall 11 (models, section 6.8, FREE_RULE): a wildcard post wins entry X,
-  // X is released at once and an exact post for X's key follows 0 to 5
-  // cycles after the decision, so that its walk starts from a head word
-  // that still names X. X is the lowest index of its bank, so the partition
+  // X is released at once and an exact post for X's key goes out from three
+  // cycles before to five cycles after the decision, so that its walk
+  // starts from a head word that still names X. Sent before the decision,
+  // it is answered with ANS_EITHER, which the top resolves as a win. X is the lowest index of its bank, so the partition
   // offers it again first, and an insertion takes it at once. X is alone in
   // its bucket (the exact post must miss) or followed there by Y with the
   // same key (it must match Y), and lies in the window or at the chain head.
+  // A burst of traffic on short buckets ends the case.
   task automatic case_free_rule();
     int target;
     int second;
     case_setup();
     win_prob = 1.0;
     for (int variant = 0; variant < 4; variant++) begin
-      for (int offset = 0; offset <= 5; offset++) begin
+      for (int offset = -3; offset <= 5; offset++) begin
         reset_dut();
         stored_entries.delete();
         if (variant >= 2) store(16'h0c00, 0, WINDOW_DEPTH);
@@ -1726,12 +1719,20 @@ module part_tb;
         feed_limit = stored_count();
         feed_inserts = 1;
         post(1, tag_key(MATCH_TAG, 0), 64'd0);
+        if (offset < 0) begin
+          hold_decisions = 1;
+          wait_answers(400);
+          post(0, ekey[target], 0);
+          idle(-offset - 1);
+          hold_decisions = 0;
+        end else begin
+          wait_answers(400);
+          wait_decisions(decisions_sent + 1);
+          idle(offset);
+          post(0, ekey[target], 0);
+        end
         wait_answers(400);
-        wait_decisions(decisions_sent + 1);
-        idle(offset);
-        post(0, ekey[target], 0);
-        wait_answers(400);
-        if (second < 0 && last_answer_kind != ANS_NONE)
+        if (second < 0 && last_resolved_entry >= 0)
           fail($sformatf("offset %0d: exact post for a won entry answered %0d", offset, last_answer_kind));
         if (second >= 0 && last_resolved_entry != second)
           fail($sformatf("offset %0d: exact post answered entry %0d, not %0d behind the won entry", offset, last_resolved_entry, second));
@@ -1740,6 +1741,7 @@ module part_tb;
         drain_all();
       end
     end
+    burst(40, 2000);
     case_done();
   endtask
 
@@ -1964,6 +1966,15 @@ module part_tb;
   // a run counts the dead entries that it reads.
   bit released_unoffered [ENTRIES];
   bit char_sampling = 0;
+
+  // Dead count over a measured window, written by tests/part/part_pins.sv
+  real char_dead_mean = -1;
+  int  char_dead_max = -1;
+
+  // X6 table, by occupancy and order
+  real x6_ops [9][3];
+  real x6_dead_mean [9][3];
+  int  x6_dead_max [9][3];
   int pass_seq_valid;
   logic [15:0] pass_seq;
 
@@ -2074,7 +2085,7 @@ module part_tb;
   endtask
 
   // Case X6: exact posts on chain entries, an insertion for each
-  task automatic char_x6(int headers, int order);
+  task automatic char_x6(int point, int headers, int order);
     int   c0;
     int   ops0;
     int   samples;
@@ -2111,11 +2122,14 @@ module part_tb;
     end
     char_sampling = 0;
     ops = inserts_sent + posts_sent - ops0;
+    x6_ops[point][order] = real'(ops) / real'(cycle - c0);
     $display("CHAR X6 %3d headers %-9s %0.3f ops/cycle, unfreed mean %0.0f largest %0d",
              headers, order == 0 ? "random" : order == 1 ? "one-bank" : "worst", real'(ops) / real'(cycle - c0),
              samples > 0 ? dead_sum / samples : 0.0, dead_max);
     dead_by_walk(dead_end);
     $display("CHAR     dead entries read by a walk at the end: %0d", dead_end);
+    x6_dead_mean[point][order] = char_dead_mean;
+    x6_dead_max[point][order] = char_dead_max;
   endtask
 
   // Case Y8: 300 headers, exact posts on chain entries with an insertion for
@@ -2328,12 +2342,12 @@ module part_tb;
     int occupancies [9] = '{128, 256, 320, 352, 384, 416, 448, 480, 500};
     if ($value$plusargs("char=%s", only)) begin
       if (only == "y8") char_y8();
-      if (only == "x6w") char_x6(256, 2);
+      if (only == "x6w") char_x6(1, 256, 2);
       if (only == "x7") char_x7(0);
       if (only == "x11") char_x11(60);
       return;
     end
-    foreach (occupancies[i]) for (int order = 0; order < 3; order++) char_x6(occupancies[i], order);
+    foreach (occupancies[i]) for (int order = 0; order < 3; order++) char_x6(i, occupancies[i], order);
     char_y8();
     for (int i = 0; i < 5; i++) char_x7(i);
     char_x9(64);
@@ -2345,6 +2359,14 @@ module part_tb;
     char_v19(0);
     char_v19(60);
     char_latency();
+    $display("CHAR X6 table: operations a cycle, mean / largest dead count (random, one bank, worst order)");
+    foreach (occupancies[i]) begin
+      string row;
+      row = $sformatf("CHAR   %3d", occupancies[i]);
+      for (int order = 0; order < 3; order++)
+        row = {row, $sformatf("   %0.3f, %3.0f / %3d", x6_ops[i][order], x6_dead_mean[i][order], x6_dead_max[i][order])};
+      $display("%s", row);
+    end
   endtask
 
   // Watchdog
@@ -2398,8 +2420,7 @@ module part_tb;
     check_status();
     $display("INFO partition clock stopped on %0d of %0d edges", gated_edges, total_edges);
     if (gated_edges == 0) fail("partition clock never stopped");
-    $display("INFO inserts %0d posts %0d answers %0d matches %0d candidates %0d either %0d none %0d walk steps %0d cycles %0d",
-             inserts_sent, posts_sent, answers, match_count, candidates, either_count, nones, walk_steps, cycle);
+    counts();
     $display("INFO %0d pin errors", pin_errors);
     errors = errors + pin_errors;
     if (errors == 0) $display("BENCH PASS");
