@@ -545,15 +545,40 @@ low, and every run fails on such an edge while ``scan_en`` is low and
 write. This checks the rule of section 6 that a macro's clock stops on
 every cycle without an access.
 
-The ordering rules of section 4 are model-checked in Murphi by two models,
-which ``make model`` runs. The messages model holds the top and two
-partitions with two or three entries each and two or three exact and
-wildcard posts, and treats an unexpected message as an error. The
-list-pipeline model runs one partition's lists cycle by cycle, with both
-banks, the walk, an insertion, an unlink and only the stalls and bypasses of
-sections 3 and 4. Both check that no header is lost or matched twice, that
-every post gets the earliest eligible header in post order, and that nothing
-deadlocks. Each counterexample becomes a bench case.
+The ordering rules of section 4 are model-checked in Murphi by three
+models, which ``make model`` runs ("UMQ Protocol Models"). The messages
+model holds the top and two partitions with two entries each and three
+headers and posts, exact and wildcard, and treats an unexpected message as
+an error. The list-pipeline model runs the lists of the partition before
+the throughput change cycle by cycle, with both banks, the walk, an
+insertion and an unlink. The change list-pipeline model runs one partition
+of "UMQ Partition Throughput Change" cycle by cycle at five entries (six
+in a second run with one post), with the window, the singly linked chain
+and bucket lists, the dead map, the refill, the background pass, walk
+take-outs, one bucket-unlink engine, three slots and two retire places.
+The three models check that no header is lost or matched twice, that every
+post gets the earliest eligible header in post order, and that nothing
+deadlocks. The change model also checks that the chain and the bucket
+lists stay in arrival order, that each write is built from a current
+word, that no entry is freed twice, while linked or while a unit names it,
+and that the dead entries always leave the chain. Each of its rule
+switches for bypasses 2 and 3 and stalls 7, 11 and 12, and for the two
+rules that the model added to the design, gives a counterexample when
+cleared ("UMQ Protocol Models", section 6.4). Each counterexample became a
+case of the partition unit bench.
+
+The models do not yet cover the whole change. Section 13 of "UMQ
+Partition Throughput Change" asks for a list model with renumbering,
+reset, ``busy``, ``ANS_EITHER`` and its claims, two engines and decisions
+at every offset from a compare to a walk's stop, and for a messages model
+with ``ANS_EITHER``, the top's winner record and decisions sent only where
+the resolved answer gives an entry. The change model leaves out
+``ANS_EITHER``, claims, a walk's kept held entry, stall 9 and bypass 4,
+renumbering, the hash-seed write, reset, ``busy`` and a second engine, and
+bypass 6 and stalls 6 and 8 give no counterexample at its size ("UMQ
+Protocol Models", sections 6.4 and 6.6). The messages model has not been
+rebuilt for ``ANS_EITHER``. These parts of the built partition are checked
+by the benches alone.
 
 The installed ``signoff`` command checks both levels (configurations ``umq``
 and ``umq_part``) in the modes ``func`` and ``shift``. The partition is
