@@ -657,9 +657,10 @@ Y23). A walk beyond the window only stops it (stall 12). Its read in flight
 lands in the data register, and it goes on from where it stood once the
 walk has ended and the walk's take-out has committed.
 
-A take-out of the pass or of a wildcard walk commits after every exact
-unlink, engine, insertion and refill commit of the cycle, the walk's
-ahead of the pass's (stall 5). It commits only while the arrival buffer of
+A take-out of the pass or of a wildcard walk commits only in a cycle
+without an exact unlink, engine, insertion or refill commit, the walk's
+ahead of the pass's (stall 5), and the pass's only while no walk beyond
+the window runs (stall 12). It commits only while the arrival buffer of
 its predecessor's bank holds fewer than two writes, and, for an entry that
 no slot holds, while a retire place is free (stall 11). A take-out whose
 predecessor's word, or for the chain-head position the chain-head
@@ -791,13 +792,14 @@ cycles, the read and then its data, at priority 3 of section 4, and the
 chain end's word is taken from the chain-end register. A dead entry is
 stepped over and its link followed, and no take-out is made. The word of
 the next live entry is held until the next command. When a command finds
-no word held, its answer is loaded in the edge after the word arrives.
+no word held, its answer is loaded at the edge after the word arrives, or
+one edge later when the word arrives in the command's own cycle.
 
 The offer of a chain entry is therefore on time when its word arrives
 before the command. At the top's pace, with the next command in the input
-register three edges after an answer, that holds for up to two dead
-entries before the next live one, and each further dead entry delays the
-answer by two edges. A start with an empty window and a non-empty chain is
+register three edges after an answer given from a held word, that holds
+for up to two dead entries before the next live one, and each further dead
+entry delays the answer by two edges. A start with an empty window and a non-empty chain is
 answered at edge 3. Both cases need a partition that ``busy`` would hold
 awake, so the top does not meet them.
 
