@@ -298,8 +298,9 @@ In the select cycle the window gives the first three eligible positions.
 The slot that holds or claims each of them is looked up from the slot
 registers of that cycle, with the decision of that cycle applied (bypass
 4). The first of them that is not under unlink is X1, and the next one is
-X2. When the three positions do not settle X1 or X2, because those ahead
-are under unlink, the post searches again. Otherwise the select answers as
+X2. When the three positions do not settle X1, or X1 is held with no
+claim and they do not settle X2, because those ahead are under unlink, the
+post searches again. Otherwise the select answers as
 given in the following table.
 
 ========================  ==========================  ====================================
