@@ -86,8 +86,8 @@ each insertion and writes the header's descriptor to that entry in the same
 cycle as it sends the insertion. The partition keeps to the following
 rules for its offers:
 
-- offers are at least two cycles apart, and the first comes in the cycle
-  after the bucket-head clear of reset has finished;
+- offers are at least two cycles apart, and none is made before the
+  bucket-head clear of reset has finished;
 - no more than ``FREE_QUEUE_DEPTH`` indices are outstanding, counted from
   the offer until the edge at which the insertion that uses the index
   reaches the partition's input register;
