@@ -27,8 +27,8 @@ Module                   Function
                          credits, ``busy``
 ``umq_part_queue``       insertion queue and post queue
 ``umq_part_list``        insertion engine, post engine with the exact and
-                         wildcard walks, exact unlink, one bucket-unlink
-                         engine, refill, background pass, walk take-outs,
+                         wildcard walks, exact unlink, two bucket-unlink
+                         engines, refill, background pass, walk take-outs,
                          renumbering, port arbiter, entry slots, retire
                          places, dead map, bucket-head cache and
                          initializer
@@ -107,7 +107,7 @@ old last entry's bucket     constant, with the new entry as next
 word (insertion)
 head word (insertion)       held head word, with the new entry as last
 predecessor's bucket word   constant, with the matched entry's next field,
-(unlink)                    which the walk or the engine has read
+(unlink)                    which the walk or an engine has read
 head word (unlink)          held head word, with first or last replaced
 predecessor's arrival word  the predecessor's word as the pass or walk read
 (take-out)                  it, with the dead entry's next field
@@ -136,9 +136,9 @@ dead map                   512 bits, one for each entry matched in the chain
 entry slots                6 slots (section 3.8)
 unlink request             slot, entry, bucket, predecessor, next field and
                            head word of the last exact match
-bucket-unlink engine       state, slot, entry, bucket, head word, read
-                           address, predecessor, last linked entry read, and
-                           the entry's next field
+bucket-unlink engines      two, each with state, slot, entry, bucket, head
+                           word, read address, predecessor, last linked
+                           entry read, and the entry's next field
 walk                       issue stage (address, sequence number and bucket
                            from a copy, chain-end flag), a read address held
                            for a forced drain, compare stage (results, entry,
@@ -226,7 +226,7 @@ Cycle    Action
          cache or the bucket-in-use map
 1        head word arrives and is held, following every later head write
          (bypass 3)
-2        commit, unless an exact unlink or engine commit holds the cycle
+2        commit, unless an exact unlink or an engine commit holds the cycle
          or a write buffer lacks room (stall 5). The next insertion's head
          read is issued in the same cycle
 =======  ==============================================================
@@ -518,38 +518,45 @@ neither             predecessor's word, next set  none
                     to the next field
 ==================  ============================  ==============================
 
-A decision that wins a slot (section 3.8) sets it to won, and the
-bucket-unlink engine takes the lowest-numbered won slot when it is idle.
-The engine walks the entry's bucket from its head word to find the entry
-before it, as given in the following table. Cycles are counted from the
-edge at which the slot becomes won.
+A decision that wins a slot (section 3.8) sets it to won. Two
+bucket-unlink engines serve the won slots. The first idle engine, engine 0
+ahead of engine 1, takes the lowest-numbered won slot that no engine
+holds. An engine walks the entry's bucket from its head word to find the
+entry before it, as given in the following table. Cycles are counted from
+the edge at which the slot becomes won.
 
 =======  ==================================================================
 Cycle    Action
 =======  ==================================================================
-0        slot taken, head-word read issued, or the word taken from the
-         cache or the map
+0        slot taken by an idle engine, head-word read issued, or the word
+         taken from the cache or the map
 1        head word arrives and is held, the entry's next field is held as
          none, both following every later commit. Entry alone in its
          bucket: commit in this cycle, decided from the word as read.
          Entry first, not last: read of its own bucket word. Otherwise
          read of the first entry's bucket word
-2 ...    one bucket read every two cycles, the read and then its data.
+2 ...    one bucket read every two cycles for each engine, the read and
+         then its data.
          The entry whose word names the won entry becomes the predecessor,
          and the won entry's word is then read for its next field, unless
          the held head word names it as last
-last     commit requested, second in the order of stall 5. The row of the
-         table above is chosen from the followed head word and next field
+last     commit requested, after the exact unlink in the order of stall 5
+         and engine 0 ahead of engine 1. The row of the table above is
+         chosen from the followed head word and next field
 =======  ==================================================================
 
 An insertion that links behind the won entry before the engine commits
 gives it a next field and moves the head word's last entry, and the commit
 takes the row of an entry that is no longer last (case Y4). An entry read
-by the engine whose unlink is written, or that is dead and holds no slot
-(case Y26), is not taken as predecessor, and the last entry read before it
-stays the candidate. The engine's predecessor follows bypass 6. A won
-entry that is first and not last in its bucket costs one bucket read, and
-one alone in its bucket none.
+by an engine whose unlink is written, or that is dead and holds no slot
+(case Y26, through a dead-bit selection on each engine's read address), is
+not taken as predecessor, and the last entry read before it stays the
+candidate. Each engine's predecessor follows bypass 6, so two engines on
+neighbours in one bucket stay correct whichever commits first. When both
+engines read the same bucket word in one cycle, the read is made once and
+serves both (bypass 8). On the bucket port of a bank engine 0 goes ahead
+of engine 1. A won entry that is first and not last in its bucket costs
+one bucket read, and one alone in its bucket none.
 
 The arrival chain is not written for a match. At the exact stop or the
 decision the entry's place is taken from the window flops of that cycle,
@@ -727,7 +734,7 @@ claim if r wins, exact owner       won (the owner's        freed
                                    match)
 =================================  ======================  ======================
 
-A won slot goes to the bucket-unlink engine (section 3.6), and at the same
+A won slot goes to a bucket-unlink engine (section 3.6), and at the same
 edge its entry leaves the window or is marked dead in the chain.
 
 A release acts as given in the following table. The release of an entry
@@ -756,7 +763,7 @@ in which stall 11 allows it and no slot frees an entry.
 
 Stall 11 counts as out an entry of a slot under unlink, won or written, and
 an entry in a retire place. The addresses that it checks are the walk's
-start, issue, held and compare addresses and the engine's read address.
+start, issue, held and compare addresses and the engines' read addresses.
 Up to two entries are freed in a cycle, one from a slot or a retire place
 and one by a release. A freed entry's dead bit is cleared, and it is
 registered in the allocator and joins the free set one cycle later.
@@ -765,7 +772,7 @@ registered in the allocator and joins the free set one cycle later.
 ---------------
 
 The top renumbers only a quiet partition (``busy`` low, nothing in the
-queues), so the engine has the commit path and the arrival ports to
+queues), so renumbering has the commit path and the arrival ports to
 itself. A quiet partition has no dead entry linked, because ``busy`` stays
 high while one is, and its window is full or covers the list. Renumbering
 offers the window entries from their copies, then the chain entries, which
@@ -824,7 +831,7 @@ Priority   Access
            ports)
 2          walk read (bucket port for an exact walk only)
 3          renumbering read (arrival port only)
-4          engine read (bucket port only)
+4          engine read, engine 0 ahead of engine 1 (bucket port only)
 5          refill read (key and arrival ports)
 6          write from a buffer holding two or more writes (arrival port)
 7          background pass read (arrival port only)
@@ -832,20 +839,20 @@ Priority   Access
 =========  =============================================================
 
 On the head port the order is the initializer, a write from a full
-buffer, one read, and a buffered write. The read goes to the engine, then
-the exact post's lookup, then the insertion, then the retry of a waiting
-exact post. A read that the bucket-head cache or the bucket-in-use map
+buffer, one read, and a buffered write. The read goes to engine 0, then
+the exact post's lookup, then engine 1, then the insertion, then the
+retry of a waiting exact post. A read that the bucket-head cache or the bucket-in-use map
 answers leaves the port to the write buffer, and is granted while a full
-buffer drains. The cache is looked up for the engine or retry, the
+buffer drains. The cache is looked up for an engine or retry, the
 lookup and the insertion at once, from flops, and the late request only
 selects a result. The cache holds four head words, filled in turn by head
 writes and by head reads that it missed, and every cached word follows
 every head write.
 
 Commits that write list words are one a cycle, in the order exact unlink,
-engine, insertion, walk take-out and pass take-out (stall 5). The refill
-writes no word and commits beside the first three, and the take-outs wait
-for it. A renumbering assignment commits while nothing else runs. The
+engine 0, engine 1, insertion, walk take-out and pass take-out (stall 5).
+The refill writes no word and commits beside any of the first four, and
+the take-outs wait for it. A renumbering assignment commits while nothing else runs. The
 bucket buffers take two writes a cycle and the others one, and the
 arrival and bucket buffers hold four writes, the key and head buffers
 two.
@@ -881,7 +888,7 @@ bypass 2    a read whose address names the chain end in its issue cycle
 bypass 3    held words follow every commit to them from the cycle in which
             they are taken: the insertion's, exact lookup's and walk's head
             words, the walk's compare words, the unlink request's next field
-            and head word, the engine's head word and next field, the
+            and head word, each engine's head word and next field, the
             refill's word, the pass's data and predecessor words and its
             take-out's next field, the walk's chain predecessor word and its
             take-out's next field and predecessor word, the cached head words
@@ -890,12 +897,12 @@ bypass 4    slot lookups of the compare, select, walk, kept held entry and
 bypass 5    cache and map answers pass through bypasses 1 and 3, and a head
             word read from the SRAM or a buffer is empty when the map bit of
             its bucket is clear as it arrives (case Y19)
-bypass 6    the walk's, the unlink request's and the engine's held bucket
+bypass 6    the walk's, the unlink request's and the engines' held bucket
             predecessors take the predecessor of a bucket unlink that
             commits on them
 bypass 7    an unlink that empties a bucket clears its map bit instead of
             writing the head word
-bypass 8    not built, since one engine is built
+bypass 8    two engine reads of one bucket word in one cycle are one read
 bypass 9    the place of a matched entry is looked up in the window flops of
             the stop or decision cycle, and a refill commit of that cycle
             takes the entry out instead of appending it (case Y2)
@@ -917,9 +924,9 @@ stall 2     a forced write buffer takes its port and the walk waits a cycle
 stall 3     removals move the registered compare results, and a select that
             saw a refill append in its compare or select cycle searches again
             instead of walking or answering for want of a second entry
-stall 5     one list commit a cycle, in the order exact unlink, engine,
-            insertion, walk take-out, pass take-out, with the refill beside
-            the first three
+stall 5     one list commit a cycle, in the order exact unlink, engine 0,
+            engine 1, insertion, walk take-out, pass take-out, with the
+            refill beside the first four
 stall 6     a take-out commits only into a buffer holding fewer than two
             writes, and is dropped when its predecessor no longer names its
             entry
@@ -944,16 +951,12 @@ stall 12    the refill and the pass stop from the select of a walk beyond the
 -------------------------------
 
 The RTL departs from "UMQ Partition Throughput Change" as given in the
-following table. The first five rows are listed in section 15 of that
+following table. The first four rows are listed in section 15 of that
 document.
 
 ====================================  ============================================
 Change (section)                      RTL
 ====================================  ============================================
-two bucket-unlink engines (4.4)       one engine, a won slot waits for it. The
-                                      engine commits an entry alone in its
-                                      bucket in the cycle in which the head word
-                                      arrives
 renumbering takes out dead entries    it steps over them and takes none out
 (8.1)
 ``busy`` covers dead entries only     ``busy`` is high while any dead entry is
@@ -964,8 +967,8 @@ a slot waits for its release (5.5)    a slot whose entry is out of the chain
                                       stall 11
 entry marked at the unlink commit     marked at the exact stop or the decision
 (5.1)
-engine reads one bucket word a cycle  one every two cycles
-(4.4)
+an engine reads one bucket word a     one every two cycles
+cycle (4.4)
 renumbering reads one word a cycle,   one word every two cycles, up to two dead
 up to three dead entries cost         entries cost nothing and each further one
 nothing, one edge each beyond (8.1)   two edges
@@ -981,7 +984,7 @@ read only (3.1, 5.2)                  chain head too
 compare registers the slot state of   the select looks up the slots of its own
 every position (6.2)                  cycle
 a waiting post searches again in the  a wildcard post is compared in the cycle
-cycle after the next decision (6.2,   of the next decision. A wait on a slot in
+cycle after the next decision (6.3,   of the next decision. A wait on a slot in
 stall 9)                              the claim state ends in the next cycle
 r loses: the post searches again in   two cycles later, or a wildcard post in the
 the next cycle (6.4)                  next cycle when a decision arrives in it

@@ -234,7 +234,7 @@ in which a walk read returns a word.
   in a queue;
 - an insertion, exact lookup, post search or walk is in progress, or a post
   is selected again from the window;
-- an exact unlink, the bucket-unlink engine, the refill, the background
+- an exact unlink, a bucket-unlink engine, the refill, the background
   pass or a renumbering step is active;
 - an entry is under unlink, won or written and not yet retired, or sits in
   a retire place;
