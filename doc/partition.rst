@@ -457,7 +457,10 @@ entry that left the chain after the walk read the link naming it, because
 it sits in a retire place, its slot's linked flag is clear, or a take-out
 of the issue or data cycle named it, is neither taken out nor kept as
 predecessor (case Y24). The walk does not wait for its take-out, which
-commits as given in section 3.7.
+commits as given in section 3.7, and the take-out register outlives the
+walk. When a take-out left by the last walk commits and removes the entry
+that the new walk keeps as predecessor, the predecessor falls back to that
+take-out's predecessor with its new word (case Y29).
 
 A walk whose first eligible entry X1 is held for a pending post r and
 carries no claim keeps X1, its slot and its number, and goes on. In every
