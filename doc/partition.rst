@@ -12,8 +12,7 @@ words that its walk or engine has read, and a matched chain entry is
 marked dead and stays linked until a pass that already holds the word
 before it takes it out. The partition is built to "UMQ Partition
 Throughput Change", and section 5.3 lists where the RTL departs from that
-document. This document describes the units, the memories, the pipelines
-and the hazards between them.
+document.
 
 1. Units
 ========
