@@ -506,11 +506,12 @@ edge between 1648ba4 and a665555 in all twelve runs, with no difference. A
 scratch copy with the edge after the output register left out of the rule
 failed eleven of the twelve runs (``test=idle``: ``not drained after 2000
 cycles``) and differed in all twelve, so the comparison and the bench see a
-lost item. The four-state reset check (``tests/xcheck/run.sh``), the
-partition unit bench over three seeds and the coverage check pass. The
-mutant check passes with 27 of 30 mutants caught over all modules and 18 of
-20 in control logic, two more proved equivalent, the same draw and verdicts
-as at 1648ba4. Its survivors include ``force_q`` inverted in the gate
+lost item. The four-state reset check (``tests/xcheck/run.sh``) and the
+partition unit bench over three seeds pass. The coverage and mutant checks
+were run at commit 3a753a5, whose RTL differs from a665555 only in a
+comment, and pass. The mutant check caught 27 of 30 mutants over all
+modules and 18 of 20 in control logic, with two more proved equivalent, the
+same draw and verdicts as at 1648ba4. Its survivors include ``force_q`` inverted in the gate
 control, which only holds the gates open. Gate-level simulation,
 equivalence, the timing of the ``busy`` paths, the layout flow and
 ``scripts/power.sh`` were not run, and the power figures of this section
