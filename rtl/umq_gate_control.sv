@@ -51,16 +51,20 @@ module umq_gate_control
   // on their way to the gate at the clock root, whose clock arrives early.
   always_ff @(posedge clk) begin
     top_keep_q <= ~rst_n | ~reset_n | force_on | top_work | hdr_valid | post_valid |
-                  (|part_busy) | (|part_enable) | (|part_ticked);
+                  (|part_enable) | (|part_ticked);
   end
 
-  // A partition keeps its clock for the two edges after anything is sent to
-  // it, because its busy output rises only two edges after the command. It
-  // also runs while an insertion waits for it, since the free index and the
-  // credit that the insertion needs come from the partition. Every partition
-  // runs throughout a renumbering, whose answers need not raise busy.
-  assign part_enable = {PARTITIONS{~reset_n | force_q | renumber_q}} | busy_q | waiting_q |
-                       sent_q | sent_q1 | sent_q2;
+  // A partition runs for the two edges after anything is sent to it, since
+  // its busy output rises at the second, and from then on while busy is high.
+  // Busy comes straight from the partition's flop rather than through busy_q,
+  // so that the gate closes at the first edge with busy low. The path ends at
+  // the gate's early clock, as the one to busy_q beside the gate did. The
+  // partition also runs while an insertion waits for it, since the free index
+  // and the credit that the insertion needs come from the partition. Every
+  // partition runs throughout a renumbering, whose answers need not raise
+  // busy.
+  assign part_enable = {PARTITIONS{~reset_n | force_q | renumber_q}} | part_busy | waiting_q |
+                       sent_q | sent_q1;
 
   // The top runs one edge past each partition edge so that the partition's
   // last outputs are captured, and one more to use them. The enable takes no
