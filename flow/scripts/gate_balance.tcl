@@ -103,6 +103,11 @@ set delay_master BUFx2_ASAP7_75t_R
 set taken  [dict create]
 set moved  0
 set delays 0
+set gate_now [dict create]
+dict for {gate times} $groups {
+  if {$gate eq ""} continue
+  dict set gate_now $gate [rise_latency [get_pins [pin_name [[$block findInst $gate] findITerm CLK]]]]
+}
 dict for {gate times} $groups {
   if {$gate eq ""} continue
   set times [lsort -real $times]
@@ -113,7 +118,7 @@ dict for {gate times} $groups {
 
   set shift [expr {$window_mid - ($low + $high) / 2.0}]
   set clock [[$block findInst $gate] findITerm CLK]
-  set now [rise_latency [get_pins [pin_name $clock]]]
+  set now [dict get $gate_now $gate]
   lassign [pin_xy $clock] gate_x gate_y
   set best ""
   set best_score 1e12
@@ -140,6 +145,9 @@ dict for {gate times} $groups {
       $gate $low $high $now $latency $name]
     incr moved
   } elseif {$shift > 0} {
+    # A moved clock pin leaves the placement parasitics stale, and
+    # insert_buffer then stops with EST-0104
+    estimate_parasitics -placement
     set buffer [insert_buffer -load_pins [get_pins [pin_name $clock]] -buffer_cell $delay_master \
       -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
       -buffer_name gate_delay_ -net_name gate_delay_net_]
