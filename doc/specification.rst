@@ -88,8 +88,8 @@ has a full cycle for about 60 um.
 3. Partition
 ============
 
-The partition is described in detail in "UMQ Partition Design". Its 512
-entries lie in two banks of 256, selected by one bit of the entry index.
+The partition is described in detail in "UMQ Match Partition Design". Its
+512 entries lie in two banks of 256, selected by one bit of the entry index.
 Its memories are kit macros of 256 words with one read-write port, as listed
 in the following table.
 
@@ -97,22 +97,30 @@ in the following table.
 Memory         Macro                Count  Word
 =============  ===================  =====  ======================================
 Keys           ``fakeram_256x64``   2      key 64
-Arrival links  ``fakeram7_256x34``  2      next 9, previous 9, sequence 16
-Bucket links   ``fakeram7_256x32``  2      next 9, previous 9, bucket 8, flags 6
-Bucket heads   ``fakeram7_256x32``  1      head 9, tail 9, non-empty 1, count
+Arrival links  ``fakeram7_256x34``  2      next 9, sequence 16, bucket 8
+Bucket links   ``fakeram7_256x32``  2      next 9, next valid 1
+Bucket heads   ``fakeram7_256x32``  1      first 9, last 9, not empty 1
 =============  ===================  =====  ======================================
 
-Both lists are doubly linked and in sequence order, so an entry found through
-either list is unlinked from both without a walk. The window holds flop
-copies of the oldest ``WINDOW_DEPTH`` entries of the arrival list (key,
-sequence, index and valid, 1,440 flops at a depth of 16). It is always a
-prefix of the arrival list and refills from the SRAM behind its last entry.
+The link macros have no bit write enables, so both lists are singly linked
+and every list word is written whole from a copy that its writer already
+holds. The window holds flop copies of the oldest ``WINDOW_DEPTH`` live
+entries (key, sequence, index and bucket, at the built depth of 8), in
+arrival order, and these entries are not linked in the arrival SRAM. The
+entries behind the window form the chain, whose head and end are held in
+registers. An exact match leaves its bucket list in one write taken from
+the words that its walk has read. A matched entry in the chain is marked
+in a 512-bit dead map and stays linked until a pass that holds the word
+before it takes it out: the window refill at the chain head, a wildcard
+walk or the background pass. A won wildcard entry is taken out of its
+bucket by one of two engines, which walk the bucket to find the entry
+before it.
 
 An exact post walks its bucket list. A wildcard post searches the window in
-one compare and walks the arrival list beyond it when nothing in the window
-matches. A walk advances one entry a cycle. The link word read at one edge
-becomes the SRAM address at the next, through bank select, the in-flight
-unlink bypass and the port arbiter, and this loop is not pipelined (section 10).
+one compare and walks the chain when nothing in the window matches. A walk
+advances one entry a cycle. The link word read at one edge becomes the SRAM
+address at the next, through bank select, the in-flight bypass and the port
+arbiter, and this loop is not pipelined (section 10).
 
 Insertions continue while a walk runs. The allocator alternates banks, and
 both list tails are held in flops, so an insertion updates the old tail with
@@ -132,12 +140,16 @@ Read data is used only in the cycle after the read, or held in a flop.
 
 Every partition handles its posts in post order, and wildcard candidates are
 reserved until the decision ("UMQ Partition Interface", section 4). An exact
-post that finds a match unlinks it at once. The in-flight bypass gives every
-reader the newest value of any link word or bucket-head word whose write has
-been issued but not done, and a walk skips any entry whose unlink is in
-flight. An insertion whose bucket tail or arrival tail is being unlinked
-waits until the unlink is written. An unlink of a tail waits for an
-insertion that is already linking after it.
+post that finds a match unlinks it at once. A post whose oldest eligible
+entry is held for an earlier wildcard post answers at once for both
+outcomes of that post's decision (``ANS_EITHER``), and the top resolves the
+answer from its record of that post's winner. The in-flight bypass gives
+every reader the newest value of any list word whose write has been issued
+but not done, every held copy of a word follows each later write to it,
+and a walk passes over dead entries and entries whose unlink is decided.
+No insertion waits for an unlink at a list end: each builds its writes
+from held words that already show the other's commit ("UMQ Match Partition
+Design", section 5).
 
 Sequence numbers are 16 bits wide and compared modulo 2^16. Header
 acceptance stalls while the next number, counting a header accepted in the
