@@ -430,10 +430,12 @@ first post. The wildcard post must match H.
 
 ``model/umq_list_change.m`` runs one partition of the fourth design of
 "UMQ Partition Throughput Change" cycle by cycle. It is derived from the
-list-pipeline model of section 3, which stays the model of the built
-partition, and keeps its style and its checks. The change is designed and
-not built, so a counterexample of this model is a fault of the design as
-written, and section 6.7 records each one.
+list-pipeline model of section 3, which was the model of the partition
+before the change, and keeps its style and its checks. It was written
+before the RTL of the change, so each counterexample of section 6.7 is a
+fault of the design as written. The RTL now builds the change, and where
+it differs from the model's rules is listed in section 5.3 of "UMQ Match
+Partition Design". The model has not been brought to those rules.
 
 The model was built from the fourth design as first written (commit
 d0c6072). The design was corrected from the fourth review (cases Y1 to
