@@ -515,23 +515,30 @@ module umq_part_list
   logic [1:0][31:0] b_data;
   logic [1:0][63:0] k_data;
   head_word_t       h_data;
+  logic             emptied_q;
+  logic [7:0]       emptied_bucket_q;
 
+  // Zero fields are forced, so that no held copy keeps them in flops
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      a_data[bank] = a_hit[bank] ? a_hit_data[bank] : arrival_rdata[bank];
-      b_data[bank] = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
-      k_data[bank] = k_hit[bank] ? k_hit_data[bank] : key_rdata[bank];
+      a_data[bank]       = a_hit[bank] ? a_hit_data[bank] : arrival_rdata[bank];
+      a_data[bank][0]    = 1'b0;
+      b_data[bank]       = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
+      b_data[bank][21:0] = '0;
+      k_data[bank]       = k_hit[bank] ? k_hit_data[bank] : key_rdata[bank];
     end
-    // bypass 5: a bucket that emptied after the read was issued clears its
-    // map bit and writes no head word (bypass 7), so the map is checked as
-    // the word arrives
+    // bypass 5: head reads are issued only for buckets in use, so the map
+    // bit can clear between issue and data only by an unlink that empties
+    // the bucket in the issue cycle and writes no head word (bypass 7). A
+    // register of that bucket stands in for the map lookup.
     if (h_from_cache_q) begin
       h_data = h_cache_data_q;
-    end else if (!bucket_used_q[h_read_addr_q]) begin
+    end else if (emptied_q && emptied_bucket_q == h_read_addr_q) begin
       h_data = '0;
     end else begin
       h_data = h_hit ? h_hit_data : head_rdata;
     end
+    h_data.zero = '0;
   end
 
   // A copy of a word follows every later write to that word (bypass 3). The
@@ -550,40 +557,37 @@ module umq_part_list
   logic [HEAD_WRITES-1:0][7:0]     hw_bucket;
   logic [HEAD_WRITES-1:0][31:0]    hw_data;
 
+  // Writes of the cycle's one commit (stall 5): one arrival word, the
+  // insertion's two bucket words or an unlink's one, and one head word.
+  // Copies compare against these only.
+  logic        cw_a_valid, cw_b0_valid, cw_b1_valid, cw_h_valid;
+  logic [8:0]  cw_a_entry, cw_b0_entry, cw_b1_entry;
+  logic [7:0]  cw_h_bucket;
+  logic [33:0] cw_a_data;
+  logic [31:0] cw_b0_data, cw_b1_data, cw_h_data;
+
   function automatic logic [33:0] snoop_arrival(input logic [8:0] entry, input logic [33:0] current,
-                                                input logic [ARRIVAL_WRITES-1:0] go,
-                                                input logic [ARRIVAL_WRITES-1:0][8:0] entries,
-                                                input logic [ARRIVAL_WRITES-1:0][33:0] data);
-    logic [33:0] result;
-    result = current;
-    for (int w = 0; w < ARRIVAL_WRITES; w++) begin
-      if (go[w] && entries[w] == entry) result = data[w];
-    end
-    return result;
+                                                input logic go, input logic [8:0] write_entry,
+                                                input logic [33:0] data);
+    return (go && write_entry == entry) ? data : current;
   endfunction
 
   function automatic logic [31:0] snoop_bucket(input logic [8:0] entry, input logic [31:0] current,
-                                               input logic [BUCKET_WRITES-1:0] go,
-                                               input logic [BUCKET_WRITES-1:0][8:0] entries,
-                                               input logic [BUCKET_WRITES-1:0][31:0] data);
+                                               input logic go0, input logic [8:0] entry0,
+                                               input logic [31:0] data0,
+                                               input logic go1, input logic [8:0] entry1,
+                                               input logic [31:0] data1);
     logic [31:0] result;
     result = current;
-    for (int w = 0; w < BUCKET_WRITES; w++) begin
-      if (go[w] && entries[w] == entry) result = data[w];
-    end
+    if (go0 && entry0 == entry) result = data0;
+    if (go1 && entry1 == entry) result = data1;
     return result;
   endfunction
 
   function automatic logic [31:0] snoop_head(input logic [7:0] bucket, input logic [31:0] current,
-                                             input logic [HEAD_WRITES-1:0] go,
-                                             input logic [HEAD_WRITES-1:0][7:0] buckets,
-                                             input logic [HEAD_WRITES-1:0][31:0] data);
-    logic [31:0] result;
-    result = current;
-    for (int w = 0; w < HEAD_WRITES; w++) begin
-      if (go[w] && buckets[w] == bucket) result = data[w];
-    end
-    return result;
+                                             input logic go, input logic [7:0] write_bucket,
+                                             input logic [31:0] data);
+    return (go && write_bucket == bucket) ? data : current;
   endfunction
 
   // Bucket unlink committed in this cycle, for held predecessors (bypass 6)
@@ -1025,7 +1029,7 @@ module umq_part_list
       logic       held_state;
       s                = pick_slot[k];
       held_state       = slot_state_q[s] == SLOT_HELD;
-      pick_deciding[k] = dec_valid && pick_pending[k] && slot_track_q[s] == dec_slot;
+      pick_deciding[k] = pick_pending[k] && slot_deciding[s];
       pick_convert[k]  = pick_deciding[k] && !slot_exact_q[s]
                       && (held_state ? !dec_win && slot_claim_q[s] : dec_win);
       pick_out[k]      = pick_gone[k] || (pick_pending[k] && slot_deciding_win[s]);
@@ -1268,13 +1272,15 @@ module umq_part_list
       end
     endcase
 
-    // Next post: an exact post chains onto the end of the last one (stall 10)
+    // Next post: an exact post chains onto the end of the last one (stall 10).
+    // One behind a wildcard select is taken a cycle later, which keeps the
+    // select off the walk's start address.
     p2_ready     = p2_next_idle && free_slot_count >= 4'(allocate ? 3 : 2);
     search_chain = p2_ready && search_early
                 && held_count < 4'(allocate ? RESERVE_LIMIT - 1 : RESERVE_LIMIT);
     if (p2_ready) begin
       p2_state_d = P2_IDLE;
-      if (p1_found && (p1_word.nonempty || !answer)) begin
+      if (p1_found && (p1_word.nonempty || !answer) && p2_state_q != P2_WSEL) begin
         p2_take_exact = 1'b1;
         if (p1_word.nonempty) begin
           walk_start        = 1'b1;
@@ -1436,13 +1442,13 @@ module umq_part_list
   // The state and held word take the word as followed.
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
-      eg_head_now[k]     = snoop_head(eg_bucket_q[k], h_data, hw_go, hw_bucket, hw_data);
+      eg_head_now[k]     = snoop_head(eg_bucket_q[k], h_data, cw_h_valid, cw_h_bucket, cw_h_data);
       eg_head_data[k]    = eg_state_q[k] == EG_HDATA
                         && h_owner_q == (k == 0 ? OWNER_H_ENGINE : OWNER_H_ENGINE1);
       eg_direct[k]       = eg_head_data[k] && h_data.first == eg_entry_q[k] && h_data.last == eg_entry_q[k];
       eg_want_read[k]    = (eg_state_q[k] == EG_WALK || eg_state_q[k] == EG_XREAD) && !eg_read_q[k];
       eg_data[k]         = eg_read_q[k];
-      eg_word[k]         = snoop_bucket(eg_addr_q[k], b_data[eg_addr_q[k][8]], bw_go, bw_entry, bw_data);
+      eg_word[k]         = snoop_bucket(eg_addr_q[k], b_data[eg_addr_q[k][8]], cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
       eg_data_written[k] = entry_in(eg_addr_q[k], slot_written, slot_entries)
                         || (dead_engine[k] && !entry_in(eg_addr_q[k], ~slot_free, slot_entries));
       eg_writes[k]       = eg_direct[k] ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
@@ -1468,6 +1474,10 @@ module umq_part_list
   logic          rf_drop;
   logic          rf_walk_hold;
   logic          mark_stop;
+  logic          mark_held;
+  logic [8:0]    mark_held_entry;
+  logic          mark_claim;
+  logic [8:0]    mark_claim_entry;
   logic [SLOTS-1:0] mark_decision;
   logic          stop_in_window;
 
@@ -1490,14 +1500,31 @@ module umq_part_list
   logic [KEY_BITS-1:0] rf_key_now;
   logic          rf_again;
 
-  assign rf_word_now = rf_a_data ? snoop_arrival(rf_entry_q, a_data[rf_entry_q[8]], aw_go, aw_entry, aw_data)
+  assign rf_word_now = rf_a_data ? snoop_arrival(rf_entry_q, a_data[rf_entry_q[8]], cw_a_valid, cw_a_entry, cw_a_data)
                                  : rf_word_q;
   assign rf_key_now  = rf_k_data ? k_data[rf_entry_q[8]] : rf_key_q;
+
+  // The chain head's dead bit is registered with the marks of its cycle.
+  // The refill reads the chain head a cycle or more before it commits and
+  // commits only while the head stays (stall 8), so the register is
+  // current at every commit.
+  logic dead_head_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      dead_head_q <= 1'b0;
+    end else begin
+      dead_head_q <= dead_head
+                  || (mark_stop && compare_entry_q == chain_head_q)
+                  || (mark_held && mark_held_entry == chain_head_q)
+                  || (mark_claim && mark_claim_entry == chain_head_q);
+    end
+  end
 
   // The entry counts as matched when its dead bit is set or a stop or
   // decision of this cycle marks it (bypass 9)
   always_comb begin
-    rf_matched = dead_head || (mark_stop && compare_entry_q == rf_entry_q);
+    rf_matched = dead_head_q || (mark_stop && compare_entry_q == rf_entry_q);
     for (int s = 0; s < SLOTS; s++) begin
       if (mark_decision[s] && slot_entry_q[s] == rf_entry_q) rf_matched = 1'b1;
     end
@@ -1549,18 +1576,26 @@ module umq_part_list
   assign ps_handle_now  = ps_active_q && ps_data && !ps_take_valid_q && !walk_beyond;
   assign ps_handle_held = ps_active_q && ps_data_valid_q && !ps_take_valid_q && !walk_beyond;
   assign ps_handle      = ps_handle_now || ps_handle_held;
-  assign ps_word_held   = snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
+  assign ps_word_held   = snoop_arrival(ps_data_entry_q, ps_data_word_q, cw_a_valid, cw_a_entry, cw_a_data);
   assign ps_word_now    = ps_handle_now ? snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]],
-                                                        aw_go, aw_entry, aw_data)
+                                                        cw_a_valid, cw_a_entry, cw_a_data)
                                         : ps_word_held;
   assign ps_at_end      = ps_word_now.next == ps_data_entry_q;
   assign ps_go_on       = ps_handle && !ps_at_end && (!dead_pass || ps_pred_valid_q);
-  // bypass 2: an entry that becomes the chain end in this cycle, behind the
-  // one handled, is read from the chain-end register in the next cycle
-  assign ps_loop_want   = ps_go_on && ps_word_now.next != chain_end_q
-                       && !(aw_go[0] && aw_entry[0] == ps_data_entry_q);
-  assign ps_request     = ps_loop_want || ps_want_read;
-  assign ps_request_addr = ps_loop_want ? ps_word_now.next : ps_addr_q;
+  // The loop takes the next address from the word as read. Only an
+  // insertion behind the handled chain end can write that word while the
+  // pass handles it, so an insertion held on it holds the read back a
+  // cycle, and the read is then issued from the followed address. An entry
+  // that becomes the chain end is read from its register (bypass 2).
+  arrival_word_t ps_word_raw;
+  logic          ps_written;
+
+  assign ps_word_raw     = ps_handle_now ? a_data[ps_data_entry_q[8]] : ps_data_word_q;
+  assign ps_written      = ins_hold_q && chain_valid_q && chain_end_q == ps_data_entry_q;
+  assign ps_loop_want    = ps_handle && ps_word_raw.next != ps_data_entry_q && (!dead_pass || ps_pred_valid_q)
+                        && ps_word_raw.next != chain_end_q && !ps_written;
+  assign ps_request      = ps_loop_want || ps_want_read;
+  assign ps_request_addr = ps_loop_want ? ps_word_raw.next : ps_addr_q;
 
   // stall 6
   assign ps_take_stale = ps_pred_word_q.next != ps_take_entry_q;
@@ -1849,10 +1884,8 @@ module umq_part_list
 
   // Route the writes to the buffer of their bank. Each commit makes at most
   // one arrival, two bucket, one key and one head write.
-  logic        cw_a_valid, cw_b0_valid, cw_b1_valid, cw_k_valid;
-  logic [8:0]  cw_a_entry, cw_b0_entry, cw_b1_entry, cw_k_entry;
-  logic [33:0] cw_a_data;
-  logic [31:0] cw_b0_data, cw_b1_data;
+  logic        cw_k_valid;
+  logic [8:0]  cw_k_entry;
   logic [63:0] cw_k_data;
 
   always_comb begin
@@ -1868,9 +1901,13 @@ module umq_part_list
     cw_k_valid  = ins_commit;
     cw_k_entry  = ins_entry_q;
     cw_k_data   = ins_key_q;
-    h_push_valid = (hw_go[0] && ur_writes.head_push) || (hw_go[1] && eg_writes[eg_commit_index].head_push) || hw_go[2];
-    h_push_addr  = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
-    h_push_data  = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
+    cw_h_valid  = |hw_go;
+    cw_h_bucket = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
+    cw_h_data   = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
+    // bypass 7: an emptied bucket writes no head word
+    h_push_valid = cw_h_valid && cw_h_data[13];
+    h_push_addr  = cw_h_bucket;
+    h_push_data  = cw_h_data;
   end
 
   always_comb begin
@@ -1959,7 +1996,7 @@ module umq_part_list
       h_option_use[r]   = h_option_grant[r] && !h_lookup_hit[r];
       h_option_pop[r]   = force_h || (h_head_valid && !h_option_use[r]);
       h_option_addr[r]  = h_option_pop[r] ? h_head_addr : h_lookup_bucket[r];
-      h_option_word[r]  = snoop_head(h_lookup_bucket[r], h_lookup_word[r], hw_go, hw_bucket, hw_data);
+      h_option_word[r]  = snoop_head(h_lookup_bucket[r], h_lookup_word[r], cw_h_valid, cw_h_bucket, cw_h_data);
     end
     h_option_grant[3] = 1'b0;
     h_option_use[3]   = 1'b0;
@@ -2078,15 +2115,17 @@ module umq_part_list
     end
   end
 
-  // Buckets in use follow every head write and every bucket that empties
+  // Buckets in use follow the cycle's head write, which empties a bucket
+  // when its nonempty bit is clear (bypass 7)
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       bucket_used_q <= '0;
+      emptied_q     <= 1'b0;
     end else begin
-      for (int w = 0; w < HEAD_WRITES; w++) begin
-        if (hw_go[w]) bucket_used_q[hw_bucket[w]] <= hw_data[w][13];
-      end
+      if (cw_h_valid) bucket_used_q[cw_h_bucket] <= cw_h_data[13];
+      emptied_q <= cw_h_valid && !cw_h_data[13];
     end
+    emptied_bucket_q <= cw_h_bucket;
   end
 
   // Bucket-head cache, kept up to date by every head write
@@ -2109,7 +2148,7 @@ module umq_part_list
                && !(h_push_valid && h_push_addr == h_read_addr_q);
       next = hc_next_q;
       for (int i = 0; i < HEAD_CACHE; i++) begin
-        hc_word_q[i] <= snoop_head(hc_bucket_q[i], hc_word_q[i], hw_go, hw_bucket, hw_data);
+        hc_word_q[i] <= snoop_head(hc_bucket_q[i], hc_word_q[i], cw_h_valid, cw_h_bucket, cw_h_data);
       end
       if (h_push_valid) begin
         if (!push_present) begin
@@ -2122,7 +2161,7 @@ module umq_part_list
       if (read_fill) begin
         hc_valid_q[next]  <= 1'b1;
         hc_bucket_q[next] <= h_read_addr_q;
-        hc_word_q[next]   <= snoop_head(h_read_addr_q, h_data, hw_go, hw_bucket, hw_data);
+        hc_word_q[next]   <= snoop_head(h_read_addr_q, h_data, cw_h_valid, cw_h_bucket, cw_h_data);
         next = next + 1'b1;
       end
       hc_next_q <= next;
@@ -2372,6 +2411,25 @@ module umq_part_list
   // ==========================================================================
   logic [1:0] mark_count;
 
+  // A decision turns at most one held slot and one claim slot to unlink,
+  // because its post holds one entry and that entry takes one claim
+  always_comb begin
+    mark_held        = 1'b0;
+    mark_held_entry  = '0;
+    mark_claim       = 1'b0;
+    mark_claim_entry = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (mark_decision[s] && slot_held[s]) begin
+        mark_held       = 1'b1;
+        mark_held_entry = mark_held_entry | slot_entry_q[s];
+      end
+      if (mark_decision[s] && !slot_held[s]) begin
+        mark_claim       = 1'b1;
+        mark_claim_entry = mark_claim_entry | slot_entry_q[s];
+      end
+    end
+  end
+
   always_comb begin
     mark_count = 2'(mark_stop);
     for (int s = 0; s < SLOTS; s++) begin
@@ -2431,17 +2489,36 @@ module umq_part_list
     end
   end
 
+  // A freed entry's dead bit is cleared a cycle later, which keeps the
+  // retire decision off the 512 clear enables. The allocator registers the
+  // free as well, so the entry is named by nothing until the clear.
+  logic       clear0_valid_q;
+  logic       clear1_valid_q;
+  logic [8:0] clear0_entry_q;
+  logic [8:0] clear1_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      clear0_valid_q <= 1'b0;
+      clear1_valid_q <= 1'b0;
+    end else begin
+      clear0_valid_q <= free0_valid;
+      clear1_valid_q <= free1_valid;
+    end
+    clear0_entry_q <= free0_entry;
+    clear1_entry_q <= free1_entry;
+  end
+
   // Dead bits stay set until the entry is freed
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       dead_q <= '0;
     end else begin
       if (mark_stop) dead_q[compare_entry_q] <= 1'b1;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (mark_decision[s]) dead_q[slot_entry_q[s]] <= 1'b1;
-      end
-      if (free0_valid) dead_q[free0_entry] <= 1'b0;
-      if (free1_valid) dead_q[free1_entry] <= 1'b0;
+      if (mark_held) dead_q[mark_held_entry] <= 1'b1;
+      if (mark_claim) dead_q[mark_claim_entry] <= 1'b1;
+      if (clear0_valid_q) dead_q[clear0_entry_q] <= 1'b0;
+      if (clear1_valid_q) dead_q[clear1_entry_q] <= 1'b0;
     end
   end
 
@@ -2537,9 +2614,9 @@ module umq_part_list
       ins_entry_q  <= ins_entry;
     end
     if (ins_read_q) begin
-      ins_head_q <= snoop_head(ins_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+      ins_head_q <= snoop_head(ins_bucket_q, h_data, cw_h_valid, cw_h_bucket, cw_h_data);
     end else if (ins_hold_q) begin
-      ins_head_q <= snoop_head(ins_bucket_q, ins_head_q, hw_go, hw_bucket, hw_data);
+      ins_head_q <= snoop_head(ins_bucket_q, ins_head_q, cw_h_valid, cw_h_bucket, cw_h_data);
     end
   end
 
@@ -2572,9 +2649,9 @@ module umq_part_list
       p1_slot_q   <= post_slot;
     end
     if (p1_read_q) begin
-      p1_head_q <= snoop_head(p1_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+      p1_head_q <= snoop_head(p1_bucket_q, h_data, cw_h_valid, cw_h_bucket, cw_h_data);
     end else if (p1_hold_q) begin
-      p1_head_q <= snoop_head(p1_bucket_q, p1_head_q, hw_go, hw_bucket, hw_data);
+      p1_head_q <= snoop_head(p1_bucket_q, p1_head_q, cw_h_valid, cw_h_bucket, cw_h_data);
     end
   end
 
@@ -2662,11 +2739,11 @@ module umq_part_list
   // Head word of the exact walk's bucket, followed until the stop
   always_ff @(posedge clk) begin
     if (p2_take_exact) begin
-      p2_head_q <= snoop_head(p1_bucket_q, p1_word, hw_go, hw_bucket, hw_data);
+      p2_head_q <= snoop_head(p1_bucket_q, p1_word, cw_h_valid, cw_h_bucket, cw_h_data);
     end else if (p2_state_q == P2_HDATA) begin
-      p2_head_q <= snoop_head(p2_bucket_q, h_data, hw_go, hw_bucket, hw_data);
+      p2_head_q <= snoop_head(p2_bucket_q, h_data, cw_h_valid, cw_h_bucket, cw_h_data);
     end else begin
-      p2_head_q <= snoop_head(p2_bucket_q, p2_head_q, hw_go, hw_bucket, hw_data);
+      p2_head_q <= snoop_head(p2_bucket_q, p2_head_q, cw_h_valid, cw_h_bucket, cw_h_data);
     end
   end
 
@@ -2703,7 +2780,7 @@ module umq_part_list
     end
     if (walk_continue && issue_valid_q) begin
       bucket_word_t word;
-      word = snoop_bucket(issue_addr_q, walk_b, bw_go, bw_entry, bw_data);
+      word = snoop_bucket(issue_addr_q, walk_b, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
       compare_entry_q         <= issue_addr_q;
       compare_tail_q          <= walk_at_tail;
       compare_match_q         <= ((walk_k ^ p2_key_q) & ~p2_mask_q) == '0;
@@ -2720,14 +2797,14 @@ module umq_part_list
       compare_out_q           <= issue_out;
       compare_keep_q          <= issue_keep;
       compare_word_q          <= snoop_arrival(issue_addr_q, {walk_a.next, walk_seq, walk_entry_bucket, 1'b0},
-                                               aw_go, aw_entry, aw_data);
+                                               cw_a_valid, cw_a_entry, cw_a_data);
     end else if (compare_hold) begin
       bucket_word_t word;
       compare_out_q <= compare_out;
       word.next     = compare_next_q;
       word.has_next = compare_has_next_q;
       word.zero     = '0;
-      word = snoop_bucket(compare_entry_q, word, bw_go, bw_entry, bw_data);
+      word = snoop_bucket(compare_entry_q, word, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
       compare_next_q     <= word.next;
       compare_has_next_q <= word.has_next;
     end
@@ -2790,18 +2867,18 @@ module umq_part_list
 
   always_ff @(posedge clk) begin
     arrival_word_t word;
-    wp_word_q      <= snoop_arrival(wp_q, wp_word_q, aw_go, aw_entry, aw_data);
-    wt_pred_word_q <= snoop_arrival(wt_pred_q, wt_pred_word_q, aw_go, aw_entry, aw_data);
+    wp_word_q      <= snoop_arrival(wp_q, wp_word_q, cw_a_valid, cw_a_entry, cw_a_data);
+    wt_pred_word_q <= snoop_arrival(wt_pred_q, wt_pred_word_q, cw_a_valid, cw_a_entry, cw_a_data);
     word      = '0;
     word.next = wt_next_q;
-    word      = snoop_arrival(wt_entry_q, word, aw_go, aw_entry, aw_data);
+    word      = snoop_arrival(wt_entry_q, word, cw_a_valid, cw_a_entry, cw_a_data);
     wt_next_q <= word.next;
     if (walk_start) begin
       wp_valid_q <= 1'b0;
     end else if (wt_pass_over) begin
       wp_valid_q <= 1'b1;
       wp_q       <= compare_entry_q;
-      wp_word_q  <= snoop_arrival(compare_entry_q, compare_word_q, aw_go, aw_entry, aw_data);
+      wp_word_q  <= snoop_arrival(compare_entry_q, compare_word_q, cw_a_valid, cw_a_entry, cw_a_data);
     end else if (wt_commit && wp_valid_q && wp_q == wt_entry_q) begin
       // The walk kept as predecessor the entry that the last walk's
       // take-out removes now, so it falls back to that take-out's
@@ -2811,12 +2888,12 @@ module umq_part_list
       wp_word_q  <= wt_word;
     end
     if (wt_load) begin
-      word            = snoop_arrival(compare_entry_q, compare_word_q, aw_go, aw_entry, aw_data);
+      word            = snoop_arrival(compare_entry_q, compare_word_q, cw_a_valid, cw_a_entry, cw_a_data);
       wt_entry_q      <= compare_entry_q;
       wt_next_q       <= word.next;
       wt_pred_valid_q <= wp_valid_q;
       wt_pred_q       <= wp_q;
-      wt_pred_word_q  <= snoop_arrival(wp_q, wp_word_q, aw_go, aw_entry, aw_data);
+      wt_pred_word_q  <= snoop_arrival(wp_q, wp_word_q, cw_a_valid, cw_a_entry, cw_a_data);
     end
   end
 
@@ -2838,19 +2915,19 @@ module umq_part_list
       word          = '0;
       word.next     = compare_next_q;
       word.has_next = compare_has_next_q;
-      word          = snoop_bucket(compare_entry_q, word, bw_go, bw_entry, bw_data);
+      word          = snoop_bucket(compare_entry_q, word, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
       ur_slot_q       <= first_free_slot;
       ur_entry_q      <= compare_entry_q;
       ur_bucket_q     <= p2_bucket_q;
-      ur_head_q       <= snoop_head(p2_bucket_q, p2_head_q, hw_go, hw_bucket, hw_data);
+      ur_head_q       <= snoop_head(p2_bucket_q, p2_head_q, cw_h_valid, cw_h_bucket, cw_h_data);
     end else begin
       pred          = follow_pred(ur_pred_valid_q, ur_pred_q, unlink_go, unlink_entry,
                                   unlink_pred_valid, unlink_pred);
       word          = '0;
       word.next     = ur_next_q;
       word.has_next = ur_next_valid_q;
-      word          = snoop_bucket(ur_entry_q, word, bw_go, bw_entry, bw_data);
-      ur_head_q       <= snoop_head(ur_bucket_q, ur_head_q, hw_go, hw_bucket, hw_data);
+      word          = snoop_bucket(ur_entry_q, word, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
+      ur_head_q       <= snoop_head(ur_bucket_q, ur_head_q, cw_h_valid, cw_h_bucket, cw_h_data);
     end
     ur_pred_valid_q <= pred[9];
     ur_pred_q       <= pred[8:0];
@@ -2917,8 +2994,8 @@ module umq_part_list
       next_word          = '0;
       next_word.next     = eg_next_q[k];
       next_word.has_next = eg_next_valid_q[k];
-      next_word          = snoop_bucket(eg_entry_q[k], next_word, bw_go, bw_entry, bw_data);
-      eg_head_q[k] <= snoop_head(eg_bucket_q[k], eg_head_q[k], hw_go, hw_bucket, hw_data);
+      next_word          = snoop_bucket(eg_entry_q[k], next_word, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
+      eg_head_q[k] <= snoop_head(eg_bucket_q[k], eg_head_q[k], cw_h_valid, cw_h_bucket, cw_h_data);
       if (eg_pick[k]) begin
         eg_slot_q[k]   <= eg_pick_slot;
         eg_entry_q[k]  <= slot_entry_q[eg_pick_slot];
@@ -2931,7 +3008,7 @@ module umq_part_list
         eg_addr_q[k] <= eg_head_now[k].first == eg_entry_q[k] ? eg_entry_q[k] : eg_head_now[k].first;
         pred      = '0;
         run       = '0;
-        next_word = snoop_bucket(eg_entry_q[k], '0, bw_go, bw_entry, bw_data);
+        next_word = snoop_bucket(eg_entry_q[k], '0, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
       end
       if (eg_data[k] && eg_state_q[k] == EG_WALK) begin
         logic [9:0] here;
@@ -2995,7 +3072,7 @@ module umq_part_list
 
   always_ff @(posedge clk) begin
     arrival_word_t word;
-    rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, aw_go, aw_entry, aw_data);
+    rf_word_q <= snoop_arrival(rf_entry_q, rf_word_q, cw_a_valid, cw_a_entry, cw_a_data);
     // bypass 2: the chain end's word is taken from its register
     if (rf_start || rf_again) begin
       logic [8:0] head;
@@ -3011,7 +3088,7 @@ module umq_part_list
       rf_a_have_q <= at_end;
       rf_k_want_q <= 1'b1;
       rf_k_have_q <= 1'b0;
-      rf_word_q   <= snoop_arrival(head, word, aw_go, aw_entry, aw_data);
+      rf_word_q   <= snoop_arrival(head, word, cw_a_valid, cw_a_entry, cw_a_data);
     end else begin
       if (rf_a_grant) rf_a_want_q <= 1'b0;
       if (rf_k_grant) rf_k_want_q <= 1'b0;
@@ -3099,11 +3176,11 @@ module umq_part_list
 
   always_ff @(posedge clk) begin
     arrival_word_t word;
-    ps_pred_word_q <= snoop_arrival(ps_pred_q, ps_pred_word_q, aw_go, aw_entry, aw_data);
-    ps_data_word_q <= snoop_arrival(ps_data_entry_q, ps_data_word_q, aw_go, aw_entry, aw_data);
+    ps_pred_word_q <= snoop_arrival(ps_pred_q, ps_pred_word_q, cw_a_valid, cw_a_entry, cw_a_data);
+    ps_data_word_q <= snoop_arrival(ps_data_entry_q, ps_data_word_q, cw_a_valid, cw_a_entry, cw_a_data);
     word      = '0;
     word.next = ps_take_next_q;
-    word      = snoop_arrival(ps_take_entry_q, word, aw_go, aw_entry, aw_data);
+    word      = snoop_arrival(ps_take_entry_q, word, cw_a_valid, cw_a_entry, cw_a_data);
     ps_take_next_q <= word.next;
     if (ps_start) begin
       ps_addr_q <= chain_head_q;
@@ -3118,10 +3195,10 @@ module umq_part_list
       word.seq    = chain_end_seq_q;
       word.bucket = chain_end_bucket_q;
       ps_data_entry_q <= ps_addr_q;
-      ps_data_word_q  <= snoop_arrival(ps_addr_q, word, aw_go, aw_entry, aw_data);
+      ps_data_word_q  <= snoop_arrival(ps_addr_q, word, cw_a_valid, cw_a_entry, cw_a_data);
     end
     if (ps_data) begin
-      ps_data_word_q <= snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]], aw_go, aw_entry, aw_data);
+      ps_data_word_q <= snoop_arrival(ps_data_entry_q, a_data[ps_data_entry_q[8]], cw_a_valid, cw_a_entry, cw_a_data);
     end
     if (ps_handle) begin
       ps_addr_q <= ps_word_now.next;
