@@ -316,6 +316,7 @@ module umq_part_list
   head_word_t            eg_head_q       [ENGINES];
   logic [8:0]            eg_addr_q       [ENGINES];
   logic [ENGINES-1:0]    eg_read_q;
+  logic [8:0]            eg_dead_addr_q;
   logic                  eg_pred_valid_q [ENGINES];
   logic [8:0]            eg_pred_q       [ENGINES];
   logic                  eg_run_valid_q  [ENGINES];
@@ -768,15 +769,15 @@ module umq_part_list
   logic dead_head;
   logic dead_pass;
   logic dead_renumber;
-  logic [ENGINES-1:0] dead_engine;
+  logic dead_engine;
 
   // Renumbering shares the pass's data register, since the pass is idle
-  // while the top renumbers
+  // while the top renumbers. The engines read one at a time and share the
+  // register of the granted read address.
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
-  assign dead_engine[0] = dead_q[eg_addr_q[0]];
-  assign dead_engine[1] = dead_q[eg_addr_q[1]];
+  assign dead_engine   = dead_q[eg_dead_addr_q];
   assign dead_renumber = dead_pass;
 
   // ==========================================================================
@@ -1450,7 +1451,7 @@ module umq_part_list
       eg_data[k]         = eg_read_q[k];
       eg_word[k]         = snoop_bucket(eg_addr_q[k], b_data[eg_addr_q[k][8]], cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
       eg_data_written[k] = entry_in(eg_addr_q[k], slot_written, slot_entries)
-                        || (dead_engine[k] && !entry_in(eg_addr_q[k], ~slot_free, slot_entries));
+                        || (dead_engine && !entry_in(eg_addr_q[k], ~slot_free, slot_entries));
       eg_writes[k]       = eg_direct[k] ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
                                         : unlink_writes(eg_pred_valid_q[k], eg_pred_q[k], eg_next_valid_q[k],
                                                         eg_next_q[k], eg_head_q[k]);
@@ -2004,12 +2005,26 @@ module umq_part_list
     h_option_addr[3]  = h_head_addr;
   end
 
+  // One engine read a cycle, so that both engines share one dead-bit
+  // selection. Two reads of one word are one read (bypass 8).
+  logic [1:0]         eg_port_free;
+  logic [ENGINES-1:0] eg_go;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      eg_port_free[bank] = !force_b[bank] && !(walk_go && candidate_addr[8] == 1'(bank) && walk_bucket);
+    end
+    eg_go[0] = eg_want_read[0] && eg_port_free[eg_addr_q[0][8]];
+    eg_go[1] = eg_want_read[1] && eg_port_free[eg_addr_q[1][8]]
+            && (!eg_go[0] || eg_addr_q[1] == eg_addr_q[0]);
+  end
+
   always_comb begin
     rn_grant       = 1'b0;
     rf_a_grant     = 1'b0;
     rf_k_grant     = 1'b0;
     ps_grant       = 1'b0;
-    eg_grant       = '0;
+    eg_grant       = eg_go;
     a_pop          = '0;
     b_pop          = '0;
     k_pop          = '0;
@@ -2055,18 +2070,12 @@ module umq_part_list
       if (force_b[bank]) begin
         b_pop[bank] = 1'b1;
       end else if (!(walk_uses[bank] && walk_bucket)) begin
-        // bypass 8
-        if ((eg_want_read[0] && eg_addr_q[0][8] == 1'(bank))
-            || (eg_want_read[1] && eg_addr_q[1][8] == 1'(bank))) begin
+        if (eg_go[0] && eg_addr_q[0][8] == 1'(bank)) begin
           b_grant_owner[bank] = OWNER_ENGINE;
-          if (eg_want_read[0] && eg_addr_q[0][8] == 1'(bank)) begin
-            b_grant_addr[bank] = eg_addr_q[0][7:0];
-            eg_grant[0]        = 1'b1;
-            if (eg_want_read[1] && eg_addr_q[1] == eg_addr_q[0]) eg_grant[1] = 1'b1;
-          end else begin
-            b_grant_addr[bank] = eg_addr_q[1][7:0];
-            eg_grant[1]        = 1'b1;
-          end
+          b_grant_addr[bank]  = eg_addr_q[0][7:0];
+        end else if (eg_go[1] && eg_addr_q[1][8] == 1'(bank)) begin
+          b_grant_owner[bank] = OWNER_ENGINE;
+          b_grant_addr[bank]  = eg_addr_q[1][7:0];
         end else begin
           b_pop[bank] = b_head_valid[bank];
         end
@@ -2936,6 +2945,10 @@ module umq_part_list
   end
 
   // Engines
+  always_ff @(posedge clk) begin
+    eg_dead_addr_q <= eg_go[0] ? eg_addr_q[0] : eg_addr_q[1];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       for (int k = 0; k < ENGINES; k++) begin
