@@ -316,7 +316,7 @@ module umq_part_list
   head_word_t            eg_head_q       [ENGINES];
   logic [8:0]            eg_addr_q       [ENGINES];
   logic [ENGINES-1:0]    eg_read_q;
-  logic [8:0]            eg_dead_addr_q;
+  logic [8:0]            eg_read_addr_q;
   logic                  eg_pred_valid_q [ENGINES];
   logic [8:0]            eg_pred_q       [ENGINES];
   logic                  eg_run_valid_q  [ENGINES];
@@ -777,7 +777,7 @@ module umq_part_list
   assign dead_walk     = dead_q[issue_addr_q];
   assign dead_head     = dead_q[chain_head_q];
   assign dead_pass     = dead_q[ps_data_entry_q];
-  assign dead_engine   = dead_q[eg_dead_addr_q];
+  assign dead_engine   = dead_q[eg_read_addr_q];
   assign dead_renumber = dead_pass;
 
   // ==========================================================================
@@ -1404,11 +1404,11 @@ module umq_part_list
   logic [ENGINES-1:0] eg_grant;
   logic [ENGINES-1:0] eg_data;
   logic [ENGINES-1:0] eg_head_data;
-  logic [ENGINES-1:0] eg_data_written;
+  logic               eg_data_written;
   logic [ENGINES-1:0] eg_direct;
   logic [ENGINES-1:0] eg_h_granted;
   logic [ENGINES-1:0] eg_busy;
-  bucket_word_t       eg_word [ENGINES];
+  bucket_word_t       eg_word;
   logic               eg_any_commit;
   logic               eg_commit_index;
 
@@ -1437,6 +1437,15 @@ module umq_part_list
     end
   end
 
+  // The engines read one at a time, so the word of the cycle's read is
+  // looked at once, at the registered address of that read
+  always_comb begin
+    eg_word         = snoop_bucket(eg_read_addr_q, b_data[eg_read_addr_q[8]], cw_b0_valid, cw_b0_entry,
+                                   cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
+    eg_data_written = entry_in(eg_read_addr_q, slot_written, slot_entries)
+                   || (dead_engine && !entry_in(eg_read_addr_q, ~slot_free, slot_entries));
+  end
+
   // An entry alone in its bucket commits in the cycle in which its head
   // word arrives. The direct commit is decided from the word as read, since
   // no other commit can change it in a cycle in which the engine commits.
@@ -1449,9 +1458,6 @@ module umq_part_list
       eg_direct[k]       = eg_head_data[k] && h_data.first == eg_entry_q[k] && h_data.last == eg_entry_q[k];
       eg_want_read[k]    = (eg_state_q[k] == EG_WALK || eg_state_q[k] == EG_XREAD) && !eg_read_q[k];
       eg_data[k]         = eg_read_q[k];
-      eg_word[k]         = snoop_bucket(eg_addr_q[k], b_data[eg_addr_q[k][8]], cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);
-      eg_data_written[k] = entry_in(eg_addr_q[k], slot_written, slot_entries)
-                        || (dead_engine && !entry_in(eg_addr_q[k], ~slot_free, slot_entries));
       eg_writes[k]       = eg_direct[k] ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
                                         : unlink_writes(eg_pred_valid_q[k], eg_pred_q[k], eg_next_valid_q[k],
                                                         eg_next_q[k], eg_head_q[k]);
@@ -1661,8 +1667,6 @@ module umq_part_list
     pointer_on_out = issue_valid_q || |eg_read_q
                   || (walk_start && out_entry(walk_start_addr, slot_gone, slot_entries, place_valid_q,
                                               place_entry_q[0], place_entry_q[1]))
-                  || (issue_valid_q && out_entry(issue_addr_q, slot_gone, slot_entries, place_valid_q,
-                                                 place_entry_q[0], place_entry_q[1]))
                   || (hold_valid_q && out_entry(hold_addr_q, slot_gone, slot_entries, place_valid_q,
                                                 place_entry_q[0], place_entry_q[1]))
                   || (compare_valid_q && out_entry(compare_entry_q, slot_gone, slot_entries, place_valid_q,
@@ -2514,8 +2518,8 @@ module umq_part_list
       clear0_valid_q <= free0_valid;
       clear1_valid_q <= free1_valid;
     end
-    clear0_entry_q <= free0_entry;
-    clear1_entry_q <= free1_entry;
+    if (free0_valid) clear0_entry_q <= free0_entry;
+    if (free1_valid) clear1_entry_q <= free1_entry;
   end
 
   // Dead bits stay set until the entry is freed
@@ -2946,7 +2950,7 @@ module umq_part_list
 
   // Engines
   always_ff @(posedge clk) begin
-    eg_dead_addr_q <= eg_go[0] ? eg_addr_q[0] : eg_addr_q[1];
+    eg_read_addr_q <= eg_go[0] ? eg_addr_q[0] : eg_addr_q[1];
   end
 
   always_ff @(posedge clk) begin
@@ -2977,7 +2981,7 @@ module umq_part_list
             end
           end
           EG_WALK: begin
-            if (eg_data[k] && eg_word[k].has_next && eg_word[k].next == eg_entry_q[k]) begin
+            if (eg_data[k] && eg_word.has_next && eg_word.next == eg_entry_q[k]) begin
               eg_state_q[k] <= (eg_head_q[k].last == eg_entry_q[k]) ? EG_COMMIT : EG_XREAD;
             end
           end
@@ -3025,19 +3029,19 @@ module umq_part_list
       end
       if (eg_data[k] && eg_state_q[k] == EG_WALK) begin
         logic [9:0] here;
-        here = eg_data_written[k] ? run
-                                  : follow_pred(1'b1, eg_addr_q[k], unlink_go, unlink_entry,
-                                                unlink_pred_valid, unlink_pred);
+        here = eg_data_written ? run
+                               : follow_pred(1'b1, eg_read_addr_q, unlink_go, unlink_entry,
+                                             unlink_pred_valid, unlink_pred);
         run = here;
-        if (eg_word[k].has_next && eg_word[k].next == eg_entry_q[k]) begin
+        if (eg_word.has_next && eg_word.next == eg_entry_q[k]) begin
           pred         = here;
           eg_addr_q[k] <= eg_entry_q[k];
         end else begin
-          eg_addr_q[k] <= eg_word[k].next;
+          eg_addr_q[k] <= eg_word.next;
         end
       end
       if (eg_data[k] && eg_state_q[k] == EG_XREAD) begin
-        next_word = eg_word[k];
+        next_word = eg_word;
       end
       eg_pred_valid_q[k] <= pred[9];
       eg_pred_q[k]       <= pred[8:0];
