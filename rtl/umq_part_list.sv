@@ -1771,13 +1771,28 @@ module umq_part_list
 
   // stall 5: exact unlink, engine, insertion, walk take-out, pass take-out.
   // A take-out with no slot needs a free retire place (stall 11).
-  assign ur_commit  = ur_valid_q && ur_space_ok;
-  assign eg_commit[0]    = (eg_state_q[0] == EG_COMMIT || eg_direct[0]) && !ur_commit && eg_space_ok[0];
-  assign eg_commit[1]    = (eg_state_q[1] == EG_COMMIT || eg_direct[1]) && !ur_commit && !eg_commit[0]
-                        && eg_space_ok[1];
+  logic [ENGINES-1:0] eg_held_commit;
+  logic [ENGINES-1:0] eg_direct_commit;
+  logic               eg_held_any;
+
+  assign ur_commit         = ur_valid_q && ur_space_ok;
+  assign eg_held_commit[0] = eg_state_q[0] == EG_COMMIT && !ur_commit && eg_space_ok[0];
+  assign eg_held_commit[1] = eg_state_q[1] == EG_COMMIT && !ur_commit && !eg_held_commit[0] && eg_space_ok[1];
+  assign eg_held_any       = |eg_held_commit;
+  assign ins_commit        = ins_hold_q && !ur_commit && !eg_held_any && ins_space_ok;
+
+  // A direct engine commit, decided from the head word as it arrives, goes
+  // last, so that no other commit waits on the arriving word
+  always_comb begin
+    for (int k = 0; k < ENGINES; k++) begin
+      eg_direct_commit[k] = eg_direct[k] && !ur_commit && !eg_held_any && !ins_commit && !wt_commit
+                         && !ps_commit && eg_space_ok[k];
+    end
+  end
+
+  assign eg_commit       = eg_held_commit | eg_direct_commit;
   assign eg_any_commit   = |eg_commit;
   assign eg_commit_index = eg_commit[1];
-  assign ins_commit      = ins_hold_q && !ur_commit && !eg_any_commit && ins_space_ok;
 
   logic rf_out_needs_place;
   logic ps_out_needs_place;
@@ -1811,11 +1826,11 @@ module umq_part_list
                   && (rf_matched ? !window_full : !window_almost_full);
 
   // stall 6, stall 11
-  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_any_commit && !ins_commit && !rf_commit
+  assign wt_commit = wt_valid_q && !wt_stale && !ur_commit && !eg_held_any && !ins_commit && !rf_commit
                   && wt_fits && (!wt_out_needs_place || place_free);
 
   // stall 6, stall 11, stall 12
-  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_any_commit
+  assign ps_commit = ps_active_q && ps_take_valid_q && !ps_take_stale && !ur_commit && !eg_held_any
                   && !ins_commit && !rf_commit && !walk_beyond && ps_take_fits
                   && (!ps_out_needs_place || place_free);
 
