@@ -1924,6 +1924,11 @@ module umq_part_list
     cw_h_valid  = |hw_go;
     cw_h_bucket = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
     cw_h_data   = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
+    // Zero fields forced as in the words read
+    cw_a_data[0]     = 1'b0;
+    cw_b0_data[21:0] = '0;
+    cw_b1_data[21:0] = '0;
+    cw_h_data[12:0]  = '0;
     // bypass 7: an emptied bucket writes no head word
     h_push_valid = cw_h_valid && cw_h_data[13];
     h_push_addr  = cw_h_bucket;
