@@ -918,6 +918,11 @@ module umq_part_list
   logic                  p2_take_exact;
   logic                  p2_ready;
   logic                  p2_next_idle;
+  logic                  sel_answer;
+  logic                  sel_allocate;
+  logic                  sel_next_idle;
+  logic                  exact_ready;
+  logic                  exact_answer;
   logic [2:0]            p2_state_d;
   logic                  p2_h_request;
   logic                  answer;
@@ -1091,6 +1096,9 @@ module umq_part_list
     p2_take_wild      = 1'b0;
     p2_take_exact     = 1'b0;
     p2_next_idle      = 1'b0;
+    sel_answer        = 1'b0;
+    sel_allocate      = 1'b0;
+    sel_next_idle     = 1'b0;
     exact_stop        = 1'b0;
     select_stay       = 1'b0;
     p2_state_d        = p2_state_q;
@@ -1100,18 +1108,18 @@ module umq_part_list
         if (!a_known) begin
           p2_state_d = P2_WCMP;
         end else if (a_found && pick_free[a_index]) begin
-          answer          = 1'b1;
+          sel_answer      = 1'b1;
           answer_kind     = ANS_CANDIDATE;
           answer_entry    = pick_entry[a_index];
           answer_seq      = pick_seq[a_index];
-          allocate        = 1'b1;
+          sel_allocate    = 1'b1;
           allocate_state  = SLOT_HELD;
           allocate_entry  = pick_entry[a_index];
           allocate_bucket = pick_bucket[a_index];
-          p2_next_idle    = 1'b1;
+          sel_next_idle   = 1'b1;
         end else if (a_found && pick_held[a_index] && b_known
                      && (b_found ? pick_free[b_index] : either_none)) begin
-          answer           = 1'b1;
+          sel_answer       = 1'b1;
           answer_kind      = ANS_EITHER;
           answer_entry     = pick_entry[a_index];
           answer_seq       = pick_seq[a_index];
@@ -1120,12 +1128,12 @@ module umq_part_list
           answer_alt_seq   = pick_seq[b_index];
           answer_dep       = pick_holder[a_index];
           claim_now        = SLOTS'(1) << pick_slot[a_index];
-          allocate         = b_found;
+          sel_allocate     = b_found;
           allocate_state   = SLOT_CLAIM;
           allocate_entry   = pick_entry[b_index];
           allocate_bucket  = pick_bucket[b_index];
           allocate_track   = pick_holder[a_index];
-          p2_next_idle     = 1'b1;
+          sel_next_idle    = 1'b1;
         end else if (a_found && pick_held[a_index] && !b_known) begin
           p2_state_d = P2_WCMP;
         end else if (a_found && pick_held[a_index] && !b_found && p2_beyond_q && !p2_search_ahead_q
@@ -1148,9 +1156,9 @@ module umq_part_list
         end else if (p2_beyond_q) begin
           p2_state_d = P2_WSTART;
         end else begin
-          answer       = 1'b1;
+          sel_answer   = 1'b1;
           answer_kind  = ANS_NONE;
-          p2_next_idle = 1'b1;
+          sel_next_idle = 1'b1;
         end
       end
 
@@ -1274,14 +1282,20 @@ module umq_part_list
     endcase
 
     // Next post: an exact post chains onto the end of the last one (stall 10).
-    // One behind a wildcard select is taken a cycle later, which keeps the
-    // select off the walk's start address.
+    // The select's outputs join only after the exact start is decided, so
+    // an exact post behind a select is taken a cycle later and no select
+    // reaches the walk's start address.
+    exact_ready  = p2_next_idle && free_slot_count >= 4'(allocate ? 3 : 2);
+    exact_answer = answer;
+    answer       = answer || sel_answer;
+    allocate     = allocate || sel_allocate;
+    p2_next_idle = p2_next_idle || sel_next_idle;
     p2_ready     = p2_next_idle && free_slot_count >= 4'(allocate ? 3 : 2);
     search_chain = p2_ready && search_early
                 && held_count < 4'(allocate ? RESERVE_LIMIT - 1 : RESERVE_LIMIT);
     if (p2_ready) begin
       p2_state_d = P2_IDLE;
-      if (p1_found && (p1_word.nonempty || !answer) && p2_state_q != P2_WSEL) begin
+      if (exact_ready && p1_found && (p1_word.nonempty || !exact_answer)) begin
         p2_take_exact = 1'b1;
         if (p1_word.nonempty) begin
           walk_start        = 1'b1;
