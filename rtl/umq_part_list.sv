@@ -561,7 +561,7 @@ module umq_part_list
   // Writes of the cycle's one commit (stall 5): one arrival word, the
   // insertion's two bucket words or an unlink's one, and one head word.
   // Copies compare against these only.
-  logic        cw_a_valid, cw_b0_valid, cw_b1_valid, cw_h_valid;
+  logic        cw_a_valid, cw_b0_valid, cw_b1_valid, cw_h_valid, cw_h_held;
   logic [8:0]  cw_a_entry, cw_b0_entry, cw_b1_entry;
   logic [7:0]  cw_h_bucket;
   logic [33:0] cw_a_data;
@@ -1463,18 +1463,20 @@ module umq_part_list
   // An entry alone in its bucket commits in the cycle in which its head
   // word arrives. The direct commit is decided from the word as read, since
   // no other commit can change it in a cycle in which the engine commits.
-  // The state and held word take the word as followed.
+  // The state and held word take the word as followed by every other
+  // commit, since the engine is idle after its own.
   always_comb begin
     for (int k = 0; k < ENGINES; k++) begin
-      eg_head_now[k]     = snoop_head(eg_bucket_q[k], h_data, cw_h_valid, cw_h_bucket, cw_h_data);
+      eg_head_now[k]     = snoop_head(eg_bucket_q[k], h_data, cw_h_held, cw_h_bucket, cw_h_data);
       eg_head_data[k]    = eg_state_q[k] == EG_HDATA
                         && h_owner_q == (k == 0 ? OWNER_H_ENGINE : OWNER_H_ENGINE1);
       eg_direct[k]       = eg_head_data[k] && h_data.first == eg_entry_q[k] && h_data.last == eg_entry_q[k];
       eg_want_read[k]    = (eg_state_q[k] == EG_WALK || eg_state_q[k] == EG_XREAD) && !eg_read_q[k];
       eg_data[k]         = eg_read_q[k];
-      eg_writes[k]       = eg_direct[k] ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
-                                        : unlink_writes(eg_pred_valid_q[k], eg_pred_q[k], eg_next_valid_q[k],
-                                                        eg_next_q[k], eg_head_q[k]);
+      eg_writes[k]       = eg_state_q[k] != EG_COMMIT
+                        ? unlink_writes(1'b0, '0, 1'b0, '0, h_data)
+                        : unlink_writes(eg_pred_valid_q[k], eg_pred_q[k], eg_next_valid_q[k], eg_next_q[k],
+                                        eg_head_q[k]);
     end
   end
 
@@ -1806,7 +1808,9 @@ module umq_part_list
 
   assign eg_commit       = eg_held_commit | eg_direct_commit;
   assign eg_any_commit   = |eg_commit;
-  assign eg_commit_index = eg_commit[1];
+  // The committing engine is known from registers, which keeps the
+  // arriving head word off the write selects
+  assign eg_commit_index = eg_held_any ? eg_held_commit[1] : eg_head_data[1];
 
   logic rf_out_needs_place;
   logic ps_out_needs_place;
@@ -1895,7 +1899,7 @@ module umq_part_list
     bw_go[0]    = ur_commit && ur_writes.bucket_go;
     bw_entry[0] = ur_writes.bucket_entry;
     bw_data[0]  = ur_writes.bucket_data;
-    bw_go[1]    = eg_any_commit && eg_writes[eg_commit_index].bucket_go;
+    bw_go[1]    = eg_held_any && eg_writes[eg_commit_index].bucket_go;
     bw_entry[1] = eg_writes[eg_commit_index].bucket_entry;
     bw_data[1]  = eg_writes[eg_commit_index].bucket_data;
     bw_go[2]    = ins_commit && ins_head_q.nonempty;
@@ -1936,8 +1940,9 @@ module umq_part_list
     cw_k_entry  = ins_entry_q;
     cw_k_data   = ins_key_q;
     cw_h_valid  = |hw_go;
-    cw_h_bucket = hw_go[0] ? hw_bucket[0] : hw_go[1] ? hw_bucket[1] : hw_bucket[2];
-    cw_h_data   = hw_go[0] ? hw_data[0] : hw_go[1] ? hw_data[1] : hw_data[2];
+    cw_h_bucket = hw_go[0] ? hw_bucket[0] : hw_go[2] ? hw_bucket[2] : hw_bucket[1];
+    cw_h_data   = hw_go[0] ? hw_data[0] : hw_go[2] ? hw_data[2] : hw_data[1];
+    cw_h_held   = hw_go[0] || hw_go[2] || (eg_held_any && eg_writes[eg_commit_index].head_go);
     // Zero fields forced as in the words read
     cw_a_data[0]     = 1'b0;
     cw_b0_data[21:0] = '0;
