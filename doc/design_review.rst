@@ -656,7 +656,8 @@ The design was corrected once from these findings, and the corrections
 have not been reviewed again. Cases Y15 to Y29 come from the build of the
 partition RTL, not from the review. Each was seen in a run of the top-level
 testbench or of the partition unit testbench on that RTL, named in its row,
-and the design was corrected for it before the RTL.
+and the design was corrected for it before the RTL. Case Y30 was seen in
+the synthesis of that RTL with the project's flow.
 
 .. list-table::
    :header-rows: 1
@@ -1066,6 +1067,32 @@ and the design was corrected for it before the RTL.
        predecessor, the predecessor falls back to that take-out's
        predecessor with its new word (section 5.4). Covered by
        ``+test=change`` with seeds 1 to 100.
+   * - Y30
+     - The partition built with two engines (commit 44f70d7) synthesized
+       to 56,640 cells (6,027 flops) against the limit of 48,000, and its
+       synthesis netlist missed setup by 260.7 ps (total 182,369 ps)
+       before placement. Every held word compared against each commit
+       source, the bucket-in-use map had a write port for each head
+       write, the dead map a set port for each slot, and each engine its
+       own dead-bit selection. The worst path ran from the head read
+       address through the arriving head word to the address pins of an
+       arrival SRAM.
+     - medium
+     - Copies follow the one commit of the cycle (bypass 3), the map has
+       one write port and the head read checks the bucket emptied in its
+       issue cycle (bypass 5), the dead map has three set ports (section
+       5.1) and clears a cycle after the free (section 5.5), the engines
+       read one at a time and share one selection (section 3.2, bypass
+       8), an engine commit decided from the arriving head word goes
+       after every other commit (section 3.2), the refill's dead bit is
+       registered (section 5.2), the pass's read waits a cycle under an
+       insertion at its entry (section 5.3), and an exact post behind a
+       wildcard select starts a cycle later (section 4.2). All twelve
+       runs of the top-level testbench pass with the rates of section
+       9.1. The unit testbench passes ``+test=stress`` on seeds 1 to 200,
+       ``random``, ``refill``, ``change`` and ``either`` on 1 to 30, and
+       ``all``, ``decision`` and ``renumber`` on 1 to 10. The measured
+       size and placement are in section 11.
 
 The earlier cases that touch the new parts were worked again on the
 fourth design. The following are fixed as reported. For X2, X3, V9 and V10

@@ -39,7 +39,8 @@ Interface". It changes six things.
 
 This is the fourth design of the change, corrected once from the fourth
 review's cases Y1 to Y14 and again from cases Y15 to Y29, which the build
-of the partition RTL found ("UMQ Design Review"). The corrections have not
+of the partition RTL found, and once more for its size from case Y30
+("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
 the parts listed in section 15. The rates of section 9.1 are measured by
 the rate run of the top-level testbench (``+test=rate``) on that RTL, and
@@ -240,12 +241,18 @@ Priority   Access
 
 The head port serves the initializer, a write from a full buffer, a read
 for the first engine, the post lookup, a read for the second engine, the
-insertion, a post retry and then a buffered write, in that order. Two
-engine reads of one bucket word share one access (bypass 8). The write
-buffers keep their depths.
+insertion, a post retry and then a buffered write, in that order. The
+engines read the bucket ports one at a time, the first engine ahead, and
+two engine reads of one bucket word share one access (bypass 8). Each
+engine reads at most every other cycle, so two walking engines take
+alternate cycles. The write buffers keep their depths.
 
 Commits that write list words are one a cycle, in the order exact unlink,
-engine commit, insertion, walk take-out and background pass take-out. The
+engine commit, insertion, walk take-out and background pass take-out. An
+engine commit in the cycle in which its head word arrives (section 4.4)
+comes after all of these, so that no other commit waits for the arriving
+word, and it is made in a later cycle when another commit takes its
+cycle. The
 refill writes no word, so it commits beside an exact unlink, engine or
 insertion commit, and the take-outs wait for it. A refill of the chain end
 beside an insertion that links behind it moves the chain head to the new
@@ -293,8 +300,10 @@ it (section 7.2).
 
 An exact post reads its head word one stage ahead of the walk, and the
 walk starts from the word as it arrives, also in the cycle in which the
-previous walk stops (case Y21), or from the held word. The walk
-reads the key, arrival and bucket words of one entry a cycle. In the issue
+previous walk stops (case Y21), or from the held word. An exact post behind
+a wildcard post in its select cycle is taken one cycle after that select,
+so the select never reaches the walk's start address. The walk reads the
+key, arrival and bucket words of one entry a cycle. In the issue
 cycle the read address is compared with the 8 window indices and with the
 chain-end index. On a hit the sequence number is captured at the end of
 that cycle from the window copy or from the chain-end register, and
@@ -395,9 +404,9 @@ Cycle    Action
 0        head word taken from the cache or the map, or read. A taken word
          that names X as last sets X's held next field to none
 1        head word arrives, and X's next field is set to none when it names
-         X as last. X first and last: commit in this cycle. X first, not last:
-         read of X's bucket word. Otherwise read of the first entry's
-         bucket word
+         X as last. X first and last: commit in this cycle, unless another
+         commit takes it (section 3.2). X first, not last: read of X's
+         bucket word. Otherwise read of the first entry's bucket word
 2 ...    one bucket word a cycle. The entry whose next field names X
          becomes the predecessor, then X's word is read for its next field,
          unless that field is already held
@@ -414,8 +423,9 @@ the row of an entry that is no longer last (case Y4). An engine keeps its
 predecessor by the rule of the exact walk, and reads of the same bucket
 word by both engines in one cycle are one read. The rule of section 4.2 for
 a dead entry that holds no slot applies to the engines' reads as well,
-through a 512-to-1 dead-bit selection on each engine's registered read
-address (case Y26). An entry that is first in
+through one 512-to-1 dead-bit selection on the registered address of the
+cycle's engine read, which both engines share because they read one at a
+time (case Y26). An entry that is first in
 its bucket and not last needs one bucket read, and an entry alone in its
 bucket none. At the decision the entry leaves the window or is marked in
 the chain (section 5.1), so no arrival access is made for it.
@@ -440,6 +450,12 @@ in the window     removed from the window as built (stall 3)      none
 in the chain      dead bit set, dead count up by one              none
 out of the chain  nothing, since the refill has taken it out      none
 ================  ==============================================  ========
+
+A cycle marks at most three entries in the chain. They are the entry of
+an exact stop and, for the decision of a post r, the entry held for r and
+the entry of one claim that r's decision settles, because r holds one
+entry and that entry takes one claim. The dead map has one set port for
+each.
 
 A dead entry is out of its bucket list, is never eligible, never stops a
 walk and is never offered for renumbering. Its dead bit stays set until the
@@ -473,7 +489,11 @@ commit   in the data cycle at the earliest, only while the chain-head
 =======  ==================================================================
 
 C counts as matched at the commit when its dead bit is set or when a slot
-in the effective state of the commit cycle holds C under unlink. That
+in the effective state of the commit cycle holds C under unlink. The
+chain head's dead bit is registered at every edge together with the marks
+of that cycle. The refill reads C at least one cycle before its commit and
+commits only while the chain-head register still names C (stall 8), so the
+registered bit is C's bit at the commit. That
 includes a slot that an exact stop of the commit cycle allocates and one
 that the decision of the commit cycle turns to unlink, whose marking one
 edge later would otherwise come too late. A slot that holds or claims C is
@@ -493,7 +513,10 @@ chain head is dead.
 One pass walks the chain from the chain head to the chain end and takes
 out the dead entries that it meets. It reads one arrival word a cycle at
 priority 7, its next address taken from the arriving word as in the walk
-loop. The following table gives its steps.
+loop. While the pass handles a word, only an insertion that links behind
+that entry as chain end can write it, so when an insertion is held with
+the handled entry as chain end the next read is issued one cycle later,
+from the followed word. The following table gives its steps.
 
 =================  ===========================================================
 Step               Action
@@ -614,7 +637,8 @@ cleared by a take-out, or in a retire place. Out entries keep their words
 and link forward to a linked entry, so a walk that reached one through a
 word read before the take-out reaches the list again. The pass and the
 refill never name an out entry (sections 5.2 and 5.3). A freed entry's
-dead bit is cleared, and it joins the free set one cycle later.
+dead bit is cleared one cycle after the free, at the edge at which the
+entry joins the free set, so no unit names it before the clear.
 
 6. Held entries and wildcard answers
 ====================================
@@ -770,19 +794,24 @@ bypass 3    every held word and field (insertion and post head words, walk
             predecessor words, the next field and predecessor word of every
             pending take-out, the refill's words, a captured chain-end
             word, the chain-end register, the bucket-head cache) follows
-            every commit to it from the cycle in which it is taken
+            every commit to it from the cycle in which it is taken. With
+            one commit a cycle (stall 5) each copy compares against that
+            commit's writes only: one arrival, one head and up to two
+            bucket writes
 bypass 4    every held copy of slot state (compare flags, a walk's kept
             entry, claims) follows every later decision
 bypass 5    cache and bucket-in-use map answers pass through bypasses 1
-            and 3, and a head word read from the SRAM or a buffer is
-            empty when the map bit of its bucket is clear as it arrives
-            (case Y19)
+            and 3. A head read is issued only for a bucket whose map bit
+            is set, and the word read from the SRAM or a buffer is empty
+            when an unlink of the issue cycle emptied its bucket (case
+            Y19)
 bypass 6    a held bucket predecessor (walk, unlink request, engine)
             equal to an entry whose bucket unlink commits takes that
             unlink's predecessor
 bypass 7    an unlink that empties a bucket clears its map bit instead of
             writing the head word
-bypass 8    two engine reads of one bucket word in one cycle are one read
+bypass 8    the engines read one at a time, and two engine reads of one
+            bucket word in one cycle are one read
 bypass 9    a refill commit that appends its entry sets the in-window flag
             and clears the linked flag of every slot that names it, one
             allocated in that cycle included, and sets the in-window bit of
@@ -1016,7 +1045,7 @@ mid-list entries    entries wait for the pass, and 272 free entries cover the 10
 back-to-back        head: the engine's read; key and arrival: the refill; one       2.0    2.000
 wildcards on a      answer every two cycles through ``ANS_EITHER``, the third
 reserved header     post selected again until the first post's decision (Y18)
-mixed headers,      per four cycles: one insertion, one window match with its       2.0    1.421
+mixed headers,      per four cycles: one insertion, one window match with its       2.0    1.348
 exact and wildcard  refill, at most two accesses of any port in two cycles
 posts
 ==================  ==============================================================  =====  ========
@@ -1224,8 +1253,8 @@ gate's terms or of the top's sending, which this design does not make.
 11. Size
 ========
 
-The following table lists the flops that the change adds to the built
-partition and those that it removes.
+The following table lists, on paper, the flops that the change adds to
+the built partition and those that it removes.
 
 ======================================================  =======
 Item                                                    Flops
@@ -1248,17 +1277,67 @@ last window link, head-word fields no longer held       -54
 net                                                     +931
 ======================================================  =======
 
-The logic adds about 4,900 cells, estimated by block: the dead map's set
-and clear decoders (about 1,600), five 512-to-1 dead-bit selections for
-the walk, the pass, the refill and the two engines (about 1,500), the
-claim and ``ANS_EITHER`` select (about 800), the freeing compares of stall
-11 and the follow compares of the new held words (about 500), the refill's
-compares with the slots and walk stages (bypass 9) and the pass's compares
-with the walk's take-outs (stall 7) (about 200), and the pass, engines and
-window compare (about 100 each). The release 1.1 partition synthesized to
-34,610 cells (5,021 flops, 4,411 um2 of standard cells), so the change
-gives about 40,400 cells and about 5,170 um2, at 0.29 um2 a flop and 0.10
-um2 a cell as that synthesis averaged.
+On paper the logic adds about 4,900 cells, estimated by block: the dead
+map's set and clear decoders (about 1,600), five 512-to-1 dead-bit
+selections for the walk, the pass, the refill and the two engines (about
+1,500), the claim and ``ANS_EITHER`` select (about 800), the freeing
+compares of stall 11 and the follow compares of the new held words (about
+500), the refill's compares with the slots and walk stages (bypass 9) and
+the pass's compares with the walk's take-outs (stall 7) (about 200), and
+the pass, engines and window compare (about 100 each). The release 1.1
+partition synthesized to 34,610 cells (5,021 flops, 4,411 um2 of standard
+cells), so the paper figure for the change is about 40,400 cells and about
+5,170 um2, at 0.29 um2 a flop and 0.10 um2 a cell as that synthesis
+averaged.
+
+The built partition was synthesized with the project's flow (``make
+part-synth``) at the commits of the following table. The cells include
+flops, clock gates and the seven macros, and the area is that of the
+synthesis report, macros included.
+
+=======  ===========================================  ======  =====  ========
+Commit   Build                                        Cells   Flops  Area um2
+=======  ===========================================  ======  =====  ========
+44f70d7  two engines, before case Y30                 56,640  6,027  9,955
+127b8b8  case Y30: one commit compare, map port,      46,127  5,990  8,941
+         dead-map ports and registered bits
+dd599ad  one dead-bit selection for both engines      45,667  5,999  8,843
+16d858f  one engine read word and written check       45,396  5,981  8,796
+27e8c52  direct engine commit after the others        45,473  5,981  8,746
+d615736  zero fields of written words forced          45,271  5,877  8,772
+3c044cf  select joined after the exact start          44,811  5,877  8,720
+311c39b  engine write selects from registers          45,252  5,877  8,756
+=======  ===========================================  ======  =====  ========
+
+The measured counts stand in for the paper figure, which is kept above as
+the estimate made before the build. The build has four dead-bit
+selections, since the engines share one (section 4.4). The seven macros
+take 3,139 um2 of each area in the table.
+
+The partition was placed with the project's flow (``make part-place``) at
+the commits of the following table, and the floorplan check (``make
+part-check``) passed every rule at each of them. Utilization is that of
+the locked core of 15,081 um2, and the setup figures are those of the
+detailed placement report, with placement parasitics and an ideal clock.
+The walk loop is the worst path from an arrival or bucket SRAM output to
+the address pins of the same kind of SRAM.
+
+=======  ===========  ========  ========  ==========  ==========
+Commit   Utilization  WNS ps    TNS ps    Walk loop   Walk loop
+                                          arrival ps  bucket ps
+=======  ===========  ========  ========  ==========  ==========
+16d858f  63.0%        -119.5    -28,782   +163.6      +215.1
+d615736  62.4%        -157.6    -13,954   +189.2      +167.3
+3c044cf  61.8%        -37.5     -595      +228.7      +278.8
+311c39b  61.4%        -49.9     -811      +186.5      +278.8
+=======  ===========  ========  ========  ==========  ==========
+
+At 311c39b the worst paths run from the head read address, the head
+buffer and the head SRAM output through the exact walk's start from the
+arriving head word (case Y21) to the arrival SRAM's address pins (-49.9
+ps), and from engine state to a flop with synchronous reset whose name
+synthesis dropped (-21.9 ps). The clock tree and routing were not run on
+this build.
 
 The outline stays 133.272 x 117.18 um (core 15,080.5 um2), as the locked
 goal requires. Release 1.1 placed at 53% and finished at 55.6% of the core
@@ -1266,8 +1345,8 @@ goal requires. Release 1.1 placed at 53% and finished at 55.6% of the core
 synthesized area (1.083) and finished to synthesized area (1.174), the
 change would place at about 58.0% and finish at about 61.1%, within the
 floorplan check's 65% limit and above the planned 54% start. These are
-estimates, and a synthesis of the changed partition settles them before
-placement. At the top the answer queues and the winner record add 528
+paper figures. The placed utilization of the build is given above, and
+the finished figure has not been measured on it. At the top the answer queues and the winner record add 528
 flops in the middle column.
 
 12. Partition interface and top
@@ -1543,6 +1622,9 @@ Y27    A release that names a held or claimed entry frees nothing            ans
 Y28    No walk starts from an empty chain (section 4.3).                     answered
 Y29    A walk's predecessor that the pending take-out removes falls back to  answered
        that take-out's predecessor (section 5.4).
+Y30    One commit compare per held word, one map write port, three dead-map  answered
+       set ports and one engine dead-bit selection (sections 3.2, 4.2, 5.1
+       to 5.5, 7.1 and 11).
 =====  ====================================================================  ========
 
 15. Open points
@@ -1572,9 +1654,10 @@ The following points are not settled by this design.
   (section 5.5). An entry matched beyond the window is marked dead at the
   exact stop or the decision rather than at the unlink commit (section
   5.1).
-- The pass's loop from its arriving word to the arrival address, like the
-  walk's, and the five 512-to-1 dead-bit selections have not been timed.
-- The size of section 11 is an estimate, and the start exceeds 54%.
+- Setup is missed by 49.9 ps at placement (section 11), on the exact
+  walk's start from the arriving head word, and the clock tree and
+  routing have not been run on this build.
+- The placed start of 61.4% exceeds the planned 54% (section 11).
 - The list model of this change ("UMQ Protocol Models", section 6) runs
   at five and six entries and leaves out ``ANS_EITHER``, claims,
   renumbering, the hash-seed write, reset, ``busy`` and the second engine.
