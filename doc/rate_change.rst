@@ -42,23 +42,27 @@ review's cases Y1 to Y14 and again from cases Y15 to Y29, which the build
 of the partition RTL found, and once more for its size from case Y30
 ("UMQ Design Review"). The corrections have not
 been reviewed again. The partition RTL of the change is built except for
-the parts listed in section 15. The rates of section 9.1 are measured by
-the rate run of the top-level testbench (``+test=rate``) on that RTL, and
-every other figure is derived on paper, by hand counts or by the
-port-level calculations named in each section. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
-Top-Level Design" and "UMQ Design Specification" describe the built RTL and
-stay as they are until the RTL of this change exists (section 16). Below,
-"the partition design" means "UMQ Match Partition Design", and a section
-number alone is a section of this document.
+the parts listed in section 15, and the top's side (section 12.4) is
+built. The rates of section 9.1 are measured by the rate run of the
+top-level testbench (``+test=rate``) on that RTL, and the figures of
+sections 9.2 to 9.5 were measured on it by the characterisation run of
+the partition unit bench (section 9.6). The other figures are derived on
+paper, by hand counts or by the port-level calculations named in each
+section. "UMQ Match Partition Design", "UMQ Partition Interface", "UMQ
+Top-Level Design" and "UMQ Design Specification" describe the built RTL
+(section 16). Below, "the partition design" means "UMQ Match Partition
+Design", and a section number alone is a section of this document.
 
-The design meets one operation every two cycles in every case of the
+The built RTL meets one operation every two cycles in every case of the
 partition-rate run and in the shared-bucket pattern of case X9. Sustained
-matches beyond the window (case X6) hold that rate only up to an occupancy
-of about 350 headers, and about 250 in the worst order of matches, because
-finding the word before a dead entry costs a read of every chain entry
-ahead of it (section 9.2). Walks beyond the window stop the pass, and the
-rate with walks is left to simulation (section 9.2). The quarter-load power
-target is not reached by the rate change (section 10).
+matches beyond the window (case X6) hold that rate only up to about 256
+stored headers in every order of matches (paper: about 350, and 250 in the
+worst order), because finding the word before a dead entry costs a read
+of every chain entry ahead of it, and dead entries then fill every index
+that is not live. With periodic wildcard walks (case Y8) the rate falls to
+0.038 operations a cycle at 300 headers, and back-to-back wildcards behind
+a held window entry (case X8) take 6.04 cycles a post (section 9.6). The
+quarter-load power target is not reached by the rate change (section 10).
 
 2. Words and state
 ==================
@@ -1197,6 +1201,72 @@ answer every 4 cycles, and one cycle later for each chain entry before the
 next eligible one. The requirement is missed by a factor of two in this
 pattern. Only a window that keeps a second eligible entry, or two walks in
 flight, would remove it.
+
+9.6 Measured rates
+------------------
+
+The figures of sections 9.2 to 9.5 were measured at the partition's ports
+by ``make part-characterise`` (the ``characterise`` test of the partition
+unit bench, 59 s) on the RTL of commit 311c39b, as recorded in run M5.
+Posts and insertions go out as fast as the credits allow, and operations
+are counted over the last three quarters of 24,000 cycles, so a rate can
+exceed one operation every two cycles. In the worst order each post takes
+the youngest live entry older than the pass's read address. The dead
+count is sampled from the partition's register in every cycle of that
+window. The measured table of case X6 is given beside the paper's in the
+following table, as operations a cycle with the mean and largest dead
+count.
+
+=======  ==================  ==================  ==================  ==========================
+Headers  Random              One bank            Worst order         Paper (random, one bank,
+                                                                     worst order)
+=======  ==================  ==================  ==================  ==========================
+128      0.547, 137 / 177    0.516, 44 / 93      0.547, 110 / 166    0.500, 0.500, 0.500
+256      0.523, 239 / 257    0.506, 43 / 99      0.507, 226 / 257    0.500, 0.500, 0.496
+320      0.481, 188 / 193    0.453, 188 / 193    0.473, 177 / 193    0.500, 0.478, 0.436
+352      0.448, 157 / 161    0.413, 156 / 161    0.451, 146 / 161    0.500, 0.443, 0.396
+384      0.410, 126 / 129    0.373, 126 / 129    0.419, 120 / 129    0.492, 0.418, 0.352
+416      0.355, 94 / 97      0.323, 94 / 97      0.376, 89 / 97      0.447, 0.359, 0.295
+448      0.290, 63 / 65      0.264, 63 / 65      0.329, 58 / 65      0.354, 0.286, 0.214
+480      0.187, 32 / 33      0.172, 32 / 33      0.233, 29 / 33      0.217, 0.188, 0.117
+500      0.087, 12 / 13      0.082, 12 / 13      0.104, 12 / 13      0.091, 0.085, 0.046
+=======  ==================  ==================  ==================  ==========================
+
+The measured rate holds one operation every two cycles up to 256 headers
+in every order and falls below it from 320. Dead entries fill every index
+that is not live from 256 headers in the random and worst orders and from
+320 in the one-bank order, more than the paper's model gives. The cause
+has not been analysed. In the seeded stress runs of the unit bench the
+freeing rule (stall 11) holds freeing back in about half of all cycles,
+which is one candidate. The other figures are given beside the paper's in
+the following table.
+
+==================================  ==================================  ==========================
+Figure                              Measured (311c39b)                  Paper
+==================================  ==================================  ==========================
+Y8, 300 headers, walks every 24     0.038 operations a cycle, dead      rate held to about 256
+cycles                              count 201 mean, 208 largest         headers
+X7, 292 live entries, five orders   walks of 387 to 395 cycles over 95  87 to 97% inserted
+                                    to 103 dead entries, 111 to 119 of
+                                    196 to 200 headers inserted during
+                                    the walk (55 to 60%)
+X9, one bucket, 64 or 300 headers   0.572 operations a cycle            one every two cycles
+X8, wildcards behind a held window  6.04 cycles a post                  4 cycles a post
+entry
+walk cycles per live entry (X11)    1.00, 1.20 and 1.49 with 0, 47 and  1.0, about 1.3, up to 2.1
+                                    69 dead entries in the walk
+renumbering (V19), 508 headers      5.03 to 5.14 cycles a header, each  at most 5 edges a live
+                                    answer within 3 cycles              entry
+wildcard latency, send to answer    3 cycles from the window, also      answer at edge 4 of the
+                                    with ``ANS_EITHER``, 16, 106 and    top's count
+                                    406 cycles for a walk to chain
+                                    places 10, 100 and 400
+==================================  ==================================  ==========================
+
+These are the design's listed limits. Case Y8 is the severe one: dead
+entries fill the indices that are not live and insertions wait at the top
+for free indices, so the partition runs at about one operation in 26
+cycles.
 
 10. Power at quarter load
 =========================
