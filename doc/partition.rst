@@ -551,13 +551,14 @@ An insertion that links behind the won entry before the engine commits
 gives it a next field and moves the head word's last entry, and the commit
 takes the row of an entry that is no longer last (case Y4). An entry read
 by an engine whose unlink is written, or that is dead and holds no slot
-(case Y26, through a dead-bit selection on each engine's read address), is
+(case Y26, through one dead-bit selection on the registered address of the
+cycle's engine read, which the engines share), is
 not taken as predecessor, and the last entry read before it stays the
 candidate. Each engine's predecessor follows bypass 6, so two engines on
 neighbours in one bucket stay correct whichever commits first. When both
 engines read the same bucket word in one cycle, the read is made once and
-serves both (bypass 8). On the bucket port of a bank engine 0 goes ahead
-of engine 1. A won entry that is first and not last in its bucket costs
+serves both (bypass 8). The engines read the bucket ports one at a time,
+engine 0 ahead of engine 1, and each reads at most every other cycle. A won entry that is first and not last in its bucket costs
 one bucket read, and one alone in its bucket none.
 
 The arrival chain is not written for a match. At the exact stop or the
@@ -969,8 +970,6 @@ a slot waits for its release (5.5)    a slot whose entry is out of the chain
                                       stall 11
 entry marked at the unlink commit     marked at the exact stop or the decision
 (5.1)
-an engine reads one bucket word a     one every two cycles
-cycle (4.4)
 renumbering reads one word a cycle,   one word every two cycles, up to two dead
 up to three dead entries cost         entries cost nothing and each further one
 nothing, one edge each beyond (8.1)   two edges
@@ -1019,7 +1018,15 @@ the clock can stop in any such state.
 7. Size
 =======
 
-The window, the write buffers and the entry slots hold most of the flops.
-The window compare (``WINDOW_DEPTH`` masked 64-bit compares and sequence
-compares) and the free-entry search (two 256-bit priority encoders) are
-the largest logic cones.
+The partition synthesizes to 45,252 cells with the project's flow at
+commit 311c39b (5,877 flops, 141 clock gates and the seven macros,
+8,756 um2 of which 3,139 um2 are macros), against 34,610 cells before the
+throughput change and the locked limit of 48,000. It places at 61.4% of
+the locked core (run P11). The dead map with its three set ports, two
+clear ports and 512-to-1 selections, the follow logic of the held words,
+the bucket-in-use map, the window and the free set are the largest
+parts, as measured by synthesizing the RTL with one part removed at a
+time ("UMQ Partition Throughput Change", section 11). The window compare
+(``WINDOW_DEPTH`` masked 64-bit compares and sequence compares) and the
+free-entry search (two 256-bit priority encoders) are the largest logic
+cones.
