@@ -366,7 +366,10 @@ ps at one endpoint. Run R6, one ``make signoff`` from a clean checkout run
 without a stop, gave the same final layouts and the same figures. The
 partition's sign-off of the same layout passed in run S16, once the
 partition unit bench had joined its mutant check (run M4). Release 1.2
-hands off the same layouts with that verdict.
+hands off the same layouts with that verdict. The RTL after release 1.2
+carries the throughput change and meets 2.0 cycles an operation in the
+bench's rate run, but it has no layout yet and nothing of it is handed
+off, so the table gives release 1.2.
 
 ============================================  ===================================  =======
 Item                                          Figure                               Run

@@ -41,9 +41,9 @@ This is the fourth design of the change, corrected once from the fourth
 review's cases Y1 to Y14 and again from cases Y15 to Y29, which the build
 of the partition RTL found, and once more for its size from case Y30
 ("UMQ Design Review"). The corrections have not
-been reviewed again. The partition RTL of the change is built except for
-the parts listed in section 15, and the top's side (section 12.4) is
-built. The rates of section 9.1 are measured by the rate run of the
+been reviewed again. The partition RTL of the change is built, at commit
+311c39b, except for the parts listed in section 15, and the top's side
+(section 12.4) is built. The rates of section 9.1 are measured by the rate run of the
 top-level testbench (``+test=rate``) on that RTL, and the figures of
 sections 9.2 to 9.5 were measured on it by the characterisation run of
 the partition unit bench (section 9.6). The other figures are derived on
@@ -1741,8 +1741,8 @@ The following points are not settled by this design.
 16. Sections replaced
 =====================
 
-When the RTL of this change is built, the sections named in the following
-table are replaced.
+The RTL of this change is built, and the sections named in the following
+table were replaced from it.
 
 ============================================  ============================================
 Section                                       Replaced by
