@@ -15,44 +15,49 @@ partitions as blocks, the descriptor SRAMs (grey) at both ends of the
 middle column, flops blue, logic and fill green, repeaters in the two
 channels.
 
-**Status: the partition is signed off, the block is not.** The figures
-below come from run R6 (record `runs/r6_make_signoff.rst`) unless a row
-names another run. Run R6 was one `make signoff` from a clean checkout of
-commit `dd86ad9`, run to its end without a stop in 308 minutes. Its final
-layouts are those of run R5 and of release 1.1 exactly, and every figure
-of its sign-off and own checks equals run R5's. On these layouts, at
-commit `cd5d07c`, the partition's sign-off gives SIGNOFF PASS with 28
-checks passing (run S16, setup +30.6 ps, hold +8.8 ps), since the
-partition unit bench joined its mutant check and catches 26 of 30 (run
-M4, record `runs/m4_part_mutant_refill.rst`). The top meets setup (+28.9
-ps at SS) and hold (+7.3 ps at FF) in both modes. Its sign-off after the
-partition's (run S17) ends SIGNOFF OPEN with 29 checks passing, open only
-on the goals check (the rate). Through the hierarchy, flat
-timing passes in both modes and the flat skew is 76.6 ps against 100 ps.
-The throughput requirement of one insertion or post every two cycles at
-each partition is missed (5.0 cycles an operation against 2.0), and three
-designs of its fix have failed review. A fourth design is designed,
-reviewed and in part model-checked, and not built. Quarter-load power is
-over its limit (46.23%) after three measured attempts (runs W2 to W4).
-Release 1.2 hands off both levels of run R5, which are run R6's, with the
-partition signed off. The figures on this page come from run R6, at
-commit `dd86ad9`, and runs M4 and S16 to S18, at commit `cd5d07c`.
+**Status: the throughput change is built and meets the rate; it has no
+layout yet, and the block is not signed off.** Main now holds the RTL of
+"UMQ Partition Throughput Change" (singly linked lists, a dead map with
+passes that take matched entries out, `ANS_EITHER` answers that the top
+resolves from its record of each wildcard's winner), the area and timing
+changes that followed its first placements, and root clock gates that
+follow each partition's `busy` flop. At commit `311c39b` and later, every
+case of the bench's `test=rate` runs at one operation every two cycles or
+better (insertions 2.000, exact posts on the oldest entry 2.000, mid-list
+2.000, wildcards on a reserved header 2.000, mix 1.348), and all twelve
+bench runs pass. Sustained matches beyond the window keep that rate only
+up to 256 stored headers, and two patterns run far slower (run M5,
+listed below). The partition synthesizes to 45,252 cells and places at
+61.4% with setup 49.9 ps short (run P11). Its clock tree, the top's
+layout, sign-off and the RTL freeze are still to come, so the figures of
+the table below that need a layout come from release 1.2.
+
+Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
+the change) stays the hand-off. On it the partition's sign-off gives
+SIGNOFF PASS (run S16) and the top's SIGNOFF OPEN on the rate alone (run
+S17), the top meets setup (+28.9 ps at SS) and hold (+7.3 ps at FF) in
+both modes, and flat timing passes with a flat skew of 76.6 ps.
+Quarter-load power is over its limit (46.23% on release 1.2), and the new
+gate rule is calculated to bring it to about 45.5% (power document,
+section 6), not measured.
 
 ## Targets and results
 
-The measured column gives run R6 (commit `dd86ad9`) at both levels,
-unless a row names another run.
+The measured column gives the bench at commit `72c8179` (the RTL of the
+throughput change) for the bench's figures, and run R6 (commit `dd86ad9`,
+release 1.2, RTL before the change) for every figure that needs a
+layout, as each row names.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 91% | bench `test=workload`, run R6 |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, run R6 |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, run R6 |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, run R6 |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 5.0 (insertions 2.007, exact posts on the oldest entry 4.0, mid-list 5.0, wildcards on a reserved header 4.0, mix 2.167): missed | bench `test=rate`, runs R2 to R6 |
-| Renumbering pause | at most 20,000 cycles | 10,100 | bench `test=sequence`, run R6 |
-| Line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff` coverage, run R6 |
-| Mutants caught | at least 26 of 30 | partition 26 with the partition unit bench (25 by the top's bench alone, which binds at a release), top 27 | `signoff` mutants, runs S16 and S17 |
+| Partition load, workload | at least 90% | 92% (run R6: 91%) | bench `test=workload`, `72c8179` |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, `72c8179` |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, `72c8179` |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, `72c8179` |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 2.000 (insertions 2.000, exact posts on the oldest entry 2.000, mid-list 2.000, wildcards on a reserved header 2.000, mix 1.348); 5.0 at release 1.2 | bench `test=rate`, `72c8179` |
+| Renumbering pause | at most 20,000 cycles | 10,091 | bench `test=sequence`, `72c8179` |
+| Line and branch coverage | at least 90% | top bench: passes; partition with its unit bench: passes (96.6% of lines and 96.0% of branches by the top's bench alone) | `signoff` coverage, `72c8179` |
+| Mutants caught | at least 26 of 30, 14 of 20 in control | top 25 and 12: missed; partition 28 and 15 with the partition unit bench (24 and 12 by the top's bench alone, which binds at a release) | `signoff` mutants, `72c8179` |
 | Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R6 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps | runs R4 and R6 |
 | Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R6 |
@@ -79,8 +84,8 @@ and the SRAMs' typical views, so they are estimates.
 Closed: the specification set with its interface, partition-interface and
 configuration-map documents; the design review with a review of the later
 changes; the Murphi models (`make model`); the RTL of both levels; the
-self-checking testbench, twelve runs that all pass, with 100% line and
-branch coverage; constraints by mode; both flows to GDS with their own
+self-checking testbench, twelve runs that all pass, with line and branch
+coverage over 90% (100% at release 1.2); constraints by mode; both flows to GDS with their own
 floorplan, power-grid, clock-tree, repair and post-route repair stages;
 `make signoff`; `make views` with its check; the project's own checks for
 flat timing, skew and insertion, power and its breakdown, IR, gating,
@@ -93,46 +98,54 @@ again in run R5); releases 1.0, 1.1 and 1.2; the partition's sign-off
 layouts of releases 1.1 and 1.2 (runs R5 and R6) pass every physical,
 electrical and timing check of sign-off at both levels, with the partition's skew within its share (44.3 ps),
 and the flat timing and clock tree through the
-hierarchy meet their limits on them (flat skew 76.6 ps). RTL freeze is
-declared again at commit `e66b82e` (see below).
+hierarchy meet their limits on them (flat skew 76.6 ps). The RTL
+freeze of release 1.2 was lifted for the throughput change (see below).
+The throughput change is built: the partition's lists, passes, engines
+and `ANS_EITHER` answers, the top's resolution and winner record, the
+partition unit bench with a directed case for each case of "UMQ Protocol
+Models" section 6, seeded stress runs (`make part-seeds`, 200 of 200
+seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- Throughput (design review R1 and R2, bench `test=rate`): exact posts
-  that match stored entries run at one in four or five cycles and
-  back-to-back wildcards on one reserved header at one in four. Three
-  designs of the fix ("UMQ Partition Throughput Change") have failed
-  review (V1 to V8, V9 to V23, X1 to X14). The third review found the rate
-  missed in four sustained patterns, because taking an entry out of the
-  middle of a list on single-port link macros without write enables runs
-  at 0.29 to 0.44 operations a cycle, and found five faults that lose or
-  repeat a header. A fourth design, with singly linked lists whose words
-  are always written whole from copies that the writer holds, is designed
-  and not built. It was reviewed once (Y1 to Y14, seven of them high,
-  corrected once and not reviewed again), and its list model runs under
-  `make model`. On paper it meets one operation every two cycles in every
-  case of `test=rate`, but sustained matches beyond the window keep that
-  rate only up to about 350 stored headers (250 in the worst order), and
-  it does not bring quarter-load power to 35%. The goal stays pending.
-- Quarter-load power (46.23% against 35%, runs R4 to R6): three attempts
-  were measured and not taken. Gates for the root-branch registers and enables that
-  follow the work (run W2) come to 40 to 42% by estimate. Finer gates on
-  top of them (run W3) reach 31.6% at placement, but deepen the
-  partition's clock tree to 145 ps of skew, past the insertion budget and
-  the hold buffer limit. The same gates at one level (run W4) keep the
-  partition's tree at 53.4 ps of skew but bring the partition only to
-  40.1% through its clock tree, because the tree above the gates runs
-  whenever the partition's root gate is open, on 80 to 87% of cycles.
-- Partition mutants at a release: the partition's draw catches 26 of 30
-  only with the partition unit bench, whose refill case catches draw 30
-  (run M4). At a release only the top's bench counts, and it catches 25,
-  so `signoff run --release` on the partition fails its mutant check (run
-  S18). The refill case needs hundreds of held releases, which the top's
-  bench cannot give through the top's ports. The case is seed-picked
-  (about 5% of seeds catch the mutant).
-- The partition (about 34,600 cells) and the top (about 25,000) are above
-  the requirements' 24,000 and 14,000, and the locked cell limits (48,000
-  and 28,000) are twice those estimates.
+- The changed RTL has no layout and is not frozen. The partition places
+  at 61.4% with setup 49.9 ps short at placement (run P11, limit about
+  -62 ps after the clock tree). Its clock tree was not built, the top was
+  not placed, and run W5 (power through the trees of both levels) was not
+  made. A scratch copy close to it (run P11, trial D) reached -50.3 ps
+  after its clock tree.
+- Limits of the design, measured by the characterisation run (run M5,
+  "UMQ Partition Throughput Change" section 9.6): sustained exact matches
+  beyond the window keep one operation every two cycles only up to 256
+  stored headers (0.481 operations a cycle at 320, 0.087 at 500), because
+  a dead entry is freed only when a pass reaches it through every chain
+  entry ahead of it. With a wildcard walk every 24 cycles at 300 headers
+  (case Y8) the partition runs at 0.038 operations a cycle. Back-to-back
+  wildcard posts behind a held window entry (case X8) take 6.04 cycles a
+  post. During a long walk 55 to 60% of the arriving headers are inserted
+  (case X7).
+- Parts of the change not built ("UMQ Partition Throughput Change",
+  section 15): renumbering steps over dead entries without taking them
+  out, and `busy` stays high while any dead entry is linked, so no seeded
+  run reaches dead entries at a renumbering.
+- Mutants: on the changed RTL the top's bench catches 25 of 30 and 12 of
+  20 in control logic (bars 26 and 14), so the top's mutant check fails
+  and stands in `signoff/pending`. Ten of the thirteen survivors lie in
+  the partition's list engine, which the locked top bench reaches only
+  through the top's ports. The partition's own draw passes with the
+  partition unit bench (28 of 30 and 15 of 20), but by the top's bench
+  alone, which is what binds at a release, it catches 24 of 30 and 12 of
+  20. No new case has been written for the survivors yet.
+- Quarter-load power (46.23% against 35% on release 1.2): three attempts
+  were measured and not taken (runs W2 to W4). The gate rule now in the
+  RTL takes each partition's gate from its `busy` flop and is calculated
+  to bring the block to about 45.5%. The calculation (power document,
+  section 6) shows that no enable rule reaches 35% alone, because each
+  partition's registers change on 75 to 84% of edges at quarter load, and
+  that a cheaper root branch is needed at both levels.
+- The partition (45,252 cells with the change) and the top (about 25,000
+  at release 1.2) are above the requirements' 24,000 and 14,000, and the
+  locked cell limits (48,000 and 28,000) are twice those estimates.
 
 `signoff/pending` lists each miss that a check sees.
 
@@ -175,13 +188,13 @@ top is built on that partition from a clean checkout.
 
 ## RTL freeze
 
-The RTL was frozen at commit `4550a47` and changed once since, at commit
-`e66b82e`, for the tail-unlink case that the bench's `test=collide` now
-holds (reason: a failing test). The freeze is declared again at `e66b82e`.
-The known reasons for a further change are design review R1 and R2 with
-the bench's `test=rate`, whose three designs failed review, and the
-quarter-load power of run W1, whose two attempts (runs W2 and W3) were
-tried on copies of the RTL and not taken.
+The RTL was frozen at commit `4550a47`, changed once at `e66b82e` for the
+tail-unlink case that the bench's `test=collide` holds, and frozen again
+there for releases 1.1 and 1.2. The throughput change (design review R1
+and R2, the bench's `test=rate`, which missed its goal at 5.0) and the root
+gate rule of the quarter-load power (run W1 and the power document,
+section 6) have changed it since. It is not frozen again: the partition's
+setup at placement (run P11) and its clock tree come first.
 
 ## Use
 
@@ -204,6 +217,9 @@ and on the synthesized top, and runs the four-state reset check.
 | `make part-place`, `make part-grt`, `make part-route`, `make part-eco`, `make part-final` | the partition to a stage, rerunning only stages whose inputs changed; `top-...` likewise |
 | `make views RUN=<run>` | the hand-off views of both levels, with a manifest; `make views-check` checks them |
 | `tests/part/run.sh` | the partition unit bench over several seeds |
+| `make part-seeds SEEDS=200` | the partition unit bench's seeded stress runs, outside CI |
+| `make part-characterise` | the partition's rates of the throughput change, outside CI |
+| `tests/faults/part/run.sh` | the directed cases on RTL copies that each lack one rule |
 | `tests/scan/run.sh` | the scan shift simulation of a level |
 
 `build/` may be a link to a folder elsewhere, and nothing under it is
@@ -213,6 +229,6 @@ committed.
 
 `doc/` holds the design specification, the interface and programming
 specification, the configuration packet map, the partition interface, the
-partition and top designs, the proposed throughput change, the models, the
+partition and top designs, the throughput change, the models, the
 design review, the integration notes and the power document. `runs/` holds
 the run table and a record of each run that decided something.
