@@ -243,6 +243,21 @@ wildcard latency, send to answer  3 cycles from the window, also with ``ANS_EITH
                                   100 and 400
 ================================  =====================================================
 
+After the area changes
+======================
+
+The patches were applied again to the RTL of 311c39b, after the area and
+timing changes of run P11, with ``follow_rule.patch`` regenerated for the
+held words that now follow the cycle's one commit. With seed 1,
+``compare_hold``, ``end_bypass``, ``follow_rule`` and ``free_rule`` fail on
+their own patches (``free_rule`` at cycle 21395 with an exact post
+answered ``ANS_NONE``), and ``pass_drop`` and ``walk_stop`` now pass on
+theirs. The sign-off's run ``+test=change +seed=2`` fails on the patches
+of ``compare_hold``, ``end_bypass``, ``follow_rule``, ``pass_drop`` (cycle
+58202) and ``walk_stop`` (cycle 175952) and passes on ``free_rule.patch``,
+which its run ``+test=change +seed=1`` catches. ``kept_dead.patch`` and
+``refill_drop.patch`` fail nothing with seeds 1 to 3, as before.
+
 Not covered
 ===========
 
