@@ -254,9 +254,11 @@ their own patches (``free_rule`` at cycle 21395 with an exact post
 answered ``ANS_NONE``), and ``pass_drop`` and ``walk_stop`` now pass on
 theirs. The sign-off's run ``+test=change +seed=2`` fails on the patches
 of ``compare_hold``, ``end_bypass``, ``follow_rule``, ``pass_drop`` (cycle
-58202) and ``walk_stop`` (cycle 175952) and passes on ``free_rule.patch``,
-which its run ``+test=change +seed=1`` catches. ``kept_dead.patch`` and
-``refill_drop.patch`` fail nothing with seeds 1 to 3, as before.
+58202) and ``walk_stop`` (cycle 175952), but passes on
+``free_rule.patch``, which only the ``free_rule`` case with seed 1 catches.
+The sign-off does not run that case with seed 1, so on this RTL its runs
+no longer see the removal of stall 11's freeing rule. ``kept_dead.patch``
+and ``refill_drop.patch`` fail nothing with seeds 1 to 3, as before.
 
 Not covered
 ===========
