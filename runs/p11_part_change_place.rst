@@ -91,9 +91,11 @@ the key SRAM's gate clocked at 165 ps, and the repair was stopped at
 Trial D built its tree with 40.0 ps of skew at SS (registers 297.8 to
 337.8 ps, SRAMs 310.3 to 319.9 ps) and started repair at -149.7 ps on
 1,554 endpoints, most of them clock-gate enables inside the partition.
-The repair reached -50.3 ps after 1,160 iterations, slowly, within the
-5% of the period (-62 ps) that the freeze asks for. Trial E, the RTL on
-main, was not taken through the tree.
+The repair passed -50.3 ps after 1,160 iterations and stood at -38.7 ps
+(total -5.18 ns) after 1,410, within the 5% of the period (-62 ps) that
+the freeze asks for, when it was stopped to free its cores. It took
+about 90 minutes on four threads. Trial E, the RTL on main, was not taken
+through the tree before this record was written.
 
 Not run
 =======
