@@ -113,9 +113,11 @@ module umq_answer_queue
   always_comb begin
     for (int i = 0; i < PLACES; i++) begin
       logic [INDEX_BITS-1:0] offset;
+      answer_t               current;
       offset        = INDEX_BITS'(i) - read_index;
+      current       = place[i];
       occupied[i]   = ({1'b0, offset} < count);
-      dep_queued[i] = occupied[i] & (place[i].slot == ans_dep_slot);
+      dep_queued[i] = occupied[i] & (current.slot == ans_dep_slot);
     end
   end
 
@@ -127,12 +129,16 @@ module umq_answer_queue
 
   // Places. A queued ANS_EITHER answer is resolved at the edge at which its
   // named post is taken, which is always before it reaches the head.
+  // Each place is copied out before its fields are read, because Icarus
+  // stops on a field select of an indexed array element.
   always_ff @(posedge clk) begin
     for (int i = 0; i < PLACES; i++) begin
+      answer_t current;
+      current = place[i];
       if (push && (write_index == INDEX_BITS'(i))) begin
         place[i] <= loaded;
-      end else if ((place[i].kind == ANS_EITHER) && record_write && (record_slot == place[i].dep_slot)) begin
-        place[i] <= resolve(place[i], record_win);
+      end else if ((current.kind == ANS_EITHER) && record_write && (record_slot == current.dep_slot)) begin
+        place[i] <= resolve(current, record_win);
       end
     end
   end

@@ -522,10 +522,14 @@ module umq_part_list
   // Zero fields are forced, so that no held copy keeps them in flops
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      a_data[bank]       = a_hit[bank] ? a_hit_data[bank] : arrival_rdata[bank];
-      a_data[bank][0]    = 1'b0;
-      b_data[bank]       = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
-      b_data[bank][21:0] = '0;
+      logic [33:0] arrival_word;
+      logic [31:0] bucket_word;
+      arrival_word       = a_hit[bank] ? a_hit_data[bank] : arrival_rdata[bank];
+      arrival_word[0]    = 1'b0;
+      bucket_word        = b_hit[bank] ? b_hit_data[bank] : bucket_rdata[bank];
+      bucket_word[21:0]  = '0;
+      a_data[bank]       = arrival_word;
+      b_data[bank]       = bucket_word;
       k_data[bank]       = k_hit[bank] ? k_hit_data[bank] : key_rdata[bank];
     end
     // bypass 5: head reads are issued only for buckets in use, so the map
@@ -1425,6 +1429,7 @@ module umq_part_list
   bucket_word_t       eg_word;
   logic               eg_any_commit;
   logic               eg_commit_index;
+  unlink_writes_t     eg_commit_writes;
 
   // The first idle engine takes the lowest won slot that no engine holds
   always_comb begin
@@ -1770,8 +1775,12 @@ module umq_part_list
     ur_space_ok = (!ur_writes.bucket_go || room(b_count[ur_pred_q[8]], BUFFER_DEPTH) != '0)
                && (!ur_writes.head_push || room(h_count, SMALL_DEPTH) != '0);
     for (int k = 0; k < ENGINES; k++) begin
-      eg_space_ok[k] = (!eg_writes[k].bucket_go || room(b_count[eg_pred_q[k][8]], BUFFER_DEPTH) != '0)
-                    && (!eg_writes[k].head_push || room(h_count, SMALL_DEPTH) != '0);
+      unlink_writes_t writes;
+      logic [8:0]     pred;
+      writes         = eg_writes[k];
+      pred           = eg_pred_q[k];
+      eg_space_ok[k] = (!writes.bucket_go || room(b_count[pred[8]], BUFFER_DEPTH) != '0)
+                    && (!writes.head_push || room(h_count, SMALL_DEPTH) != '0);
     end
     for (int bank = 0; bank < 2; bank++) begin
       ins_a_need[bank] = 3'(ins_link && chain_end_q[8] == 1'(bank));
@@ -1882,6 +1891,8 @@ module umq_part_list
   end
 
   // Writes of each commit source, for the copies that follow them
+  assign eg_commit_writes = eg_writes[eg_commit_index];
+
   always_comb begin
     aw_go[0]    = ins_commit && ins_link;
     aw_entry[0] = chain_end_q;
@@ -1899,9 +1910,9 @@ module umq_part_list
     bw_go[0]    = ur_commit && ur_writes.bucket_go;
     bw_entry[0] = ur_writes.bucket_entry;
     bw_data[0]  = ur_writes.bucket_data;
-    bw_go[1]    = eg_held_any && eg_writes[eg_commit_index].bucket_go;
-    bw_entry[1] = eg_writes[eg_commit_index].bucket_entry;
-    bw_data[1]  = eg_writes[eg_commit_index].bucket_data;
+    bw_go[1]    = eg_held_any && eg_commit_writes.bucket_go;
+    bw_entry[1] = eg_commit_writes.bucket_entry;
+    bw_data[1]  = eg_commit_writes.bucket_data;
     bw_go[2]    = ins_commit && ins_head_q.nonempty;
     bw_entry[2] = ins_head_q.last;
     bw_data[2]  = ins_old_last_b;
@@ -1912,9 +1923,9 @@ module umq_part_list
     hw_go[0]     = ur_commit && ur_writes.head_go;
     hw_bucket[0] = ur_bucket_q;
     hw_data[0]   = ur_writes.head_data;
-    hw_go[1]     = eg_any_commit && eg_writes[eg_commit_index].head_go;
+    hw_go[1]     = eg_any_commit && eg_commit_writes.head_go;
     hw_bucket[1] = eg_bucket_q[eg_commit_index];
-    hw_data[1]   = eg_writes[eg_commit_index].head_data;
+    hw_data[1]   = eg_commit_writes.head_data;
     hw_go[2]     = ins_commit;
     hw_bucket[2] = ins_bucket_q;
     hw_data[2]   = ins_new_head;
@@ -1942,7 +1953,7 @@ module umq_part_list
     cw_h_valid  = |hw_go;
     cw_h_bucket = hw_go[0] ? hw_bucket[0] : hw_go[2] ? hw_bucket[2] : hw_bucket[1];
     cw_h_data   = hw_go[0] ? hw_data[0] : hw_go[2] ? hw_data[2] : hw_data[1];
-    cw_h_held   = hw_go[0] || hw_go[2] || (eg_held_any && eg_writes[eg_commit_index].head_go);
+    cw_h_held   = hw_go[0] || hw_go[2] || (eg_held_any && eg_commit_writes.head_go);
     // Zero fields forced as in the words read
     cw_a_data[0]     = 1'b0;
     cw_b0_data[21:0] = '0;
@@ -3001,6 +3012,10 @@ module umq_part_list
     end else begin
       eg_read_q <= eg_grant;
       for (int k = 0; k < ENGINES; k++) begin
+        head_word_t head_now;
+        head_word_t head_held;
+        head_now  = eg_head_now[k];
+        head_held = eg_head_q[k];
         case (eg_state_q[k])
           EG_IDLE: begin
             if (eg_pick[k]) eg_state_q[k] <= eg_h_granted[k] ? EG_HDATA : EG_HEAD;
@@ -3012,8 +3027,8 @@ module umq_part_list
             if (eg_commit[k]) begin
               eg_state_q[k] <= EG_IDLE;
             end else if (eg_head_data[k]) begin
-              if (eg_head_now[k].first == eg_entry_q[k]) begin
-                eg_state_q[k] <= eg_head_now[k].last == eg_entry_q[k] ? EG_COMMIT : EG_XREAD;
+              if (head_now.first == eg_entry_q[k]) begin
+                eg_state_q[k] <= head_now.last == eg_entry_q[k] ? EG_COMMIT : EG_XREAD;
               end else begin
                 eg_state_q[k] <= EG_WALK;
               end
@@ -3021,7 +3036,7 @@ module umq_part_list
           end
           EG_WALK: begin
             if (eg_data[k] && eg_word.has_next && eg_word.next == eg_entry_q[k]) begin
-              eg_state_q[k] <= (eg_head_q[k].last == eg_entry_q[k]) ? EG_COMMIT : EG_XREAD;
+              eg_state_q[k] <= (head_held.last == eg_entry_q[k]) ? EG_COMMIT : EG_XREAD;
             end
           end
           EG_XREAD: begin
@@ -3043,6 +3058,8 @@ module umq_part_list
       logic [9:0]   pred;
       logic [9:0]   run;
       bucket_word_t next_word;
+      head_word_t   head_now;
+      head_now = eg_head_now[k];
       pred = follow_pred(eg_pred_valid_q[k], eg_pred_q[k], unlink_go, unlink_entry, unlink_pred_valid,
                          unlink_pred);
       run  = follow_pred(eg_run_valid_q[k], eg_run_q[k], unlink_go, unlink_entry, unlink_pred_valid,
@@ -3061,7 +3078,7 @@ module umq_part_list
       end
       if (eg_head_data[k]) begin
         eg_head_q[k] <= eg_head_now[k];
-        eg_addr_q[k] <= eg_head_now[k].first == eg_entry_q[k] ? eg_entry_q[k] : eg_head_now[k].first;
+        eg_addr_q[k] <= head_now.first == eg_entry_q[k] ? eg_entry_q[k] : head_now.first;
         pred      = '0;
         run       = '0;
         next_word = snoop_bucket(eg_entry_q[k], '0, cw_b0_valid, cw_b0_entry, cw_b0_data, cw_b1_valid, cw_b1_entry, cw_b1_data);

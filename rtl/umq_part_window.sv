@@ -260,9 +260,13 @@ module umq_part_window
   // The slot of each pick is found from the slots as they stand in the
   // select cycle, so that the select can apply the decision of its cycle
   // and can be made again in later cycles on the same compare
+  // Each pick is copied out before its bits are read, because Icarus
+  // stops on a bit select of a variably indexed packed row.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      pick_found[k]   = |pick[k];
+      logic [WINDOW_DEPTH-1:0] row;
+      row             = pick[k];
+      pick_found[k]   = |row;
       pick_entry[k]   = '0;
       pick_seq[k]     = '0;
       pick_bucket[k]  = '0;
@@ -270,14 +274,14 @@ module umq_part_window
       pick_pending[k] = 1'b0;
       pick_slot[k]    = '0;
       for (int i = 0; i < WINDOW_DEPTH; i++) begin
-        pick_entry[k]  = pick_entry[k] | ({ENTRY_BITS{pick[k][i]}} & entry_q[i]);
-        pick_seq[k]    = pick_seq[k] | ({SEQ_BITS{pick[k][i]}} & seq_q[i]);
-        pick_bucket[k] = pick_bucket[k] | ({BUCKET_BITS{pick[k][i]}} & bucket_q[i]);
+        pick_entry[k]  = pick_entry[k] | ({ENTRY_BITS{row[i]}} & entry_q[i]);
+        pick_seq[k]    = pick_seq[k] | ({SEQ_BITS{row[i]}} & seq_q[i]);
+        pick_bucket[k] = pick_bucket[k] | ({BUCKET_BITS{row[i]}} & bucket_q[i]);
         for (int s = 0; s < SLOTS; s++) begin
-          if (pick[k][i] && gone_valid[s] && at_slot[i][s]) begin
+          if (row[i] && gone_valid[s] && at_slot[i][s]) begin
             pick_gone[k] = 1'b1;
           end
-          if (pick[k][i] && pending_valid[s] && at_slot[i][s]) begin
+          if (row[i] && pending_valid[s] && at_slot[i][s]) begin
             pick_pending[k] = 1'b1;
             pick_slot[k]    = 3'(s);
           end
