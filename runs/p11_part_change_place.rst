@@ -94,12 +94,21 @@ Trial D built its tree with 40.0 ps of skew at SS (registers 297.8 to
 The repair passed -50.3 ps after 1,160 iterations and stood at -38.7 ps
 (total -5.18 ns) after 1,410, within the 5% of the period (-62 ps) that
 the freeze asks for, when it was stopped to free its cores. It took
-about 90 minutes on four threads. Trial E, the RTL on main, was not taken
-through the tree before this record was written.
+about 90 minutes on four threads.
+
+Trial E was then repeated from a clean clone of commit 2cac67f, whose RTL
+is the same logic as main's (the later commit e15bc99 changes only the
+form of some selects for Icarus). It placed at 61% again, built its tree
+with 46.5 ps of skew at SS (registers 291.5 to 338.0 ps, SRAMs 297.5 to
+325.2 ps), and started repair at -170.4 ps on 907 endpoints, the worst at
+clock-gate enables inside the partition. The repair passed zero slack at
+iteration 310 and stood at +23.8 ps at iteration 490, still working
+towards its 40 ps margin, when this record was written. The stage had not
+ended, so its final report, hold and slew are not known.
 
 Not run
 =======
 
-The clock tree of trial E, the top at any stage, global and detailed
-routing, hold repair, sign-off and power through the tree (run W5). The
+The end of trial E's clock-tree stage, the top at any stage, global and
+detailed routing, hold repair, sign-off and power through the tree (run W5). The
 RTL is not frozen.

@@ -110,10 +110,10 @@ Open:
 
 - The changed RTL has no layout and is not frozen. The partition places
   at 61.4% with setup 49.9 ps short at placement (run P11, limit about
-  -62 ps after the clock tree). Its clock tree was not built, the top was
-  not placed, and run W5 (power through the trees of both levels) was not
-  made. A scratch copy close to it (run P11, trial D) reached -38.7 ps
-  in the repair after its clock tree.
+  -62 ps after the clock tree). Its clock-tree stage (run P11, trial E)
+  built the tree with 46.5 ps of skew and its repair passed zero slack,
+  but had not ended when this was written. The top was not placed, and
+  run W5 (power through the trees of both levels) was not made.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
