@@ -28,7 +28,8 @@ better (insertions 2.000, exact posts on the oldest entry 2.000, mid-list
 bench runs pass. Sustained matches beyond the window keep that rate only
 up to 256 stored headers, and two patterns run far slower (run M5,
 listed below). The partition synthesizes to 45,252 cells and places at
-61.4% with setup 49.9 ps short (run P11). Its clock tree, the top's
+61.4% with setup 49.9 ps short (run P11). Its clock-tree stage had not
+ended at this commit (its repair had passed zero slack), and the top's
 layout, sign-off and the RTL freeze are still to come, so the figures of
 the table below that need a layout come from release 1.2.
 
