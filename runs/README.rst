@@ -76,6 +76,7 @@ S17    umq        cd5d07c   signoff    +28.9 ps    0           +7.3 ps   0      
 S18    umq_part   cd5d07c   release    +30.6 ps    0           +8.8 ps   0         0      15,617 um2 die
 M5     umq_part   446271c   cases      -           -           -         -         -      RTL of 44f70d7
 P11    umq_part   311c39b   placement  -49.9 ps    -0.81 ns    -         -         -      15,617 um2 die
+P11    umq_part   2cac67f   CTS        +39.2 ps    0           +15.0 ps  -         -      15,617 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13

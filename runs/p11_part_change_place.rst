@@ -102,13 +102,19 @@ form of some selects for Icarus). It placed at 61% again, built its tree
 with 46.5 ps of skew at SS (registers 291.5 to 338.0 ps, SRAMs 297.5 to
 325.2 ps), and started repair at -170.4 ps on 907 endpoints, the worst at
 clock-gate enables inside the partition. The repair passed zero slack at
-iteration 310 and stood at +23.8 ps at iteration 490, still working
-towards its 40 ps margin, when this record was written. The stage had not
-ended, so its final report, hold and slew are not known.
+iteration 310 and ended the stage at +39.2 ps of setup, within the 5% of
+the period that the freeze asks for, with hold at +15.0 ps after 2,111
+hold buffers and 64% utilization::
+
+   cts post repair report_worst_slack
+   worst slack max 39.17
+   [INFO RSZ-0032] Inserted 2111 hold buffers.
+   Design area 9725 um^2 64% utilization.
+
+The stage took 53 minutes on four threads.
 
 Not run
 =======
 
-The end of trial E's clock-tree stage, the top at any stage, global and
-detailed routing, hold repair, sign-off and power through the tree (run W5). The
+The top at any stage, global and detailed routing, hold repair, sign-off and power through the tree (run W5). The
 RTL is not frozen.

@@ -28,10 +28,10 @@ better (insertions 2.000, exact posts on the oldest entry 2.000, mid-list
 bench runs pass. Sustained matches beyond the window keep that rate only
 up to 256 stored headers, and two patterns run far slower (run M5,
 listed below). The partition synthesizes to 45,252 cells and places at
-61.4% with setup 49.9 ps short (run P11). Its clock-tree stage had not
-ended at this commit (its repair had passed zero slack), and the top's
-layout, sign-off and the RTL freeze are still to come, so the figures of
-the table below that need a layout come from release 1.2.
+61.4% with setup 49.9 ps short, and after its clock tree and repair
+ends at +39.2 ps of setup (run P11). The top's layout, sign-off and the
+RTL freeze are still to come, so the figures of the table below that need
+a layout come from release 1.2.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -109,12 +109,13 @@ seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- The changed RTL has no layout and is not frozen. The partition places
+- The changed RTL has no routed layout and is not frozen. The partition places
   at 61.4% with setup 49.9 ps short at placement (run P11, limit about
-  -62 ps after the clock tree). Its clock-tree stage (run P11, trial E)
-  built the tree with 46.5 ps of skew and its repair passed zero slack,
-  but had not ended when this was written. The top was not placed, and
-  run W5 (power through the trees of both levels) was not made.
+  -62 ps after the clock tree). Through its clock tree (run P11, trial
+  E, 46.5 ps of skew) it ends at +39.2 ps of setup and +15.0 ps of hold
+  with 2,111 hold buffers, so the partition meets the freeze's timing
+  condition. The top was not placed, and run W5 (power through the trees
+  of both levels) was not made.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
