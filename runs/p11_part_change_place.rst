@@ -111,7 +111,12 @@ hold buffers and 64% utilization::
    [INFO RSZ-0032] Inserted 2111 hold buffers.
    Design area 9725 um^2 64% utilization.
 
-The stage took 53 minutes on four threads.
+The stage took 53 minutes on four threads. The partition of trial E after
+its clock tree and repair is shown below: the seven SRAMs along the north
+edge (grey, mirrored pairs abutting), flops blue, logic green, with the
+port edge on the east.
+
+.. image:: umq_part_cts_p11.png
 
 Not run
 =======
