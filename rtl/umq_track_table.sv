@@ -89,15 +89,18 @@ module umq_track_table
     end
   end
 
-  // Slots. The tail slot is free and never receives a descriptor, so the
-  // source of the low word follows from the tail alone and the late post
-  // handshake only enables the load.
+  // Slots. Below sixteen posts the tail slot is free and never receives a
+  // descriptor, so the source of the low word follows from registers alone
+  // and the late post handshake only enables the load. With sixteen posts
+  // the tail is the head slot, which can still take its descriptor.
   always_ff @(posedge clk) begin
     for (int s = 0; s < TRACK_SLOTS; s++) begin
       logic is_tail;
+      logic is_free;
       is_tail = (tail == SLOT_BITS'(s));
+      is_free = is_tail && !count[SLOT_BITS];
       if ((post_accept && is_tail) || (data_valid && data_slot == SLOT_BITS'(s))) begin
-        post[s][DESC_BITS-1:0] <= is_tail ? post_data[DESC_BITS-1:0] : data;
+        post[s][DESC_BITS-1:0] <= is_free ? post_data[DESC_BITS-1:0] : data;
       end
       if (post_accept && is_tail) begin
         post[s][143:DESC_BITS] <= post_data[143:DESC_BITS];

@@ -1470,6 +1470,59 @@ module umq_tb;
   // ==========================================================================
   // Configuration registers
   // ==========================================================================
+  // A configuration response holds the result register while the oldest
+  // post's descriptor is read and all sixteen tracking slots are in use.
+  // Every second post misses and the others take the oldest header
+  // accepted and not yet asked for, the outputs are ready on alternate
+  // cycles and a CONTROL write goes in every nine cycles. Every match result
+  // must carry its header's descriptor.
+  task automatic config_full_table();
+    int base;
+    int taken;
+    int posted;
+    int waiting;
+    for (int round = 0; round < 4; round++) begin
+      apply_reset(4, 1'b1);
+      wait_ready();
+      saved_keys.delete();
+      base   = count_headers;
+      taken  = 0;
+      posted = 0;
+      for (int i = 0; i < 40; i++) begin
+        saved_keys.push_back(unique_key(16'h0f1f, 2'(2 + i % 2), 8'($urandom())));
+        push_header(header_packet(saved_keys[i], new_descriptor()));
+      end
+      drain();
+      for (int turn = 0; turn < 1500; turn++) begin
+        waiting = count_headers - base - taken;
+        if (hdr_queue.size() < 2) begin
+          if (turn % 9 == 0) begin
+            push_header(config_packet(KIND_WRITE, ADDR_CONTROL, 64'd0));
+          end else if (waiting < 32) begin
+            saved_keys.push_back(unique_key(16'h0f1f, 2'(2 + saved_keys.size() % 2), 8'($urandom())));
+            push_header(header_packet(saved_keys[saved_keys.size() - 1], new_descriptor()));
+          end
+        end
+        if (post_queue.size() < 2 && waiting > 0) begin
+          posted = posted + 1;
+          if (posted % 2 == 0) begin
+            push_post(post_packet({16'h0f2f, 16'($urandom()), $urandom()}, 64'd0));
+          end else begin
+            push_post(post_packet(saved_keys[taken], 64'd0));
+            taken = taken + 1;
+          end
+        end
+        res_ready_pct  = (turn % 2 == 0) ? 0 : 100;
+        miss_ready_pct = (turn % 2 == 0) ? 100 : 0;
+        step();
+      end
+      res_ready_pct  = 100;
+      miss_ready_pct = 100;
+      drain();
+      clean_out();
+    end
+  endtask
+
   task automatic test_config();
     logic [63:0] key, value, new_seed;
     logic [15:0] unmapped[8];
@@ -1589,6 +1642,10 @@ module umq_tb;
     if (store_key.size() != 0) begin
       fail($sformatf("%0d headers left after posts behind a refused seed write", store_key.size()));
     end
+    read_all_registers();
+
+    // Responses beside a full tracking table
+    config_full_table();
     read_all_registers();
   endtask
 
