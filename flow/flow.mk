@@ -117,5 +117,6 @@ $(eval $(call orfs_level,part,umq_part,$(PART_SYNTH_INPUTS),$(PART_FLOORPLAN_INP
 # Floorplan and scan rules on the placed partition
 .PHONY: part-check
 part-check: $(BUILD_DIR)/umq_part/place.done
-	openroad -exit -no_splash -db $(BUILD_DIR)/umq_part/results/asap7/umq_part/base/3_place.odb \
+	FLOORPLAN_DB=$(BUILD_DIR)/umq_part/results/asap7/umq_part/base/2_floorplan.odb \
+	  openroad -exit -no_splash -db $(BUILD_DIR)/umq_part/results/asap7/umq_part/base/3_place.odb \
 	  scripts/check_floorplan.tcl

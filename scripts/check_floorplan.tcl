@@ -1,10 +1,13 @@
 # ============================================================================
 # check_floorplan.tcl : floorplan and scan rules of umq_part
 # ============================================================================
-# Run from the repository root on a placed database:
-#   openroad -exit -no_splash -db build/umq_part/.../3_place.odb scripts/check_floorplan.tcl
+# Run from the repository root on a placed database, with the floorplan
+# database of the same run in FLOORPLAN_DB:
+#   FLOORPLAN_DB=build/umq_part/.../2_floorplan.odb \
+#     openroad -exit -no_splash -db build/umq_part/.../3_place.odb scripts/check_floorplan.tcl
 # It prints one line a rule and exits with 1 if any rule fails.
 
+set max_start_utilization 0.54
 set max_utilization 0.65
 set halo            2.0
 set min_channel     8.0
@@ -70,6 +73,28 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
 result utilization [expr {$utilization <= $max_utilization}] \
   [format "%.1f%% of %.0f um2 (limit %.0f%%)" [expr {100 * $utilization}] $core_area [expr {100 * $max_utilization}]]
+
+# The starting utilization is read from the floorplan database, which holds
+# the synthesized cells after the scan swap, the taps and the SRAMs, before
+# placement adds any buffer.
+set start_db [odb::dbDatabase_create]
+if {![info exists ::env(FLOORPLAN_DB)] || ![file exists $::env(FLOORPLAN_DB)]} {
+  result start_utilization 0 "no floorplan database in FLOORPLAN_DB"
+} else {
+  odb::read_db $start_db $::env(FLOORPLAN_DB)
+  set start_block [[$start_db getChip] getBlock]
+  set start_area 0.0
+  foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    set start_area [expr {$start_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set start_core [$start_block getCoreArea]
+  set start_core_area [expr {[microns [$start_core dx]] * [microns [$start_core dy]]}]
+  set start_utilization [expr {$start_area / $start_core_area}]
+  result start_utilization [expr {$start_utilization <= $max_start_utilization && $start_core_area == $core_area}] \
+    [format "%.1f%% (%.0f of %.0f um2, limit %.0f%%)" [expr {100 * $start_utilization}] $start_area \
+      $start_core_area [expr {100 * $max_start_utilization}]]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM row

@@ -37,12 +37,12 @@ export ADDER_MAP_FILE         =
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Cells after the scan swap, taps and SRAMs fill 54% of the core, kept at
-# the width to height ratio of the first plan (1.14): 8,145 um2 placed in
-# run P3 over a core of 131.112 x 115.02 um. The die is on the 0.054 um
-# track pitch and the 0.27 um row height.
-export DIE_AREA  = 0 0 133.272 117.18
-export CORE_AREA = 1.08 1.08 132.192 116.1
+# Cells after the scan swap, taps and SRAMs fill at most 54% of the core,
+# kept at the width to height ratio of the first plan (1.14): 9,359 um2 in
+# the floorplan of the frozen RTL over a core of 140.616 x 123.66 um. The
+# die is on the 0.054 um track pitch and the 0.27 um row height.
+export DIE_AREA  = 0 0 142.776 125.82
+export CORE_AREA = 1.08 1.08 141.696 124.74
 
 export MACRO_PLACEMENT_TCL = $(UMQ_FLOW)/umq_part/macro_place.tcl
 # No rows within 2 um of an SRAM, which keeps cells off its pins and edges.
