@@ -413,21 +413,28 @@ The utilization counts cells, taps and macros over the core. The 5 um band
 at each die edge holds the pins and their buffers. The top's cells fill only
 about a ninth of the middle column's free area.
 
-The first synthesis gave about 36,700 partition cells at a window of 16 and
-about 32,200 at a window of 8, and 23,100 cells of the top's own, so the
-sizes were recomputed as in the following table (runs P1, T1 and P2). The
-partition outline keeps the first cut's width to height ratio of 1.14. The
-die follows from two partitions stacked with a 10 um channel, and the
-middle column takes the width that a 3:2 die leaves.
+The outlines are derived from the frozen RTL as in the following table.
+The partition keeps the first cut's width to height ratio of 1.14, and its
+die lies on the 0.054 um track pitch and the 0.27 um row height with a
+1.08 um margin to the core. The top's die follows from two partitions
+stacked with a channel of at most 10 um, and the middle column takes the
+width that a 3:2 die leaves. The floorplan check fails a partition whose
+starting utilization is above 54%.
 
 ===================  ======================================================
-Item                 Recomputed
+Item                 Derivation
 ===================  ======================================================
-Partition outline    136.674 x 120.15 um, 55.7% at a window of 16 and
-                     51.3% at a window of 8
-Die                  378.70 x 252.45 um
+Partition start      6,105.4 um² of cells after the scan swap, 3,208.0 um²
+                     of SRAMs and 45.5 um² of taps, 9,358.9 um² in all
+                     (floorplan of run R7)
+Partition core       9,358.9 / 0.54 = 17,331 um², rounded up to the grid:
+                     140.616 x 123.66 um, 17,389 um², 53.8%
+Partition outline    142.776 x 125.82 um, 17,964 um²
+Die height           2 x 125.82 + 10 + 2 x 1.08 = 263.80 um, on the row
+                     grid 263.79 um
+Die width            1.5 x 263.79 = 395.685 um, on the track grid 395.712 um
 Channel              9.99 um between north and south partitions
-Middle column        103.19 um wide
+Middle column        395.712 - 2 x 1.08 - 2 x 142.776 = 107.998 um wide
 ===================  ======================================================
 
 9. Power
