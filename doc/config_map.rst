@@ -96,16 +96,22 @@ outcome. The clock gates that synthesis infers from register load enables
 are part of the function and follow their enables whatever the bit.
 
 A ``HASH_SEED`` write waits at the header ingress until every older header
-has been inserted and every older post has left the block. It is then
-applied if ``OCCUPANCY`` is zero for every partition, and refused
-otherwise. Headers accepted after the write are hashed with the seed that
-the response returns.
+has been inserted and every older post has left the block. A post accepted
+at the same edge as the write counts as later. The write is then applied
+if no partition holds a header, and refused otherwise. Headers accepted
+after the write are hashed with the seed that the response returns.
 
 ``OCCUPANCY`` counts an entry from its insertion until its descriptor has
 been read after a match, so it can exceed the headers held while match
-results are in flight. Read while the block is idle, it equals the number
-of headers held in each partition. The ``SEQUENCE`` value after a
-renumbering is the renumbered one.
+results are in flight. The release reaches the register a few edges after
+the read, so a read accepted up to one edge after a match result's
+transfer may still count its entry, and one accepted two or more edges
+after it never does. An accepted header is counted only once it has been
+inserted, and it can wait for a free entry after the last transfer. Read
+while the block is idle ("UMQ Interface and Programming Specification",
+section 6), ``OCCUPANCY`` equals the number of headers held in each
+partition. The ``SEQUENCE`` value after a renumbering is the renumbered
+one.
 
 The six event counters are 32 bits wide, count from reset and wrap. Each
 counts one edge after its event, so a counter read while traffic is in

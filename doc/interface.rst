@@ -1,6 +1,6 @@
-==========================================
+===========================================
 UMQ Interface and Programming Specification
-==========================================
+===========================================
 
 UMQ stores message headers that arrive before a matching receive is posted
 and answers each posted receive with the earliest stored header that matches
@@ -179,8 +179,9 @@ it.
 4.3 Capacity
 ------------
 
-The block holds up to 2,048 headers, 512 in each of four partitions. The
-partition and bucket of a header follow from its key and the hash seed:
+Each of the four partitions has 512 entries and holds at most 509
+headers, so the block holds up to 2,036 headers. The partition and bucket
+of a header follow from its key and the hash seed:
 
 .. code-block:: text
 
@@ -189,15 +190,22 @@ partition and bucket of a header follow from its key and the hash seed:
    partition = f[9:8]
    bucket    = f[7:0]
 
-``hdr_ready`` falls while any partition could overflow with one more
-header, so headers stall once a partition holds more than 508 entries. It
-also falls for short times while a partition cannot take insertions quickly
-enough, and for one cycle after each accepted header while any partition
-holds 508 headers or has a nearly full insertion queue. With no traffic and no renumbering under way, ``hdr_ready`` and
-``post_ready`` are both high.
+``hdr_ready`` is low while any partition could overflow with one more
+header, that is while a partition holds 509 headers, until a post matches
+one of them. Configuration packets wait with the headers. ``hdr_ready``
+also falls for short times while a partition cannot take insertions
+quickly enough, and for one cycle after each accepted header while any
+partition holds 508 headers or has a nearly full insertion queue. With no
+traffic and no renumbering under way, ``hdr_ready`` and ``post_ready`` are
+both high, unless a partition holds 509 headers.
 
 Up to 16 posts can be in flight, counted from acceptance to the transfer
-of their outcome. ``post_ready`` is low while 16 are in flight.
+of their outcome. ``post_ready`` is low while 16 are in flight. A partition
+takes at most four posts whose answers have not been taken, and the post
+queue in front of the partitions has four places, so ``post_ready`` can
+also be low with fewer than 16 posts in flight. This happens once four
+posts wait for one partition's answers and the post queue behind them is
+full, which posts that walk long lists reach with eight posts in flight.
 
 4.4 Sequence renumbering
 ------------------------
@@ -207,9 +215,11 @@ Every stored header and every post in flight must stay within 2^15 - 1 of
 the next number to be assigned. When the oldest stored header falls
 2^15 - 4,096 behind, the block pauses both ingress streams, waits for the
 posts in flight to finish, renumbers the stored headers from zero in
-arrival order and resumes. The pause lasts at most 20,000 cycles. The
-sequence register (section 6) shows the renumbered value. Headers keep
-being accepted, after the pause, however old the oldest header is.
+arrival order and resumes. Up to three more headers can be accepted before
+the pause, so it begins with the oldest header 28,672 to 28,675 numbers
+behind. The pause lasts at most 20,000 cycles. The sequence register
+(section 6) shows the renumbered value. Headers keep being accepted, after
+the pause, however old the oldest header is.
 
 4.5 Throughput and latency
 --------------------------
@@ -267,19 +277,40 @@ a configuration packet. The register map, with reset values and access, is
 in the configuration packet map. A write response carries the register's
 value after the write. A read response carries its current value.
 
-The hash seed can be written only while every partition is empty. A seed
-write waits at the header ingress until every header accepted before it has
-been inserted, and posts accepted after the write are held until it has
-been applied or refused. The write is then refused, with the error bit set,
-if any partition holds a header. Every header accepted after the write is
-hashed with the new seed. A post accepted before the write may still be
-removing its header when the write is applied, so a seed write that meets
-posts in flight can be applied or refused, and both outcomes are correct.
+The hash seed can be written only while every partition is empty. A
+``HASH_SEED`` write waits at the header ingress until every older header
+has been inserted and every older post has left the block. A post accepted
+at the same edge as the write counts as later. The write is then applied
+if no partition holds a header, and refused with the error bit set
+otherwise. Posts accepted at the same edge as the write or later are held
+until it has been applied or refused, and every header and post accepted
+after the write is hashed with the seed that the response returns.
 
 Event counters are 32 bits wide, count from reset and wrap. Each counts one
-edge after its event. A counter read
-while traffic is in flight may or may not include the items in flight. A
-counter read while the block is idle is exact.
+edge after its event. A counter read while traffic is in flight may or may
+not include the items in flight. A counter read while the block is idle is
+exact, and so is ``OCCUPANCY``. The block is idle once no header, post,
+match result or miss has been transferred for 1,000 cycles. Configuration
+packets and their responses may pass in that time. The time is set by the
+longest wait of an accepted header for a free entry. With no traffic the
+partition's background pass frees dead entries of its chain, and it meets
+the dead entries that the waiting headers need within one pass over the
+chain. The longest wait is derived in the following table.
+
+==================================================  ==========
+Step                                                Cycles
+==================================================  ==========
+live chain entries, 509 less the window's 8,        501
+one a cycle
+dead entries for the three headers that can wait    6
+(hash stage and insertion queue), two cycles each
+window refill, eight entries, two cycles each       16
+free index to the top, insertion, status register   about 15
+total                                               about 540
+==================================================  ==========
+
+The idle time of 1,000 cycles leaves a margin of nearly two over this
+wait.
 
 7. Scan
 =======

@@ -179,11 +179,13 @@ total                                                      about 18,400
 
 The interface specification bounds the pause at 20,000 cycles (section 4.4).
 
-A hash-seed write waits at the header ingress until the hash stage, the
-insertion queues and the partition input registers are empty. It then checks
-that every partition is empty and is applied or refused. Posts accepted
-after the write wait unhashed until then, so that an exact post is hashed
-with the seed of every header that could match it.
+A hash-seed write waits at the header ingress until every older header has
+been inserted and every older post has left the block. A post accepted at
+the same edge as the write counts as later. The write is then applied if
+no partition holds a header, and refused otherwise. Posts accepted at the
+same edge as the write or later wait in the post queue until then and are
+hashed again, so that an exact post is hashed with the seed of every
+header that could match it.
 
 5. Clocks, resets and modes
 ===========================
@@ -533,7 +535,11 @@ listed in the following table.
 =================  ===============================================  ===============================
 Run                Traffic                                          Figure printed
 =================  ===============================================  ===============================
-``test=workload``  every partition busy, a third of posts wildcard  ``partition_load_pct`` >= 90
+``test=workload``  headers at 0.62 a cycle to the partitions in     ``partition_load_pct`` >= 90
+                   turn, and posts at 0.62 a cycle, two in three
+                   exact on a random stored header of each
+                   partition in turn and every third a wildcard
+                   on the communicator of every header
 ``test=idle``      none after initialization, then isolated
                    requests to idle partitions
 ``test=quarter``   a quarter of the workload's rates
@@ -550,10 +556,15 @@ Run                Traffic                                          Figure print
 =================  ===============================================  ===============================
 
 ``partition_load_pct`` is 100 x (headers + exact posts + 4 x wildcard posts)
-/ (2 x cycles). ``partition_cycles_per_op`` is the largest, over the rate
-run's cases, of the mean interval between operations accepted at the
-partition, from the first to the last acceptance of a steady-state window
-divided by the count less one. ``walk_cycles_per_entry`` is measured on walks whose entries
+/ (2 x cycles), counted over 4,000 cycles once 128 headers are stored and
+posts have run for 200 cycles. Each wildcard post of the workload run
+matches every stored header, so it takes the oldest header held. The
+figure and its limit of 90% are those of this traffic alone. Other traffic
+with a third of its posts wildcard can load the partitions less.
+``partition_cycles_per_op`` is the largest, over the rate run's cases, of
+the mean interval between operations accepted at the partition, from the
+first to the last acceptance of a steady-state window divided by the count
+less one. ``walk_cycles_per_entry`` is measured on walks whose entries
 alternate banks, with headers arriving at the workload's rate for that
 partition, and the one-bank case checks that insertions keep their rate.
 The workload, idle and quarter runs give the activity for power.

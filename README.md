@@ -3,10 +3,10 @@
 UMQ stores the MPI message headers that reach the NIC before a matching
 receive is posted, and answers each posted receive with the earliest stored
 header that matches it, or forwards the receive to the posted-receive matcher
-when none does. It holds 2,048 headers in four hardened partitions
-(`umq_part`, 512 entries each, placed R0, MY, MX and R180) around a shared
-top (`umq`) that numbers, hashes and orders the traffic, with 36 SRAM macros,
-in ASAP7 at 800 MHz.
+when none does. It holds up to 2,036 headers, at most 509 in each of four
+hardened partitions (`umq_part`, 512 entries each, placed R0, MY, MX and
+R180) around a shared top (`umq`) that numbers, hashes and orders the
+traffic, with 36 SRAM macros, in ASAP7 at 800 MHz.
 
 ![Top after routing](runs/umq_route_r5.png)
 
