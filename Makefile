@@ -19,6 +19,7 @@ help:
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make part-seeds  partition unit bench, seeded stress runs (SEEDS=200, outside CI)"
 	@echo "make part-characterise  partition rate figures of the throughput change (outside CI)"
+	@echo "make block-characterise block-port rates of cases Y8, X6 and X7 (outside CI)"
 	@echo "make part-place  partition flow through global placement"
 	@echo "make top-place   top flow through global placement"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
@@ -49,6 +50,11 @@ part-seeds:
 part-characterise:
 	time PART_OUT=$(PART_OUT)/char PART_TESTS=characterise PART_PLUSARGS=+watchdog_ns=40000000 tests/part/run.sh 1
 	@grep -h "^CHAR" $(PART_OUT)/char/characterise1.log
+
+# Cases Y8, X6 and X7 at the block's ports, four runs side by side
+.PHONY: block-characterise
+block-characterise:
+	time CHAR_OUT=build/block_char CHAR_JOBS=4 CHAR_RUNS=4 tests/char/run.sh 14 8
 
 # ----------------------------------------------------------------------------
 # Continuous integration
