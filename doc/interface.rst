@@ -250,6 +250,32 @@ walk whose entries all lie in one bank gives up a cycle to each insertion
 write that the bank's write buffer cannot hold, so it is slower than one
 entry a cycle while insertions arrive, and insertions keep their rate.
 
+A header matched beyond a partition's window leaves an entry that is
+freed only when a pass along the list reaches it. The partition load and
+insertion figures therefore do not hold in the patterns of the following
+table, which are cases X6, Y8 and X7 of "UMQ Partition Throughput Change"
+(sections 9.2 and 9.3). The rates are operations (headers and posts) a
+cycle at one partition.
+
+====  =============================================  ================================
+Case  Pattern at one partition                       Measured
+====  =============================================  ================================
+X6    exact posts on headers beyond the window, a    one operation every two cycles
+      header for each                                up to 256 headers, 0.481
+                                                     operations a cycle at 320 and
+                                                     0.087 at 500 (run M5), 0.084 to
+                                                     0.096 at 500 at the block's
+                                                     ports (run M6)
+Y8    as X6 at 300 headers, with a wildcard post     0.034 to 0.046 operations a
+      every 24 cycles whose oldest eligible header   cycle, and 0.013 when the
+      is the tenth beyond the window                 wildcard's walk goes to the end
+                                                     of the list (run M6)
+X7    a header every two cycles while a wildcard     48 to 52% of the arriving
+      post walks past 292 headers beyond the         headers accepted during the walk
+      window, after 150 of 450 headers were          (run M6)
+      matched there
+====  =============================================  ================================
+
 5. Reset and initialization
 ===========================
 
@@ -297,17 +323,19 @@ partition's background pass frees dead entries of its chain, and it meets
 the dead entries that the waiting headers need within one pass over the
 chain. The longest wait is derived in the following table.
 
-==================================================  ==========
-Step                                                Cycles
-==================================================  ==========
-live chain entries, 509 less the window's 8,        501
-one a cycle
-dead entries for the three headers that can wait    6
-(hash stage and insertion queue), two cycles each
-window refill, eight entries, two cycles each       16
-free index to the top, insertion, status register   about 15
-total                                               about 540
-==================================================  ==========
+=====================  ========================================  =========
+Step                   Count                                     Cycles
+=====================  ========================================  =========
+live chain entries     509 headers less the window's 8, one a    501
+                       cycle
+dead entries           one for each header that can wait (hash   6
+                       stage and insertion queue), two cycles
+                       each
+window refill          eight entries, two cycles each            16
+free index             return to the top, insertion, status      about 15
+                       register
+total                                                            about 540
+=====================  ========================================  =========
 
 The idle time of 1,000 cycles leaves a margin of nearly two over this
 wait.

@@ -1263,10 +1263,40 @@ wildcard latency, send to answer    3 cycles from the window, also      answer a
                                     places 10, 100 and 400
 ==================================  ==================================  ==========================
 
+Cases Y8 and X7 were also measured at the block's ports by ``make
+block-characterise`` (run M6, bench of commit 3a14744 on the RTL of
+6874f45), which drives ``umq`` through its ports with every header aimed
+at one partition. Y8 is run as section 9.2 defines it, with the wildcard
+post that falls due sent before the next exact post, so once the partition
+falls behind every exact post follows a wildcard post. In its second form
+the wildcard post's only eligible header is the youngest, so every walk
+goes to the end of the list. In X7 a header arrives every second cycle of
+the walk and is dropped while the one before it still waits, and the
+headers accepted at the ports bound the insertions from above. The
+figures are given beside those of run M5 in the following table.
+
+=========================  ===========================  ==============================
+Case                       Partition's ports (run M5)   Block's ports (run M6)
+=========================  ===========================  ==============================
+Y8, tenth chain entry      0.038 operations a cycle,    0.034 to 0.046 operations a
+                           one run                      cycle, mean 0.038, 14 seeds
+Y8, walks to the list end  not run                      0.013 operations a cycle, 14
+                                                        seeds
+X7                         55 to 60% of arriving        48 to 52% of arriving headers
+                           headers inserted, five       accepted, mean 50%, 8 seeds
+                           orders
+=========================  ===========================  ==============================
+
+No entry is freed while a walk read is in flight (section 5.5), so the
+headers that X7 takes during the walk follow the entries free when it
+starts. At the block's ports the walks met 111 to 116 dead entries
+against 95 to 103 in run M5, which accounts for most of the difference.
+
 These are the design's listed limits. Case Y8 is the severe one: dead
 entries fill the indices that are not live and insertions wait at the top
-for free indices, so the partition runs at about one operation in 26
-cycles.
+for free indices, so the partition runs at about one operation in 22 to 29
+cycles, and one in 76 when every walk goes to the end of the list (run
+M6).
 
 10. Power at quarter load
 =========================

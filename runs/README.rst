@@ -77,6 +77,7 @@ S18    umq_part   cd5d07c   release    +30.6 ps    0           +8.8 ps   0      
 M5     umq_part   446271c   cases      -           -           -         -         -      RTL of 44f70d7
 P11    umq_part   311c39b   placement  -49.9 ps    -0.81 ns    -         -         -      15,617 um2 die
 P11    umq_part   2cac67f   CTS        +39.2 ps    0           +15.0 ps  -         -      15,617 um2 die
+M6     umq        3a14744   rates      -           -           -         -         -      RTL of 6874f45
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -98,7 +99,8 @@ and T8 are run P7's and run T7's global routes taken through detailed
 route, the repair stage and GDS; the DRC column of a flow run counts the
 router's violations, and that of a sign-off run the DRC deck's judged
 markers. Run M5 ran the partition unit bench's directed cases of the throughput change on
-the partition branch's RTL at 44f70d7, which is not landed.
+the partition branch's RTL at 44f70d7, which is not landed. Run M6 ran
+cases Y8, X6 and X7 at the block's ports (``make block-characterise``).
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.

@@ -121,11 +121,16 @@ Open:
   beyond the window keep one operation every two cycles only up to 256
   stored headers (0.481 operations a cycle at 320, 0.087 at 500), because
   a dead entry is freed only when a pass reaches it through every chain
-  entry ahead of it. With a wildcard walk every 24 cycles at 300 headers
-  (case Y8) the partition runs at 0.038 operations a cycle. Back-to-back
+  entry ahead of it. With 300 headers, exact posts on chain entries and a
+  wildcard post every 24 cycles whose oldest eligible header is the tenth
+  chain entry, each post with an insertion (case Y8), the partition runs
+  at 0.034 to 0.046 operations a cycle at the block's ports over 14 seeds,
+  and at 0.013 when each walk goes to the chain end (run M6). Back-to-back
   wildcard posts behind a held window entry (case X8) take 6.04 cycles a
-  post. During a long walk 55 to 60% of the arriving headers are inserted
-  (case X7).
+  post. During a walk over 292 headers and 150 matched entries, with a
+  header arriving every two cycles, 48 to 52% of the arriving headers are
+  accepted at the block's ports over 8 seeds (case X7, run M6), and
+  accepted headers bound the insertions from above.
 - Parts of the change not built ("UMQ Partition Throughput Change",
   section 15): renumbering steps over dead entries without taking them
   out, and `busy` stays high while any dead entry is linked, so no seeded
