@@ -1264,7 +1264,7 @@ wildcard latency, send to answer    3 cycles from the window, also      answer a
 ==================================  ==================================  ==========================
 
 Cases Y8 and X7 were also measured at the block's ports by ``make
-block-characterise`` (run M6, bench of commit 3a14744 on the RTL of
+block-characterise`` (run M6, bench of commit 4539fe4 on the RTL of
 6874f45), which drives ``umq`` through its ports with every header aimed
 at one partition. Y8 is run as section 9.2 defines it, with the wildcard
 post that falls due sent before the next exact post, so once the partition

@@ -77,7 +77,7 @@ S18    umq_part   cd5d07c   release    +30.6 ps    0           +8.8 ps   0      
 M5     umq_part   446271c   cases      -           -           -         -         -      RTL of 44f70d7
 P11    umq_part   311c39b   placement  -49.9 ps    -0.81 ns    -         -         -      15,617 um2 die
 P11    umq_part   2cac67f   CTS        +39.2 ps    0           +15.0 ps  -         -      15,617 um2 die
-M6     umq        3a14744   rates      -           -           -         -         -      RTL of 6874f45
+M6     umq        4539fe4   rates      -           -           -         -         -      RTL of 6874f45
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13

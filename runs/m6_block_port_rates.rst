@@ -8,7 +8,7 @@ which drives the partition's ports as the top would, with one run of Y8.
 Run M6 measured these cases, and case X6 at 500 headers, at the block's
 ports over several seeds, so that the interface specification and the
 README can give figures that a user of the block sees. The bench is
-``tests/char/block_char_tb.sv`` at commit 3a14744, on the RTL of commit
+``tests/char/block_char_tb.sv`` at commit 4539fe4, on the RTL of commit
 6874f45. The run took 41 s, most of it the bench's build, with 44 runs
 four at a time, and its command was the following::
 
