@@ -78,6 +78,8 @@ M5     umq_part   446271c   cases      -           -           -         -      
 P11    umq_part   311c39b   placement  -49.9 ps    -0.81 ns    -         -         -      15,617 um2 die
 P11    umq_part   2cac67f   CTS        +39.2 ps    0           +15.0 ps  -         -      15,617 um2 die
 M6     umq        4539fe4   rates      -           -           -         -         -      RTL of 6874f45
+P12    umq_part   3fd84bb   placement  -11.7 ps    -0.09 ns    -         -         -      17,964 um2 die
+T15    umq        22d0e85   placement  +13.9 ps    0           -         0         -      104,385 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -101,6 +103,8 @@ router's violations, and that of a sign-off run the DRC deck's judged
 markers. Run M5 ran the partition unit bench's directed cases of the throughput change on
 the partition branch's RTL at 44f70d7, which is not landed. Run M6 ran
 cases Y8, X6 and X7 at the block's ports (``make block-characterise``).
+Runs P12 and T15 placed both levels on the outlines of 54% start in
+the main checkout's build folder, T15 on run P12's placed partition.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
