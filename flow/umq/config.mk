@@ -83,6 +83,13 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(UMQ_FLOW)/umq/global_place.tcl
 export PLACE_DENSITY         = 0.60
 
+# Every result and miss net crosses the east channel, so the resizer puts
+# their repeaters near the channel's midpoint, where the three repeater
+# rows fill over about 60 um. The legalizer may move a repeater up to
+# 80 um along the rows, because its stock reach of 27 um left two of them
+# without a site on the 144 um channel of the 54% outline (run T16).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 30}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
