@@ -15,7 +15,8 @@ include flow/umq.mk
 include flow/views.mk
 
 help:
-	@echo "make test        lock, design, bench, coverage and mutant checks"
+	@echo "make test        lock, design, bench, coverage and mutant checks of both levels"
+	@echo "make ci          make test, the partition placed and checked, early runs of both levels"
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make part-seeds  partition unit bench, seeded stress runs (SEEDS=200, outside CI)"
 	@echo "make part-characterise  partition rate figures of the throughput change (outside CI)"
@@ -29,9 +30,23 @@ help:
 # Function checks
 # ----------------------------------------------------------------------------
 
+# Both levels run side by side and share CORES, the top taking three
+# quarters because its mutant check does the larger part of the work (run
+# C1). make -k lets one level finish when the other fails, and the target
+# still fails. Each run's output is printed whole when it ends.
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+TEST_PART_CORES = $(shell echo $$(( $(CORES) / 4 > 0 ? $(CORES) / 4 : 1 )))
+TEST_TOP_CORES  = $(shell echo $$(( $(CORES) > $(TEST_PART_CORES) ? $(CORES) - $(TEST_PART_CORES) : 1 )))
+
+.PHONY: test-top test-part
 test:
-	$(SIGNOFF) run signoff/umq.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/umq-function
-	$(SIGNOFF) run signoff/umq_part.toml -j $(CORES) --only lock,design,coverage --out $(SIGNOFF_OUT)/umq_part-function
+	$(MAKE) -k -j2 --output-sync=target test-top test-part
+
+test-top:
+	$(SIGNOFF) run signoff/umq.toml -j $(TEST_TOP_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/umq-function
+
+test-part:
+	$(SIGNOFF) run signoff/umq_part.toml -j $(TEST_PART_CORES) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/umq_part-function
 
 # ----------------------------------------------------------------------------
 # Partition unit bench, outside CI

@@ -626,7 +626,7 @@ Script                       Check                                              
 four-state reset simulation  no control output unknown after reset (Icarus)                in CI
 floorplan and scan rules     partition macros, keep-outs, pins, layers, chains, balance    in CI
 channel overflow             global-route overflow in the top's channels                   top placement
-partition unit bench         the partition's ports driven as the top drives them           sign-off
+partition unit bench         the partition's ports driven as the top drives them           in CI
 scan shift simulation        a pattern passes through every chain of a level               make signoff
 flat timing                  setup and hold across both levels in both modes               make signoff
 power                        idle and quarter load against full load, no macro in idle     make signoff

@@ -80,6 +80,7 @@ P11    umq_part   2cac67f   CTS        +39.2 ps    0           +15.0 ps  -      
 M6     umq        4539fe4   rates      -           -           -         -         -      RTL of 6874f45
 P12    umq_part   3fd84bb   placement  -11.7 ps    -0.09 ns    -         -         -      17,964 um2 die
 T15    umq        22d0e85   placement  +13.9 ps    0           -         0         -      104,385 um2 die
+C1     both       6874f45+  CI         -           -           -         -         -      make ci, CORES=8
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13

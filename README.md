@@ -150,6 +150,9 @@ Open:
   section 6) shows that no enable rule reaches 35% alone, because each
   partition's registers change on 75 to 84% of edges at quarter load, and
   that a cheaper root branch is needed at both levels.
+- `make ci` takes 43 minutes at `CORES=8` (run C1), against the
+  requirements' aim of 20 minutes. `make test` takes 15.6 minutes of it,
+  and the partition's synthesis, floorplan and placement take 21.7 minutes.
 - The partition (45,252 cells with the change) and the top (about 25,000
   at release 1.2) are above the requirements' 24,000 and 14,000, and the
   locked cell limits (48,000 and 28,000) are twice those estimates.
@@ -210,15 +213,19 @@ OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and OpenSTA, Yosys
 with slang, Verilator 5, Icarus Verilog 13, and Debian's `rumur` for `make
 model`.
 
-The test command is `make ci`. It runs the lock, design, bench, coverage
-and mutant checks of `signoff`, places the partition and holds it to the
-floorplan and scan rules, runs `signoff run --early` on the placed partition
-and on the synthesized top, and runs the four-state reset check.
+The test command is `make ci`. It first runs `make test`, which runs the
+lock, design, bench, coverage and mutant checks of `signoff` on the top and
+on the partition side by side. The partition's bench check runs the
+top-level testbench, and its coverage and mutant checks also run the
+partition unit bench as an extra bench. `make ci` then places the
+partition and holds it to the floorplan and scan rules, runs `signoff run
+--early` on the placed partition and on the synthesized top, and runs the
+four-state reset check.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command above |
-| `make test` | the function checks alone |
+| `make test` | the function checks of both levels, side by side |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each, then every own check (hours) |
 | `make model` | the Murphi models, outside CI (`apt-get install rumur`) |
 | `make part-place`, `make part-grt`, `make part-route`, `make part-eco`, `make part-final` | the partition to a stage, rerunning only stages whose inputs changed; `top-...` likewise |
