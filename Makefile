@@ -30,12 +30,12 @@ help:
 # Function checks
 # ----------------------------------------------------------------------------
 
-# Both levels run side by side and share CORES, the top taking three
-# quarters because its mutant check does the larger part of the work (run
+# Both levels run side by side and share CORES, the top taking about two
+# thirds because its mutant check does the larger part of the work (run
 # C1). make -k lets one level finish when the other fails, and the target
 # still fails. Each run's output is printed whole when it ends.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-TEST_PART_CORES = $(shell echo $$(( $(CORES) / 4 > 0 ? $(CORES) / 4 : 1 )))
+TEST_PART_CORES = $(shell echo $$(( ($(CORES) + 1) / 3 > 0 ? ($(CORES) + 1) / 3 : 1 )))
 TEST_TOP_CORES  = $(shell echo $$(( $(CORES) > $(TEST_PART_CORES) ? $(CORES) - $(TEST_PART_CORES) : 1 )))
 
 .PHONY: test-top test-part
@@ -76,15 +76,22 @@ block-characterise:
 # ----------------------------------------------------------------------------
 # The partition is placed, the top synthesized against the placed
 # partition's views, and both are held to their constraints by the early
-# sign-off run.
+# sign-off run. The flow runs beside the function checks on two of CORES,
+# because most of it (synthesis, the resizer) runs on one thread.
 PART_PLACED = build/umq_part/results/asap7/umq_part/base/3_place.odb
 TOP_SYNTH   = build/umq/results/asap7/umq/base/1_2_yosys.v
+CI_FLOW_CORES = 2
+CI_TEST_CORES = $(shell echo $$(( $(CORES) > $(CI_FLOW_CORES) + 1 ? $(CORES) - $(CI_FLOW_CORES) : 1 )))
 
-ci: test
-	$(MAKE) part-place part-check NUM_CORES=$(CORES)
-	$(SIGNOFF) run signoff/umq_part.toml -j $(CORES) --early $(PART_PLACED) --out $(SIGNOFF_OUT)/umq_part-early
-	$(MAKE) top-views top-synth NUM_CORES=$(CORES) UMQ_PART_STAGE=3_place
-	$(SIGNOFF) run signoff/umq.toml -j $(CORES) --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/umq-early
+.PHONY: ci-flow
+ci:
+	$(MAKE) -k -j2 --output-sync=line test ci-flow CORES=$(CI_TEST_CORES)
+
+ci-flow:
+	$(MAKE) part-place part-check NUM_CORES=$(CI_FLOW_CORES)
+	$(SIGNOFF) run signoff/umq_part.toml -j $(CI_FLOW_CORES) --early $(PART_PLACED) --out $(SIGNOFF_OUT)/umq_part-early
+	$(MAKE) top-views top-synth NUM_CORES=$(CI_FLOW_CORES) UMQ_PART_STAGE=3_place
+	$(SIGNOFF) run signoff/umq.toml -j $(CI_FLOW_CORES) --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/umq-early
 	tests/xcheck/run.sh
 
 # ----------------------------------------------------------------------------

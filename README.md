@@ -213,14 +213,14 @@ OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and OpenSTA, Yosys
 with slang, Verilator 5, Icarus Verilog 13, and Debian's `rumur` for `make
 model`.
 
-The test command is `make ci`. It first runs `make test`, which runs the
-lock, design, bench, coverage and mutant checks of `signoff` on the top and
-on the partition side by side. The partition's bench check runs the
+The test command is `make ci`. It runs `make test`, which runs the lock,
+design, bench, coverage and mutant checks of `signoff` on the top and on
+the partition side by side. The partition's bench check runs the
 top-level testbench, and its coverage and mutant checks also run the
-partition unit bench as an extra bench. `make ci` then places the
-partition and holds it to the floorplan and scan rules, runs `signoff run
---early` on the placed partition and on the synthesized top, and runs the
-four-state reset check.
+partition unit bench as an extra bench. Beside these checks, on two of
+the cores, `make ci` places the partition and holds it to the floorplan
+and scan rules, runs `signoff run --early` on the placed partition and on
+the synthesized top, and runs the four-state reset check.
 
 | Command | What it does |
 |---|---|
