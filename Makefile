@@ -87,10 +87,11 @@ CI_TEST_CORES = $(shell echo $$(( $(CORES) > $(CI_FLOW_CORES) + 1 ? $(CORES) - $
 ci:
 	$(MAKE) -k -j2 --output-sync=line test ci-flow CORES=$(CI_TEST_CORES)
 
+# The flow's goals share one work folder and must run in order (-j1).
 ci-flow:
-	$(MAKE) part-place part-check NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) -j1 part-place part-check NUM_CORES=$(CI_FLOW_CORES)
 	$(SIGNOFF) run signoff/umq_part.toml -j $(CI_FLOW_CORES) --early $(PART_PLACED) --out $(SIGNOFF_OUT)/umq_part-early
-	$(MAKE) top-views top-synth NUM_CORES=$(CI_FLOW_CORES) UMQ_PART_STAGE=3_place
+	$(MAKE) -j1 top-views top-synth NUM_CORES=$(CI_FLOW_CORES) UMQ_PART_STAGE=3_place
 	$(SIGNOFF) run signoff/umq.toml -j $(CI_FLOW_CORES) --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/umq-early
 	tests/xcheck/run.sh
 
