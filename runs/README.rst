@@ -80,6 +80,7 @@ P11    umq_part   2cac67f   CTS        +39.2 ps    0           +15.0 ps  -      
 M6     umq        4539fe4   rates      -           -           -         -         -      RTL of 6874f45
 P12    umq_part   3fd84bb   placement  -11.7 ps    -0.09 ns    -         -         -      17,964 um2 die
 T15    umq        22d0e85   placement  +13.9 ps    0           -         0         -      104,385 um2 die
+T16    umq        8e001fb   glob. rte  +12.0 ps    0           +13.8 ps  0         -      104,385 um2 die
 C1     both       6874f45+  CI         -           -           -         -         -      make ci, CORES=8
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
@@ -106,6 +107,8 @@ the partition branch's RTL at 44f70d7, which is not landed. Run M6 ran
 cases Y8, X6 and X7 at the block's ports (``make block-characterise``).
 Runs P12 and T15 placed both levels on the outlines of 54% start in
 the main checkout's build folder, T15 on run P12's placed partition.
+Run T16 took the top to global route on run R7's partition after its
+clock tree, ahead of run R7's own top.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
@@ -124,3 +127,10 @@ M4 and S16 to S18 use it too. Runs W2 to W4 changed copies of it that were not t
 report, a review or a failing test. Design review cases R1 and R2, with
 the rate cases of the bench's ``test=rate``, and the quarter-load power of
 run W1 are such reasons.
+
+The throughput change (design review cases R1 and R2), the root gates that
+follow each partition's ``busy`` flop (run W1) and the track table's fix
+for a full table (the bench's ``test=config``, a failing test) changed the
+RTL, and the freeze is declared again at commit 6874f45, where both levels
+were within 5% of the period at placement (runs P12 and T15). Runs M6, C1,
+P12, T15 and R7 use its RTL.
