@@ -11,7 +11,7 @@ fault of the top's flow on the 54% outline would show in time to mend it
 before run R7 reached the same stage. Its views are not the final ones,
 so its figures are estimates of run R7's top.
 
-Detailed placement failed at commit 22d0e85::
+Detailed placement failed at commit cecd8c3::
 
    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
    [INFO DPL-0035]  wire3991
