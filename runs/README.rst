@@ -82,6 +82,7 @@ P12    umq_part   3fd84bb   placement  -11.7 ps    -0.09 ns    -         -      
 T15    umq        22d0e85   placement  +13.9 ps    0           -         0         -      104,385 um2 die
 T16    umq        8e001fb   glob. rte  +12.0 ps    0           +13.8 ps  0         -      104,385 um2 die
 C1     both       6874f45+  CI         -           -           -         -         -      make ci, CORES=8
+C2     both       3b6d67d   CI         -           -           -         -         -      make ci, CORES=8
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -109,6 +110,8 @@ Runs P12 and T15 placed both levels on the outlines of 54% start in
 the main checkout's build folder, T15 on run P12's placed partition.
 Run T16 took the top to global route on run R7's partition after its
 clock tree, ahead of run R7's own top.
+Runs C1 and C2 timed ``make ci`` at ``CORES=8``, C2 as a dry run of
+``.ci/run`` from a clean clone.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
@@ -133,4 +136,4 @@ follow each partition's ``busy`` flop (run W1) and the track table's fix
 for a full table (the bench's ``test=config``, a failing test) changed the
 RTL, and the freeze is declared again at commit 6874f45, where both levels
 were within 5% of the period at placement (runs P12 and T15). Runs M6, C1,
-P12, T15 and R7 use its RTL.
+C2, P12, T15, T16 and R7 use its RTL.

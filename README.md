@@ -150,9 +150,10 @@ Open:
   section 6) shows that no enable rule reaches 35% alone, because each
   partition's registers change on 75 to 84% of edges at quarter load, and
   that a cheaper root branch is needed at both levels.
-- `make ci` takes 43 minutes at `CORES=8` (run C1), against the
-  requirements' aim of 20 minutes. `make test` takes 15.6 minutes of it,
-  and the partition's synthesis, floorplan and placement take 21.7 minutes.
+- `make ci` takes 33 minutes at `CORES=8` (run C2), against the
+  requirements' aim of 20 minutes. `make test` takes 20.4 minutes of it,
+  and the flow beside it, on two cores, 32.8 minutes, of which the
+  partition's synthesis, floorplan and placement take 25.4 minutes.
 - The partition (45,252 cells with the change) and the top (about 25,000
   at release 1.2) are above the requirements' 24,000 and 14,000, and the
   locked cell limits (48,000 and 28,000) are twice those estimates.
