@@ -15,23 +15,36 @@ partitions as blocks, the descriptor SRAMs (grey) at both ends of the
 middle column, flops blue, logic and fill green, repeaters in the two
 channels.
 
-**Status: the throughput change is built and meets the rate; it has no
-layout yet, and the block is not signed off.** Main now holds the RTL of
-"UMQ Partition Throughput Change" (singly linked lists, a dead map with
-passes that take matched entries out, `ANS_EITHER` answers that the top
-resolves from its record of each wildcard's winner), the area and timing
-changes that followed its first placements, and root clock gates that
-follow each partition's `busy` flop. At commit `311c39b` and later, every
-case of the bench's `test=rate` runs at one operation every two cycles or
-better (insertions 2.000, exact posts on the oldest entry 2.000, mid-list
-2.000, wildcards on a reserved header 2.000, mix 1.348), and all twelve
-bench runs pass. Sustained matches beyond the window keep that rate only
-up to 256 stored headers, and two patterns run far slower (run M5,
-listed below). The partition synthesizes to 45,252 cells and places at
-61.4% with setup 49.9 ps short, and after its clock tree and repair
-ends at +39.2 ps of setup (run P11). The top's layout, sign-off and the
-RTL freeze are still to come, so the figures of the table below that need
-a layout come from release 1.2.
+**Status: the RTL is frozen again, both levels are being rebuilt on new
+outlines, and the block is not signed off.** Main holds the RTL of "UMQ
+Partition Throughput Change" (singly linked lists, a dead map with passes
+that take matched entries out, `ANS_EITHER` answers that the top resolves
+from its record of each wildcard's winner), root clock gates that follow
+each partition's `busy` flop, and a fix in the tracking table, whose head
+slot lost its descriptor to the waiting post's key when all sixteen slots
+were in use and a configuration response held the result register (the
+bench's `test=config`). The RTL is frozen at commit `6874f45`. All twelve
+bench runs pass, and every case of `test=rate` runs at one operation
+every two cycles or better. Sustained matches beyond the window keep that
+rate only up to 256 stored headers, and two patterns run far slower (runs
+M5 and M6, listed below).
+
+The partition's cells, SRAMs and taps fill 9,358.9 um2 at the floorplan,
+62.1% of release 1.2's outline, so both outlines were derived again at
+the required 54% start ("UMQ Design Specification", section 8): the
+partition is 142.776 x 125.82 um (53.8% at the start) and the top
+395.712 x 263.79 um. The floorplan check now fails a partition that
+starts above 54%. The locked outline goals (15,617 and 91,158 um2) stand
+in `signoff/pending` until they are set to the new outlines. On the new
+outlines both levels are within 5% of the period at placement (partition
+-11.7 ps, top +13.9 ps, runs P12 and T15), and the top reaches global
+route at +12.0 ps of setup and +13.8 ps of hold with no overflow on the
+partition after its clock tree (run T16). Run R7, `make signoff` from a
+clean checkout of commit `3fd84bb` (the top's stages at `8e001fb`), was
+under way when these figures were written: its partition ended its clock
+tree at +29.7 ps of setup and +15.0 ps of hold with 37.9 ps of skew, and
+global route at +39.5 ps of setup and +4.1 ps of hold. Until run R7 ends,
+the figures of the table below that need a layout come from release 1.2.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -44,22 +57,23 @@ section 6), not measured.
 
 ## Targets and results
 
-The measured column gives the bench at commit `72c8179` (the RTL of the
-throughput change) for the bench's figures, and run R6 (commit `dd86ad9`,
-release 1.2, RTL before the change) for every figure that needs a
-layout, as each row names.
+The measured column gives the bench at commit `6874f45` (the frozen RTL)
+for the bench's figures, and run R6 (commit `dd86ad9`, release 1.2, RTL
+before the change) for every figure that needs a layout, unless the row
+names a later run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition load, workload | at least 90% | 92% (run R6: 91%) | bench `test=workload`, `72c8179` |
-| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, `72c8179` |
-| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, `72c8179` |
-| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, `72c8179` |
-| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 2.000 (insertions 2.000, exact posts on the oldest entry 2.000, mid-list 2.000, wildcards on a reserved header 2.000, mix 1.348); 5.0 at release 1.2 | bench `test=rate`, `72c8179` |
-| Renumbering pause | at most 20,000 cycles | 10,091 | bench `test=sequence`, `72c8179` |
-| Line and branch coverage | at least 90% | top bench: passes; partition with its unit bench: passes (96.6% of lines and 96.0% of branches by the top's bench alone) | `signoff` coverage, `72c8179` |
-| Mutants caught | at least 26 of 30, 14 of 20 in control | top 25 and 12: missed; partition 28 and 15 with the partition unit bench (24 and 12 by the top's bench alone, which binds at a release) | `signoff` mutants, `72c8179` |
-| Outline | partition 15,617 um2, top 91,158 um2 | 15,617 um2, 91,157 um2 | run R6 |
+| Partition load, workload | at least 90% | 92% (run R6: 91%) | bench `test=workload`, `6874f45` |
+| Wildcard latency | at most 10 cycles | 9 cycles | bench `test=latency`, `6874f45` |
+| Walk rate, link read to next address | at most 1.0 cycle an entry | 0.979 | bench `test=walk`, `6874f45` |
+| Insertions during a one-bank walk | one every two cycles | 0.5 a cycle | bench `test=walk`, `6874f45` |
+| One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 2.000 (insertions 2.000, exact posts on the oldest entry 2.000, mid-list 2.000, wildcards on a reserved header 2.000, mix 1.348); 5.0 at release 1.2 | bench `test=rate`, `6874f45` |
+| Renumbering pause | at most 20,000 cycles | 10,091 | bench `test=sequence`, `6874f45` |
+| Line and branch coverage | at least 90% | top bench: passes; partition with its unit bench: passes (96.6% of lines and 96.0% of branches by the top's bench alone at `72c8179`) | `signoff` coverage, run C2 |
+| Mutants caught | at least 26 of 30, 14 of 20 in control | top 25 and 13: missed; partition 27 and 16 with the partition unit bench (24 and 12 by the top's bench alone at `72c8179`, which binds at a release) | `signoff` mutants, run C2 |
+| Starting utilization, partition | 54% | 53.8% (62.1% on release 1.2's outline) | `scripts/check_floorplan.tcl`, run P12 |
+| Outline | goals of 15,617 um2 and 91,158 um2, derived for release 1.2 | 17,964 um2 and 104,385 um2, derived at the 54% start: goals open | "UMQ Design Specification", section 8 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps | runs R4 and R6 |
 | Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R6 |
 | Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint) | runs R4 to R6 |
@@ -99,8 +113,8 @@ again in run R5); releases 1.0, 1.1 and 1.2; the partition's sign-off
 layouts of releases 1.1 and 1.2 (runs R5 and R6) pass every physical,
 electrical and timing check of sign-off at both levels, with the partition's skew within its share (44.3 ps),
 and the flat timing and clock tree through the
-hierarchy meet their limits on them (flat skew 76.6 ps). The RTL
-freeze of release 1.2 was lifted for the throughput change (see below).
+hierarchy meet their limits on them (flat skew 76.6 ps). The RTL is
+frozen again at commit `6874f45` (see below).
 The throughput change is built: the partition's lists, passes, engines
 and `ANS_EITHER` answers, the top's resolution and winner record, the
 partition unit bench with a directed case for each case of "UMQ Protocol
@@ -109,13 +123,10 @@ seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- The changed RTL has no routed layout and is not frozen. The partition places
-  at 61.4% with setup 49.9 ps short at placement (run P11, limit about
-  -62 ps after the clock tree). Through its clock tree (run P11, trial
-  E, 46.5 ps of skew) it ends at +39.2 ps of setup and +15.0 ps of hold
-  with 2,111 hold buffers, so the partition meets the freeze's timing
-  condition. The top was not placed, and run W5 (power through the trees
-  of both levels) was not made.
+- The frozen RTL has no routed layout that has been signed off. Run R7
+  (`make signoff` from a clean checkout) had taken the partition through
+  global route when these figures were written, and the top's stages
+  follow the partition's.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
@@ -135,14 +146,15 @@ Open:
   section 15): renumbering steps over dead entries without taking them
   out, and `busy` stays high while any dead entry is linked, so no seeded
   run reaches dead entries at a renumbering.
-- Mutants: on the changed RTL the top's bench catches 25 of 30 and 12 of
-  20 in control logic (bars 26 and 14), so the top's mutant check fails
-  and stands in `signoff/pending`. Ten of the thirteen survivors lie in
-  the partition's list engine, which the locked top bench reaches only
-  through the top's ports. The partition's own draw passes with the
-  partition unit bench (28 of 30 and 15 of 20), but by the top's bench
-  alone, which is what binds at a release, it catches 24 of 30 and 12 of
-  20. No new case has been written for the survivors yet.
+- Mutants: on the frozen RTL the top's bench catches 25 of 30 and 13 of
+  20 in control logic (bars 26 and 14, run C2), so the top's mutant check
+  fails and stands in `signoff/pending`. Nine of the twelve survivors lie
+  in the partition's list engine and window, which the locked top bench
+  reaches only through the top's ports. The partition's own draw passes
+  with the partition unit bench (27 of 30 and 16 of 20), but by the top's
+  bench alone, which is what binds at a release, it caught 24 of 30 and
+  12 of 20 at commit `72c8179`. No new case has been written for the
+  survivors yet.
 - Quarter-load power (46.23% against 35% on release 1.2): three attempts
   were measured and not taken (runs W2 to W4). The gate rule now in the
   RTL takes each partition's gate from its `busy` flop and is calculated
@@ -154,9 +166,16 @@ Open:
   requirements' aim of 20 minutes. `make test` takes 20.4 minutes of it,
   and the flow beside it, on two cores, 32.8 minutes, of which the
   partition's synthesis, floorplan and placement take 25.4 minutes.
-- The partition (45,252 cells with the change) and the top (about 25,000
-  at release 1.2) are above the requirements' 24,000 and 14,000, and the
-  locked cell limits (48,000 and 28,000) are twice those estimates.
+- The outline goals (15,617 and 91,158 um2) were derived for release
+  1.2's RTL, and the outlines of the 54% start are larger (17,964 and
+  104,385 um2), so both goals stand in `signoff/pending`.
+- The partition (45,504 cells after synthesis, run R7) and the top (about
+  27,350 of its own, run T16) are above the requirements' 24,000 and
+  14,000, and the locked cell limits (48,000 and 28,000) are twice those
+  estimates.
+- The power document and the integration notes give release 1.2's
+  figures. Run W5 (power through the trees of both levels with the gate
+  rule of the frozen RTL) is not made.
 
 `signoff/pending` lists each miss that a check sees.
 
@@ -204,8 +223,10 @@ tail-unlink case that the bench's `test=collide` holds, and frozen again
 there for releases 1.1 and 1.2. The throughput change (design review R1
 and R2, the bench's `test=rate`, which missed its goal at 5.0) and the root
 gate rule of the quarter-load power (run W1 and the power document,
-section 6) have changed it since. It is not frozen again: the partition's
-setup at placement (run P11) and its clock tree come first.
+section 6) changed it, and so did the tracking table's fix for a full
+table (the bench's `test=config`, a failing test). The RTL is frozen again
+at commit `6874f45`, where both levels were within 5% of the period at
+placement on the outlines of the 54% start (runs P12 and T15).
 
 ## Use
 
@@ -234,6 +255,7 @@ the synthesized top, and runs the four-state reset check.
 | `tests/part/run.sh` | the partition unit bench over several seeds |
 | `make part-seeds SEEDS=200` | the partition unit bench's seeded stress runs, outside CI |
 | `make part-characterise` | the partition's rates of the throughput change, outside CI |
+| `make block-characterise` | the rates of cases Y8, X6 and X7 at the block's ports, outside CI |
 | `tests/faults/part/run.sh` | the directed cases on RTL copies that each lack one rule |
 | `tests/scan/run.sh` | the scan shift simulation of a level |
 
