@@ -40,11 +40,13 @@ outlines both levels are within 5% of the period at placement (partition
 -11.7 ps, top +13.9 ps, runs P12 and T15), and the top reaches global
 route at +12.0 ps of setup and +13.8 ps of hold with no overflow on the
 partition after its clock tree (run T16). Run R7, `make signoff` from a
-clean checkout of commit `3fd84bb` (the top's stages at `8e001fb`), was
-under way when these figures were written: its partition ended its clock
-tree at +29.7 ps of setup and +15.0 ps of hold with 37.9 ps of skew, and
-global route at +39.5 ps of setup and +4.1 ps of hold. Until run R7 ends,
-the figures of the table below that need a layout come from release 1.2.
+clean checkout of commit `3fd84bb`, took the partition through its clock
+tree (+29.7 ps of setup, +15.0 ps of hold, 37.9 ps of skew) and global
+route (+39.5 ps and +4.1 ps, no overflow), and was stopped in the
+partition's detailed route with 6,630 router violations after three
+passes of about 40 minutes each. No layout of the frozen RTL has been
+routed or signed off, so the figures of the table below that need a
+layout come from release 1.2.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -123,10 +125,13 @@ seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- The frozen RTL has no routed layout that has been signed off. Run R7
-  (`make signoff` from a clean checkout) had taken the partition through
-  global route when these figures were written, and the top's stages
-  follow the partition's.
+- The frozen RTL has no routed layout, and neither level is signed off
+  on it. Run R7 (`make signoff` from a clean checkout) reached the
+  partition's detailed route, whose passes take about 40 minutes on ten
+  threads with 3,246 hold buffers in the netlist, after 4 h 12 min to the
+  end of global route. At that pace `make signoff` takes far longer than
+  run R6's 308 minutes. The changes to judge next at global route are in
+  run R7's record.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
