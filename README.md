@@ -116,7 +116,10 @@ layouts of releases 1.1 and 1.2 (runs R5 and R6) pass every physical,
 electrical and timing check of sign-off at both levels, with the partition's skew within its share (44.3 ps),
 and the flat timing and clock tree through the
 hierarchy meet their limits on them (flat skew 76.6 ps). The RTL is
-frozen again at commit `6874f45` (see below).
+frozen again at commit `6874f45` (see below), with the outlines of the
+54% start and the floorplan rule that holds it. CI runs the bench,
+coverage and mutant checks of both levels (runs C1 and C2). The rates of
+cases Y8, X6 and X7 are measured at the block's ports (run M6).
 The throughput change is built: the partition's lists, passes, engines
 and `ANS_EITHER` answers, the top's resolution and winner record, the
 partition unit bench with a directed case for each case of "UMQ Protocol
