@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 Run P9: partition with cells kept out of the pin channels
-=======================================================
+=========================================================
 
 Run P9 built the partition from synthesis at commit 1e1503e (RTL of
 commit e66b82e, with the tail-unlink fix) with NUM_CORES=10. Its changes
