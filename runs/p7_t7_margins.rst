@@ -59,7 +59,7 @@ Register skew, SS / FF      67.7 /      60.5 /      81.7 /      73.7 /
                             44.7 ps     43.8 ps     54.0 ps     54.8 ps
 Latest register, SS         308.5 ps    314.8 ps    549.0 ps    508.7 ps
 Hold buffers after tree     2,472       1,207       -           -
-Utilization, global route   55.8%       56%         82% of core 82% of core
+Utilization, global route   55.8%       56%         82% core    82% core
 ==========================  ==========  ==========  ==========  ==========
 
 The top's figures count the partition's registers through its Liberty view
