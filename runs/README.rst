@@ -83,7 +83,7 @@ T15    umq        22d0e85   placement  +13.9 ps    0           -         0      
 T16    umq        8e001fb   glob. rte  +12.0 ps    0           +13.8 ps  0         -      104,385 um2 die
 C1     both       6874f45+  CI         -           -           -         -         -      make ci, CORES=8
 C2     both       3b6d67d   CI         -           -           -         -         -      make ci, CORES=8
-R7     umq_part   3fd84bb   glob. rte  +39.5 ps    0           +4.1 ps   0         -      17,964 um2 die
+R7     umq_part   3fd84bb   det. rte   +39.5 ps    0           +4.1 ps   0         9      17,964 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -114,7 +114,7 @@ clock tree, ahead of run R7's own top.
 Runs C1 and C2 timed ``make ci`` at ``CORES=8``, C2 as a dry run of
 ``.ci/run`` from a clean clone.
 Run R7 was ``make signoff`` from a clean clone of 3fd84bb, stopped in
-the partition's detailed route with 6,630 router violations after three
+the partition's detailed route with 9 router violations after eight
 passes.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs

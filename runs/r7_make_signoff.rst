@@ -27,7 +27,7 @@ clock tree       21:01     73 minutes; repair to +29.7 ps of setup (aim 40 ps) a
                            registers at 328.1 to 365.9 ps at SS
 global route     22:23     82 minutes; setup +39.45 ps, hold +4.11 ps, 639 more hold
                            buffers, no overflow, 57% utilization
-detailed route   -         stopped in its fourth pass, 6,630 violations after three
+detailed route   -         stopped in its ninth pass, 9 violations after eight
 ===============  ========  ==========================================================
 
 The clock tree's repair ran 521 iterations in an hour to reach +29.7 ps
@@ -44,8 +44,8 @@ The router's first pass left 29,964 violations, most of them on M2
 (eolKeepOut 8,676, shorts 3,623, recheck 2,830), against 22,549 in run R6
 on release 1.2's smaller netlist. Global route had put 48% of the M2
 capacity and only 3% of M5 to use. The first pass took 27 minutes on
-ten threads (4 h 15 min of processor time) and the second about 35, where
-run R6 needed 81 minutes for all ten passes. The netlist carries 3,246
+ten threads (4 h 15 min of processor time) and the second 38, where run
+R6 needed 81 minutes for all ten passes. The netlist carries 3,246
 hold buffers from the clock-tree and global-route stages and about 48,100
 cells in all (release 1.2's partition synthesized to 34,610). Of the
 3,319 ``hold*`` buffers in the global-route database, 708 drive a scan
@@ -71,8 +71,10 @@ Not reached
 ===========
 
 The run did not go beyond the partition's detailed route. Its passes
-left 29,964, 7,807 and 6,630 violations (27, 38 and 40 minutes), and it
-was stopped in the fourth. Not reached: the end of detailed route, the
+left 29,964, 7,807, 6,630, 508, 109, 11, 9 and 9 violations (the first
+three took 27, 38 and 40 minutes, the fourth 23 and the rest a few
+minutes each), and it was stopped in the ninth, a pass over stubborn
+tiles, about 2 h 30 min after the route began. Not reached: the end of detailed route, the
 partition's repair and final stages and views, the whole top, sign-off of
 either level and the project's own checks (power, IR, flat timing and
 clock tree, scan, gating, SLVT). No layout of the frozen RTL has been

@@ -43,9 +43,9 @@ partition after its clock tree (run T16). Run R7, `make signoff` from a
 clean checkout of commit `3fd84bb`, took the partition through its clock
 tree (+29.7 ps of setup, +15.0 ps of hold, 37.9 ps of skew) and global
 route (+39.5 ps and +4.1 ps, no overflow), and was stopped in the
-partition's detailed route with 6,630 router violations after three
-passes of about 40 minutes each. No layout of the frozen RTL has been
-routed or signed off, so the figures of the table below that need a
+partition's detailed route with 9 router violations left after eight
+passes (29,964 after the first). No layout of the frozen RTL has been
+completed or signed off, so the figures of the table below that need a
 layout come from release 1.2.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
@@ -130,9 +130,9 @@ Open:
 
 - The frozen RTL has no routed layout, and neither level is signed off
   on it. Run R7 (`make signoff` from a clean checkout) reached the
-  partition's detailed route, whose passes take about 40 minutes on ten
-  threads with 3,246 hold buffers in the netlist, after 4 h 12 min to the
-  end of global route. At that pace `make signoff` takes far longer than
+  partition's detailed route, whose first three passes took 27 to 40
+  minutes each on ten threads with 3,246 hold buffers in the netlist,
+  after 4 h 12 min to the end of global route. At that pace `make signoff` takes far longer than
   run R6's 308 minutes. The changes to judge next at global route are in
   run R7's record.
 - Limits of the design, measured by the characterisation run (run M5,
