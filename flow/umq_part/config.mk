@@ -69,11 +69,12 @@ export PRE_DETAIL_PLACE_TCL          = $(UMQ_FLOW)/umq_part/detail_place.tcl
 export TNS_END_PERCENT    = 100
 export HOLD_SLACK_MARGIN  = 15
 
-# Run P6 lost 62 ps of setup from global route to the extracted layout, on
-# the SRAM read paths whose nets detour through the pin channels, and left
-# 54 pins over the 320 ps slew limit. Repair aims 40 ps and a fifth of the
-# slew and capacitance limits short of them to leave that room.
-export SETUP_SLACK_MARGIN = 40
+# Repair aims 20 ps and a fifth of the slew and capacitance limits short of
+# them. The pin channels hold no cells since run P9, so the SRAM read nets
+# no longer detour and lose the 62 ps of run P6 after global route. At an
+# aim of 40 ps the frozen RTL's repair after the tree ran an hour and
+# stopped at +29.7 ps (run R7).
+export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 
