@@ -119,7 +119,7 @@ SIGNOFF_PART_CORES = 3
 SIGNOFF_CORES  = 6
 
 # The router repeats a result only at a fixed thread count, so each stage
-# runs at the count of the run it reproduces (R8, T13 and T14).
+# runs at the count of the run it reproduces (P13, T13 and T14).
 PART_ROUTE_CORES = 14
 TOP_ROUTE_CORES  = 12
 TOP_ECO_CORES    = 12
