@@ -39,14 +39,16 @@ in `signoff/pending` until they are set to the new outlines. On the new
 outlines both levels are within 5% of the period at placement (partition
 -11.7 ps, top +13.9 ps, runs P12 and T15), and the top reaches global
 route at +12.0 ps of setup and +13.8 ps of hold with no overflow on the
-partition after its clock tree (run T16). Run R7, `make signoff` from a
-clean checkout of commit `3fd84bb`, took the partition through its clock
-tree (+29.7 ps of setup, +15.0 ps of hold, 37.9 ps of skew) and global
-route (+39.5 ps and +4.1 ps, no overflow), and was stopped in the
-partition's detailed route with 9 router violations left after eight
-passes (29,964 after the first). No layout of the frozen RTL has been
-completed or signed off, so the figures of the table below that need a
-layout come from release 1.2.
+partition after its clock tree (run T16). Run P13 built the partition of
+the frozen RTL to its final database at commit `be1b6d4` (4 h 42 min, the
+router clean after eight passes, +10.3 ps of setup at SS after the
+repair stage, 17,964 um2). Its sign-off (run S19) passes timing at every
+corner in both modes, LVS and equivalence, and fails the electrical check
+on one net whose slew at FF is 335 ps against 320 ps at 18 pins (its
+DRC, gate-level simulation and mutant checks had not ended when this was
+written). The top is placed on it (run T17, +25.7 ps) but not routed, and
+the frozen RTL has no signed-off layout, so the figures of the table below that need a layout
+come from release 1.2 unless a row names run P13 or S19.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -76,22 +78,22 @@ names a later run.
 | Mutants caught | at least 26 of 30, 14 of 20 in control | top 25 and 13: missed; partition 27 and 16 with the partition unit bench (24 and 12 by the top's bench alone at `72c8179`, which binds at a release) | `signoff` mutants, run C2 |
 | Starting utilization, partition | 54% | 53.8% (62.1% on release 1.2's outline) | `scripts/check_floorplan.tcl`, run P12 |
 | Outline | goals of 15,617 um2 and 91,158 um2, derived for release 1.2 | 17,964 um2 and 104,385 um2, derived at the 54% start: goals open | "UMQ Design Specification", section 8 |
-| Setup at global route | closed | partition +37.69 ps, top +27.77 ps | runs R4 and R6 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well | run R6 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint) | runs R4 to R6 |
-| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels | run R6 |
+| Setup at global route | closed | partition +37.69 ps, top +27.77 ps; frozen RTL's partition +20.03 ps (run P13) | runs R4, R6 and P13 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well; frozen RTL's partition 0 after eight passes (run P13) | runs R6 and P13 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint); frozen RTL's partition +10.3 ps at SS and +10.8 ps at FF in both modes (run S19) | runs R4 to R6 and S19 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels; frozen RTL's partition: 18 pins of one net at 322 to 335 ps at FF, missed (run S19) | runs R6 and S19 |
 | Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R6 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin | final reports of runs R4 to R6 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin; frozen RTL's partition 53.6 ps and 352.2 ps, over its share (run P13) | final reports of runs R4 to R6 and P13 |
 | Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R6 |
 | Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R6 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block | `scripts/gating_coverage.tcl`, run R6 |
-| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block | `scripts/slvt_share.tcl`, run R6 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block; frozen RTL's partition 100% (run P13) | `scripts/gating_coverage.tcl`, runs R6 and P13 |
+| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block; frozen RTL's partition 3.47% (run P13) | `scripts/slvt_share.tcl`, runs R6 and P13 |
 | Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R6 |
 | Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R6 |
 | Macros enabled in idle | none | none | `scripts/power.sh`, run R6 |
 | Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R6 |
 | Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R6 |
-| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run R6 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains; frozen RTL's partition, 4 chains (run P13) | `tests/scan/run.sh`, runs R6 and P13 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -128,13 +130,15 @@ seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- The frozen RTL has no routed layout, and neither level is signed off
-  on it. Run R7 (`make signoff` from a clean checkout) reached the
-  partition's detailed route, whose first three passes took 27 to 40
-  minutes each on ten threads with 3,246 hold buffers in the netlist,
-  after 4 h 12 min to the end of global route. At that pace `make signoff` takes far longer than
-  run R6's 308 minutes. The changes to judge next at global route are in
-  run R7's record.
+- Neither level is signed off on the frozen RTL. The partition is routed
+  (run P13) and its sign-off fails on the slew of one net at FF (run
+  S19, net `net7163`, a BUFx10 driving 74 window compare gates, 335 ps
+  against 320 ps). It needs a repair of that net on the routed database
+  and a new sign-off. The top has not been built on the new partition,
+  and the flat checks, power, IR and the top's scan have not run on the
+  frozen RTL. The partition's flow took 4 h 42 min (run P13), of which
+  the hold repair at global route took 71 minutes and the router 1 h 53
+  min, so `make signoff` takes longer than one working session.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
