@@ -149,9 +149,19 @@ pins read 318 ps at SS and TT and 322 to 335 ps at FF in sign-off's
 extraction, so the slew is the wire's and not the driver's. The routed
 database needs that net split, as the top's repair round does for nets
 over 80% of the limit, followed by the final stage and a new sign-off.
-It was not made in run P13. The run's DRC, gate-level simulation, mutant
-and clock checks had not ended when the record was written, about 50
-minutes after its start, so run S19 has no verdict here.
+It was not made in run P13.
+
+The clock check fails too, on the clock-pin slew at TT::
+
+   FAIL  clocks       8 of 10 items passed, 3187 s
+           fail slew/func/TT: 69.595 ps (at most 60), u_list.p2_bucket_q[3]$_DFFE_PP_/CLK; 7 of 6011 pins over
+
+Seven register clock pins are over the 60 ps limit, the worst at 69.6
+ps, the case that the top's repair round mends by putting the far sinks
+of a leaf net behind a clock buffer of their own. DRC passes (3 of 3).
+The gate-level simulation and the mutant draw had not ended 56 minutes
+after the run's start, when the record was written, so run S19 has no
+verdict here.
 
 The project's own checks that need only the partition passed on run P13's
 final database: clock gating (5,877 of 5,877 flops behind a gate),

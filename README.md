@@ -43,9 +43,10 @@ partition after its clock tree (run T16). Run P13 built the partition of
 the frozen RTL to its final database at commit `be1b6d4` (4 h 42 min, the
 router clean after eight passes, +10.3 ps of setup at SS after the
 repair stage, 17,964 um2). Its sign-off (run S19) passes timing at every
-corner in both modes, LVS and equivalence, and fails the electrical check
-on one net whose slew at FF is 335 ps against 320 ps at 18 pins (its
-DRC, gate-level simulation and mutant checks had not ended when this was
+corner in both modes, LVS, equivalence and DRC, and fails the electrical
+check on one net whose slew at FF is 335 ps against 320 ps at 18 pins and
+the clock check on seven clock pins at up to 69.6 ps against 60 ps at TT
+(its gate-level simulation and mutant checks had not ended when this was
 written). The top is placed on it (run T17, +25.7 ps) but not routed, and
 the frozen RTL has no signed-off layout, so the figures of the table below that need a layout
 come from release 1.2 unless a row names run P13 or S19.
@@ -82,7 +83,7 @@ names a later run.
 | Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well; frozen RTL's partition 0 after eight passes (run P13) | runs R6 and P13 |
 | Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint); frozen RTL's partition +10.3 ps at SS and +10.8 ps at FF in both modes (run S19) | runs R4 to R6 and S19 |
 | Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels; frozen RTL's partition: 18 pins of one net at 322 to 335 ps at FF, missed (run S19) | runs R6 and S19 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins) | run R6 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins); frozen RTL's partition: 7 pins over, up to 69.6 ps, missed (run S19) | runs R6 and S19 |
 | Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin; frozen RTL's partition 53.6 ps and 352.2 ps, over its share (run P13) | final reports of runs R4 to R6 and P13 |
 | Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R6 |
 | Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R6 |
@@ -133,8 +134,9 @@ Open:
 - Neither level is signed off on the frozen RTL. The partition is routed
   (run P13) and its sign-off fails on the slew of one net at FF (run
   S19, net `net7163`, a BUFx10 driving 74 window compare gates, 335 ps
-  against 320 ps). It needs a repair of that net on the routed database
-  and a new sign-off. The top has not been built on the new partition,
+  against 320 ps) and on seven clock pins at TT (up to 69.6 ps against
+  60 ps). Both need a repair on the routed database, as the top's repair
+  round makes, and a new sign-off. The top has not been built on the new partition,
   and the flat checks, power, IR and the top's scan have not run on the
   frozen RTL. The partition's flow took 4 h 42 min (run P13), of which
   the hold repair at global route took 71 minutes and the router 1 h 53
