@@ -110,7 +110,8 @@ PART_GRT_INPUTS = flow/umq_part/global_route.tcl
 include flow/umq_part/route.mk
 PART_ROUTE_INPUTS = flow/umq_part/route.mk
 PART_FINAL_INPUTS = $(addprefix flow/scripts/,final_corners.tcl clock_report.tcl)
-PART_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
+ECO_ROUND_umq_part = flow/umq_part/eco_round.tcl $(addprefix flow/scripts/,eco_hold.tcl eco_hold_apply.tcl)
+PART_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(ECO_ROUND_umq_part)
 
 $(eval $(call orfs_level,part,umq_part,$(PART_SYNTH_INPUTS),$(PART_FLOORPLAN_INPUTS),$(PART_PLACE_INPUTS),$(PART_CTS_INPUTS),$(PART_GRT_INPUTS),$(PART_ROUTE_INPUTS),$(PART_FINAL_INPUTS),$(PART_ECO_INPUTS)))
 

@@ -1,7 +1,7 @@
 # ============================================================================
-# eco_hold.tcl : hold misses of the repaired top, on extracted parasitics
+# eco_hold.tcl : hold misses of a repaired level, on extracted parasitics
 # ============================================================================
-# The buffer and clock round times its changes before routing, with no wire
+# The level's repair round times its changes before routing, with no wire
 # on the outputs of its new buffers. This step extracts the routed result,
 # repairs setup by taking hold buffers out again and by threshold swaps,
 # finds every endpoint still short of the hold margin, and writes all of it
@@ -13,7 +13,11 @@ load_design 5_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
-source $::env(UMQ_FLOW_SDC)
+if {[info exists ::env(UMQ_SDC_FILE)]} {
+  source $::env(UMQ_SDC_FILE)
+} else {
+  source $::env(UMQ_FLOW_SDC)
+}
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X

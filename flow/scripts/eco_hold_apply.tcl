@@ -69,6 +69,16 @@ set file [open $::env(RESULTS_DIR)/5_6_eco_hold.tcl]
 set repairs [lsearch -all -inline -not -exact [split [read $file] "\n"] ""]
 close $file
 
+# Threshold swaps change no wire. The router takes the whole block again
+# whenever it runs (a repair round on run P13's partition restarted from
+# 23,372 violations), so it runs only when a buffer goes in or out.
+set swaps [lsearch -all -inline -glob $repairs "swap *"]
+foreach repair $swaps {
+  eval $repair
+}
+set repairs [lsearch -all -inline -not -glob $repairs "swap *"]
+puts "eco hold: [llength $swaps] threshold swaps"
+
 if {[llength $repairs] > 0} {
   set placed [dict create]
   foreach inst [$block getInsts] {
@@ -79,7 +89,7 @@ if {[llength $repairs] > 0} {
   foreach repair $repairs {
     eval $repair
   }
-  puts "eco hold: [llength $repairs] repairs, [llength $added] buffers added"
+  puts "eco hold: [llength $repairs] buffer repairs, [llength $added] buffers added"
 
   # --------------------------------------------------------------------------
   # Placement of the new cells
