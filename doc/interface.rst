@@ -268,13 +268,20 @@ X6    exact posts on headers beyond the window, a    one operation every two cyc
                                                      ports (run M6)
 Y8    as X6 at 300 headers, with a wildcard post     0.034 to 0.046 operations a
       every 24 cycles whose oldest eligible header   cycle, and 0.013 when the
-      is the tenth beyond the window                 wildcard's walk goes to the end
-                                                     of the list (run M6)
-X7    a header every two cycles while a wildcard     48 to 52% of the arriving
-      post walks past 292 headers beyond the         headers accepted during the walk
-      window, after 150 of 450 headers were          (run M6)
-      matched there
+      is the tenth beyond the window, offered as     wildcard's walk goes to the end
+      given below                                    of the list (run M6)
+X7    a header every two cycles while a wildcard     44 to 55% of the arriving
+      post walks past 292 headers beyond the         headers accepted during the
+      window, after 150 of 450 headers were          walk, mean 49.5%, over 60 walks
+      matched there                                  (run M7)
 ====  =============================================  ================================
+
+In case Y8 each post and each header is offered only once the one before
+it has been accepted, alternately a post and its header. A wildcard post
+that falls due goes before the next exact post, at most one before each.
+The listed rate holds only for this pacing. Posts offered back to back,
+with headers offered beside them, can run slower, and no figure is given
+for that pacing because no run has measured it.
 
 5. Reset and initialization
 ===========================

@@ -1010,10 +1010,10 @@ timing of section 5 of "UMQ Design Specification" does not change.
 
 A partition holds its 512 entries as free, live, matched and waiting for
 release or unlink, dead and linked, or out and waiting to be freed. The
-top never holds more than 508 headers for it, so at 508 at most four
+top never holds more than 509 headers for it, so at 509 at most three
 entries are dead or waiting. A match beyond the window then leaves the free
 set empty until the pass reaches the dead entry, which takes on average
-half a chain read, about 250 cycles at 508 headers. An insertion waits at
+half a chain read, about 250 cycles at 509 headers. An insertion waits at
 the top for a free index meanwhile, and when the insertion queue of that
 partition fills, ``hdr_ready`` falls for every header. The pass holds
 ``busy`` high throughout (section 5.3), so the partition frees the entry
@@ -1102,7 +1102,7 @@ the headers (random) and about 1.1 times the headers (worst order). Above
 it they fill about every entry that is not live (D near 508 - N), and a dead
 entry waits on average half a traversal, posts and insertions each run at
 about 2 r D / (N - 8 + D) a cycle, which falls steeply towards the top's
-limit of 508.
+limit of 509.
 
 The worst-order row at 256 headers already lies past the limit. Its largest
 count of 256 marked entries beside 256 headers leaves no free entry
@@ -1136,7 +1136,7 @@ without reading the chain ahead of it. An insertion-time predecessor kept
 in the spare bucket bits was considered and rejected: it needs the read of
 a neighbour that this change removes, it goes stale whenever the neighbour
 leaves first (about half of the random matches), and a stale hint cannot
-be repaired without a further read, so it does not lift the limit at 508.
+be repaired without a further read, so it does not lift the limit at 509.
 
 9.3 Insertions during a walk (case X7)
 --------------------------------------
@@ -1265,10 +1265,15 @@ wildcard latency, send to answer    3 cycles from the window, also      answer a
 
 Cases Y8 and X7 were also measured at the block's ports by ``make
 block-characterise`` (run M6, bench of commit 4539fe4 on the RTL of
-6874f45), which drives ``umq`` through its ports with every header aimed
-at one partition. Y8 is run as section 9.2 defines it, with the wildcard
-post that falls due sent before the next exact post, so once the partition
-falls behind every exact post follows a wildcard post. In its second form
+6874f45, and run M7, the same bench with 60 walks of X7), which drives
+``umq`` through its ports with every header aimed at one partition. Y8 is
+run as section 9.2 defines it. Each post and each header is offered only
+once the one before it has been accepted, alternately a post and its
+header, and the wildcard post that falls due goes before the next exact
+post, at most one before each, so once the partition falls behind every
+exact post follows a wildcard post. The Y8 figures hold only for this
+pacing. Posts offered back to back can run slower, and that pacing has
+not been measured. In its second form
 the wildcard post's only eligible header is the youngest, so every walk
 goes to the end of the list. In X7 a header arrives every second cycle of
 the walk and is dropped while the one before it still waits, and the
@@ -1276,21 +1281,24 @@ headers accepted at the ports bound the insertions from above. The
 figures are given beside those of run M5 in the following table.
 
 =========================  ===========================  ==============================
-Case                       Partition's ports (run M5)   Block's ports (run M6)
+Case                       Partition's ports (run M5)   Block's ports (runs M6, M7)
 =========================  ===========================  ==============================
 Y8, tenth chain entry      0.038 operations a cycle,    0.034 to 0.046 operations a
                            one run                      cycle, mean 0.038, 14 seeds
 Y8, walks to the list end  not run                      0.013 operations a cycle, 14
                                                         seeds
-X7                         55 to 60% of arriving        48 to 52% of arriving headers
-                           headers inserted, five       accepted, mean 50%, 8 seeds
-                           orders
+X7                         55 to 60% of arriving        44 to 55% of arriving headers
+                           headers inserted, five       accepted, mean 49.5%, 60 walks
+                           orders                       (run M7)
 =========================  ===========================  ==============================
 
 No entry is freed while a walk read is in flight (section 5.5), so the
 headers that X7 takes during the walk follow the entries free when it
-starts. At the block's ports the walks met 111 to 116 dead entries
-against 95 to 103 in run M5, which accounts for most of the difference.
+starts. At the block's ports the walks read 105 to 124 words beyond the
+live entries (run M7) against 95 to 103 dead entries in run M5, which
+accounts for most of the difference. The walk with the most dead entries
+accepted the fewest headers (43.7%), and the one with the fewest the
+most (55.2%).
 
 These are the design's listed limits. Case Y8 is the severe one: dead
 entries fill the indices that are not live and insertions wait at the top
@@ -1734,7 +1742,7 @@ The following points are not settled by this design.
 
 - Sustained matches beyond the window miss one operation every two cycles
   above about 350 headers (250 in the worst order), and at the top's limit
-  of 508 a freed index costs about 250 cycles (sections 8.4 and 9.2).
+  of 509 a freed index costs about 250 cycles (sections 8.4 and 9.2).
 - Walks beyond the window stop the pass. In case Y8 the pass kept its place
   only after the correction, and the paper bound then holds the rate to
   about 256 headers, against 300 in the case. The rate with walks and the

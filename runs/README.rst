@@ -88,6 +88,7 @@ P13    umq_part   be1b6d4   final      +10.3 ps    0           +10.8 ps  0      
 S19    umq_part   c74cfc1   signoff    +10.3 ps    0           +10.8 ps  0         -      17,964 um2 die
 T17    umq        c74cfc1   placement  +25.7 ps    0           -         0         -      104,385 um2 die
 T18    umq        4156505   glob. rte  +20.1 ps    0           +14.6 ps  0         -      104,385 um2 die
+M7     umq        41ca922   rates      -           -           -         -         -      RTL of 6874f45
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -111,6 +112,7 @@ router's violations, and that of a sign-off run the DRC deck's judged
 markers. Run M5 ran the partition unit bench's directed cases of the throughput change on
 the partition branch's RTL at 44f70d7, which is not landed. Run M6 ran
 cases Y8, X6 and X7 at the block's ports (``make block-characterise``).
+Run M7 ran the same bench with 60 walks of X7.
 Runs P12 and T15 placed both levels on the outlines of 54% start in
 the main checkout's build folder, T15 on run P12's placed partition.
 Run T16 took the top to global route on run R7's partition after its

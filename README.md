@@ -150,12 +150,16 @@ Open:
   wildcard post every 24 cycles whose oldest eligible header is the tenth
   chain entry, each post with an insertion (case Y8), the partition runs
   at 0.034 to 0.046 operations a cycle at the block's ports over 14 seeds,
-  and at 0.013 when each walk goes to the chain end (run M6). Back-to-back
+  and at 0.013 when each walk goes to the chain end (run M6). That rate
+  holds when each post and each header is offered only once the one
+  before it has been accepted, with a wildcard post that falls due going
+  before the next exact post. Posts offered back to back can run slower,
+  and that pacing has not been measured. Back-to-back
   wildcard posts behind a held window entry (case X8) take 6.04 cycles a
   post. During a walk over 292 headers and 150 matched entries, with a
-  header arriving every two cycles, 48 to 52% of the arriving headers are
-  accepted at the block's ports over 8 seeds (case X7, run M6), and
-  accepted headers bound the insertions from above.
+  header arriving every two cycles, 44 to 55% of the arriving headers
+  (mean 49.5%) are accepted at the block's ports over 60 walks (case X7,
+  run M7), and accepted headers bound the insertions from above.
 - Parts of the change not built ("UMQ Partition Throughput Change",
   section 15): renumbering steps over dead entries without taking them
   out, and `busy` stays high while any dead entry is linked, so no seeded
