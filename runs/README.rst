@@ -89,6 +89,11 @@ S19    umq_part   c74cfc1   signoff    +10.3 ps    0           +10.8 ps  0      
 T17    umq        c74cfc1   placement  +25.7 ps    0           -         0         -      104,385 um2 die
 T18    umq        4156505   glob. rte  +20.1 ps    0           +14.6 ps  0         -      104,385 um2 die
 M7     umq        41ca922   rates      -           -           -         -         -      RTL of 6874f45
+P14    umq_part   41ca922   final      +8.0 ps     0           +10.6 ps  0         0      17,964 um2 die
+S20    umq_part   41ca922   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
+M8     umq        ebfaf36   mutants    -           -           -         -         -      RTL of 6874f45
+S21    umq_part   ebfaf36   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
+T19    umq        ebfaf36   glob. rte  +5.7 ps     0           -         0         -      104,385 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -127,6 +132,14 @@ build folder; run S19 is its sign-off, started by ``make signoff``, and
 run T17 the top's placement on its views. All three are told in run
 P13's record. Run T18 took run T17's top through its clock tree and
 global route on the same views.
+Run P14 took run P13's routed partition through the repair stage's new
+round and its final stage in a copy of its build folder, whose results
+were then copied into the main checkout's build folder. Runs S20 and S21
+are its sign-off, S21 after the pending rows that S20 found stale were
+removed; both are told in run P14's record. Run M8 is the top's function
+checks with the extra top bench. Run T19 is the top's rebuild on run
+P14's views by ``make top-build``, begun beside run S20 and still in its
+first detailed route when this table was written.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
@@ -151,4 +164,5 @@ follow each partition's ``busy`` flop (run W1) and the track table's fix
 for a full table (the bench's ``test=config``, a failing test) changed the
 RTL, and the freeze is declared again at commit 6874f45, where both levels
 were within 5% of the period at placement (runs P12 and T15). Runs M6, C1,
-C2, P12, T15, T16, R7, P13, S19, T17 and T18 use its RTL.
+C2, P12, T15, T16, R7, P13, S19, T17, T18, M7, P14, S20, M8, S21 and T19
+use its RTL.

@@ -15,19 +15,20 @@ partitions as blocks, the descriptor SRAMs (grey) at both ends of the
 middle column, flops blue, logic and fill green, repeaters in the two
 channels.
 
-**Status: the RTL is frozen again, both levels are being rebuilt on new
-outlines, and the block is not signed off.** Main holds the RTL of "UMQ
-Partition Throughput Change" (singly linked lists, a dead map with passes
-that take matched entries out, `ANS_EITHER` answers that the top resolves
-from its record of each wildcard's winner), root clock gates that follow
-each partition's `busy` flop, and a fix in the tracking table, whose head
-slot lost its descriptor to the waiting post's key when all sixteen slots
-were in use and a configuration response held the result register (the
-bench's `test=config`). The RTL is frozen at commit `6874f45`. All twelve
-bench runs pass, and every case of `test=rate` runs at one operation
-every two cycles or better. Sustained matches beyond the window keep that
-rate only up to 256 stored headers, and two patterns run far slower (runs
-M5 and M6, listed below).
+**Status: the RTL is frozen, its partition is signed off (SIGNOFF PASS,
+run S21), and the top is being rebuilt on it, so the block is not signed
+off.** Main holds the RTL of "UMQ Partition Throughput Change" (singly
+linked lists, a dead map with passes that take matched entries out,
+`ANS_EITHER` answers that the top resolves from its record of each
+wildcard's winner), root clock gates that follow each partition's `busy`
+flop, and a fix in the tracking table, whose head slot lost its
+descriptor to the waiting post's key when all sixteen slots were in use
+and a configuration response held the result register (the bench's
+`test=config`). The RTL is frozen at commit `6874f45`. All twelve bench
+runs pass, and every case of `test=rate` runs at one operation every two
+cycles or better. Sustained matches beyond the window keep that rate only
+up to 256 stored headers, and two patterns run far slower (runs M5 to M7,
+listed below).
 
 The partition's cells, SRAMs and taps fill 9,358.9 um2 at the floorplan,
 62.1% of release 1.2's outline, so both outlines were derived again at
@@ -41,15 +42,16 @@ outlines both levels are within 5% of the period at placement (partition
 route at +12.0 ps of setup and +13.8 ps of hold with no overflow on the
 partition after its clock tree (run T16). Run P13 built the partition of
 the frozen RTL to its final database at commit `be1b6d4` (4 h 42 min, the
-router clean after eight passes, +10.3 ps of setup at SS after the
-repair stage, 17,964 um2). Its sign-off (run S19) passes timing at every
-corner in both modes, LVS, equivalence and DRC, and fails the electrical
-check on one net whose slew at FF is 335 ps against 320 ps at 18 pins and
-the clock check on seven clock pins at up to 69.6 ps against 60 ps at TT
-(its gate-level simulation and mutant checks had not ended when this was
-written). The top is placed on it (run T17, +25.7 ps) but not routed, and
-the frozen RTL has no signed-off layout, so the figures of the table below that need a layout
-come from release 1.2 unless a row names run P13 or S19.
+router clean after eight passes, 17,964 um2). Its sign-off (run S19)
+failed on the slew of one net at FF and of seven clock pins at TT. The
+partition's repair stage now ends with a round that splits slow signal
+nets and brings slow clock leaves to their sinks on the routed database
+(run P14, commit `41ca922`): the worst clock pin is 54.6 ps at TT, setup
++8.0 ps at SS and hold +10.6 ps. Its sign-off passes every check (run
+S21, SIGNOFF PASS at commit `ebfaf36`). The top's first detailed route on
+that partition (run T19) was still running when this was written, so the
+figures of the table below that need a top layout come from release 1.2
+unless a row names a later run.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -76,25 +78,25 @@ names a later run.
 | One insertion or post every two cycles, each partition | at most 2.0 cycles an operation | 2.000 (insertions 2.000, exact posts on the oldest entry 2.000, mid-list 2.000, wildcards on a reserved header 2.000, mix 1.348); 5.0 at release 1.2 | bench `test=rate`, `6874f45` |
 | Renumbering pause | at most 20,000 cycles | 10,091 | bench `test=sequence`, `6874f45` |
 | Line and branch coverage | at least 90% | top bench: passes; partition with its unit bench: passes (96.6% of lines and 96.0% of branches by the top's bench alone at `72c8179`) | `signoff` coverage, run C2 |
-| Mutants caught | at least 26 of 30, 14 of 20 in control | top 25 and 13: missed; partition 27 and 16 with the partition unit bench (24 and 12 by the top's bench alone at `72c8179`, which binds at a release) | `signoff` mutants, run C2 |
+| Mutants caught | at least 26 of 30, 14 of 20 in control | top 26 and 14 with the extra top bench (run M8; 25 and 13 by the locked bench alone, which binds at a release); partition passes with the partition unit bench (run S21; 24 and 12 by the top's bench alone at `72c8179`) | `signoff` mutants, runs M8 and S21 |
 | Starting utilization, partition | 54% | 53.8% (62.1% on release 1.2's outline) | `scripts/check_floorplan.tcl`, run P12 |
 | Outline | at most 17,964.1 um2 and 104,384.9 um2, derived at the 54% start | 17,964 um2 and 104,385 um2 | "UMQ Design Specification", section 8 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps; frozen RTL's partition +20.03 ps (run P13) | runs R4, R6 and P13 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well; frozen RTL's partition 0 after eight passes (run P13) | runs R6 and P13 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint); frozen RTL's partition +10.3 ps at SS and +10.8 ps at FF in both modes (run S19) | runs R4 to R6 and S19 |
-| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels; frozen RTL's partition: 18 pins of one net at 322 to 335 ps at FF, missed (run S19) | runs R6 and S19 |
-| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins); frozen RTL's partition: 7 pins over, up to 69.6 ps, missed (run S19) | runs R6 and S19 |
-| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin; frozen RTL's partition 53.6 ps and 352.2 ps, over its share (run P13) | final reports of runs R4 to R6 and P13 |
+| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well; frozen RTL's partition 0 after eight passes (run P13) and after the repair round's six (run P14) | runs R6, P13 and P14 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint); frozen RTL's partition +8.0 ps at SS and +10.8 ps in both modes (run S21) | runs R4 to R6 and S21 |
+| Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels; frozen RTL's partition met (run S21, after the repair round of run P14; 335 ps at FF in run S19) | runs R6 and S21 |
+| Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins); frozen RTL's partition met, worst 54.6 ps at TT and 57.9 ps at SS (runs P14 and S21; 69.6 ps in run S19) | runs R6, P14 and S21 |
+| Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin; frozen RTL's partition 53.9 ps and 351.2 ps, over its share (run P14) | final reports of runs R4 to R6 and P14 |
 | Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R6 |
 | Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R6 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block; frozen RTL's partition 100% (run P13) | `scripts/gating_coverage.tcl`, runs R6 and P13 |
-| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block; frozen RTL's partition 3.47% (run P13) | `scripts/slvt_share.tcl`, runs R6 and P13 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block; frozen RTL's partition 100% (run P14) | `scripts/gating_coverage.tcl`, runs R6 and P14 |
+| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block; frozen RTL's partition 3.46% (run P14) | `scripts/slvt_share.tcl`, runs R6 and P14 |
 | Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R6 |
 | Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R6 |
 | Macros enabled in idle | none | none | `scripts/power.sh`, run R6 |
 | Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R6 |
 | Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R6 |
-| Scan chains shift | every chain | 4 partition chains, 16 top chains; frozen RTL's partition, 4 chains (run P13) | `tests/scan/run.sh`, runs R6 and P13 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains; frozen RTL's partition, 4 chains (run P14) | `tests/scan/run.sh`, runs R6 and P14 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -114,7 +116,9 @@ integration notes, the power document with IR maps and the configuration
 map; `make signoff` run end to end from a clean checkout without a stop
 (runs R2, R3 and R6; run R4 was resumed after a fix and its top repaired
 again in run R5); releases 1.0, 1.1 and 1.2; the partition's sign-off
-(SIGNOFF PASS, run S16) with its mutant draw at 26 of 30 (run M4). The
+(SIGNOFF PASS, run S16) with its mutant draw at 26 of 30 (run M4); the
+frozen RTL's partition with its repair round and sign-off (runs P14 and
+S21, SIGNOFF PASS). The
 layouts of releases 1.1 and 1.2 (runs R5 and R6) pass every physical,
 electrical and timing check of sign-off at both levels, with the partition's skew within its share (44.3 ps),
 and the flat timing and clock tree through the
@@ -122,7 +126,7 @@ hierarchy meet their limits on them (flat skew 76.6 ps). The RTL is
 frozen again at commit `6874f45` (see below), with the outlines of the
 54% start and the floorplan rule that holds it. CI runs the bench,
 coverage and mutant checks of both levels (runs C1 and C2). The rates of
-cases Y8, X6 and X7 are measured at the block's ports (run M6).
+cases Y8, X6 and X7 are measured at the block's ports (runs M6 and M7).
 The throughput change is built: the partition's lists, passes, engines
 and `ANS_EITHER` answers, the top's resolution and winner record, the
 partition unit bench with a directed case for each case of "UMQ Protocol
@@ -131,16 +135,21 @@ seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- Neither level is signed off on the frozen RTL. The partition is routed
-  (run P13) and its sign-off fails on the slew of one net at FF (run
-  S19, net `net7163`, a BUFx10 driving 74 window compare gates, 335 ps
-  against 320 ps) and on seven clock pins at TT (up to 69.6 ps against
-  60 ps). Both need a repair on the routed database, as the top's repair
-  round makes, and a new sign-off. The top has not been built on the new partition,
-  and the flat checks, power, IR and the top's scan have not run on the
-  frozen RTL. The partition's flow took 4 h 42 min (run P13), of which
-  the hold repair at global route took 71 minutes and the router 1 h 53
-  min, so `make signoff` takes longer than one working session.
+- The top is not signed off on the frozen RTL. Its rebuild on run P14's
+  partition (run T19) reached global route with +5.7 ps of setup at SS and
+  no overflow, and its clock estimate puts the top's latest flops at
+  593.9 ps at SS against the 595 ps limit through the hierarchy. Its first
+  detailed route is far slower than release 1.2's top (the first pass took
+  38 minutes and ended at 13,372 violations, where the whole route of run
+  R6 took 53 minutes), and it was still running when this was written. The
+  top's repair stage, final report, sign-off, the flat checks, power, IR
+  and the top's scan have not run on the frozen RTL. The top's repair
+  stage names `eco_hold.tcl` and `eco_hold_apply.tcl` in `flow/scripts/`,
+  which both levels' repair stages run, and has not yet run with them
+  there.
+- The partition's repair stage takes about two hours, because the router
+  checks the whole block again after the round's changes (run P14), and
+  `make signoff` does not fit one working session.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
@@ -164,15 +173,11 @@ Open:
   section 15): renumbering steps over dead entries without taking them
   out, and `busy` stays high while any dead entry is linked, so no seeded
   run reaches dead entries at a renumbering.
-- Mutants: on the frozen RTL the top's bench catches 25 of 30 and 13 of
-  20 in control logic (bars 26 and 14, run C2), so the top's mutant check
-  fails and stands in `signoff/pending`. Nine of the twelve survivors lie
-  in the partition's list engine and window, which the locked top bench
-  reaches only through the top's ports. The partition's own draw passes
-  with the partition unit bench (27 of 30 and 16 of 20), but by the top's
-  bench alone, which is what binds at a release, it caught 24 of 30 and
-  12 of 20 at commit `72c8179`. No new case has been written for the
-  survivors yet.
+- Mutants: the top's draw reaches its bars only with the extra top bench
+  (26 of 30 and 14 of 20, run M8). The locked bench alone, which binds at
+  a release, catches 25 and 13, so `signoff run --release` would fail on
+  the top. Survivors 2, 4, 28, 30, 93, 94, 100, 105, 110 and 111 have no
+  case yet.
 - Quarter-load power (46.23% against 35% on release 1.2): three attempts
   were measured and not taken (runs W2 to W4). The gate rule now in the
   RTL takes each partition's gate from its `busy` flop and is calculated
@@ -254,7 +259,8 @@ The test command is `make ci`. It runs `make test`, which runs the lock,
 design, bench, coverage and mutant checks of `signoff` on the top and on
 the partition side by side. The partition's bench check runs the
 top-level testbench, and its coverage and mutant checks also run the
-partition unit bench as an extra bench. Beside these checks, on two of
+partition unit bench as an extra bench. The top's coverage and mutant
+checks also run a second top bench (`tests/top/umq_extra_tb.sv`). Beside these checks, on two of
 the cores, `make ci` places the partition and holds it to the floorplan
 and scan rules, runs `signoff run --early` on the placed partition and on
 the synthesized top, and runs the four-state reset check.
