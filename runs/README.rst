@@ -93,7 +93,8 @@ P14    umq_part   41ca922   final      +8.0 ps     0           +10.6 ps  0      
 S20    umq_part   41ca922   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
 M8     umq        ebfaf36   mutants    -           -           -         -         -      RTL of 6874f45
 S21    umq_part   ebfaf36   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
-T19    umq        ebfaf36   glob. rte  +5.7 ps     0           -         0         -      104,385 um2 die
+T19    umq        41ca922   det. rte   +34.1 ps    0           +1.8 ps   0         0      104,385 um2 die
+C3     both       dfdf0b0   CI         -           -           -         -         -      make ci, CORES=8
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -138,8 +139,10 @@ were then copied into the main checkout's build folder. Runs S20 and S21
 are its sign-off, S21 after the pending rows that S20 found stale were
 removed; both are told in run P14's record. Run M8 is the top's function
 checks with the extra top bench. Run T19 is the top's rebuild on run
-P14's views by ``make top-build``, begun beside run S20 and still in its
-first detailed route when this table was written.
+P14's views by ``make top-build``, begun beside run S20 and through its
+detailed route (2 h 58 min) when the work was landed, in its repair
+stage. Run C3 was a dry run of ``.ci/run`` from a clean clone of dfdf0b0
+with an empty HOME.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.

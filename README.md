@@ -48,8 +48,9 @@ partition's repair stage now ends with a round that splits slow signal
 nets and brings slow clock leaves to their sinks on the routed database
 (run P14, commit `41ca922`): the worst clock pin is 54.6 ps at TT, setup
 +8.0 ps at SS and hold +10.6 ps. Its sign-off passes every check (run
-S21, SIGNOFF PASS at commit `ebfaf36`). The top's first detailed route on
-that partition (run T19) was still running when this was written, so the
+S21, SIGNOFF PASS at commit `ebfaf36`). The top is routed on that
+partition (run T19) but its repair stage had not ended when this was
+written, so the
 figures of the table below that need a top layout come from release 1.2
 unless a row names a later run.
 
@@ -125,7 +126,7 @@ and the flat timing and clock tree through the
 hierarchy meet their limits on them (flat skew 76.6 ps). The RTL is
 frozen again at commit `6874f45` (see below), with the outlines of the
 54% start and the floorplan rule that holds it. CI runs the bench,
-coverage and mutant checks of both levels (runs C1 and C2). The rates of
+coverage and mutant checks of both levels (runs C1 to C3). The rates of
 cases Y8, X6 and X7 are measured at the block's ports (runs M6 and M7).
 The throughput change is built: the partition's lists, passes, engines
 and `ANS_EITHER` answers, the top's resolution and winner record, the
@@ -137,16 +138,16 @@ Open:
 
 - The top is not signed off on the frozen RTL. Its rebuild on run P14's
   partition (run T19) reached global route with +5.7 ps of setup at SS and
-  no overflow, and its clock estimate puts the top's latest flops at
-  593.9 ps at SS against the 595 ps limit through the hierarchy. Its first
-  detailed route is far slower than release 1.2's top (the first pass took
-  38 minutes and ended at 13,372 violations, where the whole route of run
-  R6 took 53 minutes), and it was still running when this was written. The
-  top's repair stage, final report, sign-off, the flat checks, power, IR
-  and the top's scan have not run on the frozen RTL. The top's repair
-  stage names `eco_hold.tcl` and `eco_hold_apply.tcl` in `flow/scripts/`,
-  which both levels' repair stages run, and has not yet run with them
-  there.
+  no overflow, and detailed route with +34.1 ps of setup, +1.8 ps of hold
+  and no router violation. Its clock estimate puts the top's latest flops
+  at 593.9 ps at SS against the 595 ps limit through the hierarchy. The
+  detailed route took 2 h 58 min, where release 1.2's top took under an
+  hour, and the cause has not been analysed. The top's repair stage was
+  running when this was written, and its final report, sign-off, the flat
+  checks, power, IR and the top's scan have not run on the frozen RTL.
+  The top's repair stage names `eco_hold.tcl` and `eco_hold_apply.tcl` in
+  `flow/scripts/`, which both levels' repair stages run, and has not yet
+  run to its end with them there.
 - The partition's repair stage takes about two hours, because the router
   checks the whole block again after the round's changes (run P14), and
   `make signoff` does not fit one working session.
@@ -185,10 +186,10 @@ Open:
   section 6) shows that no enable rule reaches 35% alone, because each
   partition's registers change on 75 to 84% of edges at quarter load, and
   that a cheaper root branch is needed at both levels.
-- `make ci` takes 33 minutes at `CORES=8` (run C2), against the
-  requirements' aim of 20 minutes. `make test` takes 20.4 minutes of it,
-  and the flow beside it, on two cores, 32.8 minutes, of which the
-  partition's synthesis, floorplan and placement take 25.4 minutes.
+- `make ci` takes 34 minutes at `CORES=8` (run C3), against the
+  requirements' aim of 20 minutes. The top's mutant check, now with the
+  extra top bench, takes 24 minutes of it, the partition's 20 minutes
+  beside it.
 - The partition (45,504 cells after synthesis, run R7) and the top (about
   27,350 of its own, run T16) are above the requirements' 24,000 and
   14,000, and the locked cell limits (48,000 and 28,000) are twice those
