@@ -42,6 +42,14 @@ The latest top flops are at 593.9 ps against 595 ps through the hierarchy
 clock paths, which overstate the span by up to about 30 ps (run T18's
 record), so its skew of 109.7 ps is not the flat figure.
 
+The repair stage's round then buffered 67 input ports beside their pins,
+split 22 nets over 256 ps of slew and gave 257 late lockup latches 92
+clock buffers, and before its reroute it reported::
+
+   eco round after repairs, before routing: setup 34.1 ps, hold 12.0 ps, slew violations 0
+   eco round: 468 cells added
+   eco round: 995 nets to route again
+
 Router time
 ===========
 
