@@ -67,7 +67,7 @@ Not run
 
 The repair stage's round, its reroutes, the final stage, the top's
 sign-off, the flat checks, power, IR and the top's scan. The repair stage
-was still running when the session's work was landed, and a stop ends it.
+was still running when this record was written.
 The detailed route's database (``5_route.odb``) and its stage mark stay in
 the build folder, so a later ``make top-build`` starts from the repair
 stage if its inputs are unchanged.
