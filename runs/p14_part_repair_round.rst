@@ -86,6 +86,13 @@ design area                         9,848 um2, 57%      9,857 um2, 57%
 final stage                         -                   8 min 38 s
 ==================================  ==================  ==================
 
+The final layout of run P14 is shown below, with the seven SRAMs in a
+row along the north edge, the M6 power straps (cyan), and the ports on
+the east edge.
+
+.. image:: umq_part_final_p14.png
+   :alt: Run P14's final partition layout
+
 Open
 ====
 
