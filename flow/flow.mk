@@ -13,12 +13,15 @@ ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # ----------------------------------------------------------------------------
 # $(1) target prefix, $(2) design, then the inputs of each stage: $(3)
 # synthesis, $(4) floorplan, $(5) placement, $(6) clock tree, $(7) global
-# route, $(8) detailed route, $(9) final report and GDS and $(10) the repair
-# of the routed database. Each stage keeps
+# route, $(8) detailed route, $(9) final report and GDS, $(10) the repair
+# of the routed database and $(11) its hold step. Each stage keeps
 # a digest of its inputs' content, with the digest of the stage before it,
 # and runs again only when that digest changes; a new date alone reruns
 # nothing. BUILD_DIR moves every level's work folder.
 BUILD_DIR ?= build
+
+# Hold step of both levels' repair
+ECO_HOLD = $(addprefix flow/scripts/,eco_hold.tcl eco_hold_apply.tcl)
 
 # Digest of one stage: $(1) design, $(2) stage, $(3) the stage before it,
 # $(4) its own inputs
@@ -42,7 +45,8 @@ $$(eval $$(call orfs_stage,$(2),cts,$(BUILD_DIR)/$(2)/place.done,$(6)))
 $$(eval $$(call orfs_stage,$(2),grt,$(BUILD_DIR)/$(2)/cts.done,$(7)))
 $$(eval $$(call orfs_stage,$(2),route,$(BUILD_DIR)/$(2)/grt.done,$(8)))
 $$(eval $$(call orfs_stage,$(2),eco,$(BUILD_DIR)/$(2)/route.done,$(10)))
-$$(eval $$(call orfs_stage,$(2),final,$(BUILD_DIR)/$(2)/eco.done,$(9)))
+$$(eval $$(call orfs_stage,$(2),hold,$(BUILD_DIR)/$(2)/eco.done,$(11)))
+$$(eval $$(call orfs_stage,$(2),final,$(BUILD_DIR)/$(2)/hold.done,$(9)))
 
 $(BUILD_DIR)/$(2)/synth.done: $(BUILD_DIR)/$(2)/synth.inputs
 	$$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -70,18 +74,24 @@ $(BUILD_DIR)/$(2)/route.done: $(BUILD_DIR)/$(2)/route.inputs
 
 # The repair reads the router's database and writes 5_route.odb again. A
 # level may add steps of its own that reroute (ECO_ROUND_<design>, scripts
-# run in order, each logged as 5_6_<script>).
+# run in order, each logged as 5_6_<script>). The hold step times the
+# repaired layout on its own parasitics and may reroute once more, so it
+# is a stage of its own and a change to it keeps the round's reroute.
 $(BUILD_DIR)/$(2)/eco.done: $(BUILD_DIR)/$(2)/eco.inputs
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$$(foreach script,$$(ECO_ROUND_$(2)),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(script) RUN_LOG_NAME_STEM=5_6_$$(basename $$(notdir $$(script))) &&) true
 	cp $$< $$@
 
+$(BUILD_DIR)/$(2)/hold.done: $(BUILD_DIR)/$(2)/hold.inputs
+	$$(foreach script,$(11),$$($(1)_ORFS) run RUN_SCRIPT=$$(CURDIR)/$$(script) RUN_LOG_NAME_STEM=5_6_$$(basename $$(notdir $$(script))) &&) true
+	cp $$< $$@
+
 $(BUILD_DIR)/$(2)/final.done: $(BUILD_DIR)/$(2)/final.inputs
 	$$($(1)_ORFS) do-finish do-gds
 	cp $$< $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-hold $(1)-final
 $(1)-synth: $(BUILD_DIR)/$(2)/synth.done
 $(1)-floorplan: $(BUILD_DIR)/$(2)/floorplan.done
 $(1)-place: $(BUILD_DIR)/$(2)/place.done
@@ -89,6 +99,7 @@ $(1)-cts: $(BUILD_DIR)/$(2)/cts.done
 $(1)-grt: $(BUILD_DIR)/$(2)/grt.done
 $(1)-route: $(BUILD_DIR)/$(2)/route.done
 $(1)-eco: $(BUILD_DIR)/$(2)/eco.done
+$(1)-hold: $(BUILD_DIR)/$(2)/hold.done
 $(1)-final: $(BUILD_DIR)/$(2)/final.done
 endef
 
@@ -110,10 +121,10 @@ PART_GRT_INPUTS = flow/umq_part/global_route.tcl
 include flow/umq_part/route.mk
 PART_ROUTE_INPUTS = flow/umq_part/route.mk
 PART_FINAL_INPUTS = $(addprefix flow/scripts/,final_corners.tcl clock_report.tcl)
-ECO_ROUND_umq_part = flow/umq_part/eco_round.tcl $(addprefix flow/scripts/,eco_hold.tcl eco_hold_apply.tcl)
+ECO_ROUND_umq_part = flow/umq_part/eco_round.tcl
 PART_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(ECO_ROUND_umq_part)
 
-$(eval $(call orfs_level,part,umq_part,$(PART_SYNTH_INPUTS),$(PART_FLOORPLAN_INPUTS),$(PART_PLACE_INPUTS),$(PART_CTS_INPUTS),$(PART_GRT_INPUTS),$(PART_ROUTE_INPUTS),$(PART_FINAL_INPUTS),$(PART_ECO_INPUTS)))
+$(eval $(call orfs_level,part,umq_part,$(PART_SYNTH_INPUTS),$(PART_FLOORPLAN_INPUTS),$(PART_PLACE_INPUTS),$(PART_CTS_INPUTS),$(PART_GRT_INPUTS),$(PART_ROUTE_INPUTS),$(PART_FINAL_INPUTS),$(PART_ECO_INPUTS),$(ECO_HOLD)))
 
 # Floorplan and scan rules on the placed partition
 .PHONY: part-check

@@ -61,10 +61,10 @@ TOP_GRT_INPUTS = $(addprefix flow/umq/,pre_global_route.tcl post_global_route.tc
 TOP_ROUTE_INPUTS =
 TOP_FINAL_INPUTS = $(addprefix flow/umq/,pre_final_report.tcl post_final_report.tcl) \
   $(wildcard $(UMQ_PART_GDS))
-ECO_ROUND_umq  = flow/umq/eco_round.tcl $(addprefix flow/scripts/,eco_hold.tcl eco_hold_apply.tcl)
+ECO_ROUND_umq  = flow/umq/eco_round.tcl
 TOP_ECO_INPUTS = flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(ECO_ROUND_umq)
 
-$(eval $(call orfs_level,top,umq,$(TOP_SYNTH_INPUTS),$(TOP_FLOORPLAN_INPUTS),$(TOP_PLACE_INPUTS),$(TOP_CTS_INPUTS),$(TOP_GRT_INPUTS),$(TOP_ROUTE_INPUTS),$(TOP_FINAL_INPUTS),$(TOP_ECO_INPUTS)))
+$(eval $(call orfs_level,top,umq,$(TOP_SYNTH_INPUTS),$(TOP_FLOORPLAN_INPUTS),$(TOP_PLACE_INPUTS),$(TOP_CTS_INPUTS),$(TOP_GRT_INPUTS),$(TOP_ROUTE_INPUTS),$(TOP_FINAL_INPUTS),$(TOP_ECO_INPUTS),$(ECO_HOLD)))
 
 # Global-route overflow in the channels, at every placement
 $(BUILD_DIR)/umq/channels.rpt: $(BUILD_DIR)/umq/place.done flow/umq/channels.tcl flow/umq/pre_global_route.tcl

@@ -48,21 +48,45 @@ proc swap {name master} {
   $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# The buffer's two nets become one, which is routed again.
+# The buffer's two nets become one, which is routed again. The loads move
+# pin by pin, because remove_buffers merges the two global routes, and on
+# run T20's routed top that merge stopped on a pin without a segment
+# (GRT-0703). The net of a port is the one that stays.
 proc remove_buffer {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 133 "buffer removal names $name, which the design does not hold"
   }
-  set nets [lmap iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    $net getName
-  }]
-  remove_buffers [get_cells $name]
-  foreach net $nets {
-    dict set ::touched $net 1
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL"} {
+    utl::error FLW 134 "buffer $name to be removed is not connected on both sides"
   }
+  set kept $input
+  set gone $output
+  if {[llength [$output getBTerms]] > 0} {
+    if {[llength [$input getBTerms]] > 0} {
+      utl::error FLW 135 "buffer $name joins two ports and stays"
+    }
+    set kept $output
+    set gone $input
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      $iterm disconnect
+    }
+  }
+  foreach iterm [$gone getITerms] {
+    $iterm disconnect
+    $iterm connect $kept
+  }
+  foreach bterm [$gone getBTerms] {
+    $bterm disconnect
+    $bterm connect $kept
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gone
+  dict set ::touched [$kept getName] 1
 }
 
 set file [open $::env(RESULTS_DIR)/5_6_eco_hold.tcl]

@@ -3,8 +3,9 @@
 # ============================================================================
 # Third step of the repair stage, after the threshold swaps. It reads the
 # swapped database with the parasitics that eco.tcl extracted, makes the
-# repairs below, legalizes only the cells it added, and routes only the nets
-# it changed. Slews and arrivals are read at the slow corner.
+# repairs below and legalizes only the cells it added. The router then
+# takes the whole block again, from about as many violations as the
+# detailed route began with. Slews and arrivals are read at the slow corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -413,8 +414,41 @@ puts [format "eco round: %d clock buffers for %d late lockup latches, which now 
 # estimate before routing does not see. New nets have no wire here either,
 # and in run R2 setup fell from +35.7 ps here to -14.6 ps once routed, on
 # a path through two hold buffers, so hold buffers keep 25 ps of setup.
+#
+# The nets from each input port through its port buffer have one load
+# each, so a hold buffer there delays every load of the port. In run T20
+# two hold buffers on the post_valid chain, one of them driving 81 ps of
+# wire once routed, left a root clock-gate enable at -29.3 ps of setup.
+# Those nets are held, so the hold buffers go in beside the flops.
+set port_chain {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  lappend port_chain $net
+}
+foreach net [$block getNets] {
+  if {[string match port_net_* [$net getName]]} {
+    lappend port_chain $net
+  }
+}
+foreach net $port_chain {
+  $net setDoNotTouch 1
+}
 set hold_margin 12
 repair_timing -hold -hold_margin $hold_margin -setup_margin 25 -verbose
+foreach net $port_chain {
+  $net setDoNotTouch 0
+}
+set chain_buffers 0
+foreach net $port_chain {
+  foreach iterm [$net getITerms] {
+    if {[string match hold* [[$iterm getInst] getName]]} {
+      incr chain_buffers
+    }
+  }
+}
+puts "eco round: [llength $port_chain] port nets held, $chain_buffers hold buffers on them"
 report_state "after repairs, before routing"
 
 # ----------------------------------------------------------------------------
