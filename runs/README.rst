@@ -95,6 +95,10 @@ M8     umq        ebfaf36   mutants    -           -           -         -      
 S21    umq_part   ebfaf36   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
 T19    umq        41ca922   det. rte   +34.1 ps    0           +1.8 ps   0         0      104,385 um2 die
 C3     both       dfdf0b0   CI         -           -           -         -         -      make ci, CORES=8
+C4     both       5541c7d   CI         -           -           -         -         -      make ci, CORES=3
+T20    umq        5541c7d   repair     -29.3 ps    -71.7 ps    +4.9 ps   -         0      104,385 um2 die
+C5     both       ad9cc09   CI         -           -           -         -         -      make ci, CORES=3
+T21    umq        ad9cc09   repair     -           -           -         -         -      104,385 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -142,7 +146,12 @@ checks with the extra top bench. Run T19 is the top's rebuild on run
 P14's views by ``make top-build``, begun beside run S20 and through its
 detailed route (2 h 58 min) when the work was landed, in its repair
 stage. Run C3 was a dry run of ``.ci/run`` from a clean clone of dfdf0b0
-with an empty HOME.
+with an empty HOME. Run T20 resumed run T19 at the repair stage, whose
+hold step stopped (its figures are the hold step's timing of the rerouted
+block), and run T21 is the top's repair stage again at ad9cc09 on run
+T19's routed database; both are told in one record. Runs C4 and C5 were
+dry runs of ``.ci/run`` like run C3, on 3 cores at the lowest priority
+beside runs T20 and T21, so their times are not CI's time.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
@@ -167,5 +176,5 @@ follow each partition's ``busy`` flop (run W1) and the track table's fix
 for a full table (the bench's ``test=config``, a failing test) changed the
 RTL, and the freeze is declared again at commit 6874f45, where both levels
 were within 5% of the period at placement (runs P12 and T15). Runs M6, C1,
-C2, P12, T15, T16, R7, P13, S19, T17, T18, M7, P14, S20, M8, S21 and T19
-use its RTL.
+C2, P12, T15, T16, R7, P13, S19, T17, T18, M7, P14, S20, M8, S21, T19,
+C3, C4, T20, C5 and T21 use its RTL.

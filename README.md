@@ -49,10 +49,14 @@ nets and brings slow clock leaves to their sinks on the routed database
 (run P14, commit `41ca922`): the worst clock pin is 54.6 ps at TT, setup
 +8.0 ps at SS and hold +10.6 ps. Its sign-off passes every check (run
 S21, SIGNOFF PASS at commit `ebfaf36`). The top is routed on that
-partition (run T19) but its repair stage had not ended when this was
-written, so the
-figures of the table below that need a top layout come from release 1.2
-unless a row names a later run.
+partition (run T19). Its repair stage's round rerouted it, and the hold
+step then found -29.3 ps of setup at the root clock-gate enables, behind
+two hold buffers that the round had put in series on the `post_valid`
+port chain (run T20). The round now keeps its hold buffers off the input
+ports' one-load nets, the hold step is a stage of its own, and the
+round was running again (run T21) when this was written, so the figures
+of the table below that need a top layout come from release 1.2 unless a
+row names a later run.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -140,17 +144,26 @@ Open:
   partition (run T19) reached global route with +5.7 ps of setup at SS and
   no overflow, and detailed route with +34.1 ps of setup, +1.8 ps of hold
   and no router violation. Its clock estimate puts the top's latest flops
-  at 593.9 ps at SS against the 595 ps limit through the hierarchy. The
-  detailed route took 2 h 58 min, where release 1.2's top took under an
-  hour, and the cause has not been analysed. The top's repair stage was
-  running when this was written, and its final report, sign-off, the flat
-  checks, power, IR and the top's scan have not run on the frozen RTL.
-  The top's repair stage names `eco_hold.tcl` and `eco_hold_apply.tcl` in
-  `flow/scripts/`, which both levels' repair stages run, and has not yet
-  run to its end with them there.
+  at 593.9 ps at SS against the 595 ps limit through the hierarchy. In run
+  T20 the repair stage's round rerouted the block (14,525 violations to 0
+  in 2 h 18 min), and the hold step measured -29.3 ps of setup (TNS -71.7
+  ps at four gate enables, all from `post_valid`) and hold +4.9 ps. Its
+  buffer removal then stopped in the global router (GRT-0703). Commit
+  `ad9cc09` removes a buffer pin by pin, keeps the round's hold buffers
+  off the port chains and makes the hold step a stage of its own (`make
+  top-hold`), after which run T21 repeated the round. The top's hold
+  stage, final report, sign-off, the flat checks, power, IR and the top's
+  scan have not run on the frozen RTL.
+- Every reroute takes the whole block again: the top's detailed route
+  took 2 h 58 min and its round's reroute 2 h 18 min, where release 1.2's
+  top took under an hour, and the cause has not been analysed.
 - The partition's repair stage takes about two hours, because the router
   checks the whole block again after the round's changes (run P14), and
-  `make signoff` does not fit one working session.
+  `make signoff` does not fit one working session. Since the hold step
+  became a stage of its own, the partition's repair stage holds only its
+  round, so `make part-final` runs it again once. Run P14's hold step made
+  no repair, so the rerun is expected to give run P14's layout, and that
+  has not been run.
 - Limits of the design, measured by the characterisation run (run M5,
   "UMQ Partition Throughput Change" section 9.6): sustained exact matches
   beyond the window keep one operation every two cycles only up to 256
@@ -272,7 +285,7 @@ the synthesized top, and runs the four-state reset check.
 | `make test` | the function checks of both levels, side by side |
 | `make signoff` | both levels to GDS, a whole `signoff run` of each, then every own check (hours) |
 | `make model` | the Murphi models, outside CI (`apt-get install rumur`) |
-| `make part-place`, `make part-grt`, `make part-route`, `make part-eco`, `make part-final` | the partition to a stage, rerunning only stages whose inputs changed; `top-...` likewise |
+| `make part-place`, `make part-grt`, `make part-route`, `make part-eco`, `make part-hold`, `make part-final` | the partition to a stage, rerunning only stages whose inputs changed; `top-...` likewise |
 | `make views RUN=<run>` | the hand-off views of both levels, with a manifest; `make views-check` checks them |
 | `tests/part/run.sh` | the partition unit bench over several seeds |
 | `make part-seeds SEEDS=200` | the partition unit bench's seeded stress runs, outside CI |
