@@ -98,7 +98,7 @@ C3     both       dfdf0b0   CI         -           -           -         -      
 C4     both       5541c7d   CI         -           -           -         -         -      make ci, CORES=3
 T20    umq        5541c7d   repair     -29.3 ps    -71.7 ps    +4.9 ps   -         0      104,385 um2 die
 C5     both       ad9cc09   CI         -           -           -         -         -      make ci, CORES=3
-T21    umq        ad9cc09   repair     -           -           -         -         -      104,385 um2 die
+T21    umq        ad9cc09   repair     -           -           -         -         2      104,385 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -149,7 +149,8 @@ stage. Run C3 was a dry run of ``.ci/run`` from a clean clone of dfdf0b0
 with an empty HOME. Run T20 resumed run T19 at the repair stage, whose
 hold step stopped (its figures are the hold step's timing of the rerouted
 block), and run T21 is the top's repair stage again at ad9cc09 on run
-T19's routed database; both are told in one record. Runs C4 and C5 were
+T19's routed database, stopped in its router's seventh pass (2
+violations) to land the work; both are told in one record. Runs C4 and C5 were
 dry runs of ``.ci/run`` like run C3, on 3 cores at the lowest priority
 beside runs T20 and T21, so their times are not CI's time.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.

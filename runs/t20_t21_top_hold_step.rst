@@ -107,9 +107,15 @@ run T20's round database 220. The round's repair inserted 217 hold
 buffers against run T20's 287, none of them on a port chain. Whether the
 gate enables keep their setup once routed is decided by the hold stage.
 
+The router then went from 14,613 violations to 2,214, 1,659, 46, 6 and 6
+in six passes of 34, 42, 35, 21, 4 and 1 minutes, and its seventh pass
+was at 80% with 2 violations after 17 minutes when the run was stopped
+at 01:41 UTC to land the work. No database and no stage mark were
+written, so the next ``make top-build`` runs the repair stage again from
+run T19's routed database.
+
 Not run
 =======
 
-Run T21's hold stage, the top's final stage, its sign-off, the flat
-checks, power, IR and the top's scan. The state of run T21 when the work
-was landed is given in the README.
+The end of run T21's reroute, its hold stage, the top's final stage, its
+sign-off, the flat checks, power, IR and the top's scan.

@@ -53,8 +53,9 @@ partition (run T19). Its repair stage's round rerouted it, and the hold
 step then found -29.3 ps of setup at the root clock-gate enables, behind
 two hold buffers that the round had put in series on the `post_valid`
 port chain (run T20). The round now keeps its hold buffers off the input
-ports' one-load nets, the hold step is a stage of its own, and the
-round was running again (run T21) when this was written, so the figures
+ports' one-load nets, and the hold step is a stage of its own. The
+round's rerun (run T21) was stopped in its router's seventh pass at 2
+violations to land the work, so the figures
 of the table below that need a top layout come from release 1.2 unless a
 row names a later run.
 
@@ -151,7 +152,9 @@ Open:
   buffer removal then stopped in the global router (GRT-0703). Commit
   `ad9cc09` removes a buffer pin by pin, keeps the round's hold buffers
   off the port chains and makes the hold step a stage of its own (`make
-  top-hold`), after which run T21 repeated the round. The top's hold
+  top-hold`). Run T21 repeated the round with 217 hold buffers, none on a
+  port chain, and was stopped in its router's seventh pass (2
+  violations), so `make top-build` starts at the repair stage. The top's hold
   stage, final report, sign-off, the flat checks, power, IR and the top's
   scan have not run on the frozen RTL.
 - Every reroute takes the whole block again: the top's detailed route
