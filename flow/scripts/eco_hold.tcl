@@ -3,7 +3,7 @@
 # ============================================================================
 # The level's repair round times its changes before routing, with no wire
 # on the outputs of its new buffers. This step extracts the routed result,
-# repairs setup by taking hold buffers out again and by threshold swaps,
+# repairs setup by threshold swaps and then by taking hold buffers out,
 # finds every endpoint still short of the hold margin, and writes all of it
 # to 5_6_eco_hold.tcl. The changes are made by eco_hold_apply.tcl in a
 # session of its own, because extraction drops the router's min-area
@@ -35,17 +35,20 @@ report_checks -path_delay min -group_path_count 5 >> $::env(REPORTS_DIR)/5_6_eco
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set repairs {}
-set hold_margin 5.0
 
 # ----------------------------------------------------------------------------
-# Hold buffers on failing setup paths
+# Setup repairs
 # ----------------------------------------------------------------------------
 # The round times its hold buffers before their wires exist. In run R2 it
 # estimated setup at +35.7 ps, and once routed two of its hold buffers on
 # the post_valid wire, one of them driving 9 fF, left setup at -14.6 ps.
-# A hold buffer on a failing setup path is taken out again when every path
-# through it keeps the hold margin without the buffer's own delay.
+# Failing paths first take SLVT twins in place, which changes no wire.
+# A hold buffer on a path that still fails is taken out when every path
+# through it keeps 5 ps of hold without the buffer's own delay. Taking
+# one out means routing the whole block again (2 h 48 min on the top in
+# run T22), so it comes second.
 set setup_margin 5.0
+set removal_margin 5.0
 set removed [dict create]
 
 # Delay of a buffer at the slow corner, the larger of its two edges
@@ -78,6 +81,53 @@ proc failing_paths {margin} {
   return $paths
 }
 
+# A buffer taken out is still in the timing, and only three quarters of
+# its own delay is counted as given back, because its driver then drives
+# its wire and loads: in run R4 a 37.1 ps buffer gave back about 29 ps
+# once routed, and the path that had been estimated at +4.1 ps ended at
+# -3.8 ps.
+set credit_share 0.75
+
+proc credit {cells} {
+  set credit 0.0
+  foreach name [dict keys $cells] {
+    if {[dict exists $::removed $name]} {
+      set credit [expr {$credit + $::credit_share * [dict get $::removed $name]}]
+    }
+  }
+  return $credit
+}
+
+# Threshold swaps on every path short of the margin. Hold buffers and
+# clock gates keep their threshold.
+proc swap_failing {} {
+  global setup_margin removed db repairs
+  set swapped 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set changed 0
+    foreach path [failing_paths $setup_margin] {
+      lassign $path slack endpoint cells
+      if {$slack + [credit $cells] >= $setup_margin} continue
+      dict for {name inst} $cells {
+        if {[dict exists $removed $name] || [regexp {^hold(\d+|_eco_buffer_\d+)$} $name]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} continue
+        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+        set twin [$db findMaster ${stem}SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        lappend repairs [list swap [$inst getName] ${stem}SL]
+        incr changed
+      }
+    }
+    incr swapped $changed
+    if {$changed == 0} break
+  }
+  return $swapped
+}
+
+set swapped [swap_failing]
+
 # The buffers of one path come out largest first. Each must leave the hold
 # margin after the delay of every buffer of the path that is already out,
 # since those are in series with it.
@@ -96,7 +146,7 @@ foreach path [failing_paths $setup_margin] {
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     lassign $candidate name own
     set hold [get_property [get_pins $name/Y] slack_min]
-    if {$hold - $own - $given_back < $hold_margin} {
+    if {$hold - $own - $given_back < $removal_margin} {
       puts [format "eco hold: %s stays, hold %.1f ps through it, %.1f ps of its own, %.1f ps given back" \
         $name $hold $own $given_back]
       continue
@@ -109,48 +159,9 @@ foreach path [failing_paths $setup_margin] {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Setup by threshold swap
-# ----------------------------------------------------------------------------
-# Paths that still fail take SLVT twins in place, as in the first repair
-# step, so no wire changes. A buffer taken out is still in the timing, and
-# only three quarters of its own delay is counted as given back, because
-# its driver then drives its wire and loads: in run R4 a 37.1 ps buffer
-# gave back about 29 ps once routed, and the path that had been estimated
-# at +4.1 ps ended at -3.8 ps. Hold buffers and clock gates keep their
-# threshold.
-set credit_share 0.75
-
-proc credit {cells} {
-  set credit 0.0
-  foreach name [dict keys $cells] {
-    if {[dict exists $::removed $name]} {
-      set credit [expr {$credit + $::credit_share * [dict get $::removed $name]}]
-    }
-  }
-  return $credit
-}
-
-set swapped 0
-for {set round 1} {$round <= 10} {incr round} {
-  set changed 0
-  foreach path [failing_paths $setup_margin] {
-    lassign $path slack endpoint cells
-    if {$slack + [credit $cells] >= $setup_margin} continue
-    dict for {name inst} $cells {
-      if {[dict exists $removed $name] || [regexp {^hold(\d+|_eco_buffer_\d+)$} $name]} continue
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} continue
-      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> stem]} continue
-      set twin [$db findMaster ${stem}SL]
-      if {$twin eq "NULL"} continue
-      $inst swapMaster $twin
-      lappend repairs [list swap [$inst getName] ${stem}SL]
-      incr changed
-    }
-  }
-  incr swapped $changed
-  if {$changed == 0} break
+# Paths through a buffer taken out count its delay as given back.
+if {[dict size $removed]} {
+  incr swapped [swap_failing]
 }
 
 # Setup as estimated once the buffers are out. The timer's worst slack
@@ -177,6 +188,21 @@ puts [format "eco hold: %d hold buffers come out, %d cells to SLVT, setup %.1f p
 # ps at SS, which the endpoint's setup slack must keep room for.
 set buffer_delay  8.0
 set buffer_setup  25.0
+
+# The margin covers what can change between this timing and the
+# sign-off's. With no buffer added or taken out no wire changes, and on
+# run P14's partition the sign-off then found setup +8.0 ps and hold
+# +10.8 ps, as this step had (run S21). A step that routes the block
+# again changes every wire, so it keeps 5 ps.
+set unrouted_margin 2.0
+set rerouted_margin 5.0
+set short [find_timing_paths -path_delay min -group_path_count 1 -slack_max $unrouted_margin]
+if {[dict size $removed] || [llength $short]} {
+  set hold_margin $rerouted_margin
+} else {
+  set hold_margin $unrouted_margin
+}
+puts [format "eco hold: hold margin %.1f ps" $hold_margin]
 
 foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                -slack_max $hold_margin -sort_by_slack] {
