@@ -99,6 +99,9 @@ C4     both       5541c7d   CI         -           -           -         -      
 T20    umq        5541c7d   repair     -29.3 ps    -71.7 ps    +4.9 ps   -         0      104,385 um2 die
 C5     both       ad9cc09   CI         -           -           -         -         -      make ci, CORES=3
 T21    umq        ad9cc09   repair     -           -           -         -         2      104,385 um2 die
+T22    umq        b3cd373   final      +28.8 ps    0           +6.4 ps   0         0      104,385 um2 die
+S22    umq        b3cd373   signoff    +32.7 ps    0           +1.5 ps   0         0      104,385 um2 die
+W5     both       b3cd373   power      -           -           -         -         -      quarter 48.35%
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -153,6 +156,12 @@ T19's routed database, stopped in its router's seventh pass (2
 violations) to land the work; both are told in one record. Runs C4 and C5 were
 dry runs of ``.ci/run`` like run C3, on 3 cores at the lowest priority
 beside runs T20 and T21, so their times are not CI's time.
+Run T22 is ``make top-build`` at a4ee226, which ran the repair round
+on run T19's routed database, and, after commit b3cd373 changed the hold
+step, the hold stage (five threshold swaps, no reroute) and the final
+stage. Run S22 is the sign-off group of ``make signoff`` on run T22 and
+run P14 (SIGNOFF PASS for the top), with run W5 its power step and the
+flat checks; all three are told in one record.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
@@ -178,4 +187,4 @@ for a full table (the bench's ``test=config``, a failing test) changed the
 RTL, and the freeze is declared again at commit 6874f45, where both levels
 were within 5% of the period at placement (runs P12 and T15). Runs M6, C1,
 C2, P12, T15, T16, R7, P13, S19, T17, T18, M7, P14, S20, M8, S21, T19,
-C3, C4, T20, C5 and T21 use its RTL.
+C3, C4, T20, C5, T21, T22, S22 and W5 use its RTL.

@@ -1,28 +1,28 @@
 name,figure,value
-umq,bench_cycles,5077
+umq,bench_cycles,4965
 umq,bench_full_partition_headers,509
-umq,bench_init_cycles,264
-umq,bench_partition_cycles_per_op,5
-umq,bench_partition_load_pct,91
+umq,bench_init_cycles,265
+umq,bench_partition_cycles_per_op,2
+umq,bench_partition_load_pct,92
 umq,bench_quarter_load_pct,23
-umq,bench_sequence_stall_cycles,10100
+umq,bench_sequence_stall_cycles,10091
 umq,bench_walk_cycles_per_entry,0.979
 umq,bench_walk_insertions_per_cycle,0.5
 umq,bench_wildcard_latency_cycles,9
-umq,bench_window_end_ns,5850
-umq,bench_window_start_ns,850
-umq,cell_area_um2,5199.07
-umq,core_area_um2,89830.9
-umq,die_area_um2,91157.4
+umq,bench_window_end_ns,5851
+umq,bench_window_start_ns,851
+umq,cell_area_um2,5709.6
+umq,core_area_um2,102965
+umq,die_area_um2,104385
 umq,excepted_endpoints,0
 umq,exceptions,2
-umq,hold_slack_ns,0.007291
+umq,hold_slack_ns,0.001503
 umq,period_ns,1.25
-umq,power_mw,103.967
-umq,setup_slack_ns,0.02892
-umq,synth_cells,24990
-umq,timed_endpoints,30874
-umq,wire_length_um,391174
+umq,power_mw,109.191
+umq,setup_slack_ns,0.032661
+umq,synth_cells,27346
+umq,timed_endpoints,33066
+umq,wire_length_um,429020
 umq_part,bench_cycles,4965
 umq_part,bench_full_partition_headers,509
 umq_part,bench_init_cycles,265

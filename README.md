@@ -8,16 +8,16 @@ hardened partitions (`umq_part`, 512 entries each, placed R0, MY, MX and
 R180) around a shared top (`umq`) that numbers, hashes and orders the
 traffic, with 36 SRAM macros, in ASAP7 at 800 MHz.
 
-![Top after routing](runs/umq_route_r5.png)
+![Top after its final stage](runs/umq_final_t22.png)
 
-The routed top (run R5, whose layout run R6 repeated exactly): the four
-partitions as blocks, the descriptor SRAMs (grey) at both ends of the
-middle column, flops blue, logic and fill green, repeaters in the two
-channels.
+The final top of the frozen RTL (run T22): the four partitions as blocks,
+the descriptor SRAMs (grey) at both ends of the middle column, flops
+blue, logic and fill green, repeaters in the two channels.
 
-**Status: the RTL is frozen, its partition is signed off (SIGNOFF PASS,
-run S21), and the top is being rebuilt on it, so the block is not signed
-off.** Main holds the RTL of "UMQ Partition Throughput Change" (singly
+**Status: the RTL is frozen and both levels pass sign-off on it
+(SIGNOFF PASS, runs S21 and S22), but the flat checks through the
+hierarchy miss hold and the clock limits, and quarter-load power misses,
+so the block is not signed off.** Main holds the RTL of "UMQ Partition Throughput Change" (singly
 linked lists, a dead map with passes that take matched entries out,
 `ANS_EITHER` answers that the top resolves from its record of each
 wildcard's winner), root clock gates that follow each partition's `busy`
@@ -49,15 +49,15 @@ nets and brings slow clock leaves to their sinks on the routed database
 (run P14, commit `41ca922`): the worst clock pin is 54.6 ps at TT, setup
 +8.0 ps at SS and hold +10.6 ps. Its sign-off passes every check (run
 S21, SIGNOFF PASS at commit `ebfaf36`). The top is routed on that
-partition (run T19). Its repair stage's round rerouted it, and the hold
-step then found -29.3 ps of setup at the root clock-gate enables, behind
-two hold buffers that the round had put in series on the `post_valid`
-port chain (run T20). The round now keeps its hold buffers off the input
-ports' one-load nets, and the hold step is a stage of its own. The
-round's rerun (run T21) was stopped in its router's seventh pass at 2
-violations to land the work, so the figures
-of the table below that need a top layout come from release 1.2 unless a
-row names a later run.
+partition (run T19), its repair round rerouted it in 2 h 48 min, and its
+hold step fixed the one setup miss of -0.4 ps with five threshold swaps
+and no reroute (run T22, commit `b3cd373`). Its sign-off passes every
+check (run S22, SIGNOFF PASS, setup +32.7 ps, hold +1.5 ps). The
+project's own checks on these layouts pass gating, SLVT, scan, four-state
+reset, IR and idle power, and miss quarter-load power (48.35%), flat hold
+at the input ports (-10.8 ps at SS) and the flat clock limits at SS
+(insertion 625.3 ps and skew 164.5 ps, both set by lockup latches), runs
+S22 and W5.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -71,9 +71,11 @@ section 6), not measured.
 ## Targets and results
 
 The measured column gives the bench at commit `6874f45` (the frozen RTL)
-for the bench's figures, and run R6 (commit `dd86ad9`, release 1.2, RTL
-before the change) for every figure that needs a layout, unless the row
-names a later run.
+for the bench's figures, and the frozen RTL's layouts (runs P14 and T22,
+commit `b3cd373`) with their sign-off and own checks (runs S21, S22 and
+W5) for every figure that needs a layout. Release 1.2's figures (run R6,
+commit `dd86ad9`, RTL before the change) are given where a row names
+them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -88,21 +90,21 @@ names a later run.
 | Starting utilization, partition | 54% | 53.8% (62.1% on release 1.2's outline) | `scripts/check_floorplan.tcl`, run P12 |
 | Outline | at most 17,964.1 um2 and 104,384.9 um2, derived at the 54% start | 17,964 um2 and 104,385 um2 | "UMQ Design Specification", section 8 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps; frozen RTL's partition +20.03 ps (run P13) | runs R4, R6 and P13 |
-| Router violations | none | partition 0, top 0, after each rerouting step of the repair stage as well; frozen RTL's partition 0 after eight passes (run P13) and after the repair round's six (run P14) | runs R6, P13 and P14 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +30.6 ps and +8.8 ps; top +28.9 ps and +7.3 ps (run R4: -2.5 ps at one endpoint); frozen RTL's partition +8.0 ps at SS and +10.8 ps in both modes (run S21) | runs R4 to R6 and S21 |
+| Router violations | none | partition 0 after eight passes (run P13) and after the repair round's six (run P14); top 0 after the repair round's seven (run T22) | runs P13, P14 and T22 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +8.0 ps at SS and +10.8 ps (run S21); top +32.7 ps and +1.5 ps (run S22); release 1.2: partition +30.6 ps and +8.8 ps, top +28.9 ps and +7.3 ps | runs S21, S22 and R6 |
 | Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels; frozen RTL's partition met (run S21, after the repair round of run P14; 335 ps at FF in run S19) | runs R6 and S21 |
 | Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins); frozen RTL's partition met, worst 54.6 ps at TT and 57.9 ps at SS (runs P14 and S21; 69.6 ps in run S19) | runs R6, P14 and S21 |
 | Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin; frozen RTL's partition 53.9 ps and 351.2 ps, over its share (run P14) | final reports of runs R4 to R6 and P14 |
-| Clock skew and insertion delay, flat | 100 ps, 595 ps | skew 76.6 ps at SS and 62.3 ps at FF, insertion 502.1 ps (run R3: 98.3 ps at SS) | `scripts/flat_checks.sh`, run R6 |
-| Setup and hold, flat | closed | setup +37.8 ps at SS, hold +12.8 ps at SS and +4.6 ps at FF in `func`, +12.8 ps and +5.1 ps in `shift` | `scripts/flat_checks.sh`, run R6 |
-| Flops behind clock gates | at least 92% | 100% of the partition, 99.88% of the block; frozen RTL's partition 100% (run P14) | `scripts/gating_coverage.tcl`, runs R6 and P14 |
-| SLVT share | at most 35% of cells | 2.77% of the partition, 0.69% of the top's own cells, 2.41% of the block; frozen RTL's partition 3.46% (run P14) | `scripts/slvt_share.tcl`, runs R6 and P14 |
-| Idle standard-cell power | at most 12% of full load | 2.26% (total 8.2%), estimate | `scripts/power.sh`, run R6 |
-| Quarter-load power | at most 35% of full load | 46.23% (total 41.8%), estimate: missed after three attempts (runs W2 to W4) | `scripts/power.sh`, run R6 |
-| Macros enabled in idle | none | none | `scripts/power.sh`, run R6 |
-| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.359% (VDD) and 0.346% (VSS); top 1.901% and 1.984%; through a partition 1.772% and 1.872%, estimate | `scripts/ir.tcl`, run R6 |
-| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, run R6 |
-| Scan chains shift | every chain | 4 partition chains, 16 top chains; frozen RTL's partition, 4 chains (run P14) | `tests/scan/run.sh`, runs R6 and P14 |
+| Clock skew and insertion delay, flat | 100 ps, 595 ps | missed at SS: insertion 625.3 ps and skew 164.5 ps, both at lockup latches (flops up to 564.6 ps); FF passes; release 1.2: skew 76.6 ps, insertion 502.1 ps | `scripts/flat_checks.sh`, runs S22 and R6 |
+| Setup and hold, flat | closed | setup +15.3 ps at SS in `func`; hold missed at input ports: -10.8 ps at SS and -2.0 ps at FF in `func`, -9.5 ps and -1.9 ps in `shift`; release 1.2: setup +37.8 ps, hold +4.6 ps at FF | `scripts/flat_checks.sh`, runs S22 and R6 |
+| Flops behind clock gates | at least 92% | 100% of the partition, 99.89% of the block | `scripts/gating_coverage.tcl`, run S22 |
+| SLVT share | at most 35% of cells | 3.46% of the partition, 0.69% of the top's own cells, 3.05% of the block | `scripts/slvt_share.tcl`, run S22 |
+| Idle standard-cell power | at most 12% of full load | 2.25% (total 8.0%), estimate; release 1.2: 2.26% | `scripts/power.sh`, runs W5 and R6 |
+| Quarter-load power | at most 35% of full load | 48.35% (total 42.6%), estimate, missed after three attempts (runs W2 to W4); release 1.2: 46.23% | `scripts/power.sh`, runs W5 and R6 |
+| Macros enabled in idle | none | none (release 1.2); not read out in run W5 | `scripts/power.sh`, run R6 |
+| Static IR drop, 1.25 x full load | 3% per rail; shares 0.75% and 2.25% | partition 0.373% (VDD) and 0.341% (VSS); top 1.633% and 1.355%; through a partition 1.753% and 1.675%, estimate | `scripts/ir.tcl`, run S22 |
+| Static IR drop, sign-off at workload power | partition 0.6%, top 1.8% | met at both levels | `signoff`, runs S21 and S22 |
+| Scan chains shift | every chain | 4 partition chains, 16 top chains | `tests/scan/run.sh`, run S22 |
 
 The power and IR figures rest on the specification's macro power figures
 and the SRAMs' typical views, so they are estimates.
@@ -124,7 +126,9 @@ map; `make signoff` run end to end from a clean checkout without a stop
 again in run R5); releases 1.0, 1.1 and 1.2; the partition's sign-off
 (SIGNOFF PASS, run S16) with its mutant draw at 26 of 30 (run M4); the
 frozen RTL's partition with its repair round and sign-off (runs P14 and
-S21, SIGNOFF PASS). The
+S21, SIGNOFF PASS); the frozen RTL's top with its repair, hold and final
+stages and sign-off (runs T22 and S22, SIGNOFF PASS), with gating, SLVT,
+scan, four-state reset, IR and idle power passing on both levels. The
 layouts of releases 1.1 and 1.2 (runs R5 and R6) pass every physical,
 electrical and timing check of sign-off at both levels, with the partition's skew within its share (44.3 ps),
 and the flat timing and clock tree through the
@@ -141,24 +145,21 @@ seeds) and the characterisation run (`make part-characterise`), run M5.
 
 Open:
 
-- The top is not signed off on the frozen RTL. Its rebuild on run P14's
-  partition (run T19) reached global route with +5.7 ps of setup at SS and
-  no overflow, and detailed route with +34.1 ps of setup, +1.8 ps of hold
-  and no router violation. Its clock estimate puts the top's latest flops
-  at 593.9 ps at SS against the 595 ps limit through the hierarchy. In run
-  T20 the repair stage's round rerouted the block (14,525 violations to 0
-  in 2 h 18 min), and the hold step measured -29.3 ps of setup (TNS -71.7
-  ps at four gate enables, all from `post_valid`) and hold +4.9 ps. Its
-  buffer removal then stopped in the global router (GRT-0703). Commit
-  `ad9cc09` removes a buffer pin by pin, keeps the round's hold buffers
-  off the port chains and makes the hold step a stage of its own (`make
-  top-hold`). Run T21 repeated the round with 217 hold buffers, none on a
-  port chain, and was stopped in its router's seventh pass (2
-  violations), so `make top-build` starts at the repair stage. The top's hold
-  stage, final report, sign-off, the flat checks, power, IR and the top's
-  scan have not run on the frozen RTL.
+- The flat checks miss on the frozen RTL's layouts (run S22). Flat hold
+  is -10.8 ps at SS and -2.0 ps at FF in `func` (-9.5 ps and -1.9 ps in
+  `shift`) at the `hdr_data` and `post_data` ingress flops. At SS the
+  worst capturing flop's clock arrives 82 ps after that of the port's
+  reference register in `u_part1`.
+  The flat clock tree at SS reaches 625.3 ps with 164.5 ps of skew, set
+  by lockup latches alone (the top's flops end at 564.6 ps), after the
+  repair round moved 257 late lockup latches to later clock taps. Both
+  are pending (`flat_hold`, `flat_clock`) and have no fix yet. Hold
+  buffers at the ports would need a reroute of the top.
+- The top's sign-off hold is +1.5 ps (run S22) where its hold step found
+  +2.9 ps, so the hold step's 2 ps margin without a reroute held by 1.5
+  ps only.
 - Every reroute takes the whole block again: the top's detailed route
-  took 2 h 58 min and its round's reroute 2 h 18 min, where release 1.2's
+  took 2 h 58 min and its round's reroute 2 h 18 to 2 h 48 min, where release 1.2's
   top took under an hour, and the cause has not been analysed.
 - The partition's repair stage takes about two hours, because the router
   checks the whole block again after the round's changes (run P14), and
@@ -195,10 +196,11 @@ Open:
   a release, catches 25 and 13, so `signoff run --release` would fail on
   the top. Survivors 2, 4, 28, 30, 93, 94, 100, 105, 110 and 111 have no
   case yet.
-- Quarter-load power (46.23% against 35% on release 1.2): three attempts
-  were measured and not taken (runs W2 to W4). The gate rule now in the
-  RTL takes each partition's gate from its `busy` flop and is calculated
-  to bring the block to about 45.5%. The calculation (power document,
+- Quarter-load power (48.35% against 35% in run W5, 46.23% on release
+  1.2): three attempts were measured and not taken (runs W2 to W4). The
+  gate rule now in the RTL takes each partition's gate from its `busy`
+  flop and was calculated to bring the block to about 45.5%; it measures
+  48.35%. The calculation (power document,
   section 6) shows that no enable rule reaches 35% alone, because each
   partition's registers change on 75 to 84% of edges at quarter load, and
   that a cheaper root branch is needed at both levels.
@@ -211,8 +213,9 @@ Open:
   14,000, and the locked cell limits (48,000 and 28,000) are twice those
   estimates.
 - The power document and the integration notes give release 1.2's
-  figures. Run W5 (power through the trees of both levels with the gate
-  rule of the frozen RTL) is not made.
+  figures. Run W5 (the frozen RTL's layouts, idle 2.25%, quarter 48.35%)
+  is in its run record only. The hand-off views of the frozen RTL's
+  layouts have not been written (`make views`).
 
 `signoff/pending` lists each miss that a check sees.
 
