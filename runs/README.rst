@@ -102,6 +102,7 @@ T21    umq        ad9cc09   repair     -           -           -         -      
 T22    umq        b3cd373   final      +28.8 ps    0           +6.4 ps   0         0      104,385 um2 die
 S22    umq        b3cd373   signoff    +32.7 ps    0           +1.5 ps   0         0      104,385 um2 die
 W5     both       b3cd373   power      -           -           -         -         -      quarter 48.35%
+C6     both       5912912   CI         -           -           -         -         -      make ci, CORES=12, stopped
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -162,6 +163,11 @@ step, the hold stage (five threshold swaps, no reroute) and the final
 stage. Run S22 is the sign-off group of ``make signoff`` on run T22 and
 run P14 (SIGNOFF PASS for the top), with run W5 its power step and the
 flat checks; all three are told in one record.
+Run C6 was a dry run of ``.ci/run`` from a clean clone of 5912912 with
+an empty HOME at ``CORES=12``, stopped in the top's synthesis for its
+early check to land the work, after the lock, design, bench, coverage and
+mutant checks of both levels and the partition's placement checks had
+passed.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
