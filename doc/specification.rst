@@ -273,12 +273,24 @@ The two budgets are shared between the levels as in the following table,
 at SS. The partition's share is counted from its ``clk`` pin, and the top's
 from the ``clk`` port to its own sinks and to each partition's ``clk`` pin.
 The top's tree places each partition's ``clk`` pin so that the middle of
-the partitions' span of sinks, from their earliest flop to their latest
-lockup latch, meets the middle of the top's own flop span. After routing,
-each of the top's own lockup latches that would open later than the skew
-limit allows after the earliest sink gets a clock buffer of its own, fed
-from a pin of the tree nearby whose arrival opens the latch near the middle
-of the allowed window. Latches within 10 um of each other share a buffer.
+the partitions' span of sinks meets the middle of the span of the top's own
+flops and SRAMs. The partitions' span is the arrival at each ``clk`` pin
+plus the register and SRAM arrivals that the partition's views carry for
+each corner. The tree step can only estimate the spans on placement
+parasitics, so the repair round measures them again on the routed top. It
+then adds whole delay buffers (about 25 ps at SS and 15 ps at FF each)
+ahead of every partition's ``clk`` pin, or takes out those that the tree
+step added, to give the least span at SS and FF within the insertion limit.
+
+The sinks other than the top's lockup latches then leave a window for the
+latches, 10 ps inside both the skew limit and the insertion limit. Each of
+the top's lockup latches that would open later than 10 ps before the end
+of that window gets a clock buffer of its own, fed from a pin of the tree
+within 40 um, or within 80 um where no nearer pin will do. The pin is chosen
+so that its arrival, the buffer and 0.6 ps per um of wire to the latch open
+the latch near the middle of the window. Latches within 10 um of each other
+share a buffer. If any latch would still open outside the window, the round
+stops before the block is routed again.
 
 Inside a partition the tree builder balances the branches behind the clock
 gates only coarsely. Once the tree is built, every gated branch whose
@@ -496,6 +508,16 @@ every, ``shift``   4.0 ns                   4.0 ns                   5.97 ns
 
 The minimum delays are 0 ps. Ports are driven by ``BUFx2_ASAP7_75t_R`` and
 loaded with 4 fF.
+
+Port delays count from the clock at the register whose arrival lies nearest
+the mean arrival of the level's registers. At the top, sign-off takes the
+top's own registers, while the flat timing takes every register of both
+levels, about three quarters of them in the partitions. Where the flat
+reference arrives earlier, the top's repair round and hold step, which run
+on the routed top, repair input hold against it. Each input's minimum delay
+becomes the difference of the two means with a
+negative sign, the partitions' registers counted through the arrival at
+each ``clk`` pin and the register arrivals of the partition's views.
 
 The walk loop runs from the clock of one link SRAM, through bank select, the
 in-flight unlink bypass and the port arbiter, to the address pins of the

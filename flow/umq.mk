@@ -15,7 +15,7 @@ export UMQ_PART_VIEWS UMQ_PART_GDS
 # every view gets the slow corner's clock-to-output.
 UMQ_VIEW_CORNERS = ss tt ff
 UMQ_VIEWS = $(UMQ_PART_VIEWS)/umq_part.lef \
-  $(foreach corner,$(UMQ_VIEW_CORNERS),$(UMQ_PART_VIEWS)/umq_part_$(corner).lib)
+  $(foreach corner,$(UMQ_VIEW_CORNERS),$(UMQ_PART_VIEWS)/umq_part_$(corner).lib $(UMQ_PART_VIEWS)/umq_part_$(corner).clock)
 
 # The final database is timed with the flow's own SPEF. Parasitics
 # extracted in the view's session never reached the timer, which left
@@ -30,6 +30,10 @@ $(UMQ_PART_VIEWS)/umq_part_%.lib: $(UMQ_PART_RESULTS)/$(UMQ_PART_STAGE).odb \
 	  > $(UMQ_PART_VIEWS)/umq_part_$*.log 2>&1
 
 $(UMQ_PART_VIEWS)/umq_part.lef: $(UMQ_PART_VIEWS)/umq_part_ss.lib
+
+# Register clock arrivals, written beside each corner's view
+$(UMQ_PART_VIEWS)/umq_part_%.clock: $(UMQ_PART_VIEWS)/umq_part_%.lib
+	test -s $@
 
 # A fast view with the slow corner's clock-to-output would hide hold misses
 # at the top, so the corners must come out in order.

@@ -27,6 +27,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_6_eco_hold.spef
 }
 
+# The top's inputs against the flat port reference, now on extracted wires
+if {[info exists ::umq_port_reference]} {
+  umq_inputs_to_flat_reference $::umq_port_reference
+}
+
 puts [format "eco hold before: setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 > $::env(REPORTS_DIR)/5_6_eco_hold.rpt

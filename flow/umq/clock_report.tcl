@@ -9,32 +9,8 @@ if {[namespace exists ::clock_arrival] == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Partition insertion delay from the views
+# Partition clock arrivals
 # ----------------------------------------------------------------------------
-# The views carry the partition's own tree as a clock tree path on its clk
-# pin (least and greatest latency of its registers), in ps. The third
-# figure is the greatest latency of a falling edge, at which the
-# partition's lockup latches open.
-proc umq_view_tree {corner} {
-  global umq_view_cache
-  if {[info exists umq_view_cache($corner)]} {
-    return $umq_view_cache($corner)
-  }
-  set tag [dict get {slow ss fast ff typical tt} $corner]
-  set file [open $::env(UMQ_PART_VIEWS)/umq_part_$tag.lib]
-  set text [read $file]
-  close $file
-  set tree {min_clock_tree_path 0 max_clock_tree_path 0}
-  foreach {match kind value} [regexp -all -inline {timing_type : (m[a-z]+_clock_tree_path);\s*cell_rise\([^)]*\) \{\s*values\("\s*([-\d.]+)} $text] {
-    dict set tree $kind $value
-  }
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{[^\}]*\}\s*cell_fall\([^)]*\) \{\s*values\("\s*([-\d.]+)} $text -> fall]} {
-    utl::error FLW 47 "The $tag view gives no falling clock tree path."
-  }
-  set umq_view_cache($corner) [list [dict get $tree min_clock_tree_path] [dict get $tree max_clock_tree_path] $fall]
-  return $umq_view_cache($corner)
-}
-
 # Arrival of an edge at a pin, midway between early and late, in ps
 proc umq_pin_arrival {pin corner {edge rise}} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] $edge 1]
@@ -44,25 +20,102 @@ proc umq_pin_arrival {pin corner {edge rise}} {
   return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
-# Earliest and latest sink of the top's flops and of the partitions at
-# one corner, in ps. A partition's latest sink is a lockup latch, timed
-# from the falling edge at its clk pin.
-proc umq_clock_spans {corner} {
-  set flops {}
-  dict for {pin latencies} [dict get [::clock_arrival::latencies {umq_part fakeram_256x64}] clk] {
-    if {[dict exists $latencies $corner] && ![string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend flops [expr {[dict get $latencies $corner] * 1e12}]
+# Register clock arrivals that the views step measured in the partition,
+# in ps from its clk pin: registers, mean, least, greatest, sram_least and
+# sram_latest. A view without a clock tree has none, and nothing that
+# needs them can run on it.
+proc umq_part_clock {corner} {
+  global umq_view_cache
+  if {[info exists umq_view_cache(clock,$corner)]} {
+    return $umq_view_cache(clock,$corner)
+  }
+  set tag [dict get {slow ss fast ff typical tt} $corner]
+  set file [open $::env(UMQ_PART_VIEWS)/umq_part_$tag.clock]
+  set facts {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(\w+)\s+([-\d.]+)\s*$} $line -> key value]} {
+      dict set facts $key $value
     }
   }
-  lassign [umq_view_tree $corner] inner_least inner_greatest inner_fall
+  close $file
+  if {![dict exists $facts registers] || [dict get $facts registers] == 0} {
+    utl::error FLW 49 "The $tag view holds no register clock arrivals, so it was written without a clock tree."
+  }
+  set umq_view_cache(clock,$corner) $facts
+  return $facts
+}
+
+# Top registers and their clock arrivals at one corner, in ps, by kind
+# (flop or latch), lockup latches at their opening edge
+proc umq_top_registers {corner} {
+  set found {}
+  dict for {pin latencies} [dict get [::clock_arrival::latencies {umq_part fakeram_256x64}] clk] {
+    if {![dict exists $latencies $corner]} continue
+    set kind flop
+    if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set kind latch
+    }
+    dict lappend found $kind [expr {[dict get $latencies $corner] * 1e12}]
+  }
+  return $found
+}
+
+# Earliest and latest sink at one corner, in ps: the top's flops and
+# descriptor SRAMs, then the partitions' registers and SRAMs. The top's
+# lockup latches are left out, because the repair round moves them.
+proc umq_clock_spans {corner} {
+  set sinks [dict get [umq_top_registers $corner] flop]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == clk"] {
+    lappend sinks [umq_pin_arrival $pin $corner]
+  }
+  set inner [umq_part_clock $corner]
+  set inner_least  [expr {min([dict get $inner least], [dict get $inner sram_least])}]
+  set inner_latest [expr {max([dict get $inner greatest], [dict get $inner sram_latest])}]
   set part_least  1e9
   set part_latest -1e9
   foreach cell [get_cells -filter "ref_name == umq_part" *] {
-    set pin [get_pins [get_full_name $cell]/clk]
-    set part_least  [expr {min($part_least, [umq_pin_arrival $pin $corner] + $inner_least)}]
-    set part_latest [expr {max($part_latest, [umq_pin_arrival $pin $corner fall] + $inner_fall)}]
+    set arrival [umq_pin_arrival [get_pins [get_full_name $cell]/clk] $corner]
+    set part_least  [expr {min($part_least, $arrival + $inner_least)}]
+    set part_latest [expr {max($part_latest, $arrival + $inner_latest)}]
   }
-  return [list [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $part_least $part_latest]
+  return [list [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] $part_least $part_latest]
+}
+
+# How far the top's port reference lies after the flat one at one corner,
+# in ps. The top's constraints refer the ports to the register nearest the
+# mean of the top's own registers, while the flat timing refers them to
+# the register nearest the mean of both levels, which the partitions'
+# registers outnumber about three to one.
+proc umq_reference_offset {corner} {
+  set top [concat {*}[dict values [umq_top_registers $corner]]]
+  set top_sum [tcl::mathop::+ {*}$top]
+  set inner [umq_part_clock $corner]
+  set count [dict get $inner registers]
+  set flat_sum $top_sum
+  set flat_count [llength $top]
+  foreach cell [get_cells -filter "ref_name == umq_part" *] {
+    set arrival [umq_pin_arrival [get_pins [get_full_name $cell]/clk] $corner]
+    set flat_sum [expr {$flat_sum + $count * ($arrival + [dict get $inner mean])}]
+    incr flat_count $count
+  }
+  return [expr {$top_sum / [llength $top] - $flat_sum / $flat_count}]
+}
+
+# Input hold against the earlier of the two references. Each input's
+# minimum delay, 0 ps from the top's reference in the constraints, is made
+# negative by the largest offset over the corners. The reference words are
+# those that the constraints used, since OpenSTA can't take a new
+# reference pin for a port.
+proc umq_inputs_to_flat_reference {reference} {
+  set shift 0.0
+  foreach corner $::env(CORNERS) {
+    set offset [umq_reference_offset $corner]
+    utl::info FLW 70 [format "Port reference at %s: the top's lies %.1f ps after the flat one" $corner $offset]
+    set shift [expr {max($shift, $offset)}]
+  }
+  set_input_delay {*}$reference -min [expr {-$shift}] [all_inputs -no_clocks]
+  utl::info FLW 71 [format "Input minimum delays: %.1f ps" [expr {-$shift}]]
+  return $shift
 }
 
 # ----------------------------------------------------------------------------
@@ -114,11 +167,14 @@ proc umq_clock_report {title} {
     set least    [tcl::mathfunc::min {*}$flops]
     set greatest [tcl::mathfunc::max {*}$flops]
 
-    lassign [umq_view_tree $corner] inner_least inner_greatest
+    set inner [umq_part_clock $corner]
+    set inner_least    [dict get $inner least]
+    set inner_greatest [dict get $inner greatest]
     foreach name [lsort $partitions] {
       set arrival [umq_pin_arrival [get_pins $name/clk] $corner]
-      puts [format "  %-7s %-22s %8.1f %8s %8.1f   (clk pin %.1f)" $corner "$name registers" \
-        [expr {$arrival + $inner_least}] "" [expr {$arrival + $inner_greatest}] $arrival]
+      puts [format "  %-7s %-22s %8.1f %8.1f %8.1f   (clk pin %.1f)" $corner "$name registers" \
+        [expr {$arrival + $inner_least}] [expr {$arrival + [dict get $inner mean]}] \
+        [expr {$arrival + $inner_greatest}] $arrival]
       set least    [expr {min($least, $arrival + $inner_least)}]
       set greatest [expr {max($greatest, $arrival + $inner_greatest)}]
     }
@@ -133,6 +189,8 @@ proc umq_clock_report {title} {
     }
     puts [format "  %-7s %-22s %8.1f %8s %8.1f   skew %.1f" $corner "every flop" $least "" \
       $greatest [expr {$greatest - $least}]]
+    puts [format "  %-7s %-22s %8.1f   (top reference after the flat one)" $corner "port reference" \
+      [umq_reference_offset $corner]]
   }
 
   # Root-gate enables start on the ungated clock and end at gates whose own

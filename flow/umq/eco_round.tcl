@@ -215,6 +215,102 @@ foreach name $clock_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Partitions against the top's flops
+# ----------------------------------------------------------------------------
+# The tree step lines the top's flops up with the partitions on placement
+# estimates, and routing leaves the top's flops later than estimated. The
+# spans are read again on the extracted layout, each partition's from its
+# clk pin and the register arrivals of its view. Whole delay buffers
+# ahead of every partition's clk pin are added, or taken out where the
+# tree step added them, to give the least span over both corners within
+# the insertion limit.
+source [file join [file dirname [info script]] clock_report.tcl]
+set skew_limit      100.0
+set insertion_limit 595.0
+set latch_margin    10.0
+set delay_master    BUFx24_ASAP7_75t_L
+set delay_step      {slow 25.0 fast 15.0}
+
+set spans {}
+foreach corner {slow fast} {
+  dict set spans $corner [umq_clock_spans $corner]
+  puts [format "eco round: %s top sinks %.1f to %.1f ps, partitions %.1f to %.1f ps" \
+    $corner {*}[dict get $spans $corner]]
+}
+
+proc shifted_span {spans corner count} {
+  lassign [dict get $spans $corner] top_least top_latest part_least part_latest
+  set move [expr {$count * [dict get $::delay_step $corner]}]
+  return [list [expr {min($top_least, $part_least + $move)}] [expr {max($top_latest, $part_latest + $move)}]]
+}
+
+set partitions [lmap cell [get_cells -filter "ref_name == umq_part" *] {get_full_name $cell}]
+set delay_buffers {}
+foreach name $partitions {
+  foreach cell [get_cells -quiet ${name}_clock_delay*] {
+    lappend delay_buffers [get_full_name $cell]
+  }
+}
+set removable [expr {[llength $delay_buffers] / [llength $partitions]}]
+
+set best_count 0
+set best_span  1e9
+for {set count [expr {-$removable}]} {$count <= 3} {incr count} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    lassign [shifted_span $spans $corner $count] least latest
+    if {$latest > $insertion_limit - $latch_margin} {
+      set worst 1e9
+    }
+    set worst [expr {max($worst, $latest - $least)}]
+  }
+  if {$worst < $best_span - 1.0 || ($worst < $best_span + 1.0 && abs($count) < abs($best_count))} {
+    set best_count $count
+    set best_span  $worst
+  }
+}
+
+if {$best_span >= 1e9} {
+  lassign [dict get $spans slow] top_least top_latest part_least part_latest
+  utl::error FLW 64 [format "The sinks other than lockup latches reach %.1f ps at SS, beyond %.1f ps." \
+    [expr {max($top_latest, $part_latest)}] [expr {$insertion_limit - $latch_margin}]]
+}
+
+if {$best_count > 0} {
+  foreach name $partitions {
+    set driver [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    for {set index 0} {$index < $best_count} {incr index} {
+      add_buffer -buffer_cell $delay_master -load_pins [list $name/clk] \
+        -location [list [microns $driver_x] [microns $driver_y]] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock
+    }
+  }
+} elseif {$best_count < 0} {
+  set removed {}
+  foreach name $partitions {
+    set own [lsearch -all -inline $delay_buffers ${name}_clock_delay*]
+    lappend removed {*}[lrange $own 0 [expr {-$best_count - 1}]]
+  }
+  foreach name $removed {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        touch [[sta::sta_to_db_net $net] getName]
+      }
+    }
+  }
+  remove_buffers {*}$removed
+}
+foreach corner {slow fast} {
+  puts [format "eco round: %s sinks %.1f to %.1f ps with %d delay buffers more ahead of each partition" \
+    $corner {*}[shifted_span $spans $corner $best_count] $best_count]
+}
+
+# The port reference of the flat timing moves with the partitions.
+umq_inputs_to_flat_reference $::umq_port_reference
+
+# ----------------------------------------------------------------------------
 # Lockup latches on late branches
 # ----------------------------------------------------------------------------
 # A lockup latch opens on the falling edge, which runs up to 75 ps behind
@@ -226,19 +322,17 @@ foreach name $clock_nets {
 # R2 and T13) added their wire to those nets and broke the clock slew limit
 # (66.0 ps at TT), and 14 latches found no early leaf within reach.
 # Arrivals are midway between early and late at the slow corner, as the
-# flat skew check takes them, and the window follows the tree that this
-# database holds.
-source [file join [file dirname [info script]] clock_report.tcl]
-set skew_limit   100.0
-set latch_margin 10.0
-lassign [umq_clock_spans slow] top_least top_latest part_least part_latest
-set earliest       [expr {min($top_least, $part_least)}]
-set latest         [expr {max($top_latest, $part_latest)}]
+# flat skew check takes them. The window follows the other sinks, as
+# placed above, and ends inside the insertion limit.
+lassign [shifted_span $spans slow $best_count] earliest latest
 set latch_earliest [expr {$latest - $skew_limit + $latch_margin}]
-set latch_latest   [expr {$earliest + $skew_limit - $latch_margin}]
+set latch_latest   [expr {min($earliest + $skew_limit, $insertion_limit) - $latch_margin}]
 set latch_target   [expr {($latch_earliest + $latch_latest) / 2}]
 puts [format "eco round: sinks from %.1f to %.1f ps, latches open from %.1f to %.1f ps" \
   $earliest $latest $latch_earliest $latch_latest]
+if {$latch_earliest >= $latch_latest} {
+  utl::error FLW 62 "The sinks other than lockup latches span more than [expr {$skew_limit - 2 * $latch_margin}] ps."
+}
 
 proc fall_latency {pin} {
   return [umq_pin_arrival $pin slow fall]
@@ -249,13 +343,15 @@ proc fall_latency {pin} {
 # of the limit take a buffer too, because in run R3 the routed changes made
 # latches that had opened in time up to 14 ps later (520.8 ps at the end).
 set late_latches {}
+set latch_latency {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ DLL*"] -filter "name == CLK"] {
   set latency [fall_latency $pin]
   if {$latency eq ""} {
     utl::error FLW 48 "No falling clock edge reaches [get_full_name $pin]."
   }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  dict set latch_latency [$inst getName] $latency
   if {$latency > $latch_latest - $latch_margin} {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     lappend late_latches [list $inst $latency {*}[pin_xy [$inst findITerm CLK]]]
   }
 }
@@ -314,19 +410,22 @@ foreach net [$block getNets] {
 puts "eco round: [llength $taps] tap points for [llength $late_latches] late lockup latches"
 
 # The buffer delay is that of a BUFx4f with up to four latches and no
-# wire, 18 to 34 ps at SS on run T13's database. Late latches within
-# 10 um share a buffer, and a tree net feeds at most two new buffers.
+# wire, 18 to 34 ps at SS on run T13's database. Its wire to the latches
+# adds about 0.6 ps per um (run T11: 29 um, 17.6 ps). Late latches within
+# 10 um share a buffer, and a tree net feeds at most two new buffers. A
+# group with no tap point within 40 um looks as far as 80 um.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set buffer_delay  25.0
+set wire_delay_per_um 0.6
 set group_reach   10.0
 set group_size    4
-set tap_reach     40.0
+set tap_reaches   {40.0 80.0}
 set taps_per_net  2
 set hold_uncertainty 8.0
-set wire_hold_per_um 0.6
 set taken    [dict create]
 set grouped  [dict create]
 set branches 0
+set made_branches {}
 foreach late [lsort -real -index 2 $late_latches] {
   lassign $late seed seed_latency seed_x seed_y
   if {[dict exists $grouped [$seed getName]]} continue
@@ -347,35 +446,67 @@ foreach late [lsort -real -index 2 $late_latches] {
   # Nearest the window's middle, with a quarter of a ps for each um of wire
   set best ""
   set best_score 1e12
-  foreach tap $taps {
-    lassign $tap name latency x y
-    if {[dict exists $taken $name] && [dict get $taken $name] >= $taps_per_net} continue
-    set distance [microns [expr {abs($x - $group_x) + abs($y - $group_y)}]]
-    if {$distance > $tap_reach} continue
-    set predicted [expr {$latency + $buffer_delay}]
-    if {$predicted < $latch_earliest + 5.0 || $predicted > $latch_latest - 15.0} continue
-    set score [expr {abs($predicted - $latch_target) + 0.25 * $distance}]
-    if {$score < $best_score} {
-      set best $tap
-      set best_score $score
+  foreach tap_reach $tap_reaches {
+    foreach tap $taps {
+      lassign $tap name latency x y
+      if {[dict exists $taken $name] && [dict get $taken $name] >= $taps_per_net} continue
+      set distance [microns [expr {abs($x - $group_x) + abs($y - $group_y)}]]
+      if {$distance > $tap_reach} continue
+      set predicted [expr {$latency + $buffer_delay + $wire_delay_per_um * $distance}]
+      if {$predicted < $latch_earliest + 5.0 || $predicted > $latch_latest - 5.0} continue
+      set score [expr {abs($predicted - $latch_target) + 0.25 * $distance}]
+      if {$score < $best_score} {
+        set best $tap
+        set best_score $score
+      }
+    }
+    if {$best ne ""} break
+  }
+  # Where every suitable tree net already feeds two new buffers, the
+  # group joins a new buffer nearby that drives at most two latches more.
+  set joined ""
+  if {$best eq ""} {
+    set best_score 1e12
+    foreach made $made_branches {
+      lassign $made branch_name name latency x y members
+      if {$members + [llength $group] > $group_size + 2} continue
+      set distance [microns [expr {abs($x - $group_x) + abs($y - $group_y)}]]
+      if {$distance > [lindex $tap_reaches end]} continue
+      set predicted [expr {$latency + $buffer_delay + $wire_delay_per_um * $distance}]
+      if {$predicted < $latch_earliest + 5.0 || $predicted > $latch_latest - 5.0} continue
+      set score [expr {abs($predicted - $latch_target) + 0.25 * $distance}]
+      if {$score < $best_score} {
+        set joined $made
+        set best_score $score
+      }
     }
   }
-  if {$best eq ""} {
-    puts "eco round: no tap point within $tap_reach um of [join $names]"
+  if {$best eq "" && $joined eq ""} {
+    puts "eco round: no tap point within [lindex $tap_reaches end] um of [join $names]"
     continue
   }
 
-  lassign $best name latency x y
-  dict incr taken $name
-  set buffer [odb::dbInst_create $block $buffer_master latch_clock_buffer_$branches]
-  set branch [odb::dbNet_create $block latch_clock_net_$branches]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $name]
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  touch $name
-  touch [$branch getName]
+  if {$joined ne ""} {
+    lassign $joined branch_name name latency x y members
+    set branch [$block findNet $branch_name]
+    set buffer [[$branch getFirstOutput] getInst]
+    set index [lsearch -exact -index 0 $made_branches $branch_name]
+    lset made_branches $index 5 [expr {$members + [llength $group]}]
+  } else {
+    lassign $best name latency x y
+    dict incr taken $name
+    set buffer [odb::dbInst_create $block $buffer_master latch_clock_buffer_$branches]
+    set branch [odb::dbNet_create $block latch_clock_net_$branches]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch $name
+    touch [$branch getName]
+    lappend made_branches [list [$branch getName] $name $latency $x $y [llength $group]]
+    incr branches
+  }
   foreach member $group {
     lassign $member inst before latch_x latch_y
     set clock [$inst findITerm CLK]
@@ -388,13 +519,13 @@ foreach late [lsort -real -index 2 $late_latches] {
     # made a latch 17.6 ps later at FF, and hold missed by 5.0 ps. The hold
     # repair below gets that much more margin at the latch.
     set distance [microns [expr {abs($latch_x - $x) + abs($latch_y - $y)}]]
-    set allowance [expr {max(4.0, $wire_hold_per_um * $distance)}]
+    set allowance [expr {max(4.0, $wire_delay_per_um * $distance)}]
     set_clock_uncertainty -hold [expr {$hold_uncertainty + $allowance}] [get_pins [pin_name $clock]]
+    dict set latch_latency [$inst getName] [expr {$latency + $buffer_delay + $wire_delay_per_um * $distance}]
   }
   puts [format "eco round: %s on %s (%.1f ps, %.1f um) for %s" [$buffer getName] $name $latency \
     [microns [expr {abs($x - $group_x) + abs($y - $group_y)}]] \
     [join [lmap member $group {format "%s %.1f" [[lindex $member 0] getName] [lindex $member 1]}] ", "]]
-  incr branches
 }
 
 # Arrivals without the new wires
@@ -405,6 +536,22 @@ foreach late $late_latches {
 }
 puts [format "eco round: %d clock buffers for %d late lockup latches, which now open from %.1f to %.1f ps" \
   $branches [llength $late_latches] [tcl::mathfunc::min {*}$opened] [tcl::mathfunc::max {*}$opened]]
+
+# Every latch against the window, the new wires counted. Routing a block
+# whose latches miss the flat limits would take hours for nothing.
+set misplaced {}
+dict for {name latency} $latch_latency {
+  if {$latency < $latch_earliest || $latency > $latch_latest} {
+    lappend misplaced [format "%s %.1f" $name $latency]
+  }
+}
+set predicted [dict values $latch_latency]
+puts [format "eco round: with their wires the %d lockup latches open from %.1f to %.1f ps" \
+  [llength $predicted] [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted]]
+if {[llength $misplaced]} {
+  utl::error FLW 63 "[llength $misplaced] lockup latches open outside [format %.1f $latch_earliest] to\
+    [format %.1f $latch_latest] ps: [join [lrange $misplaced 0 9] {, }]"
+}
 
 # ----------------------------------------------------------------------------
 # Hold

@@ -101,6 +101,41 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 set lib_file $::env(VIEW_DIR)/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $lib_file
 
+# ----------------------------------------------------------------------------
+# Register clock arrivals
+# ----------------------------------------------------------------------------
+# The view's clock tree paths give only the extremes of the rising edge.
+# The top also needs the count and mean of the partition's registers, at
+# their active edges, because the flat port reference is the register
+# nearest the mean of both levels, and the span of the SRAM clock pins.
+# Arrivals count from clk with an ideal edge, as the view's paths do.
+if {$level eq "umq_part"} {
+  set clock_file $::env(VIEW_DIR)/${level}_$corner.clock
+  set stream [open $clock_file.new w]
+  puts $stream "# Written by flow/umq/write_views.tcl: clock arrivals of $level at $corner, ps"
+  if {$tree_built} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+      lappend times [expr {1e12 * [lindex $corners 1]}]
+    }
+    set sram_times {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"] {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      lappend sram_times [expr {1e12 * [lindex [dict get $rising clk] 1]}]
+    }
+    puts $stream [format "registers   %d" [llength $times]]
+    puts $stream [format "mean        %.2f" [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    puts $stream [format "least       %.2f" [tcl::mathfunc::min {*}$times]]
+    puts $stream [format "greatest    %.2f" [tcl::mathfunc::max {*}$times]]
+    puts $stream [format "sram_least  %.2f" [tcl::mathfunc::min {*}$sram_times]]
+    puts $stream [format "sram_latest %.2f" [tcl::mathfunc::max {*}$sram_times]]
+  } else {
+    puts $stream "registers   0"
+  }
+  close $stream
+  file rename -force $clock_file.new $clock_file
+}
+
 # The top's bumps land on its M9 straps, so each strap becomes a port of
 # its supply pin, in place of the 40 nm stubs that the grid leaves at the
 # die edge. The edge stubs on M8 stay. The database is not saved.
