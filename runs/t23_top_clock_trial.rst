@@ -1,0 +1,176 @@
+===================================================================
+Runs P15, T23 and C7: the partition again, the top's clock on trial
+===================================================================
+
+Run S22 left two flat misses on the frozen RTL's layouts (runs P14 and
+T22). Flat hold was -10.8 ps at SS at the ``hdr_data`` and ``post_data``
+ingress flops, and the flat clock tree reached 625.3 ps with 164.5 ps of
+skew at the top's lockup latches. The machine that held runs P14 and T22
+was replaced before this work, and its build folder with it, so both
+levels must be built again before either mend can be laid out.
+
+Cause
+=====
+
+Three causes were read from the records and the scripts.
+
+- The top's sign-off and flow refer each port to the register nearest
+  the mean arrival of the top's own registers. The flat timing refers
+  it to the register nearest the mean of both levels, where the
+  partitions' registers are about three quarters of the whole. The top's
+  flops run later than the partitions', so the flat reference is
+  earlier, and the top's hold repair never saw the input paths that miss
+  flat.
+- The tree step lines the top's flops up with the partitions once, on
+  placement estimates, and the routed top came out later. At run T22's
+  end the flat span of flops and SRAMs alone was about 103.8 ps
+  (625.3 - 164.5 = 460.8 ps at the earliest sink, 564.6 ps at the top's
+  last flop).
+- The round's lockup-latch step chose taps from a window bounded by the
+  skew limit only, counted no wire from its buffer to the latches, and
+  left latches without a tap within 40 um where they were. It did not
+  check its result.
+
+Change
+======
+
+Commit 8434d2c makes the following changes.
+
+- The partition's views carry, for each corner, the count, mean and
+  extremes of its register clock arrivals (at each register's active
+  edge) and the extremes of its SRAM clock pins, from ``clk`` with an
+  ideal edge (``umq_part_<corner>.clock``, written by
+  ``flow/umq/write_views.tcl`` in the view's own session).
+- The top's clock report and span procedures take the partitions' span
+  from those arrivals instead of the view's clock tree paths.
+- The repair round measures the spans at SS and FF on the extracted
+  layout and adds whole delay buffers ahead of every partition's
+  ``clk`` pin, or takes out those that the tree step added, for the
+  least span at both corners within the insertion limit. It stops if
+  the sinks other than lockup latches already reach beyond 585 ps.
+- The lockup-latch window is 10 ps inside both the skew and the
+  insertion limit. Predictions count 0.6 ps per um of wire to the
+  latches, the search widens to 80 um, and a group that finds no free
+  tree net may join a nearby latch buffer. The round stops before the
+  reroute if any latch is predicted outside the window.
+- The round (after the partitions move) and the hold step (on its own
+  extraction) set every input's minimum delay to minus the offset
+  between the top's port reference and the flat one, the largest over
+  both corners. The sign-off constraints are not changed.
+
+Run P15
+=======
+
+Run P15 is ``make part-final NUM_CORES=14`` in the main checkout's new
+build folder, started at 14:57 UTC at d8ce903, with the partition scripts
+of run P14 and the hold step of commit b3cd373. Each stage digests its
+inputs when it starts, so the hold stage reads 8434d2c's hold step, whose
+only change applies to the top. Its detailed route began at about
+16:40 UTC and went through exactly run P13's violation counts (23,235,
+6,116, 5,356, 341, 18, 3, 3 and 0 in eight passes), so the router repeats
+its result on the new machine at 14 threads. Its state when the work was
+landed is given in the run table.
+
+Run T23
+=======
+
+Run T23 is a trial of the top through global route on run P15's
+partition after its clock tree (``make top-grt`` with ``UMQ_PART_STAGE=4_cts``
+and a build folder of its own, 4 threads), so its partition views rest
+on placement estimates. The partition's register arrivals in those views
+were:
+
+======  =========  ========  ========  ========  ====================
+Corner  Registers  Least     Mean      Greatest  SRAMs
+======  =========  ========  ========  ========  ====================
+SS      6,011      242.1 ps  259.7 ps  289.3 ps  241.2 to 269.3 ps
+TT      6,011      189.7 ps  204.2 ps  229.2 ps  204.9 to 216.8 ps
+FF      6,011      162.3 ps  175.3 ps  197.9 ps  179.2 to 190.8 ps
+======  =========  ========  ========  ========  ====================
+
+A first start applied the flat reference already at the tree step
+(-15.4 ps). Its hold repair added 3,143 buffers and the tree step's
+placement found no site for five of them (``DPL-0036``, ``hold7474`` and
+four more), so the shift now applies only on the routed top, where the
+round places its buffers with a wider search. The second start's tree
+step read::
+
+   [INFO FLW-0041] Top flops 521.1 to 589.9 ps, partitions 494.9 to 546.2 ps at slow, offset 35.0 ps
+   [INFO FLW-0041] Top flops 328.5 to 378.2 ps, partitions 322.5 to 360.1 ps at fast, offset 12.0 ps
+   [INFO FLW-0042] Top branches: removed 1 delay buffers from each, delaybuf_75_clk delaybuf_111_clk
+
+and the clock report at SS gave the following.
+
+==========================  ====================  ====================
+Group at SS                 After the tree        After global route
+==========================  ====================  ====================
+top flops                   497.1 to 565.8 ps     510.7 to 585.6 ps
+top flops, mean             533.5 ps              550.7 ps
+partition registers         495.8 to 546.2 ps     507.9 to 561.1 ps
+partition registers, mean   513.3 to 516.5 ps     525.4 to 531.5 ps
+descriptor SRAMs            510.6 to 547.5 ps     522.5 to 564.0 ps
+top lockup latches          529.8 to 625.9 ps     546.1 to 647.1 ps
+top reference after flat    15.4 ps (FF -0.3)     18.4 ps (FF 3.1)
+==========================  ====================  ====================
+
+So the top's flops end 20 to 25 ps after the partitions' at SS, and
+their mean lies about 20 ps later, before any routing. Global route gave
+setup +11.99 ps at SS, no overflow on any layer, 2,779 hold buffers
+after the tree and 585 at global route.
+
+The round's clock steps were then run on run T23's global-route database
+from a copy of ``flow/umq/eco_round.tcl`` that loads that database with
+placement estimates and ends before the hold repair (global-route
+estimates made ``insert_buffer`` crash in ``dpl::Opendp::pointOffMacro``).
+On those estimates the top's sinks reached 638.2 ps at SS, beyond the
+limit, so the copy's insertion limit was raised to 695 ps to take the
+latch step through. It then reported::
+
+   eco round: slow top sinks 542.4 to 638.2 ps, partitions 545.6 to 597.7 ps
+   eco round: slow sinks 542.4 to 638.2 ps with 0 delay buffers more ahead of each partition
+   [INFO FLW-0070] Port reference at slow: the top's lies 21.6 ps after the flat one
+   [INFO FLW-0071] Input minimum delays: -21.6 ps
+   eco round: 95 clock buffers for 257 late lockup latches, which now open from 547.7 to 594.5 ps
+   eco round: with their wires the 269 lockup latches open from 572.9 to 621.4 ps
+
+A second copy that also takes the round through its hold repair and
+placement, before its routing, found 2,860 hold endpoints on these
+estimates (worst -54.0 ps with the input shift, -38.1 ps before the
+round), added 1,506 hold buffers and placed all 1,673 new cells legally,
+with hold +12.0 ps and setup +20.6 ps after. The routed top that the
+round reads had hold +1.8 ps before the round in run T19, so the count
+here says more about the estimates than about the real round. A third
+copy forced one delay buffer ahead of each partition. The offset between
+the two port references then fell from 21.6 ps to 3.1 ps at SS, which
+agrees with the partitions' share of the registers (about 24 ps times
+three quarters). The branch that takes delay buffers out was not
+reached, because the tree step added none ahead of the partitions.
+
+With the real limit the copy stopped at the latch check in an earlier
+version, on ``scan_lockup_u_part1_3`` (659.3 ps), whose only suitable tree
+net already fed two latch buffers. The step that lets such a group join
+a nearby latch buffer followed from that case and was not reached in the
+last trial. These runs show that the steps run and that their checks
+stop a bad result. They do not show that the routed top meets the flat
+limits, because the placement estimates of a global-route database are
+not the extracted layout that the round reads.
+
+Run C7
+======
+
+Run C7 is a dry run of ``.ci/run`` from a clean clone of 8434d2c with an
+empty HOME at ``CORES=8``, beside run P15's router on 14 threads. It
+passed (exit status 0) in 1,265 s. The function checks of both levels,
+the partition's placement and early checks, the top's views from the
+placed partition (no tree, so their register arrivals say so), the top's
+synthesis and early checks, and the four-state reset check all passed.
+The machine is not the one that gave run C3 its 2,033 s, so the time is
+not comparable.
+
+Not run
+=======
+
+The top's build on run P15's final partition, its repair round and hold
+step with these changes, sign-off of both levels, the flat checks, power
+and IR. The ``flat_hold`` and ``flat_clock`` rows stay pending with run
+S22's figures.

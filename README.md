@@ -57,7 +57,11 @@ project's own checks on these layouts pass gating, SLVT, scan, four-state
 reset, IR and idle power, and miss quarter-load power (48.35%), flat hold
 at the input ports (-10.8 ps at SS) and the flat clock limits at SS
 (insertion 625.3 ps and skew 164.5 ps, both set by lockup latches), runs
-S22 and W5.
+S22 and W5. Commit `8434d2c` mends the causes of both flat misses in the
+top's repair round and hold step (run T23's record), but is not yet laid
+out: the build folder of runs P14 and T22 was lost with its machine, and
+the partition is being built again (run P15). The frozen RTL's layout
+figures in this README come from runs P14 and T22 at commit `b3cd373`.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -153,8 +157,17 @@ Open:
   The flat clock tree at SS reaches 625.3 ps with 164.5 ps of skew, set
   by lockup latches alone (the top's flops end at 564.6 ps), after the
   repair round moved 257 late lockup latches to later clock taps. Both
-  are pending (`flat_hold`, `flat_clock`) and have no fix yet. Hold
-  buffers at the ports would need a reroute of the top.
+  are pending (`flat_hold`, `flat_clock`). The mend (commit `8434d2c`)
+  holds the top's inputs against the flat port reference in the repair
+  round and hold step, moves the partitions' clock pins to line their
+  registers up with the top's flops on the extracted layout, and keeps
+  the lockup latches inside the skew and insertion limits, or stops the
+  round before its reroute. It was tried only on run T23's top at global
+  route, on a partition after its clock tree (run T23's record), where
+  the top's flops ended 20 to 25 ps after the partitions' at SS and the
+  top's port reference lay 18.4 ps after the flat one. It needs the
+  partition's final layout (run P15), then the top's whole build, about
+  eight hours, and the sign-off and flat checks of both.
 - The top's sign-off hold is +1.5 ps (run S22) where its hold step found
   +2.9 ps, so the hold step's 2 ps margin without a reroute held by 1.5
   ps only.
