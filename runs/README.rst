@@ -103,9 +103,11 @@ T22    umq        b3cd373   final      +28.8 ps    0           +6.4 ps   0      
 S22    umq        b3cd373   signoff    +32.7 ps    0           +1.5 ps   0         0      104,385 um2 die
 W5     both       b3cd373   power      -           -           -         -         -      quarter 48.35%
 C6     both       5912912   CI         -           -           -         -         -      make ci, CORES=12, stopped
-P15    umq_part   d8ce903   route      -           -           -         -         -      17,964 um2 die
+P15    umq_part   d8ce903   final      +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
 T23    umq        8434d2c   glob. rte  +12.0 ps    0           met       0         -      104,385 um2 die
 C7     both       8434d2c   CI         -           -           -         -         -      make ci, CORES=8, 1,265 s
+S23    umq_part   7354809   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
+T24    umq        7354809   glob. rte  +19.6 ps    0           met       0         -      104,385 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -176,8 +178,10 @@ replaced machine, at d8ce903 with the partition's scripts unchanged since;
 run T23 is a trial of the top through global route on run P15's
 partition after its clock tree, in a build folder of its own, with trial
 copies of the repair round's clock and hold steps; run C7 is a dry run of
-``.ci/run`` from a clean clone of 8434d2c beside run P15's router. All
-three are told in one record.
+``.ci/run`` from a clean clone of 8434d2c beside run P15's router. Run
+S23 is run P15's sign-off (``make signoff-part``), and run T24 is ``make
+top-build`` at 7354809 on run P15's final views, in its detailed route
+when the work was landed. All five are told in one record.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.
@@ -203,4 +207,4 @@ for a full table (the bench's ``test=config``, a failing test) changed the
 RTL, and the freeze is declared again at commit 6874f45, where both levels
 were within 5% of the period at placement (runs P12 and T15). Runs M6, C1,
 C2, P12, T15, T16, R7, P13, S19, T17, T18, M7, P14, S20, M8, S21, T19,
-C3, C4, T20, C5, T21, T22, S22, W5, P15, T23 and C7 use its RTL.
+C3, C4, T20, C5, T21, T22, S22, W5, P15, T23, C7, S23 and T24 use its RTL.

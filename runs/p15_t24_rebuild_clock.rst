@@ -1,6 +1,6 @@
-===================================================================
-Runs P15, T23 and C7: the partition again, the top's clock on trial
-===================================================================
+=======================================================================
+Runs P15, S23, T23, T24 and C7: both levels again, the top's clock mend
+=======================================================================
 
 Run S22 left two flat misses on the frozen RTL's layouts (runs P14 and
 T22). Flat hold was -10.8 ps at SS at the ``hdr_data`` and ``post_data``
@@ -68,8 +68,39 @@ inputs when it starts, so the hold stage reads 8434d2c's hold step, whose
 only change applies to the top. Its detailed route began at about
 16:40 UTC and went through exactly run P13's violation counts (23,235,
 6,116, 5,356, 341, 18, 3, 3 and 0 in eight passes), so the router repeats
-its result on the new machine at 14 threads. Its state when the work was
-landed is given in the run table.
+its result on the new machine at 14 threads. The repair round made
+run P14's repairs (10 split buffers, one clock driver copy and one moved
+driver, 209 nets to route again), and its router went 23,372, 6,368,
+5,449, 277, 21 and 0 as in run P14. The hold step found nothing to do
+(``eco hold: 0 repairs``, ``0 threshold swaps``). The run ended at 18:34
+UTC after 3 h 37 min with setup +8.00 ps and hold +10.83 ps in the final
+report, and registers at SS from 297.3 to 351.2 ps with 53.9 ps of skew,
+all as in run P14.
+
+Run S23 is ``make signoff-part CORES=3`` on run P15 at 7354809, beside
+run T24. It gave::
+
+   SIGNOFF PASS umq_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +8.0 ps, hold +10.8 ps and 20.332 mW at the workload, the
+figures of run S21.
+
+The partition's views of run P15's final layout (with its SPEF) carry
+these register arrivals:
+
+======  =========  ========  ========  ========  ====================
+Corner  Registers  Least     Mean      Greatest  SRAMs
+======  =========  ========  ========  ========  ====================
+SS      6,011      229.0 ps  255.5 ps  286.6 ps  232.8 to 258.3 ps
+TT      6,011      181.8 ps  201.5 ps  228.3 ps  200.3 to 208.9 ps
+FF      6,011      157.6 ps  173.7 ps  201.7 ps  171.3 to 192.9 ps
+======  =========  ========  ========  ========  ====================
+
+Run S22's flat check put the partitions' registers from 460.8 ps to
+518.1 ps at SS. With 518.1 - 286.6 = 231.5 ps at the ``clk`` pins, the
+arrivals above give 460.5 ps for the earliest, within 0.3 ps of the flat
+check. The earliest sink of run S22 was therefore a partition register,
+and the flat span without latches was 103.8 ps.
 
 Run T23
 =======
@@ -155,6 +186,49 @@ stop a bad result. They do not show that the routed top meets the flat
 limits, because the placement estimates of a global-route database are
 not the extracted layout that the round reads.
 
+Run T24
+=======
+
+Run T24 is ``make top-build`` at 7354809 in the main checkout's build
+folder, started at 18:35 UTC on run P15's final views, so the top is
+built again from synthesis with the new scripts. Its tree step, with
+the partitions' span now taken from the views' register arrivals, read::
+
+   [INFO FLW-0041] Top flops 522.3 to 600.0 ps, partitions 481.1 to 541.6 ps at slow, offset 49.8 ps
+   [INFO FLW-0041] Top flops 332.2 to 389.3 ps, partitions 316.7 to 362.9 ps at fast, offset 21.0 ps
+   [INFO FLW-0042] Top branches: removed 1 delay buffers from each, delaybuf_85_clk delaybuf_124_clk
+   [INFO FLW-0043] Partition branches: added 1 delay buffers to each
+
+where run T19 on run P14's views, with the view's clock tree paths, had
+found an offset of 39.0 ps and 11.4 ps and moved one step. The clock
+report through the hierarchy at global route was:
+
+==========================  ====================  ====================
+Group                       SS                    FF
+==========================  ====================  ====================
+top flops                   514.0 to 592.2 ps     327.5 to 387.6 ps
+top flops, mean             552.1 ps              349.8 ps
+partition registers         517.8 to 582.9 ps     340.2 to 389.0 ps
+partition registers, mean   544.2 to 551.7 ps     356.3 to 361.0 ps
+descriptor SRAMs            534.0 to 565.1 ps     337.5 to 358.4 ps
+every flop, skew            78.2 ps               61.5 ps
+top lockup latches          551.5 to 655.8 ps     341.2 to 402.5 ps
+top reference after flat    4.2 ps                -6.5 ps
+==========================  ====================  ====================
+
+The middles of the two spans now lie 2 ps apart at SS, where run T19's
+report (on the view's paths) had put them 33 ps apart, and the port
+references 4.2 ps apart. Global route gave setup +19.61 ps at SS (the
+top's root-gate enable), no overflow on any layer, 3,403 hold buffers
+after the tree and 412 at global route. Global-route estimates ran about
+30 ps later than the flat check at the end of runs T19 and T22, so the
+top's latest flop at 592.2 ps here is not the final figure.
+
+The detailed route began at about 19:17 UTC and was still in its first
+pass when the work was landed, so the repair round with its new steps,
+the hold step, the final stage, the top's sign-off and the flat checks
+have not run on this layout.
+
 Run C7
 ======
 
@@ -170,7 +244,7 @@ not comparable.
 Not run
 =======
 
-The top's build on run P15's final partition, its repair round and hold
-step with these changes, sign-off of both levels, the flat checks, power
-and IR. The ``flat_hold`` and ``flat_clock`` rows stay pending with run
-S22's figures.
+The top's detailed route on run P15's final partition (run T24), its
+repair round and hold step with these changes, the top's sign-off, the
+flat checks, power and IR. The ``flat_hold`` and ``flat_clock`` rows stay
+pending with run S22's figures.

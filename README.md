@@ -58,10 +58,13 @@ reset, IR and idle power, and miss quarter-load power (48.35%), flat hold
 at the input ports (-10.8 ps at SS) and the flat clock limits at SS
 (insertion 625.3 ps and skew 164.5 ps, both set by lockup latches), runs
 S22 and W5. Commit `8434d2c` mends the causes of both flat misses in the
-top's repair round and hold step (run T23's record), but is not yet laid
-out: the build folder of runs P14 and T22 was lost with its machine, and
-the partition is being built again (run P15). The frozen RTL's layout
-figures in this README come from runs P14 and T22 at commit `b3cd373`.
+top's tree step, repair round and hold step (record of runs P15 to T24),
+but the top is not yet laid out with it. The build folder of runs P14 and
+T22 was lost with its machine. The partition was built again and gave
+run P14's layout exactly (run P15), and it passes sign-off again (run
+S23, SIGNOFF PASS). The top's rebuild on it (run T24) reached detailed
+route. The frozen RTL's top figures in this README come from run T22 at
+commit `b3cd373`.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
 the change) stays the hand-off. On it the partition's sign-off gives
@@ -95,7 +98,7 @@ them.
 | Outline | at most 17,964.1 um2 and 104,384.9 um2, derived at the 54% start | 17,964 um2 and 104,385 um2 | "UMQ Design Specification", section 8 |
 | Setup at global route | closed | partition +37.69 ps, top +27.77 ps; frozen RTL's partition +20.03 ps (run P13) | runs R4, R6 and P13 |
 | Router violations | none | partition 0 after eight passes (run P13) and after the repair round's six (run P14); top 0 after the repair round's seven (run T22) | runs P13, P14 and T22 |
-| Setup and hold after routing, every corner (sign-off) | closed | partition +8.0 ps at SS and +10.8 ps (run S21); top +32.7 ps and +1.5 ps (run S22); release 1.2: partition +30.6 ps and +8.8 ps, top +28.9 ps and +7.3 ps | runs S21, S22 and R6 |
+| Setup and hold after routing, every corner (sign-off) | closed | partition +8.0 ps at SS and +10.8 ps (runs S21 and S23); top +32.7 ps and +1.5 ps (run S22); release 1.2: partition +30.6 ps and +8.8 ps, top +28.9 ps and +7.3 ps | runs S21, S22 and R6 |
 | Slew and capacitance, every corner (sign-off) | 320 ps, Liberty limits | met at both levels; frozen RTL's partition met (run S21, after the repair round of run P14; 335 ps at FF in run S19) | runs R6 and S21 |
 | Clock-pin slew at TT (sign-off) | at most 60 ps | met at both levels (run T13: 66.0 ps on 16 latch pins); frozen RTL's partition met, worst 54.6 ps at TT and 57.9 ps at SS (runs P14 and S21; 69.6 ps in run S19) | runs R6, P14 and S21 |
 | Clock skew and insertion delay, each level's share | partition 60 ps and 330 ps, top 265 ps to a partition pin, at SS | partition 44.3 ps and 297.2 ps (run R3: 68.7 ps); top 231.2 to 233.0 ps to a partition pin; frozen RTL's partition 53.9 ps and 351.2 ps, over its share (run P14) | final reports of runs R4 to R6 and P14 |
@@ -162,12 +165,13 @@ Open:
   round and hold step, moves the partitions' clock pins to line their
   registers up with the top's flops on the extracted layout, and keeps
   the lockup latches inside the skew and insertion limits, or stops the
-  round before its reroute. It was tried only on run T23's top at global
-  route, on a partition after its clock tree (run T23's record), where
-  the top's flops ended 20 to 25 ps after the partitions' at SS and the
-  top's port reference lay 18.4 ps after the flat one. It needs the
-  partition's final layout (run P15), then the top's whole build, about
-  eight hours, and the sign-off and flat checks of both.
+  round before its reroute. At run T24's global route the middles of the
+  top's and the partitions' spans lie 2 ps apart at SS, the port
+  references 4.2 ps apart, and the skew of flops and SRAMs is 78.2 ps
+  (record of runs P15 to T24). The round's steps ran only on trial
+  copies at global route (run T23). The top's detailed route, repair
+  round, hold step, sign-off and the flat checks remain, about five
+  hours on this machine.
 - The top's sign-off hold is +1.5 ps (run S22) where its hold step found
   +2.9 ps, so the hold step's 2 ps margin without a reroute held by 1.5
   ps only.
