@@ -107,7 +107,7 @@ P15    umq_part   d8ce903   final      +8.0 ps     0           +10.8 ps  0      
 T23    umq        8434d2c   glob. rte  +12.0 ps    0           met       0         -      104,385 um2 die
 C7     both       8434d2c   CI         -           -           -         -         -      make ci, CORES=8, 1,265 s
 S23    umq_part   7354809   signoff    +8.0 ps     0           +10.8 ps  0         0      17,964 um2 die
-T24    umq        7354809   glob. rte  +19.6 ps    0           met       0         -      104,385 um2 die
+T24    umq        7354809   repair     +31.4 ps    0           +12.0 ps  0         0      104,385 um2 die
 =====  =========  ========  =========  ==========  ==========  ========  ========  =====  =================
 
 The records in this folder carry the run's name in their titles. Run T13
@@ -180,8 +180,8 @@ partition after its clock tree, in a build folder of its own, with trial
 copies of the repair round's clock and hold steps; run C7 is a dry run of
 ``.ci/run`` from a clean clone of 8434d2c beside run P15's router. Run
 S23 is run P15's sign-off (``make signoff-part``), and run T24 is ``make
-top-build`` at 7354809 on run P15's final views, in its detailed route
-when the work was landed. All five are told in one record.
+top-build`` at 7354809 on run P15's final views, in its repair round's
+reroute when the work was landed (figures of the round before routing). All five are told in one record.
 Runs P5 to S1 ran at commits 9ea77f6, 54e0e51 and d1c4e98, which were never landed.
 Their changes landed as commits 4550a47 to a547716, and the RTL of those runs
 is that of commit 4550a47.

@@ -224,10 +224,35 @@ after the tree and 412 at global route. Global-route estimates ran about
 30 ps later than the flat check at the end of runs T19 and T22, so the
 top's latest flop at 592.2 ps here is not the final figure.
 
-The detailed route began at about 19:17 UTC and was still in its first
-pass when the work was landed, so the repair round with its new steps,
-the hold step, the final stage, the top's sign-off and the flat checks
-have not run on this layout.
+The detailed route took 1 h 9 min at 12 threads (13,491, 1,778, 1,209,
+44, 5, 5 and 0 violations in seven passes, against 2 h 58 min for run
+T19 on the old machine). The repair stage's first step read setup
++31.6 ps and hold -1.6 ps on the extracted layout, and the round with
+its new steps then reported::
+
+   eco round: slow top sinks 464.7 to 561.9 ps, partitions 480.5 to 542.1 ps
+   eco round: fast top sinks 296.7 to 368.0 ps, partitions 316.3 to 363.4 ps
+   eco round: slow sinks 464.7 to 561.9 ps with 0 delay buffers more ahead of each partition
+   [INFO FLW-0070] Port reference at slow: the top's lies 1.7 ps after the flat one
+   [INFO FLW-0070] Port reference at fast: the top's lies -9.1 ps after the flat one
+   [INFO FLW-0071] Input minimum delays: -1.7 ps
+   eco round: sinks from 464.7 to 561.9 ps, latches open from 471.9 to 554.7 ps
+   eco round: 85 clock buffers for 225 late lockup latches, which now open from 469.1 to 524.0 ps
+   eco round: with their wires the 267 lockup latches open from 490.6 to 544.5 ps
+   eco round after repairs, before routing: setup 31.4 ps, hold 12.0 ps, slew violations 1
+
+So on the extracted layout the partitions lie inside the top's span and
+need no further delay buffer, the port references lie 1.7 ps apart at
+SS, and every lockup latch is predicted inside its window, so the round
+went on to its reroute (1,027 nets). The span of the top's own flops and
+SRAMs, 97.2 ps at SS, is now what sets the skew, 2.8 ps inside the
+limit. Its earliest sink (464.7 ps) was not identified. The 33 ungated
+flops, whose branch lost one delay buffer at the tree step, are a likely
+candidate, but that was not checked.
+
+The round's reroute was running when the work was landed, so the hold
+step, the final stage, the top's sign-off and the flat checks have not
+run on this layout.
 
 Run C7
 ======

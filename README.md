@@ -62,8 +62,8 @@ top's tree step, repair round and hold step (record of runs P15 to T24),
 but the top is not yet laid out with it. The build folder of runs P14 and
 T22 was lost with its machine. The partition was built again and gave
 run P14's layout exactly (run P15), and it passes sign-off again (run
-S23, SIGNOFF PASS). The top's rebuild on it (run T24) reached detailed
-route. The frozen RTL's top figures in this README come from run T22 at
+S23, SIGNOFF PASS). The top's rebuild on it (run T24) was routed and its
+repair round, with the new steps, was rerouting it. The frozen RTL's top figures in this README come from run T22 at
 commit `b3cd373`.
 
 Release 1.2 (commit `cd5d07c`, the layouts of runs R5 and R6, RTL before
@@ -165,13 +165,15 @@ Open:
   round and hold step, moves the partitions' clock pins to line their
   registers up with the top's flops on the extracted layout, and keeps
   the lockup latches inside the skew and insertion limits, or stops the
-  round before its reroute. At run T24's global route the middles of the
-  top's and the partitions' spans lie 2 ps apart at SS, the port
-  references 4.2 ps apart, and the skew of flops and SRAMs is 78.2 ps
-  (record of runs P15 to T24). The round's steps ran only on trial
-  copies at global route (run T23). The top's detailed route, repair
-  round, hold step, sign-off and the flat checks remain, about five
-  hours on this machine.
+  round before its reroute. In run T24's repair round, on the extracted
+  layout, the partitions lie inside the top's span, the port references
+  lie 1.7 ps apart at SS, and every lockup latch is predicted inside its
+  window (490.6 to 544.5 ps), but the top's own flops and SRAMs span
+  97.2 ps at SS (464.7 to 561.9 ps), 2.8 ps inside the skew limit, and
+  the earliest of them was not identified (record of runs P15 to T24).
+  The round's reroute, the hold step, the final stage, the top's
+  sign-off and the flat checks remain, about three hours on this
+  machine.
 - The top's sign-off hold is +1.5 ps (run S22) where its hold step found
   +2.9 ps, so the hold step's 2 ps margin without a reroute held by 1.5
   ps only.
