@@ -224,6 +224,14 @@ after the tree and 412 at global route. Global-route estimates ran about
 30 ps later than the flat check at the end of runs T19 and T22, so the
 top's latest flop at 592.2 ps here is not the final figure.
 
+The routed top before its repair stage is shown below, with the four
+partitions as blocks, the descriptor SRAMs (grey) at both ends of the
+middle column, flops blue and logic and fill green. The picture was made
+by ``scripts/layout_picture.py`` from ``5_3_fillcell.odb``.
+
+.. image:: umq_route_t24.png
+   :alt: Run T24's routed top before its repair stage
+
 The detailed route took 1 h 9 min at 12 threads (13,491, 1,778, 1,209,
 44, 5, 5 and 0 violations in seven passes, against 2 h 58 min for run
 T19 on the old machine). The repair stage's first step read setup
